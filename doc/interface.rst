@@ -1,0 +1,322 @@
+Fenite-RIC interface
+====================
+
+This document gives every port and register of ``fenite_ric`` and what is seen at them. The
+processing itself (detection, merge, fit, subtraction, rounding) is in the specification.
+
+Ports
+-----
+
+==================  ====  =====  ====  ============================================================
+Port                Dir   Width  Edge  Function
+==================  ====  =====  ====  ============================================================
+``tin_valid``       in    1      W     Tone offered
+``tin_ready``       out   1      W     Tone taken when valid and ready are both high
+``tin_i``           in    15     W     In-phase part, signed
+``tin_q``           in    15     W     Quadrature part, signed
+``tin_class``       in    2      W     0 data, 1 guard, 2 unused, 3 reserved (treated as unused)
+``tin_line``        in    2      W     Line number, read on a tone with ``tin_sos``
+``tin_sos``         in    1      W     First tone (tone 0) of a line-symbol
+``tout_valid``      out   1      E     Cleaned tone offered
+``tout_ready``      in    1      E     Tone taken when valid and ready are both high
+``tout_i``          out   15     E     Cleaned in-phase part
+``tout_q``          out   15     E     Cleaned quadrature part
+``tout_class``      out   2      E     The tone's class, unchanged
+``tout_line``       out   2      E     The line-symbol's line
+``tout_sos``        out   1      E     High on tone 0
+``apb_psel``        in    1      S     APB select
+``apb_penable``     in    1      S     APB access phase
+``apb_pwrite``      in    1      S     APB write
+``apb_paddr``       in    12     S     Byte address, bits [1:0] ignored
+``apb_pwdata``      in    32     S     Write data
+``apb_prdata``      out   32     S     Read data
+``apb_pready``      out   1      S     Transfer complete
+``apb_pslverr``     out   1      S     Transfer error, valid with ``apb_pready``
+``irq``             out   1      S     Interrupt, level, active high
+``core_clk``        in    1      S     Core clock, 120 MHz
+``core_rst_n``      in    1      S     Core reset, active low, asynchronous
+``pclk``            in    1      S     APB clock, 50 MHz, asynchronous to ``core_clk``
+``presetn``         in    1      S     APB reset, active low, asynchronous
+``scan_en``         in    1      S     Scan shift enable
+``test_mode``       in    1      S     Test mode, bypasses the reset synchronizers
+``scan_in``         in    8      S     Scan chain inputs
+``scan_out``        out   8      S     Scan chain outputs
+==================  ====  =====  ====  ============================================================
+
+Every tone port sits on its edge at the height of the channel between the two rows of tone SRAMs.
+The tone-out pins are at the same offsets, in the same order, as the tone-in pins. The north edge has
+no pins. In normal operation ``scan_en`` and ``test_mode`` are low.
+
+Tone streams
+------------
+
+Both streams are valid/ready, one tone a cycle. Data must not change while valid is high and ready
+is low, and valid must not fall before the tone is taken. ``tin_ready`` never depends on
+``tin_valid`` or on the tone's contents.
+
+Each completed line-symbol leaves on tone-out as 2,048 tones in tone order, tone 0 first with
+``tout_sos`` high, in the order the line-symbols were completed at tone-in. Tones discarded by
+ingress (while it hunts for ``tin_sos``) and the tones of a line-symbol that was cut short by an
+early ``tin_sos`` never appear on tone-out. A guard, unused or reserved tone leaves with the value
+it came in with.
+
+Latency: a tone whose read is issued while ``tout_ready`` is high leaves six ``core_clk`` cycles
+after the read, when at most LANES interferers cover it, and ``tout_ready`` stays high. The read of a
+line-symbol's first tone can start once merge and fit have finished, so the delay from the last tone
+in to the first tone out is set by the fit.
+
+Throughput: at LANES = 2, with 16 interferers a line and at most two covering any tone, the engine
+takes about 3,300 cycles a line-symbol while ``tout_ready`` is high.
+
+APB
+---
+
+APB follows the usual protocol (setup phase with ``apb_psel``, access phase with ``apb_penable``).
+Every access completes in its first access cycle, with no wait state, except a write to KERNEL_DATA,
+which waits for the core. ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` come from registers on
+``pclk``. An access to an address that is not in the table completes with ``apb_pslverr`` high, reads
+0 and changes nothing.
+
+Registers
+---------
+
+==========  ===========  ======  ==============  ===============================================
+Offset      Name         Access  Reset           Fields
+==========  ===========  ======  ==============  ===============================================
+0x000       CTRL         RW      0x00000000      [0] ENABLE: cancel on the line-symbols that
+                                                 start while set
+0x004       AGE_LIMIT    RW      0x00000004      [7:0] An unmatched interferer retires when its
+                                                 age reaches this value (0 acts as 1)
+0x008       IRQ_STATUS   RW1C    0x00000000      [0] SYMBOL: a line-symbol completed,
+                                                 [1] FRAME: a framing error was counted,
+                                                 [2] OVERFLOW: a candidate list overflowed
+0x00C       IRQ_ENABLE   RW      0x00000000      [2:0] Enables for IRQ_STATUS bits
+0x010       THRESH0      RW      0x3FFFFFFF      [29:0] Detection threshold of line 0 on
+                                                 I*I + Q*Q
+0x014       THRESH1      RW      0x3FFFFFFF      Line 1
+0x018       THRESH2      RW      0x3FFFFFFF      Line 2
+0x01C       THRESH3      RW      0x3FFFFFFF      Line 3
+0x020       KERNEL_ADDR  RW      0x00000000      [8:0] Next kernel word, {offset[3:0], tap[4:0]}
+0x024       KERNEL_DATA  WO      --              [31:16] tap I, [15:0] tap Q, both Q1.15. Reads 0
+0x040       LINE_STATUS0 RO      0x00000000      [4:0] active interferers after the last enabled
+                                                 line-symbol, [15:8] line-symbols completed
+                                                 (wrapping), [23:16] framing errors
+                                                 (saturating), [31:24] line-symbols with list
+                                                 overflow (saturating)
+0x044       LINE_STATUS1 RO      0x00000000      Line 1
+0x048       LINE_STATUS2 RO      0x00000000      Line 2
+0x04C       LINE_STATUS3 RO      0x00000000      Line 3
+0x0FC       ID           RO      0x52494301      Fixed identification value
+==========  ===========  ======  ==============  ===============================================
+
+Unused bits read 0 and ignore writes. The default thresholds are above the largest tone power, so
+nothing is detected until software lowers them.
+
+Configuration and kernel loading
+--------------------------------
+
+A write to CTRL, AGE_LIMIT or a THRESH register takes effect in the register at once and is sent to
+the core in the background. The core uses it from the next line-symbol that starts at tone-in, or at
+once if no line-symbol is in the tone buffer. Reads return the register, never the core's copy.
+
+A kernel is loaded by writing KERNEL_ADDR once and then KERNEL_DATA 512 times, in the order
+{offset, tap}. Each KERNEL_DATA write completes when the core has written the word into every lane's
+copy, which takes about 15 ``pclk`` cycles. It completes with ``apb_pslverr`` instead, and writes
+nothing, when:
+
+- the core's active ENABLE is set, or a line-symbol in the tone buffer was started with ENABLE set,
+- ``core_rst_n`` is asserted when the write starts or while it waits.
+
+KERNEL_ADDR advances after each KERNEL_DATA write, with or without an error, wrapping from 511 to 0.
+The kernel is not reset by either reset.
+
+To change the kernel during traffic, software clears ENABLE, waits until the line-symbols that were
+started with ENABLE set have left (one symbol period is enough), and loads the kernel. With the tone
+stream stopped, the clear takes effect at once.
+
+Where requests meet
+-------------------
+
+======================================  ==================================================================
+Case                                    Outcome
+======================================  ==================================================================
+Status snapshot and an APB read of the  The read returns either the old or the new value of the whole
+same LINE_STATUS in one pclk cycle      register, never a mix
+Status flag sets an IRQ_STATUS bit in   The bit ends set: a set wins over a write-one-to-clear in the
+the cycle that software clears it       same cycle
+Configuration write while an earlier    The earlier transfer finishes, then the register values at that
+transfer is in flight                   time are sent. The core ends with the last values written
+Configuration and kernel write both     The configuration is sent first, then the kernel word, so a
+pending                                 kernel write after clearing ENABLE sees the clear
+KERNEL_DATA write and lane reads        Cannot meet. The write is refused while any line-symbol that
+                                        reads the kernel is in the buffer
+Configuration change during a           The line-symbol keeps the configuration it started with
+line-symbol
+``tin_sos`` and a configuration         The configuration that the core has received before that cycle
+arriving in the same cycle              applies to the new line-symbol. One received in the same cycle
+                                        applies at the next opportunity
+``presetn`` during a configuration      The transfer is dropped on both sides. After reset the pclk
+transfer                                side sends the reset configuration
+``presetn`` during a kernel write       The APB master is in reset. The write may or may not have
+                                        reached the kernel
+``core_rst_n`` during a configuration   The transfer is dropped. After the core reset the whole
+transfer                                configuration is sent again before ``tin_ready`` rises
+``core_rst_n`` during a kernel write    The write ends with ``apb_pslverr`` in a pclk cycle, and the
+                                        kernel word may or may not have been written
+``core_rst_n`` during a line-symbol     The line-symbol is lost, ``tout_valid`` falls with the reset
+                                        and ingress hunts for ``tin_sos`` afterwards
+======================================  ==================================================================
+
+Resets
+------
+
+Each reset must be held for at least 80 ns with both clocks running. ``tin_ready`` and ``tout_valid``
+are low from the assertion of ``core_rst_n``. After ``core_rst_n`` is released, ``tin_ready``
+rises after the 64-cycle walk of the state SRAM and the first configuration transfer, within about
+120 ``core_clk`` cycles when ``presetn`` is high. After ``presetn`` is released, the first APB
+access may start in the first ``pclk`` cycle after the release, and it completes normally.
+
+Unit interfaces
+---------------
+
+The units connect as below. All core-side signals are on ``core_clk``. ``rst_n`` is the core's
+local reset (asserted asynchronously, released by its synchronizer). A request that is high in cycle
+c is sampled by an SRAM wrapper's pin registers at the end of cycle c. The SRAM samples it one cycle
+later (edge 0 of the pipeline), the wrapper's ``rdata`` is valid in cycle c + 3, the tone buffer's
+``rd_word`` in cycle c + 4, a lane's subtract product in cycle c + 5, the subtractor's result in
+cycle c + 7, and the tone is on ``tout_*`` in cycle c + 8. Vectors of per-slot fields are packed
+with slot 0 in the low bits. ``LANES`` is N.
+
+.. code-block:: systemverilog
+
+   module ric_sram_512x64 (input clk, input run, input scan_en, input ce, input we,
+                           input [8:0] addr, input [63:0] wdata, output [63:0] rdata);
+   // ric_sram_64x64: addr [5:0], data 64. ric_sram_512x32: addr [8:0], data 32.
+   // run low clears the pin enables synchronously. rdata holds until the next read.
+
+   module ric_clock_gate (input clk, input enable, input scan_en, output gclk);
+   module ric_sync #(parameter int STAGES = 2, parameter int WIDTH = 1)
+                   (input clk, input rst_n, input clear, input [WIDTH-1:0] d,
+                    output [WIDTH-1:0] q);
+   module ric_reset_sync (input clk, input rst_in_n, input test_mode, output rst_out_n);
+
+   module ric_ingress (input clk, input rst_n, input ready_enable,
+     input tin_valid, output tin_ready, input [14:0] tin_i, input [14:0] tin_q,
+     input [1:0] tin_class, input [1:0] tin_line, input tin_sos,
+     input [1:0] half_free,
+     output fill_start, output fill_half, output [1:0] fill_line,
+     output fill_done, output fill_abort, output [1:0] abort_line,
+     output wr_en, output wr_half, output [9:0] wr_addr, output [63:0] wr_data,
+     output det_valid, output [10:0] det_tone, output [14:0] det_i, output [14:0] det_q,
+     output [1:0] det_class, output det_half, output [1:0] det_line,
+     output det_first, output det_last, output det_abort);
+
+   module ric_detector (input clk, input rst_n, input [4*30-1:0] thresh,
+     input det_valid, input [10:0] det_tone, input [14:0] det_i, input [14:0] det_q,
+     input [1:0] det_class, input det_half, input [1:0] det_line,
+     input det_first, input det_last, input det_abort,
+     input cand_half, output [15:0] cand_valid, output [16*11-1:0] cand_peak,
+     output [16*8-1:0] cand_logpow, output [1:0] list_ready, output [1:0] list_overflow);
+
+   module ric_tone_buffer (input clk, input run, input scan_en,
+     input wr_en, input wr_half, input [9:0] wr_addr, input [63:0] wr_data,
+     input rd_en, input rd_half, input [10:0] rd_tone,
+     output rd_valid, output [31:0] rd_word);
+
+   module ric_table (input clk, input rst_n, input run, input scan_en, output walk_done,
+     input load_start, input [1:0] load_line, output load_done,
+     input merge_start, input [7:0] age_limit, output merge_done, output [4:0] active_count,
+     input writeback_start, output writeback_done,
+     input [15:0] cand_valid, input [16*11-1:0] cand_peak, input [16*8-1:0] cand_logpow,
+     input res_wr, input [3:0] res_slot, input [3:0] res_offset,
+     input [15:0] res_amp_i, input [15:0] res_amp_q,
+     output [15:0] tbl_valid, output [16*11-1:0] tbl_peak, output [16*4-1:0] tbl_offset,
+     output [16*16-1:0] tbl_amp_i, output [16*16-1:0] tbl_amp_q);
+
+   module ric_fit #(parameter int LANES = 2) (input clk, input rst_n,
+     input start, input half, input [15:0] tbl_valid, input [16*11-1:0] tbl_peak,
+     output done,
+     output rd_en, output rd_half, output [10:0] rd_tone, input rd_valid, input [31:0] rd_word,
+     output [LANES-1:0] lane_en, output [LANES*9-1:0] lane_addr,
+     output [15:0] lane_y_i, output [15:0] lane_y_q,
+     output lane_first, output lane_last, output [LANES*4-1:0] lane_offset,
+     input [LANES-1:0] acc_valid, input [LANES*4-1:0] acc_offset,
+     input [LANES*35-1:0] acc_c_i, input [LANES*35-1:0] acc_c_q, input [LANES*35-1:0] acc_e,
+     output res_wr, output [3:0] res_slot, output [3:0] res_offset,
+     output [15:0] res_amp_i, output [15:0] res_amp_q);
+
+   module ric_lane (input clk, input rst_n, input run, input scan_en,
+     input kw_en, input [8:0] kw_addr, input [31:0] kw_data,
+     input req_en, input req_fit, input [8:0] req_addr,
+     input [15:0] req_a_i, input [15:0] req_a_q,
+     input req_first, input req_last, input [3:0] req_offset,
+     output acc_valid, output [3:0] acc_offset,
+     output [34:0] acc_c_i, output [34:0] acc_c_q, output [34:0] acc_e,
+     output [32:0] prod_i, output [32:0] prod_q);
+
+   module ric_subtract #(parameter int LANES = 2) (input clk, input rst_n,
+     input start, input half, input enable, input [1:0] line,
+     input [15:0] tbl_valid, input [16*11-1:0] tbl_peak, input [16*4-1:0] tbl_offset,
+     input [16*16-1:0] tbl_amp_i, input [16*16-1:0] tbl_amp_q,
+     input issue_ok, output issue_tone, output issue_done,
+     output rd_en, output rd_half, output [10:0] rd_tone, input rd_valid, input [31:0] rd_word,
+     output [LANES-1:0] lane_en, output [LANES*9-1:0] lane_addr,
+     output [LANES*16-1:0] lane_a_i, output [LANES*16-1:0] lane_a_q,
+     input [LANES*33-1:0] lane_prod_i, input [LANES*33-1:0] lane_prod_q,
+     output res_valid, output [14:0] res_i, output [14:0] res_q,
+     output [1:0] res_class, output [1:0] res_line, output res_sos);
+
+   module ric_egress (input clk, input rst_n,
+     input res_valid, input [14:0] res_i, input [14:0] res_q,
+     input [1:0] res_class, input [1:0] res_line, input res_sos,
+     input issue_tone, output issue_ok, output empty,
+     output tout_valid, input tout_ready, output [14:0] tout_i, output [14:0] tout_q,
+     output [1:0] tout_class, output [1:0] tout_line, output tout_sos);
+
+   module ric_sequencer (input clk, input rst_n,
+     input fill_start, input fill_half, input [1:0] fill_line, input fill_done,
+     input fill_abort, input [1:0] abort_line,
+     output [1:0] half_free, output ready_enable,
+     input [1:0] list_ready, input [1:0] list_overflow, output cand_half,
+     input walk_done, output load_start, output [1:0] load_line, input load_done,
+     output merge_start, output [7:0] age_limit, input merge_done, input [4:0] active_count,
+     output writeback_start, input writeback_done,
+     output fit_start, output fit_half, input fit_done,
+     output sub_start, output sub_half, output sub_enable, output [1:0] sub_line,
+     input sub_issue_done, input egress_empty, output phase_subtract,
+     input cfg_valid, input [128:0] cfg_payload, output [4*30-1:0] thresh,
+     input kreq_valid, input [8:0] kreq_addr, input [31:0] kreq_data,
+     output kack, output kack_err,
+     output kw_en, output [8:0] kw_addr, output [31:0] kw_data,
+     output stat_valid, output [33:0] stat_payload, input stat_ready);
+
+   module ric_cdc (input core_clk, input core_rst_n, input pclk, input prst_n,
+     // pclk side
+     input req_send, input req_kernel, input [128:0] req_payload,
+     output req_busy, output req_done, output req_err,
+     output stat_update, output [33:0] stat_data, output core_down,
+     // core side
+     output cfg_valid, output [128:0] cfg_payload,
+     output kreq_valid, output [8:0] kreq_addr, output [31:0] kreq_data,
+     input kack, input kack_err,
+     input stat_valid, input [33:0] stat_payload, output stat_ready, output apb_down);
+
+   module ric_apb_regs (input pclk, input prst_n, APB ports, output irq,
+     output req_send, output req_kernel, output [128:0] req_payload,
+     input req_busy, input req_done, input req_err,
+     input stat_update, input [33:0] stat_data, input core_down);
+
+Payloads: the configuration is {ENABLE, AGE_LIMIT[7:0], THRESH3, THRESH2, THRESH1, THRESH0} with
+THRESH0 in bits [29:0]. A kernel request carries {KERNEL_ADDR[8:0], data[31:0]} in bits [40:0]. The
+status payload is {line[1:0], active[4:0], symbols[7:0], framing[7:0], overflow[7:0],
+ev_symbol, ev_frame, ev_overflow} with ev_overflow in bit 0. ``core_down`` is the core reset as seen
+in the pclk domain, and ``apb_down`` the pclk reset as seen in the core domain (the peer resets).
+``req_done`` with ``req_err`` ends a kernel write with an error, and ``req_done`` also marks the end
+of a configuration transfer.
+
+Handshakes between units are single-cycle pulses unless named as levels. ``*_start`` is a pulse and
+``*_done`` is a pulse one or more cycles later, except ``walk_done``, ``list_ready``,
+``ready_enable``, ``half_free``, ``issue_ok`` and ``empty``, which are levels. ``list_ready[h]``
+rises when the list of half h is final after its tone 2,047 and falls at the next ``det_first`` for
+h. ``issue_done`` pulses after the last issue of tone 2,047. ``egress_empty`` (``empty``) is high
+when the FIFO and output register are empty and no credit is in use.

@@ -1,0 +1,438 @@
+Fenite-RIC specification
+========================
+
+Fenite-RIC removes narrowband RF ingress from four VDSL2 lines. It takes one tone a cycle from the
+FFT, finds interferers on the guard and unused tones, fits each one to a sinc-leakage kernel, and
+subtracts the fitted leakage from the data tones before they go on to the frequency-domain
+equalizer. The macro is ``fenite_ric``, one flat level on IHP SG13G2, closed at 120 MHz at the slow
+corner (1.08 V, 125 C) and arrayed four times in a column by the chip.
+
+This document is the specification and the plan. It fixes every number that verification needs.
+Ports and registers, and what is seen at them, are in the interface document. The requirements are
+"Fenite-RIC requirements" and the architecture plan is "Fenite-RIC architecture".
+
+Operation
+---------
+
+A line-symbol is one line's 2,048 tones, tone 0 first. The tone buffer has two halves, A and B, of
+2,048 tones each. Ingress fills one half while the engine works on a line-symbol held in the other.
+For each line-symbol the engine goes through these phases:
+
+1. Load. The line's 16 interferer words are read from the state SRAM into the table registers.
+2. Merge. The candidates that the detector found while the line-symbol streamed in are matched to
+   open interferers. Matched ones are refreshed, the rest age and retire, and new ones open.
+3. Fit. For each open interferer the engine gathers eight guard or unused tones near its peak and
+   finds the kernel offset and the complex amplitude that fit them best.
+4. Subtract. The tones are read in order. For each data tone the leakage of every interferer whose
+   span covers it is synthesized and subtracted, and the result is rounded and saturated. The 16
+   table words are written back during this pass.
+5. Drain. When the last tone has left the tone-out port the half is released to ingress and a status
+   snapshot is sent to the register block.
+
+A line-symbol whose enable was clear when its first tone arrived skips load, merge and fit, and its
+subtract pass changes no tone.
+
+Formats
+-------
+
+=====================  =============================  ==========================================
+Quantity               Format                         Notes
+=====================  =============================  ==========================================
+Tone I, Q              15-bit signed                  Range -16,384 to 16,383
+Tone class             2 bits                         0 data, 1 guard, 2 unused, 3 reserved
+Tone word (SRAM)       32 bits                        {class[1:0], I[14:0], Q[14:0]}
+Tone pair (SRAM word)  64 bits                        Even tone in [31:0], odd tone in [63:32]
+Power P                30-bit unsigned                P = I*I + Q*Q, at most 2^29
+Log power              8-bit unsigned                 LOGP(P), below
+Kernel tap k           16-bit signed I and Q, Q1.15   Word {I[15:0], Q[15:0]}
+Kernel address         9 bits                         {offset[3:0], tap[4:0]}
+Fit c                  35-bit signed I and Q          c = sum of conj(k) * y over eight tones
+Fit e                  35-bit unsigned                e = sum of |k|^2 over the same tones
+Amplitude a            16-bit signed I and Q          Tone units
+Fit metric             18-bit signed                  METRIC(c, e), below
+Lane product           33-bit signed I and Q          a * k, scale 2^15
+Subtract value V       37-bit signed I and Q          V = y * 2^15 - sum of a * k
+State word             64 bits                        Below
+=====================  =============================  ==========================================
+
+Tone classes 1, 2 and 3 are called *pilot-free* tones below. Only class 0 tones are changed, and
+only pilot-free tones are detected and fitted. The class field passes through unchanged.
+
+The state word is {valid[63], peak[62:52], offset[51:48], amp_i[47:32], amp_q[31:16], age[15:8],
+zero[7:0]}.
+
+Two helper functions are used below. LOG256(x) of an unsigned x > 0 is 256 * m + f, where m is the
+index of the leading one of x and f = floor(x * 256 / 2^m) mod 256, the eight bits below the
+leading one. LOG256(0) is 0. LOGP(P) is 8 * m + floor(P * 8 / 2^m) mod 8 with m the leading-one
+index, and LOGP(0) is 0. Both are monotonic in x.
+
+Ingress and framing
+-------------------
+
+The tone-in port is valid/ready. A tone is taken in a cycle where ``tin_valid`` and ``tin_ready``
+are both high. ``tin_line`` and ``tin_class`` are sampled with each tone, and ``tin_line`` is used
+only on a tone with ``tin_sos`` set.
+
+Ingress is either *synchronized* (filling a half) or *hunting*. It starts hunting after a core
+reset. While hunting it takes and discards tones until one with ``tin_sos`` arrives. A tone with
+``tin_sos`` set always starts a line-symbol: it loads the tone counter with 0, latches the line
+number and claims a free half. Tones are then written at consecutive positions. When tone 2,047 has
+been written the half is complete and passes to the engine, and ingress hunts again, so the tones
+that follow are discarded until the next ``tin_sos``. A ``tin_sos`` that arrives before 2,048 tones
+have been taken ends the line-symbol short. That half is dropped, its candidates are discarded, a
+framing error is counted for the line of the dropped symbol, and the new line-symbol starts in the
+same half.
+
+Ingress claims the halves in turn, A first after reset. ``tin_ready`` is high when ingress has
+finished its start-up and the half that it would write next is free or is the one being filled.
+It is low during the core reset, during the state walk and until the first configuration transfer
+after a core reset has been applied. Ingress packs two tones into one 64-bit word and writes a word
+into the half when the odd tone of the pair arrives.
+
+Tones 0 to 1,023 of half A are in ``tb0`` and tones 1,024 to 2,047 in ``tb1``. Half B uses ``tb2``
+and ``tb3`` in the same way. Tone t of a half is in word t[9:1] of the SRAM that t[10] selects.
+
+Detector
+--------
+
+The detector watches the ingress stream of each line-symbol that is being written into a half, and
+keeps one candidate list of 16 entries for each half. An entry holds valid, confirmed, peak tone
+(11 bits) and log power (8 bits). The list of a half is cleared when a ``tin_sos`` tone starts a
+line-symbol in that half. The threshold is THRESH of the line latched at that ``tin_sos``.
+
+For each tone the power is P = I*I + Q*Q. Tone t is a candidate when all of these hold:
+
+- t is pilot-free and P(t) >= THRESH,
+- t = 0, or tone t-1 is data, or P(t) > P(t-1),
+- t = 2,047, or tone t+1 is data, or P(t) >= P(t+1).
+
+The list is updated as if the following steps ran in order for each arriving tone u, with u from 0
+to 2,047:
+
+1. If tone u is data, every valid, unconfirmed entry with peak + 15 >= u becomes confirmed.
+2. Every valid, unconfirmed entry with peak + 15 < u becomes invalid.
+3. If u >= 1 and tone u-1 is a candidate, it is inserted with peak u-1 and log power LOGP(P(u-1)).
+   It is confirmed on insertion if some tone in [u-17, u] is data (tones below 0 do not count).
+
+After tone 2,047, tone 2,047 itself is inserted if it is a candidate, confirmed if some tone in
+[2,031, 2,047] is data. Then every unconfirmed entry becomes invalid. A confirmed entry therefore
+has a data tone inside its 32-tone span, peak - 16 to peak + 15. A candidate without one cannot
+disturb any data tone and is dropped.
+
+Insertion takes the lowest invalid slot. If all 16 are valid, the list has overflowed for this
+line-symbol. The weakest entry is the one with the lowest log power, ties going to the highest slot.
+If the new candidate's log power is greater than the weakest entry's, it replaces that entry in its
+slot. Otherwise the candidate is discarded.
+
+Two candidates are at least two tones apart, so the detector can take two cycles for an insertion.
+
+Interferer table and merge
+--------------------------
+
+The state SRAM holds 16 words for each line at address {line[1:0], slot[3:0]}. After a core reset
+the table writes all 64 words to zero before ``tin_ready`` can rise (the walk, 64 cycles).
+
+Load reads the 16 words of the line into the table registers. Merge then runs three steps. The
+window is W = 2 tones. *Candidates* means the valid entries of the half's list, which are all
+confirmed by then.
+
+1. Match. For each candidate in list-slot order: if no valid table entry lies within W of its
+   peak, the candidate goes on to step 3. Otherwise it is used up here. The lowest-slot entry within
+   W that is not yet matched is matched: its peak becomes the candidate's peak and its age becomes 0.
+   If every entry within W is already matched, the candidate is dropped.
+2. Age. Every valid entry that was not matched has its age increased by one, saturating at 255. If
+   the new age is at least AGE_LIMIT (with 0 read as 1), the entry is cleared to all zeros.
+3. Open. Repeat: take the remaining candidate with the highest log power, ties going to the lowest
+   list slot. Stop when none remains. If any valid entry lies within W of its peak, drop it.
+   Otherwise, if a free slot exists, open the lowest free slot with valid 1, its peak, offset 0,
+   amplitude 0 and age 0. If no slot is free, stop.
+
+The number of valid entries after merge is the line's *active count*.
+
+Fit
+---
+
+The fit visits the valid entries in slot order. For an entry with peak p it first gathers tones.
+The search order is p, p-1, p+1, p-2, p+2 and so on to p-15, p+15, and then p-16. Positions outside
+0 to 2,047 are skipped. The first eight pilot-free tones in this order are taken. Each gathered tone
+j has its value y_j and its tap index idx_j = t_j - p + 16.
+
+If fewer than eight pilot-free tones are found, the entry gets offset 0 and amplitude 0 for this
+line-symbol, and is not fitted. This keeps an under-determined fit from choosing an offset by
+rounding and then leaking into data tones.
+
+Otherwise, for each offset o from 0 to 15:
+
+- c = sum over j of conj(k(o, idx_j)) * y_j, exactly, in 35-bit signed parts. With k = kI + j kQ
+  and y = yI + j yQ, c_i = sum(kI*yI + kQ*yQ) and c_q = sum(kI*yQ - kQ*yI).
+- e = sum over j of kI*kI + kQ*kQ, exactly, as 35-bit unsigned.
+- METRIC(o) is found from reduced-precision values:
+
+  - L is the smallest number with |c_i| < 2^L and |c_q| < 2^L. sc = max(0, L - 15). c_i' = c_i >>> sc
+    and c_q' = c_q >>> sc (arithmetic shifts, so both fit in 16 bits). Pc = c_i'^2 + c_q'^2.
+  - se = max(0, bitlength(e) - 16) and e' = e >> se.
+  - If Pc = 0 or e = 0, METRIC is the minimum, -131,072. Otherwise
+    METRIC = LOG256(Pc) - LOG256(e') + 256 * (2 * sc - se).
+
+The winning offset has the largest METRIC, ties going to the lower offset. Its c and e give the
+amplitude a_i = SAT16(TRUNC(c_i * 2^15 / e)) and a_q = SAT16(TRUNC(c_q * 2^15 / e)), where TRUNC
+rounds toward zero and SAT16 clamps to -32,768 and 32,767. If e = 0 the amplitude is 0. The entry
+takes the winning offset and this amplitude. Peak, valid and age are not changed by the fit.
+
+METRIC approximates 256 * log2(|c|^2 / e). The largest |c|^2 / e is the least squared residual of
+the fit y = a * k over the eight tones, so the winner is the best offset on the 1/16-tone grid to
+within the 1/256 octave resolution of the logarithm.
+
+With Q1.15 taps, c carries a factor 2^15 and e a factor 2^30, so a = c * 2^15 / e is the amplitude
+in tone units. Without the 2^15 the amplitude would store as 0 and nothing would be cancelled.
+
+Subtract
+--------
+
+The subtract pass reads the tones of the half in order. Interferer s covers tone t when it is valid
+and p_s - 16 <= t <= p_s + 15. For a data tone t with value y:
+
+- V = y * 2^15 - sum over covering s of a_s * k(o_s, t - p_s + 16), with complex products
+  (a_i*k_i - a_q*k_q) + j(a_i*k_q + a_q*k_i), exactly, in 37-bit signed parts.
+- The output is SAT15(RND(V)), where RND(V) = floor((V + 2^14) / 2^15) for V >= 0 and
+  -floor((-V + 2^14) / 2^15) for V < 0 (nearest, ties away from zero), and SAT15 clamps to
+  -16,384 and 16,383.
+
+A pilot-free tone leaves unchanged. ``tout_class``, ``tout_line`` and ``tout_sos`` carry the tone's
+class, the line-symbol's line, and a 1 on tone 0.
+
+All 15 fraction bits of each product are kept through the lane sum and V is rounded once, so the
+result does not depend on the order of the sum or on the number of lanes.
+
+Lanes and the subtract pipeline
+-------------------------------
+
+There are N = LANES lanes (default 2, 1 to 3 accepted). Each lane has its own copy of the kernel in
+a 512x32 SRAM. A kernel write goes to every copy in the same cycle.
+
+In the fit, lane n evaluates the offsets o with o mod N = n, in increasing order, one tap a cycle.
+Its accumulators c and e take one product a cycle and close in a single cycle. An offset takes eight
+cycles, so an interferer takes 8 * ceil(16 / N) cycles of accumulation. Gathering for the next
+interferer and the division for the previous one overlap it.
+
+In the subtract pass up to N covering interferers are served a cycle, in slot order, one per lane.
+A tone covered by more than N interferers is issued again in following cycles until all are served,
+so it takes ceil(count / N) issue cycles. The pipeline, counted from edge 0 where the tone SRAM and
+the kernel SRAMs sample their addresses, is:
+
+====  ===========================================================================
+Edge  Stage
+====  ===========================================================================
+1     Tone word and kernel words captured in registers at the SRAM pins
+2     Tone half select, partial products of a * k
+3     Complex combine, one 33-bit product a lane
+4     Lane sum and subtraction into V (with the running sum of earlier issues)
+5     Rounding and saturation to 15 bits
+6     Output register on ``tout_*``
+====  ===========================================================================
+
+The requests reach the SRAM wrappers one cycle before edge 0, since every SRAM input is registered
+at the macro's pins. A tone read at edge 0 is on the port six cycles later when its FIFO path is
+free. A tone covered by G groups is on the port 6 + G - 1 cycles after its first read.
+
+Egress FIFO, credits and latency
+--------------------------------
+
+The egress FIFO holds twelve tones. The output register takes a tone straight from the rounding
+stage when the FIFO is empty and the register is empty or is being taken that cycle. Otherwise the
+tone goes into the FIFO. The pipeline has no stall.
+
+A tone read is issued only when both hold:
+
+- one of twelve credits is free (a credit is taken at the first issue of a tone and returned when
+  the tone leaves the output register),
+- the FIFO was empty at the end of the previous cycle and the output register was not stalled
+  (valid and not ready) in the previous cycle.
+
+The second rule keeps the 6-cycle latency after backpressure. Without it a single cycle of low
+``tout_ready`` leaves one tone queued, the FIFO never empties while reads continue, and every later
+tone of the line-symbol arrives seven cycles after its read. With the rule, a read issued while the
+output runs freely finds every earlier tone already passing straight through, so each tone read
+while ``tout_ready`` stays high reaches the port exactly six cycles after its read when at most N
+interferers cover it. A stall of s cycles costs about s + 6 cycles of reads.
+
+The credit loop is the read request, six pipeline edges, the output register and the credit return,
+ten cycles, inside the twelve credits, so a register stage on the pop path or on the issue path
+costs no bubble.
+
+Cycle budget
+------------
+
+For an enabled line-symbol with 16 interferers and at most N overlapping a tone:
+
+=====================  ======================================  =============
+Phase                  Cycles                                  N = 2
+=====================  ======================================  =============
+Load                   16 reads and 4 of latency               20
+Merge                  16 match, 1 age, up to 16 x 2 open      about 50
+Fit                    16 x (8 ceil(16/N) + 6) + gather, divide  about 1,180
+Subtract               2,048 + pipeline and drain              about 2,060
+Handover               release and start of the next           about 4
+=====================  ======================================  =============
+
+The total is about 3,300 cycles at N = 2, so the overhead above 2,048/N is about 2,300 cycles, inside
+the 2,700 that the requirements allow. Ingress runs beside the engine and needs 2,048 cycles, so the
+engine sets the rate. Four lines at 4,000 symbols a second use about 53,000,000 of the 120,000,000
+cycles a second.
+
+Configuration
+-------------
+
+Software writes the configuration registers (CTRL, AGE_LIMIT, THRESH0 to THRESH3) in the pclk
+domain. Any such write, and the end of either reset, marks the configuration dirty. When the
+request channel is free, a dirty configuration is copied into a payload register and sent to the
+core as one transfer. The core keeps it in shadow registers and *applies* it, copying it into the
+active registers, at the first of these moments:
+
+- ingress takes a ``tin_sos`` tone (the new line-symbol is the first to use it),
+- neither half is in use (no half is being filled, full, or owned by the engine).
+
+A half keeps the ENABLE and AGE_LIMIT that were active when its ``tin_sos`` tone was taken. The
+detector uses the active THRESH of the half's line. So a line-symbol is always processed with one
+configuration, and a configuration sent while the tone stream is stopped takes effect at once.
+
+Kernel writes
+-------------
+
+A write to KERNEL_DATA sends {KERNEL_ADDR, data} to the core over the same request channel, behind
+any dirty configuration, and holds ``apb_pready`` low until the core answers. The core accepts it
+when the active ENABLE is 0 and no half in use has its ENABLE set. It then writes the word into
+every kernel copy and answers OK. Otherwise it answers with an error, and the transfer ends with
+``apb_pslverr``. KERNEL_ADDR increments after each KERNEL_DATA transfer, accepted or not, wrapping
+from 511 to 0. So software can load the kernel during traffic while the canceller is disabled, and
+no kernel word changes while a line-symbol that uses the kernel is in the buffer.
+
+Status and interrupt
+--------------------
+
+The core keeps for each line a count of line-symbols completed (8 bits, wrapping), of framing errors
+(8 bits, saturating), of line-symbols whose candidate list overflowed (8 bits, saturating) and the
+active count of the last enabled line-symbol (5 bits). It also keeps, for each line, event flags
+since that line's last snapshot: symbol done, framing error and overflow.
+
+A line gets a snapshot pending when one of its line-symbols completes or a framing error is counted
+for it. When the status channel is free the core sends the lowest pending line's counts and flags,
+and clears that line's flags and pending mark. The pclk side stores the counts in LINE_STATUS of
+that line and ORs the flags into IRQ_STATUS. ``irq`` is high while IRQ_STATUS AND IRQ_ENABLE is not
+zero.
+
+Clocks, resets and crossings
+----------------------------
+
+=============  ========  ===========================================================
+Clock          Period    Domain
+=============  ========  ===========================================================
+``core_clk``   8.333 ns  Everything but the register block and the pclk ends of the
+                         handshakes
+``pclk``       20 ns     APB registers, interrupt, pclk ends of the handshakes
+=============  ========  ===========================================================
+
+The clocks are asynchronous. In the ``shift`` mode both run at 40 ns with ``scan_en`` and
+``test_mode`` high.
+
+Each reset is asserted asynchronously and released through its own two-stage reset synchronizer,
+which ``test_mode`` bypasses. The minimum reset length is 80 ns, four cycles of pclk, with both
+clocks running. It covers the two synchronizer stages of either domain and the reset-assertion
+synchronizers below.
+
+Three handshakes cross between the domains, each a toggle request with a toggle acknowledge and a
+payload register that is held stable from request to acknowledge:
+
+=============  ==============  ==========================================================
+Channel        Direction       Payload
+=============  ==============  ==========================================================
+Request        pclk to core    Type and either the configuration (129 bits) or a kernel
+                               write (41 bits); the acknowledge carries an error bit
+Status         core to pclk    Line, active count, three counts and three flags
+=============  ==============  ==========================================================
+
+Request toggles pass through three synchronizer stages, acknowledges through two plus an edge
+detector. Payload registers are not reset.
+
+Each domain also sees the other domain's reset through a two-stage synchronizer of the other reset's
+local signal, called *peer reset* below. While its own reset or its peer reset is asserted, a domain
+holds both ends of every handshake that it owns cleared, synchronously in the case of the peer
+reset. The peer reset arrives in two stages and a toggle in three, so a toggle that the other side
+cleared on reset is never taken as a request. This also means that the running domain's handshake
+flops change only on its own clock edges.
+
+What a reset of one domain alone does:
+
+- ``presetn`` alone. The registers take their reset values. The core keeps running on its active
+  configuration. A status snapshot in flight is dropped, and the pending mark of its line stays, so
+  it is sent again. When ``presetn`` ends the pclk side sends the reset configuration (ENABLE 0),
+  which the core applies by the rule above.
+- ``core_rst_n`` alone. The core clears its halves, FIFO, pipeline, counts and table registers, and
+  walks the state SRAM to zero. Kernel SRAM contents are kept. A kernel write in progress ends with
+  ``apb_pslverr``, in a pclk cycle, and a kernel write that starts while the core is in reset ends
+  the same way. Configuration writes are taken by the registers as usual. When the core reset ends,
+  the pclk side sends the whole configuration again, and ``tin_ready`` rises once it has been
+  applied and the walk has finished. Ingress then hunts for ``tin_sos``.
+- Both together. Each side does the above, and the pclk side sends its reset configuration once
+  both have ended.
+
+Registers that drive SRAM pins have no asynchronous reset. Their enables are cleared by a copy of the
+core reset that has been passed through a two-stage synchronizer, so an SRAM pin changes only on a
+clock edge, and an asynchronous reset never breaks an SRAM's hold window. No port accepts a transfer
+while the logic behind it is in reset: ``tin_ready`` is low, ``tout_valid`` is low, and the APB
+interface is held in reset with ``presetn``.
+
+Memories
+--------
+
+==============  ==============================  ==============================================
+Instance        Macro                           Use
+==============  ==============================  ==============================================
+``tb0, tb1``    RM_IHPSG13_1P_512x64_c2_bm_bist Half A, tones 0 to 1,023 and 1,024 to 2,047
+``tb2, tb3``    RM_IHPSG13_1P_512x64_c2_bm_bist Half B
+``state``       RM_IHPSG13_1P_64x64_c2_bm_bist  Interferer state, address {line, slot}
+``kernel[n]``   RM_IHPSG13_1P_512x32_c2_bm_bist Lane n's kernel copy, address {offset, tap}
+==============  ==============================  ==============================================
+
+Every SRAM sits behind a wrapper that registers all its inputs at the pins, captures the read data in
+a register beside the pins one cycle after the SRAM samples the address, ties ``A_BM`` high,
+``A_DLY`` high and the BIST port off, and forces the enables low while ``scan_en`` is high. The
+SRAM clock-to-output is 6.5 ns at the slow corner, so nothing else shares the capture cycle.
+
+Units
+-----
+
+==================  =====================  ======================================================
+Unit                Module                 Job
+==================  =====================  ======================================================
+Ingress             ``ric_ingress``        Input registers, framing, pair packing, half writes
+Detector            ``ric_detector``       Power, candidacy, two candidate lists
+Tone buffer         ``ric_tone_buffer``    Four SRAM wrappers, write port, read port with select
+Interferer table    ``ric_table``          State SRAM, table registers, load, merge, write-back,
+                                           walk
+Fit                 ``ric_fit``            Gather, lane control, metric, compare, two dividers
+Lane (N copies)     ``ric_lane``           Kernel SRAM, four 16 x 16 multipliers, two squarers,
+                                           c and e accumulators, subtract products
+Subtractor          ``ric_subtract``       Cover select, issue, lane sum, subtraction, rounding
+Egress              ``ric_egress``         Output FIFO, output register, credits
+Sequencer           ``ric_sequencer``      Halves, phases, configuration, kernel writes, status
+APB registers       ``ric_apb_regs``       Registers, APB, interrupt (pclk)
+Crossings           ``ric_cdc``            Both ends of the three handshakes, peer resets
+Wrappers            ``ric_sram_512x64``,   SRAMs, latch clock gate, synchronizers
+                    ``ric_sram_64x64``,
+                    ``ric_sram_512x32``,
+                    ``ric_clock_gate``,
+                    ``ric_sync``,
+                    ``ric_reset_sync``
+==================  =====================  ======================================================
+
+The unit ports are listed in the unit interface section of the interface document.
+
+Test structure
+--------------
+
+Full scan uses mux-D flops (``sg13g2_sdfrbpq_1``) and latch clock gates (``sg13g2_slgcp_1``) whose
+scan enable is ``scan_en``. The flow stitches eight chains balanced by length: chains 0 to 6 hold the
+core domain and chain 7 the pclk domain. No chain ends on a synchronizer's first stage. In
+``test_mode`` the reset synchronizers pass the reset ports straight through. The scan ports are in
+the RTL with ``scan_out`` tied low.
