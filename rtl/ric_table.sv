@@ -1,0 +1,510 @@
+// Interferer table: the state SRAM and the 16 table registers of the line in the engine.
+// After reset we walk the 64 state words to zero. Load reads a line's 16 words into the registers,
+// merge refreshes, ages and opens entries from the candidate list one probe a cycle, the fit writes
+// its results into the registers, and write-back returns the 16 words to the SRAM.
+// Each probe (a candidate in match, the next candidate by rank in open) is registered first and
+// compared against all 16 entries in the following cycle, so every step sees the entries as left
+// by the step before.
+module ric_table (
+  input  logic           clk,
+  input  logic           rst_n,
+  input  logic           run,
+  input  logic           scan_en,
+  output logic           walk_done,
+
+  input  logic           load_start,
+  input  logic [1:0]     load_line,
+  output logic           load_done,
+
+  input  logic           merge_start,
+  input  logic [7:0]     age_limit,
+  output logic           merge_done,
+  output logic [4:0]     active_count,
+
+  input  logic           writeback_start,
+  output logic           writeback_done,
+
+  input  logic [15:0]    cand_valid,
+  input  logic [16*11-1:0] cand_peak,
+  input  logic [16*8-1:0]  cand_logpow,
+
+  input  logic           res_wr,
+  input  logic [3:0]     res_slot,
+  input  logic [3:0]     res_offset,
+  input  logic [15:0]    res_amp_i,
+  input  logic [15:0]    res_amp_q,
+
+  output logic [15:0]    tbl_valid,
+  output logic [16*11-1:0] tbl_peak,
+  output logic [16*4-1:0]  tbl_offset,
+  output logic [16*16-1:0] tbl_amp_i,
+  output logic [16*16-1:0] tbl_amp_q
+);
+
+  typedef enum logic [2:0] {
+    WALK,
+    IDLE,
+    LOAD,
+    MATCH,
+    AGE,
+    OPEN,
+    COUNT,
+    WRITEBACK
+  } state_t;
+
+  state_t      state;
+  logic [5:0]  step;
+  logic [1:0]  line;
+  logic        walk_done_q;
+  logic        load_done_q;
+  logic        merge_done_q;
+  logic        writeback_done_q;
+  logic [4:0]  active_count_q;
+
+  // table registers
+  logic [15:0] entry_valid;
+  logic [10:0] entry_peak   [16];
+  logic [3:0]  entry_offset [16];
+  logic [15:0] entry_amp_i  [16];
+  logic [15:0] entry_amp_q  [16];
+  logic [7:0]  entry_age    [16];
+
+  logic [15:0] entry_write;
+  logic [15:0] valid_next;
+  logic [10:0] peak_next    [16];
+  logic [3:0]  offset_next  [16];
+  logic [15:0] amp_i_next   [16];
+  logic [15:0] amp_q_next   [16];
+  logic [7:0]  age_next     [16];
+
+  // candidate fields
+  logic [10:0] cand_peak_of   [16];
+  logic [7:0]  cand_logpow_of [16];
+
+  // load pipeline
+  logic        load_issue;
+  logic [2:0]  load_pipe;
+  logic [3:0]  capture_slot;
+  logic        load_capture;
+
+  // probe register
+  logic        probe_live;
+  logic [10:0] probe_peak;
+  logic [7:0]  probe_logpow;
+  logic [3:0]  probe_index;
+  logic [15:0] probe_select;
+  logic        probe_select_any;
+  logic [10:0] select_peak;
+  logic [7:0]  select_logpow;
+
+  // merge bookkeeping
+  logic [15:0] matched;
+  logic [15:0] remaining;
+  logic [3:0]  rank [16];
+
+  // probe compare
+  logic signed [11:0] distance [16];
+  logic [15:0] near;
+  logic        near_any;
+  logic [15:0] match_free;
+  logic [15:0] match_pick;
+  logic [15:0] beats;
+  logic [4:0]  beats_count;
+  logic [4:0]  valid_count;
+  logic [15:0] free_slot;
+  logic [15:0] open_pick;
+  logic [15:0] retire;
+  logic [7:0]  age_inc [16];
+  logic [7:0]  age_limit_eff;
+
+  // SRAM port
+  logic        sram_ce;
+  logic        sram_we;
+  logic [5:0]  sram_addr;
+  logic [63:0] sram_wdata;
+  logic [63:0] sram_rdata;
+  logic [63:0] entry_word [16];
+
+  // control
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= WALK;
+      step <= '0;
+      walk_done_q <= 1'b0;
+      load_done_q <= 1'b0;
+      merge_done_q <= 1'b0;
+      writeback_done_q <= 1'b0;
+    end else begin
+      load_done_q <= 1'b0;
+      merge_done_q <= 1'b0;
+      writeback_done_q <= 1'b0;
+      case (state)
+        WALK: begin
+          if (run) begin
+            step <= step + 6'd1;
+            if (step == 6'd63) begin
+              state <= IDLE;
+              walk_done_q <= 1'b1;
+            end
+          end
+        end
+        IDLE: begin
+          step <= '0;
+          if (load_start) begin
+            state <= LOAD;
+          end else if (merge_start) begin
+            state <= MATCH;
+          end else if (writeback_start) begin
+            state <= WRITEBACK;
+          end
+        end
+        LOAD: begin
+          if (load_issue) begin
+            step <= step + 6'd1;
+          end
+          if (load_capture && capture_slot == 4'd15) begin
+            state <= IDLE;
+            load_done_q <= 1'b1;
+          end
+        end
+        MATCH: begin
+          step <= step + 6'd1;
+          if (step == 6'd16) begin
+            state <= AGE;
+          end
+        end
+        AGE: begin
+          step <= '0;
+          state <= OPEN;
+        end
+        OPEN: begin
+          step <= step + 6'd1;
+          if (step == 6'd16) begin
+            state <= COUNT;
+          end
+        end
+        COUNT: begin
+          state <= IDLE;
+          merge_done_q <= 1'b1;
+        end
+        WRITEBACK: begin
+          step <= step + 6'd1;
+          if (step == 6'd15) begin
+            state <= IDLE;
+            writeback_done_q <= 1'b1;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == IDLE && load_start) begin
+      line <= load_line;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_count_q <= '0;
+    end else if (state == COUNT) begin
+      active_count_q <= valid_count;
+    end
+  end
+
+  assign walk_done = walk_done_q;
+  assign load_done = load_done_q;
+  assign merge_done = merge_done_q;
+  assign writeback_done = writeback_done_q;
+  assign active_count = active_count_q;
+
+  // load pipeline
+  assign load_issue = (state == LOAD) && !step[4];
+  assign load_capture = load_pipe[2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_pipe <= '0;
+      capture_slot <= '0;
+    end else begin
+      load_pipe <= {load_pipe[1:0], load_issue};
+      if (state == IDLE) begin
+        capture_slot <= '0;
+      end else if (load_capture) begin
+        capture_slot <= capture_slot + 4'd1;
+      end
+    end
+  end
+
+  // state SRAM
+  always_comb begin
+    for (int s = 0; s < 16; s++) begin
+      entry_word[s] = {entry_valid[s], entry_peak[s], entry_offset[s], entry_amp_i[s], entry_amp_q[s],
+                       entry_age[s], 8'h00};
+    end
+  end
+
+  assign sram_ce = (state == WALK && run) || load_issue || (state == WRITEBACK);
+  assign sram_we = (state == WALK) || (state == WRITEBACK);
+  assign sram_addr = (state == WALK) ? step : {line, step[3:0]};
+  assign sram_wdata = (state == WRITEBACK) ? entry_word[step[3:0]] : 64'd0;
+
+  ric_sram_64x64 u_state (
+    .clk     (clk),
+    .run     (run),
+    .scan_en (scan_en),
+    .ce      (sram_ce),
+    .we      (sram_we),
+    .addr    (sram_addr),
+    .wdata   (sram_wdata),
+    .rdata   (sram_rdata)
+  );
+
+  // candidate unpack
+  always_comb begin
+    for (int k = 0; k < 16; k++) begin
+      cand_peak_of[k] = cand_peak[k*11 +: 11];
+      cand_logpow_of[k] = cand_logpow[k*8 +: 8];
+    end
+  end
+
+  // probe select
+  always_comb begin
+    probe_select = '0;
+    for (int k = 0; k < 16; k++) begin
+      if (state == MATCH) begin
+        probe_select[k] = (step == 6'(k)) && cand_valid[k];
+      end else if (state == OPEN) begin
+        probe_select[k] = remaining[k] && (rank[k] == step[3:0]) && !step[4];
+      end
+    end
+  end
+
+  assign probe_select_any = |probe_select;
+
+  always_comb begin
+    select_peak = '0;
+    select_logpow = '0;
+    for (int k = 0; k < 16; k++) begin
+      select_peak = select_peak | ({11{probe_select[k]}} & cand_peak_of[k]);
+      select_logpow = select_logpow | ({8{probe_select[k]}} & cand_logpow_of[k]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      probe_live <= 1'b0;
+    end else begin
+      probe_live <= probe_select_any;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    probe_peak <= select_peak;
+    probe_logpow <= select_logpow;
+    probe_index <= step[3:0];
+  end
+
+  // probe against the entries
+  always_comb begin
+    for (int s = 0; s < 16; s++) begin
+      distance[s] = $signed({1'b0, entry_peak[s]}) - $signed({1'b0, probe_peak});
+      near[s] = entry_valid[s] && (distance[s] >= -12'sd2) && (distance[s] <= 12'sd2);
+    end
+  end
+
+  assign near_any = |near;
+  assign match_free = near & ~matched;
+  assign free_slot = ~entry_valid;
+
+  // lowest unmatched entry in the window, lowest free slot
+  always_comb begin
+    match_pick = '0;
+    open_pick = '0;
+    for (int s = 15; s >= 0; s--) begin
+      if (match_free[s]) begin
+        match_pick = 16'(1) << s;
+      end
+      if (free_slot[s]) begin
+        open_pick = 16'(1) << s;
+      end
+    end
+    if (!(probe_live && state == MATCH)) begin
+      match_pick = '0;
+    end
+    if (!(probe_live && state == OPEN && !near_any)) begin
+      open_pick = '0;
+    end
+  end
+
+  // rank by log power, ties to the lower list slot
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      beats[j] = cand_valid[j] &&
+                 ((cand_logpow_of[j] > probe_logpow) ||
+                  ((cand_logpow_of[j] == probe_logpow) && (4'(j) < probe_index)));
+    end
+  end
+
+  always_comb begin
+    beats_count = '0;
+    valid_count = '0;
+    for (int j = 0; j < 16; j++) begin
+      beats_count = beats_count + 5'(beats[j]);
+      valid_count = valid_count + 5'(entry_valid[j]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      matched <= '0;
+      remaining <= '0;
+    end else if (state == IDLE && merge_start) begin
+      matched <= '0;
+      remaining <= '0;
+    end else if (state == MATCH && probe_live) begin
+      matched <= matched | match_pick;
+      if (!near_any) begin
+        remaining[probe_index] <= 1'b1;
+      end
+    end
+  end
+
+  // a probe's count is at most 15, since it never beats itself
+  always_ff @(posedge clk) begin
+    if (state == MATCH && probe_live) begin
+      rank[probe_index] <= beats_count[3:0];
+    end
+  end
+
+  // age step
+  assign age_limit_eff = (age_limit == 8'd0) ? 8'd1 : age_limit;
+
+  always_comb begin
+    for (int s = 0; s < 16; s++) begin
+      age_inc[s] = (entry_age[s] == 8'd255) ? 8'd255 : entry_age[s] + 8'd1;
+      retire[s] = age_inc[s] >= age_limit_eff;
+    end
+  end
+
+  // next entry values
+  always_comb begin
+    for (int s = 0; s < 16; s++) begin
+      entry_write[s] = 1'b0;
+      valid_next[s] = entry_valid[s];
+      peak_next[s] = entry_peak[s];
+      offset_next[s] = entry_offset[s];
+      amp_i_next[s] = entry_amp_i[s];
+      amp_q_next[s] = entry_amp_q[s];
+      age_next[s] = entry_age[s];
+
+      if (load_capture && capture_slot == 4'(s)) begin
+        entry_write[s] = 1'b1;
+        valid_next[s] = sram_rdata[63];
+        peak_next[s] = sram_rdata[62:52];
+        offset_next[s] = sram_rdata[51:48];
+        amp_i_next[s] = sram_rdata[47:32];
+        amp_q_next[s] = sram_rdata[31:16];
+        age_next[s] = sram_rdata[15:8];
+      end
+
+      if (match_pick[s]) begin
+        entry_write[s] = 1'b1;
+        peak_next[s] = probe_peak;
+        age_next[s] = 8'd0;
+      end
+
+      if (state == AGE && entry_valid[s] && !matched[s]) begin
+        entry_write[s] = 1'b1;
+        if (retire[s]) begin
+          valid_next[s] = 1'b0;
+          peak_next[s] = '0;
+          offset_next[s] = '0;
+          amp_i_next[s] = '0;
+          amp_q_next[s] = '0;
+          age_next[s] = '0;
+        end else begin
+          age_next[s] = age_inc[s];
+        end
+      end
+
+      if (open_pick[s]) begin
+        entry_write[s] = 1'b1;
+        valid_next[s] = 1'b1;
+        peak_next[s] = probe_peak;
+        offset_next[s] = '0;
+        amp_i_next[s] = '0;
+        amp_q_next[s] = '0;
+        age_next[s] = '0;
+      end
+
+      if (res_wr && res_slot == 4'(s)) begin
+        entry_write[s] = 1'b1;
+        offset_next[s] = res_offset;
+        amp_i_next[s] = res_amp_i;
+        amp_q_next[s] = res_amp_q;
+      end
+    end
+  end
+
+  // one clock gate per entry
+  for (genvar s = 0; s < 16; s++) begin : gen_entry
+    logic        entry_clk;
+    logic        valid_q;
+    logic [10:0] peak_q;
+    logic [3:0]  offset_q;
+    logic [15:0] amp_i_q;
+    logic [15:0] amp_q_q;
+    logic [7:0]  age_q;
+
+    ric_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (entry_write[s]),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        valid_q <= 1'b0;
+      end else begin
+        valid_q <= valid_next[s];
+      end
+    end
+
+    always_ff @(posedge entry_clk) begin
+      peak_q <= peak_next[s];
+      offset_q <= offset_next[s];
+      amp_i_q <= amp_i_next[s];
+      amp_q_q <= amp_q_next[s];
+      age_q <= age_next[s];
+    end
+
+    assign entry_valid[s] = valid_q;
+    assign entry_peak[s] = peak_q;
+    assign entry_offset[s] = offset_q;
+    assign entry_amp_i[s] = amp_i_q;
+    assign entry_amp_q[s] = amp_q_q;
+    assign entry_age[s] = age_q;
+
+    assign tbl_valid[s] = entry_valid[s];
+    assign tbl_peak[s*11 +: 11] = entry_peak[s];
+    assign tbl_offset[s*4 +: 4] = entry_offset[s];
+    assign tbl_amp_i[s*16 +: 16] = entry_amp_i[s];
+    assign tbl_amp_q[s*16 +: 16] = entry_amp_q[s];
+  end
+
+  // starts arrive only while the table is idle
+  always_ff @(posedge clk) begin
+    if (load_start || merge_start || writeback_start) begin
+      assert (state == IDLE);
+    end
+    if (res_wr) begin
+      assert (state == IDLE);
+    end
+  end
+
+endmodule
