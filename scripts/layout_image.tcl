@@ -1,0 +1,19 @@
+# Picture of a layout from its DEF: openroad -gui scripts/layout_image.tcl, with DEF and IMAGE set
+
+read_lef $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
+read_lef $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+foreach lef [glob $::env(SRAM_DIR)/lef/RM_IHPSG13_1P_{512x64,64x64,512x32}_c2_bm_bist.lef] {
+  read_lef $lef
+}
+read_def $::env(DEF)
+
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Nets/Power" visible [expr {[info exists ::env(SHOW_POWER)] && $::env(SHOW_POWER)}]
+gui::set_display_controls "Nets/Ground" visible [expr {[info exists ::env(SHOW_POWER)] && $::env(SHOW_POWER)}]
+gui::set_display_controls "Misc/Instances/*" visible true
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+save_image -area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($value) / $dbu} }] \
+  -width 1600 $::env(IMAGE)
+exit
