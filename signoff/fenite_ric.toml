@@ -1,0 +1,33 @@
+include = "signoff/fenite_ric.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/fenite_ric.v"
+def = "build/flow/final/fenite_ric.def"
+gds = "build/flow/final/fenite_ric.gds"
+
+# kit SRAMs
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/fenite_ric.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fenite_ric.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops after the floorplan and stitches the chains after global placement"
