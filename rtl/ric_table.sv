@@ -4,7 +4,8 @@
 // its results into the registers, and write-back returns the 16 words to the SRAM.
 // Each probe (a candidate in match, the next candidate by rank in open) is registered first and
 // compared against all 16 entries in the following cycle, so every step sees the entries as left
-// by the step before.
+// by the step before. Every entry has three clock gates (peak and valid, age, fit result), so the
+// registers load from buses shared by all 16 entries and never need a hold path.
 module ric_table (
   input  logic           clk,
   input  logic           rst_n,
@@ -69,13 +70,17 @@ module ric_table (
   logic [15:0] entry_amp_q  [16];
   logic [7:0]  entry_age    [16];
 
-  logic [15:0] entry_write;
-  logic [15:0] valid_next;
-  logic [10:0] peak_next    [16];
-  logic [3:0]  offset_next  [16];
-  logic [15:0] amp_i_next   [16];
-  logic [15:0] amp_q_next   [16];
-  logic [7:0]  age_next     [16];
+  logic [15:0] load_slot;
+  logic [15:0] age_step;
+  logic [15:0] retire_step;
+  logic [15:0] fit_slot;
+  logic [15:0] key_write;
+  logic [15:0] age_write;
+  logic [15:0] fit_write;
+  logic [11:0] key_bus;
+  logic [7:0]  age_bus;
+  logic [35:0] fit_bus;
+  logic [7:0]  age_next [16];
 
   // candidate fields
   logic [10:0] cand_peak_of   [16];
@@ -99,6 +104,8 @@ module ric_table (
 
   // merge bookkeeping
   logic [15:0] matched;
+  logic        rank_clk;
+  logic        rank_shift;
   logic [15:0] remaining;
   logic [3:0]  rank [16];
 
@@ -114,8 +121,7 @@ module ric_table (
   logic [15:0] free_slot;
   logic [15:0] open_pick;
   logic [15:0] retire;
-  logic [7:0]  age_inc [16];
-  logic [7:0]  age_limit_eff;
+  logic [7:0]  age_limit_less;
 
   // SRAM port
   logic        sram_ce;
@@ -361,98 +367,79 @@ module ric_table (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       matched <= '0;
-      remaining <= '0;
     end else if (state == IDLE && merge_start) begin
       matched <= '0;
-      remaining <= '0;
-    end else if (state == MATCH && probe_live) begin
+    end else if (state == MATCH) begin
       matched <= matched | match_pick;
-      if (!near_any) begin
-        remaining[probe_index] <= 1'b1;
-      end
     end
   end
 
-  // a probe's count is at most 15, since it never beats itself
-  always_ff @(posedge clk) begin
-    if (state == MATCH && probe_live) begin
-      rank[probe_index] <= beats_count[3:0];
+  // Each match cycle after the first shifts in the rank and the open flag of one list slot, so
+  // after sixteen shifts slot k sits at index k. A probe never beats itself, so its count fits.
+  assign rank_shift = (state == MATCH) && (step != 6'd0);
+
+  ric_clock_gate u_rank_gate (
+    .clk     (clk),
+    .enable  (rank_shift),
+    .scan_en (scan_en),
+    .gclk    (rank_clk)
+  );
+
+  always_ff @(posedge rank_clk) begin
+    for (int k = 0; k < 15; k++) begin
+      rank[k] <= rank[k+1];
+      remaining[k] <= remaining[k+1];
     end
+    rank[15] <= beats_count[3:0];
+    remaining[15] <= probe_live && !near_any;
   end
 
   // age step
-  assign age_limit_eff = (age_limit == 8'd0) ? 8'd1 : age_limit;
+  // An entry of age 255 retires under every limit, so the new age needs no saturation.
+  assign age_limit_less = (age_limit == 8'd0) ? 8'd0 : age_limit - 8'd1;
 
   always_comb begin
     for (int s = 0; s < 16; s++) begin
-      age_inc[s] = (entry_age[s] == 8'd255) ? 8'd255 : entry_age[s] + 8'd1;
-      retire[s] = age_inc[s] >= age_limit_eff;
+      retire[s] = entry_age[s] >= age_limit_less;
+      age_next[s] = ((state == AGE) && !retire[s]) ? entry_age[s] + 8'd1 : age_bus;
     end
   end
 
-  // next entry values
+  // write buses
+  always_comb begin
+    key_bus = '0;
+    age_bus = '0;
+    fit_bus = '0;
+    if (load_capture) begin
+      key_bus = sram_rdata[63:52];
+      age_bus = sram_rdata[15:8];
+      fit_bus = sram_rdata[51:16];
+    end else if (state == MATCH || state == OPEN) begin
+      key_bus = {1'b1, probe_peak};
+    end else if (res_wr) begin
+      fit_bus = {res_offset, res_amp_i, res_amp_q};
+    end
+  end
+
+  // write enables
   always_comb begin
     for (int s = 0; s < 16; s++) begin
-      entry_write[s] = 1'b0;
-      valid_next[s] = entry_valid[s];
-      peak_next[s] = entry_peak[s];
-      offset_next[s] = entry_offset[s];
-      amp_i_next[s] = entry_amp_i[s];
-      amp_q_next[s] = entry_amp_q[s];
-      age_next[s] = entry_age[s];
-
-      if (load_capture && capture_slot == 4'(s)) begin
-        entry_write[s] = 1'b1;
-        valid_next[s] = sram_rdata[63];
-        peak_next[s] = sram_rdata[62:52];
-        offset_next[s] = sram_rdata[51:48];
-        amp_i_next[s] = sram_rdata[47:32];
-        amp_q_next[s] = sram_rdata[31:16];
-        age_next[s] = sram_rdata[15:8];
-      end
-
-      if (match_pick[s]) begin
-        entry_write[s] = 1'b1;
-        peak_next[s] = probe_peak;
-        age_next[s] = 8'd0;
-      end
-
-      if (state == AGE && entry_valid[s] && !matched[s]) begin
-        entry_write[s] = 1'b1;
-        if (retire[s]) begin
-          valid_next[s] = 1'b0;
-          peak_next[s] = '0;
-          offset_next[s] = '0;
-          amp_i_next[s] = '0;
-          amp_q_next[s] = '0;
-          age_next[s] = '0;
-        end else begin
-          age_next[s] = age_inc[s];
-        end
-      end
-
-      if (open_pick[s]) begin
-        entry_write[s] = 1'b1;
-        valid_next[s] = 1'b1;
-        peak_next[s] = probe_peak;
-        offset_next[s] = '0;
-        amp_i_next[s] = '0;
-        amp_q_next[s] = '0;
-        age_next[s] = '0;
-      end
-
-      if (res_wr && res_slot == 4'(s)) begin
-        entry_write[s] = 1'b1;
-        offset_next[s] = res_offset;
-        amp_i_next[s] = res_amp_i;
-        amp_q_next[s] = res_amp_q;
-      end
+      load_slot[s] = load_capture && (capture_slot == 4'(s));
+      age_step[s] = (state == AGE) && entry_valid[s] && !matched[s];
+      retire_step[s] = age_step[s] && retire[s];
+      fit_slot[s] = res_wr && (res_slot == 4'(s));
     end
   end
 
-  // one clock gate per entry
+  assign key_write = load_slot | match_pick | open_pick | retire_step;
+  assign age_write = load_slot | match_pick | open_pick | age_step;
+  assign fit_write = load_slot | open_pick | retire_step | fit_slot;
+
+  // entries
   for (genvar s = 0; s < 16; s++) begin : gen_entry
-    logic        entry_clk;
+    logic        key_clk;
+    logic        age_clk;
+    logic        fit_clk;
     logic        valid_q;
     logic [10:0] peak_q;
     logic [3:0]  offset_q;
@@ -460,27 +447,47 @@ module ric_table (
     logic [15:0] amp_q_q;
     logic [7:0]  age_q;
 
-    ric_clock_gate u_gate (
+    ric_clock_gate u_key_gate (
       .clk     (clk),
-      .enable  (entry_write[s]),
+      .enable  (key_write[s]),
       .scan_en (scan_en),
-      .gclk    (entry_clk)
+      .gclk    (key_clk)
     );
 
-    always_ff @(posedge entry_clk or negedge rst_n) begin
+    ric_clock_gate u_age_gate (
+      .clk     (clk),
+      .enable  (age_write[s]),
+      .scan_en (scan_en),
+      .gclk    (age_clk)
+    );
+
+    ric_clock_gate u_fit_gate (
+      .clk     (clk),
+      .enable  (fit_write[s]),
+      .scan_en (scan_en),
+      .gclk    (fit_clk)
+    );
+
+    always_ff @(posedge key_clk or negedge rst_n) begin
       if (!rst_n) begin
         valid_q <= 1'b0;
       end else begin
-        valid_q <= valid_next[s];
+        valid_q <= key_bus[11];
       end
     end
 
-    always_ff @(posedge entry_clk) begin
-      peak_q <= peak_next[s];
-      offset_q <= offset_next[s];
-      amp_i_q <= amp_i_next[s];
-      amp_q_q <= amp_q_next[s];
+    always_ff @(posedge key_clk) begin
+      peak_q <= key_bus[10:0];
+    end
+
+    always_ff @(posedge age_clk) begin
       age_q <= age_next[s];
+    end
+
+    always_ff @(posedge fit_clk) begin
+      offset_q <= fit_bus[35:32];
+      amp_i_q <= fit_bus[31:16];
+      amp_q_q <= fit_bus[15:0];
     end
 
     assign entry_valid[s] = valid_q;
