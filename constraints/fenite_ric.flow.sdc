@@ -65,11 +65,16 @@ set_input_delay {*}$pclk_at -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$pclk_at -max 2.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$pclk_at -min 0.0 [get_ports {scan_out[7]}]
 
+# Resets, both domains. The input delay only ties the pins to the clocks; the bound below times them.
+set resets [get_ports {core_rst_n presetn}]
+set_input_delay {*}$core_at 0.0 $resets
+set_input_delay {*}$pclk_at 0.0 -add_delay $resets
+
 # Both resets are asserted asynchronously and released through a synchronizer in each domain, so only
 # the assertion is bounded: within one core period of the pin, to every synchronizer's clear.
-set_max_delay -ignore_clock_latency 8.0 -from [get_ports {core_rst_n presetn}]
+set_max_delay -ignore_clock_latency 8.0 -from $resets
 # The release is sampled by the synchronizers, so the reset pins have no hold relation to either clock.
-set_false_path -hold -from [get_ports {core_rst_n presetn}]
+set_false_path -hold -from $resets
 
 # core_clk and pclk are asynchronous. Every crossing goes through a toggle handshake with a two-stage
 # synchronizer, so its delay is bounded by one core period to keep the handshake's latency and skew small.

@@ -54,11 +54,19 @@ set_input_delay {*}$core_at -min 0.0 $test_in
 set_input_delay {*}$pclk_at -max 10.0 -add_delay $test_in
 set_input_delay {*}$pclk_at -min 0.0 -add_delay $test_in
 
-# The resets are held inactive while shifting and are asserted asynchronously, so only their spread is
-# bounded: within one functional core period of the pin, to every clear.
-set_max_delay -ignore_clock_latency 8.0 -from [get_ports {core_rst_n presetn}]
+# Resets, both domains
+set resets [get_ports {core_rst_n presetn}]
+set_input_delay {*}$core_at -max 10.0 $resets
+set_input_delay {*}$core_at -min 0.0 $resets
+set_input_delay {*}$pclk_at -max 10.0 -add_delay $resets
+set_input_delay {*}$pclk_at -min 0.0 -add_delay $resets
+
+# The resets are held inactive while shifting, and test_mode hands them to every clear and to the
+# handshake flags that the synchronizers sample. They are bounded to half the shift period, which
+# leaves 10 ns after the tester's 10 ns for the spread across the block.
+set_max_delay -ignore_clock_latency 20.0 -from $resets
 # A reset is never released within a shift cycle, so the pins have no hold relation to either clock.
-set_false_path -hold -from [get_ports {core_rst_n presetn}]
+set_false_path -hold -from $resets
 
 # core_clk and pclk stay asynchronous in shift, and the chains never cross between them. Functional
 # crossings keep the functional bound of one core period, so both modes judge the same handshake wiring.
