@@ -19,7 +19,7 @@ FLOORPLAN_FILES = flow/config.mk flow/outline.tcl flow/floorplan.tcl flow/scan_s
   flow/fastroute.tcl flow/pdn.tcl $(FLOW_SDC)
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  WORK_HOME=$(abspath $(WORK)) NUM_CORES=$(THREADS) $(ORFS_TOOL_VARS)
+  WORK_HOME=$(abspath $(WORK)) NUM_CORES=$(THREADS) $(ORFS_TOOL_VARS) $(ORFS_ARGS)
 
 # The layout's DEF for the open tools, from the flow's database
 define write_def
@@ -59,7 +59,7 @@ $(RESULTS)/2_floorplan.def: $(RESULTS)/2_floorplan.odb
 	$(call write_def,2_floorplan)
 
 # Global placement, scan stitching, repair and detailed placement
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/place_repair.tcl
 	rm -f $(RESULTS)/[3-6]_*
 	$(ORFS) do-place
 

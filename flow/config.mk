@@ -53,6 +53,7 @@ export PLACE_DENSITY = 0.70
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 
 # Clock tree. The cells' fanout limit of 8 binds the tree too.
 export CTS_CLUSTER_SIZE = 8

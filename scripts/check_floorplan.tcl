@@ -245,25 +245,30 @@ proc clock_port {net} {
   }
   return ""
 }
-# The next flop of a chain behind a net, or scan_out, through the buffers that repair put in
+# The next flop of a chain behind a net, or scan_out, through the buffers and inverter pairs of repair;
+# with the number of inversions on the way
 proc next_in_chain {net port} {
-  set nets [list $net]
-  for {set index 0} {$index < [llength $nets] && $index < 1000} {incr index} {
-    set net [lindex $nets $index]
+  set queue [list [list $net 0]]
+  for {set index 0} {$index < [llength $queue] && $index < 1000} {incr index} {
+    lassign [lindex $queue $index] net inversions
     foreach bterm [$net getBTerms] {
-      if {[$bterm getName] eq $port} { return scan_out }
+      if {[$bterm getName] eq $port} { return [list scan_out $inversions] }
     }
     foreach load [loads_of $net] {
       set inst [$load getInst]
-      if {[[$load getMTerm] getName] eq "SCD"} { return $inst }
-      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} { lappend nets [[$inst findITerm X] getNet] }
+      set master [[$inst getMaster] getName]
+      if {[[$load getMTerm] getName] eq "SCD"} { return [list $inst $inversions] }
+      if {[string match sg13g2_buf_* $master]} { lappend queue [list [[$inst findITerm X] getNet] $inversions] }
+      if {[string match sg13g2_inv_* $master]} { lappend queue [list [[$inst findITerm Y] getNet] [expr {$inversions + 1}]] }
     }
   }
   return ""
 }
 set scan_cell [dict get $settings SCAN_CELL]
 set chains [dict get $settings SCAN_CHAINS]
-set scan_flops [llength [lmap cell $cells { expr {[[$cell getMaster] getName] eq $scan_cell ? $cell : [continue]} }]]
+# Repair may size the scan flops, so any drive of the scan cell counts
+set scan_family [regsub {_\d+$} $scan_cell _*]
+set scan_flops [llength [lmap cell $cells { expr {[string match $scan_family [[$cell getMaster] getName]] ? $cell : [continue]} }]]
 set stitched 0
 set lengths {}
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -272,8 +277,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set flops {}
   set end ""
   set domains {}
+  set inverted 0
   while {$net ne "NULL" && [llength $flops] <= $scan_flops} {
-    set next [next_in_chain $net "scan_out\[$chain\]"]
+    lassign [next_in_chain $net "scan_out\[$chain\]"] next inversions
+    if {$next ne "" && $inversions % 2} { incr inverted }
     if {$next eq "scan_out"} {
       set end scan_out
       break
@@ -288,7 +295,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set last [lindex $flops end]
   set domain [dict keys $domains]
   set want [expr {$chain == $chains - 1 ? "pclk" : "core_clk"}]
-  verdict [expr {$end eq "scan_out" && [llength $flops] && $domain eq $want}] "scan chain $chain: [llength $flops] flops from scan_in\[$chain\] to [expr {$end eq "" ? "nowhere" : "scan_out\[$chain\]"}], clocked by [join $domain ,] ($want)"
+  verdict [expr {$end eq "scan_out" && [llength $flops] && $domain eq $want && !$inverted}] "scan chain $chain: [llength $flops] flops from scan_in\[$chain\] to [expr {$end eq "" ? "nowhere" : "scan_out\[$chain\]"}], clocked by [join $domain ,] ($want), $inverted inverted links"
   if {$last ne ""} {
     verdict [expr {![string match -nocase *sync* [$last getName]]}] "scan chain $chain does not end on a synchronizer stage ([$last getName])"
   }
