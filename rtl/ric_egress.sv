@@ -78,7 +78,14 @@ module ric_egress (
   // output register
   logic [34:0] head;
 
-  assign head = entry[read_ptr];
+  always_comb begin
+    head = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (read_ptr == 4'(i)) begin
+        head = entry[i];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (pop) begin

@@ -151,15 +151,11 @@ module ric_lane (
   end
 
   // edge 2: partial products, tap split into a signed high and an unsigned low byte
-  logic signed [15:0] k_i;
-  logic signed [15:0] k_q;
   logic signed [7:0]  k_i_high;
   logic signed [8:0]  k_i_low;
   logic signed [7:0]  k_q_high;
   logic signed [8:0]  k_q_low;
 
-  assign k_i = kernel_word[31:16];
-  assign k_q = kernel_word[15:0];
   assign k_i_high = kernel_word[31:24];
   assign k_i_low = {1'b0, kernel_word[23:16]};
   assign k_q_high = kernel_word[15:8];
@@ -199,12 +195,28 @@ module ric_lane (
     offset_4   <= offset_3;
   end
 
-  // squarers, fit only
+  // squarers, fit only: k^2 = H^2 * 2^16 + 2 * H * L * 2^8 + L^2 with the same byte split
+  logic [14:0]        square_hh_i;
+  logic signed [15:0] square_hl_i;
+  logic [15:0]        square_ll_i;
+  logic [14:0]        square_hh_q;
+  logic signed [15:0] square_hl_q;
+  logic [15:0]        square_ll_q;
+
+  assign square_hh_i = k_i_high * k_i_high;
+  assign square_hl_i = k_i_high * k_i_low;
+  assign square_ll_i = kernel_word[23:16] * kernel_word[23:16];
+  assign square_hh_q = k_q_high * k_q_high;
+  assign square_hl_q = k_q_high * k_q_low;
+  assign square_ll_q = kernel_word[7:0] * kernel_word[7:0];
+
   logic               gclk_square_4;
-  logic signed [23:0] sq_i_high_4;
-  logic signed [23:0] sq_i_low_4;
-  logic signed [23:0] sq_q_high_4;
-  logic signed [23:0] sq_q_low_4;
+  logic [14:0]        hh_i_4;
+  logic signed [15:0] hl_i_4;
+  logic [15:0]        ll_i_4;
+  logic [14:0]        hh_q_4;
+  logic signed [15:0] hl_q_4;
+  logic [15:0]        ll_q_4;
 
   ric_clock_gate u_gate_square_4 (
     .clk     (clk),
@@ -214,10 +226,12 @@ module ric_lane (
   );
 
   always_ff @(posedge gclk_square_4) begin
-    sq_i_high_4 <= k_i * k_i_high;
-    sq_i_low_4  <= k_i * k_i_low;
-    sq_q_high_4 <= k_q * k_q_high;
-    sq_q_low_4  <= k_q * k_q_low;
+    hh_i_4 <= square_hh_i;
+    hl_i_4 <= square_hl_i;
+    ll_i_4 <= square_ll_i;
+    hh_q_4 <= square_hh_q;
+    hl_q_4 <= square_hl_q;
+    ll_q_4 <= square_ll_q;
   end
 
   // edge 3: complex combine
@@ -258,8 +272,8 @@ module ric_lane (
   logic               gclk_square_5;
   logic [31:0]        term_e_5;
 
-  assign square_i = {sq_i_high_4[23], sq_i_high_4, 8'd0} + {{9{sq_i_low_4[23]}}, sq_i_low_4};
-  assign square_q = {sq_q_high_4[23], sq_q_high_4, 8'd0} + {{9{sq_q_low_4[23]}}, sq_q_low_4};
+  assign square_i = {2'd0, hh_i_4, 16'd0} + {{8{hl_i_4[15]}}, hl_i_4, 9'd0} + {17'd0, ll_i_4};
+  assign square_q = {2'd0, hh_q_4, 16'd0} + {{8{hl_q_4[15]}}, hl_q_4, 9'd0} + {17'd0, ll_q_4};
 
   ric_clock_gate u_gate_square_5 (
     .clk     (clk),
