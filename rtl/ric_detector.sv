@@ -1,5 +1,5 @@
 // Tone power, candidacy and the two candidate lists, one for each half of the tone buffer.
-// Power is formed over two stages, then each tone is compared with the threshold and its left
+// Power is formed over three stages, then each tone is compared with the threshold and its left
 // neighbour, which also settles whether the previous tone is a candidate. The list stage applies
 // the per-tone steps for one tone a cycle. The final step after tone 2,047 takes its own cycle,
 // because tone 2,047 can be inserted one cycle after tone 2,045.
@@ -50,43 +50,42 @@ module ric_detector (
     return {lead, fraction};
   endfunction
 
-  // squarer partial products, x = high * 256 + low
-  logic signed [6:0]  i_high;
-  logic signed [6:0]  q_high;
-  logic signed [8:0]  i_low;
-  logic signed [8:0]  q_low;
-  logic [12:0]        i_high_square;
-  logic [12:0]        q_high_square;
-  logic signed [15:0] i_cross;
-  logic signed [15:0] q_cross;
-  logic [15:0]        i_low_square;
-  logic [15:0]        q_low_square;
+  // squarer partial products
+  // With m = x[13:0] and s = x[14], x = m - s * 2^14, so x^2 = m^2 + s * 2^15 * (2^13 - m). The
+  // products stay unsigned and small, and the sign becomes one more term of the sum.
+  logic [11:0] i_high_square;
+  logic [11:0] q_high_square;
+  logic [13:0] i_cross;
+  logic [13:0] q_cross;
+  logic [15:0] i_low_square;
+  logic [15:0] q_low_square;
+  logic [14:0] i_fold;
+  logic [14:0] q_fold;
 
-  assign i_high        = det_i[14:8];
-  assign q_high        = det_q[14:8];
-  assign i_low         = {1'b0, det_i[7:0]};
-  assign q_low         = {1'b0, det_q[7:0]};
-  // 13 bits hold (-64)^2 = 4,096 once read as unsigned
-  assign i_high_square = 13'(i_high) * 13'(i_high);
-  assign q_high_square = 13'(q_high) * 13'(q_high);
-  assign i_cross       = 16'(i_high) * 16'(i_low);
-  assign q_cross       = 16'(q_high) * 16'(q_low);
+  assign i_high_square = 12'(det_i[13:8]) * 12'(det_i[13:8]);
+  assign q_high_square = 12'(det_q[13:8]) * 12'(det_q[13:8]);
+  assign i_cross       = 14'(det_i[13:8]) * 14'(det_i[7:0]);
+  assign q_cross       = 14'(det_q[13:8]) * 14'(det_q[7:0]);
   assign i_low_square  = 16'(det_i[7:0]) * 16'(det_i[7:0]);
   assign q_low_square  = 16'(det_q[7:0]) * 16'(det_q[7:0]);
+  assign i_fold        = det_i[14] ? 15'd8192 - {1'b0, det_i[13:0]} : 15'd0;
+  assign q_fold        = det_q[14] ? 15'd8192 - {1'b0, det_q[13:0]} : 15'd0;
 
-  logic               sq_valid;
-  logic [12:0]        sq_i_high;
-  logic [12:0]        sq_q_high;
-  logic signed [15:0] sq_i_cross;
-  logic signed [15:0] sq_q_cross;
-  logic [15:0]        sq_i_low;
-  logic [15:0]        sq_q_low;
-  logic [10:0]        sq_tone;
-  logic               sq_data;
-  logic               sq_half;
-  logic [1:0]         sq_line;
-  logic               sq_first;
-  logic               sq_last;
+  logic        sq_valid;
+  logic [11:0] sq_i_high;
+  logic [11:0] sq_q_high;
+  logic [13:0] sq_i_cross;
+  logic [13:0] sq_q_cross;
+  logic [15:0] sq_i_low;
+  logic [15:0] sq_q_low;
+  logic [14:0] sq_i_fold;
+  logic [14:0] sq_q_fold;
+  logic [10:0] sq_tone;
+  logic        sq_data;
+  logic        sq_half;
+  logic [1:0]  sq_line;
+  logic        sq_first;
+  logic        sq_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -103,6 +102,8 @@ module ric_detector (
     sq_q_cross <= q_cross;
     sq_i_low   <= i_low_square;
     sq_q_low   <= q_low_square;
+    sq_i_fold  <= i_fold;
+    sq_q_fold  <= q_fold;
     sq_tone    <= det_tone;
     sq_data    <= (det_class == 2'd0);
     sq_half    <= det_half;
@@ -111,23 +112,69 @@ module ric_detector (
     sq_last    <= det_last;
   end
 
-  // power
-  logic [29:0] i_square;
-  logic [29:0] q_square;
+  // squares, sums taken modulo 2^29
+  logic [28:0] i_square;
+  logic [28:0] q_square;
 
   assign i_square = ({17'd0, sq_i_high} << 16)
-                  + ({{14{sq_i_cross[15]}}, sq_i_cross} << 9)
-                  + {14'd0, sq_i_low};
+                  + ({15'd0, sq_i_cross} << 9)
+                  + {13'd0, sq_i_low}
+                  + ({{14{sq_i_fold[14]}}, sq_i_fold} << 15);
   assign q_square = ({17'd0, sq_q_high} << 16)
-                  + ({{14{sq_q_cross[15]}}, sq_q_cross} << 9)
-                  + {14'd0, sq_q_low};
+                  + ({15'd0, sq_q_cross} << 9)
+                  + {13'd0, sq_q_low}
+                  + ({{14{sq_q_fold[14]}}, sq_q_fold} << 15);
 
+  logic        sm_valid;
+  logic [28:0] sm_i_square;
+  logic [28:0] sm_q_square;
+  logic [10:0] sm_tone;
+  logic        sm_data;
+  logic        sm_half;
+  logic [1:0]  sm_line;
+  logic        sm_first;
+  logic        sm_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sm_valid <= 1'b0;
+    end else begin
+      sm_valid <= sq_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sm_i_square <= i_square;
+    sm_q_square <= q_square;
+    sm_tone     <= sq_tone;
+    sm_data     <= sq_data;
+    sm_half     <= sq_half;
+    sm_line     <= sq_line;
+    sm_first    <= sq_first;
+    sm_last     <= sq_last;
+  end
+
+  // threshold of the line, taken two cycles after det_first
+  logic [29:0] thresh_hold;
+  logic        thresh_clock;
+
+  ric_clock_gate u_gate_thresh (
+    .clk     (clk),
+    .enable  (sm_valid & sm_first),
+    .scan_en (scan_en),
+    .gclk    (thresh_clock)
+  );
+
+  always_ff @(posedge thresh_clock) begin
+    thresh_hold <= thresh[30*sm_line +: 30];
+  end
+
+  // power
   logic        pw_valid;
   logic [29:0] pw_power;
   logic [10:0] pw_tone;
   logic        pw_data;
   logic        pw_half;
-  logic [1:0]  pw_line;
   logic        pw_first;
   logic        pw_last;
 
@@ -135,25 +182,20 @@ module ric_detector (
     if (!rst_n) begin
       pw_valid <= 1'b0;
     end else begin
-      pw_valid <= sq_valid;
+      pw_valid <= sm_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    pw_power <= i_square + q_square;
-    pw_tone  <= sq_tone;
-    pw_data  <= sq_data;
-    pw_half  <= sq_half;
-    pw_line  <= sq_line;
-    pw_first <= sq_first;
-    pw_last  <= sq_last;
+    pw_power <= {1'b0, sm_i_square} + {1'b0, sm_q_square};
+    pw_tone  <= sm_tone;
+    pw_data  <= sm_data;
+    pw_half  <= sm_half;
+    pw_first <= sm_first;
+    pw_last  <= sm_last;
   end
 
   // candidacy
-  // The threshold of the line is taken with the first tone two cycles after det_first and held
-  // for the rest of the line-symbol.
-  logic [29:0] thresh_hold;
-  logic [29:0] thresh_now;
   logic        above;
   logic        rises;
   logic        left_ok;
@@ -170,8 +212,7 @@ module ric_detector (
   logic [7:0]  prev_logpow;
   logic [4:0]  prev_gap;
 
-  assign thresh_now  = pw_first ? thresh[30*pw_line +: 30] : thresh_hold;
-  assign above       = (pw_power >= thresh_now);
+  assign above       = (pw_power >= thresh_hold);
   assign rises       = (pw_power > prev_power);
   assign left_ok     = pw_first | prev_data | rises;
   assign tone_ok     = ~pw_data & above & left_ok;
@@ -184,7 +225,6 @@ module ric_detector (
   assign gap_after  = pw_data ? 5'd0 : ((&gap_before) ? gap_before : gap_before + 5'd1);
 
   logic prev_clock;
-  logic thresh_clock;
 
   ric_clock_gate u_gate_prev (
     .clk     (clk),
@@ -201,21 +241,9 @@ module ric_detector (
     prev_gap    <= gap_after;
   end
 
-  ric_clock_gate u_gate_thresh (
-    .clk     (clk),
-    .enable  (pw_valid & pw_first),
-    .scan_en (scan_en),
-    .gclk    (thresh_clock)
-  );
-
-  always_ff @(posedge thresh_clock) begin
-    thresh_hold <= thresh_now;
-  end
-
   // list stage inputs
   // Tone u inserts tone u-1, confirmed with a data tone in u-17 to u. Tone 2,047 is inserted in
-  // the final step, confirmed with a data tone in 2,031 to 2,047. Tones 2,046 and 2,047 are never
-  // both candidates, so one set of insertion registers serves both.
+  // the final step, confirmed with a data tone in 2,031 to 2,047.
   logic        ev_valid;
   logic [10:0] ev_tone;
   logic        ev_data;
@@ -223,9 +251,11 @@ module ric_detector (
   logic        ev_first;
   logic        ev_last;
   logic        ev_insert;
-  logic        ev_insert_final;
   logic [7:0]  ev_logpow;
   logic        ev_confirm;
+  logic        ev_insert_final;
+  logic [7:0]  ev_logpow_final;
+  logic        ev_confirm_final;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -236,15 +266,17 @@ module ric_detector (
   end
 
   always_ff @(posedge clk) begin
-    ev_tone         <= pw_tone;
-    ev_data         <= pw_data;
-    ev_half         <= pw_half;
-    ev_first        <= pw_first;
-    ev_last         <= pw_last;
-    ev_insert       <= cand_prev;
-    ev_insert_final <= cand_last;
-    ev_logpow       <= cand_last ? tone_logpow : prev_logpow;
-    ev_confirm      <= pw_data | (gap_before <= (cand_last ? 5'd15 : 5'd16));
+    ev_tone          <= pw_tone;
+    ev_data          <= pw_data;
+    ev_half          <= pw_half;
+    ev_first         <= pw_first;
+    ev_last          <= pw_last;
+    ev_insert        <= cand_prev;
+    ev_logpow        <= prev_logpow;
+    ev_confirm       <= pw_data | (gap_before <= 5'd16);
+    ev_insert_final  <= cand_last;
+    ev_logpow_final  <= tone_logpow;
+    ev_confirm_final <= pw_data | (gap_before <= 5'd15);
   end
 
   // final step one cycle after tone 2,047
@@ -265,8 +297,8 @@ module ric_detector (
   always_ff @(posedge clk) begin
     final_half    <= ev_half;
     final_insert  <= ev_insert_final;
-    final_logpow  <= ev_logpow;
-    final_confirm <= ev_confirm;
+    final_logpow  <= ev_logpow_final;
+    final_confirm <= ev_confirm_final;
   end
 
   // candidate lists
@@ -296,8 +328,10 @@ module ric_detector (
   logic [SLOTS-1:0] new_confirmed;
   logic [11:0]      expiry_tone;
   logic [SLOTS-1:0] next_expired;
-  logic [SLOTS-1:0] weaker_than_new;
-  logic [SLOTS-1:0] stronger_than_new;
+  logic [SLOTS-1:0] next_below;
+  logic [SLOTS-1:0] next_above;
+  logic [SLOTS-1:0] below_new;
+  logic [SLOTS-1:0] above_new;
   logic [PAIRS-1:0] next_order;
   logic [SLOTS-1:0] next_weakest;
   logic [7:0]       next_weakest_logpow;
@@ -334,11 +368,8 @@ module ric_detector (
   assign full = &step_valid;
 
   always_comb begin
-    logic seen;
-    seen = 1'b0;
     for (int k = 0; k < SLOTS; k++) begin
-      first_free[k] = ~step_valid[k] & ~seen;
-      seen          = seen | ~step_valid[k];
+      first_free[k] = ~step_valid[k] & (&(step_valid | ~SLOTS'((1 << k) - 1)));
     end
   end
 
@@ -443,18 +474,30 @@ module ric_detector (
     end
   end
 
-  // strength order, bit (i, j) set when slot i is weaker than slot j
+  // strength against the next insertion, one cycle ahead
+  // The compare runs in the cycle before the insertion, so no insertion into the active list falls
+  // in between. The final insertion gets stale order bits, which no later insertion reads.
+
   always_comb begin
     for (int j = 0; j < SLOTS; j++) begin
-      weaker_than_new[j]   = (logpow[active_half][j] < insert_logpow);
-      stronger_than_new[j] = (logpow[active_half][j] > insert_logpow);
+      next_below[j] = (logpow[active_half][j] < prev_logpow);
+      next_above[j] = (logpow[active_half][j] > prev_logpow);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    below_new <= next_below;
+    above_new <= next_above;
+  end
+
+  // strength order, bit (i, j) set when slot i is weaker than slot j
+  always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
       for (int j = i + 1; j < SLOTS; j++) begin
         if (write_slot[i]) begin
-          next_order[pair_index(i, j)] = stronger_than_new[j];
+          next_order[pair_index(i, j)] = above_new[j];
         end else if (write_slot[j]) begin
-          next_order[pair_index(i, j)] = weaker_than_new[i];
+          next_order[pair_index(i, j)] = below_new[i];
         end else begin
           next_order[pair_index(i, j)] = order[pair_index(i, j)];
         end
