@@ -211,7 +211,7 @@ with slot 0 in the low bits. ``LANES`` is N.
      output [1:0] det_class, output det_half, output [1:0] det_line,
      output det_first, output det_last, output det_abort);
 
-   module ric_detector (input clk, input rst_n, input [4*30-1:0] thresh,
+   module ric_detector (input clk, input rst_n, input scan_en, input [4*30-1:0] thresh,
      input det_valid, input [10:0] det_tone, input [14:0] det_i, input [14:0] det_q,
      input [1:0] det_class, input det_half, input [1:0] det_line,
      input det_first, input det_last, input det_abort,
