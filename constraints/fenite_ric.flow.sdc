@@ -46,20 +46,21 @@ set_input_delay {*}$pclk_at -min 0.0 $apb_in
 set_output_delay {*}$pclk_at -max 10.0 $apb_out
 set_output_delay {*}$pclk_at -min 0.0 $apb_out
 
-# Test controls, both domains
-# scan_en and test_mode carry no case analysis here, so the layout times the shift paths for hold, and
-# builds a buffer tree for both controls that fits within the functional core period.
+# Test controls
+# scan_en and test_mode carry no case analysis here, so the layout times the shift paths for hold and
+# builds a buffer tree for both controls. They are timed against pclk: their paths to the APB outputs
+# are then ordinary pclk paths, and those into the core domain take the crossing bound.
 set test_in [get_ports {scan_en test_mode}]
-set_input_delay {*}$core_at -max 2.0 $test_in
-set_input_delay {*}$core_at -min 0.0 $test_in
-set_input_delay {*}$pclk_at -max 2.0 -add_delay $test_in
-set_input_delay {*}$pclk_at -min 0.0 -add_delay $test_in
+set_input_delay {*}$pclk_at -max 2.0 $test_in
+set_input_delay {*}$pclk_at -min 0.0 $test_in
 
-# Scan ports
-set_input_delay {*}$core_at -max 2.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay {*}$core_at -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay {*}$core_at -max 2.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay {*}$core_at -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+# Scan ports, at the functional mode's budget
+set scan_core_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set scan_core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_at -max 2.0 $scan_core_in
+set_input_delay {*}$core_at -min 0.0 $scan_core_in
+set_output_delay {*}$core_at -max 2.0 $scan_core_out
+set_output_delay {*}$core_at -min 0.0 $scan_core_out
 set_input_delay {*}$pclk_at -max 2.0 [get_ports {scan_in[7]}]
 set_input_delay {*}$pclk_at -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$pclk_at -max 2.0 [get_ports {scan_out[7]}]
@@ -75,6 +76,9 @@ set_input_delay {*}$pclk_at 0.0 -add_delay $resets
 set_max_delay -ignore_clock_latency 8.0 -from $resets
 # The release is sampled by the synchronizers, so the reset pins have no hold relation to either clock.
 set_false_path -hold -from $resets
+# With test_mode free, the reset bypass also reaches apb_pready, a path that only shift mode uses. It
+# takes the shift bound less that mode's 10 ns input budget, since its 10 ns output budget counts here.
+set_max_delay -ignore_clock_latency 20.0 -from $resets -to [all_outputs]
 
 # core_clk and pclk are asynchronous. Every crossing goes through a toggle handshake with a two-stage
 # synchronizer, so its delay is bounded by one core period to keep the handshake's latency and skew small.

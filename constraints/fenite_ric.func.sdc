@@ -51,11 +51,13 @@ set_input_delay {*}$pclk_at -min 0.0 $apb_in
 set_output_delay {*}$pclk_at -max 10.0 $apb_out
 set_output_delay {*}$pclk_at -min 0.0 $apb_out
 
-# Scan ports, idle in this mode
-set_input_delay {*}$core_at -max 2.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay {*}$core_at -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay {*}$core_at -max 2.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay {*}$core_at -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+# Scan ports. Nothing reads them while scan_en is 0, so a short budget keeps their paths timed.
+set scan_core_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set scan_core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_at -max 2.0 $scan_core_in
+set_input_delay {*}$core_at -min 0.0 $scan_core_in
+set_output_delay {*}$core_at -max 2.0 $scan_core_out
+set_output_delay {*}$core_at -min 0.0 $scan_core_out
 set_input_delay {*}$pclk_at -max 2.0 [get_ports {scan_in[7]}]
 set_input_delay {*}$pclk_at -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$pclk_at -max 2.0 [get_ports {scan_out[7]}]

@@ -61,10 +61,11 @@ set_input_delay {*}$core_at -min 0.0 $resets
 set_input_delay {*}$pclk_at -max 10.0 -add_delay $resets
 set_input_delay {*}$pclk_at -min 0.0 -add_delay $resets
 
-# The resets are held inactive while shifting, and test_mode hands them to every clear and to the
-# handshake flags that the synchronizers sample. They are bounded to half the shift period, which
-# leaves 10 ns after the tester's 10 ns for the spread across the block.
-set_max_delay -ignore_clock_latency 20.0 -from $resets
+# The resets are held inactive while shifting, and test_mode hands them to every clear, to the
+# handshake flags that the synchronizers sample and to apb_pready. They are bounded within the 40 ns
+# shift period to 30 ns, which leaves 10 ns for the spread between the tester's 10 ns at the input and
+# its 10 ns at an output.
+set_max_delay -ignore_clock_latency 30.0 -from $resets
 # A reset is never released within a shift cycle, so the pins have no hold relation to either clock.
 set_false_path -hold -from $resets
 
