@@ -30,8 +30,8 @@ endef
 .PHONY: synth floorplan place cts route final ci check-floorplan test-check-floorplan test-placed-checks clean
 
 synth: $(NETLIST) $(SYNTH_DIR)/cells_by_unit.txt
-floorplan: $(RESULTS)/2_floorplan.def
-place: $(RESULTS)/3_place.def $(REPORTS)/placed_timing.txt
+floorplan: $(SYNTH_DIR)/cells_by_unit.txt $(RESULTS)/2_floorplan.def
+place: $(SYNTH_DIR)/cells_by_unit.txt $(RESULTS)/3_place.def $(REPORTS)/placed_timing.txt
 cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.odb
