@@ -80,7 +80,7 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb
 	$(ORFS) do-cts
 
 $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
-	$(ORFS) do-grt do-route
+	$(ORFS) do-route
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 	$(ORFS) do-finish
