@@ -28,16 +28,19 @@ module ric_apb_regs (
 
   localparam logic [31:0] ID_VALUE = 32'h5249_4301;
 
-  // access start
-  // An access phase that was never answered also starts a transfer. This only happens when the
-  // setup phase fell in the last cycle of the reset synchronizer, and costs one wait state.
+  // access start and end
+  // An access is answered when it starts and written when it ends. A setup phase in the last
+  // cycle of the reset synchronizer is thus still answered at once, and its write lands after
+  // the registers have left reset. An access phase that was never answered starts late.
   logic kernel_active;
   logic start;
   logic start_write;
+  logic end_write;
   logic [9:0] word;
 
   assign start = apb_psel & ~kernel_active & ~(apb_penable & apb_pready);
   assign start_write = start & apb_pwrite;
+  assign end_write = apb_psel & apb_penable & apb_pready & apb_pwrite;
   assign word = apb_paddr[11:2];
 
   // address decode
@@ -76,12 +79,12 @@ module ric_apb_regs (
   logic wr_kernel_addr;
   logic wr_config;
 
-  assign wr_ctrl = start_write & sel_ctrl;
-  assign wr_age_limit = start_write & sel_age_limit;
-  assign wr_irq_status = start_write & sel_irq_status;
-  assign wr_irq_enable = start_write & sel_irq_enable;
-  assign wr_thresh = {4{start_write}} & sel_thresh;
-  assign wr_kernel_addr = start_write & sel_kernel_addr;
+  assign wr_ctrl = end_write & sel_ctrl;
+  assign wr_age_limit = end_write & sel_age_limit;
+  assign wr_irq_status = end_write & sel_irq_status;
+  assign wr_irq_enable = end_write & sel_irq_enable;
+  assign wr_thresh = {4{end_write}} & sel_thresh;
+  assign wr_kernel_addr = end_write & sel_kernel_addr;
   assign wr_config = wr_ctrl | wr_age_limit | (|wr_thresh);
 
   // configuration bank
@@ -318,19 +321,17 @@ module ric_apb_regs (
   end
 
   // APB answer
-  always_ff @(posedge pclk or negedge prst_n) begin
-    if (!prst_n) begin
-      apb_pready <= 1'b0;
-      apb_pslverr <= 1'b0;
-      apb_prdata <= 32'd0;
-    end else begin
-      apb_pready <= (start & ~(kernel_start & ~core_down)) | kernel_reply | kernel_drop;
-      apb_pslverr <= (start & ~mapped) | kernel_refuse | kernel_drop | (kernel_reply & req_err);
-      if (start) begin
-        apb_prdata <= apb_pwrite ? 32'd0 : read_value;
-      end
-    end
+  // The answer registers have no reset, so that they can take the setup phase sampled at the
+  // edge that ends reset. apb_pready is held low while the block is in reset.
+  logic answer_ready;
+
+  always_ff @(posedge pclk) begin
+    answer_ready <= (start & ~(kernel_start & ~core_down)) | kernel_reply | kernel_drop;
+    apb_pslverr <= (start & ~mapped) | kernel_refuse | kernel_drop | (kernel_reply & req_err);
+    apb_prdata <= (start & ~apb_pwrite) ? read_value : 32'd0;
   end
+
+  assign apb_pready = answer_ready & prst_n;
 
   // the master holds a waiting kernel write on the bus
   assert property (@(posedge pclk) disable iff (prst_n !== 1'b1)
