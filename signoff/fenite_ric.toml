@@ -3,9 +3,9 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/synth/fenite_ric.v"
-def = "build/flow/final/fenite_ric.def"
-gds = "build/flow/final/fenite_ric.gds"
+synth = "build/flow/synth/fenite_ric.v"
+def = "build/flow/results/ihp-sg13g2/fenite_ric/base/6_final.def"
+gds = "build/flow/results/ihp-sg13g2/fenite_ric/base/6_final.gds"
 
 # kit SRAMs
 [[macro]]
@@ -16,6 +16,13 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+# scan ports in the functional mode, where scan_en holds them idle
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
 
 # modes
 [[mode]]
