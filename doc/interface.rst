@@ -125,7 +125,9 @@ copy, which takes about 15 ``pclk`` cycles. It completes with ``apb_pslverr`` in
 nothing, when:
 
 - the core's active ENABLE is set, or a line-symbol in the tone buffer was started with ENABLE set,
-- ``core_rst_n`` is asserted when the write starts or while it waits.
+- ``core_rst_n`` is asserted when the write starts or while it waits, or was released less than
+  about five ``pclk`` cycles before the write starts (the pclk side sees the core reset through the
+  core's reset synchronizer and two ``pclk`` stages).
 
 KERNEL_ADDR advances after each KERNEL_DATA write, with or without an error, wrapping from 511 to 0.
 The kernel is not reset by either reset.
@@ -301,7 +303,7 @@ with slot 0 in the low bits. ``LANES`` is N.
      input kack, input kack_err,
      input stat_valid, input [33:0] stat_payload, output stat_ready, output apb_down);
 
-   module ric_apb_regs (input pclk, input prst_n, APB ports, output irq,
+   module ric_apb_regs (input pclk, input prst_n, input scan_en, APB ports, output irq,
      output req_send, output req_kernel, output [128:0] req_payload,
      input req_busy, input req_done, input req_err,
      input stat_update, input [33:0] stat_data, input core_down);
