@@ -14,6 +14,8 @@ NETLIST = $(SYNTH_DIR)/$(TOP).v
 FLOW_SDC = constraints/$(TOP).flow.sdc
 RESULTS = $(abspath $(WORK))/results/ihp-sg13g2/$(TOP)/base
 REPORTS = $(abspath $(WORK))/reports/ihp-sg13g2/$(TOP)/base
+
+include tests/checks.mk tests/tests.mk
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 FLOORPLAN_FILES = flow/config.mk flow/outline.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/tracks.tcl \
   flow/fastroute.tcl flow/pdn.tcl $(FLOW_SDC)
