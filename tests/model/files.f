@@ -1,0 +1,2 @@
+model/ric_model_pkg.sv
+tests/model/ric_model_test.sv
