@@ -120,7 +120,8 @@ the core in the background. The core uses it from the next line-symbol that star
 once if no line-symbol is in the tone buffer. Reads return the register, never the core's copy.
 
 A kernel is loaded by writing KERNEL_ADDR once and then KERNEL_DATA 512 times, in the order
-{offset, tap}. Each KERNEL_DATA write completes when the core has written the word into every lane's
+{offset, tap}. Word {o, idx} is the leakage of a unit carrier at (o - 8)/16 tone from the peak onto
+tone peak + idx - 16, in Q1.15. Each KERNEL_DATA write completes when the core has written the word into every lane's
 copy, which takes about 15 ``pclk`` cycles. It completes with ``apb_pslverr`` instead, and writes
 nothing, when:
 

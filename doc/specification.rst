@@ -139,7 +139,9 @@ confirmed by then.
 1. Match. For each candidate in list-slot order: if no valid table entry lies within W of its
    peak, the candidate goes on to step 3. Otherwise it is used up here. The lowest-slot entry within
    W that is not yet matched is matched: its peak becomes the candidate's peak and its age becomes 0.
-   If every entry within W is already matched, the candidate is dropped.
+   If every entry within W is already matched, the candidate is dropped. The window is measured
+   against each entry's peak as it stands at that moment, so a peak moved by an earlier match in the
+   same merge counts with its new value.
 2. Age. Every valid entry that was not matched has its age increased by one, saturating at 255. If
    the new age is at least AGE_LIMIT (with 0 read as 1), the entry is cleared to all zeros.
 3. Open. Repeat: take the remaining candidate with the highest log power, ties going to the lowest
@@ -180,8 +182,15 @@ rounds toward zero and SAT16 clamps to -32,768 and 32,767. If e = 0 the amplitud
 takes the winning offset and this amplitude. Peak, valid and age are not changed by the fit.
 
 METRIC approximates 256 * log2(|c|^2 / e). The largest |c|^2 / e is the least squared residual of
-the fit y = a * k over the eight tones, so the winner is the best offset on the 1/16-tone grid to
-within the 1/256 octave resolution of the logarithm.
+the fit y = a * k over the eight tones, so the winner is the best offset on the 1/16-tone grid, up to
+the error of LOG256. LOG256 is a straight line between powers of two, so it can be up to 0.086 octave
+(22 counts) off, and two offsets whose residuals lie that close can be ranked the wrong way. Only
+e's reduction to 16 bits never changes METRIC, because LOG256(e') + 256 * se equals LOG256(e).
+
+The meaning of an offset is set by the kernel that software loads. The intended kernel puts offset o
+at a carrier (o - 8)/16 tone from the peak, so k(o, idx) is the leakage of a unit carrier at
+p + (o - 8)/16 onto tone p + idx - 16, in Q1.15. A carrier lies within half a tone of its detected
+peak, so this covers it.
 
 With Q1.15 taps, c carries a factor 2^15 and e a factor 2^30, so a = c * 2^15 / e is the amplitude
 in tone units. Without the 2^15 the amplitude would store as 0 and nothing would be cancelled.
@@ -311,7 +320,8 @@ Status and interrupt
 --------------------
 
 The core keeps for each line a count of line-symbols completed (8 bits, wrapping), of framing errors
-(8 bits, saturating), of line-symbols whose candidate list overflowed (8 bits, saturating) and the
+(8 bits, saturating), of line-symbols whose candidate list overflowed (8 bits, saturating, counted
+for disabled line-symbols too, since the detector always runs) and the
 active count of the last enabled line-symbol (5 bits). It also keeps, for each line, event flags
 since that line's last snapshot: symbol done, framing error and overflow.
 
