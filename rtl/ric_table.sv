@@ -1,11 +1,9 @@
 // Interferer table: the state SRAM and the 16 table registers of the line in the engine.
-// After reset we walk the 64 state words to zero. Load reads a line's 16 words into the registers,
-// merge refreshes, ages and opens entries from the candidate list one probe a cycle, the fit writes
-// its results into the registers, and write-back returns the 16 words to the SRAM.
-// Each probe (a candidate in match, the next candidate by rank in open) is registered first and
-// compared against all 16 entries in the following cycle, so every step sees the entries as left
-// by the step before. Every entry has three clock gates (peak and valid, age, fit result), so the
-// registers load from buses shared by all 16 entries and never need a hold path.
+// After reset we walk the 64 state words to zero. Load reads a line's words into the registers,
+// merge matches, ages and opens entries one registered probe a cycle, so each step sees the entries
+// as the step before left them, and write-back returns the words during the subtract pass.
+// Every entry has clock gates for peak and valid, for age and for the fit result, so all entries
+// load from shared buses and no register needs a hold path.
 module ric_table (
   input  logic           clk,
   input  logic           rst_n,
