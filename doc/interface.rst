@@ -236,7 +236,7 @@ with slot 0 in the low bits. ``LANES`` is N.
      output [15:0] tbl_valid, output [16*11-1:0] tbl_peak, output [16*4-1:0] tbl_offset,
      output [16*16-1:0] tbl_amp_i, output [16*16-1:0] tbl_amp_q);
 
-   module ric_fit #(parameter int LANES = 2) (input clk, input rst_n,
+   module ric_fit #(parameter int LANES = 2) (input clk, input rst_n, input scan_en,
      input start, input half, input [15:0] tbl_valid, input [16*11-1:0] tbl_peak,
      output done,
      output rd_en, output rd_half, output [10:0] rd_tone, input rd_valid, input [31:0] rd_word,
@@ -276,7 +276,7 @@ with slot 0 in the low bits. ``LANES`` is N.
      output tout_valid, input tout_ready, output [14:0] tout_i, output [14:0] tout_q,
      output [1:0] tout_class, output [1:0] tout_line, output tout_sos);
 
-   module ric_sequencer (input clk, input rst_n,
+   module ric_sequencer (input clk, input rst_n, input scan_en,
      input fill_start, input fill_half, input [1:0] fill_line, input fill_done,
      input fill_abort, input [1:0] abort_line,
      output [1:0] half_free, output ready_enable,
