@@ -128,13 +128,13 @@ module ric_egress (
   assign empty = (used == 4'd0);
 
   // checks
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     push |-> count != 4'(DEPTH) || pop);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     issue_tone |-> issue_ok);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     empty |-> count == 4'd0 && !tout_valid);
 
 endmodule

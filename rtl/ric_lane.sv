@@ -330,29 +330,29 @@ module ric_lane (
   assign take_first = fit_5 & first_5;
   assign take_last = fit_5 & last_5;
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(kw_en && req_en));
 
   // -y must fit 16 bits
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     req_en && req_fit |-> req_a_i != 16'h8000 && req_a_q != 16'h8000);
 
   // an offset's run is eight taps in eight consecutive cycles, first to last
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     take_last |-> !take_first && $past(take_first, 7)
       && !$past(take_first, 1) && !$past(take_first, 2) && !$past(take_first, 3)
       && !$past(take_first, 4) && !$past(take_first, 5) && !$past(take_first, 6)
       && $past(take, 1) && $past(take, 2) && $past(take, 3) && $past(take, 4)
       && $past(take, 5) && $past(take, 6) && $past(take, 7));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     take && !take_first |-> $past(take) && !$past(take_last));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     take_first |-> !$past(take) || $past(take_last));
 
   // the accumulator closes in the cycle that takes the last tap
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     acc_valid |-> $past(take_last));
 
 endmodule

@@ -263,17 +263,17 @@ module ric_subtract #(
   end
 
   // checks
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     tag_valid[4] && tag_first[4] |-> rd_valid);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(start && active));
 
   // a tone that needs one group reaches the result stage seven cycles after its read
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $past(rd_en && finish, 7) |-> res_valid);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     res_valid |-> $past(issue && finish, 7));
 
 endmodule

@@ -103,6 +103,6 @@ module ric_tone_buffer (
   end
 
   // a read never meets a write in the same SRAM
-  assert property (@(posedge clk) disable iff (!run) (write_select & read_select) == 4'd0);
+  assert property (@(posedge clk) disable iff (run !== 1'b1) (write_select & read_select) == 4'd0);
 
 endmodule
