@@ -1,6 +1,6 @@
 // Fenite-RIC RF ingress canceller, top level
 module fenite_ric #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic        tin_valid,
   output logic        tin_ready,
