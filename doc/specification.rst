@@ -216,8 +216,9 @@ result does not depend on the order of the sum or on the number of lanes.
 Lanes and the subtract pipeline
 -------------------------------
 
-There are N = LANES lanes (default 2, 1 to 3 accepted). Each lane has its own copy of the kernel in
-a 512x32 SRAM. A kernel write goes to every copy in the same cycle.
+There are N = LANES lanes (1 to 3 accepted, and 1 in this build, as the section on size explains).
+Each lane has its own copy of the kernel in a 512x32 SRAM. A kernel write goes to every copy in the
+same cycle.
 
 In the fit, lane n evaluates the offsets o with o mod N = n, in increasing order, one tap a cycle.
 Its accumulators c and e take one product a cycle and close in a single cycle. An offset takes eight
@@ -272,22 +273,49 @@ costs no bubble.
 Cycle budget
 ------------
 
-For an enabled line-symbol with 16 interferers and at most N overlapping a tone:
+For an enabled line-symbol with 16 interferers and at most N covering any tone:
 
-=====================  ======================================  =============
-Phase                  Cycles                                  N = 2
-=====================  ======================================  =============
-Load                   16 reads and 4 of latency               20
-Merge                  16 match, 1 age, up to 16 x 2 open      about 50
-Fit                    16 x (8 ceil(16/N) + 6) + gather, divide  about 1,180
-Subtract               2,048 + pipeline and drain              about 2,060
-Handover               release and start of the next           about 4
-=====================  ======================================  =============
+=====================  =======================================  =========  =========
+Phase                  Cycles                                   N = 1      N = 2
+=====================  =======================================  =========  =========
+Load                   16 reads and 4 of latency                20         20
+Merge                  16 match, 1 age, up to 16 open, latency  about 40   about 40
+Fit                    16 x (8 ceil(16/N) + 6), gather, divide  about 2,190 about 1,180
+Subtract               2,048 + pipeline and drain               about 2,060 about 2,060
+Handover               release and start of the next            about 4    about 4
+=====================  =======================================  =========  =========
 
-The total is about 3,300 cycles at N = 2, so the overhead above 2,048/N is about 2,300 cycles, inside
-the 2,700 that the requirements allow. Ingress runs beside the engine and needs 2,048 cycles, so the
-engine sets the rate. Four lines at 4,000 symbols a second use about 53,000,000 of the 120,000,000
-cycles a second.
+The total is about 4,300 cycles at N = 1, so the overhead above 2,048/N is about 2,270 cycles,
+inside the 2,700 that the requirements allow. Ingress runs beside the engine and needs 2,048 cycles,
+so the engine sets the rate. Four lines at 4,000 symbols a second use about 69,000,000 of the
+120,000,000 cycles a second at N = 1, and about 53,000,000 at N = 2.
+
+Size
+----
+
+The first synthesis of the full RTL (slow corner, 8.333 ns) counted the cells by unit at N = 2 and
+at N = 1. Buffers and tie cells are counted apart, since repair changes them.
+
+=======================  ============  ============
+Unit                     N = 2         N = 1
+=======================  ============  ============
+Lanes                    16,353        8,510
+Fit                      8,333         7,418
+Interferer table         6,072         6,126
+Detector                 5,335         5,346
+Subtractor               2,558         2,144
+Tone buffer              2,438         2,448
+Egress                   2,102         2,093
+Sequencer                1,155         1,152
+APB registers            1,092         1,076
+Top level, ingress, CDC  1,163         798
+Total                    46,601        37,110
+Without buffers, ties    39,026        30,350
+=======================  ============  ============
+
+N = 1 comes nearest the planned 32,000 cells and still meets the throughput requirement, so LANES
+is 1. The macro then holds six SRAMs (four tone, one state, one kernel) instead of the seven that the
+architecture drew for N = 2. The south row keeps room for the kernels of N = 3.
 
 Configuration
 -------------
