@@ -174,10 +174,10 @@ module ric_fit #(
   logic                 m2_e_zero;
   logic                 m3_valid;
   logic [WORDS-1:0]     m3_select;
-  logic signed [15:0]   m3_i_high;
+  logic [14:0]          m3_i_high;
   logic signed [16:0]   m3_i_cross;
   logic [15:0]          m3_i_low;
-  logic signed [15:0]   m3_q_high;
+  logic [14:0]          m3_q_high;
   logic signed [16:0]   m3_q_cross;
   logic [15:0]          m3_q_low;
   logic signed [15:0]   m3_bias;
@@ -508,8 +508,7 @@ module ric_fit #(
       logic [34:0] c_q;
       logic [34:0] e;
 
-      assign capture_write[b*LANES+n] = running & acc_valid[n]
-                                      & ((BUFFERS == 1) || (capture_buffer == 1'(b)));
+      assign capture_write[b*LANES+n] = running & acc_valid[n] & (capture_buffer == 1'(b));
 
       ric_clock_gate u_gate (
         .clk     (clk),
@@ -546,30 +545,40 @@ module ric_fit #(
     end
     for (int b = 0; b < BUFFERS; b++) begin
       for (int n = 0; n < LANES; n++) begin
-        scan_select[b*LANES+n] = scan_first[n] & ((BUFFERS == 1) || (scan_buffer == 1'(b)));
+        scan_select[b*LANES+n] = scan_first[n] & (scan_buffer == 1'(b));
       end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      capture_buffer <= 1'b0;
-      capture_pending_buffer <= 1'b0;
       capture_pending <= '0;
       capture_select <= '0;
     end else if (start) begin
-      capture_buffer <= 1'b0;
-      capture_pending_buffer <= 1'b0;
       capture_pending <= '0;
       capture_select <= '0;
     end else begin
       capture_pending <= scan_lanes & ~scan_first;
       capture_select <= scan_select;
-      if (capture_batch) begin
+    end
+  end
+
+  if (BUFFERS == 2) begin : g_alternate
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        capture_buffer <= 1'b0;
+        capture_pending_buffer <= 1'b0;
+      end else if (start) begin
+        capture_buffer <= 1'b0;
+        capture_pending_buffer <= 1'b0;
+      end else if (capture_batch) begin
         capture_buffer <= ~capture_buffer;
         capture_pending_buffer <= capture_buffer;
       end
     end
+  end else begin : g_single
+    assign capture_buffer = 1'b0;
+    assign capture_pending_buffer = 1'b0;
   end
 
   // ---------------------------------------------------------------------------------------------
@@ -685,10 +694,10 @@ module ric_fit #(
 
   always_ff @(posedge m3_clk) begin
     m3_select <= m2_select;
-    m3_i_high <= $signed(m2_c_i[15:8]) * $signed(m2_c_i[15:8]);
+    m3_i_high <= 15'($signed(m2_c_i[15:8]) * $signed(m2_c_i[15:8]));
     m3_i_cross <= $signed(m2_c_i[15:8]) * $signed({1'b0, m2_c_i[7:0]});
     m3_i_low <= m2_c_i[7:0] * m2_c_i[7:0];
-    m3_q_high <= $signed(m2_c_q[15:8]) * $signed(m2_c_q[15:8]);
+    m3_q_high <= 15'($signed(m2_c_q[15:8]) * $signed(m2_c_q[15:8]));
     m3_q_cross <= $signed(m2_c_q[15:8]) * $signed({1'b0, m2_c_q[7:0]});
     m3_q_low <= m2_c_q[7:0] * m2_c_q[7:0];
     m3_bias <= $signed({1'b0, m2_shift, 9'd0}) - $signed({2'b00, m2_log_e});
@@ -696,10 +705,10 @@ module ric_fit #(
   end
 
   // stage 4: Pc = c_i'^2 + c_q'^2
-  assign m4_square_i = {{2{m3_i_high[15]}}, m3_i_high, 16'd0}
+  assign m4_square_i = {3'd0, m3_i_high, 16'd0}
                      + {{8{m3_i_cross[16]}}, m3_i_cross, 9'd0}
                      + {18'd0, m3_i_low};
-  assign m4_square_q = {{2{m3_q_high[15]}}, m3_q_high, 16'd0}
+  assign m4_square_q = {3'd0, m3_q_high, 16'd0}
                      + {{8{m3_q_cross[16]}}, m3_q_cross, 9'd0}
                      + {18'd0, m3_q_low};
   assign m4_sum = 32'(m4_square_i + m4_square_q);
