@@ -6,57 +6,92 @@ work and again after the specification was written. Each row is a fault shown wi
 the fix that the specification now carries, and the test or run that covers it. The test names are
 the runs of the top-level testbench (``+test=NAME``) and the sign-off checks.
 
-=====  ================================================  ========  ==================================================  ============================================
-Item   Failing case                                      Severity  Fix or reason for none                              Covered by
-=====  ================================================  ========  ==================================================  ============================================
-R1.1   A core reset at tone 1,000 of a line-symbol       high      Every ``tin_sos`` loads the counter with 0. After a  ``+test=framing``, ``+test=resets``
-       restarts the tone counter mid-symbol, and a                 reset or framing error ingress hunts for the next
-       counter that only checks ``sos`` never                      ``tin_sos``. A short line-symbol is dropped and
-       re-aligns                                                   counted
-R1.2   ``presetn`` falls after an odd number of          high      Both ends of every handshake are cleared by either  ``+test=resets``
-       transfers. The request toggle drops while the               reset, the peer reset through a synchronizer in
-       core still runs, so the core may load reset                 each domain. Payloads are not reset
-       payloads
-R1.3   After a reset of one domain alone, the core       medium    When either reset ends, the pclk side sends the     ``+test=resets``
-       runs on reset values while APB reads back the               whole configuration. ``tin_ready`` rises after it
-       old configuration                                           and the walk
-R1.4   Sixteen carriers away from data tones fill a      medium    A candidate with no data tone in its span is        ``+test=carriers``, model self-test
-       first-come candidate list, and a carrier beside             dropped. Log power is kept and the weakest entry
-       data tones is never opened                                  is replaced. The strongest opens first
-R1.5   A kernel write whose request is cleared by a      medium    A pending kernel write ends with ``apb_pslverr``    ``+test=kernel``, ``+test=resets``
-       core reset never gets an acknowledge, and                   when the core enters reset
-       ``apb_pready`` stays low
-R1.6   SRAM input hold of 1.01 ns at the slow corner     medium    About 0.35 ns of hold delay on every SRAM data      Sign-off hold at both corners. The run record
-       against 0.47 ns of clock-to-output and a 0.4 ns             and address pin, hold repaired at both corners      counts the hold cells
-       early SRAM clock fails about 450 pins
-R1.7   Eight credits equal the shortest credit loop,     medium    Twelve FIFO entries and twelve credits              ``+test=workload``
-       so one register on the pop or issue path slows
-       the subtract pass to 2,304 cycles
-R1.8   At N = 3 the state SRAM and three kernels fill    medium    The state SRAM sits under ``tb2``. The south row    Floorplan check in CI
-       the south row and leave no corridor for the                 holds only the kernels and the corridor
-       104 south pins
-R1.9   With Q1.15 taps a = c/e is 2^15 too small and     medium    a = (c * 2^15)/e saturated to 16 bits               Model self-test, ``+test=carriers``
-       stores as 0, so nothing is cancelled
-R1.10  Truncating to three fraction bits rounds          medium    All 15 fraction bits are kept through the lane      ``+test=rounding``, model self-test
-       -2.49997 to -3                                              sum, and V is rounded once
-R2.1   After a one-cycle ``tout_ready`` stall, reads     medium    A read is issued only when the FIFO was empty and   ``+test=backpressure``, latency assertion in
-       continue, the FIFO never empties, and every                 the output register not stalled in the previous     the RTL
-       later tone takes seven cycles                               cycle
-R2.2   A lone guard tone among data tones fits any       medium    An entry with fewer than eight pilot-free tones in  ``+test=carriers``, model self-test
-       offset by rounding and leaks into data tones.               its span gets amplitude 0 for that line-symbol
-       A span of only data tones gives 0/0
-R2.3   A reset asynchronously clears handshake flops     medium    The peer reset is synchronized into the running     ``+test=resets``
-       in the running domain, so its edge detector                 domain and clears the handshake synchronously.
-       glitches or ``apb_pready`` changes inside the               Request toggles take three stages against the
-       fabric's budget                                             peer reset's two
-R2.4   An asynchronous core reset changes SRAM enables   medium    Registers at SRAM pins have no asynchronous reset   RTL structure (SRAM wrappers), sign-off
-       and addresses inside the macro's hold window                and their enables are cleared by a synchronized     timing of the wrapper registers
-       and can disturb stored kernel words                         copy of the core reset
-R2.5   With the tone stream stopped, a disable never     medium    A received configuration applies at once when      ``+test=enables``
-       takes effect and every kernel write is refused              neither half is in use
-=====  ================================================  ========  ==================================================  ============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1.1
+     - A core reset at tone 1,000 of a line-symbol restarts the tone counter mid-symbol, and a counter that only checks ``sos`` never re-aligns.
+     - high
+     - Every ``tin_sos`` loads the counter with 0. After a reset or a framing error ingress hunts for the next ``tin_sos``. A short line-symbol is dropped and counted.
+     - Bench runs on framing and on the core reset
+   * - R1.2
+     - ``presetn`` falls after an odd number of transfers. The request toggle drops while the core still runs, so the core may load reset payloads.
+     - high
+     - Both ends of every handshake are cleared by either reset, the peer reset through a synchronizer in each domain. Payloads are not reset.
+     - Bench runs on each reset in every cycle of a transfer
+   * - R1.3
+     - After a reset of one domain alone, the core runs on reset values while APB reads back the old configuration.
+     - medium
+     - When either reset ends, the pclk side sends the whole configuration. ``tin_ready`` rises after it and the walk.
+     - Bench runs on each reset alone
+   * - R1.4
+     - Sixteen carriers away from data tones fill a first-come candidate list, and a carrier beside data tones is never opened.
+     - medium
+     - A candidate with no data tone in its span is dropped. Log power is kept and the weakest entry is replaced. The strongest opens first.
+     - Model self-test, bench carrier run
+   * - R1.5
+     - A kernel write whose request is cleared by a core reset never gets an acknowledge, and ``apb_pready`` stays low.
+     - medium
+     - A pending kernel write ends with ``apb_pslverr`` when the core enters reset.
+     - Bench kernel and reset runs
+   * - R1.6
+     - SRAM input hold of 1.01 ns at the slow corner against 0.47 ns of clock-to-output and a 0.4 ns early SRAM clock fails about 450 pins.
+     - medium
+     - About 0.35 ns of hold delay on every SRAM data and address pin, and hold repaired at both corners.
+     - Sign-off hold at both corners. The run record counts the hold cells
+   * - R1.7
+     - Eight credits equal the shortest credit loop, so one register on the pop or issue path slows the subtract pass to 2,304 cycles.
+     - medium
+     - Twelve FIFO entries and twelve credits.
+     - Bench workload run
+   * - R1.8
+     - At N = 3 the state SRAM and three kernels fill the south row and leave no corridor for the south pins.
+     - medium
+     - The state SRAM sits under ``tb2``. The south row holds only the kernels and the corridor.
+     - Floorplan check in CI
+   * - R1.9
+     - With Q1.15 taps a = c/e is 2^15 too small and stores as 0, so nothing is cancelled.
+     - medium
+     - a = (c * 2^15)/e saturated to 16 bits.
+     - Model self-test, bench cancellation depth
+   * - R1.10
+     - Truncating to three fraction bits rounds -2.49997 to -3.
+     - medium
+     - All 15 fraction bits are kept through the lane sum, and V is rounded once.
+     - Model self-test, bench rounding run
+   * - R2.1
+     - After a one-cycle ``tout_ready`` stall, reads continue, the FIFO never empties, and every later tone takes seven cycles.
+     - medium
+     - A read is issued only when the FIFO was empty and the output register was not stalled in the previous cycle.
+     - Latency assertions in the subtractor and egress, bench backpressure run
+   * - R2.2
+     - A lone guard tone among data tones fits any offset by rounding and leaks into data tones. A span of only data tones gives 0/0.
+     - medium
+     - An entry with fewer than eight pilot-free tones in its span gets amplitude 0 for that line-symbol.
+     - Model self-test, bench carrier run
+   * - R2.3
+     - A reset asynchronously clears handshake flops in the running domain, so its edge detector glitches or ``apb_pready`` changes inside the fabric's budget.
+     - medium
+     - The peer reset is synchronized into the running domain and clears the handshake synchronously. Request toggles take three stages against the peer reset's two.
+     - Bench reset runs
+   * - R2.4
+     - An asynchronous core reset changes SRAM enables and addresses inside the macro's hold window and can disturb stored kernel words.
+     - medium
+     - Registers at SRAM pins have no asynchronous reset, and their enables are cleared by a synchronized copy of the core reset.
+     - SRAM wrapper structure, sign-off timing of the wrapper registers
+   * - R2.5
+     - With the tone stream stopped, a disable never takes effect and every kernel write is refused.
+     - medium
+     - A received configuration applies at once when neither half is in use.
+     - Bench enable run
 
 Two risks were raised without a failing case. The clock insertion delay for a root on the south edge
 was estimated at 2.6 to 3.1 ns against the 2.7 ns limit, so the tree aims at 2.2 ns. A full-precision
-comparison of |c|^2/e would need 68 products of 35 bits, so the specification fixes a logarithmic
+comparison of P / e would need 68 products of 35 bits, so the specification fixes a logarithmic
 metric from 16-bit values. Both are measured in the runs.

@@ -80,34 +80,34 @@ which waits for the core. ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` com
 Registers
 ---------
 
-==========  ===========  ======  ==============  ===============================================
-Offset      Name         Access  Reset           Fields
-==========  ===========  ======  ==============  ===============================================
-0x000       CTRL         RW      0x00000000      [0] ENABLE: cancel on the line-symbols that
-                                                 start while set
-0x004       AGE_LIMIT    RW      0x00000004      [7:0] An unmatched interferer retires when its
-                                                 age reaches this value (0 acts as 1)
-0x008       IRQ_STATUS   RW1C    0x00000000      [0] SYMBOL: a line-symbol completed,
-                                                 [1] FRAME: a framing error was counted,
-                                                 [2] OVERFLOW: a candidate list overflowed
-0x00C       IRQ_ENABLE   RW      0x00000000      [2:0] Enables for IRQ_STATUS bits
-0x010       THRESH0      RW      0x3FFFFFFF      [29:0] Detection threshold of line 0 on
-                                                 I*I + Q*Q
-0x014       THRESH1      RW      0x3FFFFFFF      Line 1
-0x018       THRESH2      RW      0x3FFFFFFF      Line 2
-0x01C       THRESH3      RW      0x3FFFFFFF      Line 3
-0x020       KERNEL_ADDR  RW      0x00000000      [8:0] Next kernel word, {offset[3:0], tap[4:0]}
-0x024       KERNEL_DATA  WO      --              [31:16] tap I, [15:0] tap Q, both Q1.15. Reads 0
-0x040       LINE_STATUS0 RO      0x00000000      [4:0] active interferers after the last enabled
-                                                 line-symbol, [15:8] line-symbols completed
-                                                 (wrapping), [23:16] framing errors
-                                                 (saturating), [31:24] line-symbols with list
-                                                 overflow (saturating)
-0x044       LINE_STATUS1 RO      0x00000000      Line 1
-0x048       LINE_STATUS2 RO      0x00000000      Line 2
-0x04C       LINE_STATUS3 RO      0x00000000      Line 3
-0x0FC       ID           RO      0x52494301      Fixed identification value
-==========  ===========  ======  ==============  ===============================================
+==========  =============  ======  ==============  ===============================================
+Offset      Name           Access  Reset           Fields
+==========  =============  ======  ==============  ===============================================
+0x000       CTRL           RW      0x00000000      [0] ENABLE: cancel on the line-symbols that
+                                                   start while set
+0x004       AGE_LIMIT      RW      0x00000004      [7:0] An unmatched interferer retires when its
+                                                   age reaches this value (0 acts as 1)
+0x008       IRQ_STATUS     RW1C    0x00000000      [0] SYMBOL: a line-symbol completed,
+                                                   [1] FRAME: a framing error was counted,
+                                                   [2] OVERFLOW: a candidate list overflowed
+0x00C       IRQ_ENABLE     RW      0x00000000      [2:0] Enables for IRQ_STATUS bits
+0x010       THRESH0        RW      0x3FFFFFFF      [29:0] Detection threshold of line 0 on
+                                                   I*I + Q*Q
+0x014       THRESH1        RW      0x3FFFFFFF      Line 1
+0x018       THRESH2        RW      0x3FFFFFFF      Line 2
+0x01C       THRESH3        RW      0x3FFFFFFF      Line 3
+0x020       KERNEL_ADDR    RW      0x00000000      [8:0] Next kernel word, {offset[3:0], tap[4:0]}
+0x024       KERNEL_DATA    WO      --              [31:16] tap I, [15:0] tap Q, both Q1.15. Reads 0
+0x040       LINE_STATUS0   RO      0x00000000      [4:0] active interferers after the last enabled
+                                                   line-symbol, [15:8] line-symbols completed
+                                                   (wrapping), [23:16] framing errors
+                                                   (saturating), [31:24] line-symbols with list
+                                                   overflow (saturating)
+0x044       LINE_STATUS1   RO      0x00000000      Line 1
+0x048       LINE_STATUS2   RO      0x00000000      Line 2
+0x04C       LINE_STATUS3   RO      0x00000000      Line 3
+0x0FC       ID             RO      0x52494301      Fixed identification value
+==========  =============  ======  ==============  ===============================================
 
 Unused bits read 0 and ignore writes. The default thresholds are above the largest tone power, so
 nothing is detected until software lowers them.

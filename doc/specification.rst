@@ -47,7 +47,7 @@ Log power              8-bit unsigned                 LOGP(P), below
 Kernel tap k           16-bit signed I and Q, Q1.15   Word {I[15:0], Q[15:0]}
 Kernel address         9 bits                         {offset[3:0], tap[4:0]}
 Fit c                  35-bit signed I and Q          c = sum of conj(k) * y over eight tones
-Fit e                  35-bit unsigned                e = sum of |k|^2 over the same tones
+Fit e                  35-bit unsigned                e = sum of kI^2 + kQ^2 over the same
 Amplitude a            16-bit signed I and Q          Tone units
 Fit metric             18-bit signed                  METRIC(c, e), below
 Lane product           33-bit signed I and Q          a * k, scale 2^15
@@ -170,7 +170,7 @@ Otherwise, for each offset o from 0 to 15:
 - e = sum over j of kI*kI + kQ*kQ, exactly, as 35-bit unsigned.
 - METRIC(o) is found from reduced-precision values:
 
-  - L is the smallest number with |c_i| < 2^L and |c_q| < 2^L. sc = max(0, L - 15). c_i' = c_i >>> sc
+  - L is the smallest number with abs(c_i) < 2^L and abs(c_q) < 2^L. sc = max(0, L - 15). c_i' = c_i >>> sc
     and c_q' = c_q >>> sc (arithmetic shifts, so both fit in 16 bits). Pc = c_i'^2 + c_q'^2.
   - se = max(0, bitlength(e) - 16) and e' = e >> se.
   - If Pc = 0 or e = 0, METRIC is the minimum, -131,072. Otherwise
@@ -181,7 +181,7 @@ amplitude a_i = SAT16(TRUNC(c_i * 2^15 / e)) and a_q = SAT16(TRUNC(c_q * 2^15 / 
 rounds toward zero and SAT16 clamps to -32,768 and 32,767. If e = 0 the amplitude is 0. The entry
 takes the winning offset and this amplitude. Peak, valid and age are not changed by the fit.
 
-METRIC approximates 256 * log2(|c|^2 / e). The largest |c|^2 / e is the least squared residual of
+METRIC approximates 256 * log2(P / e) with P = c_i^2 + c_q^2. The largest P / e is the least squared residual of
 the fit y = a * k over the eight tones, so the winner is the best offset on the 1/16-tone grid, up to
 the error of LOG256. LOG256 is a straight line between powers of two, so it can be up to 0.086 octave
 (22 counts) off, and two offsets whose residuals lie that close can be ranked the wrong way. Only
@@ -275,15 +275,15 @@ Cycle budget
 
 For an enabled line-symbol with 16 interferers and at most N covering any tone:
 
-=====================  =======================================  =========  =========
-Phase                  Cycles                                   N = 1      N = 2
-=====================  =======================================  =========  =========
-Load                   16 reads and 4 of latency                20         20
-Merge                  16 match, 1 age, up to 16 open, latency  about 40   about 40
-Fit                    16 x (8 ceil(16/N) + 6), gather, divide  about 2,190 about 1,180
-Subtract               2,048 + pipeline and drain               about 2,060 about 2,060
-Handover               release and start of the next            about 4    about 4
-=====================  =======================================  =========  =========
+=====================  =======================================  ============  ============
+Phase                  Cycles                                   N = 1         N = 2
+=====================  =======================================  ============  ============
+Load                   16 reads and 4 of latency                20            20
+Merge                  16 match, 1 age, up to 16 open, latency  about 40      about 40
+Fit                    16 x (8 ceil(16/N) + 6), gather, divide  about 2,190   about 1,180
+Subtract               2,048 + pipeline and drain               about 2,060   about 2,060
+Handover               release and start of the next            about 4       about 4
+=====================  =======================================  ============  ============
 
 The total is about 4,300 cycles at N = 1, so the overhead above 2,048/N is about 2,270 cycles,
 inside the 2,700 that the requirements allow. Ingress runs beside the engine and needs 2,048 cycles,
@@ -423,14 +423,14 @@ interface is held in reset with ``presetn``.
 Memories
 --------
 
-==============  ==============================  ==============================================
-Instance        Macro                           Use
-==============  ==============================  ==============================================
-``tb0, tb1``    RM_IHPSG13_1P_512x64_c2_bm_bist Half A, tones 0 to 1,023 and 1,024 to 2,047
-``tb2, tb3``    RM_IHPSG13_1P_512x64_c2_bm_bist Half B
-``state``       RM_IHPSG13_1P_64x64_c2_bm_bist  Interferer state, address {line, slot}
-``kernel[n]``   RM_IHPSG13_1P_512x32_c2_bm_bist Lane n's kernel copy, address {offset, tap}
-==============  ==============================  ==============================================
+==============  ================================  ==============================================
+Instance        Macro                             Use
+==============  ================================  ==============================================
+``tb0, tb1``    RM_IHPSG13_1P_512x64_c2_bm_bist   Half A, tones 0 to 1,023 and 1,024 to 2,047
+``tb2, tb3``    RM_IHPSG13_1P_512x64_c2_bm_bist   Half B
+``state``       RM_IHPSG13_1P_64x64_c2_bm_bist    Interferer state, address {line, slot}
+``kernel[n]``   RM_IHPSG13_1P_512x32_c2_bm_bist   Lane n's kernel copy, address {offset, tap}
+==============  ================================  ==============================================
 
 Every SRAM sits behind a wrapper that registers all its inputs at the pins, captures the read data in
 a register beside the pins one cycle after the SRAM samples the address, ties ``A_BM`` high,
