@@ -885,7 +885,7 @@ module ric_fit #(
   end
 
   // ---------------------------------------------------------------------------------------------
-  // results, a fitted slot first and a slot without enough tones after it
+  // result writes, a fitted slot ahead of one without enough tones
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
