@@ -1,0 +1,216 @@
+// Fenite-RIC top-level self-checking testbench
+`timescale 1ns/1ps
+module fenite_ric_tb;
+
+  // The design's LANES cannot be read from outside the macro, so the bench keeps its own copy,
+  // which must equal the design's default (1, as the specification's section on size sets it).
+  // Every spacing check on tone-out depends on it, so a design built with another LANES fails.
+  localparam int LANES = 1;
+
+  real core_period = 8.333;
+  real pclk_period = 20.0;
+  real pclk_phase;
+  string test_name;
+  int seed;
+
+  ric_tb_if bus ();
+  ric_tb_tests tests;
+
+  logic [7:0] scan_out;
+
+  fenite_ric dut (
+    .core_clk   (bus.core_clk),
+    .core_rst_n (bus.core_rst_n),
+    .pclk       (bus.pclk),
+    .presetn    (bus.presetn),
+    .tin_valid  (bus.tin_valid),
+    .tin_ready  (bus.tin_ready),
+    .tin_i      (bus.tin_i),
+    .tin_q      (bus.tin_q),
+    .tin_class  (bus.tin_class),
+    .tin_line   (bus.tin_line),
+    .tin_sos    (bus.tin_sos),
+    .tout_valid (bus.tout_valid),
+    .tout_ready (bus.tout_ready),
+    .tout_i     (bus.tout_i),
+    .tout_q     (bus.tout_q),
+    .tout_class (bus.tout_class),
+    .tout_line  (bus.tout_line),
+    .tout_sos   (bus.tout_sos),
+    .apb_psel   (bus.apb_psel),
+    .apb_penable(bus.apb_penable),
+    .apb_pwrite (bus.apb_pwrite),
+    .apb_paddr  (bus.apb_paddr),
+    .apb_pwdata (bus.apb_pwdata),
+    .apb_prdata (bus.apb_prdata),
+    .apb_pready (bus.apb_pready),
+    .apb_pslverr(bus.apb_pslverr),
+    .irq        (bus.irq),
+    .scan_en    (1'b0),
+    .test_mode  (1'b0),
+    .scan_in    (8'h00),
+    .scan_out   (scan_out)
+  );
+
+  // run settings
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    pclk_phase = 1.3 + 2.71 * (seed % 7);
+  end
+
+  // clocks, pclk with its own phase
+  initial begin
+    bus.core_clk = 0;
+    #0;
+    forever #(core_period / 2.0) bus.core_clk = ~bus.core_clk;
+  end
+
+  initial begin
+    bus.pclk = 0;
+    #0;
+    #(pclk_phase);
+    forever #(pclk_period / 2.0) bus.pclk = ~bus.pclk;
+  end
+
+  initial begin
+    #0;
+    $timeformat(-9, 1, " ns", 0);
+    tests = new(bus, LANES, test_name, seed, core_period, pclk_period, pclk_phase);
+    tests.run();
+  end
+
+  // Every input of the design is driven here, by module processes. A simulator may not wake the
+  // design's combinational logic for a write through a virtual interface, and one was seen to
+  // leave the THRESH decode stale that way. The classes post requests and read the pins.
+
+  // reset edges at the times the classes posted
+  ric_tb_pkg::reset_command_t reset_command;
+
+  initial begin
+    bus.core_rst_n = 0;
+    bus.presetn = 0;
+    forever begin
+      @(bus.core_clk);
+      while (tests != null && tests.reset_commands.size() > 0
+             && tests.reset_commands[0].at <= $realtime + core_period / 2.0 + 0.01) begin
+        reset_command = tests.reset_commands.pop_front();
+        if (reset_command.at > $realtime)
+          #(reset_command.at - $realtime);
+        if (reset_command.core)
+          bus.core_rst_n = reset_command.value;
+        else
+          bus.presetn = reset_command.value;
+        tests.on_reset_edge(reset_command.core, reset_command.value);
+        if (reset_command.core && !reset_command.value) begin
+          #0.1;
+          tests.check_outputs_in_reset();
+        end
+      end
+    end
+  end
+
+  // tone-in
+  bit tin_change;
+  bit tin_next_valid;
+  ric_tb_pkg::tone_entry_t tin_next;
+
+  initial begin
+    bus.tin_valid = 0;
+    bus.tin_i = 0;
+    bus.tin_q = 0;
+    bus.tin_class = 0;
+    bus.tin_line = 0;
+    bus.tin_sos = 0;
+  end
+
+  always @(posedge bus.core_clk) begin
+    if (tests != null) begin
+      tests.source.step(bus.tin_valid, bus.tin_ready, tin_change, tin_next_valid, tin_next);
+      if (tin_change) begin
+        bus.tin_valid <= tin_next_valid;
+        bus.tin_i <= tin_next.i;
+        bus.tin_q <= tin_next.q;
+        bus.tin_class <= tin_next.cls;
+        bus.tin_line <= tin_next.line;
+        bus.tin_sos <= tin_next.sos;
+      end
+    end
+  end
+
+  // tone-out ready
+  initial bus.tout_ready = 1;
+
+  always @(posedge bus.core_clk)
+    if (tests != null)
+      bus.tout_ready <= tests.sink.step(bus.tout_valid, bus.tout_ready, bus.tout_sos);
+
+  // APB master: an access in flight when presetn falls is dropped at once
+  real apb_setup_time;
+  int apb_waits;
+  int apb_outcome;
+
+  initial begin
+    bus.apb_psel = 0;
+    bus.apb_penable = 0;
+    bus.apb_pwrite = 0;
+    bus.apb_paddr = 0;
+    bus.apb_pwdata = 0;
+    forever begin
+      @(posedge bus.pclk);
+      if (tests == null || !tests.apb.requested || tests.apb.request_time >= $realtime)
+        continue;
+      tests.apb.requested = 0;
+      apb_setup_time = $realtime;
+      apb_waits = 0;
+      apb_outcome = ric_tb_pkg::APB_DONE;
+      if (bus.presetn) begin
+        bus.apb_psel <= 1;
+        bus.apb_penable <= 0;
+        bus.apb_pwrite <= tests.apb.write;
+        bus.apb_paddr <= tests.apb.address;
+        bus.apb_pwdata <= tests.apb.write ? tests.apb.data : $urandom;
+        @(posedge bus.pclk or negedge bus.presetn);
+      end
+      if (!bus.presetn) begin
+        apb_outcome = ric_tb_pkg::APB_ABORTED;
+      end else begin
+        bus.apb_penable <= 1;
+        forever begin
+          @(posedge bus.pclk or negedge bus.presetn);
+          if (!bus.presetn) begin
+            apb_outcome = ric_tb_pkg::APB_ABORTED;
+            break;
+          end
+          if (bus.apb_pready === 1'b1)
+            break;
+          apb_waits++;
+          if (apb_waits >= tests.apb.wait_limit) begin
+            apb_outcome = ric_tb_pkg::APB_TIMEOUT;
+            break;
+          end
+        end
+      end
+      tests.apb.finish(apb_setup_time, bus.apb_prdata, bus.apb_pslverr, apb_waits, apb_outcome);
+      if (apb_outcome == ric_tb_pkg::APB_ABORTED) begin
+        bus.apb_psel = 0;
+        bus.apb_penable = 0;
+      end else begin
+        bus.apb_psel <= 0;
+        bus.apb_penable <= 0;
+      end
+    end
+  end
+
+  // watchdog
+  initial begin
+    #(ric_tb_pkg::RUN_LIMIT_NS);
+    tests.sb.error($sformatf("watchdog: test %s still running after %0.0f ns", test_name,
+                             ric_tb_pkg::RUN_LIMIT_NS));
+    tests.finish_run();
+  end
+
+endmodule

@@ -1,0 +1,720 @@
+// Bench environment: drivers, register model, configuration and reset control
+`timescale 1ns/1ps
+import ric_tb_pkg::*;
+
+class ric_tb_env;
+  virtual ric_tb_if vif;
+  ric_tb_apb_master apb;
+  ric_tb_tone_source source;
+  ric_tb_tone_sink sink;
+  ric_tb_scoreboard sb;
+  ric_tb_random random;
+  ric_tb_kernel kernel;
+  ric_tb_line_plan plans[LINES];
+  int lanes;
+  string test_name;
+  int seed;
+  real core_period;
+  real pclk_period;
+  real pclk_phase;
+  longint cycle;
+  bit checks_armed;
+  bit finished;
+
+  // registers as software sees them
+  config_t reg_config;
+  logic [2:0] irq_enable;
+  int kernel_address;
+  logic [31:0] kernel_shadow[512];
+  bit kernel_loaded[512];
+
+  // what the run did, for its summary
+  int core_resets;
+  int apb_resets;
+  int kernel_accepted;
+  int kernel_refused;
+  int status_compared;
+  int ready_cycles_max;
+
+  // port monitor state
+  tone_entry_t tin_tone;
+  bit tout_held = 0;
+  logic [34:0] tout_held_value;
+
+  function new(virtual ric_tb_if bus, int lane_count, string name, int run_seed, real core_clock_period,
+               real pclk_clock_period, real pclk_start);
+    vif = bus;
+    lanes = lane_count;
+    test_name = name;
+    seed = run_seed;
+    core_period = core_clock_period;
+    pclk_period = pclk_clock_period;
+    pclk_phase = pclk_start;
+    cycle = 0;
+    checks_armed = 0;
+    finished = 0;
+    tout_held = 0;
+    core_resets = 0;
+    apb_resets = 0;
+    kernel_accepted = 0;
+    kernel_refused = 0;
+    status_compared = 0;
+    ready_cycles_max = 0;
+    apb = new(bus);
+    source = new(bus);
+    sink = new();
+    sb = new(lane_count);
+    random = new(longint'(run_seed));
+    kernel = new();
+    foreach (plans[line])
+      plans[line] = new(line);
+  endfunction
+
+  // port monitor
+  task monitor();
+    forever begin
+      @(posedge vif.core_clk);
+      cycle++;
+      if (checks_armed) begin
+        if (vif.core_rst_n === 1'b0) begin
+          if (vif.tin_ready !== 1'b0)
+            sb.error("tin_ready is not low during the core reset");
+          if (vif.tout_valid !== 1'b0)
+            sb.error("tout_valid is not low during the core reset");
+          tout_held = 0;
+        end else begin
+          if ($isunknown(vif.tin_ready) || $isunknown(vif.tout_valid))
+            sb.error("tin_ready or tout_valid is unknown");
+          if (vif.tin_valid && vif.tin_ready === 1'b1) begin
+            tin_tone.sos = vif.tin_sos;
+            tin_tone.line = vif.tin_line;
+            tin_tone.cls = vif.tin_class;
+            tin_tone.i = vif.tin_i;
+            tin_tone.q = vif.tin_q;
+            sb.tin_transfer(tin_tone, cycle);
+          end
+          if (tout_held && (vif.tout_valid !== 1'b1
+                            || {vif.tout_sos, vif.tout_line, vif.tout_class, vif.tout_i, vif.tout_q} !== tout_held_value))
+            sb.error("tone-out changed or fell while it waited for tout_ready");
+          if (vif.tout_valid === 1'b1 && vif.tout_ready) begin
+            if ($isunknown({vif.tout_sos, vif.tout_line, vif.tout_class, vif.tout_i, vif.tout_q}))
+              sb.error("tone-out carries unknown bits");
+            sb.tout_transfer(cycle, vif.tout_i, vif.tout_q, vif.tout_class, vif.tout_line, vif.tout_sos);
+          end else if (vif.tout_valid === 1'b1) begin
+            sb.tout_stall(cycle);
+          end
+          tout_held = vif.tout_valid === 1'b1 && !vif.tout_ready;
+          tout_held_value = {vif.tout_sos, vif.tout_line, vif.tout_class, vif.tout_i, vif.tout_q};
+        end
+      end
+    end
+  endtask
+
+  // irq follows IRQ_STATUS and IRQ_ENABLE, checked where both are known
+  task check_irq_pin(logic [2:0] status);
+    if (vif.irq !== |(status & irq_enable))
+      sb.error($sformatf("irq is %b with IRQ_STATUS %b and IRQ_ENABLE %b", vif.irq, status, irq_enable));
+  endtask
+
+  task finish_run();
+    if (finished)
+      return;
+    finished = 1;
+    $display("summary: test %s seed %0d, %0d line-symbols out, %0d tones compared, %0d spacings checked, %0d APB accesses",
+             test_name, seed, sb.finished.size(), sb.compared_tones, sb.spacing_checked, apb.accesses);
+    $display("summary: %0d core resets, %0d APB resets, kernel writes %0d taken and %0d refused, %0d status words compared, tin_ready up at most %0d cycles after a core reset",
+             core_resets, apb_resets, kernel_accepted, kernel_refused, status_compared, ready_cycles_max);
+    if (sb.errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors, first: %s", sb.errors, sb.first_error);
+    $finish;
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // waiting
+
+  task core_cycles(int count);
+    repeat (count) @(posedge vif.core_clk);
+  endtask
+
+  task pclk_cycles(int count);
+    repeat (count) @(posedge vif.pclk);
+  endtask
+
+  task wait_tin_ready(string where);
+    int count;
+    count = 0;
+    while (vif.tin_ready !== 1'b1 && count < READY_LIMIT_CYCLES) begin
+      @(posedge vif.core_clk);
+      count++;
+    end
+    if (vif.tin_ready !== 1'b1)
+      sb.error($sformatf("%s: tin_ready still low %0d cycles after the core reset ended", where, count));
+    else if (count > ready_cycles_max)
+      ready_cycles_max = count;
+  endtask
+
+  // the source has sent everything and every completed line-symbol has left
+  task wait_drained(string where, real limit_ns = 400_000.0);
+    real start;
+    int quiet;
+    start = $realtime;
+    quiet = 0;
+    // quiet on two edges in a row, since the source and the monitor act on the same edge
+    while (quiet < 2) begin
+      @(posedge vif.core_clk);
+      if (source.queue.size() > 0 || vif.tin_valid || sb.pending.size() > 0)
+        quiet = 0;
+      else
+        quiet++;
+      if ($realtime - start > limit_ns) begin
+        sb.error($sformatf("%s: traffic did not drain in %0.0f ns (%0d tones queued, %0d line-symbols pending)",
+                           where, limit_ns, source.queue.size(), sb.pending.size()));
+        return;
+      end
+    end
+    core_cycles(120);
+  endtask
+
+  task wait_tones_taken(int count, string where);
+    real start;
+    start = $realtime;
+    while (source.taken < count) begin
+      @(posedge vif.core_clk);
+      if ($realtime - start > 400_000.0) begin
+        sb.error($sformatf("%s: tone-in stopped at %0d tones", where, source.taken));
+        return;
+      end
+    end
+  endtask
+
+  task wait_tones_out(int count, string where);
+    real start;
+    start = $realtime;
+    while (sb.compared_tones < count) begin
+      @(posedge vif.core_clk);
+      if ($realtime - start > 400_000.0) begin
+        sb.error($sformatf("%s: tone-out stopped at %0d tones", where, sb.compared_tones));
+        return;
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // APB
+
+  function bit is_config_register(logic [11:0] address);
+    logic [9:0] word;
+    word = address[11:2];
+    return word == REG_CTRL[11:2] || word == REG_AGE_LIMIT[11:2]
+           || (word >= REG_THRESH0[11:2] && word <= REG_THRESH0[11:2] + 3);
+  endfunction
+
+  function bit is_mapped(logic [11:0] address);
+    logic [9:0] word;
+    word = address[11:2];
+    return word <= 10'h009 || (word >= 10'h010 && word <= 10'h013) || word == 10'h03F;
+  endfunction
+
+  function bit is_read_only(logic [11:0] address);
+    logic [9:0] word;
+    word = address[11:2];
+    return word == REG_ID[11:2] || (word >= REG_LINE_STATUS0[11:2] && word <= REG_LINE_STATUS0[11:2] + 3);
+  endfunction
+
+  // what a read must return, when the bench knows it
+  function bit expected_read(logic [11:0] address, output logic [31:0] value);
+    logic [9:0] word;
+    int line;
+    word = address[11:2];
+    value = 0;
+    if (!is_mapped(address))
+      return 1;
+    case (word)
+      REG_CTRL[11:2]: value = {31'b0, reg_config.enable};
+      REG_AGE_LIMIT[11:2]: value = {24'b0, reg_config.age_limit};
+      REG_IRQ_STATUS[11:2]: begin
+        value = {29'b0, sb.irq_expected};
+        return sb.irq_known;
+      end
+      REG_IRQ_ENABLE[11:2]: value = {29'b0, irq_enable};
+      REG_KERNEL_ADDR[11:2]: value = 32'(kernel_address);
+      REG_KERNEL_DATA[11:2]: value = 0;
+      REG_ID[11:2]: value = ID_VALUE;
+      default: begin
+        if (word >= REG_THRESH0[11:2] && word <= REG_THRESH0[11:2] + 3) begin
+          value = {2'b0, config_thresh(reg_config, word - REG_THRESH0[11:2])};
+        end else begin
+          line = word - REG_LINE_STATUS0[11:2];
+          value = line_status_word(sb.counts[line]);
+          return sb.status_known[line];
+        end
+      end
+    endcase
+    return 1;
+  endfunction
+
+  // register model after a completed write
+  task apply_write(logic [11:0] address, logic [31:0] data);
+    logic [9:0] word;
+    word = address[11:2];
+    if (word == REG_CTRL[11:2])
+      reg_config.enable = data[0];
+    else if (word == REG_AGE_LIMIT[11:2])
+      reg_config.age_limit = data[7:0];
+    else if (word == REG_IRQ_STATUS[11:2])
+      sb.irq_expected = sb.irq_expected & ~data[2:0];
+    else if (word == REG_IRQ_ENABLE[11:2])
+      irq_enable = data[2:0];
+    else if (word >= REG_THRESH0[11:2] && word <= REG_THRESH0[11:2] + 3)
+      reg_config = config_with_thresh(reg_config, word - REG_THRESH0[11:2], data[29:0]);
+    else if (word == REG_KERNEL_ADDR[11:2])
+      kernel_address = int'(data[8:0]);
+  endtask
+
+  task apb_access(bit write, logic [11:0] address, logic [31:0] data, output logic [31:0] read_data,
+                            output bit error, output int outcome);
+    int waits;
+    apb.access(write, address, data, read_data, error, waits, outcome);
+    if (outcome == APB_TIMEOUT) begin
+      sb.error($sformatf("APB %s of 0x%03h got no apb_pready in %0d cycles", write ? "write" : "read",
+                         address, waits));
+      return;
+    end
+    if (outcome == APB_ABORTED)
+      return;
+    if (waits != 0 && !(write && address[11:2] == REG_KERNEL_DATA[11:2]))
+      sb.error($sformatf("APB %s of 0x%03h took %0d wait states", write ? "write" : "read", address, waits));
+    // KERNEL_DATA has its own rule, and the interface leaves vif.apb_pslverr open on writes to RO registers
+    if (error !== (is_mapped(address) ? 1'b0 : 1'b1) && !(write && is_read_only(address))
+        && !(write && address[11:2] == REG_KERNEL_DATA[11:2]))
+      sb.error($sformatf("APB %s of 0x%03h: apb_pslverr %b", write ? "write" : "read", address, error));
+    if (write && !error)
+      apply_write(address, data);
+  endtask
+
+  task apb_write(logic [11:0] address, logic [31:0] data);
+    logic [31:0] unused;
+    bit error;
+    int outcome;
+    apb_access(1, address, data, unused, error, outcome);
+  endtask
+
+  // read and compare with the register model
+  task apb_check(logic [11:0] address, string where);
+    logic [31:0] value;
+    logic [31:0] expected;
+    bit error;
+    int outcome;
+    apb_access(0, address, 0, value, error, outcome);
+    if (outcome != APB_DONE)
+      return;
+    if (expected_read(address, expected)) begin
+      if (address[11:2] >= REG_LINE_STATUS0[11:2] && address[11:2] <= REG_LINE_STATUS0[11:2] + 3)
+        status_compared++;
+      if (value !== expected)
+        sb.error($sformatf("%s: read 0x%08h from 0x%03h, expected 0x%08h", where, value, address, expected));
+    end
+  endtask
+
+  task apb_read(logic [11:0] address, output logic [31:0] value);
+    bit error;
+    int outcome;
+    apb_access(0, address, 0, value, error, outcome);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // configuration
+
+  // Hold back new line-symbols while a configuration may be on its way to the core.
+  task hold_sos_begin();
+    int count;
+    source.hold_sos = 1;
+    @(posedge vif.core_clk);
+    count = 0;
+    while (source.sos_offered()) begin
+      @(posedge vif.core_clk);
+      count++;
+      if (count > 20000) begin
+        sb.error("a tin_sos tone waited for 20,000 cycles");
+        return;
+      end
+    end
+  endtask
+
+  task hold_sos_end();
+    #(SETTLE_NS);
+    source.hold_sos = 0;
+  endtask
+
+  task config_write(logic [11:0] address, logic [31:0] data);
+    hold_sos_begin();
+    apb_write(address, data);
+    sb.core_config = reg_config;
+    hold_sos_end();
+  endtask
+
+  task program_config(config_t cfg);
+    hold_sos_begin();
+    apb_write(REG_AGE_LIMIT, 32'(cfg.age_limit));
+    apb_write(REG_THRESH0, 32'(cfg.thresh0));
+    apb_write(REG_THRESH0 + 4, 32'(cfg.thresh1));
+    apb_write(REG_THRESH0 + 8, 32'(cfg.thresh2));
+    apb_write(REG_THRESH0 + 12, 32'(cfg.thresh3));
+    apb_write(REG_CTRL, 32'(cfg.enable));
+    sb.core_config = reg_config;
+    hold_sos_end();
+  endtask
+
+  function config_t make_config(bit enable, int age_limit, logic [29:0] thresh);
+    config_t cfg;
+    cfg.enable = enable;
+    cfg.age_limit = 8'(age_limit);
+    cfg.thresh0 = thresh;
+    cfg.thresh1 = thresh + 1000;
+    cfg.thresh2 = thresh + 2000;
+    cfg.thresh3 = thresh + 3000;
+    return cfg;
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // kernel
+
+  task kernel_set_address(int address);
+    apb_write(REG_KERNEL_ADDR, 32'(address));
+  endtask
+
+  // One KERNEL_DATA write, checked against the acceptance rule unless the bench cannot know it.
+  task kernel_write(logic [31:0] data, output bit refused, input bit outcome_known = 1);
+    logic [31:0] unused;
+    bit expect_refused;
+    int outcome;
+    int address;
+    address = kernel_address;
+    expect_refused = sb.kernel_write_refused();
+    apb_access(1, REG_KERNEL_DATA, data, unused, refused, outcome);
+    if (outcome != APB_DONE) begin
+      refused = 1;
+      return;
+    end
+    if (outcome_known && refused != expect_refused)
+      sb.error($sformatf("KERNEL_DATA write to word %0d %s, expected %s", address,
+                         refused ? "refused" : "accepted", expect_refused ? "refused" : "accepted"));
+    if (refused)
+      kernel_refused++;
+    else
+      kernel_accepted++;
+    if (!refused) begin
+      sb.model.write_kernel(address, data);
+      kernel_shadow[address] = data;
+      kernel_loaded[address] = 1;
+    end
+    kernel_address = (kernel_address + 1) % 512;
+  endtask
+
+  task load_kernel_words(logic [31:0] words[512], int first, int count);
+    bit refused;
+    kernel_set_address(first);
+    for (int n = 0; n < count; n++)
+      kernel_write(words[(first + n) % 512], refused);
+  endtask
+
+  task load_kernel(logic [31:0] words[512]);
+    load_kernel_words(words, 0, 512);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // resets
+
+  // Reset edges are posted with their times and driven by the top module, which acts on them from
+  // the clock edge before. So an edge is posted at least one core period ahead.
+  reset_command_t reset_commands[$];
+  real last_core_reset_time;
+  real last_apb_reset_time;
+  string reset_where;
+
+  // an asynchronous reset edge kept 0.15 ns or more away from the clock edges, so the bench's own
+  // sampling has no race
+  function real off_edges(real at_time);
+    real core_half;
+    real core_phase;
+    real pclk_offset;
+    for (int n = 0; n < 4; n++) begin
+      core_half = core_period / 2.0;
+      core_phase = at_time - core_half * $floor(at_time / core_half);
+      pclk_offset = at_time - pclk_phase;
+      pclk_offset = pclk_offset - 10.0 * $floor(pclk_offset / 10.0);
+      if (core_phase < 0.15 || core_phase > core_half - 0.15 || pclk_offset < 0.15 || pclk_offset > 9.85)
+        at_time += 0.3;
+    end
+    return at_time;
+  endfunction
+
+  function real reset_time_ahead(real delay = 0.0);
+    return off_edges($realtime + core_period + delay);
+  endfunction
+
+  function void post_reset(bit core, bit value, real at_time);
+    reset_command_t command;
+    int position;
+    command.core = core;
+    command.value = value;
+    command.at = at_time;
+    if (at_time < $realtime + core_period / 2.0)
+      sb.error($sformatf("bench: reset edge posted %0.2f ns ahead", at_time - $realtime));
+    position = reset_commands.size();
+    while (position > 0 && reset_commands[position - 1].at > at_time)
+      position--;
+    reset_commands.insert(position, command);
+  endfunction
+
+  task wait_until(real at_time);
+    if (at_time > $realtime)
+      #(at_time - $realtime);
+    #0.01;
+  endtask
+
+  // bookkeeping at the moment the top module drives a reset edge
+  function void on_reset_edge(bit core, bit value);
+    if (core && !value) begin
+      checks_armed = 1;
+      core_resets++;
+      last_core_reset_time = $realtime;
+      sb.core_reset(cycle);
+    end else if (core) begin
+      sb.core_config = reg_config;
+      sb.core_reset_released(cycle);
+    end else if (!value) begin
+      apb_resets++;
+      last_apb_reset_time = $realtime;
+      reg_config = CONFIG_RESET;
+      irq_enable = 0;
+      kernel_address = 0;
+      sb.apb_reset();
+    end else begin
+      // the pclk side sends the reset configuration when presetn ends
+      sb.core_config = reg_config;
+    end
+  endfunction
+
+  // called by the top module shortly after core_rst_n falls
+  function void check_outputs_in_reset();
+    if (vif.tin_ready !== 1'b0 || vif.tout_valid !== 1'b0)
+      sb.error($sformatf("%s: tin_ready %b tout_valid %b just after core_rst_n fell", reset_where, vif.tin_ready,
+                         vif.tout_valid));
+  endfunction
+
+  task assert_core_reset(string where);
+    real at_time;
+    reset_where = where;
+    at_time = reset_time_ahead();
+    post_reset(1, 0, at_time);
+    wait_until(at_time);
+  endtask
+
+  task release_core_reset();
+    real at_time;
+    at_time = reset_time_ahead();
+    post_reset(1, 1, at_time);
+    wait_until(at_time);
+  endtask
+
+  task assert_apb_reset();
+    real at_time;
+    at_time = reset_time_ahead();
+    post_reset(0, 0, at_time);
+    wait_until(at_time);
+  endtask
+
+  task release_apb_reset();
+    real at_time;
+    at_time = reset_time_ahead();
+    post_reset(0, 1, at_time);
+    wait_until(at_time);
+  endtask
+
+  // a reset of one domain or both at an absolute time, for exactly its length
+  task reset_pulse_at(bit core, bit apb_side, real at_time, real length, string where);
+    real release_time;
+    reset_where = where;
+    at_time = off_edges(at_time);
+    release_time = off_edges(at_time + length);
+    if (core) begin
+      post_reset(1, 0, at_time);
+      post_reset(1, 1, release_time);
+    end
+    if (apb_side) begin
+      post_reset(0, 0, at_time);
+      post_reset(0, 1, release_time);
+    end
+    wait_until(release_time);
+  endtask
+
+  task core_reset_pulse(string where, real length = RESET_MIN_NS);
+    reset_pulse_at(1, 0, reset_time_ahead(), length, where);
+  endtask
+
+  // The configuration that new line-symbols get is uncertain from presetn until the reset
+  // configuration has reached the core, so no tin_sos is offered then.
+  task apb_reset_pulse(real length = RESET_MIN_NS);
+    hold_sos_begin();
+    reset_pulse_at(0, 1, reset_time_ahead(), length, "presetn");
+    fork
+      hold_sos_end();
+    join_none
+  endtask
+
+  // Both resets are low from time zero. Outputs are judged from the second core clock edge on,
+  // once the reset has acted from whatever state the macro started in.
+  task start_up();
+    real at_time;
+    foreach (kernel_loaded[n])
+      kernel_loaded[n] = 0;
+    reset_where = "start";
+    on_reset_edge(1, 0);
+    on_reset_edge(0, 0);
+    checks_armed = 0;
+    core_cycles(2);
+    checks_armed = 1;
+    #0.1;
+    check_outputs_in_reset();
+    at_time = reset_time_ahead(100.0);
+    post_reset(0, 1, at_time);
+    post_reset(1, 1, off_edges(at_time + 9.7));
+    wait_until(at_time + 10.0);
+    foreach (sb.status_known[line])
+      sb.status_known[line] = 1;
+    sb.irq_known = 1;
+    sb.irq_expected = 0;
+    wait_tin_ready("start");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // traffic
+
+  // a few tones without tin_sos, offered from the first cycle after a reset and discarded
+  task offer_hunting_tones();
+    tone_entry_t tone;
+    if (source.queue.size() != 0)
+      return;
+    for (int n = 0; n < 4; n++) begin
+      tone.sos = 0;
+      tone.line = 2'(random.range(0, 3));
+      tone.cls = 2'(random.range(0, 3));
+      tone.i = 15'(random.range(-16384, 16383));
+      tone.q = 15'(random.range(-16384, 16383));
+      source.queue.push_back(tone);
+    end
+  endtask
+
+  task send_symbol(ric_tb_line_plan plan);
+    tone_entry_t tones[TONES];
+    plan.make_symbol(random, tones);
+    foreach (tones[t])
+      source.queue.push_back(tones[t]);
+  endtask
+
+  task send_tones(tone_entry_t tones[TONES], int first, int count);
+    for (int t = first; t < first + count && t < TONES; t++)
+      source.queue.push_back(tones[t]);
+  endtask
+
+  // LINE_STATUS and IRQ_STATUS against the counts, where the bench knows them
+  task check_status(string where);
+    logic [31:0] value;
+    #(2000.0);
+    for (int line = 0; line < LINES; line++)
+      apb_check(REG_LINE_STATUS0 + 12'(4 * line), $sformatf("%s LINE_STATUS%0d", where, line));
+    apb_read(REG_IRQ_STATUS, value);
+    if (sb.irq_known && value !== {29'b0, sb.irq_expected})
+      sb.error($sformatf("%s: IRQ_STATUS 0x%08h, expected 0x%08h", where, value, {29'b0, sb.irq_expected}));
+    check_irq_pin(value[2:0]);
+  endtask
+
+  // clear IRQ_STATUS while the macro is quiet, after which the bench knows it again
+  task clear_irq();
+    #(2000.0);
+    apb_write(REG_IRQ_STATUS, 32'h7);
+    sb.irq_expected = 0;
+    sb.irq_known = 1;
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // line plans
+
+  // Sixteen carriers, each in a notch of ten pilot-free tones. With two lanes or more they come in
+  // pairs 24 tones apart, so two spans of 32 tones cover some tones, and with one lane they are 120
+  // tones apart and no spans overlap.
+  function void plan_workload(ric_tb_line_plan plan, int line);
+    int peak;
+    logic [1:0] notch_class;
+    plan.default_band();
+    for (int n = 0; n < 16; n++) begin
+      if (lanes >= 2)
+        peak = 100 + 240 * (n / 2) + 24 * (n % 2) + 13 * line;
+      else
+        peak = 100 + 120 * n + 13 * line;
+      notch_class = (n % 3 == 0) ? CLASS_GUARD : ((n % 8 == 7) ? CLASS_RESERVED : CLASS_UNUSED);
+      plan.set_classes(peak - 4, peak + 5, notch_class);
+      plan.add_carrier(peak + random.range(-450, 450) / 1000.0, real'(random.range(1500, 6000)));
+    end
+  endfunction
+
+  // a few carriers, for the runs that need cheap line-symbols
+  function void plan_light(ric_tb_line_plan plan, int line, int carriers);
+    int peak;
+    plan.default_band();
+    for (int n = 0; n < carriers; n++) begin
+      peak = 300 + 400 * n + 17 * line;
+      plan.set_classes(peak - 4, peak + 5, CLASS_UNUSED);
+      plan.add_carrier(peak + random.range(-400, 400) / 1000.0, real'(random.range(2000, 5000)));
+    end
+  endfunction
+
+  // Five carriers six tones apart, each in a notch of four tones, so up to five spans cover a tone
+  // and the subtract pass must issue it three times.
+  function void plan_cluster(ric_tb_line_plan plan, int line);
+    int peak;
+    plan.default_band();
+    for (int n = 0; n < 5; n++) begin
+      peak = 600 + 6 * n;
+      plan.set_classes(peak - 1, peak + 2, CLASS_UNUSED);
+      plan.add_carrier(peak + random.range(-300, 300) / 1000.0, real'(random.range(2500, 4000)));
+    end
+    for (int n = 0; n < 3; n++) begin
+      peak = 1400 + 9 * n;
+      plan.set_classes(peak - 2, peak + 2, CLASS_GUARD);
+      plan.add_carrier(peak + random.range(-300, 300) / 1000.0, real'(random.range(2500, 4000)));
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // Depth of cancellation of carrier n alone over the data tones of the span around peak: its own
+  // leakage against what is left of it on tone-out. Leakage of other carriers and noise cancel out
+  // of the difference between tone-out and tone-in.
+
+  function real depth_db(ric_tb_line_plan plan, ric_tb_symbol_record record, int carrier, int peak);
+    real leak_power;
+    real left_power;
+    real leak_i;
+    real leak_q;
+    real left_i;
+    real left_q;
+    leak_power = 0.0;
+    left_power = 0.0;
+    for (int t = peak - 16; t <= peak + 15; t++) begin
+      if (!plan.is_data(t))
+        continue;
+      plan.carrier_leak(carrier, t, leak_i, leak_q);
+      left_i = real'(record.out_i[t]) - real'(record.tones_in[t].i) + leak_i;
+      left_q = real'(record.out_q[t]) - real'(record.tones_in[t].q) + leak_q;
+      leak_power += leak_i * leak_i + leak_q * leak_q;
+      left_power += left_i * left_i + left_q * left_q;
+    end
+    if (left_power < 1.0)
+      left_power = 1.0;
+    return 10.0 * $log10(leak_power / left_power);
+  endfunction
+
+endclass

@@ -1,0 +1,278 @@
+// Framing, prediction by the reference model, and output and status checks
+`timescale 1ns/1ps
+class ric_tb_scoreboard;
+  ric_model_pkg::ric_model model;
+  int lanes;
+
+  // errors
+  int errors;
+  string first_error;
+  int shown_limit;
+
+  // ingress framing as the bench sees it at tone-in
+  bit synced;
+  int fill_count;
+  int fill_line;
+  ric_tb_pkg::config_t fill_config;
+  longint fill_sos_cycle;
+  ric_model_pkg::tone_t fill_tones[ric_tb_pkg::TONES];
+  int discarded;
+  int short_symbols;
+  int serial;
+
+  // line-symbols completed at tone-in and not yet out, oldest first
+  ric_tb_symbol_record pending[$];
+  ric_tb_symbol_record finished[$];
+
+  // configuration that a new line-symbol gets, kept by the bench's tests
+  ric_tb_pkg::config_t core_config;
+  bit last_sos_enable;
+  bit core_in_reset;
+  longint last_change_cycle;
+
+  // status expected in LINE_STATUS and IRQ_STATUS
+  ric_tb_pkg::line_counts_t counts[ric_tb_pkg::LINES];
+  bit status_known[ric_tb_pkg::LINES];
+  logic [31:0] status_history[ric_tb_pkg::LINES][$];
+  logic [2:0] irq_expected;
+  bit irq_known;
+
+  // output timing
+  longint last_stall_cycle;
+  int spacing_checked;
+  longint tin_sos_cycles[$];
+  longint tout_sos_cycles[$];
+  int compared_tones;
+
+  function new(int lane_count);
+    model = new();
+    lanes = lane_count;
+    errors = 0;
+    shown_limit = 40;
+    first_error = "";
+    serial = 0;
+    discarded = 0;
+    short_symbols = 0;
+    spacing_checked = 0;
+    compared_tones = 0;
+    last_stall_cycle = -1000;
+    core_config = ric_tb_pkg::CONFIG_RESET;
+    core_in_reset = 1;
+    irq_expected = 0;
+    irq_known = 0;
+    clear_core();
+    foreach (status_known[line]) begin
+      status_known[line] = 1;
+      status_history[line].push_back(0);
+    end
+  endfunction
+
+  function void error(string message);
+    errors++;
+    if (errors == 1)
+      first_error = message;
+    if (errors <= shown_limit)
+      $display("ERROR at %0t: %s", $realtime, message);
+  endfunction
+
+  function void clear_core();
+    synced = 0;
+    fill_count = 0;
+    pending.delete();
+    last_sos_enable = 0;
+    foreach (counts[line]) begin
+      counts[line].active = 0;
+      counts[line].symbols = 0;
+      counts[line].framing = 0;
+      counts[line].overflows = 0;
+    end
+  endfunction
+
+  // core reset: every line-symbol in the macro is lost and the table is walked to zero
+  function void core_reset(longint cycle);
+    clear_core();
+    model.core_reset();
+    core_in_reset = 1;
+    foreach (status_known[line])
+      status_known[line] = 0;
+    irq_known = 0;
+    last_change_cycle = cycle;
+  endfunction
+
+  function void core_reset_released(longint cycle);
+    core_in_reset = 0;
+    last_change_cycle = cycle;
+  endfunction
+
+  // APB reset: registers clear, and a snapshot in flight may be sent again
+  function void apb_reset();
+    foreach (status_known[line])
+      status_known[line] = 0;
+    irq_known = 0;
+  endfunction
+
+  function bit idle();
+    return !synced && pending.size() == 0;
+  endfunction
+
+  function bit enabled_in_buffer();
+    if (synced && fill_config.enable)
+      return 1;
+    foreach (pending[n])
+      if (pending[n].enable)
+        return 1;
+    return 0;
+  endfunction
+
+  // the core's active ENABLE, as the rules for applying a configuration give it
+  function bit active_enable();
+    if (idle())
+      return core_config.enable;
+    return last_sos_enable;
+  endfunction
+
+  // 1 when a KERNEL_DATA write must end with an error
+  function bit kernel_write_refused();
+    return core_in_reset || active_enable() || enabled_in_buffer();
+  endfunction
+
+  // tone-in transfer
+  function void tin_transfer(ric_tb_pkg::tone_entry_t tone, longint cycle);
+    if (tone.sos) begin
+      if (synced) begin
+        short_symbols++;
+        if (counts[fill_line].framing < 255)
+          counts[fill_line].framing++;
+        status_known[fill_line] = 1;
+        status_history[fill_line].push_back(ric_tb_pkg::line_status_word(counts[fill_line]));
+        irq_expected |= ric_tb_pkg::IRQ_FRAME;
+      end
+      synced = 1;
+      fill_count = 0;
+      fill_line = tone.line;
+      fill_config = core_config;
+      fill_sos_cycle = cycle;
+      last_sos_enable = core_config.enable;
+      last_change_cycle = cycle;
+      tin_sos_cycles.push_back(cycle);
+    end
+    if (!synced) begin
+      discarded++;
+      return;
+    end
+    fill_tones[fill_count].cls = tone.cls;
+    fill_tones[fill_count].i = tone.i;
+    fill_tones[fill_count].q = tone.q;
+    fill_count++;
+    if (fill_count == ric_tb_pkg::TONES) begin
+      synced = 0;
+      complete_fill(cycle);
+    end
+  endfunction
+
+  function void complete_fill(longint cycle);
+    ric_tb_symbol_record record;
+    int covering;
+    record = new(serial);
+    serial++;
+    record.line = fill_line;
+    record.cfg = fill_config;
+    record.enable = fill_config.enable;
+    record.sos_in_cycle = fill_sos_cycle;
+    record.last_in_cycle = cycle;
+    record.tones_in = fill_tones;
+    model.process_symbol(fill_line, fill_config.enable, ric_tb_pkg::config_thresh(fill_config, fill_line),
+                         int'(fill_config.age_limit), fill_tones, record.expected, record.status);
+    for (int t = 0; t < ric_tb_pkg::TONES; t++) begin
+      covering = model.cover_count(fill_line, t);
+      if (covering > record.max_cover)
+        record.max_cover = covering;
+      record.groups[t] = byte'(covering <= lanes ? 1 : (covering + lanes - 1) / lanes);
+    end
+    pending.push_back(record);
+    last_change_cycle = cycle;
+  endfunction
+
+  function void tout_stall(longint cycle);
+    last_stall_cycle = cycle;
+    if (pending.size() > 0)
+      pending[0].stall_cycles++;
+  endfunction
+
+  // Tone-out transfer. With no stall in the last 20 cycles, consecutive tones of a line-symbol
+  // must be as far apart as the issue cycles of the later one: 1 when at most LANES interferers
+  // covering it. That is the subtract pass running at one tone a cycle.
+  function void tout_transfer(longint cycle, logic signed [14:0] i, logic signed [14:0] q,
+                              logic [1:0] cls, logic [1:0] line, logic sos);
+    ric_tb_symbol_record record;
+    int t;
+    int spacing;
+    if (pending.size() == 0) begin
+      error($sformatf("tone out with no line-symbol expected (line %0d sos %0d)", line, sos));
+      return;
+    end
+    record = pending[0];
+    t = record.received;
+    if (t == 0)
+      tout_sos_cycles.push_back(cycle);
+    if (sos !== (t == 0) || line !== 2'(record.line) || cls !== record.expected[t].cls
+        || i !== record.expected[t].i || q !== record.expected[t].q) begin
+      record.mismatches++;
+      if (record.mismatches <= 4)
+        error($sformatf("symbol %0d line %0d tone %0d: got i %0d q %0d class %0d line %0d sos %0d, expected i %0d q %0d class %0d line %0d sos %0d",
+                        record.serial, record.line, t, i, q, cls, line, sos, record.expected[t].i,
+                        record.expected[t].q, record.expected[t].cls, record.line, t == 0));
+    end
+    record.out_i[t] = i;
+    record.out_q[t] = q;
+    record.out_cycle[t] = cycle;
+    compared_tones++;
+    if (t > 0 && last_stall_cycle < record.out_cycle[t - 1] - 20) begin
+      spacing = int'(cycle - record.out_cycle[t - 1]);
+      spacing_checked++;
+      if (spacing != record.groups[t])
+        error($sformatf("symbol %0d line %0d tone %0d left %0d cycles after tone %0d, expected %0d (covering %0d)",
+                        record.serial, record.line, t, spacing, t - 1, record.groups[t],
+                        model.cover_count(record.line, t)));
+    end
+    record.received++;
+    if (record.received == ric_tb_pkg::TONES) begin
+      void'(pending.pop_front());
+      finished.push_back(record);
+      drain(record, cycle);
+    end
+  endfunction
+
+  // the last tone has left: counts and event flags as the status snapshot carries them
+  function void drain(ric_tb_symbol_record record, longint cycle);
+    int line;
+    line = record.line;
+    counts[line].symbols = (counts[line].symbols + 1) & 255;
+    if (record.status.overflow) begin
+      if (counts[line].overflows < 255)
+        counts[line].overflows++;
+      irq_expected |= ric_tb_pkg::IRQ_OVERFLOW;
+    end
+    if (record.enable)
+      counts[line].active = record.status.active;
+    irq_expected |= ric_tb_pkg::IRQ_SYMBOL;
+    status_known[line] = 1;
+    status_history[line].push_back(ric_tb_pkg::line_status_word(counts[line]));
+    last_change_cycle = cycle;
+  endfunction
+
+  // a LINE_STATUS value read while snapshots arrive must be one that the line has had
+  function bit status_seen(int line, logic [31:0] value);
+    foreach (status_history[line][n])
+      if (status_history[line][n] == value)
+        return 1;
+    return 0;
+  endfunction
+
+  function ric_tb_symbol_record last_finished(int line);
+    for (int n = finished.size() - 1; n >= 0; n--)
+      if (finished[n].line == line)
+        return finished[n];
+    return null;
+  endfunction
+endclass

@@ -1,0 +1,1227 @@
+// Fenite-RIC testbench runs, one task for each +test value
+`timescale 1ns/1ps
+import ric_tb_pkg::*;
+
+class ric_tb_tests extends ric_tb_env;
+
+  function new(virtual ric_tb_if bus, int lane_count, string name, int run_seed, real core_clock_period,
+               real pclk_clock_period, real pclk_start);
+    super.new(bus, lane_count, name, run_seed, core_clock_period, pclk_clock_period, pclk_start);
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // workload: four lines with 16 interferers each, tone-out always ready
+
+  task test_workload();
+    ric_tb_symbol_record record;
+    int rounds;
+    int first;
+    int last;
+    real tout_cycles;
+    real tin_cycles;
+
+    load_kernel(kernel.words);
+    for (int line = 0; line < LINES; line++)
+      plan_workload(plans[line], line);
+    program_config(make_config(1, 4, 30'd200000));
+
+    rounds = 3;
+    for (int round = 0; round < rounds; round++)
+      for (int line = 0; line < LINES; line++)
+        send_symbol(plans[line]);
+    wait_drained("workload", 1_500_000.0);
+
+    // the workload's own conditions, from the model
+    foreach (sb.finished[n]) begin
+      record = sb.finished[n];
+      if (record.status.active != 16)
+        sb.error($sformatf("workload line-symbol %0d has %0d active interferers, not 16", record.serial,
+                           record.status.active));
+      if (record.max_cover > lanes)
+        sb.error($sformatf("workload line-symbol %0d has a tone covered %0d times", record.serial,
+                           record.max_cover));
+    end
+
+    // steady state from the second round on, when every line's table is open
+    first = LINES;
+    last = rounds * LINES - 1;
+    if (sb.tout_sos_cycles.size() != rounds * LINES || sb.tin_sos_cycles.size() != rounds * LINES) begin
+      sb.error($sformatf("workload: %0d line-symbols in and %0d out, expected %0d",
+                         sb.tin_sos_cycles.size(), sb.tout_sos_cycles.size(), rounds * LINES));
+    end else begin
+      tout_cycles = real'(sb.tout_sos_cycles[last] - sb.tout_sos_cycles[first]) / (last - first);
+      tin_cycles = real'(sb.tin_sos_cycles[last] - sb.tin_sos_cycles[first]) / (last - first);
+      $display("workload: %0.1f cycles a line-symbol at tone-out, %0.1f at tone-in", tout_cycles, tin_cycles);
+      if (tin_cycles > tout_cycles * 1.02 || tin_cycles < tout_cycles * 0.98)
+        sb.error("workload: tone-in and tone-out rates differ in steady state");
+      $display("FIGURE line_symbol_cycles %0d", int'(tout_cycles));
+      $display("FIGURE lanes %0d", lanes);
+    end
+    check_status("workload");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // registers, reset values, RW1C and the interrupt
+
+  task check_all_registers(string where);
+    apb_check(REG_CTRL, where);
+    apb_check(REG_AGE_LIMIT, where);
+    apb_check(REG_IRQ_ENABLE, where);
+    for (int line = 0; line < LINES; line++)
+      apb_check(REG_THRESH0 + 12'(4 * line), where);
+    apb_check(REG_KERNEL_ADDR, where);
+    apb_check(REG_KERNEL_DATA, where);
+    apb_check(REG_ID, where);
+  endtask
+
+  // twenty carriers next to data tones, more than the candidate list holds
+  function void plan_overflow(ric_tb_line_plan plan, int line);
+    int peak;
+    plan.default_band();
+    for (int n = 0; n < 20; n++) begin
+      peak = 150 + 90 * n + 7 * line;
+      plan.set_classes(peak - 1, peak + 2, CLASS_UNUSED);
+      plan.add_carrier(peak + random.range(-300, 300) / 1000.0, real'(1500 + 230 * n));
+    end
+  endfunction
+
+  task test_registers();
+    logic [11:0] unmapped[10] = '{12'h028, 12'h02C, 12'h030, 12'h03C, 12'h050, 12'h080, 12'h0F8, 12'h100,
+                                  12'h7FC, 12'hFFC};
+    logic [31:0] value;
+    tone_entry_t tones[TONES];
+    ric_tb_symbol_record record;
+
+    // reset values
+    check_all_registers("reset value");
+    for (int line = 0; line < LINES; line++)
+      apb_check(REG_LINE_STATUS0 + 12'(4 * line), "reset value");
+    apb_check(REG_IRQ_STATUS, "reset value");
+    check_irq_pin(0);
+
+    // writable fields and unused bits
+    config_write(REG_CTRL, 32'hFFFF_FFFF);
+    apb_check(REG_CTRL, "CTRL all ones");
+    config_write(REG_CTRL | 12'h2, 32'h0000_0000);
+    apb_check(REG_CTRL | 12'h3, "CTRL through byte address 3");
+    config_write(REG_AGE_LIMIT, 32'hFFFF_FF5A);
+    apb_check(REG_AGE_LIMIT, "AGE_LIMIT");
+    config_write(REG_AGE_LIMIT, 32'h0000_0100);
+    apb_check(REG_AGE_LIMIT, "AGE_LIMIT upper bits");
+    for (int line = 0; line < LINES; line++) begin
+      config_write(REG_THRESH0 + 12'(4 * line), 32'hFFFF_FFFF);
+      apb_check(REG_THRESH0 + 12'(4 * line), "THRESH all ones");
+      config_write(REG_THRESH0 + 12'(4 * line), 32'h9555_5555 ^ (32'h1 << line));
+      apb_check(REG_THRESH0 + 12'(4 * line), "THRESH pattern");
+    end
+    apb_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+    apb_check(REG_IRQ_ENABLE, "IRQ_ENABLE all ones");
+    apb_write(REG_IRQ_ENABLE, 32'h0000_0005);
+    apb_check(REG_IRQ_ENABLE, "IRQ_ENABLE pattern");
+    apb_write(REG_KERNEL_ADDR, 32'hFFFF_FFFF);
+    apb_check(REG_KERNEL_ADDR, "KERNEL_ADDR all ones");
+    apb_write(REG_KERNEL_ADDR, 32'h0000_00AA);
+    apb_check(REG_KERNEL_ADDR, "KERNEL_ADDR pattern");
+    apb_write(REG_ID, 32'h0);
+    apb_check(REG_ID, "ID after a write");
+    apb_write(REG_LINE_STATUS0 + 12'h8, 32'hFFFF_FFFF);
+    apb_check(REG_LINE_STATUS0 + 12'h8, "LINE_STATUS2 after a write");
+    apb_write(REG_IRQ_STATUS, 32'hFFFF_FFFF);
+    apb_check(REG_IRQ_STATUS, "IRQ_STATUS after clearing nothing");
+
+    // unmapped addresses end with an error, read 0 and change nothing
+    foreach (unmapped[n]) begin
+      apb_check(unmapped[n], "unmapped read");
+      apb_write(unmapped[n], 32'hFFFF_FFFF);
+    end
+    check_all_registers("after unmapped writes");
+
+    // interrupt and status counts
+    load_kernel(kernel.words);
+    for (int line = 0; line < 3; line++)
+      plan_light(plans[line], line, 3);
+    plan_overflow(plans[3], 3);
+    program_config(make_config(1, 4, 30'd200000));
+    apb_write(REG_IRQ_ENABLE, 32'h7);
+
+    send_symbol(plans[0]);
+    wait_drained("first symbol");
+    check_status("SYMBOL");
+    apb_write(REG_IRQ_STATUS, 32'h0);
+    apb_write(REG_IRQ_STATUS, 32'h6);
+    check_status("SYMBOL after clearing other bits");
+    apb_write(REG_IRQ_STATUS, 32'h1);
+    check_status("SYMBOL cleared");
+
+    // a framing error on line 2
+    plans[2].make_symbol(random, tones);
+    send_tones(tones, 0, 1000);
+    send_symbol(plans[1]);
+    wait_drained("short symbol");
+    check_status("FRAME");
+    apb_write(REG_IRQ_ENABLE, 32'h0);
+    check_status("FRAME masked");
+    apb_write(REG_IRQ_ENABLE, 32'h2);
+    check_status("FRAME alone enabled");
+    apb_write(REG_IRQ_STATUS, 32'h2);
+    check_status("FRAME cleared");
+
+    // a candidate list overflow on line 3
+    apb_write(REG_IRQ_ENABLE, 32'h4);
+    send_symbol(plans[3]);
+    wait_drained("overflow symbol");
+    record = sb.last_finished(3);
+    if (record == null || !record.status.overflow)
+      sb.error("the overflow line-symbol did not overflow its candidate list in the model");
+    check_status("OVERFLOW");
+    clear_irq();
+    check_status("all cleared");
+
+    // counts over more line-symbols
+    apb_write(REG_IRQ_ENABLE, 32'h7);
+    for (int round = 0; round < 2; round++)
+      for (int line = 0; line < LINES; line++)
+        send_symbol(plans[line]);
+    wait_drained("counts");
+    check_status("counts");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // kernel loads and their errors
+
+  task test_kernel();
+    bit refused;
+    bit error;
+    int waits;
+    int outcome;
+    int address;
+    int finished_before;
+    logic [31:0] unused;
+    logic [31:0] altered[512];
+    real reset_time;
+    real done_time;
+    real anchor;
+    int ended_error;
+    int ended_ok;
+
+    // a full load wraps KERNEL_ADDR to 0
+    load_kernel(kernel.words);
+    apb_check(REG_KERNEL_ADDR, "after a full load");
+
+    // refused while enabled, with the stream stopped, and the address still advances and wraps
+    config_write(REG_CTRL, 32'h1);
+    kernel_set_address(100);
+    kernel_write(kernel.words[100], refused);
+    apb_check(REG_KERNEL_ADDR, "after a refused write");
+    kernel_set_address(511);
+    kernel_write(kernel.words[511], refused);
+    apb_check(REG_KERNEL_ADDR, "wrap after a refused write");
+
+    // a clear with the stream stopped takes effect at once, so the next kernel write is taken
+    kernel_set_address(511);
+    apb_write(REG_CTRL, 32'h0);
+    sb.core_config = reg_config;
+    kernel_write(kernel.words[511], refused);
+    apb_check(REG_KERNEL_ADDR, "wrap after an accepted write");
+    load_kernel_words(kernel.words, 0, 32);
+
+    // refused while an enabled line-symbol is in the buffer, taken once it has left
+    plan_light(plans[0], 0, 4);
+    plan_light(plans[1], 1, 4);
+    program_config(make_config(1, 4, 30'd200000));
+    finished_before = sb.finished.size();
+    send_symbol(plans[0]);
+    send_symbol(plans[1]);
+    wait_tones_taken(source.taken + TONES + 1000, "enabled traffic");
+    config_write(REG_CTRL, 32'h0);
+    kernel_set_address(200);
+    kernel_write(kernel.words[200], refused);
+    if (!refused)
+      sb.error("a kernel write was taken while enabled line-symbols were in the buffer");
+    for (int n = 0; n < 4; n++)
+      send_symbol(plans[n % 2]);
+    while (sb.finished.size() < finished_before + 2)
+      @(posedge vif.core_clk);
+    core_cycles(100);
+    if (sb.idle())
+      sb.error("the disabled traffic ended before the kernel writes");
+
+    // new kernel during disabled traffic: taps 0 to 7 of every offset cleared
+    altered = kernel.words;
+    for (int offset = 0; offset < 16; offset++)
+      for (int tap = 0; tap < 8; tap++)
+        altered[offset * 32 + tap] = 0;
+    for (int offset = 0; offset < 16; offset++) begin
+      kernel_set_address(offset * 32);
+      for (int tap = 0; tap < 8; tap++) begin
+        kernel_write(altered[offset * 32 + tap], refused);
+        if (refused)
+          sb.error("a kernel write was refused during disabled traffic");
+      end
+    end
+    wait_drained("disabled traffic");
+    config_write(REG_CTRL, 32'h1);
+    send_symbol(plans[0]);
+    send_symbol(plans[1]);
+    wait_drained("altered kernel");
+
+    // restore, and refused while enabled and idle
+    kernel_set_address(0);
+    kernel_write(kernel.words[0], refused);
+    config_write(REG_CTRL, 32'h0);
+    for (int offset = 0; offset < 16; offset++)
+      load_kernel_words(kernel.words, offset * 32, 8);
+
+    // a kernel write that starts while the core is in reset
+    assert_core_reset("kernel write in reset");
+    #(200.0);
+    kernel_set_address(300);
+    kernel_write(kernel.words[300], refused);
+    apb_check(REG_KERNEL_ADDR, "after a write refused in reset");
+    release_core_reset();
+    wait_tin_ready("kernel write in reset");
+
+    // core reset in each vif.pclk cycle of a kernel write: the write ends with an error and the next
+    // access works
+    for (int k = 0; k < 20; k++) begin
+      address = (37 * k + 5) % 512;
+      kernel_set_address(address);
+      @(posedge vif.pclk);
+      anchor = $realtime;
+      done_time = 0.0;
+      fork
+        begin
+          apb.access(1, REG_KERNEL_DATA, kernel_shadow[address], unused, error, waits, outcome);
+          done_time = $realtime;
+          kernel_address = (address + 1) % 512;
+          apb_check(REG_KERNEL_ADDR, $sformatf("access after a kernel write with core reset at %0d", k));
+        end
+        begin
+          reset_pulse_at(1, 0, anchor + 20.0 * k + 9.3, RESET_MIN_NS, "kernel write");
+          offer_hunting_tones();
+        end
+      join
+      reset_time = last_core_reset_time;
+      // An accepted write needs its acknowledge sent before the reset, which leaves at most a few
+      // vif.pclk cycles of synchronizers between the reset and the end of the write.
+      if (outcome != APB_DONE)
+        sb.error($sformatf("kernel write with core reset %0.1f ns into it did not end", 20.0 * k + 9.3));
+      else if (!error && reset_time < done_time - 120.0)
+        sb.error($sformatf("kernel write accepted though the core reset came %0.1f ns before its end",
+                           done_time - reset_time));
+      else if (error && reset_time > done_time)
+        sb.error("kernel write ended with apb_pslverr before the core reset");
+      else if (error && done_time - reset_time > 240.0)
+        sb.error($sformatf("kernel write ended %0.1f ns after the core reset", done_time - reset_time));
+      if (outcome == APB_DONE && error)
+        ended_error++;
+      else if (outcome == APB_DONE)
+        ended_ok++;
+      wait_tin_ready("kernel write sweep");
+    end
+    $display("kernel: core reset in a kernel write, %0d writes ended with apb_pslverr and %0d completed",
+             ended_error, ended_ok);
+    if (ended_error == 0 || ended_ok == 0)
+      sb.error("kernel: the core reset sweep did not reach both outcomes of a kernel write");
+
+    // the kernel is intact
+    plan_light(plans[2], 2, 4);
+    plan_light(plans[3], 3, 4);
+    config_write(REG_CTRL, 32'h1);
+    for (int line = 0; line < LINES; line++)
+      send_symbol(plans[line]);
+    wait_drained("kernel after resets");
+    check_status("kernel");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // framing errors
+
+  task test_framing();
+    tone_entry_t tones[TONES];
+    int short_before;
+    int discarded_before;
+
+    load_kernel(kernel.words);
+    plan_workload(plans[0], 0);
+    for (int line = 1; line < LINES; line++)
+      plan_light(plans[line], line, 3);
+    program_config(make_config(1, 4, 30'd200000));
+    apb_write(REG_IRQ_ENABLE, 32'h7);
+    source.stall_percent = 10;
+    short_before = sb.short_symbols;
+    discarded_before = sb.discarded;
+
+    send_symbol(plans[0]);
+
+    // missing sos after a complete line-symbol: every tone is discarded
+    plans[1].make_symbol(random, tones);
+    tones[0].sos = 0;
+    send_tones(tones, 0, TONES);
+
+    // short line-symbol, then a complete one
+    plans[1].make_symbol(random, tones);
+    send_tones(tones, 0, 1500);
+    send_symbol(plans[2]);
+
+    // one tone dropped, then the next line-symbol of the line
+    plans[3].make_symbol(random, tones);
+    send_tones(tones, 0, 700);
+    send_tones(tones, 701, TONES - 701);
+    send_symbol(plans[3]);
+
+    // extra tones after a complete line-symbol are discarded
+    plans[0].make_symbol(random, tones);
+    send_tones(tones, 0, TONES);
+    send_tones(tones, 100, 100);
+
+    // vif.tin_sos on two tones in a row
+    plans[2].make_symbol(random, tones);
+    send_tones(tones, 0, 1);
+    send_symbol(plans[2]);
+
+    // vif.tin_sos in mid-symbol
+    plans[1].make_symbol(random, tones);
+    send_tones(tones, 0, 1024);
+    send_symbol(plans[1]);
+
+    // missing sos while a line-symbol is open: its tones complete the open one
+    plans[3].make_symbol(random, tones);
+    send_tones(tones, 0, 1000);
+    plans[0].make_symbol(random, tones);
+    tones[0].sos = 0;
+    send_tones(tones, 0, TONES);
+    send_symbol(plans[0]);
+
+    wait_drained("framing");
+    if (sb.short_symbols - short_before != 4)
+      sb.error($sformatf("framing: the bench counted %0d short line-symbols, its stimulus has 4",
+                         sb.short_symbols - short_before));
+    $display("framing: %0d short line-symbols, %0d tones discarded while hunting",
+             sb.short_symbols - short_before, sb.discarded - discarded_before);
+    source.stall_percent = 0;
+    check_status("framing");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // enables and configuration changes
+
+  task test_enables();
+    ric_tb_symbol_record record;
+    bit refused;
+    int finished_before;
+    int base;
+    logic [31:0] value;
+
+    load_kernel(kernel.words);
+    for (int line = 0; line < LINES; line++)
+      plan_light(plans[line], line, 4);
+    program_config(make_config(0, 4, 30'd200000));
+
+    // ENABLE set in mid-symbol applies from the next line-symbol, and cleared likewise
+    finished_before = sb.finished.size();
+    base = source.taken;
+    send_symbol(plans[0]);
+    send_symbol(plans[0]);
+    wait_tones_taken(base + 1000, "enable");
+    config_write(REG_CTRL, 32'h1);
+    send_symbol(plans[0]);
+    wait_tones_taken(base + 2 * TONES + 1000, "disable");
+    config_write(REG_CTRL, 32'h0);
+    send_symbol(plans[0]);
+    wait_drained("enable changes");
+    if (sb.finished.size() != finished_before + 4
+        || sb.finished[finished_before].enable != 0 || sb.finished[finished_before + 1].enable != 1
+        || sb.finished[finished_before + 2].enable != 1 || sb.finished[finished_before + 3].enable != 0)
+      sb.error("enables: the bench's line-symbols did not get the intended enables");
+
+    // THRESH lowered in mid-symbol applies from the next line-symbol of the line
+    config_write(REG_THRESH0 + 12'h4, 32'h3FFF_FFFF);
+    config_write(REG_CTRL, 32'h1);
+    base = source.taken;
+    send_symbol(plans[1]);
+    send_symbol(plans[1]);
+    wait_tones_taken(base + 1500, "threshold");
+    config_write(REG_THRESH0 + 12'h4, 32'd200000);
+    send_symbol(plans[1]);
+    wait_drained("threshold change");
+    record = sb.last_finished(1);
+    if (record == null || record.status.active == 0)
+      sb.error("enables: the lowered threshold found no interferer in the model");
+
+    // back-to-back writes: the core ends with the last values written
+    hold_sos_begin();
+    apb_write(REG_THRESH0 + 12'h8, 32'h3FFF_FFFF);
+    apb_write(REG_CTRL, 32'h0);
+    apb_write(REG_THRESH0 + 12'h8, 32'h3FFF_FFF0);
+    apb_write(REG_CTRL, 32'h1);
+    apb_write(REG_THRESH0 + 12'h8, 32'd180000);
+    sb.core_config = reg_config;
+    hold_sos_end();
+    send_symbol(plans[2]);
+    send_symbol(plans[2]);
+    wait_drained("back-to-back writes");
+
+    // AGE_LIMIT: carriers leave line 3 and its entries retire after AGE_LIMIT line-symbols
+    config_write(REG_AGE_LIMIT, 32'd2);
+    for (int n = 0; n < 5; n++) begin
+      if (n == 2)
+        plans[3].clear_carriers();
+      send_symbol(plans[3]);
+      wait_drained("aging");
+      check_status($sformatf("aging step %0d", n));
+    end
+    record = sb.last_finished(3);
+    if (record == null || record.status.active != 0)
+      sb.error("enables: line 3 still has interferers after the carriers left");
+
+    // AGE_LIMIT 0 acts as 1
+    config_write(REG_AGE_LIMIT, 32'd0);
+    plan_light(plans[3], 3, 2);
+    send_symbol(plans[3]);
+    plans[3].clear_carriers();
+    send_symbol(plans[3]);
+    wait_drained("age limit 0");
+    check_status("age limit 0");
+
+    // a clear with the stream stopped takes effect at once, and kernel loads follow
+    kernel_set_address(64);
+    apb_write(REG_CTRL, 32'h0);
+    sb.core_config = reg_config;
+    for (int n = 0; n < 16; n++) begin
+      kernel_write(kernel.words[64 + n], refused);
+      if (refused)
+        sb.error("enables: a kernel write after a clear with the stream stopped was refused");
+    end
+    check_status("enables");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // more than lanes overlaps, carriers away from data, a lone guard tone, list overflow
+
+  task test_overlap();
+    ric_tb_symbol_record record;
+    tone_entry_t tones[TONES];
+    int beside[4];
+    int offsets[4];
+    real depth;
+
+    load_kernel(kernel.words);
+    plan_cluster(plans[0], 0);
+
+    // sixteen strong carriers in a wide unused band, four weaker ones next to data tones
+    plans[1].default_band();
+    plans[1].set_classes(1100, 1600, CLASS_UNUSED);
+    for (int n = 0; n < 16; n++)
+      plans[1].add_carrier(1130 + 28 * n + random.range(-400, 400) / 1000.0, 5000.0);
+    beside = '{300, 500, 700, 900};
+    offsets = '{2, 5, 11, 14};
+    for (int n = 0; n < 4; n++) begin
+      plans[1].set_classes(beside[n] - 4, beside[n] + 5, CLASS_UNUSED);
+      plans[1].add_carrier(beside[n] + ric_tb_kernel::offset_position(offsets[n]), 2500.0);
+    end
+
+    // line 2: every tone carries data but one guard tone
+    plans[2].set_classes(1000, 1000, CLASS_GUARD);
+    plan_overflow(plans[3], 3);
+    program_config(make_config(1, 4, 30'd200000));
+
+    send_symbol(plans[0]);
+    send_symbol(plans[3]);
+    send_symbol(plans[0]);
+    send_symbol(plans[3]);
+    wait_drained("cluster and overflow");
+    record = sb.last_finished(0);
+    if (record == null || record.max_cover <= lanes)
+      sb.error("overlap: the cluster did not cover a tone more than lanes times in the model");
+    else
+      $display("overlap: up to %0d interferers cover a tone of line 0", record.max_cover);
+    record = sb.last_finished(3);
+    if (record == null || !record.status.overflow)
+      sb.error("overlap: line 3 did not overflow its candidate list in the model");
+
+    // the four carriers next to data must be cancelled in every line-symbol
+    for (int round = 0; round < 3; round++) begin
+      send_symbol(plans[1]);
+      wait_drained("carriers next to data");
+      record = sb.last_finished(1);
+      if (record == null)
+        continue;
+      if (record.status.active != 4)
+        sb.error($sformatf("overlap: line 1 has %0d active interferers in the model, expected the 4 next to data",
+                           record.status.active));
+      foreach (beside[n]) begin
+        depth = depth_db(plans[1], record, 16 + n, beside[n]);
+        $display("overlap: carrier next to data at tone %0d cancelled by %0.1f dB", beside[n], depth);
+        if (depth < 25.0)
+          sb.error($sformatf("overlap: carrier at tone %0d cancelled by only %0.1f dB", beside[n], depth));
+      end
+    end
+
+    // the lone guard tone gets an interferer that cannot be fitted, so no data tone changes
+    plans[2].make_symbol(random, tones);
+    tones[1000].i = 15'sd3000;
+    tones[1000].q = -15'sd2000;
+    send_tones(tones, 0, TONES);
+    wait_drained("lone guard tone");
+    record = sb.last_finished(2);
+    if (record != null) begin
+      if (record.status.active != 1)
+        sb.error($sformatf("overlap: the lone guard tone gave %0d active interferers in the model",
+                           record.status.active));
+      for (int t = 0; t < TONES; t++)
+        if (record.out_i[t] !== record.tones_in[t].i || record.out_q[t] !== record.tones_in[t].q) begin
+          sb.error($sformatf("overlap: tone %0d changed next to a lone guard tone", t));
+          break;
+        end
+    end
+    check_status("overlap");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // backpressure on tone-out and stalls on tone-in
+
+  // Extra cycles that a line-symbol took on tone-out beyond its issue cycles.
+  function int extra_cycles(ric_tb_symbol_record record);
+    longint expected;
+    expected = 0;
+    for (int t = 1; t < TONES; t++)
+      expected += record.groups[t];
+    return int'(record.out_cycle[TONES - 1] - record.out_cycle[0] - expected);
+  endfunction
+
+  task test_backpressure();
+    ric_tb_symbol_record record;
+    int stall_tones[3];
+    int stall_lengths[3];
+    int stall_lines[3];
+    int extra;
+    int out_before;
+    logic [31:0] value;
+    bit low_seen;
+
+    load_kernel(kernel.words);
+    plan_workload(plans[0], 0);
+    plan_cluster(plans[1], 1);
+    plan_light(plans[2], 2, 4);
+    plan_light(plans[3], 3, 4);
+    program_config(make_config(1, 4, 30'd200000));
+
+    // Short stalls. After a stall the issue logic must wait for the FIFO to empty and for an
+    // unstalled cycle, which shows as a gap of some cycles beyond the stall, and the output then
+    // returns to its issue rate. The third stall falls where tones take several issue cycles and
+    // have no latency bound, so only its data is checked there.
+    stall_tones = '{700, 5, 603};
+    stall_lengths = '{1, 1, 6};
+    stall_lines = '{0, 2, 1};
+    foreach (stall_tones[n]) begin
+      sink.arm_stall(stall_tones[n], stall_lengths[n]);
+      send_symbol(plans[stall_lines[n]]);
+      wait_drained("short stall");
+      record = sb.last_finished(stall_lines[n]);
+      if (record == null)
+        continue;
+      extra = extra_cycles(record);
+      $display("backpressure: ready low %0d cycles at tone %0d, %0d of them with a tone waiting, cost %0d cycles",
+               stall_lengths[n], stall_tones[n], record.stall_cycles, extra);
+      if (record.stall_cycles == 0)
+        sb.error($sformatf("backpressure: the stall at tone %0d met no waiting tone", stall_tones[n]));
+      else if (record.groups[stall_tones[n]] == 1 && extra < record.stall_cycles + 1 || extra > record.stall_cycles + 14)
+        sb.error($sformatf("backpressure: %0d stalled cycles cost %0d cycles, expected %0d to %0d",
+                           record.stall_cycles, extra, record.stall_cycles + 1, record.stall_cycles + 14));
+    end
+    sink.arm_stall(-1, 1);
+
+    // a long stall: tone-in must stop once both halves are full
+    out_before = sb.compared_tones;
+    for (int line = 0; line < LINES; line++)
+      send_symbol(plans[line]);
+    wait_tones_out(out_before + 1000, "long stall");
+    sink.hold_low = 1;
+    low_seen = 0;
+    for (int n = 0; n < 6000; n++) begin
+      @(posedge vif.core_clk);
+      if (vif.tin_valid && vif.tin_ready === 1'b0)
+        low_seen = 1;
+    end
+    if (!low_seen || vif.tin_ready !== 1'b0)
+      sb.error("backpressure: tone-in kept taking tones while tone-out was stopped");
+    sink.hold_low = 0;
+    wait_drained("long stall");
+
+    // random ready and input stalls, with LINE_STATUS read while snapshots arrive
+    sink.low_percent = 35;
+    source.stall_percent = 25;
+    for (int n = 0; n < 6; n++)
+      send_symbol(plans[(n * 3) % LINES]);
+    while (source.queue.size() > 0 || sb.pending.size() > 0) begin
+      for (int line = 0; line < LINES; line++) begin
+        apb_read(REG_LINE_STATUS0 + 12'(4 * line), value);
+        if (!sb.status_seen(line, value))
+          sb.error($sformatf("backpressure: LINE_STATUS%0d read 0x%08h, which the line never had", line, value));
+      end
+    end
+    wait_drained("random stalls");
+    sink.low_percent = 0;
+    source.stall_percent = 0;
+    check_status("backpressure");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // rounding ties, both signs, saturation at both rails, and the depth of a lone carrier
+
+  // Data taps of offsets 0 and 1: exact ties at 2^13, quarter steps, one unit either side of a
+  // tie, and both rails.
+  function void rounding_taps(output logic [31:0] taps[24]);
+    int values[24][2] = '{'{8192, 0}, '{-8192, 0}, '{0, 8192}, '{0, -8192}, '{4096, 0}, '{-4096, 0},
+                           '{8193, 0}, '{8191, 0}, '{-8193, 0}, '{-8191, 0}, '{32767, 0}, '{-32768, 0},
+                           '{4096, 4096}, '{-4096, 12288}, '{12288, 0}, '{2731, 0}, '{8192, 8192},
+                           '{16384, 0}, '{-16384, 0}, '{1, 0}, '{-1, 0}, '{0, 1}, '{24576, -8192},
+                           '{0, 0}};
+    foreach (taps[n])
+      taps[n] = {16'(values[n][0]), 16'(values[n][1])};
+  endfunction
+
+  function int data_tap_index(int n);
+    return n < 16 ? n : n + 8;
+  endfunction
+
+  // Offset 0 has 2^14 on taps 16 to 23, offset 1 has +-2^11 in turn, every other offset has 0
+  // there. A run of eight equal pilot-free tones then fits offset 0 with a = 2 y exactly, and an
+  // alternating run fits offset 1 with a = 16 y, which saturates above 2,047.
+  function void rounding_kernel(output logic [31:0] words[512]);
+    logic [31:0] taps[24];
+    rounding_taps(taps);
+    foreach (words[n])
+      words[n] = 0;
+    for (int j = 0; j < 8; j++) begin
+      words[16 + j] = {16'd16384, 16'd0};
+      words[32 + 16 + j] = {(j % 2 == 0) ? 16'd2048 : -16'sd2048, 16'd0};
+    end
+    foreach (taps[n]) begin
+      words[data_tap_index(n)] = taps[n];
+      words[32 + data_tap_index(n)] = taps[n];
+    end
+  endfunction
+
+  // the bench's own expectation for one case, independent of the model
+  task check_rounding_case(ric_tb_symbol_record record, int peak, int offset, logic [31:0] words[512],
+                                     inout int ties_positive, inout int ties_negative, inout int saturated_high,
+                                     inout int saturated_low);
+    longint c_i;
+    longint c_q;
+    longint e;
+    longint a_i;
+    longint a_q;
+    longint k_i;
+    longint k_q;
+    longint v_i;
+    longint v_q;
+    int t;
+    int out_i;
+    int out_q;
+    c_i = 0;
+    c_q = 0;
+    e = 0;
+    for (int j = 0; j < 8; j++) begin
+      k_i = longint'($signed(words[offset * 32 + 16 + j][31:16]));
+      k_q = longint'($signed(words[offset * 32 + 16 + j][15:0]));
+      c_i += k_i * record.tones_in[peak + j].i + k_q * record.tones_in[peak + j].q;
+      c_q += k_i * record.tones_in[peak + j].q - k_q * record.tones_in[peak + j].i;
+      e += k_i * k_i + k_q * k_q;
+    end
+    a_i = (c_i * 32768) / e;
+    a_q = (c_q * 32768) / e;
+    a_i = a_i > 32767 ? 32767 : (a_i < -32768 ? -32768 : a_i);
+    a_q = a_q > 32767 ? 32767 : (a_q < -32768 ? -32768 : a_q);
+    for (int tap = 0; tap < 32; tap++) begin
+      if (tap >= 16 && tap < 24)
+        continue;
+      t = peak + tap - 16;
+      k_i = longint'($signed(words[offset * 32 + tap][31:16]));
+      k_q = longint'($signed(words[offset * 32 + tap][15:0]));
+      v_i = longint'(record.tones_in[t].i) * 32768 - (a_i * k_i - a_q * k_q);
+      v_q = longint'(record.tones_in[t].q) * 32768 - (a_i * k_q + a_q * k_i);
+      out_i = round_saturate_15(v_i);
+      out_q = round_saturate_15(v_q);
+      if (record.out_i[t] !== 15'(out_i) || record.out_q[t] !== 15'(out_q))
+        sb.error($sformatf("rounding: tone %0d (tap %0d, offset %0d) out %0d %0d, directed expectation %0d %0d",
+                           t, tap, offset, record.out_i[t], record.out_q[t], out_i, out_q));
+      if (record.expected[t].i !== 15'(out_i) || record.expected[t].q !== 15'(out_q))
+        sb.error($sformatf("rounding: model gives %0d %0d at tone %0d, directed expectation %0d %0d",
+                           record.expected[t].i, record.expected[t].q, t, out_i, out_q));
+      if (v_i % 32768 == 16384 || v_q % 32768 == 16384)
+        ties_positive++;
+      if (v_i % 32768 == -16384 || v_q % 32768 == -16384)
+        ties_negative++;
+      if (out_i == 16383 || out_q == 16383)
+        saturated_high++;
+      if (out_i == -16384 || out_q == -16384)
+        saturated_low++;
+    end
+  endtask
+
+  task test_rounding();
+    logic [31:0] words[512];
+    tone_entry_t tones[TONES];
+    ric_tb_symbol_record record;
+    int case_values[8] = '{1, -1, 3, -3, 1001, -1001, 5001, -16383};
+    int peak;
+    int amplitude;
+    int quadrature;
+    int ties_positive;
+    int ties_negative;
+    int saturated_high;
+    int saturated_low;
+    int line;
+    real depth;
+    config_t cfg;
+
+    // only the words that the fit and the subtract pass read are written
+    rounding_kernel(words);
+    load_kernel_words(words, 0, 64);
+    for (int offset = 2; offset < 16; offset++)
+      load_kernel_words(words, offset * 32 + 16, 8);
+
+    // AGE_LIMIT 1 retires every unmatched entry, so each line-symbol starts with a clear table
+    cfg = make_config(1, 1, 30'd1);
+    for (int n = 1; n < LINES; n++)
+      cfg = config_with_thresh(cfg, n, 30'd1);
+    program_config(cfg);
+    ties_positive = 0;
+    ties_negative = 0;
+    saturated_high = 0;
+    saturated_low = 0;
+    for (int symbol = 0; symbol < 4; symbol++) begin
+      line = symbol;
+      for (int t = 0; t < TONES; t++) begin
+        tones[t].sos = (t == 0);
+        tones[t].line = 2'(line);
+        tones[t].cls = CLASS_DATA;
+        tones[t].i = 15'(random.range(-3000, 3000));
+        tones[t].q = 15'(random.range(-3000, 3000));
+      end
+      for (int c = 0; c < 16; c++) begin
+        peak = 40 + 120 * c;
+        amplitude = case_values[(c + symbol) % 8];
+        quadrature = -amplitude / 3 + symbol % 2;
+        for (int j = 0; j < 8; j++) begin
+          tones[peak + j].cls = (j % 3 == 0) ? CLASS_GUARD : CLASS_UNUSED;
+          tones[peak + j].i = 15'((c % 2 == 1 && j % 2 == 1) ? -amplitude : amplitude);
+          tones[peak + j].q = 15'((c % 2 == 1 && j % 2 == 1) ? -quadrature : quadrature);
+        end
+        // data tones near the rails, where a * k pushes them over
+        tones[peak - 5].i = 15'sd16000;
+        tones[peak - 5].q = -15'sd16000;
+        tones[peak - 6].i = -15'sd16384;
+        tones[peak - 6].q = 15'sd16383;
+        tones[peak + 10].i = 15'sd16383;
+        tones[peak + 10].q = -15'sd16384;
+      end
+      send_tones(tones, 0, TONES);
+      wait_drained("rounding");
+      record = sb.last_finished(line);
+      if (record == null)
+        continue;
+      if (record.status.active != 16)
+        sb.error($sformatf("rounding: line-symbol %0d has %0d active interferers in the model", symbol,
+                           record.status.active));
+      for (int c = 0; c < 16; c++)
+        check_rounding_case(record, 40 + 120 * c, c % 2, words, ties_positive, ties_negative, saturated_high,
+                            saturated_low);
+    end
+    $display("rounding: %0d tones at a positive tie, %0d at a negative tie, %0d saturated high, %0d low",
+             ties_positive, ties_negative, saturated_high, saturated_low);
+    if (ties_positive < 16 || ties_negative < 16 || saturated_high < 4 || saturated_low < 4)
+      sb.error("rounding: the directed cases missed ties or rails");
+
+    // depth of a lone carrier, on the offset grid on both sides and between grid points
+    config_write(REG_CTRL, 32'h0);
+    load_kernel(kernel.words);
+    program_config(make_config(1, 1, 30'd200000));
+    for (int n = 0; n < 3; n++) begin
+      plans[n] = new(n);
+      plans[n].default_band();
+      plans[n].set_classes(1000 - 4, 1000 + 5, CLASS_UNUSED);
+      plans[n].noise_amplitude = 1;
+    end
+    plans[0].add_carrier(1000 + ric_tb_kernel::offset_position(13), 4000.0);
+    plans[1].add_carrier(1000 + ric_tb_kernel::offset_position(3), 4000.0);
+    plans[2].add_carrier(1000.27, 4000.0);
+    for (int n = 0; n < 3; n++) begin
+      send_symbol(plans[n]);
+      wait_drained("lone carrier");
+      record = sb.last_finished(n);
+      if (record == null)
+        continue;
+      depth = depth_db(plans[n], record, 0, 1000);
+      $display("rounding: lone carrier at tone %0.4f cancelled by %0.1f dB", plans[n].carrier_position[0], depth);
+      if (n < 2 && depth < 30.0)
+        sb.error($sformatf("rounding: a lone carrier on the offset grid was cancelled by only %0.1f dB", depth));
+    end
+    check_status("rounding");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // resets
+
+  // After a reset ends: an APB access in the first vif.pclk cycle, and vif.tin_ready within its bound
+  // while tone-in already offers a tone.
+  task after_core_reset(string where);
+    offer_hunting_tones();
+    fork
+      apb_check(REG_CTRL, $sformatf("%s, first access after the core reset", where));
+      wait_tin_ready(where);
+    join
+  endtask
+
+  // read the configuration back, as software would after a reset
+  task read_back_config(output config_t cfg);
+    logic [31:0] value;
+    apb_read(REG_CTRL, value);
+    cfg.enable = value[0];
+    apb_read(REG_AGE_LIMIT, value);
+    cfg.age_limit = value[7:0];
+    apb_read(REG_THRESH0, value);
+    cfg.thresh0 = value[29:0];
+    apb_read(REG_THRESH0 + 12'h4, value);
+    cfg.thresh1 = value[29:0];
+    apb_read(REG_THRESH0 + 12'h8, value);
+    cfg.thresh2 = value[29:0];
+    apb_read(REG_THRESH0 + 12'hC, value);
+    cfg.thresh3 = value[29:0];
+  endtask
+
+  // a KERNEL_DATA write of the word already there, taken or refused as the active ENABLE says
+  task enable_probe(string where);
+    bit refused;
+    int address;
+    address = 17 + 5 * (apb.accesses % 64);
+    kernel_set_address(address);
+    kernel_write(kernel_shadow[address], refused);
+  endtask
+
+  // One configuration write per iteration with the reset edge one core cycle later each time,
+  // from the setup phase to well after the transfer. Every third iteration checks a line-symbol.
+  task transfer_sweep(bit core, string where);
+    logic [11:0] address;
+    logic [31:0] value;
+    real offset;
+    real anchor;
+    for (int k = 0; k < 28; k++) begin
+      if (k % 2 == 0) begin
+        address = REG_CTRL;
+        value = 32'(!reg_config.enable);
+      end else begin
+        address = REG_THRESH0 + 12'(4 * ((k / 2) % 4));
+        value = (k % 3 == 0) ? 32'h3FFF_FFFF : 32'(150000 + 1000 * k);
+      end
+      offset = 20.37 + k * core_period;
+      @(posedge vif.pclk);
+      anchor = $realtime;
+      fork
+        apb_write(address, value);
+        reset_pulse_at(core, !core, anchor + offset, RESET_MIN_NS, where);
+      join
+      if (core) begin
+        after_core_reset(where);
+      end else begin
+        offer_hunting_tones();
+        apb_check(REG_CTRL, $sformatf("%s, first access after presetn", where));
+        check_all_registers($sformatf("%s, after presetn", where));
+      end
+      enable_probe(where);
+      if (k % 3 == 2) begin
+        if (!core)
+          program_config(make_config(1, 2 + k % 3, 30'(150000 + 1000 * k)));
+        send_symbol(plans[k % 4]);
+        wait_drained(where);
+        enable_probe(where);
+      end
+    end
+  endtask
+
+  task test_reset_core();
+    config_t cfg;
+    config_t read_back;
+    tone_entry_t tones[TONES];
+    int in_points[4] = '{1, 2, 1000, 2048};
+    int base;
+    int serial_before;
+
+    load_kernel(kernel.words);
+    for (int line = 0; line < LINES; line++)
+      plan_light(plans[line], line, 3);
+    program_config(make_config(1, 4, 30'd200000));
+    for (int line = 0; line < LINES; line++)
+      send_symbol(plans[line]);
+    wait_drained("reset_core start");
+
+    // core reset at several tones of a line-symbol on tone-in, then clean line-symbols
+    foreach (in_points[n]) begin
+      base = source.taken;
+      send_symbol(plans[n % 4]);
+      send_symbol(plans[(n + 1) % 4]);
+      send_symbol(plans[(n + 2) % 4]);
+      wait_tones_taken(base + in_points[n], "reset on tone-in");
+      #(random.range(0, 8000) / 1000.0);
+      core_reset_pulse($sformatf("core reset at tone-in tone %0d", in_points[n]));
+      after_core_reset("core reset on tone-in");
+      wait_drained("after core reset on tone-in");
+    end
+
+    // core reset during the fit, and at tone-out tones 5 and 2,000
+    for (int n = 0; n < 3; n++) begin
+      serial_before = sb.serial;
+      send_symbol(plans[n]);
+      send_symbol(plans[n + 1]);
+      while (sb.serial == serial_before)
+        @(posedge vif.core_clk);
+      if (n == 0) begin
+        core_cycles(60);
+      end else begin
+        while (sb.pending.size() == 0 || sb.pending[0].received < (n == 1 ? 5 : 2000))
+          @(posedge vif.core_clk);
+      end
+      #(random.range(0, 8000) / 1000.0);
+      core_reset_pulse($sformatf("core reset in the engine, case %0d", n));
+      after_core_reset("core reset in the engine");
+      source.queue.delete();
+      send_symbol(plans[3]);
+      wait_drained("after core reset in the engine");
+    end
+
+    // a dropped tone and a missing sos after a core reset
+    base = source.taken;
+    send_symbol(plans[0]);
+    wait_tones_taken(base + 500, "reset before framing errors");
+    core_reset_pulse("core reset before framing errors");
+    after_core_reset("core reset before framing errors");
+    source.queue.delete();
+    plans[1].make_symbol(random, tones);
+    send_tones(tones, 0, 1200);
+    send_tones(tones, 1201, TONES - 1201);
+    send_symbol(plans[1]);
+    plans[2].make_symbol(random, tones);
+    tones[0].sos = 0;
+    send_tones(tones, 0, TONES);
+    send_symbol(plans[2]);
+    wait_drained("framing errors after a core reset");
+
+    // program, reset the core alone in mid-symbol, read back, check against what was read
+    cfg = make_config(1, 3, 30'd150000);
+    program_config(cfg);
+    base = source.taken;
+    send_symbol(plans[3]);
+    wait_tones_taken(base + 1500, "program and reset");
+    core_reset_pulse("program and reset");
+    after_core_reset("program and reset");
+    read_back_config(read_back);
+    if (read_back !== cfg)
+      sb.error("reset_core: the configuration read back after a core reset is not the one written");
+    sb.core_config = read_back;
+    for (int line = 0; line < LINES; line++)
+      send_symbol(plans[line]);
+    wait_drained("after program and reset");
+
+    // core reset in every cycle of a configuration transfer
+    transfer_sweep(1, "core reset in a transfer");
+    program_config(make_config(1, 4, 30'd200000));
+    for (int line = 0; line < LINES; line++)
+      send_symbol(plans[line]);
+    wait_drained("reset_core end");
+    check_status("reset_core");
+  endtask
+
+  task test_reset_apb();
+    config_t read_back;
+    logic [31:0] unused;
+    logic [31:0] value;
+    bit error;
+    int waits;
+    int outcome;
+    int base;
+    int address;
+    bit refused;
+    real done_time;
+    real anchor;
+    int ended_error;
+    int ended_ok;
+
+    load_kernel(kernel.words);
+    for (int line = 0; line < LINES; line++)
+      plan_light(plans[line], line, 3);
+    program_config(make_config(1, 4, 30'd200000));
+    apb_write(REG_IRQ_ENABLE, 32'h7);
+
+    // vif.presetn alone in mid-traffic: the line-symbol on tone-in keeps its configuration, later
+    // ones get the reset configuration
+    base = source.taken;
+    for (int line = 0; line < LINES; line++)
+      send_symbol(plans[line]);
+    wait_tones_taken(base + 1000, "presetn in traffic");
+    apb_reset_pulse();
+    apb_check(REG_CTRL, "first access after presetn");
+    wait_drained("presetn in traffic");
+    check_all_registers("after presetn in traffic");
+    if (sb.finished[sb.finished.size() - 4].enable != 1 || sb.finished[sb.finished.size() - 1].enable != 0)
+      sb.error("reset_apb: the bench's line-symbols did not get the intended enables");
+    check_status("presetn in traffic");
+
+    // program, reset APB alone, read back, check against what was read
+    program_config(make_config(1, 2, 30'd180000));
+    apb_reset_pulse();
+    read_back_config(read_back);
+    if (read_back !== CONFIG_RESET)
+      sb.error("reset_apb: the configuration read back after presetn is not the reset configuration");
+    #(SETTLE_NS);
+    sb.core_config = read_back;
+    for (int line = 0; line < LINES; line++)
+      send_symbol(plans[line]);
+    wait_drained("after program and presetn");
+
+    // vif.presetn in every cycle of a configuration transfer
+    transfer_sweep(0, "presetn in a transfer");
+
+    // vif.presetn in each vif.pclk cycle of a kernel write: the master is in reset, the word is the one
+    // already there, and the next access works
+    program_config(make_config(0, 4, 30'd200000));
+    for (int k = 0; k < 20; k++) begin
+      address = (53 * k + 9) % 512;
+      kernel_set_address(address);
+      @(posedge vif.pclk);
+      anchor = $realtime;
+      done_time = 0.0;
+      fork
+        begin
+          apb.access(1, REG_KERNEL_DATA, kernel_shadow[address], unused, error, waits, outcome);
+          done_time = $realtime;
+        end
+        reset_pulse_at(0, 1, anchor + 20.0 * k + 9.3, RESET_MIN_NS, "presetn in a kernel write");
+      join
+      if (outcome == APB_TIMEOUT)
+        sb.error("reset_apb: a kernel write hung");
+      else if (outcome == APB_DONE && error)
+        sb.error("reset_apb: a kernel write before presetn was refused");
+      if (outcome == APB_ABORTED)
+        ended_error++;
+      else if (outcome == APB_DONE)
+        ended_ok++;
+      offer_hunting_tones();
+      apb_check(REG_KERNEL_ADDR, "first access after presetn in a kernel write");
+      kernel_write(kernel_shadow[0], refused);
+    end
+
+    $display("reset_apb: presetn in a kernel write, %0d writes cut by the reset and %0d completed before it",
+             ended_error, ended_ok);
+    if (ended_error == 0 || ended_ok == 0)
+      sb.error("reset_apb: the presetn sweep did not reach both outcomes of a kernel write");
+
+    // kernel intact, and cancelling again
+    program_config(make_config(1, 4, 30'd200000));
+    for (int line = 0; line < LINES; line++)
+      send_symbol(plans[line]);
+    wait_drained("reset_apb end");
+    check_status("reset_apb");
+  endtask
+
+  // Both resets from a busy state: traffic with stalls, an access on APB, and the resets at
+  // random times, together or overlapping in either order.
+  task test_reset_both();
+    bit refused;
+    int variant;
+    int line;
+    logic [31:0] unused;
+    bit error;
+    int waits;
+    int outcome;
+    real anchor;
+
+    load_kernel(kernel.words);
+    for (int n = 0; n < LINES; n++)
+      plan_light(plans[n], n, 2);
+    plan_cluster(plans[1], 1);
+
+    for (int iteration = 0; iteration < 6; iteration++) begin
+      program_config(make_config(1, 2 + iteration % 3, 30'(150000 + 10000 * iteration)));
+      apb_write(REG_IRQ_ENABLE, 32'(iteration % 8));
+      sink.low_percent = random.range(0, 30);
+      source.stall_percent = random.range(0, 30);
+      for (int n = 0; n < 3; n++)
+        send_symbol(plans[random.range(0, 3)]);
+      core_cycles(random.range(500, 6000));
+      variant = iteration % 3;
+      fork
+        if (iteration % 2 == 0) begin
+          kernel_set_address(iteration * 11);
+          apb.access(1, REG_KERNEL_DATA, kernel_shadow[iteration * 11], unused, error, waits, outcome);
+          if (outcome == APB_TIMEOUT)
+            sb.error("reset_both: a kernel write hung");
+        end else begin
+          apb_read(REG_LINE_STATUS0, unused);
+        end
+        begin
+          anchor = $realtime + random.range(10, 60) + 0.41;
+          case (variant)
+            0: reset_pulse_at(1, 1, anchor, RESET_MIN_NS, "both resets");
+            1: begin
+              reset_where = "core reset first";
+              post_reset(1, 0, off_edges(anchor));
+              post_reset(0, 0, off_edges(anchor + 13.7));
+              post_reset(0, 1, off_edges(anchor + 13.7 + RESET_MIN_NS));
+              post_reset(1, 1, off_edges(anchor + 43.7 + RESET_MIN_NS));
+              wait_until(anchor + 44.7 + RESET_MIN_NS);
+            end
+            default: begin
+              reset_where = "presetn first";
+              post_reset(0, 0, off_edges(anchor));
+              post_reset(1, 0, off_edges(anchor + 21.1));
+              post_reset(1, 1, off_edges(anchor + 21.1 + RESET_MIN_NS));
+              post_reset(0, 1, off_edges(anchor + 38.1 + RESET_MIN_NS));
+              wait_until(anchor + 39.1 + RESET_MIN_NS);
+            end
+          endcase
+        end
+      join
+      sb.core_config = reg_config;
+      apb_check(REG_ID, "first access after both resets");
+      wait_tin_ready("both resets");
+      sink.low_percent = 0;
+      source.stall_percent = 0;
+      wait_drained("after both resets");
+      check_all_registers("after both resets");
+      enable_probe("after both resets");
+      program_config(make_config(1, 4, 30'd200000));
+      for (int n = 0; n < 2; n++)
+        send_symbol(plans[(iteration + n) % LINES]);
+      wait_drained("clean line-symbols after both resets");
+    end
+    check_status("reset_both");
+  endtask
+
+  task run();
+    fork
+      monitor();
+    join_none
+    $display("test %s seed %0d, core_clk %0.3f ns, pclk %0.1f ns, bench LANES %0d", test_name, seed,
+             core_period, pclk_period, lanes);
+    start_up();
+    case (test_name)
+      "workload": test_workload();
+      "registers": test_registers();
+      "kernel": test_kernel();
+      "framing": test_framing();
+      "enables": test_enables();
+      "overlap": test_overlap();
+      "backpressure": test_backpressure();
+      "rounding": test_rounding();
+      "reset_core": test_reset_core();
+      "reset_apb": test_reset_apb();
+      "reset_both": test_reset_both();
+      default: sb.error($sformatf("unknown test %s", test_name));
+    endcase
+    if (sb.pending.size() != 0)
+      sb.error($sformatf("%0d line-symbols never came out", sb.pending.size()));
+    finish_run();
+  endtask
+endclass
