@@ -159,51 +159,55 @@ module fenite_ric_tb;
     bus.apb_pwrite = 0;
     bus.apb_paddr = 0;
     bus.apb_pwdata = 0;
-    forever begin
-      @(posedge bus.pclk);
-      if (tests == null || !tests.apb.requested || tests.apb.request_time >= $realtime)
-        continue;
-      tests.apb.requested = 0;
-      apb_setup_time = $realtime;
-      apb_waits = 0;
-      apb_outcome = ric_tb_pkg::APB_DONE;
-      if (bus.presetn) begin
-        bus.apb_psel <= 1;
-        bus.apb_penable <= 0;
-        bus.apb_pwrite <= tests.apb.write;
-        bus.apb_paddr <= tests.apb.address;
-        bus.apb_pwdata <= tests.apb.write ? tests.apb.data : $urandom;
+  end
+
+  // one access, from the rising edge of pclk that starts its setup phase
+  task automatic apb_drive();
+    tests.apb.requested = 0;
+    apb_setup_time = $realtime;
+    apb_waits = 0;
+    apb_outcome = ric_tb_pkg::APB_DONE;
+    if (bus.presetn) begin
+      bus.apb_psel <= 1;
+      bus.apb_penable <= 0;
+      bus.apb_pwrite <= tests.apb.write;
+      bus.apb_paddr <= tests.apb.address;
+      bus.apb_pwdata <= tests.apb.write ? tests.apb.data : $urandom;
+      @(posedge bus.pclk or negedge bus.presetn);
+    end
+    if (!bus.presetn) begin
+      apb_outcome = ric_tb_pkg::APB_ABORTED;
+    end else begin
+      bus.apb_penable <= 1;
+      forever begin
         @(posedge bus.pclk or negedge bus.presetn);
-      end
-      if (!bus.presetn) begin
-        apb_outcome = ric_tb_pkg::APB_ABORTED;
-      end else begin
-        bus.apb_penable <= 1;
-        forever begin
-          @(posedge bus.pclk or negedge bus.presetn);
-          if (!bus.presetn) begin
-            apb_outcome = ric_tb_pkg::APB_ABORTED;
-            break;
-          end
-          if (bus.apb_pready === 1'b1)
-            break;
-          apb_waits++;
-          if (apb_waits >= tests.apb.wait_limit) begin
-            apb_outcome = ric_tb_pkg::APB_TIMEOUT;
-            break;
-          end
+        if (!bus.presetn) begin
+          apb_outcome = ric_tb_pkg::APB_ABORTED;
+          break;
+        end
+        if (bus.apb_pready === 1'b1)
+          break;
+        apb_waits++;
+        if (apb_waits >= tests.apb.wait_limit) begin
+          apb_outcome = ric_tb_pkg::APB_TIMEOUT;
+          break;
         end
       end
-      tests.apb.finish(apb_setup_time, bus.apb_prdata, bus.apb_pslverr, apb_waits, apb_outcome);
-      if (apb_outcome == ric_tb_pkg::APB_ABORTED) begin
-        bus.apb_psel = 0;
-        bus.apb_penable = 0;
-      end else begin
-        bus.apb_psel <= 0;
-        bus.apb_penable <= 0;
-      end
     end
-  end
+    tests.apb.finish(apb_setup_time, bus.apb_prdata, bus.apb_pslverr, apb_waits, apb_outcome);
+    if (apb_outcome == ric_tb_pkg::APB_ABORTED) begin
+      bus.apb_psel = 0;
+      bus.apb_penable = 0;
+    end else begin
+      bus.apb_psel <= 0;
+      bus.apb_penable <= 0;
+    end
+  endtask
+
+  // a request posted before this edge starts here
+  always @(posedge bus.pclk)
+    if (tests != null && tests.apb.requested && tests.apb.request_time < $realtime)
+      apb_drive();
 
   // watchdog
   initial begin

@@ -26,7 +26,6 @@ class ric_tb_env;
   logic [2:0] irq_enable;
   int kernel_address;
   logic [31:0] kernel_shadow[512];
-  bit kernel_loaded[512];
 
   // what the run did, for its summary
   int core_resets;
@@ -38,7 +37,7 @@ class ric_tb_env;
 
   // port monitor state
   tone_entry_t tin_tone;
-  bit tout_held = 0;
+  bit tout_held;
   logic [34:0] tout_held_value;
 
   function new(virtual ric_tb_if bus, int lane_count, string name, int run_seed, real core_clock_period,
@@ -138,10 +137,6 @@ class ric_tb_env;
     repeat (count) @(posedge vif.core_clk);
   endtask
 
-  task pclk_cycles(int count);
-    repeat (count) @(posedge vif.pclk);
-  endtask
-
   task wait_tin_ready(string where);
     int count;
     count = 0;
@@ -204,13 +199,6 @@ class ric_tb_env;
   // ---------------------------------------------------------------------------------------------
   // APB
 
-  function bit is_config_register(logic [11:0] address);
-    logic [9:0] word;
-    word = address[11:2];
-    return word == REG_CTRL[11:2] || word == REG_AGE_LIMIT[11:2]
-           || (word >= REG_THRESH0[11:2] && word <= REG_THRESH0[11:2] + 3);
-  endfunction
-
   function bit is_mapped(logic [11:0] address);
     logic [9:0] word;
     word = address[11:2];
@@ -221,6 +209,12 @@ class ric_tb_env;
     logic [9:0] word;
     word = address[11:2];
     return word == REG_ID[11:2] || (word >= REG_LINE_STATUS0[11:2] && word <= REG_LINE_STATUS0[11:2] + 3);
+  endfunction
+
+  function string access_name(bit write);
+    if (write)
+      return "write";
+    return "read";
   endfunction
 
   // what a read must return, when the bench knows it
@@ -244,9 +238,9 @@ class ric_tb_env;
       REG_ID[11:2]: value = ID_VALUE;
       default: begin
         if (word >= REG_THRESH0[11:2] && word <= REG_THRESH0[11:2] + 3) begin
-          value = {2'b0, config_thresh(reg_config, word - REG_THRESH0[11:2])};
+          value = {2'b0, config_thresh(reg_config, int'(word) - int'(REG_THRESH0[11:2]))};
         end else begin
-          line = word - REG_LINE_STATUS0[11:2];
+          line = int'(word) - int'(REG_LINE_STATUS0[11:2]);
           value = line_status_word(sb.counts[line]);
           return sb.status_known[line];
         end
@@ -268,7 +262,7 @@ class ric_tb_env;
     else if (word == REG_IRQ_ENABLE[11:2])
       irq_enable = data[2:0];
     else if (word >= REG_THRESH0[11:2] && word <= REG_THRESH0[11:2] + 3)
-      reg_config = config_with_thresh(reg_config, word - REG_THRESH0[11:2], data[29:0]);
+      reg_config = config_with_thresh(reg_config, int'(word) - int'(REG_THRESH0[11:2]), data[29:0]);
     else if (word == REG_KERNEL_ADDR[11:2])
       kernel_address = int'(data[8:0]);
   endtask
@@ -278,18 +272,18 @@ class ric_tb_env;
     int waits;
     apb.access(write, address, data, read_data, error, waits, outcome);
     if (outcome == APB_TIMEOUT) begin
-      sb.error($sformatf("APB %s of 0x%03h got no apb_pready in %0d cycles", write ? "write" : "read",
+      sb.error($sformatf("APB %s of 0x%03h got no apb_pready in %0d cycles", access_name(write),
                          address, waits));
       return;
     end
     if (outcome == APB_ABORTED)
       return;
     if (waits != 0 && !(write && address[11:2] == REG_KERNEL_DATA[11:2]))
-      sb.error($sformatf("APB %s of 0x%03h took %0d wait states", write ? "write" : "read", address, waits));
-    // KERNEL_DATA has its own rule, and the interface leaves vif.apb_pslverr open on writes to RO registers
+      sb.error($sformatf("APB %s of 0x%03h took %0d wait states", access_name(write), address, waits));
+    // KERNEL_DATA has its own rule, and the interface leaves apb_pslverr open on writes to RO registers
     if (error !== (is_mapped(address) ? 1'b0 : 1'b1) && !(write && is_read_only(address))
         && !(write && address[11:2] == REG_KERNEL_DATA[11:2]))
-      sb.error($sformatf("APB %s of 0x%03h: apb_pslverr %b", write ? "write" : "read", address, error));
+      sb.error($sformatf("APB %s of 0x%03h: apb_pslverr %b", access_name(write), address, error));
     if (write && !error)
       apply_write(address, data);
   endtask
@@ -385,8 +379,8 @@ class ric_tb_env;
     apb_write(REG_KERNEL_ADDR, 32'(address));
   endtask
 
-  // One KERNEL_DATA write, checked against the acceptance rule unless the bench cannot know it.
-  task kernel_write(logic [31:0] data, output bit refused, input bit outcome_known = 1);
+  // one KERNEL_DATA write, checked against the acceptance rule
+  task kernel_write(logic [31:0] data, output bit refused);
     logic [31:0] unused;
     bit expect_refused;
     int outcome;
@@ -398,7 +392,7 @@ class ric_tb_env;
       refused = 1;
       return;
     end
-    if (outcome_known && refused != expect_refused)
+    if (refused != expect_refused)
       sb.error($sformatf("KERNEL_DATA write to word %0d %s, expected %s", address,
                          refused ? "refused" : "accepted", expect_refused ? "refused" : "accepted"));
     if (refused)
@@ -408,7 +402,6 @@ class ric_tb_env;
     if (!refused) begin
       sb.model.write_kernel(address, data);
       kernel_shadow[address] = data;
-      kernel_loaded[address] = 1;
     end
     kernel_address = (kernel_address + 1) % 512;
   endtask
@@ -431,7 +424,6 @@ class ric_tb_env;
   // the clock edge before. So an edge is posted at least one core period ahead.
   reset_command_t reset_commands[$];
   real last_core_reset_time;
-  real last_apb_reset_time;
   string reset_where;
 
   // an asynchronous reset edge kept 0.15 ns or more away from the clock edges, so the bench's own
@@ -444,8 +436,9 @@ class ric_tb_env;
       core_half = core_period / 2.0;
       core_phase = at_time - core_half * $floor(at_time / core_half);
       pclk_offset = at_time - pclk_phase;
-      pclk_offset = pclk_offset - 10.0 * $floor(pclk_offset / 10.0);
-      if (core_phase < 0.15 || core_phase > core_half - 0.15 || pclk_offset < 0.15 || pclk_offset > 9.85)
+      pclk_offset = pclk_offset - pclk_period / 2.0 * $floor(pclk_offset / (pclk_period / 2.0));
+      if (core_phase < 0.15 || core_phase > core_half - 0.15 || pclk_offset < 0.15
+          || pclk_offset > pclk_period / 2.0 - 0.15)
         at_time += 0.3;
     end
     return at_time;
@@ -481,13 +474,12 @@ class ric_tb_env;
       checks_armed = 1;
       core_resets++;
       last_core_reset_time = $realtime;
-      sb.core_reset(cycle);
+      sb.core_reset();
     end else if (core) begin
       sb.core_config = reg_config;
-      sb.core_reset_released(cycle);
+      sb.core_reset_released();
     end else if (!value) begin
       apb_resets++;
-      last_apb_reset_time = $realtime;
       reg_config = CONFIG_RESET;
       irq_enable = 0;
       kernel_address = 0;
@@ -517,13 +509,6 @@ class ric_tb_env;
     real at_time;
     at_time = reset_time_ahead();
     post_reset(1, 1, at_time);
-    wait_until(at_time);
-  endtask
-
-  task assert_apb_reset();
-    real at_time;
-    at_time = reset_time_ahead();
-    post_reset(0, 0, at_time);
     wait_until(at_time);
   endtask
 
@@ -569,8 +554,6 @@ class ric_tb_env;
   // once the reset has acted from whatever state the macro started in.
   task start_up();
     real at_time;
-    foreach (kernel_loaded[n])
-      kernel_loaded[n] = 0;
     reset_where = "start";
     on_reset_edge(1, 0);
     on_reset_edge(0, 0);
@@ -673,7 +656,7 @@ class ric_tb_env;
   endfunction
 
   // Five carriers six tones apart, each in a notch of four tones, so up to five spans cover a tone
-  // and the subtract pass must issue it three times.
+  // and the subtract pass issues it more than once. Three more carriers nine tones apart.
   function void plan_cluster(ric_tb_line_plan plan, int line);
     int peak;
     plan.default_band();
@@ -690,9 +673,9 @@ class ric_tb_env;
   endfunction
 
   // ---------------------------------------------------------------------------------------------
-  // Depth of cancellation of carrier n alone over the data tones of the span around peak: its own
-  // leakage against what is left of it on tone-out. Leakage of other carriers and noise cancel out
-  // of the difference between tone-out and tone-in.
+  // Depth of cancellation of one carrier over the data tones of its span: its own leakage against
+  // what is left of it on tone-out. Leakage of other carriers and noise drop out of the difference
+  // between tone-out and tone-in.
 
   function real depth_db(ric_tb_line_plan plan, ric_tb_symbol_record record, int carrier, int peak);
     real leak_power;

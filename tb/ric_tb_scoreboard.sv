@@ -28,7 +28,6 @@ class ric_tb_scoreboard;
   ric_tb_pkg::config_t core_config;
   bit last_sos_enable;
   bit core_in_reset;
-  longint last_change_cycle;
 
   // status expected in LINE_STATUS and IRQ_STATUS
   ric_tb_pkg::line_counts_t counts[ric_tb_pkg::LINES];
@@ -89,19 +88,17 @@ class ric_tb_scoreboard;
   endfunction
 
   // core reset: every line-symbol in the macro is lost and the table is walked to zero
-  function void core_reset(longint cycle);
+  function void core_reset();
     clear_core();
     model.core_reset();
     core_in_reset = 1;
     foreach (status_known[line])
       status_known[line] = 0;
     irq_known = 0;
-    last_change_cycle = cycle;
   endfunction
 
-  function void core_reset_released(longint cycle);
+  function void core_reset_released();
     core_in_reset = 0;
-    last_change_cycle = cycle;
   endfunction
 
   // APB reset: registers clear, and a snapshot in flight may be sent again
@@ -149,11 +146,10 @@ class ric_tb_scoreboard;
       end
       synced = 1;
       fill_count = 0;
-      fill_line = tone.line;
+      fill_line = int'(tone.line);
       fill_config = core_config;
       fill_sos_cycle = cycle;
       last_sos_enable = core_config.enable;
-      last_change_cycle = cycle;
       tin_sos_cycles.push_back(cycle);
     end
     if (!synced) begin
@@ -190,7 +186,6 @@ class ric_tb_scoreboard;
       record.groups[t] = byte'(covering <= lanes ? 1 : (covering + lanes - 1) / lanes);
     end
     pending.push_back(record);
-    last_change_cycle = cycle;
   endfunction
 
   function void tout_stall(longint cycle);
@@ -201,7 +196,7 @@ class ric_tb_scoreboard;
 
   // Tone-out transfer. With no stall in the last 20 cycles, consecutive tones of a line-symbol
   // must be as far apart as the issue cycles of the later one: 1 when at most LANES interferers
-  // covering it. That is the subtract pass running at one tone a cycle.
+  // cover it. That is the subtract pass running at one tone a cycle.
   function void tout_transfer(longint cycle, logic signed [14:0] i, logic signed [14:0] q,
                               logic [1:0] cls, logic [1:0] line, logic sos);
     ric_tb_symbol_record record;
@@ -230,8 +225,8 @@ class ric_tb_scoreboard;
     if (t > 0 && last_stall_cycle < record.out_cycle[t - 1] - 20) begin
       spacing = int'(cycle - record.out_cycle[t - 1]);
       spacing_checked++;
-      if (spacing != record.groups[t])
-        error($sformatf("symbol %0d line %0d tone %0d left %0d cycles after tone %0d, expected %0d (covering %0d)",
+      if (spacing != int'(record.groups[t]))
+        error($sformatf("symbol %0d line %0d tone %0d left %0d cycles after tone %0d, expected %0d (cover count %0d)",
                         record.serial, record.line, t, spacing, t - 1, record.groups[t],
                         model.cover_count(record.line, t)));
     end
@@ -239,12 +234,12 @@ class ric_tb_scoreboard;
     if (record.received == ric_tb_pkg::TONES) begin
       void'(pending.pop_front());
       finished.push_back(record);
-      drain(record, cycle);
+      drain(record);
     end
   endfunction
 
   // the last tone has left: counts and event flags as the status snapshot carries them
-  function void drain(ric_tb_symbol_record record, longint cycle);
+  function void drain(ric_tb_symbol_record record);
     int line;
     line = record.line;
     counts[line].symbols = (counts[line].symbols + 1) & 255;
@@ -258,7 +253,6 @@ class ric_tb_scoreboard;
     irq_expected |= ric_tb_pkg::IRQ_SYMBOL;
     status_known[line] = 1;
     status_history[line].push_back(ric_tb_pkg::line_status_word(counts[line]));
-    last_change_cycle = cycle;
   endfunction
 
   // a LINE_STATUS value read while snapshots arrive must be one that the line has had

@@ -586,7 +586,7 @@ class ric_tb_tests extends ric_tb_env;
     longint expected;
     expected = 0;
     for (int t = 1; t < TONES; t++)
-      expected += record.groups[t];
+      expected += longint'(record.groups[t]);
     return int'(record.out_cycle[TONES - 1] - record.out_cycle[0] - expected);
   endfunction
 
@@ -1047,6 +1047,8 @@ class ric_tb_tests extends ric_tb_env;
     real anchor;
     int ended_error;
     int ended_ok;
+    int enabled_count;
+    int symbol_count;
 
     load_kernel(kernel.words);
     for (int line = 0; line < LINES; line++)
@@ -1067,6 +1069,37 @@ class ric_tb_tests extends ric_tb_env;
     if (sb.finished[sb.finished.size() - 4].enable != 1 || sb.finished[sb.finished.size() - 1].enable != 0)
       sb.error("reset_apb: the bench's line-symbols did not get the intended enables");
     check_status("presetn in traffic");
+
+    // presetn held over whole line-symbols in traffic: those that start in it keep the active
+    // configuration, and later ones get the reset configuration
+    program_config(make_config(1, 4, 30'd200000));
+    apb_write(REG_IRQ_ENABLE, 32'h7);
+    base = sb.serial;
+    for (int line = 0; line < LINES; line++)
+      send_symbol(plans[line]);
+    wait_tones_taken(source.taken + 300, "long presetn");
+    post_reset(0, 0, reset_time_ahead());
+    #(30_000.0);
+    hold_sos_begin();
+    release_apb_reset();
+    fork
+      hold_sos_end();
+    join_none
+    apb_check(REG_ID, "first access after a long presetn");
+    wait_drained("long presetn");
+    enabled_count = 0;
+    symbol_count = 0;
+    foreach (sb.finished[n])
+      if (sb.finished[n].serial >= base) begin
+        symbol_count++;
+        if (sb.finished[n].enable)
+          enabled_count++;
+      end
+    $display("reset_apb: %0d of %0d line-symbols kept ENABLE through a long presetn", enabled_count,
+             symbol_count);
+    if (enabled_count < 2 || enabled_count == symbol_count)
+      sb.error("reset_apb: the long presetn did not span both kinds of line-symbol");
+    check_status("long presetn");
 
     // program, reset APB alone, read back, check against what was read
     program_config(make_config(1, 2, 30'd180000));

@@ -6,7 +6,6 @@ class ric_tb_tone_source;
 
   // idle cycles between tones: a percentage, and a seeded choice
   int stall_percent;
-  bit pause;
   // set by the bench while the configuration that a new line-symbol gets is uncertain
   bit hold_sos;
   int taken;
@@ -15,7 +14,6 @@ class ric_tb_tone_source;
   function new(virtual ric_tb_if bus);
     vif = bus;
     stall_percent = 0;
-    pause = 0;
     hold_sos = 0;
     taken = 0;
     stall_state = 64'h0123456789ABCDEF;
@@ -45,7 +43,7 @@ class ric_tb_tone_source;
       taken++;
     if (!valid || ready === 1'b1) begin
       change = 1;
-      if (queue.size() > 0 && !pause && !stall_now() && !(queue[0].sos && hold_sos)) begin
+      if (queue.size() > 0 && !stall_now() && !(queue[0].sos && hold_sos)) begin
         next_valid = 1;
         tone = queue.pop_front();
       end
