@@ -14,6 +14,7 @@ class ric_tb_apb_master;
 
   // answer
   bit completed;
+  real completion_time;
   real setup_time;
   logic [31:0] read_data;
   bit error;
@@ -27,6 +28,7 @@ class ric_tb_apb_master;
     requested = 0;
     completed = 0;
     setup_time = 0.0;
+    completion_time = 0.0;
   endfunction
 
   // called by the pin driver when the access has ended
@@ -36,6 +38,7 @@ class ric_tb_apb_master;
     error = slave_error;
     waits = wait_count;
     outcome = result;
+    completion_time = $realtime;
     completed = 1;
     accesses++;
   endfunction

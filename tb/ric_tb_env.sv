@@ -44,6 +44,8 @@ class ric_tb_env;
                real pclk_clock_period, real pclk_start);
     vif = bus;
     lanes = lane_count;
+    last_core_reset_time = -1.0;
+    last_apb_reset_time = -1.0;
     test_name = name;
     seed = run_seed;
     core_period = core_clock_period;
@@ -284,9 +286,15 @@ class ric_tb_env;
     if (error !== (is_mapped(address) ? 1'b0 : 1'b1) && !(write && is_read_only(address))
         && !(write && address[11:2] == REG_KERNEL_DATA[11:2]))
       sb.error($sformatf("APB %s of 0x%03h: apb_pslverr %b", access_name(write), address, error));
-    if (write && !error)
+    if (write && !error && !reset_after_access())
       apply_write(address, data);
   endtask
+
+  // A presetn after the access ended has already put the register model back to reset values,
+  // and the class may only now see that the access ended.
+  function bit reset_after_access();
+    return last_apb_reset_time > apb.completion_time;
+  endfunction
 
   task apb_write(logic [11:0] address, logic [31:0] data);
     logic [31:0] unused;
@@ -302,7 +310,7 @@ class ric_tb_env;
     bit error;
     int outcome;
     apb_access(0, address, 0, value, error, outcome);
-    if (outcome != APB_DONE)
+    if (outcome != APB_DONE || reset_after_access())
       return;
     if (expected_read(address, expected)) begin
       if (address[11:2] >= REG_LINE_STATUS0[11:2] && address[11:2] <= REG_LINE_STATUS0[11:2] + 3)
@@ -388,7 +396,7 @@ class ric_tb_env;
     address = kernel_address;
     expect_refused = sb.kernel_write_refused();
     apb_access(1, REG_KERNEL_DATA, data, unused, refused, outcome);
-    if (outcome != APB_DONE) begin
+    if (outcome != APB_DONE || reset_after_access()) begin
       refused = 1;
       return;
     end
@@ -424,6 +432,7 @@ class ric_tb_env;
   // the clock edge before. So an edge is posted at least one core period ahead.
   reset_command_t reset_commands[$];
   real last_core_reset_time;
+  real last_apb_reset_time;
   string reset_where;
 
   // an asynchronous reset edge kept 0.15 ns or more away from the clock edges, so the bench's own
@@ -480,6 +489,7 @@ class ric_tb_env;
       sb.core_reset_released();
     end else if (!value) begin
       apb_resets++;
+      last_apb_reset_time = $realtime;
       reg_config = CONFIG_RESET;
       irq_enable = 0;
       kernel_address = 0;
