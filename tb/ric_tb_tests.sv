@@ -497,7 +497,7 @@ class ric_tb_tests extends ric_tb_env;
   endtask
 
   // ---------------------------------------------------------------------------------------------
-  // more than lanes overlaps, carriers away from data, a lone guard tone, list overflow
+  // more than LANES overlaps, carriers away from data, a lone guard tone, list overflow
 
   task test_overlap();
     ric_tb_symbol_record record;
@@ -533,7 +533,7 @@ class ric_tb_tests extends ric_tb_env;
     wait_drained("cluster and overflow");
     record = sb.last_finished(0);
     if (record == null || record.max_cover <= lanes)
-      sb.error("overlap: the cluster did not cover a tone more than lanes times in the model");
+      sb.error("overlap: the cluster did not cover a tone more than LANES times in the model");
     else
       $display("overlap: up to %0d interferers cover a tone of line 0", record.max_cover);
     record = sb.last_finished(3);
