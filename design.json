@@ -22,24 +22,86 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 8.333, "target_ns": 8.333},
-    {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "core_clk",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "fenite_ric_tb",
-    "files": ["model/ric_model_pkg.sv", "tb/fenite_ric_tb.sv"],
+    "files": [
+      "model/ric_model_pkg.sv",
+      "tb/ric_tb_pkg.sv",
+      "tb/ric_tb_if.sv",
+      "tb/ric_tb_random.sv",
+      "tb/ric_tb_kernel.sv",
+      "tb/ric_tb_line_plan.sv",
+      "tb/ric_tb_symbol_record.sv",
+      "tb/ric_tb_scoreboard.sv",
+      "tb/ric_tb_apb_master.sv",
+      "tb/ric_tb_tone_source.sv",
+      "tb/ric_tb_tone_sink.sv",
+      "tb/ric_tb_env.sv",
+      "tb/ric_tb_tests.sv",
+      "tb/fenite_ric_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=registers",
+      "+test=kernel",
+      "+test=framing",
+      "+test=enables",
+      "+test=overlap",
+      "+test=backpressure",
+      "+test=rounding",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_both",
+      "+test=reset_both +seed=2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/ric_model_pkg.sv",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "RM_IHPSG13_1P_512x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/fenite_ric.func.sdc"]},
-  "goal": {"figure": "bench_line_symbol_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/fenite_ric.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_line_symbol_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -504,10 +504,10 @@ module ric_table (
 
   // starts arrive only while the table is idle
   always_ff @(posedge clk) begin
-    if (load_start || merge_start || writeback_start) begin
+    if (rst_n === 1'b1 && (load_start || merge_start || writeback_start)) begin
       assert (state == IDLE);
     end
-    if (res_wr) begin
+    if (rst_n === 1'b1 && res_wr) begin
       assert (state == IDLE);
     end
   end
