@@ -65,8 +65,9 @@ after the read, when at most LANES interferers cover it, and ``tout_ready`` stay
 line-symbol's first tone can start once merge and fit have finished, so the delay from the last tone
 in to the first tone out is set by the fit.
 
-Throughput: at LANES = 2, with 16 interferers a line and at most two covering any tone, the engine
-takes about 3,300 cycles a line-symbol while ``tout_ready`` is high.
+Throughput: at LANES = 1, with 16 interferers a line and at most one covering any tone, the engine
+takes about 4,200 cycles a line-symbol while ``tout_ready`` is high (4,217 in the bench's workload
+run).
 
 APB
 ---
@@ -122,7 +123,7 @@ once if no line-symbol is in the tone buffer. Reads return the register, never t
 A kernel is loaded by writing KERNEL_ADDR once and then KERNEL_DATA 512 times, in the order
 {offset, tap}. Word {o, idx} is the leakage of a unit carrier at (o - 8)/16 tone from the peak onto
 tone peak + idx - 16, in Q1.15. Each KERNEL_DATA write completes when the core has written the word into every lane's
-copy, which takes about 15 ``pclk`` cycles. It completes with ``apb_pslverr`` instead, and writes
+copy, which takes about eight ``pclk`` cycles. It completes with ``apb_pslverr`` instead, and writes
 nothing, when:
 
 - the core's active ENABLE is set, or a line-symbol in the tone buffer was started with ENABLE set,
