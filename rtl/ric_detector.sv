@@ -564,8 +564,8 @@ module ric_detector (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n) begin
+  always @(posedge clk) begin
+    if (rst_n === 1'b1) begin
       assert (!(det_valid & det_abort & ~det_first));
       assert (!(step & (ev_half != active_half)));
       assert (!(final_pending & step));

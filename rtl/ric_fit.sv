@@ -920,8 +920,8 @@ module ric_fit #(
                         | ({WORDS{m4_valid}} & m4_select)
                         | ({WORDS{m5_valid}} & m5_select);
 
-  always @(posedge clk or negedge rst_n) begin
-    if (rst_n) begin
+  always @(posedge clk) begin
+    if (rst_n === 1'b1) begin
       // every tracked read returns four cycles after its request
       assert (!tag_valid[3] || rd_valid);
       // a lane result is not replaced before its rank is taken

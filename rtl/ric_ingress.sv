@@ -166,8 +166,8 @@ module ric_ingress (
   assign det_abort = take_sos & synchronized;
 
   // a claim always finds its half free
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n) begin
+  always @(posedge clk) begin
+    if (rst_n === 1'b1) begin
       assert (!(take_sos & ~synchronized) | half_free[current_half]);
     end
   end
