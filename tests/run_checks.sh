@@ -28,8 +28,8 @@ step() {
 # model self-test in the simulator
 step model make --no-print-directory model-test
 
-# lock, design, bench and mutants on the RTL
-step function signoff run "$CONFIG" --only lock,design,bench,mutants --out build/signoff/ci_function
+# lock, design, bench, coverage and mutants on the RTL
+step function signoff run "$CONFIG" --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 # synthesis through global and detailed placement, with the placed design's own checks
 step flow make --no-print-directory ci
