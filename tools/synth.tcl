@@ -40,7 +40,8 @@ close $list
 read_rtl -top $top {*}$files
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize
+# The stages let the equivalence check follow each rewrite of synthesis
+synthesize -stages $reports/stages
 report_results > $reports/results.txt
 report_cell_usage > $reports/cell_usage.txt
 report_checks -path_count 20 > $reports/checks.txt

@@ -1,0 +1,75 @@
+#!/bin/sh
+# Equivalence of a layout's netlist with the RTL: tools/equiv.sh DATABASE FOLDER
+set -eu
+
+database=$(realpath "$1")
+project=$(pwd)
+# eqcheck refuses paths through symbolic links and inputs in its own folder
+folder=$(realpath -m "$2")
+rm -rf "$folder"
+mkdir -p "$folder/in"
+
+macros="RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist"
+libs="$PLATFORM_DIR/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+for macro in $macros; do
+  libs="$libs $SRAM_DIR/lib/${macro}_slow_1p08V_125C.lib"
+done
+
+# Netlist of the layout
+cat > "$folder/write_netlist.tcl" <<EOF
+read_db $database
+write_verilog $folder/in/layout_scan.v
+EOF
+$PNR "$folder/write_netlist.tcl" > "$folder/write_netlist.log" 2>&1
+
+# The chains' outputs exist only in the layout: the RTL ties them low, so both sides lose them
+sed -e 's/^\( *\)output \[7:0\] scan_out;/\1wire [7:0] scan_out;/' \
+    -e '/^module fenite_ric/,/);/s/\bscan_out,//' \
+    "$folder/in/layout_scan.v" > "$folder/in/layout.v"
+if grep -q 'output \[7:0\] scan_out' "$folder/in/layout.v"; then
+  echo "equiv: scan_out is still a port of the layout's netlist"
+  exit 1
+fi
+
+# Reference from the RTL, and the synthesis stages as hints
+files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$project/$DESIGN_JSON")
+lib_args=""
+for lib in $libs; do lib_args="$lib_args --lib $lib"; done
+(cd "$project" && gatesyn ref --top fenite_ric $lib_args --remove-port scan_out -o "$folder/in/reference.v" \
+  --findings "$folder/in/reference.findings" $files) > "$folder/reference.log" 2>&1
+cp -r "$project/$SYNTH_DIR/stages" "$folder/in/stages"
+
+# scan_en is held at 0, the functional mode. With two clocks the pulse guard is off, so glitches and
+# crossings are left to the sign-off checks.
+lib_list=$(echo $libs | sed "s/ /', '/g")
+boxes=""
+if [ -f "$folder/in/reference.v.boxes" ]; then boxes=", 'in/reference.v.boxes'"; fi
+cat > "$folder/job.yaml" <<EOF
+input_paths:
+  - ['in/reference.v'$boxes]
+  - ['in/layout.v'$boxes]
+verilog_design1_top: fenite_ric
+verilog_design2_top: fenite_ric
+liberty_files: ['$lib_list']
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: [core_clk, pclk]
+control_rule: off
+constants: {scan_en: 0}
+hints: ['in/stages']
+report_json: equiv.json
+log_file: equiv.log
+budget_wall_s: 1800
+threads: $THREADS
+EOF
+
+cd "$folder"
+status=0
+eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$?
+tail -5 eqcheck.out
+if [ "$status" -ne 0 ]; then
+  echo "equiv: FAIL, eqcheck exit $status, see $folder/eqcheck.out"
+  exit 1
+fi
+echo "equiv: the layout's netlist is equivalent to the RTL"
