@@ -1,4 +1,4 @@
-# Fenite-RIC build: synthesis, layout through the flow's stages, and the floorplan checks
+# Fenite-RIC build: synthesis, the layout flow's stages, the project's checks and sign-off
 
 DESIGN_JSON ?= design.json
 WORK ?= build/flow
@@ -6,6 +6,7 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
 TOP = fenite_ric
+SIGNOFF_CONFIG = signoff/$(TOP).toml
 
 include tools/tools.mk
 
@@ -14,14 +15,30 @@ NETLIST = $(SYNTH_DIR)/$(TOP).v
 FLOW_SDC = constraints/$(TOP).flow.sdc
 RESULTS = $(abspath $(WORK))/results/ihp-sg13g2/$(TOP)/base
 REPORTS = $(abspath $(WORK))/reports/ihp-sg13g2/$(TOP)/base
+STAMPS = $(WORK)/stamps
 
 include tests/checks.mk tests/tests.mk
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
+
+# Inputs of each stage besides the previous stage's result
+SYNTH_FILES = $(DESIGN_JSON) $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl tools/tools.mk
 FLOORPLAN_FILES = flow/config.mk flow/outline.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/tracks.tcl \
   flow/fastroute.tcl flow/pdn.tcl $(FLOW_SDC)
+PLACE_FILES = flow/config.mk flow/global_place_done.tcl flow/scan_stitch.tcl flow/place_repair.tcl
+CTS_FILES = flow/config.mk flow/cts_prepare.tcl flow/cts_repair.tcl tools/tools.mk $(FLOW_SDC)
+ROUTE_FILES = flow/config.mk tools/tools.mk
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(abspath $(WORK)) NUM_CORES=$(THREADS) $(ORFS_TOOL_VARS) $(ORFS_ARGS)
+
+# A stage's stamp holds the hashes of its inputs, the previous stage's results among them, and is
+# rewritten only when they change. A stage then runs again when the content of an input changes and
+# not when only its date does, and a stage that gives the same result stops the reruns there.
+define stamp
+	@mkdir -p $(STAMPS)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
 
 # The layout's DEF for the open tools, from the flow's database
 define write_def
@@ -29,17 +46,21 @@ define write_def
 	$(PNR) $(WORK)/write_def.tcl > $(WORK)/write_def.log
 endef
 
-.PHONY: synth floorplan place cts route final ci check-floorplan test-check-floorplan test-placed-checks clean
+.PHONY: synth floorplan place cts route final ci equiv signoff clean FORCE \
+  check-floorplan check-final test-check-floorplan test-placed-checks check-clock-insertion test-clock-insertion
 
 synth: $(NETLIST) $(SYNTH_DIR)/cells_by_unit.txt
 floorplan: $(SYNTH_DIR)/cells_by_unit.txt $(RESULTS)/2_floorplan.def
 place: $(SYNTH_DIR)/cells_by_unit.txt $(RESULTS)/3_place.def $(REPORTS)/placed_timing.txt
 cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
-final: $(RESULTS)/6_final.odb
+final: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def
 
 # Synthesis
-$(NETLIST): $(DESIGN_JSON) $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl tools/tools.mk
+$(STAMPS)/synth: FORCE
+	$(call stamp,$(SYNTH_FILES))
+
+$(NETLIST): $(STAMPS)/synth
 	mkdir -p $(SYNTH_DIR)
 	python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["files"]))' > $(SYNTH_DIR)/rtl.f
 	$(SYNTH) $(TOP) $(SYNTH_DIR)/rtl.f $(FLOW_SDC) $@.tmp $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
@@ -50,9 +71,11 @@ $(SYNTH_DIR)/cells_by_unit.txt: $(NETLIST) scripts/cell_counts.py
 	cat $@
 
 # Floorplan, macros, power grid and scan swap
-$(RESULTS)/2_floorplan.odb: $(NETLIST) $(FLOORPLAN_FILES)
+$(STAMPS)/floorplan: $(NETLIST) FORCE
+	$(call stamp,$(NETLIST) $(FLOORPLAN_FILES))
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 	mkdir -p $(RESULTS)
-	rm -f $(RESULTS)/[2-6]_*
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
 	cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-floorplan
@@ -61,8 +84,10 @@ $(RESULTS)/2_floorplan.def: $(RESULTS)/2_floorplan.odb
 	$(call write_def,2_floorplan)
 
 # Global placement, scan stitching, repair and detailed placement
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/place_repair.tcl
-	rm -f $(RESULTS)/[3-6]_*
+$(STAMPS)/place: $(RESULTS)/2_floorplan.odb FORCE
+	$(call stamp,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(PLACE_FILES))
+
+$(RESULTS)/3_place.odb: $(STAMPS)/place
 	$(ORFS) do-place
 
 $(RESULTS)/3_place.def: $(RESULTS)/3_place.odb
@@ -77,21 +102,38 @@ $(REPORTS)/placed_timing.txt: $(RESULTS)/3_place.odb flow/report_timing.tcl cons
 	grep -h -E '^(supply|macros|placement|unmatched|unconstrained|wns|tns|hold|FAIL)' $(REPORTS)/placed_timing.func.txt $(REPORTS)/placed_timing.shift.txt $(REPORTS)/placed_timing.flow.txt > $@
 	cat $@
 
-# Later stages
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb
+# Clock trees, early SRAM clocks, and setup and hold repair at both corners
+$(STAMPS)/cts: $(RESULTS)/3_place.odb FORCE
+	$(call stamp,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(CTS_FILES))
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts
 	$(ORFS) do-cts
 
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
+# Global routing with repair, detailed routing, antenna repair and filler
+$(STAMPS)/route: $(RESULTS)/4_cts.odb FORCE
+	$(call stamp,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(ROUTE_FILES))
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route
 	$(ORFS) do-route
 
-$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
+# Final database, DEF, netlist, parasitics and the GDS with the SRAM layouts merged
+$(STAMPS)/final: $(RESULTS)/5_route.odb FORCE
+	$(call stamp,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(ROUTE_FILES))
+
+$(RESULTS)/6_final.odb $(RESULTS)/6_final.def &: $(STAMPS)/final
 	$(ORFS) do-finish
 
-# Floorplan and scan targets on the placed design
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
+	$(ORFS) do-gds
+
+# Floorplan and scan targets on a layout
 CHECK = openroad -exit -no_splash -threads $(THREADS)
 CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) FLOW_CONFIG=flow/config.mk
 
 check-floorplan: $(RESULTS)/3_place.def
+	$(CHECK_ENV) DEF=$< $(CHECK) scripts/check_floorplan.tcl
+
+check-final: $(RESULTS)/6_final.def
 	$(CHECK_ENV) DEF=$< $(CHECK) scripts/check_floorplan.tcl
 
 # The check must fail on each of these bad inputs
@@ -116,9 +158,41 @@ test-placed-checks: $(RESULTS)/3_place.odb
 	  fi; \
 	done
 
+# Clock insertion delay at every sink of the final layout, at the slow corner
+INSERTION_LIMIT = 2.7
+INSERTION_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SDC=constraints/$(TOP).func.sdc
+
+check-clock-insertion: $(RESULTS)/6_final.def
+	$(INSERTION_ENV) DEF=$< LIMIT=$(INSERTION_LIMIT) REPORT=$(REPORTS)/clock_insertion.txt $(CHECK) scripts/clock_insertion.tcl
+
+# The same check must fail under a limit that the tree cannot meet
+test-clock-insertion: $(RESULTS)/6_final.def
+	@if $(INSERTION_ENV) DEF=$< LIMIT=1.0 REPORT=$(WORK)/clock_insertion_case.txt $(CHECK) scripts/clock_insertion.tcl > $(WORK)/check_case.log 2>&1; then \
+	  echo "FAIL: the insertion check passed a limit of 1.0 ns"; exit 1; \
+	elif grep -q '^FAIL: .* over the 1.0 ns limit' $(WORK)/check_case.log; then \
+	  echo "ok: a limit of 1.0 ns is refused: $$(grep -m1 '^FAIL' $(WORK)/check_case.log)"; \
+	else \
+	  tail -5 $(WORK)/check_case.log; echo "FAIL: the insertion check failed for another reason"; exit 1; \
+	fi
+
+# Equivalence of the placed netlist, scan chains stitched, with the RTL
+equiv: $(RESULTS)/3_place.odb
+	$(EQUIV) $(RESULTS)/3_place.odb $(WORK)/equiv
+
 # CI: synthesis through placement, the placed design's constraint and supply checks, and the floorplan check
 ci: place check-floorplan test-check-floorplan test-placed-checks
 	@if grep -q FAIL $(REPORTS)/placed_timing.txt; then echo "FAIL: placed design, see $(REPORTS)/placed_timing.*.txt"; exit 1; fi
 
+# Sign-off: a clean build to GDS, the sign-off command on it, then the project's own checks
+signoff:
+	rm -rf $(WORK)
+	$(MAKE) --no-print-directory final
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP) > $(WORK)/signoff.log 2>&1; echo "signoff exit $$?" >> $(WORK)/signoff.log
+	tail -3 $(WORK)/signoff.log
+	$(MAKE) --no-print-directory -k check-floorplan check-final check-clock-insertion test-clock-insertion
+	@grep -q '^SIGNOFF PASS' $(WORK)/signoff.log || { echo "FAIL: sign-off, see $(WORK)/signoff.log"; exit 1; }
+
 clean:
 	rm -rf $(WORK)
+
+FORCE:

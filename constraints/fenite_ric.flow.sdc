@@ -7,6 +7,9 @@ create_clock -name core_clk -period 8.333 [get_ports core_clk]
 create_clock -name pclk -period 20.0 [get_ports pclk]
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
+# The layout repairs hold into the SRAM inputs against 0.1 ns more, since at the fast corner sign-off's
+# extracted wires left 0.1 ns less hold slack there than the router's estimate.
+set_clock_uncertainty -hold 0.15 [get_pins -hierarchical */A_CLK]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -21,6 +24,10 @@ set_load 0.010 [get_ports tin_*]
 set_load 0.030 [get_ports tout_*]
 set_load 0.020 [get_ports {apb_* irq}]
 set_load 0.010 [get_ports {core_clk pclk core_rst_n presetn scan_en test_mode scan_in* scan_out*}]
+
+# The layout keeps data slews well under the cells' own limit of 2.5 ns, since one net across the tone
+# channel, 660 um from a weak gate, reached 2.36 ns after extraction.
+set_max_transition 1.5 [current_design]
 
 # Tone-in, core_clk
 set core_at [at_mean_arrival core_clk]

@@ -52,12 +52,39 @@ export MAX_ROUTING_LAYER = TopMetal1
 export PLACE_DENSITY = 0.70
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_done.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 
-# Clock tree. The cells' fanout limit of 8 binds the tree too.
+# Clock tree. The cells' fanout limit of 8 binds the tree too. The trunk's spacing rule comes from
+# cts_repair.tcl, so the tree builder adds none of its own.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -apply_ndr none $(CTS_TOOL_ARGS)
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export LAYOUT_SDC := $(SDC_FILE)
+
+# SRAM clocks lead their registers by this much (ns), from a tree net driven within the reach (um)
+export SRAM_CLOCK_LEAD = 0.4
+export SRAM_CLOCK_REACH = 250
 
 # Hold. The SRAM inputs need 1.0 ns of hold at the slow corner, so repair leaves a margin there.
 export HOLD_SLACK_MARGIN = 0.1
+
+# Global routing, with setup and hold repair on its parasitics. Repair keeps 10% below the limits on
+# capacitance and slew, since extracted wires come out heavier than the router's estimate (an SRAM
+# output reached 64.4 fF against the 64 fF of its Liberty view).
+export SKIP_INCREMENTAL_REPAIR = 0
+export CAP_MARGIN = 10
+export SLEW_MARGIN = 10
+export SKIP_REPORT_METRICS = 1
+
+# Detailed routing and antenna repair
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Filler without decap cells, since decap beside some cells breaks the kit's Metal1 spacing rule M1.b
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# SRAM layouts for the merged GDS
+export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)

@@ -55,26 +55,29 @@ lassign [macro_size $tone(0)] tone_width tone_height
 lassign [macro_size $state] state_width state_height
 lassign [macro_size $kernel(0)] kernel_width kernel_height
 
-# Channel between the tone rows: its registers sit next to the tone SRAM pins at half density, and
-# each side keeps a pin halo clear for the pin escapes
-set channel_registers 0
-foreach index {0 1 2 3} {
-  foreach iterm [$tone($index) getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL"} continue
-    foreach other [$net getITerms] {
-      if {[[[$other getInst] getMaster] getName] in {sg13g2_dfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2}} {
-        incr channel_registers
-      }
-    }
-  }
+# Channel between the tone rows. It holds the whole tone buffer unit: the pin and capture registers
+# must sit by the SRAM pins, and the read select and address logic with them, so that only the unit's
+# narrow ports leave the channel. Its cells fill it at the density below, flops at the scan cell's
+# size, and each side keeps a pin halo clear for the pin escapes.
+set tone_unit [lindex [split [string map {\\ ""} [$tone(0) getName]] .] 0]
+set scan_master [[ord::get_db] findMaster $::env(SCAN_CELL)]
+set scan_area [expr {double([$scan_master getWidth]) * [$scan_master getHeight] / $dbu / $dbu}]
+set tone_cells {}
+set tone_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![string match "$tone_unit.*" [string map {\\ ""} [$inst getName]]]} continue
+  lappend tone_cells $inst
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[string match sg13g2_*df* [$master getName]]} { set area [expr {max($area, $scan_area)}] }
+  set tone_area [expr {$tone_area + $area}]
 }
+set channel_density 0.5
 set tone_gap [expr {2 * $side_halo}]
 set pair_width [expr {2 * $tone_width + $tone_gap}]
-set register_area 60.0
-set channel_logic [expr {$channel_registers * $register_area / 0.5 / $pair_width}]
-set channel [expr {max(40.0, ceil((2 * $pin_halo + $channel_logic) / $row) * $row)}]
-puts "Floorplan: $channel_registers registers at the tone SRAM pins, channel $channel um"
+set channel_logic [expr {$tone_area / $channel_density / $pair_width}]
+set channel [expr {ceil((2 * $pin_halo + $channel_logic) / $row) * $row}]
+puts [format "Floorplan: %d cells of %s (%.0f um2) in the channel, channel %.2f um" [llength $tone_cells] $tone_unit $tone_area $channel]
 
 # Tone rows: tb0 and tb1 on top with pins down, tb2 and tb3 mirrored below with pins up
 set tone_x [snap [expr {$core_x0 + ($core_x1 - $core_x0 - $pair_width) / 2}] $site $core_x0]
@@ -112,6 +115,18 @@ foreach {inst x y orient} $places {
   set blockage [odb::dbBlockage_create $block \
     [expr {round(($x - $side_halo) * $dbu)}] [expr {round(($y - $below) * $dbu)}] \
     [expr {round(($x + $width + $side_halo) * $dbu)}] [expr {round(($y + $height + $above) * $dbu)}]]
+}
+
+# The tone buffer's cells stay in the channel. The region is inclusive, so clock, hold and repair
+# buffers may join them there.
+set region [odb::dbRegion_create $block tone_channel]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region \
+  [expr {round($tone_x * $dbu)}] [expr {round(($second_y + $tone_height + $pin_halo) * $dbu)}] \
+  [expr {round(($tone_x + $pair_width) * $dbu)}] [expr {round(($top_y - $pin_halo) * $dbu)}]
+set group [odb::dbGroup_create $region tone_channel]
+foreach inst $tone_cells {
+  $group addInst $inst
 }
 
 # Pins

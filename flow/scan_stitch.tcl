@@ -53,7 +53,7 @@ proc serpentine {insts band} {
     set row [expr {$y / $band}]
     lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
   }
-  lmap entry [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] { lindex $entry 2 }
+  lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
 }
 
 # Scan flops by clock domain

@@ -58,17 +58,29 @@ verdict [expr {abs($ratio / $target_ratio - 1.0) < 0.005}] \
   [format "die %.2f x %.2f um, width to height %.3f (target %.3f within 0.5%%)" [um [$die dx]] [um [$die dy]] $ratio $target_ratio]
 
 set cell_area 0.0
+set fillers 0
 set macros {}
 set cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  # Filler of a finished layout counts neither as a cell nor as one inside a halo
+  if {[$master getType] eq "CORE_SPACER"} {
+    incr fillers
+    continue
+  }
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
   if {[$master isBlock]} { lappend macros $inst } else { lappend cells $inst }
 }
 set utilization [expr {100.0 * $cell_area / ([$core dx] * double([$core dy]))}]
 set target [dict get $settings CORE_UTILIZATION]
-verdict [expr {abs($utilization - $target) <= 3.0}] \
-  [format "utilization of cells and macros over the core %.1f%% (target %s%% within 3 points)" $utilization $target]
+set utilization_text [format "utilization of cells and macros over the core %.1f%% (target %s%% within 3 points)" $utilization $target]
+# The target holds for the placed design. A finished layout also carries the clock trees, hold cells
+# and tie cells of the later steps, so its figure is only reported.
+if {$fillers} {
+  puts "note: $utilization_text, not judged on a finished layout"
+} else {
+  verdict [expr {abs($utilization - $target) <= 3.0}] $utilization_text
+}
 
 # Macros: place, orientation and halo
 proc find_macro {pattern} {
@@ -245,7 +257,8 @@ proc clock_port {net} {
   }
   return ""
 }
-# The next flop of a chain behind a net, or scan_out, through the buffers and inverter pairs of repair;
+# The next flop of a chain behind a net, or scan_out, through the buffers, hold delay cells and
+# inverter pairs of repair;
 # with the number of inversions on the way
 proc next_in_chain {net port} {
   set queue [list [list $net 0]]
@@ -258,7 +271,7 @@ proc next_in_chain {net port} {
       set inst [$load getInst]
       set master [[$inst getMaster] getName]
       if {[[$load getMTerm] getName] eq "SCD"} { return [list $inst $inversions] }
-      if {[string match sg13g2_buf_* $master]} { lappend queue [list [[$inst findITerm X] getNet] $inversions] }
+      if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} { lappend queue [list [[$inst findITerm X] getNet] $inversions] }
       if {[string match sg13g2_inv_* $master]} { lappend queue [list [[$inst findITerm Y] getNet] [expr {$inversions + 1}]] }
     }
   }
