@@ -2,3 +2,14 @@ run,stage,synthesized_cells,placed_instances,utilization_pct,wns_ns,tns_ns,hold_
 place_01a,detailed placement,51766,,56.9,-0.829,-51.47,-0.668,0.0996,not routed,3028400,first placement of the full RTL; no timing repair after placement
 place_01b,detailed placement,51766,,,-1.396,-81.94,-0.670,,not routed,,as place_01a with the synthesis buffers removed before placement; rejected
 place_01c,detailed placement,46601,53014,57.5,0.379,0.000,-0.669,0.0996,not routed,3028400,setup repair after detailed placement; hold left to the clock tree
+cts_01a,clock tree,37110,,58.9,-0.14,-0.23,-0.00,,not routed,2626623,stock tree on the one-lane placement; insertion 1.81 to 2.81 ns with 0.99 ns of skew; no repair
+cts_01b,clock tree,37110,,,-0.13,-0.25,-1.34,,not routed,2626623,as cts_01a with the skew bounded at 0.15 ns; insertion 1.47 to 1.60 ns; no repair
+cts_01c,clock tree,37110,,,0.573,0.000,0.101,,not routed,2626623,trunk on Metal5 and TopMetal1; SRAM clocks 0.41 to 0.48 ns early; repair at both corners with 465 hold cells
+route_01,global route,36654,,,0.389,0.000,0.100,14938,not routed,2595840,failed: 912 nets cross the tone rows southward; channel 49 um
+route_02,global route,36654,,,0.394,0.000,0.100,78927,not routed,2595840,failed: tone buffer held in the channel by a region through every step; ties and clock buffers pushed out
+route_03,global route,36654,,,,,0.100,23783,not routed,2595840,failed: region released after global placement; 1238 southward nets left
+route_04,detailed route,36654,,,0.693,0.000,0.100,125,0 router,2595840,scan chain order fixed; overflow counted against the derated capacity with every edge keeping free tracks
+final_01,GDS,36654,,58.6,0.384,0.000,0.038,9,0 router,2595840,sign-off slack and electrical on extracted wires; one SRAM output at 64.39 fF over its 64 fF limit
+final_02,GDS,36654,,,0.536,0.000,0.004,3,0 router,2595840,capacitance and slew repaired with 10% margin; fast-corner hold into the SRAMs 3.6 ps
+final_03,GDS,36654,44458,58.9,0.335,0.000,0.080,1,0 router,2595840,0.1 ns more hold margin at the SRAM inputs; 1108 hold cells; insertion at most 2.098 ns
+final_04,GDS,36654,44596,59.0,0.267,0.000,0.084,2,0 router,2595840,layout slew limit of 1.5 ns; worst data slew 0.26 ns; 914 hold cells; insertion at most 1.794 ns
