@@ -187,7 +187,7 @@ ci: place check-floorplan test-check-floorplan test-placed-checks
 signoff:
 	rm -rf $(WORK)
 	$(MAKE) --no-print-directory final
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP) > $(WORK)/signoff.log 2>&1; echo "signoff exit $$?" >> $(WORK)/signoff.log
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/$(TOP) > $(WORK)/signoff.log 2>&1; echo "signoff exit $$?" >> $(WORK)/signoff.log
 	tail -3 $(WORK)/signoff.log
 	$(MAKE) --no-print-directory -k check-floorplan check-final check-clock-insertion test-clock-insertion
 	@grep -q '^SIGNOFF PASS' $(WORK)/signoff.log || { echo "FAIL: sign-off, see $(WORK)/signoff.log"; exit 1; }
