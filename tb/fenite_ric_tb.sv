@@ -47,7 +47,7 @@ module fenite_ric_tb;
     .apb_pslverr(bus.apb_pslverr),
     .irq        (bus.irq),
     .scan_en    (1'b0),
-    .test_mode  (1'b0),
+    .test_mode  (bus.test_mode),
     .scan_in    (8'h00),
     .scan_out   (scan_out)
   );
@@ -112,6 +112,13 @@ module fenite_ric_tb;
       end
     end
   end
+
+  // test_mode, changed by the classes only while both resets are low
+  initial bus.test_mode = 0;
+
+  always @(posedge bus.core_clk)
+    if (tests != null)
+      bus.test_mode <= tests.test_mode_request;
 
   // tone-in
   bit tin_change;

@@ -19,6 +19,7 @@ class ric_tb_env;
   real pclk_phase;
   longint cycle;
   bit checks_armed;
+  bit test_mode_request;
   bit finished;
 
   // registers as software sees them
@@ -53,6 +54,7 @@ class ric_tb_env;
     pclk_phase = pclk_start;
     cycle = 0;
     checks_armed = 0;
+    test_mode_request = 0;
     finished = 0;
     tout_held = 0;
     core_resets = 0;

@@ -5,6 +5,7 @@ interface ric_tb_if;
   logic               pclk;
   logic               core_rst_n;
   logic               presetn;
+  logic               test_mode;
 
   // tone-in
   logic               tin_valid;

@@ -475,6 +475,22 @@ class ric_tb_tests extends ric_tb_env;
     if (record == null || record.status.active != 0)
       sb.error("enables: line 3 still has interferers after the carriers left");
 
+    // AGE_LIMIT 5 over a full table: unmatched entries live through four line-symbols and retire
+    // at the fifth, so a wrong stored age in any slot shows in LINE_STATUS as an early retirement
+    config_write(REG_AGE_LIMIT, 32'd5);
+    plan_workload(plans[3], 3);
+    for (int n = 0; n < 6; n++) begin
+      if (n == 1)
+        plans[3].clear_carriers();
+      send_symbol(plans[3]);
+      wait_drained("aging to 5");
+      record = sb.last_finished(3);
+      if (record != null && record.status.active != (n < 5 ? 16 : 0))
+        sb.error($sformatf("enables: %0d active interferers in the model after %0d unmatched line-symbols",
+                           record.status.active, n));
+      check_status($sformatf("aging to 5, step %0d", n));
+    end
+
     // AGE_LIMIT 0 acts as 1
     config_write(REG_AGE_LIMIT, 32'd0);
     plan_light(plans[3], 3, 2);
@@ -576,6 +592,141 @@ class ric_tb_tests extends ric_tb_env;
         end
     end
     check_status("overlap");
+
+    test_list_order();
+    test_power_edges();
+  endtask
+
+  // Scale tone t to the power nearest a target that the integer grid allows, keeping its phase.
+  function void set_tone_power(inout tone_entry_t tones[TONES], input int t, input real power);
+    real magnitude;
+    real scale;
+    magnitude = $sqrt(real'(tones[t].i) * real'(tones[t].i) + real'(tones[t].q) * real'(tones[t].q));
+    if (magnitude < 1.0) begin
+      tones[t].i = 15'(int'($floor($sqrt(power) + 0.5)));
+      tones[t].q = 0;
+      return;
+    end
+    scale = $sqrt(power) / magnitude;
+    tones[t].i = 15'(int'($floor(real'(tones[t].i) * scale + 0.5)));
+    tones[t].q = 15'(int'($floor(real'(tones[t].q) * scale + 0.5)));
+  endfunction
+
+  function longint tone_power(tone_entry_t tone);
+    return longint'(tone.i) * longint'(tone.i) + longint'(tone.q) * longint'(tone.q);
+  endfunction
+
+  // Power in the middle of the LOGP step that gives log power value.
+  function real logp_center(int value);
+    return (2.0 ** (value / 8)) * (1.0 + (real'(value % 8) + 0.5) / 8.0);
+  endfunction
+
+  // A carrier a quarter tone above each peak, in a notch of eight unused tones with data on both
+  // sides, so each one is a confirmed candidate whose fit leaks into data tones. The peak tone is
+  // then set to an exact power.
+  function void plan_exact(ric_tb_line_plan plan, int peaks[], real powers[]);
+    plan.default_band();
+    foreach (peaks[n]) begin
+      plan.set_classes(peaks[n] - 3, peaks[n] + 4, CLASS_UNUSED);
+      plan.add_carrier(peaks[n] + 0.25, $sqrt(powers[n]) / 0.9);
+    end
+  endfunction
+
+  task send_exact(ric_tb_line_plan plan, int peaks[], real powers[]);
+    tone_entry_t tones[TONES];
+    plan.make_symbol(random, tones);
+    foreach (peaks[n])
+      set_tone_power(tones, peaks[n], powers[n]);
+    send_tones(tones, 0, TONES);
+  endtask
+
+  // Replacement in a full candidate list. The weakest entry is kept as pairwise order bits, and
+  // each of these orders of log power, with many ties, replaces entries in many different slots.
+  // Which candidates survive decides which interferers open and are cancelled. AGE_LIMIT 1 empties
+  // the table of everything that is not matched, so the table after merge is the list.
+  task test_list_order();
+    int steps[2][$];
+    int lines[2];
+    int peaks[];
+    real powers[];
+    ric_tb_line_plan plan;
+    ric_tb_symbol_record record;
+    longint power;
+
+    steps[0] = '{4, 5, 5, 2, 11, 7, 5, 8, 4, 10, 10, 3, 10, 2, 4, 1, 2, 7, 5, 11, 9, 10, 10, 10, 5, 10,
+                 12, 6, 7, 10, 11, 6, 10, 5, 5, 2, 0, 6, 7, 11, 13, 12, 4};
+    steps[1] = '{0, 9, 3, 2, 3, 3, 3, 0, 8, 0, 0, 5, 0, 7, 0, 9, 7, 0, 5, 4, 10, 4, 10, 8, 9, 4, 0, 8,
+                 7, 7, 10, 5, 1, 1, 5, 8, 6, 10, 8, 2, 2};
+    lines = '{3, 0};
+    program_config(make_config(1, 1, 30'd300000));
+    for (int s = 0; s < 2; s++) begin
+      peaks = new[steps[s].size()];
+      powers = new[steps[s].size()];
+      foreach (peaks[n]) begin
+        peaks[n] = 100 + 40 * n;
+        powers[n] = logp_center(152 + steps[s][n]);
+      end
+      plan = new(lines[s]);
+      plan_exact(plan, peaks, powers);
+      send_exact(plan, peaks, powers);
+      wait_drained("list order");
+      record = sb.last_finished(lines[s]);
+      if (record == null)
+        continue;
+      foreach (peaks[n]) begin
+        power = tone_power(record.tones_in[peaks[n]]);
+        if (ric_model_pkg::logp(power) != 152 + steps[s][n])
+          sb.error($sformatf("list order: tone %0d has log power %0d, the stimulus wants %0d", peaks[n],
+                             ric_model_pkg::logp(power), 152 + steps[s][n]));
+      end
+      if (!record.status.overflow || record.status.active != 16)
+        sb.error($sformatf("list order: line-symbol %0d gave overflow %0d and %0d active in the model", s,
+                           record.status.overflow, record.status.active));
+      check_status($sformatf("list order %0d", s));
+    end
+  endtask
+
+  // Powers on both sides of 2^17 against a threshold below it, where a lost power bit drops a
+  // candidate, and a candidate on tone 2,047 that must open and be cancelled.
+  task test_power_edges();
+    int peaks[] = '{300, 400, 500, 600, 700, 800, 900};
+    real powers[] = '{112000.0, 126000.0, 131500.0, 150000.0, 200000.0, 240000.0, 100000.0};
+    int changed;
+    ric_tb_line_plan plan;
+    ric_tb_symbol_record record;
+    config_t cfg;
+    bit found;
+
+    cfg = make_config(1, 1, 30'd300000);
+    program_config(config_with_thresh(cfg, 2, 30'd110000));
+    plan = new(2);
+    plan_exact(plan, peaks, powers);
+    plan.add_carrier(2047.25, 470.0);
+    send_exact(plan, peaks, powers);
+    wait_drained("power edges");
+    record = sb.last_finished(2);
+    if (record != null) begin
+      if (record.status.active != 7)
+        sb.error($sformatf("power edges: %0d active interferers in the model, expected 7", record.status.active));
+      found = 0;
+      for (int slot = 0; slot < 16; slot++)
+        if (sb.model.table_entry[2][slot].valid && sb.model.table_entry[2][slot].peak == 2047
+            && (sb.model.table_entry[2][slot].amp_i != 0 || sb.model.table_entry[2][slot].amp_q != 0))
+          found = 1;
+      if (!found)
+        sb.error("power edges: no fitted interferer at tone 2,047 in the model");
+      // The gather sees the carrier from one side only, so the offset is loosely fitted and the
+      // depth is shown, not judged. The data tones of the span must still change.
+      changed = 0;
+      for (int t = 2031; t < 2040; t++)
+        if (record.out_i[t] !== record.tones_in[t].i || record.out_q[t] !== record.tones_in[t].q)
+          changed++;
+      $display("power edges: carrier at tone 2,047 cancelled by %0.1f dB, %0d data tones changed",
+               depth_db(plan, record, 7, 2047), changed);
+      if (changed == 0)
+        sb.error("power edges: the interferer at tone 2,047 changed no data tone");
+    end
+    check_status("power edges");
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -1229,7 +1380,72 @@ class ric_tb_tests extends ric_tb_env;
         send_symbol(plans[(iteration + n) % LINES]);
       wait_drained("clean line-symbols after both resets");
     end
+    test_mode_resets();
     check_status("reset_both");
+  endtask
+
+  // core_clk edges from now until tin_ready is high
+  task count_to_ready(string where, output int cycles);
+    cycles = 0;
+    while (vif.tin_ready !== 1'b1 && cycles < 1000) begin
+      @(posedge vif.core_clk);
+      cycles++;
+    end
+    if (vif.tin_ready !== 1'b1)
+      sb.error($sformatf("%s: tin_ready still low after %0d cycles", where, cycles));
+  endtask
+
+  // test_mode takes the reset ports past the synchronizers, so each domain leaves reset at the
+  // release itself and not two of its clock edges later. After a core reset, tin_ready waits for
+  // the walk, which the core reset starts, and for the configuration, which the end of presetn
+  // sends, so the time from each release to tin_ready shows that reset's synchronizer.
+  task test_mode_resets();
+    int core_delay[2];
+    int apb_delay[2];
+    real at_time;
+    int shift;
+
+    for (int mode = 1; mode >= 0; mode--) begin
+      reset_where = "test_mode";
+      at_time = reset_time_ahead();
+      post_reset(1, 0, at_time);
+      post_reset(0, 0, at_time);
+      wait_until(at_time);
+      test_mode_request = mode;
+      core_cycles(4);
+
+      // presetn held until the walk is long done, then released 7.3 ns after a pclk edge
+      release_core_reset();
+      core_cycles(150);
+      if (vif.tin_ready !== 1'b0)
+        sb.error($sformatf("test_mode %0d: tin_ready rose before presetn ended", mode));
+      @(posedge vif.pclk);
+      at_time = off_edges($realtime + pclk_period + 7.3);
+      post_reset(0, 1, at_time);
+      wait_until(at_time);
+      count_to_ready($sformatf("test_mode %0d, presetn released last", mode), apb_delay[mode]);
+
+      // the core reset alone
+      core_reset_pulse($sformatf("test_mode %0d, core reset", mode));
+      count_to_ready($sformatf("test_mode %0d, core reset", mode), core_delay[mode]);
+    end
+
+    $display("test_mode: tin_ready %0d and %0d cycles after the core reset, %0d and %0d after presetn, without and with test_mode",
+             core_delay[0], core_delay[1], apb_delay[0], apb_delay[1]);
+    if (core_delay[0] - core_delay[1] != 2)
+      sb.error($sformatf("test_mode: the core reset ended %0d core_clk cycles earlier, not 2",
+                         core_delay[0] - core_delay[1]));
+    // two pclk edges, seen on core_clk to within one cycle
+    shift = apb_delay[0] - apb_delay[1];
+    if (real'(shift) * core_period < 2.0 * pclk_period - core_period - 0.01
+        || real'(shift) * core_period > 2.0 * pclk_period + core_period + 0.01)
+      sb.error($sformatf("test_mode: presetn ended %0d core_clk cycles earlier, not two pclk cycles", shift));
+
+    // cancelling again after test_mode
+    program_config(make_config(1, 4, 30'd200000));
+    for (int n = 0; n < 2; n++)
+      send_symbol(plans[n]);
+    wait_drained("after test_mode");
   endtask
 
   task run();
