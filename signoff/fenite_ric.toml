@@ -38,3 +38,44 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops after the floorplan and stitches the chains after global placement"
+
+# registers are word-addressed, so the byte offset is never read
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "APB registers are 32-bit words; the byte offset within a word is ignored, as the interface states"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through its own two-stage reset synchronizer"
+
+# handshake toggles and the peer resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.req_toggle", "u_cdc.req_ack", "u_cdc.stat_toggle", "u_cdc.stat_ack"]
+gated_by = ["u_cdc.core_down", "u_cdc.apb_down"]
+reason = "toggle request and acknowledge of the request and status channels; each side clears its synchronizers while the other domain is in reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.stage1", "u_pclk_reset_sync.stage1"]
+reason = "each domain sees the other's local reset through a two-stage synchronizer (the peer reset)"
+
+# payloads held stable from request to acknowledge
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.req_payload", "u_apb_regs.req_kernel"]
+reason = "request payload and type, held from the request toggle to its acknowledge; the core takes them on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.req_ack_error"]
+reason = "kernel write result, held with the acknowledge toggle; the pclk side takes it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.stat_hold"]
+reason = "status snapshot, held from the status toggle to its acknowledge; the pclk side takes it on the synchronized toggle"
