@@ -466,6 +466,50 @@ Wrappers            ``ric_sram_512x64``,   SRAMs, latch clock gate, synchronizer
 
 The unit ports are listed in the unit interface section of the interface document.
 
+Floorplan
+---------
+
+The outline is a rectangle of 1.6:1, width to height, sized for 56% utilization. The layout flow
+counts the synthesized cells, with every flop at the size of its scan version, adds the macros, and
+solves for the die whose core holds them at 56%. The core sits 6 um inside the die on every side.
+At LANES = 1 this gives a die of 2,056.32 x 1,285.20 um (2.60 mm2 of core), against the plan's
+2,000 x 1,250 um for two lanes.
+
+The tone SRAMs form two rows centred at the top of the core. ``tb0`` and ``tb1`` sit against the
+north edge with their pins down, and ``tb2`` and ``tb3`` sit below them, mirrored, with their pins up.
+The channel between the rows holds the whole tone buffer unit: the registers at the SRAM pins, the
+capture registers and the read select. Its height is found from that unit's cell area at 50% density
+across the width of the row pair, plus a 12 um pin halo on each side, and came to 98.28 um. The tone
+ports sit at the channel's height on the west and east edges, so the stream from ingress to egress
+runs along the channel and crosses no SRAM. The state SRAM sits under ``tb2`` with its pins down, so
+that its pinless edge faces the pinless edge of ``tb2``. The kernel SRAMs sit in the south row, flush
+with the east end of the core, with their pins up, and the corridor for the south pins lies west of
+them. The south row has room for three kernels.
+
+Macros are found by their master and instance name and placed exactly. Each has a placement halo of
+12 um on its pin edge and 8 um on the others. The tone buffer is held in the channel during global
+placement and released afterwards, so that clock, hold and repair buffers can join it there.
+
+Power grid
+----------
+
+The grid has Metal1 rails on every row, Metal5 straps (2 um, 15.12 um pitch) across the whole core,
+and TopMetal1 straps (5 um, 75.6 um pitch) upright, which are the block's supply pins. The Metal5
+pitch is below the 18.9 um length of the shortest SRAM supply pin, so straps of both nets cross every
+Metal4 supply pin of every SRAM, and the rails join the TopMetal1 straps directly. Nothing is drawn on
+TopMetal2, and signal routing stops at TopMetal1. The static drop limit is 3% a rail.
+
+Clock trees
+-----------
+
+``core_clk`` and ``pclk`` enter on the south edge. Each tree is built with a skew bound of 0.15 ns
+and leaves of at most eight sinks, since the cells' fanout limit of 8 binds the tree too, with its
+trunk on Metal5 and TopMetal1 at double spacing. The SRAM clock pins are driven 0.4 ns ahead of the
+registers next to them, which adds that much to every SRAM read capture. The SRAM input hold (1.0 ns
+at the slow corner) is met by hold delay on the SRAM inputs, repaired at both corners with 0.1 ns of
+margin and 0.1 ns more at the SRAM pins. The insertion delay limit is 2.7 ns at the slow corner and
+the tree aims at 2.2 ns.
+
 Test structure
 --------------
 
