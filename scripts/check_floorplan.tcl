@@ -51,9 +51,16 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 proc um {value} { expr {$value / $::dbu} }
 
+# The specification's outline and utilization, which the flow's settings must carry
+set target_ratio 1.6
+set target 56
+verdict [expr {abs(1.0 / [dict get $settings CORE_ASPECT_RATIO] - $target_ratio) < 0.001}] \
+  "flow outline setting CORE_ASPECT_RATIO [dict get $settings CORE_ASPECT_RATIO] (a $target_ratio:1 die needs [expr {1.0 / $target_ratio}])"
+verdict [expr {[dict get $settings CORE_UTILIZATION] == $target}] \
+  "flow utilization setting [dict get $settings CORE_UTILIZATION]% (target $target%)"
+
 # Outline: 1.6:1 die, cells and macros at the target utilization within 3 points
 set ratio [expr {double([$die dx]) / [$die dy]}]
-set target_ratio [expr {1.0 / [dict get $settings CORE_ASPECT_RATIO]}]
 verdict [expr {abs($ratio / $target_ratio - 1.0) < 0.005}] \
   [format "die %.2f x %.2f um, width to height %.3f (target %.3f within 0.5%%)" [um [$die dx]] [um [$die dy]] $ratio $target_ratio]
 
@@ -72,7 +79,6 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} { lappend macros $inst } else { lappend cells $inst }
 }
 set utilization [expr {100.0 * $cell_area / ([$core dx] * double([$core dy]))}]
-set target [dict get $settings CORE_UTILIZATION]
 set utilization_text [format "utilization of cells and macros over the core %.1f%% (target %s%% within 3 points)" $utilization $target]
 # The target holds for the placed design. A finished layout also carries the clock trees, hold cells
 # and tie cells of the later steps, so its figure is only reported.
