@@ -34,6 +34,10 @@ step function signoff run "$CONFIG" --only lock,design,bench,coverage,mutants --
 # synthesis through global and detailed placement, with the placed design's own checks
 step flow make --no-print-directory ci
 
+# scan shift through every chain of the placed netlist, and no unknown control output after reset
+step scan make --no-print-directory scan-sim
+step xcheck make --no-print-directory xcheck
+
 # the placed netlist against the RTL
 step equivalence make --no-print-directory equiv
 
