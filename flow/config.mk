@@ -26,6 +26,11 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export CORE_UTILIZATION = 56
 export CORE_ASPECT_RATIO = 0.625
 export CORE_MARGIN = 6
+
+# The outline frozen with the RTL. The outline script places this die and reports the utilization
+# that the netlist gives in it; clear both to size the die from the netlist again.
+export FROZEN_DIE_WIDTH = 2056.32
+export FROZEN_DIE_HEIGHT = 1285.20
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl

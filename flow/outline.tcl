@@ -32,6 +32,15 @@ set core_height [expr {round(($height - 2 * $margin_y) / $row) * $row}]
 set height [expr {$core_height + 2 * $margin_y}]
 set core_width [expr {round(($ratio * $height - 2 * $margin_x) / $site) * $site}]
 set width [expr {$core_width + 2 * $margin_x}]
+puts [format "Outline: %.2f x %.2f um would hold the netlist at %s%%" $width $height $::env(CORE_UTILIZATION)]
+
+# Frozen outline
+if {[info exists ::env(FROZEN_DIE_WIDTH)] && $::env(FROZEN_DIE_WIDTH) ne ""} {
+  set width $::env(FROZEN_DIE_WIDTH)
+  set height $::env(FROZEN_DIE_HEIGHT)
+  set core_used [expr {($width - 2 * $margin_x) * ($height - 2 * $margin_y)}]
+  puts [format "Outline: frozen die, %.1f%% of its core taken by the netlist" [expr {100.0 * $area / $core_used}]]
+}
 
 set ::env(DIE_AREA) [format "0 0 %.2f %.2f" $width $height]
 set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $margin_x $margin_y [expr {$width - $margin_x}] [expr {$height - $margin_y}]]
