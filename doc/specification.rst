@@ -466,6 +466,15 @@ Wrappers            ``ric_sram_512x64``,   SRAMs, latch clock gate, synchronizer
 
 The unit ports are listed in the unit interface section of the interface document.
 
+RTL freeze
+----------
+
+The RTL was frozen at commit 0121362, the RTL of the first layout that passed the whole sign-off.
+The final layout holds 801,108 um2 of cells (44,596 placed, filler aside) and 730,619 um2 of macros.
+The outline was fixed from then on at the die that 56% utilization of the synthesized netlist gives
+at 1.6:1, 2,056.32 x 1,285.20 um, with a core of 2,043.84 x 1,270.08 um (2.60 mm2). Clock trees,
+hold cells, tie cells and repair buffers bring the final utilization to 59.0%.
+
 Floorplan
 ---------
 
