@@ -19,57 +19,57 @@ the runs of the top-level testbench (``+test=NAME``) and the sign-off checks.
      - A core reset at tone 1,000 of a line-symbol restarts the tone counter mid-symbol, and a counter that only checks ``sos`` never re-aligns.
      - high
      - Every ``tin_sos`` loads the counter with 0. After a reset or a framing error ingress hunts for the next ``tin_sos``. A short line-symbol is dropped and counted.
-     - Bench runs on framing and on the core reset
+     - Bench runs ``framing`` and ``reset_core``
    * - R1.2
      - ``presetn`` falls after an odd number of transfers. The request toggle drops while the core still runs, so the core may load reset payloads.
      - high
      - Both ends of every handshake are cleared by either reset, the peer reset through a synchronizer in each domain. Payloads are not reset.
-     - Bench runs on each reset in every cycle of a transfer
+     - Bench runs ``reset_core`` and ``reset_apb`` (a reset in each of 28 cycles of a transfer)
    * - R1.3
      - After a reset of one domain alone, the core runs on reset values while APB reads back the old configuration.
      - medium
      - When either reset ends, the pclk side sends the whole configuration. ``tin_ready`` rises after it and the walk.
-     - Bench runs on each reset alone
+     - Bench runs ``reset_core`` and ``reset_apb`` (program, reset, read back, compare)
    * - R1.4
      - Sixteen carriers away from data tones fill a first-come candidate list, and a carrier beside data tones is never opened.
      - medium
      - A candidate with no data tone in its span is dropped. Log power is kept and the weakest entry is replaced. The strongest opens first.
-     - Model self-test, bench carrier run
+     - Model self-test, bench run ``overlap`` (a lone guard tone leaves every tone unchanged)
    * - R1.5
      - A kernel write whose request is cleared by a core reset never gets an acknowledge, and ``apb_pready`` stays low.
      - medium
      - A pending kernel write ends with ``apb_pslverr`` when the core enters reset.
-     - Bench kernel and reset runs
+     - Bench runs ``kernel`` (a core reset in each pclk cycle of a kernel write) and ``reset_apb``
    * - R1.6
      - SRAM input hold of 1.01 ns at the slow corner against 0.47 ns of clock-to-output and a 0.4 ns early SRAM clock fails about 450 pins.
      - medium
      - About 0.35 ns of hold delay on every SRAM data and address pin, and hold repaired at both corners.
-     - Sign-off hold at both corners. The run record counts the hold cells
+     - Sign-off hold at both corners (run signoff_01: +0.084 ns fast). Run final_01 counts 914 hold cells
    * - R1.7
      - Eight credits equal the shortest credit loop, so one register on the pop or issue path slows the subtract pass to 2,304 cycles.
      - medium
      - Twelve FIFO entries and twelve credits.
-     - Bench workload run
+     - Bench run ``workload`` (4,217 cycles a line-symbol)
    * - R1.8
      - At N = 3 the state SRAM and three kernels fill the south row and leave no corridor for the south pins.
      - medium
      - The state SRAM sits under ``tb2``. The south row holds only the kernels and the corridor.
-     - Floorplan check in CI
+     - Floorplan check in CI. A three-lane trial placement passed it
    * - R1.9
      - With Q1.15 taps a = c/e is 2^15 too small and stores as 0, so nothing is cancelled.
      - medium
      - a = (c * 2^15)/e saturated to 16 bits.
-     - Model self-test, bench cancellation depth
+     - Model self-test, bench run ``rounding`` (a lone carrier on the grid cancelled by 49 dB)
    * - R1.10
      - Truncating to three fraction bits rounds -2.49997 to -3.
      - medium
      - All 15 fraction bits are kept through the lane sum, and V is rounded once.
-     - Model self-test, bench rounding run
+     - Model self-test, bench run ``rounding`` (ties of both signs, both rails)
    * - R2.1
      - After a one-cycle ``tout_ready`` stall, reads continue, the FIFO never empties, and every later tone takes seven cycles.
      - medium
      - A read is issued only when the FIFO was empty and the output register was not stalled in the previous cycle.
-     - Latency assertions in the subtractor and egress, bench backpressure run
+     - Latency assertions in the subtractor and egress, bench run ``backpressure``. The bench sees only the gap and the return to full rate, not the read time
    * - R2.2
      - A lone guard tone among data tones fits any offset by rounding and leaks into data tones. A span of only data tones gives 0/0.
      - medium
@@ -79,7 +79,7 @@ the runs of the top-level testbench (``+test=NAME``) and the sign-off checks.
      - A reset asynchronously clears handshake flops in the running domain, so its edge detector glitches or ``apb_pready`` changes inside the fabric's budget.
      - medium
      - The peer reset is synchronized into the running domain and clears the handshake synchronously. Request toggles take three stages against the peer reset's two.
-     - Bench reset runs
+     - Bench runs ``reset_core``, ``reset_apb`` and ``reset_both``. No bench run can show a synchronizer left uncleared, because the peer reset outlasts the toggle's stages
    * - R2.4
      - An asynchronous core reset changes SRAM enables and addresses inside the macro's hold window and can disturb stored kernel words.
      - medium
@@ -89,7 +89,7 @@ the runs of the top-level testbench (``+test=NAME``) and the sign-off checks.
      - With the tone stream stopped, a disable never takes effect and every kernel write is refused.
      - medium
      - A received configuration applies at once when neither half is in use.
-     - Bench enable run
+     - Bench runs ``enables`` and ``kernel`` (a disable with the stream stopped, then kernel writes)
 
 Two risks were raised without a failing case. The clock insertion delay for a root on the south edge
 was estimated at 2.6 to 3.1 ns against the 2.7 ns limit, so the tree aims at 2.2 ns. A full-precision
