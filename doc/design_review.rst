@@ -34,7 +34,7 @@ the runs of the top-level testbench (``+test=NAME``) and the sign-off checks.
      - Sixteen carriers away from data tones fill a first-come candidate list, and a carrier beside data tones is never opened.
      - medium
      - A candidate with no data tone in its span is dropped. Log power is kept and the weakest entry is replaced. The strongest opens first.
-     - Model self-test, bench run ``overlap`` (a lone guard tone leaves every tone unchanged)
+     - Model self-test, bench run ``overlap`` (16 carriers away from data and 4 beside them, cancelled by 41 to 47 dB)
    * - R1.5
      - A kernel write whose request is cleared by a core reset never gets an acknowledge, and ``apb_pready`` stays low.
      - medium
@@ -74,7 +74,7 @@ the runs of the top-level testbench (``+test=NAME``) and the sign-off checks.
      - A lone guard tone among data tones fits any offset by rounding and leaks into data tones. A span of only data tones gives 0/0.
      - medium
      - An entry with fewer than eight pilot-free tones in its span gets amplitude 0 for that line-symbol.
-     - Model self-test, bench carrier run
+     - Model self-test, bench run ``overlap`` (a lone guard tone leaves every tone unchanged)
    * - R2.3
      - A reset asynchronously clears handshake flops in the running domain, so its edge detector glitches or ``apb_pready`` changes inside the fabric's budget.
      - medium
