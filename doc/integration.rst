@@ -7,9 +7,9 @@ FFT and the equalizer. The ports and registers are in the interface document.
 Placement and abutment
 ----------------------
 
-The macro is 2,056.32 x 1,285.20 um. The north edge has no pins, so the macros can be stacked with
-the north edge of one against the south edge of the next, leaving the south corridor of the upper
-macro reachable from the channel between them. The tone-in pins on the west edge and the tone-out
+The macro is 2,056.32 x 1,285.20 um. The north edge has no pins and can abut whatever lies above it.
+The south edge carries the APB, clock, reset and scan pins, so each macro needs a routing channel
+below it for the fabric, the clocks and the scan chains. The tone-in pins on the west edge and the tone-out
 pins on the east edge sit at the same offsets in the same order, so the FFT and equalizer buses run
 straight across the array. The pin-order file of the hand-off lists every pin with its edge, offset
 and layer.
