@@ -18,6 +18,7 @@ REPORTS = $(abspath $(WORK))/reports/ihp-sg13g2/$(TOP)/base
 STAMPS = $(WORK)/stamps
 
 include tests/checks.mk tests/tests.mk
+include flow/views.mk
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 
 # Inputs of each stage besides the previous stage's result
