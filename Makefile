@@ -186,11 +186,11 @@ ci: place check-floorplan test-check-floorplan test-placed-checks
 
 # Sign-off: a clean build to GDS, the sign-off command on it, then the project's own checks
 signoff:
-	rm -rf $(WORK)
+	rm -rf $(WORK) $(VIEWS)
 	$(MAKE) --no-print-directory final
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/$(TOP) > $(WORK)/signoff.log 2>&1; echo "signoff exit $$?" >> $(WORK)/signoff.log
 	tail -3 $(WORK)/signoff.log
-	$(MAKE) --no-print-directory -k check-floorplan check-final check-clock-insertion test-clock-insertion
+	$(MAKE) --no-print-directory -k check-floorplan check-final check-clock-insertion test-clock-insertion views check-views
 	@grep -q '^SIGNOFF PASS' $(WORK)/signoff.log || { echo "FAIL: sign-off, see $(WORK)/signoff.log"; exit 1; }
 
 clean:
