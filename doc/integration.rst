@@ -32,7 +32,9 @@ other. The insertion delay of ``core_clk`` is 1.696 ns on average and 1.794 ns a
 the slow corner, within the 2.7 ns that lets the four instances balance against each other. The
 tone ports are timed against the mean clock arrival. Both resets are asynchronous, active low, and
 must be held for at least 80 ns with both clocks running. In test mode the reset synchronizers are
-bypassed.
+bypassed. The Liberty models do not carry the resets' bound (an 8 ns maximum delay with no hold
+check), so the chip's constraints must repeat it. The models carry delays without OCV derates, so
+the chip applies its own.
 
 Test
 ----

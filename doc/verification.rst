@@ -83,3 +83,7 @@ Known gaps
 - The sign-off equivalence of the final netlist with the RTL rests on 20,000 random cycles for 181
   of 22,690 compare points in the lane's multipliers.
 - The kit's density rules were not run.
+- The Liberty models' worst arcs are on ``scan_in[1]``, whose pin has a 0.20 pF wire to its first
+  buffer: the model asks 43 ps too much setup and 39 ps too little hold at the slow corner. There are
+  no shift-mode models, and output transitions, pulse widths and pin capacitances of the models
+  were not compared with the layout.
