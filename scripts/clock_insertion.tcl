@@ -102,7 +102,7 @@ foreach clock [all_clocks] {
     verdict 1 [format "%s: every sink within the %.1f ns limit, the latest at %.3f ns" $name $limit [lindex $values end]]
   }
 }
-# Lead of each SRAM clock over the registers at its pins, which the plan puts at about 0.4 ns
+# Lead of each SRAM clock over the registers at its pins, aimed at about 0.4 ns
 foreach pin $macro_pins {
   set cell [$pin instance]
   set registers [concat \
