@@ -52,3 +52,16 @@ density rules were not run. Two mutants survive because they change no output (t
 final-step peak for tone 2,047 and the table's active-count register, whose inputs do not change
 between merge and the status snapshot). The hand-off Liberty, LEF and the agreement of the port arcs
 with flat timing were not part of this run.
+
+Rebuild from clean
+------------------
+
+After the RTL freeze and the frozen outline, ``make signoff`` (run signoff_02, eight threads) cleared
+the build folder, rebuilt the layout to GDS, and ran the whole sign-off again, this time with the
+record check against ``runs/signoff.csv``. It gave the same figures and SIGNOFF PASS with 30 checks
+passed. The project's own checks that follow it in the same target passed too::
+
+  floorplan check: all passed
+  ok: core_clk: every sink within the 2.7 ns limit, the latest at 1.794 ns
+  ok: a limit of 1.0 ns is refused: FAIL: core_clk: 6583 sinks over the 1.0 ns limit, the latest at 1.794 ns
+  VIEWS PASS: every port arc within 0.050 ns of flat timing at slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C
