@@ -95,3 +95,8 @@ max = 2700
 figure = "bench_lanes"
 min = 1
 max = 3
+
+# outline fixed at RTL freeze: 1.6:1 at 56% utilization, 2,056.32 x 1,285.20 um
+[[goal]]
+figure = "die_area_um2"
+max = 2642800
