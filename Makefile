@@ -25,7 +25,7 @@ RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DE
 SYNTH_FILES = $(DESIGN_JSON) $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl tools/tools.mk
 FLOORPLAN_FILES = flow/config.mk flow/outline.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/tracks.tcl \
   flow/fastroute.tcl flow/pdn.tcl $(FLOW_SDC)
-PLACE_FILES = flow/config.mk flow/global_place_done.tcl flow/scan_stitch.tcl flow/place_repair.tcl
+PLACE_FILES = flow/config.mk flow/global_place_done.tcl flow/scan_stitch.tcl flow/port_cells.tcl flow/place_repair.tcl
 CTS_FILES = flow/config.mk flow/cts_prepare.tcl flow/cts_repair.tcl tools/tools.mk $(FLOW_SDC)
 ROUTE_FILES = flow/config.mk tools/tools.mk
 
@@ -48,7 +48,8 @@ define write_def
 endef
 
 .PHONY: synth floorplan place cts route final ci equiv signoff clean FORCE \
-  check-floorplan check-final test-check-floorplan test-placed-checks check-clock-insertion test-clock-insertion
+  check-floorplan check-final test-check-floorplan test-placed-checks check-clock-insertion test-clock-insertion \
+  check-port-cells test-port-cells
 
 synth: $(NETLIST) $(SYNTH_DIR)/cells_by_unit.txt
 floorplan: $(SYNTH_DIR)/cells_by_unit.txt $(RESULTS)/2_floorplan.def
@@ -176,6 +177,30 @@ test-clock-insertion: $(RESULTS)/6_final.def
 	  tail -5 $(WORK)/check_case.log; echo "FAIL: the insertion check failed for another reason"; exit 1; \
 	fi
 
+# Every signal port on one cell beside its pin, on the final layout, within the specification's bounds
+PORT_LENGTH_LIMIT = 30
+PORT_CAP_LIMIT = 0.013
+PORT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) DEF=$(RESULTS)/6_final.def SPEF=$(RESULTS)/6_final.spef \
+  LENGTH_LIMIT=$(PORT_LENGTH_LIMIT) CAP_LIMIT=$(PORT_CAP_LIMIT)
+
+check-port-cells: $(RESULTS)/6_final.def
+	$(PORT_ENV) REPORT=$(REPORTS)/port_cells.txt $(CHECK) scripts/check_port_cells.tcl > $(REPORTS)/port_cells.log 2>&1 \
+	  || { grep -m5 FAIL $(REPORTS)/port_cells.log || tail -5 $(REPORTS)/port_cells.log; exit 1; }
+	grep -E '^(largest|ok: [0-9]+ signal ports)' $(REPORTS)/port_cells.txt
+
+# The same check must refuse each of these bad layouts, for the reason that the case gives
+test-port-cells: $(RESULTS)/6_final.def
+	@for case in tests/cases/ports_*.tcl; do \
+	  reason=$$(sed -n 's/^# fails on: //p' $$case); \
+	  if $(PORT_ENV) REPORT=$(WORK)/port_cells_case.txt CHECK_CASE=$$case $(CHECK) scripts/check_port_cells.tcl > $(WORK)/check_case.log 2>&1; then \
+	    echo "FAIL: $$case passed the port cell check"; exit 1; \
+	  elif test -n "$$reason" && grep -q -F -- "$$reason" $(WORK)/check_case.log; then \
+	    echo "ok: $$case is refused: $$(grep -m1 -F -- "$$reason" $(WORK)/check_case.log)"; \
+	  else \
+	    tail -5 $(WORK)/check_case.log; echo "FAIL: $$case failed for another reason than '$$reason'"; exit 1; \
+	  fi; \
+	done
+
 # Equivalence of the placed netlist, scan chains stitched, with the RTL
 equiv: $(RESULTS)/3_place.odb
 	$(EQUIV) $(RESULTS)/3_place.odb $(WORK)/equiv
@@ -190,7 +215,8 @@ signoff:
 	$(MAKE) --no-print-directory final
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/$(TOP) > $(WORK)/signoff.log 2>&1; echo "signoff exit $$?" >> $(WORK)/signoff.log
 	tail -3 $(WORK)/signoff.log
-	$(MAKE) --no-print-directory -k check-floorplan check-final check-clock-insertion test-clock-insertion views check-views
+	$(MAKE) --no-print-directory -k check-floorplan check-final check-clock-insertion test-clock-insertion \
+	  check-port-cells test-port-cells views check-views
 	@grep -q '^SIGNOFF PASS' $(WORK)/signoff.log || { echo "FAIL: sign-off, see $(WORK)/signoff.log"; exit 1; }
 
 clean:

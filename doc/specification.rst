@@ -499,6 +499,25 @@ Macros are found by their master and instance name and placed exactly. Each has 
 12 um on its pin edge and 8 um on the others. The tone buffer is held in the channel during global
 placement and released afterwards, so that clock, hold and repair buffers can join it there.
 
+Port cells
+----------
+
+Every signal pin meets exactly one cell next to it, so that the chip sees a small, known pin
+capacitance and every arc of the timing views begins or ends at a cell. After global placement the
+layout flow gives each input port a buffer (``sg13g2_buf_2``) that is the port net's only load, each
+output port a buffer (``sg13g2_buf_4``) that is its only driver, and each clock port the root of its
+tree (``sg13g2_buf_8``). The ports are found from the netlist, and the clock ports from the clocks'
+sources. Each cell goes to the free row site nearest its pin, is fixed there, and is kept from timing
+repair, which works on the nets behind it.
+
+The rows begin 11.34 um above the south edge and 6.24 um inside the west and east edges. The south
+pins stand 1.92 um apart, less than one buffer's width, so their cells stack up to three rows deep.
+A pin's wire to its cell is therefore at most the first row's distance, three rows (11.34 um) and a
+few microns along the edge, and we bound it at 30 um. Extracted Metal2 and Metal3 wires carry about
+0.15 fF/um, so 30 um adds at most 4.5 fF to the largest cell pin, the clock root's 8.0 fF, and the
+pin capacitance (wire and cell pin at the slow corner) is bounded at 13 fF. ``make check-port-cells``
+holds the routed layout to both bounds.
+
 Power grid
 ----------
 

@@ -58,6 +58,14 @@ export PLACE_DENSITY = 0.70
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_done.tcl
+
+# Port cells. The flow's own port buffers are left out, since port_cells.tcl inserts and places them
+# beside their pins after global placement, with the clock pins' tree roots, within the reach (um).
+export DONT_BUFFER_PORTS = 1
+export PORT_INPUT_CELL = sg13g2_buf_2
+export PORT_OUTPUT_CELL = sg13g2_buf_4
+export PORT_CLOCK_CELL = sg13g2_buf_8
+export PORT_CELL_REACH = 40
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 
 # Clock tree. The cells' fanout limit of 8 binds the tree too. The trunk's spacing rule comes from

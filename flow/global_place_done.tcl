@@ -12,3 +12,4 @@ foreach region [$block getRegions] {
 }
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] port_cells.tcl]
