@@ -71,10 +71,10 @@
       "+test=registers",
       "+test=kernel",
       "+test=framing",
-      "+test=enables",
+      "+test=enables+crossing",
       "+test=overlap",
       "+test=backpressure",
-      "+test=rounding",
+      "+test=rounding+grid",
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_both",

@@ -181,11 +181,37 @@ amplitude a_i = SAT16(TRUNC(c_i * 2^15 / e)) and a_q = SAT16(TRUNC(c_q * 2^15 / 
 rounds toward zero and SAT16 clamps to -32,768 and 32,767. If e = 0 the amplitude is 0. The entry
 takes the winning offset and this amplitude. Peak, valid and age are not changed by the fit.
 
-METRIC approximates 256 * log2(P / e) with P = c_i^2 + c_q^2. The largest P / e is the least squared residual of
-the fit y = a * k over the eight tones, so the winner is the best offset on the 1/16-tone grid, up to
-the error of LOG256. LOG256 is a straight line between powers of two, so it can be up to 0.086 octave
-(22 counts) off, and two offsets whose residuals lie that close can be ranked the wrong way. Only
-e's reduction to 16 bits never changes METRIC, because LOG256(e') + 256 * se equals LOG256(e).
+METRIC approximates 256 * log2(P / e) with P = c_i^2 + c_q^2. The squared residual of the fit
+y = a * k over the eight tones is their energy less P / e, so the offset with the largest P / e has
+the least residual, and METRIC finds it up to its own error. LOG256 is a straight line between powers
+of two, so it lies up to 0.086 octave (22 counts) below 256 * log2. That error is in log2(P / e),
+not in the residual. Pc and e' each carry it, so METRIC can be off by up to 22 counts either way,
+and two offsets whose values of P / e lie within twice that (0.17 octave, 44 counts) can be ranked
+the wrong way. Only e's reduction to 16 bits never changes METRIC, because LOG256(e') + 256 * se
+equals LOG256(e).
+
+For a carrier exactly on a grid point of the intended kernel (below), the true offset does have the
+largest P / e, but its neighbours on the grid come much closer than that error. The table gives, over
+the 16 offsets, how far P / e at each neighbour lies below P / e at the true offset. It covers three
+neighbourhoods of the peak p: a notch (p - 4 to p + 3 pilot-free, data beyond), data beside the peak
+(data on p - 1 and p + 1, pilot-free p and the tones two to five away) and data near the peak (data
+on the three tones either side, pilot-free p and the tones four to eight away). The figures come
+from the model self-test (``make model-test``), for a carrier whose tones are not rounded.
+
+======================  =================================  ================  ==========
+Neighbourhood           Tones gathered                     Octave            Counts
+======================  =================================  ================  ==========
+Notch                   p - 4 to p + 3                     0.0157 to 0.0195  4.0 to 5.0
+Data beside the peak    p, p - 5 to p - 2, p + 2 to p + 4  0.0051 to 0.0052  1.3
+Data near the peak      p, p - 7 to p - 4, p + 4 to p + 6  0.0018 to 0.0019  0.5
+======================  =================================  ================  ==========
+
+So the error of METRIC can swap neighbouring offsets in every neighbourhood, and in the last two even
+the eight fraction bits of LOG256 (one count is 0.0039 octave) are too coarse to separate them
+reliably. The same self-test fits every offset at 48 amplitudes from 2,000 to 15,000. METRIC misses
+the true offset for 11 of the 768 carriers in the notch (offset 6 taken as 5 on a tie), for 585 of
+768 with data beside the peak and for 654 of 768 with data near the peak, and it lies -22.0 to +22.4
+counts from 256 * log2(P / e).
 
 The meaning of an offset is set by the kernel that software loads. The intended kernel puts offset o
 at a carrier (o - 8)/16 tone from the peak, so k(o, idx) is the leakage of a unit carrier at

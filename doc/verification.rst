@@ -13,8 +13,10 @@ Testbench runs
 
 Every run compares each tone's I, Q, class, line and sos with the model, checks the spacing of tones
 on tone-out against the issue cycles that the model's cover counts give, and checks that
-``tin_ready`` and ``tout_valid`` are low in reset. A watchdog ends a run after 3 ms of simulated
-time. The runs take about 20 s together in Verilator.
+``tin_ready`` and ``tout_valid`` are low in reset. Every run also probes ``tin_ready`` against
+``tin_valid`` and the tone (below). A watchdog ends a run after 3 ms of simulated time. A run's
+``+test`` names one test or several joined by ``+``, which run in turn after one start-up. The twelve
+runs that sign-off makes took 24 s of simulation together in Verilator in the sign-off bench check.
 
 ================  =========================================================================
 Run               What it covers
@@ -25,14 +27,16 @@ registers         Reset values, widths, unmapped addresses, RW1C, each interrupt
 kernel            Full load and address wrap, refusals while enabled or with an enabled
                   line-symbol buffered, a core reset in each pclk cycle of a kernel write
 framing           Missing and early ``tin_sos``, dropped and extra tones, framing counts
-enables           ENABLE, THRESH and AGE_LIMIT changes mid-symbol, retirement, a disable with
-                  the stream stopped followed by kernel writes, a full table aged step by step
+enables+crossing  ENABLE, THRESH and AGE_LIMIT changes mid-symbol, retirement, a disable with
+                  the stream stopped followed by kernel writes, a full table aged step by step.
+                  Then ``tin_sos`` swept across a configuration transfer (below)
 overlap           Up to five spans on a tone, 16 carriers away from data and 4 beside them,
                   a lone guard tone, list overflow with exact log-power orders, powers around
                   2^17, a carrier at tone 2,047
 backpressure      A one-cycle stall, a 6,000-cycle stall, random ready and input stalls
-rounding          Ties of both signs, saturation at both rails, a lone carrier on and off the
-                  offset grid
+rounding+grid     Ties of both signs, saturation at both rails, a lone carrier on and off the
+                  offset grid. Then the fitted offset of a lone carrier at every grid point and
+                  halfway between, the 47 cases that the model gets right (below)
 reset_core        Core reset at tone-in tones 1, 2, 1,000 and 2,048, during the fit, at tone-out
                   tones 5 and 2,000, and in each core cycle of a configuration transfer
 reset_apb         ``presetn`` in mid-traffic, over whole line-symbols, in each cycle of a
@@ -40,6 +44,48 @@ reset_apb         ``presetn`` in mid-traffic, over whole line-symbols, in each c
 reset_both        Both resets at 80 ns from six busy states, together and staggered, and the
                   ``test_mode`` reset bypass (two seeds)
 ================  =========================================================================
+
+One more run, ``grid_misses`` (``+test=grid_misses``), holds the 48 grid cases that the
+specification's METRIC ranks wrongly. It fails, so sign-off's list leaves it out, and its cases
+stand under known gaps.
+
+The fitted offset cannot be read over APB, so the grid cases observe it in the subtraction. Each
+line-symbol holds up to 16 carriers 120 tones apart, each exactly at its position under the bench's
+intended kernel, with its leakage kept to its 32-tone span and no noise. The pilot-free tones form
+one of three neighbourhoods of the peak p: a notch (p - 4 to p + 3), data beside the peak (data on
+p - 1 and p + 1) and data near the peak (data on p - 3 to p + 3 but p). For every offset the bench
+computes, from the tones taken, the fit's c, e and amplitude and the data tones of the span after
+subtraction, and finds the offsets whose result tone-out matches exactly. A case passes when an
+allowed offset matches (the carrier's own, or either neighbour halfway between two), no offset
+outside the allowed ones leaves the same tone-out, and the model's table entry holds an allowed
+offset. The failure message gives the offsets that matched and the METRIC of all 16.
+
+In the crossing sweep a configuration write (ENABLE and line 0's THRESH in turn) ends at a pclk edge,
+and a ``tin_sos`` is taken at a set delay from that edge, from three core cycles before it to
+fourteen after, 18 points each with the previous line-symbol in the engine (the configuration can
+then apply only at the ``tin_sos``) and with the macro idle (it applies on arrival). The bench
+predicts the line-symbol with both configurations and tone-out must match one of them in full. The
+core cannot have received the write before its edge, so a ``tin_sos`` before the edge must get the
+old configuration. The bench allows three pclk cycles for the payload copy and toggle and four core
+cycles for the three synchronizer stages and the edge detector, so a ``tin_sos`` more than 93.3 ns
+after the edge must get the new one. In between either is right, but the old one may reach at most
+one core cycle later than the new one, since only the clock phase moves the arrival. Both outcomes
+must occur in each sweep. In the sign-off bench check the old configuration reached a ``tin_sos`` up
+to 71.3 ns after the edge and the new one from 77.9 ns with the engine busy, and up to 71.2 ns and
+from 82.4 ns with the macro idle.
+
+The ``tin_ready`` probe runs in every run. In one core cycle in four, chosen at random, the bench
+sets ``tin_valid`` to its inverse and the other tone-in inputs to random values 1 ns after the rising
+edge, and puts them back 0.5 ns later, in the high phase of ``core_clk`` when no flop or clock-gate
+latch of the core samples them. ``tin_ready`` must be the same before, during and 0.5 ns before the
+next edge. Cycles with a ``core_rst_n`` edge are left out. The probe shows a logical dependence of
+``tin_ready`` on these inputs within a cycle, in the states that the runs reach. A zero-delay
+simulation cannot show a glitch on a path whose function does not depend on them, nor the timing of
+one, and dependence through the tones taken (the count that ends a line-symbol, the half that a
+``tin_sos`` claims) is the specified behaviour and is not probed. A copy of the RTL whose
+``tin_ready`` fell for an offered ``tin_sos`` tone of class 3 failed the probe 4,098 times in the
+registers run in the four-state simulator, and Verilator stopped on that copy with a convergence
+error.
 
 Own checks
 ----------
@@ -51,7 +97,7 @@ Own checks
    * - Check
      - What it does
    * - ``make model-test``
-     - The model's self-test, 6,897 hand-worked checks
+     - The model's self-test, 7,045 checks on hand-worked cases and on the offset grid. With the plusarg ``+grid_misses`` it runs the 48 listed grid misses instead of the 47 good grid cases, and fails
    * - ``make scan-sim``
      - Shifts a distinct stream through each of the eight chains of the placed netlist and checks it at every ``scan_out`` after the chain's length
    * - ``make xcheck``
@@ -70,16 +116,39 @@ Known gaps
 
 - The bench cannot see when a tone is read, so the 6-cycle latency rests on the RTL assertions in
   the subtractor and egress. After a stall the bench sees only the gap and the return to full rate.
-- No bench run offers ``tin_sos`` while a configuration is still crossing to the core, and none
-  checks that ``tin_ready`` is independent of ``tin_valid``.
+- The bench cannot see when the core receives a configuration. For a ``tin_sos`` from the write's
+  pclk edge to 93.3 ns after it, the crossing sweep accepts either configuration and checks only
+  that one of them applies to the whole line-symbol and that the two outcomes part within one core
+  cycle. The ``tin_ready`` probe shows a logical dependence within a cycle only, in zero-delay
+  simulation, in the high phase of ``core_clk``, in one cycle in four of the states that the runs
+  reach.
 - No run can show a handshake synchronizer left uncleared by the other domain's reset, since the
   minimum reset outlasts the synchronizer's stages.
 - Two mutants survive because they change no output: the detector's peak for tone 2,047 in its
   final step (the tone field is 0 there either way) and the table's active-count register (its
   input does not change between merge and the snapshot).
-- The logarithmic fit metric can rank two offsets whose residuals lie within 0.086 octave the wrong
-  way. A carrier at the band edge (tone 2,047.25) is cancelled by only 7.6 dB, because the fit sees
-  it from one side. The RTL matches the model bit for bit in these cases.
+- The fit misses the offset with the least residual in 48 of the 95 grid cases, because the error
+  of METRIC (up to 22 counts either way) is far larger than the distance between neighbouring
+  offsets (0.5 to 5 counts, in the specification's Fit section). The RTL matches the model bit for
+  bit in all of them, so the miss lies in the specification's METRIC. They are the ``grid_misses``
+  run and the model self-test with ``+grid_misses``:
+
+  - notch: offset 6 at amplitudes 4,177 and 6,169, a METRIC tie with offset 5,
+  - data beside the peak: offsets 1, 2, 4, 5, 6, 8, 9, 10, 11, 12, 14 and 15, and the points
+    halfway between 0 and 1, 2 and 3, 4 and 5, 5 and 6, 6 and 7, 7 and 8, 8 and 9, 9 and 10, 10
+    and 11, 11 and 12, and 14 and 15,
+  - data near the peak: offsets 0, 1, 3, 5, 6, 7, 8, 9, 10, 11, 13 and 14, and the points halfway
+    between 1 and 2, 3 and 4, 4 and 5, 5 and 6, 6 and 7, 7 and 8, 8 and 9, 9 and 10, 10 and 11,
+    13 and 14, and 14 and 15.
+
+  The fitted offset lies one to four grid points off. A carrier at the band edge (tone
+  2,047.25) is cancelled by only 7.6 dB, because the fit sees it from one side.
+- A carrier exactly halfway between tones p - 1 and p gives both the same power before rounding,
+  and the detector then takes p - 1, from which the carrier lies half a tone up, beyond the grid's
+  7/16. In the grid's notch case for offset 0 the rounded tones happen to make p the stronger, and
+  the other neighbourhoods have data on p - 1, so no case covers the tie.
+- The model self-test's older cases load a kernel that puts offset o at o/16 tone and scales taps by
+  32,768. Only its grid cases use the intended kernel, built with the bench's arithmetic.
 - The sign-off equivalence of the final netlist with the RTL rests on 20,000 random cycles for 181
   of 22,690 compare points in the lane's multipliers.
 - The kit's density rules were not run.

@@ -148,6 +148,43 @@ module fenite_ric_tb;
     end
   end
 
+  // tin_ready against tin_valid and the tone
+  // The interface lets tin_ready depend on neither, so it must hold between clock edges while they
+  // move. In the high phase of core_clk, when no flop or clock-gate latch of the core samples the
+  // tone-in inputs, one cycle in four at random sets them to other values and puts them back.
+  // tin_ready must be the same before, during and after, and half a nanosecond before the next
+  // edge. Probing every cycle made the runs up to half again as long.
+  realtime cycle_start;
+  realtime reset_fall_time = -1.0;
+  logic ready_held;
+  logic ready_moved;
+  logic [35:0] tin_held;
+
+  always @(negedge bus.core_rst_n)
+    reset_fall_time = $realtime;
+
+  always @(posedge bus.core_clk) begin
+    if (tests != null && tests.checks_armed && bus.core_rst_n === 1'b1 && $urandom % 4 == 0) begin
+      cycle_start = $realtime;
+      #(1.0);
+      ready_held = bus.tin_ready;
+      tin_held = {bus.tin_valid, bus.tin_sos, bus.tin_line, bus.tin_class, bus.tin_i, bus.tin_q};
+      {bus.tin_valid, bus.tin_sos, bus.tin_line, bus.tin_class, bus.tin_i, bus.tin_q} = {~bus.tin_valid, 35'({$urandom, $urandom})};
+      #(0.5);
+      ready_moved = bus.tin_ready;
+      {bus.tin_valid, bus.tin_sos, bus.tin_line, bus.tin_class, bus.tin_i, bus.tin_q} = tin_held;
+      #(core_period - 2.0);
+      if (reset_fall_time < cycle_start && bus.core_rst_n === 1'b1) begin
+        if (ready_moved !== ready_held)
+          tests.sb.error($sformatf("tin_ready went from %b to %b when tin_valid and the tone moved within a cycle",
+                                   ready_held, ready_moved));
+        else if (bus.tin_ready !== ready_held)
+          tests.sb.error($sformatf("tin_ready went from %b to %b between core_clk edges", ready_held, bus.tin_ready));
+        tests.ready_probes++;
+      end
+    end
+  end
+
   // tone-out ready
   initial bus.tout_ready = 1;
 

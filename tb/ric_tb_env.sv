@@ -35,6 +35,7 @@ class ric_tb_env;
   int kernel_refused;
   int status_compared;
   int ready_cycles_max;
+  int ready_probes;
 
   // port monitor state
   tone_entry_t tin_tone;
@@ -63,6 +64,7 @@ class ric_tb_env;
     kernel_refused = 0;
     status_compared = 0;
     ready_cycles_max = 0;
+    ready_probes = 0;
     apb = new(bus);
     source = new(bus);
     sink = new();
@@ -127,6 +129,9 @@ class ric_tb_env;
              test_name, seed, sb.finished.size(), sb.compared_tones, sb.spacing_checked, apb.accesses);
     $display("summary: %0d core resets, %0d APB resets, kernel writes %0d taken and %0d refused, %0d status words compared, tin_ready up at most %0d cycles after a core reset",
              core_resets, apb_resets, kernel_accepted, kernel_refused, status_compared, ready_cycles_max);
+    $display("summary: tin_ready held in %0d cycles while tin_valid and the tone moved", ready_probes);
+    if (ready_probes == 0)
+      sb.error("the tin_ready probe never ran");
     if (sb.errors == 0)
       $display("BENCH PASS");
     else

@@ -29,6 +29,14 @@ class ric_tb_scoreboard;
   bit last_sos_enable;
   bit core_in_reset;
 
+  // set by a test while a configuration crosses to the core, so that the next tin_sos may get
+  // either configuration
+  bit config_in_flight;
+  ric_tb_pkg::config_t flight_config;
+  bit fill_ambiguous;
+  ric_tb_pkg::config_t fill_alternative;
+  real fill_sos_time;
+
   // status expected in LINE_STATUS and IRQ_STATUS
   ric_tb_pkg::line_counts_t counts[ric_tb_pkg::LINES];
   bit status_known[ric_tb_pkg::LINES];
@@ -56,6 +64,7 @@ class ric_tb_scoreboard;
     compared_tones = 0;
     last_stall_cycle = -1000;
     core_config = ric_tb_pkg::CONFIG_RESET;
+    config_in_flight = 0;
     core_in_reset = 1;
     irq_expected = 0;
     irq_known = 0;
@@ -91,6 +100,7 @@ class ric_tb_scoreboard;
   function void core_reset();
     clear_core();
     model.core_reset();
+    config_in_flight = 0;
     core_in_reset = 1;
     foreach (status_known[line])
       status_known[line] = 0;
@@ -149,8 +159,17 @@ class ric_tb_scoreboard;
       fill_line = int'(tone.line);
       fill_config = core_config;
       fill_sos_cycle = cycle;
+      fill_sos_time = $realtime;
       last_sos_enable = core_config.enable;
       tin_sos_cycles.push_back(cycle);
+
+      // whichever this line-symbol got, the configuration in flight is applied by the next one
+      fill_ambiguous = config_in_flight;
+      fill_alternative = flight_config;
+      if (config_in_flight) begin
+        core_config = flight_config;
+        config_in_flight = 0;
+      end
     end
     if (!synced) begin
       discarded++;
@@ -168,24 +187,101 @@ class ric_tb_scoreboard;
 
   function void complete_fill(longint cycle);
     ric_tb_symbol_record record;
-    int covering;
     record = new(serial);
     serial++;
     record.line = fill_line;
     record.cfg = fill_config;
     record.enable = fill_config.enable;
     record.sos_in_cycle = fill_sos_cycle;
+    record.sos_in_time = fill_sos_time;
     record.last_in_cycle = cycle;
     record.tones_in = fill_tones;
-    model.process_symbol(fill_line, fill_config.enable, ric_tb_pkg::config_thresh(fill_config, fill_line),
-                         int'(fill_config.age_limit), fill_tones, record.expected, record.status);
-    for (int t = 0; t < ric_tb_pkg::TONES; t++) begin
-      covering = model.cover_count(fill_line, t);
-      if (covering > record.max_cover)
-        record.max_cover = covering;
-      record.groups[t] = byte'(covering <= lanes ? 1 : (covering + lanes - 1) / lanes);
-    end
+    record.ambiguous = fill_ambiguous;
+    record.alternative_cfg = fill_alternative;
     pending.push_back(record);
+    predict_pending();
+  endfunction
+
+  // The model's whole state, for a line-symbol predicted two ways
+  function ric_model_pkg::ric_model copy_model(ric_model_pkg::ric_model source);
+    ric_model_pkg::ric_model copy;
+    copy = new();
+    copy.kernel = source.kernel;
+    copy.table_entry = source.table_entry;
+    copy.line_enabled = source.line_enabled;
+    return copy;
+  endfunction
+
+  // issue cycles of each tone, from the cover counts of a prediction
+  function void cover_groups(ric_model_pkg::ric_model predictor, ric_tb_symbol_record record, bit alternative);
+    int covering;
+    byte groups;
+    for (int t = 0; t < ric_tb_pkg::TONES; t++) begin
+      covering = predictor.cover_count(record.line, t);
+      groups = byte'(covering <= lanes ? 1 : (covering + lanes - 1) / lanes);
+      if (alternative) begin
+        record.alternative_groups[t] = groups;
+        if (covering > record.alternative_max_cover)
+          record.alternative_max_cover = covering;
+      end else begin
+        record.groups[t] = groups;
+        if (covering > record.max_cover)
+          record.max_cover = covering;
+      end
+    end
+  endfunction
+
+  // Predict in order every line-symbol that no undecided line-symbol comes before, since the
+  // table state it starts from depends on the configuration that the earlier one got.
+  function void predict_pending();
+    ric_tb_symbol_record record;
+    foreach (pending[n]) begin
+      record = pending[n];
+      if (record.predicted) begin
+        if (record.ambiguous && record.resolved < 0)
+          return;
+        continue;
+      end
+      if (record.ambiguous) begin
+        record.alternative_model = copy_model(model);
+        record.alternative_model.process_symbol(record.line, record.alternative_cfg.enable,
+                                                ric_tb_pkg::config_thresh(record.alternative_cfg, record.line),
+                                                int'(record.alternative_cfg.age_limit), record.tones_in,
+                                                record.alternative_expected, record.alternative_status);
+        cover_groups(record.alternative_model, record, 1);
+      end
+      model.process_symbol(record.line, record.cfg.enable, ric_tb_pkg::config_thresh(record.cfg, record.line),
+                           int'(record.cfg.age_limit), record.tones_in, record.expected, record.status);
+      cover_groups(model, record, 0);
+      record.predicted = 1;
+      if (record.ambiguous)
+        return;
+    end
+  endfunction
+
+  // Tone-out has decided which configuration an ambiguous line-symbol got. Exactly one of the two
+  // predictions must match every tone.
+  function void resolve(ric_tb_symbol_record record);
+    if (record.mismatches == 0 && record.alternative_mismatches == 0) begin
+      error($sformatf("symbol %0d line %0d: both configurations give the same tone-out, so the bench cannot tell them",
+                      record.serial, record.line));
+      record.resolved = 0;
+    end else if (record.mismatches == 0) begin
+      record.resolved = 0;
+    end else if (record.alternative_mismatches == 0) begin
+      record.resolved = 1;
+      record.cfg = record.alternative_cfg;
+      record.enable = record.alternative_cfg.enable;
+      record.expected = record.alternative_expected;
+      record.status = record.alternative_status;
+      record.groups = record.alternative_groups;
+      record.max_cover = record.alternative_max_cover;
+      model = record.alternative_model;
+    end else begin
+      error($sformatf("symbol %0d line %0d matches neither configuration: %0d tones differ from the earlier one and %0d from the later one",
+                      record.serial, record.line, record.mismatches, record.alternative_mismatches));
+      record.resolved = 0;
+    end
   endfunction
 
   function void tout_stall(longint cycle);
@@ -208,34 +304,57 @@ class ric_tb_scoreboard;
     end
     record = pending[0];
     t = record.received;
+    if (!record.predicted) begin
+      error($sformatf("symbol %0d left before the bench could predict it", record.serial));
+      predict_pending();
+    end
     if (t == 0)
       tout_sos_cycles.push_back(cycle);
-    if (sos !== (t == 0) || line !== 2'(record.line) || cls !== record.expected[t].cls
-        || i !== record.expected[t].i || q !== record.expected[t].q) begin
-      record.mismatches++;
-      if (record.mismatches <= 4)
-        error($sformatf("symbol %0d line %0d tone %0d: got i %0d q %0d class %0d line %0d sos %0d, expected i %0d q %0d class %0d line %0d sos %0d",
-                        record.serial, record.line, t, i, q, cls, line, sos, record.expected[t].i,
-                        record.expected[t].q, record.expected[t].cls, record.line, t == 0));
+    spacing = 0;
+    if (t > 0 && last_stall_cycle < record.out_cycle[t - 1] - 20) begin
+      spacing = int'(cycle - record.out_cycle[t - 1]);
+      spacing_checked++;
+    end
+    if (record.ambiguous) begin
+      if (!tone_is(record.expected[t], i, q, cls) || (spacing != 0 && spacing != int'(record.groups[t])))
+        record.mismatches++;
+      if (!tone_is(record.alternative_expected[t], i, q, cls)
+          || (spacing != 0 && spacing != int'(record.alternative_groups[t])))
+        record.alternative_mismatches++;
+      if (sos !== (t == 0) || line !== 2'(record.line))
+        error($sformatf("symbol %0d line %0d tone %0d: got line %0d sos %0d", record.serial, record.line, t,
+                        line, sos));
+    end else begin
+      if (sos !== (t == 0) || line !== 2'(record.line) || !tone_is(record.expected[t], i, q, cls)) begin
+        record.mismatches++;
+        if (record.mismatches <= 4)
+          error($sformatf("symbol %0d line %0d tone %0d: got i %0d q %0d class %0d line %0d sos %0d, expected i %0d q %0d class %0d line %0d sos %0d",
+                          record.serial, record.line, t, i, q, cls, line, sos, record.expected[t].i,
+                          record.expected[t].q, record.expected[t].cls, record.line, t == 0));
+      end
+      if (spacing != 0 && spacing != int'(record.groups[t]))
+        error($sformatf("symbol %0d line %0d tone %0d left %0d cycles after tone %0d, expected %0d (cover count %0d)",
+                        record.serial, record.line, t, spacing, t - 1, record.groups[t],
+                        model.cover_count(record.line, t)));
     end
     record.out_i[t] = i;
     record.out_q[t] = q;
     record.out_cycle[t] = cycle;
     compared_tones++;
-    if (t > 0 && last_stall_cycle < record.out_cycle[t - 1] - 20) begin
-      spacing = int'(cycle - record.out_cycle[t - 1]);
-      spacing_checked++;
-      if (spacing != int'(record.groups[t]))
-        error($sformatf("symbol %0d line %0d tone %0d left %0d cycles after tone %0d, expected %0d (cover count %0d)",
-                        record.serial, record.line, t, spacing, t - 1, record.groups[t],
-                        model.cover_count(record.line, t)));
-    end
     record.received++;
     if (record.received == ric_tb_pkg::TONES) begin
+      if (record.ambiguous)
+        resolve(record);
       void'(pending.pop_front());
       finished.push_back(record);
       drain(record);
+      predict_pending();
     end
+  endfunction
+
+  function bit tone_is(ric_model_pkg::tone_t expected, logic signed [14:0] i, logic signed [14:0] q,
+                       logic [1:0] cls);
+    return cls === expected.cls && i === expected.i && q === expected.q;
   endfunction
 
   // the last tone has left: counts and event flags as the status snapshot carries them

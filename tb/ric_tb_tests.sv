@@ -1448,27 +1448,491 @@ class ric_tb_tests extends ric_tb_env;
     wait_drained("after test_mode");
   endtask
 
+  // ---------------------------------------------------------------------------------------------
+  // grid: the fitted offset of a lone carrier at every grid point of the intended kernel
+
+  // The table cannot be read over APB, so the bench sees the fitted offset in the subtraction.
+  // For every offset it computes from the tones taken the fit's c, e and amplitude and the data
+  // tones of the span after subtraction, and finds which offsets tone-out matches.
+  typedef struct {
+    string name;
+    int    neighbourhood;
+    int    position;
+    real   amplitude;
+    real   phase;
+    int    first_allowed;
+    int    last_allowed;
+  } grid_case_t;
+
+  localparam int NOTCH = 0;
+  localparam int BESIDE = 1;
+  localparam int FAR = 2;
+  localparam logic [29:0] GRID_THRESH = 30'd4500000;
+
+  grid_case_t grid_cases[$];
+  int notch_scan_steps[2] = '{17, 26};
+
+  // Cases that the specification's METRIC ranks wrongly, as the model self-test lists them. The
+  // run grid_misses runs them, and fails.
+  string grid_missed[] = '{
+    "notch offset 6 at amplitude 4177", "notch offset 6 at amplitude 6169",
+    "beside offset 1", "beside offset 2", "beside offset 4", "beside offset 5", "beside offset 6",
+    "beside offset 8", "beside offset 9", "beside offset 10", "beside offset 11", "beside offset 12",
+    "beside offset 14", "beside offset 15",
+    "beside between 0 and 1", "beside between 2 and 3", "beside between 4 and 5",
+    "beside between 5 and 6", "beside between 6 and 7", "beside between 7 and 8",
+    "beside between 8 and 9", "beside between 9 and 10", "beside between 10 and 11",
+    "beside between 11 and 12", "beside between 14 and 15",
+    "far offset 0", "far offset 1", "far offset 3", "far offset 5", "far offset 6", "far offset 7",
+    "far offset 8", "far offset 9", "far offset 10", "far offset 11", "far offset 13",
+    "far offset 14",
+    "far between 1 and 2", "far between 3 and 4", "far between 4 and 5", "far between 5 and 6",
+    "far between 6 and 7", "far between 7 and 8", "far between 8 and 9", "far between 9 and 10",
+    "far between 10 and 11", "far between 13 and 14", "far between 14 and 15"};
+
+  function string neighbourhood_name(int neighbourhood);
+    case (neighbourhood)
+      NOTCH: return "notch";
+      BESIDE: return "beside";
+      default: return "far";
+    endcase
+  endfunction
+
+  // The notch is the eight nearest tones. Beside has data on p - 1 and p + 1, and far has data on
+  // the three tones either side of p, so the fit gathers tones further out.
+  function bit neighbourhood_pilot_free(int neighbourhood, int distance);
+    int span;
+    span = (distance < 0) ? -distance : distance;
+    case (neighbourhood)
+      NOTCH: return distance >= -4 && distance <= 3;
+      BESIDE: return distance == 0 || (span >= 2 && span <= 5);
+      default: return distance == 0 || (span >= 4 && span <= 8);
+    endcase
+  endfunction
+
+  // Positions are in 1/32 tone above the peak. The model self-test builds the same cases.
+  function void make_grid_cases();
+    grid_case_t entry;
+    grid_cases.delete();
+    for (int n = 0; n < 3; n++) begin
+      for (int o = 0; o < 16; o++) begin
+        entry.name = $sformatf("%s offset %0d", neighbourhood_name(n), o);
+        entry.neighbourhood = n;
+        entry.position = 2 * (o - 8);
+        entry.amplitude = 4000.0 + 250.0 * o;
+        entry.phase = 0.5 + 0.77 * o + 1.9 * n;
+        entry.first_allowed = o;
+        entry.last_allowed = o;
+        grid_cases.push_back(entry);
+      end
+      for (int o = 0; o < 15; o++) begin
+        entry.name = $sformatf("%s between %0d and %0d", neighbourhood_name(n), o, o + 1);
+        entry.neighbourhood = n;
+        entry.position = 2 * (o - 8) + 1;
+        entry.amplitude = 4125.0 + 250.0 * o;
+        entry.phase = 0.9 + 0.61 * o + 1.3 * n;
+        entry.first_allowed = o;
+        entry.last_allowed = o + 1;
+        grid_cases.push_back(entry);
+      end
+    end
+    foreach (notch_scan_steps[n]) begin
+      entry.neighbourhood = NOTCH;
+      entry.position = 2 * (6 - 8);
+      entry.amplitude = 2000.0 * (2.0 ** (notch_scan_steps[n] / 16.0));
+      entry.phase = 0.3 + 0.41 * notch_scan_steps[n] + 0.13 * 6;
+      entry.name = $sformatf("notch offset 6 at amplitude %0d", int'(entry.amplitude));
+      entry.first_allowed = 6;
+      entry.last_allowed = 6;
+      grid_cases.push_back(entry);
+    end
+  endfunction
+
+  function bit grid_is_missed(string name);
+    foreach (grid_missed[n])
+      if (grid_missed[n] == name)
+        return 1;
+    return 0;
+  endfunction
+
+  // Data on every tone but the neighbourhoods, and each carrier's leakage kept to its 32-tone
+  // span, so that every case is a lone carrier exactly on its position. No noise is added.
+  function void make_grid_symbol(grid_case_t batch[$], int line, output tone_entry_t tones[TONES]);
+    real leak_i[TONES];
+    real leak_q[TONES];
+    int clean_i[TONES];
+    int clean_q[TONES];
+    logic [1:0] classes[TONES];
+    real re;
+    real im;
+    real amp_i;
+    real amp_q;
+    int peak;
+    for (int t = 0; t < TONES; t++) begin
+      classes[t] = CLASS_DATA;
+      clean_i[t] = random.range(-4000, 4000);
+      clean_q[t] = random.range(-4000, 4000);
+      leak_i[t] = 0.0;
+      leak_q[t] = 0.0;
+    end
+    foreach (batch[n]) begin
+      peak = 100 + 120 * n;
+      amp_i = batch[n].amplitude * $cos(batch[n].phase);
+      amp_q = batch[n].amplitude * $sin(batch[n].phase);
+      for (int t = peak - 16; t <= peak + 15; t++) begin
+        if (neighbourhood_pilot_free(batch[n].neighbourhood, t - peak)) begin
+          classes[t] = 2'(1 + t % 3);
+          clean_i[t] = 0;
+          clean_q[t] = 0;
+        end
+        ric_tb_kernel::dirichlet(batch[n].position / 32.0 - (t - peak), re, im);
+        leak_i[t] = amp_i * re - amp_q * im;
+        leak_q[t] = amp_i * im + amp_q * re;
+      end
+    end
+    for (int t = 0; t < TONES; t++) begin
+      tones[t].sos = (t == 0);
+      tones[t].line = 2'(line);
+      tones[t].cls = classes[t];
+      tones[t].i = 15'(ric_tb_line_plan::saturate_15(clean_i[t] + leak_i[t]));
+      tones[t].q = 15'(ric_tb_line_plan::saturate_15(clean_q[t] + leak_q[t]));
+    end
+  endfunction
+
+  // The fit's sums for one offset over the tones that the specification's gather takes at peak.
+  function void grid_sums(ric_tb_symbol_record record, int peak, int offset, output longint c_i,
+                          output longint c_q, output longint e);
+    int found;
+    int t;
+    longint k_i;
+    longint k_q;
+    c_i = 0;
+    c_q = 0;
+    e = 0;
+    found = 0;
+    for (int n = 0; n < 32 && found < 8; n++) begin
+      t = (n % 2 == 1) ? peak - (n + 1) / 2 : peak + n / 2;
+      if (t < 0 || t >= TONES || record.tones_in[t].cls == CLASS_DATA)
+        continue;
+      found++;
+      k_i = longint'($signed(kernel.words[offset * 32 + t - peak + 16][31:16]));
+      k_q = longint'($signed(kernel.words[offset * 32 + t - peak + 16][15:0]));
+      c_i += k_i * record.tones_in[t].i + k_q * record.tones_in[t].q;
+      c_q += k_i * record.tones_in[t].q - k_q * record.tones_in[t].i;
+      e += k_i * k_i + k_q * k_q;
+    end
+  endfunction
+
+  // 1 when tone-out over the data tones of the span is what fitting this offset gives
+  function bit grid_output_is(ric_tb_symbol_record record, int peak, int offset, output int differing);
+    longint c_i;
+    longint c_q;
+    longint e;
+    longint a_i;
+    longint a_q;
+    longint k_i;
+    longint k_q;
+    int t;
+    grid_sums(record, peak, offset, c_i, c_q, e);
+    a_i = (e == 0) ? 0 : (c_i * 32768) / e;
+    a_q = (e == 0) ? 0 : (c_q * 32768) / e;
+    a_i = a_i > 32767 ? 32767 : (a_i < -32768 ? -32768 : a_i);
+    a_q = a_q > 32767 ? 32767 : (a_q < -32768 ? -32768 : a_q);
+    differing = 0;
+    for (int tap = 0; tap < 32; tap++) begin
+      t = peak + tap - 16;
+      if (record.tones_in[t].cls != CLASS_DATA)
+        continue;
+      k_i = longint'($signed(kernel.words[offset * 32 + tap][31:16]));
+      k_q = longint'($signed(kernel.words[offset * 32 + tap][15:0]));
+      if (record.out_i[t] !== 15'(round_saturate_15(longint'(record.tones_in[t].i) * 32768 - (a_i * k_i - a_q * k_q)))
+          || record.out_q[t] !== 15'(round_saturate_15(longint'(record.tones_in[t].q) * 32768 - (a_i * k_q + a_q * k_i))))
+        differing++;
+    end
+    return differing == 0;
+  endfunction
+
+  // What tone-out says of one case: each offset whose subtraction it matches, and whether the
+  // allowed offsets can be told from all others at all.
+  task check_grid_case(ric_tb_symbol_record record, grid_case_t entry, int line, int peak, inout int passed,
+                       inout int failed);
+    int differing[16];
+    bit fitting[16];
+    string seen;
+    string metrics;
+    bit allowed_seen;
+    int model_offset;
+    longint c_i;
+    longint c_q;
+    longint e;
+
+    // each offset's prediction against tone-out, then against each allowed prediction
+    seen = "";
+    allowed_seen = 0;
+    for (int o = 0; o < 16; o++) begin
+      fitting[o] = grid_output_is(record, peak, o, differing[o]);
+      if (fitting[o]) begin
+        seen = {seen, $sformatf(" %0d", o)};
+        if (o >= entry.first_allowed && o <= entry.last_allowed)
+          allowed_seen = 1;
+      end
+    end
+    for (int o = 0; o < 16; o++)
+      if ((o < entry.first_allowed || o > entry.last_allowed) && fitting[o]
+          && (fitting[entry.first_allowed] || fitting[entry.last_allowed]))
+        sb.error($sformatf("grid: %s at tone %0d, offset %0d leaves the same tone-out as an allowed offset",
+                           entry.name, peak, o));
+
+    model_offset = -1;
+    for (int slot = 0; slot < 16; slot++)
+      if (sb.model.table_entry[line][slot].valid && sb.model.table_entry[line][slot].peak == peak)
+        model_offset = sb.model.table_entry[line][slot].offset;
+
+    metrics = "";
+    for (int o = 0; o < 16; o++) begin
+      grid_sums(record, peak, o, c_i, c_q, e);
+      metrics = {metrics, $sformatf(" %0d:%0d", o, ric_model_pkg::fit_metric(c_i, c_q, e))};
+    end
+    if (allowed_seen && model_offset >= entry.first_allowed && model_offset <= entry.last_allowed) begin
+      passed++;
+    end else begin
+      failed++;
+      sb.error($sformatf("grid: %s at tone %0d, line %0d: tone-out matches offset%s (%0d data tones differ from offset %0d), the model fits %0d, allowed %0d to %0d; METRIC by offset:%s",
+                         entry.name, peak, line, seen.len() > 0 ? seen : " none", differing[entry.first_allowed],
+                         entry.first_allowed, model_offset, entry.first_allowed, entry.last_allowed, metrics));
+    end
+  endtask
+
+  task test_grid(bit misses);
+    grid_case_t batch[$];
+    grid_case_t selected[$];
+    tone_entry_t tones[TONES];
+    ric_tb_symbol_record record;
+    config_t cfg;
+    int passed;
+    int failed;
+    int line;
+    int first;
+
+    if (misses)
+      sb.shown_limit = 200;
+    load_kernel(kernel.words);
+    cfg = make_config(1, 1, GRID_THRESH);
+    for (int n = 1; n < LINES; n++)
+      cfg = config_with_thresh(cfg, n, GRID_THRESH);
+    program_config(cfg);
+    make_grid_cases();
+    foreach (grid_cases[n])
+      if (grid_is_missed(grid_cases[n].name) == misses)
+        selected.push_back(grid_cases[n]);
+
+    passed = 0;
+    failed = 0;
+    for (first = 0; first < selected.size(); first += 16) begin
+      line = (first / 16) % LINES;
+      batch.delete();
+      for (int n = first; n < first + 16 && n < selected.size(); n++)
+        batch.push_back(selected[n]);
+      make_grid_symbol(batch, line, tones);
+      send_tones(tones, 0, TONES);
+      wait_drained("grid");
+      record = sb.last_finished(line);
+      if (record == null)
+        continue;
+      if (record.status.active != batch.size())
+        sb.error($sformatf("grid: %0d active interferers in the model for %0d carriers", record.status.active,
+                           batch.size()));
+      foreach (batch[n])
+        check_grid_case(record, batch[n], line, 100 + 120 * n, passed, failed);
+    end
+    $display("grid: %0d of %0d cases fitted an allowed offset at tone-out%s", passed, passed + failed,
+             misses ? " (the listed misses)" : "");
+    check_status("grid");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // crossing: tin_sos taken while a configuration crosses to the core
+
+  // The bench cannot see when the core receives a transfer, so it bounds it. The register takes
+  // the write at the pclk edge that ends the access. Nothing can be received before that edge,
+  // and the payload copy with its toggle (three pclk cycles allowed) and the three synchronizer
+  // stages with the edge detector (four core cycles) bring it in by CROSSING_LIMIT_NS. Inside
+  // that window the line-symbol may get either configuration, but the receipt moves only with the
+  // phase of the two clocks, so the offsets that got the old one and those that got the new one
+  // may overlap by less than one core cycle.
+  function real crossing_limit_ns();
+    return 3.0 * pclk_period + 4.0 * core_period;
+  endfunction
+
+  // The source puts a tone on the pins at the core edge after the release and it is taken at the
+  // next one, so the release goes half a cycle after the edge at least two cycles ahead.
+  task release_sos_at(real take_time);
+    if (take_time - 2.0 * core_period > $realtime)
+      #(take_time - 2.0 * core_period - $realtime);
+    @(posedge vif.core_clk);
+    #(core_period / 2.0);
+    source.hold_sos = 0;
+  endtask
+
+  // One sweep of the delay from the write to the tin_sos. While busy, the line-symbol before is
+  // in the engine, so the configuration can be applied only at the tin_sos. While idle, no half is
+  // in use and it is applied as soon as it arrives. Either way the new line-symbol gets the new
+  // configuration exactly when the core received it before the tin_sos was taken.
+  task crossing_sweep(bit busy);
+    ric_tb_symbol_record records[$];
+    real delays[$];
+    logic [11:0] address;
+    logic [31:0] value;
+    config_t next;
+    real start;
+    real target;
+    real old_latest;
+    real new_earliest;
+    int old_count;
+    int new_count;
+    int serial_before;
+    string mode;
+    string outcomes;
+
+    mode = busy ? "busy" : "idle";
+    if (busy) begin
+      send_symbol(plans[0]);
+      wait_tones_taken(source.taken + TONES, "crossing start");
+    end
+    for (int k = 0; k < 18; k++) begin
+      if (busy) begin
+        while (source.queue.size() > 0 || vif.tin_valid || vif.tin_ready !== 1'b1 || sb.pending.size() == 0)
+          @(posedge vif.core_clk);
+      end else begin
+        wait_drained("crossing idle");
+      end
+
+      // alternately ENABLE and line 0's THRESH, each change visible in the cancelled tones
+      next = reg_config;
+      case (k % 4)
+        0: begin
+          address = REG_CTRL;
+          value = 32'h0;
+          next.enable = 1'b0;
+        end
+        1: begin
+          address = REG_CTRL;
+          value = 32'h1;
+          next.enable = 1'b1;
+        end
+        2: begin
+          address = REG_THRESH0;
+          value = 32'h3FFF_FFFF;
+          next.thresh0 = 30'h3FFF_FFFF;
+        end
+        default: begin
+          address = REG_THRESH0;
+          value = 32'd200000;
+          next.thresh0 = 30'd200000;
+        end
+      endcase
+
+      source.hold_sos = 1;
+      send_symbol(plans[0]);
+      serial_before = sb.serial;
+      @(posedge vif.pclk);
+      start = $realtime;
+      target = start + 3.0 * pclk_period + (k - 3) * core_period;
+      sb.flight_config = next;
+      sb.config_in_flight = 1;
+      fork
+        apb_write(address, value);
+        release_sos_at(target);
+      join
+      if (apb.completion_time < start + 3.0 * pclk_period - 0.01 || apb.completion_time > start + 3.0 * pclk_period + 0.01)
+        sb.error($sformatf("crossing: the write ended at %0.2f ns, %0.2f ns after its request", apb.completion_time,
+                           apb.completion_time - start));
+      while (sb.serial == serial_before)
+        @(posedge vif.core_clk);
+      records.push_back(sb.pending[sb.pending.size() - 1]);
+      delays.push_back(sb.pending[sb.pending.size() - 1].sos_in_time - apb.completion_time);
+    end
+    wait_drained("crossing");
+    outcomes = "";
+    foreach (records[n])
+      outcomes = {outcomes, $sformatf(" %0.1f:%s", delays[n], records[n].resolved == 1 ? "new" : "old")};
+    $display("crossing %s: tin_sos ns after the write and the configuration it got:%s", mode, outcomes);
+
+    old_latest = -1.0e9;
+    new_earliest = 1.0e9;
+    old_count = 0;
+    new_count = 0;
+    foreach (records[n]) begin
+      if (records[n].resolved == 1) begin
+        new_count++;
+        if (delays[n] < new_earliest)
+          new_earliest = delays[n];
+        if (delays[n] < 0.0)
+          sb.error($sformatf("crossing %s: a tin_sos %0.1f ns before the write got the new configuration", mode,
+                             -delays[n]));
+      end else begin
+        old_count++;
+        if (delays[n] > old_latest)
+          old_latest = delays[n];
+        if (delays[n] > crossing_limit_ns())
+          sb.error($sformatf("crossing %s: a tin_sos %0.1f ns after the write still got the old configuration", mode,
+                             delays[n]));
+      end
+    end
+    $display("crossing %s: %0d line-symbols got the old configuration (tin_sos up to %0.1f ns after the write), %0d the new one (from %0.1f ns)",
+             mode, old_count, old_latest, new_count, new_earliest);
+    if (old_count == 0 || new_count == 0)
+      sb.error($sformatf("crossing %s: the sweep did not reach both outcomes", mode));
+    else if (old_latest > new_earliest + core_period)
+      sb.error($sformatf("crossing %s: the old configuration reached a tin_sos %0.1f ns later than the new one did",
+                         mode, old_latest - new_earliest));
+  endtask
+
+  task test_crossing();
+    load_kernel(kernel.words);
+    plans[0] = new(0);
+    plan_light(plans[0], 0, 2);
+    program_config(make_config(1, 1, 30'd200000));
+    crossing_sweep(1);
+    crossing_sweep(0);
+    check_status("crossing");
+  endtask
+
   task run();
+    string names[$];
+    int first;
     fork
       monitor();
     join_none
     $display("test %s seed %0d, core_clk %0.3f ns, pclk %0.1f ns, bench LANES %0d", test_name, seed,
              core_period, pclk_period, lanes);
     start_up();
-    case (test_name)
-      "workload": test_workload();
-      "registers": test_registers();
-      "kernel": test_kernel();
-      "framing": test_framing();
-      "enables": test_enables();
-      "overlap": test_overlap();
-      "backpressure": test_backpressure();
-      "rounding": test_rounding();
-      "reset_core": test_reset_core();
-      "reset_apb": test_reset_apb();
-      "reset_both": test_reset_both();
-      default: sb.error($sformatf("unknown test %s", test_name));
-    endcase
+
+    // +test names one test, or several joined by '+' that run in turn
+    first = 0;
+    for (int n = 0; n <= test_name.len(); n++)
+      if (n == test_name.len() || test_name[n] == "+") begin
+        names.push_back(test_name.substr(first, n - 1));
+        first = n + 1;
+      end
+    foreach (names[n])
+      case (names[n])
+        "workload": test_workload();
+        "registers": test_registers();
+        "kernel": test_kernel();
+        "framing": test_framing();
+        "enables": test_enables();
+        "overlap": test_overlap();
+        "backpressure": test_backpressure();
+        "rounding": test_rounding();
+        "grid": test_grid(0);
+        "grid_misses": test_grid(1);
+        "crossing": test_crossing();
+        "reset_core": test_reset_core();
+        "reset_apb": test_reset_apb();
+        "reset_both": test_reset_both();
+        default: sb.error($sformatf("unknown test %s", names[n]));
+      endcase
     if (sb.pending.size() != 0)
       sb.error($sformatf("%0d line-symbols never came out", sb.pending.size()));
     finish_run();

@@ -866,6 +866,425 @@ module ric_model_test;
     check_empty("open order", 2, 2);
   endtask
 
+  // ---------------------------------------------------------------------------------------------
+  // offset grid under the intended kernel
+
+  // The intended kernel as the bench builds it, with the same arithmetic, so that a case here and
+  // the same case on the RTL see the same taps and tones. Offset o sits (o - 8)/16 tone above the
+  // peak. x is the carrier's position above the tone.
+  function automatic void intended_leakage(real x, output real re, output real im);
+    real magnitude;
+    real phase;
+    real size;
+    if (x < 1.0e-9 && x > -1.0e-9) begin
+      re = 1.0;
+      im = 0.0;
+      return;
+    end
+    size = real'(FFT_SIZE);
+    magnitude = $sin(PI * x) / (size * $sin(PI * x / size));
+    phase = PI * x * (size - 1.0) / size;
+    re = magnitude * $cos(phase);
+    im = magnitude * $sin(phase);
+  endfunction
+
+  function automatic int intended_q15(real value);
+    longint scaled;
+    scaled = longint'($floor(value * 32767.0 + 0.5));
+    if (scaled > 32767)
+      scaled = 32767;
+    if (scaled < -32768)
+      scaled = -32768;
+    return int'(scaled);
+  endfunction
+
+  function automatic real grid_position(int offset);
+    return (offset - 8) / 16.0;
+  endfunction
+
+  task automatic load_intended_kernel(ric_model target);
+    real re;
+    real im;
+    for (int o = 0; o < OFFSETS; o++)
+      for (int tap = 0; tap < TAPS; tap++) begin
+        intended_leakage(grid_position(o) - (tap - 16), re, im);
+        target.write_kernel(o * TAPS + tap, kernel_pack(intended_q15(re), intended_q15(im)));
+      end
+  endtask
+
+  // Tone neighbourhoods of a peak, by distance from it: a notch of the eight nearest tones, data
+  // on both tones beside the peak, and data on the three tones either side so that the fit
+  // gathers p and tones four to seven away.
+  localparam int NOTCH = 0;
+  localparam int BESIDE = 1;
+  localparam int FAR = 2;
+
+  function automatic string neighbourhood_name(int neighbourhood);
+    case (neighbourhood)
+      NOTCH: return "notch";
+      BESIDE: return "beside";
+      default: return "far";
+    endcase
+  endfunction
+
+  function automatic bit neighbourhood_pilot_free(int neighbourhood, int distance);
+    int span;
+    span = (distance < 0) ? -distance : distance;
+    case (neighbourhood)
+      NOTCH: return distance >= -4 && distance <= 3;
+      BESIDE: return distance == 0 || (span >= 2 && span <= 5);
+      default: return distance == 0 || (span >= 4 && span <= 8);
+    endcase
+  endfunction
+
+  typedef struct {
+    string name;
+    int    neighbourhood;
+    int    position;
+    real   amplitude;
+    real   phase;
+    int    first_allowed;
+    int    last_allowed;
+  } grid_case_t;
+
+  grid_case_t grid_cases[$];
+  int notch_scan_steps[2] = '{17, 26};
+
+  // Each offset on its grid point (position in 1/32 tone), and each point halfway between two
+  // neighbours, where either neighbour may win. Amplitudes stay in 4,000 to 7,750, so one
+  // threshold of 4,500,000 takes every peak and no side tone.
+  task automatic make_grid_cases();
+    grid_case_t entry;
+    grid_cases.delete();
+    for (int n = 0; n < 3; n++) begin
+      for (int o = 0; o < OFFSETS; o++) begin
+        entry.name = $sformatf("%s offset %0d", neighbourhood_name(n), o);
+        entry.neighbourhood = n;
+        entry.position = 2 * (o - 8);
+        entry.amplitude = 4000.0 + 250.0 * o;
+        entry.phase = 0.5 + 0.77 * o + 1.9 * n;
+        entry.first_allowed = o;
+        entry.last_allowed = o;
+        grid_cases.push_back(entry);
+      end
+      for (int o = 0; o < OFFSETS - 1; o++) begin
+        entry.name = $sformatf("%s between %0d and %0d", neighbourhood_name(n), o, o + 1);
+        entry.neighbourhood = n;
+        entry.position = 2 * (o - 8) + 1;
+        entry.amplitude = 4125.0 + 250.0 * o;
+        entry.phase = 0.9 + 0.61 * o + 1.3 * n;
+        entry.first_allowed = o;
+        entry.last_allowed = o + 1;
+        grid_cases.push_back(entry);
+      end
+    end
+
+    // two amplitudes at which the notch misses offset 6, found by the scan below
+    foreach (notch_scan_steps[n]) begin
+      entry.neighbourhood = NOTCH;
+      entry.position = 2 * (6 - 8);
+      entry.amplitude = 2000.0 * (2.0 ** (notch_scan_steps[n] / 16.0));
+      entry.phase = 0.3 + 0.41 * notch_scan_steps[n] + 0.13 * 6;
+      entry.name = $sformatf("notch offset 6 at amplitude %0d", int'(entry.amplitude));
+      entry.first_allowed = 6;
+      entry.last_allowed = 6;
+      grid_cases.push_back(entry);
+    end
+  endtask
+
+  // Cases that the METRIC ranks wrongly. They are run with +grid_misses and fail there.
+  string grid_missed[] = '{
+    "notch offset 6 at amplitude 4177", "notch offset 6 at amplitude 6169",
+    "beside offset 1", "beside offset 2", "beside offset 4", "beside offset 5", "beside offset 6",
+    "beside offset 8", "beside offset 9", "beside offset 10", "beside offset 11", "beside offset 12",
+    "beside offset 14", "beside offset 15",
+    "beside between 0 and 1", "beside between 2 and 3", "beside between 4 and 5",
+    "beside between 5 and 6", "beside between 6 and 7", "beside between 7 and 8",
+    "beside between 8 and 9", "beside between 9 and 10", "beside between 10 and 11",
+    "beside between 11 and 12", "beside between 14 and 15",
+    "far offset 0", "far offset 1", "far offset 3", "far offset 5", "far offset 6", "far offset 7",
+    "far offset 8", "far offset 9", "far offset 10", "far offset 11", "far offset 13",
+    "far offset 14",
+    "far between 1 and 2", "far between 3 and 4", "far between 4 and 5", "far between 5 and 6",
+    "far between 6 and 7", "far between 7 and 8", "far between 8 and 9", "far between 9 and 10",
+    "far between 10 and 11", "far between 13 and 14", "far between 14 and 15"};
+
+  function automatic bit grid_is_missed(string name);
+    foreach (grid_missed[n])
+      if (grid_missed[n] == name)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // one carrier's tones around peak, leakage kept to the 32-tone span
+  task automatic place_grid_case(grid_case_t entry, int peak);
+    real re;
+    real im;
+    real amp_i;
+    real amp_q;
+    amp_i = entry.amplitude * $cos(entry.phase);
+    amp_q = entry.amplitude * $sin(entry.phase);
+    for (int t = peak - 16; t <= peak + 15; t++) begin
+      if (neighbourhood_pilot_free(entry.neighbourhood, t - peak)) begin
+        tone_class[t] = 2'(1 + t % 3);
+        clean_i[t] = 0;
+        clean_q[t] = 0;
+      end
+      intended_leakage(entry.position / 32.0 - (t - peak), re, im);
+      leak_i[t] = amp_i * re - amp_q * im;
+      leak_q[t] = amp_i * im + amp_q * re;
+    end
+  endtask
+
+  // the bench's rounding of a tone, nearest with ties up
+  task automatic build_grid_input();
+    for (int t = 0; t < TONES; t++) begin
+      tin[t].cls = tone_class[t];
+      tin[t].i = 15'(clamp15(int'($floor(clean_i[t] + leak_i[t] + 0.5))));
+      tin[t].q = 15'(clamp15(int'($floor(clean_q[t] + leak_q[t] + 0.5))));
+    end
+  endtask
+
+  // c and e of every offset over the tones that the fit gathers at peak, as the specification
+  // states them
+  task automatic grid_sums(int peak, output longint c_i[OFFSETS], output longint c_q[OFFSETS],
+                           output longint unsigned e[OFFSETS]);
+    int found;
+    int position[GATHER];
+    found = 0;
+    for (int n = 0; n < TAPS && found < GATHER; n++) begin
+      int t;
+      t = (n % 2 == 1) ? peak - (n + 1) / 2 : peak + n / 2;
+      if (t >= 0 && t < TONES && tin[t].cls != 2'd0) begin
+        position[found] = t;
+        found++;
+      end
+    end
+    for (int o = 0; o < OFFSETS; o++) begin
+      c_i[o] = 0;
+      c_q[o] = 0;
+      e[o] = 0;
+      for (int j = 0; j < found; j++) begin
+        longint k_i;
+        longint k_q;
+        longint y_i;
+        longint y_q;
+        k_i = kernel_real(model.kernel_word(o, position[j] - peak + 16));
+        k_q = kernel_imag(model.kernel_word(o, position[j] - peak + 16));
+        y_i = longint'(tin[position[j]].i);
+        y_q = longint'(tin[position[j]].q);
+        c_i[o] += k_i * y_i + k_q * y_q;
+        c_q[o] += k_i * y_q - k_q * y_i;
+        e[o] += longint'(k_i * k_i + k_q * k_q);
+      end
+    end
+  endtask
+
+  function automatic real octaves(real ratio);
+    return $ln(ratio) / $ln(2.0);
+  endfunction
+
+  // 256 log2(P / e) in full precision
+  function automatic real exact_counts(longint c_i, longint c_q, longint unsigned e);
+    real power;
+    power = real'(c_i) * real'(c_i) + real'(c_q) * real'(c_q);
+    return 256.0 * octaves(power / real'(e));
+  endfunction
+
+  task automatic show_grid_metrics(string what, int peak);
+    longint c_i[OFFSETS];
+    longint c_q[OFFSETS];
+    longint unsigned e[OFFSETS];
+    string line;
+    grid_sums(peak, c_i, c_q, e);
+    line = "";
+    for (int o = 0; o < OFFSETS; o++)
+      line = {line, $sformatf(" %0d:%0d/%0.1f", o, fit_metric(c_i[o], c_q[o], e[o]),
+                              exact_counts(c_i[o], c_q[o], e[o]))};
+    $display("  %s METRIC/exact by offset:%s", what, line);
+  endtask
+
+  // The listed cases, up to 16 to a line-symbol at peaks 120 tones apart, through the whole
+  // model. Each case must open one interferer at its peak and fit an allowed offset.
+  task automatic run_grid_cases(bit misses);
+    grid_case_t batch[$];
+    int selected;
+    int symbols;
+    selected = 0;
+    symbols = 0;
+    load_intended_kernel(model);
+    foreach (grid_cases[n]) begin
+      if (grid_is_missed(grid_cases[n].name) != misses)
+        continue;
+      selected++;
+      batch.push_back(grid_cases[n]);
+      if (batch.size() == SLOTS) begin
+        run_grid_batch(batch, symbols % LINES);
+        symbols++;
+        batch.delete();
+      end
+    end
+    if (batch.size() > 0) begin
+      run_grid_batch(batch, symbols % LINES);
+      symbols++;
+    end
+    $display("  %0d grid cases in %0d line-symbols", selected, symbols);
+  endtask
+
+  task automatic run_grid_batch(grid_case_t batch[$], int line);
+    model.core_reset();
+    data_everywhere(20 + line);
+    foreach (batch[n])
+      place_grid_case(batch[n], 100 + 120 * n);
+    build_grid_input();
+    model.process_symbol(line, 1'b1, 30'd4500000, 1, tin, tout, st);
+    check($sformatf("grid line %0d candidates", line), st.candidates, batch.size());
+    check($sformatf("grid line %0d active", line), st.active, batch.size());
+    foreach (batch[n]) begin
+      int peak;
+      int found;
+      int offset;
+      peak = 100 + 120 * n;
+      found = 0;
+      offset = -1;
+      for (int slot = 0; slot < SLOTS; slot++)
+        if (model.table_entry[line][slot].valid && model.table_entry[line][slot].peak == peak) begin
+          found++;
+          offset = model.table_entry[line][slot].offset;
+        end
+      check($sformatf("%s interferer at its peak", batch[n].name), found, 1);
+      checks++;
+      if (offset < batch[n].first_allowed || offset > batch[n].last_allowed) begin
+        failures++;
+        $display("MISMATCH %s: fitted offset %0d, allowed %0d to %0d", batch[n].name, offset,
+                 batch[n].first_allowed, batch[n].last_allowed);
+        show_grid_metrics(batch[n].name, peak);
+      end
+    end
+  endtask
+
+  // Separation of P / e between the true offset and the others, for a carrier exactly on each
+  // grid point with no rounding of its tones. Taps are the loaded integers. The true offset must
+  // have the largest P / e, so a full-precision comparison would always find it.
+  task automatic grid_separation();
+    real power[OFFSETS];
+    $display("  separation of P/e from the true offset, in octaves and METRIC counts:");
+    for (int n = 0; n < 3; n++) begin
+      real nearest_low;
+      real nearest_high;
+      real other_low;
+      nearest_low = 1.0e9;
+      nearest_high = 0.0;
+      other_low = 1.0e9;
+      for (int o = 0; o < OFFSETS; o++) begin
+        int best;
+        for (int candidate = 0; candidate < OFFSETS; candidate++) begin
+          real c_re;
+          real c_im;
+          real energy;
+          c_re = 0.0;
+          c_im = 0.0;
+          energy = 0.0;
+          for (int d = -16; d <= 15; d++) begin
+            real y_re;
+            real y_im;
+            real k_re;
+            real k_im;
+            if (!neighbourhood_pilot_free(n, d))
+              continue;
+            intended_leakage(grid_position(o) - d, y_re, y_im);
+            k_re = real'(kernel_real(model.kernel_word(candidate, d + 16)));
+            k_im = real'(kernel_imag(model.kernel_word(candidate, d + 16)));
+            c_re += k_re * y_re + k_im * y_im;
+            c_im += k_re * y_im - k_im * y_re;
+            energy += k_re * k_re + k_im * k_im;
+          end
+          power[candidate] = (c_re * c_re + c_im * c_im) / energy;
+        end
+        best = 0;
+        for (int candidate = 1; candidate < OFFSETS; candidate++)
+          if (power[candidate] > power[best])
+            best = candidate;
+        check($sformatf("%s offset %0d has the largest P/e", neighbourhood_name(n), o), best, o);
+        for (int candidate = 0; candidate < OFFSETS; candidate++) begin
+          real separation;
+          if (candidate == o)
+            continue;
+          separation = octaves(power[o] / power[candidate]);
+          if (candidate == o - 1 || candidate == o + 1) begin
+            if (separation < nearest_low)
+              nearest_low = separation;
+            if (separation > nearest_high)
+              nearest_high = separation;
+          end
+          if (separation < other_low)
+            other_low = separation;
+        end
+      end
+      $display("  %s: neighbours %0.4f to %0.4f octave (%0.2f to %0.2f counts), nearest of all %0.4f octave",
+               neighbourhood_name(n), nearest_low, nearest_high, 256.0 * nearest_low,
+               256.0 * nearest_high, other_low);
+    end
+  endtask
+
+  // Every offset at 48 amplitudes from 2,000 to 15,000 in each neighbourhood, through the
+  // model's own fit: how often METRIC misses, and how far it strays from 256 log2(P / e).
+  task automatic grid_scan();
+    longint c_i[OFFSETS];
+    longint c_q[OFFSETS];
+    longint unsigned e[OFFSETS];
+    grid_case_t entry;
+    for (int n = 0; n < 3; n++) begin
+      int missed;
+      int total;
+      real low_error;
+      real high_error;
+      low_error = 0.0;
+      high_error = 0.0;
+      missed = 0;
+      total = 0;
+      for (int o = 0; o < OFFSETS; o++)
+        for (int k = 0; k < 48; k++) begin
+          data_everywhere(30);
+          entry.neighbourhood = n;
+          entry.position = 2 * (o - 8);
+          entry.amplitude = 2000.0 * (2.0 ** (k / 16.0));
+          entry.phase = 0.3 + 0.41 * k + 0.13 * o;
+          place_grid_case(entry, 1000);
+          build_grid_input();
+          model.clear_entry(0, 0);
+          model.table_entry[0][0].valid = 1'b1;
+          model.table_entry[0][0].peak = 1000;
+          model.fit_entry(0, 0, tin);
+          total++;
+          if (model.table_entry[0][0].offset != o)
+            missed++;
+          grid_sums(1000, c_i, c_q, e);
+          for (int candidate = 0; candidate < OFFSETS; candidate++) begin
+            real error;
+            error = real'(fit_metric(c_i[candidate], c_q[candidate], e[candidate]))
+                    - exact_counts(c_i[candidate], c_q[candidate], e[candidate]);
+            if (error < low_error)
+              low_error = error;
+            if (error > high_error)
+              high_error = error;
+          end
+        end
+      $display("  %s: METRIC misses the offset in %0d of %0d carriers on the grid, and lies %0.1f to %0.1f counts from 256 log2(P/e)",
+               neighbourhood_name(n), missed, total, low_error, high_error);
+    end
+  endtask
+
+  task automatic test_grid();
+    $display("offset grid");
+    model.core_reset();
+    load_intended_kernel(model);
+    make_grid_cases();
+    grid_separation();
+    grid_scan();
+    run_grid_cases($test$plusargs("grid_misses"));
+  endtask
+
   initial begin
     checks = 0;
     failures = 0;
@@ -882,6 +1301,7 @@ module ric_model_test;
     test_overflow();
     test_ageing();
     test_matching();
+    test_grid();
 
     if (failures != 0)
       $fatal(1, "MODEL TEST FAIL: %0d of %0d checks failed", failures, checks);
