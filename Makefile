@@ -49,7 +49,7 @@ endef
 
 .PHONY: synth floorplan place cts route final ci equiv signoff clean FORCE \
   check-floorplan check-final test-check-floorplan test-placed-checks check-clock-insertion test-clock-insertion \
-  check-port-cells test-port-cells
+  check-port-cells test-port-cells clock-report
 
 synth: $(NETLIST) $(SYNTH_DIR)/cells_by_unit.txt
 floorplan: $(SYNTH_DIR)/cells_by_unit.txt $(RESULTS)/2_floorplan.def
@@ -177,6 +177,19 @@ test-clock-insertion: $(RESULTS)/6_final.def
 	  tail -5 $(WORK)/check_case.log; echo "FAIL: the insertion check failed for another reason"; exit 1; \
 	fi
 
+# Clock insertion delay at every corner, for balancing the instances in the chip. The limit is
+# checked at the slow corner only, where the specification sets it.
+CLOCK_CORNERS = slow typ fast
+
+clock-report: $(foreach corner,$(CLOCK_CORNERS),$(REPORTS)/clock_insertion_$(corner).txt)
+
+$(REPORTS)/clock_insertion_%.txt: $(RESULTS)/6_final.def scripts/clock_insertion.tcl constraints/$(TOP).func.sdc
+	@mkdir -p $(REPORTS)
+	$(INSERTION_ENV) DEF=$< CORNER=$* $(if $(filter slow,$*),LIMIT=$(INSERTION_LIMIT)) REPORT=$@ \
+	  $(CHECK) scripts/clock_insertion.tcl > $(REPORTS)/clock_insertion_$*.log 2>&1 \
+	  || { rm -f $@; tail -20 $(REPORTS)/clock_insertion_$*.log; exit 1; }
+	grep -E 'insertion delay|clock pins:' $@
+
 # Every signal port on one cell beside its pin, on the final layout, within the specification's bounds
 PORT_LENGTH_LIMIT = 30
 PORT_CAP_LIMIT = 0.013
@@ -209,14 +222,16 @@ equiv: $(RESULTS)/3_place.odb
 ci: place check-floorplan test-check-floorplan test-placed-checks
 	@if grep -q FAIL $(REPORTS)/placed_timing.txt; then echo "FAIL: placed design, see $(REPORTS)/placed_timing.*.txt"; exit 1; fi
 
-# Sign-off: a clean build to GDS, the sign-off command on it, then the project's own checks
+# Sign-off: a clean build to GDS, the sign-off command on it, then the project's own checks.
+# SIGNOFF_ARGS passes --record after a change that moves the figures, or --release.
+SIGNOFF_ARGS ?=
 signoff:
 	rm -rf $(WORK) $(VIEWS)
 	$(MAKE) --no-print-directory final
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/$(TOP) > $(WORK)/signoff.log 2>&1; echo "signoff exit $$?" >> $(WORK)/signoff.log
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/$(TOP) > $(WORK)/signoff.log 2>&1; echo "signoff exit $$?" >> $(WORK)/signoff.log
 	tail -3 $(WORK)/signoff.log
 	$(MAKE) --no-print-directory -k check-floorplan check-final check-clock-insertion test-clock-insertion \
-	  check-port-cells test-port-cells views check-views
+	  clock-report check-port-cells test-port-cells views check-views
 	@grep -q '^SIGNOFF PASS' $(WORK)/signoff.log || { echo "FAIL: sign-off, see $(WORK)/signoff.log"; exit 1; }
 
 clean:

@@ -1,7 +1,7 @@
-# Clock insertion delay at every register and SRAM clock pin of a routed layout, at the slow corner:
-# openroad -exit scripts/clock_insertion.tcl, with DEF, SDC, LIMIT (ns) and REPORT set
+# Clock insertion delay at every register and SRAM clock pin of a routed layout, at one corner:
+# openroad -exit scripts/clock_insertion.tcl, with DEF, SDC, REPORT, CORNER (slow, typ or fast; slow
+# by default) and, at the slow corner, LIMIT (ns)
 
-set limit $::env(LIMIT)
 set report [open $::env(REPORT) w]
 set failures 0
 proc verdict {ok text} {
@@ -10,12 +10,35 @@ proc verdict {ok text} {
   if {!$ok} { incr ::failures }
 }
 
+# Libraries and wire capacitance by corner, as the hand-off views take them. The kit's fast SRAM
+# views are characterized at -55 C.
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set corners {
+  slow {slow_1p08V_125C slow_1p08V_125C 1.12}
+  typ  {typ_1p20V_25C typ_1p20V_25C 1}
+  fast {fast_1p32V_m40C fast_1p32V_m55C 0.88}
+}
+if {![dict exists $corners $corner]} {
+  puts "FAIL: unknown corner '$corner', expected one of [dict keys $corners]"
+  exit 1
+}
+lassign [dict get $corners $corner] cell_corner sram_corner cap_scale
+
+# The specification limits the insertion delay at the slow corner only
+if {$corner eq "slow"} {
+  set limit $::env(LIMIT)
+} elseif {[info exists ::env(LIMIT)]} {
+  puts "FAIL: LIMIT is checked at the slow corner only, not at $corner"
+  exit 1
+}
+puts $report "corner $cell_corner, SRAMs at $sram_corner, wire capacitance x$cap_scale"
+
 read_lef $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
 read_lef $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
-read_liberty $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_$cell_corner.lib
 foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist} {
   read_lef $::env(SRAM_DIR)/lef/$macro.lef
-  read_liberty $::env(SRAM_DIR)/lib/${macro}_slow_1p08V_125C.lib
+  read_liberty $::env(SRAM_DIR)/lib/${macro}_$sram_corner.lib
 }
 read_def $::env(DEF)
 read_sdc $::env(SDC)
@@ -24,11 +47,24 @@ set_propagated_clock [all_clocks]
 # The limit is on the tree itself, so the constraints' OCV derates are left out here
 unset_timing_derate
 
-# Parasitics of the routed wires
+# Parasitics of the routed wires. The kit's rules hold one model, so the corner scales the
+# capacitance of the nominal extraction through the SPEF's unit.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set nominal [file rootname $::env(REPORT)].nominal.spef
+write_spef $nominal
+set input [open $nominal]
+set text [read $input]
+close $input
+file delete $nominal
+if {[regsub -all -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $cap_scale PF" text] != 1} {
+  verdict 0 "$nominal does not give its capacitance as one *C_UNIT 1 PF line"
+}
 set spef [file rootname $::env(REPORT)].spef
-write_spef $spef
+set output [open $spef w]
+puts -nonewline $output $text
+close $output
+unset text
 read_spef $spef
 # A driver without parasitics counts only where its net has a load, since unused SRAM outputs and
 # ports have no wire
@@ -63,6 +99,11 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+proc spread {values} {
+  set sorted [lsort -real $values]
+  list [lindex $sorted 0] [expr {[tcl::mathop::+ {*}$sorted] / [llength $sorted]}] [lindex $sorted end]
+}
+
 set sram_sinks 0
 set all_sinks [llength [all_registers -clock_pins]]
 set counted 0
@@ -70,6 +111,8 @@ foreach clock [all_clocks] {
   set name [get_name $clock]
   set sinks [all_registers -clock $clock -clock_pins]
   set arrivals {}
+  set register_arrivals {}
+  set sram_arrivals {}
   set unclocked 0
   foreach pin $sinks {
     set arrival [get_property $pin arrival_max_rise]
@@ -80,7 +123,10 @@ foreach clock [all_clocks] {
     lappend arrivals [list $arrival [get_full_name $pin]]
     if {$pin in $macro_pins} {
       incr sram_sinks
+      lappend sram_arrivals $arrival
       puts $report [format "%s SRAM sink %s %.3f ns" $name [get_full_name $pin] $arrival]
+    } else {
+      lappend register_arrivals $arrival
     }
   }
   incr counted [llength $sinks]
@@ -89,19 +135,25 @@ foreach clock [all_clocks] {
 
   set sorted [lsort -real -index 0 $arrivals]
   set values [lmap entry $sorted { lindex $entry 0 }]
-  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-  set over [llength [lmap value $values { expr {$value > $limit ? $value : [continue]} }]]
   puts $report [format "%s insertion delay: min %.3f mean %.3f max %.3f ns over %d sinks" \
-    $name [lindex $values 0] $mean [lindex $values end] [llength $values]]
+    $name {*}[spread $values] [llength $values]]
+  foreach {kind group} [list register $register_arrivals SRAM $sram_arrivals] {
+    if {![llength $group]} continue
+    puts $report [format "%s %s clock pins: min %.3f mean %.3f max %.3f ns over %d" \
+      $name $kind {*}[spread $group] [llength $group]]
+  }
   foreach entry [lrange [lreverse $sorted] 0 4] {
     puts $report [format "%s latest sink %s %.3f ns" $name [lindex $entry 1] [lindex $entry 0]]
   }
+  if {$corner ne "slow"} continue
+  set over [llength [lmap value $values { expr {$value > $limit ? $value : [continue]} }]]
   if {$over} {
     verdict 0 [format "%s: %d sinks over the %.1f ns limit, the latest at %.3f ns" $name $over $limit [lindex $values end]]
   } else {
     verdict 1 [format "%s: every sink within the %.1f ns limit, the latest at %.3f ns" $name $limit [lindex $values end]]
   }
 }
+
 # Lead of each SRAM clock over the registers at its pins, aimed at about 0.4 ns
 foreach pin $macro_pins {
   set cell [$pin instance]

@@ -7,13 +7,18 @@ foreach lef [glob $::env(SRAM_DIR)/lef/RM_IHPSG13_1P_{512x64,64x64,512x32}_c2_bm
 }
 read_def $::env(DEF)
 
-gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Layers/*" visible [expr {![info exists ::env(CELLS_ONLY)] || !$::env(CELLS_ONLY)}]
 gui::set_display_controls "Nets/Power" visible [expr {[info exists ::env(SHOW_POWER)] && $::env(SHOW_POWER)}]
 gui::set_display_controls "Nets/Ground" visible [expr {[info exists ::env(SHOW_POWER)] && $::env(SHOW_POWER)}]
 gui::set_display_controls "Misc/Instances/*" visible true
+if {[info exists ::env(HIGHLIGHT)]} {
+  foreach pattern $::env(HIGHLIGHT) { select -type Inst -name $pattern -highlight 0 }
+}
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
-save_image -area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($value) / $dbu} }] \
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($value) / $dbu} }]
+if {[info exists ::env(AREA)]} { set area $::env(AREA) }
+save_image -area $area \
   -width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1000}] $::env(IMAGE)
 exit
