@@ -1,4 +1,4 @@
-# Timing view of the routed macro at one corner, with only that corner's libraries loaded
+# Timing view of the routed macro in one mode at one corner, with only that corner's libraries loaded
 
 foreach lib $::env(LIBS) { read_liberty $lib }
 foreach lef $::env(LEFS) { read_lef $lef }

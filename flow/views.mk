@@ -1,9 +1,11 @@
 # Hand-off views of the routed macro, and their check against flat timing, included by the Makefile
 
-VIEWS = build/views
+# The hand-off folder holds only what a chip team receives. Logs, intermediate files and the check's
+# tables go to the work folder beside it, and each file moves into the hand-off folder once complete.
+VIEWS ?= build/views
 VIEW_LAYOUT ?= $(RESULTS)
-VIEW_WORK = $(VIEWS)/work
-VIEW_CHECK = $(VIEWS)/check
+VIEW_WORK = $(VIEWS)_work
+VIEW_CHECK = $(VIEW_WORK)/check
 VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES = func shift
 
@@ -21,36 +23,50 @@ VIEW_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdce
   $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 view_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_$(SRAM_CORNER_$(1)).lib)
 
-VIEW_FILES = $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).pins.txt $(VIEWS)/$(TOP).v \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef) \
+VIEW_TIMING = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(mode)_$(corner).lib))
+VIEW_FILES = $(VIEWS)/README.txt $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).pins.txt $(VIEWS)/$(TOP).v \
+  $(VIEW_TIMING) $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(TOP).$(mode).sdc)
 
 .PHONY: views check-views test-check-views
 
+# Anything else in the hand-off folder is left from another layout or run, and is refused
 views: $(VIEW_FILES)
+	@printf '%s\n' $(notdir $(VIEW_FILES)) > $(VIEW_WORK)/handoff.txt
+	@extra=$$(ls -A $(VIEWS) | grep -v -x -F -f $(VIEW_WORK)/handoff.txt); \
+	  if test -n "$$extra"; then echo "FAIL: $(VIEWS) holds files that make views does not write:" $$extra; exit 1; fi
 
 # The routed layout is read and never rebuilt from here. A hash of it stands in for its date, so the
 # views follow a new layout without make reaching back into the flow's own rules.
 VIEW_INPUTS = $(VIEW_LAYOUT)/6_final.def $(VIEW_LAYOUT)/6_final.v $(VIEW_LAYOUT)/6_final.gds
 
 $(VIEW_WORK)/layout.sha256: FORCE
-	@mkdir -p $(VIEW_WORK)
+	@mkdir -p $(VIEW_WORK) $(VIEWS)
 	@for file in $(VIEW_INPUTS); do test -f $$file || { echo "FAIL: no routed layout file $$file"; exit 1; }; done
 	@sha256sum $(VIEW_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Layout, netlist and constraints by mode
 $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).v: $(VIEW_WORK)/layout.sha256
-	cp $(VIEW_LAYOUT)/6_final$(suffix $@) $@
+	cp $(VIEW_LAYOUT)/6_final$(suffix $@) $(VIEW_WORK)/$(notdir $@).tmp
+	mv $(VIEW_WORK)/$(notdir $@).tmp $@
 
-$(VIEWS)/$(TOP).%.sdc: constraints/$(TOP).%.sdc
-	cp $< $@
+# The constraints stand alone for the chip: the reference pins of the port budgets, which they find
+# from the routed layout's clock arrivals at the slow corner, are written out by name
+$(VIEWS)/$(TOP).%.sdc: constraints/$(TOP).%.sdc $(VIEWS)/$(TOP)_slow_1p08V_125C.spef $(VIEW_WORK)/layout.sha256 scripts/handoff_sdc.tcl
+	LIBS="$(call view_libs,slow_1p08V_125C)" LEFS="$(VIEW_LEFS)" DEF=$(VIEW_LAYOUT)/6_final.def \
+	  SPEF=$(VIEWS)/$(TOP)_slow_1p08V_125C.spef SDC=$< OUT=$(VIEW_WORK)/$(notdir $@).tmp \
+	  $(CHECK) scripts/handoff_sdc.tcl > $(VIEW_WORK)/sdc_$*.log 2>&1 || { tail -20 $(VIEW_WORK)/sdc_$*.log; exit 1; }
+	grep '^reference' $(VIEW_WORK)/sdc_$*.log
+	mv $(VIEW_WORK)/$(notdir $@).tmp $@
 
 # LEF abstract and pin order
 $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).pins.txt &: $(VIEW_WORK)/layout.sha256 flow/abstract.tcl
-	LEFS="$(VIEW_LEFS)" DEF=$(VIEW_LAYOUT)/6_final.def LEF=$(VIEWS)/$(TOP).lef PINS=$(VIEWS)/$(TOP).pins.txt \
+	LEFS="$(VIEW_LEFS)" DEF=$(VIEW_LAYOUT)/6_final.def LEF=$(VIEW_WORK)/$(TOP).lef.tmp PINS=$(VIEW_WORK)/$(TOP).pins.txt.tmp \
 	  $(PNR) flow/abstract.tcl > $(VIEW_WORK)/abstract.log 2>&1 || { tail -20 $(VIEW_WORK)/abstract.log; exit 1; }
 	grep '^pin order' $(VIEW_WORK)/abstract.log
+	mv $(VIEW_WORK)/$(TOP).lef.tmp $(VIEWS)/$(TOP).lef
+	mv $(VIEW_WORK)/$(TOP).pins.txt.tmp $(VIEWS)/$(TOP).pins.txt
 
 # Parasitics. They come from the open extractor that sign-off times with, so that the views and
 # sign-off read the same wires, and each corner scales the capacitance of one nominal extraction.
@@ -62,42 +78,83 @@ $(VIEW_WORK)/nominal.spef: $(VIEW_WORK)/layout.sha256 flow/extract.tcl
 $(VIEWS)/$(TOP)_%.spef: $(VIEW_WORK)/nominal.spef
 	@test -n "$(CAP_SCALE_$*)" || { echo "FAIL: no capacitance scale for corner $*"; exit 1; }
 	@test $$(grep -c '^\*C_UNIT 1 PF$$' $<) -eq 1 || { echo "FAIL: $< does not give its capacitance in pF"; exit 1; }
-	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(CAP_SCALE_$*) PF/' $< > $@
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(CAP_SCALE_$*) PF/' $< > $(VIEW_WORK)/$(notdir $@).tmp
+	mv $(VIEW_WORK)/$(notdir $@).tmp $@
 
-# Timing views, one corner a session. The constraints are the functional mode's without the clocks'
-# driving cell, whose delay the timer would otherwise count into every arc.
-$(VIEW_WORK)/timing.sdc: constraints/$(TOP).func.sdc
+# Timing views, one mode and corner a session. Each mode's constraints lose the clocks' driving cell,
+# whose delay the timer would otherwise count into every arc.
+$(VIEW_WORK)/timing.%.sdc: constraints/$(TOP).%.sdc
 	@mkdir -p $(VIEW_WORK)
 	grep -v -E '^set_driving_cell .*\b(core_clk|pclk)\b' $< > $@
 	@test $$(grep -c '^set_driving_cell' $<) -eq $$(( $$(grep -c '^set_driving_cell' $@) + 1 )) || { echo "FAIL: expected one driving cell line on the clocks in $<"; exit 1; }
 
-$(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP)_%.spef $(VIEW_WORK)/timing.sdc $(VIEW_WORK)/layout.sha256 flow/timing_view.tcl
-	LIBS="$(call view_libs,$*)" LEFS="$(VIEW_LEFS)" DEF=$(VIEW_LAYOUT)/6_final.def SPEF=$< SDC=$(VIEW_WORK)/timing.sdc \
-	  LIBRARY=$(TOP)_$* CELL=$(TOP) OUT=$@.tmp \
-	  $(PNR) flow/timing_view.tcl > $(VIEW_WORK)/timing_$*.log 2>&1 || { tail -20 $(VIEW_WORK)/timing_$*.log; exit 1; }
-	mv $@.tmp $@
+define timing_view
+$(VIEWS)/$(TOP)_$(1)_$(2).lib: $(VIEWS)/$(TOP)_$(2).spef $(VIEW_WORK)/timing.$(1).sdc $(VIEW_WORK)/layout.sha256 flow/timing_view.tcl
+	LIBS="$$(call view_libs,$(2))" LEFS="$$(VIEW_LEFS)" DEF=$$(VIEW_LAYOUT)/6_final.def SPEF=$$< SDC=$(VIEW_WORK)/timing.$(1).sdc \
+	  LIBRARY=$(TOP)_$(1)_$(2) CELL=$(TOP) OUT=$(VIEW_WORK)/$(TOP)_$(1)_$(2).lib.tmp \
+	  $$(PNR) flow/timing_view.tcl > $(VIEW_WORK)/timing_$(1)_$(2).log 2>&1 || { tail -20 $(VIEW_WORK)/timing_$(1)_$(2).log; exit 1; }
+	mv $(VIEW_WORK)/$(TOP)_$(1)_$(2).lib.tmp $$@
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,$(mode),$(corner)))))
 
-# Port timing, flat from the layout and through the views in a one-cell top, at each corner
-PORT_TIMING_ENV = LEFS="$(VIEW_LEFS)" SDC=$(VIEW_WORK)/timing.sdc
+# What each file is, with the layout it was written from
+$(VIEWS)/README.txt: $(VIEW_WORK)/layout.sha256 flow/views.mk
+	{ echo "$(TOP) hand-off views"; \
+	  echo "Generated by 'make views' (flow/views.mk) from the routed layout with these SHA-256 sums:"; \
+	  sed 's|  .*/|  |' $<; \
+	  echo; \
+	  printf '%-38s %s\n' \
+	    $(TOP).gds "routed layout with the SRAM layouts merged" \
+	    $(TOP).lef "LEF abstract: pins with antenna areas, obstructions, supply straps" \
+	    $(TOP).pins.txt "every pin with its edge, offset along the edge (um) and layer" \
+	    $(TOP).v "routed netlist" \
+	    $(TOP).func.sdc "functional-mode constraints of the macro, reference pins written out" \
+	    $(TOP).shift.sdc "scan shift constraints of the macro (25 MHz), reference pins written out"; \
+	  for corner in $(VIEW_CORNERS); do \
+	    printf '%-38s %s\n' $(TOP)_$$corner.spef "parasitics at $$corner"; \
+	  done; \
+	  for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	    printf '%-38s %s\n' $(TOP)_$${mode}_$$corner.lib "timing view, $$mode mode at $$corner (library $(TOP)_$${mode}_$$corner, cell $(TOP))"; \
+	  done; done; \
+	  echo; \
+	  echo "Load the timing views of one mode, one corner at a time: func with scan_en and test_mode at 0,"; \
+	  echo "shift with both at 1. The views carry no clock definitions, no case analysis and none of the reset"; \
+	  echo "bounds and false paths of the mode's SDC, which the chip's constraints must give again. Delays come"; \
+	  echo "without OCV derates, while the setup and hold tables include them. 'make check-views' compares the"; \
+	  echo "views with flat timing of this layout, and its report stays in the block's build folder."; \
+	} > $(VIEW_WORK)/README.txt.tmp
+	mv $(VIEW_WORK)/README.txt.tmp $@
 
-$(VIEW_CHECK)/flat_%.tsv: $(VIEWS)/$(TOP)_%.spef $(VIEW_WORK)/timing.sdc $(VIEW_WORK)/layout.sha256 scripts/port_timing.tcl
+# Port timing, flat from the layout and through the views in a one-cell top, for each mode and corner,
+# with the view's own constraints and again with the clock driver that the mode's constraints give
+define port_timing
+$(VIEW_CHECK)/flat_$(1)_$(2)$(3).tsv: $(VIEWS)/$(TOP)_$(2).spef $(4) $(VIEW_WORK)/layout.sha256 scripts/port_timing.tcl
 	@mkdir -p $(VIEW_CHECK)
-	$(PORT_TIMING_ENV) LIBS="$(call view_libs,$*)" DESIGN=flat DEF=$(VIEW_LAYOUT)/6_final.def SPEF=$< OUT=$@.tmp \
-	  $(CHECK) scripts/port_timing.tcl > $(VIEW_CHECK)/flat_$*.log 2>&1 || { tail -20 $(VIEW_CHECK)/flat_$*.log; exit 1; }
-	mv $@.tmp $@
+	LEFS="$$(VIEW_LEFS)" SDC=$(4) LIBS="$$(call view_libs,$(2))" DESIGN=flat DEF=$$(VIEW_LAYOUT)/6_final.def SPEF=$$< OUT=$$@.tmp \
+	  $$(CHECK) scripts/port_timing.tcl > $(VIEW_CHECK)/flat_$(1)_$(2)$(3).log 2>&1 || { tail -20 $(VIEW_CHECK)/flat_$(1)_$(2)$(3).log; exit 1; }
+	mv $$@.tmp $$@
 
-$(VIEW_CHECK)/view_%.tsv: $(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEW_WORK)/timing.sdc scripts/port_timing.tcl
+$(VIEW_CHECK)/view_$(1)_$(2)$(3).tsv: $(VIEWS)/$(TOP)_$(1)_$(2).lib $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(4) scripts/port_timing.tcl
 	@mkdir -p $(VIEW_CHECK)
-	$(PORT_TIMING_ENV) LIBS="$(call view_libs,$*)" DESIGN=view VIEW_LIB=$< VIEW_LEF=$(VIEWS)/$(TOP).lef \
-	  NETLIST=$(VIEWS)/$(TOP).v WRAPPER=$(VIEW_CHECK)/view_$*.v OUT=$@.tmp \
-	  $(CHECK) scripts/port_timing.tcl > $(VIEW_CHECK)/view_$*.log 2>&1 || { tail -20 $(VIEW_CHECK)/view_$*.log; exit 1; }
-	mv $@.tmp $@
+	LEFS="$$(VIEW_LEFS)" SDC=$(4) LIBS="$$(call view_libs,$(2))" DESIGN=view VIEW_LIB=$$< VIEW_LEF=$(VIEWS)/$(TOP).lef \
+	  NETLIST=$(VIEWS)/$(TOP).v WRAPPER=$(VIEW_CHECK)/view_$(1)_$(2)$(3).v OUT=$$@.tmp \
+	  $$(CHECK) scripts/port_timing.tcl > $(VIEW_CHECK)/view_$(1)_$(2)$(3).log 2>&1 || { tail -20 $(VIEW_CHECK)/view_$(1)_$(2)$(3).log; exit 1; }
+	mv $$@.tmp $$@
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+  $(eval $(call port_timing,$(mode),$(corner),,$(VIEW_WORK)/timing.$(mode).sdc))\
+  $(eval $(call port_timing,$(mode),$(corner),_driven,constraints/$(TOP).$(mode).sdc))))
 
-# Every port arc of every corner's view against flat timing
+# Every port arc and output transition of every view against flat timing, and every pin capacitance
+# against the routed port net. A pin capacitance off by C moves the delay of the chip's driver by R C.
+# We allow it a tenth of the arc limit, 5 ps, with the weakest driver that the specification names for
+# a port (sg13g2_buf_4, R = 1.27 kohm at the slow corner, rising into a light load): 3.9 fF.
 VIEW_LIMIT = 0.050
-CHECK_VIEWS = CORNERS="$(VIEW_CORNERS)" VIEWS=$(VIEWS) CELL=$(TOP) CHECK_DIR=$(VIEW_CHECK) SDC=$(VIEW_WORK)/timing.sdc \
-  LIMIT=$(VIEW_LIMIT) tclsh scripts/check_views.tcl
-CHECK_VIEWS_INPUTS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEW_CHECK)/flat_$(corner).tsv $(VIEW_CHECK)/view_$(corner).tsv)
+VIEW_CAP_LIMIT = 0.0039
+CHECK_VIEWS = MODES="$(VIEW_MODES)" CORNERS="$(VIEW_CORNERS)" VIEWS=$(VIEWS) CELL=$(TOP) CHECK_DIR=$(VIEW_CHECK) SDC_DIR=$(VIEW_WORK) \
+  LIMIT=$(VIEW_LIMIT) CAP_LIMIT=$(VIEW_CAP_LIMIT) tclsh scripts/check_views.tcl
+CHECK_VIEWS_INPUTS = $(VIEW_TIMING) $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+  $(foreach design,flat view,$(VIEW_CHECK)/$(design)_$(mode)_$(corner).tsv $(VIEW_CHECK)/$(design)_$(mode)_$(corner)_driven.tsv)))
 
 check-views: $(CHECK_VIEWS_INPUTS)
 	REPORT=$(VIEW_CHECK)/report.txt $(CHECK_VIEWS)

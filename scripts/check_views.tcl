@@ -1,10 +1,13 @@
-# Every port arc of the macro's timing views against flat timing of the routed layout, at each corner
+# Every port arc of the macro's timing views against flat timing of the routed layout, in each mode and
+# at each corner, with the output transitions and the pin capacitances
 
+set modes $::env(MODES)
 set corners $::env(CORNERS)
 set views $::env(VIEWS)
 set cell $::env(CELL)
 set check_dir $::env(CHECK_DIR)
 set limit $::env(LIMIT)
+set capacitance_limit $::env(CAP_LIMIT)
 set faults {}
 set lines {}
 
@@ -15,27 +18,30 @@ proc fault {text} {
 proc say {text} { lappend ::lines $text }
 
 # A test case may edit a view's text before it is read; an empty text stands for a missing file
-proc edit_view {corner text} { return $text }
+proc edit_view {mode corner text} { return $text }
 if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
   source $::env(CHECK_CASE)
   say "case: $::env(CHECK_CASE)"
 }
 
-# Cell delay derates of the constraints. The top times the views under them too, and they scale the
-# views' delays but not their checks, so the check applies them in the same way.
-set derate {}
-set file [open $::env(SDC)]
-foreach line [split [read $file] \n] {
-  if {![regexp {^\s*set_timing_derate\M} $line]} continue
-  if {[regexp {^\s*set_timing_derate\s+-(early|late)\s+(\S+)\s+-cell_delay\s*$} $line -> side value]} {
-    dict set derate $side $value
-  } elseif {![regexp {^\s*set_timing_derate\s+-(early|late)\s+\S+\s+-net_delay\s*$} $line]} {
-    fault "derate not understood in $::env(SDC): $line"
+# Cell delay derates of each mode's constraints. The top times the views under them too, and they scale
+# the views' delays but not their checks, so the check applies them in the same way.
+proc read_derates {path} {
+  set derate {}
+  set file [open $path]
+  foreach line [split [read $file] \n] {
+    if {![regexp {^\s*set_timing_derate\M} $line]} continue
+    if {[regexp {^\s*set_timing_derate\s+-(early|late)\s+(\S+)\s+-cell_delay\s*$} $line -> side value]} {
+      dict set derate $side $value
+    } elseif {![regexp {^\s*set_timing_derate\s+-(early|late)\s+\S+\s+-net_delay\s*$} $line]} {
+      fault "derate not understood in $path: $line"
+    }
   }
-}
-close $file
-foreach side {early late} {
-  if {![dict exists $derate $side]} { fault "no $side cell delay derate in $::env(SDC)" }
+  close $file
+  foreach side {early late} {
+    if {![dict exists $derate $side]} { fault "no $side cell delay derate in $path" }
+  }
+  return $derate
 }
 
 # Liberty reader
@@ -109,7 +115,7 @@ set grammar {
       voltage_unit input_threshold_pct_rise input_threshold_pct_fall output_threshold_pct_rise output_threshold_pct_fall
       slew_lower_threshold_pct_rise slew_lower_threshold_pct_fall slew_upper_threshold_pct_rise
       slew_upper_threshold_pct_fall slew_derate_from_library nom_process nom_temperature nom_voltage}
-    complex {capacitive_load_unit library_features voltage_map}
+    complex {capacitive_load_unit library_features voltage_map define}
     group {lu_table_template template type type cell cell}
   }
   template {attribute {variable_1 variable_2 variable_3} complex {index_1 index_2 index_3} group {}}
@@ -119,7 +125,7 @@ set grammar {
   pg_pin {attribute {pg_type voltage_name} complex {} group {}}
   bus {attribute {bus_type direction capacitance} complex {} group {pin pin}}
   pin {attribute {direction capacitance rise_capacitance fall_capacitance max_transition max_capacitance clock
-      related_power_pin related_ground_pin} complex {rise_capacitance_range fall_capacitance_range} group {timing timing}}
+      related_power_pin related_ground_pin ways_through} complex {rise_capacitance_range fall_capacitance_range} group {timing timing}}
   timing {attribute {related_pin timing_type timing_sense sdf_cond} complex {}
     group {rise_constraint table fall_constraint table cell_rise table cell_fall table rise_transition table fall_transition table}}
   table {attribute {} complex {values index_1 index_2 index_3} group {}}
@@ -229,6 +235,7 @@ proc lookup {table point} {
   expr {(1 - $u) * ((1 - $v) * $corner00 + $v * $corner01) + $u * ((1 - $v) * $corner10 + $v * $corner11)}
 }
 
+
 # Port timing tables of the flat layout and of the view in a one-cell top
 proc read_figures {path} {
   set figures {}
@@ -238,16 +245,17 @@ proc read_figures {path} {
   foreach line [split [string trimright [read $file] \n] \n] {
     set fields [split $line \t]
     set record [lindex $fields 0]
-    set counts {port 3 slew 5 drive 5 clock 5 load 4 check 7 delay 8 unclocked 5 through 6 done 1}
+    set counts {port 3 slew 5 drive 5 clock 5 load 4 cap 6 check 7 delay 8 unclocked 5 released 2 done 1}
     if {![dict exists $counts $record] || [llength $fields] != [dict get $counts $record]} { error "$path: unparsed line '$line'" }
     switch $record {
       port { dict set figures port [lindex $fields 1] [lindex $fields 2] }
       slew - drive - clock { dict set figures $record [lrange $fields 1 3] [lindex $fields 4] }
       load { dict set figures load [lrange $fields 1 2] [lindex $fields 3] }
+      cap { dict set figures cap [lindex $fields 1] [lrange $fields 2 4] }
       check { dict set figures arc [list {*}[lrange $fields 1 3] - [lindex $fields 4]] [lrange $fields 5 6] }
       delay { dict set figures arc [lrange $fields 1 5] [lrange $fields 6 7] }
       unclocked { dict lappend figures unclocked [lrange $fields 1 4] }
-      through { dict lappend figures through [lrange $fields 1 5] }
+      released { dict lappend figures released [lindex $fields 1] }
       done { set done 1 }
     }
   }
@@ -261,222 +269,390 @@ proc figure {figures record key what} {
   dict get $figures $record $key
 }
 
+proc worse {worst difference key} {
+  expr {abs($difference) > abs([lindex $worst 0]) ? [list $difference $key] : $worst}
+}
+
 set check_types {setup_rising {rising setup} setup_falling {falling setup} hold_rising {rising hold} hold_falling {falling hold}}
-set delay_types {rising_edge rise falling_edge fall}
+set delay_types {rising_edge rise falling_edge fall combinational -}
 set parsed_only {min_pulse_width minimum_period min_clock_tree_path max_clock_tree_path}
+set senses {positive_unate {rise rise fall fall} negative_unate {rise fall fall rise}}
+
+# The view is timed twice in its top, as the flat layout is: with no driver on the clock ports, as the
+# view was written, and with the driving cell that the mode's constraints give them
+set clock_cases {{} {} _driven { with clock driver}}
 set summary {}
 
-foreach corner $corners {
-  say "corner $corner"
-  set path $views/${cell}_$corner.lib
-  set text ""
-  if {[file exists $path]} {
-    set file [open $path]
-    set text [read $file]
-    close $file
-  }
-  set text [edit_view $corner $text]
-  if {$text eq ""} {
-    fault "$corner: no timing view ($path)"
-    continue
-  }
-  if {[catch {parse_liberty $text} statements]} {
-    fault "$corner: unparsed entry in $path: $statements"
-    continue
-  }
-  if {![validate $statements top $corner]} continue
-
-  # Library: units, corner and templates
-  set library [lindex [groups $statements library] 0 1]
-  set units [attributes $library]
-  set missing [lmap name {time_unit capacitive_load_unit nom_voltage nom_temperature} { if {[dict exists $units $name]} continue; set name }]
-  if {[llength $missing]} {
-    fault "$corner: the view's library gives no [join $missing {, }]"
-    continue
-  }
-  if {[dict get $units time_unit] ne "1ns" || [dict get $units capacitive_load_unit] ne {1 pF}} {
-    fault "$corner: units [dict get $units time_unit] and [dict get $units capacitive_load_unit], not 1ns and 1 pF"
-    continue
-  }
-  if {[regexp {_(\d+)p(\d+)V_(m?)(\d+)C$} $corner -> volts fraction minus degrees]} {
-    set voltage $volts.$fraction
-    set temperature [expr {$minus eq "m" ? -$degrees : $degrees}]
-    if {abs([dict get $units nom_voltage] - $voltage) > 1e-6 || abs([dict get $units nom_temperature] - $temperature) > 1e-6} {
-      fault "$corner: the view's library is at [dict get $units nom_voltage] V and [dict get $units nom_temperature] C"
+foreach mode $modes {
+  set derate [read_derates $::env(SDC_DIR)/timing.$mode.sdc]
+  if {![dict exists $derate late] || ![dict exists $derate early]} continue
+  foreach corner $corners {
+    set view_name "$mode $corner"
+    say "view $view_name"
+    set path $views/${cell}_${mode}_$corner.lib
+    set text ""
+    if {[file exists $path]} {
+      set file [open $path]
+      set text [read $file]
+      close $file
     }
-  }
-  set templates {}
-  foreach {arguments body} [concat {*}[groups $library lu_table_template]] {
-    set own [attributes $body]
-    set variables {}
-    set axes {}
-    foreach i {1 2 3} {
-      if {![dict exists $own variable_$i]} break
-      lappend variables [dict get $own variable_$i]
-      lappend axes [expr {[dict exists $own index_$i] ? [numbers [dict get $own index_$i] "template $arguments"] : {}}]
-    }
-    dict set templates [lindex $arguments 0] [list $variables $axes]
-  }
-  set cells [groups $library cell]
-  if {[llength $cells] != 1 || [lindex $cells 0 0] ne $cell} {
-    fault "$corner: the view holds the cells [lmap one $cells { lindex $one 0 }], not $cell alone"
-    continue
-  }
-  set cell_body [lindex $cells 0 1]
-
-  # Pins, with the bus's direction where a member gives none
-  set pins {}
-  set pin_groups {}
-  foreach group [groups $cell_body pg_pin] { dict set pins [lindex $group 0 0] supply }
-  foreach group [groups $cell_body pin] { lappend pin_groups [list {} {*}$group] }
-  foreach bus [groups $cell_body bus] {
-    set bus_direction [expr {[dict exists [attributes [lindex $bus 1]] direction] ? [dict get [attributes [lindex $bus 1]] direction] : {}}]
-    foreach group [groups [lindex $bus 1] pin] { lappend pin_groups [list $bus_direction {*}$group] }
-  }
-
-  if {[catch {
-    set flat [read_figures $check_dir/flat_$corner.tsv]
-    set view [read_figures $check_dir/view_$corner.tsv]
-  } message]} {
-    fault "$corner: $message"
-    continue
-  }
-
-  # Arcs of the view, each with its value at the operating point that the top's timer finds
-  set arcs {}
-  set not_compared 0
-  foreach group $pin_groups {
-    lassign $group bus_direction arguments body
-    set pin [lindex $arguments 0]
-    set own [attributes $body]
-    set direction [expr {[dict exists $own direction] ? [dict get $own direction] : $bus_direction}]
-    dict set pins $pin $direction
-    if {![dict exists $own capacitance]} {
-      fault "$corner: pin $pin gives no capacitance"
+    set text [edit_view $mode $corner $text]
+    if {$text eq ""} {
+      fault "$view_name: no timing view ($path)"
       continue
     }
-    foreach rf {rise fall} {
-      set capacitance($rf) [expr {[dict exists $own ${rf}_capacitance] ? [dict get $own ${rf}_capacitance] : [dict get $own capacitance]}]
+    if {[catch {parse_liberty $text} statements]} {
+      fault "$view_name: unparsed entry in $path: $statements"
+      continue
     }
-    foreach timing [groups $body timing] {
-      set timing_body [lindex $timing 1]
-      set own [attributes $timing_body]
-      set type [expr {[dict exists $own timing_type] ? [dict get $own timing_type] : "combinational"}]
-      set where "$corner: $pin [expr {[dict exists $own related_pin] ? [dict get $own related_pin] : {}}] $type"
-      if {$type in $parsed_only} {
-        if {[catch {foreach table [lsearch -all -inline -index 0 $timing_body group] { table $templates {*}[lrange $table 2 3] $where }} message]} {
-          fault "unparsed entry, $message"
-        }
-        incr not_compared
+    if {![validate $statements top $view_name]} continue
+
+    # Library: name, units, corner, defined attributes and templates
+    set library_group [lindex [groups $statements library] 0]
+    set library [lindex $library_group 1]
+    if {[lindex $library_group 0 0] ne "${cell}_${mode}_$corner"} {
+      fault "$view_name: the view's library is named [lindex $library_group 0 0], not ${cell}_${mode}_$corner"
+    }
+    set units [attributes $library]
+    set missing [lmap name {time_unit capacitive_load_unit nom_voltage nom_temperature} { if {[dict exists $units $name]} continue; set name }]
+    if {[llength $missing]} {
+      fault "$view_name: the view's library gives no [join $missing {, }]"
+      continue
+    }
+    if {[dict get $units time_unit] ne "1ns" || [dict get $units capacitive_load_unit] ne {1 pF}} {
+      fault "$view_name: units [dict get $units time_unit] and [dict get $units capacitive_load_unit], not 1ns and 1 pF"
+      continue
+    }
+    if {[regexp {_(\d+)p(\d+)V_(m?)(\d+)C$} $corner -> volts fraction minus degrees]} {
+      set voltage $volts.$fraction
+      set temperature [expr {$minus eq "m" ? -$degrees : $degrees}]
+      if {abs([dict get $units nom_voltage] - $voltage) > 1e-6 || abs([dict get $units nom_temperature] - $temperature) > 1e-6} {
+        fault "$view_name: the view's library is at [dict get $units nom_voltage] V and [dict get $units nom_temperature] C"
+      }
+    }
+    foreach statement $library {
+      if {[lrange $statement 0 1] eq {complex define} && [lindex $statement 2] ne {ways_through pin string}} {
+        fault "$view_name: unparsed entry, define ([join [lindex $statement 2] {, }]) in library"
+      }
+    }
+    set templates {}
+    foreach {arguments body} [concat {*}[groups $library lu_table_template]] {
+      set own [attributes $body]
+      set variables {}
+      set axes {}
+      foreach i {1 2 3} {
+        if {![dict exists $own variable_$i]} break
+        lappend variables [dict get $own variable_$i]
+        lappend axes [expr {[dict exists $own index_$i] ? [numbers [dict get $own index_$i] "template $arguments"] : {}}]
+      }
+      dict set templates [lindex $arguments 0] [list $variables $axes]
+    }
+    set cells [groups $library cell]
+    if {[llength $cells] != 1 || [lindex $cells 0 0] ne $cell} {
+      fault "$view_name: the view holds the cells [lmap one $cells { lindex $one 0 }], not $cell alone"
+      continue
+    }
+    set cell_body [lindex $cells 0 1]
+
+    # Pins, with the bus's direction where a member gives none
+    set pins {}
+    set pin_groups {}
+    foreach group [groups $cell_body pg_pin] { dict set pins [lindex $group 0 0] supply }
+    foreach group [groups $cell_body pin] { lappend pin_groups [list {} {*}$group] }
+    foreach bus [groups $cell_body bus] {
+      set bus_direction [expr {[dict exists [attributes [lindex $bus 1]] direction] ? [dict get [attributes [lindex $bus 1]] direction] : {}}]
+      foreach group [groups [lindex $bus 1] pin] { lappend pin_groups [list $bus_direction {*}$group] }
+    }
+
+    # Every pin's capacitances and timing groups, with their tables read once. A table is
+    # {pin related type side name table sense}.
+    set capacitances {}
+    set tables {}
+    set transitions {}
+    set ways {}
+    set not_compared 0
+    foreach group $pin_groups {
+      lassign $group bus_direction arguments body
+      set pin [lindex $arguments 0]
+      set own [attributes $body]
+      set direction [expr {[dict exists $own direction] ? [dict get $own direction] : $bus_direction}]
+      dict set pins $pin $direction
+      if {![dict exists $own capacitance]} {
+        fault "$view_name: pin $pin gives no capacitance"
         continue
       }
-      if {![dict exists $check_types $type] && ![dict exists $delay_types $type]} {
-        fault "$where: unparsed entry, timing type $type"
-        continue
+      foreach rf {rise fall} {
+        dict set capacitances $pin $rf [expr {[dict exists $own ${rf}_capacitance] ? [dict get $own ${rf}_capacitance] : [dict get $own capacitance]}]
       }
-      if {![dict exists $own related_pin]} {
-        fault "$where: no related pin"
-        continue
-      }
-      set clock [dict get $own related_pin]
-      # An output's earliest delays stand in a second group of the same arc, marked by an sdf_cond
-      set side [expr {[dict exists $delay_types $type] ? ([dict exists $own sdf_cond] ? "early" : "late") : "-"}]
-      foreach statement $timing_body {
-        lassign $statement kind name arguments table_body
-        if {$kind ne "group"} continue
-        if {$name in {rise_transition fall_transition}} {
-          if {[catch {table $templates $arguments $table_body $where} message]} { fault "unparsed entry, $message" }
+      if {[dict exists $own ways_through]} { dict set ways $pin [dict get $own ways_through] }
+      foreach timing [groups $body timing] {
+        set timing_body [lindex $timing 1]
+        set own [attributes $timing_body]
+        set type [expr {[dict exists $own timing_type] ? [dict get $own timing_type] : "combinational"}]
+        set where "$view_name: $pin [expr {[dict exists $own related_pin] ? [dict get $own related_pin] : {}}] $type"
+        if {$type in $parsed_only} {
+          if {[catch {foreach table [lsearch -all -inline -index 0 $timing_body group] { table $templates {*}[lrange $table 2 3] $where }} message]} {
+            fault "unparsed entry, $message"
+          }
           incr not_compared
           continue
         }
-        set key [list $pin $clock $type $side $name]
-        if {[dict exists $arcs $key]} {
-          fault "$corner: two arcs [join $key { }]"
+        if {![dict exists $check_types $type] && ![dict exists $delay_types $type]} {
+          fault "$where: unparsed entry, timing type $type"
           continue
         }
+        if {![dict exists $own related_pin]} {
+          fault "$where: no related pin"
+          continue
+        }
+        set related [dict get $own related_pin]
+        set sense ""
+        if {$type eq "combinational"} {
+          set sense [expr {[dict exists $own timing_sense] ? [dict get $own timing_sense] : "non_unate"}]
+          if {![dict exists $senses $sense]} {
+            fault "$where: unparsed entry, timing sense $sense"
+            continue
+          }
+        }
+        # An output's earliest delays stand in a second group of the same arc, marked by an sdf_cond
+        set side [expr {[dict exists $delay_types $type] ? ([dict exists $own sdf_cond] ? "early" : "late") : "-"}]
+        foreach statement $timing_body {
+          lassign $statement kind name arguments table_body
+          if {$kind ne "group"} continue
+          if {[catch {table $templates $arguments $table_body "$where $name"} table]} {
+            fault "unparsed entry, $table"
+            continue
+          }
+          if {$name in {rise_transition fall_transition}} {
+            lappend transitions [list $pin [dict get {rise_transition rise fall_transition fall} $name] $side $table]
+            continue
+          }
+          set key [list $pin $related $type $side $name]
+          if {[dict exists $tables $key]} {
+            fault "$view_name: two arcs [join $key { }]"
+            continue
+          }
+          dict set tables $key [list $table $sense]
+        }
+      }
+    }
+
+    # Ports of the layout against pins of the view
+    if {[catch {set flat [read_figures $check_dir/flat_${mode}_$corner.tsv]} message]} {
+      fault "$view_name: $message"
+      continue
+    }
+    foreach {port direction} [dict get $flat port] {
+      set expected [expr {$direction in {power ground} ? "supply" : $direction}]
+      if {![dict exists $pins $port]} {
+        fault "$view_name: missing port $port ($direction) in the view"
+      } elseif {[dict get $pins $port] ne $expected} {
+        fault "$view_name: port $port is [dict get $pins $port] in the view and $direction in the layout"
+      }
+    }
+    foreach port [dict keys $pins] {
+      if {![dict exists $flat port $port]} { fault "$view_name: the view's pin $port is no port of the layout" }
+    }
+
+    # Pin capacitance against the routed port net: its wire and the pins of the cells on it. The
+    # timer gives each cell pin as the smaller and the larger of its rise and fall capacitance, so the
+    # view's smaller one is held to the net's smaller sum and its larger one to the larger sum.
+    set worst_capacitance {0 -}
+    set capacitance_count 0
+    dict for {pin both} $capacitances {
+      if {![dict exists $flat cap $pin]} {
+        fault "$view_name: no capacitance of the port net $pin in the layout"
+        continue
+      }
+      lassign [dict get $flat cap $pin] wire cell_min cell_max
+      set view_values [lsort -real [dict values $both]]
+      set layout_values [list [expr {$wire + $cell_min}] [expr {$wire + $cell_max}]]
+      foreach view_value $view_values layout_value $layout_values which {smaller larger} {
+        set difference [expr {$view_value - $layout_value}]
+        set worst_capacitance [worse $worst_capacitance $difference [list $pin $which]]
+        if {abs($difference) > $capacitance_limit} {
+          fault [format "%s: pin capacitance of %s (%s of rise and fall) differs from the layout by %.2f fF (view %.2f, wire %.2f and cells %.2f fF)" \
+            $view_name $pin $which [expr {$difference * 1e3}] [expr {$view_value * 1e3}] [expr {$wire * 1e3}] [expr {($layout_value - $wire) * 1e3}]]
+        }
+      }
+      incr capacitance_count
+    }
+    lappend summary [format "%s: %d pin capacitances against the layout, largest difference %.3f fF (%s), bound %.1f fF" \
+      $view_name $capacitance_count [expr {[lindex $worst_capacitance 0] * 1e3}] [join [lindex $worst_capacitance 1] { }] [expr {$capacitance_limit * 1e3}]]
+
+    # The number of ways through an input or output and their shortest delay, as the view counts them
+    set partners {}
+    set shortest {}
+    dict for {key found} $tables {
+      lassign $key pin related type
+      if {$type ne "combinational"} continue
+      set least [tcl::mathfunc::min {*}[lindex $found 0 2]]
+      foreach {one other} [list $pin $related $related $pin] {
+        dict set partners $one $other 1
+        dict set shortest $one [expr {[dict exists $shortest $one] ? min([dict get $shortest $one], $least) : $least}]
+      }
+    }
+    foreach pin [lsort -unique [concat [dict keys $ways] [dict keys $partners]]] {
+      set given [expr {[dict exists $ways $pin] ? [dict get $ways $pin] : "none"}]
+      set expected [expr {[dict exists $partners $pin] ? [list [dict size [dict get $partners $pin]] [dict get $shortest $pin]] : "none"}]
+      if {$given eq "none" || $expected eq "none" || [llength $given] != 2 || ![string is integer -strict [lindex $given 0]]
+          || [lindex $given 0] != [lindex $expected 0] || ![string is double -strict [lindex $given 1]] || abs([lindex $given 1] - [lindex $expected 1]) > 1e-5} {
+        fault "$view_name: pin $pin gives ways_through '$given', and its combinational arcs give '$expected'"
+      }
+    }
+
+    foreach {suffix label} $clock_cases {
+      set where "$view_name$label"
+      if {[catch {
+        set flat [read_figures $check_dir/flat_${mode}_$corner$suffix.tsv]
+        set view [read_figures $check_dir/view_${mode}_$corner$suffix.tsv]
+      } message]} {
+        fault "$where: $message"
+        continue
+      }
+
+      # Each arc of the view at the operating point that the top's timer finds
+      set arcs {}
+      dict for {key found} $tables {
+        lassign $key pin related type side name
+        lassign $found table sense
         if {[catch {
-          set table [table $templates $arguments $table_body "$where $name"]
           if {[dict exists $check_types $type]} {
             lassign [dict get $check_types $type] clock_edge kind
             set data_rf [dict get {rise_constraint rise fall_constraint fall} $name]
             set data_side [expr {$kind eq "setup" ? "max" : "min"}]
             set clock_side [expr {$kind eq "setup" ? "min" : "max"}]
             set clock_rf [dict get {rising rise falling fall} $clock_edge]
-            set point [dict create related_pin_transition [figure $view slew [list $clock $clock_rf $clock_side] "clock slew"] \
+            set point [dict create related_pin_transition [figure $view slew [list $related $clock_rf $clock_side] "clock slew"] \
               constrained_pin_transition [figure $view slew [list $pin $data_rf $data_side] "slew"]]
             set drive [figure $view drive [list $pin $data_rf $data_side] "driver delay"]
-            set latency [figure $view clock [list $clock $clock_rf $clock_side] "clock arrival"]
+            set latency [figure $view clock [list $related $clock_rf $clock_side] "clock arrival"]
             set margin [lookup $table $point]
             set value [expr {$kind eq "setup" ? $drive - $latency + $margin : $latency + $margin - $drive}]
           } else {
-            set clock_rf [dict get $delay_types $type]
             set rf [dict get {cell_rise rise cell_fall fall} $name]
             set timer_side [dict get {late max early min} $side]
-            set load [expr {$capacitance($rf) + [figure $view load [list $pin $timer_side] "load"]}]
-            set point [dict create input_net_transition [figure $view slew [list $clock $clock_rf $timer_side] "clock slew"] \
-              total_output_net_capacitance $load]
-            set latency [figure $view clock [list $clock $clock_rf $timer_side] "clock arrival"]
-            set value [expr {$latency + [dict get $derate $side] * [lookup $table $point]}]
+            set load [expr {[dict get $capacitances $pin $rf] + [figure $view load [list $pin $timer_side] "load"]}]
+            if {$type eq "combinational"} {
+              set input_rf [dict get [dict get $senses $sense] $rf]
+              set point [dict create input_net_transition [figure $view slew [list $related $input_rf $timer_side] "input slew"] \
+                total_output_net_capacitance $load]
+              set start [figure $view drive [list $related $input_rf $timer_side] "driver delay"]
+            } else {
+              set clock_rf [dict get $delay_types $type]
+              set point [dict create input_net_transition [figure $view slew [list $related $clock_rf $timer_side] "clock slew"] \
+                total_output_net_capacitance $load]
+              set start [figure $view clock [list $related $clock_rf $timer_side] "clock arrival"]
+            }
+            set value [expr {$start + [dict get $derate $side] * [lookup $table $point]}]
           }
           dict set arcs $key $value
         } message]} {
-          fault "$where $name: $message"
+          fault "$where: [join $key { }]: $message"
         }
       }
-    }
-  }
 
-  # Ports
-  foreach {port direction} [dict get $flat port] {
-    set expected [expr {$direction in {power ground} ? "supply" : $direction}]
-    if {![dict exists $pins $port]} {
-      fault "$corner: missing port $port ($direction) in the view"
-    } elseif {[dict get $pins $port] ne $expected} {
-      fault "$corner: port $port is [dict get $pins $port] in the view and $direction in the layout"
-    }
-  }
-  foreach port [dict keys $pins] {
-    if {![dict exists $flat port $port]} { fault "$corner: the view's pin $port is no port of the layout" }
-  }
-
-  # Arcs against flat timing, and the top's own timing of the view against it too
-  set worst {0 -}
-  set worst_timer {0 -}
-  set compared 0
-  dict for {key value} $arcs {
-    if {![dict exists $flat arc $key]} {
-      fault "$corner: arc [join $key { }] of the view has no path in the layout"
-      continue
-    }
-    lassign [dict get $flat arc $key] flat_value endpoint
-    set difference [expr {$value - $flat_value}]
-    incr compared
-    say [format "arc %-44s view %8.4f  flat %8.4f  off %7.4f  %s" [join $key { }] $value $flat_value $difference $endpoint]
-    if {abs($difference) > abs([lindex $worst 0])} { set worst [list $difference $key] }
-    if {abs($difference) > $limit} {
-      fault "$corner: [join $key { }] differs from flat timing by [format %.4f $difference] ns (view [format %.4f $value], flat $flat_value)"
-    }
-    if {[dict exists $view arc $key]} {
-      set timer_difference [expr {[lindex [dict get $view arc $key] 0] - $flat_value}]
-      if {abs($timer_difference) > abs([lindex $worst_timer 0])} { set worst_timer [list $timer_difference $key] }
-      if {abs($timer_difference) > $limit} {
-        fault "$corner: [join $key { }] through the top's timer differs from flat timing by [format %.4f $timer_difference] ns"
+      # Arcs against flat timing, and the top's own timing of the view against it too
+      set worst {0 -}
+      set worst_timer {0 -}
+      set compared 0
+      dict for {key value} $arcs {
+        if {![dict exists $flat arc $key]} {
+          fault "$where: arc [join $key { }] of the view has no path in the layout"
+          continue
+        }
+        lassign [dict get $flat arc $key] flat_value endpoint
+        set difference [expr {$value - $flat_value}]
+        incr compared
+        say [format "arc %-44s view %8.4f  flat %8.4f  off %7.4f  %s%s" [join $key { }] $value $flat_value $difference $endpoint $label]
+        set worst [worse $worst $difference $key]
+        if {abs($difference) > $limit} {
+          fault "$where: [join $key { }] differs from flat timing by [format %.4f $difference] ns (view [format %.4f $value], flat $flat_value)"
+        }
+        if {[dict exists $view arc $key]} {
+          set timer_difference [expr {[lindex [dict get $view arc $key] 0] - $flat_value}]
+          set worst_timer [worse $worst_timer $timer_difference $key]
+          if {abs($timer_difference) > $limit} {
+            fault "$where: [join $key { }] through the top's timer differs from flat timing by [format %.4f $timer_difference] ns"
+          }
+        }
       }
+      dict for {key found} [dict get $flat arc] {
+        if {![dict exists $arcs $key]} { fault "$where: missing arc [join $key { }] (flat [lindex $found 0] at [lindex $found 1])" }
+      }
+      foreach released [expr {[dict exists $flat released] ? [dict get $flat released] : {}}] {
+        say "note$label: earliest combinational delays from $released timed without its false path for hold"
+      }
+      foreach unclocked [expr {[dict exists $flat unclocked] ? [dict get $flat unclocked] : {}}] {
+        lassign $unclocked port rf side count
+        say "not compared$label: path ends of $port ($rf, $side) without a capture clock: $count"
+      }
+
+      # Output transitions. The top's timer takes the slowest of all arcs into a pin for its latest
+      # slew and the fastest for its earliest, at the load of each.
+      set slews {}
+      foreach transition $transitions {
+        lassign $transition pin rf side table
+        foreach timer_side {max min} {
+          set load [expr {[dict get $capacitances $pin $rf] + [figure $view load [list $pin $timer_side] "load"]}]
+          set value [lookup $table [dict create total_output_net_capacitance $load]]
+          set key [list $pin $rf $timer_side]
+          if {![dict exists $slews $key] || [tcl::mathfunc::$timer_side $value [dict get $slews $key]] != [dict get $slews $key]} {
+            dict set slews $key $value
+          }
+        }
+      }
+      set worst_slew {0 -}
+      set worst_slew_timer {0 -}
+      set slew_count 0
+      dict for {key value} $slews {
+        if {![dict exists $flat slew $key]} {
+          fault "$where: no slew of the output [join $key { }] in the layout"
+          continue
+        }
+        set flat_value [dict get $flat slew $key]
+        set difference [expr {$value - $flat_value}]
+        incr slew_count
+        say [format "transition %-24s view %8.4f  flat %8.4f  off %7.4f%s" [join $key { }] $value $flat_value $difference $label]
+        set worst_slew [worse $worst_slew $difference $key]
+        if {abs($difference) > $limit} {
+          fault "$where: output transition [join $key { }] differs from flat timing by [format %.4f $difference] ns (view [format %.4f $value], flat $flat_value)"
+        }
+        if {[dict exists $view slew $key]} {
+          set timer_difference [expr {[dict get $view slew $key] - $flat_value}]
+          set worst_slew_timer [worse $worst_slew_timer $timer_difference $key]
+          if {abs($timer_difference) > $limit} {
+            fault "$where: output transition [join $key { }] through the top's timer differs from flat timing by [format %.4f $timer_difference] ns"
+          }
+        }
+      }
+      foreach {pin direction} [dict get $flat port] {
+        if {$direction ne "output"} continue
+        foreach rf {rise fall} {
+          foreach side {max min} {
+            if {[dict exists $flat slew [list $pin $rf $side]] && ![dict exists $slews [list $pin $rf $side]]} {
+              fault "$where: the view gives no $rf transition at the output $pin"
+            }
+          }
+        }
+      }
+
+      set line [format "%s: %d arcs against flat timing, largest difference %.4f ns (%s); through the top's timer %.4f ns (%s)" \
+        $where $compared [lindex $worst 0] [join [lindex $worst 1] { }] [lindex $worst_timer 0] [join [lindex $worst_timer 1] { }]]
+      append line [format "; %d output transitions, largest difference %.4f ns (%s), through the top's timer %.4f ns" \
+        $slew_count [lindex $worst_slew 0] [join [lindex $worst_slew 1] { }] [lindex $worst_slew_timer 0]]
+      if {$suffix ne ""} {
+        set clocks {}
+        dict for {key value} [dict get $view slew] {
+          lassign $key pin rf side
+          if {[dict exists $view clock $key] && $side eq "max"} { lappend clocks "$pin $rf [format %.4f $value]" }
+        }
+        append line "; clock slew at the pins [join $clocks {, }] ns"
+      }
+      lappend summary $line
     }
+    lappend summary "$view_name: $not_compared tables not compared (pulse width, minimum period, clock tree paths)"
   }
-  dict for {key found} [dict get $flat arc] {
-    if {![dict exists $arcs $key]} { fault "$corner: missing arc [join $key { }] (flat [lindex $found 0] at [lindex $found 1])" }
-  }
-  foreach through [expr {[dict exists $flat through] ? [dict get $flat through] : {}}] {
-    fault "$corner: missing arc, a path from [lindex $through 0] straight to [lindex $through 1]"
-  }
-  foreach unclocked [expr {[dict exists $flat unclocked] ? [dict get $flat unclocked] : {}}] {
-    lassign $unclocked port rf side count
-    say "not compared: path ends of $port ($rf, $side) without a capture clock: $count"
-  }
-  set line [format "%s: %d arcs against flat timing, largest difference %.4f ns (%s); through the top's timer %.4f ns (%s); %d tables not compared" \
-    $corner $compared [lindex $worst 0] [join [lindex $worst 1] { }] [lindex $worst_timer 0] [join [lindex $worst_timer 1] { }] $not_compared]
-  lappend summary $line
 }
 
 set lines [concat $lines $summary]
@@ -490,4 +666,4 @@ if {[llength $faults]} {
   puts "VIEWS FAIL: [llength $faults] faults"
   exit 1
 }
-puts "VIEWS PASS: every port arc within $limit ns of flat timing at [join $corners {, }]"
+puts "VIEWS PASS: every port arc and output transition within $limit ns of flat timing, with and without the clock driver, and every pin capacitance within [format %.1f [expr {$capacitance_limit * 1e3}]] fF of the layout, in the modes [join $modes {, }] at [join $corners {, }]"

@@ -1,8 +1,8 @@
-# The slow view with the setup arc of tin_valid 60 ps later
-# fails on: slow_1p08V_125C: tin_valid core_clk setup_rising - rise_constraint differs from flat timing
+# The functional slow view with the setup arc of tin_valid 60 ps later
+# fails on: func slow_1p08V_125C: tin_valid core_clk setup_rising - rise_constraint differs from flat timing
 
-proc edit_view {corner text} {
-  if {$corner ne "slow_1p08V_125C"} { return $text }
+proc edit_view {mode corner text} {
+  if {$mode ne "func" || $corner ne "slow_1p08V_125C"} { return $text }
   set pin [string first {pin("tin_valid")} $text]
   set timing [string first {timing_type : setup_rising;} $text $pin]
   set table [string first {rise_constraint(} $text $timing]

@@ -1,8 +1,8 @@
-# The slow view without the hold arc of tin_sos
-# fails on: slow_1p08V_125C: missing arc tin_sos core_clk hold_rising - rise_constraint
+# The functional slow view without the hold arc of tin_sos
+# fails on: func slow_1p08V_125C: missing arc tin_sos core_clk hold_rising - rise_constraint
 
-proc edit_view {corner text} {
-  if {$corner ne "slow_1p08V_125C"} { return $text }
+proc edit_view {mode corner text} {
+  if {$mode ne "func" || $corner ne "slow_1p08V_125C"} { return $text }
   set pin [string first {pin("tin_sos")} $text]
   set start [string last {timing()} $text [string first {timing_type : hold_rising;} $text $pin]]
   if {$pin < 0 || $start < $pin} { error "no hold arc of tin_sos in the slow view" }

@@ -1,6 +1,6 @@
-# No typical view
-# fails on: typ_1p20V_25C: no timing view
+# No functional typical view
+# fails on: func typ_1p20V_25C: no timing view
 
-proc edit_view {corner text} {
-  expr {$corner eq "typ_1p20V_25C" ? "" : $text}
+proc edit_view {mode corner text} {
+  expr {$mode eq "func" && $corner eq "typ_1p20V_25C" ? "" : $text}
 }
