@@ -226,12 +226,12 @@ ci: place check-floorplan test-check-floorplan test-placed-checks
 # SIGNOFF_ARGS passes --record after a change that moves the figures, or --release.
 SIGNOFF_ARGS ?=
 signoff:
-	rm -rf $(WORK) $(VIEWS)
+	rm -rf $(WORK) $(VIEWS) $(VIEW_WORK)
 	$(MAKE) --no-print-directory final
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/$(TOP) > $(WORK)/signoff.log 2>&1; echo "signoff exit $$?" >> $(WORK)/signoff.log
 	tail -3 $(WORK)/signoff.log
 	$(MAKE) --no-print-directory -k check-floorplan check-final check-clock-insertion test-clock-insertion \
-	  clock-report check-port-cells test-port-cells views check-views
+	  clock-report check-port-cells test-port-cells views check-views test-check-views
 	@grep -q '^SIGNOFF PASS' $(WORK)/signoff.log || { echo "FAIL: sign-off, see $(WORK)/signoff.log"; exit 1; }
 
 clean:

@@ -39,6 +39,7 @@ foreach bterm [$block getBTerms] {
     $bterm connect $net
   }
   if {[llength [$net getBTerms]] != 1} { error "port cells: net [$net getName] holds [llength [$net getBTerms]] ports" }
+  if {$name in $clock_ports} { $bterm setSigType CLOCK }
   if {$direction eq "INPUT"} {
     set master [expr {$name in $clock_ports ? $clock_master : $input_master}]
     set kind [expr {$name in $clock_ports ? "clock_root" : "port_input"}]
