@@ -15,3 +15,4 @@ final_03,GDS,36654,44458,58.9,0.335,0.000,0.080,1,0 router,2595840,0.1 ns more h
 final_04,GDS,36654,44596,59.0,0.267,0.000,0.084,2,0 router,2595840,layout slew limit of 1.5 ns; worst data slew 0.26 ns; 914 hold cells; insertion at most 1.794 ns
 signoff_01,sign-off,36654,44596,59.0,0.267,0.000,0.084,2,0,2595840,whole sign-off run on final_04 rebuilt from clean: SIGNOFF PASS in both modes at every corner
 signoff_02,sign-off,36654,44596,59.0,0.267,0.000,0.084,2,0,2595840,make signoff from a clean build folder at the frozen outline: SIGNOFF PASS with the record check; views within 43 ps of flat timing
+ports_01,GDS,36654,,59.1,0.597,0.000,0.071,,0,2595840,a fixed cell beside every signal pin: pin wires at most 18.4 um and 10.2 fF; views within 12.5 ps; 836 hold cells
