@@ -74,7 +74,7 @@
       "+test=enables+crossing",
       "+test=overlap",
       "+test=backpressure",
-      "+test=rounding+grid",
+      "+test=rounding+grid+grid_misses",
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_both",

@@ -49,7 +49,7 @@ Kernel address         9 bits                         {offset[3:0], tap[4:0]}
 Fit c                  35-bit signed I and Q          c = sum of conj(k) * y over eight tones
 Fit e                  35-bit unsigned                e = sum of kI^2 + kQ^2 over the same
 Amplitude a            16-bit signed I and Q          Tone units
-Fit metric             18-bit signed                  METRIC(c, e), below
+Fit metric             24-bit signed                  METRIC(c, e), below
 Lane product           33-bit signed I and Q          a * k, scale 2^15
 Subtract value V       37-bit signed I and Q          V = y * 2^15 - sum of a * k
 State word             64 bits                        Below
@@ -61,10 +61,19 @@ only pilot-free tones are detected and fitted. The class field passes through un
 The state word is {valid[63], peak[62:52], offset[51:48], amp_i[47:32], amp_q[31:16], age[15:8],
 zero[7:0]}.
 
-Two helper functions are used below. LOG256(x) of an unsigned x > 0 is 256 * m + f, where m is the
-index of the leading one of x and f = floor(x * 256 / 2^m) mod 256, the eight bits below the
-leading one. LOG256(0) is 0. LOGP(P) is 8 * m + floor(P * 8 / 2^m) mod 8 with m the leading-one
-index, and LOGP(0) is 0. Both are monotonic in x.
+Two helper functions are used below. LOGP(P) is 8 * m + floor(P * 8 / 2^m) mod 8, where m is the
+index of the leading one of P, and LOGP(0) is 0. LOG(x) is a base-2 logarithm of an unsigned x
+with 16 fraction bits, interpolated in a table of 64 segments. For x >= 1 with its leading one at
+bit n, let g be the 15 bits just below the leading one (zero-filled on the right when n < 15),
+i = g[14:9] and r = g[8:0]. Then
+
+    LOG(x) = 65536 * n + T[i] + floor(D[i] * r / 512),
+
+where T[i] = round(65536 * log2(1 + i/64)) for i = 0 to 64, so that T[64] = 65536, and
+D[i] = T[i+1] - T[i]. LOG(0) is 0. T[i] + floor(D[i] * r / 512) is at most 65,534, so the 16
+fraction bits never carry into n. For example, x = 3 has n = 1, g = 0x4000, i = 32 and r = 0, so
+LOG(3) = 65,536 + T[32] = 65,536 + 38,336 = 103,872, where 65536 * log2(3) is 103,871.99. Both
+functions are monotonic in x.
 
 Ingress and framing
 -------------------
@@ -173,45 +182,61 @@ Otherwise, for each offset o from 0 to 15:
   - L is the smallest number with abs(c_i) < 2^L and abs(c_q) < 2^L. sc = max(0, L - 15). c_i' = c_i >>> sc
     and c_q' = c_q >>> sc (arithmetic shifts, so both fit in 16 bits). Pc = c_i'^2 + c_q'^2.
   - se = max(0, bitlength(e) - 16) and e' = e >> se.
-  - If Pc = 0 or e = 0, METRIC is the minimum, -131,072. Otherwise
-    METRIC = LOG256(Pc) - LOG256(e') + 256 * (2 * sc - se).
+  - If Pc = 0 or e = 0, METRIC is the minimum, -8,388,608 (-2^23). Otherwise
+    METRIC = LOG(Pc) - LOG(e') + 65536 * (2 * sc - se).
 
 The winning offset has the largest METRIC, ties going to the lower offset. Its c and e give the
 amplitude a_i = SAT16(TRUNC(c_i * 2^15 / e)) and a_q = SAT16(TRUNC(c_q * 2^15 / e)), where TRUNC
 rounds toward zero and SAT16 clamps to -32,768 and 32,767. If e = 0 the amplitude is 0. The entry
 takes the winning offset and this amplitude. Peak, valid and age are not changed by the fit.
 
-METRIC approximates 256 * log2(P / e) with P = c_i^2 + c_q^2. The squared residual of the fit
-y = a * k over the eight tones is their energy less P / e, so the offset with the largest P / e has
-the least residual, and METRIC finds it up to its own error. LOG256 is a straight line between powers
-of two, so it lies up to 0.086 octave (22 counts) below 256 * log2. That error is in log2(P / e),
-not in the residual. Pc and e' each carry it, so METRIC can be off by up to 22 counts either way,
-and two offsets whose values of P / e lie within twice that (0.17 octave, 44 counts) can be ranked
-the wrong way. Only e's reduction to 16 bits never changes METRIC, because LOG256(e') + 256 * se
-equals LOG256(e).
+METRIC approximates 65536 * log2(P / e) with P = c_i^2 + c_q^2, so one count is 2^-16 octave. The
+squared residual of the fit y = a * k over the eight tones is their energy less P / e, so the offset
+with the largest P / e has the least residual, and METRIC finds it up to its own error. With c and
+e of 35 bits any other METRIC lies between -2,293,758 and +4,653,056, so 24 bits hold it and the
+minimum lies below it. The error has three sources:
 
-For a carrier exactly on a grid point of the intended kernel (below), the true offset does have the
-largest P / e, but its neighbours on the grid come much closer than that error. The table gives, over
-the 16 offsets, how far P / e at each neighbour lies below P / e at the true offset. It covers three
+- LOG itself. When x has no bits below g, LOG(x) lies between 3.98 counts below and 0.49 counts
+  above 65536 * log2(x), over all 2^15 values of g. The chords lie up to 2.9 counts below log2, the
+  rounding of T moves them by up to half a count and the floor takes off up to one count more.
+  When x has bits below g, as Pc and e can, cutting them takes off up to
+  65536 * log2(1 + 2^-15) = 2.9 counts more. So LOG(x) always lies between -6.76 and +0.49 counts
+  of 65536 * log2(x), and LOG(Pc) - LOG(e) lies within 7.25 counts of 65536 * log2(Pc / e).
+- The reduction of c. With sc > 0 the larger of abs(c_i') and abs(c_q') is at least 2^14, and each
+  part of c / 2^sc lies less than 1 above c'. P / 2^(2 * sc) then differs from Pc by a factor
+  between 1 - 2.415 * 2^-14 and 1 + 2.415 * 2^-14, the worst case being the smaller part at 0.41
+  times the larger, which is at most 13.94 counts. With sc = 0, Pc equals P.
+- The reduction of e, which changes nothing. LOG uses exactly the 15 bits below the leading one,
+  and e' keeps the top 16 bits of e, so LOG(e') + 65536 * se equals LOG(e) computed on all 35 bits.
+  The RTL computes LOG(e) in that form.
+
+So abs(METRIC - 65536 * log2(P / e)) is below 7.25 + 13.94 = 21.2 counts (0.00032 octave),
+and two offsets whose values of P / e lie more than 42.4 counts (0.00065 octave) apart are always
+ranked the right way. The model self-test (``make model-test``) checks both bounds. Over every g,
+once exact and once with 16 bits below it all set, LOG lies -6.755 to +0.485 counts from
+65536 * log2(x), and over 20,000 pseudo-random c and e of every length up to 35 bits, METRIC lies
+-15.8 to +13.0 counts from 65536 * log2(P / e).
+
+For a carrier exactly on a grid point of the intended kernel (below), the true offset has the
+largest P / e, and its neighbours on the grid come closest to it. The table gives, over the 16
+offsets, how far P / e at each neighbour lies below P / e at the true offset. It covers three
 neighbourhoods of the peak p: a notch (p - 4 to p + 3 pilot-free, data beyond), data beside the peak
 (data on p - 1 and p + 1, pilot-free p and the tones two to five away) and data near the peak (data
 on the three tones either side, pilot-free p and the tones four to eight away). The figures come
-from the model self-test (``make model-test``), for a carrier whose tones are not rounded.
+from the model self-test, for a carrier whose tones are not rounded.
 
-======================  =================================  ================  ==========
-Neighbourhood           Tones gathered                     Octave            Counts
-======================  =================================  ================  ==========
-Notch                   p - 4 to p + 3                     0.0157 to 0.0195  4.0 to 5.0
-Data beside the peak    p, p - 5 to p - 2, p + 2 to p + 4  0.0051 to 0.0052  1.3
-Data near the peak      p, p - 7 to p - 4, p + 4 to p + 6  0.0018 to 0.0019  0.5
-======================  =================================  ================  ==========
+======================  =================================  ================
+Neighbourhood           Tones gathered                     Octave
+======================  =================================  ================
+Notch                   p - 4 to p + 3                     0.0157 to 0.0195
+Data beside the peak    p, p - 5 to p - 2, p + 2 to p + 4  0.0051 to 0.0052
+Data near the peak      p, p - 7 to p - 4, p + 4 to p + 6  0.0018 to 0.0019
+======================  =================================  ================
 
-So the error of METRIC can swap neighbouring offsets in every neighbourhood, and in the last two even
-the eight fraction bits of LOG256 (one count is 0.0039 octave) are too coarse to separate them
-reliably. The same self-test fits every offset at 48 amplitudes from 2,000 to 15,000. METRIC misses
-the true offset for 11 of the 768 carriers in the notch (offset 6 taken as 5 on a tie), for 585 of
-768 with data beside the peak and for 654 of 768 with data near the peak, and it lies -22.0 to +22.4
-counts from 256 * log2(P / e).
+The closest separation, 0.0018 octave, is nearly three times the 0.00065 octave that METRIC needs,
+so for such a carrier METRIC ranks the true offset first in all three neighbourhoods. The same
+self-test fits every offset at 48 amplitudes from 2,000 to 15,000 with rounded tones, and METRIC
+finds the true offset for all 768 carriers of each neighbourhood.
 
 The meaning of an offset is set by the kernel that software loads. The intended kernel puts offset o
 at a carrier (o - 8)/16 tone from the peak, so k(o, idx) is the leakage of a unit carrier at
@@ -500,6 +525,11 @@ The final layout holds 801,108 um2 of cells (44,596 placed, filler aside) and 73
 The outline was fixed from then on at the die that 56% utilization of the synthesized netlist gives
 at 1.6:1, 2,056.32 x 1,285.20 um, with a core of 2,043.84 x 1,270.08 um (2.60 mm2). Clock trees,
 hold cells, tie cells and repair buffers bring the final utilization to 59.0%.
+
+The fit's METRIC was changed after the freeze, from a logarithm with eight fraction bits that was
+linear between powers of two to the interpolated LOG, because the grid cases of the bench and of
+the model self-test showed the earlier METRIC fitting the wrong offset for 48 of 95 lone carriers on
+or halfway between the grid points of the intended kernel.
 
 Floorplan
 ---------

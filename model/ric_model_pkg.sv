@@ -20,7 +20,7 @@ package ric_model_pkg;
   localparam int GATHER = 8;
   localparam int OFFSETS = 16;
   localparam int TAPS = 32;
-  localparam int METRIC_MIN = -131072;
+  localparam int METRIC_MIN = -8388608;
 
   typedef struct {
     bit valid;
@@ -49,15 +49,28 @@ package ric_model_pkg;
     return n;
   endfunction
 
-  function automatic int log256(longint unsigned x);
-    int m;
-    longint unsigned f;
+  // round(65536 * log2(1 + index / 64)), the table point T[index]
+  function automatic int log_point(int index);
+    return int'($floor(65536.0 * $ln(1.0 + real'(index) / 64.0) / $ln(2.0) + 0.5));
+  endfunction
+
+  // LOG(x): the leading-one index n above 16 fraction bits, interpolated in segment i of the
+  // table from the 15 bits of x below its leading one
+  function automatic int interpolated_log(longint unsigned x);
+    int n;
+    longint unsigned below;
+    int segment;
+    int rest;
+    int base;
     if (x == 0)
       return 0;
-    m = bit_length(x) - 1;
-    // x < 2^35 in every use, so x * 256 stays inside 64 bits
-    f = ((x << 8) >> m) & 64'd255;
-    return 256 * m + int'(f);
+    n = bit_length(x) - 1;
+    below = (n >= 15) ? (x >> (n - 15)) : (x << (15 - n));
+    below = below & 64'h7fff;
+    segment = int'(below >> 9);
+    rest = int'(below & 64'h1ff);
+    base = log_point(segment);
+    return 65536 * n + base + (log_point(segment + 1) - base) * rest / 512;
   endfunction
 
   function automatic int logp(longint unsigned p);
@@ -101,7 +114,7 @@ package ric_model_pkg;
 
     if (pc == 0 || e == 0)
       return METRIC_MIN;
-    return log256(pc) - log256(e_reduced) + 256 * (2 * sc - se);
+    return interpolated_log(pc) - interpolated_log(e_reduced) + 65536 * (2 * sc - se);
   endfunction
 
   function automatic longint saturate(longint x, int bits);

@@ -70,6 +70,45 @@ module ric_fit #(
     return index;
   endfunction
 
+  // log2(1 + i/64) with 16 fraction bits, rounded, for i = 0 to 64
+  // The table is computed here at elaboration. We square x, held with 31 fraction bits, once for
+  // each of 28 result bits, which is good to about one unit in the last of them, and no entry lies
+  // that close to a rounding tie.
+  function automatic logic [16:0] log_point(input int index);
+    logic [63:0] x;
+    logic [27:0] fraction;
+    if (index >= 64) begin
+      return 17'h10000;
+    end
+    x = 64'(64 + index) << 25;
+    fraction = '0;
+    for (int k = 27; k >= 0; k--) begin
+      x = (x * x) >> 31;
+      if (x[32]) begin
+        fraction[k] = 1'b1;
+        x = x >> 1;
+      end
+    end
+    return 17'(({1'b0, fraction} + 29'd2048) >> 12);
+  endfunction
+
+  // segment i of the logarithm: {T[i], D[i]}, the point at i/64 and the step to the next
+  typedef logic [63:0][26:0] log_table_t;
+
+  function automatic log_table_t log_table();
+    log_table_t segments;
+    logic [16:0] low;
+    logic [16:0] high;
+    for (int i = 0; i < 64; i++) begin
+      low = log_point(i);
+      high = log_point(i + 1);
+      segments[i] = {low[15:0], 11'(high - low)};
+    end
+    return segments;
+  endfunction
+
+  localparam log_table_t LOG_TABLE = log_table();
+
   function automatic logic [34:0] magnitude(input logic [34:0] value);
     return value[34] ? 35'(-value) : value;
   endfunction
@@ -170,7 +209,10 @@ module ric_fit #(
   logic signed [15:0]   m2_c_i;
   logic signed [15:0]   m2_c_q;
   logic [4:0]           m2_shift;
-  logic [13:0]          m2_log_e;
+  logic [5:0]           m2_e_lead;
+  logic [15:0]          m2_e_base;
+  logic [10:0]          m2_e_slope;
+  logic [8:0]           m2_e_rest;
   logic                 m2_e_zero;
   logic                 m3_valid;
   logic [WORDS-1:0]     m3_select;
@@ -180,23 +222,26 @@ module ric_fit #(
   logic [14:0]          m3_q_high;
   logic signed [16:0]   m3_q_cross;
   logic [15:0]          m3_q_low;
-  logic signed [15:0]   m3_bias;
+  logic [4:0]           m3_shift;
+  logic [21:0]          m3_log_e;
   logic                 m3_e_zero;
   logic                 m4_valid;
   logic [WORDS-1:0]     m4_select;
   logic [31:0]          m4_power;
-  logic signed [15:0]   m4_bias;
+  logic signed [23:0]   m4_bias;
   logic                 m4_e_zero;
   logic                 m5_valid;
   logic [WORDS-1:0]     m5_select;
-  logic [31:0]          m5_power;
   logic [4:0]           m5_power_lead;
+  logic [15:0]          m5_power_base;
+  logic [10:0]          m5_power_slope;
+  logic [8:0]           m5_power_rest;
   logic                 m5_power_zero;
-  logic signed [15:0]   m5_bias;
+  logic signed [23:0]   m5_bias;
   logic                 m5_e_zero;
   logic                 m6_valid;
   logic [WORDS-1:0]     m6_select;
-  logic signed [17:0]   m6_metric;
+  logic signed [23:0]   m6_metric;
 
   // ranking
   logic [3:0]           compare_count;
@@ -206,7 +251,7 @@ module ric_fit #(
   logic                 job_final;
   logic                 collect_armed;
   logic [3:0]           collect_slot;
-  logic signed [17:0]   best_metric;
+  logic signed [23:0]   best_metric;
   logic [3:0]           best_offset;
   logic [34:0]          best_c_i;
   logic [34:0]          best_c_q;
@@ -582,9 +627,11 @@ module ric_fit #(
   end
 
   // ---------------------------------------------------------------------------------------------
-  // metric: LOG256(Pc) - LOG256(e') + 256 * (2 * sc - se)
-  // We take LOG256(e) over all 35 bits in place of LOG256(e') + 256 * se. Both keep the eight bits
-  // below the leading one of e, so they are equal bit for bit.
+  // metric: LOG(Pc) - LOG(e') + 65536 * (2 * sc - se)
+  // We take LOG(e) over all 35 bits in place of LOG(e') + 65536 * se. Both use the same 15 bits
+  // below the leading one of e, so they are equal bit for bit. Each LOG is its leading-one index
+  // above 16 fraction bits, which come from a 64-segment table and a linear step within the
+  // segment. The e side spreads its LOG over stages 2 to 4, and the Pc side over stages 5 and 6.
 
   logic [34:0]  m1_c_i;
   logic [34:0]  m1_c_q;
@@ -595,12 +642,17 @@ module ric_fit #(
   logic [34:0]  m2_e;
   logic [19:0]  m2_scale_top;
   logic [4:0]   m2_scale;
-  logic [7:0]   m2_e_below;
+  logic [14:0]  m2_e_below;
+  logic [26:0]  m2_e_segment;
+  logic [19:0]  m3_e_step;
   logic [33:0]  m4_square_i;
   logic [33:0]  m4_square_q;
   logic [31:0]  m4_sum;
-  logic [7:0]   m6_power_below;
-  logic [12:0]  m6_log_power;
+  logic [4:0]   m5_power_lead_next;
+  logic [14:0]  m5_power_below;
+  logic [26:0]  m5_power_segment;
+  logic [19:0]  m6_power_step;
+  logic [23:0]  m6_log_power;
 
   logic         m1_clk;
   logic         m2_clk;
@@ -654,12 +706,13 @@ module ric_fit #(
     m1_e_zero <= (m1_e == 35'd0);
   end
 
-  // stage 2: sc, c' = c >>> sc, LOG256(e)
+  // stage 2: sc, c' = c >>> sc, table segment of e
   assign m2_c_i_full = pick_value(m1_select, capture_c_i);
   assign m2_c_q_full = pick_value(m1_select, capture_c_q);
   assign m2_e = pick_value(m1_select, capture_e);
   assign m2_scale_top = m1_scale & ~(m1_scale >> 1);
-  assign m2_e_below = 8'({m2_e, 8'd0} >> m1_e_lead);
+  assign m2_e_below = 15'({m2_e, 15'd0} >> m1_e_lead);
+  assign m2_e_segment = LOG_TABLE[m2_e_below[14:9]];
 
   always_comb begin
     m2_scale = 5'd0;
@@ -680,11 +733,16 @@ module ric_fit #(
     m2_c_i <= 16'($signed(m2_c_i_full) >>> m2_scale);
     m2_c_q <= 16'($signed(m2_c_q_full) >>> m2_scale);
     m2_shift <= m2_scale;
-    m2_log_e <= {m1_e_lead, m2_e_below};
+    m2_e_lead <= m1_e_lead;
+    m2_e_base <= m2_e_segment[26:11];
+    m2_e_slope <= m2_e_segment[10:0];
+    m2_e_rest <= m2_e_below[8:0];
     m2_e_zero <= m1_e_zero;
   end
 
-  // stage 3: partial products of the squares, signed high byte and unsigned low byte
+  // stage 3: partial products of the squares, signed high byte and unsigned low byte, and LOG(e)
+  assign m3_e_step = m2_e_slope * m2_e_rest;
+
   ric_clock_gate u_gate_m3 (
     .clk     (clk),
     .enable  (m2_valid),
@@ -700,11 +758,12 @@ module ric_fit #(
     m3_q_high <= 15'($signed(m2_c_q[15:8]) * $signed(m2_c_q[15:8]));
     m3_q_cross <= $signed(m2_c_q[15:8]) * $signed({1'b0, m2_c_q[7:0]});
     m3_q_low <= m2_c_q[7:0] * m2_c_q[7:0];
-    m3_bias <= $signed({1'b0, m2_shift, 9'd0}) - $signed({2'b00, m2_log_e});
+    m3_shift <= m2_shift;
+    m3_log_e <= {m2_e_lead, m2_e_base} + 22'(m3_e_step[19:9]);
     m3_e_zero <= m2_e_zero;
   end
 
-  // stage 4: Pc = c_i'^2 + c_q'^2
+  // stage 4: Pc = c_i'^2 + c_q'^2, and 65536 * 2 * sc - LOG(e)
   assign m4_square_i = {3'd0, m3_i_high, 16'd0}
                      + {{8{m3_i_cross[16]}}, m3_i_cross, 9'd0}
                      + {18'd0, m3_i_low};
@@ -723,11 +782,15 @@ module ric_fit #(
   always_ff @(posedge m4_clk) begin
     m4_select <= m3_select;
     m4_power <= m4_sum;
-    m4_bias <= m3_bias;
+    m4_bias <= $signed({2'd0, m3_shift, 17'd0}) - $signed({2'd0, m3_log_e});
     m4_e_zero <= m3_e_zero;
   end
 
-  // stage 5: leading one of Pc
+  // stage 5: leading one and table segment of Pc
+  assign m5_power_lead_next = 5'(leading_one({3'd0, m4_power}));
+  assign m5_power_below = 15'({m4_power, 15'd0} >> m5_power_lead_next);
+  assign m5_power_segment = LOG_TABLE[m5_power_below[14:9]];
+
   ric_clock_gate u_gate_m5 (
     .clk     (clk),
     .enable  (m4_valid),
@@ -737,16 +800,18 @@ module ric_fit #(
 
   always_ff @(posedge m5_clk) begin
     m5_select <= m4_select;
-    m5_power <= m4_power;
-    m5_power_lead <= 5'(leading_one({3'd0, m4_power}));
+    m5_power_lead <= m5_power_lead_next;
+    m5_power_base <= m5_power_segment[26:11];
+    m5_power_slope <= m5_power_segment[10:0];
+    m5_power_rest <= m5_power_below[8:0];
     m5_power_zero <= (m4_power == 32'd0);
     m5_bias <= m4_bias;
     m5_e_zero <= m4_e_zero;
   end
 
-  // stage 6: LOG256(Pc) and the metric
-  assign m6_power_below = 8'({m5_power, 8'd0} >> m5_power_lead);
-  assign m6_log_power = {m5_power_lead, m6_power_below};
+  // stage 6: LOG(Pc) and the metric
+  assign m6_power_step = m5_power_slope * m5_power_rest;
+  assign m6_log_power = {3'd0, m5_power_lead, m5_power_base} + 24'(m6_power_step[19:9]);
 
   ric_clock_gate u_gate_m6 (
     .clk     (clk),
@@ -755,12 +820,13 @@ module ric_fit #(
     .gclk    (m6_clk)
   );
 
+  // Pc = 0 or e = 0 gives -2^23, below every metric that the other values can reach
   always_ff @(posedge m6_clk) begin
     m6_select <= m5_select;
     if (m5_power_zero || m5_e_zero) begin
-      m6_metric <= 18'sh20000;
+      m6_metric <= 24'sh800000;
     end else begin
-      m6_metric <= $signed({5'd0, m6_log_power}) + 18'(m5_bias);
+      m6_metric <= $signed(m6_log_power) + m5_bias;
     end
   end
 

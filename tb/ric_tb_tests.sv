@@ -1472,8 +1472,8 @@ class ric_tb_tests extends ric_tb_env;
   grid_case_t grid_cases[$];
   int notch_scan_steps[2] = '{17, 26};
 
-  // Cases that the specification's METRIC ranks wrongly, as the model self-test lists them. The
-  // run grid_misses runs them, and fails.
+  // Cases that the former metric, a straight line between powers of two, ranked wrongly, as the
+  // model self-test lists them. The run grid_misses runs them.
   string grid_missed[] = '{
     "notch offset 6 at amplitude 4177", "notch offset 6 at amplitude 6169",
     "beside offset 1", "beside offset 2", "beside offset 4", "beside offset 5", "beside offset 6",

@@ -7,5 +7,5 @@ test:
 
 model-test:
 	mkdir -p build/checks/model
-	SIM_FILES=tests/model/files.f; SIM_TOP=ric_model_test; SIM_ARGS=; $(SIM_RTL) > build/checks/model/run.log 2>&1 || { tail -20 build/checks/model/run.log; exit 1; }
+	SIM_FILES=tests/model/files.f; SIM_TOP=ric_model_test; SIM_ARGS=+grid_misses; $(SIM_RTL) > build/checks/model/run.log 2>&1 || { tail -20 build/checks/model/run.log; exit 1; }
 	tail -3 build/checks/model/run.log

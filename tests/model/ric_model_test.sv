@@ -234,18 +234,97 @@ module ric_model_test;
     return value >= target - tolerance && value <= target + tolerance;
   endfunction
 
+  real log2_scale = 65536.0 / $ln(2.0);
+
+  // LOG against 65536 log2(x) for every 15 bits below the leading one, once exact and once with
+  // all 16 bits below them set, where the cut is largest
+  task automatic log_bound();
+    real low;
+    real high;
+    low = 0.0;
+    high = 0.0;
+    for (longint unsigned fraction = 0; fraction < 32768; fraction++) begin
+      longint unsigned x;
+      real error;
+      x = 32768 + fraction;
+      error = real'(interpolated_log(x)) - log2_scale * $ln(real'(x));
+      low = (error < low) ? error : low;
+      high = (error > high) ? error : high;
+      x = (x << 16) | 64'hffff;
+      error = real'(interpolated_log(x)) - log2_scale * $ln(real'(x));
+      low = (error < low) ? error : low;
+      high = (error > high) ? error : high;
+    end
+    $display("  LOG lies %0.3f to %0.3f counts from 65536 log2(x)", low, high);
+    check_true($sformatf("LOG error %0.3f to %0.3f within -6.76 to 0.49", low, high),
+               low >= -6.76 && high <= 0.49);
+  endtask
+
+  // METRIC against 65536 log2(P / e) for c and e of every length up to 35 bits
+  task automatic metric_bound();
+    longint unsigned state;
+    real low;
+    real high;
+    state = 64'h2545_f491_4f6c_dd1d;
+    low = 0.0;
+    high = 0.0;
+    for (int n = 0; n < 20000; n++) begin
+      longint c[2];
+      longint unsigned e;
+      real error;
+      for (int part = 0; part < 3; part++) begin
+        longint unsigned bits;
+        state = state ^ (state << 13);
+        state = state ^ (state >> 7);
+        state = state ^ (state << 17);
+        if (part < 2) begin
+          bits = state >> (30 + (state % 34));
+          c[part] = state[63] ? -longint'(bits) : longint'(bits);
+        end else begin
+          bits = state >> (29 + (state % 35));
+          e = (bits == 0) ? 1 : bits;
+        end
+      end
+      if (c[0] == 0 && c[1] == 0)
+        continue;
+      error = real'(fit_metric(c[0], c[1], e))
+              - log2_scale * $ln((real'(c[0]) * real'(c[0]) + real'(c[1]) * real'(c[1])) / real'(e));
+      low = (error < low) ? error : low;
+      high = (error > high) ? error : high;
+    end
+    $display("  METRIC lies %0.3f to %0.3f counts from 65536 log2(P/e)", low, high);
+    check_true($sformatf("METRIC error %0.3f to %0.3f within 21.2 either way", low, high),
+               low > -21.2 && high < 21.2);
+  endtask
+
   // helper functions
   task automatic test_helpers();
     $display("helpers");
-    check("LOG256(0)", log256(0), 0);
-    check("LOG256(1)", log256(1), 0);
-    check("LOG256(2)", log256(2), 256);
-    check("LOG256(3)", log256(3), 384);
-    check("LOG256(255)", log256(255), 2046);
-    check("LOG256(256)", log256(256), 2048);
-    check("LOG256(1000)", log256(1000), 2548);
-    check("LOG256(0x12345678)", log256(64'h12345678), 7203);
-    check("LOG256(2^34+2^33)", log256(64'h6_0000_0000), 8832);
+    check("LOG table 0", log_point(0), 0);
+    check("LOG table 1", log_point(1), 1466);
+    check("LOG table 32", log_point(32), 38336);
+    // the entry nearest a rounding tie, 44990.4985
+    check("LOG table 39", log_point(39), 44990);
+    check("LOG table 63", log_point(63), 64794);
+    check("LOG table 64", log_point(64), 65536);
+    check("LOG(0)", interpolated_log(0), 0);
+    check("LOG(1)", interpolated_log(1), 0);
+    check("LOG(2)", interpolated_log(2), 65536);
+    // n = 1, g = 0x4000, i = 32, r = 0
+    check("LOG(3)", interpolated_log(3), 103872);
+    check("LOG(255)", interpolated_log(255), 523917);
+    check("LOG(256)", interpolated_log(256), 524288);
+    // n = 9, g = 31232, i = 61, r = 0, T[61] = 63294
+    check("LOG(1000)", interpolated_log(1000), 653118);
+    check("LOG(65535)", interpolated_log(65535), 1048574);
+    // n = 16, g = 0x0100 with the low bit dropped, i = 0, r = 256, floor(1466 * 256 / 512) = 733
+    check("LOG(0x10201)", interpolated_log(64'h1_0201), 1049309);
+    check("LOG(0x12345678)", interpolated_log(64'h1234_5678), 1847208);
+    // the 16 bits below g are dropped
+    check("LOG(0x8000ffff)", interpolated_log(64'h8000_ffff), 2031616);
+    check("LOG(2^34+2^33)", interpolated_log(64'h6_0000_0000), 2266560);
+    // n = 34, i = 63, r = 511, 64794 + floor(742 * 511 / 512) = 65534
+    check("LOG(2^35-1)", interpolated_log(64'h7_ffff_ffff), 2293758);
     check("LOGP(0)", logp(0), 0);
     check("LOGP(1)", logp(1), 0);
     check("LOGP(2)", logp(2), 8);
@@ -256,14 +335,18 @@ module ric_model_test;
     check("LOGP(4000000)", logp(4000000), 175);
     check("LOGP(2^29)", logp(64'h2000_0000), 232);
 
-    check("METRIC c=0", fit_metric(0, 0, 100), -131072);
-    check("METRIC e=0", fit_metric(5, 0, 0), -131072);
-    check("METRIC small", fit_metric(1000, 0, 1000), 2548);
-    check("METRIC large", fit_metric(-64'sd3221225472, 64'sd1048576, 64'h2_0000_0005), 7712);
-    check("METRIC shift of negative c", fit_metric(-64'sd1048577, 0, 1), 10240);
+    check("METRIC c=0", fit_metric(0, 0, 100), -8388608);
+    check("METRIC e=0", fit_metric(5, 0, 0), -8388608);
+    // LOG(10^6) - LOG(1000), against 653117.6 exact
+    check("METRIC small", fit_metric(1000, 0, 1000), 653117);
+    check("METRIC large", fit_metric(-64'sd3221225472, 64'sd1048576, 64'h2_0000_0005), 1977216);
+    check("METRIC shift of negative c", fit_metric(-64'sd1048577, 0, 1), 2621451);
 
     // L = 16 and sc = 1, c_i' = floor(-32831 / 2) = -16416, Pc = 269485056 = 257.0009 * 2^20
-    check("METRIC floor of negative c", fit_metric(-64'sd32831, 0, 1), 7681);
+    check("METRIC floor of negative c", fit_metric(-64'sd32831, 0, 1), 1966446);
+
+    log_bound();
+    metric_bound();
 
     check("amplitude 5/3", int'(fit_amplitude(5, 98304)), 1);
     check("amplitude -5/3", int'(fit_amplitude(-5, 98304)), -1);
@@ -992,7 +1075,8 @@ module ric_model_test;
     end
   endtask
 
-  // Cases that the METRIC ranks wrongly. They are run with +grid_misses and fail there.
+  // Cases that the former metric, a straight line between powers of two, ranked wrongly. They are
+  // run with +grid_misses.
   string grid_missed[] = '{
     "notch offset 6 at amplitude 4177", "notch offset 6 at amplitude 6169",
     "beside offset 1", "beside offset 2", "beside offset 4", "beside offset 5", "beside offset 6",
@@ -1084,11 +1168,11 @@ module ric_model_test;
     return $ln(ratio) / $ln(2.0);
   endfunction
 
-  // 256 log2(P / e) in full precision
+  // 65536 log2(P / e) in full precision
   function automatic real exact_counts(longint c_i, longint c_q, longint unsigned e);
     real power;
     power = real'(c_i) * real'(c_i) + real'(c_q) * real'(c_q);
-    return 256.0 * octaves(power / real'(e));
+    return 65536.0 * octaves(power / real'(e));
   endfunction
 
   task automatic show_grid_metrics(string what, int peak);
@@ -1222,8 +1306,8 @@ module ric_model_test;
         end
       end
       $display("  %s: neighbours %0.4f to %0.4f octave (%0.2f to %0.2f counts), nearest of all %0.4f octave",
-               neighbourhood_name(n), nearest_low, nearest_high, 256.0 * nearest_low,
-               256.0 * nearest_high, other_low);
+               neighbourhood_name(n), nearest_low, nearest_high, 65536.0 * nearest_low,
+               65536.0 * nearest_high, other_low);
     end
   endtask
 
@@ -1270,7 +1354,7 @@ module ric_model_test;
               high_error = error;
           end
         end
-      $display("  %s: METRIC misses the offset in %0d of %0d carriers on the grid, and lies %0.1f to %0.1f counts from 256 log2(P/e)",
+      $display("  %s: METRIC misses the offset in %0d of %0d carriers on the grid, and lies %0.1f to %0.1f counts from 65536 log2(P/e)",
                neighbourhood_name(n), missed, total, low_error, high_error);
     end
   endtask
