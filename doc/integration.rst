@@ -1,53 +1,455 @@
 Fenite-RIC integration notes
 ============================
 
-These notes are for the chip team that places four ``fenite_ric`` macros in a column between the
-FFT and the equalizer. The ports and registers are in the interface document.
+``fenite_ric`` is one flat macro on IHP SG13G2, 2,056.32 x 1,285.20 um, that removes narrowband RF
+ingress from four VDSL2 lines. The chip places four of them in a column between the FFT and the
+frequency-domain equalizer. The FFT abuts the west edge and the equalizer sits a channel away to the
+east. Every figure below is of the routed layout that passed sign-off in run signoff_02, whose
+hand-off views are in ``build/views``, unless it names another run.
 
-Placement and abutment
-----------------------
+The array
+---------
 
-The macro is 2,056.32 x 1,285.20 um. The north edge has no pins and can abut whatever lies above it.
-The south edge carries the APB, clock, reset and scan pins, so each macro needs a routing channel
-below it for the fabric, the clocks and the scan chains. The tone-in pins on the west edge and the tone-out
-pins on the east edge sit at the same offsets in the same order, so the FFT and equalizer buses run
-straight across the array. The pin-order file of the hand-off lists every pin with its edge, offset
-and layer.
+The macros are placed as drawn (R0), and each one has a routing channel below it. Going up the
+column, each macro's north edge abuts the channel of the macro above. The north edge has no pins.
+The obstructions on Metal1 to Metal5 stop 7.25 um short of it. On TopMetal1 the obstruction and the
+supply straps run to the edge between 23.74 and 2,032.14 um from the west corner. At the top of the
+column any block can abut, as long as its TopMetal1 keeps the 1.64 um of rule TM1.b from that
+stretch of the edge, except where a shape continues a strap of the same net.
+
+The tone buses run straight across. Tone-in is on the west edge and tone-out on the east edge, 37
+pins each on Metal3 at a pitch of 1.26 um, at the same offsets and in the same order. Each pin shape
+is 0.72 um deep from the edge and 0.20 um wide (pin-order file and LEF, run views_01).
+
+==========================  ==========================  ============================================
+West pins                   East pins                   Offset from the south corner (um)
+==========================  ==========================  ============================================
+``tin_valid`` (in)          ``tout_valid`` (out)        1,015.56
+``tin_ready`` (out)         ``tout_ready`` (in)         1,016.82
+``tin_i[0]`` to ``[14]``    ``tout_i[0]`` to ``[14]``   1,018.08 to 1,035.72
+``tin_q[0]`` to ``[14]``    ``tout_q[0]`` to ``[14]``   1,036.98 to 1,054.62
+``tin_class[0]``, ``[1]``   ``tout_class[0]``, ``[1]``  1,055.88 and 1,057.14
+``tin_line[0]``, ``[1]``    ``tout_line[0]``, ``[1]``   1,058.40 and 1,059.66
+``tin_sos`` (in)            ``tout_sos`` (out)          1,060.92
+==========================  ==========================  ============================================
+
+The south edge holds 104 pins on Metal2 at a pitch of 1.92 um, from 1,389.60 to 1,587.36 um from the
+west corner, so the last pin is 468.96 um from the east corner. Their shapes are 0.20 um wide and
+0.72 um deep. The count is that of the pin list that the floorplan places, 12 + 32 + 3 + 32 + 3 + 6
++ 8 + 8 as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 8 24 22
+
+   * - Pins, west to east
+     - Count
+     - Offset (um)
+     - Clock
+   * - ``apb_paddr[0]`` to ``[11]``
+     - 12
+     - 1,389.60 to 1,410.72
+     - ``pclk``
+   * - ``apb_pwdata[0]`` to ``[31]``
+     - 32
+     - 1,412.64 to 1,472.16
+     - ``pclk``
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - 3
+     - 1,474.08 to 1,477.92
+     - ``pclk``
+   * - ``apb_prdata[0]`` to ``[31]``
+     - 32
+     - 1,479.84 to 1,539.36
+     - ``pclk``
+   * - ``apb_pready``, ``apb_pslverr``, ``irq``
+     - 3
+     - 1,541.28 to 1,545.12
+     - ``pclk``
+   * - ``presetn``, ``pclk``, ``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``
+     - 6
+     - 1,547.04 to 1,556.64
+     -
+   * - ``scan_in[0]`` to ``[7]``
+     - 8
+     - 1,558.56 to 1,572.00
+     - ``core_clk`` for 0 to 6, ``pclk`` for 7
+   * - ``scan_out[0]`` to ``[7]``
+     - 8
+     - 1,573.92 to 1,587.36
+     - as ``scan_in``
+
+The channel carries the routes of these 104 nets and nothing else of the macro. We take them east,
+since the pins lie 469 um from the east corner and the FFT abuts the west edge. Each net then needs
+its own horizontal track from its pin to the channel's east end, on Metal3 or Metal5, and Metal2 and
+Metal4 carry the short drops to the pins. The height follows from the track count:
+
+========================================================  ==============
+Item                                                      Value
+========================================================  ==============
+Horizontal tracks, one a net                              104
+Metal3 and Metal5 pitch                                   0.42 um
+Share offered to routing, as in the macro's own flow      75% of Metal3, 85% of Metal5
+Tracks per um of channel height                           3.81
+Routing height                                            27.3 um
+Channel height, rounded up to the 3.78 um row             30.24 um (8 rows)
+========================================================  ==============
+
+With 30.24 um under every macro the column is 4 x 1,315.44 = 5,261.76 um tall. Buffers that the chip
+places in the channel for these nets (clock roots, APB repeaters, scan drivers) add 3.78 um a row.
+TopMetal1 over the channel is free, and the chip's TopMetal2 grid can run on across it.
+
+Clocks and timing
+-----------------
+
+==============  ==========  ==========  =====================================================
+Clock           Functional  Scan shift  Domain
+==============  ==========  ==========  =====================================================
+``core_clk``    8.333 ns    40 ns       Tone ports, the engine, chains 0 to 6
+``pclk``        20 ns       40 ns       APB ports and registers, ``irq``, chain 7
+==============  ==========  ==========  =====================================================
+
+The two clocks are asynchronous, and every crossing between them is closed inside the macro.
+
+The insertion delay below is the rising arrival at every register and SRAM clock pin, from a
+``sg13g2_buf_8`` driving the clock pin as the constraints assume, on extracted wires with the
+corner's capacitance scale (1.12 slow, 1.00 typical, 0.88 fast) and without OCV derates (run
+clocks_01). The four macros are identical, so the chip balances its own tree to the four
+``core_clk`` pins and to the four ``pclk`` pins.
+
+==========  ===============  ===========================  ===========================
+Clock       Corner           Registers (ns)               SRAM clock pins (ns)
+                             min, mean, max               min, mean, max
+==========  ===============  ===========================  ===========================
+core_clk    slow_1p08V_125C  1.619, 1.696, 1.866          1.225, 1.372, 1.452
+core_clk    typ_1p20V_25C    1.027, 1.079, 1.184          0.783, 0.870, 0.915
+core_clk    fast_1p32V_m40C  0.689, 0.730, 0.810          0.533, 0.586, 0.613
+pclk        slow_1p08V_125C  0.953, 0.968, 0.996          none
+pclk        typ_1p20V_25C    0.604, 0.617, 0.638          none
+pclk        fast_1p32V_m40C  0.410, 0.421, 0.440          none
+==========  ===============  ===========================  ===========================
+
+``core_clk`` reaches 6,577 registers and six SRAM clock pins, ``pclk`` 448 registers. The SRAM
+clock pins lead on purpose, by 0.25 to 0.45 ns at the slow corner over the registers at their pins,
+to add margin to the SRAM reads. The specification limits the insertion delay to 2.7 ns at the slow
+corner, and the latest sink is at 1.866 ns. The driving buffer accounts for 0.096, 0.052 and 0.028
+ns of the ``core_clk`` figures at the slow, typical and fast corners, and 0.081, 0.044 and 0.023 ns
+of the ``pclk`` figures. Without it the earliest and latest sinks equal the views'
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs at zero input slew within 1 ps (1.129 and
+1.771 ns for ``core_clk`` at the slow corner), so a timer that reads the views sees the same tree.
+
+The macro was closed to these port budgets. They count from the clock at the register nearest the
+macro's mean arrival, so the chip meets them when its launch and capture clocks are balanced to the
+mean insertion above. The minimum input and output delays are 0 ns, the setup uncertainty 0.25 ns
+and the hold uncertainty 0.05 ns, with 5% OCV. The worst functional setup slack is +0.267 ns at the
+slow corner and the worst hold slack +0.084 ns at the fast corner (run signoff_02).
+
+==============================  ============  =============================  ====================
+Ports                           Clock         Budget, functional mode        Driver or load
+==============================  ============  =============================  ====================
+``tin_*`` inputs                ``core_clk``  3.3 ns input delay             ``sg13g2_buf_4``
+``tin_ready``                   ``core_clk``  3.3 ns output delay            10 fF
+``tout_*`` outputs              ``core_clk``  3.75 ns output delay           30 fF
+``tout_ready``                  ``core_clk``  3.75 ns input delay            ``sg13g2_buf_4``
+APB inputs                      ``pclk``      10 ns input delay              ``sg13g2_buf_4``
+APB outputs and ``irq``         ``pclk``      10 ns output delay             20 fF
+``scan_in``, ``scan_out``       their chain   2 ns                           ``sg13g2_buf_4``,
+                                                                             10 fF
+``core_clk``, ``pclk``                                                       ``sg13g2_buf_8``
+==============================  ============  =============================  ====================
+
+In the shift mode every port has a budget of 10 ns on its clock. Sign-off holds ``scan_en`` and
+``test_mode`` constant in each mode, so their own transitions are not timed, and the tester changes
+them a full cycle ahead of the next clock edge.
+
+Both resets are active low, asserted asynchronously and released through a two-stage synchronizer in
+their own domain. Each must be held for at least 80 ns, four ``pclk`` cycles, with both clocks
+running. In the functional mode each reset pin reaches only its synchronizer and the test-mode
+bypass, at most 0.28 ns after the pin at the slow corner (run clocks_01). The macro's constraints
+bound that assertion to 8 ns (``set_max_delay -ignore_clock_latency 8.0`` from the pins) and give
+the pins no hold check (``set_false_path -hold``). The views carry neither. They show the
+synchronizers' recovery as a setup arc against each clock, so the chip's constraints must give the
+bound and the hold exclusion again, and the chip's reset wiring to the pins has the remaining 7.7
+ns. In the shift mode the reset pins reach every clear directly, within 3.93 ns of the pin at the
+slow corner (run clocks_01), under a bound of 30 ns. After ``core_rst_n`` is released, ``tin_ready``
+rises within about 120 ``core_clk`` cycles when ``presetn`` is high.
+
+.. The capacitance column is filled from the routed figures of the next layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 24 16
+
+   * - Input pins
+     - Capacitance (fF), slow, typical, fast
+     - Source
+   * - ``tin_valid``, ``tin_i``, ``tin_q``, ``tin_class``, ``tin_line``, ``tin_sos``
+     - to be filled
+     - next layout
+   * - ``tout_ready``
+     - to be filled
+     - next layout
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``
+     - to be filled
+     - next layout
+   * - ``core_clk``
+     - to be filled
+     - next layout
+   * - ``pclk``
+     - to be filled
+     - next layout
+   * - ``core_rst_n``, ``presetn``
+     - to be filled
+     - next layout
+   * - ``scan_en``, ``test_mode``
+     - to be filled
+     - next layout
+   * - ``scan_in``
+     - to be filled
+     - next layout
+
+The hand-off views are in ``build/views``. CORNER is one of ``slow_1p08V_125C``, ``typ_1p20V_25C``
+and ``fast_1p32V_m40C``. Inside, the SRAMs are at the same corners, except that the kit's fast SRAM
+view is characterized at -55 C. Sign-off timed both modes at all three corners.
+
+==============================  ==================================================================
+Mode or use                     Files
+==============================  ==================================================================
+Functional, 120 and 50 MHz      ``fenite_ric_func_CORNER.lib``, with ``fenite_ric.func.sdc``
+                                (``scan_en`` and ``test_mode`` low)
+Scan shift, 25 MHz              ``fenite_ric_shift_CORNER.lib``, with ``fenite_ric.shift.sdc``
+                                (``scan_en`` and ``test_mode`` high)
+Flat timing of the chip         ``fenite_ric.v`` and ``fenite_ric_CORNER.spef`` with the kit's
+                                cell and SRAM libraries of the corner
+Floorplan and routing           ``fenite_ric.lef`` and ``fenite_ric.pins.txt`` (every pin with its
+                                edge, offset and layer)
+Layout                          ``fenite_ric.gds``, with the SRAM layouts merged
+==============================  ==================================================================
+
+The two SDC files are the macro's own constraints. They source the sign-off installation's helper
+for the mean clock arrival, which is not part of the hand-off, so the chip reads them for their
+budgets and does not load them.
+
+.. The shift row is filled from the check of the shift views.
+
+==============  ==============  ==============  ==============  ===============
+Views           Slow            Typical         Fast            Source
+==============  ==============  ==============  ==============  ===============
+Functional      43.0 ps         35.9 ps         27.8 ps         run views_01
+Scan shift      to be filled    to be filled    to be filled    shift views
+==============  ==============  ==============  ==============  ===============
+
+The table gives the largest difference of any port arc from flat timing of the routed layout,
+against the specification's 50 ps. The views leave these out:
+
+- OCV. Their delays carry no derates, so the chip applies its own. Their setup and hold constraints
+  include the macro's 5% derates.
+- The reset bound and the reset pins' exclusion from hold, as above.
+- A capture mode. No view or constraint times a capture cycle with ``test_mode`` high and
+  ``scan_en`` low.
+- Clock slew. The clocks had no driver when the views were checked, so their dependence on the
+  clock's slew was checked at zero slew only.
+- Output transitions, pulse widths, minimum periods and the clock-tree arcs are in the views but
+  were not compared with the layout, nor were the pin capacitances.
+- ``scan_in[1]`` has a 0.20 pF wire inside the macro to its first buffer, and its view asks 43 ps
+  too much setup and 39 ps too little hold at the slow corner (run views_01). The hold side is the
+  optimistic one.
+- In the functional mode each reset pin also reaches the test-mode bypass, where its path ends
+  without a capture clock. That end was not compared.
+- The LEF was read by a one-instance test top only. Its pin shapes were not compared with the GDS,
+  and it has not been used in a chip-level route. On TopMetal1 one obstruction covers the face,
+  supply straps included, so the chip routes no signal over the macro below TopMetal2.
+- The macro holds no metal fill, and the kit's density rules were not run on it, so the chip's fill
+  and density check must cover its area.
+- The routed netlist's equivalence with the RTL rests on 20,000 random cycles for 181 of its 22,690
+  compare points, in the lane's multipliers (run signoff_02).
 
 Power
 -----
 
-The supply pins are the TopMetal1 straps, 5 um wide at a 75.6 um pitch, running north to south
-across the whole macro. The chip connects them from a TopMetal2 grid drawn over the macro. The macro
-draws nothing on TopMetal2. Where the chip's TopMetal2 lines are wider than 5 um and run side by side
-for more than 50 um, they need 5 um between them (the kit's TM2.bR). The macro's own static drop was
-0.058% at 30.7 mW of workload power with every TopMetal1 pin fed, so nearly all of the 3% budget
-a rail is left to the chip's grid.
+The supply pins are the TopMetal1 straps. They run the full height of the macro, from the south edge
+to the north edge, with pin shapes over their whole length (run views_01).
 
-Clocks and resets
------------------
+=======  ===========  ===========  ======  =====  ===============================================
+Pin      Direction    Layer        Width   Count  Centres from the west corner
+=======  ===========  ===========  ======  =====  ===============================================
+``VSS``  inout,       TopMetal1    5.0 um  27     26.24 um + k x 75.6 um, k = 0 to 26
+         ground
+``VDD``  inout,       TopMetal1    5.0 um  27     64.04 um + k x 75.6 um, k = 0 to 26
+         power
+=======  ===========  ===========  ======  =====  ===============================================
 
-``core_clk`` (120 MHz) and ``pclk`` (50 MHz) enter on the south edge and are asynchronous to each
-other. The insertion delay of ``core_clk`` is 1.696 ns on average and 1.794 ns at the latest sink at
-the slow corner, within the 2.7 ns that lets the four instances balance against each other. The
-tone ports are timed against the mean clock arrival. Both resets are asynchronous, active low, and
-must be held for at least 80 ns with both clocks running. In test mode the reset synchronizers are
-bypassed. The Liberty models do not carry the resets' bound (an 8 ns maximum delay with no hold
-check), so the chip's constraints must repeat it. The models carry delays without OCV derates, so
-the chip applies its own.
+The straps of one net are 75.6 um apart and alternate with the other net's, 37.8 um centre to
+centre and 32.8 um edge to edge. The macro draws nothing on TopMetal2. The chip connects the straps
+from a TopMetal2 grid drawn over the macro, running east to west and joined to every strap that it
+crosses by TopVia2. A strap is 5.0 um wide, so two TopVia2 cuts fit across it. The kit's rules that
+bind this grid are in "SG13G2 Layout Rules", Rev. 0.4, sections 5.24 and 5.25:
+
+==========  ===================================================================  ==========
+Rule        Meaning                                                              Value
+==========  ===================================================================  ==========
+TM2.a       Minimum TopMetal2 width                                              2.00 um
+TM2.b       Minimum TopMetal2 space or notch                                     2.00 um
+TM2.bR      Minimum space of TopMetal2 lines if at least one line is wider than  5.00 um
+            5.0 um and the parallel run is more than 50.0 um (not checked
+            within IND regions)
+TM2.c       Minimum global TopMetal2 density                                     25%
+TM2.d       Maximum global TopMetal2 density                                     70%
+TV2.a       Minimum and maximum TopVia2 width                                    0.90 um
+TV2.b       Minimum TopVia2 space                                                1.06 um
+TV2.c/d     Minimum TopMetal1 and TopMetal2 enclosure of TopVia2                 0.50 um
+==========  ===================================================================  ==========
+
+A TopMetal2 line over the macro runs its whole width of 2,056 um beside its neighbours, so every
+line wider than 5.0 um must keep 5.00 um from the lines beside it, rings included. A line of 5.0 um
+or less needs only the 2.00 um of TM2.b. TM2.bR is one of the kit's recommended rules, which its DRC
+deck checks only when the recommended rules are switched on, so the chip must switch them on or
+measure the spacing itself.
+
+The macro drew 30.7 mW in the testbench's workload run (four lines, 16 interferers a line, fed as
+fast as the macro takes them, which is faster than four lines at 4,000 symbols a second), at the
+typical corner and 1.20 V. With every TopMetal1 strap held at the supply over its whole length, its
+worst static drop was 0.70 mV (0.058%) on VDD and 0.64 mV (0.053%) on VSS (run signoff_02). The
+chip feeds the straps only where its TopMetal2 lines cross them, so the drop along a strap between
+two lines of its net adds to this. The macro draws 25.6 mA, 0.95 mA a strap, and a 5.0 um strap has
+4.2 mOhm/um at the kit's 0.021 Ohm/sq. Spread evenly along the strap, that current drops 0.035 mV
+midway between two lines 300 um apart, and 0.070 mV where it is twice the average. So the macro
+takes 0.1% (1.2 mV) of the 3% a rail, as long as the TopMetal2 lines of each net are no more than
+300 um apart, and leaves 2.9% (34.8 mV) to the chip. Fed at the north and south edges only, the
+straps alone would drop 0.64 mV at an even spread.
 
 Test
 ----
 
-Scan uses eight chains with ``scan_in[n]`` and ``scan_out[n]`` on the south edge: chains 0 to 6 in
-the core domain (939 or 940 flops each) and chain 7 in the pclk domain (448 flops). Shift runs at
-25 MHz with ``scan_en`` and ``test_mode`` high. The SRAMs are not in the chains, and their enables
-are held off while ``scan_en`` is high. Their BIST ports are tied off.
+Every one of the 7,025 flops is a mux-D scan flop (``sg13g2_sdfrbpq_1``) in one of eight chains,
+each from ``scan_in[n]`` through a ``sg13g2_buf_4`` to its first flop and from its last flop
+through a ``sg13g2_buf_4`` to ``scan_out[n]``. No chain ends on a synchronizer stage, and no chain
+has an inverted link (run signoff_02).
+
+=======  ==========  =====
+Chain    Clock       Flops
+=======  ==========  =====
+0        core_clk    939
+1        core_clk    940
+2        core_clk    939
+3        core_clk    940
+4        core_clk    939
+5        core_clk    940
+6        core_clk    940
+7        pclk        448
+=======  ==========  =====
+
+Shift runs at 25 MHz on both clocks, with a setup slack of +6.345 ns at the slow corner and a hold
+slack of +0.084 ns at the fast corner (run signoff_02). The chains never cross between the clocks,
+and the shift simulation drives both clocks from one source. A shift of every chain was simulated on
+the placed netlist. The hand-off has no scan definition file, so the chains are traced in the routed
+netlist.
+
+==================================  ============  ============  ============
+Pin                                 Shift         Capture       Functional
+==================================  ============  ============  ============
+``scan_en``                         1             0             0
+``test_mode``                       1             1             0
+``core_rst_n``, ``presetn``         held high     held high     as needed
+==================================  ============  ============  ============
+
+``scan_en`` selects the scan input of every flop, holds every latch clock gate open through its scan
+enable, and forces the enables (``A_MEN``, ``A_WEN``, ``A_REN``) of every SRAM low in its wrapper,
+so no SRAM is accessed while the chains shift. ``test_mode`` only switches the two reset
+synchronizers to pass ``core_rst_n`` and ``presetn`` straight through, so each reset pin clears its
+domain directly, on assertion and release alike. It does nothing to the clock gates or to the SRAM
+pins. Two things stay synchronized in test mode: the copy of the core reset that enables the SRAM
+pins, which follows ``core_rst_n`` two ``core_clk`` edges late, and each domain's view of the other
+domain's reset.
+
+No test patterns have been generated for the macro, so its fault coverage is not known. The capture
+cycle has no timing mode of its own. At a capture clock no faster than the functional clocks its
+paths are the functional ones, except the reset bypass, which the shift mode times.
+
+The SRAMs have no test port. Each wrapper ties the kit's BIST port off (``A_BIST_EN`` low), ties
+the byte mask high and ``A_DLY`` high. Reading the wrappers, the registers and the engine's use of
+each SRAM gives the paths below. Software cannot read any SRAM back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 56
+
+   * - SRAM
+     - From APB
+     - From the tone ports
+   * - ``tb0`` to ``tb3`` (512 x 64, tones)
+     - No path
+     - With ENABLE clear, every bit of every word is written from tone-in and read back to tone-out
+       unchanged. A line-symbol of 2,048 tones fills one half (two SRAMs) in ascending address
+       order and leaves in the same order, so two line-symbols cover all four. The data are the
+       tones' class, I and Q. This is a write pass and a read pass, not a March test.
+   * - ``state`` (64 x 64, interferers)
+     - No path
+     - No path as a memory. The table walks all 64 words to zero after a core reset and writes
+       back each enabled line-symbol's 16 words. Bits [7:0] are always written 0 and never read.
+       Offset and amplitude (36 bits) are rewritten by the fit before any use. Only valid, peak and
+       age (20 bits) change later line-symbols, and so the cleaned tones and LINE_STATUS.
+   * - ``kernel[0]`` (512 x 32, kernel taps)
+     - Write only. Every word can be written (KERNEL_ADDR, KERNEL_DATA), and none can be read back
+       (KERNEL_DATA reads 0).
+     - The words reach tone-out only through the fit and the subtraction, scaled by fitted
+       amplitudes, so a wrong bit shows as poorer cancellation, not as a word that can be compared.
+
+Every SRAM's inputs come from its wrapper's pin registers and its read data lands in the wrapper's
+read register, all of them scan flops. So a tester can write and read any word of any SRAM through
+the chains, with two capture edges an access. The two flops of the SRAM enable copy are loaded with
+0, so that the second edge makes no access. This rests on reading the RTL only, and no such pattern
+was made or simulated. Every access takes one load of the chains (940 shift cycles, 37.6 us at
+25 MHz), so a 10n March test of the 512-word SRAMs, all six at once, would take about 0.2 s.
 
 Software
 --------
 
-After reset the thresholds are above any tone power, so nothing is detected. Software loads the
-kernel (512 words, offset o at a carrier (o - 8)/16 tone from the peak) while ENABLE is clear,
-sets the four thresholds and AGE_LIMIT, then sets ENABLE. A kernel write that ends with
-``apb_pslverr`` wrote nothing and can be retried once the enabled line-symbols have left.
+The registers are 32-bit words at byte offsets. This order brings one macro up:
+
+1. Hold ``core_rst_n`` and ``presetn`` low for at least 80 ns with both clocks running. The first
+   APB access may start in the first ``pclk`` cycle after ``presetn`` is released. ID (0x0FC) reads
+   0x52494301.
+2. Start the first KERNEL_DATA write more than about five ``pclk`` cycles after ``core_rst_n`` is
+   released, since the ``pclk`` side sees the core reset through two synchronizers.
+3. With ENABLE clear, its reset value, write KERNEL_ADDR (0x020) with 0 and then KERNEL_DATA
+   (0x024) 512 times in the order {offset, tap}. Word {o, idx} is the leakage of a unit carrier at
+   (o - 8)/16 tone from the peak onto tone peak + idx - 16, with I in bits [31:16] and Q in [15:0],
+   both Q1.15. Each write holds ``apb_pready`` low for about eight ``pclk`` cycles.
+4. Write THRESH0 to THRESH3 (0x010 to 0x01C, one a line, on I*I + Q*Q) and AGE_LIMIT (0x004). The
+   thresholds reset to 0x3FFFFFFF, above any tone power, so nothing is detected until they are
+   lowered. AGE_LIMIT resets to 4.
+5. Write IRQ_ENABLE (0x00C). ``irq`` is high while IRQ_STATUS (0x008) AND IRQ_ENABLE is not zero,
+   and IRQ_STATUS bits are cleared by writing 1. LINE_STATUS0 to 3 (0x040 to 0x04C) hold each line's
+   counts.
+6. Set ENABLE, bit 0 of CTRL (0x000). It applies from the next line-symbol that starts at tone-in,
+   or at once when the tone buffer holds none.
+
+``tin_ready`` stays low until the state SRAM has been cleared and the first configuration has
+reached the core, so the FFT may offer tones from the start. To load a new kernel during traffic,
+software clears ENABLE, waits one symbol period until the enabled line-symbols have left, loads the
+kernel and sets ENABLE again.
+
+Every access completes in its first access cycle except a KERNEL_DATA write. An access ends with
+``apb_pslverr`` in these cases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Access
+     - Outcome
+   * - Any access to an offset that is not in the register map
+     - Reads 0 and changes nothing
+   * - KERNEL_DATA write while the core's ENABLE is set, or while a line-symbol started with ENABLE
+       set is in the tone buffer
+     - Refused, nothing written
+   * - KERNEL_DATA write that starts while ``core_rst_n`` is low, or less than about five ``pclk``
+       cycles after its release
+     - Refused, nothing written
+   * - ``core_rst_n`` asserted while a KERNEL_DATA write waits
+     - Ends in a ``pclk`` cycle, and the word may or may not have been written
+
+KERNEL_ADDR advances after every KERNEL_DATA write, with or without an error, so software writes
+KERNEL_ADDR again before it retries a word. A ``presetn`` during a KERNEL_DATA write resets the APB
+side, and the word may or may not have reached the kernel.

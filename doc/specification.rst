@@ -526,7 +526,7 @@ The outline was fixed from then on at the die that 56% utilization of the synthe
 at 1.6:1, 2,056.32 x 1,285.20 um, with a core of 2,043.84 x 1,270.08 um (2.60 mm2). Clock trees,
 hold cells, tie cells and repair buffers bring the final utilization to 59.0%.
 
-The fit's METRIC was changed after the freeze, from a logarithm with eight fraction bits that was
+The fit's METRIC was changed after the freeze, at commit 9be0a15, from a logarithm with eight fraction bits that was
 linear between powers of two to the interpolated LOG, because the grid cases of the bench and of
 the model self-test showed the earlier METRIC fitting the wrong offset for 48 of 95 lone carriers on
 or halfway between the grid points of the intended kernel.
