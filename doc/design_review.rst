@@ -2,7 +2,8 @@ Fenite-RIC design review
 ========================
 
 The plan was reviewed against the requirements by reading and arithmetic, once before any design
-work and again after the specification was written. Each row is a fault shown with a failing case,
+work and again after the specification was written. The rows R3 come from a reading of the routed
+design and its views after the first whole sign-off. Each row is a fault shown with a failing case,
 the fix that the specification now carries, and the test or run that covers it. The test names are
 the runs of the top-level testbench (``+test=NAME``) and the sign-off checks.
 
@@ -90,6 +91,36 @@ the runs of the top-level testbench (``+test=NAME``) and the sign-off checks.
      - medium
      - A received configuration applies at once when neither half is in use.
      - Bench runs ``enables`` and ``kernel`` (a disable with the stream stopped, then kernel writes)
+   * - R3.1
+     - The outline was fixed at the RTL freeze but no limit held it, so a later run could grow the die unseen.
+     - medium
+     - The die area of the frozen outline, 2,642,800 um2, is a goal of the specification's limits.
+     - Sign-off goals (``die_area_um2``)
+   * - R3.2
+     - ``scan_in[1]`` met its first buffer through a 1,198 um wire of 0.17 pF, so its view asked 43 ps too much setup and 39 ps too little hold. Every scan pin and most others were alike.
+     - medium
+     - Every signal pin meets one fixed cell on the row beside it, and each clock pin its tree root (specification, Port cells).
+     - ``make check-port-cells`` (at most 18.4 um and 10.2 fF, run ports_01), ``make check-views`` (within 12.5 ps)
+   * - R3.3
+     - A lone carrier exactly on a grid point, with data tones beside the peak, was fitted one to four grid points off, since LOG256's error was larger than the neighbours' separation. 48 of 95 grid cases failed.
+     - high
+     - METRIC takes an interpolated LOG with 16 fraction bits, within 0.00032 octave of log2(P / e). RTL changed after the freeze.
+     - Bench run ``rounding+grid+grid_misses`` and the model self-test, 95 of 95
+   * - R3.4
+     - The Fit note put the 0.086-octave bound on the residual, not on P / e, and gave no separation of neighbouring offsets.
+     - low
+     - The note bounds P / e and gives the separation for the intended kernel in three neighbourhoods.
+     - Model self-test (separation and bound checks)
+   * - R3.5
+     - No run offered ``tin_sos`` while a configuration was crossing, and none checked that ``tin_ready`` ignores ``tin_valid``.
+     - medium
+     - Not a design fault. The crossing sweep and the ``tin_ready`` probe were added to the bench.
+     - Bench run ``enables+crossing``, the probe in every run
+   * - R3.6
+     - The chip times scan shift from the views, but only functional views existed, and transitions, pin capacitances and clock slew were never compared.
+     - medium
+     - Views of both modes at every corner, checked for arcs at zero slew and with the clock driver, transitions and pin capacitances.
+     - ``make check-views`` and ``make test-check-views``
 
 Two risks were raised without a failing case. The clock insertion delay for a root on the south edge
 was estimated at 2.6 to 3.1 ns against the 2.7 ns limit, so the tree aims at 2.2 ns. A full-precision

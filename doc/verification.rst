@@ -34,9 +34,9 @@ overlap           Up to five spans on a tone, 16 carriers away from data and 4 b
                   a lone guard tone, list overflow with exact log-power orders, powers around
                   2^17, a carrier at tone 2,047
 backpressure      A one-cycle stall, a 6,000-cycle stall, random ready and input stalls
-rounding+grid     Ties of both signs, saturation at both rails, a lone carrier on and off the
-                  offset grid. Then the fitted offset of a lone carrier at every grid point and
-                  halfway between, the 47 cases that the model gets right (below)
+rounding+grid+    Ties of both signs, saturation at both rails, a lone carrier on and off the
+grid_misses       offset grid. Then the fitted offset of a lone carrier at every grid point and
+                  halfway between, in three neighbourhoods, 95 cases (below)
 reset_core        Core reset at tone-in tones 1, 2, 1,000 and 2,048, during the fit, at tone-out
                   tones 5 and 2,000, and in each core cycle of a configuration transfer
 reset_apb         ``presetn`` in mid-traffic, over whole line-symbols, in each cycle of a
@@ -45,9 +45,10 @@ reset_both        Both resets at 80 ns from six busy states, together and stagge
                   ``test_mode`` reset bypass (two seeds)
 ================  =========================================================================
 
-One more run, ``grid_misses`` (``+test=grid_misses``), holds the 48 grid cases that the
-specification's METRIC ranks wrongly. It fails, so sign-off's list leaves it out, and its cases
-stand under known gaps.
+The grid cases stand in two lists, ``grid`` and ``grid_misses``. The second holds the 48 cases that
+the former METRIC, a logarithm with eight fraction bits that was linear between powers of two, ranked
+wrongly in the model and in the RTL alike. They were the reason for the change of METRIC after the
+RTL freeze (specification, Fit), and with the interpolated LOG all 95 pass in both.
 
 The fitted offset cannot be read over APB, so the grid cases observe it in the subtraction. Each
 line-symbol holds up to 16 carriers 120 tones apart, each exactly at its position under the bench's
@@ -97,7 +98,7 @@ Own checks
    * - Check
      - What it does
    * - ``make model-test``
-     - The model's self-test, 7,045 checks on hand-worked cases and on the offset grid. With the plusarg ``+grid_misses`` it runs the 48 listed grid misses instead of the 47 good grid cases, and fails
+     - The model's self-test, 7,059 checks on hand-worked cases, the bounds of LOG and METRIC, and all 95 cases of the offset grid (``+grid_misses`` adds the 48 cases that the former METRIC missed)
    * - ``make scan-sim``
      - Shifts a distinct stream through each of the eight chains of the placed netlist and checks it at every ``scan_out`` after the chain's length
    * - ``make xcheck``
@@ -105,11 +106,16 @@ Own checks
    * - ``make check-floorplan``
      - Outline 1.6:1, utilization, macro places, orientations and halos, pin sides and the east-west order, layers, supply pins, chains
    * - ``make check-clock-insertion``
-     - Insertion delay at every clock sink at the slow corner, at most 2.7 ns
+     - Insertion delay at every clock sink at the slow corner, at most 2.7 ns. ``make clock-report`` gives it at every corner
+   * - ``make check-port-cells``
+     - Every signal port on one cell, with its routed wire within 30 um and its pin capacitance within 13 fF
+   * - ``make check-views``
+     - Every hand-off timing view of both modes at every corner against flat timing of the routed layout: port arcs at zero clock slew and with the clocks' driver, and output transitions, within 50 ps, and pin capacitances against the layout within 3.9 fF
 
 Each of these is seen to fail on a bad input (``make test-check-floorplan``,
 ``test-placed-checks``, ``test-scan-sim-fails``, ``test-xcheck-fails``, ``test-clock-insertion``,
-and a deliberately wrong expectation for the model self-test).
+``test-port-cells``, ``test-check-views``, and a deliberately wrong expectation for the model
+self-test).
 
 Known gaps
 ----------
@@ -127,22 +133,12 @@ Known gaps
 - Two mutants survive because they change no output: the detector's peak for tone 2,047 in its
   final step (the tone field is 0 there either way) and the table's active-count register (its
   input does not change between merge and the snapshot).
-- The fit misses the offset with the least residual in 48 of the 95 grid cases, because the error
-  of METRIC (up to 22 counts either way) is far larger than the distance between neighbouring
-  offsets (0.5 to 5 counts, in the specification's Fit section). The RTL matches the model bit for
-  bit in all of them, so the miss lies in the specification's METRIC. They are the ``grid_misses``
-  run and the model self-test with ``+grid_misses``:
-
-  - notch: offset 6 at amplitudes 4,177 and 6,169, a METRIC tie with offset 5,
-  - data beside the peak: offsets 1, 2, 4, 5, 6, 8, 9, 10, 11, 12, 14 and 15, and the points
-    halfway between 0 and 1, 2 and 3, 4 and 5, 5 and 6, 6 and 7, 7 and 8, 8 and 9, 9 and 10, 10
-    and 11, 11 and 12, and 14 and 15,
-  - data near the peak: offsets 0, 1, 3, 5, 6, 7, 8, 9, 10, 11, 13 and 14, and the points halfway
-    between 1 and 2, 3 and 4, 4 and 5, 5 and 6, 6 and 7, 7 and 8, 8 and 9, 9 and 10, 10 and 11,
-    13 and 14, and 14 and 15.
-
-  The fitted offset lies one to four grid points off. A carrier at the band edge (tone
-  2,047.25) is cancelled by only 7.6 dB, because the fit sees it from one side.
+- METRIC still ranks two offsets whose values of P / e lie within 0.00065 octave in either order,
+  which is a third of the smallest separation of neighbouring offsets that the grid cases show for
+  the intended kernel (specification, Fit). The bench sees METRIC only through the offset that
+  wins, so an error in its lowest bits shows only where it swaps a winner, as in the halfway
+  cases. A carrier at the band edge (tone 2,047.25) is cancelled by only 7.6 dB, because the fit
+  sees it from one side.
 - A carrier exactly halfway between tones p - 1 and p gives both the same power before rounding,
   and the detector then takes p - 1, from which the carrier lies half a tone up, beyond the grid's
   7/16. In the grid's notch case for offset 0 the rounded tones happen to make p the stronger, and
@@ -152,7 +148,14 @@ Known gaps
 - The sign-off equivalence of the final netlist with the RTL rests on 20,000 random cycles for 181
   of 22,690 compare points in the lane's multipliers.
 - The kit's density rules were not run.
-- The Liberty models' worst arcs are on ``scan_in[1]``, whose pin has a 0.20 pF wire to its first
-  buffer: the model asks 43 ps too much setup and 39 ps too little hold at the slow corner. There are
-  no shift-mode models, and output transitions, pulse widths and pin capacitances of the models
-  were not compared with the layout.
+- The view check leaves out the views' pulse-width, minimum-period and clock-tree-path tables (eight
+  a view), so the views' own clock insertion is not held to the layout. It pairs the smaller and
+  larger of the rise and fall pin capacitances, so a view that swapped them would pass. It times
+  arcs and transitions only at the constraints' drivers and loads, with ``sg13g2_buf_8`` as the only
+  clock driver. Its bad inputs edit the view text, so the one-cell top's own timing is never seen to
+  fail.
+- ``scan_en`` and ``test_mode`` have no arcs in either mode's views, since each mode holds them
+  constant, so a chip cannot time their switching from the views. The views carry no exceptions: the
+  reset bounds, the resets' false path for hold and the crossing bounds must be given again by the
+  chip. The shift views' combinational arc from ``presetn`` to ``apb_pready`` is compared only with
+  that hold false path lifted.
