@@ -26,7 +26,7 @@ view_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib $(foreach macro,$(SRAM_M
 VIEW_TIMING = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(mode)_$(corner).lib))
 VIEW_FILES = $(VIEWS)/README.txt $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).pins.txt $(VIEWS)/$(TOP).v \
   $(VIEW_TIMING) $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef) \
-  $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(TOP).$(mode).sdc)
+  $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(TOP).$(mode).sdc) $(VIEWS)/integration.rst
 
 .PHONY: views check-views test-check-views
 
@@ -97,6 +97,11 @@ $(VIEWS)/$(TOP)_$(1)_$(2).lib: $(VIEWS)/$(TOP)_$(2).spef $(VIEW_WORK)/timing.$(1
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,$(mode),$(corner)))))
 
+# The integration notes travel with the views
+$(VIEWS)/integration.rst: doc/integration.rst $(VIEW_WORK)/layout.sha256
+	cp $< $(VIEW_WORK)/integration.rst.tmp
+	mv $(VIEW_WORK)/integration.rst.tmp $@
+
 # What each file is, with the layout it was written from
 $(VIEWS)/README.txt: $(VIEW_WORK)/layout.sha256 flow/views.mk
 	{ echo "$(TOP) hand-off views"; \
@@ -108,6 +113,7 @@ $(VIEWS)/README.txt: $(VIEW_WORK)/layout.sha256 flow/views.mk
 	    $(TOP).lef "LEF abstract: pins with antenna areas, obstructions, supply straps" \
 	    $(TOP).pins.txt "every pin with its edge, offset along the edge (um) and layer" \
 	    $(TOP).v "routed netlist" \
+	    integration.rst "integration notes for the chip team" \
 	    $(TOP).func.sdc "functional-mode constraints of the macro, reference pins written out" \
 	    $(TOP).shift.sdc "scan shift constraints of the macro (25 MHz), reference pins written out"; \
 	  for corner in $(VIEW_CORNERS); do \
