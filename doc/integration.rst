@@ -4,8 +4,8 @@ Fenite-RIC integration notes
 ``fenite_ric`` is one flat macro on IHP SG13G2, 2,056.32 x 1,285.20 um, that removes narrowband RF
 ingress from four VDSL2 lines. The chip places four of them in a column between the FFT and the
 frequency-domain equalizer. The FFT abuts the west edge and the equalizer sits a channel away to the
-east. Every figure below is of the routed layout that passed sign-off in run signoff_02, whose
-hand-off views are in ``build/views``, unless it names another run.
+east. Every figure below is of the routed layout of release 1.0, which passed sign-off in run signoff_03
+and whose hand-off views (run views_02) are in ``build/views``, unless it names another run.
 
 The array
 ---------
@@ -19,7 +19,7 @@ stretch of the edge, except where a shape continues a strap of the same net.
 
 The tone buses run straight across. Tone-in is on the west edge and tone-out on the east edge, 37
 pins each on Metal3 at a pitch of 1.26 um, at the same offsets and in the same order. Each pin shape
-is 0.72 um deep from the edge and 0.20 um wide (pin-order file and LEF, run views_01).
+is 0.72 um deep from the edge and 0.20 um wide (pin-order file and LEF, run views_02).
 
 ==========================  ==========================  ============================================
 West pins                   East pins                   Offset from the south corner (um)
@@ -113,36 +113,34 @@ The two clocks are asynchronous, and every crossing between them is closed insid
 
 The insertion delay below is the rising arrival at every register and SRAM clock pin, from a
 ``sg13g2_buf_8`` driving the clock pin as the constraints assume, on extracted wires with the
-corner's capacitance scale (1.12 slow, 1.00 typical, 0.88 fast) and without OCV derates (run
-clocks_01). The four macros are identical, so the chip balances its own tree to the four
+corner's capacitance scale (1.12 slow, 1.00 typical, 0.88 fast) and without OCV derates
+(``make clock-report``, run signoff_03). The four macros are identical, so the chip balances its own tree to the four
 ``core_clk`` pins and to the four ``pclk`` pins.
 
 ==========  ===============  ===========================  ===========================
 Clock       Corner           Registers (ns)               SRAM clock pins (ns)
                              min, mean, max               min, mean, max
 ==========  ===============  ===========================  ===========================
-core_clk    slow_1p08V_125C  1.619, 1.696, 1.866          1.225, 1.372, 1.452
-core_clk    typ_1p20V_25C    1.027, 1.079, 1.184          0.783, 0.870, 0.915
-core_clk    fast_1p32V_m40C  0.689, 0.730, 0.810          0.533, 0.586, 0.613
-pclk        slow_1p08V_125C  0.953, 0.968, 0.996          none
-pclk        typ_1p20V_25C    0.604, 0.617, 0.638          none
-pclk        fast_1p32V_m40C  0.410, 0.421, 0.440          none
+core_clk    slow_1p08V_125C  1.455, 1.586, 1.749          1.073, 1.157, 1.210
+core_clk    typ_1p20V_25C    0.942, 1.025, 1.174          0.699, 0.758, 0.798
+core_clk    fast_1p32V_m40C  0.657, 0.712, 0.842          0.494, 0.537, 0.568
+pclk        slow_1p08V_125C  0.923, 0.946, 0.972          none
+pclk        typ_1p20V_25C    0.588, 0.599, 0.619          none
+pclk        fast_1p32V_m40C  0.395, 0.406, 0.421          none
 ==========  ===============  ===========================  ===========================
 
-``core_clk`` reaches 6,577 registers and six SRAM clock pins, ``pclk`` 448 registers. The SRAM
-clock pins lead on purpose, by 0.25 to 0.45 ns at the slow corner over the registers at their pins,
-to add margin to the SRAM reads. The specification limits the insertion delay to 2.7 ns at the slow
-corner, and the latest sink is at 1.866 ns. The driving buffer accounts for 0.096, 0.052 and 0.028
-ns of the ``core_clk`` figures at the slow, typical and fast corners, and 0.081, 0.044 and 0.023 ns
-of the ``pclk`` figures. Without it the earliest and latest sinks equal the views'
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs at zero input slew within 1 ps (1.129 and
-1.771 ns for ``core_clk`` at the slow corner), so a timer that reads the views sees the same tree.
+``core_clk`` reaches 6,649 registers and six SRAM clock pins, ``pclk`` 448 registers. The SRAM
+clock pins lead on purpose, by about 0.4 ns at the slow corner, to add margin to the SRAM reads.
+The specification limits the insertion delay to 2.7 ns at the slow corner, and the latest sink is at
+1.749 ns. The register means equal sign-off's own clock arrivals of run signoff_03 at every corner.
+Each clock pin meets its tree root, a ``sg13g2_buf_8`` beside the pin, so the figures include that
+buffer as well as the driver that the constraints assume.
 
 The macro was closed to these port budgets. They count from the clock at the register nearest the
 macro's mean arrival, so the chip meets them when its launch and capture clocks are balanced to the
 mean insertion above. The minimum input and output delays are 0 ns, the setup uncertainty 0.25 ns
-and the hold uncertainty 0.05 ns, with 5% OCV. The worst functional setup slack is +0.267 ns at the
-slow corner and the worst hold slack +0.084 ns at the fast corner (run signoff_02).
+and the hold uncertainty 0.05 ns, with 5% OCV. The worst functional setup slack is +0.622 ns at the
+slow corner and the worst hold slack +0.070 ns at the fast corner (run signoff_03).
 
 ==============================  ============  =============================  ====================
 Ports                           Clock         Budget, functional mode        Driver or load
@@ -164,49 +162,65 @@ them a full cycle ahead of the next clock edge.
 
 Both resets are active low, asserted asynchronously and released through a two-stage synchronizer in
 their own domain. Each must be held for at least 80 ns, four ``pclk`` cycles, with both clocks
-running. In the functional mode each reset pin reaches only its synchronizer and the test-mode
-bypass, at most 0.28 ns after the pin at the slow corner (run clocks_01). The macro's constraints
+running. In the functional mode each reset pin reaches only its port cell, its synchronizer and the
+test-mode bypass. The macro's constraints
 bound that assertion to 8 ns (``set_max_delay -ignore_clock_latency 8.0`` from the pins) and give
 the pins no hold check (``set_false_path -hold``). The views carry neither. They show the
 synchronizers' recovery as a setup arc against each clock, so the chip's constraints must give the
-bound and the hold exclusion again, and the chip's reset wiring to the pins has the remaining 7.7
-ns. In the shift mode the reset pins reach every clear directly, within 3.93 ns of the pin at the
-slow corner (run clocks_01), under a bound of 30 ns. After ``core_rst_n`` is released, ``tin_ready``
+bound and the hold exclusion again, and leave the chip's reset wiring most of the 8 ns. In the shift
+mode the reset pins reach every clear directly, under a bound of 30 ns, which sign-off held in run
+signoff_03. After ``core_rst_n`` is released, ``tin_ready``
 rises within about 120 ``core_clk`` cycles when ``presetn`` is high.
 
-.. The capacitance column is filled from the routed figures of the next layout.
+Every signal pin meets one cell beside it: an input a ``sg13g2_buf_2`` and an output a
+``sg13g2_buf_4``, each within 15 um of the pin, and each clock pin the ``sg13g2_buf_8`` that roots
+its tree. The capacitances below are the largest of each group in the views, wire and cell pin
+together (run views_02), where the specification bounds every pin at 13 fF at the slow corner
+(``make check-port-cells``, run signoff_03).
 
 .. list-table::
    :header-rows: 1
    :widths: 60 24 16
 
-   * - Input pins
+   * - Pins
      - Capacitance (fF), slow, typical, fast
-     - Source
+     - Cell
    * - ``tin_valid``, ``tin_i``, ``tin_q``, ``tin_class``, ``tin_line``, ``tin_sos``
-     - to be filled
-     - next layout
+     - 4.8, 4.8, 4.7
+     - input
    * - ``tout_ready``
-     - to be filled
-     - next layout
+     - 3.7, 3.7, 3.8
+     - input
    * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``
-     - to be filled
-     - next layout
+     - 5.0, 4.9, 4.8
+     - input
    * - ``core_clk``
-     - to be filled
-     - next layout
+     - 10.2, 10.5, 10.9
+     - tree root
    * - ``pclk``
-     - to be filled
-     - next layout
+     - 9.3, 9.7, 10.3
+     - tree root
    * - ``core_rst_n``, ``presetn``
-     - to be filled
-     - next layout
+     - 4.8, 4.7, 4.7
+     - input
    * - ``scan_en``, ``test_mode``
-     - to be filled
-     - next layout
+     - 4.1, 4.1, 4.1
+     - input
    * - ``scan_in``
-     - to be filled
-     - next layout
+     - 4.4, 4.4, 4.4
+     - input
+   * - ``tout_valid``, ``tout_i``, ``tout_q``, ``tout_class``, ``tout_line``, ``tout_sos``
+     - 3.4, 3.1, 2.7
+     - output
+   * - ``tin_ready``
+     - 1.0, 0.9, 0.8
+     - output
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``, ``irq``
+     - 2.8, 2.5, 2.2
+     - output
+   * - ``scan_out``
+     - 3.1, 2.8, 2.4
+     - output
 
 The hand-off views are in ``build/views``. CORNER is one of ``slow_1p08V_125C``, ``typ_1p20V_25C``
 and ``fast_1p32V_m40C``. Inside, the SRAMs are at the same corners, except that the kit's fast SRAM
@@ -226,34 +240,38 @@ Floorplan and routing           ``fenite_ric.lef`` and ``fenite_ric.pins.txt`` (
 Layout                          ``fenite_ric.gds``, with the SRAM layouts merged
 ==============================  ==================================================================
 
-The two SDC files are the macro's own constraints. They source the sign-off installation's helper
-for the mean clock arrival, which is not part of the hand-off, so the chip reads them for their
-budgets and does not load them.
+The two SDC files are the macro's own constraints, standing alone. The port budgets count from the
+register nearest each clock's mean arrival, and the files name that register's clock pin as the
+reference pin, so they serve the macro's netlist in flat timing of the chip. For the views, the chip
+gives the same budgets against its own clocks, balanced to the mean insertion above. The
+integration notes travel in the same folder, with a README.txt that names every file and the
+layout that it came from.
 
-.. The shift row is filled from the check of the shift views.
+Every port arc of every view agrees with flat timing of the routed layout within the
+specification's 50 ps, both at zero clock slew and with the constraints' ``sg13g2_buf_8`` driving
+the clocks. Output transitions agree within 2.0 ps and pin capacitances within 0.001 fF
+(``make check-views``, run views_02).
 
 ==============  ==============  ==============  ==============  ===============
 Views           Slow            Typical         Fast            Source
 ==============  ==============  ==============  ==============  ===============
-Functional      43.0 ps         35.9 ps         27.8 ps         run views_01
-Scan shift      to be filled    to be filled    to be filled    shift views
+Functional      12.5 ps         12.6 ps         8.9 ps          run views_02
+Scan shift      14.2 ps         12.6 ps         8.9 ps          run views_02
 ==============  ==============  ==============  ==============  ===============
 
-The table gives the largest difference of any port arc from flat timing of the routed layout,
-against the specification's 50 ps. The views leave these out:
+The table gives the largest difference of any port arc, with or without the clock driver. The views
+leave these out:
 
 - OCV. Their delays carry no derates, so the chip applies its own. Their setup and hold constraints
   include the macro's 5% derates.
-- The reset bound and the reset pins' exclusion from hold, as above.
+- The reset bound and the reset pins' exclusion from hold, as above, and the bounds between the
+  clocks. The views carry no exceptions.
 - A capture mode. No view or constraint times a capture cycle with ``test_mode`` high and
   ``scan_en`` low.
-- Clock slew. The clocks had no driver when the views were checked, so their dependence on the
-  clock's slew was checked at zero slew only.
-- Output transitions, pulse widths, minimum periods and the clock-tree arcs are in the views but
-  were not compared with the layout, nor were the pin capacitances.
-- ``scan_in[1]`` has a 0.20 pF wire inside the macro to its first buffer, and its view asks 43 ps
-  too much setup and 39 ps too little hold at the slow corner (run views_01). The hold side is the
-  optimistic one.
+- ``scan_en`` and ``test_mode`` have no arcs, since each mode holds them constant, so their
+  switching cannot be timed from the views.
+- The pulse-width, minimum-period and clock-tree-path tables are in the views but were not compared
+  with the layout. Arcs were compared only at the constraints' drivers and loads.
 - In the functional mode each reset pin also reaches the test-mode bypass, where its path ends
   without a capture clock. That end was not compared.
 - The LEF was read by a one-instance test top only. Its pin shapes were not compared with the GDS,
@@ -261,14 +279,14 @@ against the specification's 50 ps. The views leave these out:
   supply straps included, so the chip routes no signal over the macro below TopMetal2.
 - The macro holds no metal fill, and the kit's density rules were not run on it, so the chip's fill
   and density check must cover its area.
-- The routed netlist's equivalence with the RTL rests on 20,000 random cycles for 181 of its 22,690
-  compare points, in the lane's multipliers (run signoff_02).
+- The routed netlist's equivalence with the RTL rests on 20,000 random cycles for 228 of its 22,906
+  compare points, in the lane's multipliers (run signoff_03).
 
 Power
 -----
 
 The supply pins are the TopMetal1 straps. They run the full height of the macro, from the south edge
-to the north edge, with pin shapes over their whole length (run views_01).
+to the north edge, with pin shapes over their whole length (run views_02).
 
 =======  ===========  ===========  ======  =====  ===============================================
 Pin      Direction    Layer        Width   Count  Centres from the west corner
@@ -306,12 +324,12 @@ or less needs only the 2.00 um of TM2.b. TM2.bR is one of the kit's recommended 
 deck checks only when the recommended rules are switched on, so the chip must switch them on or
 measure the spacing itself.
 
-The macro drew 30.7 mW in the testbench's workload run (four lines, 16 interferers a line, fed as
+The macro drew 30.9 mW in the testbench's workload run (four lines, 16 interferers a line, fed as
 fast as the macro takes them, which is faster than four lines at 4,000 symbols a second), at the
 typical corner and 1.20 V. With every TopMetal1 strap held at the supply over its whole length, its
-worst static drop was 0.70 mV (0.058%) on VDD and 0.64 mV (0.053%) on VSS (run signoff_02). The
+worst static drop was 0.48 mV (0.040%) on VDD and 0.47 mV (0.039%) on VSS (run signoff_03). The
 chip feeds the straps only where its TopMetal2 lines cross them, so the drop along a strap between
-two lines of its net adds to this. The macro draws 25.6 mA, 0.95 mA a strap, and a 5.0 um strap has
+two lines of its net adds to this. The macro draws 25.7 mA, 0.95 mA a strap, and a 5.0 um strap has
 4.2 mOhm/um at the kit's 0.021 Ohm/sq. Spread evenly along the strap, that current drops 0.035 mV
 midway between two lines 300 um apart, and 0.070 mV where it is twice the average. So the macro
 takes 0.1% (1.2 mV) of the 3% a rail, as long as the TopMetal2 lines of each net are no more than
@@ -321,26 +339,26 @@ straps alone would drop 0.64 mV at an even spread.
 Test
 ----
 
-Every one of the 7,025 flops is a mux-D scan flop (``sg13g2_sdfrbpq_1``) in one of eight chains,
-each from ``scan_in[n]`` through a ``sg13g2_buf_4`` to its first flop and from its last flop
-through a ``sg13g2_buf_4`` to ``scan_out[n]``. No chain ends on a synchronizer stage, and no chain
-has an inverted link (run signoff_02).
+Every one of the 7,097 flops is a mux-D scan flop (``sg13g2_sdfrbpq_1``) in one of eight chains,
+each from the input cell beside ``scan_in[n]`` to its first flop and from its last flop to the
+output cell beside ``scan_out[n]``. No chain ends on a synchronizer stage, and no chain has an
+inverted link (floorplan check, run signoff_03).
 
 =======  ==========  =====
 Chain    Clock       Flops
 =======  ==========  =====
-0        core_clk    939
-1        core_clk    940
-2        core_clk    939
-3        core_clk    940
-4        core_clk    939
-5        core_clk    940
-6        core_clk    940
+0        core_clk    949
+1        core_clk    950
+2        core_clk    950
+3        core_clk    950
+4        core_clk    950
+5        core_clk    950
+6        core_clk    950
 7        pclk        448
 =======  ==========  =====
 
-Shift runs at 25 MHz on both clocks, with a setup slack of +6.345 ns at the slow corner and a hold
-slack of +0.084 ns at the fast corner (run signoff_02). The chains never cross between the clocks,
+Shift runs at 25 MHz on both clocks, with a setup slack of +6.613 ns at the slow corner and a hold
+slack of +0.070 ns at the fast corner (run signoff_03). The chains never cross between the clocks,
 and the shift simulation drives both clocks from one source. A shift of every chain was simulated on
 the placed netlist. The hand-off has no scan definition file, so the chains are traced in the routed
 netlist.
@@ -399,7 +417,7 @@ Every SRAM's inputs come from its wrapper's pin registers and its read data land
 read register, all of them scan flops. So a tester can write and read any word of any SRAM through
 the chains, with two capture edges an access. The two flops of the SRAM enable copy are loaded with
 0, so that the second edge makes no access. This rests on reading the RTL only, and no such pattern
-was made or simulated. Every access takes one load of the chains (940 shift cycles, 37.6 us at
+was made or simulated. Every access takes one load of the chains (950 shift cycles, 38.0 us at
 25 MHz), so a 10n March test of the 512-word SRAMs, all six at once, would take about 0.2 s.
 
 Software

@@ -529,7 +529,9 @@ hold cells, tie cells and repair buffers bring the final utilization to 59.0%.
 The fit's METRIC was changed after the freeze, at commit 9be0a15, from a logarithm with eight fraction bits that was
 linear between powers of two to the interpolated LOG, because the grid cases of the bench and of
 the model self-test showed the earlier METRIC fitting the wrong offset for 48 of 95 lone carriers on
-or halfway between the grid points of the intended kernel.
+or halfway between the grid points of the intended kernel. The fit grew by 1,827 synthesized cells,
+and in the frozen outline the final layout then held 823,963 um2 of cells (46,355 placed) at 59.9%
+utilization (run signoff_03).
 
 Floorplan
 ---------

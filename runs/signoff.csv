@@ -1,17 +1,17 @@
 name,figure,value
 fenite_ric,bench_lanes,1
 fenite_ric,bench_line_symbol_cycles,4217
-fenite_ric,cell_area_um2,801108
+fenite_ric,cell_area_um2,823963
 fenite_ric,core_area_um2,2.59584e+06
 fenite_ric,die_area_um2,2.64278e+06
 fenite_ric,excepted_endpoints,4612
 fenite_ric,exceptions,16
-fenite_ric,hold_slack_ns,0.083816
+fenite_ric,hold_slack_ns,0.070075
 fenite_ric,line_symbol_overhead_cycles,2169
 fenite_ric,max_delays_ns,38
 fenite_ric,period_ns,8.333
-fenite_ric,power_mw,30.7254
-fenite_ric,setup_slack_ns,0.266788
-fenite_ric,synth_cells,36654
-fenite_ric,timed_endpoints,30385
-fenite_ric,wire_length_um,2.32798e+06
+fenite_ric,power_mw,30.8829
+fenite_ric,setup_slack_ns,0.621949
+fenite_ric,synth_cells,38306
+fenite_ric,timed_endpoints,30673
+fenite_ric,wire_length_um,2.46661e+06
