@@ -588,7 +588,8 @@ TopMetal2, and signal routing stops at TopMetal1. The static drop limit is 3% a 
 Clock trees
 -----------
 
-``core_clk`` and ``pclk`` enter on the south edge. Each tree is built with a skew bound of 0.15 ns
+``core_clk`` and ``pclk`` enter on the south edge, each into its tree's root buffer beside the pin
+(Port cells). Each tree is built with a skew bound of 0.15 ns
 and leaves of at most eight sinks, since the cells' fanout limit of 8 binds the tree too, with its
 trunk on Metal5 and TopMetal1 at double spacing. The SRAM clock pins are driven 0.4 ns ahead of the
 registers next to them, which adds that much to every SRAM read capture. The SRAM input hold (1.0 ns

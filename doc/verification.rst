@@ -147,7 +147,13 @@ Known gaps
   32,768. Only its grid cases use the intended kernel, built with the bench's arithmetic.
 - The sign-off equivalence of the final netlist with the RTL rests on 20,000 random cycles for 181
   of 22,690 compare points in the lane's multipliers.
-- The kit's density rules were not run.
+- The kit's density rules were not run, and the macro holds no metal fill.
+- No test patterns were generated, so the macro's fault coverage is not known. The SRAMs can be
+  tested only through the scan chains, which load their pin registers and unload their read
+  registers; no such pattern was made or simulated. Software can write the kernel SRAM but read no
+  SRAM back.
+- The design has 38,306 synthesized cells (36,065 without buffers and ties) against the plan's
+  32,000, with one lane where the plan drew two (specification, Size).
 - The view check leaves out the views' pulse-width, minimum-period and clock-tree-path tables (eight
   a view), so the views' own clock insertion is not held to the layout. It pairs the smaller and
   larger of the rise and fall pin capacitances, so a view that swapped them would pass. It times

@@ -18,3 +18,5 @@ signoff_02,sign-off,36654,44596,59.0,0.267,0.000,0.084,2,0,2595840,make signoff 
 ports_01,GDS,36654,,59.1,0.597,0.000,0.071,,0,2595840,a fixed cell beside every signal pin: pin wires at most 18.4 um and 10.2 fF; views within 12.5 ps; 836 hold cells
 signoff_03,sign-off,38306,46355,59.9,0.622,0.000,0.070,,0,2595840,make signoff after the port cells and the interpolated fit metric (RTL 9be0a15): SIGNOFF PASS with --record; 956 hold cells; 95 of 95 grid cases
 views_02,views,38306,46355,59.9,,,,,,2595840,views of both modes at every corner from signoff_03: arcs within 14.2 ps with the clock driver; transitions within 2.0 ps; pin capacitances within 0.001 fF
+release_01a,sign-off,38306,46355,59.9,0.622,0.000,0.070,,0,2595840,make signoff --release in a fresh clone of 5db17b5 with no lock beside it: SIGNOFF PASS with the lock not compared; figures as signoff_03
+release_01b,sign-off,38306,46355,59.9,0.622,0.000,0.070,,0,2595840,make signoff --release in a fresh clone of 5db17b5 beside the lock: SIGNOFF PASS with nothing open; layout and views identical to signoff_03
