@@ -3,7 +3,7 @@ Fenite-RIC verification
 
 The design is checked at three levels. A bit-exact reference model, written from the specification,
 has a self-test of hand-worked cases. A self-checking top-level testbench, written from the
-specification by an engineer who did not write the RTL, predicts every completed line-symbol with
+specification and not from the RTL, predicts every completed line-symbol with
 the model and compares every output tone. The sign-off command then runs that bench on the RTL and
 on both netlists, measures coverage and mutants, and proves the netlists against the RTL. Our own
 scripts cover scan, the reset state and the layout targets that the command does not measure.
