@@ -90,8 +90,10 @@ Offset      Name           Access  Reset           Fields
                                                    age reaches this value (0 acts as 1)
 0x008       IRQ_STATUS     RW1C    0x00000000      [0] SYMBOL: a line-symbol completed,
                                                    [1] FRAME: a framing error was counted,
-                                                   [2] OVERFLOW: a candidate list overflowed
-0x00C       IRQ_ENABLE     RW      0x00000000      [2:0] Enables for IRQ_STATUS bits
+                                                   [2] OVERFLOW: a candidate list overflowed,
+                                                   [3] BIST: the memory self-test ended (1.1)
+0x00C       IRQ_ENABLE     RW      0x00000000      [3:0] Enables for IRQ_STATUS bits ([3] from
+                                                   1.1)
 0x010       THRESH0        RW      0x3FFFFFFF      [29:0] Detection threshold of line 0 on
                                                    I*I + Q*Q
 0x014       THRESH1        RW      0x3FFFFFFF      Line 1
@@ -107,10 +109,25 @@ Offset      Name           Access  Reset           Fields
 0x044       LINE_STATUS1   RO      0x00000000      Line 1
 0x048       LINE_STATUS2   RO      0x00000000      Line 2
 0x04C       LINE_STATUS3   RO      0x00000000      Line 3
+0x050       BIST_CTRL      WO      --              [0] START: writing 1 requests the memory
+                                                   self-test. Reads 0 (1.1)
+0x054       BIST_STATUS    RO      0x00000000      [0] BUSY: a test is requested or running,
+                                                   [1] DONE: the last test ended,
+                                                   [2] FAIL: an SRAM failed,
+                                                   [13:8] FAILED: one bit for each SRAM,
+                                                   [18:16] FIRST: SRAM of the first failure (1.1)
+0x058       BIST_FAIL_ADDR RO      0x00000000      [8:0] address and [19:16] element of the first
+                                                   failure (1.1)
+0x05C       BIST_FAIL_BITS0 RO     0x00000000      [31:0] bits of the first failure that read
+                                                   wrong (1.1)
+0x060       BIST_FAIL_BITS1 RO     0x00000000      [31:0] bits 63 to 32 of the same (1.1)
 0x0FC       ID             RO      0x52494301      Fixed identification value
 ==========  =============  ======  ==============  ===============================================
 
-Unused bits read 0 and ignore writes. The default thresholds are above the largest tone power, so
+Unused bits read 0 and ignore writes. Every BIST_STATUS field but BUSY, BIST_FAIL_ADDR and both
+BIST_FAIL_BITS read 0 unless DONE is set. SRAM indices are 0 to 3 for tb0 to tb3, 4 for the state
+SRAM and 5 for the kernel SRAM, whose bits 63 to 32 read 0. The memory self-test section of the
+specification gives the test and its rules. The default thresholds are above the largest tone power, so
 nothing is detected until software lowers them.
 
 Configuration and kernel loading
@@ -169,6 +186,22 @@ transfer                                configuration is sent again before ``tin
                                         kernel word may or may not have been written
 ``core_rst_n`` during a line-symbol     The line-symbol is lost, ``tout_valid`` falls with the reset
                                         and ingress hunts for ``tin_sos`` afterwards
+START while BUSY or while the core is   Refused with ``apb_pslverr``. Nothing changes
+in reset
+START while a line-symbol is in flight  The start is held until no line-symbol is in flight. Tones
+                                        flow normally until then
+START and a ``tin_sos`` taken in the    The line-symbol goes ahead and the start waits for it
+same cycle
+KERNEL_DATA write from an accepted      Refused with ``apb_pslverr``. Nothing is written
+START to DONE
+Configuration write during the test     Taken and applied as usual
+Tone at tone-in during the test         Not accepted: ``tin_ready`` is low
+``core_rst_n`` during the test          The test ends without a result. The kernel table must be
+                                        loaded again
+``presetn`` during the test             The test continues. Its results read back once ``presetn``
+                                        has ended, and a set DONE sets IRQ_STATUS.BIST again
+Read of a result register in the pclk   Returns 0 or the final value, never a mix
+cycle in which DONE is seen
 ======================================  ==================================================================
 
 Resets

@@ -484,8 +484,9 @@ Instance        Macro                             Use
 ==============  ================================  ==============================================
 
 Every SRAM sits behind a wrapper that registers all its inputs at the pins, captures the read data in
-a register beside the pins one cycle after the SRAM samples the address, ties ``A_BM`` high,
-``A_DLY`` high and the BIST port off, and forces the enables low while ``scan_en`` is high. The
+a register beside the pins one cycle after the SRAM samples the address, ties ``A_BM`` high and
+``A_DLY`` high, and forces the enables low while ``scan_en`` is high. In release 1.0 the BIST port is
+tied off. From release 1.1 it is driven by the wrapper's BIST port unit (memory self-test, below). The
 SRAM clock-to-output is 6.5 ns at the slow corner, so nothing else shares the capture cycle.
 
 Units
@@ -507,12 +508,17 @@ Egress              ``ric_egress``         Output FIFO, output register, credits
 Sequencer           ``ric_sequencer``      Halves, phases, configuration, kernel writes, status
 APB registers       ``ric_apb_regs``       Registers, APB, interrupt (pclk)
 Crossings           ``ric_cdc``            Both ends of the three handshakes, peer resets
+Self-test (1.1)     ``ric_bist``           BIST registers (pclk), start request, March sequence,
+                                           first failure (core)
+BIST port (1.1)     ``ric_bist_port``      One in each SRAM wrapper: BIST pin registers, enable
+                                           latch, compare, failing bits
 Wrappers            ``ric_sram_512x64``,   SRAMs, latch clock gate, synchronizers
                     ``ric_sram_64x64``,
                     ``ric_sram_512x32``,
                     ``ric_clock_gate``,
                     ``ric_sync``,
-                    ``ric_reset_sync``
+                    ``ric_reset_sync``,
+                    ``ric_latch`` (1.1)
 ==================  =====================  ======================================================
 
 The unit ports are listed in the unit interface section of the interface document.
@@ -596,6 +602,146 @@ registers next to them, which adds that much to every SRAM read capture. The SRA
 at the slow corner) is met by hold delay on the SRAM inputs, repaired at both corners with 0.1 ns of
 margin and 0.1 ns more at the SRAM pins. The insertion delay limit is 2.7 ns at the slow corner and
 the tree aims at 2.2 ns.
+
+Memory self-test
+----------------
+
+From release 1.1 the macro tests its six SRAMs at speed through each SRAM's own BIST port. Software
+starts the test from APB. The test runs in the core domain at ``core_clk``, takes every SRAM through
+the same sequence of operations at once, compares the read data beside each SRAM and reports a pass
+or fail for each SRAM, with the first failure's SRAM, address and bits. The test is meant for
+production test and for a power-on check, with the tone source stopped.
+
+The sequence has three passes over the addresses 0 to 511, one operation a cycle. The 64-word state
+SRAM takes part only at addresses 0 to 63 and is idle for the rest. In the table, ⇑ runs the
+addresses upwards, ⇓ downwards and ⇕ upwards as well. B is the checkerboard word, whose bit i at
+address a is (i + a) mod 2, and ~B its inverse. E is the mask of the even bits (0x5555...), O that of
+the odd bits. A write with mask M writes only the bits set in M, as ``A_BIST_BM`` gives them.
+
+=======  ==========  ======================================================  ==================
+Pass     Elements    Operations at each address                              Operations
+=======  ==========  ======================================================  ==================
+1        0 to 5      March C- on B: ⇕(w B), ⇑(r B, w ~B), ⇑(r ~B, w B),      10 x 512
+                     ⇓(r B, w ~B), ⇓(r ~B, w B), ⇕(r B)
+2        6           ⇑(w 0, w 1 mask E, r E, w 0 mask O, r E, w 1 mask O,    11 x 512
+                     w 0 mask E, r O, w 1 mask O, r O)
+3        7 to 12     March C- on 0: ⇕(w 0), ⇑(r 0, w 1), ⇑(r 1, w 0),        10 x 512
+                     ⇓(r 0, w 1), ⇓(r 1, w 0), ⇕(r 0)
+=======  ==========  ======================================================  ==================
+
+Pass 2 tests the mask. Every bit is written once with its mask bit clear while the data would set
+it, and once while the data would clear it, and the following read checks that it kept its value.
+The whole test is 15,872 operations. From the cycle in which the core starts the test to the cycle
+in which DONE is set it takes 15,872 plus the pipeline latency in cycles, stated below with the
+figure that the testbench prints.
+
+Start and end
+~~~~~~~~~~~~~
+
+A write of 1 to BIST_CTRL.START is refused with ``apb_pslverr`` when BIST_STATUS.BUSY is set or
+the core is in reset. Otherwise it sets BUSY and sends a start request to the core through a toggle
+with three synchronizer stages, cleared by the peer reset like the other request toggles. The core
+keeps the request pending until no line-symbol is in flight, that is in the first cycle in which:
+
+- ingress is hunting, and no tone with ``tin_sos`` is in its input register or is taken at tone-in
+  in that cycle,
+- both halves are free,
+- ``tout_valid`` is low, and
+- no kernel word is being written.
+
+In that cycle the test starts. ``tin_ready`` is low from the next cycle until the test has ended,
+so a start that meets a line-symbol in flight is held until that line-symbol has left tone-out, and
+tones keep flowing normally while it is held. With a continuous tone stream the halves are never
+both free, so software stops the tone source first (see the integration notes).
+
+While the test runs, no tone is accepted or sent. Configuration writes are taken and applied as
+usual, because no half is in use. A KERNEL_DATA write is refused with ``apb_pslverr``, as while the
+engine is busy, from the moment the core has the request. A second START is refused. LINE_STATUS and the status channel do not change.
+
+The test always runs to its end, so BIST_STATUS.FAILED shows every SRAM that failed. At the end the
+core sets DONE, clears its busy flag and lets ``tin_ready`` rise by the usual rules. DONE stays set
+until the next accepted START or a core reset. Its rising edge at pclk sets IRQ_STATUS.BIST.
+
+Each SRAM then holds zeros in every word, since pass 3 ends with ⇕(r 0). For the state SRAM this is
+the cleared state that the walk after a core reset leaves, so every interferer entry is invalid and
+the engine starts from no interferers. The kernel table is all zeros, so a line-symbol subtracts
+nothing until software has loaded the kernel again. The tone buffers are always written before they
+are read. Nothing else in the engine holds state across line-symbols.
+
+Compare and results
+~~~~~~~~~~~~~~~~~~~
+
+Each SRAM has a BIST port unit beside it. The central controller broadcasts one operation a cycle:
+the enable, read or write, the address and four pattern bits (data of the even and odd bits, mask
+of the even and odd bits). For a read the data bits give the expected word. Each port unit registers
+the operation at the SRAM's BIST pins, so the broadcast has a full cycle to cross the die. The read
+word is captured by the wrapper's read register, as a functional read is, and compared there with
+the expected word two cycles after the operation. A mismatch sets the SRAM's FAILED bit and, at the
+SRAM's first mismatch, loads its failing bits (1 for each bit that read wrong). Only the mismatch
+pulse and the failing-bit register leave the port unit.
+
+The central controller keeps the first failure: the SRAM (the lowest index if several fail on the
+same read), its address and element number. SRAM indices are tb0 to tb3 as 0 to 3, state as 4 and
+kernel[0] as 5. The results are core registers that hold still from DONE to the next start, and the
+pclk side reads them only while its synchronized copy of DONE is set, so they are held data
+qualified by a synchronizer.
+
+The BIST clock
+~~~~~~~~~~~~~~
+
+``A_BIST_CLK`` of each SRAM is on the same clock net as its ``A_CLK``, and ``A_BIST_EN`` selects
+between the two inside the SRAM. ``A_BIST_EN`` comes from a latch that is open while ``core_clk``
+is low and is fed by a register of the port unit. It therefore changes only while the clock is low,
+when both inputs of the SRAM's clock selector are low, so no edge and no glitch can appear at the
+selected clock, whatever the selector's construction. The latch's input changes after the rising
+edge and has settled long before the falling edge, so the latch passes one value a low phase. The
+port unit raises its register two cycles before the first operation and lowers it two cycles after
+the last one, and no functional operation reaches the SRAM in between, since no line-symbol is in
+flight and kernel writes are refused. During scan shift the BIST enables are forced low like the
+functional ones.
+
+Release 1.1 as an ECO
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 is built as a functional ECO on the routed database of release 1.0, whose pins, pin
+order, outline, macros and cells stay in place. The RTL of 1.0 is kept, and the 1.1 RTL is 1.0 with
+patches applied. The patches add ``ric_bist``, ``ric_bist_port`` and ``ric_latch`` and change the
+existing units only where the new logic meets them:
+
+=================  ===============================================================================
+Unit               Change
+=================  ===============================================================================
+SRAM wrappers      BIST port unit instead of the tie-offs, ``A_BIST_CLK`` on the ``A_CLK`` net,
+                   read register also loaded by the port unit's reads
+APB registers      BIST read data ORed into the read register, BIST words answered without
+                   ``apb_pslverr`` unless the block refuses them, BIST interrupt ORed into ``irq``
+Sequencer          kernel writes refused while the test holds the SRAMs, ``all_free`` as an output
+Top                the ``tin_ready`` enable ANDed with the test's release, new wiring
+=================  ===============================================================================
+
+Every input of the new logic is a register output, a port, a clock or a reset of 1.0, so the ECO
+finds each one by name. Each change to an existing unit is one gate at one register input or
+register output, named in the ECO script, and the RTL patch says the same in its own terms. The new
+cells of each BIST port unit go into free rows beside its SRAM's pin edge, and those of ``ric_bist``
+between the state SRAM and the register block. New registers are scan flops on the existing chains,
+stitched in where a chain passes nearest, the pclk ones on chain 7. They are clocked from new leaf
+buffers hung on the existing trees, and the timing is repaired incrementally. Only the new and
+changed nets are routed. The tie-off cells of the BIST pins are removed, and they are the only 1.0
+cells that leave.
+
+Resets during the test
+~~~~~~~~~~~~~~~~~~~~~~
+
+- ``core_rst_n`` ends the test at once. The central controller and the port units clear their
+  enables by the same synchronized copy of the core reset as the functional pins. No result is
+  kept: DONE and FAILED read 0, and BUSY clears once the pclk side sees the core in reset. The
+  state SRAM is walked to zero after the reset as usual. The kernel table and tone buffers hold
+  whatever the test left, so software loads the kernel again.
+- ``presetn`` alone does not stop the test. The pclk registers take their reset values, and after
+  the reset BUSY, DONE and the results read the core's values again once synchronized. A DONE that
+  is still set then sets IRQ_STATUS.BIST again. A start request that the core had not yet taken is
+  dropped with the toggle, by the peer-reset rule.
+
 
 Test structure
 --------------
