@@ -1,8 +1,8 @@
 Fenite-RIC release 1.0
 ======================
 
-Release 1.0 of ``fenite_ric`` is the tag ``v1.0``. Its RTL, constraints, flow, views and checks are
-those of commit 5db17b5. The release commit leaves them unchanged and adds only these notes, the
+Release 1.0 of ``fenite_ric`` is commit 05dc5ee of main. Its RTL, constraints, flow, views and
+checks are those of commit 5db17b5. The release commit leaves them unchanged and adds only these notes, the
 records of the release runs and some wording in the documents. It is one flat macro on IHP
 SG13G2, 2,056.32 x 1,285.20 um, that removes narrowband RF ingress from four VDSL2 lines at
 120 MHz, with one lane, six SRAMs and 38,306 synthesized cells. The chip places four of them in a
