@@ -116,7 +116,8 @@ Offset      Name           Access  Reset           Fields
                                                    [2] FAIL: an SRAM failed,
                                                    [13:8] FAILED: one bit for each SRAM,
                                                    [18:16] FIRST: SRAM of the first failure (1.1)
-0x058       BIST_FAIL_ADDR RO      0x00000000      [8:0] address and [19:16] element of the first
+0x058       BIST_FAIL_ADDR RO      0x00000000      [8:0] address, [19:16] element and [23:20]
+                                                   operation in the element of the first
                                                    failure (1.1)
 0x05C       BIST_FAIL_BITS0 RO     0x00000000      [31:0] bits of the first failure that read
                                                    wrong (1.1)
@@ -124,8 +125,9 @@ Offset      Name           Access  Reset           Fields
 0x0FC       ID             RO      0x52494301      Fixed identification value
 ==========  =============  ======  ==============  ===============================================
 
-Unused bits read 0 and ignore writes. Every BIST_STATUS field but BUSY, BIST_FAIL_ADDR and both
-BIST_FAIL_BITS read 0 unless DONE is set. SRAM indices are 0 to 3 for tb0 to tb3, 4 for the state
+Unused bits read 0 and ignore writes. BIST_STATUS.FAIL, FAILED and FIRST, BIST_FAIL_ADDR and both
+BIST_FAIL_BITS registers read 0 unless DONE is set. FAILED has one bit for each SRAM of a LANES = 1
+build. SRAM indices are 0 to 3 for tb0 to tb3, 4 for the state
 SRAM and 5 for the kernel SRAM, whose bits 63 to 32 read 0. The memory self-test section of the
 specification gives the test and its rules. The default thresholds are above the largest tone power, so
 nothing is detected until software lowers them.
@@ -186,18 +188,24 @@ transfer                                configuration is sent again before ``tin
                                         kernel word may or may not have been written
 ``core_rst_n`` during a line-symbol     The line-symbol is lost, ``tout_valid`` falls with the reset
                                         and ingress hunts for ``tin_sos`` afterwards
-START while BUSY or while the core is   Refused with ``apb_pslverr``. Nothing changes
-in reset
+START while BUSY (a test requested or   Refused with ``apb_pslverr``. Nothing changes
+running, the core in reset, or the
+first two pclk cycles after ``presetn``)
 START while a line-symbol is in flight  The start is held until no line-symbol is in flight. Tones
                                         flow normally until then
 START and a ``tin_sos`` taken in the    The line-symbol goes ahead and the start waits for it
 same cycle
-KERNEL_DATA write from an accepted      Refused with ``apb_pslverr``. Nothing is written
-START to DONE
+KERNEL_DATA write from the core's       Refused with ``apb_pslverr``. Nothing is written
+receipt of the start request to the
+end of the test
 Configuration write during the test     Taken and applied as usual
 Tone at tone-in during the test         Not accepted: ``tin_ready`` is low
 ``core_rst_n`` during the test          The test ends without a result. The kernel table must be
                                         loaded again
+START accepted just before the pclk     Dropped: BUSY clears and DONE stays 0
+side sees a core reset
+Completed test                          Every SRAM holds zeros. The kernel table must be loaded
+                                        again before ENABLE is set
 ``presetn`` during the test             The test continues. Its results read back once ``presetn``
                                         has ended, and a set DONE sets IRQ_STATUS.BIST again
 Read of a result register in the pclk   Returns 0 or the final value, never a mix

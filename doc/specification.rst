@@ -623,7 +623,7 @@ Pass     Elements    Operations at each address                              Ope
 =======  ==========  ======================================================  ==================
 1        0 to 5      March C- on B: ⇕(w B), ⇑(r B, w ~B), ⇑(r ~B, w B),      10 x 512
                      ⇓(r B, w ~B), ⇓(r ~B, w B), ⇕(r B)
-2        6           ⇑(w 0, w 1 mask E, r E, w 0 mask O, r E, w 1 mask O,    11 x 512
+2        6           ⇑(w 0, w 1 mask E, r E, w 0 mask O, r E, w 1 mask O,    10 x 512
                      w 0 mask E, r O, w 1 mask O, r O)
 3        7 to 12     March C- on 0: ⇕(w 0), ⇑(r 0, w 1), ⇑(r 1, w 0),        10 x 512
                      ⇓(r 0, w 1), ⇓(r 1, w 0), ⇕(r 0)
@@ -631,18 +631,23 @@ Pass     Elements    Operations at each address                              Ope
 
 Pass 2 tests the mask. Every bit is written once with its mask bit clear while the data would set
 it, and once while the data would clear it, and the following read checks that it kept its value.
-The whole test is 15,872 operations. From the cycle in which the core starts the test to the cycle
-in which DONE is set it takes 15,872 plus the pipeline latency in cycles, stated below with the
+The whole test is 15,360 operations. From the cycle in which the core starts the test to the cycle
+in which DONE is set it takes 15,360 plus the pipeline latency in cycles, stated below with the
 figure that the testbench prints.
 
 Start and end
 ~~~~~~~~~~~~~
 
-A write of 1 to BIST_CTRL.START is refused with ``apb_pslverr`` when BIST_STATUS.BUSY is set or
-the core is in reset. Otherwise it sets BUSY and sends a start request to the core through a toggle
-with three synchronizer stages, cleared by the peer reset like the other request toggles. The core
-keeps the request pending until no line-symbol is in flight, that is in the first cycle in which:
+A write of 1 to BIST_CTRL.START is refused with ``apb_pslverr`` when BIST_STATUS.BUSY is set.
+BUSY is set while a test is requested or running, while the pclk side sees the core in reset (its
+peer reset), and in the first two pclk cycles after ``presetn`` ends, until the synchronized core
+status has arrived. Otherwise the write sets BUSY and sends a start request to the core through a
+toggle with three synchronizer stages, cleared by the peer reset like the other request toggles. A
+START that is accepted just before the pclk side sees a core reset is dropped: BUSY clears and DONE
+stays 0. The core ignores a start request while a test is pending or running. It keeps the request
+pending until the SRAMs are free, that is in the first cycle in which:
 
+- the walk of the state SRAM after a core reset has finished,
 - ingress is hunting, and no tone with ``tin_sos`` is in its input register or is taken at tone-in
   in that cycle,
 - both halves are free,
@@ -656,11 +661,14 @@ both free, so software stops the tone source first (see the integration notes).
 
 While the test runs, no tone is accepted or sent. Configuration writes are taken and applied as
 usual, because no half is in use. A KERNEL_DATA write is refused with ``apb_pslverr``, as while the
-engine is busy, from the moment the core has the request. A second START is refused. LINE_STATUS and the status channel do not change.
+engine is busy, from the core's receipt of the start request to the end of the test. A second
+START is refused. LINE_STATUS and the status channel do not change.
 
 The test always runs to its end, so BIST_STATUS.FAILED shows every SRAM that failed. At the end the
-core sets DONE, clears its busy flag and lets ``tin_ready`` rise by the usual rules. DONE stays set
-until the next accepted START or a core reset. Its rising edge at pclk sets IRQ_STATUS.BIST.
+core sets its done flag, and clears its busy flag ten cycles later, more than three pclk periods, so
+that the pclk side never sees both clear between the two. It then lets ``tin_ready`` rise by the
+usual rules. DONE stays set until the next accepted START or a core reset. Its rising edge at pclk
+sets IRQ_STATUS.BIST.
 
 Each SRAM then holds zeros in every word, since pass 3 ends with ⇕(r 0). For the state SRAM this is
 the cleared state that the walk after a core reset leaves, so every interferer entry is invalid and
@@ -681,24 +689,38 @@ SRAM's first mismatch, loads its failing bits (1 for each bit that read wrong). 
 pulse and the failing-bit register leave the port unit.
 
 The central controller keeps the first failure: the SRAM (the lowest index if several fail on the
-same read), its address and element number. SRAM indices are tb0 to tb3 as 0 to 3, state as 4 and
-kernel[0] as 5. The results are core registers that hold still from DONE to the next start, and the
-pclk side reads them only while its synchronized copy of DONE is set, so they are held data
-qualified by a synchronizer.
+same read), its address, element number and the operation's place in the element (0 for the first
+operation at an address). SRAM indices are tb0 to tb3 as 0 to 3, state as 4 and
+kernel[0] as 5. The results are core registers without a reset. They are cleared when a test starts and hold still
+from its end to the next start, so a core reset leaves them alone and only clears DONE. The
+pclk side reads them only while its synchronized copy of DONE is set and BUSY is clear, so they are
+held data qualified by a synchronizer. BIST_STATUS.DONE reads that same condition, so DONE and BUSY
+are never set together.
 
 The BIST clock
 ~~~~~~~~~~~~~~
 
 ``A_BIST_CLK`` of each SRAM is on the same clock net as its ``A_CLK``, and ``A_BIST_EN`` selects
-between the two inside the SRAM. ``A_BIST_EN`` comes from a latch that is open while ``core_clk``
-is low and is fed by a register of the port unit. It therefore changes only while the clock is low,
+between the two inside the SRAM. ``A_BIST_EN`` comes from a latch whose gate is on that same clock
+net, open while the clock is low, and fed by a register of the port unit. It therefore changes only while the clock is low,
 when both inputs of the SRAM's clock selector are low, so no edge and no glitch can appear at the
 selected clock, whatever the selector's construction. The latch's input changes after the rising
 edge and has settled long before the falling edge, so the latch passes one value a low phase. The
-port unit raises its register two cycles before the first operation and lowers it two cycles after
-the last one, and no functional operation reaches the SRAM in between, since no line-symbol is in
-flight and kernel writes are refused. During scan shift the BIST enables are forced low like the
-functional ones.
+port unit raises its register two cycles before the first BIST operation and lowers it two cycles
+after the last one, and one cycle after its BIST enables when a core reset stops the test, so no
+operation of either port comes within a cycle of a change of ``A_BIST_EN``, as the SRAM's datasheet
+asks. No functional operation reaches the SRAM in between, since the walk has finished, no
+line-symbol is in flight and kernel writes are refused. During scan shift the BIST enables are
+forced low like the functional ones. The SRAM's timing views give ``A_BIST_EN`` no timing check, so
+a check of the project measures on the layout that each latch's gate shares its SRAM's clock net,
+that its input settles before the falling edge, and that its output reaches ``A_BIST_EN`` within
+the low phase, at the slow and the fast corner.
+
+The test covers each SRAM's cells, decoders, write mask and read path up to the wrapper's read
+register, which functional reads share. It does not cover the functional input pins between the
+wrapper's pin registers and the SRAM (``A_ADDR``, ``A_DIN``, ``A_MEN``, ``A_WEN``, ``A_REN``), which
+only functional traffic exercises: line-symbols through the tone buffers, a kernel load followed by
+a cancelled interferer, and interferer tracking through the state SRAM.
 
 Release 1.1 as an ECO
 ~~~~~~~~~~~~~~~~~~~~~
@@ -715,7 +737,8 @@ SRAM wrappers      BIST port unit instead of the tie-offs, ``A_BIST_CLK`` on the
                    read register also loaded by the port unit's reads
 APB registers      BIST read data ORed into the read register, BIST words answered without
                    ``apb_pslverr`` unless the block refuses them, BIST interrupt ORed into ``irq``
-Sequencer          kernel writes refused while the test holds the SRAMs, ``all_free`` as an output
+Sequencer          kernel writes refused from the core's receipt of the start request to the end of
+                   the test, ``all_free`` as an output
 Top                the ``tin_ready`` enable ANDed with the test's release, new wiring
 =================  ===============================================================================
 
@@ -732,15 +755,17 @@ cells that leave.
 Resets during the test
 ~~~~~~~~~~~~~~~~~~~~~~
 
-- ``core_rst_n`` ends the test at once. The central controller and the port units clear their
-  enables by the same synchronized copy of the core reset as the functional pins. No result is
-  kept: DONE and FAILED read 0, and BUSY clears once the pclk side sees the core in reset. The
-  state SRAM is walked to zero after the reset as usual. The kernel table and tone buffers hold
-  whatever the test left, so software loads the kernel again.
-- ``presetn`` alone does not stop the test. The pclk registers take their reset values, and after
-  the reset BUSY, DONE and the results read the core's values again once synchronized. A DONE that
-  is still set then sets IRQ_STATUS.BIST again. A start request that the core had not yet taken is
-  dropped with the toggle, by the peer-reset rule.
+- ``core_rst_n`` ends the test at once. The central controller stops, and the port units clear
+  their enables by the same synchronized copy of the core reset as the functional pins, and
+  ``A_BIST_EN`` a cycle later. No result is shown: DONE reads 0 and BUSY reads 1 while the pclk
+  side sees the core in reset, and both read 0 afterwards. The state SRAM is walked to zero after
+  the reset as usual. The kernel table and tone buffers hold whatever the test left, so software
+  loads the kernel again.
+- ``presetn`` alone does not stop the test. The pclk registers take their reset values, BUSY reads
+  1 for the first two pclk cycles after the reset and then follows the core, and DONE and the
+  results read the core's values again once synchronized. A DONE that is still set then sets
+  IRQ_STATUS.BIST again. A start request that the core had not yet taken is dropped with the
+  toggle, by the peer-reset rule.
 
 
 Test structure
