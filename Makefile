@@ -47,7 +47,7 @@ define write_def
 	$(PNR) $(WORK)/write_def.tcl > $(WORK)/write_def.log
 endef
 
-.PHONY: synth floorplan place cts route final ci equiv signoff clean FORCE \
+.PHONY: synth floorplan place cts route final ci equiv signoff clean FORCE eco-src eco-synth \
   check-floorplan check-final test-check-floorplan test-placed-checks check-clock-insertion test-clock-insertion \
   check-port-cells test-port-cells clock-report
 
@@ -233,6 +233,46 @@ signoff:
 	$(MAKE) --no-print-directory -k check-floorplan check-final check-clock-insertion test-clock-insertion \
 	  clock-report check-port-cells test-port-cells views check-views test-check-views
 	@grep -q '^SIGNOFF PASS' $(WORK)/signoff.log || { echo "FAIL: sign-off, see $(WORK)/signoff.log"; exit 1; }
+
+# Release 1.1: the 1.0 sources in a copy with the patches of eco/ applied, and their synthesis
+ECO = build/eco
+ECO_SRC = $(ECO)/src
+ECO_STAMPS = $(ECO)/stamps
+ECO_PATCHES = eco/rtl.patch eco/design.patch
+ECO_DESIGN_JSON = $(ECO)/design.json
+ECO_SYNTH_DIR = $(ECO)/synth
+ECO_NETLIST = $(ECO_SYNTH_DIR)/$(TOP).v
+SOURCE_FILES = $(DESIGN_JSON) $(shell find rtl tb model -type f | sort)
+
+$(ECO_STAMPS)/src: FORCE
+	@mkdir -p $(ECO_STAMPS)
+	$(call stamp,$(SOURCE_FILES) $(ECO_PATCHES) scripts/eco_design.py)
+
+$(ECO_DESIGN_JSON): $(ECO_STAMPS)/src
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(DESIGN_JSON) rtl tb model $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -N -d $(ECO_SRC) < $$patch || exit 1; done
+	python3 scripts/eco_design.py $(ECO_SRC)/$(notdir $(DESIGN_JSON)) $(ECO_SRC) > $@.tmp
+	mv $@.tmp $@
+
+eco-src: $(ECO_DESIGN_JSON)
+
+ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN_JSON)"))["files"]))' 2>/dev/null)
+
+$(ECO_STAMPS)/synth: $(ECO_DESIGN_JSON) FORCE
+	$(call stamp,$(ECO_DESIGN_JSON) $(ECO_RTL_FILES) $(FLOW_SDC) tools/synth.tcl tools/tools.mk)
+
+$(ECO_NETLIST): $(ECO_STAMPS)/synth
+	mkdir -p $(ECO_SYNTH_DIR)
+	python3 -c 'import json; print("\n".join(json.load(open("$(ECO_DESIGN_JSON)"))["files"]))' > $(ECO_SYNTH_DIR)/rtl.f
+	$(SYNTH) $(TOP) $(ECO_SYNTH_DIR)/rtl.f $(FLOW_SDC) $@.tmp $(ECO_SYNTH_DIR) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
+	  || (tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1)
+	mv $@.tmp $@
+
+eco-synth: $(ECO_NETLIST)
+	python3 scripts/cell_counts.py $(ECO_NETLIST) > $(ECO_SYNTH_DIR)/cells_by_unit.txt
+	cat $(ECO_SYNTH_DIR)/cells_by_unit.txt
 
 clean:
 	rm -rf $(WORK)

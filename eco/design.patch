@@ -1,0 +1,19 @@
+--- a/design.json	2026-12-25 09:31:39.529430047 +0000
++++ b/design.json	2026-12-25 09:31:39.529559639 +0000
+@@ -4,6 +4,8 @@
+     "rtl/ric_sync.sv",
+     "rtl/ric_reset_sync.sv",
+     "rtl/ric_clock_gate.sv",
++    "rtl/ric_latch.sv",
++    "rtl/ric_bist_port.sv",
+     "rtl/ric_sram_512x64.sv",
+     "rtl/ric_sram_64x64.sv",
+     "rtl/ric_sram_512x32.sv",
+@@ -18,6 +20,7 @@
+     "rtl/ric_sequencer.sv",
+     "rtl/ric_cdc.sv",
+     "rtl/ric_apb_regs.sv",
++    "rtl/ric_bist.sv",
+     "rtl/fenite_ric.sv"
+   ],
+   "inc": [],
