@@ -31,6 +31,12 @@ set_flatten_separator .
 # Units stay apart for the cell count by module, while logic is still optimised across their borders
 set_keep_hierarchy -all -across
 
+# An ECO names modules whose borders nothing may cross, so that their cells can be added to a routed
+# layout as they are
+if {[info exists ::env(KEEP_MODULES)] && $::env(KEEP_MODULES) ne ""} {
+  set_keep_hierarchy -ports {*}$::env(KEEP_MODULES)
+}
+
 set files {}
 set list [open $filelist]
 foreach line [split [read $list] \n] {
