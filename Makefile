@@ -49,7 +49,7 @@ endef
 
 .PHONY: synth floorplan place cts route final ci equiv signoff clean FORCE eco-src eco-synth \
   check-floorplan check-final test-check-floorplan test-placed-checks check-clock-insertion test-clock-insertion \
-  check-port-cells test-port-cells clock-report
+  check-port-cells test-port-cells clock-report check-bist-enable test-bist-enable
 
 synth: $(NETLIST) $(SYNTH_DIR)/cells_by_unit.txt
 floorplan: $(SYNTH_DIR)/cells_by_unit.txt $(RESULTS)/2_floorplan.def
@@ -128,14 +128,17 @@ $(RESULTS)/6_final.odb $(RESULTS)/6_final.def &: $(STAMPS)/final
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
 	$(ORFS) do-gds
 
-# Floorplan and scan targets on a layout
+# Floorplan and scan targets on a layout. The checks of a final layout read LAYOUT, release 1.0's
+# by default and the ECO's from the ECO targets.
+LAYOUT ?= $(RESULTS)
+LAYOUT_REPORTS ?= $(REPORTS)
 CHECK = openroad -exit -no_splash -threads $(THREADS)
 CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) FLOW_CONFIG=flow/config.mk
 
 check-floorplan: $(RESULTS)/3_place.def
 	$(CHECK_ENV) DEF=$< $(CHECK) scripts/check_floorplan.tcl
 
-check-final: $(RESULTS)/6_final.def
+check-final: $(LAYOUT)/6_final.def
 	$(CHECK_ENV) DEF=$< $(CHECK) scripts/check_floorplan.tcl
 
 # The check must fail on each of these bad inputs
@@ -164,55 +167,89 @@ test-placed-checks: $(RESULTS)/3_place.odb
 INSERTION_LIMIT = 2.7
 INSERTION_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SDC=constraints/$(TOP).func.sdc
 
-check-clock-insertion: $(RESULTS)/6_final.def
-	$(INSERTION_ENV) DEF=$< LIMIT=$(INSERTION_LIMIT) REPORT=$(REPORTS)/clock_insertion.txt $(CHECK) scripts/clock_insertion.tcl
+check-clock-insertion: $(LAYOUT)/6_final.def
+	@mkdir -p $(LAYOUT_REPORTS)
+	$(INSERTION_ENV) DEF=$< LIMIT=$(INSERTION_LIMIT) REPORT=$(LAYOUT_REPORTS)/clock_insertion.txt $(CHECK) scripts/clock_insertion.tcl
 
 # The same check must fail under a limit that the tree cannot meet
-test-clock-insertion: $(RESULTS)/6_final.def
-	@if $(INSERTION_ENV) DEF=$< LIMIT=1.0 REPORT=$(WORK)/clock_insertion_case.txt $(CHECK) scripts/clock_insertion.tcl > $(WORK)/check_case.log 2>&1; then \
+test-clock-insertion: $(LAYOUT)/6_final.def
+	@if $(INSERTION_ENV) DEF=$< LIMIT=1.0 REPORT=$(LAYOUT_REPORTS)/clock_insertion_case.txt $(CHECK) scripts/clock_insertion.tcl > $(LAYOUT_REPORTS)/check_case.log 2>&1; then \
 	  echo "FAIL: the insertion check passed a limit of 1.0 ns"; exit 1; \
-	elif grep -q '^FAIL: .* over the 1.0 ns limit' $(WORK)/check_case.log; then \
-	  echo "ok: a limit of 1.0 ns is refused: $$(grep -m1 '^FAIL' $(WORK)/check_case.log)"; \
+	elif grep -q '^FAIL: .* over the 1.0 ns limit' $(LAYOUT_REPORTS)/check_case.log; then \
+	  echo "ok: a limit of 1.0 ns is refused: $$(grep -m1 '^FAIL' $(LAYOUT_REPORTS)/check_case.log)"; \
 	else \
-	  tail -5 $(WORK)/check_case.log; echo "FAIL: the insertion check failed for another reason"; exit 1; \
+	  tail -5 $(LAYOUT_REPORTS)/check_case.log; echo "FAIL: the insertion check failed for another reason"; exit 1; \
 	fi
 
 # Clock insertion delay at every corner, for balancing the instances in the chip. The limit is
 # checked at the slow corner only, where the specification sets it.
 CLOCK_CORNERS = slow typ fast
 
-clock-report: $(foreach corner,$(CLOCK_CORNERS),$(REPORTS)/clock_insertion_$(corner).txt)
+clock-report: $(foreach corner,$(CLOCK_CORNERS),$(LAYOUT_REPORTS)/clock_insertion_$(corner).txt)
 
-$(REPORTS)/clock_insertion_%.txt: $(RESULTS)/6_final.def scripts/clock_insertion.tcl constraints/$(TOP).func.sdc
-	@mkdir -p $(REPORTS)
+$(LAYOUT_REPORTS)/clock_insertion_%.txt: $(LAYOUT)/6_final.def scripts/clock_insertion.tcl constraints/$(TOP).func.sdc
+	@mkdir -p $(LAYOUT_REPORTS)
 	$(INSERTION_ENV) DEF=$< CORNER=$* $(if $(filter slow,$*),LIMIT=$(INSERTION_LIMIT)) REPORT=$@ \
-	  $(CHECK) scripts/clock_insertion.tcl > $(REPORTS)/clock_insertion_$*.log 2>&1 \
-	  || { rm -f $@; tail -20 $(REPORTS)/clock_insertion_$*.log; exit 1; }
+	  $(CHECK) scripts/clock_insertion.tcl > $(LAYOUT_REPORTS)/clock_insertion_$*.log 2>&1 \
+	  || { rm -f $@; tail -20 $(LAYOUT_REPORTS)/clock_insertion_$*.log; exit 1; }
 	grep -E 'insertion delay|clock pins:' $@
 
 # Every signal port on one cell beside its pin, on the final layout, within the specification's bounds
 PORT_LENGTH_LIMIT = 30
 PORT_CAP_LIMIT = 0.013
-PORT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) DEF=$(RESULTS)/6_final.def SPEF=$(RESULTS)/6_final.spef \
+PORT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) DEF=$(LAYOUT)/6_final.def SPEF=$(LAYOUT)/6_final.spef \
   LENGTH_LIMIT=$(PORT_LENGTH_LIMIT) CAP_LIMIT=$(PORT_CAP_LIMIT)
 
-check-port-cells: $(RESULTS)/6_final.def
-	$(PORT_ENV) REPORT=$(REPORTS)/port_cells.txt $(CHECK) scripts/check_port_cells.tcl > $(REPORTS)/port_cells.log 2>&1 \
-	  || { grep -m5 FAIL $(REPORTS)/port_cells.log || tail -5 $(REPORTS)/port_cells.log; exit 1; }
-	grep -E '^(largest|ok: [0-9]+ signal ports)' $(REPORTS)/port_cells.txt
+check-port-cells: $(LAYOUT)/6_final.def
+	@mkdir -p $(LAYOUT_REPORTS)
+	$(PORT_ENV) REPORT=$(LAYOUT_REPORTS)/port_cells.txt $(CHECK) scripts/check_port_cells.tcl > $(LAYOUT_REPORTS)/port_cells.log 2>&1 \
+	  || { grep -m5 FAIL $(LAYOUT_REPORTS)/port_cells.log || tail -5 $(LAYOUT_REPORTS)/port_cells.log; exit 1; }
+	grep -E '^(largest|ok: [0-9]+ signal ports)' $(LAYOUT_REPORTS)/port_cells.txt
 
 # The same check must refuse each of these bad layouts, for the reason that the case gives
-test-port-cells: $(RESULTS)/6_final.def
+test-port-cells: $(LAYOUT)/6_final.def
 	@for case in tests/cases/ports_*.tcl; do \
 	  reason=$$(sed -n 's/^# fails on: //p' $$case); \
-	  if $(PORT_ENV) REPORT=$(WORK)/port_cells_case.txt CHECK_CASE=$$case $(CHECK) scripts/check_port_cells.tcl > $(WORK)/check_case.log 2>&1; then \
+	  if $(PORT_ENV) REPORT=$(LAYOUT_REPORTS)/port_cells_case.txt CHECK_CASE=$$case $(CHECK) scripts/check_port_cells.tcl > $(LAYOUT_REPORTS)/check_case.log 2>&1; then \
 	    echo "FAIL: $$case passed the port cell check"; exit 1; \
-	  elif test -n "$$reason" && grep -q -F -- "$$reason" $(WORK)/check_case.log; then \
-	    echo "ok: $$case is refused: $$(grep -m1 -F -- "$$reason" $(WORK)/check_case.log)"; \
+	  elif test -n "$$reason" && grep -q -F -- "$$reason" $(LAYOUT_REPORTS)/check_case.log; then \
+	    echo "ok: $$case is refused: $$(grep -m1 -F -- "$$reason" $(LAYOUT_REPORTS)/check_case.log)"; \
 	  else \
-	    tail -5 $(WORK)/check_case.log; echo "FAIL: $$case failed for another reason than '$$reason'"; exit 1; \
+	    tail -5 $(LAYOUT_REPORTS)/check_case.log; echo "FAIL: $$case failed for another reason than '$$reason'"; exit 1; \
 	  fi; \
 	done
+
+# A_BIST_EN changes only while its SRAM's clock is low, at the slow and the fast corner
+BIST_ENABLE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SDC=constraints/$(TOP).func.sdc
+
+check-bist-enable: $(LAYOUT)/6_final.def
+	@mkdir -p $(LAYOUT_REPORTS)
+	@for corner in slow fast; do \
+	  $(BIST_ENABLE_ENV) DEF=$< CORNER=$$corner REPORT=$(LAYOUT_REPORTS)/bist_enable_$$corner.txt \
+	    $(CHECK) scripts/check_bist_enable.tcl > $(LAYOUT_REPORTS)/bist_enable_$$corner.log 2>&1 \
+	    || { grep -m8 FAIL $(LAYOUT_REPORTS)/bist_enable_$$corner.log || tail -5 $(LAYOUT_REPORTS)/bist_enable_$$corner.log; exit 1; }; \
+	  grep -E 'spare|^ok: every' $(LAYOUT_REPORTS)/bist_enable_$$corner.log | sort -t' ' -k8 -g | head -3; \
+	done
+
+# The same check must refuse a margin that no layout meets, and release 1.0's tied-off BIST pins
+test-bist-enable: $(LAYOUT)/6_final.def $(RESULTS)/6_final.def
+	@mkdir -p $(LAYOUT_REPORTS)
+	@if $(BIST_ENABLE_ENV) DEF=$(LAYOUT)/6_final.def CORNER=slow MARGIN=4.5 REPORT=$(LAYOUT_REPORTS)/bist_enable_case.txt \
+	    $(CHECK) scripts/check_bist_enable.tcl > $(LAYOUT_REPORTS)/check_case.log 2>&1; then \
+	  echo "FAIL: the A_BIST_EN check passed a margin of 4.5 ns"; exit 1; \
+	elif grep -q '^FAIL: .*A_BIST_EN changes before A_CLK rises' $(LAYOUT_REPORTS)/check_case.log; then \
+	  echo "ok: a margin of 4.5 ns is refused: $$(grep -m1 '^FAIL' $(LAYOUT_REPORTS)/check_case.log)"; \
+	else \
+	  tail -5 $(LAYOUT_REPORTS)/check_case.log; echo "FAIL: the A_BIST_EN check failed for another reason"; exit 1; \
+	fi
+	@if $(BIST_ENABLE_ENV) DEF=$(RESULTS)/6_final.def CORNER=slow REPORT=$(LAYOUT_REPORTS)/bist_enable_case.txt \
+	    $(CHECK) scripts/check_bist_enable.tcl > $(LAYOUT_REPORTS)/check_case.log 2>&1; then \
+	  echo "FAIL: the A_BIST_EN check passed release 1.0's tied-off pins"; exit 1; \
+	elif grep -q '^FAIL: .*A_BIST_EN driven by a latch' $(LAYOUT_REPORTS)/check_case.log; then \
+	  echo "ok: release 1.0 is refused: $$(grep -m1 'A_BIST_EN driven' $(LAYOUT_REPORTS)/check_case.log)"; \
+	else \
+	  tail -5 $(LAYOUT_REPORTS)/check_case.log; echo "FAIL: the A_BIST_EN check failed 1.0 for another reason"; exit 1; \
+	fi
 
 # Equivalence of the placed netlist, scan chains stitched, with the RTL
 equiv: $(RESULTS)/3_place.odb
@@ -238,10 +275,11 @@ signoff:
 ECO = build/eco
 ECO_SRC = $(ECO)/src
 ECO_STAMPS = $(ECO)/stamps
-ECO_PATCHES = eco/rtl.patch eco/design.patch
+ECO_PATCHES = eco/rtl.patch eco/bench.patch eco/design.patch
 ECO_DESIGN_JSON = $(ECO)/design.json
 ECO_SYNTH_DIR = $(ECO)/synth
 ECO_NETLIST = $(ECO_SYNTH_DIR)/$(TOP).v
+ECO_UNITS = ric_bist ric_bist_port ric_latch
 SOURCE_FILES = $(DESIGN_JSON) $(shell find rtl tb model -type f | sort)
 
 $(ECO_STAMPS)/src: FORCE
@@ -261,12 +299,13 @@ eco-src: $(ECO_DESIGN_JSON)
 ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN_JSON)"))["files"]))' 2>/dev/null)
 
 $(ECO_STAMPS)/synth: $(ECO_DESIGN_JSON) FORCE
-	$(call stamp,$(ECO_DESIGN_JSON) $(ECO_RTL_FILES) $(FLOW_SDC) tools/synth.tcl tools/tools.mk)
+	@echo "$(ECO_UNITS)" > $(ECO_STAMPS)/units
+	$(call stamp,$(ECO_DESIGN_JSON) $(ECO_RTL_FILES) $(FLOW_SDC) tools/synth.tcl tools/tools.mk $(ECO_STAMPS)/units)
 
 $(ECO_NETLIST): $(ECO_STAMPS)/synth
 	mkdir -p $(ECO_SYNTH_DIR)
 	python3 -c 'import json; print("\n".join(json.load(open("$(ECO_DESIGN_JSON)"))["files"]))' > $(ECO_SYNTH_DIR)/rtl.f
-	$(SYNTH) $(TOP) $(ECO_SYNTH_DIR)/rtl.f $(FLOW_SDC) $@.tmp $(ECO_SYNTH_DIR) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
+	KEEP_MODULES="$(ECO_UNITS)" $(SYNTH) $(TOP) $(ECO_SYNTH_DIR)/rtl.f $(FLOW_SDC) $@.tmp $(ECO_SYNTH_DIR) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
 	  || (tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1)
 	mv $@.tmp $@
 

@@ -631,17 +631,21 @@ Pass     Elements    Operations at each address                              Ope
 
 Pass 2 tests the mask. Every bit is written once with its mask bit clear while the data would set
 it, and once while the data would clear it, and the following read checks that it kept its value.
-The whole test is 15,360 operations. From the cycle in which the core starts the test to the cycle
-in which DONE is set it takes 15,360 plus the pipeline latency in cycles, stated below with the
-figure that the testbench prints.
+The whole test is 15,360 operations. The core sets its done flag 15,369 cycles after the cycle in
+which it starts the test: two cycles of lead before the first operation, one operation a cycle, and
+seven cycles for the last compare to come back. It clears its busy flag ten cycles later, so
+``tin_ready`` is low for 15,379 cycles. At the APB side the testbench measures 15,388 to 15,391
+core cycles from the end of the START write to the interrupt, with the synchronizers on both ways
+(the figure ``bist_cycles``).
 
 Start and end
 ~~~~~~~~~~~~~
 
 A write of 1 to BIST_CTRL.START is refused with ``apb_pslverr`` when BIST_STATUS.BUSY is set.
 BUSY is set while a test is requested or running, while the pclk side sees the core in reset (its
-peer reset), and in the first two pclk cycles after ``presetn`` ends, until the synchronized core
-status has arrived. Otherwise the write sets BUSY and sends a start request to the core through a
+peer reset, so until about four pclk cycles after ``core_rst_n`` ends), and in the first two pclk
+cycles after ``presetn`` ends, until the synchronized core status has arrived, so the first access
+after ``presetn`` sees BUSY. Otherwise the write sets BUSY and sends a start request to the core through a
 toggle with three synchronizer stages, cleared by the peer reset like the other request toggles. A
 START that is accepted just before the pclk side sees a core reset is dropped: BUSY clears and DONE
 stays 0. The core ignores a start request while a test is pending or running. It keeps the request

@@ -1,5 +1,5 @@
 --- a/design.json	2026-12-25 09:31:39.529430047 +0000
-+++ b/design.json	2026-12-25 09:31:39.529559639 +0000
++++ b/design.json	2026-12-25 10:21:47.159235416 +0000
 @@ -4,6 +4,8 @@
      "rtl/ric_sync.sv",
      "rtl/ric_reset_sync.sv",
@@ -17,3 +17,16 @@
      "rtl/fenite_ric.sv"
    ],
    "inc": [],
+@@ -68,9 +71,9 @@
+     "seconds": 40,
+     "plusargs": [
+       "+test=workload",
+-      "+test=registers",
+-      "+test=kernel",
+-      "+test=framing",
++      "+test=registers+bist",
++      "+test=kernel+bist_requests",
++      "+test=framing+bist_resets",
+       "+test=enables+crossing",
+       "+test=overlap",
+       "+test=backpressure",

@@ -224,8 +224,8 @@ diff -ruN a/rtl/ric_apb_regs.sv b/rtl/ric_apb_regs.sv
    assign apb_pready = answer_ready & prst_n;
 diff -ruN a/rtl/ric_bist.sv b/rtl/ric_bist.sv
 --- a/rtl/ric_bist.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/ric_bist.sv	2026-12-25 09:33:05.530050000 +0000
-@@ -0,0 +1,453 @@
++++ b/rtl/ric_bist.sv	2026-12-25 10:21:25.009358394 +0000
+@@ -0,0 +1,457 @@
 +// Memory self-test controller. The pclk side holds the BIST registers and the interrupt bit and
 +// sends a start toggle to the core. The core side waits until no line-symbol or kernel write needs
 +// the SRAMs, holds tin_ready low, and broadcasts one March operation a cycle to the six BIST port
@@ -606,12 +606,16 @@ diff -ruN a/rtl/ric_bist.sv b/rtl/ric_bist.sv
 +    start_ok <= start_request & ~busy;
 +  end
 +
++  // The toggle is cleared while the core is in reset, as the other handshakes are, so the core's
++  // cleared synchronizer matches it when its reset ends.
 +  always_ff @(posedge pclk or negedge prst_n) begin
 +    if (!prst_n) begin
 +      start_toggle <= 1'b0;
 +      requested <= 1'b0;
 +    end else begin
-+      if (end_write & sel_ctrl & start_ok) begin
++      if (core_down) begin
++        start_toggle <= 1'b0;
++      end else if (end_write & sel_ctrl & start_ok) begin
 +        start_toggle <= ~start_toggle;
 +      end
 +      if (core_down | ~idle_p) begin
