@@ -3,7 +3,9 @@ Fenite-RIC design review
 
 The plan was reviewed against the requirements by reading and arithmetic, once before any design
 work and again after the specification was written. The rows R3 come from a reading of the routed
-design and its views after the first whole sign-off. Each row is a fault shown with a failing case,
+design and its views after the first whole sign-off. The rows R4 come from the review of release
+1.1's plan, the memory self-test and its ECO, before its RTL was written, by a reviewer who got only
+the requirements and the plan and modelled the March sequence on all three SRAM sizes. Each row is a fault shown with a failing case,
 the fix that the specification now carries, and the test or run that covers it. The test names are
 the runs of the top-level testbench (``+test=NAME``) and the sign-off checks.
 
@@ -121,6 +123,66 @@ the runs of the top-level testbench (``+test=NAME``) and the sign-off checks.
      - medium
      - Views of both modes at every corner, checked for arcs at zero slew and with the clock driver, transitions and pin capacitances.
      - ``make check-views`` and ``make test-check-views``
+   * - R4.1
+     - Released from a core reset, software's first START reaches the core during the 64-cycle walk of the state SRAM, so ``A_BIST_EN`` would switch while the walk writes through the functional port.
+     - medium
+     - The walk's end is a start condition. ``A_BIST_EN`` falls a cycle after the BIST enables when a core reset stops the test.
+     - Bench ``bist_resets`` (START at the first accepted cycle after a core reset). The bench cannot see the SRAM pins, so the one-cycle spacing rests on the RTL's schedule
+   * - R4.2
+     - A START in the two pclk cycles before the pclk side sees a core reset is answered without an error and then lost, against a rule that refused every START during a core reset.
+     - medium
+     - BUSY is set while the pclk side sees the core in reset. A START accepted just before that is dropped: BUSY clears and DONE stays 0.
+     - Bench ``bist_resets`` (START swept over the cycles around ``core_rst_n``)
+   * - R4.3
+     - Right after ``presetn`` ends, BUSY read 0 for two cycles in mid-test, so a START was accepted and reached a running core.
+     - medium
+     - BUSY reads 1 until the synchronized core status has arrived, and the core ignores a start request while a test is pending or running.
+     - Bench ``bist_resets`` (``presetn`` in mid-test, START at the first cycle after it)
+   * - R4.4
+     - The core cleared busy and set done in one cycle, so pclk could see BUSY and DONE both clear for a cycle. With a held START, a core reset could show DONE for a cycle with empty results.
+     - high
+     - Done is set ten core cycles before busy clears. Both synchronized flags are cleared by the peer reset, BUSY reads 1 while the core is in reset, and DONE reads the synchronized done flag only while BUSY is clear.
+     - Bench ``bist`` and ``bist_requests`` (status read back to back across the end) and ``bist_resets``
+   * - R4.5
+     - A core reset after DONE cleared the result registers asynchronously while pclk's DONE was still set, so a read could mix old and cleared bits.
+     - medium
+     - The results have no reset. They are cleared when a test starts, and a core reset clears only the done flag.
+     - Bench ``bist_resets``, the reads around a core reset after DONE
+   * - R4.6
+     - The table of the sequence gave the mask pass 11 operations an address and the test 15,872 operations, for the ten operations that it lists.
+     - low
+     - 10 x 512 and 15,360 operations.
+     - Bench ``bist`` (the length, printed as a figure)
+   * - R4.7
+     - The test's length was promised as a figure but not stated.
+     - medium
+     - The specification states the cycles from the core's start to DONE, and the bench checks them.
+     - Bench ``bist``
+   * - R4.8
+     - The SRAM's timing views give ``A_BIST_EN`` no check, so no timing analysis showed that it changes only while the clock is low.
+     - medium
+     - The latch's gate is on the SRAM's own clock net, and a check of the project times every change of ``A_BIST_EN`` against the falling and the next rising edge of ``A_CLK`` at both corners.
+     - ``make check-bist-enable`` on the ECO layout, which refuses the 1.0 layout and a margin no layout meets
+   * - R4.9
+     - Three places gave three different windows in which a kernel write is refused.
+     - medium
+     - One rule everywhere: from the core's receipt of the start request to the end of the test.
+     - Bench ``bist_requests``
+   * - R4.10
+     - The test drives only the BIST leg of each SRAM's inputs, so a stuck functional ``A_DIN`` bit passes it, while the plan offered it for production test without saying so.
+     - medium
+     - The specification states what the test covers and which functional traffic covers the functional pins.
+     - None in the bench. Listed in the verification document's known gaps
+   * - R4.11
+     - Six SRAMs at one operation a cycle draw about twice the functional SRAM power, and the drop was analysed only at the functional workload.
+     - medium
+     - The self-test's power and static drop are measured from a simulated run of the test.
+     - Power runs of the ECO layout at the slow and typical corner
+   * - R4.12
+     - BIST_FAIL_ADDR named the element but not the operation, the register note read two ways, the unit interfaces and the kernel section did not mention the test, and FAILED has no room for more lanes.
+     - low
+     - The operation's place in the element is in BIST_FAIL_ADDR, the note is rewritten, the interface names the new units and the zeroed kernel, and FAILED is stated for LANES = 1. The ID stays, so software tells 1.1 by BIST_STATUS answering without an error.
+     - Fault runs ``bist_stuck``, ``bist_alias`` and ``bist_mask`` (``make eco-bist-faults``), which check the element and operation of each first failure
 
 Two risks were raised without a failing case. The clock insertion delay for a root on the south edge
 was estimated at 2.6 to 3.1 ns against the 2.7 ns limit, so the tree aims at 2.2 ns. A full-precision
