@@ -31,6 +31,11 @@ step model make --no-print-directory model-test
 # lock, design, bench, coverage and mutants on the RTL
 step function signoff run "$CONFIG" --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
+# release 1.1: the patched copy's bench, coverage and mutants, and its SRAM fault runs
+step eco-source make --no-print-directory eco-src
+step eco-function signoff run signoff/fenite_ric_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco_function
+step eco-faults make --no-print-directory eco-bist-faults
+
 # synthesis through global and detailed placement, with the placed design's own checks
 step flow make --no-print-directory ci
 
