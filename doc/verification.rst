@@ -88,6 +88,56 @@ one, and dependence through the tones taken (the count that ends a line-symbol, 
 registers run in the four-state simulator, and Verilator stopped on that copy with a convergence
 error.
 
+Release 1.1: the memory self-test
+---------------------------------
+
+Release 1.1 is checked on the patched copy of the sources (``make eco-src``), with the same bench,
+model and scoreboard, extended from the specification's memory self-test section. The register test
+now expects the 1.1 map. Three tests are joined to existing runs, so the bench still has twelve runs:
+
+=====================  ======================================================================
+Run                    What the self-test part covers
+=====================  ======================================================================
+registers+bist         A fault-free test waited for by polling and by the interrupt, BUSY alone
+                       until DONE, the final status, ``tin_ready`` low for exactly 15,379
+                       cycles and ``tout_valid`` never high in the test, a line-symbol offered
+                       during the test taken only afterwards. Then the cleared state (no
+                       interferer survives), the zero kernel (carriers pass unchanged) and
+                       cancellation again after a full kernel load. Prints ``FIGURE
+                       bist_cycles`` (15,391 in the sign-off bench) and the test's window
+kernel+bist_requests   KERNEL_DATA refused in the first pclk cycle after START, in mid-test and
+                       300 cycles before DONE, and shown not written. A second START refused,
+                       configuration writes taken and applied, reads back to back across DONE,
+                       START with two line-symbols in flight, START during a core reset, and
+                       START against a ``tin_sos`` swept from one core cycle before to eight after
+framing+bist_resets    ``core_rst_n`` with DONE set, before the core takes the start, early, in
+                       the middle, near the end and swept over nine points; START at the first
+                       accepted cycle after a core reset; ``presetn`` before the start, in
+                       mid-test and with DONE set, each followed by a START; the first APB access
+                       and ``tin_ready`` after each reset
+=====================  ======================================================================
+
+The SRAM faults are modelled in the bench and run on the RTL only (``make eco-bist-faults``), since
+they edit the kit's SRAM model inside the design, which the sign-off bench may not reach. Each of
+the runs ``bist_stuck``, ``bist_alias`` and ``bist_mask`` plants its fault in each of the six SRAMs
+in turn: a cell stuck at 0 or 1, two words that share one cell, and a mask bit that the SRAM
+ignores. For each, the bench works out from the March order which read sees the fault first, and
+checks FAILED, FIRST, BIST_FAIL_ADDR (address, element and operation) and both BIST_FAIL_BITS
+registers exactly. A fault-free test then passes. All 18 cases matched.
+
+Every new check of the bench was seen to fail on a bad input in a scratch copy: 67 variants with a
+wrong expected SRAM, element, operation, bits or length, forced ports, a missing model update or a
+changed sweep range.
+
+On the patched RTL, coverage passes and the mutant bars are met with 29 of 30 and 18 of 20. Two
+survivors are in the new port unit and change nothing at the ports: the write enable of one tone
+SRAM's BIST pins inverted, under which every read also writes the expected word and every write is
+lost, so every read still returns what it expects and the last element leaves zeros; and one port
+unit's read strobe stuck at 1, under which the read register reloads the SRAM's output between
+reads, which holds its last value. The third is the table's active-count register of release 1.0
+(known gaps). An earlier draw left a survivor in the tail counter, which the bench now catches by
+holding the test's length to exactly 15,379 cycles.
+
 Own checks
 ----------
 
@@ -152,6 +202,13 @@ Known gaps
   tested only through the scan chains, which load their pin registers and unload their read
   registers; no such pattern was made or simulated. Software can write the kernel SRAM but read no
   SRAM back.
+- The bench sees the self-test only at the ports, so the BIST pins' own protocol is not checked:
+  a read that also writes the expected word, or a read strobe stuck high, goes unseen (the two
+  surviving mutants). The one-cycle spacing between an operation and a change of ``A_BIST_EN`` rests
+  on the RTL's schedule, and the bench cannot see when the core receives the start request.
+- The self-test drives only the BIST leg of each SRAM's inputs, so a fault on the functional input
+  pins between the wrapper's pin registers and the SRAM is left to functional traffic. The fault
+  runs plant faults in the SRAM model's array, not on pins or wires.
 - The design has 38,306 synthesized cells (36,065 without buffers and ties) against the plan's
   32,000, with one lane where the plan drew two (specification, Size).
 - The view check leaves out the views' pulse-width, minimum-period and clock-tree-path tables (eight

@@ -6,12 +6,12 @@ patience = 3
 
 [files]
 synth = "build/eco/synth/fenite_ric.v"
-def = "build/eco/layout/6_final.def"
-gds = "build/eco/layout/6_final.gds"
+def = "build/flow/results/ihp-sg13g2/fenite_ric/eco/6_final.def"
+gds = "build/flow/results/ihp-sg13g2/fenite_ric/eco/6_final.gds"
 
 # the ECO keeps release 1.0's ports, pins, outline and cells
 [frozen]
-start = "build/flow/results/ihp-sg13g2/fenite_ric/base/6_final.odb"
+start = "build/flow/results/ihp-sg13g2/fenite_ric/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 except = ["u_tone_buffer.u_tb*.u_macro_*", "u_table.u_state.u_macro_*", "gen_lane[0].u_lane.u_kernel.u_macro_*"]
 reason = "the tie cells of the SRAMs' BIST pins leave, since the self-test drives those pins; the flow names each tie after its SRAM"
