@@ -47,7 +47,7 @@ define write_def
 	$(PNR) $(WORK)/write_def.tcl > $(WORK)/write_def.log
 endef
 
-.PHONY: synth floorplan place cts route final ci equiv signoff clean FORCE eco-src eco-synth \
+.PHONY: synth floorplan place cts route final ci equiv signoff clean FORCE eco-src eco-synth eco-bist-power \
   check-floorplan check-final test-check-floorplan test-placed-checks check-clock-insertion test-clock-insertion \
   check-port-cells test-port-cells clock-report check-bist-enable test-bist-enable
 
@@ -259,17 +259,40 @@ equiv: $(RESULTS)/3_place.odb
 ci: place check-floorplan test-check-floorplan test-placed-checks
 	@if grep -q FAIL $(REPORTS)/placed_timing.txt; then echo "FAIL: placed design, see $(REPORTS)/placed_timing.*.txt"; exit 1; fi
 
-# Sign-off: a clean build to GDS, the sign-off command on it, then the project's own checks.
-# SIGNOFF_ARGS passes --record after a change that moves the figures, or --release.
+# Sign-off: clean builds of release 1.0 and of its ECO, release 1.1, the sign-off command on each,
+# then the project's own checks on each layout. SIGNOFF_ARGS passes --record after a change that
+# moves the figures, or --release. Every step runs, and the failures are counted at the end.
 SIGNOFF_ARGS ?=
+SIGNOFF_FAILURES = build/signoff_failures.txt
+LAYOUT_CHECKS = check-final check-clock-insertion test-clock-insertion clock-report check-port-cells test-port-cells
+ECO_VIEWS = $(ECO)/views
+
+define signoff_step
+	$(1) || echo "$(2)" >> $(SIGNOFF_FAILURES)
+endef
+
 signoff:
-	rm -rf $(WORK) $(VIEWS) $(VIEW_WORK)
+	rm -rf $(WORK) $(VIEWS) $(VIEW_WORK) $(ECO) build/checks $(SIGNOFF_FAILURES)
 	$(MAKE) --no-print-directory final
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/$(TOP) > $(WORK)/signoff.log 2>&1; echo "signoff exit $$?" >> $(WORK)/signoff.log
 	tail -3 $(WORK)/signoff.log
-	$(MAKE) --no-print-directory -k check-floorplan check-final check-clock-insertion test-clock-insertion \
-	  clock-report check-port-cells test-port-cells views check-views test-check-views
-	@grep -q '^SIGNOFF PASS' $(WORK)/signoff.log || { echo "FAIL: sign-off, see $(WORK)/signoff.log"; exit 1; }
+	@grep -q '^SIGNOFF PASS' $(WORK)/signoff.log || echo "sign-off of release 1.0, see $(WORK)/signoff.log" >> $(SIGNOFF_FAILURES)
+	$(call signoff_step,$(MAKE) --no-print-directory -k check-floorplan $(LAYOUT_CHECKS) views check-views test-check-views,own checks of release 1.0)
+	$(call signoff_step,$(MAKE) --no-print-directory scan-sim test-scan-sim-fails SCAN_DB=$(RESULTS)/6_final.odb CHECKS_BUILD=build/checks/release_1.0,scan shift of release 1.0)
+	$(call signoff_step,$(MAKE) --no-print-directory xcheck test-xcheck-fails CHECKS_BUILD=build/checks/release_1.0,reset check of release 1.0)
+	$(MAKE) --no-print-directory eco
+	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/$(TOP)-eco > $(ECO)/signoff.log 2>&1; echo "signoff exit $$?" >> $(ECO)/signoff.log
+	tail -3 $(ECO)/signoff.log
+	@grep -q '^SIGNOFF PASS' $(ECO)/signoff.log || echo "sign-off of release 1.1, see $(ECO)/signoff.log" >> $(SIGNOFF_FAILURES)
+	$(call signoff_step,$(MAKE) --no-print-directory -k $(LAYOUT_CHECKS) check-bist-enable test-bist-enable LAYOUT=$(ECO_RESULTS) LAYOUT_REPORTS=$(ECO_REPORTS),own checks of release 1.1)
+	$(call signoff_step,$(MAKE) --no-print-directory -k views check-views test-check-views VIEWS=$(ECO_VIEWS) VIEW_LAYOUT=$(ECO_RESULTS),views of release 1.1)
+	$(call signoff_step,python3 scripts/compare_views.py $(VIEW_CHECK) $(ECO_VIEWS)_work/check 1.0 1.1 > $(ECO)/views_compare.txt,view arcs of 1.0 and 1.1)
+	$(call signoff_step,$(MAKE) --no-print-directory scan-sim test-scan-sim-fails SCAN_DB=$(ECO_RESULTS)/6_final.odb SCAN_REPORT=$(ECO_SCAN_REPORT) CHECKS_BUILD=$(ECO)/checks,scan shift of release 1.1)
+	$(call signoff_step,$(MAKE) --no-print-directory xcheck test-xcheck-fails DESIGN_JSON=$(ECO_SRC)/design.json CHECKS_BUILD=$(ECO)/checks,reset check of release 1.1)
+	$(call signoff_step,$(MAKE) --no-print-directory eco-bist-faults,SRAM fault runs of release 1.1)
+	$(call signoff_step,$(MAKE) --no-print-directory eco-bist-power,self-test power of release 1.1)
+	@if test -s $(SIGNOFF_FAILURES); then echo "FAIL:"; sed 's/^/  /' $(SIGNOFF_FAILURES); exit 1; fi
+	@echo "both levels signed off, and every own check passed"
 
 # Release 1.1: the 1.0 sources in a copy with the patches of eco/ applied, and their synthesis
 ECO = build/eco
@@ -309,9 +332,29 @@ $(ECO_NETLIST): $(ECO_STAMPS)/synth
 	  || (tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1)
 	mv $@.tmp $@
 
+# The ECO's layout stages on release 1.0's routed database
+include flow/eco.mk
+
 eco-synth: $(ECO_NETLIST)
 	python3 scripts/cell_counts.py $(ECO_NETLIST) > $(ECO_SYNTH_DIR)/cells_by_unit.txt
 	cat $(ECO_SYNTH_DIR)/cells_by_unit.txt
+
+# Power and static drop of the ECO layout during the self-test, at the slow and the typical corner:
+# sign-off's own power and drop checks with the self-test's window of the registers+bist run as the
+# workload, from a configuration written here beside the ECO's
+ECO_CONFIG = signoff/$(TOP)_eco.toml
+ECO_POWER_CORNERS = slow_1p08V_125C typ_1p20V_25C
+
+eco-bist-power:
+	@mkdir -p $(ECO)
+	@for corner in $(ECO_POWER_CORNERS); do \
+	  { cat $(ECO_CONFIG); printf '\n[power]\nworkload = "test=registers+bist"\nfrom_ns = "bist_start_ns"\nto_ns = "bist_end_ns"\ncorner = "%s"\n' $$corner; } \
+	    > $(ECO)/bist_power_$$corner.toml; \
+	  signoff run $(ECO)/bist_power_$$corner.toml -j $(THREADS) --only power,ir --out build/signoff/eco_bist_power_$$corner \
+	    > $(ECO)/bist_power_$$corner.log 2>&1; \
+	  grep -E '^(PASS|FAIL)|power_mw|ir_drop|SIGNOFF' $(ECO)/bist_power_$$corner.log; \
+	  grep -q '^SIGNOFF PARTIAL' $(ECO)/bist_power_$$corner.log || exit 1; \
+	done
 
 clean:
 	rm -rf $(WORK)

@@ -82,16 +82,35 @@ foreach inst [[ord::get_db_block] getInsts] {
   set clock_net [[$inst findITerm A_CLK] getNet]
   set bist_clock_net [[$inst findITerm A_BIST_CLK] getNet]
   set enable_net [[$inst findITerm A_BIST_EN] getNet]
-  verdict [expr {$clock_net ne "NULL" && $bist_clock_net eq $clock_net}] "$name: A_BIST_CLK on the A_CLK net"
+  # A_BIST_CLK is on the A_CLK net, or on a buffer fed from it
+  set bist_clock_source ""
+  if {$bist_clock_net ne "NULL" && $bist_clock_net ne $clock_net} {
+    foreach iterm [$bist_clock_net getITerms] {
+      if {[$iterm isOutputSignal]} { set bist_clock_source [$iterm getInst] }
+    }
+  }
+  set fed [expr {$bist_clock_source ne "" && [string match sg13g2_buf_* [[$bist_clock_source getMaster] getName]]
+                 && [[$bist_clock_source findITerm A] getNet] eq $clock_net}]
+  verdict [expr {$clock_net ne "NULL" && ($bist_clock_net eq $clock_net || $fed)}] "$name: A_BIST_CLK on the A_CLK net or on a buffer fed from it"
   set latch [expr {$enable_net eq "NULL" ? "" : [source_cell $enable_net]}]
   set gate_net [expr {$latch eq "" || [$latch findITerm GATE_N] eq "NULL" ? "NULL" : [[$latch findITerm GATE_N] getNet]}]
   verdict [expr {$latch ne "" && [string match sg13g2_dllrq_* [[$latch getMaster] getName]]}] \
     "$name: A_BIST_EN driven by a latch open while its gate is low ([expr {$latch eq "" ? "none" : [[$latch getMaster] getName]}])"
-  verdict [expr {$gate_net ne "NULL" && $gate_net eq $clock_net}] "$name: the latch's gate on the A_CLK net"
-  set clock_pin [get_pins "$name/A_CLK"]
+  verdict [expr {$gate_net ne "NULL" && $gate_net eq $bist_clock_net}] "$name: the latch's gate on the A_BIST_CLK net"
+
+  # Both inputs of the SRAM's clock selector must be low while A_BIST_EN changes
   set enable_pin [get_pins "$name/A_BIST_EN"]
-  set_data_check -rise_from $clock_pin -to $enable_pin -setup $margin
-  set_data_check -fall_from $clock_pin -to $enable_pin -hold $margin
+  foreach clock_name {A_CLK A_BIST_CLK} {
+    set clock_pin [get_pins "$name/$clock_name"]
+    set_data_check -rise_from $clock_pin -to $enable_pin -setup $margin
+    set_data_check -fall_from $clock_pin -to $enable_pin -hold $margin
+  }
+
+  # The latch launches at the falling edge, and the analysis pairs that launch with the rising edge
+  # before it. These move the setup check to the rising edge after the launch and the hold check to
+  # the falling edge of the launch itself, which is the window that the selector needs.
+  set_multicycle_path -setup 1 -to $enable_pin
+  set_multicycle_path -hold -1 -to $enable_pin
 }
 verdict [expr {$srams == 6}] "$srams SRAMs found, 6 expected"
 

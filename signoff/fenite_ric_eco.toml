@@ -13,8 +13,8 @@ gds = "build/flow/results/ihp-sg13g2/fenite_ric/eco/6_final.gds"
 [frozen]
 start = "build/flow/results/ihp-sg13g2/fenite_ric/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["u_tone_buffer.u_tb*.u_macro_*", "u_table.u_state.u_macro_*", "gen_lane[0].u_lane.u_kernel.u_macro_*"]
-reason = "the tie cells of the SRAMs' BIST pins leave, since the self-test drives those pins; the flow names each tie after its SRAM"
+except = ["u_tone_buffer.u_tb*.u_macro_*", "u_table.u_state.u_macro_*", "gen_lane[0].u_lane.u_kernel.u_macro_*", "gen_lane[0].u_lane.u_kernel._1230__14"]
+reason = "the tie cells of the SRAMs' BIST pins leave, since the self-test drives those pins; the flow names each tie after its SRAM, except the one of the kernel SRAM's A_BIST_DIN[10], named after its net"
 
 # kit SRAMs
 [[macro]]

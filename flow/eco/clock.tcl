@@ -1,0 +1,323 @@
+# New sinks onto the 1.0 trees: clock sinks under new leaf buffers hung where the insertion delay
+# matches the 1.0 registers beside them, reset and scan_en loads under taps of their own trees, then
+# the new nets repaired for fanout, slew and capacitance
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage [stage_db eco_4_scan]
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set base_cells [load_base_cells]
+set max_fanout [expr {[dict exists $::flow CTS_CLUSTER_SIZE] ? [flow_setting CTS_CLUSTER_SIZE] : 8}]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc pin_arrival {iterm} {
+  set pin [sta::find_pin [iterm_name $iterm]]
+  set arrival [get_property $pin arrival_max_rise]
+  expr {[string is double -strict $arrival] && abs($arrival) < 1e3 ? $arrival : ""}
+}
+
+proc is_inverter_master {name} {
+  set cell [lib_cell $name]
+  expr {$cell ne "" && [get_property $cell is_inverter]}
+}
+
+proc drives_macro {net} {
+  foreach load [input_loads $net] {
+    if {[[[$load getInst] getMaster] isBlock]} { return 1 }
+  }
+  return 0
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+proc distance_xy {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# Groups of nearby sinks: each starts from the first sink left in x and takes its nearest ones
+proc clusters {iterms size reach} {
+  set left [lsort -command {apply {{a b} { expr {[lindex [iterm_xy $a] 0] - [lindex [iterm_xy $b] 0]}}}} $iterms]
+  set result {}
+  while {[llength $left]} {
+    set seed [lindex $left 0]
+    set here [iterm_xy $seed]
+    set ranked [lsort -real -index 0 [lmap iterm $left { list [distance_xy $here [iterm_xy $iterm]] $iterm }]]
+    set members [lmap entry [lrange $ranked 0 [expr {$size - 1}]] { expr {[lindex $entry 0] <= $reach ? [lindex $entry 1] : [continue]} }]
+    lappend result $members
+    set left [lmap iterm $left { expr {$iterm in $members ? [continue] : $iterm} }]
+  }
+  return $result
+}
+
+proc centroid {iterms} {
+  set points [lmap iterm $iterms { iterm_xy $iterm }]
+  list [expr {round([mean [lmap point $points { lindex $point 0 }]])}] [expr {round([mean [lmap point $points { lindex $point 1 }]])}]
+}
+
+# Distance from a point to the nearest pin of a net
+proc net_distance {net xy} {
+  set best ""
+  foreach iterm [$net getITerms] {
+    set d [distance_xy $xy [iterm_xy $iterm]]
+    if {$best eq "" || $d < $best} { set best $d }
+  }
+  return $best
+}
+
+proc new_driver {master name net_name tap xy loads} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  set out [odb::dbNet_create $block $net_name]
+  [$inst findITerm A] connect $tap
+  [output_iterm $inst] connect $out
+  foreach load $loads {
+    $load disconnect
+    $load connect $out
+  }
+  $inst setLocation [expr {[lindex $xy 0] - [$master getWidth] / 2}] [expr {[lindex $xy 1] - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+set pending_clock {}
+set pending_tree {}
+set pending_branch {}
+foreach net [$block getNets] {
+  set kind [odb::dbStringProperty_find $net eco_kind]
+  if {$kind eq "NULL"} continue
+  switch [$kind getValue] {
+    clock { lappend pending_clock $net }
+    branch { lappend pending_branch $net }
+    default { lappend pending_tree $net }
+  }
+}
+
+# Clock sinks. Each group of at most a leaf's fanout gets a copy of the leaf cell that drives the
+# 1.0 registers nearest to it, hung on the tree net whose arrival plus that cell's delay comes
+# closest to those registers' insertion delay, among nets of the right polarity with a free load.
+# Each 1.0 tree net takes at most two new leaves, so that the 1.0 registers below it keep their
+# insertion delay
+set leaves_per_net 2
+set hung {}
+set leaves 0
+set reach [expr {60 * $dbu}]
+set tap_reach [expr {150 * $dbu}]
+set report {}
+foreach pending $pending_clock {
+  set root [$block findNet [[odb::dbStringProperty_find $pending eco_root] getValue]]
+  set tree [tree_nets $root]
+  set sinks {}
+  foreach entry $tree {
+    lassign $entry net parity
+    foreach load [input_loads $net] {
+      set inst [$load getInst]
+      if {[is_repeater $inst] || ![dict exists $base_cells [$inst getName]] || [[$inst getMaster] isBlock]} continue
+      if {$parity || ![is_clock_pin [[$inst getMaster] getName] [[$load getMTerm] getName]]} continue
+      set driver [driver_iterm $net]
+      set arrival [pin_arrival $load]
+      set input [pin_arrival [[$driver getInst] findITerm A]]
+      if {$arrival eq "" || $input eq ""} continue
+      lappend sinks [list $load [iterm_xy $load] $arrival [[[$driver getInst] getMaster] getName] [expr {$arrival - $input}]]
+    }
+  }
+  if {![llength $sinks]} { error "ECO clock: no 1.0 register under [$root getName]" }
+  # The SRAM clock nets lead their registers on purpose and carry no other sink
+  set taps {}
+  foreach entry $tree {
+    lassign $entry net parity
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL" || [llength [input_loads $net]] >= $::max_fanout || [drives_macro $net]} continue
+    set arrival [pin_arrival $driver]
+    if {$arrival ne ""} { lappend taps [list $net $parity $arrival] }
+  }
+
+  foreach group [clusters [input_loads $pending] $::max_fanout $reach] {
+    set xy [centroid $group]
+    set nearest [lrange [lsort -real -index 0 [lmap sink $sinks { list [distance_xy $xy [lindex $sink 1]] {*}$sink }]] 0 7]
+    set target [mean [lmap entry $nearest { lindex $entry 3 }]]
+    set leaf_delay [mean [lmap entry $nearest { lindex $entry 5 }]]
+    set masters {}
+    foreach entry $nearest { dict incr masters [lindex $entry 4] }
+    set master_name [lindex [lsort -stride 2 -index 1 -integer -decreasing $masters] 0]
+    set master [$db findMaster $master_name]
+    set parity_wanted [is_inverter_master $master_name]
+    # Nets within reach first; a small domain may have none, and then the nearest serve
+    set best {}
+    foreach limit [list $tap_reach inf] {
+      foreach tap $taps {
+        lassign $tap net parity arrival
+        if {$parity != $parity_wanted || [llength [input_loads $net]] >= $::max_fanout} continue
+        if {[dict exists $hung $net] && [dict get $hung $net] >= $::leaves_per_net} continue
+        set d [net_distance $net $xy]
+        if {$d > $limit} continue
+        set cost [expr {abs($arrival + $leaf_delay - $target) + 0.001 * $d / $::dbu}]
+        if {![llength $best] || $cost < [lindex $best 0]} { set best [list $cost $net $arrival] }
+      }
+      if {[llength $best]} break
+    }
+    if {![llength $best]} { error "ECO clock: no net of [$root getName]'s tree has a free load" }
+    lassign $best cost tap arrival
+    dict incr hung $tap
+    set name [counted_name clock_leaf]
+    new_driver $master $name "${name}_net" $tap $xy $group
+    lappend report [list $name $group $target [$root getName]]
+    incr leaves
+  }
+  odb::dbNet_destroy $pending
+}
+puts "ECO clock: $leaves new leaf cells"
+
+# Reset and scan_en loads: each group under a buffer on a net of its tree with a free load, the one
+# that an early arrival and a short way to the group favour most (a millimetre weighs 2 ns)
+set taps_added 0
+foreach pending $pending_tree {
+  set root [$block findNet [[odb::dbStringProperty_find $pending eco_root] getValue]]
+  set tree [lmap entry [tree_nets $root] { expr {[lindex $entry 1] ? [continue] : [lindex $entry 0]} }]
+  foreach group [clusters [input_loads $pending] 64 [expr {150 * $dbu}]] {
+    set xy [centroid $group]
+    set best {}
+    foreach net $tree {
+      set driver [driver_iterm $net]
+      if {[llength [input_loads $net]] >= $max_fanout || $driver eq "NULL" || [drives_macro $net]} continue
+      set arrival [pin_arrival $driver]
+      if {$arrival eq ""} { set arrival 0.0 }
+      set cost [expr {$arrival + 0.002 * [net_distance $net $xy] / $dbu}]
+      if {![llength $best] || $cost < [lindex $best 0]} { set best [list $cost $net] }
+    }
+    if {![llength $best]} {
+      puts "ECO clock: no net of [$root getName]'s tree has a free load; the tap goes on the root, for repair to buffer"
+      set best [list 0 $root]
+    }
+    set name [counted_name tap]
+    new_driver [$db findMaster sg13g2_buf_4] $name "${name}_net" [lindex $best 1] $xy $group
+    incr taps_added
+  }
+  odb::dbNet_destroy $pending
+}
+puts "ECO clock: $taps_added taps on reset and scan_en trees"
+
+# New loads of a 1.0 register or port net: one buffer beside the 1.0 driver takes them, so that the
+# 1.0 cell sees a short stub and repair can size and buffer the rest
+set branches 0
+foreach pending $pending_branch {
+  set root [$block findNet [[odb::dbStringProperty_find $pending eco_root] getValue]]
+  set driver [driver_iterm $root]
+  if {$driver eq "NULL"} { error "ECO clock: 1.0 net [$root getName] has no driver for the new loads" }
+  set name [counted_name branch]
+  new_driver [$db findMaster sg13g2_buf_2] $name "${name}_net" $root [center [$driver getInst]] [input_loads $pending]
+  odb::dbNet_destroy $pending
+  incr branches
+}
+puts "ECO clock: $branches buffers for new loads of 1.0 nets"
+
+# BIST clock of each SRAM: A_BIST_CLK and the gate of its enable latch under one buffer beside the
+# A_CLK pin, fed from the A_CLK net, so that the 1.0 leaf sees one light load at the pin and no wire
+set halo [expr {round([flow_setting MACRO_HALO_PINS] * $dbu)}]
+set sram_clock_buffers 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set clock [$macro findITerm A_CLK]
+  set bist [$macro findITerm A_BIST_CLK]
+  if {$clock eq "NULL" || $bist eq "NULL"} continue
+  set net [$clock getNet]
+  if {$net eq "NULL" || [$bist getNet] ne $net} { error "ECO clock: [$macro getName]/A_BIST_CLK is not on its A_CLK net" }
+  set loads [list $bist]
+  foreach iterm [input_loads $net] {
+    set inst [$iterm getInst]
+    if {[dict exists $base_cells [$inst getName]]} continue
+    set output [output_iterm $inst]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    foreach load [input_loads [$output getNet]] {
+      if {[$load getInst] eq $macro} { lappend loads $iterm; break }
+    }
+  }
+  if {[llength $loads] != 2} { error "ECO clock: [$macro getName] has [expr {[llength $loads] - 1}] enable latches on [$net getName]" }
+  lassign [iterm_xy $clock] x y
+  set box [$macro getBBox]
+  set y [expr {abs($y - [$box yMin]) < abs($y - [$box yMax]) ? [$box yMin] - $halo - 2 * $dbu : [$box yMax] + $halo + 2 * $dbu}]
+  set name [counted_name sram_clock]
+  new_driver [$db findMaster sg13g2_buf_2] $name "${name}_net" $net [list $x $y] $loads
+  puts "ECO clock: $name on [$net getName] beside [$macro getName]/A_CLK drives [lmap iterm $loads { iterm_name $iterm }]"
+  incr sram_clock_buffers
+}
+
+# Fanout, slew and capacitance of the new nets, with the 1.0 cells kept as they are
+dont_touch_base_cells $block
+lock_base_cells $block
+set_max_fanout $max_fanout [current_design]
+estimate_parasitics -placement
+repair_design -slew_margin [flow_setting SLEW_MARGIN] -cap_margin [flow_setting CAP_MARGIN]
+detailed_placement
+unlock_base_cells $block
+release_base_cells $block
+set moved [moved_cells $block]
+if {[llength $moved]} { error "ECO clock: [llength $moved] cells of 1.0 moved: [lrange $moved 0 9]" }
+check_placement
+estimate_parasitics -placement
+
+# Insertion delay of the new sinks against the 1.0 registers beside them. A leaf that is off by more
+# than the tolerance moves to the tap whose arrival makes up the difference, twice at most.
+set tolerance 0.08
+for {set pass 0} {$pass < 3} {incr pass} {
+  set differences {}
+  set retapped 0
+  foreach entry $report {
+    lassign $entry name group target root_name
+    set arrivals [lmap iterm $group { set arrival [pin_arrival $iterm]; expr {$arrival eq "" ? [continue] : $arrival} }]
+    if {![llength $arrivals]} { error "ECO clock: no clock arrives at the sinks of $name" }
+    set difference [expr {[mean $arrivals] - $target}]
+    lappend differences $difference
+    if {abs($difference) <= $tolerance || $pass == 2} continue
+    set leaf [$block findInst $name]
+    set input [$leaf findITerm A]
+    set current [$input getNet]
+    set here [pin_arrival [driver_iterm $current]]
+    if {$here eq ""} continue
+    set wanted [expr {$here - $difference}]
+    set xy [center $leaf]
+    set best {}
+    foreach tap [tree_nets [$block findNet $root_name]] {
+      lassign $tap net parity
+      set driver [driver_iterm $net]
+      if {$parity != [is_inverter $leaf] || $driver eq "NULL" || [drives_macro $net]} continue
+      if {![dict exists $base_cells [[$driver getInst] getName]]} continue
+      if {$net ne $current && [llength [input_loads $net]] >= $max_fanout} continue
+      if {$net ne $current && [dict exists $hung $net] && [dict get $hung $net] >= $leaves_per_net} continue
+      set d [net_distance $net $xy]
+      set arrival [pin_arrival $driver]
+      if {$d > $tap_reach || $arrival eq ""} continue
+      set cost [expr {abs($arrival - $wanted) + 0.001 * $d / $dbu}]
+      if {![llength $best] || $cost < [lindex $best 0]} { set best [list $cost $net] }
+    }
+    if {[llength $best] && [lindex $best 1] ne $current} {
+      dict incr hung $current -1
+      dict incr hung [lindex $best 1]
+      $input disconnect
+      $input connect [lindex $best 1]
+      incr retapped
+    }
+  }
+  if {!$retapped} break
+  puts "ECO clock: pass [expr {$pass + 1}] moved $retapped leaves to other taps"
+  estimate_parasitics -placement
+}
+foreach entry $report difference $differences {
+  if {abs($difference) > $tolerance} {
+    puts [format "ECO clock: %s with %d sinks ends %+.3f ns off its neighbours' %.3f ns, on %s" [lindex $entry 0] \
+      [llength [lindex $entry 1]] $difference [lindex $entry 2] [[[[$block findInst [lindex $entry 0]] findITerm A] getNet] getName]]
+  }
+}
+if {[llength $differences]} {
+  set worst [tcl::mathfunc::max {*}[lmap d $differences { expr {abs($d)} }]]
+  puts [format "ECO clock: new sinks against their 1.0 neighbours at the slow corner: mean %+.3f ns, worst %.3f ns over %d leaves" \
+    [mean $differences] $worst [llength $differences]]
+  append_figures [list [format "clock leaves %d, insertion delay against neighbours mean %+.3f worst %.3f ns" [llength $differences] [mean $differences] $worst]]
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+append_figures [timing_summary placed]
+write_stage eco_5_clock
