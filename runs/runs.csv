@@ -20,3 +20,4 @@ signoff_03,sign-off,38306,46355,59.9,0.622,0.000,0.070,,0,2595840,make signoff a
 views_02,views,38306,46355,59.9,,,,,,2595840,views of both modes at every corner from signoff_03: arcs within 14.2 ps with the clock driver; transitions within 2.0 ps; pin capacitances within 0.001 fF
 release_01a,sign-off,38306,46355,59.9,0.622,0.000,0.070,,0,2595840,make signoff --release in a fresh clone of 5db17b5 with no lock beside it: SIGNOFF PASS with the lock not compared; figures as signoff_03
 release_01b,sign-off,38306,46355,59.9,0.622,0.000,0.070,,0,2595840,make signoff --release in a fresh clone of 5db17b5 beside the lock: SIGNOFF PASS with nothing open; layout and views identical to signoff_03
+eco_01,sign-off,43285,52331,63.7,-0.435,-1.021,0.029,,0,2595840,first sign-off of the 1.1 ECO (eco_try1): DRC LVS equiv bench pass; setup on the start path, clock slew at tb0's latch gate, an SRAM pin's load and one unlisted tie fail
