@@ -148,10 +148,13 @@ nothing, when:
 - the core's active ENABLE is set, or a line-symbol in the tone buffer was started with ENABLE set,
 - ``core_rst_n`` is asserted when the write starts or while it waits, or was released less than
   about five ``pclk`` cycles before the write starts (the pclk side sees the core reset through the
-  core's reset synchronizer and two ``pclk`` stages).
+  core's reset synchronizer and two ``pclk`` stages),
+- from release 1.1, the core has received a memory self-test's start request and the test has not
+  ended.
 
 KERNEL_ADDR advances after each KERNEL_DATA write, with or without an error, wrapping from 511 to 0.
-The kernel is not reset by either reset.
+The kernel is not reset by either reset. A completed memory self-test leaves every kernel word 0, and
+one stopped by a core reset leaves it undefined, so the kernel is loaded again after either.
 
 To change the kernel during traffic, software clears ENABLE, waits until the line-symbols that were
 started with ENABLE set have left (one symbol period is enough), and loads the kernel. With the tone
@@ -350,6 +353,38 @@ with slot 0 in the low bits. ``LANES`` is N.
      output req_send, output req_kernel, output [128:0] req_payload,
      input req_busy, input req_done, input req_err,
      input stat_update, input [33:0] stat_data, input core_down);
+
+From release 1.1 the self-test adds these units and ports. Each SRAM wrapper gains ``input [16:0]
+bist_op, output bist_fail, output [W-1:0] bist_bits`` and holds a ``ric_bist_port``. The tone buffer,
+table and lane pass them through (``bist_fail[3:0]`` and ``bist_bits[255:0]`` for the four tone
+SRAMs). Ingress gains ``output in_sync, output in_taken, output in_sos_flag`` (its hunt state and
+input register), the sequencer ``input bist_kernel_allow, input bist_kernel_refuse``, and the
+register block ``output kernel_busy, input [31:0] bist_rdata, input bist_claim, input bist_error,
+input bist_irq``.
+
+.. code-block:: systemverilog
+
+   module ric_bist (input core_clk, input rst_n, input apb_down, input walk_done,
+     input in_sync, input in_valid, input in_sos, input tin_valid, input tin_ready,
+     input tin_sos, input [1:0] half_free, input tout_valid, input kw_en, input kreq_valid,
+     output ready_allow, output kernel_allow, output kernel_refuse,
+     output [16:0] op, input [5:0] fail, input [351:0] bits,
+     input pclk, input prst_n, input core_down, APB ports, input apb_pready,
+     input kernel_active, output [31:0] rdata, output claim, output error, output irq);
+
+   module ric_bist_port #(parameter int WIDTH = 64, parameter int ADDR_BITS = 9)
+     (input clk, input run, input scan_en, input [16:0] op, output read, input [WIDTH-1:0] rdata,
+      output pin_en, output pin_men, output pin_wen, output pin_ren,
+      output [ADDR_BITS-1:0] pin_addr, output [WIDTH-1:0] pin_din, output [WIDTH-1:0] pin_bm,
+      output fail, output [WIDTH-1:0] bits);
+
+   module ric_latch (input clk, input d, output q);   // open while clk is low
+
+The operation ``op`` is {clear, on, valid, write, mask odd, mask even, data odd, data even,
+address[8:0]}, registered in ``ric_bist`` and again at each SRAM's BIST pins. For a read the data
+bits are the expected word's. ``read`` joins the wrapper's read strobe, so the read register takes the
+SRAM's output as for a functional read, and ``fail`` is a one-cycle pulse three cycles after the
+pins, with ``bits`` holding the SRAM's first failing bits.
 
 Payloads: the configuration is {ENABLE, AGE_LIMIT[7:0], THRESH3, THRESH2, THRESH1, THRESH0} with
 THRESH0 in bits [29:0]. A kernel request carries {KERNEL_ADDR[8:0], data[31:0]} in bits [40:0]. The
