@@ -704,21 +704,25 @@ are never set together.
 The BIST clock
 ~~~~~~~~~~~~~~
 
-``A_BIST_CLK`` of each SRAM is on the same clock net as its ``A_CLK``, and ``A_BIST_EN`` selects
-between the two inside the SRAM. ``A_BIST_EN`` comes from a latch whose gate is on that same clock
-net, open while the clock is low, and fed by a register of the port unit. It therefore changes only while the clock is low,
-when both inputs of the SRAM's clock selector are low, so no edge and no glitch can appear at the
-selected clock, whatever the selector's construction. The latch's input changes after the rising
-edge and has settled long before the falling edge, so the latch passes one value a low phase. The
-port unit raises its register two cycles before the first BIST operation and lowers it two cycles
-after the last one, and one cycle after its BIST enables when a core reset stops the test, so no
-operation of either port comes within a cycle of a change of ``A_BIST_EN``, as the SRAM's datasheet
-asks. No functional operation reaches the SRAM in between, since the walk has finished, no
-line-symbol is in flight and kernel writes are refused. During scan shift the BIST enables are
-forced low like the functional ones. The SRAM's timing views give ``A_BIST_EN`` no timing check, so
-a check of the project measures on the layout that each latch's gate shares its SRAM's clock net,
-that its input settles before the falling edge, and that its output reaches ``A_BIST_EN`` within
-the low phase, at the slow and the fast corner.
+``A_BIST_EN`` selects between ``A_CLK`` and ``A_BIST_CLK`` inside the SRAM, for every input and the
+clock. Each SRAM's ``A_BIST_CLK`` and the gate of its enable latch hang together on one buffer fed
+from that SRAM's ``A_CLK`` net, so the BIST clock has the same edges as ``A_CLK``, one buffer delay
+later, and the SRAM's clock net carries one light load more than in release 1.0. ``A_BIST_EN`` comes
+from that latch, open while its gate is low, and fed by a register of the port unit. The latch opens
+on the falling edge of the BIST clock, after ``A_CLK`` has fallen, and ``A_BIST_EN`` has to settle
+before ``A_CLK`` rises again, so it changes only while both inputs of the SRAM's clock selector are
+low, and no edge and no glitch can appear at the selected clock, whatever the selector's
+construction. The latch's input changes after the rising edge and has settled long before the
+falling edge, so the latch passes one value a low phase. The port unit raises its register two
+cycles before the first BIST operation and lowers it two cycles after the last one, and one cycle
+after its BIST enables when a core reset stops the test, so no operation of either port comes within
+a cycle of a change of ``A_BIST_EN``, as the SRAM's datasheet asks. No functional operation reaches
+the SRAM in between, since the walk has finished, no line-symbol is in flight and kernel writes are
+refused. During scan shift the BIST enables are forced low like the functional ones. The SRAM's
+timing views give ``A_BIST_EN`` no timing check, so a check of the project measures on the layout
+that each latch's gate is on its SRAM's BIST clock, fed from the SRAM's clock net, and times every
+change of ``A_BIST_EN`` after the falling and before the next rising edge of both ``A_CLK`` and
+``A_BIST_CLK``, at the slow and the fast corner.
 
 The test covers each SRAM's cells, decoders, write mask and read path up to the wrapper's read
 register, which functional reads share. It does not cover the functional input pins between the
@@ -737,7 +741,7 @@ existing units only where the new logic meets them:
 =================  ===============================================================================
 Unit               Change
 =================  ===============================================================================
-SRAM wrappers      BIST port unit instead of the tie-offs, ``A_BIST_CLK`` on the ``A_CLK`` net,
+SRAM wrappers      BIST port unit instead of the tie-offs, ``A_BIST_CLK`` on the SRAM's clock,
                    read register also loaded by the port unit's reads
 APB registers      BIST read data ORed into the read register, BIST words answered without
                    ``apb_pslverr`` unless the block refuses them, BIST interrupt ORed into ``irq``
@@ -755,6 +759,17 @@ stitched in where a chain passes nearest, the pclk ones on chain 7. They are clo
 buffers hung on the existing trees, and the timing is repaired incrementally. Only the new and
 changed nets are routed. The tie-off cells of the BIST pins are removed, and they are the only 1.0
 cells that leave.
+
+The ECO's own targets are sign-off goals of its configuration. No 1.0 cell moves (cells moved 0).
+Only the 785 tie cells of the BIST pins leave (cells removed at most 785). The new logic is 4,214
+synthesized cells, with 46 edit gates and the eight read-register bits of the state SRAM that 1.0's
+synthesis had dropped as unread, 4,292 in all. Release 1.0's layout added a fifth to its synthesized
+cells in buffers, but the new logic is spread over seven places beside six SRAMs and reaches 1.0
+registers across the die, so its broadcast, reset, scan-enable and clock loads and its repair are
+allowed about two thirds: cells added at most 7,000. Each added cell drives about one new net, and
+the 1.0 nets that gain a pin number about 1,400 (the boundary registers and ports, the chain links
+that change and the edits), so with room for the nets that the router moves aside, nets rerouted at
+most 12,000.
 
 Resets during the test
 ~~~~~~~~~~~~~~~~~~~~~~

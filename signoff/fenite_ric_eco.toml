@@ -106,3 +106,20 @@ reason = "self-test results, cleared when a test starts and held from its end; t
 what = "latch"
 names = ["*.u_bist.u_latch.u_cell"]
 reason = "each SRAM's A_BIST_EN comes from a latch open while its clock is low, so the SRAM's clock selector switches only while both of its clocks are low"
+
+# The ECO's own targets, derived in the specification (Release 1.1 as an ECO)
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 785
+
+[[goal]]
+figure = "cells_added"
+max = 7000
+
+[[goal]]
+figure = "nets_rerouted"
+max = 12000
