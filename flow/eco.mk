@@ -12,7 +12,7 @@ ECO_REPORTS = $(abspath $(WORK))/reports/ihp-sg13g2/$(TOP)/$(ECO_VARIANT)
 
 ECO_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) FLOW_CONFIG=flow/config.mk \
   ECO_WORK=$(ECO_WORK) ECO_BASE=$(ECO_BASE) ECO_SDC=$(ECO_SDC) ECO_NETLIST=$(ECO_LAYOUT_NETLIST) ECO_RESULTS=$(ECO_RESULTS) \
-  LEFS="$(VIEW_LEFS)" SLOW_LIBS="$(call view_libs,slow_1p08V_125C)" FAST_LIBS="$(call view_libs,fast_1p32V_m40C)"
+  LEFS="$(VIEW_LEFS)" SLOW_LIBS="$(call view_libs,slow_1p08V_125C)" FAST_LIBS="$(call view_libs,fast_1p32V_m40C)" TYP_LIBS="$(call view_libs,typ_1p20V_25C)"
 ECO_SCRIPTS = flow/eco/common.tcl flow/config.mk tools/tools.mk
 
 .PHONY: eco eco-report eco-check eco-image

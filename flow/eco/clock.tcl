@@ -13,6 +13,23 @@ set max_fanout [expr {[dict exists $::flow CTS_CLUSTER_SIZE] ? [flow_setting CTS
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Typical clock slew of the 1.0 tree nets on their routed wires, before any new load. Sign-off
+# judges every clock pin against 150 ps at the typical corner, so a new leaf hangs only on a net
+# with room under that limit, and the nets with the most room are preferred. The wires come from
+# the 1.0 extraction, since the new cells sit on old wires until routing and can't be extracted.
+set slew_room 0.080
+set slew_check 0.105
+proc base_parasitics {} {
+  estimate_parasitics -placement
+  read_scaled_spef [file join $::env(ECO_BASE) 6_final.spef] [file join $::eco_work eco_5_clock_base]
+}
+set typ_slew {}
+proc tap_slew {net} {
+  global typ_slew
+  if {![dict exists $typ_slew [$net getName]]} { dict set typ_slew [$net getName] [net_typ_slew $net] }
+  dict get $typ_slew [$net getName]
+}
+
 proc pin_arrival {iterm} {
   set pin [sta::find_pin [iterm_name $iterm]]
   set arrival [get_property $pin arrival_max_rise]
@@ -100,9 +117,18 @@ foreach net [$block getNets] {
 # Clock sinks. Each group of at most a leaf's fanout gets a copy of the leaf cell that drives the
 # 1.0 registers nearest to it, hung on the tree net whose arrival plus that cell's delay comes
 # closest to those registers' insertion delay, among nets of the right polarity with a free load.
-# Each 1.0 tree net takes at most two new leaves, so that the 1.0 registers below it keep their
-# insertion delay
-set leaves_per_net 2
+# Each 1.0 tree net takes one new leaf, so that the 1.0 registers below it keep their insertion
+# delay and slew. Where no net has room, a net with less room or a second leaf is taken.
+set leaves_per_net 1
+base_parasitics
+foreach pending $pending_clock {
+  foreach entry [tree_nets [$block findNet [[odb::dbStringProperty_find $pending eco_root] getValue]]] {
+    tap_slew [lindex $entry 0]
+  }
+}
+
+# Insertion delays all on estimated wires, so that targets and checks agree
+estimate_parasitics -placement
 set hung {}
 set leaves 0
 set reach [expr {60 * $dbu}]
@@ -148,15 +174,18 @@ foreach pending $pending_clock {
     set parity_wanted [is_inverter_master $master_name]
     # Nets within reach first; a small domain may have none, and then the nearest serve
     set best {}
-    foreach limit [list $tap_reach inf] {
-      foreach tap $taps {
-        lassign $tap net parity arrival
-        if {$parity != $parity_wanted || [llength [input_loads $net]] >= $::max_fanout} continue
-        if {[dict exists $hung $net] && [dict get $hung $net] >= $::leaves_per_net} continue
-        set d [net_distance $net $xy]
-        if {$d > $limit} continue
-        set cost [expr {abs($arrival + $leaf_delay - $target) + 0.001 * $d / $::dbu}]
-        if {![llength $best] || $cost < [lindex $best 0]} { set best [list $cost $net $arrival] }
+    foreach {room per_net} [list $::slew_room $::leaves_per_net 0.100 1 0.125 2] {
+      foreach limit [list $tap_reach inf] {
+        foreach tap $taps {
+          lassign $tap net parity arrival
+          if {$parity != $parity_wanted || [llength [input_loads $net]] >= $::max_fanout} continue
+          if {[dict exists $hung $net] && [dict get $hung $net] >= $per_net} continue
+          set d [net_distance $net $xy]
+          if {$d > $limit || [tap_slew $net] > $room} continue
+          set cost [expr {abs($arrival + $leaf_delay - $target) + 0.001 * $d / $::dbu + 0.5 * [tap_slew $net]}]
+          if {![llength $best] || $cost < [lindex $best 0]} { set best [list $cost $net $arrival] }
+        }
+        if {[llength $best]} break
       }
       if {[llength $best]} break
     }
@@ -263,6 +292,7 @@ estimate_parasitics -placement
 # Insertion delay of the new sinks against the 1.0 registers beside them. A leaf that is off by more
 # than the tolerance moves to the tap whose arrival makes up the difference, twice at most.
 set tolerance 0.08
+set full {}
 for {set pass 0} {$pass < 3} {incr pass} {
   set differences {}
   set retapped 0
@@ -291,7 +321,8 @@ for {set pass 0} {$pass < 3} {incr pass} {
       set d [net_distance $net $xy]
       set arrival [pin_arrival $driver]
       if {$d > $tap_reach || $arrival eq ""} continue
-      set cost [expr {abs($arrival - $wanted) + 0.001 * $d / $dbu}]
+      if {$net ne $current && ([dict exists $full $net] || [tap_slew $net] > $slew_room)} continue
+      set cost [expr {abs($arrival - $wanted) + 0.001 * $d / $dbu + 0.5 * [tap_slew $net]}]
       if {![llength $best] || $cost < [lindex $best 0]} { set best [list $cost $net] }
     }
     if {[llength $best] && [lindex $best 1] ne $current} {
@@ -318,6 +349,114 @@ if {[llength $differences]} {
     [mean $differences] $worst [llength $differences]]
   append_figures [list [format "clock leaves %d, insertion delay against neighbours mean %+.3f worst %.3f ns" [llength $differences] [mean $differences] $worst]]
 }
+# Each new leaf within a short stub of its tap net, moved towards it from its sinks. The long wire
+# then hangs on the new leaf, not on the 1.0 net, whose extra load would raise the slew at its
+# other sinks.
+set stub_limit [expr {50 * $dbu}]
+set pulled 0
+foreach entry $report {
+  set leaf [$block findInst [lindex $entry 0]]
+  set tap [[$leaf findITerm A] getNet]
+  lassign [center $leaf] x y
+  set nearest {}
+  foreach iterm [$tap getITerms] {
+    if {[$iterm getInst] eq $leaf} continue
+    set xy [iterm_xy $iterm]
+    set d [distance_xy [list $x $y] $xy]
+    if {![llength $nearest] || $d < [lindex $nearest 0]} { set nearest [list $d {*}$xy] }
+  }
+  lassign $nearest d px py
+  if {$d <= $stub_limit} continue
+  set share [expr {double($stub_limit) / $d}]
+  set master [$leaf getMaster]
+  $leaf setLocation [expr {round($px + ($x - $px) * $share) - [$master getWidth] / 2}] [expr {round($py + ($y - $py) * $share) - [$master getHeight] / 2}]
+  $leaf setPlacementStatus PLACED
+  incr pulled
+}
+if {$pulled} {
+  lock_base_cells $block
+  detailed_placement
+  unlock_base_cells $block
+}
+puts "ECO clock: $pulled leaves moved to within [expr {$stub_limit / $dbu}] um of their tap nets"
+
+# Typical slew with the new loads, on the 1.0 wires and estimated new ones. A tap net over the check level is
+# closed to new leaves and its leaves move to the nets with most room; a leaf whose own output is
+# slow gets the next drive strength. The stub wires are not routed yet, hence the margin.
+set leaf_slew_limit 0.080
+for {set pass 0} {$pass < 3} {incr pass} {
+  base_parasitics
+  set typ_slew {}
+  set retapped 0
+  set upsized 0
+  foreach entry $report {
+    set leaf [$block findInst [lindex $entry 0]]
+    set input [$leaf findITerm A]
+    set current [$input getNet]
+    set slew [tap_slew $current]
+    set output_slew [net_typ_slew [[output_iterm $leaf] getNet]]
+    if {$output_slew > $leaf_slew_limit && $pass < 2} {
+      regexp {^(.*_)(\d+)$} [[$leaf getMaster] getName] -> family strength
+      foreach next {2 4 8} {
+        if {$next <= $strength} continue
+        set master [$db findMaster $family$next]
+        if {$master ne "NULL"} {
+          $leaf swapMaster $master
+          incr upsized
+          break
+        }
+      }
+    }
+    if {$slew <= $slew_check} continue
+    dict set full $current 1
+    if {$pass == 2} continue
+    set xy [center $leaf]
+    set best {}
+    foreach tap [tree_nets [$block findNet [lindex $entry 3]]] {
+      lassign $tap net parity
+      set driver [driver_iterm $net]
+      if {$net eq $current || $parity != [is_inverter $leaf] || $driver eq "NULL" || [drives_macro $net]} continue
+      if {![dict exists $base_cells [[$driver getInst] getName]] || [dict exists $full $net]} continue
+      if {[llength [input_loads $net]] >= $max_fanout || ([dict exists $hung $net] && [dict get $hung $net] >= $leaves_per_net)} continue
+      if {[tap_slew $net] > $slew_room} continue
+      set cost [expr {[tap_slew $net] + 0.001 * [net_distance $net $xy] / $dbu}]
+      if {![llength $best] || $cost < [lindex $best 0]} { set best [list $cost $net] }
+    }
+    if {![llength $best]} {
+      puts [format "ECO clock: %s on %s at %.3f ns typical slew finds no tap with room" [$leaf getName] [$current getName] $slew]
+      continue
+    }
+    dict incr hung $current -1
+    dict incr hung [lindex $best 1]
+    $input disconnect
+    $input connect [lindex $best 1]
+    puts [format "ECO clock: %s leaves %s at %.3f ns typical slew for %s at %.3f ns" [$leaf getName] [$current getName] $slew \
+      [[lindex $best 1] getName] [tap_slew [lindex $best 1]]]
+    incr retapped
+  }
+  if {!$retapped && !$upsized} break
+  puts "ECO clock: slew pass [expr {$pass + 1}] moved $retapped leaves and upsized $upsized"
+  if {$upsized} {
+    lock_base_cells $block
+    detailed_placement
+    unlock_base_cells $block
+  }
+}
+set worst_tap 0.0
+set worst_leaf 0.0
+set tap_nets {}
+foreach entry $report {
+  set leaf [$block findInst [lindex $entry 0]]
+  dict set tap_nets [[[$leaf findITerm A] getNet] getName] 1
+  set worst_leaf [expr {max($worst_leaf, [net_typ_slew [[output_iterm $leaf] getNet]])}]
+}
+foreach name [dict keys $tap_nets] {
+  set worst_tap [expr {max($worst_tap, [tap_slew [$block findNet $name]])}]
+}
+puts [format "ECO clock: typical slew with the new loads: worst tap net %.3f ns over %d nets, worst leaf output %.3f ns (stubs unrouted)" $worst_tap [dict size $tap_nets] $worst_leaf]
+append_figures [list [format "clock typical slew at hanging: tap nets %.3f ns, leaf outputs %.3f ns" $worst_tap $worst_leaf]]
+estimate_parasitics -placement
+
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 append_figures [timing_summary placed]
 write_stage eco_5_clock

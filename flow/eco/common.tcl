@@ -29,10 +29,12 @@ proc flow_setting {name} {
   return [dict get $::flow $name]
 }
 
-# Libraries at both corners of the flow
+# Libraries at the corners of the flow, and at the typical one where sign-off judges clock slew
 proc read_libraries {} {
-  define_corners {*}[flow_setting CORNERS]
-  foreach corner [flow_setting CORNERS] {
+  set ::eco_corners [flow_setting CORNERS]
+  if {[info exists ::env(TYP_LIBS)] && [string trim $::env(TYP_LIBS)] ne ""} { lappend ::eco_corners typ }
+  define_corners {*}$::eco_corners
+  foreach corner $::eco_corners {
     foreach lib $::env([string toupper $corner]_LIBS) {
       read_liberty -corner $corner $lib
     }
@@ -240,7 +242,7 @@ proc release_base_cells {block} {
 # Worst setup and hold slack and their totals at every corner
 proc timing_summary {label} {
   set lines {}
-  foreach corner [flow_setting CORNERS] {
+  foreach corner $::eco_corners {
     set scene [sta::find_scene $corner]
     foreach {check kind} {setup max hold min} {
       lappend lines [format "%s %s %s wns %.3f tns %.3f" $label $corner $check \
@@ -272,14 +274,19 @@ proc signoff_parasitics {spef} {
   }
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $spef
+  read_scaled_spef $spef [file rootname $spef]
+}
+
+# A nominal SPEF read at every corner with its capacitance scaled, the copies written as PREFIX.CORNER.spef
+proc read_scaled_spef {spef prefix} {
   set handle [open $spef]
   set text [read $handle]
   close $handle
   set unit [string first "\n*C_UNIT 1 PF\n" $text]
   if {$unit < 0 || [string first "\n*C_UNIT " $text [expr {$unit + 1}]] >= 0} { error "ECO: $spef does not give its capacitance as one *C_UNIT 1 PF line" }
-  foreach corner [flow_setting CORNERS] {
+  foreach corner $::eco_corners {
     if {![dict exists $::wire_cap_scale $corner]} { error "ECO: no wire capacitance scale for corner $corner" }
-    set scaled "[file rootname $spef].$corner.spef"
+    set scaled "$prefix.$corner.spef"
     set handle [open $scaled w]
     puts -nonewline $handle [string replace $text [expr {$unit + 1}] [expr {$unit + 12}] "*C_UNIT [dict get $::wire_cap_scale $corner] PF"]
     close $handle
@@ -310,4 +317,23 @@ proc beside_pin {iterm} {
   set away [expr {round(([flow_setting MACRO_HALO_PINS] + 2) * $dbu)}]
   set y [expr {abs($y - [$box yMin]) < abs($y - [$box yMax]) ? [$box yMin] - $away : [$box yMax] + $away}]
   list $x $y
+}
+
+# Worst slew at a pin at one corner, from the timer's own report
+proc corner_slew {pin corner} {
+  sta::redirect_string_begin
+  report_slews -corner $corner -digits 4 $pin
+  set text [sta::redirect_string_end]
+  set values [regexp -all -inline {\d+\.\d+} $text]
+  if {![llength $values]} { error "ECO: no slew at $pin at $corner in: $text" }
+  tcl::mathfunc::max {*}$values
+}
+
+# Worst typical slew on a clock net: at its driver and at every load
+proc net_typ_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set worst [expr {max($worst, [corner_slew [iterm_name $iterm] typ])}]
+  }
+  return $worst
 }

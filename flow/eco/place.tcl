@@ -259,10 +259,11 @@ proc pin_side {insts controller} {
   dict keys $side
 }
 
-# Room for a unit's compare side outside the channel: the band along the macro's pinless edge where
-# no other macro is near, else the free column between the block and the nearer core edge, level
-# with the macro. The read bus then leaves the channel across the row and runs over the macro on
-# the upper metals, not along the channel.
+# Room for a unit's compare side outside the channel: a compact box along the macro's pinless edge
+# where no other macro is near, centred on the SRAM's read registers and at most twice as wide as
+# deep, else the free column between the block and the nearer core edge, level with the macro. The
+# read bus then leaves the channel across the row and runs over the macro on the upper metals, not
+# along the channel. A full-width band of a few rows strung the compare logic out over 0.8 mm.
 proc block_box {} {
   set box {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -276,7 +277,7 @@ proc block_box {} {
   }
   return $box
 }
-proc outside_band {macro area} {
+proc outside_band {macro need anchor_x} {
   global core claimed dbu
   set side_halo [expr {round([flow_setting MACRO_HALO_SIDES] * $dbu)}]
   set box [$macro getBBox]
@@ -288,14 +289,17 @@ proc outside_band {macro area} {
     set far $near
     while {1} {
       set next [expr {$far + $step}]
-      set trial [list [$box xMin] [expr {min($near, $next)}] [$box xMax] [expr {max($near, $next)}]]
+      set depth [expr {abs($next - $near)}]
+      set half [expr {min($depth, ([$box xMax] - [$box xMin]) / 2)}]
+      set cx [expr {min(max($anchor_x, [$box xMin] + $half), [$box xMax] - $half)}]
+      set trial [list [expr {$cx - $half}] [expr {min($near, $next)}] [expr {$cx + $half}] [expr {max($near, $next)}]]
       if {$next < [$core yMin] || $next > [$core yMax] || [blocked $trial]} break
       set far $next
       set region $trial
-      if {[band_free $region] >= 1.25 * $area} break
+      if {[band_free $region] >= $need} break
     }
   }
-  if {[llength $region] && [band_free $region] >= 1.25 * $area} {
+  if {[llength $region] && [band_free $region] >= $need} {
     lappend claimed $region
     return $region
   }
@@ -306,7 +310,7 @@ proc outside_band {macro area} {
   set reach $step
   while {1} {
     set region [expr {$west ? [list [expr {max([$core xMin], $edge - $reach)}] [$box yMin] $edge [$box yMax]] : [list $edge [$box yMin] [expr {min([$core xMax], $edge + $reach)}] [$box yMax]]}]
-    if {[band_free $region] >= 1.25 * $area || [lindex $region 0] <= [$core xMin] || [lindex $region 2] >= [$core xMax]} break
+    if {[band_free $region] >= $need || [lindex $region 0] <= [$core xMin] || [lindex $region 2] >= [$core xMax]} break
     incr reach $step
   }
   lappend claimed $region
@@ -343,10 +347,36 @@ dict for {unit insts} $groups {
     $unit [llength $insts] [expr {[area_of $insts] / $dbu / $dbu}] [$macro getName] [pin_edge $macro] \
     [expr {double([lindex $region 3] - [lindex $region 1]) / $dbu}] [expr {double([lindex $region 2] - [lindex $region 0]) / $dbu}] [expr {$free / $dbu / $dbu}]]
 }
-# The compare side is wired densely, so it takes rows at half the density of a pin band
+# The compare side is wired densely, so it fills its rows to about 60%. Its anchor is the mean of
+# the 1.0 registers that share a net with it, else of the macro's read data pins.
+proc read_anchor {rest macro} {
+  global base_cells
+  set xs {}
+  foreach inst $rest {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm getSigType] ne "SIGNAL" || $net eq "NULL" || [llength [$net getITerms]] > 16} continue
+      foreach other [$net getITerms] {
+        set cell [$other getInst]
+        if {[dict exists $base_cells [$cell getName]] && [is_flop_master [[$cell getMaster] getName]]} { lappend xs [lindex [center $cell] 0] }
+      }
+    }
+  }
+  set kind "1.0 registers"
+  if {![llength $xs]} {
+    set kind "read data pins"
+    foreach iterm [$macro getITerms] {
+      if {[$iterm getSigType] eq "SIGNAL" && [$iterm isOutputSignal]} { lappend xs [lindex [iterm_xy $iterm] 0] }
+    }
+  }
+  if {![llength $xs]} { return [list [lindex [center $macro] 0] "macro centre"] }
+  list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] "$kind ([llength $xs] pins)"
+}
 dict for {unit entry} $split_units {
   lassign $entry pins rest macro
-  set region [outside_band $macro [expr {1.6 * [area_of $rest]}]]
+  lassign [read_anchor $rest $macro] anchor_x anchor_kind
+  set region [outside_band $macro [expr {[area_of $rest] / 0.6}] $anchor_x]
+  puts [format "ECO place: %s compare side anchored at x %.0f um on its %s" $unit [expr {double($anchor_x) / $dbu}] $anchor_kind]
   dict set regions "$unit compare" $region
   dict set groups $unit $pins
   dict set groups "$unit compare" $rest

@@ -72,6 +72,15 @@ lappend lines "hold cells added $hold_cells"
 lappend lines [format "utilization %.1f%%" $utilization]
 set lines [concat $lines [timing_summary after]]
 
+# Slew and capacitance limits at every corner, with sign-off's clock slew limit
+limit_clock_slew
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set text [sta::redirect_string_end]
+set violators [lmap line [split $text \n] { expr {[string match *VIOLATED* $line] ? [string trim $line] : [continue]} }]
+puts $text
+lappend lines "slew and capacitance violations [llength $violators]"
+
 set handle [open [file join $::eco_work figures.txt]]
 set stages [split [string trim [read $handle]] \n]
 close $handle

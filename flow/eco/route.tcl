@@ -49,6 +49,7 @@ global_route -end_incremental
 puts "ECO route: wires of $destroyed changed nets removed"
 estimate_parasitics -global_routing
 append_figures [timing_summary "global route"]
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -format end
 
 # Repair again on the global routes, whose detours the placement estimate did not see
 global_route -start_incremental
@@ -63,6 +64,7 @@ release_base_cells $block
 global_route -end_incremental
 estimate_parasitics -global_routing
 append_figures [timing_summary "global route repaired"]
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -format end
 
 proc route_antennas {} {
   set drc_report [file join $::eco_work eco_7_route_drc.rpt]
@@ -77,22 +79,51 @@ proc route_antennas {} {
 
 route_antennas
 
-# 1.0 nets that the router took round the new wires, where that made a path miss, and every net
-# that breaks a slew or capacitance limit on its routed wire: a new buffer beside the driver takes
-# over the loads and the long wire, and both nets are routed again. The 1.0 cells stay as they are,
-# since repair may not size them.
+# Repair on the routed wires, with sign-off's parasitics, in two rounds at most. 1.0 nets that the
+# router took round the new wires, where that made a path miss, and every net that breaks a slew or
+# capacitance limit get a new buffer beside the driver, which takes over the loads and the long
+# wire. Then setup and hold repair sizes and buffers the new cells only, the 1.0 cells being locked
+# and untouchable, and the nets that changed are routed again.
 set base_length {}
 set handle [open [file join $::eco_work base_nets.txt]]
 foreach line [split [read $handle] \n] {
   if {[llength $line] == 3} { dict set base_length [lindex $line 0] [lindex $line 2] }
 }
 close $handle
+
+proc net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] { iterm_name $iterm }]]
+  }
+  return $pins
+}
+proc cell_places {block} {
+  set places {}
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+proc worst_slack {kind} {
+  set worst 1e9
+  foreach corner $::eco_corners {
+    set worst [expr {min($worst, [sta::worst_slack_scene [sta::find_scene $corner] $kind])}]
+  }
+  return $worst
+}
+
 set detour_buffers 0
+set repaired_cells 0
+set rerouted_after 0
 limit_clock_slew
-set rounds 8
-for {set round 0} {$round < $rounds} {incr round} {
+set rounds 2
+for {set round 0} {1} {incr round} {
+  estimate_parasitics -placement
   signoff_parasitics [file join $::eco_work eco_7_route.spef]
   append_figures [timing_summary "routed round $round"]
+  set failing [expr {[worst_slack max] < 0 || [worst_slack min] < 0}]
   set victims {}
   foreach path_end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 0] {
     foreach point [get_property $path_end points] {
@@ -110,7 +141,7 @@ for {set round 0} {$round < $rounds} {incr round} {
       }
     }
   }
-  # Every driver against its slew and capacitance limits at both corners, SRAM outputs among them.
+  # Every driver against its slew and capacitance limits at every corner, SRAM outputs among them.
   # A clock net is not buffered here, since that would shift its sinks' insertion delay.
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators
@@ -132,12 +163,13 @@ for {set round 0} {$round < $rounds} {incr round} {
     set before [expr {[dict exists $base_length [$net getName]] ? [dict get $base_length [$net getName]] : 0}]
     dict set victims [$net getName] [list $driver $before [expr {$wire eq "NULL" ? 0 : [$wire getLength]}]]
   }
-  if {![dict size $victims]} break
-  if {$round == $rounds - 1} {
-    puts "ECO route: [dict size $victims] nets still over their limits or on failing paths after $rounds rounds"
+  if {![dict size $victims] && !$failing} break
+  if {$round == $rounds} {
+    puts "ECO route: [dict size $victims] nets over their limits or detoured, worst setup [format %.3f [expr {[worst_slack max] * 1e9}]] ns, hold [format %.3f [expr {[worst_slack min] * 1e9}]] ns after $rounds rounds"
     break
   }
-  set touched {}
+  set pins_before [net_pins $block]
+  set places_before [cell_places $block]
   dict for {name entry} $victims {
     lassign $entry iterm before length
     lassign [beside_pin $iterm] x y
@@ -145,15 +177,41 @@ for {set round 0} {$round < $rounds} {incr round} {
     set buffer [insert_buffer -net [get_nets $name] -buffer_cell [lib_cell sg13g2_buf_8] -buffer_name bist_detour_buffer \
       -net_name bist_detour_net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
     set inst [$block findInst [get_full_name $buffer]]
-    lappend touched [$block findNet $name] [[output_iterm $inst] getNet]
     puts [format "ECO route: %s went from %.0f to %.0f um; %s now drives it" $name [expr {double($before) / $dbu}] [expr {double($length) / $dbu}] [$inst getName]]
     incr detour_buffers
   }
+
+  dont_touch_base_cells $block
   lock_base_cells $block
+  repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffer_removal
+  repair_timing -hold -hold_margin [flow_setting HOLD_SLACK_MARGIN]
   detailed_placement
   unlock_base_cells $block
+  release_base_cells $block
+  set moved [moved_cells $block]
+  if {[llength $moved]} { error "ECO route: repair moved [llength $moved] cells of 1.0: [lrange $moved 0 9]" }
+
+  # Nets with other pins, new nets, and the nets of every cell sized or moved
+  set touched {}
+  dict for {name pins} [net_pins $block] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} { dict set touched $name 1 }
+  }
+  set changed_cells 0
+  dict for {name place} [cell_places $block] {
+    if {[dict exists $places_before $name] && [dict get $places_before $name] eq $place} continue
+    if {[dict exists $base_cells $name] && [dict exists $places_before $name]} { error "ECO route: repair changed 1.0 cell $name" }
+    incr changed_cells
+    foreach iterm [[$block findInst $name] getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} { dict set touched [[$iterm getNet] getName] 1 }
+    }
+  }
+  incr repaired_cells $changed_cells
+  incr rerouted_after [dict size $touched]
+  puts "ECO route: round $round changed $changed_cells cells; [dict size $touched] nets routed again"
   global_route -start_incremental
-  foreach net $touched {
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
@@ -167,5 +225,5 @@ dict for {name line} $clock_violations {
 check_antennas -report_file [file join $::eco_work eco_7_route_antennas.log]
 set moved [moved_cells $block]
 if {[llength $moved]} { error "ECO route: [llength $moved] cells of 1.0 moved: [lrange $moved 0 9]" }
-append_figures [list "nets rerouted [llength $changed]" "buffers on detoured or overloaded nets $detour_buffers"]
+append_figures [list "nets rerouted [llength $changed], again after routing $rerouted_after" "buffers on detoured or overloaded nets $detour_buffers" "cells added, sized or moved by the routed repair $repaired_cells"]
 write_stage eco_7_route
