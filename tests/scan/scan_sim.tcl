@@ -119,6 +119,8 @@ if {$case eq "swap"} {
   set instances [read_instances $lines]
   set driver {}
   dict for {name instance} $instances {
+    # filler cells of a routed netlist have no pins
+    if {![dict exists $instance pins]} continue
     dict for {pin connection} [dict get $instance pins] {
       if {$pin in {X Y Q}} { dict set driver [lindex $connection 0] $name }
     }
