@@ -40,7 +40,8 @@ $(eval $(call eco_stage,eco_4_scan.odb,$(ECO_WORK)/eco_3_place.odb,scan))
 $(eval $(call eco_stage,eco_5_clock.odb,$(ECO_WORK)/eco_4_scan.odb,clock))
 $(eval $(call eco_stage,eco_6_repair.odb,$(ECO_WORK)/eco_5_clock.odb,repair))
 $(eval $(call eco_stage,eco_7_route.odb,$(ECO_WORK)/eco_6_repair.odb flow/fastroute.tcl,route))
-$(eval $(call eco_stage,eco_8_finish.odb,$(ECO_WORK)/eco_7_route.odb,finish))
+$(eval $(call eco_stage,eco_7_fix.odb,$(ECO_WORK)/eco_7_route.odb,fix))
+$(eval $(call eco_stage,eco_8_finish.odb,$(ECO_WORK)/eco_7_fix.odb,finish))
 
 # The chain lengths as the scan shift simulation reads them
 ECO_SCAN_REPORT = $(ECO_WORK)/eco_4_scan.log

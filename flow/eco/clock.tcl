@@ -129,6 +129,53 @@ foreach pending $pending_clock {
 
 # Insertion delays all on estimated wires, so that targets and checks agree
 estimate_parasitics -placement
+
+# The input port that clocks a net, through repeaters and clock gates
+proc root_port {net} {
+  set block [ord::get_db_block]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set root [odb::dbStringProperty_find $net eco_root]
+    if {$root ne "NULL"} { set net [$block findNet [$root getValue]] }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    set next ""
+    foreach input {CLK A} {
+      set term [$inst findITerm $input]
+      if {$term ne "NULL" && ([is_repeater $inst] || [string match sg13g2_*gcp_* [[$inst getMaster] getName]])} { set next [$term getNet] }
+    }
+    if {$next eq "" || $next eq "NULL"} { return "" }
+    set net $next
+  }
+  return ""
+}
+
+# Registers that a functional input port reaches through logic, or that reach a functional output
+# port, are port registers. Sign-off holds their clock to the mean arrival at the port registers, so
+# a group of new sinks that holds one aims at the mean of the 1.0 port registers of its clock, not
+# at its neighbours.
+set port_registers {}
+set functional_inputs [get_ports -quiet {tin_* tout_ready apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set functional_outputs [get_ports -quiet {tin_ready tout_valid tout_i* tout_q* tout_class* tout_line* tout_sos apb_prdata* apb_pready apb_pslverr irq}]
+foreach cell [concat [get_fanout -from $functional_inputs -endpoints_only -only_cells] \
+                    [get_fanin -to $functional_outputs -startpoints_only -only_cells]] {
+  set name [get_full_name $cell]
+  if {$name ne ""} { dict set port_registers $name 1 }
+}
+set port_arrivals {}
+foreach name [dict keys $port_registers] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![dict exists $base_cells $name] || [$inst findITerm CLK] eq "NULL"} continue
+  set clock [$inst findITerm CLK]
+  set arrival [pin_arrival $clock]
+  if {$arrival ne ""} { dict lappend port_arrivals [root_port [$clock getNet]] $arrival }
+}
+foreach {port values} $port_arrivals {
+  puts [format "ECO clock: %d 1.0 port registers of %s, mean insertion %.3f ns" [llength $values] $port [mean $values]]
+}
 set hung {}
 set leaves 0
 set reach [expr {60 * $dbu}]
@@ -166,6 +213,13 @@ foreach pending $pending_clock {
     set xy [centroid $group]
     set nearest [lrange [lsort -real -index 0 [lmap sink $sinks { list [distance_xy $xy [lindex $sink 1]] {*}$sink }]] 0 7]
     set target [mean [lmap entry $nearest { lindex $entry 3 }]]
+    set clock_name [root_port $root]
+    foreach iterm $group {
+      if {[dict exists $port_registers [[$iterm getInst] getName]] && [dict exists $port_arrivals $clock_name]} {
+        set target [mean [dict get $port_arrivals $clock_name]]
+        break
+      }
+    }
     set leaf_delay [mean [lmap entry $nearest { lindex $entry 5 }]]
     set masters {}
     foreach entry $nearest { dict incr masters [lindex $entry 4] }

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage [stage_db eco_7_route]
+load_stage [stage_db eco_7_fix]
 set block [ord::get_db_block]
 set base_cells [load_base_cells]
 
