@@ -4,8 +4,12 @@ Fenite-RIC integration notes
 ``fenite_ric`` is one flat macro on IHP SG13G2, 2,056.32 x 1,285.20 um, that removes narrowband RF
 ingress from four VDSL2 lines. The chip places four of them in a column between the FFT and the
 frequency-domain equalizer. The FFT abuts the west edge and the equalizer sits a channel away to the
-east. Every figure below is of the routed layout of release 1.0, which passed sign-off in run signoff_03
-and whose hand-off views (run views_02) are in ``build/views``, unless it names another run.
+east. Release 1.1 adds a memory self-test as an ECO on release 1.0's routed layout, with the same
+pins, pin order, outline and macros. Its hand-off views are in ``build/eco/views`` (``make views
+VIEWS=build/eco/views VIEW_LAYOUT=`` the ECO's results, or ``make signoff``). Every figure below is of
+release 1.0, which passed sign-off in run signoff_03 and whose views (run views_02) are in
+``build/views``, unless it names release 1.1 or another run. The sections on the release 1.1 clocks
+and views, power and test give what changed.
 
 The array
 ---------
@@ -128,6 +132,24 @@ pclk        slow_1p08V_125C  0.923, 0.946, 0.972          none
 pclk        typ_1p20V_25C    0.588, 0.599, 0.619          none
 pclk        fast_1p32V_m40C  0.395, 0.406, 0.421          none
 ==========  ===============  ===========================  ===========================
+
+In release 1.1 the new registers hang on new leaf buffers of the same trees (``make clock-report``
+on the ECO layout, run eco_02):
+
+==========  ===============  ===========================  ===========================
+Clock       Corner           Registers (ns), release 1.1  SRAM clock pins (ns)
+                             min, mean, max               min, mean, max
+==========  ===============  ===========================  ===========================
+core_clk    slow_1p08V_125C  0.414, 1.672, 2.152          1.151, 1.255, 1.387
+core_clk    typ_1p20V_25C    0.276, 1.084, 1.444          0.753, 0.828, 0.928
+core_clk    fast_1p32V_m40C  0.199, 0.756, 1.065          0.535, 0.591, 0.669
+pclk        slow_1p08V_125C  0.959, 0.988, 1.110          none
+pclk        typ_1p20V_25C    0.604, 0.624, 0.699          none
+pclk        fast_1p32V_m40C  0.410, 0.420, 0.468          none
+==========  ===============  ===========================  ===========================
+
+The earliest ``core_clk`` registers of release 1.1 are three of the self-test's result registers on a
+leaf of the tree's root. The chip balances its trees to the means, which moved by at most 0.09 ns.
 
 ``core_clk`` reaches 6,649 registers and six SRAM clock pins, ``pclk`` 448 registers. The SRAM
 clock pins lead on purpose, by about 0.4 ns at the slow corner, to add margin to the SRAM reads.
@@ -260,7 +282,38 @@ Scan shift      14.2 ps         12.6 ps         8.9 ps          run views_02
 ==============  ==============  ==============  ==============  ===============
 
 The table gives the largest difference of any port arc, with or without the clock driver. The views
-leave these out:
+of release 1.1 agree with flat timing of its layout within 33.7 ps (slow), 20.3 ps (typical) and
+4.2 ps (fast) in both modes, output transitions within 2.0 ps and pin capacitances within 0.001 fF
+(``make check-views`` on the ECO's views, run eco_02).
+
+Each interface's worst arc in the functional views moved as below (``scripts/compare_views.py``
+on the view check's tables of both releases, run eco_02). Setup and hold are the views' constraints
+at the input pins, late and early the clock-to-output delays.
+
+==============  ======  ==========  =========  =========
+Interface       Arc     Corner      1.0 (ns)   1.1 (ns)
+==============  ======  ==========  =========  =========
+tone-in         setup   slow        -0.220     2.887
+tone-in         hold    fast        0.524      0.556
+tin_ready       late    slow        2.722      2.924
+tone-out        setup   slow        1.171      1.170
+tone-out        late    slow        2.783      2.844
+tone-out        early   fast        0.892      0.947
+APB in          setup   slow        2.639      8.269
+APB in          hold    fast        0.226      0.209
+APB out, irq    late    slow        2.391      2.774
+APB out, irq    early   fast        0.561      0.577
+scan            setup   slow        0.216      0.413
+scan            late    slow        4.057      4.327
+==============  ======  ==========  =========  =========
+
+Two inputs moved much. The self-test starts only in a cycle in which no ``tin_sos`` is taken at
+tone-in, so ``tin_valid`` and ``tin_sos`` now reach ``tin_ready`` through the start decision, and
+tone-in asks 2.887 ns of setup where it asked none. The APB inputs reach the self-test's registers
+and read data as well as the register block's, and ask 8.269 ns. Both stay inside the
+specification's port budgets (3.3 ns of ``core_clk`` for tone-in, 10 ns of ``pclk`` for APB), which
+sign-off checks against the layout, but a chip that timed its paths to release 1.0's views must time
+them again. The views leave these out:
 
 - OCV. Their delays carry no derates, so the chip applies its own. Their setup and hold constraints
   include the macro's 5% derates.
@@ -336,31 +389,43 @@ takes 0.1% (1.2 mV) of the 3% a rail, as long as the TopMetal2 lines of each net
 300 um apart, and leaves 2.9% (34.8 mV) to the chip. Fed at the north and south edges only, the
 straps alone would drop 0.64 mV at an even spread.
 
+The self-test of release 1.1 drives all six SRAMs at once, one operation a cycle, for 128 us. Over
+that window of the testbench's ``registers+bist`` run the macro drew 75.1 mW at the typical corner,
+38.5 mW of it in the SRAMs, and 61.5 mW at the slow corner, with a worst static drop of 0.785 mV
+(0.065%) and 0.742 mV (0.069%) at the same feed as above (``make eco-bist-power``, sign-off's own
+power and drop checks on the ECO layout, run eco_02). That is about 2.4 times the functional
+workload's power, so the macro's share of the drop with TopMetal2 lines 300 um apart, 1.2 mV in
+function, scales to about 2.9 mV (0.25%) during the test. Four macros tested at once draw about 300 mW for
+128 us. The chip may test all four together if its supply and package take that step, which the
+macro's own drop does not limit. Otherwise software tests them one at a time, 128 us each.
+
 Test
 ----
 
-Every one of the 7,097 flops is a mux-D scan flop (``sg13g2_sdfrbpq_1``) in one of eight chains,
-each from the input cell beside ``scan_in[n]`` to its first flop and from its last flop to the
-output cell beside ``scan_out[n]``. No chain ends on a synchronizer stage, and no chain has an
-inverted link (floorplan check, run signoff_03).
+Every flop is a mux-D scan flop (``sg13g2_sdfrbpq_1`` or ``_2``) in one of eight chains, 7,097 in
+release 1.0 and 7,798 in release 1.1, each chain from the input cell beside ``scan_in[n]`` to its
+first flop and from its last flop to the output cell beside ``scan_out[n]``. No chain ends on a
+synchronizer stage, and no chain has an inverted link (floorplan check, runs signoff_03 and eco_02).
+The ECO stitched the self-test's flops in where the chains pass nearest and cut chains 0 to 6 again
+into equal lengths. The six latches that drive the SRAMs' ``A_BIST_EN`` are not on the chains.
 
-=======  ==========  =====
-Chain    Clock       Flops
-=======  ==========  =====
-0        core_clk    949
-1        core_clk    950
-2        core_clk    950
-3        core_clk    950
-4        core_clk    950
-5        core_clk    950
-6        core_clk    950
-7        pclk        448
-=======  ==========  =====
+=======  ==========  ===========  ===========
+Chain    Clock       Flops, 1.0   Flops, 1.1
+=======  ==========  ===========  ===========
+0        core_clk    949          1,048
+1        core_clk    950          1,049
+2        core_clk    950          1,048
+3        core_clk    950          1,049
+4        core_clk    950          1,048
+5        core_clk    950          1,049
+6        core_clk    950          1,049
+7        pclk        448          458
+=======  ==========  ===========  ===========
 
 Shift runs at 25 MHz on both clocks, with a setup slack of +6.613 ns at the slow corner and a hold
 slack of +0.070 ns at the fast corner (run signoff_03). The chains never cross between the clocks,
 and the shift simulation drives both clocks from one source. A shift of every chain was simulated on
-the placed netlist. The hand-off has no scan definition file, so the chains are traced in the routed
+the routed netlist of each release. The hand-off has no scan definition file, so the chains are traced in the routed
 netlist.
 
 ==================================  ============  ============  ============
@@ -384,41 +449,34 @@ No test patterns have been generated for the macro, so its fault coverage is not
 cycle has no timing mode of its own. At a capture clock no faster than the functional clocks its
 paths are the functional ones, except the reset bypass, which the shift mode times.
 
-The SRAMs have no test port. Each wrapper ties the kit's BIST port off (``A_BIST_EN`` low), ties
-the byte mask high and ``A_DLY`` high. Reading the wrappers, the registers and the engine's use of
-each SRAM gives the paths below. Software cannot read any SRAM back.
+From release 1.1 the macro tests its six SRAMs itself, at ``core_clk``, through each SRAM's BIST
+port. Software writes 1 to BIST_CTRL.START and waits for BIST_STATUS.DONE, or for ``irq`` with
+IRQ_ENABLE bit 3 set. The test takes 15,379 core cycles from the cycle in which the core starts it,
+128 us at 120 MHz, and the macro accepts no tone and sends none in that time. BIST_STATUS.FAILED has
+a bit for each SRAM, and BIST_FAIL_ADDR and BIST_FAIL_BITS give the first failure. The interface
+document has the registers, and the specification the March sequence, which covers every word and
+bit of every SRAM, with a solid and a checkerboard background and the bit mask.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 18 26 56
+A sequence for production test or at power-on:
 
-   * - SRAM
-     - From APB
-     - From the tone ports
-   * - ``tb0`` to ``tb3`` (512 x 64, tones)
-     - No path
-     - With ENABLE clear, every bit of every word is written from tone-in and read back to tone-out
-       unchanged. A line-symbol of 2,048 tones fills one half (two SRAMs) in ascending address
-       order and leaves in the same order, so two line-symbols cover all four. The data are the
-       tones' class, I and Q. This is a write pass and a read pass, not a March test.
-   * - ``state`` (64 x 64, interferers)
-     - No path
-     - No path as a memory. The table walks all 64 words to zero after a core reset and writes
-       back each enabled line-symbol's 16 words. Bits [7:0] are always written 0 and never read.
-       Offset and amplitude (36 bits) are rewritten by the fit before any use. Only valid, peak and
-       age (20 bits) change later line-symbols, and so the cleaned tones and LINE_STATUS.
-   * - ``kernel[0]`` (512 x 32, kernel taps)
-     - Write only. Every word can be written (KERNEL_ADDR, KERNEL_DATA), and none can be read back
-       (KERNEL_DATA reads 0).
-     - The words reach tone-out only through the fit and the subtraction, scaled by fitted
-       amplitudes, so a wrong bit shows as poorer cancellation, not as a word that can be compared.
+1. Stop the tone source, so that no line-symbol is in flight. A START is held until the halves are
+   free and ``tout_valid`` is low, so with a continuous stream it waits.
+2. Write IRQ_ENABLE bit 3, then BIST_CTRL.START. An ``apb_pslverr`` means BUSY was set: a test was
+   running or requested, the core was in reset, or ``presetn`` had ended in the two cycles before.
+3. Wait for ``irq``, read BIST_STATUS, and for a fail BIST_FAIL_ADDR and both BIST_FAIL_BITS.
+   Clear IRQ_STATUS bit 3.
+4. Bring the line back up. Every SRAM holds zeros after the test. The interferer state is therefore
+   empty, as after a core reset, but the kernel table is zero, so load all 512 kernel words again
+   (KERNEL_ADDR, KERNEL_DATA) before setting CTRL.ENABLE. Then start the tone source.
 
-Every SRAM's inputs come from its wrapper's pin registers and its read data lands in the wrapper's
-read register, all of them scan flops. So a tester can write and read any word of any SRAM through
-the chains, with two capture edges an access. The two flops of the SRAM enable copy are loaded with
-0, so that the second edge makes no access. This rests on reading the RTL only, and no such pattern
-was made or simulated. Every access takes one load of the chains (950 shift cycles, 38.0 us at
-25 MHz), so a 10n March test of the 512-word SRAMs, all six at once, would take about 0.2 s.
+A core reset during the test ends it without a result, and the kernel must then be loaded again. An
+APB reset does not stop it. The test does not cover the functional input pins between each
+wrapper's pin registers and its SRAM, which functional traffic covers.
+
+The scan chains still reach every SRAM's pin registers and read register, so a tester can also
+write and read any word through the chains, with two capture edges an access, which is far slower
+than the self-test (one load of the chains, 1,049 shift cycles, for each access). No such pattern
+was made or simulated.
 
 Software
 --------

@@ -162,7 +162,24 @@ Own checks
    * - ``make check-views``
      - Every hand-off timing view of both modes at every corner against flat timing of the routed layout: port arcs at zero clock slew and with the clocks' driver, and output transitions, within 50 ps, and pin capacitances against the layout within 3.9 fF
 
-Each of these is seen to fail on a bad input (``make test-check-floorplan``,
+For release 1.1 these run on the ECO layout as well (``LAYOUT`` set to its results), the scan
+shift on the routed netlists of both releases, and three checks join them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - What it does
+   * - ``make check-bist-enable``
+     - Each SRAM's ``A_BIST_CLK`` on its ``A_CLK`` net or a buffer fed from it, its ``A_BIST_EN`` driven by a latch open while its gate is low, the gate on the BIST clock, and every change of ``A_BIST_EN`` timed after the falling and before the rising edge of both clock inputs, at the slow and the fast corner
+   * - ``make eco-bist-faults``
+     - The three SRAM fault runs on the patched RTL (above)
+   * - ``scripts/compare_views.py``
+     - Each interface's worst view arc in two releases, from the view check's tables; it fails on a missing table, a pin of no interface or an arc in one release only
+
+``make test-bist-enable`` refuses a margin that no layout meets and release 1.0's tied-off pins.
+``compare_views.py`` was seen to fail on a missing folder. Each of these is seen to fail on a bad input (``make test-check-floorplan``,
 ``test-placed-checks``, ``test-scan-sim-fails``, ``test-xcheck-fails``, ``test-clock-insertion``,
 ``test-port-cells``, ``test-check-views``, and a deliberately wrong expectation for the model
 self-test).
