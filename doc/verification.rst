@@ -129,7 +129,8 @@ Every new check of the bench was seen to fail on a bad input in a scratch copy: 
 wrong expected SRAM, element, operation, bits or length, forced ports, a missing model update or a
 changed sweep range.
 
-On the patched RTL, coverage passes and the mutant bars are met with 29 of 30 and 18 of 20. Two
+On the patched RTL, coverage is 98.8% of lines and 98.0% of branches and the mutant bars are met
+with 29 of 30 and 18 of 20 (run eco_02). Two
 survivors are in the new port unit and change nothing at the ports: the write enable of one tone
 SRAM's BIST pins inverted, under which every read also writes the expected word and every write is
 lost, so every read still returns what it expects and the last element leaves zeros; and one port
