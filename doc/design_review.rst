@@ -5,7 +5,9 @@ The plan was reviewed against the requirements by reading and arithmetic, once b
 work and again after the specification was written. The rows R3 come from a reading of the routed
 design and its views after the first whole sign-off. The rows R4 come from the review of release
 1.1's plan, the memory self-test and its ECO, before its RTL was written, by a reviewer who got only
-the requirements and the plan and modelled the March sequence on all three SRAM sizes. Each row is a fault shown with a failing case,
+the requirements and the plan and modelled the March sequence on all three SRAM sizes. The rows R5
+come from a reading of release 1.1's sign-off run eco_02, its reports and its power figure, against
+release 1.0's. Each row is a fault shown with a failing case,
 the fix that the specification now carries, and the test or run that covers it. The test names are
 the runs of the top-level testbench (``+test=NAME``) and the sign-off checks.
 
@@ -183,6 +185,31 @@ the runs of the top-level testbench (``+test=NAME``) and the sign-off checks.
      - low
      - The operation's place in the element is in BIST_FAIL_ADDR, the note is rewritten, the interface names the new units and the zeroed kernel, and FAILED is stated for LANES = 1. The ID stays, so software tells 1.1 by BIST_STATUS answering without an error.
      - Fault runs ``bist_stuck``, ``bist_alias`` and ``bist_mask`` (``make eco-bist-faults``), which check the element and operation of each first failure
+   * - R5.1
+     - The self-test's 701 flops had no clock gate, so they were clocked in every functional cycle while idle: workload power rose from 30.88 mW (signoff_03) to 37.27 mW (eco_02), 21% for logic that is idle in the functional mode.
+     - high
+     - Clock gating of the self-test: one latch gate in the controller and one in each port unit, open while a test is pending or running and a cycle more, and during a core reset for the port units. Seven core registers stay ungated with their reason. Workload power of at most 31.88 mW is a goal of the ECO.
+     - Bench runs ``bist_gating`` and ``bist_resets``; fault runs after an idle time; sign-off's power check against the ECO's goal
+   * - R5.2
+     - The start decision read ``tin_valid``, ``tin_ready`` and ``tin_sos`` in the cycle they arrived, so three result registers, which the start clears, became port registers of tone-in (1.258 ns early against the port skew limit of 0.5 ns), the tone-in setup arc grew from -0.220 to 2.887 ns, and ``tin_ready`` gained a load and 0.2 ns of output delay.
+     - high
+     - The decision reads registers only: a pending request with the SRAMs free drops ``tin_ready`` for a look cycle in front of its register, and the test starts in that cycle unless the input register holds a ``tin_sos``, in which case tones flow again. No self-test register is on a tone-in port path.
+     - Bench run ``bist_start_window`` (START in each cycle around a ``tin_sos`` and with ``tin_valid`` low, START held over a whole line-symbol, exact test length); views' tone-in and ``tin_ready`` arcs against release 1.0's
+   * - R5.3
+     - The APB input setup arc grew from 2.639 to 8.269 ns of the 10 ns budget: ``apb_paddr[7]`` ran through 21 gates of the self-test's decode and of a read selection merged with the choice of the first failing SRAM, weakly sized and spread over 300 um, to ``apb_prdata``.
+     - medium
+     - The first failing SRAM's bits are chosen by a static select in the core part, and the decode and AND-OR read selection are a unit of their own (``ric_bist_read``) placed beside the register block.
+     - Bench run ``registers``; the views' APB input arc against release 1.0's
+   * - R5.4
+     - Three clock pins of the 1.0 leaf net ``clknet_leaf_144`` reached 152.5 ps of slew at the typical corner against 150 ps, although the net took no new load.
+     - medium
+     - The ECO compares every 1.0 clock net's slew in release 1.0's and the ECO's databases and mends what it changed; the largest change stands in the run record.
+     - Sign-off's clocks check; the ECO's clock-net comparison in its report
+   * - R5.5
+     - The ECO added 8,769 cells against its goal of 7,000 and rerouted 14,105 nets against 12,000: 1,919 hold buffers, mostly on the SRAMs' BIST input pins, 1,500 buffers of repair on long nets, and the synthesized buffers of the port units.
+     - medium
+     - Causes fixed in the ECO's placement and clocking, not by repair; see the run record of the ECO for what remains.
+     - Sign-off's goals check
 
 Two risks were raised without a failing case. The clock insertion delay for a root on the south edge
 was estimated at 2.6 to 3.1 ns against the 2.7 ns limit, so the tree aims at 2.2 ns. A full-precision

@@ -196,8 +196,14 @@ running, the core in reset, or the
 first two pclk cycles after ``presetn``)
 START while a line-symbol is in flight  The start is held until no line-symbol is in flight. Tones
                                         flow normally until then
-START and a ``tin_sos`` taken in the    The line-symbol goes ahead and the start waits for it
-same cycle
+START reaching the core while no        ``tin_ready`` is low for one cycle, the look cycle, in which
+line-symbol is in flight                the core reads its input register. With no ``tin_sos`` there
+                                        the test starts and ``tin_ready`` stays low until its end
+START and a ``tin_sos`` taken in the    The line-symbol goes ahead: ``tin_ready`` has dropped for
+cycle before the look cycle             the look cycle only, and the start waits for the
+                                        line-symbol to leave tone-out
+START and a ``tin_sos`` offered in the  Not taken, since ``tin_ready`` is low. The test starts, and
+look cycle                              the tone source offers it again after the test
 KERNEL_DATA write from the core's       Refused with ``apb_pslverr``. Nothing is written
 receipt of the start request to the
 end of the test
@@ -360,28 +366,35 @@ table and lane pass them through (``bist_fail[3:0]`` and ``bist_bits[255:0]`` fo
 SRAMs). Ingress gains ``output in_sync, output in_taken, output in_sos_flag`` (its hunt state and
 input register), the sequencer ``input bist_kernel_allow, input bist_kernel_refuse``, and the
 register block ``output kernel_busy, input [31:0] bist_rdata, input bist_claim, input bist_error,
-input bist_irq``.
+input bist_irq``. The broadcast operation is 18 bits wide (``bist_op[17:0]``).
 
 .. code-block:: systemverilog
 
-   module ric_bist (input core_clk, input rst_n, input apb_down, input walk_done,
-     input in_sync, input in_valid, input in_sos, input tin_valid, input tin_ready,
-     input tin_sos, input [1:0] half_free, input tout_valid, input kw_en, input kreq_valid,
+   module ric_bist (input core_clk, input rst_n, input scan_en, input apb_down, input walk_done,
+     input in_sync, input in_valid, input in_sos, input [1:0] half_free, input tout_valid,
+     input kw_en, input kreq_valid,
      output ready_allow, output kernel_allow, output kernel_refuse,
-     output [16:0] op, input [5:0] fail, input [351:0] bits,
+     output [17:0] op, input [5:0] fail, input [351:0] bits,
      input pclk, input prst_n, input core_down, APB ports, input apb_pready,
      input kernel_active, output [31:0] rdata, output claim, output error, output irq);
 
+   module ric_bist_read (input [11:0] apb_paddr, input read, input [31:0] status_word,
+     input [31:0] fail_address_word, input [63:0] fail_bits, input irq_status, input irq_enable,
+     output [31:0] rdata);   // inside ric_bist: decode and AND-OR of held words
+
    module ric_bist_port #(parameter int WIDTH = 64, parameter int ADDR_BITS = 9)
-     (input clk, input run, input scan_en, input [16:0] op, output read, input [WIDTH-1:0] rdata,
+     (input clk, input run, input scan_en, input [17:0] op, output read, input [WIDTH-1:0] rdata,
       output pin_en, output pin_men, output pin_wen, output pin_ren,
       output [ADDR_BITS-1:0] pin_addr, output [WIDTH-1:0] pin_din, output [WIDTH-1:0] pin_bm,
       output fail, output [WIDTH-1:0] bits);
 
    module ric_latch (input clk, input d, output q);   // open while clk is low
 
-The operation ``op`` is {clear, on, valid, write, mask odd, mask even, data odd, data even,
-address[8:0]}, registered in ``ric_bist`` and again at each SRAM's BIST pins. For a read the data
+The operation ``op`` is {clock, clear, on, valid, write, mask odd, mask even, data odd, data even,
+address[8:0]}, registered in ``ric_bist`` and again at each SRAM's BIST pins. ``clock`` enables the
+port units' clock gates. ``ready_allow`` is the test's enable of ``tin_ready``: it is low while a
+request is pending and the SRAMs are free, and while the test runs, and it is decided from
+registers only. For a read the data
 bits are the expected word's. ``read`` joins the wrapper's read strobe, so the read register takes the
 SRAM's output as for a functional read, and ``fail`` is a one-cycle pulse three cycles after the
 pins, with ``bits`` holding the SRAM's first failing bits.

@@ -509,9 +509,11 @@ Sequencer           ``ric_sequencer``      Halves, phases, configuration, kernel
 APB registers       ``ric_apb_regs``       Registers, APB, interrupt (pclk)
 Crossings           ``ric_cdc``            Both ends of the three handshakes, peer resets
 Self-test (1.1)     ``ric_bist``           BIST registers (pclk), start request, March sequence,
-                                           first failure (core)
+                                           first failure (core), clock gate of the controller
+Self-test read      ``ric_bist_read``      Decode and read selection of the BIST registers,
+(1.1)                                      beside the register block (pclk)
 BIST port (1.1)     ``ric_bist_port``      One in each SRAM wrapper: BIST pin registers, enable
-                                           latch, compare, failing bits
+                                           latch, compare, failing bits, its clock gate
 Wrappers            ``ric_sram_512x64``,   SRAMs, latch clock gate, synchronizers
                     ``ric_sram_64x64``,
                     ``ric_sram_512x32``,
@@ -633,10 +635,11 @@ Pass 2 tests the mask. Every bit is written once with its mask bit clear while t
 it, and once while the data would clear it, and the following read checks that it kept its value.
 The whole test is 15,360 operations. The core sets its done flag 15,369 cycles after the cycle in
 which it starts the test: two cycles of lead before the first operation, one operation a cycle, and
-seven cycles for the last compare to come back. It clears its busy flag ten cycles later, so
-``tin_ready`` is low for 15,379 cycles. At the APB side the testbench measures 15,388 to 15,391
-core cycles from the end of the START write to the interrupt, with the synchronizers on both ways
-(the figure ``bist_cycles``).
+seven cycles for the last compare to come back. It clears its busy flag ten cycles later. With the
+cycle in which the core looks at its input register before it starts (see below), ``tin_ready`` is
+low for 15,380 cycles. At the APB side the testbench measures 15,389 to 15,392 core cycles from the
+end of the START write to the interrupt, with the synchronizers on both ways (the figure
+``bist_cycles``).
 
 Start and end
 ~~~~~~~~~~~~~
@@ -649,19 +652,27 @@ after ``presetn`` sees BUSY. Otherwise the write sets BUSY and sends a start req
 toggle with three synchronizer stages, cleared by the peer reset like the other request toggles. A
 START that is accepted just before the pclk side sees a core reset is dropped: BUSY clears and DONE
 stays 0. The core ignores a start request while a test is pending or running. It keeps the request
-pending until the SRAMs are free, that is in the first cycle in which:
+pending until the SRAMs are free. The decision reads registers only, never a tone-in port, so the
+self-test adds nothing to the tone-in ports' paths and no self-test register is a port register of
+tone-in. The SRAMs are free in a cycle in which:
 
 - the walk of the state SRAM after a core reset has finished,
-- ingress is hunting, and no tone with ``tin_sos`` is in its input register or is taken at tone-in
-  in that cycle,
+- ingress is hunting, and no tone with ``tin_sos`` is in its input register,
 - both halves are free,
 - ``tout_valid`` is low, and
 - no kernel word is being written.
 
-In that cycle the test starts. ``tin_ready`` is low from the next cycle until the test has ended,
-so a start that meets a line-symbol in flight is held until that line-symbol has left tone-out, and
-tones keep flowing normally while it is held. With a continuous tone stream the halves are never
-both free, so software stops the tone source first (see the integration notes).
+A tone taken at tone-in in the same cycle is only seen in the input register a cycle later, so the
+core looks twice. In a cycle in which a request is pending and the SRAMs are free, the test's enable
+of ``tin_ready``, which acts in front of the ``tin_ready`` register, is low, so ``tin_ready`` is low
+in the next cycle (the look cycle) and no tone is taken in it. In the look cycle the input register
+holds the last tone that could have been taken. If the SRAMs are still free, the test starts in the
+look cycle and ``tin_ready`` stays low until the test has ended. If that tone carried ``tin_sos``, a
+line-symbol has begun: the enable rises again at once, ``tin_ready`` has dropped for that one cycle
+only, and the start is held. A start that meets a line-symbol in flight is held until that
+line-symbol has left tone-out, and tones keep flowing normally while it is held. With a continuous
+tone stream the halves are never both free, so software stops the tone source first (see the
+integration notes).
 
 While the test runs, no tone is accepted or sent. Configuration writes are taken and applied as
 usual, because no half is in use. A KERNEL_DATA write is refused with ``apb_pslverr``, as while the
@@ -701,6 +712,15 @@ pclk side reads them only while its synchronized copy of DONE is set and BUSY is
 held data qualified by a synchronizer. BIST_STATUS.DONE reads that same condition, so DONE and BUSY
 are never set together.
 
+The failing bits of the first failing SRAM are chosen by a static select: the register of the first
+failing SRAM's index selects among the six port units' failing-bit registers in the core part of the
+controller, and none of its inputs is an APB signal. The APB read path of the self-test's registers
+is a unit of its own, ``ric_bist_read``, placed beside the register block: the word decode of
+``apb_paddr`` and an AND-OR selection among held words (the status word, the failure's address word,
+the two words of failing bits and the interrupt bits), gated by the access's read cycle. The APB
+inputs thus reach the read data register through a decode and a few gates beside it, as for release
+1.0's own registers, and the APB input setup arc stays within 0.5 ns of release 1.0's.
+
 The BIST clock
 ~~~~~~~~~~~~~~
 
@@ -730,12 +750,41 @@ wrapper's pin registers and the SRAM (``A_ADDR``, ``A_DIN``, ``A_MEN``, ``A_WEN`
 only functional traffic exercises: line-symbols through the tone buffers, a kernel load followed by
 a cancelled interferer, and interferer tracking through the state SRAM.
 
+Clock gating of the self-test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Like every register bank of release 1.0, the self-test's registers sit behind the project's latch
+clock gate (``ric_clock_gate``, whose scan enable ``scan_en`` opens it for shift), so they hold still
+and draw no clock power while no test is pending or running.
+
+- The central controller has one gate. Its enable is high while a test is pending or running and
+  for one cycle more, given by bit 17 of the broadcast operation, which is registered from
+  (test running or starting) and so falls a cycle after the test's last cycle. In that cycle the
+  broadcast operation is loaded with zeros, so it rests at zero. The gate clocks the look flag, the
+  phase and its counter, the March position, the broadcast operation, the position pipeline and the
+  results.
+- Each port unit has one gate beside it. Its enable is bit 17 of the broadcast operation, or the
+  port's run input low (the synchronized core reset). The operation's other bits are zero for the
+  ten cycles of the controller's last phase before bit 17 falls, so the port unit's enables, its
+  ``A_BIST_EN`` register, its compare pipeline and its fail pulse are all back at zero when its
+  clock stops; the failing bits and the failed flag hold. During a core reset the port gate is open,
+  so the enables clear on clock edges, as the functional pins' do.
+- Seven core registers stay ungated, since they must see every cycle: the start toggle's three
+  synchronizer stages and the copy that detects its edge, the pending request, which is set by that
+  edge, and the done and idle flags, which the pclk side samples through its synchronizers at any
+  time. The ten pclk registers of the controller (the toggle, BUSY's request flag, the START check,
+  the interrupt bits and the status synchronizers) are clocked by ``pclk`` as the register block's
+  are.
+
+The gated registers hold their values between tests, across any idle time and across a core reset
+(the results have no reset; the controller's state registers take their reset values).
+
 Release 1.1 as an ECO
 ~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.1 is built as a functional ECO on the routed database of release 1.0, whose pins, pin
 order, outline, macros and cells stay in place. The RTL of 1.0 is kept, and the 1.1 RTL is 1.0 with
-patches applied. The patches add ``ric_bist``, ``ric_bist_port`` and ``ric_latch`` and change the
+patches applied. The patches add ``ric_bist``, ``ric_bist_read``, ``ric_bist_port`` and ``ric_latch`` and change the
 existing units only where the new logic meets them:
 
 =================  ===============================================================================
@@ -751,7 +800,8 @@ Top                the ``tin_ready`` enable ANDed with the test's release, new w
 =================  ===============================================================================
 
 Every input of the new logic is a register output, a port, a clock or a reset of 1.0, so the ECO
-finds each one by name. Each change to an existing unit is one gate at one register input or
+finds each one by name. The only ports that the new logic reads are the APB inputs and
+``scan_en``. Each change to an existing unit is one gate at one register input or
 register output, named in the ECO script, and the RTL patch says the same in its own terms. The new
 cells of each BIST port unit go into free rows beside its SRAM's pin edge, and those of ``ric_bist``
 between the state SRAM and the register block. New registers are scan flops on the existing chains,
@@ -771,12 +821,22 @@ the 1.0 nets that gain a pin number about 1,400 (the boundary registers and port
 that change and the edits), so with room for the nets that the router moves aside, nets rerouted at
 most 12,000.
 
+Power on the workload is a target of the ECO too. Release 1.0 drew 30.88 mW on the sign-off
+workload (run signoff_03), in which no self-test runs. With its clocks gated, the self-test adds
+only the gates' clock pins and the branches that feed them, the leakage of about 4,300 cells
+(release 1.0's 38,000 cells leak 0.012 mW), and the extra loads on 1.0 nets that toggle in function:
+the SRAM read registers that the port units compare and the few control registers that the start
+decision reads, each a short branch and one gate input. These are estimated at a few tenths of a
+milliwatt, so workload power is at most 31.88 mW, 1 mW above release 1.0, measured by sign-off's
+power check on the same workload, a goal of the ECO's configuration. The self-test's own power and
+static drop while it runs are measured separately (integration notes).
+
 Resets during the test
 ~~~~~~~~~~~~~~~~~~~~~~
 
-- ``core_rst_n`` ends the test at once. The central controller stops, and the port units clear
-  their enables by the same synchronized copy of the core reset as the functional pins, and
-  ``A_BIST_EN`` a cycle later. No result is shown: DONE reads 0 and BUSY reads 1 while the pclk
+- ``core_rst_n`` ends the test at once. The central controller stops, and the port units, whose
+  clock gates open while the synchronized core reset is asserted, clear their enables by the same
+  synchronized copy of the core reset as the functional pins, and ``A_BIST_EN`` a cycle later. No result is shown: DONE reads 0 and BUSY reads 1 while the pclk
   side sees the core in reset, and both read 0 afterwards. The state SRAM is walked to zero after
   the reset as usual. The kernel table and tone buffers hold whatever the test left, so software
   loads the kernel again.
