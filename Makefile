@@ -47,7 +47,7 @@ define write_def
 	$(PNR) $(WORK)/write_def.tcl > $(WORK)/write_def.log
 endef
 
-.PHONY: synth floorplan place cts route final ci equiv signoff clean FORCE eco-src eco-synth eco-bist-power \
+.PHONY: synth floorplan place cts route final ci equiv signoff signoff-1.0 signoff-1.1 signoff-1.0-steps signoff-1.1-steps clean FORCE eco-src eco-synth eco-bist-power \
   check-floorplan check-final test-check-floorplan test-placed-checks check-clock-insertion test-clock-insertion \
   check-port-cells test-port-cells clock-report check-bist-enable test-bist-enable
 
@@ -261,38 +261,63 @@ ci: place check-floorplan test-check-floorplan test-placed-checks
 
 # Sign-off: clean builds of release 1.0 and of its ECO, release 1.1, the sign-off command on each,
 # then the project's own checks on each layout. SIGNOFF_ARGS passes --record after a change that
-# moves the figures, or --release. Every step runs, and the failures are counted at the end.
+# moves the figures, or --release. Every step runs, and the failures are counted at the end of each
+# half. signoff-1.0 and signoff-1.1 run one half each; signoff-1.1 starts from the 1.0 layout that
+# is in the build folder, and signoff runs both in turn.
 SIGNOFF_ARGS ?=
-SIGNOFF_FAILURES = build/signoff_failures.txt
+SIGNOFF_FAILURES = build/signoff_failures
 LAYOUT_CHECKS = check-final check-clock-insertion test-clock-insertion clock-report check-port-cells test-port-cells
 ECO_VIEWS = $(ECO)/views
 
 define signoff_step
-	$(1) || echo "$(2)" >> $(SIGNOFF_FAILURES)
+	$(1) || echo "$(2)" >> $(SIGNOFF_FAILURES)_$(3).txt
+endef
+
+define signoff_verdict
+	@if test -s $(SIGNOFF_FAILURES)_$(1).txt; then echo "FAIL:"; sed 's/^/  /' $(SIGNOFF_FAILURES)_$(1).txt; exit 1; fi
 endef
 
 signoff:
-	rm -rf $(WORK) $(VIEWS) $(VIEW_WORK) $(ECO) build/checks $(SIGNOFF_FAILURES)
+	$(MAKE) --no-print-directory signoff-1.0-steps
+	$(MAKE) --no-print-directory signoff-1.1-steps
+	@cat $(SIGNOFF_FAILURES)_1.0.txt $(SIGNOFF_FAILURES)_1.1.txt > $(SIGNOFF_FAILURES)_all.txt 2>/dev/null || true
+	$(call signoff_verdict,all)
+	@echo "both levels signed off, and every own check passed"
+
+signoff-1.0: signoff-1.0-steps
+	$(call signoff_verdict,1.0)
+	@echo "release 1.0 signed off, and every own check passed"
+
+signoff-1.1: signoff-1.1-steps
+	$(call signoff_verdict,1.1)
+	@echo "release 1.1 signed off, and every own check passed"
+
+signoff-1.0-steps:
+	rm -rf $(WORK) $(VIEWS) $(VIEW_WORK) $(ECO) build/checks $(SIGNOFF_FAILURES)_*.txt
 	$(MAKE) --no-print-directory final
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/$(TOP) > $(WORK)/signoff.log 2>&1; echo "signoff exit $$?" >> $(WORK)/signoff.log
 	tail -3 $(WORK)/signoff.log
-	@grep -q '^SIGNOFF PASS' $(WORK)/signoff.log || echo "sign-off of release 1.0, see $(WORK)/signoff.log" >> $(SIGNOFF_FAILURES)
-	$(call signoff_step,$(MAKE) --no-print-directory -k check-floorplan $(LAYOUT_CHECKS) views check-views test-check-views,own checks of release 1.0)
-	$(call signoff_step,$(MAKE) --no-print-directory scan-sim test-scan-sim-fails SCAN_DB=$(RESULTS)/6_final.odb CHECKS_BUILD=build/checks/release_1.0,scan shift of release 1.0)
-	$(call signoff_step,$(MAKE) --no-print-directory xcheck test-xcheck-fails CHECKS_BUILD=build/checks/release_1.0,reset check of release 1.0)
+	@grep -q '^SIGNOFF PASS' $(WORK)/signoff.log || echo "sign-off of release 1.0, see $(WORK)/signoff.log" >> $(SIGNOFF_FAILURES)_1.0.txt
+	sha256sum $(RESULTS)/6_final.def $(RESULTS)/6_final.v
+	$(call signoff_step,$(MAKE) --no-print-directory -k check-floorplan $(LAYOUT_CHECKS) views check-views test-check-views,own checks of release 1.0,1.0)
+	$(call signoff_step,$(MAKE) --no-print-directory scan-sim test-scan-sim-fails SCAN_DB=$(RESULTS)/6_final.odb CHECKS_BUILD=build/checks/release_1.0,scan shift of release 1.0,1.0)
+	$(call signoff_step,$(MAKE) --no-print-directory xcheck test-xcheck-fails CHECKS_BUILD=build/checks/release_1.0,reset check of release 1.0,1.0)
+
+signoff-1.1-steps:
+	rm -rf $(ECO) $(SIGNOFF_FAILURES)_1.1.txt
+	@test -f $(RESULTS)/6_final.odb || { echo "FAIL: no release 1.0 layout in $(RESULTS); run make signoff-1.0 first"; exit 1; }
 	$(MAKE) --no-print-directory eco
 	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/$(TOP)-eco > $(ECO)/signoff.log 2>&1; echo "signoff exit $$?" >> $(ECO)/signoff.log
 	tail -3 $(ECO)/signoff.log
-	@grep -q '^SIGNOFF PASS' $(ECO)/signoff.log || echo "sign-off of release 1.1, see $(ECO)/signoff.log" >> $(SIGNOFF_FAILURES)
-	$(call signoff_step,$(MAKE) --no-print-directory -k $(LAYOUT_CHECKS) check-bist-enable test-bist-enable LAYOUT=$(ECO_RESULTS) LAYOUT_REPORTS=$(ECO_REPORTS),own checks of release 1.1)
-	$(call signoff_step,$(MAKE) --no-print-directory -k views check-views test-check-views VIEWS=$(ECO_VIEWS) VIEW_LAYOUT=$(ECO_RESULTS),views of release 1.1)
-	$(call signoff_step,python3 scripts/compare_views.py $(VIEW_CHECK) $(ECO_VIEWS)_work/check 1.0 1.1 > $(ECO)/views_compare.txt,view arcs of 1.0 and 1.1)
-	$(call signoff_step,$(MAKE) --no-print-directory scan-sim test-scan-sim-fails SCAN_DB=$(ECO_RESULTS)/6_final.odb SCAN_REPORT=$(ECO_SCAN_REPORT) CHECKS_BUILD=$(ECO)/checks,scan shift of release 1.1)
-	$(call signoff_step,$(MAKE) --no-print-directory xcheck test-xcheck-fails DESIGN_JSON=$(ECO_SRC)/design.json CHECKS_BUILD=$(ECO)/checks,reset check of release 1.1)
-	$(call signoff_step,$(MAKE) --no-print-directory eco-bist-faults,SRAM fault runs of release 1.1)
-	$(call signoff_step,$(MAKE) --no-print-directory eco-bist-power,self-test power of release 1.1)
-	@if test -s $(SIGNOFF_FAILURES); then echo "FAIL:"; sed 's/^/  /' $(SIGNOFF_FAILURES); exit 1; fi
-	@echo "both levels signed off, and every own check passed"
+	@grep -q '^SIGNOFF PASS' $(ECO)/signoff.log || echo "sign-off of release 1.1, see $(ECO)/signoff.log" >> $(SIGNOFF_FAILURES)_1.1.txt
+	sha256sum $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v
+	$(call signoff_step,$(MAKE) --no-print-directory -k $(LAYOUT_CHECKS) check-bist-enable test-bist-enable LAYOUT=$(ECO_RESULTS) LAYOUT_REPORTS=$(ECO_REPORTS),own checks of release 1.1,1.1)
+	$(call signoff_step,$(MAKE) --no-print-directory -k views check-views test-check-views VIEWS=$(ECO_VIEWS) VIEW_LAYOUT=$(ECO_RESULTS),views of release 1.1,1.1)
+	$(call signoff_step,python3 scripts/compare_views.py $(VIEW_CHECK) $(ECO_VIEWS)_work/check 1.0 1.1 > $(ECO)/views_compare.txt,view arcs of 1.0 and 1.1,1.1)
+	$(call signoff_step,$(MAKE) --no-print-directory scan-sim test-scan-sim-fails SCAN_DB=$(ECO_RESULTS)/6_final.odb SCAN_REPORT=$(ECO_SCAN_REPORT) CHECKS_BUILD=$(ECO)/checks,scan shift of release 1.1,1.1)
+	$(call signoff_step,$(MAKE) --no-print-directory xcheck test-xcheck-fails DESIGN_JSON=$(ECO_SRC)/design.json CHECKS_BUILD=$(ECO)/checks,reset check of release 1.1,1.1)
+	$(call signoff_step,$(MAKE) --no-print-directory eco-bist-faults,SRAM fault runs of release 1.1,1.1)
+	$(call signoff_step,$(MAKE) --no-print-directory eco-bist-power,self-test power of release 1.1,1.1)
 
 # Release 1.1: the 1.0 sources in a copy with the patches of eco/ applied, and their synthesis
 ECO = build/eco
@@ -302,7 +327,7 @@ ECO_PATCHES = eco/rtl.patch eco/bench.patch eco/design.patch
 ECO_DESIGN_JSON = $(ECO)/design.json
 ECO_SYNTH_DIR = $(ECO)/synth
 ECO_NETLIST = $(ECO_SYNTH_DIR)/$(TOP).v
-ECO_UNITS = ric_bist ric_bist_port ric_latch
+ECO_UNITS = ric_bist ric_bist_read ric_bist_port ric_latch
 SOURCE_FILES = $(DESIGN_JSON) $(shell find rtl tb model -type f | sort)
 
 $(ECO_STAMPS)/src: FORCE

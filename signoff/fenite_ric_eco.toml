@@ -123,3 +123,7 @@ max = 7000
 [[goal]]
 figure = "nets_rerouted"
 max = 12000
+
+[[goal]]
+figure = "power_mw"
+max = 31.88
