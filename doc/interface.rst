@@ -360,7 +360,7 @@ with slot 0 in the low bits. ``LANES`` is N.
      input req_busy, input req_done, input req_err,
      input stat_update, input [33:0] stat_data, input core_down);
 
-From release 1.1 the self-test adds these units and ports. Each SRAM wrapper gains ``input [16:0]
+From release 1.1 the self-test adds these units and ports. Each SRAM wrapper gains ``input [17:0]
 bist_op, output bist_fail, output [W-1:0] bist_bits`` and holds a ``ric_bist_port``. The tone buffer,
 table and lane pass them through (``bist_fail[3:0]`` and ``bist_bits[255:0]`` for the four tone
 SRAMs). Ingress gains ``output in_sync, output in_taken, output in_sos_flag`` (its hunt state and

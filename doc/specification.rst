@@ -767,8 +767,11 @@ and draw no clock power while no test is pending or running.
   port's run input low (the synchronized core reset). The operation's other bits are zero for the
   ten cycles of the controller's last phase before bit 17 falls, so the port unit's enables, its
   ``A_BIST_EN`` register, its compare pipeline and its fail pulse are all back at zero when its
-  clock stops; the failing bits and the failed flag hold. During a core reset the port gate is open,
-  so the enables clear on clock edges, as the functional pins' do.
+  clock stops; the failing bits and the failed flag hold. While the synchronized core reset is
+  asserted the port gate is open, so the enables clear on clock edges, as the functional pins' do.
+  The controller's bit 17 clears as soon as ``core_rst_n`` falls, two edges before the synchronized
+  copy, so for those edges a port unit in mid-test holds its last operation and the SRAM may repeat
+  it with ``A_BIST_EN`` steady. The test is abandoned anyway, and no pin changes off a clock edge.
 - Seven core registers stay ungated, since they must see every cycle: the start toggle's three
   synchronizer stages and the copy that detects its edge, the pending request, which is set by that
   edge, and the done and idle flags, which the pclk side samples through its synchronizers at any

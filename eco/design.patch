@@ -1,5 +1,5 @@
---- a/design.json	2026-12-25 09:31:39.529430047 +0000
-+++ b/design.json	2026-12-25 10:21:47.159235416 +0000
+--- a/design.json	2026-12-25 14:52:49.401038119 +0000
++++ b/design.json	2026-12-25 15:05:01.374700883 +0000
 @@ -4,6 +4,8 @@
      "rtl/ric_sync.sv",
      "rtl/ric_reset_sync.sv",
@@ -9,15 +9,16 @@
      "rtl/ric_sram_512x64.sv",
      "rtl/ric_sram_64x64.sv",
      "rtl/ric_sram_512x32.sv",
-@@ -18,6 +20,7 @@
+@@ -18,6 +20,8 @@
      "rtl/ric_sequencer.sv",
      "rtl/ric_cdc.sv",
      "rtl/ric_apb_regs.sv",
++    "rtl/ric_bist_read.sv",
 +    "rtl/ric_bist.sv",
      "rtl/fenite_ric.sv"
    ],
    "inc": [],
-@@ -68,9 +71,9 @@
+@@ -68,12 +72,12 @@
      "seconds": 40,
      "plusargs": [
        "+test=workload",
@@ -28,5 +29,10 @@
 +      "+test=kernel+bist_requests",
 +      "+test=framing+bist_resets",
        "+test=enables+crossing",
-       "+test=overlap",
-       "+test=backpressure",
+-      "+test=overlap",
+-      "+test=backpressure",
++      "+test=overlap+bist_start_window",
++      "+test=backpressure+bist_gating",
+       "+test=rounding+grid+grid_misses",
+       "+test=reset_core",
+       "+test=reset_apb",

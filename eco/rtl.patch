@@ -1,6 +1,6 @@
 diff -ruN a/rtl/fenite_ric.sv b/rtl/fenite_ric.sv
---- a/rtl/fenite_ric.sv	2026-12-25 09:29:02.569804354 +0000
-+++ b/rtl/fenite_ric.sv	2026-12-25 09:31:39.351521670 +0000
+--- a/rtl/fenite_ric.sv	2026-12-25 14:52:44.564045153 +0000
++++ b/rtl/fenite_ric.sv	2026-12-25 14:54:16.689578314 +0000
 @@ -208,10 +208,28 @@
    logic [33:0]  stat_payload;
    logic         stat_ready;
@@ -12,7 +12,7 @@ diff -ruN a/rtl/fenite_ric.sv b/rtl/fenite_ric.sv
 +  logic         bist_ready_allow;
 +  logic         bist_kernel_allow;
 +  logic         bist_kernel_refuse;
-+  logic [16:0]  bist_op;
++  logic [17:0]  bist_op;
 +  logic [5:0]   bist_fail;
 +  logic [351:0] bist_bits;
 +  logic [LANES-1:0] lane_bist_fail;
@@ -106,7 +106,7 @@ diff -ruN a/rtl/fenite_ric.sv b/rtl/fenite_ric.sv
    );
  
    ric_cdc u_cdc (
-@@ -547,4 +584,49 @@
+@@ -547,4 +584,47 @@
      .apb_down     (apb_down)
    );
  
@@ -121,14 +121,12 @@ diff -ruN a/rtl/fenite_ric.sv b/rtl/fenite_ric.sv
 +  ric_bist u_bist (
 +    .core_clk      (core_clk),
 +    .rst_n         (rst_n),
++    .scan_en       (scan_en),
 +    .apb_down      (apb_down),
 +    .walk_done     (walk_done),
 +    .in_sync       (in_sync),
 +    .in_valid      (in_taken),
 +    .in_sos        (in_sos_flag),
-+    .tin_valid     (tin_valid),
-+    .tin_ready     (tin_ready),
-+    .tin_sos       (tin_sos),
 +    .half_free     (half_free),
 +    .tout_valid    (tout_valid),
 +    .kw_en         (kw_en),
@@ -157,8 +155,8 @@ diff -ruN a/rtl/fenite_ric.sv b/rtl/fenite_ric.sv
 +
  endmodule
 diff -ruN a/rtl/files.f b/rtl/files.f
---- a/rtl/files.f	2026-12-25 09:29:02.569913909 +0000
-+++ b/rtl/files.f	2026-12-25 09:31:47.179682463 +0000
+--- a/rtl/files.f	2026-12-25 14:52:44.564131545 +0000
++++ b/rtl/files.f	2026-12-25 14:54:18.466718019 +0000
 @@ -1,6 +1,8 @@
  rtl/ric_sync.sv
  rtl/ric_reset_sync.sv
@@ -168,15 +166,16 @@ diff -ruN a/rtl/files.f b/rtl/files.f
  rtl/ric_sram_512x64.sv
  rtl/ric_sram_64x64.sv
  rtl/ric_sram_512x32.sv
-@@ -15,4 +17,5 @@
+@@ -15,4 +17,6 @@
  rtl/ric_sequencer.sv
  rtl/ric_cdc.sv
  rtl/ric_apb_regs.sv
++rtl/ric_bist_read.sv
 +rtl/ric_bist.sv
  rtl/fenite_ric.sv
 diff -ruN a/rtl/ric_apb_regs.sv b/rtl/ric_apb_regs.sv
---- a/rtl/ric_apb_regs.sv	2026-12-25 09:29:02.569957841 +0000
-+++ b/rtl/ric_apb_regs.sv	2026-12-25 09:31:11.257004564 +0000
+--- a/rtl/ric_apb_regs.sv	2026-12-25 14:52:44.564168233 +0000
++++ b/rtl/ric_apb_regs.sv	2026-12-25 14:52:44.573412617 +0000
 @@ -23,7 +23,12 @@
    input  logic         req_err,
    input  logic         stat_update,
@@ -224,24 +223,23 @@ diff -ruN a/rtl/ric_apb_regs.sv b/rtl/ric_apb_regs.sv
    assign apb_pready = answer_ready & prst_n;
 diff -ruN a/rtl/ric_bist.sv b/rtl/ric_bist.sv
 --- a/rtl/ric_bist.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/ric_bist.sv	2026-12-25 10:21:25.009358394 +0000
-@@ -0,0 +1,457 @@
++++ b/rtl/ric_bist.sv	2026-12-25 14:54:25.744575031 +0000
+@@ -0,0 +1,480 @@
 +// Memory self-test controller. The pclk side holds the BIST registers and the interrupt bit and
-+// sends a start toggle to the core. The core side waits until no line-symbol or kernel write needs
-+// the SRAMs, holds tin_ready low, and broadcasts one March operation a cycle to the six BIST port
-+// units. It keeps the first failure, and the pclk side reads the results only while the
-+// synchronized done flag says that they hold still.
++// sends a start toggle to the core. The core side starts the test when its own registers show that
++// no line-symbol or kernel write needs the SRAMs, holds tin_ready low, broadcasts one March
++// operation a cycle to the six BIST port units and keeps the first failure. Apart from the start
++// request and the status flags it runs on a gated clock that stops between tests, and the pclk
++// side reads the results only while the synchronized done flag says that they hold still.
 +module ric_bist (
 +  input  logic         core_clk,
 +  input  logic         rst_n,
++  input  logic         scan_en,
 +  input  logic         apb_down,
 +  input  logic         walk_done,
 +  input  logic         in_sync,
 +  input  logic         in_valid,
 +  input  logic         in_sos,
-+  input  logic         tin_valid,
-+  input  logic         tin_ready,
-+  input  logic         tin_sos,
 +  input  logic [1:0]   half_free,
 +  input  logic         tout_valid,
 +  input  logic         kw_en,
@@ -249,7 +247,7 @@ diff -ruN a/rtl/ric_bist.sv b/rtl/ric_bist.sv
 +  output logic         ready_allow,
 +  output logic         kernel_allow,
 +  output logic         kernel_refuse,
-+  output logic [16:0]  op,
++  output logic [17:0]  op,
 +  input  logic [5:0]   fail,
 +  input  logic [4*64+64+32-1:0] bits,
 +
@@ -300,6 +298,21 @@ diff -ruN a/rtl/ric_bist.sv b/rtl/ric_bist.sv
 +
 +  assign start_event = (start_sync ^ start_seen) & ~apb_down;
 +
++  // clock gate
++  // The rest of the core side runs on the gated clock, but for the pending request and the done
++  // and idle flags, which must see every cycle. The gate closes a cycle after the test, once the
++  // broadcast operation has been loaded with zeros.
++  logic pending;
++  logic active;
++  logic gclk;
++
++  ric_clock_gate u_clock_gate (
++    .clk     (core_clk),
++    .enable  (pending | active | op[17]),
++    .scan_en (scan_en),
++    .gclk    (gclk)
++  );
++
 +  // phases
 +  typedef enum logic [2:0] {
 +    IDLE,
@@ -310,17 +323,26 @@ diff -ruN a/rtl/ric_bist.sv b/rtl/ric_bist.sv
 +  } phase_t;
 +
 +  phase_t     phase;
-+  logic       pending;
-+  logic       active;
 +  logic       sram_free;
++  logic       look;
 +  logic       begin_test;
 +  logic [3:0] count;
 +  logic       last_op;
 +
 +  assign active = (phase != IDLE);
-+  assign sram_free = walk_done & ~in_sync & ~(in_valid & in_sos) & ~(tin_valid & tin_ready & tin_sos)
-+                   & (&half_free) & ~tout_valid & ~kw_en;
-+  assign begin_test = pending & sram_free;
++  assign sram_free = walk_done & ~in_sync & ~(in_valid & in_sos) & (&half_free) & ~tout_valid & ~kw_en;
++
++  // A tone taken in the cycle in which the request finds the SRAMs free shows in the input register
++  // only a cycle later. We drop tin_ready for that look cycle and start if the SRAMs are still free.
++  assign begin_test = look & sram_free;
++
++  always_ff @(posedge gclk or negedge rst_n) begin
++    if (!rst_n) begin
++      look <= 1'b0;
++    end else begin
++      look <= pending & ~active & sram_free & ~begin_test;
++    end
++  end
 +
 +  always_ff @(posedge core_clk or negedge rst_n) begin
 +    if (!rst_n) begin
@@ -339,18 +361,28 @@ diff -ruN a/rtl/ric_bist.sv b/rtl/ric_bist.sv
 +
 +  always_ff @(posedge core_clk or negedge rst_n) begin
 +    if (!rst_n) begin
-+      phase <= IDLE;
-+      count <= '0;
 +      done <= 1'b0;
 +      idle <= 1'b1;
 +    end else begin
 +      idle <= ~(pending | active) & ~start_event;
++      if (begin_test) begin
++        done <= 1'b0;
++      end else if ((phase == TAIL) & (count == 4'd0)) begin
++        done <= 1'b1;
++      end
++    end
++  end
++
++  always_ff @(posedge gclk or negedge rst_n) begin
++    if (!rst_n) begin
++      phase <= IDLE;
++      count <= '0;
++    end else begin
 +      case (phase)
 +        IDLE: begin
 +          if (begin_test) begin
 +            phase <= LEAD;
 +            count <= 4'd1;
-+            done <= 1'b0;
 +          end
 +        end
 +        LEAD: begin
@@ -370,7 +402,6 @@ diff -ruN a/rtl/ric_bist.sv b/rtl/ric_bist.sv
 +          if (count == 4'd0) begin
 +            phase <= FINISH;
 +            count <= 4'd9;
-+            done <= 1'b1;
 +          end else begin
 +            count <= count - 4'd1;
 +          end
@@ -386,7 +417,7 @@ diff -ruN a/rtl/ric_bist.sv b/rtl/ric_bist.sv
 +    end
 +  end
 +
-+  assign ready_allow = ~(begin_test | active);
++  assign ready_allow = ~((pending & sram_free) | active);
 +  assign kernel_allow = ~(pending | active);
 +  assign kernel_refuse = kreq_valid & (pending | active);
 +
@@ -407,7 +438,7 @@ diff -ruN a/rtl/ric_bist.sv b/rtl/ric_bist.sv
 +  assign last_step = mask_pass ? 4'd9 : (((march == 3'd0) | (march == 3'd5)) ? 4'd0 : 4'd1);
 +  assign last_op = (element == 4'd12) & (address == 9'd511) & (step == last_step);
 +
-+  always_ff @(posedge core_clk or negedge rst_n) begin
++  always_ff @(posedge gclk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      element <= '0;
 +      address <= '0;
@@ -472,10 +503,11 @@ diff -ruN a/rtl/ric_bist.sv b/rtl/ric_bist.sv
 +
 +  assign on = (phase == LEAD) | (phase == MARCH) | ((phase == TAIL) & (count >= 4'd4));
 +
-+  always_ff @(posedge core_clk or negedge rst_n) begin
++  always_ff @(posedge gclk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      op <= '0;
 +    end else begin
++      op[17] <= active | begin_test;
 +      op[16] <= begin_test;
 +      op[15] <= on;
 +      op[14] <= (phase == MARCH);
@@ -490,7 +522,7 @@ diff -ruN a/rtl/ric_bist.sv b/rtl/ric_bist.sv
 +  // the broadcast, one for the pins, two for the read and one for the compare.
 +  logic [16:0] position [5];
 +
-+  always_ff @(posedge core_clk) begin
++  always_ff @(posedge gclk) begin
 +    position[0] <= {element, step, address};
 +    for (int n = 1; n < 5; n++) begin
 +      position[n] <= position[n-1];
@@ -515,7 +547,7 @@ diff -ruN a/rtl/ric_bist.sv b/rtl/ric_bist.sv
 +    end
 +  end
 +
-+  always_ff @(posedge core_clk) begin
++  always_ff @(posedge gclk) begin
 +    if (begin_test) begin
 +      any_fail <= 1'b0;
 +      failed <= '0;
@@ -563,7 +595,7 @@ diff -ruN a/rtl/ric_bist.sv b/rtl/ric_bist.sv
 +    .q     ({done_p, idle_p})
 +  );
 +
-+  // access decode, as the register block's
++  // access decode for claims and writes, as the register block's
 +  logic       start;
 +  logic       end_write;
 +  logic [9:0] word;
@@ -650,47 +682,38 @@ diff -ruN a/rtl/ric_bist.sv b/rtl/ric_bist.sv
 +  end
 +
 +  // read data, held core results qualified by the synchronized done flag
-+  logic [31:0] read_value;
++  logic        read;
++  logic [31:0] status_word;
++  logic [31:0] fail_address_word;
++  logic [63:0] fail_bits;
 +
-+  always_comb begin
-+    read_value = 32'd0;
-+    if (sel_irq_status) begin
-+      read_value[3] = irq_status;
-+    end
-+    if (sel_irq_enable) begin
-+      read_value[3] = irq_enable;
-+    end
-+    if (sel_status) begin
-+      read_value[0] = busy;
-+      read_value[1] = shown;
-+      read_value[2] = shown & any_fail;
-+      read_value[13:8] = shown ? failed : 6'd0;
-+      read_value[18:16] = shown ? first : 3'd0;
-+    end
-+    if (sel_fail_addr & shown) begin
-+      read_value[8:0] = fail_address;
-+      read_value[19:16] = fail_element;
-+      read_value[23:20] = fail_step;
-+    end
-+    if (sel_fail_bits0 & shown) begin
-+      read_value = first_bits[31:0];
-+    end
-+    if (sel_fail_bits1 & shown) begin
-+      read_value = first_bits[63:32];
-+    end
-+  end
++  assign read = start & ~apb_pwrite;
++  assign status_word = {13'd0, shown ? first : 3'd0, 2'd0, shown ? failed : 6'd0, 5'd0, shown & any_fail,
++                        shown, busy};
++  assign fail_address_word = shown ? {8'd0, fail_step, fail_element, 7'd0, fail_address} : 32'd0;
++  assign fail_bits = shown ? first_bits : 64'd0;
 +
-+  assign rdata = (start & ~apb_pwrite) ? read_value : 32'd0;
++  ric_bist_read u_read (
++    .apb_paddr         (apb_paddr),
++    .read              (read),
++    .status_word       (status_word),
++    .fail_address_word (fail_address_word),
++    .fail_bits         (fail_bits),
++    .irq_status        (irq_status),
++    .irq_enable        (irq_enable),
++    .rdata             (rdata)
++  );
 +
 +endmodule
 diff -ruN a/rtl/ric_bist_port.sv b/rtl/ric_bist_port.sv
 --- a/rtl/ric_bist_port.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/ric_bist_port.sv	2026-12-25 09:29:23.100673866 +0000
-@@ -0,0 +1,137 @@
++++ b/rtl/ric_bist_port.sv	2026-12-25 15:07:38.315485790 +0000
+@@ -0,0 +1,155 @@
 +// BIST port unit beside one SRAM. It registers the broadcast operation at the SRAM's BIST pins,
 +// switches the SRAM to its BIST port through a latch that changes only while the clock is low, and
 +// compares the wrapper's read register with the expected word two cycles after each read. Only the
-+// mismatch pulse and the failing bits of the SRAM's first mismatch leave the unit.
++// mismatch pulse and the failing bits of the SRAM's first mismatch leave the unit, whose registers
++// are clocked only while the controller's clock bit is set or the core is in reset.
 +module ric_bist_port #(
 +  parameter int WIDTH     = 64,
 +  parameter int ADDR_BITS = 9
@@ -698,7 +721,7 @@ diff -ruN a/rtl/ric_bist_port.sv b/rtl/ric_bist_port.sv
 +  input  logic                 clk,
 +  input  logic                 run,
 +  input  logic                 scan_en,
-+  input  logic [16:0]          op,
++  input  logic [17:0]          op,
 +  output logic                 read,
 +  input  logic [WIDTH-1:0]     rdata,
 +  output logic                 pin_en,
@@ -713,6 +736,7 @@ diff -ruN a/rtl/ric_bist_port.sv b/rtl/ric_bist_port.sv
 +);
 +
 +  // operation fields
++  logic       op_clock;
 +  logic       op_clear;
 +  logic       op_on;
 +  logic       op_valid;
@@ -722,6 +746,7 @@ diff -ruN a/rtl/ric_bist_port.sv b/rtl/ric_bist_port.sv
 +  logic [8:0] op_addr;
 +  logic       in_range;
 +
++  assign op_clock = op[17];
 +  assign op_clear = op[16];
 +  assign op_on    = op[15];
 +  assign op_valid = op[14];
@@ -737,6 +762,18 @@ diff -ruN a/rtl/ric_bist_port.sv b/rtl/ric_bist_port.sv
 +    assign in_range = 1'b1;
 +  end
 +
++  // clock gate
++  // The gate is open during a core reset, so the enables clear on clock edges as the functional
++  // pins' do.
++  logic gclk;
++
++  ric_clock_gate u_clock_gate (
++    .clk     (clk),
++    .enable  (op_clock | ~run),
++    .scan_en (scan_en),
++    .gclk    (gclk)
++  );
++
 +  // pin registers
 +  logic                 on_q;
 +  logic                 men_q;
@@ -746,16 +783,17 @@ diff -ruN a/rtl/ric_bist_port.sv b/rtl/ric_bist_port.sv
 +  logic [1:0]           data_q;
 +  logic [1:0]           mask_q;
 +
-+  // The enable falls a cycle after the last operation's enables, also when a core reset stops
-+  // the test, so no operation comes within a cycle of an A_BIST_EN change.
-+  always_ff @(posedge clk) begin
++  // The enable falls a cycle after the last operation's enables. When a core reset stops the test,
++  // run clears the enables first and the enable follows a cycle later through men_q, so no
++  // operation comes within a cycle of an A_BIST_EN change.
++  always_ff @(posedge gclk) begin
 +    men_q <= run & op_valid & in_range;
 +    wen_q <= run & op_valid & in_range & op_write;
 +    ren_q <= run & op_valid & in_range & ~op_write;
-+    on_q  <= run & (op_on | men_q);
++    on_q  <= (run & op_on) | men_q;
 +  end
 +
-+  always_ff @(posedge clk) begin
++  always_ff @(posedge gclk) begin
 +    addr_q <= op_addr[ADDR_BITS-1:0];
 +    data_q <= op_data;
 +    mask_q <= op_mask;
@@ -780,7 +818,7 @@ diff -ruN a/rtl/ric_bist_port.sv b/rtl/ric_bist_port.sv
 +  );
 +
 +  // read strobe for the wrapper's read register, as a functional read's
-+  always_ff @(posedge clk) begin
++  always_ff @(posedge gclk) begin
 +    read <= pin_men & pin_ren;
 +  end
 +
@@ -792,7 +830,7 @@ diff -ruN a/rtl/ric_bist_port.sv b/rtl/ric_bist_port.sv
 +  logic [1:0] expect_2;
 +  logic [1:0] expect_3;
 +
-+  always_ff @(posedge clk) begin
++  always_ff @(posedge gclk) begin
 +    check_1  <= run & op_valid & in_range & ~op_write;
 +    check_2  <= check_1 & ~scan_en;
 +    check_3  <= check_2;
@@ -812,21 +850,71 @@ diff -ruN a/rtl/ric_bist_port.sv b/rtl/ric_bist_port.sv
 +
 +  assign mismatch = {WIDTH{check_3}} & (rdata ^ expected);
 +
-+  always_ff @(posedge clk) begin
++  // Until the first mismatch every compare loads the bits, which are zero on a match, so their
++  // enable does not wait for the OR over the whole word
++  always_ff @(posedge gclk) begin
 +    fail <= |mismatch;
 +    if (op_clear) begin
 +      failed <= 1'b0;
 +      bits <= '0;
-+    end else if (|mismatch & ~failed) begin
-+      failed <= 1'b1;
++    end else if (~failed) begin
++      failed <= |mismatch;
 +      bits <= mismatch;
 +    end
 +  end
 +
 +endmodule
+diff -ruN a/rtl/ric_bist_read.sv b/rtl/ric_bist_read.sv
+--- a/rtl/ric_bist_read.sv	1970-01-01 00:00:00.000000000 +0000
++++ b/rtl/ric_bist_read.sv	2026-12-25 14:53:44.467686241 +0000
+@@ -0,0 +1,44 @@
++// Read data of the self-test's registers, an AND-OR of held words under the word decode
++module ric_bist_read (
++  input  logic [11:0] apb_paddr,
++  input  logic        read,
++  input  logic [31:0] status_word,
++  input  logic [31:0] fail_address_word,
++  input  logic [63:0] fail_bits,
++  input  logic        irq_status,
++  input  logic        irq_enable,
++  output logic [31:0] rdata
++);
++
++  // word decode
++  logic [9:0] word;
++  logic       sel_irq_status;
++  logic       sel_irq_enable;
++  logic       sel_status;
++  logic       sel_fail_address;
++  logic       sel_fail_bits0;
++  logic       sel_fail_bits1;
++
++  assign word = apb_paddr[11:2];
++  assign sel_irq_status = (word == 10'h002);
++  assign sel_irq_enable = (word == 10'h003);
++  assign sel_status = (word == 10'h015);
++  assign sel_fail_address = (word == 10'h016);
++  assign sel_fail_bits0 = (word == 10'h017);
++  assign sel_fail_bits1 = (word == 10'h018);
++
++  // selection
++  logic [31:0] irq_word;
++  logic [31:0] selected;
++
++  assign irq_word = {28'd0, (sel_irq_status & irq_status) | (sel_irq_enable & irq_enable), 3'd0};
++
++  assign selected = irq_word
++                  | ({32{sel_status}} & status_word)
++                  | ({32{sel_fail_address}} & fail_address_word)
++                  | ({32{sel_fail_bits0}} & fail_bits[31:0])
++                  | ({32{sel_fail_bits1}} & fail_bits[63:32]);
++
++  assign rdata = {32{read}} & selected;
++
++endmodule
 diff -ruN a/rtl/ric_ingress.sv b/rtl/ric_ingress.sv
---- a/rtl/ric_ingress.sv	2026-12-25 09:29:02.570474579 +0000
-+++ b/rtl/ric_ingress.sv	2026-12-25 09:31:11.255726572 +0000
+--- a/rtl/ric_ingress.sv	2026-12-25 14:52:44.564416488 +0000
++++ b/rtl/ric_ingress.sv	2026-12-25 14:52:44.574293906 +0000
 @@ -33,7 +33,10 @@
    output logic [1:0]  det_line,
    output logic        det_first,
@@ -852,15 +940,15 @@ diff -ruN a/rtl/ric_ingress.sv b/rtl/ric_ingress.sv
    assign fill_start = take_sos;
    assign fill_half  = current_half;
 diff -ruN a/rtl/ric_lane.sv b/rtl/ric_lane.sv
---- a/rtl/ric_lane.sv	2026-12-25 09:29:02.570583813 +0000
-+++ b/rtl/ric_lane.sv	2026-12-25 09:31:11.255512642 +0000
+--- a/rtl/ric_lane.sv	2026-12-25 14:52:44.564455210 +0000
++++ b/rtl/ric_lane.sv	2026-12-25 14:54:16.529315686 +0000
 @@ -25,7 +25,10 @@
    output logic [34:0] acc_c_q,
    output logic [34:0] acc_e,
    output logic [32:0] prod_i,
 -  output logic [32:0] prod_q
 +  output logic [32:0] prod_q,
-+  input  logic [16:0] bist_op,
++  input  logic [17:0] bist_op,
 +  output logic        bist_fail,
 +  output logic [31:0] bist_bits
  );
@@ -880,7 +968,7 @@ diff -ruN a/rtl/ric_lane.sv b/rtl/ric_lane.sv
    // request flags, named by the cycle after the request in which they are valid
 diff -ruN a/rtl/ric_latch.sv b/rtl/ric_latch.sv
 --- a/rtl/ric_latch.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/ric_latch.sv	2026-12-25 09:29:23.096673866 +0000
++++ b/rtl/ric_latch.sv	2026-12-25 14:52:44.574781449 +0000
 @@ -0,0 +1,15 @@
 +// Latch, open while the clock is low
 +module ric_latch (
@@ -898,8 +986,8 @@ diff -ruN a/rtl/ric_latch.sv b/rtl/ric_latch.sv
 +
 +endmodule
 diff -ruN a/rtl/ric_sequencer.sv b/rtl/ric_sequencer.sv
---- a/rtl/ric_sequencer.sv	2026-12-25 09:29:02.570685934 +0000
-+++ b/rtl/ric_sequencer.sv	2026-12-25 09:31:11.256728147 +0000
+--- a/rtl/ric_sequencer.sv	2026-12-25 14:52:44.564554056 +0000
++++ b/rtl/ric_sequencer.sv	2026-12-25 14:52:44.574962628 +0000
 @@ -60,7 +60,9 @@
  
    output logic           stat_valid,
@@ -924,15 +1012,15 @@ diff -ruN a/rtl/ric_sequencer.sv b/rtl/ric_sequencer.sv
    end
  
 diff -ruN a/rtl/ric_sram_512x32.sv b/rtl/ric_sram_512x32.sv
---- a/rtl/ric_sram_512x32.sv	2026-12-25 09:29:02.570742039 +0000
-+++ b/rtl/ric_sram_512x32.sv	2026-12-25 09:30:49.805318457 +0000
+--- a/rtl/ric_sram_512x32.sv	2026-12-25 14:52:44.564614909 +0000
++++ b/rtl/ric_sram_512x32.sv	2026-12-25 14:54:16.530317812 +0000
 @@ -7,7 +7,10 @@
    input  logic        we,
    input  logic [8:0]  addr,
    input  logic [31:0] wdata,
 -  output logic [31:0] rdata
 +  output logic [31:0] rdata,
-+  input  logic [16:0] bist_op,
++  input  logic [17:0] bist_op,
 +  output logic        bist_fail,
 +  output logic [31:0] bist_bits
  );
@@ -1010,15 +1098,15 @@ diff -ruN a/rtl/ric_sram_512x32.sv b/rtl/ric_sram_512x32.sv
      end
    end
 diff -ruN a/rtl/ric_sram_512x64.sv b/rtl/ric_sram_512x64.sv
---- a/rtl/ric_sram_512x64.sv	2026-12-25 09:29:02.570784148 +0000
-+++ b/rtl/ric_sram_512x64.sv	2026-12-25 09:30:49.804805216 +0000
+--- a/rtl/ric_sram_512x64.sv	2026-12-25 14:52:44.564649334 +0000
++++ b/rtl/ric_sram_512x64.sv	2026-12-25 14:54:16.530844969 +0000
 @@ -7,7 +7,10 @@
    input  logic        we,
    input  logic [8:0]  addr,
    input  logic [63:0] wdata,
 -  output logic [63:0] rdata
 +  output logic [63:0] rdata,
-+  input  logic [16:0] bist_op,
++  input  logic [17:0] bist_op,
 +  output logic        bist_fail,
 +  output logic [63:0] bist_bits
  );
@@ -1096,15 +1184,15 @@ diff -ruN a/rtl/ric_sram_512x64.sv b/rtl/ric_sram_512x64.sv
      end
    end
 diff -ruN a/rtl/ric_sram_64x64.sv b/rtl/ric_sram_64x64.sv
---- a/rtl/ric_sram_64x64.sv	2026-12-25 09:29:02.570827549 +0000
-+++ b/rtl/ric_sram_64x64.sv	2026-12-25 09:30:49.805096071 +0000
+--- a/rtl/ric_sram_64x64.sv	2026-12-25 14:52:44.564685862 +0000
++++ b/rtl/ric_sram_64x64.sv	2026-12-25 14:54:16.531310691 +0000
 @@ -7,7 +7,10 @@
    input  logic        we,
    input  logic [5:0]  addr,
    input  logic [63:0] wdata,
 -  output logic [63:0] rdata
 +  output logic [63:0] rdata,
-+  input  logic [16:0] bist_op,
++  input  logic [17:0] bist_op,
 +  output logic        bist_fail,
 +  output logic [63:0] bist_bits
  );
@@ -1182,15 +1270,15 @@ diff -ruN a/rtl/ric_sram_64x64.sv b/rtl/ric_sram_64x64.sv
      end
    end
 diff -ruN a/rtl/ric_table.sv b/rtl/ric_table.sv
---- a/rtl/ric_table.sv	2026-12-25 09:29:02.571041510 +0000
-+++ b/rtl/ric_table.sv	2026-12-25 09:31:11.255260961 +0000
+--- a/rtl/ric_table.sv	2026-12-25 14:52:44.564795588 +0000
++++ b/rtl/ric_table.sv	2026-12-25 14:54:16.535017329 +0000
 @@ -37,7 +37,10 @@
    output logic [16*11-1:0] tbl_peak,
    output logic [16*4-1:0]  tbl_offset,
    output logic [16*16-1:0] tbl_amp_i,
 -  output logic [16*16-1:0] tbl_amp_q
 +  output logic [16*16-1:0] tbl_amp_q,
-+  input  logic [16:0]      bist_op,
++  input  logic [17:0]      bist_op,
 +  output logic             bist_fail,
 +  output logic [63:0]      bist_bits
  );
@@ -1209,15 +1297,15 @@ diff -ruN a/rtl/ric_table.sv b/rtl/ric_table.sv
  
    // candidate unpack
 diff -ruN a/rtl/ric_tone_buffer.sv b/rtl/ric_tone_buffer.sv
---- a/rtl/ric_tone_buffer.sv	2026-12-25 09:29:02.571147348 +0000
-+++ b/rtl/ric_tone_buffer.sv	2026-12-25 09:31:11.254898021 +0000
+--- a/rtl/ric_tone_buffer.sv	2026-12-25 14:52:44.564849779 +0000
++++ b/rtl/ric_tone_buffer.sv	2026-12-25 14:54:16.538143290 +0000
 @@ -11,7 +11,10 @@
    input  logic        rd_half,
    input  logic [10:0] rd_tone,
    output logic        rd_valid,
 -  output logic [31:0] rd_word
 +  output logic [31:0] rd_word,
-+  input  logic [16:0]  bist_op,
++  input  logic [17:0]  bist_op,
 +  output logic [3:0]   bist_fail,
 +  output logic [255:0] bist_bits
  );
