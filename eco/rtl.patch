@@ -707,8 +707,8 @@ diff -ruN a/rtl/ric_bist.sv b/rtl/ric_bist.sv
 +endmodule
 diff -ruN a/rtl/ric_bist_port.sv b/rtl/ric_bist_port.sv
 --- a/rtl/ric_bist_port.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/ric_bist_port.sv	2026-12-25 15:07:38.315485790 +0000
-@@ -0,0 +1,155 @@
++++ b/rtl/ric_bist_port.sv	2026-12-25 15:32:54.779655717 +0000
+@@ -0,0 +1,159 @@
 +// BIST port unit beside one SRAM. It registers the broadcast operation at the SRAM's BIST pins,
 +// switches the SRAM to its BIST port through a latch that changes only while the clock is low, and
 +// compares the wrapper's read register with the expected word two cycles after each read. Only the
@@ -816,6 +816,10 @@ diff -ruN a/rtl/ric_bist_port.sv b/rtl/ric_bist_port.sv
 +    .d   (on_q),
 +    .q   (pin_en)
 +  );
++
++  // checks
++  assert property (@(posedge clk) disable iff (run !== 1'b1)
++    !(wen_q && ren_q));
 +
 +  // read strobe for the wrapper's read register, as a functional read's
 +  always_ff @(posedge gclk) begin
