@@ -47,7 +47,7 @@ define write_def
 	$(PNR) $(WORK)/write_def.tcl > $(WORK)/write_def.log
 endef
 
-.PHONY: synth floorplan place cts route final ci equiv signoff signoff-1.0 signoff-1.1 signoff-1.0-steps signoff-1.1-steps clean FORCE eco-src eco-synth eco-bist-power \
+.PHONY: synth floorplan place cts route final ci equiv signoff signoff-1.0 signoff-1.1 signoff-1.0-steps signoff-1.1-steps compare-views test-compare-views clean FORCE eco-src eco-synth eco-bist-power \
   check-floorplan check-final test-check-floorplan test-placed-checks check-clock-insertion test-clock-insertion \
   check-port-cells test-port-cells clock-report check-bist-enable test-bist-enable
 
@@ -313,11 +313,36 @@ signoff-1.1-steps:
 	sha256sum $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v
 	$(call signoff_step,$(MAKE) --no-print-directory -k $(LAYOUT_CHECKS) check-bist-enable test-bist-enable LAYOUT=$(ECO_RESULTS) LAYOUT_REPORTS=$(ECO_REPORTS),own checks of release 1.1,1.1)
 	$(call signoff_step,$(MAKE) --no-print-directory -k views check-views test-check-views VIEWS=$(ECO_VIEWS) VIEW_LAYOUT=$(ECO_RESULTS),views of release 1.1,1.1)
-	$(call signoff_step,python3 scripts/compare_views.py $(VIEW_CHECK) $(ECO_VIEWS)_work/check 1.0 1.1 > $(ECO)/views_compare.txt,view arcs of 1.0 and 1.1,1.1)
+	$(call signoff_step,$(MAKE) --no-print-directory compare-views test-compare-views,view arcs of 1.0 and 1.1,1.1)
 	$(call signoff_step,$(MAKE) --no-print-directory scan-sim test-scan-sim-fails SCAN_DB=$(ECO_RESULTS)/6_final.odb SCAN_REPORT=$(ECO_SCAN_REPORT) CHECKS_BUILD=$(ECO)/checks,scan shift of release 1.1,1.1)
 	$(call signoff_step,$(MAKE) --no-print-directory xcheck test-xcheck-fails DESIGN_JSON=$(ECO_SRC)/design.json CHECKS_BUILD=$(ECO)/checks,reset check of release 1.1,1.1)
 	$(call signoff_step,$(MAKE) --no-print-directory eco-bist-faults,SRAM fault runs of release 1.1,1.1)
 	$(call signoff_step,$(MAKE) --no-print-directory eco-bist-power,self-test power of release 1.1,1.1)
+
+# Interface arcs of release 1.1's views against release 1.0's. Tone-in, whose start decision reads
+# registers only, keeps 1.0's arcs within 50 ps, and the APB inputs' setup stays within 0.5 ns.
+VIEW_BOUNDS = --bound 'tone-in:*:0.050' --bound 'APB in:setup:0.5'
+
+compare-views:
+	python3 scripts/compare_views.py $(VIEW_CHECK) $(ECO_VIEWS)_work/check 1.0 1.1 $(VIEW_BOUNDS) > $(ECO)/views_compare.txt; \
+	  status=$$?; tail -1 $(ECO)/views_compare.txt; exit $$status
+
+# The bounds refuse 1.1's tables with one tone-in arc moved by 0.1 ns
+test-compare-views:
+	rm -rf $(ECO)/views_moved && mkdir -p $(ECO)/views_moved
+	python3 -c 'import glob, os, sys; \
+	  paths = sorted(glob.glob("$(ECO_VIEWS)_work/check/view_*.tsv")); \
+	  assert paths, "no view tables"; \
+	  [open(os.path.join("$(ECO)/views_moved", os.path.basename(p)), "w").write(open(p).read()) for p in paths]; \
+	  p = os.path.join("$(ECO)/views_moved", "view_func_slow_1p08V_125C.tsv"); \
+	  lines = open(p).read().split("\n"); \
+	  i = next(n for n, l in enumerate(lines) if l.startswith("check\ttin_valid\t") and "setup" in l); \
+	  f = lines[i].split("\t"); f[5] = "%.4f" % (float(f[5]) + 0.1); lines[i] = "\t".join(f); \
+	  open(p, "w").write("\n".join(lines))'
+	@if python3 scripts/compare_views.py $(VIEW_CHECK) $(ECO)/views_moved 1.0 moved $(VIEW_BOUNDS) > $(ECO)/views_moved.txt; then \
+	  echo "FAIL: a tone-in arc moved by 0.1 ns passed the bounds"; exit 1; fi
+	@grep -q "tone-in setup moved" $(ECO)/views_moved.txt || { tail -5 $(ECO)/views_moved.txt; echo "FAIL: the moved arc was refused for another reason"; exit 1; }
+	@echo "ok: a tone-in arc moved by 0.1 ns is refused: $$(grep -m1 'tone-in setup moved' $(ECO)/views_moved.txt)"
 
 # Release 1.1: the 1.0 sources in a copy with the patches of eco/ applied, and their synthesis
 ECO = build/eco

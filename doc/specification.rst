@@ -808,10 +808,17 @@ finds each one by name. The only ports that the new logic reads are the APB inpu
 register output, named in the ECO script, and the RTL patch says the same in its own terms. The new
 cells of each BIST port unit go into free rows beside its SRAM's pin edge, and those of ``ric_bist``
 between the state SRAM and the register block. New registers are scan flops on the existing chains,
-stitched in where a chain passes nearest, the pclk ones on chain 7. They are clocked from new leaf
-buffers hung on the existing trees, and the timing is repaired incrementally. Only the new and
-changed nets are routed. The tie-off cells of the BIST pins are removed, and they are the only 1.0
-cells that leave.
+stitched in where a chain passes nearest, the pclk ones on chain 7. Each clock gate of the new logic
+gets a small tree of its own (a root buffer, mid buffers and leaves of at most eight registers) and
+takes its clock from a feed buffer hung on the 1.0 tree where the arrival through feed, gate and
+tree meets the 1.0 registers beside the gate's registers, 50 ps early, since their compare
+registers take data from the SRAM read registers beside them. The few ungated registers hang on new
+leaf buffers in the same way. No new load goes on a tree net on the way to a 1.0 port register of
+``core_clk`` where another net serves, so the tone ports keep their 1.0 clock arrival. The timing is
+repaired incrementally on the new and changed nets only: the 1.0 nets whose pins are unchanged
+keep their routed wires and are not repaired on estimated wires, and on the routed wires a 1.0
+path is repaired only where it fails. Only the new and changed nets are routed. The tie-off cells
+of the BIST pins are removed, and they are the only 1.0 cells that leave.
 
 The ECO's own targets are sign-off goals of its configuration. No 1.0 cell moves (cells moved 0).
 Only the 785 tie cells of the BIST pins leave (cells removed at most 785). The new logic is 4,214

@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 """Worst arc of each interface in two sets of hand-off views, from the view check's tables:
-compare_views.py BEFORE_CHECK_DIR AFTER_CHECK_DIR [BEFORE_NAME AFTER_NAME]
+compare_views.py BEFORE_CHECK_DIR AFTER_CHECK_DIR [BEFORE_NAME AFTER_NAME] [--bound INTERFACE:ARC:NS ...]
 
 For each mode and corner and each interface it gives the largest setup and hold constraint of the
-inputs and the latest and earliest clock-to-output delay of the outputs, in ns."""
+inputs and the latest and earliest clock-to-output delay of the outputs, in ns. A bound (ARC may be
+*) fails the run where an arc of that interface moved by more than NS either way."""
 import fnmatch
 import os
 import sys
@@ -58,8 +59,21 @@ def read(folder, mode, corner):
 
 
 def main():
-    before, after = sys.argv[1], sys.argv[2]
-    names = sys.argv[3:5] if len(sys.argv) >= 5 else ['before', 'after']
+    args = sys.argv[1:]
+    bounds = []
+    while '--bound' in args:
+        index = args.index('--bound')
+        if index + 1 >= len(args):
+            sys.exit('FAIL: --bound needs INTERFACE:ARC:NS')
+        fields = args[index + 1].split(':')
+        if len(fields) != 3 or fields[0] not in [n for n, _ in INTERFACES]:
+            sys.exit(f'FAIL: bound {args[index + 1]} is not INTERFACE:ARC:NS with a known interface')
+        bounds.append((fields[0], fields[1], float(fields[2])))
+        del args[index:index + 2]
+    before, after = args[0], args[1]
+    names = args[2:4] if len(args) >= 4 else ['before', 'after']
+    misses = []
+    used = set()
     print(f'{"mode":6} {"corner":16} {"interface":13} {"arc":6} {names[0]:>9} {names[1]:>9} {"change":>8}')
     for mode in MODES:
         for corner in CORNERS:
@@ -69,7 +83,24 @@ def main():
                 if slot not in one or slot not in two:
                     sys.exit(f'FAIL: {mode} {corner} {slot[0]} {slot[1]} is in one set of views only')
                 a, b = one[slot], two[slot]
-                print(f'{mode:6} {corner:16} {slot[0]:13} {slot[1]:6} {a:9.3f} {b:9.3f} {b - a:+8.3f}')
+                mark = ''
+                for bound in bounds:
+                    if bound[0] == slot[0] and fnmatch.fnmatch(slot[1], bound[1]):
+                        used.add(bound)
+                        if abs(b - a) > bound[2]:
+                            mark = f'  over {bound[2]:.3f}'
+                            misses.append(f'{mode} {corner} {slot[0]} {slot[1]} moved {b - a:+.3f} ns, more than {bound[2]:.3f}')
+                print(f'{mode:6} {corner:16} {slot[0]:13} {slot[1]:6} {a:9.3f} {b:9.3f} {b - a:+8.3f}{mark}')
+    for bound in bounds:
+        if bound not in used:
+            misses.append(f'bound {bound[0]}:{bound[1]} matched no arc')
+    if misses:
+        print('FAIL:')
+        for miss in misses:
+            print(f'  {miss}')
+        sys.exit(1)
+    if bounds:
+        print('PASS: every bounded arc within its bound')
 
 
 main()

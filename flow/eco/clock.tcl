@@ -101,6 +101,90 @@ proc new_driver {master name net_name tap xy loads} {
   return $inst
 }
 
+# The tree net for a new leaf: nets within reach first (a small domain may have none, and then the
+# nearest serve), of the right polarity, with a free load and room under the slew limit, whose
+# arrival plus the leaf's delay comes closest to the target
+proc choose_tap {taps parity_wanted xy leaf_delay target {far 0}} {
+  global hung tap_reach
+  if {$far} { return [choose_far_tap $taps $parity_wanted $xy $leaf_delay $target] }
+  set best {}
+  set weight 0.001
+  foreach port_paths {0 1} {
+    foreach {room per_net} [list $::slew_room $::leaves_per_net 0.100 1 0.125 2] {
+      foreach limit [expr {$far ? {inf} : [list $tap_reach inf]}] {
+        foreach tap $taps {
+          lassign $tap net parity arrival
+          if {$parity != $parity_wanted || [llength [input_loads $net]] >= $::max_fanout} continue
+          if {!$port_paths && [on_port_path $net]} continue
+          if {[dict exists $hung $net] && [dict get $hung $net] >= $per_net} continue
+          set d [net_distance $net $xy]
+          if {$d > $limit || [tap_slew $net] > $room} continue
+          set cost [expr {abs($arrival + $leaf_delay - $target) + $weight * $d / $::dbu + 0.5 * [tap_slew $net]}]
+          if {![llength $best] || $cost < [lindex $best 0]} { set best [list $cost $net $arrival] }
+        }
+        if {[llength $best]} break
+      }
+      if {[llength $best]} break
+    }
+    if {[llength $best]} break
+  }
+  return $best
+}
+
+# A gate's feed, which drives its own wire, weighs every tree net at once: the arrival counts most,
+# and room under the slew limit, a net that already took a load and a net on a port register's way
+# cost a little. The feed stands within 20 um of its tap, so on a port register's way it adds a
+# few picoseconds there.
+proc choose_far_tap {taps parity_wanted xy leaf_delay target} {
+  global hung
+  set best {}
+  foreach tap $taps {
+    lassign $tap net parity arrival
+    if {$parity != $parity_wanted || [llength [input_loads $net]] >= $::max_fanout} continue
+    set taken [expr {[dict exists $hung $net] ? [dict get $hung $net] : 0}]
+    set slew [tap_slew $net]
+    if {$taken >= 2 || $slew > 0.125} continue
+    set d [net_distance $net $xy]
+    set cost [expr {abs($arrival + $leaf_delay - $target) + 0.0002 * $d / $::dbu + 0.5 * $slew \
+      + ($slew > $::slew_room ? 0.1 : 0) + 0.1 * $taken + ([on_port_path $net] ? 0.05 : 0)}]
+    if {![llength $best] || $cost < [lindex $best 0]} { set best [list $cost $net $arrival] }
+  }
+  return $best
+}
+
+# 1.0 registers under a root, each with its place, arrival, leaf cell and that cell's delay, and the
+# tree nets with a free load
+proc base_sinks {root tree} {
+  set sinks {}
+  foreach entry $tree {
+    lassign $entry net parity
+    foreach load [input_loads $net] {
+      set inst [$load getInst]
+      if {[is_repeater $inst] || ![dict exists $::base_cells [$inst getName]] || [[$inst getMaster] isBlock]} continue
+      if {$parity || ![is_clock_pin [[$inst getMaster] getName] [[$load getMTerm] getName]]} continue
+      set driver [driver_iterm $net]
+      set arrival [pin_arrival $load]
+      set input [pin_arrival [[$driver getInst] findITerm A]]
+      if {$arrival eq "" || $input eq ""} continue
+      lappend sinks [list $load [iterm_xy $load] $arrival [[[$driver getInst] getMaster] getName] [expr {$arrival - $input}]]
+    }
+  }
+  if {![llength $sinks]} { error "ECO clock: no 1.0 register under [$root getName]" }
+  return $sinks
+}
+proc free_taps {tree} {
+  set taps {}
+  foreach entry $tree {
+    lassign $entry net parity
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL" || [llength [input_loads $net]] >= $::max_fanout || [drives_macro $net]} continue
+    if {![dict exists $::base_cells [[$driver getInst] getName]]} continue
+    set arrival [pin_arrival $driver]
+    if {$arrival ne ""} { lappend taps [list $net $parity $arrival] }
+  }
+  return $taps
+}
+
 set pending_clock {}
 set pending_tree {}
 set pending_branch {}
@@ -176,6 +260,47 @@ foreach name [dict keys $port_registers] {
 foreach {port values} $port_arrivals {
   puts [format "ECO clock: %d 1.0 port registers of %s, mean insertion %.3f ns" [llength $values] $port [mean $values]]
 }
+
+# Tree nets on the way to a 1.0 port register take no new load where another net serves, since a
+# load there would delay that register's clock and move the port's timing in the views
+# Only core_clk's: the APB clock's small tree leads to a port register almost everywhere.
+set ::port_clock_nets {}
+foreach name [dict keys $port_registers] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![dict exists $base_cells $name] || [$inst findITerm CLK] eq "NULL"} continue
+  set net [[$inst findITerm CLK] getNet]
+  if {[root_port $net] ne "core_clk"} continue
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    dict set ::port_clock_nets [$net getName] 1
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL"} break
+    set input NULL
+    foreach pin {A CLK} {
+      set term [[$driver getInst] findITerm $pin]
+      if {$term ne "NULL"} { set input $term; break }
+    }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+}
+puts "ECO clock: [dict size $::port_clock_nets] tree nets lead to 1.0 port registers"
+proc on_port_path {net} {
+  dict exists $::port_clock_nets [$net getName]
+}
+# Clock gates of the new logic leave the pending nets: each gets a tree of its own below it and is
+# hung on the 1.0 tree after the leaves, through a feed buffer
+set gates {}
+foreach inst [$block getInsts] {
+  if {[dict exists $base_cells [$inst getName]] || ![string match sg13g2_*gcp_* [[$inst getMaster] getName]]} continue
+  set clock [$inst findITerm CLK]
+  set net [$clock getNet]
+  set root_name [expr {$net eq "NULL" ? "NULL" : [odb::dbStringProperty_find $net eco_root]}]
+  if {$root_name eq "NULL"} { error "ECO clock: clock gate [$inst getName] is not on a pending clock net" }
+  lappend gates [list $inst [$root_name getValue]]
+  $clock disconnect
+}
+puts "ECO clock: [llength $gates] clock gates of the new logic"
+
 set hung {}
 set leaves 0
 set reach [expr {60 * $dbu}]
@@ -184,30 +309,9 @@ set report {}
 foreach pending $pending_clock {
   set root [$block findNet [[odb::dbStringProperty_find $pending eco_root] getValue]]
   set tree [tree_nets $root]
-  set sinks {}
-  foreach entry $tree {
-    lassign $entry net parity
-    foreach load [input_loads $net] {
-      set inst [$load getInst]
-      if {[is_repeater $inst] || ![dict exists $base_cells [$inst getName]] || [[$inst getMaster] isBlock]} continue
-      if {$parity || ![is_clock_pin [[$inst getMaster] getName] [[$load getMTerm] getName]]} continue
-      set driver [driver_iterm $net]
-      set arrival [pin_arrival $load]
-      set input [pin_arrival [[$driver getInst] findITerm A]]
-      if {$arrival eq "" || $input eq ""} continue
-      lappend sinks [list $load [iterm_xy $load] $arrival [[[$driver getInst] getMaster] getName] [expr {$arrival - $input}]]
-    }
-  }
-  if {![llength $sinks]} { error "ECO clock: no 1.0 register under [$root getName]" }
+  set sinks [base_sinks $root $tree]
   # The SRAM clock nets lead their registers on purpose and carry no other sink
-  set taps {}
-  foreach entry $tree {
-    lassign $entry net parity
-    set driver [driver_iterm $net]
-    if {$driver eq "NULL" || [llength [input_loads $net]] >= $::max_fanout || [drives_macro $net]} continue
-    set arrival [pin_arrival $driver]
-    if {$arrival ne ""} { lappend taps [list $net $parity $arrival] }
-  }
+  set taps [free_taps $tree]
 
   foreach group [clusters [input_loads $pending] $::max_fanout $reach] {
     set xy [centroid $group]
@@ -226,23 +330,7 @@ foreach pending $pending_clock {
     set master_name [lindex [lsort -stride 2 -index 1 -integer -decreasing $masters] 0]
     set master [$db findMaster $master_name]
     set parity_wanted [is_inverter_master $master_name]
-    # Nets within reach first; a small domain may have none, and then the nearest serve
-    set best {}
-    foreach {room per_net} [list $::slew_room $::leaves_per_net 0.100 1 0.125 2] {
-      foreach limit [list $tap_reach inf] {
-        foreach tap $taps {
-          lassign $tap net parity arrival
-          if {$parity != $parity_wanted || [llength [input_loads $net]] >= $::max_fanout} continue
-          if {[dict exists $hung $net] && [dict get $hung $net] >= $per_net} continue
-          set d [net_distance $net $xy]
-          if {$d > $limit || [tap_slew $net] > $room} continue
-          set cost [expr {abs($arrival + $leaf_delay - $target) + 0.001 * $d / $::dbu + 0.5 * [tap_slew $net]}]
-          if {![llength $best] || $cost < [lindex $best 0]} { set best [list $cost $net $arrival] }
-        }
-        if {[llength $best]} break
-      }
-      if {[llength $best]} break
-    }
+    set best [choose_tap $taps $parity_wanted $xy $leaf_delay $target]
     if {![llength $best]} { error "ECO clock: no net of [$root getName]'s tree has a free load" }
     lassign $best cost tap arrival
     dict incr hung $tap
@@ -254,6 +342,139 @@ foreach pending $pending_clock {
   odb::dbNet_destroy $pending
 }
 puts "ECO clock: $leaves new leaf cells"
+
+# A cell within 20 um of the nearest pin of a net, towards where it stood
+proc move_beside_net {inst net} {
+  lassign [center $inst] x y
+  set nearest {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    set xy [iterm_xy $iterm]
+    set d [distance_xy [list $x $y] $xy]
+    if {![llength $nearest] || $d < [lindex $nearest 0]} { set nearest [list $d {*}$xy] }
+  }
+  lassign $nearest d px py
+  set limit [expr {20 * $::dbu}]
+  if {$d <= $limit} return
+  set share [expr {double($limit) / $d}]
+  set master [$inst getMaster]
+  $inst setLocation [expr {round($px + ($x - $px) * $share) - [$master getWidth] / 2}] [expr {round($py + ($y - $py) * $share) - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+# Repeaters on the wire from a feed to its gate, one each 250 um, so that the gate's clock keeps a
+# sharp edge; those of an earlier try go first
+proc feed_chain {feed gate} {
+  set block [ord::get_db_block]
+  set clock [$gate findITerm CLK]
+  for {set guard 0} {$guard < 16} {incr guard} {
+    set driver [driver_iterm [$clock getNet]]
+    if {$driver eq "NULL" || [$driver getInst] eq $feed} break
+    set repeater [$driver getInst]
+    set input [[$repeater findITerm A] getNet]
+    set output [$clock getNet]
+    $clock disconnect
+    odb::dbInst_destroy $repeater
+    odb::dbNet_destroy $output
+    $clock connect $input
+  }
+  lassign [center $feed] x0 y0
+  lassign [center $gate] x1 y1
+  set count [expr {int([distance_xy [list $x0 $y0] [list $x1 $y1]] / (250.0 * $::dbu))}]
+  for {set index 1} {$index <= $count} {incr index} {
+    set share [expr {double($index) / ($count + 1)}]
+    set xy [list [expr {round($x0 + ($x1 - $x0) * $share)}] [expr {round($y0 + ($y1 - $y0) * $share)}]]
+    clock_driver sg13g2_buf_8 gate_repeater [$clock getNet] $xy [list $clock]
+  }
+}
+
+# Below each gate: leaves over groups of nearby sinks, mid buffers while the leaves outnumber a
+# fanout, and a root buffer beside the gate, whose own drive is weak
+proc clock_driver {master kind tap xy loads} {
+  set name [counted_name $kind]
+  set inst [new_driver [[ord::get_db] findMaster $master] $name "${name}_net" $tap $xy $loads]
+  [[output_iterm $inst] getNet] setSigType CLOCK
+  return $inst
+}
+proc gated_subtree {gate} {
+  set gclk [[$gate findITerm GCLK] getNet]
+  set sinks [input_loads $gclk]
+  if {![llength $sinks]} { error "ECO clock: clock gate [$gate getName] drives no register" }
+  $gclk setSigType CLOCK
+  set level {}
+  foreach group [clusters $sinks $::max_fanout [expr {60 * $::dbu}]] {
+    lappend level [[clock_driver sg13g2_buf_4 gated_leaf $gclk [centroid $group] $group] findITerm A]
+  }
+  set mids 0
+  while {[llength $level] > $::max_fanout} {
+    set next {}
+    foreach group [clusters $level $::max_fanout [expr {400 * $::dbu}]] {
+      lappend next [[clock_driver sg13g2_buf_8 gated_mid $gclk [centroid $group] $group] findITerm A]
+      incr mids
+    }
+    set level $next
+  }
+  clock_driver sg13g2_buf_8 gated_root $gclk [center $gate] $level
+  puts "ECO clock: [$gate getName] drives [llength $sinks] registers through a root buffer, $mids mid buffers and leaves"
+  return $sinks
+}
+
+# Each gate's clock from a feed buffer, hung like a leaf: the delay through feed, gate and subtree
+# is measured with the feed on the tree's root, and the feed then moves to the tree net whose
+# arrival meets the 1.0 registers beside the gate's sinks. The feed drives the wire to the gate, so
+# it may hang far away, and it aims a little early, since the compare registers take the SRAM read
+# registers' data beside them and hold is the tighter check there.
+set gate_lead 0.05
+set gated_registers 0
+foreach entry $gates {
+  lassign $entry gate root_name
+  set group [gated_subtree $gate]
+  incr gated_registers [llength $group]
+  set root [$block findNet $root_name]
+  set feed [clock_driver sg13g2_buf_4 gate_feed $root [center $gate] {}]
+  [$gate findITerm CLK] connect [[output_iterm $feed] getNet]
+  estimate_parasitics -placement
+  set arrivals [lmap iterm $group { set arrival [pin_arrival $iterm]; expr {$arrival eq "" ? [continue] : $arrival} }]
+  set input [pin_arrival [$feed findITerm A]]
+  if {![llength $arrivals] || $input eq ""} { error "ECO clock: no arrival below clock gate [$gate getName]" }
+  set delay [expr {[mean $arrivals] - $input}]
+  set tree [tree_nets $root]
+  set sinks [base_sinks $root $tree]
+  set xy [centroid $group]
+  set nearest [lrange [lsort -real -index 0 [lmap sink $sinks { list [distance_xy $xy [lindex $sink 1]] {*}$sink }]] 0 7]
+  set target [expr {[mean [lmap entry $nearest { lindex $entry 3 }]] - $gate_lead}]
+  set best [choose_tap [free_taps $tree] 0 [center $gate] $delay $target 1]
+  if {![llength $best]} { error "ECO clock: no net of [$root getName]'s tree has a free load for [$gate getName]" }
+  lassign $best cost tap arrival
+  set input [$feed findITerm A]
+  $input disconnect
+  $input connect $tap
+  dict incr hung $tap
+  move_beside_net $feed $tap
+  feed_chain $feed $gate
+
+  # The feed beside its tap drives the wire to the gate, which the first estimate left out: the tap
+  # moves until the registers' mean arrival is within the tolerance, four times at most
+  for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -placement
+    set arrivals [lmap iterm $group { set arrival [pin_arrival $iterm]; expr {$arrival eq "" ? [continue] : $arrival} }]
+    set difference [expr {[mean $arrivals] - $target}]
+    if {abs($difference) <= 0.04} break
+    set here [pin_arrival [driver_iterm $tap]]
+    set best [choose_tap [free_taps $tree] 0 [center $gate] [expr {[mean $arrivals] - $here}] $target 1]
+    if {![llength $best] || [lindex $best 1] eq $tap} break
+    dict incr hung $tap -1
+    set tap [lindex $best 1]
+    $input disconnect
+    $input connect $tap
+    dict incr hung $tap
+    move_beside_net $feed $tap
+    feed_chain $feed $gate
+  }
+  lappend report [list [$feed getName] $group $target $root_name]
+  puts [format "ECO clock: %s on %s, %.3f ns through feed, gate and tree, aimed at %.3f ns, %+.3f ns off" [$gate getName] [$tap getName] $delay $target $difference]
+}
+puts "ECO clock: $gated_registers registers behind [llength $gates] clock gates"
 
 # Reset and scan_en loads: each group under a buffer on a net of its tree with a free load, the one
 # that an early arrival and a short way to the group favour most (a millimetre weighs 2 ns)
@@ -356,7 +577,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
     if {![llength $arrivals]} { error "ECO clock: no clock arrives at the sinks of $name" }
     set difference [expr {[mean $arrivals] - $target}]
     lappend differences $difference
-    if {abs($difference) <= $tolerance || $pass == 2} continue
+    if {abs($difference) <= $tolerance || $pass == 2 || [string match bist_gate_feed_* $name]} continue
     set leaf [$block findInst $name]
     set input [$leaf findITerm A]
     set current [$input getNet]
@@ -371,6 +592,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
       if {$parity != [is_inverter $leaf] || $driver eq "NULL" || [drives_macro $net]} continue
       if {![dict exists $base_cells [[$driver getInst] getName]]} continue
       if {$net ne $current && [llength [input_loads $net]] >= $max_fanout} continue
+      if {$net ne $current && [on_port_path $net]} continue
       if {$net ne $current && [dict exists $hung $net] && [dict get $hung $net] >= $leaves_per_net} continue
       set d [net_distance $net $xy]
       set arrival [pin_arrival $driver]
@@ -470,7 +692,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
       lassign $tap net parity
       set driver [driver_iterm $net]
       if {$net eq $current || $parity != [is_inverter $leaf] || $driver eq "NULL" || [drives_macro $net]} continue
-      if {![dict exists $base_cells [[$driver getInst] getName]] || [dict exists $full $net]} continue
+      if {![dict exists $base_cells [[$driver getInst] getName]] || [dict exists $full $net] || [on_port_path $net]} continue
       if {[llength [input_loads $net]] >= $max_fanout || ([dict exists $hung $net] && [dict get $hung $net] >= $leaves_per_net)} continue
       if {[tap_slew $net] > $slew_room} continue
       set cost [expr {[tap_slew $net] + 0.001 * [net_distance $net $xy] / $dbu}]

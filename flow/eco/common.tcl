@@ -232,6 +232,95 @@ proc dont_touch_base_cells {block} {
   return [dict size $::touch_status]
 }
 
+# Nets of release 1.0 whose pins are as they were keep their routed wires and their timing, so
+# repair on estimated wires leaves them alone: paths of 1.0 alone were closed on their own routes,
+# and a margin applied to them again would buffer hundreds of them for nothing
+proc base_net_pins {} {
+  if {![info exists ::base_net_pins]} {
+    set ::base_net_pins {}
+    set handle [open [file join $::eco_work base_nets.txt]]
+    foreach line [split [read $handle] \n] {
+      if {[llength $line] >= 2} { dict set ::base_net_pins [lindex $line 0] [lindex $line 1] }
+    }
+    close $handle
+  }
+  return $::base_net_pins
+}
+
+proc pins_of {net} {
+  lsort [concat [lmap iterm [$net getITerms] { iterm_name $iterm }] [lmap bterm [$net getBTerms] { $bterm getName }]]
+}
+
+proc is_base_net {net} {
+  set pins [base_net_pins]
+  expr {[dict exists $pins [$net getName]] && [dict get $pins [$net getName]] eq [pins_of $net]}
+}
+
+proc dont_touch_base_nets {block} {
+  set ::net_touch_status {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || ![is_base_net $net]} continue
+    dict set ::net_touch_status [$net getName] [$net isDoNotTouch]
+    $net setDoNotTouch 1
+  }
+  return [dict size $::net_touch_status]
+}
+
+proc release_base_nets {block} {
+  dict for {name kept} $::net_touch_status {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { $net setDoNotTouch $kept }
+  }
+}
+
+# Clock nets of release 1.0 whose wires the router lengthened: ECO routing may take a 1.0 net round
+# new wires, and on a clock net that raises the slew at every register below it
+proc detoured_clock_nets {block {share 0.05} {least 10} {unchanged 1}} {
+  set found {}
+  set dbu [$block getDbUnitsPerMicron]
+  if {![info exists ::base_net_length]} {
+    set ::base_net_length {}
+    set handle [open [file join $::eco_work base_nets.txt]]
+    foreach line [split [read $handle] \n] {
+      if {[llength $line] == 3} { dict set ::base_net_length [lindex $line 0] [lindex $line 2] }
+    }
+    close $handle
+  }
+  foreach net [$block getNets] {
+    if {![dict exists $::base_net_length [$net getName]] || ![is_clock_net $net]} continue
+    if {$unchanged && ![is_base_net $net]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set before [dict get $::base_net_length [$net getName]]
+    set length [$wire getLength]
+    if {$length > (1 + $share) * $before && $length - $before > $least * $dbu} { lappend found [list $net $before $length] }
+  }
+  return $found
+}
+
+# Detoured 1.0 clock nets routed again on their own, twice at most; the rest stand in the log
+proc reroute_detoured_clocks {block stage drc_report} {
+  set dbu [$block getDbUnitsPerMicron]
+  for {set attempt 0} {$attempt < 2} {incr attempt} {
+    set detoured [detoured_clock_nets $block]
+    if {![llength $detoured]} break
+    global_route -start_incremental
+    foreach entry $detoured {
+      lassign $entry net before length
+      puts [format "ECO %s: 1.0 clock net %s went from %.0f to %.0f um, routed again" $stage [$net getName] \
+        [expr {double($before) / $dbu}] [expr {double($length) / $dbu}]]
+      odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $drc_report -verbose 1
+  }
+  foreach entry [detoured_clock_nets $block] {
+    lassign $entry net before length
+    puts [format "ECO %s: 1.0 clock net %s still %.0f um against %.0f um" $stage [$net getName] \
+      [expr {double($length) / $dbu}] [expr {double($before) / $dbu}]]
+  }
+}
+
 proc release_base_cells {block} {
   dict for {name kept} $::touch_status {
     set inst [$block findInst $name]

@@ -214,8 +214,12 @@ for {set round 0} {1} {incr round} {
 
   dont_touch_base_cells $block
   lock_base_cells $block
+  dont_touch_base_nets $block
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
   repair_timing -hold -hold_margin [flow_setting HOLD_SLACK_MARGIN]
+  release_base_nets $block
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+  repair_timing -hold -hold_margin 0.0
   detailed_placement
   unlock_base_cells $block
   release_base_cells $block
@@ -253,6 +257,8 @@ for {set round 0} {1} {incr round} {
     incr iterations
   }
 }
+
+reroute_detoured_clocks $block fix [file join $::eco_work eco_7_fix_drc.rpt]
 
 check_antennas -report_file [file join $::eco_work eco_7_fix_antennas.log]
 set moved [moved_cells $block]

@@ -20,11 +20,14 @@ set delay_cells [count_cells $block sg13g2_dlygate*]
 set buffers [count_cells $block sg13g2_buf_*]
 
 dont_touch_base_cells $block
+set held_nets [dont_touch_base_nets $block]
+puts "ECO repair: $held_nets nets of 1.0 with their pins unchanged are left as routed"
 lock_base_cells $block
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin [flow_setting HOLD_SLACK_MARGIN]
 detailed_placement
 unlock_base_cells $block
+release_base_nets $block
 release_base_cells $block
 
 set moved [moved_cells $block]

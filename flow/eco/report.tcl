@@ -52,6 +52,17 @@ foreach net [$block getNets] {
   if {![dict exists $base_nets [$net getName]] || [dict get $base_nets [$net getName]] ne [list $pins [$wire getLength]]} { incr rerouted }
 }
 
+# 1.0 clock nets against their 1.0 wires, those with their 1.0 pins and those that took a new load
+foreach {kind unchanged} {kept 1 loaded 0} {
+  set clock_growth($kind) {}
+  foreach entry [detoured_clock_nets $block 0.0 0 $unchanged] {
+    lassign $entry net before length
+    if {!$unchanged && [is_base_net $net]} continue
+    lappend clock_growth($kind) [list [expr {double($length - $before) / $dbu}] [$net getName] [expr {double($before) / $dbu}] [expr {double($length) / $dbu}]]
+  }
+  set clock_growth($kind) [lsort -real -decreasing -index 0 $clock_growth($kind)]
+}
+
 # Utilization of cells and macros over the core, filler aside
 set area 0.0
 foreach inst [$block getInsts] {
@@ -69,6 +80,14 @@ lappend lines "cells moved [llength $moved] [lrange $moved 0 9]"
 lappend lines "cells resized [llength $resized] [lrange $resized 0 9]"
 lappend lines "nets rerouted $rerouted"
 lappend lines "hold cells added $hold_cells"
+foreach {kind text} {kept "with their 1.0 pins" loaded "with a new load"} {
+  if {[llength $clock_growth($kind)]} {
+    lassign [lindex $clock_growth($kind) 0] growth name before length
+    lappend lines [format "1.0 clock nets %s and a longer wire %d, the largest %s from %.0f to %.0f um" $text [llength $clock_growth($kind)] $name $before $length]
+  } else {
+    lappend lines "1.0 clock nets $text and a longer wire 0"
+  }
+}
 lappend lines [format "utilization %.1f%%" $utilization]
 set lines [concat $lines [timing_summary after]]
 

@@ -54,12 +54,14 @@ report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_c
 # Repair again on the global routes, whose detours the placement estimate did not see
 global_route -start_incremental
 dont_touch_base_cells $block
+dont_touch_base_nets $block
 lock_base_cells $block
 repair_design -slew_margin [flow_setting SLEW_MARGIN] -cap_margin [flow_setting CAP_MARGIN]
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin [flow_setting HOLD_SLACK_MARGIN]
 detailed_placement
 unlock_base_cells $block
+release_base_nets $block
 release_base_cells $block
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -183,8 +185,12 @@ for {set round 0} {1} {incr round} {
 
   dont_touch_base_cells $block
   lock_base_cells $block
+  dont_touch_base_nets $block
   repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffer_removal
   repair_timing -hold -hold_margin [flow_setting HOLD_SLACK_MARGIN]
+  release_base_nets $block
+  repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffer_removal
+  repair_timing -hold -hold_margin 0.0
   detailed_placement
   unlock_base_cells $block
   release_base_cells $block
@@ -218,6 +224,8 @@ for {set round 0} {1} {incr round} {
   global_route -end_incremental
   route_antennas
 }
+
+reroute_detoured_clocks $block route [file join $::eco_work eco_7_route_drc.rpt]
 
 dict for {name line} $clock_violations {
   puts "ECO route: clock net $name over its slew limit: $line"
