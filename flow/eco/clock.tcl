@@ -131,10 +131,10 @@ proc choose_tap {taps parity_wanted xy leaf_delay target {far 0}} {
   return $best
 }
 
-# A gate's feed, which drives its own wire, weighs every tree net at once: the arrival counts most,
-# and room under the slew limit, a net that already took a load and a net on a port register's way
-# cost a little. The feed stands within 20 um of its tap, so on a port register's way it adds a
-# few picoseconds there.
+# A clock gate, which stands beside its tap and drives its own wire, weighs every tree net at once:
+# the arrival counts most, and room under the slew limit, a net that already took a load and a net
+# on a port register's way cost a little. The gate's clock pin is a light load within 20 um of the
+# net, so on a port register's way it adds a few picoseconds there.
 proc choose_far_tap {taps parity_wanted xy leaf_delay target} {
   global hung
   set best {}
@@ -150,6 +150,32 @@ proc choose_far_tap {taps parity_wanted xy leaf_delay target} {
     if {![llength $best] || $cost < [lindex $best 0]} { set best [list $cost $net $arrival] }
   }
   return $best
+}
+
+# A group of sinks beside a 1.0 leaf net with room for them goes straight onto it, with no leaf
+# cell of its own: their clock then arrives with their neighbours'. The net must have free loads,
+# room under the slew limit, no port register of core_clk and no earlier new load.
+proc direct_leaf {tree group xy} {
+  set best {}
+  foreach entry $tree {
+    lassign $entry net parity
+    if {$parity} continue
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL" || ![dict exists $::base_cells [[$driver getInst] getName]]} continue
+    set loads [input_loads $net]
+    if {![llength $loads] || [llength $loads] + [llength $group] > $::max_fanout} continue
+    if {[on_port_path $net] || [drives_macro $net] || [dict exists $::hung $net]} continue
+    set leaf 1
+    foreach load $loads {
+      set inst [$load getInst]
+      if {[is_repeater $inst] || ![is_clock_pin [[$inst getMaster] getName] [[$load getMTerm] getName]]} { set leaf 0; break }
+    }
+    if {!$leaf} continue
+    set d [net_distance $net $xy]
+    if {$d > 40 * $::dbu || [tap_slew $net] > $::slew_room} continue
+    if {![llength $best] || $d < [lindex $best 0]} { set best [list $d $net] }
+  }
+  lindex $best 1
 }
 
 # 1.0 registers under a root, each with its place, arrival, leaf cell and that cell's delay, and the
@@ -288,7 +314,7 @@ proc on_port_path {net} {
   dict exists $::port_clock_nets [$net getName]
 }
 # Clock gates of the new logic leave the pending nets: each gets a tree of its own below it and is
-# hung on the 1.0 tree after the leaves, through a feed buffer
+# hung on the 1.0 tree after the leaves
 set gates {}
 foreach inst [$block getInsts] {
   if {[dict exists $base_cells [$inst getName]] || ![string match sg13g2_*gcp_* [[$inst getMaster] getName]]} continue
@@ -303,6 +329,7 @@ puts "ECO clock: [llength $gates] clock gates of the new logic"
 
 set hung {}
 set leaves 0
+set direct_sinks 0
 set reach [expr {60 * $dbu}]
 set tap_reach [expr {150 * $dbu}]
 set report {}
@@ -315,6 +342,16 @@ foreach pending $pending_clock {
 
   foreach group [clusters [input_loads $pending] $::max_fanout $reach] {
     set xy [centroid $group]
+    set direct [direct_leaf $tree $group $xy]
+    if {$direct ne ""} {
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $direct
+      }
+      dict incr hung $direct
+      incr direct_sinks [llength $group]
+      continue
+    }
     set nearest [lrange [lsort -real -index 0 [lmap sink $sinks { list [distance_xy $xy [lindex $sink 1]] {*}$sink }]] 0 7]
     set target [mean [lmap entry $nearest { lindex $entry 3 }]]
     set clock_name [root_port $root]
@@ -341,7 +378,7 @@ foreach pending $pending_clock {
   }
   odb::dbNet_destroy $pending
 }
-puts "ECO clock: $leaves new leaf cells"
+puts "ECO clock: $leaves new leaf cells, $direct_sinks registers straight on 1.0 leaf nets"
 
 # A cell within 20 um of the nearest pin of a net, towards where it stood
 proc move_beside_net {inst net} {
@@ -362,29 +399,29 @@ proc move_beside_net {inst net} {
   $inst setPlacementStatus PLACED
 }
 
-# Repeaters on the wire from a feed to its gate, one each 250 um, so that the gate's clock keeps a
-# sharp edge; those of an earlier try go first
-proc feed_chain {feed gate} {
-  set block [ord::get_db_block]
-  set clock [$gate findITerm CLK]
+# Repeaters on the wire from a gate to its tree's root buffer, one each 250 um, so that the
+# registers keep a sharp clock edge; those of an earlier try go first. They run only while the
+# gate is open.
+proc gate_chain {gate root} {
+  set input [$root findITerm A]
   for {set guard 0} {$guard < 16} {incr guard} {
-    set driver [driver_iterm [$clock getNet]]
-    if {$driver eq "NULL" || [$driver getInst] eq $feed} break
+    set driver [driver_iterm [$input getNet]]
+    if {$driver eq "NULL" || [$driver getInst] eq $gate} break
     set repeater [$driver getInst]
-    set input [[$repeater findITerm A] getNet]
-    set output [$clock getNet]
-    $clock disconnect
+    set before [[$repeater findITerm A] getNet]
+    set output [$input getNet]
+    $input disconnect
     odb::dbInst_destroy $repeater
     odb::dbNet_destroy $output
-    $clock connect $input
+    $input connect $before
   }
-  lassign [center $feed] x0 y0
-  lassign [center $gate] x1 y1
+  lassign [center $gate] x0 y0
+  lassign [center $root] x1 y1
   set count [expr {int([distance_xy [list $x0 $y0] [list $x1 $y1]] / (250.0 * $::dbu))}]
   for {set index 1} {$index <= $count} {incr index} {
     set share [expr {double($index) / ($count + 1)}]
     set xy [list [expr {round($x0 + ($x1 - $x0) * $share)}] [expr {round($y0 + ($y1 - $y0) * $share)}]]
-    clock_driver sg13g2_buf_8 gate_repeater [$clock getNet] $xy [list $clock]
+    clock_driver sg13g2_buf_8 gate_repeater [$input getNet] $xy [list $input]
   }
 }
 
@@ -419,23 +456,26 @@ proc gated_subtree {gate} {
   return $sinks
 }
 
-# Each gate's clock from a feed buffer, hung like a leaf: the delay through feed, gate and subtree
-# is measured with the feed on the tree's root, and the feed then moves to the tree net whose
-# arrival meets the 1.0 registers beside the gate's sinks. The feed drives the wire to the gate, so
-# it may hang far away, and it aims a little early, since the compare registers take the SRAM read
-# registers' data beside them and hold is the tighter check there.
+# Each gate hangs on the 1.0 tree itself, beside the tree net whose arrival, through the gate and
+# its tree, meets the 1.0 registers beside the gate's registers. The long wire then runs from the
+# gate to its tree's root buffer, which stays among the registers, and toggles only during a test.
+# The delay is measured with the gate on the tree's root first. The gate aims a little early,
+# since the compare registers take the SRAM read registers' data beside them and hold is the
+# tighter check there.
 set gate_lead 0.05
 set gated_registers 0
+set gate_report {}
 foreach entry $gates {
   lassign $entry gate root_name
   set group [gated_subtree $gate]
   incr gated_registers [llength $group]
   set root [$block findNet $root_name]
-  set feed [clock_driver sg13g2_buf_4 gate_feed $root [center $gate] {}]
-  [$gate findITerm CLK] connect [[output_iterm $feed] getNet]
+  set clock [$gate findITerm CLK]
+  set root_buffer [[lindex [input_loads [[$gate findITerm GCLK] getNet]] 0] getInst]
+  $clock connect $root
   estimate_parasitics -placement
   set arrivals [lmap iterm $group { set arrival [pin_arrival $iterm]; expr {$arrival eq "" ? [continue] : $arrival} }]
-  set input [pin_arrival [$feed findITerm A]]
+  set input [pin_arrival $clock]
   if {![llength $arrivals] || $input eq ""} { error "ECO clock: no arrival below clock gate [$gate getName]" }
   set delay [expr {[mean $arrivals] - $input}]
   set tree [tree_nets $root]
@@ -443,36 +483,28 @@ foreach entry $gates {
   set xy [centroid $group]
   set nearest [lrange [lsort -real -index 0 [lmap sink $sinks { list [distance_xy $xy [lindex $sink 1]] {*}$sink }]] 0 7]
   set target [expr {[mean [lmap entry $nearest { lindex $entry 3 }]] - $gate_lead}]
-  set best [choose_tap [free_taps $tree] 0 [center $gate] $delay $target 1]
-  if {![llength $best]} { error "ECO clock: no net of [$root getName]'s tree has a free load for [$gate getName]" }
-  lassign $best cost tap arrival
-  set input [$feed findITerm A]
-  $input disconnect
-  $input connect $tap
-  dict incr hung $tap
-  move_beside_net $feed $tap
-  feed_chain $feed $gate
-
-  # The feed beside its tap drives the wire to the gate, which the first estimate left out: the tap
-  # moves until the registers' mean arrival is within the tolerance, four times at most
-  for {set round 0} {$round < 4} {incr round} {
+  set tap $root
+  set start_xy [center $gate]
+  for {set round 0} {$round < 5} {incr round} {
+    set best [choose_tap [free_taps $tree] 0 $start_xy $delay $target 1]
+    if {![llength $best]} { error "ECO clock: no net of [$root getName]'s tree has a free load for [$gate getName]" }
+    if {[lindex $best 1] ne $tap} {
+      if {$tap ne $root} { dict incr hung $tap -1 }
+      set tap [lindex $best 1]
+      $clock disconnect
+      $clock connect $tap
+      dict incr hung $tap
+      move_beside_net $gate $tap
+      gate_chain $gate $root_buffer
+    }
     estimate_parasitics -placement
     set arrivals [lmap iterm $group { set arrival [pin_arrival $iterm]; expr {$arrival eq "" ? [continue] : $arrival} }]
     set difference [expr {[mean $arrivals] - $target}]
     if {abs($difference) <= 0.04} break
-    set here [pin_arrival [driver_iterm $tap]]
-    set best [choose_tap [free_taps $tree] 0 [center $gate] [expr {[mean $arrivals] - $here}] $target 1]
-    if {![llength $best] || [lindex $best 1] eq $tap} break
-    dict incr hung $tap -1
-    set tap [lindex $best 1]
-    $input disconnect
-    $input connect $tap
-    dict incr hung $tap
-    move_beside_net $feed $tap
-    feed_chain $feed $gate
+    set delay [expr {[mean $arrivals] - [pin_arrival [driver_iterm $tap]]}]
   }
-  lappend report [list [$feed getName] $group $target $root_name]
-  puts [format "ECO clock: %s on %s, %.3f ns through feed, gate and tree, aimed at %.3f ns, %+.3f ns off" [$gate getName] [$tap getName] $delay $target $difference]
+  lappend gate_report [list [$gate getName] $difference]
+  puts [format "ECO clock: %s on %s, %.3f ns through gate, wire and tree, aimed at %.3f ns, %+.3f ns off" [$gate getName] [$tap getName] $delay $target $difference]
 }
 puts "ECO clock: $gated_registers registers behind [llength $gates] clock gates"
 
@@ -577,7 +609,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
     if {![llength $arrivals]} { error "ECO clock: no clock arrives at the sinks of $name" }
     set difference [expr {[mean $arrivals] - $target}]
     lappend differences $difference
-    if {abs($difference) <= $tolerance || $pass == 2 || [string match bist_gate_feed_* $name]} continue
+    if {abs($difference) <= $tolerance || $pass == 2} continue
     set leaf [$block findInst $name]
     set input [$leaf findITerm A]
     set current [$input getNet]
@@ -624,6 +656,12 @@ if {[llength $differences]} {
   puts [format "ECO clock: new sinks against their 1.0 neighbours at the slow corner: mean %+.3f ns, worst %.3f ns over %d leaves" \
     [mean $differences] $worst [llength $differences]]
   append_figures [list [format "clock leaves %d, insertion delay against neighbours mean %+.3f worst %.3f ns" [llength $differences] [mean $differences] $worst]]
+}
+if {[llength $gate_report]} {
+  set offsets [lmap entry $gate_report { lindex $entry 1 }]
+  set worst [tcl::mathfunc::max {*}[lmap d $offsets { expr {abs($d)} }]]
+  puts [format "ECO clock: gated registers against their aim at the slow corner: mean %+.3f ns, worst %.3f ns over %d gates" [mean $offsets] $worst [llength $offsets]]
+  append_figures [list [format "clock gates %d, gated registers against their aim mean %+.3f worst %.3f ns" [llength $offsets] [mean $offsets] $worst]]
 }
 # Each new leaf within a short stub of its tap net, moved towards it from its sinks. The long wire
 # then hangs on the new leaf, not on the 1.0 net, whose extra load would raise the slew at its
