@@ -365,6 +365,9 @@ foreach pending $pending_clock {
     set masters {}
     foreach entry $nearest { dict incr masters [lindex $entry 4] }
     set master_name [lindex [lsort -stride 2 -index 1 -integer -decreasing $masters] 0]
+    # A leaf of a few registers needs no more than a small buffer, which draws less power and
+    # loads its tap less than the 1.0 leaves' cell
+    if {![is_inverter_master $master_name] && [llength $group] <= 4} { set master_name sg13g2_buf_4 }
     set master [$db findMaster $master_name]
     set parity_wanted [is_inverter_master $master_name]
     set best [choose_tap $taps $parity_wanted $xy $leaf_delay $target]
