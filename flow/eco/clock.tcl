@@ -131,23 +131,26 @@ proc choose_tap {taps parity_wanted xy leaf_delay target {far 0}} {
   return $best
 }
 
-# A clock gate, which stands beside its tap and drives its own wire, weighs every tree net at once:
-# the arrival counts most, and room under the slew limit, a net that already took a load and a net
-# on a port register's way cost a little. The gate's clock pin is a light load within 20 um of the
-# net, so on a port register's way it adds a few picoseconds there.
+# A clock gate, which stands beside its tap and drives its own wire, weighs every tree net at once
+# but those on a port register's way: the arrival counts most, and room under the slew limit and a
+# net that already took a load cost a little.
 proc choose_far_tap {taps parity_wanted xy leaf_delay target} {
   global hung
   set best {}
-  foreach tap $taps {
-    lassign $tap net parity arrival
-    if {$parity != $parity_wanted || [llength [input_loads $net]] >= $::max_fanout} continue
-    set taken [expr {[dict exists $hung $net] ? [dict get $hung $net] : 0}]
-    set slew [tap_slew $net]
-    if {$taken >= 2 || $slew > 0.125} continue
-    set d [net_distance $net $xy]
-    set cost [expr {abs($arrival + $leaf_delay - $target) + 0.0002 * $d / $::dbu + 0.5 * $slew \
-      + ($slew > $::slew_room ? 0.1 : 0) + 0.1 * $taken + ([on_port_path $net] ? 0.05 : 0)}]
-    if {![llength $best] || $cost < [lindex $best 0]} { set best [list $cost $net $arrival] }
+  foreach port_paths {0 1} {
+    foreach tap $taps {
+      lassign $tap net parity arrival
+      if {$parity != $parity_wanted || [llength [input_loads $net]] >= $::max_fanout} continue
+      if {!$port_paths && [on_port_path $net]} continue
+      set taken [expr {[dict exists $hung $net] ? [dict get $hung $net] : 0}]
+      set slew [tap_slew $net]
+      if {$taken >= 2 || $slew > 0.125} continue
+      set d [net_distance $net $xy]
+      set cost [expr {abs($arrival + $leaf_delay - $target) + 0.0002 * $d / $::dbu + 0.5 * $slew \
+        + ($slew > $::slew_room ? 0.1 : 0) + 0.1 * $taken}]
+      if {![llength $best] || $cost < [lindex $best 0]} { set best [list $cost $net $arrival] }
+    }
+    if {[llength $best]} break
   }
   return $best
 }

@@ -49,6 +49,16 @@ proc load_stage {db} {
   set_dont_use [concat [dict get $::platform DONT_USE_CELLS] {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_*}]
 }
 
+# A stage's layout from a DEF, where the one before left the routing of some nets fixed
+proc load_def_stage {def} {
+  read_libraries
+  foreach lef $::env(LEFS) { read_lef $lef }
+  read_def $def
+  read_sdc $::env(ECO_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_dont_use [concat [dict get $::platform DONT_USE_CELLS] {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_*}]
+}
+
 proc stage_db {name} {
   file join $::eco_work $name.odb
 }

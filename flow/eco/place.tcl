@@ -98,6 +98,36 @@ foreach gate $loose {
     [[lindex $registers 0] getName][expr {[llength $registers] > 1 ? " and [expr {[llength $registers] - 1}] more" : ""}] \
     [expr {double([lindex $xy 0]) / $dbu}] [expr {double([lindex $xy 1]) / $dbu}]]
 }
+# The controller's pclk side, each of its registers with the decode before it, beside the APB
+# register block, so that the APB inputs reach it through a few gates and no long wire
+set apb_points {}
+foreach inst [$block getInsts] {
+  if {[string first u_apb_regs. [$inst getName]] == 0 && [dict exists $base_cells [$inst getName]]} { lappend apb_points [center $inst] }
+}
+if {![llength $apb_points]} { error "ECO place: no APB register block" }
+set apb_xy [list [expr {round([tcl::mathop::+ {*}[lmap p $apb_points { lindex $p 0 }]] / double([llength $apb_points]))}] \
+  [expr {round([tcl::mathop::+ {*}[lmap p $apb_points { lindex $p 1 }]] / double([llength $apb_points]))}]]
+set pclk_cells 0
+set pclk_registers 0
+foreach inst [dict get $groups "$::eco_unit."] {
+  if {![is_flop_master [[$inst getMaster] getName]]} continue
+  set clock [$inst findITerm CLK]
+  set net [expr {$clock eq "NULL" ? "NULL" : [$clock getNet]}]
+  set root [expr {$net eq "NULL" ? "NULL" : [odb::dbStringProperty_find $net eco_root]}]
+  if {$root eq "NULL" || ![string match *pclk* [$root getValue]]} continue
+  set cells [list $inst]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] ni {D SCD}} continue
+    if {[[$iterm getMTerm] getName] eq "SCD"} continue
+    lappend cells {*}[input_cone [$iterm getNet] "$::eco_unit."]
+  }
+  foreach cell $cells { dict lappend near_targets $cell $apb_xy }
+  incr pclk_registers
+  incr pclk_cells [llength $cells]
+}
+puts [format "ECO place: %d pclk registers of the controller and %d cells with their cones beside the APB register block at (%.0f, %.0f) um" \
+  $pclk_registers $pclk_cells [expr {double([lindex $apb_xy 0]) / $dbu}] [expr {double([lindex $apb_xy 1]) / $dbu}]]
+
 set near {}
 dict for {inst points} $near_targets {
   dict set near $inst [list [expr {round([tcl::mathop::+ {*}[lmap p $points { lindex $p 0 }]] / double([llength $points]))}] \

@@ -42,3 +42,37 @@ report_checks -path_delay min -corner fast -group_path_count 1 -format end
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 append_figures [concat [timing_summary repaired] [list "hold cells added $added_delay, buffers added in repair $added_buffers"]]
 write_stage eco_6_repair
+
+# The 1.0 clock nets whose pins are unchanged go to routing with fixed wires, which the router routes
+# round and never rips up, so that their slew and the ports' clock arrival stay as in 1.0. The
+# routing stage reads the layout from this DEF.
+set fixed {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" && [is_clock_net $net] && [is_base_net $net]} {
+    dict set fixed [$net getName] 1
+  }
+}
+set def [file join $::eco_work eco_6_repair.def]
+write_def $def.tmp
+set in [open $def.tmp]
+set out [open $def w]
+set current ""
+set section ""
+set count 0
+while {[gets $in line] >= 0} {
+  if {[regexp {^(NETS|SPECIALNETS|END NETS|END SPECIALNETS)} $line -> word]} { set section $word }
+  if {$section eq "NETS" && [regexp {^\s*-\s+(\S+)} $line -> name]} {
+    set current $name
+  }
+  if {$section eq "NETS" && [dict exists $fixed $current] && [string first "+ ROUTED " $line] >= 0} {
+    set line [string map {"+ ROUTED " "+ FIXED "} $line]
+    dict unset fixed $current
+    incr count
+  }
+  puts $out $line
+}
+close $in
+close $out
+file delete $def.tmp
+if {[dict size $fixed]} { error "ECO repair: [dict size $fixed] clock nets not found routed in the DEF: [lrange [dict keys $fixed] 0 4]" }
+puts "ECO repair: $count 1.0 clock nets with fixed wires for routing"

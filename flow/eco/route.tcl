@@ -3,7 +3,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage [stage_db eco_6_repair]
+load_def_stage [file join $::eco_work eco_6_repair.def]
 set block [ord::get_db_block]
 set base_cells [load_base_cells]
 set_propagated_clock [all_clocks]
