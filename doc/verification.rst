@@ -93,29 +93,48 @@ Release 1.1: the memory self-test
 
 Release 1.1 is checked on the patched copy of the sources (``make eco-src``), with the same bench,
 model and scoreboard, extended from the specification's memory self-test section. The register test
-now expects the 1.1 map. Three tests are joined to existing runs, so the bench still has twelve runs:
+now expects the 1.1 map. Five tests are joined to existing runs, so the bench still has twelve runs:
 
-=====================  ======================================================================
-Run                    What the self-test part covers
-=====================  ======================================================================
-registers+bist         A fault-free test waited for by polling and by the interrupt, BUSY alone
-                       until DONE, the final status, ``tin_ready`` low for exactly 15,379
-                       cycles and ``tout_valid`` never high in the test, a line-symbol offered
-                       during the test taken only afterwards. Then the cleared state (no
-                       interferer survives), the zero kernel (carriers pass unchanged) and
-                       cancellation again after a full kernel load. Prints ``FIGURE
-                       bist_cycles`` (15,391 in the sign-off bench) and the test's window
-kernel+bist_requests   KERNEL_DATA refused in the first pclk cycle after START, in mid-test and
-                       300 cycles before DONE, and shown not written. A second START refused,
-                       configuration writes taken and applied, reads back to back across DONE,
-                       START with two line-symbols in flight, START during a core reset, and
-                       START against a ``tin_sos`` swept from one core cycle before to eight after
-framing+bist_resets    ``core_rst_n`` with DONE set, before the core takes the start, early, in
-                       the middle, near the end and swept over nine points; START at the first
-                       accepted cycle after a core reset; ``presetn`` before the start, in
-                       mid-test and with DONE set, each followed by a START; the first APB access
-                       and ``tin_ready`` after each reset
-=====================  ======================================================================
+=============================  ===============================================================
+Run                            What the self-test part covers
+=============================  ===============================================================
+registers+bist                 A fault-free test waited for by polling and by the interrupt,
+                               BUSY alone until DONE, the final status, ``tin_ready`` low for
+                               exactly 15,380 cycles and ``tout_valid`` never high in the test,
+                               a line-symbol offered during the test taken only afterwards. Then
+                               the cleared state (no interferer survives), the zero kernel
+                               (carriers pass unchanged) and cancellation again after a full
+                               kernel load. Prints ``FIGURE bist_cycles`` (15,391 in the sign-off
+                               bench, within 15,389 to 15,392) and the test's window
+kernel+bist_requests           KERNEL_DATA refused in the first pclk cycle after START, in
+                               mid-test and 300 cycles before DONE, and shown not written. A
+                               second START refused, configuration writes taken and applied,
+                               reads back to back across DONE, START with two line-symbols in
+                               flight, START during a core reset
+framing+bist_resets            ``core_rst_n`` with DONE set, before the core takes the start,
+                               early, in the middle, near the end and swept over nine points;
+                               START at the first accepted cycle after a core reset; ``presetn``
+                               before the start, in mid-test and with DONE set, each followed by
+                               a START; the first APB access and ``tin_ready`` after each reset
+overlap+bist_start_window      The start rule: a reference START with ``tin_valid`` low, then a
+                               ``tin_sos`` swept from two cycles before the look cycle to one
+                               after it, and a START written during a line-symbol with gaps in
+                               its tones. Each case exactly: a test of 15,380 cycles with no tone
+                               taken, or a one-cycle drop of ``tin_ready`` in the cycle after the
+                               ``tin_sos`` was taken, the line-symbol completed and matched, and
+                               the test after it has left tone-out; the look cycle the same in
+                               every case
+backpressure+bist_gating       A workload with a full kernel load and no test, a test, 20,000
+                               cycles with tones flowing and a second test; the four result
+                               registers read the same before and after the idle time
+=============================  ===============================================================
+
+The gate probe (``tb/ric_tb_gate_probe.sv``) counts the edges of the seven gated clocks of the
+self-test. It reaches into the design, which the sign-off bench may not do, so it is compiled only
+into the RTL runs of ``make eco-bist-faults``, where ``bist_gating`` runs too. Every such run then
+requires no gated edge from eight cycles after a core reset, or from a test's last gated edge, until
+the next START or core reset, and at least 15,360 edges of each gate in each test. An RTL assertion
+in the port unit holds that its BIST write and read enables are never set together.
 
 The SRAM faults are modelled in the bench and run on the RTL only (``make eco-bist-faults``), since
 they edit the kit's SRAM model inside the design, which the sign-off bench may not reach. Each of
@@ -123,11 +142,21 @@ the runs ``bist_stuck``, ``bist_alias`` and ``bist_mask`` plants its fault in ea
 in turn: a cell stuck at 0 or 1, two words that share one cell, and a mask bit that the SRAM
 ignores. For each, the bench works out from the March order which read sees the fault first, and
 checks FAILED, FIRST, BIST_FAIL_ADDR (address, element and operation) and both BIST_FAIL_BITS
-registers exactly. A fault-free test then passes. All 18 cases matched.
+registers exactly. The fault is then lifted while the macro idles for 20,000 cycles with tones
+flowing, after which the results must read the same, and planted again for a second test, which
+must report the same fault, and for a third after a core reset. A fault-free test then passes. All
+18 cases matched.
 
 Every new check of the bench was seen to fail on a bad input in a scratch copy: 67 variants with a
 wrong expected SRAM, element, operation, bits or length, forced ports, a missing model update or a
-changed sweep range.
+changed sweep range. The checks added with the gated clocks and the look cycle were seen to fail on
+release 1.1's first RTL (``tin_ready`` low for 15,379 cycles, no one-cycle drop) and on broken
+copies: a port or controller gate enable tied high, a port gate closing a cycle late or never
+opening, a start synchronizer of two stages, ``in_sos`` tied low, ``half_free`` and ``tout_valid``
+forced, failing bits forced while idle, and a core period of 6 ns. Two checks on a ``tin_sos``
+waiting over a test (refused until the look cycle, then taken in the first cycle with ``tin_ready``
+high) were not seen to fail. The port unit's enable assertion fails on a copy whose write enable
+is set on reads.
 
 On the patched RTL, coverage is 98.8% of lines and 98.0% of branches and the mutant bars are met
 with 29 of 30 and 18 of 20 (run eco_02). Two

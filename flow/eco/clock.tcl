@@ -131,26 +131,24 @@ proc choose_tap {taps parity_wanted xy leaf_delay target {far 0}} {
   return $best
 }
 
-# A clock gate, which stands beside its tap and drives its own wire, weighs every tree net at once
-# but those on a port register's way: the arrival counts most, and room under the slew limit and a
-# net that already took a load cost a little.
+# A clock gate, which stands beside its tap and drives its own wire, weighs every tree net at once:
+# the arrival counts most, and room under the slew limit, a net that already took a load and a net
+# on a port register's way cost a little. The tree's upper nets, which alone arrive early enough,
+# all lead to port registers. A gate's clock pin within 20 um of such a net, whose wire is fixed,
+# moves those registers' clock by a picosecond or two.
 proc choose_far_tap {taps parity_wanted xy leaf_delay target} {
   global hung
   set best {}
-  foreach port_paths {0 1} {
-    foreach tap $taps {
-      lassign $tap net parity arrival
-      if {$parity != $parity_wanted || [llength [input_loads $net]] >= $::max_fanout} continue
-      if {!$port_paths && [on_port_path $net]} continue
-      set taken [expr {[dict exists $hung $net] ? [dict get $hung $net] : 0}]
-      set slew [tap_slew $net]
-      if {$taken >= 2 || $slew > 0.125} continue
-      set d [net_distance $net $xy]
-      set cost [expr {abs($arrival + $leaf_delay - $target) + 0.0002 * $d / $::dbu + 0.5 * $slew \
-        + ($slew > $::slew_room ? 0.1 : 0) + 0.1 * $taken}]
-      if {![llength $best] || $cost < [lindex $best 0]} { set best [list $cost $net $arrival] }
-    }
-    if {[llength $best]} break
+  foreach tap $taps {
+    lassign $tap net parity arrival
+    if {$parity != $parity_wanted || [llength [input_loads $net]] >= $::max_fanout} continue
+    set taken [expr {[dict exists $hung $net] ? [dict get $hung $net] : 0}]
+    set slew [tap_slew $net]
+    if {$taken >= 2 || $slew > 0.125} continue
+    set d [net_distance $net $xy]
+    set cost [expr {abs($arrival + $leaf_delay - $target) + 0.0002 * $d / $::dbu + 0.5 * $slew \
+      + ($slew > $::slew_room ? 0.1 : 0) + 0.1 * $taken + ([on_port_path $net] ? 0.02 : 0)}]
+    if {![llength $best] || $cost < [lindex $best 0]} { set best [list $cost $net $arrival] }
   }
   return $best
 }
@@ -405,9 +403,9 @@ proc move_beside_net {inst net} {
   $inst setPlacementStatus PLACED
 }
 
-# Repeaters on the wire from a gate to its tree's root buffer, one each 250 um, so that the
-# registers keep a sharp clock edge; those of an earlier try go first. They run only while the
-# gate is open.
+# Repeaters on the wire from a gate to its tree's root buffer, the first beside the gate and then
+# one each 250 um, so that the registers keep a sharp clock edge; those of an earlier try go first.
+# They run only while the gate is open.
 proc gate_chain {gate root} {
   set input [$root findITerm A]
   for {set guard 0} {$guard < 16} {incr guard} {
@@ -423,9 +421,12 @@ proc gate_chain {gate root} {
   }
   lassign [center $gate] x0 y0
   lassign [center $root] x1 y1
-  set count [expr {int([distance_xy [list $x0 $y0] [list $x1 $y1]] / (250.0 * $::dbu))}]
-  for {set index 1} {$index <= $count} {incr index} {
-    set share [expr {double($index) / ($count + 1)}]
+  set distance [distance_xy [list $x0 $y0] [list $x1 $y1]]
+  if {$distance <= 40 * $::dbu} return
+  set count [expr {int($distance / (250.0 * $::dbu)) + 1}]
+  # the gate's own drive is weak, so the first repeater stands beside it
+  for {set index 0} {$index < $count} {incr index} {
+    set share [expr {double($index) / $count}]
     set xy [list [expr {round($x0 + ($x1 - $x0) * $share)}] [expr {round($y0 + ($y1 - $y0) * $share)}]]
     clock_driver sg13g2_buf_8 gate_repeater [$input getNet] $xy [list $input]
   }
