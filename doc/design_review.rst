@@ -198,17 +198,17 @@ the runs of the top-level testbench (``+test=NAME``) and the sign-off checks.
    * - R5.3
      - The APB input setup arc grew from 2.639 to 8.269 ns of the 10 ns budget: ``apb_paddr[7]`` ran through 21 gates of the self-test's decode and of a read selection merged with the choice of the first failing SRAM, weakly sized and spread over 300 um, to ``apb_prdata``.
      - medium
-     - The first failing SRAM's bits are chosen by a static select in the core part, and the decode and AND-OR read selection are a unit of their own (``ric_bist_read``) placed beside the register block.
+     - The first failing SRAM's bits are chosen by a static select in the core part, the decode and AND-OR read selection are a unit of their own (``ric_bist_read``), and the ECO places it, the controller's pclk registers and the decode before them beside the register block.
      - Bench run ``registers``; the views' APB input arc against release 1.0's
    * - R5.4
      - Three clock pins of the 1.0 leaf net ``clknet_leaf_144`` reached 152.5 ps of slew at the typical corner against 150 ps, although the net took no new load.
      - medium
-     - The ECO compares every 1.0 clock net's slew in release 1.0's and the ECO's databases and mends what it changed; the largest change stands in the run record.
-     - Sign-off's clocks check; the ECO's clock-net comparison in its report
+     - The net took no load: the router had taken its wire round the ECO's new wires, from 561 to 736 um, and 98 other 1.0 clock nets with it. The ECO hands every 1.0 clock net whose pins are unchanged to routing as fixed wires, which the router routes round and never rips up, and its report lists every 1.0 clock net with a longer wire.
+     - Sign-off's clocks check; the ECO report's clock-net comparison; the largest change in the run record
    * - R5.5
      - The ECO added 8,769 cells against its goal of 7,000 and rerouted 14,105 nets against 12,000: 1,919 hold buffers, mostly on the SRAMs' BIST input pins, 1,500 buffers of repair on long nets, and the synthesized buffers of the port units.
      - medium
-     - Causes fixed in the ECO's placement and clocking, not by repair; see the run record of the ECO for what remains.
+     - Most of the hold buffers sat on 1.0 paths that the ECO had not changed (753 on 1.0 scan links, 278 on 1.0 data paths, 336 on the SRAM data inputs): repair on estimated wires held every 1.0 path to the 0.1 ns margin again. Repair now leaves unchanged 1.0 nets alone on estimated wires and mends a 1.0 path on the routed wires only where it fails. The failing bits load without waiting for the OR over the word, which had been the worst setup path, and the gated trees are aimed at their 1.0 neighbours.
      - Sign-off's goals check
 
 Two risks were raised without a failing case. The clock insertion delay for a root on the south edge

@@ -821,12 +821,14 @@ path is repaired only where it fails. Only the new and changed nets are routed. 
 of the BIST pins are removed, and they are the only 1.0 cells that leave.
 
 The ECO's own targets are sign-off goals of its configuration. No 1.0 cell moves (cells moved 0).
-Only the 785 tie cells of the BIST pins leave (cells removed at most 785). The new logic is 4,214
-synthesized cells, with 46 edit gates and the eight read-register bits of the state SRAM that 1.0's
-synthesis had dropped as unread, 4,292 in all. Release 1.0's layout added a fifth to its synthesized
-cells in buffers, but the new logic is spread over seven places beside six SRAMs and reaches 1.0
-registers across the die, so its broadcast, reset, scan-enable and clock loads and its repair are
-allowed about two thirds: cells added at most 7,000. Each added cell drives about one new net, and
+Only the 785 tie cells of the BIST pins leave (cells removed at most 785). The goals were derived
+for the first 1.1 RTL, whose new logic was 4,214 synthesized cells, with 46 edit gates and the
+eight read-register bits of the state SRAM that 1.0's synthesis had dropped as unread, 4,292 in
+all. The closing RTL, with its clock gates, its read unit and the start decided from registers, is
+4,288 synthesized cells, 4,342 in all, and the goals stand as derived. Release 1.0's layout added
+a fifth to its synthesized cells in buffers, but the new logic is spread over seven places beside
+six SRAMs and reaches 1.0 registers across the die, so its broadcast, reset, scan-enable and clock
+loads and its repair are allowed about two thirds: cells added at most 7,000. Each added cell drives about one new net, and
 the 1.0 nets that gain a pin number about 1,400 (the boundary registers and ports, the chain links
 that change and the edits), so with room for the nets that the router moves aside, nets rerouted at
 most 12,000.
