@@ -39,7 +39,11 @@ $(eval $(call eco_stage,eco_3_place.odb,$(ECO_WORK)/eco_2_logic.odb,place))
 $(eval $(call eco_stage,eco_4_scan.odb,$(ECO_WORK)/eco_3_place.odb,scan))
 $(eval $(call eco_stage,eco_5_clock.odb,$(ECO_WORK)/eco_4_scan.odb,clock))
 $(eval $(call eco_stage,eco_6_repair.odb,$(ECO_WORK)/eco_5_clock.odb,repair))
-$(eval $(call eco_stage,eco_7_route.odb,$(ECO_WORK)/eco_6_repair.odb flow/fastroute.tcl,route))
+$(eval $(call eco_stage,eco_7_route.odb,$(ECO_WORK)/eco_6_repair.odb $(ECO_WORK)/eco_6_repair.def flow/fastroute.tcl,route))
+
+# The repair stage writes the DEF that routing reads beside its database
+$(ECO_WORK)/eco_6_repair.def: $(ECO_WORK)/eco_6_repair.odb
+	@test -f $@ || { echo "FAIL: the repair stage left no $@"; exit 1; }
 $(eval $(call eco_stage,eco_7_fix.odb,$(ECO_WORK)/eco_7_route.odb,fix))
 $(eval $(call eco_stage,eco_8_finish.odb,$(ECO_WORK)/eco_7_fix.odb,finish))
 
