@@ -817,10 +817,12 @@ leaf buffers in the same way, or straight on a 1.0 leaf net with room beside the
 goes on a tree net on the way to a 1.0 port register of ``core_clk`` where another net serves. A
 clock gate may, since only the tree's upper nets arrive early enough for it, and its clock pin
 within 20 um of such a net moves the port registers' clock by a picosecond or two. The timing is
-repaired incrementally on the new and changed nets only. The 1.0 nets whose pins are unchanged keep
-their routed wires, handed to the router as fixed wires that it routes round and never rips up, so
-their length, their slew and the ports' clock arrival stay as in 1.0, and they are never repaired.
-Only the new and changed nets are routed. The tie-off cells of the BIST pins are removed, and they
+repaired incrementally on the new and changed nets only: the 1.0 nets whose pins are unchanged keep
+their routed wires and are not repaired on estimated wires, and on the routed wires a 1.0 path is
+repaired only where it fails. The 1.0 clock nets whose pins are unchanged are handed to the router
+as fixed wires, which it routes round and never rips up, so their slew and the ports' clock arrival
+stay as in 1.0. Only the new and changed nets are routed, but the router may take 1.0 data nets
+round the new wires. The tie-off cells of the BIST pins are removed, and they
 are the only 1.0 cells that leave.
 
 The ECO's own targets are sign-off goals of its configuration. No 1.0 cell moves (cells moved 0).

@@ -106,10 +106,6 @@ for {set round 0} {1} {incr round} {
     lassign $item kind iterm line
     set net [$iterm getNet]
     if {$net eq "NULL"} continue
-    if {[is_base_net $net]} {
-      puts "ECO fix: round $round $kind on a 1.0 net with its fixed wire, left: $line"
-      continue
-    }
     if {[is_clock_net $net]} {
       incr clock_violations
       continue
@@ -145,7 +141,7 @@ for {set round 0} {1} {incr round} {
       set iterm [sta::sta_to_db_pin $pin]
       if {$iterm eq "NULL" || $iterm eq ""} continue
       set net [$iterm getNet]
-      if {$net eq "NULL" || ![dict exists $base_cells [[$iterm getInst] getName]] || ![dict exists $base_length [$net getName]] || [is_base_net $net]} continue
+      if {$net eq "NULL" || ![dict exists $base_cells [[$iterm getInst] getName]] || ![dict exists $base_length [$net getName]]} continue
       set wire [$net getWire]
       set length [expr {$wire eq "NULL" ? 0 : [$wire getLength]}]
       set before [dict get $base_length [$net getName]]
@@ -222,6 +218,8 @@ for {set round 0} {1} {incr round} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
   repair_timing -hold -hold_margin [flow_setting HOLD_SLACK_MARGIN]
   release_base_nets $block
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+  repair_timing -hold -hold_margin 0.0
   detailed_placement
   unlock_base_cells $block
   release_base_cells $block

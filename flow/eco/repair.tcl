@@ -43,16 +43,13 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 append_figures [concat [timing_summary repaired] [list "hold cells added $added_delay, buffers added in repair $added_buffers"]]
 write_stage eco_6_repair
 
-# The 1.0 nets whose pins are unchanged go to routing with fixed wires, which the router routes round
-# and never rips up: the clock nets keep their slew and the ports' clock arrival, and the data nets
-# their length, so that the ECO reroutes only its own nets. The routing stage reads the layout from
-# this DEF.
+# The 1.0 clock nets whose pins are unchanged go to routing with fixed wires, which the router routes
+# round and never rips up, so that their slew and the ports' clock arrival stay as in 1.0. The
+# routing stage reads the layout from this DEF.
 set fixed {}
-set fixed_clocks 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" && [is_base_net $net]} {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" && [is_clock_net $net] && [is_base_net $net]} {
     dict set fixed [$net getName] 1
-    if {[is_clock_net $net]} { incr fixed_clocks }
   }
 }
 set def [file join $::eco_work eco_6_repair.def]
@@ -78,4 +75,4 @@ close $in
 close $out
 file delete $def.tmp
 if {[dict size $fixed]} { error "ECO repair: [dict size $fixed] clock nets not found routed in the DEF: [lrange [dict keys $fixed] 0 4]" }
-puts "ECO repair: $count 1.0 nets, $fixed_clocks of them clock nets, with fixed wires for routing"
+puts "ECO repair: $count 1.0 clock nets with fixed wires for routing"

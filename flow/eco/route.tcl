@@ -134,7 +134,7 @@ for {set round 0} {1} {incr round} {
       set iterm [sta::sta_to_db_pin $pin]
       if {$iterm eq "NULL" || $iterm eq ""} continue
       set net [$iterm getNet]
-      if {![dict exists $base_cells [[$iterm getInst] getName]] || ![dict exists $base_length [$net getName]] || [is_base_net $net]} continue
+      if {![dict exists $base_cells [[$iterm getInst] getName]] || ![dict exists $base_length [$net getName]]} continue
       set wire [$net getWire]
       set length [expr {$wire eq "NULL" ? 0 : [$wire getLength]}]
       set before [dict get $base_length [$net getName]]
@@ -154,7 +154,7 @@ for {set round 0} {1} {incr round} {
     set pin [get_pins -quiet [lindex $line 0]]
     if {![llength $pin]} continue
     set net [[sta::sta_to_db_pin $pin] getNet]
-    if {$net eq "NULL" || [dict exists $victims [$net getName]] || [is_base_net $net]} continue
+    if {$net eq "NULL" || [dict exists $victims [$net getName]]} continue
     set driver [driver_iterm $net]
     if {$driver eq "NULL"} continue
     if {[is_clock_net $net]} {
@@ -189,6 +189,8 @@ for {set round 0} {1} {incr round} {
   repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffer_removal
   repair_timing -hold -hold_margin [flow_setting HOLD_SLACK_MARGIN]
   release_base_nets $block
+  repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffer_removal
+  repair_timing -hold -hold_margin 0.0
   detailed_placement
   unlock_base_cells $block
   release_base_cells $block
