@@ -54,6 +54,14 @@ proc load_def_stage {def} {
   read_libraries
   foreach lef $::env(LEFS) { read_lef $lef }
   read_def $def
+  # A DEF holds no global connection rules, so those of release 1.0's grid script are given again
+  # for the supplies of cells added later, filler among them
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VDD -pin_pattern {^VDD!$}
+  add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  add_global_connection -net VSS -pin_pattern {^VSS!$}
+  global_connect
   read_sdc $::env(ECO_SDC)
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_dont_use [concat [dict get $::platform DONT_USE_CELLS] {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_*}]
@@ -328,6 +336,38 @@ proc reroute_detoured_clocks {block stage drc_report} {
     lassign $entry net before length
     puts [format "ECO %s: 1.0 clock net %s still %.0f um against %.0f um" $stage [$net getName] \
       [expr {double($length) / $dbu}] [expr {double($before) / $dbu}]]
+  }
+}
+
+# New clock nets whose wire runs far beyond their pins' box, routed again on their own, twice at most
+proc reroute_long_new_clocks {block stage drc_report} {
+  set dbu [$block getDbUnitsPerMicron]
+  for {set attempt 0} {$attempt < 2} {incr attempt} {
+    set long {}
+    foreach net [$block getNets] {
+      if {[dict exists [base_net_pins] [$net getName]] || ![is_clock_net $net] || [$net getWire] eq "NULL"} continue
+      set xs {}
+      set ys {}
+      foreach iterm [$net getITerms] {
+        lassign [iterm_xy $iterm] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      if {[llength $xs] < 2} continue
+      set box [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      set length [[$net getWire] getLength]
+      if {$length > 2.5 * $box + 100 * $dbu} { lappend long [list $net $box $length] }
+    }
+    if {![llength $long]} break
+    global_route -start_incremental
+    foreach entry $long {
+      lassign $entry net box length
+      puts [format "ECO %s: new clock net %s has %.0f um of wire for a %.0f um box, routed again" $stage [$net getName] \
+        [expr {double($length) / $dbu}] [expr {double($box) / $dbu}]]
+      odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $drc_report -verbose 1
   }
 }
 

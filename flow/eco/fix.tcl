@@ -259,6 +259,7 @@ for {set round 0} {1} {incr round} {
 }
 
 reroute_detoured_clocks $block fix [file join $::eco_work eco_7_fix_drc.rpt]
+reroute_long_new_clocks $block fix [file join $::eco_work eco_7_fix_drc.rpt]
 
 check_antennas -report_file [file join $::eco_work eco_7_fix_antennas.log]
 set moved [moved_cells $block]

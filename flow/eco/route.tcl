@@ -226,6 +226,7 @@ for {set round 0} {1} {incr round} {
 }
 
 reroute_detoured_clocks $block route [file join $::eco_work eco_7_route_drc.rpt]
+reroute_long_new_clocks $block route [file join $::eco_work eco_7_route_drc.rpt]
 
 dict for {name line} $clock_violations {
   puts "ECO route: clock net $name over its slew limit: $line"
