@@ -133,23 +133,24 @@ pclk        typ_1p20V_25C    0.588, 0.599, 0.619          none
 pclk        fast_1p32V_m40C  0.395, 0.406, 0.421          none
 ==========  ===============  ===========================  ===========================
 
-In release 1.1 the new registers hang on new leaf buffers of the same trees (``make clock-report``
-on the ECO layout, run eco_02):
+In release 1.1 the self-test's registers sit behind seven clock gates with small trees of their own,
+hung on the same trees, and its few ungated registers on new leaves or on 1.0 leaf nets
+(``make clock-report`` on the ECO layout, run eco_04):
 
 ==========  ===============  ===========================  ===========================
 Clock       Corner           Registers (ns), release 1.1  SRAM clock pins (ns)
                              min, mean, max               min, mean, max
 ==========  ===============  ===========================  ===========================
-core_clk    slow_1p08V_125C  0.414, 1.672, 2.152          1.151, 1.255, 1.387
-core_clk    typ_1p20V_25C    0.276, 1.084, 1.444          0.753, 0.828, 0.928
-core_clk    fast_1p32V_m40C  0.199, 0.756, 1.065          0.535, 0.591, 0.669
-pclk        slow_1p08V_125C  0.959, 0.988, 1.110          none
-pclk        typ_1p20V_25C    0.604, 0.624, 0.699          none
-pclk        fast_1p32V_m40C  0.410, 0.420, 0.468          none
+core_clk    slow_1p08V_125C  1.301, 1.683, 2.198          1.147, 1.268, 1.360
+core_clk    typ_1p20V_25C    0.841, 1.083, 1.388          0.747, 0.830, 0.895
+core_clk    fast_1p32V_m40C  0.587, 0.748, 0.938          0.526, 0.585, 0.633
+pclk        slow_1p08V_125C  0.941, 1.022, 1.118          none
+pclk        typ_1p20V_25C    0.589, 0.643, 0.703          none
+pclk        fast_1p32V_m40C  0.394, 0.431, 0.469          none
 ==========  ===============  ===========================  ===========================
 
-The earliest ``core_clk`` registers of release 1.1 are three of the self-test's result registers on a
-leaf of the tree's root. The chip balances its trees to the means, which moved by at most 0.09 ns.
+The chip balances its trees to the means, which came about 0.1 ns later than in release 1.0 at the
+slow corner.
 
 ``core_clk`` reaches 6,649 registers and six SRAM clock pins, ``pclk`` 448 registers. The SRAM
 clock pins lead on purpose, by about 0.4 ns at the slow corner, to add margin to the SRAM reads.
@@ -282,35 +283,33 @@ Scan shift      14.2 ps         12.6 ps         8.9 ps          run views_02
 ==============  ==============  ==============  ==============  ===============
 
 The table gives the largest difference of any port arc, with or without the clock driver. The views
-of release 1.1 agree with flat timing of its layout within 33.7 ps (slow), 20.3 ps (typical) and
-4.2 ps (fast) in both modes, output transitions within 2.0 ps and pin capacitances within 0.001 fF
-(``make check-views`` on the ECO's views, run eco_02).
+of release 1.1 agree with flat timing of its layout within 50 ps in both modes at every corner
+(``make check-views`` on the ECO's views, run eco_04).
 
-Each interface's worst arc in the functional views moved as below (``scripts/compare_views.py``
-on the view check's tables of both releases, run eco_02). Setup and hold are the views' constraints
-at the input pins, late and early the clock-to-output delays.
+Each interface's worst arc in the functional views moved as below (``make compare-views`` on the
+view check's tables of both releases, run eco_04). Setup and hold are the views' constraints at the
+input pins, late and early the clock-to-output delays.
 
 ==============  ======  ==========  =========  =========
 Interface       Arc     Corner      1.0 (ns)   1.1 (ns)
 ==============  ======  ==========  =========  =========
-tone-in         setup   slow        -0.220     2.887
-tone-in         hold    fast        0.524      0.556
-tin_ready       late    slow        2.722      2.924
-tone-out        setup   slow        1.171      1.170
-tone-out        late    slow        2.783      2.844
-tone-out        early   fast        0.892      0.947
-APB in          setup   slow        2.639      8.269
-APB in          hold    fast        0.226      0.209
-APB out, irq    late    slow        2.391      2.774
-APB out, irq    early   fast        0.561      0.577
-scan            setup   slow        0.216      0.413
-scan            late    slow        4.057      4.327
+tone-in         setup   slow        -0.220     -0.247
+tone-in         hold    slow        1.040      1.161
+tone-in         hold    fast        0.524      0.580
+tin_ready       late    slow        2.722      2.868
+tone-out        setup   slow        1.171      1.159
+tone-out        late    slow        2.783      2.851
+tone-out        early   fast        0.892      0.918
+APB in          setup   slow        2.639      4.661
+APB in          hold    fast        0.226      0.240
+APB out, irq    late    slow        2.391      2.730
+APB out, irq    early   fast        0.561      0.584
 ==============  ======  ==========  =========  =========
 
-Two inputs moved much. The self-test starts only in a cycle in which no ``tin_sos`` is taken at
-tone-in, so ``tin_valid`` and ``tin_sos`` now reach ``tin_ready`` through the start decision, and
-tone-in asks 2.887 ns of setup where it asked none. The APB inputs reach the self-test's registers
-and read data as well as the register block's, and ask 8.269 ns. Both stay inside the
+The self-test decides to start from registers only, so tone-in setup is release 1.0's. Every
+``core_clk`` register's clock comes about 0.1 ns later than in release 1.0, which moves tone-in hold
+and the outputs' clock-to-output by up to 0.146 ns. The APB inputs reach the self-test's access
+decode and read unit as well as the register block's, and ask 4.661 ns. All stay inside the
 specification's port budgets (3.3 ns of ``core_clk`` for tone-in, 10 ns of ``pclk`` for APB), which
 sign-off checks against the layout, but a chip that timed its paths to release 1.0's views must time
 them again. The views leave these out:
@@ -390,10 +389,10 @@ takes 0.1% (1.2 mV) of the 3% a rail, as long as the TopMetal2 lines of each net
 straps alone would drop 0.64 mV at an even spread.
 
 The self-test of release 1.1 drives all six SRAMs at once, one operation a cycle, for 128 us. Over
-that window of the testbench's ``registers+bist`` run the macro drew 75.1 mW at the typical corner,
-38.5 mW of it in the SRAMs, and 61.5 mW at the slow corner, with a worst static drop of 0.785 mV
-(0.065%) and 0.742 mV (0.069%) at the same feed as above (``make eco-bist-power``, sign-off's own
-power and drop checks on the ECO layout, run eco_02). That is about 2.4 times the functional
+that window of the testbench's ``registers+bist`` run the macro drew 75.5 mW at the typical corner,
+38.5 mW of it in the SRAMs, and 61.9 mW at the slow corner, with a worst static drop of 0.911 mV
+(0.076%) and 0.856 mV (0.079%) at the same feed as above (``make eco-bist-power``, sign-off's own
+power and drop checks on the ECO layout, run eco_04). That is about 2.4 times the functional
 workload's power, so the macro's share of the drop with TopMetal2 lines 300 um apart, 1.2 mV in
 function, scales to about 2.9 mV (0.25%) during the test. Four macros tested at once draw about 300 mW for
 128 us. The chip may test all four together if its supply and package take that step, which the
@@ -405,7 +404,7 @@ Test
 Every flop is a mux-D scan flop (``sg13g2_sdfrbpq_1`` or ``_2``) in one of eight chains, 7,097 in
 release 1.0 and 7,798 in release 1.1, each chain from the input cell beside ``scan_in[n]`` to its
 first flop and from its last flop to the output cell beside ``scan_out[n]``. No chain ends on a
-synchronizer stage, and no chain has an inverted link (floorplan check, runs signoff_03 and eco_02).
+synchronizer stage, and no chain has an inverted link (floorplan check, runs signoff_03 and eco_04).
 The ECO stitched the self-test's flops in where the chains pass nearest and cut chains 0 to 6 again
 into equal lengths. The six latches that drive the SRAMs' ``A_BIST_EN`` are not on the chains.
 

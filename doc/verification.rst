@@ -158,15 +158,17 @@ waiting over a test (refused until the look cycle, then taken in the first cycle
 high) were not seen to fail. The port unit's enable assertion fails on a copy whose write enable
 is set on reads.
 
-On the patched RTL, coverage is 98.8% of lines and 98.0% of branches and the mutant bars are met
-with 29 of 30 and 18 of 20 (run eco_02). Two
-survivors are in the new port unit and change nothing at the ports: the write enable of one tone
-SRAM's BIST pins inverted, under which every read also writes the expected word and every write is
-lost, so every read still returns what it expects and the last element leaves zeros; and one port
-unit's read strobe stuck at 1, under which the read register reloads the SRAM's output between
-reads, which holds its last value. The third is the table's active-count register of release 1.0
-(known gaps). An earlier draw left a survivor in the tail counter, which the bench now catches by
-holding the test's length to exactly 15,379 cycles.
+On the patched RTL, coverage is 99.0% of lines and 98.0% of branches and the mutant bars are met
+with 28 of 30 and 19 of 20 (run eco_04). Two survivors are in the self-test and change nothing that
+the sign-off bench sees. The write enable of one tone SRAM's BIST pins inverted makes every read
+also write the expected word and loses every write, so every read still returns what it expects
+and the last element leaves zeros; the bench cannot see it at the ports, and the port unit's
+assertion, which catches it in every RTL run, does not reach the draw, which works on the
+synthesized logic. The decode of BIST_FAIL_BITS0 with one address bit inverted changes a register
+that reads 0 in every fault-free test; only the fault runs, which the sign-off bench does not run,
+read failing bits. The third is the table's active-count register of release 1.0 (known gaps). An
+earlier draw left a survivor in the tail counter, which the bench now catches by holding the test's
+length exactly.
 
 Own checks
 ----------
@@ -204,12 +206,13 @@ shift on the routed netlists of both releases, and three checks join them:
    * - ``make check-bist-enable``
      - Each SRAM's ``A_BIST_CLK`` on its ``A_CLK`` net or a buffer fed from it, its ``A_BIST_EN`` driven by a latch open while its gate is low, the gate on the BIST clock, and every change of ``A_BIST_EN`` timed after the falling and before the rising edge of both clock inputs, at the slow and the fast corner
    * - ``make eco-bist-faults``
-     - The three SRAM fault runs on the patched RTL (above)
-   * - ``scripts/compare_views.py``
-     - Each interface's worst view arc in two releases, from the view check's tables; it fails on a missing table, a pin of no interface or an arc in one release only
+     - The three SRAM fault runs and ``bist_gating`` on the patched RTL, with the gate probe (above)
+   * - ``make compare-views``
+     - Each interface's worst view arc in release 1.0 and release 1.1, from the view check's tables, with tone-in held within 50 ps of release 1.0 and the APB input setup within 0.5 ns; it fails on a missing table, a pin of no interface, an arc in one release only or an arc over its bound
 
 ``make test-bist-enable`` refuses a margin that no layout meets and release 1.0's tied-off pins.
-``compare_views.py`` was seen to fail on a missing folder. Each of these is seen to fail on a bad input (``make test-check-floorplan``,
+``compare_views.py`` was seen to fail on a missing folder, and ``make test-compare-views`` refuses
+release 1.1's tables with one tone-in setup arc moved by 0.1 ns. Each of these is seen to fail on a bad input (``make test-check-floorplan``,
 ``test-placed-checks``, ``test-scan-sim-fails``, ``test-xcheck-fails``, ``test-clock-insertion``,
 ``test-port-cells``, ``test-check-views``, and a deliberately wrong expectation for the model
 self-test).
@@ -250,8 +253,9 @@ Known gaps
   registers; no such pattern was made or simulated. Software can write the kernel SRAM but read no
   SRAM back.
 - The bench sees the self-test only at the ports, so the BIST pins' own protocol is not checked:
-  a read that also writes the expected word, or a read strobe stuck high, goes unseen (the two
-  surviving mutants). The one-cycle spacing between an operation and a change of ``A_BIST_EN`` rests
+  a read that also writes the expected word goes unseen there (a surviving mutant, which the port
+  unit's RTL assertion catches in RTL runs), and the failing-bit words read 0 in every fault-free
+  run (the other survivor). The one-cycle spacing between an operation and a change of ``A_BIST_EN`` rests
   on the RTL's schedule, and the bench cannot see when the core receives the start request.
 - The self-test drives only the BIST leg of each SRAM's inputs, so a fault on the functional input
   pins between the wrapper's pin registers and the SRAM is left to functional traffic. The fault

@@ -16,21 +16,21 @@ fenite_ric,synth_cells,38306
 fenite_ric,timed_endpoints,30673
 fenite_ric,wire_length_um,2.46661e+06
 fenite_ric-eco,bench_bist_cycles,15391
-fenite_ric-eco,bench_bist_end_ns,901568
+fenite_ric-eco,bench_bist_end_ns,901576
 fenite_ric-eco,bench_bist_start_ns,773415
 fenite_ric-eco,bench_lanes,1
 fenite_ric-eco,bench_line_symbol_cycles,4217
-fenite_ric-eco,cell_area_um2,935438
+fenite_ric-eco,cell_area_um2,919438
 fenite_ric-eco,core_area_um2,2.59584e+06
 fenite_ric-eco,die_area_um2,2.64278e+06
-fenite_ric-eco,excepted_endpoints,4936
+fenite_ric-eco,excepted_endpoints,5012
 fenite_ric-eco,exceptions,16
-fenite_ric-eco,hold_slack_ns,0.042421
+fenite_ric-eco,hold_slack_ns,0.068157
 fenite_ric-eco,line_symbol_overhead_cycles,2169
 fenite_ric-eco,max_delays_ns,38
 fenite_ric-eco,period_ns,8.333
-fenite_ric-eco,power_mw,37.2737
-fenite_ric-eco,setup_slack_ns,0.125262
-fenite_ric-eco,synth_cells,43285
-fenite_ric-eco,timed_endpoints,34364
-fenite_ric-eco,wire_length_um,4.16934e+06
+fenite_ric-eco,power_mw,32.0512
+fenite_ric-eco,setup_slack_ns,0.01848
+fenite_ric-eco,synth_cells,43459
+fenite_ric-eco,timed_endpoints,34424
+fenite_ric-eco,wire_length_um,4.11031e+06
