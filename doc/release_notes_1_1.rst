@@ -32,7 +32,7 @@ the sequence for software.
 Sign-off
 --------
 
-``signoff run signoff/fenite_ric_eco.toml --record`` on the ECO layout of commit 0d4c460's stages
+``signoff run signoff/fenite_ric_eco.toml --record`` on the ECO layout of commit 0218459's stages
 (run eco_04) gave these results. The configuration includes the same locked limits as release
 1.0's, and its ``[frozen]`` table holds the ECO to release 1.0's ports, pins, pin order, outline and
 cell places.

@@ -1,7 +1,7 @@
 Release 1.1 ECO, closure run
 ============================
 
-The ECO's stages of commit 0d4c460 ran from their stamps on release 1.0's routed database in the
+The ECO's stages of commit 0218459 ran from their stamps on release 1.0's routed database in the
 clone that had rebuilt release 1.0 from a clean checkout (``make eco THREADS=10``), and ``signoff
 run signoff/fenite_ric_eco.toml --record`` ran on the result (run eco_04). Since run eco_03 the
 stages hang each clock gate beside its tap with the long wire on its gated side and a repeater

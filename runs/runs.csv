@@ -23,4 +23,4 @@ release_01b,sign-off,38306,46355,59.9,0.622,0.000,0.070,,0,2595840,make signoff 
 eco_01,sign-off,43285,52331,63.7,-0.435,-1.021,0.029,,0,2595840,first sign-off of the 1.1 ECO (eco_try1): DRC LVS equiv bench pass; setup on the start path, clock slew at tb0's latch gate, an SRAM pin's load and one unlisted tie fail
 eco_02,sign-off,43285,54342,64.2,0.125,0.000,0.042,,0,2595840,ECO of release 1.1 from the stamps at commit 3f81155: 28 checks pass (DRC LVS equiv frozen slack); clocks (3 port registers 1.258 ns early; 152.5 ps typ slew) and the ECO goals (8769 cells added; 14105 nets rerouted) fail
 eco_03,sign-off,43459,52321,63.6,0.267,0.000,0.056,,0,2595840,closure RTL (gated self-test; start from registers; read unit) on the stages of a400e97 without --record: clocks pass; cells added 6744 and nets rerouted 10457 within the goals; workload power 32.26 mW over the goal of 31.88; views move tone-in hold +0.132 ns and APB input setup +2.124 ns
-eco_04,sign-off,43459,52176,63.6,0.018,0.000,0.068,,0,2595840,closure RTL on the stages of 0d4c460 (gates at their taps; fixed 1.0 clock wires) with --record: SIGNOFF OPEN with 29 checks passed incl. clocks frozen equiv DRC LVS; goals open for workload power (32.05 mW) and nets rerouted (13051); views bounds missed for tone-in hold (+0.121 ns) and APB input setup (4.661 ns)
+eco_04,sign-off,43459,52176,63.6,0.018,0.000,0.068,,0,2595840,closure RTL on the stages of 0218459 (gates at their taps; fixed 1.0 clock wires) with --record: SIGNOFF OPEN with 29 checks passed incl. clocks frozen equiv DRC LVS; goals open for workload power (32.05 mW) and nets rerouted (13051); views bounds missed for tone-in hold (+0.121 ns) and APB input setup (4.661 ns)
