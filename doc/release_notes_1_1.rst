@@ -109,8 +109,9 @@ What is open
   clock of the whole ``core_clk`` tree was not explained; a new load on the tree's root net is the
   lead. The APB path runs in minimum-size cells, which a tighter APB constraint in the ECO's repair
   would size.
-- ``make signoff`` of release 1.0 ran from a clean checkout and reproduced release_01's DEF and
-  netlist sums; the ECO half ran in the same build folder from its stamps, not from an empty ECO
-  folder. No ``--release`` run was made, since eco_04 is not a pass.
+- ``make signoff`` ran in two halves in one clone of a clean checkout: release 1.0 reproduced
+  release_01's DEF and netlist sums and passed; the ECO half, from an empty ECO folder, rebuilt
+  eco_04's layout byte for byte and ended with SIGNOFF OPEN and the view arcs' bounds missed, every
+  other check passing. No ``--release`` run was made, since release 1.1 is not a pass.
 - The known gaps of release 1.0 stand (release notes of 1.0), and the verification document lists
   those of the self-test.

@@ -89,3 +89,11 @@ APB input setup arc, slow       2.639 ns                8.269 ns                
 Coverage, lines and branches    99.5%, 99.1%            98.8%, 98.0%            99.0%, 98.0%
 Mutants                         29 of 30, 19 of 20      29 of 30, 18 of 20      28 of 30, 19 of 20
 ==============================  ======================  ======================  ======================
+
+The second half of ``make signoff`` (``make signoff-1.1 THREADS=10``) then ran in the same clone at
+commit d8767a3, after its release 1.0 half, from an empty ECO folder. It rebuilt the ECO's routed
+DEF and netlist byte for byte (SHA-256 ``0017ced3...`` and ``be097333...``), sign-off gave SIGNOFF
+OPEN with 30 checks passed, the record check among them, and the goals for power and nets rerouted
+open, and every own check, the views and their check, the scan shift, the reset check, the fault
+runs and the self-test's power passed, but the view arcs' bounds against release 1.0, as above.
+
