@@ -1,8 +1,9 @@
 Fenite-RIC interface
 ====================
 
-This document gives every port and register of ``fenite_ric`` and what is seen at them. The
-processing itself (detection, merge, fit, subtraction, rounding) is in the specification.
+This document gives every port and register of ``fenite_ric`` and what is seen at them, and the
+last section what differs in its two-lane derivative, ``fenite_ric_dual_lane``. The processing
+itself (detection, merge, fit, subtraction, rounding) is in the specification.
 
 Ports
 -----
@@ -81,49 +82,49 @@ which waits for the core. ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` com
 Registers
 ---------
 
-==========  =============  ======  ==============  ===============================================
-Offset      Name           Access  Reset           Fields
-==========  =============  ======  ==============  ===============================================
-0x000       CTRL           RW      0x00000000      [0] ENABLE: cancel on the line-symbols that
-                                                   start while set
-0x004       AGE_LIMIT      RW      0x00000004      [7:0] An unmatched interferer retires when its
-                                                   age reaches this value (0 acts as 1)
-0x008       IRQ_STATUS     RW1C    0x00000000      [0] SYMBOL: a line-symbol completed,
-                                                   [1] FRAME: a framing error was counted,
-                                                   [2] OVERFLOW: a candidate list overflowed,
-                                                   [3] BIST: the memory self-test ended (1.1)
-0x00C       IRQ_ENABLE     RW      0x00000000      [3:0] Enables for IRQ_STATUS bits ([3] from
-                                                   1.1)
-0x010       THRESH0        RW      0x3FFFFFFF      [29:0] Detection threshold of line 0 on
-                                                   I*I + Q*Q
-0x014       THRESH1        RW      0x3FFFFFFF      Line 1
-0x018       THRESH2        RW      0x3FFFFFFF      Line 2
-0x01C       THRESH3        RW      0x3FFFFFFF      Line 3
-0x020       KERNEL_ADDR    RW      0x00000000      [8:0] Next kernel word, {offset[3:0], tap[4:0]}
-0x024       KERNEL_DATA    WO      --              [31:16] tap I, [15:0] tap Q, both Q1.15. Reads 0
-0x040       LINE_STATUS0   RO      0x00000000      [4:0] active interferers after the last enabled
-                                                   line-symbol, [15:8] line-symbols completed
-                                                   (wrapping), [23:16] framing errors
-                                                   (saturating), [31:24] line-symbols with list
-                                                   overflow (saturating)
-0x044       LINE_STATUS1   RO      0x00000000      Line 1
-0x048       LINE_STATUS2   RO      0x00000000      Line 2
-0x04C       LINE_STATUS3   RO      0x00000000      Line 3
-0x050       BIST_CTRL      WO      --              [0] START: writing 1 requests the memory
-                                                   self-test. Reads 0 (1.1)
-0x054       BIST_STATUS    RO      0x00000000      [0] BUSY: a test is requested or running,
-                                                   [1] DONE: the last test ended,
-                                                   [2] FAIL: an SRAM failed,
-                                                   [13:8] FAILED: one bit for each SRAM,
-                                                   [18:16] FIRST: SRAM of the first failure (1.1)
-0x058       BIST_FAIL_ADDR RO      0x00000000      [8:0] address, [19:16] element and [23:20]
-                                                   operation in the element of the first
-                                                   failure (1.1)
-0x05C       BIST_FAIL_BITS0 RO     0x00000000      [31:0] bits of the first failure that read
-                                                   wrong (1.1)
-0x060       BIST_FAIL_BITS1 RO     0x00000000      [31:0] bits 63 to 32 of the same (1.1)
-0x0FC       ID             RO      0x52494301      Fixed identification value
-==========  =============  ======  ==============  ===============================================
+==========  ===============  ======  ==============  ===============================================
+Offset      Name             Access  Reset           Fields
+==========  ===============  ======  ==============  ===============================================
+0x000       CTRL             RW      0x00000000      [0] ENABLE: cancel on the line-symbols that
+                                                     start while set
+0x004       AGE_LIMIT        RW      0x00000004      [7:0] An unmatched interferer retires when its
+                                                     age reaches this value (0 acts as 1)
+0x008       IRQ_STATUS       RW1C    0x00000000      [0] SYMBOL: a line-symbol completed,
+                                                     [1] FRAME: a framing error was counted,
+                                                     [2] OVERFLOW: a candidate list overflowed,
+                                                     [3] BIST: the memory self-test ended (1.1)
+0x00C       IRQ_ENABLE       RW      0x00000000      [3:0] Enables for IRQ_STATUS bits ([3] from
+                                                     1.1)
+0x010       THRESH0          RW      0x3FFFFFFF      [29:0] Detection threshold of line 0 on
+                                                     I*I + Q*Q
+0x014       THRESH1          RW      0x3FFFFFFF      Line 1
+0x018       THRESH2          RW      0x3FFFFFFF      Line 2
+0x01C       THRESH3          RW      0x3FFFFFFF      Line 3
+0x020       KERNEL_ADDR      RW      0x00000000      [8:0] Next kernel word, {offset[3:0], tap[4:0]}
+0x024       KERNEL_DATA      WO      --              [31:16] tap I, [15:0] tap Q, both Q1.15. Reads 0
+0x040       LINE_STATUS0     RO      0x00000000      [4:0] active interferers after the last enabled
+                                                     line-symbol, [15:8] line-symbols completed
+                                                     (wrapping), [23:16] framing errors
+                                                     (saturating), [31:24] line-symbols with list
+                                                     overflow (saturating)
+0x044       LINE_STATUS1     RO      0x00000000      Line 1
+0x048       LINE_STATUS2     RO      0x00000000      Line 2
+0x04C       LINE_STATUS3     RO      0x00000000      Line 3
+0x050       BIST_CTRL        WO      --              [0] START: writing 1 requests the memory
+                                                     self-test. Reads 0 (1.1)
+0x054       BIST_STATUS      RO      0x00000000      [0] BUSY: a test is requested or running,
+                                                     [1] DONE: the last test ended,
+                                                     [2] FAIL: an SRAM failed,
+                                                     [13:8] FAILED: one bit for each SRAM,
+                                                     [18:16] FIRST: SRAM of the first failure (1.1)
+0x058       BIST_FAIL_ADDR   RO      0x00000000      [8:0] address, [19:16] element and [23:20]
+                                                     operation in the element of the first
+                                                     failure (1.1)
+0x05C       BIST_FAIL_BITS0  RO      0x00000000      [31:0] bits of the first failure that read
+                                                     wrong (1.1)
+0x060       BIST_FAIL_BITS1  RO      0x00000000      [31:0] bits 63 to 32 of the same (1.1)
+0x0FC       ID               RO      0x52494301      Fixed identification value
+==========  ===============  ======  ==============  ===============================================
 
 Unused bits read 0 and ignore writes. BIST_STATUS.FAIL, FAILED and FIRST, BIST_FAIL_ADDR and both
 BIST_FAIL_BITS registers read 0 unless DONE is set. FAILED has one bit for each SRAM of a LANES = 1
@@ -163,63 +164,63 @@ stream stopped, the clear takes effect at once.
 Where requests meet
 -------------------
 
-======================================  ==================================================================
-Case                                    Outcome
-======================================  ==================================================================
-Status snapshot and an APB read of the  The read returns either the old or the new value of the whole
-same LINE_STATUS in one pclk cycle      register, never a mix
-Status flag sets an IRQ_STATUS bit in   The bit ends set: a set wins over a write-one-to-clear in the
-the cycle that software clears it       same cycle
-Configuration write while an earlier    The earlier transfer finishes, then the register values at that
-transfer is in flight                   time are sent. The core ends with the last values written
-Configuration and kernel write both     The configuration is sent first, then the kernel word, so a
-pending                                 kernel write after clearing ENABLE sees the clear
-KERNEL_DATA write and lane reads        Cannot meet. The write is refused while any line-symbol that
-                                        reads the kernel is in the buffer
-Configuration change during a           The line-symbol keeps the configuration it started with
+========================================  ==================================================================
+Case                                      Outcome
+========================================  ==================================================================
+Status snapshot and an APB read of the    The read returns either the old or the new value of the whole
+same LINE_STATUS in one pclk cycle        register, never a mix
+Status flag sets an IRQ_STATUS bit in     The bit ends set: a set wins over a write-one-to-clear in the
+the cycle that software clears it         same cycle
+Configuration write while an earlier      The earlier transfer finishes, then the register values at that
+transfer is in flight                     time are sent. The core ends with the last values written
+Configuration and kernel write both       The configuration is sent first, then the kernel word, so a
+pending                                   kernel write after clearing ENABLE sees the clear
+KERNEL_DATA write and lane reads          Cannot meet. The write is refused while any line-symbol that
+                                          reads the kernel is in the buffer
+Configuration change during a             The line-symbol keeps the configuration it started with
 line-symbol
-``tin_sos`` and a configuration         The configuration that the core has received before that cycle
-arriving in the same cycle              applies to the new line-symbol. One received in the same cycle
-                                        applies at the next opportunity
-``presetn`` during a configuration      The transfer is dropped on both sides. After reset the pclk
-transfer                                side sends the reset configuration
-``presetn`` during a kernel write       The APB master is in reset. The write may or may not have
-                                        reached the kernel
-``core_rst_n`` during a configuration   The transfer is dropped. After the core reset the whole
-transfer                                configuration is sent again before ``tin_ready`` rises
-``core_rst_n`` during a kernel write    The write ends with ``apb_pslverr`` in a pclk cycle, and the
-                                        kernel word may or may not have been written
-``core_rst_n`` during a line-symbol     The line-symbol is lost, ``tout_valid`` falls with the reset
-                                        and ingress hunts for ``tin_sos`` afterwards
-START while BUSY (a test requested or   Refused with ``apb_pslverr``. Nothing changes
+``tin_sos`` and a configuration           The configuration that the core has received before that cycle
+arriving in the same cycle                applies to the new line-symbol. One received in the same cycle
+                                          applies at the next opportunity
+``presetn`` during a configuration        The transfer is dropped on both sides. After reset the pclk
+transfer                                  side sends the reset configuration
+``presetn`` during a kernel write         The APB master is in reset. The write may or may not have
+                                          reached the kernel
+``core_rst_n`` during a configuration     The transfer is dropped. After the core reset the whole
+transfer                                  configuration is sent again before ``tin_ready`` rises
+``core_rst_n`` during a kernel write      The write ends with ``apb_pslverr`` in a pclk cycle, and the
+                                          kernel word may or may not have been written
+``core_rst_n`` during a line-symbol       The line-symbol is lost, ``tout_valid`` falls with the reset
+                                          and ingress hunts for ``tin_sos`` afterwards
+START while BUSY (a test requested or     Refused with ``apb_pslverr``. Nothing changes
 running, the core in reset, or the
 first two pclk cycles after ``presetn``)
-START while a line-symbol is in flight  The start is held until no line-symbol is in flight. Tones
-                                        flow normally until then
-START reaching the core while no        ``tin_ready`` is low for one cycle, the look cycle, in which
-line-symbol is in flight                the core reads its input register. With no ``tin_sos`` there
-                                        the test starts and ``tin_ready`` stays low until its end
-START and a ``tin_sos`` taken in the    The line-symbol goes ahead: ``tin_ready`` has dropped for
-cycle before the look cycle             the look cycle only, and the start waits for the
-                                        line-symbol to leave tone-out
-START and a ``tin_sos`` offered in the  Not taken, since ``tin_ready`` is low. The test starts, and
-look cycle                              the tone source offers it again after the test
-KERNEL_DATA write from the core's       Refused with ``apb_pslverr``. Nothing is written
+START while a line-symbol is in flight    The start is held until no line-symbol is in flight. Tones
+                                          flow normally until then
+START reaching the core while no          ``tin_ready`` is low for one cycle, the look cycle, in which
+line-symbol is in flight                  the core reads its input register. With no ``tin_sos`` there
+                                          the test starts and ``tin_ready`` stays low until its end
+START and a ``tin_sos`` taken in the      The line-symbol goes ahead: ``tin_ready`` has dropped for
+cycle before the look cycle               the look cycle only, and the start waits for the
+                                          line-symbol to leave tone-out
+START and a ``tin_sos`` offered in the    Not taken, since ``tin_ready`` is low. The test starts, and
+look cycle                                the tone source offers it again after the test
+KERNEL_DATA write from the core's         Refused with ``apb_pslverr``. Nothing is written
 receipt of the start request to the
 end of the test
-Configuration write during the test     Taken and applied as usual
-Tone at tone-in during the test         Not accepted: ``tin_ready`` is low
-``core_rst_n`` during the test          The test ends without a result. The kernel table must be
-                                        loaded again
-START accepted just before the pclk     Dropped: BUSY clears and DONE stays 0
+Configuration write during the test       Taken and applied as usual
+Tone at tone-in during the test           Not accepted: ``tin_ready`` is low
+``core_rst_n`` during the test            The test ends without a result. The kernel table must be
+                                          loaded again
+START accepted just before the pclk       Dropped: BUSY clears and DONE stays 0
 side sees a core reset
-Completed test                          Every SRAM holds zeros. The kernel table must be loaded
-                                        again before ENABLE is set
-``presetn`` during the test             The test continues. Its results read back once ``presetn``
-                                        has ended, and a set DONE sets IRQ_STATUS.BIST again
-Read of a result register in the pclk   Returns 0 or the final value, never a mix
+Completed test                            Every SRAM holds zeros. The kernel table must be loaded
+                                          again before ENABLE is set
+``presetn`` during the test               The test continues. Its results read back once ``presetn``
+                                          has ended, and a set DONE sets IRQ_STATUS.BIST again
+Read of a result register in the pclk     Returns 0 or the final value, never a mix
 cycle in which DONE is seen
-======================================  ==================================================================
+========================================  ==================================================================
 
 Resets
 ------
@@ -413,3 +414,80 @@ Handshakes between units are single-cycle pulses unless named as levels. ``*_sta
 rises when the list of half h is final after its tone 2,047 and falls at the next ``det_first`` for
 h. ``issue_done`` pulses after the last issue of tone 2,047. ``egress_empty`` (``empty``) is high
 when the FIFO and output register are empty and no credit is in use.
+
+Two-lane derivative (release 2.0)
+---------------------------------
+
+``fenite_ric_dual_lane`` is the macro at ``LANES`` = 2, with seven SRAMs and the memory self-test
+in its RTL. Its top module has ``parameter int LANES = 2`` and the ports of ``fenite_ric`` above,
+with the same names, widths, edges and budgets. Everything in this document holds for it as for
+release 1.1, except what this section gives.
+
+Registers
+~~~~~~~~~
+
+Three rows differ from release 1.1:
+
+==========  =============  ======  ==============  ===============================================
+Offset      Name           Access  Reset           Fields
+==========  =============  ======  ==============  ===============================================
+0x054       BIST_STATUS    RO      0x00000000      [0] BUSY, [1] DONE and [2] FAIL as above,
+                                                   [14:8] FAILED: bit 8 + i for SRAM i,
+                                                   [18:16] FIRST: SRAM of the first failure,
+                                                   0 to 6
+0x0F8       CONFIG         RO      0x00000702      [3:0] LANES (2), [11:8] SRAM count,
+                                                   5 + LANES (7)
+0x0FC       ID             RO      0x52494302      Fixed identification value of the derivative
+==========  =============  ======  ==============  ===============================================
+
+The SRAM indices are 0 to 3 for tb0 to tb3, 4 for the state SRAM, 5 for kernel0 (lane 0's kernel)
+and 6 for kernel1 (lane 1's kernel). BIST_FAIL_BITS1 reads 0 when FIRST is 5 or 6, since the kernel
+SRAMs are 32 bits wide. CONFIG's other bits read 0, and a write to CONFIG or ID completes without
+an error and changes nothing. FAILED and FIRST read 0 unless DONE is set, as in release 1.1.
+
+Telling the releases apart
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Releases 1.0 and 1.1 both read 0x52494301 at ID and answer 0x0F8 like any unmapped offset, with
+``apb_pslverr``. A driver that serves every release reads in this order:
+
+1. Read ID (0x0FC).
+2. If ID is 0x52494302, read CONFIG (0x0F8) for the lane count and the SRAM count. BIST_STATUS then
+   has the widths above.
+3. If ID is 0x52494301, do not read CONFIG. The macro has one lane and six SRAMs. A read of
+   BIST_STATUS (0x054) that completes without ``apb_pslverr`` shows release 1.1, and one that ends
+   with ``apb_pslverr`` shows release 1.0, which has no self-test.
+
+Throughput and latency
+~~~~~~~~~~~~~~~~~~~~~~
+
+At LANES = 2, with 16 interferers a line and at most two covering any tone, the engine takes about
+3,200 cycles a line-symbol while ``tout_ready`` is high. A tone covered by c interferers takes
+ceil(c / 2) issue cycles. A tone whose read is issued while ``tout_ready`` is high leaves six
+``core_clk`` cycles after its read when at most two interferers cover it, and
+5 + ceil(c / 2) cycles after its first read otherwise, while ``tout_ready`` stays high.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+======================================  ==================================================================
+Case                                    Outcome
+======================================  ==================================================================
+Three or four interferers cover one     The tone is issued in two cycles, the first two interferers in
+tone                                    slot order in the first and the rest in the second. It leaves
+                                        seven cycles after its first read, the tones stay in order, and
+                                        every later read comes one cycle later
+KERNEL_DATA write                       Both kernel copies take the word in the same core cycle, and the
+                                        write completes after that, so the lanes never read copies that
+                                        differ
+Read of CONFIG (0x0F8) on release 1.0   Completes with ``apb_pslverr``, reads 0 and changes nothing, as
+or 1.1                                  an unmapped offset
+======================================  ==================================================================
+
+Unit interfaces
+~~~~~~~~~~~~~~~
+
+The units have the ports above at ``LANES`` = 2, with the self-test's ports of release 1.1. The
+central controller ``ric_bist`` takes a fail pulse and a failing-bit register from each SRAM, packed
+in index order: ``input [6:0] fail`` and ``input [383:0] bits``, with kernel n's 32 bits at
+320 + 32 n. The lanes pass ``LANES`` fail pulses and ``LANES`` x 32 failing bits up.

@@ -5,7 +5,8 @@ Fenite-RIC removes narrowband RF ingress from four VDSL2 lines. It takes one ton
 FFT, finds interferers on the guard and unused tones, fits each one to a sinc-leakage kernel, and
 subtracts the fitted leakage from the data tones before they go on to the frequency-domain
 equalizer. The macro is ``fenite_ric``, one flat level on IHP SG13G2, closed at 120 MHz at the slow
-corner (1.08 V, 125 C) and arrayed four times in a column by the chip.
+corner (1.08 V, 125 C) and arrayed four times in a column by the chip. Release 2.0 is its two-lane
+derivative, ``fenite_ric_dual_lane`` (Two-lane derivative).
 
 This document is the specification and the plan. It fixes every number that verification needs.
 Ports and registers, and what is seen at them, are in the interface document. The requirements are
@@ -267,7 +268,8 @@ result does not depend on the order of the sum or on the number of lanes.
 Lanes and the subtract pipeline
 -------------------------------
 
-There are N = LANES lanes (1 to 3 accepted, and 1 in this build, as the section on size explains).
+There are N = LANES lanes (1 to 3 accepted). Releases 1.0 and 1.1 have one, as the section on
+size explains, and release 2.0 has two.
 Each lane has its own copy of the kernel in a 512x32 SRAM. A kernel write goes to every copy in the
 same cycle.
 
@@ -872,3 +874,233 @@ scan enable is ``scan_en``. The flow stitches eight chains balanced by length: c
 core domain and chain 7 the pclk domain. No chain ends on a synchronizer's first stage. In
 ``test_mode`` the reset synchronizers pass the reset ports straight through. The scan ports are in
 the RTL with ``scan_out`` tied low.
+
+Two-lane derivative (release 2.0)
+---------------------------------
+
+Release 2.0 is ``fenite_ric_dual_lane``, the macro with two lanes and seven SRAMs that the
+requirements plan for the chip. Release 1.0 was hardened at one lane, since that came nearest the
+planned cell count and still met the throughput requirement (Size). A second lane halves the fit's
+accumulation, so four lines use less than half of each symbol period, and it serves two
+interferers that overlap on a tone in one issue cycle, so such a tone costs no extra cycle. The
+derivative is hardened from its RTL as a macro of its own, with the memory self-test of release 1.1
+written into its units. Releases 1.0 and 1.1 stay as they are and still build.
+
+The ports, with their names, widths, edges and budgets, the clocks, resets and modes, and every rule
+of the sections above are those of releases 1.0 and 1.1 unless this section says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+     - Release 2.0
+   * - Top module
+     - ``fenite_ric``
+     - ``fenite_ric``
+     - ``fenite_ric_dual_lane``
+   * - ``LANES``
+     - 1
+     - 1
+     - 2
+   * - SRAMs
+     - 6
+     - 6
+     - 7
+   * - Memory self-test
+     - none, BIST pins tied off
+     - ECO on release 1.0's layout
+     - in the RTL
+   * - ID (0x0FC)
+     - 0x52494301
+     - 0x52494301
+     - 0x52494302
+   * - CONFIG (0x0F8)
+     - unmapped
+     - unmapped
+     - lane count and SRAM count
+   * - Sign-off configuration
+     - ``signoff/fenite_ric.toml``
+     - ``signoff/fenite_ric_eco.toml``
+     - ``signoff/fenite_ric_dual_lane.toml``
+
+Memories and floorplan
+~~~~~~~~~~~~~~~~~~~~~~
+
+=====  ================  ===============================  ===========================================
+Index  Instance          Macro                            Place
+=====  ================  ===============================  ===========================================
+0, 1   ``tb0``, ``tb1``  RM_IHPSG13_1P_512x64_c2_bm_bist  North row against the north edge, pins down
+2, 3   ``tb2``, ``tb3``  RM_IHPSG13_1P_512x64_c2_bm_bist  Second row, mirrored, pins up
+4      ``state``         RM_IHPSG13_1P_64x64_c2_bm_bist   Directly under ``tb2``, pins down
+5      ``kernel0``       RM_IHPSG13_1P_512x32_c2_bm_bist  South row east of the corridor, pins up
+6      ``kernel1``       RM_IHPSG13_1P_512x32_c2_bm_bist  South row east of ``kernel0``, pins up
+=====  ================  ===============================  ===========================================
+
+The index is the SRAM's number in the self-test's registers. ``kernel0`` is lane 0's kernel copy and
+``kernel1`` lane 1's. The tone rows, the channel between them and the state SRAM are placed as in
+release 1.0 (Floorplan), and the channel's height is found in the same way. The two kernel SRAMs sit
+side by side in the south row, flush with the east end of the core, and the corridor for the south
+pins lies west of them. Each lane is placed over its own kernel SRAM, so its kernel bus stays short,
+and the fit sits between the lanes and the table as before. A kernel write from the register block
+goes to both copies in the same cycle. The south row still has room for a third kernel.
+
+Cycle budget
+~~~~~~~~~~~~
+
+Lane 0 evaluates the even offsets and lane 1 the odd ones, so the fit accumulates for
+16 x 8 / 2 = 64 cycles an interferer instead of 128. The subtract pass still reads one tone a cycle
+and takes 2,048 cycles, plus one issue cycle for each further group of two interferers that cover
+the same tone (a tone covered by three or four interferers takes two). Write-back of the 16 table
+words runs during the subtract pass, as at one lane. The N = 2 column of the cycle budget above
+gives the phases.
+
+Release 1.0's workload run measured 4,217 cycles a line-symbol, 2,169 cycles above 2,048/N. With
+the same overhead at two lanes a line-symbol takes about 2,200 + 1,024 cycles, against the
+2,700 + 1,024 that the requirements allow. Four lines at 4,000 symbols a second then use about
+13,000 of the 30,000 cycles in each symbol period. The testbench's workload run measures the figure
+at this level (``FIGURE line_symbol_cycles``, with ``FIGURE lanes`` 2).
+
+Latency
+~~~~~~~
+
+The subtract pipeline keeps its six edges (Lanes and the subtract pipeline). At edge 4 the
+subtractor adds the products of both lanes, and for a tone issued again the running sum of its
+earlier issues, and subtracts the total from y * 2^15 in the same cycle. This sum in front of the
+subtraction is the one path that the second lane lengthens, and it is the path to watch at
+placement. Each lane closes its c and e accumulators in one cycle, as at one lane, since no lane
+adds another lane's products. A tone covered by at most two interferers reaches the tone-out port
+six cycles after its read, and one covered by three or four seven cycles after its first read.
+
+Size estimate
+~~~~~~~~~~~~~
+
+=================================================  =======================
+Part                                               Estimate
+=================================================  =======================
+First trial synthesis at ``LANES`` = 2 (Size)      46,601 cells
+Fit with the interpolated LOG (RTL freeze)         about 1,800 cells more
+Memory self-test at seven SRAMs                    about 5,200 cells more
+Synthesized cells                                  about 54,000
+Placed cells, filler aside                         about 65,000
+Macros, seven SRAMs                                810,000 um2
+Core at 56% utilization                            near 3.2 mm2
+Die at 1.6:1                                       near 2,270 x 1,420 um
+=================================================  =======================
+
+The self-test's share comes from release 1.1, whose synthesis counted 43,459 cells against 38,306
+without the self-test, and a seventh port unit adds little to it. Release 1.0 placed 44,596 cells
+from 36,654 synthesized, a fifth more, mostly in hold delay at the SRAM inputs, and the placed
+figure assumes the same. The macros are release 1.0's 730,619 um2 and one more 512x32 SRAM of
+416.64 x 191.34 um. The outline is found by the method of the Floorplan section from the derivative's
+own synthesized netlist and is fixed at this level's RTL freeze. The first synthesis of
+``fenite_ric_dual_lane`` gives the measured count that replaces these estimates.
+
+Registers
+~~~~~~~~~
+
+=======  ===========  ==============================  ==============================================
+Offset   Register     Release 1.1                     Release 2.0
+=======  ===========  ==============================  ==============================================
+0x054    BIST_STATUS  FAILED [13:8], FIRST 0 to 5     FAILED [14:8], FIRST [18:16] 0 to 6
+0x0F8    CONFIG       unmapped, ``apb_pslverr``       RO, [3:0] LANES (2), [11:8] SRAM count (7)
+0x0FC    ID           0x52494301                      0x52494302
+=======  ===========  ==============================  ==============================================
+
+FAILED has bit 8 + i for SRAM i, and FIRST gives the index of the first failing SRAM. CONFIG's
+SRAM count is 5 + ``LANES``, and its other bits read 0. BIST_FAIL_BITS1 reads 0 when FIRST is 5 or
+6, since the kernel SRAMs are 32 bits wide. Release 1.0 answers both 0x0F8 and the BIST offsets with
+``apb_pslverr``, as every unmapped offset. Every other register, field and reset value is release
+1.1's, and the interface document gives the rows in full.
+
+Memory self-test at seven SRAMs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the derivative the self-test is part of the RTL of the units that it touches, in place of release
+1.1's patches, and it keeps every rule of the memory self-test above: the sequence, the start and
+end, the compare and results, the BIST clock, the clock gating and the resets. Every SRAM is tested
+in parallel by the same broadcast operations, so the length is set by the 512-word SRAMs and does not
+change with a seventh: 15,360 operations, the done flag 15,369 cycles after the start, and
+``tin_ready`` low for 15,380 cycles with the look cycle. ``kernel1`` has a BIST port unit of its own
+in its wrapper, the seventh, and the central controller takes seven fail pulses and seven
+failing-bit registers, among which the static select chooses by the first failing SRAM's index.
+
+Seven SRAMs at one operation a cycle draw more than six, so the self-test's power and static drop
+are measured again on the derivative's layout, from a simulated run of the test, as for release 1.1.
+
+The derivative is synthesized, placed and routed as a whole, so the goals of release 1.1's ECO
+(cells moved, removed and added, nets rerouted and workload power against release 1.0) do not apply
+to it.
+
+Hold delay on the BIST inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every SRAM input must be held for 1.0 ns at the slow corner, which the early SRAM clock does not
+cover, so the layout puts hold delay on each one (Clock trees). Release 1.0 needed about 2.2 hold
+cells a pin. The self-test's BIST pins are SRAM inputs too, and at two lanes they number 849 against
+465 functional inputs:
+
+==============================  =======  ====  ====  =======  ======
+SRAM                            Address  Data  Mask  Enables  In all
+==============================  =======  ====  ====  =======  ======
+``tb0`` to ``tb3``, each        9        64    64    3        140
+``state``                       6        64    64    3        137
+``kernel0``, ``kernel1``, each  9        32    32    3        76
+Seven SRAMs                     60       384   384   21       849
+==============================  =======  ====  ====  =======  ======
+
+The enables are ``A_BIST_MEN``, ``A_BIST_WEN`` and ``A_BIST_REN``. ``A_BIST_EN`` comes from the
+enable latch and has no hold check. At 2.2 cells a pin the BIST inputs would take about 1,900 hold
+cells. In each port unit the operation's four pattern bits (data of the even bits, data of the odd
+bits, mask of the even bits, mask of the odd bits) are registered once and fanned out to the SRAM's
+``A_BIST_DIN`` and ``A_BIST_BM`` pins, so the 768 data and mask pins hang on 28 register outputs,
+four an SRAM. The flow gives each of these nets one hold delay at its register, ahead of the
+fan-out, instead of one on each pin. The 81 address and enable pins keep a delay each. At the same
+rate the BIST inputs then take about 240 hold cells, (81 + 28) x 2.2, which saves about 1,600
+placed cells against a delay on every pin. The run table gives the cell counts after synthesis,
+placement, the clock tree and routing, and the first full layout's run record counts the hold
+cells by pin class.
+
+Sources and builds
+~~~~~~~~~~~~~~~~~~
+
+Release 1.0's RTL is frozen and release 1.1 is a patch against it, so the derivative's modules
+cannot replace theirs in place. Edited in place, release 1.0's build would synthesize the self-test
+and fail its equivalence to the 1.0 RTL, and the 1.1 patches would no longer apply. Each release
+therefore builds from its own file list:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Release
+     - File list
+     - Sources
+   * - 1.0
+     - ``design.json``
+     - ``rtl/``, ``tb/``, ``model/``
+   * - 1.1
+     - ``build/eco/src/design.json`` (``make eco-src``)
+     - release 1.0's sources with the patches of ``eco/`` applied to a copy
+   * - 2.0
+     - ``designs/fenite_ric_dual_lane.json``
+     - changed and new modules from ``dual_lane/rtl/`` and unchanged ones from ``rtl/``, bench files
+       that differ from ``dual_lane/tb/`` and the rest from ``tb/``, the model's extension from
+       ``dual_lane/model/``
+
+A changed module keeps its name and has one file in ``dual_lane/rtl/``, which the derivative's file
+list names in place of the 1.0 file, so no changed module ever shares a compile with its release
+1.0 version. Nothing that releases 1.0 and 1.1 build from changes in a way that changes their
+results. ``make signoff`` rebuilds release 1.0 and the 1.1 ECO first and reproduces their routed DEF
+and netlist byte for byte, with the sums recorded in runs release_01 and eco_04, and then builds
+and signs off the derivative. The derivative's layout is built in ``build/dual_lane/``.
+
+Clock tree
+~~~~~~~~~~
+
+``core_clk`` keeps its root on the south edge, in the corridor. The farthest sinks are in the
+north-west corner, about 2,700 um of Manhattan distance from the root (2,836 um in release 1.0). The
+tree is built as in release 1.0 (Clock trees), and its insertion delay must stay at most 2.7 ns at
+the slow corner. Release 1.0 measured 1.749 ns at its latest sink (run signoff_03).
