@@ -215,3 +215,39 @@ Two risks were raised without a failing case. The clock insertion delay for a ro
 was estimated at 2.6 to 3.1 ns against the 2.7 ns limit, so the tree aims at 2.2 ns. A full-precision
 comparison of P / e would need 68 products of 35 bits, so the specification fixes a logarithmic
 metric from 16-bit values. Both are measured in the runs.
+
+Two-lane derivative (release 2.0)
+---------------------------------
+
+The plan of the two-lane derivative was reviewed against the requirements before its RTL was
+written, by reading and arithmetic, across ordinary operation, limits and mode changes, and budgets.
+The review worked through operation at two lanes, the six-edge latency with both lane products
+summed at edge 4, the credit loop, the register map's room for a seventh SRAM, the self-test's
+length, the south row, the clock insertion delay and the static drop, and found them sound. It
+showed the faults below, each with its failing case. The fixes are in the specification's section
+on the derivative.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - D1
+     - The plan sized the derivative by synthesized cells alone, about 54,000. Release 1.0's layout added a fifth to its synthesized cells, mostly hold delay at about 2.2 cells an SRAM input, and the self-test's BIST pins add about 850 such inputs to the 465 functional ones. That makes about 65,000 placed cells and a final utilization well above 56%, while the plan still counted 450 hold cells.
+     - medium
+     - Placed cells are estimated at about 65,000. Each SRAM's four pattern bits are registered once in its port unit and fanned out to its BIST data and mask pins, and the flow gives each of these 28 nets one hold delay ahead of the fan-out instead of one a pin, which saves about 1,600 cells.
+     - Cell counts after synthesis, placement, the clock tree and routing in the run table, with the hold cells counted by pin class in the first full layout's run record
+   * - D2
+     - The plan wrote the self-test into release 1.0's units and kept releases 1.0 and 1.1 buildable. Edited in place, the wrappers and units make release 1.0's build synthesize the self-test, which then fails 1.0's equivalence, and the 1.1 patches no longer apply.
+     - medium
+     - Each release builds from its own file list: release 1.0 from ``design.json`` and ``rtl/``, release 1.1 from the patched copy, and release 2.0 from ``designs/fenite_ric_dual_lane.json`` with its changed modules in ``dual_lane/rtl/`` and the unchanged ones read from ``rtl/``. No changed module shares a compile with its release 1.0 version.
+     - ``make signoff`` from a clean checkout: release 1.0 and the 1.1 ECO reproduce the routed DEF and netlist sums of runs release_01 and eco_04, and then the derivative is built and signed off
+   * - D3
+     - A driver that reads a lane-count register on a 1.0 or 1.1 macro hits an unmapped offset and gets ``apb_pslverr``, and with one ID for every release it cannot tell the macros apart beforehand.
+     - low
+     - The derivative's ID is 0x52494302, CONFIG (0x0F8) gives its lane and SRAM counts, and a driver reads ID first and CONFIG only on a macro whose ID is 0x52494302.
+     - Bench run ``registers`` at ``LANES`` = 2 (ID and CONFIG read back, an unmapped read ending with ``apb_pslverr``). The integration notes give the driver's sequence
