@@ -7,6 +7,7 @@ SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
 TOP = fenite_ric
 SIGNOFF_CONFIG = signoff/$(TOP).toml
+FLOW_CONFIG ?= flow/config.mk
 
 include tools/tools.mk
 
@@ -23,13 +24,13 @@ RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DE
 
 # Inputs of each stage besides the previous stage's result
 SYNTH_FILES = $(DESIGN_JSON) $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl tools/tools.mk
-FLOORPLAN_FILES = flow/config.mk flow/outline.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/tracks.tcl \
+FLOORPLAN_FILES = $(FLOW_CONFIG) flow/outline.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/tracks.tcl \
   flow/fastroute.tcl flow/pdn.tcl $(FLOW_SDC)
-PLACE_FILES = flow/config.mk flow/global_place_done.tcl flow/scan_stitch.tcl flow/port_cells.tcl flow/place_repair.tcl
-CTS_FILES = flow/config.mk flow/cts_prepare.tcl flow/cts_repair.tcl tools/tools.mk $(FLOW_SDC)
-ROUTE_FILES = flow/config.mk tools/tools.mk
+PLACE_FILES = $(FLOW_CONFIG) flow/global_place_done.tcl flow/scan_stitch.tcl flow/port_cells.tcl flow/place_repair.tcl
+CTS_FILES = $(FLOW_CONFIG) flow/cts_prepare.tcl flow/cts_repair.tcl tools/tools.mk $(FLOW_SDC)
+ROUTE_FILES = $(FLOW_CONFIG) tools/tools.mk
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
   WORK_HOME=$(abspath $(WORK)) NUM_CORES=$(THREADS) $(ORFS_TOOL_VARS) $(ORFS_ARGS)
 
 # A stage's stamp holds the hashes of its inputs, the previous stage's results among them, and is
@@ -49,7 +50,7 @@ endef
 
 .PHONY: synth floorplan place cts route final ci equiv signoff signoff-1.0 signoff-1.1 signoff-1.0-steps signoff-1.1-steps compare-views test-compare-views clean FORCE eco-src eco-synth eco-bist-power \
   check-floorplan check-final test-check-floorplan test-placed-checks check-clock-insertion test-clock-insertion \
-  check-port-cells test-port-cells clock-report check-bist-enable test-bist-enable
+  check-port-cells test-port-cells clock-report check-bist-enable test-bist-enable place-image
 
 synth: $(NETLIST) $(SYNTH_DIR)/cells_by_unit.txt
 floorplan: $(SYNTH_DIR)/cells_by_unit.txt $(RESULTS)/2_floorplan.def
@@ -133,7 +134,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
 LAYOUT ?= $(RESULTS)
 LAYOUT_REPORTS ?= $(REPORTS)
 CHECK = openroad -exit -no_splash -threads $(THREADS)
-CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) FLOW_CONFIG=flow/config.mk
+CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) FLOW_CONFIG=$(FLOW_CONFIG)
 
 check-floorplan: $(RESULTS)/3_place.def
 	$(CHECK_ENV) DEF=$< $(CHECK) scripts/check_floorplan.tcl
@@ -405,6 +406,19 @@ eco-bist-power:
 	  grep -E '^(PASS|FAIL)|power_mw|ir_drop|SIGNOFF' $(ECO)/bist_power_$$corner.log; \
 	  grep -q '^SIGNOFF PARTIAL' $(ECO)/bist_power_$$corner.log || exit 1; \
 	done
+
+# Picture of the placed layout
+place-image: $(RESULTS)/3_place.def scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) DEF=$< IMAGE=$(WORK)/3_place.png \
+	  openroad -gui -no_splash scripts/layout_image.tcl > $(WORK)/layout_image.log 2>&1 || { tail -5 $(WORK)/layout_image.log; exit 1; }
+	@echo "picture in $(WORK)/3_place.png"
+
+# The two-lane derivative: every rule above on its own design, layout settings and build folder
+DUAL_LANE = TOP=fenite_ric_dual_lane DESIGN_JSON=designs/fenite_ric_dual_lane.json WORK=build/dual_lane \
+  FLOW_CONFIG=flow/dual_lane/config.mk CHECKS_BUILD=build/dual_lane/checks
+
+dual-%:
+	$(MAKE) --no-print-directory $* $(DUAL_LANE)
 
 clean:
 	rm -rf $(WORK)
