@@ -1,9 +1,11 @@
 #!/bin/sh
-# Equivalence of a layout's netlist with the RTL: tools/equiv.sh DATABASE FOLDER
+# Equivalence of a layout's netlist with the RTL: tools/equiv.sh DATABASE FOLDER [TOP]
 set -eu
 
 database=$(realpath "$1")
 project=$(pwd)
+# The top is the design description's unless given
+top=${3:-$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1])).get("top", "fenite_ric"))' "$project/$DESIGN_JSON")}
 # eqcheck refuses paths through symbolic links and inputs in its own folder
 folder=$(realpath -m "$2")
 rm -rf "$folder"
@@ -24,7 +26,7 @@ $PNR "$folder/write_netlist.tcl" > "$folder/write_netlist.log" 2>&1
 
 # The chains' outputs exist only in the layout: the RTL ties them low, so both sides lose them
 sed -e 's/^\( *\)output \[7:0\] scan_out;/\1wire [7:0] scan_out;/' \
-    -e '/^module fenite_ric/,/);/s/\bscan_out,//' \
+    -e "/^module $top\\b/,/);/s/\\bscan_out,//" \
     "$folder/in/layout_scan.v" > "$folder/in/layout.v"
 if grep -q 'output \[7:0\] scan_out' "$folder/in/layout.v"; then
   echo "equiv: scan_out is still a port of the layout's netlist"
@@ -35,7 +37,7 @@ fi
 files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$project/$DESIGN_JSON")
 lib_args=""
 for lib in $libs; do lib_args="$lib_args --lib $lib"; done
-(cd "$project" && gatesyn ref --top fenite_ric $lib_args --remove-port scan_out -o "$folder/in/reference.v" \
+(cd "$project" && gatesyn ref --top $top $lib_args --remove-port scan_out -o "$folder/in/reference.v" \
   --findings "$folder/in/reference.findings" $files) > "$folder/reference.log" 2>&1
 cp -r "$project/$SYNTH_DIR/stages" "$folder/in/stages"
 
@@ -48,8 +50,8 @@ cat > "$folder/job.yaml" <<EOF
 input_paths:
   - ['in/reference.v'$boxes]
   - ['in/layout.v'$boxes]
-verilog_design1_top: fenite_ric
-verilog_design2_top: fenite_ric
+verilog_design1_top: $top
+verilog_design2_top: $top
 liberty_files: ['$lib_list']
 mode: replace
 golden_x: free
