@@ -5,7 +5,7 @@ ifndef PNR
 include tools/tools.mk
 endif
 
-RESULTS ?= $(abspath build/flow)/results/ihp-sg13g2/fenite_ric/base
+RESULTS ?= $(abspath build/flow)/results/ihp-sg13g2/$(or $(TOP),fenite_ric)/base
 SCAN_DB ?= $(RESULTS)/3_place.odb
 SCAN_REPORT ?= $(subst /results/,/logs/,$(RESULTS))/3_3_place_gp.log
 CHECKS_BUILD ?= build/checks

@@ -1,6 +1,10 @@
 // Scan shift through every chain of the stitched netlist
 `timescale 1ns / 1ps
 
+`ifndef DESIGN_TOP
+`define DESIGN_TOP fenite_ric
+`endif
+
 module scan_shift_tb;
 
   localparam int CHAINS = 8;
@@ -27,7 +31,7 @@ module scan_shift_tb;
   logic        irq;
 
   // shift mode, resets held off through the test_mode bypass
-  fenite_ric dut (
+  `DESIGN_TOP dut (
     .tin_valid   (1'b0),
     .tin_ready   (tin_ready),
     .tin_i       (15'd0),

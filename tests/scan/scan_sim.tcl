@@ -23,7 +23,8 @@ if {[llength $argv] == 2 && [lindex $argv 0] eq "--case"} {
 }
 if {$case ni {"" swap length}} { fail "unknown case '$case'" }
 
-set results [setting RESULTS $root/build/flow/results/ihp-sg13g2/fenite_ric/base]
+set top [setting TOP fenite_ric]
+set results [setting RESULTS $root/build/flow/results/ihp-sg13g2/$top/base]
 set database [setting SCAN_DB $results/3_place.odb]
 set report [setting SCAN_REPORT [string map {/results/ /logs/} $results]/3_3_place_gp.log]
 set build [file normalize [setting SCAN_BUILD $root/build/checks/scan]]
@@ -38,7 +39,7 @@ foreach file [list $database $report] {
 }
 
 # Netlist from the placed database
-set netlist $build/fenite_ric.v
+set netlist $build/$top.v
 file delete -force $netlist
 set start [clock milliseconds]
 set ::env(DB) [file normalize $database]
@@ -51,6 +52,7 @@ puts [format "netlist written from %s in %.1f s" $database [expr {([clock millis
 set handle [open $netlist]
 set text [read $handle]
 close $handle
+if {![regexp -line {^module (\w+)} $text -> module]} { fail "no module in $netlist" }
 if {![regexp {output \[(\d+):0\] scan_out;} $text -> msb]} { fail "no scan_out bus in $netlist" }
 set chains [expr {$msb + 1}]
 
@@ -164,7 +166,7 @@ close $handle
 
 set ::env(SIM_FILES) $build/files.f
 set ::env(SIM_TOP) scan_shift_tb
-set ::env(SIM_ARGS) [join [lmap chain [lsort -integer [dict keys $lengths]] { format "+scan_length%d=%d" $chain [dict get $lengths $chain] }]]
+set ::env(SIM_ARGS) [join [concat -DDESIGN_TOP=$module [lmap chain [lsort -integer [dict keys $lengths]] { format "+scan_length%d=%d" $chain [dict get $lengths $chain] }]]]
 set log $build/scan_sim.log
 set start [clock milliseconds]
 set status [catch {exec sh -c $simulator > $log 2>@1}]

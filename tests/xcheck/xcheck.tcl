@@ -36,22 +36,32 @@ file mkdir $build
 set handle [open $design]
 set description [json::json2dict [read $handle]]
 close $handle
-set rtl [lmap file [dict get $description files] { file normalize [file join [file dirname $design] $file] }]
+set top [expr {[dict exists $description top] ? [dict get $description top] : "fenite_ric"}]
+
+# Paths count from the description's folder, or else from the project root, where the derivative's
+# description in designs/ gives them
+proc source_path {design file} {
+  set beside [file normalize [file join [file dirname $design] $file]]
+  if {[file exists $beside]} { return $beside }
+  return [file normalize [file join $::root $file]]
+}
+set rtl [lmap file [dict get $description files] { source_path $design $file }]
 
 # Bad input: a copy of the top level whose pclk reset synchronizer never sees presetn
 if {$case eq "reset"} {
-  set top [lsearch -inline $rtl */fenite_ric.sv]
-  set handle [open $top]
+  set top_file [lsearch -inline $rtl */$top.sv]
+  if {$top_file eq ""} { fail "case reset: no file $top.sv among the RTL files" }
+  set handle [open $top_file]
   set text [read $handle]
   close $handle
   if {[regsub -all {\.rst_in_n(\s*)\(\s*presetn\s*\)} $text {.rst_in_n\1(1'b1)} text] != 1} {
-    fail "case reset: the pclk reset synchronizer's input is not found once in $top"
+    fail "case reset: the pclk reset synchronizer's input is not found once in $top_file"
   }
-  set copy $build/fenite_ric.sv
+  set copy $build/$top.sv
   set handle [open $copy w]
   puts -nonewline $handle $text
   close $handle
-  set rtl [lreplace $rtl [lsearch $rtl $top] [lsearch $rtl $top] $copy]
+  set rtl [lreplace $rtl [lsearch $rtl $top_file] [lsearch $rtl $top_file] $copy]
   puts "case reset: presetn removed from the pclk reset synchronizer in $copy"
 }
 
@@ -71,7 +81,7 @@ close $handle
 
 set ::env(SIM_FILES) $build/files.f
 set ::env(SIM_TOP) xcheck_tb
-set ::env(SIM_ARGS) ""
+set ::env(SIM_ARGS) -DDESIGN_TOP=$top
 set log $build/xcheck.log
 set start [clock milliseconds]
 set status [catch {exec sh -c $simulator > $log 2>@1}]

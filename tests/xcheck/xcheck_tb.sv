@@ -1,6 +1,10 @@
 // Four-state reset check: no control output is unknown after reset, with idle inputs
 `timescale 1ns / 1ps
 
+`ifndef DESIGN_TOP
+`define DESIGN_TOP fenite_ric
+`endif
+
 module xcheck_tb;
 
   localparam realtime CORE_PERIOD = 8.333;
@@ -30,7 +34,7 @@ module xcheck_tb;
   logic        irq;
   logic [7:0]  scan_out;
 
-  fenite_ric dut (
+  `DESIGN_TOP dut (
     .tin_valid   (1'b0),
     .tin_ready   (tin_ready),
     .tin_i       (15'd0),
