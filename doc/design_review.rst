@@ -224,8 +224,15 @@ written, by reading and arithmetic, across ordinary operation, limits and mode c
 The review worked through operation at two lanes, the six-edge latency with both lane products
 summed at edge 4, the credit loop, the register map's room for a seventh SRAM, the self-test's
 length, the south row, the clock insertion delay and the static drop, and found them sound. It
-showed the faults below, each with its failing case. The fixes are in the specification's section
-on the derivative.
+showed the faults D1 to D3, each with its failing case, whose fixes are in the specification's
+section on the derivative.
+
+The derivative's documents, the specification's section, the interface's section and the rows D1
+to D3, then had a second, independent pass. It checked the register map, the failing-bit packing,
+the self-test's length, the BIST pin counts, the cycle budget, the latency and credit loop, the
+south row, the clock insertion delay, the static drop and the resets, and found them sound. It
+showed the rows D4 to D9, whose fixes are in the specification, the interface and the integration
+notes.
 
 .. list-table::
    :header-rows: 1
@@ -250,4 +257,34 @@ on the derivative.
      - A driver that reads a lane-count register on a 1.0 or 1.1 macro hits an unmapped offset and gets ``apb_pslverr``, and with one ID for every release it cannot tell the macros apart beforehand.
      - low
      - The derivative's ID is 0x52494302, CONFIG (0x0F8) gives its lane and SRAM counts, and a driver reads ID first and CONFIG only on a macro whose ID is 0x52494302.
-     - Bench run ``registers`` at ``LANES`` = 2 (ID and CONFIG read back, an unmapped read ending with ``apb_pslverr``). The integration notes give the driver's sequence
+     - Bench run ``registers`` at ``LANES`` = 2 (ID and CONFIG read back, an unmapped read ending with ``apb_pslverr``). The driver's sequence is in the interface document (Telling the releases apart) and the integration notes (Two-lane derivative)
+   * - D4
+     - ``ric_detector``, ``ric_fit``, ``ric_subtract``, ``ric_egress`` and ``ric_cdc`` are read from ``rtl/`` by releases 1.0 and 2.0, but the landing checks ran only release 1.0 and the patched 1.1 copy, so a change to ``ric_fit`` that holds at ``LANES`` = 1 and breaks at ``LANES`` = 2 landed unseen. ``make signoff`` printed the routed DEF and netlist sums without comparing them with runs release_01 and eco_04, so a change that moved release 1.0's netlist but not its bench result passed, D2's cover was no check, and the derivative was not built.
+     - medium
+     - The landing checks run the derivative as the main level and keep the bench, coverage and mutant checks of releases 1.0 and 1.1. ``make signoff`` fails when release 1.0's or the ECO's routed DEF or netlist differs from the recorded sums, and then builds and signs off the derivative (specification, Sources and builds).
+     - The landing checks, where a shared-module change that breaks ``LANES`` = 2 fails the derivative's bench. ``make signoff``, where a changed shared file that moves release 1.0's or the ECO's DEF or netlist fails the sums
+   * - D5
+     - No run tested the seventh SRAM. A ``kernel1`` cell stuck at 1 should show BIST_STATUS bit 14, FIRST = 6, the bit in BIST_FAIL_BITS0 and BIST_FAIL_BITS1 = 0, but the fault runs were defined for six SRAMs, and a fault-free test leaves FAILED and FIRST at 0, so a wrong field for index 6 passed. The gate probe counted seven gated clocks where the derivative has eight.
+     - medium
+     - The specification (Memory self-test at seven SRAMs) names the fault runs on the derivative's RTL and the fields expected for index 6.
+     - ``make dual-bist-faults``: ``bist_stuck``, ``bist_alias`` and ``bist_mask`` in each of the seven SRAMs, ``bist``, ``bist_gating`` over eight gated clocks and ``kernel_planted``
+   * - D6
+     - The integration notes were not updated, although D3 cited them. Bring-up step 1 said that ID reads 0x52494301, so a bring-up check written from the notes rejects every 2.0 macro. The notes gave release 1.0's outline and a column of 5,261.76 um, where the derivative's die height makes it 4 x (1,417.50 + 30.24) = 5,790.96 um, and their self-test power covers six SRAMs.
+     - medium
+     - The integration notes have a section on the derivative: its outline, the column's height, ID and CONFIG at bring-up, the driver's sequence, and the self-test's power at seven SRAMs, to be measured on its layout.
+     - None automatic. Bench run ``registers`` at ``LANES`` = 2 checks ID and CONFIG
+   * - D7
+     - The driver's sequence tells release 1.0 from 1.1 by reading BIST_STATUS (0x054), which on release 1.0 ends with ``apb_pslverr``, D3's failing case.
+     - low
+     - None is possible in releases 1.0 and 1.1, which are frozen with one ID. The interface says that telling them apart costs one error response on release 1.0, and that a system which traps on ``apb_pslverr`` learns the release another way.
+     - Release 1.0's bench run ``registers``, which expects ``apb_pslverr`` at its unmapped offsets, 0x050 and 0x0F8 among them. It does not read 0x054 itself
+   * - D8
+     - D1 rests on a wrong breakdown. Release 1.0 grew from 36,654 to 44,596 cells, and only 914 (12%) were hold cells. Release 1.1's data and mask pins already hung on shared registers (701 new flops, 352 failing-bit registers), and run eco_03 put 1,367 of eco_02's 1,919 hold buffers on unchanged 1.0 paths, leaving at most 552 for the new logic, about 0.7 a BIST pin rather than 2.2. So the risk of about 1,900 hold cells and the saving of about 1,600 were overstated. Each 32-load pattern net also needs about four buffers under the fanout limit of 8, about 100 cells.
+     - low
+     - The specification's Size and outline and Hold delay on the BIST inputs are restated from the records of releases 1.0 and 1.1. The estimate of the final layout stays within 65,000 cells through the clock trees, repair and ties.
+     - The hold cells counted by pin class in the first full layout's run record
+   * - D9
+     - The outline estimate did not follow from its own cell count, and no limit would hold it. By the Floorplan method release 1.0 used 19.7 um2 a synthesized cell, so 54,000 cells give 3.35 mm2 of core, not the 3.2 mm2 stated. The measured 51,138 cells give about 3.25 mm2, and the outline script gave a die of 2,268.00 x 1,417.50 um with 3.16 mm2 of core. The derivative's locked limits have no ``die_area_um2`` goal yet, so R3.1 would recur.
+     - low
+     - The specification gives the measured count and the outline script's die in place of the estimates, and the die area of the frozen outline joins this level's limits as a goal at its RTL freeze.
+     - Sign-off goals (``die_area_um2``) once the goal is added

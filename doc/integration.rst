@@ -9,7 +9,8 @@ pins, pin order, outline and macros. Its hand-off views are in ``build/eco/views
 VIEWS=build/eco/views VIEW_LAYOUT=`` the ECO's results, or ``make signoff``). Every figure below is of
 release 1.0, which passed sign-off in run signoff_03 and whose views (run views_02) are in
 ``build/views``, unless it names release 1.1 or another run. The sections on the release 1.1 clocks
-and views, power and test give what changed.
+and views, power and test give what changed. Release 2.0, the two-lane derivative
+``fenite_ric_dual_lane``, is a macro of its own, and the last section gives what differs for it.
 
 The array
 ---------
@@ -484,7 +485,7 @@ The registers are 32-bit words at byte offsets. This order brings one macro up:
 
 1. Hold ``core_rst_n`` and ``presetn`` low for at least 80 ns with both clocks running. The first
    APB access may start in the first ``pclk`` cycle after ``presetn`` is released. ID (0x0FC) reads
-   0x52494301.
+   0x52494301 on releases 1.0 and 1.1 (the derivative's value is in the next section).
 2. Start the first KERNEL_DATA write more than about five ``pclk`` cycles after ``core_rst_n`` is
    released, since the ``pclk`` side sees the core reset through two synchronizers.
 3. With ENABLE clear, its reset value, write KERNEL_ADDR (0x020) with 0 and then KERNEL_DATA
@@ -528,3 +529,25 @@ Every access completes in its first access cycle except a KERNEL_DATA write. An 
 KERNEL_ADDR advances after every KERNEL_DATA write, with or without an error, so software writes
 KERNEL_ADDR again before it retries a word. A ``presetn`` during a KERNEL_DATA write resets the APB
 side, and the word may or may not have reached the kernel.
+
+Two-lane derivative (release 2.0)
+---------------------------------
+
+``fenite_ric_dual_lane`` is the macro at two lanes, with seven SRAMs (``tb0`` to ``tb3``,
+``state``, ``kernel0`` and ``kernel1``) and the memory self-test in its RTL. It has the pins of
+release 1.0, with the same names, edges, order and budgets, and the chip arrays it in the same way.
+Its first floorplan gives a die of 2,268.00 x 1,417.50 um. The outline is frozen at this level's RTL
+freeze, and the frozen die, the pin offsets and the views then come from the derivative's own
+layout.
+
+The south pins are the same 104, so the channel under each macro stays 30.24 um, and a column of
+four is 4 x (1,417.50 + 30.24) = 5,790.96 um tall.
+
+Bring-up follows the steps of the Software section. ID (0x0FC) reads 0x52494302 and CONFIG (0x0F8)
+reads 0x00000702, two lanes and seven SRAMs. A driver that serves every release reads ID first and
+CONFIG only on a macro whose ID is 0x52494302, as the interface document gives in its section on
+telling the releases apart. On release 1.0 that sequence costs one ``apb_pslverr``, at BIST_STATUS.
+
+The self-test runs as in release 1.1 (Test) and takes as long, with a FAILED bit for each of the
+seven SRAMs. Its power and static drop at seven SRAMs are measured on the derivative's layout, from
+a simulated run of the test. The figures of the Power section cover release 1.1's six SRAMs only.

@@ -458,11 +458,15 @@ Releases 1.0 and 1.1 both read 0x52494301 at ID and answer 0x0F8 like any unmapp
    BIST_STATUS (0x054) that completes without ``apb_pslverr`` shows release 1.1, and one that ends
    with ``apb_pslverr`` shows release 1.0, which has no self-test.
 
+Telling release 1.0 from 1.1 therefore costs one ``apb_pslverr`` on release 1.0. Both releases are
+frozen with the same ID, so nothing in them can avoid it, and a system that traps on
+``apb_pslverr`` learns the release another way, from its own configuration for example.
+
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
 At LANES = 2, with 16 interferers a line and at most two covering any tone, the engine takes about
-3,200 cycles a line-symbol while ``tout_ready`` is high. A tone covered by c interferers takes
+3,300 cycles a line-symbol while ``tout_ready`` is high. A tone covered by c interferers takes
 ceil(c / 2) issue cycles. A tone whose read is issued while ``tout_ready`` is high leaves six
 ``core_clk`` cycles after its read when at most two interferers cover it, and
 5 + ceil(c / 2) cycles after its first read otherwise, while ``tout_ready`` stays high.

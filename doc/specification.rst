@@ -957,11 +957,12 @@ the same tone (a tone covered by three or four interferers takes two). Write-bac
 words runs during the subtract pass, as at one lane. The N = 2 column of the cycle budget above
 gives the phases.
 
-Release 1.0's workload run measured 4,217 cycles a line-symbol, 2,169 cycles above 2,048/N. With
-the same overhead at two lanes a line-symbol takes about 2,200 + 1,024 cycles, against the
-2,700 + 1,024 that the requirements allow. Four lines at 4,000 symbols a second then use about
-13,000 of the 30,000 cycles in each symbol period. The testbench's workload run measures the figure
-at this level (``FIGURE line_symbol_cycles``, with ``FIGURE lanes`` 2).
+By that column a line-symbol takes about 3,300 cycles, against the 2,700 + 1,024 that the
+requirements allow. Release 1.0's workload run measured 4,217 cycles a line-symbol, 2,169 cycles
+above 2,048/N, and the same overhead at two lanes gives 3,193, below the column's figure. Four
+lines at 4,000 symbols a second then use about 13,200 of the 30,000 cycles in each symbol period.
+The testbench's workload run measures the figure at this level (``FIGURE line_symbol_cycles``,
+with ``FIGURE lanes`` 2).
 
 Latency
 ~~~~~~~
@@ -974,29 +975,54 @@ placement. Each lane closes its c and e accumulators in one cycle, as at one lan
 adds another lane's products. A tone covered by at most two interferers reaches the tone-out port
 six cycles after its read, and one covered by three or four seven cycles after its first read.
 
-Size estimate
-~~~~~~~~~~~~~
+Size and outline
+~~~~~~~~~~~~~~~~
 
-=================================================  =======================
-Part                                               Estimate
-=================================================  =======================
-First trial synthesis at ``LANES`` = 2 (Size)      46,601 cells
-Fit with the interpolated LOG (RTL freeze)         about 1,800 cells more
-Memory self-test at seven SRAMs                    about 5,200 cells more
-Synthesized cells                                  about 54,000
-Placed cells, filler aside                         about 65,000
-Macros, seven SRAMs                                810,000 um2
-Core at 56% utilization                            near 3.2 mm2
-Die at 1.6:1                                       near 2,270 x 1,420 um
-=================================================  =======================
+The first synthesis of ``fenite_ric_dual_lane`` (slow corner, 8.333 ns) counted 51,138 cells,
+42,616 without buffers and tie cells. Each SRAM wrapper holds its BIST port unit, so the lanes, the
+tone buffer and the table carry their SRAMs' share of the self-test.
 
-The self-test's share comes from release 1.1, whose synthesis counted 43,459 cells against 38,306
-without the self-test, and a seventh port unit adds little to it. Release 1.0 placed 44,596 cells
-from 36,654 synthesized, a fifth more, mostly in hold delay at the SRAM inputs, and the placed
-figure assumes the same. The macros are release 1.0's 730,619 um2 and one more 512x32 SRAM of
-416.64 x 191.34 um. The outline is found by the method of the Floorplan section from the derivative's
-own synthesized netlist and is fixed at this level's RTL freeze. The first synthesis of
-``fenite_ric_dual_lane`` gives the measured count that replaces these estimates.
+==========================  =======
+Instance                    Cells
+==========================  =======
+``u_fit``                   9,052
+``gen_lane[0].u_lane``      8,478
+``gen_lane[1].u_lane``      8,444
+``u_table``                 6,599
+``u_detector``              5,339
+``u_tone_buffer``           4,149
+``u_subtract``              2,520
+``u_egress``                2,086
+``u_apb_regs``              1,531
+``u_sequencer``             1,158
+Top level                   846
+``u_bist``                  502
+``u_ingress``               227
+``u_cdc``                   201
+Synchronizers               6
+Total                       51,138
+==========================  =======
+
+The outline script sizes the die from this netlist by the method of the Floorplan section. The
+macros are release 1.0's 730,619 um2 and one more 512x32 SRAM of 416.64 x 191.34 um, about
+810,000 um2 in all.
+
+=======================================  ========================
+Item                                     Measured
+=======================================  ========================
+Cells and macros, flops at scan size     1,771,087 um2
+Core at 56% utilization                  3.16 mm2
+Die at 1.6:1                             2,268.00 x 1,417.50 um
+First placement                          56,693 instances, 57.2%
+=======================================  ========================
+
+Release 1.0's layout grew from 36,654 synthesized cells to 44,596 placed (run final_04), and only
+914 of the 7,942 added were hold cells. The rest were clock trees, tie cells and repair buffers,
+which grow with the netlist. At release 1.0's growth of 22%, and with the self-test's hold delay
+and pattern buffers (below), the derivative's final layout comes to about 63,000 cells, filler
+aside, inside the 65,000 estimated before synthesis. The outline is fixed at this level's RTL
+freeze, and the die area of the frozen outline then joins this level's limits as a goal
+(``die_area_um2``), as release 1.0's did.
 
 Registers
 ~~~~~~~~~
@@ -1027,6 +1053,22 @@ change with a seventh: 15,360 operations, the done flag 15,369 cycles after the 
 in its wrapper, the seventh, and the central controller takes seven fail pulses and seven
 failing-bit registers, among which the static select chooses by the first failing SRAM's index.
 
+The fault runs of ``make dual-bist-faults`` check the results at seven SRAMs on the derivative's
+RTL. They write into the kit's SRAM models and count edges inside the design, so they cannot run on
+a netlist.
+
+- ``bist_stuck``, ``bist_alias`` and ``bist_mask`` plant a stuck bit, two aliased addresses and an
+  ignored mask bit in each of the seven SRAMs in turn, ``kernel1`` included, and check FAILED, FIRST,
+  BIST_FAIL_ADDR and both BIST_FAIL_BITS words against the first read that meets the fault. A fault
+  in ``kernel1`` sets bit 14 of BIST_STATUS (FAILED) and FIRST = 6, its failing bits read in
+  BIST_FAIL_BITS0, and BIST_FAIL_BITS1 reads 0.
+- ``bist`` runs the test with no fault, which leaves FAILED and FIRST at 0.
+- ``bist_gating`` counts the edges of the derivative's eight gated clocks, the controller's gate and
+  the gates of the seven port units. Each passes no edge while no test is pending or running, and at
+  least one edge for each operation of a test.
+- ``kernel_planted`` loads ``kernel1`` with other words than ``kernel0`` and checks that the
+  difference reaches tone-out, so lane 1 is seen to read its own copy.
+
 Seven SRAMs at one operation a cycle draw more than six, so the self-test's power and static drop
 are measured again on the derivative's layout, from a simulated run of the test, as for release 1.1.
 
@@ -1038,9 +1080,8 @@ Hold delay on the BIST inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every SRAM input must be held for 1.0 ns at the slow corner, which the early SRAM clock does not
-cover, so the layout puts hold delay on each one (Clock trees). Release 1.0 needed about 2.2 hold
-cells a pin. The self-test's BIST pins are SRAM inputs too, and at two lanes they number 849 against
-465 functional inputs:
+cover, so the layout puts hold delay on the SRAM inputs (Clock trees). The self-test's BIST pins are
+SRAM inputs too, and at two lanes they number 849 against 465 functional inputs:
 
 ==============================  =======  ====  ====  =======  ======
 SRAM                            Address  Data  Mask  Enables  In all
@@ -1052,16 +1093,23 @@ Seven SRAMs                     60       384   384   21       849
 ==============================  =======  ====  ====  =======  ======
 
 The enables are ``A_BIST_MEN``, ``A_BIST_WEN`` and ``A_BIST_REN``. ``A_BIST_EN`` comes from the
-enable latch and has no hold check. At 2.2 cells a pin the BIST inputs would take about 1,900 hold
-cells. In each port unit the operation's four pattern bits (data of the even bits, data of the odd
-bits, mask of the even bits, mask of the odd bits) are registered once and fanned out to the SRAM's
-``A_BIST_DIN`` and ``A_BIST_BM`` pins, so the 768 data and mask pins hang on 28 register outputs,
-four an SRAM. The flow gives each of these nets one hold delay at its register, ahead of the
-fan-out, instead of one on each pin. The 81 address and enable pins keep a delay each. At the same
-rate the BIST inputs then take about 240 hold cells, (81 + 28) x 2.2, which saves about 1,600
-placed cells against a delay on every pin. The run table gives the cell counts after synthesis,
-placement, the clock tree and routing, and the first full layout's run record counts the hold
-cells by pin class.
+enable latch and has no hold check. In each port unit the operation's four pattern bits (data of the
+even bits, data of the odd bits, mask of the even bits, mask of the odd bits) are registered once
+and fanned out to the SRAM's ``A_BIST_DIN`` and ``A_BIST_BM`` pins, as in release 1.1, so the 768
+data and mask pins hang on 28 register outputs, four an SRAM. The flow gives each of these nets one
+hold delay at its register, ahead of the fan-out, and the 60 address and 21 enable pins keep a delay
+each. A pattern net of a 64-bit SRAM drives 32 pins, so under the cells' fanout limit of 8 it takes
+about four buffers, about 100 cells over the 28 nets.
+
+The records of releases 1.0 and 1.1 bound what the hold delay costs. Hold cells were a small share
+of what release 1.0's layout added (Size and outline). Release 1.1's 701 new flops, 352 of them
+failing-bit registers, already fed its data and mask pins through shared registers, and of the 1,919
+hold buffers of run eco_02, run eco_03 found 1,367 on unchanged 1.0 paths. That leaves at most 552
+for the self-test's logic, about 0.7 a BIST pin. At that rate a delay on every pin would give the
+derivative's 849 BIST inputs about 600 hold cells, and the shared pattern registers save most of the
+540 of the data and mask pins, less the 100 pattern buffers. The run table gives the cell counts
+after synthesis, placement, the clock tree and routing, and the first full layout's run record
+counts the hold cells by pin class.
 
 Sources and builds
 ~~~~~~~~~~~~~~~~~~
@@ -1093,9 +1141,27 @@ therefore builds from its own file list:
 A changed module keeps its name and has one file in ``dual_lane/rtl/``, which the derivative's file
 list names in place of the 1.0 file, so no changed module ever shares a compile with its release
 1.0 version. Nothing that releases 1.0 and 1.1 build from changes in a way that changes their
-results. ``make signoff`` rebuilds release 1.0 and the 1.1 ECO first and reproduces their routed DEF
-and netlist byte for byte, with the sums recorded in runs release_01 and eco_04, and then builds
-and signs off the derivative. The derivative's layout is built in ``build/dual_lane/``.
+results. The unchanged modules, ``ric_detector``, ``ric_fit``, ``ric_subtract``, ``ric_egress``
+and ``ric_cdc`` among them, are read from ``rtl/`` by both levels, so the landing checks run the
+derivative as the main level:
+
+- the model self-tests, release 1.0's and the lane model's,
+- lock, design, bench, coverage and mutants on the derivative's RTL,
+- its SRAM fault runs (``make dual-bist-faults``, Memory self-test at seven SRAMs),
+- synthesis and the flow through placement, with the placed design's own checks,
+- scan shift through every chain and the reset check, on the placed netlist,
+- equivalence of the placed netlist with the RTL,
+- early sign-off of the placed layout in every mode and corner.
+
+Releases 1.0 and 1.1 keep their bench, coverage and mutant checks among them, and release 1.1 its
+SRAM fault runs. A change to a shared module that holds at one lane and breaks at two therefore
+fails before it lands.
+
+``make signoff`` rebuilds each release from a clean build. It builds release 1.0 and the 1.1 ECO
+first and fails when release 1.0's or the ECO's routed DEF or netlist differs from the sums
+recorded in runs release_01 and eco_04, so a change that moves their netlists without changing a
+bench result is caught there. It then builds and signs off the derivative, whose layout is built in
+``build/dual_lane/``.
 
 Clock tree
 ~~~~~~~~~~
