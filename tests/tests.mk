@@ -31,3 +31,24 @@ eco-bist-faults: eco-src
 	  if grep -q '^BENCH PASS' $(ECO_FAULT_BUILD)/$$test.log; then echo "pass  $$test"; \
 	  else echo "FAIL  $$test: $$(grep -m1 -E 'BENCH FAIL|ERROR|FATAL' $(ECO_FAULT_BUILD)/$$test.log || tail -1 $(ECO_FAULT_BUILD)/$$test.log)"; failed=1; fi; \
 	done; exit $$failed
+
+# Two-lane derivative: the model at N lanes against the specification's figures at one, two and
+# three lanes, and the same self-test on models built with the wrong lane counts, which must fail
+DUAL_CHECKS = build/dual_lane/checks
+DUAL_DESIGN_JSON = designs/fenite_ric_dual_lane.json
+
+.PHONY: dual-model-test test-dual-model-fails
+
+dual-model-test:
+	mkdir -p $(DUAL_CHECKS)/model
+	SIM_FILES=tests/model/lane_files.f; SIM_TOP=ric_lane_model_test; SIM_ARGS=; $(SIM_RTL) > $(DUAL_CHECKS)/model/run.log 2>&1 || { tail -20 $(DUAL_CHECKS)/model/run.log; exit 1; }
+	tail -3 $(DUAL_CHECKS)/model/run.log
+
+test-dual-model-fails:
+	@mkdir -p $(DUAL_CHECKS)/model
+	@SIM_FILES=tests/model/lane_files.f; SIM_TOP=ric_lane_model_test; SIM_ARGS=+wrong_lanes; \
+	if $(SIM_RTL) > $(DUAL_CHECKS)/model/wrong_lanes.log 2>&1; then \
+	  echo "FAIL  the lane model's self-test passed on models with the wrong lane counts"; exit 1; fi; \
+	grep -q 'MODEL TEST FAIL' $(DUAL_CHECKS)/model/wrong_lanes.log || { tail -5 $(DUAL_CHECKS)/model/wrong_lanes.log; exit 1; }; \
+	echo "pass  wrong lane counts: $$(grep -c '^MISMATCH' $(DUAL_CHECKS)/model/wrong_lanes.log) checks failed"
+
