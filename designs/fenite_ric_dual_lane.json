@@ -50,7 +50,7 @@
     }
   ],
   "bench": {
-    "top": "fenite_ric_tb",
+    "top": "fenite_ric_dual_lane_tb",
     "files": [
       "model/ric_model_pkg.sv",
       "dual_lane/model/ric_lane_model_pkg.sv",
@@ -59,14 +59,14 @@
       "tb/ric_tb_random.sv",
       "tb/ric_tb_kernel.sv",
       "tb/ric_tb_line_plan.sv",
-      "tb/ric_tb_symbol_record.sv",
+      "dual_lane/tb/ric_tb_symbol_record.sv",
       "dual_lane/tb/ric_tb_scoreboard.sv",
       "tb/ric_tb_apb_master.sv",
       "tb/ric_tb_tone_source.sv",
       "tb/ric_tb_tone_sink.sv",
       "dual_lane/tb/ric_tb_env.sv",
       "dual_lane/tb/ric_tb_tests.sv",
-      "dual_lane/tb/fenite_ric_tb.sv"
+      "dual_lane/tb/fenite_ric_dual_lane_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -74,10 +74,10 @@
     "plusargs": [
       "+test=workload",
       "+test=registers+bist",
-      "+test=kernel+bist_requests",
+      "+test=kernel+bist_requests+kernel_copies",
       "+test=framing+bist_resets",
       "+test=enables+crossing",
-      "+test=overlap+bist_start_window",
+      "+test=overlap+lanes+bist_start_window",
       "+test=backpressure+bist_gating",
       "+test=rounding+grid+grid_misses",
       "+test=reset_core",
