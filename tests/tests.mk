@@ -37,7 +37,7 @@ eco-bist-faults: eco-src
 DUAL_CHECKS = build/dual_lane/checks
 DUAL_DESIGN_JSON = designs/fenite_ric_dual_lane.json
 
-.PHONY: dual-model-test test-dual-model-fails
+.PHONY: dual-model-test test-dual-model-fails dual-bist-faults
 
 dual-model-test:
 	mkdir -p $(DUAL_CHECKS)/model
@@ -52,3 +52,23 @@ test-dual-model-fails:
 	grep -q 'MODEL TEST FAIL' $(DUAL_CHECKS)/model/wrong_lanes.log || { tail -5 $(DUAL_CHECKS)/model/wrong_lanes.log; exit 1; }; \
 	echo "pass  wrong lane counts: $$(grep -c '^MISMATCH' $(DUAL_CHECKS)/model/wrong_lanes.log) checks failed"
 
+# Two-lane derivative: the self-test's SRAM fault runs over seven SRAMs, a fault-free run, the
+# gate probe with bist_gating, and lane 1's kernel copy planted with other contents, all on the
+# RTL, since they write into the kit's SRAM models or count edges inside the design
+DUAL_FAULT_BUILD = $(DUAL_CHECKS)/faults
+DUAL_FAULT_TESTS = bist bist_stuck bist_alias bist_mask bist_gating kernel_planted
+
+dual-bist-faults:
+	@mkdir -p $(DUAL_FAULT_BUILD)
+	@{ echo $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v; \
+	  for macro in $(SRAM_MACROS); do echo $(SRAM_MODELS)/$$macro.v; done; \
+	  echo $(CELL_MODELS)/sg13g2_udp.v; echo $(CELL_MODELS)/sg13g2_stdcell.v; \
+	  python3 -c 'import json; d = json.load(open("$(DUAL_DESIGN_JSON)")); print("\n".join(d["files"] + d["bench"]["files"]))'; \
+	  echo dual_lane/tb/ric_tb_sram_faults.sv; echo dual_lane/tb/ric_tb_gate_probe.sv; } > $(DUAL_FAULT_BUILD)/files.f
+	@defines=$$(python3 -c 'import json; d = json.load(open("$(DUAL_DESIGN_JSON)")); print(" ".join("-D%s=%s" % item for item in d["bench"].get("defines", {}).items()))'); \
+	failed=0; for test in $(DUAL_FAULT_TESTS); do \
+	  SIM_FILES=$(DUAL_FAULT_BUILD)/files.f; SIM_TOP=fenite_ric_dual_lane_tb; SIM_ARGS="$$defines +test=$$test +period_ns=8.333"; \
+	  $(SIM_RTL) > $(DUAL_FAULT_BUILD)/$$test.log 2>&1; \
+	  if grep -q '^BENCH PASS' $(DUAL_FAULT_BUILD)/$$test.log; then echo "pass  $$test"; \
+	  else echo "FAIL  $$test: $$(grep -m1 -E 'BENCH FAIL|ERROR|FATAL' $(DUAL_FAULT_BUILD)/$$test.log || tail -1 $(DUAL_FAULT_BUILD)/$$test.log)"; failed=1; fi; \
+	done; exit $$failed
