@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-CONFIG=signoff/fenite_ric.toml
+CONFIG=signoff/fenite_ric_dual_lane.toml
 LOGS=build/checks/logs
 mkdir -p "$LOGS"
 passed=0
@@ -25,29 +25,34 @@ step() {
   fi
 }
 
-# model self-test in the simulator
+# The two-lane derivative is the main level
+
+# model self-tests, release 1.0's model and the lane model with its bad inputs
 step model make --no-print-directory model-test
+step lane-model make --no-print-directory dual-model-test test-dual-model-fails
 
-# lock, design, bench, coverage and mutants on the RTL
+# lock, design, bench, coverage and mutants on the derivative's RTL, and its SRAM fault runs
 step function signoff run "$CONFIG" --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+step faults make --no-print-directory dual-bist-faults
 
-# release 1.1: the patched copy's bench, coverage and mutants, and its SRAM fault runs
-step eco-source make --no-print-directory eco-src
-step eco-function signoff run signoff/fenite_ric_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco_function
-step eco-faults make --no-print-directory eco-bist-faults
-
-# synthesis through global and detailed placement, with the placed design's own checks
-step flow make --no-print-directory ci
+# synthesis through placement, with the placed design's own checks and their bad inputs
+step flow make --no-print-directory dual-ci
 
 # scan shift through every chain of the placed netlist, and no unknown control output after reset
-step scan make --no-print-directory scan-sim
-step xcheck make --no-print-directory xcheck
+step scan make --no-print-directory dual-scan-sim
+step xcheck make --no-print-directory dual-xcheck
 
 # the placed netlist against the RTL
-step equivalence make --no-print-directory equiv
+step equivalence make --no-print-directory dual-equiv
 
 # constraints on the placed layout in every mode and corner
-step early signoff run "$CONFIG" --early build/flow/results/ihp-sg13g2/fenite_ric/base/3_place.def --out build/signoff/ci_early
+step early signoff run "$CONFIG" --early build/dual_lane/results/ihp-sg13g2/fenite_ric_dual_lane/base/3_place.def --out build/signoff/ci_early
+
+# releases 1.0 and 1.1 keep their benches, coverage and mutants, and 1.1 its SRAM fault runs
+step release-1.0 signoff run signoff/fenite_ric.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_1.0
+step release-1.1-source make --no-print-directory eco-src
+step release-1.1 signoff run signoff/fenite_ric_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_1.1
+step release-1.1-faults make --no-print-directory eco-bist-faults
 
 echo "checks: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
