@@ -27,7 +27,7 @@ SYNTH_FILES = $(DESIGN_JSON) $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl tools/tool
 FLOORPLAN_FILES = $(FLOW_CONFIG) flow/outline.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/tracks.tcl \
   flow/fastroute.tcl flow/pdn.tcl $(FLOW_SDC)
 PLACE_FILES = $(FLOW_CONFIG) flow/global_place_done.tcl flow/scan_stitch.tcl flow/port_cells.tcl flow/place_repair.tcl
-CTS_FILES = $(FLOW_CONFIG) flow/cts_prepare.tcl flow/cts_repair.tcl tools/tools.mk $(FLOW_SDC)
+CTS_FILES = $(FLOW_CONFIG) flow/cts_prepare.tcl flow/cts_repair.tcl tools/tools.mk $(FLOW_SDC) $(CTS_EXTRA_FILES)
 ROUTE_FILES = $(FLOW_CONFIG) tools/tools.mk
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
@@ -415,7 +415,8 @@ place-image: $(RESULTS)/3_place.def scripts/layout_image.tcl
 
 # The two-lane derivative: every rule above on its own design, layout settings and build folder
 DUAL_LANE = TOP=fenite_ric_dual_lane DESIGN_JSON=designs/fenite_ric_dual_lane.json WORK=build/dual_lane \
-  FLOW_CONFIG=flow/dual_lane/config.mk CHECKS_BUILD=build/dual_lane/checks
+  FLOW_CONFIG=flow/dual_lane/config.mk CTS_EXTRA_FILES=flow/dual_lane/cts_repair.tcl SRAM_COUNT=7 \
+  CHECKS_BUILD=$(if $(filter command line,$(origin CHECKS_BUILD)),$(CHECKS_BUILD),build/dual_lane/checks)
 
 dual-%:
 	$(MAKE) --no-print-directory $* $(DUAL_LANE)

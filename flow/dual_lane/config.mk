@@ -69,7 +69,7 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -apply_ndr none $(CTS_TOOL_ARGS)
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/dual_lane/cts_repair.tcl
 export LAYOUT_SDC := $(SDC_FILE)
 
 # SRAM clocks lead their registers by this much (ns), from a tree net driven within the reach (um)
@@ -78,6 +78,10 @@ export SRAM_CLOCK_REACH = 250
 
 # Hold, with a margin at the slow corner for the SRAM inputs' 1.0 ns
 export HOLD_SLACK_MARGIN = 0.1
+
+# One delay cell behind each BIST pattern register, ahead of its fan-out to the SRAM's BIST data and
+# mask pins, added before the clock tree's timing repair
+export BIST_PATTERN_DELAY_CELL = sg13g2_dlygate4sd3_1
 
 # Global routing with setup and hold repair, 10% inside the capacitance and slew limits
 export SKIP_INCREMENTAL_REPAIR = 0
