@@ -1024,6 +1024,16 @@ aside, inside the 65,000 estimated before synthesis. The outline is fixed at thi
 freeze, and the die area of the frozen outline then joins this level's limits as a goal
 (``die_area_um2``), as release 1.0's did.
 
+RTL freeze
+~~~~~~~~~~
+
+The derivative's RTL was frozen at commit e2c3547, the RTL of its first routed layouts (runs
+dual_01 and dual_02). The outline is fixed from then on at the die that the first
+synthesis gave, 2,268.00 x 1,417.50 um (3,214,890 um2), with a core of 2,255.52 x 1,402.38 um
+(3.16 mm2). The layout settings carry it as the frozen die, and the sign-off configuration holds
+the die area to it as a goal until the locked limits carry it. Later RTL changes need a reason from
+a report, a review or a failing test.
+
 Registers
 ~~~~~~~~~
 

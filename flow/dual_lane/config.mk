@@ -22,12 +22,15 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
 export LIB_FILES = $(SLOW_LIB_FILES)
 
-# Floorplan. Until this level's RTL freeze the outline script sizes the die from the synthesized
-# netlist, 1.6:1 at this utilization of cells and macros over the core, as for release 1.0. The
-# frozen die joins these settings at the freeze.
+# Floorplan. The outline script sizes a die of 1.6:1 from the synthesized netlist at this utilization
+# of cells and macros over the core, as for release 1.0.
 export CORE_UTILIZATION = 56
 export CORE_ASPECT_RATIO = 0.625
 export CORE_MARGIN = 6
+
+# The outline frozen with this level's RTL, the die that the first synthesis gave
+export FROZEN_DIE_WIDTH = 2268.00
+export FROZEN_DIE_HEIGHT = 1417.50
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
