@@ -50,7 +50,8 @@ endef
 
 .PHONY: synth floorplan place cts route final ci equiv signoff signoff-1.0 signoff-1.1 signoff-1.0-steps signoff-1.1-steps compare-views test-compare-views clean FORCE eco-src eco-synth eco-bist-power \
   check-floorplan check-final test-check-floorplan test-placed-checks check-clock-insertion test-clock-insertion \
-  check-port-cells test-port-cells clock-report check-bist-enable test-bist-enable place-image
+  check-port-cells test-port-cells clock-report check-bist-enable test-bist-enable place-image \
+  test-check-final
 
 synth: $(NETLIST) $(SYNTH_DIR)/cells_by_unit.txt
 floorplan: $(SYNTH_DIR)/cells_by_unit.txt $(RESULTS)/2_floorplan.def
@@ -142,6 +143,20 @@ check-floorplan: $(RESULTS)/3_place.def
 check-final: $(LAYOUT)/6_final.def
 	$(CHECK_ENV) DEF=$< $(CHECK) scripts/check_floorplan.tcl
 
+# The final layout's check must refuse each of these bad layouts, for the reason that the case gives
+test-check-final: $(LAYOUT)/6_final.def
+	@mkdir -p $(LAYOUT_REPORTS)
+	@for case in tests/cases/final_*.tcl; do \
+	  reason=$$(sed -n 's/^# fails on: //p' $$case); \
+	  if $(CHECK_ENV) DEF=$< CHECK_CASE=$$case $(CHECK) scripts/check_floorplan.tcl > $(LAYOUT_REPORTS)/check_case.log 2>&1; then \
+	    echo "FAIL: $$case passed the floorplan check"; exit 1; \
+	  elif test -n "$$reason" && grep -q -F -- "$$reason" $(LAYOUT_REPORTS)/check_case.log; then \
+	    echo "ok: $$case is refused: $$(grep -m1 -F -- "$$reason" $(LAYOUT_REPORTS)/check_case.log)"; \
+	  else \
+	    tail -5 $(LAYOUT_REPORTS)/check_case.log; echo "FAIL: $$case failed for another reason than '$$reason'"; exit 1; \
+	  fi; \
+	done
+
 # The check must fail on each of these bad inputs
 test-check-floorplan: $(RESULTS)/3_place.def
 	@for case in tests/cases/floorplan_*; do \
@@ -221,7 +236,8 @@ test-port-cells: $(LAYOUT)/6_final.def
 	done
 
 # A_BIST_EN changes only while its SRAM's clock is low, at the slow and the fast corner
-BIST_ENABLE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SDC=constraints/$(TOP).func.sdc
+SRAM_COUNT = 6
+BIST_ENABLE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SDC=constraints/$(TOP).func.sdc SRAMS=$(SRAM_COUNT)
 
 check-bist-enable: $(LAYOUT)/6_final.def
 	@mkdir -p $(LAYOUT_REPORTS)
@@ -233,7 +249,9 @@ check-bist-enable: $(LAYOUT)/6_final.def
 	done
 
 # The same check must refuse a margin that no layout meets, and release 1.0's tied-off BIST pins
-test-bist-enable: $(LAYOUT)/6_final.def $(RESULTS)/6_final.def
+RELEASE_1_0_RESULTS = $(abspath build/flow)/results/ihp-sg13g2/fenite_ric/base
+
+test-bist-enable: $(LAYOUT)/6_final.def $(RELEASE_1_0_RESULTS)/6_final.def
 	@mkdir -p $(LAYOUT_REPORTS)
 	@if $(BIST_ENABLE_ENV) DEF=$(LAYOUT)/6_final.def CORNER=slow MARGIN=4.5 REPORT=$(LAYOUT_REPORTS)/bist_enable_case.txt \
 	    $(CHECK) scripts/check_bist_enable.tcl > $(LAYOUT_REPORTS)/check_case.log 2>&1; then \
@@ -243,7 +261,7 @@ test-bist-enable: $(LAYOUT)/6_final.def $(RESULTS)/6_final.def
 	else \
 	  tail -5 $(LAYOUT_REPORTS)/check_case.log; echo "FAIL: the A_BIST_EN check failed for another reason"; exit 1; \
 	fi
-	@if $(BIST_ENABLE_ENV) DEF=$(RESULTS)/6_final.def CORNER=slow REPORT=$(LAYOUT_REPORTS)/bist_enable_case.txt \
+	@if $(BIST_ENABLE_ENV) SDC=constraints/fenite_ric.func.sdc SRAMS=6 DEF=$(RELEASE_1_0_RESULTS)/6_final.def CORNER=slow REPORT=$(LAYOUT_REPORTS)/bist_enable_case.txt \
 	    $(CHECK) scripts/check_bist_enable.tcl > $(LAYOUT_REPORTS)/check_case.log 2>&1; then \
 	  echo "FAIL: the A_BIST_EN check passed release 1.0's tied-off pins"; exit 1; \
 	elif grep -q '^FAIL: .*A_BIST_EN driven by a latch' $(LAYOUT_REPORTS)/check_case.log; then \
@@ -413,7 +431,8 @@ place-image: $(RESULTS)/3_place.def scripts/layout_image.tcl
 	  openroad -gui -no_splash scripts/layout_image.tcl > $(WORK)/layout_image.log 2>&1 || { tail -5 $(WORK)/layout_image.log; exit 1; }
 	@echo "picture in $(WORK)/3_place.png"
 
-# The two-lane derivative: every rule above on its own design, layout settings and build folder
+# The two-lane derivative: every rule above on its own design, layout settings and build folder. A
+# check folder given on the command line stands.
 DUAL_LANE = TOP=fenite_ric_dual_lane DESIGN_JSON=designs/fenite_ric_dual_lane.json WORK=build/dual_lane \
   FLOW_CONFIG=flow/dual_lane/config.mk CTS_EXTRA_FILES=flow/dual_lane/cts_repair.tcl SRAM_COUNT=7 \
   CHECKS_BUILD=$(if $(filter command line,$(origin CHECKS_BUILD)),$(CHECKS_BUILD),build/dual_lane/checks)

@@ -1,6 +1,7 @@
 # Each SRAM's A_BIST_EN changes only while its clock is low, on a routed layout at one corner:
 # openroad -exit scripts/check_bist_enable.tcl, with DEF, SDC, REPORT, CORNER (slow or fast) and
-# optionally CHECK_CASE (a script that damages the layout first) and MARGIN (ns, default 0)
+# optionally SRAMS (the SRAM count, default 6), CHECK_CASE (a script that damages the layout first)
+# and MARGIN (ns, default 0)
 
 set report [open $::env(REPORT) w]
 set failures 0
@@ -20,6 +21,7 @@ if {![dict exists $corners $corner]} {
   exit 1
 }
 lassign [dict get $corners $corner] cell_corner sram_corner cap_scale
+set expected_srams [expr {[info exists ::env(SRAMS)] ? $::env(SRAMS) : 6}]
 set margin [expr {[info exists ::env(MARGIN)] ? $::env(MARGIN) : 0.0}]
 puts $report "corner $cell_corner, SRAMs at $sram_corner, wire capacitance x$cap_scale, margin $margin ns"
 
@@ -71,9 +73,39 @@ proc source_cell {net} {
   return ""
 }
 
+# The clock port behind a net, through the tree's buffers and inverters, and the inversions on the
+# way. A net that reaches no port this way, or only through another cell, has no clock of its own.
+proc clock_root {net} {
+  set inversions 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] { return [list [$bterm getName] $inversions] }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_inv_* $master]} {
+      incr inversions
+    } elseif {![string match sg13g2_buf_* $master]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} { return "" }
+  }
+  return ""
+}
+proc clock_text {root} {
+  if {$root eq ""} { return "no clock port" }
+  lassign $root port inversions
+  return "$port with $inversions inversions"
+}
+
 # The SRAM's clock selector sees the same edges on A_CLK and A_BIST_CLK, and the latch that drives
 # A_BIST_EN opens on that clock's falling edge. The data checks then ask for every change of
-# A_BIST_EN after A_CLK falls and before it rises again.
+# A_BIST_EN after A_CLK falls and before it rises again. A_BIST_CLK and the latch's gate may hang on
+# other nets of the clock tree than A_CLK, or on a buffer of their own, as long as each reaches
+# A_CLK's clock port with an even number of inversions. The data checks time the skew between them.
 set srams 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -82,21 +114,17 @@ foreach inst [[ord::get_db_block] getInsts] {
   set clock_net [[$inst findITerm A_CLK] getNet]
   set bist_clock_net [[$inst findITerm A_BIST_CLK] getNet]
   set enable_net [[$inst findITerm A_BIST_EN] getNet]
-  # A_BIST_CLK is on the A_CLK net, or on a buffer fed from it
-  set bist_clock_source ""
-  if {$bist_clock_net ne "NULL" && $bist_clock_net ne $clock_net} {
-    foreach iterm [$bist_clock_net getITerms] {
-      if {[$iterm isOutputSignal]} { set bist_clock_source [$iterm getInst] }
-    }
-  }
-  set fed [expr {$bist_clock_source ne "" && [string match sg13g2_buf_* [[$bist_clock_source getMaster] getName]]
-                 && [[$bist_clock_source findITerm A] getNet] eq $clock_net}]
-  verdict [expr {$clock_net ne "NULL" && ($bist_clock_net eq $clock_net || $fed)}] "$name: A_BIST_CLK on the A_CLK net or on a buffer fed from it"
+  set clock_root [expr {$clock_net eq "NULL" ? "" : [clock_root $clock_net]}]
+  set bist_clock_root [expr {$bist_clock_net eq "NULL" ? "" : [clock_root $bist_clock_net]}]
+  verdict [expr {$clock_root ne "" && [lindex $clock_root 1] % 2 == 0}] "$name: A_CLK from [clock_text $clock_root]"
+  verdict [expr {$clock_root ne "" && $bist_clock_root eq $clock_root}] \
+    "$name: A_BIST_CLK on A_CLK's clock, from [clock_text $bist_clock_root]"
   set latch [expr {$enable_net eq "NULL" ? "" : [source_cell $enable_net]}]
   set gate_net [expr {$latch eq "" || [$latch findITerm GATE_N] eq "NULL" ? "NULL" : [[$latch findITerm GATE_N] getNet]}]
   verdict [expr {$latch ne "" && [string match sg13g2_dllrq_* [[$latch getMaster] getName]]}] \
     "$name: A_BIST_EN driven by a latch open while its gate is low ([expr {$latch eq "" ? "none" : [[$latch getMaster] getName]}])"
-  verdict [expr {$gate_net ne "NULL" && $gate_net eq $bist_clock_net}] "$name: the latch's gate on the A_BIST_CLK net"
+  set gate_root [expr {$gate_net eq "NULL" ? "" : [clock_root $gate_net]}]
+  verdict [expr {$clock_root ne "" && $gate_root eq $clock_root}] "$name: the latch's gate on A_CLK's clock, from [clock_text $gate_root]"
 
   # Both inputs of the SRAM's clock selector must be low while A_BIST_EN changes
   set enable_pin [get_pins "$name/A_BIST_EN"]
@@ -112,7 +140,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   set_multicycle_path -setup 1 -to $enable_pin
   set_multicycle_path -hold -1 -to $enable_pin
 }
-verdict [expr {$srams == 6}] "$srams SRAMs found, 6 expected"
+verdict [expr {$srams == $expected_srams}] "$srams SRAMs found, $expected_srams expected"
 
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue

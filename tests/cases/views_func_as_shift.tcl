@@ -6,6 +6,6 @@ proc edit_view {mode corner text} {
   set file [open $::views/$::cell\_func_slow_1p08V_125C.lib]
   set func [read $file]
   close $file
-  string map {library(fenite_ric_func_slow_1p08V_125C) library(fenite_ric_shift_slow_1p08V_125C)
-    {library (fenite_ric_func_slow_1p08V_125C)} {library (fenite_ric_shift_slow_1p08V_125C)}} $func
+  string map [list library($::cell\_func_slow_1p08V_125C) library($::cell\_shift_slow_1p08V_125C) \
+    "library ($::cell\_func_slow_1p08V_125C)" "library ($::cell\_shift_slow_1p08V_125C)"] $func
 }

@@ -1,5 +1,5 @@
 # The functional slow view with an attribute that the check does not read
-# fails on: cell (fenite_ric) pin (tin_valid): unparsed entry, attribute fanout_load in pin
+# fails on: pin (tin_valid): unparsed entry, attribute fanout_load in pin
 
 proc edit_view {mode corner text} {
   if {$mode ne "func" || $corner ne "slow_1p08V_125C"} { return $text }
