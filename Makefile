@@ -51,7 +51,7 @@ endef
 .PHONY: synth floorplan place cts route final ci equiv signoff signoff-1.0 signoff-1.1 signoff-1.0-steps signoff-1.1-steps compare-views test-compare-views clean FORCE eco-src eco-synth eco-bist-power \
   check-floorplan check-final test-check-floorplan test-placed-checks check-clock-insertion test-clock-insertion \
   check-port-cells test-port-cells clock-report check-bist-enable test-bist-enable place-image \
-  test-check-final
+  test-check-final check-clock-slew test-clock-slew
 
 synth: $(NETLIST) $(SYNTH_DIR)/cells_by_unit.txt
 floorplan: $(SYNTH_DIR)/cells_by_unit.txt $(RESULTS)/2_floorplan.def
@@ -209,6 +209,51 @@ $(LAYOUT_REPORTS)/clock_insertion_%.txt: $(LAYOUT)/6_final.def scripts/clock_ins
 	  $(CHECK) scripts/clock_insertion.tcl > $(LAYOUT_REPORTS)/clock_insertion_$*.log 2>&1 \
 	  || { rm -f $@; tail -20 $(LAYOUT_REPORTS)/clock_insertion_$*.log; exit 1; }
 	grep -E 'insertion delay|clock pins:' $@
+
+# Clock slew at every pin of the clock trees, in both modes at every corner, on one extraction of the
+# final layout whose capacitance each corner scales as the views do. The specification's 150 ps holds
+# at the typical corner, where sign-off applies it to register clock pins only. The slow and the
+# fast figures are reported without a limit.
+CLOCK_SLEW_LIMIT = 0.150
+CLOCK_SLEW_LIMITED = typ_1p20V_25C
+CLOCK_SLEW_WORK = $(LAYOUT_REPORTS)/clock_slew
+CLOCK_SLEW_ENV = LEFS="$(VIEW_LEFS)" DEF=$(LAYOUT)/6_final.def
+
+$(CLOCK_SLEW_WORK)/nominal.spef: $(LAYOUT)/6_final.def flow/extract.tcl
+	@mkdir -p $(CLOCK_SLEW_WORK)
+	LEFS="$(VIEW_LEFS)" DEF=$< RULES=$(PLATFORM_DIR)/rcx_patterns.rules OUT=$@.tmp \
+	  $(CHECK) flow/extract.tcl > $(CLOCK_SLEW_WORK)/extract.log 2>&1 || { tail -20 $(CLOCK_SLEW_WORK)/extract.log; exit 1; }
+	mv $@.tmp $@
+
+$(CLOCK_SLEW_WORK)/%.spef: $(CLOCK_SLEW_WORK)/nominal.spef
+	@test -n "$(CAP_SCALE_$*)" || { echo "FAIL: no capacitance scale for corner $*"; exit 1; }
+	@test $$(grep -c '^\*C_UNIT 1 PF$$' $<) -eq 1 || { echo "FAIL: $< does not give its capacitance in pF"; exit 1; }
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(CAP_SCALE_$*) PF/' $< > $@.tmp
+	mv $@.tmp $@
+
+define clock_slew
+$(CLOCK_SLEW_WORK)/$(1)_$(2).txt: $(CLOCK_SLEW_WORK)/$(2).spef constraints/$(TOP).$(1).sdc scripts/check_clock_slew.tcl FORCE
+	@$$(CLOCK_SLEW_ENV) LIBS="$$(call view_libs,$(2))" SPEF=$$< SDC=constraints/$$(TOP).$(1).sdc \
+	  $(if $(filter $(2),$(CLOCK_SLEW_LIMITED)),LIMIT=$(CLOCK_SLEW_LIMIT)) REPORT=$$@.tmp \
+	  $$(CHECK) scripts/check_clock_slew.tcl > $(CLOCK_SLEW_WORK)/$(1)_$(2).log 2>&1 \
+	  || { grep -E '^(FAIL|over the limit)' $(CLOCK_SLEW_WORK)/$(1)_$(2).log || tail -5 $(CLOCK_SLEW_WORK)/$(1)_$(2).log; rm -f $$@.tmp; exit 1; }
+	@mv $$@.tmp $$@
+	@sed -n 's/^worst clock slew/$(1) $(2): worst clock slew/p' $$@
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call clock_slew,$(mode),$(corner)))))
+
+check-clock-slew: $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(CLOCK_SLEW_WORK)/$(mode)_$(corner).txt))
+
+# The same check must refuse a limit that no tree meets, for that reason
+test-clock-slew: $(CLOCK_SLEW_WORK)/typ_1p20V_25C.spef
+	@if $(CLOCK_SLEW_ENV) LIBS="$(call view_libs,typ_1p20V_25C)" SPEF=$< SDC=constraints/$(TOP).func.sdc LIMIT=0.020 \
+	    REPORT=$(CLOCK_SLEW_WORK)/case.txt $(CHECK) scripts/check_clock_slew.tcl > $(CLOCK_SLEW_WORK)/case.log 2>&1; then \
+	  echo "FAIL: the clock slew check passed a limit of 20 ps"; exit 1; \
+	elif grep -q '^FAIL: .* clock tree pins over the 0.020 ns limit' $(CLOCK_SLEW_WORK)/case.log; then \
+	  echo "ok: a limit of 20 ps is refused: $$(grep -m1 '^FAIL' $(CLOCK_SLEW_WORK)/case.log)"; \
+	else \
+	  tail -5 $(CLOCK_SLEW_WORK)/case.log; echo "FAIL: the clock slew check failed for another reason"; exit 1; \
+	fi
 
 # Every signal port on one cell beside its pin, on the final layout, within the specification's bounds
 PORT_LENGTH_LIMIT = 30
