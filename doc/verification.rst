@@ -7,6 +7,7 @@ specification and not from the RTL, predicts every completed line-symbol with
 the model and compares every output tone. The sign-off command then runs that bench on the RTL and
 on both netlists, measures coverage and mutants, and proves the netlists against the RTL. Our own
 scripts cover scan, the reset state and the layout targets that the command does not measure.
+Release 2.0, the two-lane derivative, is checked in the same way at two lanes.
 
 Testbench runs
 --------------
@@ -273,3 +274,214 @@ Known gaps
   reset bounds, the resets' false path for hold and the crossing bounds must be given again by the
   chip. The shift views' combinational arc from ``presetn`` to ``apb_pready`` is compared only with
   that hold false path lifted.
+
+Release 2.0: the two-lane derivative
+------------------------------------
+
+Release 2.0, ``fenite_ric_dual_lane``, is checked with release 1.1's bench, model and scoreboard,
+extended to N lanes from the specification's section on the derivative. Bench files that differ are
+in ``dual_lane/tb/`` and the rest are read from ``tb/``. The lane model is a package in
+``dual_lane/model/`` beside release 1.0's model. Every case of releases 1.0 and 1.1 is kept, so the
+descriptions of the runs above still apply, and this section gives what is new at two lanes and the
+derivative's own figures. The bench was written from the specification and not from the RTL, and
+it found no case where the RTL departs from the specification.
+
+The bench figures below come from the sign-off command's lock, design, bench, coverage and mutant
+checks on the RTL of commit e2c3547 with the bench of commit 0fbeec0. The bench files that the
+sign-off bench compiles have not changed since. The lane model's self-test and the fault runs were
+run on the same RTL.
+
+The lane count
+~~~~~~~~~~~~~~
+
+``LANES`` is a parameter of ``fenite_ric_dual_lane`` (2) and no port shows it. The bench takes its
+own copy from a define, which the level's design description gives in its bench entry
+(``"defines": {"LANES": "2"}``), so the sign-off bench and ``make dual-bist-faults`` build the bench
+for the same count. The bench builds its lane model at that count, checks every spacing on tone-out
+against it and expects CONFIG to read it back. A bench built for another count than the design's
+therefore fails, and one built without the define does not compile.
+
+Runs at two lanes
+~~~~~~~~~~~~~~~~~
+
+Every run also checks that a line-symbol which left with ``tout_ready`` high throughout took exactly
+its issue cycles from its first tone to its last, and the register checks after each reset include
+ID and CONFIG. The design description lists twelve runs. In the sign-off bench check they took 29.1 s
+of simulation together in Verilator, against the 40 s that the description allows, and the lock,
+design and bench checks passed with 16 of 16 items. All twelve runs also pass in the four-state
+simulator, in 1 to 3 s each.
+
+================================  ================================================================  ========
+Run                               New at two lanes                                                  Time (s)
+================================  ================================================================  ========
+workload                          ``FIGURE lanes`` (2) and ``FIGURE line_symbol_cycles`` (3,194),   0.9
+                                  held to the requirements' bound and to the lane model's budget
+registers+bist                    ID, CONFIG and an unmapped offset read in a driver's order:       2.2
+                                  ID 0x52494302, CONFIG 0x00000702, then 0x0F4 ending with
+                                  ``apb_pslverr``. Writes to ID and CONFIG change neither
+kernel+bist_requests+             Both kernel copies, cleared by a self-test, loaded with offset    2.8
+kernel_copies                     13 alone and then offset 12 alone, and each read in the fit and
+                                  in the subtract pass (below)
+framing+bist_resets               Both resets together for their minimum length in mid-test. No     2.7
+                                  result, no interrupt and no further test may follow, an access
+                                  and a tone are taken in the first cycle after the release, and
+                                  a full test then passes
+enables+crossing                  Unchanged                                                         4.0
+overlap+lanes+                    Interferers in pairs, threes and fours on shared tones in free    3.7
+bist_start_window                 flow, then holds of ``tout_ready`` (below)
+backpressure+bist_gating          A stall of s cycles among tones of one issue cycle costs          2.9
+                                  exactly s + 7 cycles (8 for the one-cycle stall)
+rounding+grid+grid_misses         Unchanged                                                         1.9
+reset_core                        Unchanged                                                         2.6
+reset_apb                         Unchanged                                                         1.7
+reset_both                        Unchanged, with seeds 1 and 2                                     2.0, 2.1
+================================  ================================================================  ========
+
+The workload run measured 3,194 cycles a line-symbol, 2,170 cycles above 2,048/2, against the 2,700
+that the requirements allow. The lane model's cycle budget estimates 3,294 cycles at two lanes. The
+run fails when the overhead goes over 2,700 cycles or when the figure moves more than 10% from the
+estimate.
+
+In free flow a tone must leave as many cycles after the one before as it takes issue cycles. At two
+lanes that is one cycle for a tone covered by at most two interferers and two for one covered by
+three or four. The lanes test places two carriers 8 tones apart, three 6 apart and four 5 apart, each
+group in a notch of pilot-free tones, and counts the spacing by cover count:
+
+==========  =====  ============
+Covered by  Tones  Cycles apart
+==========  =====  ============
+1           38     1
+2           46     1
+3           30     2
+4           17     2
+==========  =====  ============
+
+The test then holds ``tout_ready`` low for 40 cycles in free flow three times, so that the restart
+falls on a tone that no interferer covers, on one covered twice and on one covered three times. The
+tones of the eight issue cycles in flight wait behind the held one, and in each case 9 tones left one
+a cycle after the hold. The restart tone followed 7 cycles plus its issue cycles after the last of
+them: 8 cycles for the uncovered tone and the one covered twice, and 9 for the one covered three
+times. That is the six-cycle latency, and seven from the first read for a tone of two issue cycles.
+The bench still cannot see when a tone is read, so it sees the latency only through these gaps and
+the stall cost.
+
+A kernel write goes to both copies, so in normal operation the copies are equal. The kernel copies
+test starts from a self-test, which leaves every word of both copies at 0, and then loads offset 13
+alone, which lane 1 evaluates in the fit. Four lone carriers on offset 13's grid point must be
+fitted to it and cancelled by at least 20 dB. Offset 12, which lane 0 evaluates, follows in the same
+way. Each line-symbol also holds pairs of carriers 8 tones apart, whose shared data tones take their
+second interferer from lane 1's copy in the subtract pass, and the scoreboard compares every tone.
+A copy that a load misses therefore shows in the cleaned tones. Since KERNEL_DATA writes both copies,
+the sign-off bench cannot make them differ, and copies with different contents are tested only by
+the fault runs (``kernel_planted``, below).
+
+The lane model
+~~~~~~~~~~~~~~
+
+The lane model (``ric_lane_model_pkg``) extends release 1.0's model to N lanes. Each lane has its own
+kernel copy. In the fit, lane o mod N evaluates offset o, and in the subtract pass the nth
+interferer that covers a tone, counted from 0 in slot order, is served by lane n mod N. The model
+also gives each tone's issue cycles, the length of the subtract pass and the cycle budget at N
+lanes. The budget takes 50 cycles for the first interferer's gather and the last one's division,
+which gives exactly the specification's overhead of 2,270 cycles at one lane, and it gives 3,294
+cycles a line-symbol at two lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - What it does
+   * - ``make dual-model-test``
+     - 248 checks at one, two and three lanes. The issue cycles by cover count, the fit's accumulation, the budget's phases and the cycles a second are held to the specification's figures. A pass length is worked by hand from cover counts, a tone covered three times with other taps in each copy shows which copy serves each interferer, and a fit with one copy cleared shows which lane evaluates an offset. With equal copies the lane model must match release 1.0's model tone for tone
+   * - ``make test-dual-model-fails``
+     - The same self-test on models built with the wrong lane count (one as two, two as three, three as one) while every expected figure stays that of its own count. 48 checks fail, and the target fails when none does
+
+Both targets pass.
+
+SRAM fault runs at seven SRAMs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make dual-bist-faults`` compiles the fault models and the gate probe into the derivative's RTL, as
+``make eco-bist-faults`` does for release 1.1, and takes the lane define from the design description.
+Its six runs passed in about 21 s together.
+
+==================  ============================================================================
+Run                 What it covers
+==================  ============================================================================
+bist                A fault-free test, after which FAILED and FIRST read 0
+bist_stuck,         A stuck bit, two aliased words and an ignored mask bit, planted in each of
+bist_alias,         the seven SRAMs in turn. Each is reported at its index, address, element,
+bist_mask           operation and bits, held over 20,000 idle cycles with tones flowing, and found
+                    again by a second test and by a third after a core reset. BIST_FAIL_BITS1
+                    must read 0 for both kernel SRAMs
+bist_gating         The gate probe on all eight gated clocks, the controller's and those of the
+                    seven port units
+kernel_planted      Lane 1's copy written through the SRAM model with other contents than lane
+                    0's (below)
+==================  ============================================================================
+
+A fault in ``kernel1`` sets FAILED bit 14 and FIRST 6. For example, its word 130 with bit 6 stuck at
+0 is first read at element 2, operation 0, address 130.
+
+``kernel_planted`` writes lane 1's copy with the kernel's odd offsets turned by two (offset o takes
+the taps of offset o + 2, mod 16), and then with its even offsets turned instead. The bench's model
+holds the same copies, and a second model with equal copies counts the tones that the difference
+changes, over eight line-symbols each time. With the odd offsets turned, which lane 1 evaluates in
+the fit, 794 tones covered by one interferer and 204 shared tones changed. With the even offsets
+turned, no tone covered by one interferer changed and 167 shared tones did, since lane 1 reads
+those offsets only for the second interferer of a shared tone. The run fails when the odd offsets
+change no tone covered once, or when the even offsets change any tone covered once or no shared
+tone, and the scoreboard compares every tone with the model's copies.
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+Coverage of the derivative's RTL is 99.29% of lines (1,688 of 1,700) and 98.77% of branches (643 of
+651). The mutant bars are met with 29 of the 30 mutants over all modules and 19 of the 20 in control
+logic. The run with coverage and mutants passed in 6 min 55 s with four jobs. The two survivors
+change nothing that the sign-off bench can see:
+
+- Mutant 18 inverts one address bit in the decode of BIST_FAIL_BITS0 in the self-test's read unit
+  (``ric_bist_read``). The failing bits read 0 in every fault-free test, and the sign-off bench
+  cannot plant a fault, so no output of its runs shows the change. The fault runs read failing bits,
+  and a scratch copy of the RTL with that decode failed ``bist_stuck``.
+- Mutant 110 inverts the condition on the table's active-count register. Its input does not change
+  between the merge and the snapshot, so no output shows it. Release 1.0 has the same survivor.
+
+Seen to fail
+~~~~~~~~~~~~
+
+The new checks were seen to fail on these bad inputs, each made in a scratch copy that is not kept:
+
+- The bench's define: 3 failed the CONFIG read, 1 failed the workload and spacing checks, and none
+  did not compile.
+- Expectations of the bench made wrong: the pass length, the restart gap and the number of tones
+  before it, the stall cost, the 2,700-cycle bound, the budget's 10% tolerance, the spacing by cover
+  count, the ID, CONFIG and unmapped reads, the fitted-offset rule of the kernel copies test, and
+  ``kernel1``'s FIRST index and its 32-bit width (BIST_FAIL_BITS1 reading 0) in the fault runs.
+- RTL that never writes ``kernel0``, and RTL that never writes ``kernel1``.
+- The both-resets case with only ``presetn`` pulsed, which the bench reports as a test not cut.
+- In ``kernel_planted``, a model copy left unchanged by the plant, and a broken comparison with
+  equal copies.
+- In the lane model's self-test, the comparison with release 1.0's model on a model whose amplitude
+  is one unit off. Its other checks fail under the wrong lane counts (``make
+  test-dual-model-fails``).
+
+Known gaps at two lanes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- Kernel copies with different contents are tested only by ``kernel_planted`` on the RTL. The
+  sign-off bench shows only that both copies are written and read, by loading one even and one odd
+  offset after a self-test clears both.
+- The bench has run on the RTL only. Its runs on the synthesized and final netlists are left to the
+  full sign-off run and were not made separately. The fault runs write into the SRAM models and
+  count edges inside the design, so they cannot run on a netlist.
+- Release 1.0's registers run expects ``apb_pslverr`` at 0x050 and 0x0F8 but never reads 0x054, so
+  the error that a driver meets on release 1.0 when it reads BIST_STATUS to tell it from release 1.1
+  (design review, D7) is not itself in release 1.0's bench.
+- The restart after a hold is checked on tones covered zero, two and three times. No restart falls
+  on a tone covered four times.
+- The bench keeps the cases of releases 1.0 and 1.1 and with them the limits listed above for the
+  bench, the model and the self-test, such as the crossing window, the ``tin_ready`` probe's reach
+  and the BIST pins' own protocol.
