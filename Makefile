@@ -51,7 +51,7 @@ endef
 .PHONY: synth floorplan place cts route final ci equiv signoff signoff-1.0 signoff-1.1 signoff-1.0-steps signoff-1.1-steps compare-views test-compare-views clean FORCE eco-src eco-synth eco-bist-power \
   check-floorplan check-final test-check-floorplan test-placed-checks check-clock-insertion test-clock-insertion \
   check-port-cells test-port-cells clock-report check-bist-enable test-bist-enable place-image \
-  test-check-final check-clock-slew test-clock-slew
+  test-check-final check-clock-slew test-clock-slew dual-bist-power
 
 synth: $(NETLIST) $(SYNTH_DIR)/cells_by_unit.txt
 floorplan: $(SYNTH_DIR)/cells_by_unit.txt $(RESULTS)/2_floorplan.def
@@ -468,6 +468,21 @@ eco-bist-power:
 	    > $(ECO)/bist_power_$$corner.log 2>&1; \
 	  grep -E '^(PASS|FAIL)|power_mw|ir_drop|SIGNOFF' $(ECO)/bist_power_$$corner.log; \
 	  grep -q '^SIGNOFF PARTIAL' $(ECO)/bist_power_$$corner.log || exit 1; \
+	done
+
+# The same on the two-lane derivative's layout, with the self-test over seven SRAMs in the same run of
+# its bench. BIST_POWER_BUILD takes the configurations and sign-off's reports.
+BIST_POWER_BUILD ?= build/dual_lane/bist_power
+
+dual-bist-power:
+	@mkdir -p $(BIST_POWER_BUILD)
+	@for corner in $(ECO_POWER_CORNERS); do \
+	  { cat signoff/fenite_ric_dual_lane.toml; printf '\n[power]\nworkload = "test=registers+bist"\nfrom_ns = "bist_start_ns"\nto_ns = "bist_end_ns"\ncorner = "%s"\n' $$corner; } \
+	    > $(BIST_POWER_BUILD)/bist_power_$$corner.toml; \
+	  signoff run $(BIST_POWER_BUILD)/bist_power_$$corner.toml -j $(THREADS) --only power,ir --out $(BIST_POWER_BUILD)/$$corner \
+	    > $(BIST_POWER_BUILD)/bist_power_$$corner.log 2>&1; \
+	  grep -E '^(PASS|FAIL)|power_mw|ir_drop|SIGNOFF' $(BIST_POWER_BUILD)/bist_power_$$corner.log; \
+	  grep -q '^SIGNOFF PARTIAL' $(BIST_POWER_BUILD)/bist_power_$$corner.log || exit 1; \
 	done
 
 # Picture of the placed layout
