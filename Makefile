@@ -51,7 +51,7 @@ endef
 .PHONY: synth floorplan place cts route final ci equiv signoff signoff-1.0 signoff-1.1 signoff-1.0-steps signoff-1.1-steps compare-views test-compare-views clean FORCE eco-src eco-synth eco-bist-power \
   check-floorplan check-final test-check-floorplan test-placed-checks check-clock-insertion test-clock-insertion \
   check-port-cells test-port-cells clock-report check-bist-enable test-bist-enable place-image \
-  test-check-final check-clock-slew test-clock-slew dual-bist-power
+  test-check-final check-clock-slew test-clock-slew dual-bist-power signoff-2.0 signoff-2.0-steps check-release-sums test-release-sums
 
 synth: $(NETLIST) $(SYNTH_DIR)/cells_by_unit.txt
 floorplan: $(SYNTH_DIR)/cells_by_unit.txt $(RESULTS)/2_floorplan.def
@@ -323,15 +323,22 @@ equiv: $(RESULTS)/3_place.odb
 ci: place check-floorplan test-check-floorplan test-placed-checks
 	@if grep -q FAIL $(REPORTS)/placed_timing.txt; then echo "FAIL: placed design, see $(REPORTS)/placed_timing.*.txt"; exit 1; fi
 
-# Sign-off: clean builds of release 1.0 and of its ECO, release 1.1, the sign-off command on each,
-# then the project's own checks on each layout. SIGNOFF_ARGS passes --record after a change that
-# moves the figures, or --release. Every step runs, and the failures are counted at the end of each
-# half. signoff-1.0 and signoff-1.1 run one half each; signoff-1.1 starts from the 1.0 layout that
-# is in the build folder, and signoff runs both in turn.
+# Sign-off: clean builds of release 1.0, of its ECO (release 1.1) and of the two-lane derivative
+# (release 2.0), the sign-off command on each, then the project's own checks on each layout.
+# SIGNOFF_ARGS passes --record after a change that moves the figures, or --release. Every step runs,
+# and the failures are counted at the end of each half. signoff-1.0, signoff-1.1 and signoff-2.0 run
+# one half each, signoff-1.1 starts from the 1.0 layout that is in the build folder, and signoff runs
+# all three in turn.
 SIGNOFF_ARGS ?=
 SIGNOFF_FAILURES = build/signoff_failures
 LAYOUT_CHECKS = check-final check-clock-insertion test-clock-insertion clock-report check-port-cells test-port-cells
 ECO_VIEWS = $(ECO)/views
+
+# The router's results depend on the thread count, so each half builds at the count of the run that
+# recorded its layout (release 1.0 in run release_01, 1.1 in run eco_04), whatever THREADS says
+RELEASE_1_0_THREADS = 12
+RELEASE_1_1_THREADS = 10
+RELEASE_2_0_THREADS = 8
 
 define signoff_step
 	$(1) || echo "$(2)" >> $(SIGNOFF_FAILURES)_$(3).txt
@@ -341,12 +348,14 @@ define signoff_verdict
 	@if test -s $(SIGNOFF_FAILURES)_$(1).txt; then echo "FAIL:"; sed 's/^/  /' $(SIGNOFF_FAILURES)_$(1).txt; exit 1; fi
 endef
 
+# A half that stops early counts as failed, and the next half still runs
 signoff:
-	$(MAKE) --no-print-directory signoff-1.0-steps
-	$(MAKE) --no-print-directory signoff-1.1-steps
-	@cat $(SIGNOFF_FAILURES)_1.0.txt $(SIGNOFF_FAILURES)_1.1.txt > $(SIGNOFF_FAILURES)_all.txt 2>/dev/null || true
+	$(MAKE) --no-print-directory signoff-1.0-steps || echo "release 1.0 steps stopped" >> $(SIGNOFF_FAILURES)_1.0.txt
+	$(MAKE) --no-print-directory signoff-1.1-steps || echo "release 1.1 steps stopped" >> $(SIGNOFF_FAILURES)_1.1.txt
+	$(MAKE) --no-print-directory signoff-2.0-steps || echo "release 2.0 steps stopped" >> $(SIGNOFF_FAILURES)_2.0.txt
+	@cat $(SIGNOFF_FAILURES)_1.0.txt $(SIGNOFF_FAILURES)_1.1.txt $(SIGNOFF_FAILURES)_2.0.txt > $(SIGNOFF_FAILURES)_all.txt 2>/dev/null || true
 	$(call signoff_verdict,all)
-	@echo "both levels signed off, and every own check passed"
+	@echo "three releases signed off, and every own check passed"
 
 signoff-1.0: signoff-1.0-steps
 	$(call signoff_verdict,1.0)
@@ -356,32 +365,84 @@ signoff-1.1: signoff-1.1-steps
 	$(call signoff_verdict,1.1)
 	@echo "release 1.1 signed off, and every own check passed"
 
+signoff-2.0: signoff-2.0-steps
+	$(call signoff_verdict,2.0)
+	@echo "release 2.0 signed off, and every own check passed"
+
+signoff-1.0-steps: override THREADS = $(RELEASE_1_0_THREADS)
 signoff-1.0-steps:
 	rm -rf $(WORK) $(VIEWS) $(VIEW_WORK) $(ECO) build/checks $(SIGNOFF_FAILURES)_*.txt
-	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory final THREADS=$(THREADS)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/$(TOP) > $(WORK)/signoff.log 2>&1; echo "signoff exit $$?" >> $(WORK)/signoff.log
 	tail -3 $(WORK)/signoff.log
 	@grep -q '^SIGNOFF PASS' $(WORK)/signoff.log || echo "sign-off of release 1.0, see $(WORK)/signoff.log" >> $(SIGNOFF_FAILURES)_1.0.txt
 	sha256sum $(RESULTS)/6_final.def $(RESULTS)/6_final.v
-	$(call signoff_step,$(MAKE) --no-print-directory -k check-floorplan $(LAYOUT_CHECKS) views check-views test-check-views,own checks of release 1.0,1.0)
-	$(call signoff_step,$(MAKE) --no-print-directory scan-sim test-scan-sim-fails SCAN_DB=$(RESULTS)/6_final.odb CHECKS_BUILD=build/checks/release_1.0,scan shift of release 1.0,1.0)
-	$(call signoff_step,$(MAKE) --no-print-directory xcheck test-xcheck-fails CHECKS_BUILD=build/checks/release_1.0,reset check of release 1.0,1.0)
+	$(call signoff_step,$(MAKE) --no-print-directory check-release-sums test-release-sums SUMS_RELEASE=1.0,routed DEF or netlist of release 1.0 unlike run release_01,1.0)
+	$(call signoff_step,$(MAKE) --no-print-directory -k check-floorplan $(LAYOUT_CHECKS) views check-views test-check-views THREADS=$(THREADS),own checks of release 1.0,1.0)
+	$(call signoff_step,$(MAKE) --no-print-directory scan-sim test-scan-sim-fails SCAN_DB=$(RESULTS)/6_final.odb CHECKS_BUILD=build/checks/release_1.0 THREADS=$(THREADS),scan shift of release 1.0,1.0)
+	$(call signoff_step,$(MAKE) --no-print-directory xcheck test-xcheck-fails CHECKS_BUILD=build/checks/release_1.0 THREADS=$(THREADS),reset check of release 1.0,1.0)
 
+signoff-1.1-steps: override THREADS = $(RELEASE_1_1_THREADS)
 signoff-1.1-steps:
 	rm -rf $(ECO) $(SIGNOFF_FAILURES)_1.1.txt
 	@test -f $(RESULTS)/6_final.odb || { echo "FAIL: no release 1.0 layout in $(RESULTS); run make signoff-1.0 first"; exit 1; }
-	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory eco THREADS=$(THREADS)
 	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/$(TOP)-eco > $(ECO)/signoff.log 2>&1; echo "signoff exit $$?" >> $(ECO)/signoff.log
 	tail -3 $(ECO)/signoff.log
 	@grep -q '^SIGNOFF PASS' $(ECO)/signoff.log || echo "sign-off of release 1.1, see $(ECO)/signoff.log" >> $(SIGNOFF_FAILURES)_1.1.txt
 	sha256sum $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v
-	$(call signoff_step,$(MAKE) --no-print-directory -k $(LAYOUT_CHECKS) check-bist-enable test-bist-enable LAYOUT=$(ECO_RESULTS) LAYOUT_REPORTS=$(ECO_REPORTS),own checks of release 1.1,1.1)
-	$(call signoff_step,$(MAKE) --no-print-directory -k views check-views test-check-views VIEWS=$(ECO_VIEWS) VIEW_LAYOUT=$(ECO_RESULTS),views of release 1.1,1.1)
-	$(call signoff_step,$(MAKE) --no-print-directory compare-views test-compare-views,view arcs of 1.0 and 1.1,1.1)
-	$(call signoff_step,$(MAKE) --no-print-directory scan-sim test-scan-sim-fails SCAN_DB=$(ECO_RESULTS)/6_final.odb SCAN_REPORT=$(ECO_SCAN_REPORT) CHECKS_BUILD=$(ECO)/checks,scan shift of release 1.1,1.1)
-	$(call signoff_step,$(MAKE) --no-print-directory xcheck test-xcheck-fails DESIGN_JSON=$(ECO_SRC)/design.json CHECKS_BUILD=$(ECO)/checks,reset check of release 1.1,1.1)
-	$(call signoff_step,$(MAKE) --no-print-directory eco-bist-faults,SRAM fault runs of release 1.1,1.1)
-	$(call signoff_step,$(MAKE) --no-print-directory eco-bist-power,self-test power of release 1.1,1.1)
+	$(call signoff_step,$(MAKE) --no-print-directory check-release-sums SUMS_RELEASE=1.1,routed DEF or netlist of release 1.1 unlike run eco_04,1.1)
+	$(call signoff_step,$(MAKE) --no-print-directory -k $(LAYOUT_CHECKS) check-bist-enable test-bist-enable LAYOUT=$(ECO_RESULTS) LAYOUT_REPORTS=$(ECO_REPORTS) THREADS=$(THREADS),own checks of release 1.1,1.1)
+	$(call signoff_step,$(MAKE) --no-print-directory -k views check-views test-check-views VIEWS=$(ECO_VIEWS) VIEW_LAYOUT=$(ECO_RESULTS) THREADS=$(THREADS),views of release 1.1,1.1)
+	$(call signoff_step,$(MAKE) --no-print-directory compare-views test-compare-views THREADS=$(THREADS),view arcs of 1.0 and 1.1,1.1)
+	$(call signoff_step,$(MAKE) --no-print-directory scan-sim test-scan-sim-fails SCAN_DB=$(ECO_RESULTS)/6_final.odb SCAN_REPORT=$(ECO_SCAN_REPORT) CHECKS_BUILD=$(ECO)/checks THREADS=$(THREADS),scan shift of release 1.1,1.1)
+	$(call signoff_step,$(MAKE) --no-print-directory xcheck test-xcheck-fails DESIGN_JSON=$(ECO_SRC)/design.json CHECKS_BUILD=$(ECO)/checks THREADS=$(THREADS),reset check of release 1.1,1.1)
+	$(call signoff_step,$(MAKE) --no-print-directory eco-bist-faults THREADS=$(THREADS),SRAM fault runs of release 1.1,1.1)
+	$(call signoff_step,$(MAKE) --no-print-directory eco-bist-power THREADS=$(THREADS),self-test power of release 1.1,1.1)
+
+# The derivative's layout has no recorded sums yet, so they are only printed
+RELEASE_2_0_WORK = build/dual_lane
+RELEASE_2_0_RESULTS = $(abspath $(RELEASE_2_0_WORK))/results/ihp-sg13g2/fenite_ric_dual_lane/base
+RELEASE_2_0_CHECKS = dual-check-final dual-test-check-final dual-check-clock-insertion dual-test-clock-insertion dual-clock-report \
+  dual-check-port-cells dual-test-port-cells dual-check-bist-enable dual-test-bist-enable dual-check-clock-slew dual-test-clock-slew
+
+signoff-2.0-steps: override THREADS = $(RELEASE_2_0_THREADS)
+signoff-2.0-steps:
+	rm -rf $(RELEASE_2_0_WORK) $(SIGNOFF_FAILURES)_2.0.txt
+	$(MAKE) --no-print-directory dual-final THREADS=$(THREADS)
+	signoff run signoff/fenite_ric_dual_lane.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/fenite_ric_dual_lane > $(RELEASE_2_0_WORK)/signoff.log 2>&1; echo "signoff exit $$?" >> $(RELEASE_2_0_WORK)/signoff.log
+	tail -3 $(RELEASE_2_0_WORK)/signoff.log
+	@grep -q '^SIGNOFF PASS' $(RELEASE_2_0_WORK)/signoff.log || echo "sign-off of release 2.0, see $(RELEASE_2_0_WORK)/signoff.log" >> $(SIGNOFF_FAILURES)_2.0.txt
+	sha256sum $(RELEASE_2_0_RESULTS)/6_final.def $(RELEASE_2_0_RESULTS)/6_final.v
+	$(call signoff_step,$(MAKE) --no-print-directory -k $(RELEASE_2_0_CHECKS) THREADS=$(THREADS),own checks of release 2.0,2.0)
+	$(call signoff_step,$(MAKE) --no-print-directory -k dual-views dual-check-views dual-test-check-views VIEWS=$(RELEASE_2_0_WORK)/views THREADS=$(THREADS),views of release 2.0,2.0)
+	$(call signoff_step,$(MAKE) --no-print-directory dual-scan-sim dual-test-scan-sim-fails SCAN_DB=$(RELEASE_2_0_RESULTS)/6_final.odb THREADS=$(THREADS),scan shift of release 2.0,2.0)
+	$(call signoff_step,$(MAKE) --no-print-directory dual-xcheck dual-test-xcheck-fails THREADS=$(THREADS),reset check of release 2.0,2.0)
+	$(call signoff_step,$(MAKE) --no-print-directory dual-bist-power THREADS=$(THREADS),self-test power of release 2.0,2.0)
+
+# Routed DEF and netlist of release 1.0 or 1.1 (SUMS_RELEASE) against the sums of its recorded run
+RELEASE_SUMS = runs/release_sums.sha256
+SUMS_LAYOUT_1.0 = build/flow/results/ihp-sg13g2/fenite_ric/base
+SUMS_LAYOUT_1.1 = build/flow/results/ihp-sg13g2/fenite_ric/eco
+compare_sums = grep -F '  $(SUMS_LAYOUT_$(1))/' $(2) | sha256sum --check --strict -
+
+check-release-sums:
+	@test -n "$(SUMS_LAYOUT_$(SUMS_RELEASE))" || { echo "FAIL: SUMS_RELEASE must be 1.0 or 1.1, not '$(SUMS_RELEASE)'"; exit 1; }
+	@test $$(grep -c -F '  $(SUMS_LAYOUT_$(SUMS_RELEASE))/' $(RELEASE_SUMS)) -eq 2 || { echo "FAIL: $(RELEASE_SUMS) does not give two sums under $(SUMS_LAYOUT_$(SUMS_RELEASE))"; exit 1; }
+	$(call compare_sums,$(SUMS_RELEASE),$(RELEASE_SUMS))
+
+# The comparison must refuse release 1.0's netlist under a sum with one digit changed
+test-release-sums:
+	@mkdir -p build/checks
+	@awk '/fenite_ric\/base\/6_final\.v$$/ { $$0 = (substr($$0, 1, 1) == "0" ? "1" : "0") substr($$0, 2) } { print }' \
+	  $(RELEASE_SUMS) > build/checks/release_sums_changed.sha256
+	@if $(call compare_sums,1.0,build/checks/release_sums_changed.sha256) > build/checks/release_sums_case.log 2>&1; then \
+	  echo "FAIL: a changed sum of release 1.0's netlist passed"; exit 1; \
+	elif grep -q 'fenite_ric/base/6_final.v: FAILED$$' build/checks/release_sums_case.log; then \
+	  echo "ok: a changed sum is refused: $$(grep -m1 ': FAILED$$' build/checks/release_sums_case.log)"; \
+	else \
+	  cat build/checks/release_sums_case.log; echo "FAIL: the changed sum was refused for another reason"; exit 1; \
+	fi
 
 # Interface arcs of release 1.1's views against release 1.0's. Tone-in, whose start decision reads
 # registers only, keeps 1.0's arcs within 50 ps, and the APB inputs' setup stays within 0.5 ns.
