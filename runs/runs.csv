@@ -24,3 +24,5 @@ eco_01,sign-off,43285,52331,63.7,-0.435,-1.021,0.029,,0,2595840,first sign-off o
 eco_02,sign-off,43285,54342,64.2,0.125,0.000,0.042,,0,2595840,ECO of release 1.1 from the stamps at commit 3f81155: 28 checks pass (DRC LVS equiv frozen slack); clocks (3 port registers 1.258 ns early; 152.5 ps typ slew) and the ECO goals (8769 cells added; 14105 nets rerouted) fail
 eco_03,sign-off,43459,52321,63.6,0.267,0.000,0.056,,0,2595840,closure RTL (gated self-test; start from registers; read unit) on the stages of a400e97 without --record: clocks pass; cells added 6744 and nets rerouted 10457 within the goals; workload power 32.26 mW over the goal of 31.88; views move tone-in hold +0.132 ns and APB input setup +2.124 ns
 eco_04,sign-off,43459,52176,63.6,0.018,0.000,0.068,,0,2595840,closure RTL on the stages of 0218459 (gates at their taps; fixed 1.0 clock wires) with --record: SIGNOFF OPEN with 29 checks passed incl. clocks frozen equiv DRC LVS; goals open for workload power (32.05 mW) and nets rerouted (13051); views bounds missed for tone-in hold (+0.121 ns) and APB input setup (4.661 ns)
+dual_place_01,detailed placement,51138,56693,57.2,0.543,0.000,-0.632,,not routed,3163096,two-lane derivative (RTL e2c3547): first placement with ideal clocks; worst paths SRAM reads into their capture registers; the two-lane sum at edge 4 +0.902 ns
+dual_01,sign-off,51138,60279,58.9,0.241,0.000,0.065,,0,3163096,two-lane derivative's first full pass: 22 checks of logic timing layout and decks pass (bench coverage and mutants pass in their own run); 1099 hold cells of which 134 on the BIST data and mask pins
