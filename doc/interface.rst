@@ -491,7 +491,11 @@ or 1.1                                  an unmapped offset
 Unit interfaces
 ~~~~~~~~~~~~~~~
 
-The units have the ports above at ``LANES`` = 2, with the self-test's ports of release 1.1. The
-central controller ``ric_bist`` takes a fail pulse and a failing-bit register from each SRAM, packed
-in index order: ``input [6:0] fail`` and ``input [383:0] bits``, with kernel n's 32 bits at
-320 + 32 n. The lanes pass ``LANES`` fail pulses and ``LANES`` x 32 failing bits up.
+The units have the ports above at ``LANES`` = 2, with the self-test's ports of release 1.1 but for
+the tone SRAMs' failing bits. The central controller ``ric_bist`` takes a fail pulse from each SRAM,
+``input [6:0] fail`` in index order, and gives the index of the first failing SRAM back as ``output
+[2:0] first_sram``. The tone buffer takes that index as ``input [2:0] bist_first`` and passes up only
+the failing bits of the tone SRAM that it names (``output [63:0] bist_bits``, zero when it names no
+tone SRAM), so ``ric_bist`` takes ``input [191:0] bits``: the selected tone word at 0, the state
+SRAM's at 64 and kernel n's 32 bits at 128 + 32 n. The lanes pass ``LANES`` fail pulses and
+``LANES`` x 32 failing bits up.

@@ -217,7 +217,8 @@ module fenite_ric_dual_lane #(
   logic                     bist_kernel_refuse;
   logic [17:0]              bist_op;
   logic [4+LANES:0]         bist_fail;
-  logic [5*64+LANES*32-1:0] bist_bits;
+  logic [2*64+LANES*32-1:0] bist_bits;
+  logic [2:0]               bist_first;
   logic                     kernel_busy;
   logic [31:0]              bist_rdata;
   logic                     bist_claim;
@@ -290,21 +291,22 @@ module fenite_ric_dual_lane #(
   assign rd_tone = phase_subtract ? sub_rd_tone : fit_rd_tone;
 
   ric_tone_buffer u_tone_buffer (
-    .clk       (core_clk),
-    .run       (run),
-    .scan_en   (scan_en),
-    .wr_en     (wr_en),
-    .wr_half   (wr_half),
-    .wr_addr   (wr_addr),
-    .wr_data   (wr_data),
-    .rd_en     (rd_en),
-    .rd_half   (rd_half),
-    .rd_tone   (rd_tone),
-    .rd_valid  (rd_valid),
-    .rd_word   (rd_word),
-    .bist_op   (bist_op),
-    .bist_fail (bist_fail[3:0]),
-    .bist_bits (bist_bits[255:0])
+    .clk        (core_clk),
+    .run        (run),
+    .scan_en    (scan_en),
+    .wr_en      (wr_en),
+    .wr_half    (wr_half),
+    .wr_addr    (wr_addr),
+    .wr_data    (wr_data),
+    .rd_en      (rd_en),
+    .rd_half    (rd_half),
+    .rd_tone    (rd_tone),
+    .rd_valid   (rd_valid),
+    .rd_word    (rd_word),
+    .bist_op    (bist_op),
+    .bist_first (bist_first),
+    .bist_fail  (bist_fail[3:0]),
+    .bist_bits  (bist_bits[63:0])
   );
 
   ric_table u_table (
@@ -337,7 +339,7 @@ module fenite_ric_dual_lane #(
     .tbl_amp_q       (tbl_amp_q),
     .bist_op         (bist_op),
     .bist_fail       (bist_fail[4]),
-    .bist_bits       (bist_bits[319:256])
+    .bist_bits       (bist_bits[127:64])
   );
 
   ric_fit #(
@@ -412,7 +414,7 @@ module fenite_ric_dual_lane #(
       .prod_q     (lane_prod_q[n*33 +: 33]),
       .bist_op    (bist_op),
       .bist_fail  (bist_fail[5+n]),
-      .bist_bits  (bist_bits[5*64 + n*32 +: 32])
+      .bist_bits  (bist_bits[2*64 + n*32 +: 32])
     );
   end
 
@@ -606,6 +608,7 @@ module fenite_ric_dual_lane #(
     .op            (bist_op),
     .fail          (bist_fail),
     .bits          (bist_bits),
+    .first_sram    (bist_first),
     .pclk          (pclk),
     .prst_n        (prst_n),
     .core_down     (core_down),

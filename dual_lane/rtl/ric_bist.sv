@@ -25,7 +25,8 @@ module ric_bist #(
   output logic         kernel_refuse,
   output logic [17:0]  op,
   input  logic [4+LANES:0] fail,
-  input  logic [5*64+LANES*32-1:0] bits,
+  input  logic [2*64+LANES*32-1:0] bits,
+  output logic [2:0]   first_sram,
 
   input  logic         pclk,
   input  logic         prst_n,
@@ -347,13 +348,18 @@ module ric_bist #(
   logic [63:0] sram_bits [SRAMS];
   logic [63:0] first_bits;
 
-  for (genvar n = 0; n < 5; n++) begin : g_wide_bits
-    assign sram_bits[n] = bits[n*64 +: 64];
+  // The tone buffer gives the bits of its SRAM that FIRST names, so the four tone SRAMs share a word
+  for (genvar n = 0; n < 4; n++) begin : g_tone_bits
+    assign sram_bits[n] = bits[0 +: 64];
   end
 
+  assign sram_bits[4] = bits[64 +: 64];
+
   for (genvar n = 0; n < LANES; n++) begin : g_kernel_bits
-    assign sram_bits[5+n] = {32'd0, bits[5*64 + n*32 +: 32]};
+    assign sram_bits[5+n] = {32'd0, bits[2*64 + n*32 +: 32]};
   end
+
+  assign first_sram = first;
 
   always_comb begin
     first_bits = 64'd0;

@@ -13,9 +13,12 @@ module ric_tone_buffer (
   output logic         rd_valid,
   output logic [31:0]  rd_word,
   input  logic [17:0]  bist_op,
+  input  logic [2:0]   bist_first,
   output logic [3:0]   bist_fail,
-  output logic [255:0] bist_bits
+  output logic [63:0]  bist_bits
 );
+
+  logic [255:0] tone_bits;
 
   logic [3:0]  write_select;
   logic [3:0]  read_select;
@@ -48,7 +51,7 @@ module ric_tone_buffer (
     .rdata     (rdata[0]),
     .bist_op   (bist_op),
     .bist_fail (bist_fail[0]),
-    .bist_bits (bist_bits[0*64 +: 64])
+    .bist_bits (tone_bits[0*64 +: 64])
   );
 
   ric_sram_512x64 u_tb1 (
@@ -62,7 +65,7 @@ module ric_tone_buffer (
     .rdata     (rdata[1]),
     .bist_op   (bist_op),
     .bist_fail (bist_fail[1]),
-    .bist_bits (bist_bits[1*64 +: 64])
+    .bist_bits (tone_bits[1*64 +: 64])
   );
 
   ric_sram_512x64 u_tb2 (
@@ -76,7 +79,7 @@ module ric_tone_buffer (
     .rdata     (rdata[2]),
     .bist_op   (bist_op),
     .bist_fail (bist_fail[2]),
-    .bist_bits (bist_bits[2*64 +: 64])
+    .bist_bits (tone_bits[2*64 +: 64])
   );
 
   ric_sram_512x64 u_tb3 (
@@ -90,7 +93,7 @@ module ric_tone_buffer (
     .rdata     (rdata[3]),
     .bist_op   (bist_op),
     .bist_fail (bist_fail[3]),
-    .bist_bits (bist_bits[3*64 +: 64])
+    .bist_bits (tone_bits[3*64 +: 64])
   );
 
   // read select follows the SRAM latency
@@ -114,6 +117,18 @@ module ric_tone_buffer (
   always_ff @(posedge clk) begin
     if (read_valid[2]) begin
       rd_word <= pick[2][0] ? pair[63:32] : pair[31:0];
+    end
+  end
+
+  // failing bits of the first failing tone SRAM
+  // The select is the self-test's FIRST, which holds still once a test has ended, so one word of
+  // failing bits leaves the channel instead of four.
+  always_comb begin
+    bist_bits = 64'd0;
+    for (int k = 0; k < 4; k++) begin
+      if (bist_first == 3'(k)) begin
+        bist_bits = tone_bits[k*64 +: 64];
+      end
     end
   end
 
