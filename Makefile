@@ -23,7 +23,10 @@ include flow/views.mk
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 
 # Inputs of each stage besides the previous stage's result
-SYNTH_FILES = $(DESIGN_JSON) $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl tools/tools.mk
+SYNTH_FILES = $(DESIGN_JSON) $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl tools/tools.mk $(SYNTH_KEEP)
+
+# A level may name, in the file SYNTH_KEEP, modules whose ports synthesis keeps as written
+SYNTH_KEEP ?=
 FLOORPLAN_FILES = $(FLOW_CONFIG) flow/outline.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/tracks.tcl \
   flow/fastroute.tcl flow/pdn.tcl $(FLOW_SDC)
 PLACE_FILES = $(FLOW_CONFIG) flow/global_place_done.tcl flow/scan_stitch.tcl flow/port_cells.tcl flow/place_repair.tcl
@@ -67,7 +70,7 @@ $(STAMPS)/synth: FORCE
 $(NETLIST): $(STAMPS)/synth
 	mkdir -p $(SYNTH_DIR)
 	python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["files"]))' > $(SYNTH_DIR)/rtl.f
-	$(SYNTH) $(TOP) $(SYNTH_DIR)/rtl.f $(FLOW_SDC) $@.tmp $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	KEEP_MODULES="$(if $(SYNTH_KEEP),$$(cat $(SYNTH_KEEP)))" $(SYNTH) $(TOP) $(SYNTH_DIR)/rtl.f $(FLOW_SDC) $@.tmp $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	mv $@.tmp $@
 
 $(SYNTH_DIR)/cells_by_unit.txt: $(NETLIST) scripts/cell_counts.py
@@ -418,6 +421,7 @@ signoff-2.0-steps:
 	$(call signoff_step,$(MAKE) --no-print-directory -k dual-views dual-check-views dual-test-check-views VIEWS=$(RELEASE_2_0_WORK)/views THREADS=$(THREADS),views of release 2.0,2.0)
 	$(call signoff_step,$(MAKE) --no-print-directory dual-scan-sim dual-test-scan-sim-fails SCAN_DB=$(RELEASE_2_0_RESULTS)/6_final.odb THREADS=$(THREADS),scan shift of release 2.0,2.0)
 	$(call signoff_step,$(MAKE) --no-print-directory dual-xcheck dual-test-xcheck-fails THREADS=$(THREADS),reset check of release 2.0,2.0)
+	$(call signoff_step,$(MAKE) --no-print-directory dual-bist-faults,SRAM fault runs of release 2.0,2.0)
 	$(call signoff_step,$(MAKE) --no-print-directory dual-bist-power THREADS=$(THREADS),self-test power of release 2.0,2.0)
 
 # Routed DEF and netlist of release 1.0 or 1.1 (SUMS_RELEASE) against the sums of its recorded run
@@ -555,7 +559,7 @@ place-image: $(RESULTS)/3_place.def scripts/layout_image.tcl
 # The two-lane derivative: every rule above on its own design, layout settings and build folder. A
 # check folder given on the command line stands.
 DUAL_LANE = TOP=fenite_ric_dual_lane DESIGN_JSON=designs/fenite_ric_dual_lane.json WORK=build/dual_lane \
-  FLOW_CONFIG=flow/dual_lane/config.mk CTS_EXTRA_FILES=flow/dual_lane/cts_repair.tcl SRAM_COUNT=7 \
+  FLOW_CONFIG=flow/dual_lane/config.mk CTS_EXTRA_FILES=flow/dual_lane/cts_repair.tcl SYNTH_KEEP=flow/dual_lane/synth_keep.txt SRAM_COUNT=7 \
   CHECKS_BUILD=$(if $(filter command line,$(origin CHECKS_BUILD)),$(CHECKS_BUILD),build/dual_lane/checks)
 
 dual-%:

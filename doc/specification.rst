@@ -1034,6 +1034,15 @@ synthesis gave, 2,268.00 x 1,417.50 um (3,214,890 um2), with a core of 2,255.52 
 the die area to it as a goal until the locked limits carry it. Later RTL changes need a reason from
 a report, a review or a failing test.
 
+One change followed, with run dual_02 as its reason. Each tone SRAM's port unit sent its 64 failing
+bits south to the register block, so 256 nets joined the channel to the logic below the second row
+of tone SRAMs, and the router took some of them round the row's ends (one reached 366 fF against its
+flop's 300 fF). The tone buffer now passes up only the failing bits of the tone SRAM that FIRST
+names, with FIRST from the controller as a static select, so one word of 64 bits leaves the channel.
+Synthesis keeps the tone buffer's ports as written (``flow/dual_lane/synth_keep.txt``), since it
+otherwise merged that select into the register block's read select below the row. What software
+reads is unchanged.
+
 Registers
 ~~~~~~~~~
 
