@@ -95,6 +95,11 @@ proc clock_root {net} {
   }
   return ""
 }
+# Same port, and inversions of the same parity
+proc same_clock {root clock_root} {
+  if {$root eq "" || $clock_root eq ""} { return 0 }
+  expr {[lindex $root 0] eq [lindex $clock_root 0] && [lindex $root 1] % 2 == [lindex $clock_root 1] % 2}
+}
 proc clock_text {root} {
   if {$root eq ""} { return "no clock port" }
   lassign $root port inversions
@@ -117,14 +122,13 @@ foreach inst [[ord::get_db_block] getInsts] {
   set clock_root [expr {$clock_net eq "NULL" ? "" : [clock_root $clock_net]}]
   set bist_clock_root [expr {$bist_clock_net eq "NULL" ? "" : [clock_root $bist_clock_net]}]
   verdict [expr {$clock_root ne "" && [lindex $clock_root 1] % 2 == 0}] "$name: A_CLK from [clock_text $clock_root]"
-  verdict [expr {$clock_root ne "" && $bist_clock_root eq $clock_root}] \
-    "$name: A_BIST_CLK on A_CLK's clock, from [clock_text $bist_clock_root]"
+  verdict [same_clock $bist_clock_root $clock_root] "$name: A_BIST_CLK on A_CLK's clock, from [clock_text $bist_clock_root]"
   set latch [expr {$enable_net eq "NULL" ? "" : [source_cell $enable_net]}]
   set gate_net [expr {$latch eq "" || [$latch findITerm GATE_N] eq "NULL" ? "NULL" : [[$latch findITerm GATE_N] getNet]}]
   verdict [expr {$latch ne "" && [string match sg13g2_dllrq_* [[$latch getMaster] getName]]}] \
     "$name: A_BIST_EN driven by a latch open while its gate is low ([expr {$latch eq "" ? "none" : [[$latch getMaster] getName]}])"
   set gate_root [expr {$gate_net eq "NULL" ? "" : [clock_root $gate_net]}]
-  verdict [expr {$clock_root ne "" && $gate_root eq $clock_root}] "$name: the latch's gate on A_CLK's clock, from [clock_text $gate_root]"
+  verdict [same_clock $gate_root $clock_root] "$name: the latch's gate on A_CLK's clock, from [clock_text $gate_root]"
 
   # Both inputs of the SRAM's clock selector must be low while A_BIST_EN changes
   set enable_pin [get_pins "$name/A_BIST_EN"]
