@@ -536,9 +536,8 @@ Two-lane derivative (release 2.0)
 ``fenite_ric_dual_lane`` is the macro at two lanes, with seven SRAMs (``tb0`` to ``tb3``,
 ``state``, ``kernel0`` and ``kernel1``) and the memory self-test in its RTL. It has the pins of
 release 1.0, with the same names, edges, order and budgets, and the chip arrays it in the same way.
-Its first floorplan gives a die of 2,268.00 x 1,417.50 um. The outline is frozen at this level's RTL
-freeze, and the frozen die, the pin offsets and the views then come from the derivative's own
-layout.
+Its die is 2,268.00 x 1,417.50 um, frozen at this level's RTL freeze, and the pin offsets and the
+views come from the derivative's own layout (``make dual-views``, in ``build/dual_lane/views``).
 
 The south pins are the same 104, so the channel under each macro stays 30.24 um, and a column of
 four is 4 x (1,417.50 + 30.24) = 5,790.96 um tall.
@@ -549,5 +548,57 @@ CONFIG only on a macro whose ID is 0x52494302, as the interface document gives i
 telling the releases apart. On release 1.0 that sequence costs one ``apb_pslverr``, at BIST_STATUS.
 
 The self-test runs as in release 1.1 (Test) and takes as long, with a FAILED bit for each of the
-seven SRAMs. Its power and static drop at seven SRAMs are measured on the derivative's layout, from
-a simulated run of the test. The figures of the Power section cover release 1.1's six SRAMs only.
+seven SRAMs. Its power and static drop at seven SRAMs come from sign-off's power and drop checks over
+the test's window of the bench's ``registers+bist`` run, on the layout of run dual_03
+(``make dual-bist-power``): 78.46 mW at the typical corner (42.59 mW of it in the SRAMs) and 64.12 mW at the slow one, with a static drop of 0.043% and 0.045%, against release 1.1's 75.5 and 61.9 mW. The workload run draws 34.04 mW. The figures of the Power section cover release 1.1's six
+SRAMs.
+
+Clock insertion delay on the layout of run dual_03 (``make dual-clock-report``), in ns:
+
+=======  ===========================  ===========================
+Corner   ``core_clk`` min, mean, max  ``pclk`` min, mean, max
+=======  ===========================  ===========================
+slow     1.284, 1.743, 1.857          0.944, 0.967, 0.983
+typical  0.814, 1.116, 1.221          0.595, 0.610, 0.621
+fast     0.557, 0.769, 0.876          0.398, 0.409, 0.417
+=======  ===========================  ===========================
+
+The views of both modes at the three corners agree with flat timing of the layout within 15.4 ps
+(``apb_paddr`` setup at the slow corner), output transitions within 1.9 ps and pin capacitances
+within 0.001 fF (``make dual-check-views``). The largest pin capacitance is 10.2 fF at ``core_clk``.
+
+Interface arcs against release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst arc of each interface in the functional views, release 1.0's (run signoff_03) against the
+derivative's (run dual_03), in ns, from ``scripts/compare_views.py`` over the two view checks'
+tables. Setup and hold are the largest constraints on the inputs, early and late the earliest and
+latest clock-to-output delays. Every arc stays inside its budget. The APB inputs ask 0.76 ns more
+setup at the slow corner, since the self-test's registers join the read select, and tone-in hold
+grows by 0.23 ns with the later clock at the port registers.
+
+==============  =======  =================  =================  =================
+Interface       Arc      Slow, 1.0 / 2.0    Typical            Fast
+==============  =======  =================  =================  =================
+tone-in         early    2.360 / 2.421      1.502 / 1.546      1.028 / 1.062
+tone-in         hold     1.040 / 1.266      0.713 / 0.841      0.524 / 0.606
+tone-in         late     2.722 / 2.777      1.728 / 1.773      1.179 / 1.215
+tone-in         setup    -0.220 / -0.467    -0.245 / -0.360    -0.253 / -0.293
+tone-out        early    2.044 / 2.085      1.302 / 1.359      0.892 / 0.954
+tone-out        hold     0.719 / 0.666      0.496 / 0.502      0.390 / 0.414
+tone-out        late     2.783 / 2.793      1.739 / 1.768      1.161 / 1.201
+tone-out        setup    1.171 / 0.950      0.642 / 0.500      0.341 / 0.246
+APB in          hold     0.460 / 0.457      0.304 / 0.301      0.226 / 0.217
+APB in          setup    2.639 / 3.396      1.551 / 1.991      0.932 / 1.232
+APB out, irq    early    1.317 / 1.330      0.830 / 0.838      0.561 / 0.561
+APB out, irq    late     2.391 / 2.213      1.478 / 1.382      0.970 / 0.919
+resets          setup    -0.337 / -0.465    -0.226 / -0.306    -0.165 / -0.213
+scan            early    1.609 / 1.689      0.990 / 1.045      0.648 / 0.688
+scan            hold     0.939 / 1.156      0.656 / 0.790      0.490 / 0.584
+scan            late     4.057 / 3.391      2.547 / 2.117      1.705 / 1.403
+scan            setup    0.216 / 0.214      0.020 / -0.016     -0.070 / -0.120
+==============  =======  =================  =================  =================
+
+Four inner pins of the derivative's clock trees reach 182 ps of slew at the typical corner, over
+the specification's 150 ps, while every register clock pin stays within 64 ps. It changes no arc
+above.

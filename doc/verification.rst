@@ -449,6 +449,13 @@ change nothing that the sign-off bench can see:
 - Mutant 110 inverts the condition on the table's active-count register. Its input does not change
   between the merge and the snapshot, so no output shows it. Release 1.0 has the same survivor.
 
+The RTL changed once after the freeze (commit b01bb89), when the tone buffer began to select the
+failing bits of the tone SRAM that FIRST names. The bench's twelve runs and the six fault runs
+passed on it unchanged, and the whole sign-off run dual_03 gave 99.30% of lines (1,693 of 1,705),
+98.78% of branches (645 of 653) and the same two survivors, with 29 of 30 and 19 of 20 mutants
+caught. The select's arms for tone SRAMs 1 to 3 are reached only by the fault runs, since the
+sign-off bench never plants a fault.
+
 Seen to fail
 ~~~~~~~~~~~~
 
