@@ -43,7 +43,7 @@ step scan make --no-print-directory dual-scan-sim
 step xcheck make --no-print-directory dual-xcheck
 
 # the placed netlist against the RTL
-step equivalence make --no-print-directory dual-equiv
+step equivalence make --no-print-directory dual-equiv THREADS=8
 
 # constraints on the placed layout in every mode and corner
 step early signoff run "$CONFIG" --early build/dual_lane/results/ihp-sg13g2/fenite_ric_dual_lane/base/3_place.def --out build/signoff/ci_early
