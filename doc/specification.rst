@@ -1019,8 +1019,9 @@ First placement                          56,693 instances, 57.2%
 Release 1.0's layout grew from 36,654 synthesized cells to 44,596 placed (run final_04), and only
 914 of the 7,942 added were hold cells. The rest were clock trees, tie cells and repair buffers,
 which grow with the netlist. At release 1.0's growth of 22%, and with the self-test's hold delay
-and pattern buffers (below), the derivative's final layout comes to about 63,000 cells, filler
-aside, inside the 65,000 estimated before synthesis. The outline is fixed at this level's RTL
+and pattern buffers (below), the derivative's final layout was to come to about 63,000 cells,
+filler aside, inside the 65,000 estimated before synthesis. Run dual_03's layout holds 61,562
+placed cells from 53,091 synthesized, the tone buffer's kept ports adding about 1,950 buffers. The outline is fixed at this level's RTL
 freeze, and the die area of the frozen outline then joins this level's limits as a goal
 (``die_area_um2``), as release 1.0's did.
 

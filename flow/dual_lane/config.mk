@@ -69,7 +69,10 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 
 # Clock tree, within the cells' fanout limit of 8, with the trunk's spacing rule from cts_repair.tcl
 export CTS_CLUSTER_SIZE = 8
-export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -apply_ndr none $(CTS_TOOL_ARGS)
+# No wire of the tree runs longer than this between two of its cells (um). Without the bound, inner
+# tree nets of 970 to 1,280 um from the largest buffers gave 182 ps of slew at the typical corner.
+export CTS_BUF_DISTANCE = 400
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) -apply_ndr none $(CTS_TOOL_ARGS)
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/dual_lane/cts_repair.tcl
