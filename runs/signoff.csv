@@ -39,17 +39,17 @@ fenite_ric_dual_lane,bench_bist_end_ns,882900
 fenite_ric_dual_lane,bench_bist_start_ns,754738
 fenite_ric_dual_lane,bench_lanes,2
 fenite_ric_dual_lane,bench_line_symbol_cycles,3194
-fenite_ric_dual_lane,cell_area_um2,1.05714e+06
+fenite_ric_dual_lane,cell_area_um2,1.05919e+06
 fenite_ric_dual_lane,core_area_um2,3.1631e+06
 fenite_ric_dual_lane,die_area_um2,3.21489e+06
 fenite_ric_dual_lane,excepted_endpoints,5060
 fenite_ric_dual_lane,exceptions,16
-fenite_ric_dual_lane,hold_slack_ns,0.058048
+fenite_ric_dual_lane,hold_slack_ns,0.098382
 fenite_ric_dual_lane,line_symbol_overhead_cycles,2170
 fenite_ric_dual_lane,max_delays_ns,38
 fenite_ric_dual_lane,period_ns,8.333
-fenite_ric_dual_lane,power_mw,34.0377
-fenite_ric_dual_lane,setup_slack_ns,0.36064
+fenite_ric_dual_lane,power_mw,37.1085
+fenite_ric_dual_lane,setup_slack_ns,0.623741
 fenite_ric_dual_lane,synth_cells,53091
 fenite_ric_dual_lane,timed_endpoints,38289
-fenite_ric_dual_lane,wire_length_um,3.45367e+06
+fenite_ric_dual_lane,wire_length_um,3.44774e+06
