@@ -549,56 +549,55 @@ telling the releases apart. On release 1.0 that sequence costs one ``apb_pslverr
 
 The self-test runs as in release 1.1 (Test) and takes as long, with a FAILED bit for each of the
 seven SRAMs. Its power and static drop at seven SRAMs come from sign-off's power and drop checks over
-the test's window of the bench's ``registers+bist`` run, on the layout of run dual_03
-(``make dual-bist-power``): 78.46 mW at the typical corner (42.59 mW of it in the SRAMs) and 64.12 mW at the slow one, with a static drop of 0.043% and 0.045%, against release 1.1's 75.5 and 61.9 mW. The workload run draws 34.04 mW. The figures of the Power section cover release 1.1's six
-SRAMs.
+the test's window of the bench's ``registers+bist`` run, on the layout of run dual_04
+(``make dual-bist-power``): 81.48 mW at the typical corner and 66.48 mW at the slow one, with a
+static drop of 0.051% and 0.050%, against release 1.1's 75.5 and 61.9 mW. The workload run draws
+37.11 mW at the typical corner. The figures of the Power section cover release 1.1's six SRAMs.
 
-Clock insertion delay on the layout of run dual_03 (``make dual-clock-report``), in ns:
+Clock insertion delay on the layout of run dual_04 (``make dual-clock-report``), in ns:
 
 =======  ===========================  ===========================
 Corner   ``core_clk`` min, mean, max  ``pclk`` min, mean, max
 =======  ===========================  ===========================
-slow     1.284, 1.743, 1.857          0.944, 0.967, 0.983
-typical  0.814, 1.116, 1.221          0.595, 0.610, 0.621
-fast     0.557, 0.769, 0.876          0.398, 0.409, 0.417
+slow     1.610, 2.095, 2.251          1.020, 1.055, 1.087
+typical  1.020, 1.318, 1.424          0.649, 0.671, 0.694
+fast     0.699, 0.891, 0.964          0.445, 0.458, 0.477
 =======  ===========================  ===========================
 
-The views of both modes at the three corners agree with flat timing of the layout within 15.4 ps
-(``apb_paddr`` setup at the slow corner), output transitions within 1.9 ps and pin capacitances
+The views of both modes at the three corners agree with flat timing of the layout within 15.9 ps
+(``apb_paddr`` setup at the slow corner), output transitions within 1.8 ps and pin capacitances
 within 0.001 fF (``make dual-check-views``). The largest pin capacitance is 10.2 fF at ``core_clk``.
 
 Interface arcs against release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The worst arc of each interface in the functional views, release 1.0's (run signoff_03) against the
-derivative's (run dual_03), in ns, from ``scripts/compare_views.py`` over the two view checks'
+derivative's (run dual_04), in ns, from ``scripts/compare_views.py`` over the two view checks'
 tables. Setup and hold are the largest constraints on the inputs, early and late the earliest and
-latest clock-to-output delays. Every arc stays inside its budget. The APB inputs ask 0.76 ns more
-setup at the slow corner, since the self-test's registers join the read select, and tone-in hold
-grows by 0.23 ns with the later clock at the port registers.
+latest clock-to-output delays. Every arc stays inside its budget. The derivative's core clock
+reaches its registers 0.5 ns later at the slow corner (2.095 ns mean against 1.586), since its tree
+spans a larger die and repeats its long wires, so the core's inputs ask less setup and more hold
+and its outputs come later by about as much. The APB inputs ask 0.68 ns more setup at the slow
+corner, since the self-test's registers join the read select.
 
 ==============  =======  =================  =================  =================
 Interface       Arc      Slow, 1.0 / 2.0    Typical            Fast
 ==============  =======  =================  =================  =================
-tone-in         early    2.360 / 2.421      1.502 / 1.546      1.028 / 1.062
-tone-in         hold     1.040 / 1.266      0.713 / 0.841      0.524 / 0.606
-tone-in         late     2.722 / 2.777      1.728 / 1.773      1.179 / 1.215
-tone-in         setup    -0.220 / -0.467    -0.245 / -0.360    -0.253 / -0.293
-tone-out        early    2.044 / 2.085      1.302 / 1.359      0.892 / 0.954
-tone-out        hold     0.719 / 0.666      0.496 / 0.502      0.390 / 0.414
-tone-out        late     2.783 / 2.793      1.739 / 1.768      1.161 / 1.201
-tone-out        setup    1.171 / 0.950      0.642 / 0.500      0.341 / 0.246
-APB in          hold     0.460 / 0.457      0.304 / 0.301      0.226 / 0.217
-APB in          setup    2.639 / 3.396      1.551 / 1.991      0.932 / 1.232
-APB out, irq    early    1.317 / 1.330      0.830 / 0.838      0.561 / 0.561
-APB out, irq    late     2.391 / 2.213      1.478 / 1.382      0.970 / 0.919
-resets          setup    -0.337 / -0.465    -0.226 / -0.306    -0.165 / -0.213
-scan            early    1.609 / 1.689      0.990 / 1.045      0.648 / 0.688
-scan            hold     0.939 / 1.156      0.656 / 0.790      0.490 / 0.584
-scan            late     4.057 / 3.391      2.547 / 2.117      1.705 / 1.403
-scan            setup    0.216 / 0.214      0.020 / -0.016     -0.070 / -0.120
+tone-in         early    2.360 / 2.768      1.502 / 1.724      1.028 / 1.156
+tone-in         hold     1.040 / 1.527      0.713 / 0.970      0.524 / 0.679
+tone-in         late     2.722 / 3.157      1.728 / 1.967      1.179 / 1.317
+tone-in         setup    -0.220 / -0.840    -0.245 / -0.533    -0.253 / -0.381
+tone-out        early    2.044 / 2.492      1.302 / 1.574      0.892 / 1.074
+tone-out        hold     0.719 / 0.823      0.496 / 0.546      0.390 / 0.414
+tone-out        late     2.783 / 3.199      1.739 / 1.995      1.161 / 1.341
+tone-out        setup    1.171 / 0.468      0.642 / 0.228      0.341 / 0.076
+APB in          hold     0.460 / 0.542      0.304 / 0.361      0.226 / 0.267
+APB in          setup    2.639 / 3.319      1.551 / 1.938      0.932 / 1.186
+APB out, irq    early    1.317 / 1.405      0.830 / 0.893      0.561 / 0.610
+APB out, irq    late     2.391 / 2.497      1.478 / 1.588      0.970 / 1.075
+resets          setup    -0.337 / -0.544    -0.226 / -0.364    -0.165 / -0.264
+scan            early    1.609 / 1.724      0.990 / 1.080      0.648 / 0.722
+scan            hold     0.939 / 1.489      0.656 / 0.963      0.490 / 0.677
+scan            late     4.057 / 3.780      2.547 / 2.338      1.705 / 1.517
+scan            setup    0.216 / -0.300     0.020 / -0.225     -0.070 / -0.176
 ==============  =======  =================  =================  =================
-
-Four inner pins of the derivative's clock trees reach 182 ps of slew at the typical corner, over
-the specification's 150 ps, while every register clock pin stays within 64 ps. It changes no arc
-above.

@@ -1189,4 +1189,8 @@ Clock tree
 ``core_clk`` keeps its root on the south edge, in the corridor. The farthest sinks are in the
 north-west corner, about 2,700 um of Manhattan distance from the root (2,836 um in release 1.0). The
 tree is built as in release 1.0 (Clock trees), and its insertion delay must stay at most 2.7 ns at
-the slow corner. Release 1.0 measured 1.749 ns at its latest sink (run signoff_03).
+the slow corner. Release 1.0 measured 1.749 ns at its latest sink (run signoff_03). The derivative's
+tree bounds the wire between two of its cells to 400 um, since longer inner nets from the largest
+buffers passed 150 ps of slew at the typical corner, and each SRAM's ``A_BIST_CLK`` hangs on the
+leaf of its ``A_CLK``. Run dual_04 measured 2.251 ns at the latest sink (2.095 ns mean), and 120 ps
+of slew at the worst pin of the trees at the typical corner.
