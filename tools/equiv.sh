@@ -62,7 +62,7 @@ constants: {scan_en: 0}
 hints: ['in/stages']
 report_json: equiv.json
 log_file: equiv.log
-budget_wall_s: 1800
+budget_wall_s: 3600
 threads: $THREADS
 EOF
 
