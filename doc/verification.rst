@@ -481,8 +481,8 @@ Known gaps at two lanes
 - Kernel copies with different contents are tested only by ``kernel_planted`` on the RTL. The
   sign-off bench shows only that both copies are written and read, by loading one even and one odd
   offset after a self-test clears both.
-- The bench has run on the RTL only. Its runs on the synthesized and final netlists are left to the
-  full sign-off run and were not made separately. The fault runs write into the SRAM models and
+- The bench's runs on the synthesized and final netlists come from the full sign-off runs
+  (gatesim, 24 of 24 items in runs dual_03 and dual_04) and were not made separately. The fault runs write into the SRAM models and
   count edges inside the design, so they cannot run on a netlist.
 - Release 1.0's registers run expects ``apb_pslverr`` at 0x050 and 0x0F8 but never reads 0x054, so
   the error that a driver meets on release 1.0 when it reads BIST_STATUS to tell it from release 1.1
@@ -492,3 +492,6 @@ Known gaps at two lanes
 - The bench keeps the cases of releases 1.0 and 1.1 and with them the limits listed above for the
   bench, the model and the self-test, such as the crossing window, the ``tin_ready`` probe's reach
   and the BIST pins' own protocol.
+- The landing checks took 33 min 50 s in a fresh clone (run on a machine shared with a sign-off
+  run), over their aim of 20 minutes. The equivalence of the derivative's placed netlist took 19.6
+  minutes of that, since synthesis keeps the tone buffer's ports, against 25 seconds before.
