@@ -492,6 +492,6 @@ Known gaps at two lanes
 - The bench keeps the cases of releases 1.0 and 1.1 and with them the limits listed above for the
   bench, the model and the self-test, such as the crossing window, the ``tin_ready`` probe's reach
   and the BIST pins' own protocol.
-- The landing checks took 33 min 50 s in a fresh clone (run on a machine shared with a sign-off
-  run), over their aim of 20 minutes. The equivalence of the derivative's placed netlist took 19.6
-  minutes of that, since synthesis keeps the tone buffer's ports, against 25 seconds before.
+- The landing checks took 32 min 19 s in a fresh clone of commit f59622f with nothing else running,
+  over their aim of 20 minutes. The equivalence of the derivative's placed netlist took 18.7 minutes
+  of that, since synthesis keeps the tone buffer's ports, against 25 seconds before.
