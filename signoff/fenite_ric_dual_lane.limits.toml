@@ -95,3 +95,8 @@ max = 2700
 figure = "bench_lanes"
 min = 2
 max = 2
+
+# outline fixed at RTL freeze: 1.6:1 at 56% utilization, 2,268.00 x 1,417.50 um
+[[goal]]
+figure = "die_area_um2"
+max = 3214890

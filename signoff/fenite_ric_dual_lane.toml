@@ -98,7 +98,3 @@ what = "latch"
 names = ["*.u_bist.u_latch.u_cell"]
 reason = "each SRAM's A_BIST_EN comes from a latch open while its clock is low, so the SRAM's clock selector switches only while both of its clocks are low"
 
-# outline fixed at this level's RTL freeze: 1.6:1 at 56% utilization, 2,268.00 x 1,417.50 um
-[[goal]]
-figure = "die_area_um2"
-max = 3214890
