@@ -75,7 +75,7 @@
       "+test=workload",
       "+test=registers+bist",
       "+test=kernel+bist_requests+kernel_copies",
-      "+test=framing+bist_resets",
+      "+test=framing+bist_resets+bist_model_faults +sram_stuck_tb1=5:40:0:1380000:1530000 +sram_stuck_kernel1=130:6:0:1380000:1680000",
       "+test=enables+crossing",
       "+test=overlap+lanes+bist_start_window",
       "+test=backpressure+bist_gating",

@@ -7,15 +7,20 @@ synth = "build/dual_lane/synth/fenite_ric_dual_lane.v"
 def = "build/dual_lane/results/ihp-sg13g2/fenite_ric_dual_lane/base/6_final.def"
 gds = "build/dual_lane/results/ihp-sg13g2/fenite_ric_dual_lane/base/6_final.gds"
 
-# kit SRAMs
+# kit SRAMs. Their simulation model is the kit's behavioral core behind each macro's pins, with a
+# stuck bit that a bench run may plant from its plusargs, so that the bench reads failing bits
+# back through the self-test's registers without reaching into the design
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["dual_lane/tb/ric_tb_sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = ["dual_lane/tb/ric_tb_sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["dual_lane/tb/ric_tb_sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
 # scan ports in the functional mode, where scan_en holds them idle
 [[timing.port]]

@@ -3430,6 +3430,132 @@ class ric_tb_tests extends ric_tb_env;
     clear_irq();
   endtask
 
+  // ---------------------------------------------------------------------------------------------
+  // Stuck bits that the derivative's SRAM models plant from the run's plusargs, one
+  // +sram_stuck_SITE=ADDRESS:BIT:VALUE:FROM_NS:TO_NS for each SRAM with a fault
+  // (dual_lane/tb/ric_tb_sram_models.sv). These reach the SRAMs without the bench reaching into the
+  // design, so the sign-off bench runs them on the RTL and on the netlists alike. At each time at
+  // which the set of planted bits changes, one test runs from an idle macro with the bits then
+  // planted. It must report each SRAM with a planted bit in FAILED, and the first read that meets
+  // one of them in FIRST, BIST_FAIL_ADDR and both BIST_FAIL_BITS words, and it must end before the
+  // set changes again.
+
+  function automatic bit stuck_plusarg(int sram, output string spec);
+    case (sram)
+      0: return $value$plusargs("sram_stuck_tb0=%s", spec);
+      1: return $value$plusargs("sram_stuck_tb1=%s", spec);
+      2: return $value$plusargs("sram_stuck_tb2=%s", spec);
+      3: return $value$plusargs("sram_stuck_tb3=%s", spec);
+      4: return $value$plusargs("sram_stuck_state=%s", spec);
+      5: return $value$plusargs("sram_stuck_kernel0=%s", spec);
+      6: return $value$plusargs("sram_stuck_kernel1=%s", spec);
+      default: return 0;
+    endcase
+  endfunction
+
+  task test_bist_model_faults();
+    sram_fault_t faults[$];
+    int from_ns[$];
+    int to_ns[$];
+    int times[$];
+    sram_fault_t fault;
+    string spec;
+    int fields;
+    int address;
+    int bit_index;
+    int value;
+    int from;
+    int to;
+    int failed;
+    int first;
+    int first_key;
+    int element;
+    int operation;
+    int key;
+    int tests;
+    logic [31:0] status;
+    logic [31:0] address_word;
+    logic [63:0] bits;
+    logic [63:0] first_bits;
+    string where;
+    bit refused;
+    bit done;
+
+    for (int sram = 0; sram < BIST_SRAMS; sram++)
+      if (stuck_plusarg(sram, spec)) begin
+        fields = $sscanf(spec, "%d:%d:%d:%d:%d", address, bit_index, value, from, to);
+        if (fields != 5 || address < 0 || address >= (sram == 4 ? 64 : 512) || bit_index < 0
+            || bit_index >= sram_width(sram) || value < 0 || value > 1 || to <= from) begin
+          sb.error($sformatf("bist_model_faults: cannot read +sram_stuck_%s=%s", sram_name(sram), spec));
+          return;
+        end
+        fault = '{kind: FAULT_STUCK, sram: sram, address: address, other_address: 0, bit_index: bit_index,
+                  value: value[0]};
+        faults.push_back(fault);
+        from_ns.push_back(from);
+        to_ns.push_back(to);
+        times.push_back(from);
+        times.push_back(to);
+      end
+    if (faults.size() == 0) begin
+      sb.error("bist_model_faults: no +sram_stuck_ plusarg, so no SRAM model plants a fault");
+      return;
+    end
+    times.sort();
+    times = times.unique();
+
+    tests = 0;
+    for (int t = 0; t + 1 < times.size(); t++) begin
+      failed = 0;
+      first = -1;
+      first_key = 0;
+      first_bits = 0;
+      address_word = 0;
+      where = "";
+      foreach (faults[f])
+        if (from_ns[f] <= times[t] && times[t] < to_ns[f]) begin
+          failed |= 1 << faults[f].sram;
+          fault_first_read(faults[f], element, operation, address, bits);
+          // the reads of one element run in address order, upwards in elements 1, 2 and 6
+          key = (element << 20) | (address << 4) | operation;
+          if (first < 0 || key < first_key || (key == first_key && faults[f].sram < first)) begin
+            first = faults[f].sram;
+            first_key = key;
+            first_bits = bits;
+            address_word = (32'(operation) << 20) | (32'(element) << 16) | 32'(address);
+          end
+          where = {where, where == "" ? "" : " and ", fault_name(faults[f])};
+        end
+      if (failed == 0)
+        continue;
+      if ($time > times[t]) begin
+        sb.error($sformatf("bist_model_faults: the faults from %0d ns were planted before the test could start (now %0t)",
+                           times[t], $time));
+        return;
+      end
+      #(real'(times[t]) - $realtime);
+      where = {"planted ", where};
+      status = bist_status_word(failed, first);
+      clear_irq();
+      bist_start(where, 0, refused);
+      if (refused)
+        return;
+      bist_wait_done(where, 0, status, done);
+      if (!done)
+        return;
+      bist_finish(where, status, address_word, first_bits, 1);
+      clear_irq();
+      if ($time >= times[t + 1])
+        sb.error($sformatf("bist_model_faults: %s: the test ended at %0t, after the planted set changed at %0d ns",
+                           where, $time, times[t + 1]));
+      $display("bist_model_faults: %s, FAILED 0x%02h, FIRST %0d, element %0d address %0d, failing bits 0x%016h",
+               where, failed, first, address_word[19:16], address_word[15:0], first_bits);
+      tests++;
+    end
+    if (tests == 0)
+      sb.error("bist_model_faults: no time at which a planted bit is on, so no test ran");
+  endtask
+
   task run();
     string names[$];
     int first;
@@ -3475,6 +3601,7 @@ class ric_tb_tests extends ric_tb_env;
         "bist_stuck": test_bist_faults(FAULT_STUCK);
         "bist_alias": test_bist_faults(FAULT_ALIAS);
         "bist_mask": test_bist_faults(FAULT_MASK);
+        "bist_model_faults": test_bist_model_faults();
         default: sb.error($sformatf("unknown test %s", names[n]));
       endcase
     if (sb.pending.size() != 0)
