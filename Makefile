@@ -328,12 +328,20 @@ ci: place check-floorplan test-check-floorplan test-placed-checks
 
 # Sign-off: clean builds of release 1.0, of its ECO (release 1.1) and of the two-lane derivative
 # (release 2.0), the sign-off command on each, then the project's own checks on each layout.
-# SIGNOFF_ARGS passes --record after a change that moves the figures, or --release. Every step runs,
-# and the failures are counted at the end of each half. signoff-1.0, signoff-1.1 and signoff-2.0 run
-# one half each, signoff-1.1 starts from the 1.0 layout that is in the build folder, and signoff runs
-# all three in turn.
+# SIGNOFF_ARGS passes --record after a change that moves the figures, or --release, to every half;
+# SIGNOFF_ARGS_1.0, _1.1 and _2.0 to one. A release run: make signoff SIGNOFF_ARGS_1.0=--release
+# SIGNOFF_ARGS_2.0=--release, since release 1.1 has open items and --release allows none. Every step
+# runs, and the failures are counted at the end of each half. Release 1.1 has listed misses (the
+# pending list's fenite_ric-eco and compare-views rows): its sign-off may give SIGNOFF OPEN and its
+# view arcs may miss their bounds, and these are reported as open, not signed off; any other failure
+# of its half fails. signoff-1.0, signoff-1.1 and signoff-2.0 run one half each, signoff-1.1 starts
+# from the 1.0 layout that is in the build folder, and signoff runs all three in turn.
 SIGNOFF_ARGS ?=
+SIGNOFF_ARGS_1.0 ?= $(SIGNOFF_ARGS)
+SIGNOFF_ARGS_1.1 ?= $(SIGNOFF_ARGS)
+SIGNOFF_ARGS_2.0 ?= $(SIGNOFF_ARGS)
 SIGNOFF_FAILURES = build/signoff_failures
+SIGNOFF_OPEN = build/signoff_open
 LAYOUT_CHECKS = check-final check-clock-insertion test-clock-insertion clock-report check-port-cells test-port-cells
 ECO_VIEWS = $(ECO)/views
 
@@ -347,18 +355,30 @@ define signoff_step
 	$(1) || echo "$(2)" >> $(SIGNOFF_FAILURES)_$(3).txt
 endef
 
+# a step whose failure is a listed miss
+define signoff_open_step
+	$(1) || echo "$(2)" >> $(SIGNOFF_OPEN)_$(3).txt
+endef
+
 define signoff_verdict
+	@if test -s $(SIGNOFF_OPEN)_$(1).txt; then echo "OPEN, not signed off (listed misses):"; sed 's/^/  /' $(SIGNOFF_OPEN)_$(1).txt; fi
 	@if test -s $(SIGNOFF_FAILURES)_$(1).txt; then echo "FAIL:"; sed 's/^/  /' $(SIGNOFF_FAILURES)_$(1).txt; exit 1; fi
 endef
 
 # A half that stops early counts as failed, and the next half still runs
 signoff:
+	@echo "release 1.0 half starts $$(date -u '+%F %T') UTC"
 	$(MAKE) --no-print-directory signoff-1.0-steps || echo "release 1.0 steps stopped" >> $(SIGNOFF_FAILURES)_1.0.txt
+	@echo "release 1.1 half starts $$(date -u '+%F %T') UTC"
 	$(MAKE) --no-print-directory signoff-1.1-steps || echo "release 1.1 steps stopped" >> $(SIGNOFF_FAILURES)_1.1.txt
+	@echo "release 2.0 half starts $$(date -u '+%F %T') UTC"
 	$(MAKE) --no-print-directory signoff-2.0-steps || echo "release 2.0 steps stopped" >> $(SIGNOFF_FAILURES)_2.0.txt
+	@echo "halves ended $$(date -u '+%F %T') UTC"
 	@cat $(SIGNOFF_FAILURES)_1.0.txt $(SIGNOFF_FAILURES)_1.1.txt $(SIGNOFF_FAILURES)_2.0.txt > $(SIGNOFF_FAILURES)_all.txt 2>/dev/null || true
+	@cat $(SIGNOFF_OPEN)_1.0.txt $(SIGNOFF_OPEN)_1.1.txt $(SIGNOFF_OPEN)_2.0.txt > $(SIGNOFF_OPEN)_all.txt 2>/dev/null || true
 	$(call signoff_verdict,all)
-	@echo "three releases signed off, and every own check passed"
+	@if test -s $(SIGNOFF_OPEN)_all.txt; then echo "no failure, and the releases above with listed misses stay open"; \
+	  else echo "three releases signed off, and every own check passed"; fi
 
 signoff-1.0: signoff-1.0-steps
 	$(call signoff_verdict,1.0)
@@ -366,7 +386,8 @@ signoff-1.0: signoff-1.0-steps
 
 signoff-1.1: signoff-1.1-steps
 	$(call signoff_verdict,1.1)
-	@echo "release 1.1 signed off, and every own check passed"
+	@if test -s $(SIGNOFF_OPEN)_1.1.txt; then echo "release 1.1 has no failure but its listed misses, and stays open"; \
+	  else echo "release 1.1 signed off, and every own check passed"; fi
 
 signoff-2.0: signoff-2.0-steps
 	$(call signoff_verdict,2.0)
@@ -374,9 +395,9 @@ signoff-2.0: signoff-2.0-steps
 
 signoff-1.0-steps: override THREADS = $(RELEASE_1_0_THREADS)
 signoff-1.0-steps:
-	rm -rf $(WORK) $(VIEWS) $(VIEW_WORK) $(ECO) build/checks $(SIGNOFF_FAILURES)_*.txt
+	rm -rf $(WORK) $(VIEWS) $(VIEW_WORK) $(ECO) build/checks $(SIGNOFF_FAILURES)_*.txt $(SIGNOFF_OPEN)_*.txt
 	$(MAKE) --no-print-directory final THREADS=$(THREADS)
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/$(TOP) > $(WORK)/signoff.log 2>&1; echo "signoff exit $$?" >> $(WORK)/signoff.log
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS_1.0) --out build/signoff/$(TOP) > $(WORK)/signoff.log 2>&1; echo "signoff exit $$?" >> $(WORK)/signoff.log
 	tail -3 $(WORK)/signoff.log
 	@grep -q '^SIGNOFF PASS' $(WORK)/signoff.log || echo "sign-off of release 1.0, see $(WORK)/signoff.log" >> $(SIGNOFF_FAILURES)_1.0.txt
 	sha256sum $(RESULTS)/6_final.def $(RESULTS)/6_final.v
@@ -387,23 +408,24 @@ signoff-1.0-steps:
 
 signoff-1.1-steps: override THREADS = $(RELEASE_1_1_THREADS)
 signoff-1.1-steps:
-	rm -rf $(ECO) $(SIGNOFF_FAILURES)_1.1.txt
+	rm -rf $(ECO) $(SIGNOFF_FAILURES)_1.1.txt $(SIGNOFF_OPEN)_1.1.txt
 	@test -f $(RESULTS)/6_final.odb || { echo "FAIL: no release 1.0 layout in $(RESULTS); run make signoff-1.0 first"; exit 1; }
 	$(MAKE) --no-print-directory eco THREADS=$(THREADS)
-	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/$(TOP)-eco > $(ECO)/signoff.log 2>&1; echo "signoff exit $$?" >> $(ECO)/signoff.log
+	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS_1.1) --out build/signoff/$(TOP)-eco > $(ECO)/signoff.log 2>&1; echo "signoff exit $$?" >> $(ECO)/signoff.log
 	tail -3 $(ECO)/signoff.log
-	@grep -q '^SIGNOFF PASS' $(ECO)/signoff.log || echo "sign-off of release 1.1, see $(ECO)/signoff.log" >> $(SIGNOFF_FAILURES)_1.1.txt
+	@if grep -q '^SIGNOFF OPEN' $(ECO)/signoff.log; then echo "sign-off of release 1.1 gave SIGNOFF OPEN on pending items, see $(ECO)/signoff.log" >> $(SIGNOFF_OPEN)_1.1.txt; \
+	  elif ! grep -q '^SIGNOFF PASS' $(ECO)/signoff.log; then echo "sign-off of release 1.1, see $(ECO)/signoff.log" >> $(SIGNOFF_FAILURES)_1.1.txt; fi
 	sha256sum $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v
 	$(call signoff_step,$(MAKE) --no-print-directory check-release-sums SUMS_RELEASE=1.1,routed DEF or netlist of release 1.1 unlike run eco_04,1.1)
 	$(call signoff_step,$(MAKE) --no-print-directory -k $(LAYOUT_CHECKS) check-bist-enable test-bist-enable LAYOUT=$(ECO_RESULTS) LAYOUT_REPORTS=$(ECO_REPORTS) THREADS=$(THREADS),own checks of release 1.1,1.1)
 	$(call signoff_step,$(MAKE) --no-print-directory -k views check-views test-check-views VIEWS=$(ECO_VIEWS) VIEW_LAYOUT=$(ECO_RESULTS) THREADS=$(THREADS),views of release 1.1,1.1)
-	$(call signoff_step,$(MAKE) --no-print-directory compare-views test-compare-views THREADS=$(THREADS),view arcs of 1.0 and 1.1,1.1)
+	$(call signoff_open_step,$(MAKE) --no-print-directory compare-views THREADS=$(THREADS),view arcs of 1.0 and 1.1 beyond their bounds (pending rows compare-views/tone-in and apb-in-setup),1.1)
+	$(call signoff_step,$(MAKE) --no-print-directory test-compare-views THREADS=$(THREADS),bad input of the view arc comparison,1.1)
 	$(call signoff_step,$(MAKE) --no-print-directory scan-sim test-scan-sim-fails SCAN_DB=$(ECO_RESULTS)/6_final.odb SCAN_REPORT=$(ECO_SCAN_REPORT) CHECKS_BUILD=$(ECO)/checks THREADS=$(THREADS),scan shift of release 1.1,1.1)
 	$(call signoff_step,$(MAKE) --no-print-directory xcheck test-xcheck-fails DESIGN_JSON=$(ECO_SRC)/design.json CHECKS_BUILD=$(ECO)/checks THREADS=$(THREADS),reset check of release 1.1,1.1)
 	$(call signoff_step,$(MAKE) --no-print-directory eco-bist-faults THREADS=$(THREADS),SRAM fault runs of release 1.1,1.1)
 	$(call signoff_step,$(MAKE) --no-print-directory eco-bist-power THREADS=$(THREADS),self-test power of release 1.1,1.1)
 
-# The derivative's layout has no recorded sums yet, so they are only printed
 RELEASE_2_0_WORK = build/dual_lane
 RELEASE_2_0_RESULTS = $(abspath $(RELEASE_2_0_WORK))/results/ihp-sg13g2/fenite_ric_dual_lane/base
 RELEASE_2_0_CHECKS = dual-check-final dual-test-check-final dual-check-clock-insertion dual-test-clock-insertion dual-clock-report \
@@ -411,12 +433,13 @@ RELEASE_2_0_CHECKS = dual-check-final dual-test-check-final dual-check-clock-ins
 
 signoff-2.0-steps: override THREADS = $(RELEASE_2_0_THREADS)
 signoff-2.0-steps:
-	rm -rf $(RELEASE_2_0_WORK) $(SIGNOFF_FAILURES)_2.0.txt
+	rm -rf $(RELEASE_2_0_WORK) $(SIGNOFF_FAILURES)_2.0.txt $(SIGNOFF_OPEN)_2.0.txt
 	$(MAKE) --no-print-directory dual-final THREADS=$(THREADS)
-	signoff run signoff/fenite_ric_dual_lane.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/fenite_ric_dual_lane > $(RELEASE_2_0_WORK)/signoff.log 2>&1; echo "signoff exit $$?" >> $(RELEASE_2_0_WORK)/signoff.log
+	signoff run signoff/fenite_ric_dual_lane.toml -j $(THREADS) $(SIGNOFF_ARGS_2.0) --out build/signoff/fenite_ric_dual_lane > $(RELEASE_2_0_WORK)/signoff.log 2>&1; echo "signoff exit $$?" >> $(RELEASE_2_0_WORK)/signoff.log
 	tail -3 $(RELEASE_2_0_WORK)/signoff.log
 	@grep -q '^SIGNOFF PASS' $(RELEASE_2_0_WORK)/signoff.log || echo "sign-off of release 2.0, see $(RELEASE_2_0_WORK)/signoff.log" >> $(SIGNOFF_FAILURES)_2.0.txt
 	sha256sum $(RELEASE_2_0_RESULTS)/6_final.def $(RELEASE_2_0_RESULTS)/6_final.v
+	$(call signoff_step,$(MAKE) --no-print-directory check-release-sums SUMS_RELEASE=2.0,routed DEF or netlist of release 2.0 unlike run dual_04,2.0)
 	$(call signoff_step,$(MAKE) --no-print-directory -k $(RELEASE_2_0_CHECKS) THREADS=$(THREADS),own checks of release 2.0,2.0)
 	$(call signoff_step,$(MAKE) --no-print-directory -k dual-views dual-check-views dual-test-check-views VIEWS=$(RELEASE_2_0_WORK)/views THREADS=$(THREADS),views of release 2.0,2.0)
 	$(call signoff_step,$(MAKE) --no-print-directory dual-scan-sim dual-test-scan-sim-fails SCAN_DB=$(RELEASE_2_0_RESULTS)/6_final.odb THREADS=$(THREADS),scan shift of release 2.0,2.0)
@@ -424,14 +447,15 @@ signoff-2.0-steps:
 	$(call signoff_step,$(MAKE) --no-print-directory dual-bist-faults,SRAM fault runs of release 2.0,2.0)
 	$(call signoff_step,$(MAKE) --no-print-directory dual-bist-power THREADS=$(THREADS),self-test power of release 2.0,2.0)
 
-# Routed DEF and netlist of release 1.0 or 1.1 (SUMS_RELEASE) against the sums of its recorded run
+# Routed DEF and netlist of release 1.0, 1.1 or 2.0 (SUMS_RELEASE) against the sums of its recorded run
 RELEASE_SUMS = runs/release_sums.sha256
 SUMS_LAYOUT_1.0 = build/flow/results/ihp-sg13g2/fenite_ric/base
 SUMS_LAYOUT_1.1 = build/flow/results/ihp-sg13g2/fenite_ric/eco
+SUMS_LAYOUT_2.0 = build/dual_lane/results/ihp-sg13g2/fenite_ric_dual_lane/base
 compare_sums = grep -F '  $(SUMS_LAYOUT_$(1))/' $(2) | sha256sum --check --strict -
 
 check-release-sums:
-	@test -n "$(SUMS_LAYOUT_$(SUMS_RELEASE))" || { echo "FAIL: SUMS_RELEASE must be 1.0 or 1.1, not '$(SUMS_RELEASE)'"; exit 1; }
+	@test -n "$(SUMS_LAYOUT_$(SUMS_RELEASE))" || { echo "FAIL: SUMS_RELEASE must be 1.0, 1.1 or 2.0, not '$(SUMS_RELEASE)'"; exit 1; }
 	@test $$(grep -c -F '  $(SUMS_LAYOUT_$(SUMS_RELEASE))/' $(RELEASE_SUMS)) -eq 2 || { echo "FAIL: $(RELEASE_SUMS) does not give two sums under $(SUMS_LAYOUT_$(SUMS_RELEASE))"; exit 1; }
 	$(call compare_sums,$(SUMS_RELEASE),$(RELEASE_SUMS))
 
@@ -560,7 +584,8 @@ place-image: $(RESULTS)/3_place.def scripts/layout_image.tcl
 # check folder given on the command line stands.
 DUAL_LANE = TOP=fenite_ric_dual_lane DESIGN_JSON=designs/fenite_ric_dual_lane.json WORK=build/dual_lane \
   FLOW_CONFIG=flow/dual_lane/config.mk CTS_EXTRA_FILES=flow/dual_lane/cts_repair.tcl SYNTH_KEEP=flow/dual_lane/synth_keep.txt SRAM_COUNT=7 \
-  CHECKS_BUILD=$(if $(filter command line,$(origin CHECKS_BUILD)),$(CHECKS_BUILD),build/dual_lane/checks)
+  CHECKS_BUILD=$(if $(filter command line,$(origin CHECKS_BUILD)),$(CHECKS_BUILD),build/dual_lane/checks) \
+  VIEWS=$(if $(filter command line,$(origin VIEWS)),$(VIEWS),build/dual_lane/views) VIEW_TARGET_PREFIX=dual-
 
 dual-%:
 	$(MAKE) --no-print-directory $* $(DUAL_LANE)
