@@ -287,4 +287,4 @@ notes.
      - The outline estimate did not follow from its own cell count, and no limit would hold it. By the Floorplan method release 1.0 used 19.7 um2 a synthesized cell, so 54,000 cells give 3.35 mm2 of core, not the 3.2 mm2 stated. The measured 51,138 cells give about 3.25 mm2, and the outline script gave a die of 2,268.00 x 1,417.50 um with 3.16 mm2 of core. The derivative's locked limits have no ``die_area_um2`` goal yet, so R3.1 would recur.
      - low
      - The specification gives the measured count and the outline script's die in place of the estimates, and the die area of the frozen outline joins this level's limits as a goal at its RTL freeze.
-     - Sign-off goals (``die_area_um2``) once the goal is added
+     - Sign-off goals (``die_area_um2`` in the locked limits), release run release_02

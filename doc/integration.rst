@@ -538,6 +538,8 @@ Two-lane derivative (release 2.0)
 release 1.0, with the same names, edges, order and budgets, and the chip arrays it in the same way.
 Its die is 2,268.00 x 1,417.50 um, frozen at this level's RTL freeze, and the pin offsets and the
 views come from the derivative's own layout (``make dual-views``, in ``build/dual_lane/views``).
+The figures below are of run dual_04, whose routed DEF and netlist the release run release_02
+rebuilt byte for byte.
 
 The south pins are the same 104, so the channel under each macro stays 30.24 um, and a column of
 four is 4 x (1,417.50 + 30.24) = 5,790.96 um tall.

@@ -16,8 +16,9 @@ release_01b) rebuilt the layout from the RTL, ran ``signoff run signoff/fenite_r
 on it and then the project's own checks, the hand-off views and their check. The sign-off run ended
 with SIGNOFF PASS, with nothing open, the locked limits compared, and every recorded figure within
 its bound of those of run signoff_03 (commit 8706db4), which ``runs/signoff.csv`` holds. The routed
-layout, its netlist and the timing views came out identical to signoff_03's. Every target of the
-specification is met:
+layout, its netlist and the timing views came out identical to signoff_03's. The release run of
+release 2.0 (release_02, commit 9780571) rebuilt the same DEF and netlist and passed with
+``--release`` again. Every target of the specification is met:
 
 .. list-table::
    :header-rows: 1
@@ -38,12 +39,21 @@ specification is met:
    * - Throughput
      - at most 2,700 + 2,048/N cycles a line-symbol
      - 4,217 cycles at N = 1
+   * - Latency from tone read to tone-out
+     - at most 6 cycles
+     - 6 cycles, held by an RTL assertion in every bench run
+   * - Fitted offset of a lone carrier on the grid
+     - the offset with the least residual
+     - 95 of 95 grid cases
    * - Clock insertion delay, slow corner
      - at most 2.7 ns
      - 1.749 ns latest, 1.586 ns mean
    * - Outline
      - 1.6:1, at most 2,642,800 um2
      - 2,056.32 x 1,285.20 um, 59.9% utilization
+   * - Layers
+     - Metal1 to TopMetal1
+     - no shape on TopMetal2
    * - Static IR drop
      - at most 3% a rail
      - 0.040%

@@ -2,7 +2,7 @@ Fenite-RIC release 1.1
 ======================
 
 Release 1.1 of ``fenite_ric`` adds an at-speed self-test of the six SRAMs to release 1.0, as a
-functional ECO on release 1.0's routed database. It is the commit of main that carries these notes.
+functional ECO on release 1.0's routed database. It is commit 61aea12 of main.
 The pins, their order, the outline, the macros and every 1.0 cell stayed where they were, and only
 the 785 tie cells of the SRAMs' BIST pins were removed. Release 1.0's RTL, testbench, constraints and
 layout scripts are unchanged, so ``make`` still rebuilds release 1.0 (commit 05dc5ee). The 1.1 RTL
@@ -44,6 +44,11 @@ cell places.
    * - Target
      - Specification
      - Release 1.1 (eco_04)
+   * - Self-test of every word and bit of the six SRAMs at 120 MHz
+     - March C- strength, two backgrounds, the bit mask
+     - 15,360 operations, ``tin_ready`` low for 15,380 cycles; 18 planted faults each reported at
+       the right SRAM, address, element and bits, again after idle time and a core reset
+       (``make eco-bist-faults``)
    * - Core clock at the slow corner, with OCV
      - 8.333 ns
      - setup slack +0.018 ns
@@ -77,6 +82,13 @@ cell places.
    * - Views against flat timing
      - within 50 ps
      - VIEWS PASS in both modes at every corner
+   * - Interface arcs against release 1.0 (``make compare-views``)
+     - tone-in within 50 ps, APB input setup within 0.5 ns
+     - tone-in setup within 28 ps; missed: tone-in hold +0.121 ns, ``tin_ready`` +0.146 ns,
+       APB input setup +2.02 ns
+   * - Self-test power, typical and slow (``make eco-bist-power``)
+     - stated, static drop within 3%
+     - 75.5 mW and 61.9 mW; drop 0.076% and 0.079%
    * - A_BIST_EN only while the SRAM clock is low
      - both selector inputs low
      - 0.085 ns after the fall and 3.294 ns before the rise, worst corner
@@ -109,9 +121,9 @@ What is open
   clock of the whole ``core_clk`` tree was not explained; a new load on the tree's root net is the
   lead. The APB path runs in minimum-size cells, which a tighter APB constraint in the ECO's repair
   would size.
-- ``make signoff`` ran in two halves in one clone of a clean checkout: release 1.0 reproduced
-  release_01's DEF and netlist sums and passed; the ECO half, from an empty ECO folder, rebuilt
-  eco_04's layout byte for byte and ended with SIGNOFF OPEN and the view arcs' bounds missed, every
-  other check passing. No ``--release`` run was made, since release 1.1 is not a pass.
+- ``make signoff`` ran as one command from a clean clone in the release run of release 2.0
+  (release_02, commit 9780571). Its release 1.1 half rebuilt eco_04's layout byte for byte and
+  ended with SIGNOFF OPEN and the view arcs' bounds missed, reported as open, every other check
+  passing. No ``--release`` run was made for release 1.1, since it has open items.
 - The known gaps of release 1.0 stand (release notes of 1.0), and the verification document lists
   those of the self-test.

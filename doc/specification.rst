@@ -1020,8 +1020,9 @@ Release 1.0's layout grew from 36,654 synthesized cells to 44,596 placed (run fi
 914 of the 7,942 added were hold cells. The rest were clock trees, tie cells and repair buffers,
 which grow with the netlist. At release 1.0's growth of 22%, and with the self-test's hold delay
 and pattern buffers (below), the derivative's final layout was to come to about 63,000 cells,
-filler aside, inside the 65,000 estimated before synthesis. Run dual_03's layout holds 61,562
-placed cells from 53,091 synthesized, the tone buffer's kept ports adding about 1,950 buffers. The outline is fixed at this level's RTL
+filler aside, inside the 65,000 estimated before synthesis. The layout of the release run
+release_02 (that of run dual_04) holds 61,367 placed cells from 53,091 synthesized, the tone buffer's
+kept ports adding about 1,950 buffers. The outline is fixed at this level's RTL
 freeze, and the die area of the frozen outline then joins this level's limits as a goal
 (``die_area_um2``), as release 1.0's did.
 
@@ -1031,8 +1032,8 @@ RTL freeze
 The derivative's RTL was frozen at commit e2c3547, the RTL of its first routed layouts (runs
 dual_01 and dual_02). The outline is fixed from then on at the die that the first
 synthesis gave, 2,268.00 x 1,417.50 um (3,214,890 um2), with a core of 2,255.52 x 1,402.38 um
-(3.16 mm2). The layout settings carry it as the frozen die, and the sign-off configuration holds
-the die area to it as a goal until the locked limits carry it. Later RTL changes need a reason from
+(3.16 mm2). The layout settings carry it as the frozen die, and the locked limits hold the die
+area to it as a goal (``die_area_um2``). Later RTL changes need a reason from
 a report, a review or a failing test.
 
 One change followed, with run dual_02 as its reason. Each tone SRAM's port unit sent its 64 failing
@@ -1177,11 +1178,12 @@ Releases 1.0 and 1.1 keep their bench, coverage and mutant checks among them, an
 SRAM fault runs. A change to a shared module that holds at one lane and breaks at two therefore
 fails before it lands.
 
-``make signoff`` rebuilds each release from a clean build. It builds release 1.0 and the 1.1 ECO
-first and fails when release 1.0's or the ECO's routed DEF or netlist differs from the sums
-recorded in runs release_01 and eco_04, so a change that moves their netlists without changing a
-bench result is caught there. It then builds and signs off the derivative, whose layout is built in
-``build/dual_lane/``.
+``make signoff`` rebuilds each release from a clean build, each at the thread count of its recorded
+run. It builds release 1.0 and the 1.1 ECO first and then the derivative, whose layout is built in
+``build/dual_lane/``, and fails when a routed DEF or netlist differs from the sums recorded in runs
+release_01, eco_04 and dual_04, so a change that moves a netlist without changing a bench result is
+caught there. Release 1.1's listed misses are reported as open and do not fail it. The release run
+release_02 ran it as one command from a clean clone of commit 9780571.
 
 Clock tree
 ~~~~~~~~~~
@@ -1192,5 +1194,6 @@ tree is built as in release 1.0 (Clock trees), and its insertion delay must stay
 the slow corner. Release 1.0 measured 1.749 ns at its latest sink (run signoff_03). The derivative's
 tree bounds the wire between two of its cells to 400 um, since longer inner nets from the largest
 buffers passed 150 ps of slew at the typical corner, and each SRAM's ``A_BIST_CLK`` hangs on the
-leaf of its ``A_CLK``. Run dual_04 measured 2.251 ns at the latest sink (2.095 ns mean), and 120 ps
-of slew at the worst pin of the trees at the typical corner.
+leaf of its ``A_CLK``. The release run release_02, on the layout of run dual_04, measured 2.251 ns
+at the latest sink (2.095 ns mean), and 120 ps of slew at the worst pin of the trees at the typical
+corner.

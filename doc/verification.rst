@@ -434,27 +434,64 @@ those offsets only for the second interferer of a shared tone. The run fails whe
 change no tone covered once, or when the even offsets change any tone covered once or no shared
 tone, and the scoreboard compares every tone with the model's copies.
 
+Stuck bits through the SRAM models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off bench may not reach into the design, so it cannot write into the SRAM models as the
+fault runs do. Its SRAM models (``dual_lane/tb/ric_tb_sram_models.sv``, named as each macro's model in
+the sign-off configuration) are therefore the kit's behavioral core behind each macro's pins, as the
+kit's functional model is, with one stuck bit that a run may plant from its plusargs
+(``+sram_stuck_SITE=ADDRESS:BIT:VALUE:FROM_NS:TO_NS``). Each model finds its site in its own instance
+path, which the RTL and both netlists name alike. Without such a plusarg a model is the kit's core.
+
+The bench's ``bist_model_faults`` step, at the end of the run ``framing+bist_resets``, reads the same
+plusargs and runs one test at each time at which the set of planted bits changes, from an idle
+macro, and checks FAILED, FIRST, BIST_FAIL_ADDR and both BIST_FAIL_BITS words after each:
+
+========================================  ============================================================
+Planted                                   Expected and read
+========================================  ============================================================
+tb1 word 5 bit 40 at 0, kernel1 word 130  FAILED 0x42, FIRST 1, element 1 address 5, BIST_FAIL_BITS1
+bit 6 at 0, from 1,380,000 ns             0x00000100 and BIST_FAIL_BITS0 0
+kernel1 word 130 bit 6 at 0 alone, from   FAILED 0x40, FIRST 6, element 2 address 130,
+1,530,000 ns                              BIST_FAIL_BITS0 0x00000040 and BIST_FAIL_BITS1 0
+========================================  ============================================================
+
+Each test must end before the set changes again (the first ended at 1,510,414 ns). The step fails
+when no plusarg plants a bit, when a plusarg cannot be read, or when its window has opened before
+the step starts. It passed on the RTL and, in the gate-level check, on the synthesized and the final
+netlist from three random starts and from all ones.
+
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
-Coverage of the derivative's RTL is 99.29% of lines (1,688 of 1,700) and 98.77% of branches (643 of
-651). The mutant bars are met with 29 of the 30 mutants over all modules and 19 of the 20 in control
-logic. The run with coverage and mutants passed in 6 min 55 s with four jobs. The two survivors
-change nothing that the sign-off bench can see:
+The release run release_02 (commit 9780571) gave 99.77% of the derivative's RTL lines and 99.54% of
+its branches, with 30 of the 30 mutants over all modules and 19 of the 20 in control logic caught.
+Before the stuck-bit step, run dual_04 gave 99.30% and 98.78%, with 29 of 30 and 19 of 20, and the
+same draw of mutants, since neither the RTL nor the draw changed.
 
-- Mutant 18 inverts one address bit in the decode of BIST_FAIL_BITS0 in the self-test's read unit
-  (``ric_bist_read``). The failing bits read 0 in every fault-free test, and the sign-off bench
-  cannot plant a fault, so no output of its runs shows the change. The fault runs read failing bits,
-  and a scratch copy of the RTL with that decode failed ``bist_stuck``.
+============================  ====================  ====================
+Figure                        dual_04               release_02
+============================  ====================  ====================
+Lines                         99.30%                99.77%
+Branches                      98.78%                99.54%
+Mutants, all modules          29 of 30              30 of 30
+Mutants, control logic        19 of 20              19 of 20
+============================  ====================  ====================
+
+Mutant 18, which inverts one address bit in the decode of BIST_FAIL_BITS0 in the self-test's read
+unit (``ric_bist_read``), survived while no run of the sign-off bench read a failing bit. The
+stuck-bit step now catches it, since kernel1's test reads 0x00000040 at BIST_FAIL_BITS0. One
+survivor is left:
+
 - Mutant 110 inverts the condition on the table's active-count register. Its input does not change
   between the merge and the snapshot, so no output shows it. Release 1.0 has the same survivor.
 
 The RTL changed once after the freeze (commit b01bb89), when the tone buffer began to select the
 failing bits of the tone SRAM that FIRST names. The bench's twelve runs and the six fault runs
-passed on it unchanged, and the whole sign-off run dual_03 gave 99.30% of lines (1,693 of 1,705),
-98.78% of branches (645 of 653) and the same two survivors, with 29 of 30 and 19 of 20 mutants
-caught. The select's arms for tone SRAMs 1 to 3 are reached only by the fault runs, since the
-sign-off bench never plants a fault.
+passed on it unchanged, and the whole sign-off run dual_03 gave the figures of dual_04 above. The
+select's arms for tone SRAMs 2 and 3 are reached only by the fault runs, and that for tb1 also by the
+stuck-bit step.
 
 Seen to fail
 ~~~~~~~~~~~~
@@ -471,6 +508,8 @@ The new checks were seen to fail on these bad inputs, each made in a scratch cop
 - The both-resets case with only ``presetn`` pulsed, which the bench reports as a test not cut.
 - In ``kernel_planted``, a model copy left unchanged by the plant, and a broken comparison with
   equal copies.
+- The stuck-bit step on the kit's own SRAM models, which plant nothing: the run failed with 8
+  errors, the first ``BIST_STATUS read 0x00000002 as DONE rose, expected 0x00014206``.
 - In the lane model's self-test, the comparison with release 1.0's model on a model whose amplitude
   is one unit off. Its other checks fail under the wrong lane counts (``make
   test-dual-model-fails``).
@@ -482,8 +521,10 @@ Known gaps at two lanes
   sign-off bench shows only that both copies are written and read, by loading one even and one odd
   offset after a self-test clears both.
 - The bench's runs on the synthesized and final netlists come from the full sign-off runs
-  (gatesim, 24 of 24 items in runs dual_03 and dual_04) and were not made separately. The fault runs write into the SRAM models and
-  count edges inside the design, so they cannot run on a netlist.
+  (gatesim, 24 of 24 items in runs dual_03, dual_04 and release_02) and were not made separately.
+  The fault runs write into the kit's SRAM models and count edges inside the design, so they cannot
+  run on a netlist. On the netlists only the stuck-bit step plants faults, two stuck bits, and no
+  aliased words or ignored mask bits.
 - Release 1.0's registers run expects ``apb_pslverr`` at 0x050 and 0x0F8 but never reads 0x054, so
   the error that a driver meets on release 1.0 when it reads BIST_STATUS to tell it from release 1.1
   (design review, D7) is not itself in release 1.0's bench.
@@ -494,4 +535,6 @@ Known gaps at two lanes
   and the BIST pins' own protocol.
 - The landing checks took 32 min 19 s in a fresh clone of commit f59622f with nothing else running,
   over their aim of 20 minutes. The equivalence of the derivative's placed netlist took 18.7 minutes
-  of that, since synthesis keeps the tone buffer's ports, against 25 seconds before.
+  of that, since synthesis keeps the tone buffer's ports, against 25 seconds before. At commit
+  9780571, in a fresh clone beside the release run, they passed 13 of 13 in 50 min 39 s, the proof
+  taking 36.8 minutes on the loaded machine.
