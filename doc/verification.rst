@@ -306,38 +306,40 @@ Runs at two lanes
 
 Every run also checks that a line-symbol which left with ``tout_ready`` high throughout took exactly
 its issue cycles from its first tone to its last, and the register checks after each reset include
-ID and CONFIG. The design description lists twelve runs. In the sign-off bench check they took 29.1 s
-of simulation together in Verilator, against the 40 s that the description allows, and the lock,
-design and bench checks passed with 16 of 16 items. All twelve runs also pass in the four-state
-simulator, in 1 to 3 s each.
+ID and CONFIG. The design description lists twelve runs. In the release run release_02 they took
+36.2 s of simulation together in Verilator, with the stuck-bit step, against the 40 s that the
+description allows, and the bench check passed with 16 of 16 items. The table gives each run's
+wall time in that check. All twelve runs also passed in the four-state
+simulator, in 1 to 3 s each, and the run with the stuck-bit step passed there again with the SRAM
+models (2.8 s).
 
 ================================  ================================================================  ========
 Run                               New at two lanes                                                  Time (s)
 ================================  ================================================================  ========
 workload                          ``FIGURE lanes`` (2) and ``FIGURE line_symbol_cycles`` (3,194),   0.9
                                   held to the requirements' bound and to the lane model's budget
-registers+bist                    ID, CONFIG and an unmapped offset read in a driver's order:       2.2
+registers+bist                    ID, CONFIG and an unmapped offset read in a driver's order:       2.1
                                   ID 0x52494302, CONFIG 0x00000702, then 0x0F4 ending with
                                   ``apb_pslverr``. Writes to ID and CONFIG change neither
-kernel+bist_requests+             Both kernel copies, cleared by a self-test, loaded with offset    2.8
+kernel+bist_requests+             Both kernel copies, cleared by a self-test, loaded with offset    3.1
 kernel_copies                     13 alone and then offset 12 alone, and each read in the fit and
                                   in the subtract pass (below)
-framing+bist_resets               Both resets together for their minimum length in mid-test. No     2.7
-                                  result, no interrupt and no further test may follow, an access
+framing+bist_resets+              Both resets together for their minimum length in mid-test. No     3.7
+bist_model_faults                 result, no interrupt and no further test may follow, an access
                                   and a tone are taken in the first cycle after the release, and
-                                  a full test then passes
-enables+crossing                  Unchanged                                                         4.0
+                                  a full test then passes. Then the stuck-bit step (below)
+enables+crossing                  Unchanged                                                         4.3
 overlap+lanes+                    Interferers in pairs, threes and fours on shared tones in free    3.7
 bist_start_window                 flow, then holds of ``tout_ready`` (below)
 backpressure+bist_gating          A stall of s cycles among tones of one issue cycle costs          2.9
                                   exactly s + 7 cycles (8 for the one-cycle stall)
-rounding+grid+grid_misses         Unchanged                                                         1.9
-reset_core                        Unchanged                                                         2.6
-reset_apb                         Unchanged                                                         1.7
-reset_both                        Unchanged, with seeds 1 and 2                                     2.0, 2.1
+rounding+grid+grid_misses         Unchanged                                                         2.1
+reset_core                        Unchanged                                                         3.0
+reset_apb                         Unchanged                                                         1.8
+reset_both                        Unchanged, with seeds 1 and 2                                     2.3, 2.1
 ================================  ================================================================  ========
 
-The workload run measured 3,194 cycles a line-symbol, 2,170 cycles above 2,048/2, against the 2,700
+The workload run measured 3,194 cycles a line-symbol in release_02, 2,170 cycles above 2,048/2, against the 2,700
 that the requirements allow. The lane model's cycle budget estimates 3,294 cycles at two lanes. The
 run fails when the overhead goes over 2,700 cycles or when the figure moves more than 10% from the
 estimate.
