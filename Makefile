@@ -54,7 +54,8 @@ endef
 .PHONY: synth floorplan place cts route final ci equiv signoff signoff-1.0 signoff-1.1 signoff-1.0-steps signoff-1.1-steps compare-views test-compare-views clean FORCE eco-src eco-synth eco-bist-power \
   check-floorplan check-final test-check-floorplan test-placed-checks check-clock-insertion test-clock-insertion \
   check-port-cells test-port-cells clock-report check-bist-enable test-bist-enable place-image \
-  test-check-final check-clock-slew test-clock-slew dual-bist-power signoff-2.0 signoff-2.0-steps check-release-sums test-release-sums
+  test-check-final check-clock-slew test-clock-slew dual-bist-power signoff-2.0 signoff-2.0-steps check-release-sums test-release-sums \
+  power-budget test-power-budget
 
 synth: $(NETLIST) $(SYNTH_DIR)/cells_by_unit.txt
 floorplan: $(SYNTH_DIR)/cells_by_unit.txt $(RESULTS)/2_floorplan.def
@@ -573,6 +574,29 @@ dual-bist-power:
 	  grep -E '^(PASS|FAIL)|power_mw|ir_drop|SIGNOFF' $(BIST_POWER_BUILD)/bist_power_$$corner.log; \
 	  grep -q '^SIGNOFF PARTIAL' $(BIST_POWER_BUILD)/bist_power_$$corner.log || exit 1; \
 	done
+
+# Power by class, unit, enable group and clock tree level from a sign-off folder (POWER_SIGNOFF), in
+# POWER_REPORT, and the same script refusing a power table that lacks the netlist's cells
+POWER_SIGNOFF ?= build/signoff/$(TOP)
+POWER_REPORT ?= $(WORK)/power_budget
+
+power-budget:
+	@mkdir -p $(POWER_REPORT)
+	python3 scripts/power_budget.py $(POWER_SIGNOFF) --out $(POWER_REPORT) > $(POWER_REPORT)/power_budget.txt || { tail -3 $(POWER_REPORT)/power_budget.txt; exit 1; }
+	@awk '/^Power by class/ { shown = 1 } shown && /^$$/ { blank++ } blank == 2 { exit } shown' $(POWER_REPORT)/power_budget.txt
+	@grep -E '^(registers [0-9]|budget)' $(POWER_REPORT)/power_budget.txt
+
+test-power-budget:
+	@rm -rf $(POWER_REPORT)/case && mkdir -p $(POWER_REPORT)/case/power
+	@ln -s $(abspath $(POWER_SIGNOFF))/activity $(abspath $(POWER_SIGNOFF))/layout $(POWER_REPORT)/case/
+	@grep -v -F sg13g2_sdfrbpq_1 $(POWER_SIGNOFF)/power/instances.tsv > $(POWER_REPORT)/case/power/instances.tsv
+	@if python3 scripts/power_budget.py $(POWER_REPORT)/case > $(POWER_REPORT)/case.log 2>&1; then \
+	  echo "FAIL: the power budget passed a table without its registers"; exit 1; \
+	elif grep -q '^FAIL: .* netlist cells have no power row' $(POWER_REPORT)/case.log; then \
+	  echo "ok: a table without its registers is refused: $$(grep -m1 '^FAIL' $(POWER_REPORT)/case.log)"; \
+	else \
+	  tail -3 $(POWER_REPORT)/case.log; echo "FAIL: the power budget failed for another reason"; exit 1; \
+	fi
 
 # Picture of the placed layout
 place-image: $(RESULTS)/3_place.def scripts/layout_image.tcl

@@ -30,3 +30,4 @@ dual_02,sign-off,51138,60168,58.9,0.497,0.000,0.073,325,0,3163096,frozen outline
 dual_03,sign-off,53091,61562,59.0,0.361,0.000,0.058,132,0,3163096,tone failing bits selected in the channel with the tone buffer's ports kept and the BIST clocks on their SRAM clock nets: SIGNOFF PASS with --record (29 checks); own checks pass but clock slew at 4 inner tree pins (182 ps against 150 at typical)
 dual_04,sign-off,53091,61367,59.1,0.624,0.000,0.098,132,0,3163096,tree wires bounded to 400 um between tree cells: SIGNOFF PASS with --record (29 checks) and every own check passing; clock slew 120 ps at the worst tree pin at typical; insertion 2.251 ns; 879 hold cells
 release_02,sign-off,53091,61367,59.1,0.624,0.000,0.098,132,0,3163096,make signoff as one command from a clean clone of 9780571: release 1.0 and 2.0 SIGNOFF PASS with --release and the lock compared; 1.1 SIGNOFF OPEN with its listed misses; every DEF and netlist at its recorded sums; every own check passing
+power_01,power budget,53091,61367,59.1,0.624,0.000,0.098,132,0,3163096,release 2.0 layout of release_02 split by class, enable group and tree level from the sign-off power table: 37.11 mW; free registers 13.87 mW internal; tree 11.35 mW; gating the free groups of eight units recovers at most 13.25 mW
