@@ -297,10 +297,18 @@ check-bist-enable: $(LAYOUT)/6_final.def
 	  grep -E 'spare|^ok: every' $(LAYOUT_REPORTS)/bist_enable_$$corner.log | sort -t' ' -k8 -g | head -3; \
 	done
 
-# The same check must refuse a margin that no layout meets, and release 1.0's tied-off BIST pins
+# The same check must refuse a margin that no layout meets, and tied-off BIST pins: release 1.0's
+# layout, which release 1.1's half builds first, or for a release that stands alone
+# (BIST_ENABLE_TIED = case) its own layout with one SRAM's A_BIST_EN tied low
 RELEASE_1_0_RESULTS = $(abspath build/flow)/results/ihp-sg13g2/fenite_ric/base
+BIST_ENABLE_TIED ?= release_1.0
+BIST_ENABLE_TIED_RUN_release_1.0 = SDC=constraints/fenite_ric.func.sdc SRAMS=6 DEF=$(RELEASE_1_0_RESULTS)/6_final.def
+BIST_ENABLE_TIED_RUN_case = DEF=$(LAYOUT)/6_final.def CHECK_CASE=tests/cases/bist_enable_tied.tcl
+BIST_ENABLE_TIED_TEXT_release_1.0 = release 1.0's tied-off pins
+BIST_ENABLE_TIED_TEXT_case = an SRAM's A_BIST_EN tied low
 
-test-bist-enable: $(LAYOUT)/6_final.def $(RELEASE_1_0_RESULTS)/6_final.def
+test-bist-enable: $(LAYOUT)/6_final.def $(if $(filter release_1.0,$(BIST_ENABLE_TIED)),$(RELEASE_1_0_RESULTS)/6_final.def,tests/cases/bist_enable_tied.tcl)
+	@test -n "$(BIST_ENABLE_TIED_RUN_$(BIST_ENABLE_TIED))" || { echo "FAIL: BIST_ENABLE_TIED must be release_1.0 or case, not '$(BIST_ENABLE_TIED)'"; exit 1; }
 	@mkdir -p $(LAYOUT_REPORTS)
 	@if $(BIST_ENABLE_ENV) DEF=$(LAYOUT)/6_final.def CORNER=slow MARGIN=4.5 REPORT=$(LAYOUT_REPORTS)/bist_enable_case.txt \
 	    $(CHECK) scripts/check_bist_enable.tcl > $(LAYOUT_REPORTS)/check_case.log 2>&1; then \
@@ -310,13 +318,13 @@ test-bist-enable: $(LAYOUT)/6_final.def $(RELEASE_1_0_RESULTS)/6_final.def
 	else \
 	  tail -5 $(LAYOUT_REPORTS)/check_case.log; echo "FAIL: the A_BIST_EN check failed for another reason"; exit 1; \
 	fi
-	@if $(BIST_ENABLE_ENV) SDC=constraints/fenite_ric.func.sdc SRAMS=6 DEF=$(RELEASE_1_0_RESULTS)/6_final.def CORNER=slow REPORT=$(LAYOUT_REPORTS)/bist_enable_case.txt \
+	@if $(BIST_ENABLE_ENV) $(BIST_ENABLE_TIED_RUN_$(BIST_ENABLE_TIED)) CORNER=slow REPORT=$(LAYOUT_REPORTS)/bist_enable_case.txt \
 	    $(CHECK) scripts/check_bist_enable.tcl > $(LAYOUT_REPORTS)/check_case.log 2>&1; then \
-	  echo "FAIL: the A_BIST_EN check passed release 1.0's tied-off pins"; exit 1; \
+	  echo "FAIL: the A_BIST_EN check passed $(BIST_ENABLE_TIED_TEXT_$(BIST_ENABLE_TIED))"; exit 1; \
 	elif grep -q '^FAIL: .*A_BIST_EN driven by a latch' $(LAYOUT_REPORTS)/check_case.log; then \
-	  echo "ok: release 1.0 is refused: $$(grep -m1 'A_BIST_EN driven' $(LAYOUT_REPORTS)/check_case.log)"; \
+	  echo "ok: $(BIST_ENABLE_TIED_TEXT_$(BIST_ENABLE_TIED)) refused: $$(grep -m1 'FAIL: .*A_BIST_EN driven' $(LAYOUT_REPORTS)/check_case.log)"; \
 	else \
-	  tail -5 $(LAYOUT_REPORTS)/check_case.log; echo "FAIL: the A_BIST_EN check failed 1.0 for another reason"; exit 1; \
+	  tail -5 $(LAYOUT_REPORTS)/check_case.log; echo "FAIL: the A_BIST_EN check failed $(BIST_ENABLE_TIED_TEXT_$(BIST_ENABLE_TIED)) for another reason"; exit 1; \
 	fi
 
 # Equivalence of the placed netlist, scan chains stitched, with the RTL
@@ -608,7 +616,7 @@ place-image: $(RESULTS)/3_place.def scripts/layout_image.tcl
 # check folder given on the command line stands.
 DUAL_LANE = TOP=fenite_ric_dual_lane DESIGN_JSON=designs/fenite_ric_dual_lane.json WORK=build/dual_lane \
   FLOW_CONFIG=flow/dual_lane/config.mk CTS_EXTRA_FILES=flow/dual_lane/cts_repair.tcl SYNTH_KEEP=flow/dual_lane/synth_keep.txt SRAM_COUNT=7 \
-  CHECKS_BUILD=$(if $(filter command line,$(origin CHECKS_BUILD)),$(CHECKS_BUILD),build/dual_lane/checks) \
+  BIST_ENABLE_TIED=case CHECKS_BUILD=$(if $(filter command line,$(origin CHECKS_BUILD)),$(CHECKS_BUILD),build/dual_lane/checks) \
   VIEWS=$(if $(filter command line,$(origin VIEWS)),$(VIEWS),build/dual_lane/views) VIEW_TARGET_PREFIX=dual-
 
 dual-%:
