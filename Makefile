@@ -54,7 +54,7 @@ endef
 .PHONY: synth floorplan place cts route final ci equiv signoff signoff-1.0 signoff-1.1 signoff-1.0-steps signoff-1.1-steps compare-views test-compare-views clean FORCE eco-src eco-synth eco-bist-power \
   check-floorplan check-final test-check-floorplan test-placed-checks check-clock-insertion test-clock-insertion \
   check-port-cells test-port-cells clock-report check-bist-enable test-bist-enable place-image \
-  test-check-final check-clock-slew test-clock-slew dual-bist-power signoff-2.0 signoff-2.0-steps check-release-sums test-release-sums \
+  test-check-final check-clock-slew test-clock-slew dual-bist-power signoff-2.0 signoff-2.0-steps signoff-2.1 signoff-2.1-steps check-release-sums test-release-sums \
   power-budget test-power-budget
 
 synth: $(NETLIST) $(SYNTH_DIR)/cells_by_unit.txt
@@ -335,20 +335,22 @@ equiv: $(RESULTS)/3_place.odb
 ci: place check-floorplan test-check-floorplan test-placed-checks
 	@if grep -q FAIL $(REPORTS)/placed_timing.txt; then echo "FAIL: placed design, see $(REPORTS)/placed_timing.*.txt"; exit 1; fi
 
-# Sign-off: clean builds of release 1.0, of its ECO (release 1.1) and of the two-lane derivative
-# (release 2.0), the sign-off command on each, then the project's own checks on each layout.
-# SIGNOFF_ARGS passes --record after a change that moves the figures, or --release, to every half;
-# SIGNOFF_ARGS_1.0, _1.1 and _2.0 to one. A release run: make signoff SIGNOFF_ARGS_1.0=--release
-# SIGNOFF_ARGS_2.0=--release, since release 1.1 has open items and --release allows none. Every step
-# runs, and the failures are counted at the end of each half. Release 1.1 has listed misses (the
-# pending list's fenite_ric-eco and compare-views rows): its sign-off may give SIGNOFF OPEN and its
-# view arcs may miss their bounds, and these are reported as open, not signed off; any other failure
-# of its half fails. signoff-1.0, signoff-1.1 and signoff-2.0 run one half each, signoff-1.1 starts
-# from the 1.0 layout that is in the build folder, and signoff runs all three in turn.
+# Sign-off: clean builds of release 1.0, of its ECO (release 1.1), of the two-lane derivative
+# (release 2.0) and of its low-power version (release 2.1), the sign-off command on each, then the
+# project's own checks on each layout. SIGNOFF_ARGS passes --record after a change that moves the
+# figures, or --release, to every half; SIGNOFF_ARGS_1.0, _1.1, _2.0 and _2.1 to one. A release run:
+# make signoff SIGNOFF_ARGS_1.0=--release SIGNOFF_ARGS_2.0=--release SIGNOFF_ARGS_2.1=--release,
+# since release 1.1 has open items and --release allows none. Every step runs, and the failures are
+# counted at the end of each half. Release 1.1 has listed misses (the pending list's fenite_ric-eco
+# and compare-views rows): its sign-off may give SIGNOFF OPEN and its view arcs may miss their
+# bounds, and these are reported as open, not signed off; any other failure of its half fails.
+# signoff-1.0, signoff-1.1, signoff-2.0 and signoff-2.1 run one half each. Release 1.1's half starts
+# from the 1.0 layout that is in the build folder; the others stand alone.
 SIGNOFF_ARGS ?=
 SIGNOFF_ARGS_1.0 ?= $(SIGNOFF_ARGS)
 SIGNOFF_ARGS_1.1 ?= $(SIGNOFF_ARGS)
 SIGNOFF_ARGS_2.0 ?= $(SIGNOFF_ARGS)
+SIGNOFF_ARGS_2.1 ?= $(SIGNOFF_ARGS)
 SIGNOFF_FAILURES = build/signoff_failures
 SIGNOFF_OPEN = build/signoff_open
 LAYOUT_CHECKS = check-final check-clock-insertion test-clock-insertion clock-report check-port-cells test-port-cells
@@ -359,6 +361,7 @@ ECO_VIEWS = $(ECO)/views
 RELEASE_1_0_THREADS = 12
 RELEASE_1_1_THREADS = 10
 RELEASE_2_0_THREADS = 8
+RELEASE_2_1_THREADS = 8
 
 define signoff_step
 	$(1) || echo "$(2)" >> $(SIGNOFF_FAILURES)_$(3).txt
@@ -382,12 +385,14 @@ signoff:
 	$(MAKE) --no-print-directory signoff-1.1-steps || echo "release 1.1 steps stopped" >> $(SIGNOFF_FAILURES)_1.1.txt
 	@echo "release 2.0 half starts $$(date -u '+%F %T') UTC"
 	$(MAKE) --no-print-directory signoff-2.0-steps || echo "release 2.0 steps stopped" >> $(SIGNOFF_FAILURES)_2.0.txt
+	@echo "release 2.1 half starts $$(date -u '+%F %T') UTC"
+	$(MAKE) --no-print-directory signoff-2.1-steps || echo "release 2.1 steps stopped" >> $(SIGNOFF_FAILURES)_2.1.txt
 	@echo "halves ended $$(date -u '+%F %T') UTC"
-	@cat $(SIGNOFF_FAILURES)_1.0.txt $(SIGNOFF_FAILURES)_1.1.txt $(SIGNOFF_FAILURES)_2.0.txt > $(SIGNOFF_FAILURES)_all.txt 2>/dev/null || true
-	@cat $(SIGNOFF_OPEN)_1.0.txt $(SIGNOFF_OPEN)_1.1.txt $(SIGNOFF_OPEN)_2.0.txt > $(SIGNOFF_OPEN)_all.txt 2>/dev/null || true
+	@cat $(SIGNOFF_FAILURES)_1.0.txt $(SIGNOFF_FAILURES)_1.1.txt $(SIGNOFF_FAILURES)_2.0.txt $(SIGNOFF_FAILURES)_2.1.txt > $(SIGNOFF_FAILURES)_all.txt 2>/dev/null || true
+	@cat $(SIGNOFF_OPEN)_1.0.txt $(SIGNOFF_OPEN)_1.1.txt $(SIGNOFF_OPEN)_2.0.txt $(SIGNOFF_OPEN)_2.1.txt > $(SIGNOFF_OPEN)_all.txt 2>/dev/null || true
 	$(call signoff_verdict,all)
 	@if test -s $(SIGNOFF_OPEN)_all.txt; then echo "no failure, and the releases above with listed misses stay open"; \
-	  else echo "three releases signed off, and every own check passed"; fi
+	  else echo "four releases signed off, and every own check passed"; fi
 
 signoff-1.0: signoff-1.0-steps
 	$(call signoff_verdict,1.0)
@@ -401,6 +406,10 @@ signoff-1.1: signoff-1.1-steps
 signoff-2.0: signoff-2.0-steps
 	$(call signoff_verdict,2.0)
 	@echo "release 2.0 signed off, and every own check passed"
+
+signoff-2.1: signoff-2.1-steps
+	$(call signoff_verdict,2.1)
+	@echo "release 2.1 signed off, and every own check passed"
 
 signoff-1.0-steps: override THREADS = $(RELEASE_1_0_THREADS)
 signoff-1.0-steps:
@@ -456,15 +465,37 @@ signoff-2.0-steps:
 	$(call signoff_step,$(MAKE) --no-print-directory dual-bist-faults,SRAM fault runs of release 2.0,2.0)
 	$(call signoff_step,$(MAKE) --no-print-directory dual-bist-power THREADS=$(THREADS),self-test power of release 2.0,2.0)
 
+RELEASE_2_1_WORK = $(LOW_POWER_WORK)
+RELEASE_2_1_RESULTS = $(abspath $(RELEASE_2_1_WORK))/results/ihp-sg13g2/fenite_ric_dual_lane/base
+RELEASE_2_1_CHECKS = $(patsubst dual-%,lp-%,$(RELEASE_2_0_CHECKS))
+
+signoff-2.1-steps: override THREADS = $(RELEASE_2_1_THREADS)
+signoff-2.1-steps:
+	rm -rf $(RELEASE_2_1_WORK) $(SIGNOFF_FAILURES)_2.1.txt $(SIGNOFF_OPEN)_2.1.txt
+	$(MAKE) --no-print-directory lp-final THREADS=$(THREADS)
+	signoff run $(LOW_POWER_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS_2.1) --out build/signoff/fenite_ric_dual_lane-low_power > $(RELEASE_2_1_WORK)/signoff.log 2>&1; echo "signoff exit $$?" >> $(RELEASE_2_1_WORK)/signoff.log
+	tail -3 $(RELEASE_2_1_WORK)/signoff.log
+	@grep -q '^SIGNOFF PASS' $(RELEASE_2_1_WORK)/signoff.log || echo "sign-off of release 2.1, see $(RELEASE_2_1_WORK)/signoff.log" >> $(SIGNOFF_FAILURES)_2.1.txt
+	sha256sum $(RELEASE_2_1_RESULTS)/6_final.def $(RELEASE_2_1_RESULTS)/6_final.v
+	$(call signoff_step,$(MAKE) --no-print-directory check-release-sums SUMS_RELEASE=2.1,routed DEF or netlist of release 2.1 unlike its recorded run,2.1)
+	$(call signoff_step,$(MAKE) --no-print-directory -k $(RELEASE_2_1_CHECKS) THREADS=$(THREADS),own checks of release 2.1,2.1)
+	$(call signoff_step,$(MAKE) --no-print-directory -k lp-views lp-check-views lp-test-check-views THREADS=$(THREADS),views of release 2.1,2.1)
+	$(call signoff_step,$(MAKE) --no-print-directory lp-scan-sim lp-test-scan-sim-fails SCAN_DB=$(RELEASE_2_1_RESULTS)/6_final.odb THREADS=$(THREADS),scan shift of release 2.1,2.1)
+	$(call signoff_step,$(MAKE) --no-print-directory lp-xcheck lp-test-xcheck-fails THREADS=$(THREADS),reset check of release 2.1,2.1)
+	$(call signoff_step,$(MAKE) --no-print-directory lp-bist-faults,SRAM fault runs of release 2.1,2.1)
+	$(call signoff_step,$(MAKE) --no-print-directory lp-bist-power THREADS=$(THREADS),self-test power of release 2.1,2.1)
+	$(call signoff_step,$(MAKE) --no-print-directory lp-power-budget lp-test-power-budget,power budget of release 2.1,2.1)
+
 # Routed DEF and netlist of release 1.0, 1.1 or 2.0 (SUMS_RELEASE) against the sums of its recorded run
 RELEASE_SUMS = runs/release_sums.sha256
 SUMS_LAYOUT_1.0 = build/flow/results/ihp-sg13g2/fenite_ric/base
 SUMS_LAYOUT_1.1 = build/flow/results/ihp-sg13g2/fenite_ric/eco
 SUMS_LAYOUT_2.0 = build/dual_lane/results/ihp-sg13g2/fenite_ric_dual_lane/base
+SUMS_LAYOUT_2.1 = build/low_power/results/ihp-sg13g2/fenite_ric_dual_lane/base
 compare_sums = grep -F '  $(SUMS_LAYOUT_$(1))/' $(2) | sha256sum --check --strict -
 
 check-release-sums:
-	@test -n "$(SUMS_LAYOUT_$(SUMS_RELEASE))" || { echo "FAIL: SUMS_RELEASE must be 1.0, 1.1 or 2.0, not '$(SUMS_RELEASE)'"; exit 1; }
+	@test -n "$(SUMS_LAYOUT_$(SUMS_RELEASE))" || { echo "FAIL: SUMS_RELEASE must be 1.0, 1.1, 2.0 or 2.1, not '$(SUMS_RELEASE)'"; exit 1; }
 	@test $$(grep -c -F '  $(SUMS_LAYOUT_$(SUMS_RELEASE))/' $(RELEASE_SUMS)) -eq 2 || { echo "FAIL: $(RELEASE_SUMS) does not give two sums under $(SUMS_LAYOUT_$(SUMS_RELEASE))"; exit 1; }
 	$(call compare_sums,$(SUMS_RELEASE),$(RELEASE_SUMS))
 
@@ -571,11 +602,12 @@ eco-bist-power:
 # The same on the two-lane derivative's layout, with the self-test over seven SRAMs in the same run of
 # its bench. BIST_POWER_BUILD takes the configurations and sign-off's reports.
 BIST_POWER_BUILD ?= build/dual_lane/bist_power
+BIST_POWER_CONFIG ?= signoff/fenite_ric_dual_lane.toml
 
 dual-bist-power:
 	@mkdir -p $(BIST_POWER_BUILD)
 	@for corner in $(ECO_POWER_CORNERS); do \
-	  { cat signoff/fenite_ric_dual_lane.toml; printf '\n[power]\nworkload = "test=registers+bist"\nfrom_ns = "bist_start_ns"\nto_ns = "bist_end_ns"\ncorner = "%s"\n' $$corner; } \
+	  { cat $(BIST_POWER_CONFIG); printf '\n[power]\nworkload = "test=registers+bist"\nfrom_ns = "bist_start_ns"\nto_ns = "bist_end_ns"\ncorner = "%s"\n' $$corner; } \
 	    > $(BIST_POWER_BUILD)/bist_power_$$corner.toml; \
 	  signoff run $(BIST_POWER_BUILD)/bist_power_$$corner.toml -j $(THREADS) --only power,ir --out $(BIST_POWER_BUILD)/$$corner \
 	    > $(BIST_POWER_BUILD)/bist_power_$$corner.log 2>&1; \
@@ -621,6 +653,28 @@ DUAL_LANE = TOP=fenite_ric_dual_lane DESIGN_JSON=designs/fenite_ric_dual_lane.js
 
 dual-%:
 	$(MAKE) --no-print-directory $* $(DUAL_LANE)
+
+# Release 2.1, the two-lane derivative with its power recovered: the same rules on its own design,
+# layout settings, sign-off configuration and build folder. Its clock slew check holds the slow
+# corner as well as the typical one.
+LOW_POWER_WORK = build/low_power
+LOW_POWER_JSON = designs/fenite_ric_dual_lane-low_power.json
+LOW_POWER_CONFIG = signoff/fenite_ric_dual_lane-low_power.toml
+LOW_POWER_CTS_FILES = flow/dual_lane/cts_repair.tcl $(wildcard flow/low_power/*.tcl)
+LOW_POWER = TOP=fenite_ric_dual_lane DESIGN_JSON=$(LOW_POWER_JSON) WORK=$(LOW_POWER_WORK) \
+  FLOW_CONFIG=flow/low_power/config.mk CTS_EXTRA_FILES="$(LOW_POWER_CTS_FILES)" SYNTH_KEEP=flow/low_power/synth_keep.txt \
+  SRAM_COUNT=7 BIST_ENABLE_TIED=case CLOCK_SLEW_LIMITED="slow_1p08V_125C typ_1p20V_25C" \
+  CHECKS_BUILD=$(if $(filter command line,$(origin CHECKS_BUILD)),$(CHECKS_BUILD),$(LOW_POWER_WORK)/checks) \
+  VIEWS=$(if $(filter command line,$(origin VIEWS)),$(VIEWS),$(LOW_POWER_WORK)/views) VIEW_TARGET_PREFIX=lp- \
+  DUAL_CHECKS=$(LOW_POWER_WORK)/checks DUAL_DESIGN_JSON=$(LOW_POWER_JSON) \
+  BIST_POWER_BUILD=$(LOW_POWER_WORK)/bist_power BIST_POWER_CONFIG=$(LOW_POWER_CONFIG) \
+  POWER_SIGNOFF=$(if $(filter command line,$(origin POWER_SIGNOFF)),$(POWER_SIGNOFF),build/signoff/fenite_ric_dual_lane-low_power)
+
+lp-bist-faults lp-bist-power:
+	$(MAKE) --no-print-directory dual-$(@:lp-%=%) $(LOW_POWER)
+
+lp-%:
+	$(MAKE) --no-print-directory $* $(LOW_POWER)
 
 clean:
 	rm -rf $(WORK)

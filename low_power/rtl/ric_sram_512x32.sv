@@ -1,0 +1,145 @@
+// Kernel SRAM with registered pins and a read data register
+module ric_sram_512x32 (
+  input  logic        clk,
+  input  logic        run,
+  input  logic        scan_en,
+  input  logic        test_mode,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [8:0]  addr,
+  input  logic [31:0] wdata,
+  output logic [31:0] rdata,
+  input  logic [17:0] bist_op,
+  output logic        bist_fail,
+  output logic [31:0] bist_bits
+);
+
+  logic        men_q;
+  logic        wen_q;
+  logic        ren_q;
+  logic [8:0]  addr_q;
+  logic [31:0] din_q;
+  logic        pin_men;
+  logic        pin_wen;
+  logic        pin_ren;
+  logic        read_q;
+  logic [31:0] dout;
+  logic        bist_en;
+  logic        bist_men;
+  logic        bist_wen;
+  logic        bist_ren;
+  logic [8:0]  bist_addr;
+  logic [31:0] bist_din;
+  logic [31:0] bist_bm;
+  logic        bist_read;
+
+  // pin registers
+  always_ff @(posedge clk) begin
+    men_q <= run & ce;
+    wen_q <= run & ce & we;
+    ren_q <= run & ce & ~we;
+  end
+
+  // Address and write data load on every access request, so their gate opens with ce alone. New
+  // gates also open in test mode, where capture must clock every register.
+  logic gate_test;
+  logic pin_load;
+  logic pin_clk;
+
+  assign gate_test = scan_en | test_mode;
+  assign pin_load = ce;
+
+  ric_clock_gate u_pin_gate (
+    .clk     (clk),
+    .enable  (pin_load),
+    .scan_en (gate_test),
+    .gclk    (pin_clk)
+  );
+
+  always_ff @(posedge pin_clk) begin
+    addr_q <= addr;
+    din_q  <= wdata;
+  end
+
+  // enables held off during scan shift
+  assign pin_men = men_q & ~scan_en;
+  assign pin_wen = wen_q & ~scan_en;
+  assign pin_ren = ren_q & ~scan_en;
+
+  RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (pin_men),
+    .A_WEN       (pin_wen),
+    .A_REN       (pin_ren),
+    .A_ADDR      (addr_q),
+    .A_DIN       (din_q),
+    .A_DLY       (1'b1),
+    .A_DOUT      (dout),
+    .A_BM        ({32{1'b1}}),
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (bist_en),
+    .A_BIST_MEN  (bist_men),
+    .A_BIST_WEN  (bist_wen),
+    .A_BIST_REN  (bist_ren),
+    .A_BIST_ADDR (bist_addr),
+    .A_BIST_DIN  (bist_din),
+    .A_BIST_BM   (bist_bm)
+  );
+
+  // self-test port, beside the SRAM
+  ric_bist_port #(
+    .WIDTH     (32),
+    .ADDR_BITS (9)
+  ) u_bist (
+    .clk      (clk),
+    .run      (run),
+    .scan_en  (scan_en),
+    .op       (bist_op),
+    .read     (bist_read),
+    .rdata    (rdata),
+    .pin_en   (bist_en),
+    .pin_men  (bist_men),
+    .pin_wen  (bist_wen),
+    .pin_ren  (bist_ren),
+    .pin_addr (bist_addr),
+    .pin_din  (bist_din),
+    .pin_bm   (bist_bm),
+    .fail     (bist_fail),
+    .bits     (bist_bits)
+  );
+
+  // read capture, for functional and self-test reads
+  always_ff @(posedge clk) begin
+    read_q <= pin_men & pin_ren;
+  end
+
+  logic read_load;
+  logic read_clk;
+
+  assign read_load = read_q | bist_read;
+
+  ric_clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (read_load),
+    .scan_en (gate_test),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    rdata <= dout;
+  end
+
+  // gated groups hold while their gates are closed
+  logic [40:0] pin_next;
+  logic [31:0] read_next;
+
+  assign pin_next  = ce ? {addr, wdata} : {addr_q, din_q};
+  assign read_next = (read_q | bist_read) ? dout : rdata;
+
+  assert property (@(posedge clk) disable iff (run !== 1'b1)
+    !pin_load |-> pin_next === {addr_q, din_q});
+
+  assert property (@(posedge clk) disable iff (run !== 1'b1)
+    !read_load |-> read_next === rdata);
+
+endmodule
