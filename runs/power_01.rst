@@ -87,8 +87,10 @@ Clock tree by level
 The core_clk tree has 19 levels of cells from the port to the registers. Its first 15 levels, the
 trunk and the inner buffers, hold 437 cells (103 of them gates) and draw 3.91 mW; the last four hold 1,941 cells
 (leaves and the gates' own trees) and draw 7.45 mW. The tree's wire is 283 mm, 194 mm of it in the
-last three levels. Most trunk nets run on Metal4 and Metal5 without a non-default rule, and the
-repeaters every 400 um give the chain of single cells at levels 1 to 5. pclk's tree draws 0.27 mW.
+last three levels. The tree builder applied no rule of its own, and the 387 nets that reach no
+register or SRAM took a double-spacing rule (``clock_trunk``) after it, at the default width. The
+trunk runs on Metal4 and Metal5, and the repeaters every 400 um give the chain of single cells at
+levels 1 to 5. pclk's tree draws 0.27 mW.
 
 =====  =====  ============================  =====  ========  =====
 Level  Cells  Main cells                    Sinks  Wire um   mW

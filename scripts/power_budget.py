@@ -141,17 +141,17 @@ def read_def_wires(path, wanted):
             if line.startswith("END NETS"):
                 break
             stripped = line.strip()
+            index = 0
             if stripped.startswith("- "):
                 name = unescape(stripped.split()[1])
                 current = name if name in wanted else None
                 layer = None
+                index = 2
                 if current is not None:
                     lengths[current] = collections.Counter()
-                continue
             if current is None:
                 continue
             tokens = stripped.replace("(", " ( ").replace(")", " ) ").split()
-            index = 0
             while index < len(tokens):
                 token = tokens[index]
                 if token in ("ROUTED", "NEW", "FIXED", "COVER"):
