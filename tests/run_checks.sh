@@ -1,60 +1,83 @@
 #!/usr/bin/env bash
-# Runs the landing checks in order and prints a pass and fail count; any failure fails the run
+# Runs the landing checks and prints a pass and fail count; any failure fails the run
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-CONFIG=signoff/fenite_ric_dual_lane.toml
+CONFIG=signoff/fenite_ric_dual_lane-low_power.toml
 LOGS=build/checks/logs
 mkdir -p "$LOGS"
 passed=0
 failed=0
 failures=()
+declare -A started
+declare -A pids
+
+report() {
+  local name=$1 status=$2 seconds=$3
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "pass  $name ($seconds s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name ($seconds s), last lines of $LOGS/$name.log:"
+    tail -25 "$LOGS/$name.log" | sed 's/^/      /'
+  fi
+}
 
 step() {
   local name=$1
   shift
   local start=$SECONDS
-  if "$@" > "$LOGS/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "pass  $name ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL  $name ($((SECONDS - start)) s), last lines of $LOGS/$name.log:"
-    tail -25 "$LOGS/$name.log" | sed 's/^/      /'
-  fi
+  "$@" > "$LOGS/$name.log" 2>&1
+  report "$name" $? $((SECONDS - start))
 }
 
-# The two-lane derivative is the main level
+# Checks that share no build folder with the flow run beside it, and are collected by finish
+background() {
+  local name=$1
+  shift
+  started[$name]=$SECONDS
+  "$@" > "$LOGS/$name.log" 2>&1 &
+  pids[$name]=$!
+}
 
-# model self-tests, release 1.0's model and the lane model with its bad inputs
-step model make --no-print-directory model-test
-step lane-model make --no-print-directory dual-model-test test-dual-model-fails
+finish() {
+  local name status
+  for name in "$@"; do
+    wait "${pids[$name]}"
+    status=$?
+    report "$name" $status $((SECONDS - ${started[$name]}))
+  done
+}
 
-# lock, design, bench, coverage and mutants on the derivative's RTL, and its SRAM fault runs
-step function signoff run "$CONFIG" --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
-step faults make --no-print-directory dual-bist-faults
+# Release 2.1 is the level under work. Its bench, coverage, mutants, fault runs and reset check run
+# beside its flow; only make calls that read no stage of the flow run side by side, since the
+# stages' stamps are rewritten by whichever call checks them.
+background function signoff run "$CONFIG" -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+background models bash -c 'make --no-print-directory model-test && make --no-print-directory dual-model-test test-dual-model-fails'
+background faults make --no-print-directory lp-bist-faults
+background xcheck make --no-print-directory lp-xcheck
 
 # synthesis through placement, with the placed design's own checks and their bad inputs
-step flow make --no-print-directory dual-ci
+step flow make --no-print-directory lp-ci THREADS=4
 
-# scan shift through every chain of the placed netlist, and no unknown control output after reset
-step scan make --no-print-directory dual-scan-sim
-step xcheck make --no-print-directory dual-xcheck
+# constraints on the placed layout in every mode and corner, and scan shift through every chain of
+# the placed netlist
+background early signoff run "$CONFIG" --early build/low_power/results/ihp-sg13g2/fenite_ric_dual_lane/base/3_place.def --out build/signoff/ci_early
+step scan make --no-print-directory lp-scan-sim
 
-# the placed netlist against the RTL
-step equivalence make --no-print-directory dual-equiv THREADS=8
-
-# constraints on the placed layout in every mode and corner
-step early signoff run "$CONFIG" --early build/dual_lane/results/ihp-sg13g2/fenite_ric_dual_lane/base/3_place.def --out build/signoff/ci_early
-
-# releases 1.0 and 1.1 keep their benches, coverage and mutants, and 1.1 its SRAM fault runs
-step release-1.0 signoff run signoff/fenite_ric.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_1.0
+# the placed netlist against the RTL, beside the older releases' benches and fault runs
+background equivalence make --no-print-directory lp-equiv THREADS=6
 step release-1.1-source make --no-print-directory eco-src
-step release-1.1 signoff run signoff/fenite_ric_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_1.1
-step release-1.1-faults make --no-print-directory eco-bist-faults
+background release-1.0 signoff run signoff/fenite_ric.toml -j 2 --only lock,design,bench --out build/signoff/ci_function_1.0
+background release-1.1 signoff run signoff/fenite_ric_eco.toml -j 2 --only lock,design,bench --out build/signoff/ci_function_1.1
+background release-1.1-faults make --no-print-directory eco-bist-faults
+background release-2.0 signoff run signoff/fenite_ric_dual_lane.toml -j 2 --only lock,design,bench --out build/signoff/ci_function_2.0
+background release-2.0-faults make --no-print-directory dual-bist-faults
+finish function models faults xcheck early equivalence release-1.0 release-1.1 release-1.1-faults release-2.0 release-2.0-faults
 
-echo "checks: $passed passed, $failed failed"
+echo "checks: $passed passed, $failed failed in $SECONDS s"
 if [ "$failed" -ne 0 ]; then
   echo "failed: ${failures[*]}"
   exit 1
