@@ -97,6 +97,11 @@ export CLOCK_TRUNK_SLEW_TARGET = 0.110
 # Tree nets that span more than this (um), and reach no register or macro, take the trunk's wide rule
 export CLOCK_TRUNK_SPAN = 200
 
+# A tree cell of the largest size whose estimate is over this slew (ns), with a load beyond the reach
+# (um), drives each load through a repeater half way
+export CLOCK_REPEATER_SLEW = 0.150
+export CLOCK_REPEATER_REACH = 250
+
 export LAYOUT_SDC := $(SDC_FILE)
 
 # SRAM clocks lead their registers by this much (ns), from a tree net driven within the reach (um)

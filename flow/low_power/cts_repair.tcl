@@ -165,6 +165,47 @@ foreach inst [concat $tree_cells $gates] {
 }
 puts "Tree cells and gates over their target: $over"
 
+# Repeaters where the largest cell is not enough
+# A trunk cell of the largest size whose estimate is over the slew limit drives wire of 900 um or
+# more. Where one of its loads lies beyond the reach, every load of the net gets a buffer half way,
+# so that the branches below it stay alike.
+set largest [dict create]
+dict for {family cells} $sizes { dict set largest [lindex $cells end] 1 }
+set reach [expr {$::env(CLOCK_REPEATER_REACH) * [$block getDbUnitsPerMicron]}]
+set repeaters 0
+foreach inst $tree_cells {
+  if {![dict exists $largest [[$inst getMaster] getName]] || [driven_slew $inst] <= $::env(CLOCK_REPEATER_SLEW)} continue
+  set origin [$inst getBBox]
+  set x0 [expr {([$origin xMin] + [$origin xMax]) / 2}]
+  set y0 [expr {([$origin yMin] + [$origin yMax]) / 2}]
+  set loads {}
+  set far 0
+  foreach iterm [[[tree_output $inst] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set box [[$iterm getInst] getBBox]
+    set x1 [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y1 [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend loads [list $iterm $x1 $y1]
+    if {abs($x1 - $x0) + abs($y1 - $y0) > $reach} { set far 1 }
+  }
+  if {!$far} continue
+  foreach load $loads {
+    lassign $load iterm x1 y1
+    set pin [get_pins [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+    set location [list [expr {($x0 + $x1) / 2.0 / [$block getDbUnitsPerMicron]}] [expr {($y0 + $y1) / 2.0 / [$block getDbUnitsPerMicron]}]]
+    set buffer [insert_buffer -buffer_cell [lindex [dict get $sizes sg13g2_buf_] end] -load_pins $pin \
+      -location $location -buffer_name clock_repeater -net_name clock_repeated]
+    set repeater [$block findInst [get_full_name $buffer]]
+    lappend tree_cells $repeater
+    size_cell $repeater $sizes 0
+    incr repeaters
+    puts [format "Repeater %s (%s) for %s, %.0f um from %s" [$repeater getName] [[$repeater getMaster] getName] \
+      [[$iterm getInst] getName] [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double([$block getDbUnitsPerMicron])}] [$inst getName]]
+  }
+}
+puts "Clock repeaters: $repeaters"
+if {$repeaters} { detailed_placement }
+
 source [file join [file dirname [info script]] .. dual_lane cts_repair.tcl]
 
 # Wide rule on the trunk
