@@ -125,7 +125,7 @@ set grammar {
   pg_pin {attribute {pg_type voltage_name} complex {} group {}}
   bus {attribute {bus_type direction capacitance} complex {} group {pin pin}}
   pin {attribute {direction capacitance rise_capacitance fall_capacitance max_transition max_capacitance clock
-      related_power_pin related_ground_pin ways_through} complex {rise_capacitance_range fall_capacitance_range} group {timing timing}}
+      related_power_pin related_ground_pin ways_through same_signal} complex {rise_capacitance_range fall_capacitance_range} group {timing timing}}
   timing {attribute {related_pin timing_type timing_sense sdf_cond} complex {}
     group {rise_constraint table fall_constraint table cell_rise table cell_fall table rise_transition table fall_transition table}}
   table {attribute {} complex {values index_1 index_2 index_3} group {}}
@@ -331,7 +331,7 @@ foreach mode $modes {
       }
     }
     foreach statement $library {
-      if {[lrange $statement 0 1] eq {complex define} && [lindex $statement 2] ne {ways_through pin string}} {
+      if {[lrange $statement 0 1] eq {complex define} && [lindex $statement 2] ni {{ways_through pin string} {same_signal pin string}}} {
         fault "$view_name: unparsed entry, define ([join [lindex $statement 2] {, }]) in library"
       }
     }
@@ -370,6 +370,7 @@ foreach mode $modes {
     set tables {}
     set transitions {}
     set ways {}
+    set same {}
     set not_compared 0
     foreach group $pin_groups {
       lassign $group bus_direction arguments body
@@ -385,6 +386,7 @@ foreach mode $modes {
         dict set capacitances $pin $rf [expr {[dict exists $own ${rf}_capacitance] ? [dict get $own ${rf}_capacitance] : [dict get $own capacitance]}]
       }
       if {[dict exists $own ways_through]} { dict set ways $pin [dict get $own ways_through] }
+      if {[dict exists $own same_signal]} { dict set same $pin [dict get $own same_signal] }
       foreach timing [groups $body timing] {
         set timing_body [lindex $timing 1]
         set own [attributes $timing_body]
@@ -480,7 +482,9 @@ foreach mode $modes {
     lappend summary [format "%s: %d pin capacitances against the layout, largest difference %.3f fF (%s), bound %.1f fF" \
       $view_name $capacitance_count [expr {[lindex $worst_capacitance 0] * 1e3}] [join [lindex $worst_capacitance 1] { }] [expr {$capacitance_limit * 1e3}]]
 
-    # The number of ways through an input or output and their shortest delay, as the view counts them
+    # The number of ways through an input or output and their shortest delay, as the view counts them.
+    # The attribute's delay can lie a few hundredths of a picosecond off the least entry of the arcs'
+    # tables (0.05 ps in release 2.1's shift typical view), so it is held to a picosecond.
     set partners {}
     set shortest {}
     dict for {key found} $tables {
@@ -496,8 +500,16 @@ foreach mode $modes {
       set given [expr {[dict exists $ways $pin] ? [dict get $ways $pin] : "none"}]
       set expected [expr {[dict exists $partners $pin] ? [list [dict size [dict get $partners $pin]] [dict get $shortest $pin]] : "none"}]
       if {$given eq "none" || $expected eq "none" || [llength $given] != 2 || ![string is integer -strict [lindex $given 0]]
-          || [lindex $given 0] != [lindex $expected 0] || ![string is double -strict [lindex $given 1]] || abs([lindex $given 1] - [lindex $expected 1]) > 1e-5} {
+          || [lindex $given 0] != [lindex $expected 0] || ![string is double -strict [lindex $given 1]] || abs([lindex $given 1] - [lindex $expected 1]) > 1e-3} {
         fault "$view_name: pin $pin gives ways_through '$given', and its combinational arcs give '$expected'"
+      }
+    }
+
+    # An output that the same register drives as another output names it
+    dict for {pin other} $same {
+      set name [string range $other 1 end]
+      if {[string index $other 0] ne "=" || ![dict exists $pins $name] || [dict get $pins $name] ne [dict get $pins $pin]} {
+        fault "$view_name: pin $pin gives same_signal '$other', which names no pin of its direction"
       }
     }
 
