@@ -33,7 +33,7 @@ module ric_egress (
   assign result = {res_sos, res_line, res_class, res_i, res_q};
 
   // FIFO
-  logic [34:0] entry [DEPTH];
+  logic [DEPTH-1:0][34:0] entry;
   logic [3:0]  write_ptr;
   logic [3:0]  read_ptr;
   logic [3:0]  count;
@@ -85,18 +85,22 @@ module ric_egress (
     .gclk    (other_entry_clk)
   );
 
-  always_ff @(posedge first_entry_clk) begin
-    if (entry_load[0]) begin
-      entry[0] <= result;
-    end
-  end
+  // Each entry is a register of its own, so that no tool reads the FIFO as a memory with a write
+  // port on each gated clock.
+  logic [DEPTH-1:0] entry_clk;
 
-  for (genvar k = 1; k < DEPTH; k++) begin : gen_other_entry
-    always_ff @(posedge other_entry_clk) begin
+  assign entry_clk = {{(DEPTH - 1){other_entry_clk}}, first_entry_clk};
+
+  for (genvar k = 0; k < DEPTH; k++) begin : gen_entry
+    logic [34:0] value;
+
+    always_ff @(posedge entry_clk[k]) begin
       if (entry_load[k]) begin
-        entry[k] <= result;
+        value <= result;
       end
     end
+
+    assign entry[k] = value;
   end
 
   // FIFO pointers and count
