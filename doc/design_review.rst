@@ -288,3 +288,42 @@ notes.
      - low
      - The specification gives the measured count and the outline script's die in place of the estimates, and the die area of the frozen outline joins this level's limits as a goal at its RTL freeze.
      - Sign-off goals (``die_area_um2`` in the locked limits), release run release_02
+
+Power recovery (release 2.1)
+----------------------------
+
+The plan for release 2.1 was reviewed against the requirements and release 2.0's power table
+before any RTL was changed, by reading and arithmetic. It checked the saving that each lever could
+give, the tree's slew at the slow corner, the gates' enables against the units' loads, and what
+the locked testbench can and cannot see, and found the rows P1 to P4. Their fixes are in the
+specification (Power recovery) and in the power budget of run power_01.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run that covers it
+   * - P1
+     - The plan took about 5 uW for each register clocked without loading, where the cell library gives about 2.6 uW for the clock pin at 120 ps of slew. At the library's figure the named groups save only 3.8 mW, and with 3 mW from the tree the macro stays at 30.3 mW. Sign-off's own table gives 5.15 uW for such a register, but the plan's saving was not derived group by group.
+     - high
+     - The budget is rebuilt from sign-off's per-instance table before any change: clock-pin power summed by enable group, release 2.0's gated groups included, ranked by power clocked without a load, with at least 1 mW of margin under 30.0 mW.
+     - Run power_01 (``make dual-power-budget``) on release 2.0's layout, and the variant's ``power_mw`` goal in its sign-off run low_power_01
+   * - P2
+     - The plan held the tree's slew to 150 ps at the typical corner only. A gate driving eight registers gives 132 ps typical and 204 ps slow, and a small buffer leaf at 60 fF 131 and 202 ps, so choosing the smallest cells trades slow-corner slew for power, against the requirements' tree built to its limit at the slow corner.
+     - high
+     - Every tree pin stays within 150 ps at the slow and the typical corners in both modes. A gate over its target drives its registers through a buffer, and the gates and their buffers count in the 2.7 ns insertion budget.
+     - ``make lp-check-clock-slew``, which holds 150 ps at the slow and the typical corners in both modes and fails release 2.0's layout at the slow corner, and ``make lp-check-clock-insertion``
+   * - P3
+     - A gate enabled by a stage valid misses loads. After twelve cycles of ``tout_ready`` low the FIFO is full and the pipeline drains, and when ``tout_ready`` rises the output register must reload from the FIFO head with no stage valid, so one tone would be sent again and again. A lane's shared product registers also load in the fit cycles of each interferer, which a subtract valid does not cover.
+     - medium
+     - Each enable is its group's own load term. Every gated group has an assertion, checked in every bench run, that its release 2.0 next value equals its present value while its gate is closed.
+     - The locked bench's twelve runs with the assertions, on the RTL and both netlists, the backpressure run among them, and the equivalence of the final netlist with the gated RTL, in run low_power_01
+   * - P4
+     - An enable that is too wide, for example with ``test_mode`` inverted in its open term, leaves every new gate open in ``func``. The bench, equivalence, scan shift and timing all pass, and only the total power shows it, so mutants that widen an enable survive and the locked bench cannot be given a test for them.
+     - medium
+     - The power record reports each gate's open duty in the workload against its enable's duty and its registers' changes. A mutant that only widens an enable is listed as equivalent in function, with that report as its reason.
+     - The gate table of run low_power_01 (``make lp-power-budget``), and the mutant survivors listed in the verification record

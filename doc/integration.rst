@@ -10,7 +10,9 @@ VIEWS=build/eco/views VIEW_LAYOUT=`` the ECO's results, or ``make signoff``). Ev
 release 1.0, which passed sign-off in run signoff_03 and whose views (run views_02) are in
 ``build/views``, unless it names release 1.1 or another run. The sections on the release 1.1 clocks
 and views, power and test give what changed. Release 2.0, the two-lane derivative
-``fenite_ric_dual_lane``, is a macro of its own, and the last section gives what differs for it.
+``fenite_ric_dual_lane``, is a macro of its own, and a section near the end gives what differs for
+it. Release 2.1 is that macro with its power recovered, and the last section gives what changes
+against release 2.0.
 
 The array
 ---------
@@ -602,4 +604,65 @@ scan            early    1.609 / 1.724      0.990 / 1.080      0.648 / 0.722
 scan            hold     0.939 / 1.489      0.656 / 0.963      0.490 / 0.677
 scan            late     4.057 / 3.780      2.547 / 2.338      1.705 / 1.517
 scan            setup    0.216 / -0.300     0.020 / -0.225     -0.070 / -0.176
+==============  =======  =================  =================  =================
+
+Release 2.1 (power recovered)
+-----------------------------
+
+Release 2.1 is ``fenite_ric_dual_lane`` with its workload power cut from 37.11 to 23.19 mW at the
+typical corner, by clock gating and a clock tree built for power. Its pins, outline, SRAMs, ID and
+CONFIG are release 2.0's, and the chip places it in the same way. The views and the pin offsets come
+from its own layout (``make lp-views``, in ``build/low_power/views``). The figures below are of run
+low_power_01, on the layout whose routed DEF and netlist sums ``runs/release_sums.sha256`` records
+for release 2.1.
+
+Nothing changes for software. The new gates open in ``test_mode`` and in shift, so a scan test
+clocks every register as before, and the self-test runs as in release 2.0. Its power over the test's
+window of the bench's ``registers+bist`` run (``make lp-bist-power``) is 65.27 mW at the typical
+corner and 53.66 mW at the slow one, with a static drop of 0.061% and 0.065%, against release 2.0's 81.48 and
+66.48 mW. The macro draws 23.19 mW in the workload, with a static drop of 0.046%.
+
+Clock insertion delay (``make lp-clock-report``), in ns. The gated branches start later than the
+free ones, so the spread at the registers is wider than in release 2.0, and the latest sink comes
+65 ps later at the slow corner:
+
+=======  ===========================  ===========================
+Corner   ``core_clk`` min, mean, max  ``pclk`` min, mean, max
+=======  ===========================  ===========================
+slow     1.686, 2.070, 2.316          1.023, 1.084, 1.265
+typical  1.066, 1.312, 1.473          0.633, 0.670, 0.769
+fast     0.726, 0.890, 1.008          0.415, 0.438, 0.494
+=======  ===========================  ===========================
+
+The views of both modes at the three corners agree with flat timing within 13.7 ps, output
+transitions within 1.9 ps and pin capacitances within 0.001 fF (``make lp-check-views``). The
+largest pin capacitance is 10.1 fF at ``core_clk``. ``scan_out[5]`` is driven by the same register
+as ``tout_sos``, the last flop of chain 5, and its Liberty pin says so (``same_signal``).
+
+The worst arc of each interface in the functional views, release 2.0's (release_02) against release
+2.1's (low_power_01), in ns, from ``scripts/compare_views.py``. Every arc stays inside its budget,
+but a chip that timed release 2.0's views must time release 2.1's again. Tone-out asks up to 0.34 ns
+more hold at the slow corner, since ``tout_ready`` now also reaches the enables of the egress gates,
+and the APB outputs come up to 0.49 ns later, with pclk's latest register 0.18 ns later.
+
+==============  =======  =================  =================  =================
+Interface       Arc      Slow, 2.0 / 2.1    Typical            Fast
+==============  =======  =================  =================  =================
+tone-in         early    2.768 / 2.700      1.724 / 1.720      1.156 / 1.168
+tone-in         hold     1.527 / 1.462      0.970 / 0.941      0.679 / 0.649
+tone-in         late     3.157 / 3.038      1.967 / 1.935      1.317 / 1.316
+tone-in         setup    -0.840 / -0.783    -0.533 / -0.514    -0.381 / -0.367
+tone-out        early    2.492 / 2.472      1.574 / 1.562      1.074 / 1.050
+tone-out        hold     0.823 / 1.160      0.546 / 0.770      0.414 / 0.547
+tone-out        late     3.199 / 3.199      1.995 / 1.991      1.341 / 1.325
+tone-out        setup    0.468 / 0.487      0.228 / 0.240      0.076 / 0.097
+APB in          hold     0.542 / 0.568      0.361 / 0.361      0.267 / 0.246
+APB in          setup    3.319 / 3.336      1.938 / 1.930      1.186 / 1.166
+APB out, irq    early    1.405 / 1.581      0.893 / 0.973      0.610 / 0.629
+APB out, irq    late     2.497 / 2.986      1.588 / 1.813      1.075 / 1.157
+resets          setup    -0.544 / -0.693    -0.364 / -0.423    -0.264 / -0.271
+scan            early    1.724 / 1.949      1.080 / 1.180      0.722 / 0.757
+scan            hold     1.489 / 1.508      0.963 / 0.984      0.677 / 0.690
+scan            late     3.780 / 4.070      2.338 / 2.567      1.517 / 1.711
+scan            setup    -0.300 / -0.190    -0.225 / -0.200    -0.176 / -0.142
 ==============  =======  =================  =================  =================

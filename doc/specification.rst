@@ -1197,3 +1197,79 @@ buffers passed 150 ps of slew at the typical corner, and each SRAM's ``A_BIST_CL
 leaf of its ``A_CLK``. The release run release_02, on the layout of run dual_04, measured 2.251 ns
 at the latest sink (2.095 ns mean), and 120 ps of slew at the worst pin of the trees at the typical
 corner.
+
+Power recovery (release 2.1)
+----------------------------
+
+Release 2.1 is release 2.0 with its workload power cut from 37.11 mW to at most 30.0 mW at the
+typical corner. It keeps release 2.0's function, pins, outline, SRAMs, ID and CONFIG, and every
+target of release 2.0. Two changes give the saving. Register groups that release 2.0 clocked in
+every cycle without loading now sit behind latch clock gates, and the clock tree is built for power
+at the slow corner. The budget that chose both came from sign-off's per-instance power table of
+release 2.0's layout (run power_01).
+
+Clock gating
+~~~~~~~~~~~~
+
+Each new gate is a ``ric_clock_gate`` whose enable is its group's own load term, the condition
+under which release 2.0's registers took a new value. A stage valid alone is not a load term. The
+egress output register reloads from the FIFO head after a stall while no stage is valid, so its
+gate opens on a pop as well as on a straight result. The registers keep their own data enables
+behind the gate, so a gate held open changes nothing but power. The new gates open while
+``scan_en`` or ``test_mode`` is high, so shift and capture clock every register. Release 2.0's own
+gates, the self-test's gating, the six-cycle latency and the single-cycle accumulator are unchanged.
+
+=================  =====  =========  ====================================================================
+Unit               Gates  Registers  Groups and their load terms
+=================  =====  =========  ====================================================================
+SRAM wrappers      14     828        address and write data on an access request (``ce``), read data on
+                                     a functional or self-test read, in each of the seven wrappers
+``u_egress``       4      467        entry 0, and entries 1 to 11 together, on a result at their write
+                                     pointer, pointers and count on a push or pop, output on a pop or a
+                                     straight result
+``u_subtract``     5      177        start settings, pass state on a start or issue, the word at stage
+                                     5, the values at stage 6, the result on the last tag
+``u_tone_buffer``  1      32         read word on a valid read
+``u_sequencer``    2      188        half settings at a fill start, counts, flags and the status payload
+                                     on a line event or a snapshot
+``u_table``        1      53         merge state while the table is busy or a merge starts
+``u_fit``          4      207        gather, lane address, rank and result groups, each while its
+                                     phase runs and for the cycles that its pipeline drains
+``u_detector``     2      78         tone result while a result is valid or the active list changes,
+                                     weakest entry after an insertion or a list change
+=================  =====  =========  ====================================================================
+
+Every gated group has an assertion at the free-running clock that its release 2.0 next value equals
+its present value in every cycle in which its gate is closed, so an enable that misses a load fails
+a bench run. Registers that load in most cycles (the detector's power pipeline, the subtract tags,
+the tone buffer's read address) and groups of fewer than four registers stay on the free tree.
+
+Clock tree
+~~~~~~~~~~
+
+Before the tree is built, each clock gate moves to the median of its registers, so that its gated
+branch is short. The tree builder then works with the trunk's wire (half of Metal5's resistance, for
+twice its width) and without release 2.0's bound of 400 um between tree cells, so it repeats the
+trunk only where its slew needs it. The leaves are inverters driving at most eight sinks. Each tree
+cell is then sized to the smallest of its kind that meets 125 ps at a leaf and 110 ps above the
+leaves, at the slow corner on the placement's wire estimate, and a gate over its target drives its
+registers through a buffer beside it. A trunk cell of the largest size whose estimate is over 150 ps,
+with a load beyond 250 um, drives each load of its net through a repeater half way. Trunk nets that
+reach no register or SRAM and span more than 200 um take twice the width and spacing on Metal1 to
+Metal5 and TopMetal1's own rule, and are routed mostly on Metal5 and TopMetal1. Every tree pin must
+stay within 150 ps of slew at the slow and the typical corners in both modes, and the latest sink
+within 2.7 ns of insertion at the slow corner, the gates and their buffers included.
+
+RTL freeze and sources
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1's RTL was frozen at commit b72e31a, the RTL of its first routed layouts. Later RTL
+changes need a reason from a report, a review or a failing test. Its file list is
+``designs/fenite_ric_dual_lane-low_power.json``. The changed modules, the eight gated units, the
+three SRAM wrappers and the top, which gives the units ``test_mode``, are in ``low_power/rtl/``
+under their release 2.0 names, and the file list names them in place of release 2.0's files, so no
+changed module shares a compile with its release 2.0 version. The testbench and the reference
+models are release 2.0's, unchanged, with the same twelve runs, plusargs and time. Release 2.1 is
+built in ``build/low_power/`` by the ``lp-`` targets, from its own layout settings in
+``flow/low_power/``, and signed off by the variant ``fenite_ric_dual_lane-low_power``, which
+includes the derivative's limits and adds ``power_mw`` at most 30.0 as a goal.

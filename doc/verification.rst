@@ -540,3 +540,64 @@ Known gaps at two lanes
   of that, since synthesis keeps the tone buffer's ports, against 25 seconds before. At commit
   9780571, in a fresh clone beside the release run, they passed 13 of 13 in 50 min 39 s, the proof
   taking 36.8 minutes on the loaded machine.
+
+Release 2.1
+-----------
+
+Release 2.1 is checked with release 2.0's testbench and reference models, unchanged, and the same
+twelve runs with the same plusargs and time. The bench cannot be given new cases for this release,
+so the new logic is covered by assertions in the RTL and by the power record. Each gated group has
+an assertion at the free-running clock that its release 2.0 next value, hold terms included, equals
+its present value in every cycle in which its gate is closed. They run in every bench run in
+Verilator and in the four-state runs of the simulator. In scratch copies they were seen to fail on
+narrowed enables: every gate of the sequencer, the table, the fit and the detector with one term of
+its enable removed, the egress output gate opened on a straight result alone (the failing case of
+the design review's row P3, which fired in the backpressure run), the subtract values on a first
+tag alone (the overlap run), the tone buffer's read word, the tone SRAM wrapper's pin gate without
+writes (all twelve runs) and the kernel wrapper's read gate without self-test reads (the five runs
+with a self-test). The gates of the egress entries and pointers and the subtract's start, pass, word
+and result were not tried with a narrowed enable.
+
+The figures below come from the sign-off run low_power_01 on the layout of commit 7c7abfa, whose
+RTL is that of the freeze (commit b72e31a).
+
+============================  ====================  ====================
+Figure                        release_02 (2.0)      low_power_01 (2.1)
+============================  ====================  ====================
+Bench runs                    12 of 12              12 of 12
+Netlist runs (gatesim)        24 of 24              24 of 24
+Lines                         99.77%                99.79%
+Branches                      99.54%                99.61%
+Mutants, all modules          30 of 30              28 of 30
+Mutants, control logic        19 of 20              20 of 20
+Bench time, twelve runs       32.0 s                46.9 s
+============================  ====================  ====================
+
+The mutants are drawn again for each RTL, so the two columns do not share a draw. Of the thirty
+over all modules, sign-off's prover showed one equivalent (mutant 13, the scan enable of the tone
+buffer's read-word gate held at 1), and two survive:
+
+- Mutant 10 holds ``test_mode`` at 1 in the open term of kernel0's pin gate. It only widens an
+  enable: the gate stays open, the registers behind it keep their own data enables, and no output
+  changes. It is equivalent in function, and the power record is its reason (design review, P4).
+  In low_power_01 every gate's open duty equals its enable's duty within 0.0001, so a gate held open
+  shows there as an open duty of 1 with its group's idle power.
+- Mutant 15 holds the tone buffer's access request to tb0 at 1. The SRAM is then read in every
+  cycle at the address last given and the read register reloads, but the tone buffer takes the read
+  word only in its read cycles, so no output changes. The bench cannot see extra SRAM reads. This
+  is a miss, listed, since the bench cannot change here.
+
+Of the control mutants, sign-off set one aside by its own rule and drew another (mutant 96, which
+inverts the term that holds kernel0's BIST port enables low during shift, in release 2.0's
+unchanged ``ric_bist_port``). No bench run shifts, so the bench would not have caught it either.
+
+The bench time of the twelve runs is over the description's 40 s on a loaded machine, since each
+gated clock adds work to the simulator. Sign-off notes it and does not fail on it: the time is the
+budget for the gate-level and mutant runs, which take longer. Instruction counts of the workload run
+under callgrind put the gates of the egress, subtract and tone buffer at 4.6% more work and those
+of the sequencer, table, fit and detector at 5.3%, each measured apart. The SRAM wrappers' gates
+were not counted.
+
+Release 2.1's SRAM fault runs (``make lp-bist-faults``), its scan shift through every chain of the
+final netlist (``make lp-scan-sim``, 8 chains of 1,439 bits) and its reset check (``make
+lp-xcheck``) passed on the layout of low_power_01, and each refused its bad inputs.

@@ -31,3 +31,7 @@ dual_03,sign-off,53091,61562,59.0,0.361,0.000,0.058,132,0,3163096,tone failing b
 dual_04,sign-off,53091,61367,59.1,0.624,0.000,0.098,132,0,3163096,tree wires bounded to 400 um between tree cells: SIGNOFF PASS with --record (29 checks) and every own check passing; clock slew 120 ps at the worst tree pin at typical; insertion 2.251 ns; 879 hold cells
 release_02,sign-off,53091,61367,59.1,0.624,0.000,0.098,132,0,3163096,make signoff as one command from a clean clone of 9780571: release 1.0 and 2.0 SIGNOFF PASS with --release and the lock compared; 1.1 SIGNOFF OPEN with its listed misses; every DEF and netlist at its recorded sums; every own check passing
 power_01,power budget,53091,61367,59.1,0.624,0.000,0.098,132,0,3163096,release 2.0 layout of release_02 split by class, enable group and tree level from the sign-off power table: 37.11 mW; free registers 13.87 mW internal; tree 11.35 mW; gating the free groups of eight units recovers at most 13.25 mW
+lp_tree_t11,sign-off subset,53091,,,0.469,0.000,0.078,131,0,3163096,release 2.0's placement with the tree built for power (trunk wire model; no 400 um bound; inverter leaves; cells sized to 125/110 ps at slow; wide rule over 200 um; 5% cap share): tree 7.25 mW; workload 33.00 mW; slew 140 ps slow
+lp_gating,sign-off subset,51255,,,0.883,0.000,0.064,,0,3163096,release 2.1's gated RTL with release 2.0's tree stage: workload 24.79 mW; power slack clocks and electrical pass
+low_power_01a,sign-off,51255,59893,58.5,0.754,0.000,0.079,112,0,3163096,release 2.1 at commit 7c7abfa: 28 checks pass; rtl fails on the egress FIFO read as an unmapped memory ($mem_v2)
+low_power_01,sign-off,51255,59893,58.5,0.754,0.000,0.079,112,0,3163096,release 2.1 at commit 43a88b7 with each FIFO entry a register of its own: SIGNOFF PASS with --record (29 checks); power_mw 23.19 against the 30.0 goal; clock slew 132 ps slow; insertion 2.316 ns; 1656 hold cells

@@ -53,3 +53,22 @@ fenite_ric_dual_lane,setup_slack_ns,0.623741
 fenite_ric_dual_lane,synth_cells,53091
 fenite_ric_dual_lane,timed_endpoints,38289
 fenite_ric_dual_lane,wire_length_um,3.44774e+06
+fenite_ric_dual_lane-low_power,bench_bist_cycles,15391
+fenite_ric_dual_lane-low_power,bench_bist_end_ns,882900
+fenite_ric_dual_lane-low_power,bench_bist_start_ns,754738
+fenite_ric_dual_lane-low_power,bench_lanes,2
+fenite_ric_dual_lane-low_power,bench_line_symbol_cycles,3194
+fenite_ric_dual_lane-low_power,cell_area_um2,1.03901e+06
+fenite_ric_dual_lane-low_power,core_area_um2,3.1631e+06
+fenite_ric_dual_lane-low_power,die_area_um2,3.21489e+06
+fenite_ric_dual_lane-low_power,excepted_endpoints,5088
+fenite_ric_dual_lane-low_power,exceptions,16
+fenite_ric_dual_lane-low_power,hold_slack_ns,0.07917
+fenite_ric_dual_lane-low_power,line_symbol_overhead_cycles,2170
+fenite_ric_dual_lane-low_power,max_delays_ns,38
+fenite_ric_dual_lane-low_power,period_ns,8.333
+fenite_ric_dual_lane-low_power,power_mw,23.1851
+fenite_ric_dual_lane-low_power,setup_slack_ns,0.753848
+fenite_ric_dual_lane-low_power,synth_cells,51255
+fenite_ric_dual_lane-low_power,timed_endpoints,38381
+fenite_ric_dual_lane-low_power,wire_length_um,3.3684e+06

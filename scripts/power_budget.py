@@ -358,11 +358,13 @@ def main():
         port = tree[name][0]
         registers = sum(group["registers"] for (p, g, r), group in groups.items() if g == name)
         internal = sum(group["internal"] for (p, g, r), group in groups.items() if g == name)
+        changes = sum(group["changes"] for (p, g, r), group in groups.items() if g == name)
         rows.append((name, unit_of(name), registers, f"{open_duty:.4f}", f"{enable_duty:.4f}",
-                     f"{internal * 1e3:.3f}", f"{power[name][4] * 1e6:.2f}"))
+                     f"{changes / registers if registers else 0.0:.4f}", f"{internal * 1e3:.3f}",
+                     f"{power[name][4] * 1e6:.2f}"))
     table("Clock gates: open duty (gated clock edges over clock edges) against the enable's duty "
-          "(probability of 1 at GATE)", ["gate", "unit", "registers", "open", "enable", "registers mW", "gate uW"],
-          rows, "gates")
+          "(probability of 1 at GATE) and the Q changes a cycle of a register behind it",
+          ["gate", "unit", "registers", "open", "enable", "changes", "registers mW", "gate uW"], rows, "gates")
 
     # Clock tree by level
     wanted = set(tree_nets)
@@ -406,8 +408,12 @@ def main():
 
     # Budget
     goal = arguments.target_mw - arguments.margin_mw
-    print(f"\nbudget: {total_mw:.2f} mW now, {arguments.target_mw:.1f} mW target with {arguments.margin_mw:.1f} mW "
-          f"of margin asks for {max(0.0, total_mw - goal):.2f} mW of saving")
+    if total_mw > goal:
+        print(f"\nbudget: {total_mw:.2f} mW now, {arguments.target_mw:.1f} mW target with {arguments.margin_mw:.1f} mW "
+              f"of margin asks for {total_mw - goal:.2f} mW of saving")
+    else:
+        print(f"\nbudget: {total_mw:.2f} mW now, {arguments.target_mw - total_mw:.2f} mW under the "
+              f"{arguments.target_mw:.1f} mW target, {arguments.margin_mw:.1f} mW of margin asked")
 
 
 if __name__ == "__main__":
