@@ -9,7 +9,6 @@ mkdir -p "$LOGS"
 passed=0
 failed=0
 failures=()
-declare -A started
 declare -A pids
 
 report() {
@@ -33,12 +32,19 @@ step() {
   report "$name" $? $((SECONDS - start))
 }
 
-# Checks that share no build folder with the flow run beside it, and are collected by finish
+# Checks that share no build folder with the flow run beside it, and are collected by finish. Each
+# writes its own time, since finish may collect it long after it ended.
 background() {
   local name=$1
   shift
-  started[$name]=$SECONDS
-  "$@" > "$LOGS/$name.log" 2>&1 &
+  rm -f "$LOGS/$name.seconds"
+  (
+    start=$SECONDS
+    "$@"
+    status=$?
+    echo $((SECONDS - start)) > "$LOGS/$name.seconds"
+    exit $status
+  ) > "$LOGS/$name.log" 2>&1 &
   pids[$name]=$!
 }
 
@@ -47,7 +53,7 @@ finish() {
   for name in "$@"; do
     wait "${pids[$name]}"
     status=$?
-    report "$name" $status $((SECONDS - ${started[$name]}))
+    report "$name" $status "$(cat "$LOGS/$name.seconds" 2>/dev/null || echo '?')"
   done
 }
 
