@@ -1273,3 +1273,15 @@ models are release 2.0's, unchanged, with the same twelve runs, plusargs and tim
 built in ``build/low_power/`` by the ``lp-`` targets, from its own layout settings in
 ``flow/low_power/``, and signed off by the variant ``fenite_ric_dual_lane-low_power``, which
 includes the derivative's limits and adds ``power_mw`` at most 30.0 as a goal.
+
+The landing checks run release 2.1 as the level under work: lock, design, bench, coverage and
+mutants on its RTL, its SRAM fault runs and reset check, synthesis and the flow through placement
+with the placed design's own checks, scan shift through the placed netlist, the early sign-off of the
+placed layout and the equivalence of the placed netlist with the RTL. Releases 1.0, 1.1 and 2.0 keep
+their lock, design and bench checks there, and releases 1.1 and 2.0 their SRAM fault runs, so a
+change to a shared module that breaks an older release fails before it lands. Their coverage and
+mutants were signed off with their RTL, which has not changed since. ``make signoff`` builds release
+2.1 last, in ``build/low_power/``, and fails when its routed DEF or netlist differs from the sums of
+run low_power_01. Every half of ``make signoff`` but release 1.1's stands alone from a clean
+checkout (``make signoff-2.0`` and ``make signoff-2.1``), since their A_BIST_EN check takes its
+tied-off bad input from its own layout.

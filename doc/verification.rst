@@ -601,3 +601,10 @@ were not counted.
 Release 2.1's SRAM fault runs (``make lp-bist-faults``), its scan shift through every chain of the
 final netlist (``make lp-scan-sim``, 8 chains of 1,439 bits) and its reset check (``make
 lp-xcheck``) passed on the layout of low_power_01, and each refused its bad inputs.
+
+The landing checks (``make test``) run release 2.1 as the level under work and the older releases'
+benches and fault runs, with every check that reads no stage of the flow beside the flow and the
+equivalence proof. In a fresh clone of commit aa4557f with an empty HOME, beside two sign-off runs,
+they passed 14 of 14 in 45 min 21 s, against their aim of 20 minutes. The equivalence proof of the
+placed netlist took 44 minutes of that, in the proof's full search, and decided EQUIVALENT. This
+gap is listed.

@@ -92,17 +92,17 @@ register or SRAM took a double-spacing rule (``clock_trunk``) after it, at the d
 trunk runs on Metal4 and Metal5, and the repeaters every 400 um give the chain of single cells at
 levels 1 to 5. pclk's tree draws 0.27 mW.
 
-=====  =====  ============================  =====  ========  =====
-Level  Cells  Main cells                    Sinks  Wire um   mW
-=====  =====  ============================  =====  ========  =====
-1-5        5  buf_8, inv_4 x3, inv_16           0     1,960  0.080
-6-11      46  buf_8, buf_16, inv_8, inv_16      0    10,585  0.873
-12-15    386  buf_8, buf_16, slgcp_1 x103      14    31,416  2.960
+=====  =====  ============================  ======  ========  =====
+Level  Cells  Main cells                    Sinks   Wire um   mW
+=====  =====  ============================  ======  ========  =====
+1-5        5  buf_8, inv_4 x3, inv_16            0     1,960  0.080
+6-11      46  buf_8, buf_16, inv_8, inv_16       0    10,585  0.873
+12-15    386  buf_8, buf_16, slgcp_1 x103       14    31,416  2.960
 16       287  inv_4, inv_8, buf_8              238    32,436  1.205
 17       539  inv_4, inv_8, buf_8, buf_4     1,779    71,010  2.366
 18       772  inv_4, buf_8, inv_8, inv_2     4,248    86,265  2.548
 19       343  inv_4, buf_8                   2,012    36,510  1.326
-=====  =====  ============================  =====  ========  =====
+=====  =====  ============================  ======  ========  =====
 
 Budget to 30.0 mW
 -----------------
@@ -124,7 +124,7 @@ Source                         Groups  Registers  Most, mW       Left, mW
 ``u_detector``                     12        150          0.86        1.25
 both lanes                         12        218          1.31        0.21
 Gating, sum                       125      2,166         13.25
-Tree built for power                                   about 2.8
+Tree built for power                              about 2.8
 =============================  ======  =========  =============  ==========
 
 "Left" is the idle power of the same units' other free registers, which load in most cycles or
