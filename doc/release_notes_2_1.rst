@@ -15,9 +15,12 @@ What is signed off
 layout built by ``make lp-final THREADS=8`` at commit 43a88b7 (run low_power_01), 29 checks passed,
 and the variant's goal, ``power_mw`` at most 30.0, was met at 23.19 mW. Every one of the project's
 own checks on that layout passed with its bad inputs. The routed DEF and netlist of that layout are
-the sums that ``make signoff`` holds release 2.1 to. The release run, ``make signoff`` over all four
-releases from one clean checkout with ``--release`` on releases 1.0, 2.0 and 2.1, has not been made
-yet, so release 2.1 has not been signed off with ``--release``.
+the sums that ``make signoff`` holds release 2.1 to. Release 2.1's half of ``make signoff``, run alone
+in a clean clone of commit c9693a1 with ``make signoff-2.1 SIGNOFF_ARGS_2.1=--release`` (run
+standalone_01, 59 min 31 s), rebuilt that layout byte for byte, gave SIGNOFF PASS with ``--release``
+(30 checks, nothing open, the figures within 2% of the record) and passed every own check. The
+release run, ``make signoff`` over all four releases from one clean checkout with ``--release`` on
+releases 1.0, 2.0 and 2.1, has not been made yet.
 
 .. list-table::
    :header-rows: 1
@@ -119,8 +122,8 @@ at every corner, with every port arc within 13.7 ps of flat timing.
 Known gaps and open items
 -------------------------
 
-- The release run of release 2.1 is still to be made, and release 2.1 has not passed sign-off with
-  ``--release``.
+- The release run over all four releases is still to be made. Release 2.1 has passed with
+  ``--release`` only in its own half (standalone_01).
 - The bench's twelve runs took 46.9 s in low_power_01 against the 40 s that the design description
   gives, since every gated clock adds work to the simulator. Sign-off notes it and does not fail on
   it.

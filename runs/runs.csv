@@ -35,3 +35,4 @@ lp_tree_t11,sign-off subset,53091,,,0.469,0.000,0.078,131,0,3163096,release 2.0'
 lp_gating,sign-off subset,51255,,,0.883,0.000,0.064,,0,3163096,release 2.1's gated RTL with release 2.0's tree stage: workload 24.79 mW; power slack clocks and electrical pass
 low_power_01a,sign-off,51255,59893,58.5,0.754,0.000,0.079,112,0,3163096,release 2.1 at commit 7c7abfa: 28 checks pass; rtl fails on the egress FIFO read as an unmapped memory ($mem_v2)
 low_power_01,sign-off,51255,59893,58.5,0.754,0.000,0.079,112,0,3163096,release 2.1 at commit 43a88b7 with each FIFO entry a register of its own: SIGNOFF PASS with --record (29 checks); power_mw 23.19 against the 30.0 goal; clock slew 132 ps slow; insertion 2.316 ns; 1656 hold cells
+standalone_01,sign-off,51255,59893,58.5,0.754,0.000,0.079,112,0,3163096,make signoff-2.0 and make signoff-2.1 with --release each alone in a clean clone of c9693a1: both SIGNOFF PASS (30 checks) with their recorded DEF and netlist sums and every own check passing
