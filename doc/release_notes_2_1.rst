@@ -134,9 +134,9 @@ Known gaps and open items
   ingress registers in every cycle. It is the largest waste left, about 1.5 mW.
 - Hold repair needed 777 more cells than in release 2.0, mostly on scan paths from free registers
   into gated ones.
-- The landing checks passed 14 of 14 in 45 min 21 s against their aim of 20 minutes, in a fresh
-  clone of commit aa4557f with an empty HOME and two sign-off runs beside them. The equivalence
-  proof of the placed netlist took 44 minutes of it, and every other check runs beside it.
+- The landing checks passed 14 of 14 in 38 min 10 s against their aim of 20 minutes, in a fresh
+  clone of commit 11ee376 with an empty HOME on an idle machine. The equivalence proof of the placed
+  netlist took 36.8 minutes of it, and every other check runs beside it.
 - The kit's density rules were not run, the macro holds no metal fill, and no test patterns have
   been generated.
 - The known gaps of release 2.0 (its release notes) stand for what release 2.1 did not change.

@@ -604,7 +604,8 @@ lp-xcheck``) passed on the layout of low_power_01, and each refused its bad inpu
 
 The landing checks (``make test``) run release 2.1 as the level under work and the older releases'
 benches and fault runs, with every check that reads no stage of the flow beside the flow and the
-equivalence proof. In a fresh clone of commit aa4557f with an empty HOME, beside two sign-off runs,
-they passed 14 of 14 in 45 min 21 s, against their aim of 20 minutes. The equivalence proof of the
-placed netlist took 44 minutes of that, in the proof's full search, and decided EQUIVALENT. This
-gap is listed.
+equivalence proof. In a fresh clone of commit 11ee376 with an empty HOME and nothing else running,
+``.ci/run`` passed 14 of 14 in 38 min 10 s, against their aim of 20 minutes. The equivalence proof
+of the placed netlist took 36.8 minutes of that, in the proof's full search, and decided
+EQUIVALENT; every other check had ended within its first 8 minutes. At commit aa4557f, beside two
+sign-off runs, the same checks passed in 45 min 21 s. This gap is listed.
