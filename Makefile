@@ -51,7 +51,7 @@ define write_def
 	$(PNR) $(WORK)/write_def.tcl > $(WORK)/write_def.log
 endef
 
-.PHONY: synth floorplan place cts route final ci equiv signoff signoff-1.0 signoff-1.1 signoff-1.0-steps signoff-1.1-steps compare-views test-compare-views clean FORCE eco-src eco-synth eco-bist-power \
+.PHONY: synth floorplan place cts route final ci equiv signoff signoff-stream-1.x signoff-stream-2.x signoff-1.0 signoff-1.1 signoff-1.0-steps signoff-1.1-steps compare-views test-compare-views clean FORCE eco-src eco-synth eco-bist-power \
   check-floorplan check-final test-check-floorplan test-placed-checks check-clock-insertion test-clock-insertion \
   check-port-cells test-port-cells clock-report check-bist-enable test-bist-enable place-image \
   test-check-final check-clock-slew test-clock-slew dual-bist-power signoff-2.0 signoff-2.0-steps signoff-2.1 signoff-2.1-steps check-release-sums test-release-sums \
@@ -377,22 +377,40 @@ define signoff_verdict
 	@if test -s $(SIGNOFF_FAILURES)_$(1).txt; then echo "FAIL:"; sed 's/^/  /' $(SIGNOFF_FAILURES)_$(1).txt; exit 1; fi
 endef
 
-# A half that stops early counts as failed, and the next half still runs
+# Releases 1.0 and 1.1 (which starts from 1.0's layout) run in one stream and releases 2.0 and 2.1 in
+# another, side by side, each half at its pinned thread count. Each stream's output goes to its log;
+# each half's wall time and peak memory (all its processes summed) to build/signoff_measure_*.txt.
+# A half that stops early counts as failed, and the next half still runs.
+MEASURE = python3 scripts/measure_run.py
+SIGNOFF_STREAMS = signoff-stream-1.x signoff-stream-2.x
+
 signoff:
-	@echo "release 1.0 half starts $$(date -u '+%F %T') UTC"
-	$(MAKE) --no-print-directory signoff-1.0-steps || echo "release 1.0 steps stopped" >> $(SIGNOFF_FAILURES)_1.0.txt
-	@echo "release 1.1 half starts $$(date -u '+%F %T') UTC"
-	$(MAKE) --no-print-directory signoff-1.1-steps || echo "release 1.1 steps stopped" >> $(SIGNOFF_FAILURES)_1.1.txt
-	@echo "release 2.0 half starts $$(date -u '+%F %T') UTC"
-	$(MAKE) --no-print-directory signoff-2.0-steps || echo "release 2.0 steps stopped" >> $(SIGNOFF_FAILURES)_2.0.txt
-	@echo "release 2.1 half starts $$(date -u '+%F %T') UTC"
-	$(MAKE) --no-print-directory signoff-2.1-steps || echo "release 2.1 steps stopped" >> $(SIGNOFF_FAILURES)_2.1.txt
+	@rm -f $(SIGNOFF_FAILURES)_*.txt $(SIGNOFF_OPEN)_*.txt build/signoff_measure_*.txt
+	@echo "streams start $$(date -u '+%F %T') UTC: logs in build/signoff_stream_1.x.log and build/signoff_stream_2.x.log"
+	$(MAKE) --no-print-directory -j2 $(SIGNOFF_STREAMS)
 	@echo "halves ended $$(date -u '+%F %T') UTC"
+	@cat build/signoff_measure_*.txt
 	@cat $(SIGNOFF_FAILURES)_1.0.txt $(SIGNOFF_FAILURES)_1.1.txt $(SIGNOFF_FAILURES)_2.0.txt $(SIGNOFF_FAILURES)_2.1.txt > $(SIGNOFF_FAILURES)_all.txt 2>/dev/null || true
 	@cat $(SIGNOFF_OPEN)_1.0.txt $(SIGNOFF_OPEN)_1.1.txt $(SIGNOFF_OPEN)_2.0.txt $(SIGNOFF_OPEN)_2.1.txt > $(SIGNOFF_OPEN)_all.txt 2>/dev/null || true
 	$(call signoff_verdict,all)
 	@if test -s $(SIGNOFF_OPEN)_all.txt; then echo "no failure, and the releases above with listed misses stay open"; \
 	  else echo "four releases signed off, and every own check passed"; fi
+
+# one stream: its halves in order, each under the measurement, the sub-make serial
+define signoff_stream
+	@mkdir -p build
+	@{ $(foreach r,$(1),echo "release $(r) half starts $$(date -u '+%F %T') UTC"; \
+	  $(MEASURE) build/signoff_measure_$(r).txt "release $(r)" -- $(MAKE) -j1 --no-print-directory signoff-$(r)-steps \
+	    || echo "release $(r) steps stopped" >> $(SIGNOFF_FAILURES)_$(r).txt;) \
+	  echo "stream ends $$(date -u '+%F %T') UTC"; } > build/signoff_stream_$(2).log 2>&1
+	@tail -4 build/signoff_stream_$(2).log
+endef
+
+signoff-stream-1.x:
+	$(call signoff_stream,1.0 1.1,1.x)
+
+signoff-stream-2.x:
+	$(call signoff_stream,2.0 2.1,2.x)
 
 signoff-1.0: signoff-1.0-steps
 	$(call signoff_verdict,1.0)
@@ -413,7 +431,7 @@ signoff-2.1: signoff-2.1-steps
 
 signoff-1.0-steps: override THREADS = $(RELEASE_1_0_THREADS)
 signoff-1.0-steps:
-	rm -rf $(WORK) $(VIEWS) $(VIEW_WORK) $(ECO) build/checks $(SIGNOFF_FAILURES)_*.txt $(SIGNOFF_OPEN)_*.txt
+	rm -rf $(WORK) $(VIEWS) $(VIEW_WORK) $(ECO) build/checks $(SIGNOFF_FAILURES)_1.[01].txt $(SIGNOFF_OPEN)_1.[01].txt
 	$(MAKE) --no-print-directory final THREADS=$(THREADS)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS_1.0) --out build/signoff/$(TOP) > $(WORK)/signoff.log 2>&1; echo "signoff exit $$?" >> $(WORK)/signoff.log
 	tail -3 $(WORK)/signoff.log
