@@ -596,6 +596,9 @@ $(ECO_NETLIST): $(ECO_STAMPS)/synth
 # The ECO's layout stages on release 1.0's routed database
 include flow/eco.mk
 
+# Release 2.3's patched copy and its bench
+include flow/bypass.mk
+
 eco-synth: $(ECO_NETLIST)
 	python3 scripts/cell_counts.py $(ECO_NETLIST) > $(ECO_SYNTH_DIR)/cells_by_unit.txt
 	cat $(ECO_SYNTH_DIR)/cells_by_unit.txt
