@@ -491,6 +491,68 @@ a register beside the pins one cycle after the SRAM samples the address, ties ``
 tied off. From release 1.1 it is driven by the wrapper's BIST port unit (memory self-test, below). The
 SRAM clock-to-output is 6.5 ns at the slow corner, so nothing else shares the capture cycle.
 
+Tone SRAM accesses
+~~~~~~~~~~~~~~~~~~
+
+A tone SRAM is enabled only for the accesses below, and each of them follows from what is seen at
+the macro's ports and registers. Edges here are rising edges of ``core_clk``. A transfer is taken
+at the edge at which its valid and ready are sampled high, and an SRAM makes an access at the edge
+at which it samples ``A_MEN`` high at its functional port, or ``A_BIST_MEN`` at its BIST port.
+
+=====================  ==========================================================================
+Access                 When and where
+=====================  ==========================================================================
+Write                  At the second edge after ingress takes an odd tone t of a line-symbol that
+                       it is filling. The word is t[9:1] of the half's SRAM that t[10] selects,
+                       and it holds the pair {tone t, tone t - 1} in the format of Formats.
+Fit read               Only for a line-symbol that was started with ENABLE set, before its subtract
+                       pass. Each reads the word of a tone in the search order (Fit) of an
+                       interferer that is valid after the merge, so a tone from 16 below to 15
+                       above its peak.
+Subtract read          One for each tone, tones 0 to 2,047 in order, in the same words as the
+                       writes, so every word is read twice. A tone with G issue cycles (Lanes and
+                       the subtract pipeline) is taken at tone-out at the (6 + G)th edge after its
+                       read, or later if tone-out stalls in between.
+Self-test operation    One at the BIST port at each of 15,360 consecutive edges, at the same edges
+                       in every SRAM (Memory self-test).
+=====================  ==========================================================================
+
+The half that ingress fills is the one that it claimed at the line-symbol's ``tin_sos``. That is
+half A first after a core reset, then B and A in turn, and the same half again after a line-symbol
+cut short by an early ``tin_sos``. Tones taken while ingress hunts are not written.
+
+The engine holds one half at a time, in the order in which the line-symbols were completed. It
+holds a line-symbol's half from the write of the pair with tone 2,047 until that line-symbol's tone
+2,047 has been taken at tone-out, and reads the half only in that time, after that write. The
+number of fit reads depends on where the pilot-free tones lie and on the reads still in flight when
+a gather has its eight tones, so it is not fixed.
+
+Tone-out stalls at an edge at which ``tout_valid`` is sampled high and ``tout_ready`` low. For a
+subtract read the stalls count from the edge before the read up to the tone's transfer, because the
+issue rule looks at the output two edges ahead of the read. Without a stall, 6 + G edges is the
+six-cycle latency seen at the port, since the output register loads at the sixth edge after the read
+and the transfer is taken at the next.
+
+Each START that completes without ``apb_pslverr`` after the last core reset has ended allows one
+self-test at most. Its first operation comes while no line-symbol is in the macro (ingress hunts
+and every completed line-symbol has been taken at tone-out), and ``tin_ready`` is low at every
+operation. ``A_BIST_EN`` is first sampled high two edges before the first operation and first
+sampled low three edges after the last. The functional port is never enabled while ``A_BIST_EN`` is
+high, and the BIST port only while it is.
+
+The pin registers are cleared by the synchronized copy of the core reset, so a functional access
+already on its way still reaches the SRAM at the first edge after ``core_rst_n`` falls, and a write
+due at that edge or later may be lost. A test in progress goes on for the first three edges after
+the fall, the port units holding their last operation, and ``A_BIST_EN`` is first sampled low two
+edges after that last operation. Apart from these, neither enable of a tone SRAM is ever high. In
+particular none is high while the macro is idle, while a half fills except for its writes, in the
+walk of the state SRAM, or during scan shift, in which the wrapper holds the enables low.
+
+Releases 1.0, 2.0 and 2.1 follow the same rule, with G counted at their own number of lanes. In
+release 1.0 the BIST pins are tied low, so it makes no self-test operation and ``A_BIST_EN`` is never
+high. The clock gates of release 2.1 change no access, since the gate of the pin registers opens on
+the access request itself.
+
 Units
 -----
 

@@ -221,8 +221,10 @@ self-test).
 Known gaps
 ----------
 
-- The bench cannot see when a tone is read, so the 6-cycle latency rests on the RTL assertions in
-  the subtractor and egress. After a stall the bench sees only the gap and the return to full rate.
+- Release 1.0's bench cannot see when a tone is read, so there the 6-cycle latency rests on the RTL
+  assertions in the subtractor and egress, and after a stall the bench sees only the gap and the
+  return to full rate. Its SRAMs are the kit's models in its sign-off configuration, so the tone SRAM
+  access check of releases 2.0 and 2.1 (Release 2.1, Tone SRAM accesses) does not run there.
 - The bench cannot see when the core receives a configuration. For a ``tin_sos`` from the write's
   pclk edge to 93.3 ns after it, the crossing sweep accepts either configuration and checks only
   that one of them applies to the whole line-symbol and that the two outcomes part within one core
@@ -364,8 +366,8 @@ tones of the eight issue cycles in flight wait behind the held one, and in each 
 a cycle after the hold. The restart tone followed 7 cycles plus its issue cycles after the last of
 them: 8 cycles for the uncovered tone and the one covered twice, and 9 for the one covered three
 times. That is the six-cycle latency, and seven from the first read for a tone of two issue cycles.
-The bench still cannot see when a tone is read, so it sees the latency only through these gaps and
-the stall cost.
+The tone SRAM access check (Release 2.1) also sees each read at the tone SRAM's pins, and holds every
+tone of every run to its latency from that read.
 
 A kernel write goes to both copies, so in normal operation the copies are equal. The kernel copies
 test starts from a self-test, which leaves every word of both copies at 0, and then loads offset 13
@@ -444,7 +446,9 @@ fault runs do. Its SRAM models (``dual_lane/tb/ric_tb_sram_models.sv``, named as
 the sign-off configuration) are therefore the kit's behavioral core behind each macro's pins, as the
 kit's functional model is, with one stuck bit that a run may plant from its plusargs
 (``+sram_stuck_SITE=ADDRESS:BIT:VALUE:FROM_NS:TO_NS``). Each model finds its site in its own instance
-path, which the RTL and both netlists name alike. Without such a plusarg a model is the kit's core.
+path, which the RTL and both netlists name alike. Without such a plusarg a model plants nothing. The
+models of the four tone SRAMs also post every access at their pins to the bench (Release 2.1, Tone
+SRAM accesses).
 
 The bench's ``bist_model_faults`` step, at the end of the run ``framing+bist_resets``, reads the same
 plusargs and runs one test at each time at which the set of planted bits changes, from an idle
@@ -544,48 +548,59 @@ Known gaps at two lanes
 Release 2.1
 -----------
 
-Release 2.1 is checked with release 2.0's testbench and reference models, unchanged, and the same
-twelve runs with the same plusargs and time. The bench cannot be given new cases for this release,
-so the new logic is covered by assertions in the RTL and by the power record. Each gated group has
-an assertion at the free-running clock that its release 2.0 next value, hold terms included, equals
-its present value in every cycle in which its gate is closed. They run in every bench run in
-Verilator and in the four-state runs of the simulator. In scratch copies they were seen to fail on
-narrowed enables: every gate of the sequencer, the table, the fit and the detector with one term of
-its enable removed, the egress output gate opened on a straight result alone (the failing case of
-the design review's row P3, which fired in the backpressure run), the subtract values on a first
-tag alone (the overlap run), the tone buffer's read word, the tone SRAM wrapper's pin gate without
-writes (all twelve runs) and the kernel wrapper's read gate without self-test reads (the five runs
-with a self-test). The gates of the egress entries and pointers and the subtract's start, pass, word
-and result were not tried with a narrowed enable.
+Release 2.1 is checked with release 2.0's testbench and reference models and the same twelve runs
+with the same plusargs and time. The bench gained one check for this release, on the tone SRAMs'
+accesses (below), which runs for release 2.0 as well. The gating logic itself is covered by
+assertions in the RTL and by the power record. Each gated group has an assertion at the free-running
+clock that its release 2.0 next value, hold terms included, equals its present value in every cycle
+in which its gate is closed. They run in every bench run in Verilator and in the four-state runs of
+the simulator. In scratch copies they were seen to fail on narrowed enables: every gate of the
+sequencer, the table, the fit and the detector with one term of its enable removed, the egress
+output gate opened on a straight result alone (the failing case of the design review's row P3, which
+fired in the backpressure run), the subtract values on a first tag alone (the overlap run), the tone
+buffer's read word, the tone SRAM wrapper's pin gate without writes (all twelve runs) and the kernel
+wrapper's read gate without self-test reads (the five runs with a self-test). The gates of the
+egress entries and pointers and the subtract's start, pass, word and result were not tried with a
+narrowed enable.
 
 The figures below come from the sign-off run low_power_01 on the layout of commit 7c7abfa, whose
-RTL is that of the freeze (commit b72e31a).
+RTL is that of the freeze (commit b72e31a), and from the sign-off command's bench, gatesim, coverage
+and mutants groups run apart on the same RTL and on the layout of low_power_01 with the tone SRAM
+access check, each with its own output folder (``build/h_m15/lp_bench``, ``lp_gatesim``,
+``lp_coverage`` and ``lp_mutants``).
 
-============================  ====================  ====================
-Figure                        release_02 (2.0)      low_power_01 (2.1)
-============================  ====================  ====================
-Bench runs                    12 of 12              12 of 12
-Netlist runs (gatesim)        24 of 24              24 of 24
-Lines                         99.77%                99.79%
-Branches                      99.54%                99.61%
-Mutants, all modules          30 of 30              28 of 30
-Mutants, control logic        19 of 20              20 of 20
-Bench time, twelve runs       32.0 s                46.9 s
-============================  ====================  ====================
+============================  ==================  ==================  ====================
+Figure                        release_02 (2.0)    low_power_01 (2.1)  with the access check
+============================  ==================  ==================  ====================
+Bench runs                    12 of 12            12 of 12            12 of 12
+Netlist runs (gatesim)        24 of 24            24 of 24            24 of 24
+Lines                         99.77%              99.79%              99.79%
+Branches                      99.54%              99.61%              99.61%
+Mutants, all modules          30 of 30            28 of 30            29 of 30
+Mutants, control logic        19 of 20            20 of 20            20 of 20
+Bench time, twelve runs       32.0 s              46.9 s              40 s
+============================  ==================  ==================  ====================
 
-The mutants are drawn again for each RTL, so the two columns do not share a draw. Of the thirty
-over all modules, sign-off's prover showed one equivalent (mutant 13, the scan enable of the tone
-buffer's read-word gate held at 1), and two survive:
+The mutants are drawn again for each RTL, so the first two columns do not share a draw, while the
+last two do. Of the thirty over all modules, sign-off's prover showed one equivalent (mutant 13, the
+scan enable of the tone buffer's read-word gate held at 1). With the access check one survives:
 
 - Mutant 10 holds ``test_mode`` at 1 in the open term of kernel0's pin gate. It only widens an
   enable: the gate stays open, the registers behind it keep their own data enables, and no output
   changes. It is equivalent in function, and the power record is its reason (design review, P4).
   In low_power_01 every gate's open duty equals its enable's duty within 0.0001, so a gate held open
   shows there as an open duty of 1 with its group's idle power.
-- Mutant 15 holds the tone buffer's access request to tb0 at 1. The SRAM is then read in every
-  cycle at the address last given and the read register reloads, but the tone buffer takes the read
-  word only in its read cycles, so no output changes. The bench cannot see extra SRAM reads. This
-  is a miss, listed, since the bench cannot change here.
+
+Mutant 15 holds the tone buffer's access request to tb0 at 1. The SRAM is then read in every cycle
+at the address last given, but the tone buffer takes the read word only in its read cycles, so no
+output port shows it, and it survived in low_power_01. The access check now fails the first run,
+``workload``, at the first extra read, 22 edges into the run with 41,982 errors:
+``tone SRAM access: tb0 read at word 511 at edge 22, while the engine holds no line-symbol``. Every
+other mutant of the draw is caught as before, some of them by another run. Mutant 4, which keeps
+``tin_ready`` low after the start, has a run that can end only on the bench's 5 ms watchdog. It took
+17.6 s of processor time before, under sign-off's limit of 18 s for a run, and now passes the limit,
+so it is reported as hung instead of failed, which sign-off also counts as caught. In a first mutants
+run with the check, on a busier machine, mutant 19 (16.1 s before) was reported hung in the same way.
 
 Of the control mutants, sign-off set one aside by its own rule and drew another (mutant 96, which
 inverts the term that holds kernel0's BIST port enables low during shift, in release 2.0's
@@ -609,3 +624,126 @@ equivalence proof. In a fresh clone of commit 11ee376 with an empty HOME and not
 of the placed netlist took 36.8 minutes of that, in the proof's full search, and decided
 EQUIVALENT; every other check had ended within its first 8 minutes. At commit aa4557f, beside two
 sign-off runs, the same checks passed in 45 min 21 s. This gap is listed.
+
+Tone SRAM accesses
+~~~~~~~~~~~~~~~~~~
+
+The bench of releases 2.0 and 2.1 holds every access of the four tone SRAMs to the rule of the
+specification (Memories, Tone SRAM accesses), which it follows from the ports and the APB pins
+alone. Each tone SRAM's model posts each access at its pins, functional or BIST, and each change of
+``A_BIST_EN``, with the time of the clock edge, to the package ``ric_tb_sram_pins_pkg``. The checker
+(``ric_tb_sram_check``, beside the scoreboard) takes the events up one edge later, when every model
+of that edge has posted, and compares them with what it derives from the ports:
+
+- Each odd tone taken at tone-in in a line-symbol being filled is due as one write two edges later,
+  in its half, SRAM and word, with the pair's data. Any other write fails, and so does a write
+  that is due and not made.
+- A read must fall while the engine holds its half for a completed line-symbol. When that
+  line-symbol's last tone has been taken at tone-out, the last 2,048 of its reads must be the
+  subtract pass in tone order, and each tone must leave exactly 6 + G edges after its read, or later
+  after a stall. The reads before them must lie in the span of one of the line-symbol's
+  interferers, and a line-symbol started with ENABLE clear may have none.
+- Each self-test must follow an accepted START since the last core reset, begin with no line-symbol
+  in the macro, and give 15,360 operations at consecutive edges in all four SRAMs while
+  ``tin_ready`` is low, with ``A_BIST_EN`` rising two edges before the first and falling three
+  after the last. No functional access may come while ``A_BIST_EN`` is high.
+- After ``core_rst_n`` falls, functional accesses stop after the first edge and self-test
+  operations after the third.
+
+A failure names the SRAM, the word, the edge and the rule, and the run ends with BENCH FAIL. A bench
+built without the bench's SRAM models does not compile, since the package comes with them, and a run
+in which a tone SRAM still has another model fails at its first edge, since its accesses cannot be
+checked. The fault runs (``make dual-bist-faults`` and ``make lp-bist-faults``) use the kit's own models, which
+post nothing, so their fault module brings the package in and their logs say that the check is off. The check drives no input and draws no
+random number, and the twelve runs print line for line what they printed without it, with one
+summary line more. It adds 2.9% to the instructions of the workload run and 2.6% to those of
+``overlap+lanes+bist_start_window``, which holds six self-tests (callgrind), and 4% to 5% to the
+processor time of the twelve runs.
+
+The stall window of the latency starts at the edge before the read, not at the read. A first form
+that started it at the read failed the backpressure run 81 times, every time on a tone read at a
+stall's edge or one edge after it. The issue rule looks at the output two edges ahead of the read,
+so a stall in between still sends the tone through the FIFO.
+
+===================================  ================================  ==============================
+Run                                  Output folder (``build/h_m15/``)  Result
+===================================  ================================  ==============================
+Release 2.1, bench                   ``lp_bench``                      16 of 16 items
+Release 2.1, gatesim                 ``lp_gatesim``                    24 of 24 items
+Release 2.1, coverage                ``lp_coverage``                   lines 99.79%, branches 99.61%
+Release 2.1, mutants                 ``lp_mutants``                    29 of 30 and 20 of 20
+Release 2.0, bench                   ``dual_bench``                    16 of 16 items
+Release 2.0, gatesim                 ``dual_gatesim``                  24 of 24 items
+Release 1.0, bench, without check    ``r10_bench``                     16 of 16 items
+Release 1.0, gatesim, without check  ``r10_gatesim``                   24 of 24 items
+Fault runs of releases 2.0 and 2.1   ``faults_dual``, ``faults_lp``    6 of 6 each
+===================================  ================================  ==============================
+
+The check was active in every bench and netlist run of releases 2.0 and 2.1, 12 and 96 logs a
+release, and gave the same counts on the RTL and on both netlists from every start. A tone
+counts under "At 6 + G" when it left exactly 6 + G edges after its read, and under "Later" when a
+stall held it. The self-test operations are those of all four tone SRAMs together.
+
+=====================================  ======  =====  ========  =======  ======  ==========
+Run                                    Writes  Fit    Subtract  At       Later   Self-test
+                                               reads  reads     6 + G            operations
+=====================================  ======  =====  ========  =======  ======  ==========
+workload                               12,288  2,304  24,576    24,576   0       0
+registers+bist                         20,980  2,076  40,960    40,960   0       122,880
+kernel+bist_requests+kernel_copies     26,624  1,488  53,248    53,248   0       184,320
+framing+bist_resets+bist_model_faults  10,477  872    16,384    16,384   0       553,428
+enables+crossing                       60,416  1,896  120,832   120,832  0       0
+overlap+lanes+bist_start_window        21,504  2,668  43,008    42,981   27      368,640
+backpressure+bist_gating               21,504  2,704  43,008    32,478   10,530  122,880
+rounding+grid+grid_misses              13,312  2,640  26,624    26,624   0       0
+reset_core                             41,626  1,008  67,584    67,584   0       0
+reset_apb                              25,600  576    51,200    51,200   0       0
+reset_both                             30,235  1,096  47,104    47,104   0       0
+reset_both, seed 2                     30,626  1,096  43,008    43,008   0       0
+=====================================  ======  =====  ========  =======  ======  ==========
+
+Release 1.0's sign-off configuration gives its SRAMs the kit's models, so its own bench cannot run the
+check, and its bench was left as it is. To see that release 1.0 keeps the rule, the two-lane bench
+was built in a scratch folder at ``LANES`` 1 around release 1.0's RTL, and around its final netlist
+as sign-off flattens it, each under the derivative's top name, with the bench's SRAM models. In ten
+runs without a self-test (workload, framing, enables+crossing, overlap, backpressure,
+rounding+grid+grid_misses, reset_core, reset_apb and reset_both with seeds 1 and 2) no access broke
+the rule on either. Four of those runs fail on what the derivative's bench expects of the derivative
+alone, its ID, CONFIG and the stall cost at two lanes.
+
+Release 2.1's RTL ran in the four-state simulator with the bench's SRAM models in three runs (workload,
+framing+bist_resets+bist_model_faults and reset_core), which passed with the check active.
+
+Seen to fail
+""""""""""""
+
+Each bad input was made in a scratch copy that is not kept:
+
+- Release 2.1's RTL with tb0's access request held at 1, as mutant 15 has it. The workload run
+  failed with 41,982 errors, the first at edge 22: ``tb0 read at word 0 at edge 22, while the engine
+  holds no line-symbol``.
+- A copy of the SRAM models that makes one extra read of tb2. At 2,000 ns, with the macro idle, the
+  workload failed with that one error. At 420,000 ns, while the engine held half A, it failed with
+  ``tb2 read at word 511 at edge 50397, while the engine holds half A``. At 300,000 ns, while the
+  engine held half B, it failed when that line-symbol had left, on a read before the subtract pass
+  outside every interferer's span, on tone 0 leaving six edges after its read and on the order of
+  the subtract reads.
+- A copy of the models that loses one write to tb1 at 336,998 ns failed at the next edge with
+  ``tb1 word 0 not written at edge 40437, when its tone pair was due``, 36 us before the scoreboard
+  saw tones 1,024 and 1,025 of that line-symbol come out wrong.
+- The kit's own SRAM models in place of the bench's did not compile (``Package/class for ':: reference'
+  not found: 'ric_tb_sram_pins_pkg'``). With the package added to them, the workload run failed at the
+  first edge, once for each tone SRAM: ``no bench model at the pins of tb0, so its accesses cannot be
+  checked``.
+- A copy of the models that adds one BIST read of tb3 at 2,000 ns, with the macro idle, failed the
+  run registers+bist on the operation with ``A_BIST_EN`` low and with no START accepted.
+- A copy that loses one BIST operation of tb3 at 800,010 ns, inside the first test of that run,
+  failed it at the next operation (``self-test operation 5429 at edge 95995, in a test that began at
+  edge 90565``) and at the end of the test with 15,359 operations.
+- A copy of the BIST port unit whose enable register no longer waits for the last enables
+  (``on_q`` without ``men_q``) passes the run registers+bist, but in framing+bist_resets a core reset
+  in each cut test drops ``A_BIST_EN`` one edge after the last operation instead of two, and the run
+  failed 12 times, ``tb0: A_BIST_EN fell at edge 63848, the last operation was at edge 63847``.
+
+Not run with the check: release 1.1, whose bench is release 1.0's, the mutants and coverage of release
+2.0, whose RTL has not changed since they were signed off, and a whole sign-off run of any release.

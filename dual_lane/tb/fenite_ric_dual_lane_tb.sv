@@ -253,6 +253,14 @@ module fenite_ric_dual_lane_tb;
     if (tests != null && tests.apb.requested && tests.apb.request_time < $realtime)
       apb_drive();
 
+  // A START write that completes without apb_pslverr allows one memory self-test, which the tone
+  // SRAM access check holds the SRAMs' BIST ports to.
+  always @(posedge bus.pclk)
+    if (tests != null && bus.presetn === 1'b1 && bus.apb_psel === 1'b1 && bus.apb_penable === 1'b1
+        && bus.apb_pready === 1'b1 && bus.apb_pslverr === 1'b0 && bus.apb_pwrite === 1'b1
+        && bus.apb_paddr[11:2] == ric_tb_pkg::REG_BIST_CTRL[11:2] && bus.apb_pwdata[0] === 1'b1)
+      tests.sram.start_accepted();
+
   // watchdog
   initial begin
     #(ric_tb_pkg::RUN_LIMIT_NS);

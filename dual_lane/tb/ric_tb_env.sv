@@ -8,6 +8,7 @@ class ric_tb_env;
   ric_tb_tone_source source;
   ric_tb_tone_sink sink;
   ric_tb_scoreboard sb;
+  ric_tb_sram_check sram;
   ric_tb_random random;
   ric_tb_kernel kernel;
   ric_tb_line_plan plans[LINES];
@@ -87,6 +88,7 @@ class ric_tb_env;
     source = new(bus);
     sink = new();
     sb = new(lane_count);
+    sram = new(bus, sb);
     random = new(longint'(run_seed));
     kernel = new();
     foreach (plans[line])
@@ -130,6 +132,7 @@ class ric_tb_env;
           tout_held_value = {vif.tout_sos, vif.tout_line, vif.tout_class, vif.tout_i, vif.tout_q};
         end
       end
+      sram.step(cycle);
     end
   endtask
 
@@ -152,6 +155,7 @@ class ric_tb_env;
     if (bist_tests > 0)
       $display("summary: %0d memory self-tests ran to DONE, %0d cycles each", bist_tests, bist_length);
     gate_quiet_check("end of the run");
+    sram.summary();
     if (gate_probe_present)
       $display("summary: gated clocks still over %0d spans without a test, and clocking in %0d tests", gate_quiet_checks,
                gate_busy_checks);

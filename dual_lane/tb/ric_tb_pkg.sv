@@ -74,6 +74,7 @@ package ric_tb_pkg;
   // idle time over which the results and the gated clocks must hold still
   localparam int BIST_IDLE_CYCLES = 20000;
   // SRAM indices: tb0 to tb3, state, then lane n's kernel at 5 + n
+  localparam int TONE_SRAMS = 4;
   localparam int SRAM_KERNEL = 5;
 
   function automatic string sram_name(int sram);

@@ -1,4 +1,4 @@
-// Framing, prediction by the reference model at N lanes, and output and status checks
+// Framing, prediction by the reference model at N lanes, output, status and tone SRAM access checks
 `timescale 1ns/1ps
 class ric_tb_scoreboard;
   ric_lane_model_pkg::ric_lane_model model;
@@ -409,5 +409,563 @@ class ric_tb_scoreboard;
       if (finished[n].line == line)
         return finished[n];
     return null;
+  endfunction
+endclass
+
+// One line-symbol held by the engine, with the tone SRAM reads that it got
+class ric_tb_sram_window;
+  int half;
+  ric_tb_symbol_record record;
+  longint opened;
+  longint closed;
+  longint aborted;
+  int read_sram[$];
+  int read_word[$];
+  longint read_edge[$];
+  longint stalls[$];
+
+  function new(int holding_half, ric_tb_symbol_record completed, longint last_write);
+    half = holding_half;
+    record = completed;
+    opened = last_write;
+    closed = -1;
+    aborted = -1;
+  endfunction
+endclass
+
+// The tone SRAMs' accesses, as the bench's SRAM models post them, against the rule of the
+// specification, which the bench follows from the ports alone. Edges are core_clk's rising edges
+// in the monitor's count, and a pin event is taken up at the edge after its own, once every model
+// of that instant has posted.
+class ric_tb_sram_check;
+  virtual ric_tb_if vif;
+  ric_tb_scoreboard sb;
+
+  localparam int TONES = ric_tb_pkg::TONES;
+  localparam int TONE_SRAMS = ric_tb_pkg::TONE_SRAMS;
+  localparam int BIST_OPERATIONS = ric_tb_pkg::BIST_OPERATIONS;
+  localparam int RING = 16;
+
+  // edges of the rule
+  localparam int WRITE_DELAY = 2;
+  localparam int READ_TO_OUT = 7;
+  localparam int RESET_DRAIN = 1;
+  localparam int BIST_RESET_DRAIN = 3;
+  localparam int BIST_ENABLE_LEAD = 2;
+  localparam int BIST_ENABLE_TAIL = 3;
+  localparam int BIST_CUT_TAIL = 2;
+
+  // The start state is random, so no pin is judged until the first reset has cleared the pin
+  // registers through the synchronized reset.
+  localparam int STARTUP_EDGES = 8;
+
+  bit decided;
+  bit active;
+  longint edge_now;
+  real edge_time[RING];
+  longint edge_count[RING];
+  logic ready_at[RING];
+
+  // core reset, and the edges up to which accesses already on their way may still arrive
+  bit in_reset;
+  longint drain_end;
+  longint startup_end;
+
+  // ingress as the tone-in port shows it
+  bit synced;
+  int tone_count;
+  int fill_half;
+  logic [31:0] even_word;
+
+  // writes due
+  typedef struct {
+    int          sram;
+    int          word;
+    logic [63:0] data;
+    longint      due;
+    bit          optional;
+  } write_due_t;
+
+  write_due_t writes_due[$];
+
+  // line-symbols held by the engine, oldest first
+  ric_tb_sram_window windows[$];
+
+  // self-test
+  int starts;
+  bit test_on;
+  bit test_cut;
+  longint test_first;
+  longint test_drain_end;
+  int test_operations[TONE_SRAMS];
+  logic bist_enable[TONE_SRAMS];
+  longint bist_enable_change[TONE_SRAMS];
+  longint last_bist_operation[TONE_SRAMS];
+
+  // figures for the summary
+  int writes_checked;
+  int fit_reads;
+  int subtract_reads;
+  int windows_checked;
+  int windows_lost;
+  int latencies_exact;
+  int latencies_later;
+  int bist_tests;
+  int bist_operations;
+
+  function new(virtual ric_tb_if bus, ric_tb_scoreboard scoreboard);
+    vif = bus;
+    sb = scoreboard;
+    decided = 0;
+    active = 0;
+    edge_now = 0;
+    foreach (edge_time[n]) begin
+      edge_time[n] = -1.0;
+      edge_count[n] = -1;
+      ready_at[n] = 1'b0;
+    end
+    in_reset = 0;
+    drain_end = -1;
+    startup_end = -1;
+    synced = 0;
+    tone_count = 0;
+    fill_half = 0;
+    even_word = 0;
+    starts = 0;
+    test_on = 0;
+    test_cut = 0;
+    test_first = -1;
+    test_drain_end = -1;
+    foreach (test_operations[s]) begin
+      test_operations[s] = 0;
+      bist_enable[s] = 1'b0;
+      bist_enable_change[s] = -1;
+      last_bist_operation[s] = -1;
+    end
+    writes_checked = 0;
+    fit_reads = 0;
+    subtract_reads = 0;
+    windows_checked = 0;
+    windows_lost = 0;
+    latencies_exact = 0;
+    latencies_later = 0;
+    bist_tests = 0;
+    bist_operations = 0;
+  endfunction
+
+  function void error(string message);
+    sb.error($sformatf("tone SRAM access: %s", message));
+  endfunction
+
+  function string sram_name(int sram);
+    return ric_tb_pkg::sram_name(sram);
+  endfunction
+
+  // the edge of a pin event, from the edges of the last cycles
+  function longint edge_of(real at);
+    for (int n = 0; n < RING; n++)
+      if (edge_count[n] >= 0 && edge_time[n] > at - 0.001 && edge_time[n] < at + 0.001)
+        return edge_count[n];
+    return -1;
+  endfunction
+
+  function logic ready_on(longint at_edge);
+    if (edge_count[at_edge % RING] != at_edge)
+      return 1'bx;
+    return ready_at[at_edge % RING];
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // each core_clk edge, after the monitor has passed the ports' transfers to the scoreboard
+
+  function void step(longint count);
+    edge_now = count;
+    edge_time[count % RING] = $realtime;
+    edge_count[count % RING] = count;
+    ready_at[count % RING] = vif.tin_ready;
+    if (!decided)
+      decide();
+    if (!active) begin
+      ric_tb_sram_pins_pkg::events.delete();
+      return;
+    end
+    take_pin_events();
+    close_due();
+    bist_tail();
+    watch_ports();
+  endfunction
+
+  // Fault runs use the kit's own SRAM models, which post nothing. Anywhere else a tone SRAM
+  // without the bench's model leaves its accesses unchecked, which fails the run.
+  function void decide();
+    decided = 1;
+    if (ric_tb_pkg::faults_present) begin
+      $display("tone SRAM access: not checked, the fault runs use the kit's own SRAM models");
+      return;
+    end
+    active = 1;
+    for (int s = 0; s < TONE_SRAMS; s++)
+      if (!ric_tb_sram_pins_pkg::model_seen[s]) begin
+        error($sformatf("no bench model at the pins of %s, so its accesses cannot be checked", sram_name(s)));
+        active = 0;
+      end
+  endfunction
+
+  function void take_pin_events();
+    ric_tb_sram_pins_pkg::pin_event_t entry;
+    longint at_edge;
+    while (ric_tb_sram_pins_pkg::events.size() > 0 && ric_tb_sram_pins_pkg::events[0].at < $realtime - 0.001) begin
+      entry = ric_tb_sram_pins_pkg::events.pop_front();
+      at_edge = edge_of(entry.at);
+      if (at_edge < 0) begin
+        error($sformatf("%s: a pin event at %0.3f ns is on no core_clk edge", sram_name(entry.sram), entry.at));
+        continue;
+      end
+      if (at_edge <= startup_end) begin
+        if (entry.kind == ric_tb_sram_pins_pkg::PIN_BIST_ENABLE) begin
+          bist_enable[entry.sram] = entry.enable;
+          bist_enable_change[entry.sram] = at_edge;
+        end
+        continue;
+      end
+      case (entry.kind)
+        ric_tb_sram_pins_pkg::PIN_FUNCTIONAL: functional_access(entry, at_edge);
+        ric_tb_sram_pins_pkg::PIN_BIST: bist_access(entry, at_edge);
+        default: bist_enable_changed(entry, at_edge);
+      endcase
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // the functional port
+
+  function void functional_access(ric_tb_sram_pins_pkg::pin_event_t entry, longint at_edge);
+    string name;
+    name = sram_name(entry.sram);
+    if ($isunknown({entry.enable, entry.write, entry.read}) || entry.write == entry.read) begin
+      error($sformatf("%s: A_MEN %b with A_WEN %b and A_REN %b at edge %0d", name, entry.enable, entry.write,
+                      entry.read, at_edge));
+      return;
+    end
+    if (bist_enable[entry.sram] !== 1'b0)
+      error($sformatf("%s: functional %s at edge %0d while A_BIST_EN is %b, so the SRAM ignores it", name,
+                      entry.write ? "write" : "read", at_edge, bist_enable[entry.sram]));
+    if (entry.write)
+      write_access(entry, at_edge);
+    else
+      read_access(entry, at_edge);
+  endfunction
+
+  function void write_access(ric_tb_sram_pins_pkg::pin_event_t entry, longint at_edge);
+    foreach (writes_due[n])
+      if (writes_due[n].due == at_edge) begin
+        if (writes_due[n].sram != entry.sram || writes_due[n].word != entry.address
+            || writes_due[n].data !== entry.data)
+          error($sformatf("%s written at word %0d with 0x%016h at edge %0d, where %s word %0d was due with 0x%016h",
+                          sram_name(entry.sram), entry.address, entry.data, at_edge,
+                          sram_name(writes_due[n].sram), writes_due[n].word, writes_due[n].data));
+        writes_checked++;
+        writes_due.delete(n);
+        return;
+      end
+    error($sformatf("%s written at word %0d at edge %0d, where no tone pair was due", sram_name(entry.sram),
+                    entry.address, at_edge));
+  endfunction
+
+  // A read belongs to the line-symbol that the engine holds, the oldest one not yet out.
+  function void read_access(ric_tb_sram_pins_pkg::pin_event_t entry, longint at_edge);
+    ric_tb_sram_window window;
+    string name;
+    name = $sformatf("%s read at word %0d at edge %0d", sram_name(entry.sram), entry.address, at_edge);
+    if (windows.size() == 0) begin
+      error($sformatf("%s, while the engine holds no line-symbol", name));
+      return;
+    end
+    window = windows[0];
+    if (window.aborted >= 0 && at_edge > drain_end) begin
+      error($sformatf("%s, after the core reset at edge %0d", name, window.aborted));
+      return;
+    end
+    if (entry.sram / 2 != window.half) begin
+      error($sformatf("%s, while the engine holds half %s", name, window.half ? "B" : "A"));
+      return;
+    end
+    if (at_edge <= window.opened) begin
+      error($sformatf("%s, before the write of the last tone pair at edge %0d", name, window.opened));
+      return;
+    end
+    window.read_sram.push_back(entry.sram);
+    window.read_word.push_back(entry.address);
+    window.read_edge.push_back(at_edge);
+  endfunction
+
+  // Every write due by the last edge has been seen by now, and every line-symbol that left has
+  // had all of its reads.
+  function void close_due();
+    while (writes_due.size() > 0 && writes_due[0].due < edge_now) begin
+      if (!writes_due[0].optional)
+        error($sformatf("%s word %0d not written at edge %0d, when its tone pair was due", sram_name(writes_due[0].sram),
+                        writes_due[0].word, writes_due[0].due));
+      void'(writes_due.pop_front());
+    end
+    while (windows.size() > 0) begin
+      if (windows[0].closed >= 0 && windows[0].closed < edge_now) begin
+        check_window(windows[0]);
+        void'(windows.pop_front());
+      end else if (windows[0].aborted >= 0 && drain_end < edge_now) begin
+        windows_lost++;
+        void'(windows.pop_front());
+      end else begin
+        break;
+      end
+    end
+  endfunction
+
+  // The last 2,048 reads are the subtract pass, tone by tone, and the fit's reads come before
+  // them, inside the spans of the interferers that the line-symbol's fit works on.
+  function void check_window(ric_tb_sram_window window);
+    ric_tb_symbol_record record;
+    int first;
+    int reads;
+    int sram;
+    int word;
+    int tone;
+    int stall;
+    longint gap;
+    longint expected;
+    bit stalled;
+    record = window.record;
+    reads = window.read_sram.size();
+    windows_checked++;
+    if (reads < TONES) begin
+      error($sformatf("symbol %0d line %0d: %0d tone SRAM reads, fewer than its %0d tones", record.serial,
+                      record.line, reads, TONES));
+      return;
+    end
+    first = reads - TONES;
+    if (first > 0 && !record.enable)
+      error($sformatf("symbol %0d line %0d: %0d reads before the subtract pass, but it was started with ENABLE clear",
+                      record.serial, record.line, first));
+    for (int n = 0; n < first; n++) begin
+      tone = 1024 * (window.read_sram[n] % 2) + 2 * window.read_word[n];
+      if (record.covers[tone] == 0 && record.covers[tone + 1] == 0)
+        error($sformatf("symbol %0d line %0d: fit read of %s word %0d at edge %0d, tones %0d and %0d lie in no interferer's span",
+                        record.serial, record.line, sram_name(window.read_sram[n]), window.read_word[n],
+                        window.read_edge[n], tone, tone + 1));
+    end
+    fit_reads += first;
+    stall = 0;
+    for (int t = 0; t < TONES; t++) begin
+      sram = 2 * window.half + t / 1024;
+      word = (t % 1024) / 2;
+      if (window.read_sram[first + t] != sram || window.read_word[first + t] != word) begin
+        error($sformatf("symbol %0d line %0d: subtract read %0d was %s word %0d at edge %0d, tone %0d is in %s word %0d",
+                        record.serial, record.line, t, sram_name(window.read_sram[first + t]),
+                        window.read_word[first + t], window.read_edge[first + t], t, sram_name(sram), word));
+        return;
+      end
+      // The issue rule looks at the output two edges ahead of the read, so a stall at the edge
+      // before the read can still hold the tone back.
+      gap = record.out_cycle[t] - window.read_edge[first + t];
+      expected = READ_TO_OUT + longint'(record.groups[t]) - 1;
+      while (stall < window.stalls.size() && window.stalls[stall] < window.read_edge[first + t] - 1)
+        stall++;
+      stalled = stall < window.stalls.size() && window.stalls[stall] < record.out_cycle[t];
+      if (gap < expected || (!stalled && gap != expected))
+        error($sformatf("symbol %0d line %0d: tone %0d left %0d edges after its read at edge %0d, expected %0s%0d (%0d issue cycles)",
+                        record.serial, record.line, t, gap, window.read_edge[first + t], stalled ? "at least " : "",
+                        expected, record.groups[t]));
+      else if (stalled)
+        latencies_later++;
+      else
+        latencies_exact++;
+    end
+    subtract_reads += TONES;
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // the ports at this edge
+
+  function void watch_ports();
+    int t;
+    int sram;
+    ric_tb_symbol_record record;
+    ric_tb_sram_window window;
+
+    if (vif.core_rst_n !== 1'b1) begin
+      if (!in_reset)
+        reset_fell();
+      return;
+    end
+    if (in_reset) begin
+      // a START accepted before the end of the reset never reaches a test
+      in_reset = 0;
+      starts = 0;
+    end
+
+    if (vif.tin_valid && vif.tin_ready === 1'b1) begin
+      if (vif.tin_sos === 1'b1) begin
+        synced = 1;
+        tone_count = 0;
+      end
+      if (synced) begin
+        t = tone_count;
+        if (t % 2 == 0) begin
+          even_word = {vif.tin_class, vif.tin_i, vif.tin_q};
+        end else begin
+          sram = 2 * fill_half + t / 1024;
+          writes_due.push_back('{sram: sram, word: (t % 1024) / 2,
+                                 data: {vif.tin_class, vif.tin_i, vif.tin_q, even_word},
+                                 due: edge_now + WRITE_DELAY, optional: 0});
+        end
+        tone_count++;
+        if (tone_count == TONES) begin
+          synced = 0;
+          record = sb.pending.size() > 0 ? sb.pending[sb.pending.size() - 1] : null;
+          if (record == null || record.last_in_cycle != edge_now)
+            error($sformatf("the line-symbol completed at edge %0d is not the scoreboard's last", edge_now));
+          else begin
+            window = new(fill_half, record, edge_now + WRITE_DELAY);
+            windows.push_back(window);
+          end
+          fill_half = 1 - fill_half;
+        end
+      end
+    end
+
+    foreach (windows[n])
+      if (windows[n].closed < 0 && windows[n].aborted < 0) begin
+        if (vif.tout_valid === 1'b1 && vif.tout_ready !== 1'b1)
+          windows[n].stalls.push_back(edge_now);
+        if (windows[n].record.received == TONES)
+          windows[n].closed = edge_now;
+        break;
+      end
+  endfunction
+
+  // The pin registers are cleared by a synchronized copy of the reset, so what they hold still
+  // reaches the SRAMs for a few edges. A write due then may or may not be made.
+  function void reset_fell();
+    in_reset = 1;
+    drain_end = edge_now + RESET_DRAIN - 1;
+    if (startup_end < 0)
+      startup_end = edge_now + STARTUP_EDGES - 1;
+    synced = 0;
+    tone_count = 0;
+    fill_half = 0;
+    foreach (writes_due[n])
+      if (writes_due[n].due >= edge_now)
+        writes_due[n].optional = 1;
+    foreach (windows[n])
+      if (windows[n].closed < 0 && windows[n].aborted < 0)
+        windows[n].aborted = edge_now;
+    if (test_on) begin
+      test_cut = 1;
+      test_drain_end = edge_now + BIST_RESET_DRAIN - 1;
+    end
+    starts = 0;
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // the self-test's BIST port
+
+  // an accepted START, seen at the APB pins by the top module
+  function void start_accepted();
+    starts++;
+  endfunction
+
+  function void bist_access(ric_tb_sram_pins_pkg::pin_event_t entry, longint at_edge);
+    string name;
+    name = sram_name(entry.sram);
+    if ($isunknown({entry.enable, entry.write, entry.read}) || (entry.write == entry.read)) begin
+      error($sformatf("%s: A_BIST_MEN %b with A_BIST_WEN %b and A_BIST_REN %b at edge %0d", name, entry.enable,
+                      entry.write, entry.read, at_edge));
+      return;
+    end
+    if (bist_enable[entry.sram] !== 1'b1 || (test_operations[entry.sram] == 0 || !test_on)
+        && bist_enable_change[entry.sram] != at_edge - BIST_ENABLE_LEAD)
+      error($sformatf("%s: self-test operation at edge %0d with A_BIST_EN %b%s", name, at_edge, bist_enable[entry.sram],
+                      bist_enable_change[entry.sram] < 0 ? "" : $sformatf(" since edge %0d", bist_enable_change[entry.sram])));
+    if (!test_on)
+      test_begin(at_edge);
+    if (!test_on)
+      return;
+    if (test_operations[entry.sram] == 0 ? at_edge != test_first : at_edge != last_bist_operation[entry.sram] + 1)
+      error($sformatf("%s: self-test operation %0d at edge %0d, in a test that began at edge %0d", name,
+                      test_operations[entry.sram], at_edge, test_first));
+    if (test_operations[entry.sram] >= BIST_OPERATIONS || (test_cut && at_edge > test_drain_end))
+      error($sformatf("%s: self-test operation %0d at edge %0d, after the end of the test that began at edge %0d",
+                      name, test_operations[entry.sram], at_edge, test_first));
+    if (ready_on(at_edge) !== 1'b0)
+      error($sformatf("%s: self-test operation at edge %0d with tin_ready %b", name, at_edge, ready_on(at_edge)));
+    test_operations[entry.sram]++;
+    last_bist_operation[entry.sram] = at_edge;
+    bist_operations++;
+  endfunction
+
+  // A test uses one accepted START and starts only with no line-symbol in the macro.
+  function void test_begin(longint at_edge);
+    if (starts == 0) begin
+      error($sformatf("self-test operation at edge %0d with no START accepted since the last core reset", at_edge));
+      return;
+    end
+    if (windows.size() != 0 || synced || writes_due.size() != 0)
+      error($sformatf("self-test began at edge %0d with a line-symbol in the macro", at_edge));
+    starts--;
+    test_on = 1;
+    test_cut = 0;
+    test_first = at_edge;
+    foreach (test_operations[s])
+      test_operations[s] = 0;
+  endfunction
+
+  function void test_end();
+    if (!test_cut)
+      foreach (test_operations[s])
+        if (test_operations[s] != BIST_OPERATIONS)
+          error($sformatf("%s: %0d self-test operations in the test from edge %0d, expected %0d", sram_name(s),
+                          test_operations[s], test_first, BIST_OPERATIONS));
+    test_on = 0;
+    bist_tests++;
+  endfunction
+
+  // A_BIST_EN rises two edges ahead of a test's first operation and falls three edges after its
+  // last, or two after it where a core reset stops the test.
+  function void bist_enable_changed(ric_tb_sram_pins_pkg::pin_event_t entry, longint at_edge);
+    int s;
+    bit operated;
+    s = entry.sram;
+    operated = last_bist_operation[s] > bist_enable_change[s];
+    if (entry.enable === 1'b1) begin
+      if (starts == 0 || in_reset)
+        error($sformatf("%s: A_BIST_EN rose at edge %0d with no START accepted", sram_name(s), at_edge));
+    end else if (entry.enable === 1'b0) begin
+      if (operated && last_bist_operation[s] != at_edge - (test_cut ? BIST_CUT_TAIL : BIST_ENABLE_TAIL))
+        error($sformatf("%s: A_BIST_EN fell at edge %0d, the last operation was at edge %0d", sram_name(s), at_edge,
+                        last_bist_operation[s]));
+      if (!operated && !(in_reset || at_edge <= drain_end + BIST_ENABLE_TAIL))
+        error($sformatf("%s: A_BIST_EN fell at edge %0d after no operation since it rose at edge %0d", sram_name(s),
+                        at_edge, bist_enable_change[s]));
+    end else begin
+      error($sformatf("%s: A_BIST_EN is %b at edge %0d", sram_name(s), entry.enable, at_edge));
+    end
+    bist_enable[s] = entry.enable;
+    bist_enable_change[s] = at_edge;
+  endfunction
+
+  function void bist_tail();
+    if (!test_on)
+      return;
+    if ((test_cut && edge_now > test_drain_end + 1) || edge_now > test_first + BIST_OPERATIONS + 1)
+      test_end();
+  endfunction
+
+  function void summary();
+    if (!active)
+      return;
+    take_pin_events();
+    $display("summary: tone SRAM accesses: %0d writes, %0d fit and %0d subtract reads in %0d line-symbols (%0d lost to resets), %0d tones out at once and %0d later after a stall, %0d self-test operations in %0d tests",
+             writes_checked, fit_reads, subtract_reads, windows_checked, windows_lost, latencies_exact,
+             latencies_later, bist_operations, bist_tests);
   endfunction
 endclass

@@ -1,5 +1,10 @@
 // SRAM faults and planted kernel copies, written into the kit's SRAM models of the two-lane RTL
 `timescale 1ns/1ps
+
+// The bench reads the package of pin events, which the bench's SRAM models bring in elsewhere.
+// These runs use the kit's models, so it comes in here, and the bench leaves the access check off.
+`include "dual_lane/tb/ric_tb_sram_pins_pkg.svh"
+
 module ric_tb_sram_faults;
   import ric_tb_pkg::*;
 

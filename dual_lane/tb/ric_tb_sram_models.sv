@@ -8,9 +8,12 @@
 // model finds in its own instance path; the RTL and the flat netlists name the instances alike.
 // From FROM_NS until TO_NS the model sets the bit to VALUE at each falling edge of the SRAM's
 // selected clock, so that every read in that time sees VALUE there, as a cell stuck at VALUE
-// would show, and a write to it is lost at the next falling edge. Without the plusarg a model does
-// nothing but the kit's core. A plusarg that cannot be read stops the run with $fatal.
+// would show, and a write to it is lost at the next falling edge. Without the plusarg a model
+// plants nothing. A plusarg that cannot be read stops the run with $fatal. The models of the four
+// tone SRAMs also post each access at their pins, and each change of A_BIST_EN, to the package
+// ric_tb_sram_pins_pkg, where the bench checks them against the rule for tone SRAM accesses.
 `timescale 1ns/1ps
+`include "dual_lane/tb/ric_tb_sram_pins_pkg.svh"
 
 module ric_tb_sram_stuck #(
   parameter int ADDR_BITS = 9,
@@ -65,6 +68,8 @@ module ric_tb_sram_stuck #(
   int value = 0;
   int from_ns = 0;
   int to_ns = 0;
+  int tone_sram = -1;
+  logic bist_enable_seen = 1'b0;
 
   function automatic bit path_has(string path, string part);
     for (int n = 0; n + part.len() <= path.len(); n++)
@@ -85,6 +90,15 @@ module ric_tb_sram_stuck #(
     else if (path_has(path, "u_state.")) site = "state";
     else if (path_has(path, "gen_lane[0].")) site = "kernel0";
     else if (path_has(path, "gen_lane[1].")) site = "kernel1";
+    case (site)
+      "tb0": tone_sram = 0;
+      "tb1": tone_sram = 1;
+      "tb2": tone_sram = 2;
+      "tb3": tone_sram = 3;
+      default: tone_sram = -1;
+    endcase
+    if (tone_sram >= 0)
+      ric_tb_sram_pins_pkg::model_seen[tone_sram] = 1;
     case (site)
       "tb0": planted = $value$plusargs("sram_stuck_tb0=%s", spec);
       "tb1": planted = $value$plusargs("sram_stuck_tb1=%s", spec);
@@ -108,6 +122,23 @@ module ric_tb_sram_stuck #(
   always @(negedge i_SRAM_1P_behavioral_bm_bist.CLK_MUX)
     if (planted && $time >= from_ns && $time < to_ns)
       i_SRAM_1P_behavioral_bm_bist.memory[address][bit_index] = value[0];
+
+  // pin events of a tone SRAM
+  always @(posedge A_CLK)
+    if (tone_sram >= 0) begin
+      if (A_MEN !== 1'b0)
+        ric_tb_sram_pins_pkg::post(tone_sram, ric_tb_sram_pins_pkg::PIN_FUNCTIONAL, A_MEN, A_WEN, A_REN,
+                                   int'(A_ADDR), 64'(A_DIN), $realtime);
+      if (A_BIST_EN !== bist_enable_seen)
+        ric_tb_sram_pins_pkg::post(tone_sram, ric_tb_sram_pins_pkg::PIN_BIST_ENABLE, A_BIST_EN, 1'b0, 1'b0, 0,
+                                   64'd0, $realtime);
+      bist_enable_seen = A_BIST_EN;
+    end
+
+  always @(posedge A_BIST_CLK)
+    if (tone_sram >= 0 && A_BIST_MEN !== 1'b0)
+      ric_tb_sram_pins_pkg::post(tone_sram, ric_tb_sram_pins_pkg::PIN_BIST, A_BIST_MEN, A_BIST_WEN, A_BIST_REN,
+                                 int'(A_BIST_ADDR), 64'(A_BIST_DIN), $realtime);
 
 endmodule
 
