@@ -18,7 +18,7 @@ RESULTS = $(abspath $(WORK))/results/ihp-sg13g2/$(TOP)/base
 REPORTS = $(abspath $(WORK))/reports/ihp-sg13g2/$(TOP)/base
 STAMPS = $(WORK)/stamps
 
-include tests/checks.mk tests/tests.mk
+include tests/checks.mk tests/tests.mk tests/spares.mk
 include flow/views.mk
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 
@@ -29,7 +29,7 @@ SYNTH_FILES = $(DESIGN_JSON) $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl tools/tool
 SYNTH_KEEP ?=
 FLOORPLAN_FILES = $(FLOW_CONFIG) flow/outline.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/tracks.tcl \
   flow/fastroute.tcl flow/pdn.tcl $(FLOW_SDC)
-PLACE_FILES = $(FLOW_CONFIG) flow/global_place_done.tcl flow/scan_stitch.tcl flow/port_cells.tcl flow/place_repair.tcl
+PLACE_FILES = $(FLOW_CONFIG) flow/global_place_done.tcl flow/scan_stitch.tcl flow/port_cells.tcl flow/place_repair.tcl $(PLACE_EXTRA_FILES)
 CTS_FILES = $(FLOW_CONFIG) flow/cts_prepare.tcl flow/cts_repair.tcl tools/tools.mk $(FLOW_SDC) $(CTS_EXTRA_FILES)
 ROUTE_FILES = $(FLOW_CONFIG) tools/tools.mk
 
@@ -51,7 +51,7 @@ define write_def
 	$(PNR) $(WORK)/write_def.tcl > $(WORK)/write_def.log
 endef
 
-.PHONY: synth floorplan place cts route final ci equiv signoff signoff-stream-1.x signoff-stream-2.x signoff-1.0 signoff-1.1 signoff-1.0-steps signoff-1.1-steps compare-views test-compare-views clean FORCE eco-src eco-synth eco-bist-power \
+.PHONY: synth floorplan place cts route final ci equiv hold-cells signoff signoff-stream-1.x signoff-stream-2.x signoff-stream-2.2 signoff-2.2 signoff-2.2-steps signoff-1.0 signoff-1.1 signoff-1.0-steps signoff-1.1-steps compare-views test-compare-views clean FORCE eco-src eco-synth eco-bist-power \
   check-floorplan check-final test-check-floorplan test-placed-checks check-clock-insertion test-clock-insertion \
   check-port-cells test-port-cells clock-report check-bist-enable test-bist-enable place-image \
   test-check-final check-clock-slew test-clock-slew dual-bist-power signoff-2.0 signoff-2.0-steps signoff-2.1 signoff-2.1-steps check-release-sums test-release-sums \
@@ -207,6 +207,16 @@ CLOCK_CORNERS = slow typ fast
 
 clock-report: $(foreach corner,$(CLOCK_CORNERS),$(LAYOUT_REPORTS)/clock_insertion_$(corner).txt)
 
+# Hold cells of the routed layout by the class of pin that each one serves
+hold-cells: $(LAYOUT_REPORTS)/hold_cells.txt
+	@grep -A12 '^hold cells' $<
+
+$(LAYOUT_REPORTS)/hold_cells.txt: $(LAYOUT)/6_final.def scripts/hold_cells.tcl
+	@mkdir -p $(LAYOUT_REPORTS)
+	LEFS="$(VIEW_LEFS)" DEF=$< $(CHECK) scripts/hold_cells.tcl > $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }
+	@grep -q '^hold cells' $@.tmp || { tail -20 $@.tmp; echo "FAIL: no hold cell table"; exit 1; }
+	mv $@.tmp $@
+
 $(LAYOUT_REPORTS)/clock_insertion_%.txt: $(LAYOUT)/6_final.def scripts/clock_insertion.tcl constraints/$(TOP).func.sdc
 	@mkdir -p $(LAYOUT_REPORTS)
 	$(INSERTION_ENV) DEF=$< CORNER=$* $(if $(filter slow,$*),LIMIT=$(INSERTION_LIMIT)) REPORT=$@ \
@@ -336,21 +346,23 @@ ci: place check-floorplan test-check-floorplan test-placed-checks
 	@if grep -q FAIL $(REPORTS)/placed_timing.txt; then echo "FAIL: placed design, see $(REPORTS)/placed_timing.*.txt"; exit 1; fi
 
 # Sign-off: clean builds of release 1.0, of its ECO (release 1.1), of the two-lane derivative
-# (release 2.0) and of its low-power version (release 2.1), the sign-off command on each, then the
-# project's own checks on each layout. SIGNOFF_ARGS passes --record after a change that moves the
-# figures, or --release, to every half; SIGNOFF_ARGS_1.0, _1.1, _2.0 and _2.1 to one. A release run:
-# make signoff SIGNOFF_ARGS_1.0=--release SIGNOFF_ARGS_2.0=--release SIGNOFF_ARGS_2.1=--release,
-# since release 1.1 has open items and --release allows none. Every step runs, and the failures are
-# counted at the end of each half. Release 1.1 has listed misses (the pending list's fenite_ric-eco
-# and compare-views rows): its sign-off may give SIGNOFF OPEN and its view arcs may miss their
-# bounds, and these are reported as open, not signed off; any other failure of its half fails.
-# signoff-1.0, signoff-1.1, signoff-2.0 and signoff-2.1 run one half each. Release 1.1's half starts
-# from the 1.0 layout that is in the build folder; the others stand alone.
+# (release 2.0), of its low-power version (release 2.1) and of that with spare cells (release 2.2),
+# the sign-off command on each, then the project's own checks on each layout. SIGNOFF_ARGS passes
+# --record after a change that moves the figures, or --release, to every half; SIGNOFF_ARGS_1.0,
+# _1.1, _2.0, _2.1 and _2.2 to one. A release run: make signoff SIGNOFF_ARGS_1.0=--release
+# SIGNOFF_ARGS_2.0=--release SIGNOFF_ARGS_2.1=--release SIGNOFF_ARGS_2.2=--release, since release 1.1
+# has open items and --release allows none. Every step runs, and the failures are counted at the end
+# of each half. Release 1.1 has listed misses (the pending list's fenite_ric-eco and compare-views
+# rows): its sign-off may give SIGNOFF OPEN and its view arcs may miss their bounds, and these are
+# reported as open, not signed off; any other failure of its half fails. signoff-1.0, signoff-1.1,
+# signoff-2.0, signoff-2.1 and signoff-2.2 run one half each. Release 1.1's half starts from the 1.0
+# layout that is in the build folder; the others stand alone.
 SIGNOFF_ARGS ?=
 SIGNOFF_ARGS_1.0 ?= $(SIGNOFF_ARGS)
 SIGNOFF_ARGS_1.1 ?= $(SIGNOFF_ARGS)
 SIGNOFF_ARGS_2.0 ?= $(SIGNOFF_ARGS)
 SIGNOFF_ARGS_2.1 ?= $(SIGNOFF_ARGS)
+SIGNOFF_ARGS_2.2 ?= $(SIGNOFF_ARGS)
 SIGNOFF_FAILURES = build/signoff_failures
 SIGNOFF_OPEN = build/signoff_open
 LAYOUT_CHECKS = check-final check-clock-insertion test-clock-insertion clock-report check-port-cells test-port-cells
@@ -362,6 +374,7 @@ RELEASE_1_0_THREADS = 12
 RELEASE_1_1_THREADS = 10
 RELEASE_2_0_THREADS = 8
 RELEASE_2_1_THREADS = 8
+RELEASE_2_2_THREADS = 8
 
 define signoff_step
 	$(1) || echo "$(2)" >> $(SIGNOFF_FAILURES)_$(3).txt
@@ -377,24 +390,24 @@ define signoff_verdict
 	@if test -s $(SIGNOFF_FAILURES)_$(1).txt; then echo "FAIL:"; sed 's/^/  /' $(SIGNOFF_FAILURES)_$(1).txt; exit 1; fi
 endef
 
-# Releases 1.0 and 1.1 (which starts from 1.0's layout) run in one stream and releases 2.0 and 2.1 in
-# another, side by side, each half at its pinned thread count. Each stream's output goes to its log;
+# Releases 1.0 and 1.1 (which starts from 1.0's layout) run in one stream, releases 2.0 and 2.1 in
+# another and release 2.2 in a third, side by side, each half at its pinned thread count. Each stream's output goes to its log;
 # each half's wall time and peak memory (all its processes summed) to build/signoff_measure_*.txt.
 # A half that stops early counts as failed, and the next half still runs.
 MEASURE = python3 scripts/measure_run.py
-SIGNOFF_STREAMS = signoff-stream-1.x signoff-stream-2.x
+SIGNOFF_STREAMS = signoff-stream-1.x signoff-stream-2.x signoff-stream-2.2
 
 signoff:
 	@rm -f $(SIGNOFF_FAILURES)_*.txt $(SIGNOFF_OPEN)_*.txt build/signoff_measure_*.txt
-	@echo "streams start $$(date -u '+%F %T') UTC: logs in build/signoff_stream_1.x.log and build/signoff_stream_2.x.log"
-	$(MAKE) --no-print-directory -j2 $(SIGNOFF_STREAMS)
+	@echo "streams start $$(date -u '+%F %T') UTC: logs in $(SIGNOFF_STREAMS:signoff-stream-%=build/signoff_stream_%.log)"
+	$(MAKE) --no-print-directory -j3 $(SIGNOFF_STREAMS)
 	@echo "halves ended $$(date -u '+%F %T') UTC"
 	@cat build/signoff_measure_*.txt
-	@cat $(SIGNOFF_FAILURES)_1.0.txt $(SIGNOFF_FAILURES)_1.1.txt $(SIGNOFF_FAILURES)_2.0.txt $(SIGNOFF_FAILURES)_2.1.txt > $(SIGNOFF_FAILURES)_all.txt 2>/dev/null || true
-	@cat $(SIGNOFF_OPEN)_1.0.txt $(SIGNOFF_OPEN)_1.1.txt $(SIGNOFF_OPEN)_2.0.txt $(SIGNOFF_OPEN)_2.1.txt > $(SIGNOFF_OPEN)_all.txt 2>/dev/null || true
+	@cat $(SIGNOFF_FAILURES)_1.0.txt $(SIGNOFF_FAILURES)_1.1.txt $(SIGNOFF_FAILURES)_2.0.txt $(SIGNOFF_FAILURES)_2.1.txt $(SIGNOFF_FAILURES)_2.2.txt > $(SIGNOFF_FAILURES)_all.txt 2>/dev/null || true
+	@cat $(SIGNOFF_OPEN)_1.0.txt $(SIGNOFF_OPEN)_1.1.txt $(SIGNOFF_OPEN)_2.0.txt $(SIGNOFF_OPEN)_2.1.txt $(SIGNOFF_OPEN)_2.2.txt > $(SIGNOFF_OPEN)_all.txt 2>/dev/null || true
 	$(call signoff_verdict,all)
 	@if test -s $(SIGNOFF_OPEN)_all.txt; then echo "no failure, and the releases above with listed misses stay open"; \
-	  else echo "four releases signed off, and every own check passed"; fi
+	  else echo "five releases signed off, and every own check passed"; fi
 
 # one stream: its halves in order, each under the measurement, the sub-make serial
 define signoff_stream
@@ -412,6 +425,9 @@ signoff-stream-1.x:
 signoff-stream-2.x:
 	$(call signoff_stream,2.0 2.1,2.x)
 
+signoff-stream-2.2:
+	$(call signoff_stream,2.2,2.2)
+
 signoff-1.0: signoff-1.0-steps
 	$(call signoff_verdict,1.0)
 	@echo "release 1.0 signed off, and every own check passed"
@@ -428,6 +444,10 @@ signoff-2.0: signoff-2.0-steps
 signoff-2.1: signoff-2.1-steps
 	$(call signoff_verdict,2.1)
 	@echo "release 2.1 signed off, and every own check passed"
+
+signoff-2.2: signoff-2.2-steps
+	$(call signoff_verdict,2.2)
+	@echo "release 2.2 signed off, and every own check passed"
 
 signoff-1.0-steps: override THREADS = $(RELEASE_1_0_THREADS)
 signoff-1.0-steps:
@@ -504,16 +524,38 @@ signoff-2.1-steps:
 	$(call signoff_step,$(MAKE) --no-print-directory lp-bist-power THREADS=$(THREADS),self-test power of release 2.1,2.1)
 	$(call signoff_step,$(MAKE) --no-print-directory lp-power-budget lp-test-power-budget,power budget of release 2.1,2.1)
 
-# Routed DEF and netlist of release 1.0, 1.1 or 2.0 (SUMS_RELEASE) against the sums of its recorded run
+RELEASE_2_2_WORK = $(SPARES_WORK)
+RELEASE_2_2_RESULTS = $(abspath $(RELEASE_2_2_WORK))/results/ihp-sg13g2/fenite_ric_dual_lane/base
+RELEASE_2_2_CHECKS = $(patsubst dual-%,sp-%,$(RELEASE_2_0_CHECKS)) sp-check-spares sp-test-spares
+
+signoff-2.2-steps: override THREADS = $(RELEASE_2_2_THREADS)
+signoff-2.2-steps:
+	rm -rf $(RELEASE_2_2_WORK) $(SIGNOFF_FAILURES)_2.2.txt $(SIGNOFF_OPEN)_2.2.txt
+	$(MAKE) --no-print-directory sp-final THREADS=$(THREADS)
+	signoff run $(SPARES_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS_2.2) --out build/signoff/fenite_ric_dual_lane-spares > $(RELEASE_2_2_WORK)/signoff.log 2>&1; echo "signoff exit $$?" >> $(RELEASE_2_2_WORK)/signoff.log
+	tail -3 $(RELEASE_2_2_WORK)/signoff.log
+	@grep -q '^SIGNOFF PASS' $(RELEASE_2_2_WORK)/signoff.log || echo "sign-off of release 2.2, see $(RELEASE_2_2_WORK)/signoff.log" >> $(SIGNOFF_FAILURES)_2.2.txt
+	sha256sum $(RELEASE_2_2_RESULTS)/6_final.def $(RELEASE_2_2_RESULTS)/6_final.v
+	$(call signoff_step,$(MAKE) --no-print-directory check-release-sums SUMS_RELEASE=2.2,routed DEF or netlist of release 2.2 unlike its recorded run,2.2)
+	$(call signoff_step,$(MAKE) --no-print-directory -k $(RELEASE_2_2_CHECKS) THREADS=$(THREADS),own checks of release 2.2,2.2)
+	$(call signoff_step,$(MAKE) --no-print-directory -k sp-views sp-check-views sp-test-check-views THREADS=$(THREADS),views of release 2.2,2.2)
+	$(call signoff_step,$(MAKE) --no-print-directory sp-scan-sim sp-test-scan-sim-fails SCAN_DB=$(RELEASE_2_2_RESULTS)/6_final.odb THREADS=$(THREADS),scan shift of release 2.2,2.2)
+	$(call signoff_step,$(MAKE) --no-print-directory sp-xcheck sp-test-xcheck-fails THREADS=$(THREADS),reset check of release 2.2,2.2)
+	$(call signoff_step,$(MAKE) --no-print-directory sp-bist-faults,SRAM fault runs of release 2.2,2.2)
+	$(call signoff_step,$(MAKE) --no-print-directory sp-bist-power THREADS=$(THREADS),self-test power of release 2.2,2.2)
+	$(call signoff_step,$(MAKE) --no-print-directory sp-power-budget sp-test-power-budget,power budget of release 2.2,2.2)
+
+# Routed DEF and netlist of one release (SUMS_RELEASE) against the sums of its recorded run
 RELEASE_SUMS = runs/release_sums.sha256
 SUMS_LAYOUT_1.0 = build/flow/results/ihp-sg13g2/fenite_ric/base
 SUMS_LAYOUT_1.1 = build/flow/results/ihp-sg13g2/fenite_ric/eco
 SUMS_LAYOUT_2.0 = build/dual_lane/results/ihp-sg13g2/fenite_ric_dual_lane/base
 SUMS_LAYOUT_2.1 = build/low_power/results/ihp-sg13g2/fenite_ric_dual_lane/base
+SUMS_LAYOUT_2.2 = build/spares/results/ihp-sg13g2/fenite_ric_dual_lane/base
 compare_sums = grep -F '  $(SUMS_LAYOUT_$(1))/' $(2) | sha256sum --check --strict -
 
 check-release-sums:
-	@test -n "$(SUMS_LAYOUT_$(SUMS_RELEASE))" || { echo "FAIL: SUMS_RELEASE must be 1.0, 1.1, 2.0 or 2.1, not '$(SUMS_RELEASE)'"; exit 1; }
+	@test -n "$(SUMS_LAYOUT_$(SUMS_RELEASE))" || { echo "FAIL: SUMS_RELEASE must be 1.0, 1.1, 2.0, 2.1 or 2.2, not '$(SUMS_RELEASE)'"; exit 1; }
 	@test $$(grep -c -F '  $(SUMS_LAYOUT_$(SUMS_RELEASE))/' $(RELEASE_SUMS)) -eq 2 || { echo "FAIL: $(RELEASE_SUMS) does not give two sums under $(SUMS_LAYOUT_$(SUMS_RELEASE))"; exit 1; }
 	$(call compare_sums,$(SUMS_RELEASE),$(RELEASE_SUMS))
 
@@ -696,6 +738,27 @@ lp-bist-faults lp-bist-power:
 
 lp-%:
 	$(MAKE) --no-print-directory $* $(LOW_POWER)
+
+# Release 2.2, release 2.1 with spare modules in the base layers and its chains ordered by clock
+# branch: release 2.1's design and rules on its own layout settings, sign-off configuration and build
+# folder
+SPARES_WORK = build/spares
+SPARES_CONFIG = signoff/fenite_ric_dual_lane-spares.toml
+SPARES_FILES = $(wildcard flow/spares/*.tcl)
+SPARES = TOP=fenite_ric_dual_lane DESIGN_JSON=$(LOW_POWER_JSON) WORK=$(SPARES_WORK) \
+  FLOW_CONFIG=flow/spares/config.mk CTS_EXTRA_FILES="$(LOW_POWER_CTS_FILES) $(SPARES_FILES)" PLACE_EXTRA_FILES="$(SPARES_FILES)" \
+  SYNTH_KEEP=flow/low_power/synth_keep.txt SRAM_COUNT=7 BIST_ENABLE_TIED=case CLOCK_SLEW_LIMITED="slow_1p08V_125C typ_1p20V_25C" \
+  CHECKS_BUILD=$(if $(filter command line,$(origin CHECKS_BUILD)),$(CHECKS_BUILD),$(SPARES_WORK)/checks) \
+  VIEWS=$(if $(filter command line,$(origin VIEWS)),$(VIEWS),$(SPARES_WORK)/views) VIEW_TARGET_PREFIX=sp- \
+  DUAL_CHECKS=$(SPARES_WORK)/checks DUAL_DESIGN_JSON=$(LOW_POWER_JSON) \
+  BIST_POWER_BUILD=$(SPARES_WORK)/bist_power BIST_POWER_CONFIG=$(SPARES_CONFIG) \
+  POWER_SIGNOFF=$(if $(filter command line,$(origin POWER_SIGNOFF)),$(POWER_SIGNOFF),build/signoff/fenite_ric_dual_lane-spares)
+
+sp-bist-faults sp-bist-power:
+	$(MAKE) --no-print-directory dual-$(@:sp-%=%) $(SPARES)
+
+sp-%:
+	$(MAKE) --no-print-directory $* $(SPARES)
 
 clean:
 	rm -rf $(WORK)

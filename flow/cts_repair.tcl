@@ -76,6 +76,10 @@ foreach clock_pin [all_registers -clock_pins] {
 dict for {name net} $leaf_nets {
   set driver [driver_of $net]
   if {$driver ne "NULL" && [is_repeater [$driver getInst]]} continue
+
+  # A spare register's clock is tied low and has no tree to join
+  if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+
   insert_buffer -net $name -buffer_cell sg13g2_buf_8 -buffer_name clock_leaf_buffer -net_name clock_leaf
   puts "Clock net $name drove registers without a tree: buffered"
 }
@@ -94,6 +98,11 @@ foreach clock [all_clocks] {
   }
 }
 puts "Clock trunk nets with wide spacing: $trunks"
+
+# A later release's own step on the built tree, ahead of timing repair
+if {[info exists ::env(CTS_BEFORE_REPAIR_TCL)]} {
+  source $::env(CTS_BEFORE_REPAIR_TCL)
+}
 
 # Setup and hold repair at both corners
 estimate_parasitics -placement

@@ -83,14 +83,32 @@ foreach clock [all_clocks] {
 }
 verdict [expr {[dict size $tree_pins] > 0}] "[dict size $tree_pins] pins on $tree_nets nets of the clock trees"
 
+# Spare registers: clock pin tied low by their module's tie cell, and on no tree
+proc spare_clock_pins {} {
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    if {![string match spare_* [get_full_name [$pin instance]]]} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+        lappend pins [get_full_name $pin]
+      }
+    }
+  }
+  return $pins
+}
+
 # Every register, latch and SRAM clock pin that the timer knows must lie on a tree found here
+set spare_pins [spare_clock_pins]
+puts "Spare registers with their clock tied low, left out: [llength $spare_pins]"
 set missing 0
 foreach pin [all_registers -clock_pins] {
-  if {![dict exists $tree_pins [get_full_name $pin]]} {
+  if {![dict exists $tree_pins [get_full_name $pin]] && [get_full_name $pin] ni $spare_pins} {
     incr missing
   }
 }
-verdict [expr {!$missing}] "$missing of [llength [all_registers -clock_pins]] register clock pins off the trees"
+verdict [expr {!$missing}] "$missing of [expr {[llength [all_registers -clock_pins]] - [llength $spare_pins]}] register clock pins off the trees"
 
 # Every loaded net of the trees carries extracted parasitics
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }

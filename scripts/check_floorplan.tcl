@@ -11,12 +11,18 @@ proc verdict {ok text} {
   }
 }
 
-# Flow settings: export NAME = VALUE lines, then those of a test case
+# Flow settings: export NAME = VALUE lines, then those of a test case. A settings file may include
+# another from its own folder, whose lines come first.
 proc read_settings {file} {
   set settings {}
   set handle [open $file]
   foreach line [split [read $handle] \n] {
-    if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+    if {[regexp {^\s*include\s+(.*?)\s*$} $line -> included]} {
+      set own_folder {$(dir $(lastword $(MAKEFILE_LIST)))}
+      if {[string first $own_folder $included] != 0} { error "settings: cannot read the include in $file: $line" }
+      set included [file join [file dirname $file] [string range $included [string length $own_folder] end]]
+      set settings [dict merge $settings [read_settings $included]]
+    } elseif {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
       dict set settings $name $value
     }
   }
@@ -287,7 +293,8 @@ set scan_cell [dict get $settings SCAN_CELL]
 set chains [dict get $settings SCAN_CHAINS]
 # Repair may size the scan flops, so any drive of the scan cell counts
 set scan_family [regsub {_\d+$} $scan_cell _*]
-set scan_flops [llength [lmap cell $cells { expr {[string match $scan_family [[$cell getMaster] getName]] ? $cell : [continue]} }]]
+# Spare flops stay out of the chains, and the spare check holds them there
+set scan_flops [llength [lmap cell $cells { expr {[string match $scan_family [[$cell getMaster] getName]] && ![string match spare_* [$cell getName]] ? $cell : [continue]} }]]
 set stitched 0
 set lengths {}
 for {set chain 0} {$chain < $chains} {incr chain} {

@@ -105,7 +105,24 @@ proc spread {values} {
 }
 
 set sram_sinks 0
-set all_sinks [llength [all_registers -clock_pins]]
+# Spare registers: clock pin tied low by their module's tie cell, and on no tree
+proc spare_clock_pins {} {
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    if {![string match spare_* [get_full_name [$pin instance]]]} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+        lappend pins [get_full_name $pin]
+      }
+    }
+  }
+  return $pins
+}
+set spare_pins [spare_clock_pins]
+puts "Spare registers with their clock tied low, left out: [llength $spare_pins]"
+set all_sinks [expr {[llength [all_registers -clock_pins]] - [llength $spare_pins]}]
 set counted 0
 foreach clock [all_clocks] {
   set name [get_name $clock]
