@@ -295,7 +295,7 @@ Power recovery (release 2.1)
 The plan for release 2.1 was reviewed against the requirements and release 2.0's power table
 before any RTL was changed, by reading and arithmetic. It checked the saving that each lever could
 give, the tree's slew at the slow corner, the gates' enables against the units' loads, and what
-the locked testbench can and cannot see, and found the rows P1 to P4. Their fixes are in the
+release 2.0's testbench can and cannot see, and found the rows P1 to P4. Their fixes are in the
 specification (Power recovery) and in the power budget of run power_01.
 
 .. list-table::
@@ -321,9 +321,43 @@ specification (Power recovery) and in the power budget of run power_01.
      - A gate enabled by a stage valid misses loads. After twelve cycles of ``tout_ready`` low the FIFO is full and the pipeline drains, and when ``tout_ready`` rises the output register must reload from the FIFO head with no stage valid, so one tone would be sent again and again. A lane's shared product registers also load in the fit cycles of each interferer, which a subtract valid does not cover.
      - medium
      - Each enable is its group's own load term. Every gated group has an assertion, checked in every bench run, that its release 2.0 next value equals its present value while its gate is closed.
-     - The locked bench's twelve runs with the assertions, on the RTL and both netlists, the backpressure run among them, and the equivalence of the final netlist with the gated RTL, in run low_power_01
+     - The twelve runs of release 2.0's bench with the assertions, on the RTL and both netlists, the backpressure run among them, and the equivalence of the final netlist with the gated RTL, in run low_power_01
    * - P4
-     - An enable that is too wide, for example with ``test_mode`` inverted in its open term, leaves every new gate open in ``func``. The bench, equivalence, scan shift and timing all pass, and only the total power shows it, so mutants that widen an enable survive and the locked bench cannot be given a test for them.
+     - An enable that is too wide, for example with ``test_mode`` inverted in its open term, leaves every new gate open in ``func``. The bench, equivalence, scan shift and timing all pass, and only the total power shows it, so mutants that widen an enable survive, and no bench run can tell them from the design.
      - medium
      - The power record reports each gate's open duty in the workload against its enable's duty and its registers' changes. A mutant that only widens an enable is listed as equivalent in function, with that report as its reason.
      - The gate table of run low_power_01 (``make lp-power-budget``), and the mutant survivors listed in the verification record
+
+Spare cells and a metal-only ECO (releases 2.2 and 2.3)
+-------------------------------------------------------
+
+The plan for the spare modules and the per-line bypass was reviewed against the requirements in one
+independent pass, by reading and arithmetic with the cell library's slow and typical files and the
+technology LEF. It checked the module's area and reach, the spares against the bypass's 16
+registers and about 20 gates, the new registers' clocks, the tie cells' fanout and the time of the
+release run, and found the rows S1 to S3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run that covers it
+   * - S1
+     - New registers hung on the gated clock net of the group that they extend add four ``sdfrbpq_1`` clock pins (2.75 fF each) and up to 200 um of Metal2 (about 0.093 fF/um), about 30 fF. A ``slgcp_1`` that drives a 16 fF group directly then gives 302 ps of slew at the slow corner and 195 ps at the typical one, against 150 ps, and its group's clock comes about 130 ps later. On a leaf of about six sinks the registers take it past the fanout of 8, and a metal-only change can resize or add no clock cell.
+     - high
+     - Each spare module has its own ``slgcp_1``. A group of new registers sits in one module under that gate, enabled by the extended group's load term, with its clock input taken from an inner net of the tree with room. The used gates go under the ECO's ``[frozen]`` ``except`` with the new registers.
+     - Release 2.2: the modules in run spares_01 (``make sp-check-spares``: 70 gates, none on the tree). Release 2.3: the clock slew check at every tree pin at the slow and typical corners, the insertion check, sign-off's fanout and the ``[frozen]`` ``clock_tree`` item on the ECO's layout, not yet run
+   * - S2
+     - A module with one ``tiehi`` and one ``tielo`` ties about 47 inputs, so one tie cell drives 23 or more, and release 2.2 would hold at least 64 nets over the library's fanout of 8.
+     - medium
+     - Enough tie cells in each module that none drives more than eight inputs: five ``tielo`` and two ``tiehi`` for its 49 inputs, 479 um2 a module and 33,530 um2 in all.
+     - Sign-off's fanout check on release 2.2's layout (at most 8 everywhere) and the spare check's inputs on each tie cell (at most 8 on each of 490), run spares_01
+   * - S3
+     - The plan gave the release run over six releases about three hours. The halves measured on the project's machine took 22 to 65 minutes each, flow and sign-off together (release_02, standalone_01), about 5.3 hours in a row, so three hours holds only for several streams.
+     - low
+     - ``make signoff`` runs the halves that don't read each other's results side by side in streams (releases 1.0 and 1.1, releases 2.0 and 2.1, release 2.2), and writes each half's wall time and peak memory.
+     - The release run's record, release_03

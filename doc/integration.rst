@@ -666,3 +666,81 @@ scan            hold     1.489 / 1.508      0.963 / 0.984      0.677 / 0.690
 scan            late     3.780 / 4.070      2.338 / 2.567      1.517 / 1.711
 scan            setup    -0.300 / -0.190    -0.225 / -0.200    -0.176 / -0.142
 ==============  =======  =================  =================  =================
+
+Release 2.2 (spare cells)
+-------------------------
+
+Release 2.2 is release 2.1 with spare cells in its base layers and its scan chains restitched by
+clock branch. Its function, pins, outline, SRAMs, ID, CONFIG and register map are release 2.1's, so
+nothing changes for software, and the chip places it as before. The views and the pin offsets come
+from its own layout (``make sp-views``, in ``build/spares/views``). The figures below are of run
+spares_01, on the layout whose routed DEF and netlist sums ``runs/release_sums.sha256`` records for
+release 2.2.
+
+Spare modules
+~~~~~~~~~~~~~
+
+Seventy spare modules of 25 cells sit on an 11 x 8 grid over the core, at the centroid of each
+tile's logic, and every point of the standard-cell area lies within 198 um of one. Each holds four
+``sg13g2_sdfrbpq_1``, one ``sg13g2_slgcp_1``, two each of ``mux2_1``, ``nand2_1``, ``nor2_1`` and
+``inv_2``, one each of ``xor2_1``, ``a21oi_1``, ``o21ai_1``, ``buf_4`` and ``dlygate4sd3_1``, and
+five ``tielo`` and two ``tiehi`` that tie its 49 inputs. The cells are fixed and named
+``spare_mN_ROLEK`` (``spare_m17_flop0``, ``spare_m17_gate0``, ``spare_m17_tielo3``). Their outputs
+are open, their clocks tied low, and none is in a chain or on the clock tree. In all they are 1,750
+cells and 33,530 um2, 1.04% of the die, and add only leakage.
+
+A metal-only change uses them by rewiring alone. An input is taken off its tie net and joined to
+the logic it needs, and an output is joined to its loads, so only the nets of the changed
+connections are routed again. New registers sit in one module under that module's gate, which is
+enabled by the logic the change extends and clocked from an inner net of the tree with room for one
+more pin, so no existing leaf or gate gains load. A new register joins a scan chain by rewiring its
+``SCD`` and the next flop's, so scan stays full. Hold and slew are mended with the spare buffers and
+delay cells, and an antenna on a new wire by a jump to a higher metal, since no diode can be added.
+
+Timing
+~~~~~~
+
+The clock tree came out deeper on the changed placement, so every register's clock arrives about
+0.22 ns later at the slow corner than in release 2.1 (``make sp-clock-report``), in ns:
+
+=======  ===========================  ===========================
+Corner   ``core_clk`` min, mean, max  ``pclk`` min, mean, max
+=======  ===========================  ===========================
+slow     1.838, 2.293, 2.616          0.974, 1.053, 1.131
+typical  1.161, 1.443, 1.654          0.606, 0.653, 0.697
+fast     0.784, 0.970, 1.117          0.399, 0.428, 0.458
+=======  ===========================  ===========================
+
+The views of both modes at the three corners agree with flat timing within 11.6 ps (``make
+sp-check-views``). The worst arc of each interface in the functional views, release 2.1's
+(low_power_01) against release 2.2's (spares_01), in ns, from ``scripts/compare_views.py``. Tone-out's
+clock-to-output is up to 0.49 ns later at the slow corner and tone-in asks up to 0.42 ns less setup
+and 0.23 ns less hold, following the later tree, and every arc stays inside its budget. A chip that
+timed release 2.1's views must time release 2.2's again. A metal-only release made on release 2.2
+keeps its arcs within 50 ps of these views.
+
+==============  =======  =================  =================  =================
+Interface       Arc      Slow, 2.1 / 2.2    Typical            Fast
+==============  =======  =================  =================  =================
+tone-in         early    2.700 / 2.741      1.720 / 1.767      1.168 / 1.220
+tone-in         hold     1.462 / 1.230      0.941 / 0.833      0.649 / 0.620
+tone-in         late     3.038 / 3.079      1.935 / 1.984      1.316 / 1.371
+tone-in         setup    -0.783 / -0.367    -0.514 / -0.263    -0.367 / -0.214
+tone-out        early    2.472 / 2.745      1.562 / 1.728      1.050 / 1.156
+tone-out        hold     1.160 / 1.343      0.770 / 0.863      0.547 / 0.604
+tone-out        late     3.199 / 3.688      1.991 / 2.304      1.325 / 1.540
+tone-out        setup    0.487 / 0.632      0.240 / 0.316      0.097 / 0.149
+APB in          hold     0.568 / 0.520      0.361 / 0.333      0.246 / 0.229
+APB in          setup    3.336 / 3.334      1.930 / 1.992      1.166 / 1.226
+APB out, irq    early    1.581 / 1.532      0.973 / 0.942      0.629 / 0.612
+APB out, irq    late     2.986 / 2.821      1.813 / 1.748      1.157 / 1.155
+resets          setup    -0.693 / -0.659    -0.423 / -0.406    -0.271 / -0.263
+scan            early    1.949 / 1.807      1.180 / 1.100      0.757 / 0.711
+scan            hold     1.508 / 1.670      0.984 / 1.074      0.690 / 0.752
+scan            late     4.070 / 3.947      2.567 / 2.456      1.711 / 1.618
+scan            setup    -0.190 / -0.245    -0.200 / -0.136    -0.142 / -0.089
+==============  =======  =================  =================  =================
+
+The chains keep release 2.1's count, domains and lengths (seven core chains of 1,182 or 1,183 flops
+and the pclk chain of 458), so the test sequence of release 2.0 holds unchanged, with a different
+order of registers along each chain.

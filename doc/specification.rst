@@ -1331,7 +1331,8 @@ changes need a reason from a report, a review or a failing test. Its file list i
 three SRAM wrappers and the top, which gives the units ``test_mode``, are in ``low_power/rtl/``
 under their release 2.0 names, and the file list names them in place of release 2.0's files, so no
 changed module shares a compile with its release 2.0 version. The testbench and the reference
-models are release 2.0's, unchanged, with the same twelve runs, plusargs and time. Release 2.1 is
+models are release 2.0's, with the same twelve runs, plusargs and time, and the tone SRAM access
+check (Tone SRAM accesses) added for all two-lane releases. Release 2.1 is
 built in ``build/low_power/`` by the ``lp-`` targets, from its own layout settings in
 ``flow/low_power/``, and signed off by the variant ``fenite_ric_dual_lane-low_power``, which
 includes the derivative's limits and adds ``power_mw`` at most 30.0 as a goal.
@@ -1347,3 +1348,108 @@ mutants were signed off with their RTL, which has not changed since. ``make sign
 run low_power_01. Every half of ``make signoff`` but release 1.1's stands alone from a clean
 checkout (``make signoff-2.0`` and ``make signoff-2.1``), since their A_BIST_EN check takes its
 tied-off bad input from its own layout.
+
+Spare cells and scan order (release 2.2)
+----------------------------------------
+
+Release 2.2 is release 2.1 with spare cells in its base layers, so that a later fix can be made in
+metal alone, and with its scan chains ordered by clock branch. Its RTL, file list, pins, outline,
+SRAMs, ID and CONFIG are release 2.1's, and so is every target, the workload power of at most
+30.0 mW included. Both changes are in its own layout settings and scripts (``flow/spares/``), so
+release 2.1 still rebuilds at its recorded sums.
+
+Spare modules
+~~~~~~~~~~~~~
+
+A metal-only change can add no cell, so it must find every gate and register it needs already
+placed and tied off near the logic that it changes. Each spare module holds one small set of the
+cells that such changes use:
+
+=========================  =====  ==============================================================
+Cell                       Count  Use
+=========================  =====  ==============================================================
+``sg13g2_sdfrbpq_1``       4      new registers, with reset and a scan input
+``sg13g2_slgcp_1``         1      the clock gate of the module's registers
+``sg13g2_mux2_1``          2      selects
+``sg13g2_nand2_1``         2      logic
+``sg13g2_nor2_1``          2      logic
+``sg13g2_inv_2``           2      logic
+``sg13g2_xor2_1``          1      compares
+``sg13g2_a21oi_1``         1      logic
+``sg13g2_o21ai_1``         1      logic
+``sg13g2_buf_4``           1      a buffer for slew
+``sg13g2_dlygate4sd3_1``   1      a delay for hold
+``sg13g2_tielo``           5      37 inputs tied low
+``sg13g2_tiehi``           2      12 inputs tied high
+=========================  =====  ==============================================================
+
+The new registers get their own gate because they cannot join an existing clock net in metal. Four
+more clock pins and up to 200 um of wire add about 30 fF, which would take a gate that drives its
+group directly from about 150 ps to about 300 ps of slew at the slow corner, or a leaf past its
+fanout of 8, and a metal-only change can resize no tree cell. The module's gate instead takes its
+clock from an inner net of the tree with room for one more pin, and its enable from the logic that
+the change extends.
+
+The eighteen logic cells and registers have 49 inputs: five on each flop (``CLK``, ``D``,
+``RESET_B``, ``SCD``, ``SCE``), three on the gate and 26 on the gates and buffers. Each is tied
+through the module's own tie cells, at most eight inputs on each, so that the fanout check holds and
+a change reconnects only nets of its own module. Flop clocks and resets are tied low, so every spare
+flop holds 0 and sees no edge. The gate's clock, enable and test enable are low, so its output stays
+low. The other inputs take the state with the least leakage in the typical library. Outputs are
+open, and no spare is in a scan chain or the clock tree. A module of 25 cells is 479.0 um2.
+
+The modules sit one in each tile of an 11 x 8 grid over the core (tiles of 205.0 x 175.3 um) that
+has free rows, which is 70 tiles, since the SRAMs cover the rest. A module goes to the centroid of its
+tile's placed standard cells, or as near to it as keeps every point of the tile within 195 um, so
+that the spares are where logic is and not where any one change needs them. A tile's corner is
+(205.0 + 175.3) / 2 = 190.2 um from its middle. With ten columns the tiles are 225.5 um wide and the
+corner is 200.4 um away, so eleven are needed to keep every point of the standard-cell area within
+about 200 um of a module, and 195 um leaves 5 um for legalization. The modules are made after
+global placement, legalized with the rest of the cells by detailed placement and then fixed, and
+their instance names start with ``spare_m`` and the module's number (``spare_m17_flop0``).
+
+======================  =================================================================
+Item                    Figure
+======================  =================================================================
+Modules                 70, on an 11 x 8 grid
+Cells                   1,750 (25 a module)
+Area                    33,530 um2, 1.04% of the die
+Largest distance        198.0 um from any point of the standard-cell area to a module
+Tie loads               at most 8 inputs on each of 490 tie cells
+======================  =================================================================
+
+``make sp-check-spares`` reports the spares by type and module, the largest distance from the
+standard-cell area to a module and the inputs on each tie cell, and fails on a spare in a chain or
+the clock tree, an input that is not tied to its module's own tie cells, a connected output, or a
+tie cell with more than eight inputs. ``make sp-test-spares`` gives it six bad layouts.
+
+Scan order by clock branch
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 2.1 the chains were stitched by location after global placement. Its gated branches start
+later than the free ones, so wherever a free register shifts into a gated one the capture clock is
+late, and hold repair put 643 cells on scan inputs. Release 2.2 restitches the chains once the
+tree is built and sized, ahead of timing repair (``flow/spares/scan_order.tcl``). The registers on
+one leaf net, and all registers below one clock gate, form a group that a chain passes through in one
+piece. The groups are then linked by location, where each step costs its wire and 1 um for each ps
+by which the capture clock arrives more than 10 ps after the launch clock (the timer's propagated
+arrivals at the slow corner on the placement's estimate), so that a chain runs from late clocks to
+early ones wherever that costs little wire. Proximity in the tree matters as much as the order,
+since the 5% derates cost about 0.12 ns of reconvergence pessimism on a step whose clock paths part
+high in the tree.
+
+The order is cut into chains as before: seven core chains of equal length (within one flop) and
+chain 7 on ``pclk``, none ending on a synchronizer stage. The port cells stay beside their pins, and
+the scan-in and scan-out nets are reconnected to the chains' new ends.
+
+Sources and builds
+~~~~~~~~~~~~~~~~~~
+
+Release 2.2 is built in ``build/spares/`` by the ``sp-`` targets from ``flow/spares/config.mk``,
+which includes release 2.1's settings and adds the spare modules after global placement, their
+fixing after detailed placement, and the scan order on the tree (the hook ``CTS_BEFORE_REPAIR_TCL``,
+which release 1.0's tree stage runs only when it is set). It is signed off by the variant
+``fenite_ric_dual_lane-spares``, which includes the derivative's limits unchanged and keeps
+release 2.1's goal of at most 30.0 mW, since the spares only leak and the new order changes no
+functional path. ``make signoff`` builds it in a stream of its own and holds its routed DEF and
+netlist to their recorded sums.

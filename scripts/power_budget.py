@@ -243,8 +243,13 @@ def main():
     for name, (cell, pins) in cells.items():
         if not is_register(cell):
             continue
-        register_count += 1
         clock_net = pins.get("CLK")
+
+        # A spare register's clock is tied low by its module's tie cell, and it only leaks
+        driver = drivers.get(clock_net, (None, None))[0]
+        if name.startswith("spare_") and driver in cells and cells[driver][0].startswith("sg13g2_tie"):
+            continue
+        register_count += 1
         if clock_net not in tree_nets:
             fail(f"register {name} is clocked from {clock_net}, which is no clock tree net")
         port, _, gate = tree_nets[clock_net]
@@ -271,7 +276,9 @@ def main():
     class_cells = collections.Counter()
     units = collections.Counter()
     for name, (cell, total) in ((name, (row[0], row[4])) for name, row in power.items()):
-        if is_register(cell):
+        if name.startswith("spare_"):
+            kind = "spare cells"
+        elif is_register(cell):
             kind = "registers"
         elif name in tree and is_gate(cell):
             kind = "clock gates"
