@@ -19,8 +19,9 @@ the sums that ``make signoff`` holds release 2.1 to. Release 2.1's half of ``mak
 in a clean clone of commit c9693a1 with ``make signoff-2.1 SIGNOFF_ARGS_2.1=--release`` (run
 standalone_01, 59 min 31 s), rebuilt that layout byte for byte, gave SIGNOFF PASS with ``--release``
 (30 checks, nothing open, the figures within 2% of the record) and passed every own check. The
-release run, ``make signoff`` over all four releases from one clean checkout with ``--release`` on
-releases 1.0, 2.0 and 2.1, has not been made yet.
+release run, ``make signoff`` over all four releases from one clean checkout of commit 4fbb081 with
+``--release`` on releases 1.0, 2.0 and 2.1 (run release_03), rebuilt release 2.1's layout at the
+same sums and gave SIGNOFF PASS with ``--release`` and every own check passing.
 
 .. list-table::
    :header-rows: 1
@@ -122,14 +123,14 @@ at every corner, with every port arc within 13.7 ps of flat timing.
 Known gaps and open items
 -------------------------
 
-- The release run over all four releases is still to be made. Release 2.1 has passed with
-  ``--release`` only in its own half (standalone_01).
 - The bench's twelve runs took 46.9 s in low_power_01 against the 40 s that the design description
   gives, since every gated clock adds work to the simulator. Sign-off notes it and does not fail on
   it.
-- Two mutants survive the locked bench. Mutant 10 only widens a gate's enable and is equivalent in
-  function, with the gate duty report of low_power_01 as its reason. Mutant 15 makes tb0 read in
-  every cycle, which no output shows; it stays a listed miss, since the bench cannot change here.
+- Two mutants survive the bench of commit c9693a1. Mutant 10 only widens a gate's enable and is
+  equivalent in function, with the gate duty report of low_power_01 as its reason. Mutant 15 makes
+  tb0 read in every cycle, which no output shows. Since commit 35c0ed4 the bench checks every tone
+  SRAM access at the SRAMs' pins against the specification's rule (Tone SRAM accesses) and catches
+  it in the workload run, on release 2.1's RTL as on release 2.2's (run spares_01).
 - The detector's power pipeline (299 registers) still runs on the free tree, since it loads from the
   ingress registers in every cycle. It is the largest waste left, about 1.5 mW.
 - Hold repair needed 777 more cells than in release 2.0, mostly on scan paths from free registers

@@ -1337,7 +1337,7 @@ built in ``build/low_power/`` by the ``lp-`` targets, from its own layout settin
 ``flow/low_power/``, and signed off by the variant ``fenite_ric_dual_lane-low_power``, which
 includes the derivative's limits and adds ``power_mw`` at most 30.0 as a goal.
 
-The landing checks run release 2.1 as the level under work: lock, design, bench, coverage and
+Until release 2.2 the landing checks ran release 2.1 as the level under work: lock, design, bench, coverage and
 mutants on its RTL, its SRAM fault runs and reset check, synthesis and the flow through placement
 with the placed design's own checks, scan shift through the placed netlist, the early sign-off of the
 placed layout and the equivalence of the placed netlist with the RTL. Releases 1.0, 1.1 and 2.0 keep
@@ -1453,3 +1453,10 @@ which release 1.0's tree stage runs only when it is set). It is signed off by th
 release 2.1's goal of at most 30.0 mW, since the spares only leak and the new order changes no
 functional path. ``make signoff`` builds it in a stream of its own and holds its routed DEF and
 netlist to their recorded sums.
+
+The landing checks now run release 2.2 as the level under work, with the checks that release 2.1
+had there and the spare check on the placed layout with its bad layouts. Release 2.1 has the same
+RTL and bench, so its function checks are the same runs. The equivalence proof of the placed
+netlist runs in two jobs, the RTL against the synthesized netlist and that netlist against the
+placed one, since the synthesis stages that guide the proof do not reach past the setup repair at
+placement (``tools/``).

@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-CONFIG=signoff/fenite_ric_dual_lane-low_power.toml
+CONFIG=signoff/fenite_ric_dual_lane-spares.toml
 LOGS=build/checks/logs
 mkdir -p "$LOGS"
 passed=0
@@ -57,24 +57,26 @@ finish() {
   done
 }
 
-# Release 2.1 is the level under work. Its bench, coverage, mutants, fault runs and reset check run
+# Release 2.2 is the level under work. Its bench, coverage, mutants, fault runs and reset check run
 # beside its flow; only make calls that read no stage of the flow run side by side, since the
-# stages' stamps are rewritten by whichever call checks them.
+# stages' stamps are rewritten by whichever call checks them. Release 2.1 has the same RTL and bench,
+# so these cover it too.
 background function signoff run "$CONFIG" -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 background models bash -c 'make --no-print-directory model-test && make --no-print-directory dual-model-test test-dual-model-fails'
-background faults make --no-print-directory lp-bist-faults
-background xcheck make --no-print-directory lp-xcheck
+background faults make --no-print-directory sp-bist-faults
+background xcheck make --no-print-directory sp-xcheck
 
 # synthesis through placement, with the placed design's own checks and their bad inputs
-step flow make --no-print-directory lp-ci THREADS=4
+step flow make --no-print-directory sp-ci THREADS=4
 
-# constraints on the placed layout in every mode and corner, and scan shift through every chain of
-# the placed netlist
-background early signoff run "$CONFIG" --early build/low_power/results/ihp-sg13g2/fenite_ric_dual_lane/base/3_place.def --out build/signoff/ci_early
-step scan make --no-print-directory lp-scan-sim
+# constraints on the placed layout in every mode and corner, scan shift through every chain of the
+# placed netlist, and the spare modules as placed
+background early signoff run "$CONFIG" --early build/spares/results/ihp-sg13g2/fenite_ric_dual_lane/base/3_place.def --out build/signoff/ci_early
+step scan make --no-print-directory sp-scan-sim
+step spares make --no-print-directory sp-check-spares sp-test-spares SPARES_LAYOUT=build/spares/results/ihp-sg13g2/fenite_ric_dual_lane/base/3_place.def
 
 # the placed netlist against the RTL, beside the older releases' benches and fault runs
-background equivalence make --no-print-directory lp-equiv THREADS=6
+background equivalence make --no-print-directory sp-equiv THREADS=6
 step release-1.1-source make --no-print-directory eco-src
 background release-1.0 signoff run signoff/fenite_ric.toml -j 2 --only lock,design,bench --out build/signoff/ci_function_1.0
 background release-1.1 signoff run signoff/fenite_ric_eco.toml -j 2 --only lock,design,bench --out build/signoff/ci_function_1.1
