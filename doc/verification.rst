@@ -623,12 +623,40 @@ equivalence proof. In a fresh clone of commit 11ee376 with an empty HOME and not
 ``.ci/run`` passed 14 of 14 in 38 min 10 s, against their aim of 20 minutes. The equivalence proof
 of the placed netlist took 36.8 minutes of that, in the proof's full search, and decided
 EQUIVALENT; every other check had ended within its first 8 minutes. At commit aa4557f, beside two
-sign-off runs, the same checks passed in 45 min 21 s. This gap is listed.
+sign-off runs, the same checks passed in 45 min 21 s.
+
+The proof's time came from its hints. The synthesis stages that guide it end at the synthesized
+netlist, but the setup repair at placement rewrites gates after it, so against the placed netlist
+the stages stopped at their last step with 933 compare points open on release 2.1, and the proof
+fell back on a time-limited search of the sums and products. On release 2.1's placed netlist that
+search took from 36 s to an undecided hour from run to run, and releases 1.0 and 2.0 stopped at the
+same step. The proof now runs in two jobs on whole designs: the RTL against the synthesized netlist
+with the stages as hints, then that netlist against the placed one, whose registers all pair by
+name. Each power-up of a candidate acts as one of its golden in the proof's mode, so the two jobs
+together prove the placed netlist against the RTL. Each ends EQUIVALENT in under 20 s on releases
+1.0, 2.0, 2.1 and 2.2, and the script still fails on an inverted output and on two swapped register
+inputs (``tools/equiv_time.txt``). Swapped scan inputs pass, as before, since ``scan_en`` is held at
+0 in the proof and the chains are the scan shift check's.
+
+Release 2.2 is now the level under work, with its spare check and bad layouts on the placed layout.
+In a fresh clone of commit d9d5fd5 with an empty HOME and nothing else running, ``.ci/run`` passed
+15 of 15 in 6 min 24 s, within the aim of 20 minutes:
+
+=====================  ==========================  ==========================
+Check                  11ee376 (release 2.1), s    d9d5fd5 (release 2.2), s
+=====================  ==========================  ==========================
+flow to placement      not recorded apart          78
+function (bench,       within 480                  381
+coverage, mutants)
+equivalence            2,208                       21
+early sign-off         within 480                  34
+all                    2,290                       384
+=====================  ==========================  ==========================
 
 Tone SRAM accesses
 ~~~~~~~~~~~~~~~~~~
 
-The bench of releases 2.0 and 2.1 holds every access of the four tone SRAMs to the rule of the
+The bench of releases 2.0 to 2.2 holds every access of the four tone SRAMs to the rule of the
 specification (Memories, Tone SRAM accesses), which it follows from the ports and the APB pins
 alone. Each tone SRAM's model posts each access at its pins, functional or BIST, and each change of
 ``A_BIST_EN``, with the time of the clock edge, to the package ``ric_tb_sram_pins_pkg``. The checker
@@ -745,5 +773,27 @@ Each bad input was made in a scratch copy that is not kept:
   in each cut test drops ``A_BIST_EN`` one edge after the last operation instead of two, and the run
   failed 12 times, ``tb0: A_BIST_EN fell at edge 63848, the last operation was at edge 63847``.
 
-Not run with the check: release 1.1, whose bench is release 1.0's, the mutants and coverage of release
-2.0, whose RTL has not changed since they were signed off, and a whole sign-off run of any release.
+Not run with the check: release 1.1, whose bench is release 1.0's, and the mutants and coverage of
+release 2.0, whose RTL has not changed since they were signed off. The first whole sign-off run with
+the check is release 2.2's (run spares_01), in which mutant 15 was caught.
+
+Release 2.2
+-----------
+
+Release 2.2 has release 2.1's RTL and is checked with the same bench, the tone SRAM access check
+included, and the same twelve runs. In run spares_01 the bench passed its twelve runs on the RTL and
+both netlists (16 of 16 and 24 of 24 items), lines reached 99.79% and branches 99.61% (the same four
+lines and three branches of the sequencer left, as in release 2.1), and the mutants gave 29 of 30,
+with one proved equivalent, and 20 of 20, with one set aside by the tool's rule. Mutant 15 was caught
+by the workload run, and mutant 10, which only widens kernel0's pin gate, is the one survivor, listed
+as equivalent in function with release 2.1's gate duty report as its reason. The twelve runs took
+45 s in all against the 40 s that the design description gives, which sign-off notes.
+
+The SRAM fault runs (``make sp-bist-faults``), the scan shift through every chain of the routed
+netlist (``make sp-scan-sim``), the reset check (``make sp-xcheck``), the views and the layout's own
+checks passed on the layout of spares_01, and each refused its bad inputs. The spare check (``make
+sp-check-spares``) refused six bad layouts, each made from the routed layout by one case of
+``tests/cases/spares_*.tcl``: a spare input left open, a tie cell with nine inputs, a spare flop in a
+chain, a spare clock pin on a leaf of the tree, a spare output connected, and no spares at all.
+
+Release 2.3's patched bench (``make bypass-function``) is recorded with release 2.3.
