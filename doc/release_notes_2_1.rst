@@ -134,10 +134,13 @@ Known gaps and open items
 - The detector's power pipeline (299 registers) still runs on the free tree, since it loads from the
   ingress registers in every cycle. It is the largest waste left, about 1.5 mW.
 - Hold repair needed 777 more cells than in release 2.0, mostly on scan paths from free registers
-  into gated ones.
+  into gated ones. Release 2.2 orders the chains by clock branch, with 44 hold cells on scan inputs
+  against 643.
 - The landing checks passed 14 of 14 in 38 min 10 s against their aim of 20 minutes, in a fresh
   clone of commit 11ee376 with an empty HOME on an idle machine. The equivalence proof of the placed
-  netlist took 36.8 minutes of it, and every other check runs beside it.
+  netlist took 36.8 minutes of it, and every other check runs beside it. Since commit b6dafcb the
+  proof runs in two jobs through the synthesized netlist and takes about 20 s, and the landing
+  checks, now on release 2.2, passed in 6 min 24 s (verification record, Release 2.1).
 - The kit's density rules were not run, the macro holds no metal fill, and no test patterns have
   been generated.
 - The known gaps of release 2.0 (its release notes) stand for what release 2.1 did not change.
