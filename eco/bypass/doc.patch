@@ -127,12 +127,12 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 +of ENABLE, taken from the shadow copy when a configuration is pending and from the active copy
 +otherwise.
 diff -ruN a/doc/specification.rst b/doc/specification.rst
---- a/doc/specification.rst	2026-12-26 14:03:06.103539572 +0000
-+++ b/doc/specification.rst	2026-12-26 14:41:45.462435552 +0000
-@@ -1285,3 +1285,125 @@
- run low_power_01. Every half of ``make signoff`` but release 1.1's stands alone from a clean
- checkout (``make signoff-2.0`` and ``make signoff-2.1``), since their A_BIST_EN check takes its
- tied-off bad input from its own layout.
+--- a/doc/specification.rst	2026-12-26 17:22:31.922285106 +0000
++++ b/doc/specification.rst	2026-12-26 17:22:31.922861274 +0000
+@@ -1460,3 +1460,125 @@
+ netlist runs in two jobs, the RTL against the synthesized netlist and that netlist against the
+ placed one, since the synthesis stages that guide the proof do not reach past the setup repair at
+ placement (``tools/``).
 +
 +Per-line bypass (release 2.3)
 +-----------------------------
