@@ -69,10 +69,12 @@ bypass-synth: $(BYPASS_SYNTH_DIR)/cells_by_unit.txt
 	cat $<
 
 # The patched bench, its coverage and its mutants through the sign-off command, on release 2.1's
-# configuration pointed at the patched copy
+# configuration pointed at the patched copy. The SRAM models are not patched, so the configuration
+# keeps the committed ones.
 BYPASS_FUNCTION_CONFIG = $(BYPASS)/function.toml
 
 bypass-function: $(BYPASS_DESIGN_JSON)
-	sed -e 's#^name = .*#name = "fenite_ric_dual_lane-eco"#' -e 's#^design = .*#design = "$(BYPASS_DESIGN_JSON)"#' \
-	  -e 's#"dual_lane/tb/#"$(BYPASS_SRC)/dual_lane/tb/#g' signoff/fenite_ric_dual_lane-low_power.toml > $(BYPASS_FUNCTION_CONFIG)
+	sed -e 's#^name = "fenite_ric_dual_lane-low_power"#name = "fenite_ric_dual_lane-eco"#' \
+	  -e 's#^design = .*#design = "$(BYPASS_DESIGN_JSON)"#' signoff/fenite_ric_dual_lane-low_power.toml > $(BYPASS_FUNCTION_CONFIG)
+	@grep -q '^name = "fenite_ric_dual_lane-eco"' $(BYPASS_FUNCTION_CONFIG) || { echo "FAIL: no name set in $(BYPASS_FUNCTION_CONFIG)"; exit 1; }
 	signoff run $(BYPASS_FUNCTION_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/bypass_function
