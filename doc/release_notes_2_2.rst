@@ -17,8 +17,10 @@ built by ``make sp-final THREADS=8`` from the flow scripts of commit eeba476, wh
 (run spares_01), with 29 checks passed and the variant's goal, ``power_mw`` at most 30.0, met at
 23.05 mW. Every one of the project's own checks on that layout passed with its bad inputs, the new
 spare check among them. The routed DEF and netlist of that layout are the sums that ``make signoff``
-holds release 2.2 to. Release 2.2 has not yet been through ``make signoff`` with ``--release`` from
-a clean checkout.
+holds release 2.2 to. Its half of ``make signoff``, run alone in a clean clone of commit d9d5fd5
+with ``make signoff-2.2 SIGNOFF_ARGS_2.2=--release`` (run standalone_02, 59.5 min), rebuilt that
+layout byte for byte, gave SIGNOFF PASS with ``--release`` (30 checks, nothing open) and passed every
+own check.
 
 .. list-table::
    :header-rows: 1
@@ -96,7 +98,7 @@ sp-check-views`` passing on it.
 Known gaps
 ----------
 
-- No release run with ``--release`` has covered release 2.2 yet.
+- No release run over every release has covered release 2.2 yet, only its own half (standalone_02).
 - The clock tree is 0.3 ns later at its latest sink than in release 2.1, 84 ps inside the 2.7 ns
   limit, which leaves a later metal-only change little room at the tree.
 - The kit's density rules were not run, the macro holds no metal fill, and no test patterns have
