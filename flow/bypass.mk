@@ -78,3 +78,73 @@ bypass-function: $(BYPASS_DESIGN_JSON)
 	  -e 's#^design = .*#design = "$(BYPASS_DESIGN_JSON)"#' signoff/fenite_ric_dual_lane-low_power.toml > $(BYPASS_FUNCTION_CONFIG)
 	@grep -q '^name = "fenite_ric_dual_lane-eco"' $(BYPASS_FUNCTION_CONFIG) || { echo "FAIL: no name set in $(BYPASS_FUNCTION_CONFIG)"; exit 1; }
 	signoff run $(BYPASS_FUNCTION_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/bypass_function
+
+# ---------------------------------------------------------------------------------------------------
+# Release 2.3's layout: the bypass in metal alone on release 2.2's routed database. Each stage reads
+# the database of the one before and runs again when the content of its script or an input changes.
+# The flow's final report and GDS merge share the folder, and BYPASS_LAYOUT may point elsewhere for a
+# trial run.
+
+BYPASS_LAYOUT ?= $(BYPASS)/layout
+BYPASS_BASE = $(abspath build/spares)/results/ihp-sg13g2/$(BYPASS_TOP)/base
+BYPASS_VARIANT = bypass
+BYPASS_RESULTS = $(abspath $(BYPASS_LAYOUT))/results/ihp-sg13g2/$(BYPASS_TOP)/$(BYPASS_VARIANT)
+BYPASS_HOLD_MARGIN = 0.1
+BYPASS_FLOW_CONFIG = flow/spares/config.mk
+
+BYPASS_ENV = PLATFORM_DIR=$(PLATFORM_DIR) BYPASS_WORK=$(BYPASS_LAYOUT) BYPASS_BASE=$(BYPASS_BASE) BYPASS_RESULTS=$(BYPASS_RESULTS) \
+  BYPASS_SDC_DIR=constraints BYPASS_HOLD_MARGIN=$(BYPASS_HOLD_MARGIN) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
+  SLOW_LIBS="$(call view_libs,slow_1p08V_125C)" FAST_LIBS="$(call view_libs,fast_1p32V_m40C)"
+BYPASS_COMMON = flow/bypass/common.tcl flow/fastroute.tcl
+
+BYPASS_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(BYPASS_FLOW_CONFIG) \
+  WORK_HOME=$(abspath $(BYPASS_LAYOUT)) NUM_CORES=$(THREADS) $(ORFS_TOOL_VARS) FLOW_VARIANT=$(BYPASS_VARIANT)
+
+.PHONY: bypass-layout bypass-timing
+
+bypass-layout: $(BYPASS_RESULTS)/6_final.gds $(BYPASS_RESULTS)/6_final.def
+
+# One stage: its database by flow/bypass/SCRIPT.tcl, from its inputs' hashes
+define bypass_stage
+$(BYPASS_LAYOUT)/stamps/$(1): $(2) flow/bypass/$(3).tcl $(BYPASS_COMMON) FORCE
+	@mkdir -p $(BYPASS_LAYOUT)/stamps
+	@sha256sum $(2) flow/bypass/$(3).tcl $(BYPASS_COMMON) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+
+$(BYPASS_LAYOUT)/$(1): $(BYPASS_LAYOUT)/stamps/$(1)
+	$(BYPASS_ENV) $(PNR) flow/bypass/$(3).tcl > $(BYPASS_LAYOUT)/$(basename $(1)).log 2>&1 || { tail -20 $(BYPASS_LAYOUT)/$(basename $(1)).log; exit 1; }
+	@grep '^ECO' $(BYPASS_LAYOUT)/$(basename $(1)).log | tail -8
+endef
+
+$(eval $(call bypass_stage,bypass_1_edits.odb,$(BYPASS_BASE)/6_final.odb,edits))
+$(eval $(call bypass_stage,bypass_2_route.odb,$(BYPASS_LAYOUT)/bypass_1_edits.odb,route))
+$(eval $(call bypass_stage,bypass_3_hold.odb,$(BYPASS_LAYOUT)/bypass_2_route.odb,hold))
+
+# The ECO's database and constraints as the flow's filled stage of its variant
+$(BYPASS_LAYOUT)/stamps/finish: $(BYPASS_LAYOUT)/bypass_3_hold.odb $(BYPASS_BASE)/6_final.sdc flow/bypass/finish.tcl $(BYPASS_COMMON) FORCE
+	@mkdir -p $(BYPASS_LAYOUT)/stamps
+	@sha256sum $(BYPASS_LAYOUT)/bypass_3_hold.odb $(BYPASS_BASE)/6_final.sdc flow/bypass/finish.tcl $(BYPASS_COMMON) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "finish: inputs changed"; fi
+
+$(BYPASS_RESULTS)/6_1_fill.odb $(BYPASS_RESULTS)/6_1_fill.sdc &: $(BYPASS_LAYOUT)/stamps/finish
+	$(BYPASS_ENV) $(PNR) flow/bypass/finish.tcl > $(BYPASS_LAYOUT)/bypass_4_finish.log 2>&1 || { tail -20 $(BYPASS_LAYOUT)/bypass_4_finish.log; exit 1; }
+	@grep '^ECO' $(BYPASS_LAYOUT)/bypass_4_finish.log
+
+# The flow's own final report and GDS merge on the ECO's variant
+$(BYPASS_LAYOUT)/stamps/final: $(BYPASS_RESULTS)/6_1_fill.odb FORCE
+	@sha256sum $(BYPASS_RESULTS)/6_1_fill.odb $(BYPASS_RESULTS)/6_1_fill.sdc > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "final: inputs changed"; fi
+
+$(BYPASS_RESULTS)/6_final.odb $(BYPASS_RESULTS)/6_final.def $(BYPASS_RESULTS)/6_final.spef $(BYPASS_RESULTS)/6_final.v &: $(BYPASS_LAYOUT)/stamps/final
+	$(BYPASS_ORFS) do-6_report
+
+$(BYPASS_RESULTS)/6_final.gds: $(BYPASS_RESULTS)/6_final.def
+	$(BYPASS_ORFS) do-gds
+
+# Slack, slew and the paths through the new cells in each mode
+bypass-timing: $(BYPASS_LAYOUT)/bypass_3_hold.odb
+	@for mode in func shift; do \
+	  $(BYPASS_ENV) BYPASS_MODE=$$mode BYPASS_STAGE=bypass_3_hold $(PNR) flow/bypass/timing.tcl > $(BYPASS_LAYOUT)/timing_$$mode.log 2>&1 \
+	    || { tail -20 $(BYPASS_LAYOUT)/timing_$$mode.log; exit 1; }; \
+	  grep '^ECO' $(BYPASS_LAYOUT)/timing_$$mode.log; \
+	done

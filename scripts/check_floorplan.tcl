@@ -293,8 +293,18 @@ set scan_cell [dict get $settings SCAN_CELL]
 set chains [dict get $settings SCAN_CHAINS]
 # Repair may size the scan flops, so any drive of the scan cell counts
 set scan_family [regsub {_\d+$} $scan_cell _*]
-# Spare flops stay out of the chains, and the spare check holds them there
-set scan_flops [llength [lmap cell $cells { expr {[string match $scan_family [[$cell getMaster] getName]] && ![string match spare_* [$cell getName]] ? $cell : [continue]} }]]
+# Unused spare flops, whose clock a tie cell holds, stay out of the chains, and the spare check holds
+# them there. A spare that a metal-only change has put to use counts as any other flop.
+proc unused_spare {cell} {
+  if {![string match spare_* [$cell getName]]} { return 0 }
+  set net [[$cell findITerm CLK] getNet]
+  if {$net eq "NULL"} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
+set scan_flops [llength [lmap cell $cells { expr {[string match $scan_family [[$cell getMaster] getName]] && ![unused_spare $cell] ? $cell : [continue]} }]]
 set stitched 0
 set lengths {}
 for {set chain 0} {$chain < $chains} {incr chain} {
