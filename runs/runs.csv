@@ -39,3 +39,4 @@ standalone_01,sign-off,51255,59893,58.5,0.754,0.000,0.079,112,0,3163096,make sig
 spares_01,sign-off,51255,61111,59.4,0.828,0.000,0.101,131,0,3163096,release 2.2 at commit eeba476: 70 spare modules (1750 cells) and chains ordered by clock branch; SIGNOFF PASS with --record (29 checks); power_mw 23.05; insertion 2.616 ns; 1273 hold cells (44 on scan inputs)
 release_03,sign-off,,,,,,,,,,make signoff over releases 1.0 to 2.1 in two streams in a clean clone of 4fbb081 with --release on 1.0 2.0 2.1: 149.9 min on a loaded machine; 1.0 2.0 2.1 SIGNOFF PASS; 1.1 SIGNOFF OPEN on its listed misses; every routed DEF and netlist at its recorded sums
 standalone_02,sign-off,51255,61111,59.4,0.828,0.000,0.101,131,0,3163096,make signoff-2.2 with --release alone in a clean clone of d9d5fd5: SIGNOFF PASS (30 checks) with the recorded DEF and netlist sums and every own check passing; 59.5 min 13.87 GB
+bypass_01,sign-off,,61111,59.4,0.822,0.000,0.101,,0,3163096,release 2.3 first metal-only ECO on release 2.2: 42 spares bound, 133 nets rerouted; SIGNOFF PASS with --record (30 checks) power 23.067; own checks miss clock slew 151 ps slow, APB input setup arc +1.265 ns, chain balance
