@@ -638,8 +638,8 @@ $(ECO_NETLIST): $(ECO_STAMPS)/synth
 # The ECO's layout stages on release 1.0's routed database
 include flow/eco.mk
 
-# Release 2.3's patched copy and its bench
-include flow/bypass.mk
+# Release 2.3's patched copy and its bench, and its patch onto the spare types
+include flow/bypass.mk flow/bypass_patch.mk
 
 eco-synth: $(ECO_NETLIST)
 	python3 scripts/cell_counts.py $(ECO_NETLIST) > $(ECO_SYNTH_DIR)/cells_by_unit.txt

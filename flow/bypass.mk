@@ -86,6 +86,7 @@ bypass-function: $(BYPASS_DESIGN_JSON)
 # trial run.
 
 BYPASS_LAYOUT ?= $(BYPASS)/layout
+BYPASS_CONFIG = signoff/fenite_ric_dual_lane-eco.toml
 BYPASS_BASE = $(abspath build/spares)/results/ihp-sg13g2/$(BYPASS_TOP)/base
 BYPASS_VARIANT = bypass
 BYPASS_RESULTS = $(abspath $(BYPASS_LAYOUT))/results/ihp-sg13g2/$(BYPASS_TOP)/$(BYPASS_VARIANT)
@@ -100,35 +101,43 @@ BYPASS_COMMON = flow/bypass/common.tcl flow/fastroute.tcl
 BYPASS_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(BYPASS_FLOW_CONFIG) \
   WORK_HOME=$(abspath $(BYPASS_LAYOUT)) NUM_CORES=$(THREADS) $(ORFS_TOOL_VARS) FLOW_VARIANT=$(BYPASS_VARIANT)
 
-.PHONY: bypass-layout bypass-timing
+.PHONY: bypass-layout bypass-timing bypass-image
 
 bypass-layout: $(BYPASS_RESULTS)/6_final.gds $(BYPASS_RESULTS)/6_final.def
 
-# One stage: its database by flow/bypass/SCRIPT.tcl, from its inputs' hashes
+# One stage: its database by flow/bypass/SCRIPT.tcl, from its inputs' hashes, with the stage's own
+# settings in the environment
 define bypass_stage
 $(BYPASS_LAYOUT)/stamps/$(1): $(2) flow/bypass/$(3).tcl $(BYPASS_COMMON) FORCE
 	@mkdir -p $(BYPASS_LAYOUT)/stamps
-	@sha256sum $(2) flow/bypass/$(3).tcl $(BYPASS_COMMON) > $$@.new
+	@{ sha256sum $(2) flow/bypass/$(3).tcl $(BYPASS_COMMON); echo '$(4)'; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 
 $(BYPASS_LAYOUT)/$(1): $(BYPASS_LAYOUT)/stamps/$(1)
-	$(BYPASS_ENV) $(PNR) flow/bypass/$(3).tcl > $(BYPASS_LAYOUT)/$(basename $(1)).log 2>&1 || { tail -20 $(BYPASS_LAYOUT)/$(basename $(1)).log; exit 1; }
+	$(BYPASS_ENV) $(4) $(PNR) flow/bypass/$(3).tcl > $(BYPASS_LAYOUT)/$(basename $(1)).log 2>&1 || { tail -20 $(BYPASS_LAYOUT)/$(basename $(1)).log; exit 1; }
 	@grep '^ECO' $(BYPASS_LAYOUT)/$(basename $(1)).log | tail -8
 endef
 
-$(eval $(call bypass_stage,bypass_1_edits.odb,$(BYPASS_BASE)/6_final.odb,edits))
-$(eval $(call bypass_stage,bypass_2_route.odb,$(BYPASS_LAYOUT)/bypass_1_edits.odb,route))
-$(eval $(call bypass_stage,bypass_3_hold.odb,$(BYPASS_LAYOUT)/bypass_2_route.odb,hold))
+# The edits take the change from its synthesis onto the spare types (flow/bypass_patch.mk)
+BYPASS_PATCH = $(BYPASS)/patch
+BYPASS_PATCH_CELLS = $(BYPASS_PATCH)/cells.tcl
+
+# Hold is mended in the functional mode first and then in the shift mode, where the new registers
+# shift to and from base registers on other branches
+$(eval $(call bypass_stage,bypass_1_edits.odb,$(BYPASS_BASE)/6_final.odb $(BYPASS_PATCH_CELLS),edits,BYPASS_PATCH_CELLS=$(BYPASS_PATCH_CELLS)))
+$(eval $(call bypass_stage,bypass_2_route.odb,$(BYPASS_LAYOUT)/bypass_1_edits.odb,route,))
+$(eval $(call bypass_stage,bypass_3_hold.odb,$(BYPASS_LAYOUT)/bypass_2_route.odb,hold,BYPASS_MODE=func BYPASS_FROM=bypass_2_route BYPASS_TO=bypass_3_hold BYPASS_EARLIER=))
+$(eval $(call bypass_stage,bypass_4_shift.odb,$(BYPASS_LAYOUT)/bypass_3_hold.odb,hold,BYPASS_MODE=shift BYPASS_FROM=bypass_3_hold BYPASS_TO=bypass_4_shift BYPASS_EARLIER=func))
 
 # The ECO's database and constraints as the flow's filled stage of its variant
-$(BYPASS_LAYOUT)/stamps/finish: $(BYPASS_LAYOUT)/bypass_3_hold.odb $(BYPASS_BASE)/6_final.sdc flow/bypass/finish.tcl $(BYPASS_COMMON) FORCE
+$(BYPASS_LAYOUT)/stamps/finish: $(BYPASS_LAYOUT)/bypass_4_shift.odb $(BYPASS_BASE)/6_final.sdc flow/bypass/finish.tcl $(BYPASS_COMMON) FORCE
 	@mkdir -p $(BYPASS_LAYOUT)/stamps
-	@sha256sum $(BYPASS_LAYOUT)/bypass_3_hold.odb $(BYPASS_BASE)/6_final.sdc flow/bypass/finish.tcl $(BYPASS_COMMON) > $@.new
+	@sha256sum $(BYPASS_LAYOUT)/bypass_4_shift.odb $(BYPASS_BASE)/6_final.sdc flow/bypass/finish.tcl $(BYPASS_COMMON) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "finish: inputs changed"; fi
 
 $(BYPASS_RESULTS)/6_1_fill.odb $(BYPASS_RESULTS)/6_1_fill.sdc &: $(BYPASS_LAYOUT)/stamps/finish
-	$(BYPASS_ENV) $(PNR) flow/bypass/finish.tcl > $(BYPASS_LAYOUT)/bypass_4_finish.log 2>&1 || { tail -20 $(BYPASS_LAYOUT)/bypass_4_finish.log; exit 1; }
-	@grep '^ECO' $(BYPASS_LAYOUT)/bypass_4_finish.log
+	$(BYPASS_ENV) $(PNR) flow/bypass/finish.tcl > $(BYPASS_LAYOUT)/bypass_5_finish.log 2>&1 || { tail -20 $(BYPASS_LAYOUT)/bypass_5_finish.log; exit 1; }
+	@grep '^ECO' $(BYPASS_LAYOUT)/bypass_5_finish.log
 
 # The flow's own final report and GDS merge on the ECO's variant
 $(BYPASS_LAYOUT)/stamps/final: $(BYPASS_RESULTS)/6_1_fill.odb FORCE
@@ -142,9 +151,20 @@ $(BYPASS_RESULTS)/6_final.gds: $(BYPASS_RESULTS)/6_final.def
 	$(BYPASS_ORFS) do-gds
 
 # Slack, slew and the paths through the new cells in each mode
-bypass-timing: $(BYPASS_LAYOUT)/bypass_3_hold.odb
+bypass-timing: $(BYPASS_LAYOUT)/bypass_4_shift.odb
 	@for mode in func shift; do \
-	  $(BYPASS_ENV) BYPASS_MODE=$$mode BYPASS_STAGE=bypass_3_hold $(PNR) flow/bypass/timing.tcl > $(BYPASS_LAYOUT)/timing_$$mode.log 2>&1 \
+	  $(BYPASS_ENV) BYPASS_MODE=$$mode BYPASS_STAGE=bypass_4_shift $(PNR) flow/bypass/timing.tcl > $(BYPASS_LAYOUT)/timing_$$mode.log 2>&1 \
 	    || { tail -20 $(BYPASS_LAYOUT)/timing_$$mode.log; exit 1; }; \
 	  grep '^ECO' $(BYPASS_LAYOUT)/timing_$$mode.log; \
 	done
+
+# Pictures of the ECO's layout with the spares that it uses marked, whole and round those spares
+BYPASS_IMAGE_ENV = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) DEF=$(BYPASS_RESULTS)/6_final.def \
+  HIGHLIGHT="$$(cut -d' ' -f2 $(BYPASS_LAYOUT)/bypass_cells.txt $(BYPASS_LAYOUT)/bypass_hold_cells.txt | tr '\n' ' ')"
+
+bypass-image: $(BYPASS_RESULTS)/6_final.def scripts/layout_image.tcl
+	$(BYPASS_IMAGE_ENV) IMAGE=$(BYPASS_LAYOUT)/bypass.png IMAGE_WIDTH=1400 \
+	  openroad -gui -no_splash scripts/layout_image.tcl > $(BYPASS_LAYOUT)/image.log 2>&1 || { tail -5 $(BYPASS_LAYOUT)/image.log; exit 1; }
+	$(BYPASS_IMAGE_ENV) IMAGE=$(BYPASS_LAYOUT)/bypass_spares.png IMAGE_WIDTH=1400 CELLS_ONLY=1 ZOOM_MARGIN=20 \
+	  openroad -gui -no_splash scripts/layout_image.tcl > $(BYPASS_LAYOUT)/image_spares.log 2>&1 || { tail -5 $(BYPASS_LAYOUT)/image_spares.log; exit 1; }
+	@echo "pictures in $(BYPASS_LAYOUT)/bypass.png and bypass_spares.png"

@@ -79,12 +79,13 @@ step spares make --no-print-directory sp-check-spares sp-test-spares SPARES_LAYO
 background equivalence make --no-print-directory sp-equiv THREADS=6
 step release-1.1-source make --no-print-directory eco-src
 step release-2.3-source make --no-print-directory bypass-src
+background release-2.3 make --no-print-directory bypass-function THREADS=4
 background release-1.0 signoff run signoff/fenite_ric.toml -j 2 --only lock,design,bench --out build/signoff/ci_function_1.0
 background release-1.1 signoff run signoff/fenite_ric_eco.toml -j 2 --only lock,design,bench --out build/signoff/ci_function_1.1
 background release-1.1-faults make --no-print-directory eco-bist-faults
 background release-2.0 signoff run signoff/fenite_ric_dual_lane.toml -j 2 --only lock,design,bench --out build/signoff/ci_function_2.0
 background release-2.0-faults make --no-print-directory dual-bist-faults
-finish function models faults xcheck early equivalence release-1.0 release-1.1 release-1.1-faults release-2.0 release-2.0-faults
+finish function models faults xcheck early equivalence release-2.3 release-1.0 release-1.1 release-1.1-faults release-2.0 release-2.0-faults
 
 echo "checks: $passed passed, $failed failed in $SECONDS s"
 if [ "$failed" -ne 0 ]; then

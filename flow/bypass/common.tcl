@@ -56,7 +56,8 @@ proc output_net {inst} {
 }
 
 # Routes of the named nets: their old wires go, global routing takes them again and the detailed
-# router wires them while every other wire stays
+# router wires them while every other wire stays. An antenna fault on a new wire is cured by a bridge
+# to a higher metal, since no diode may be added.
 proc route_nets {names drc_report} {
   set block [ord::get_db_block]
   global_route -start_incremental
@@ -72,7 +73,7 @@ proc route_nets {names drc_report} {
   }
   global_route -end_incremental
   puts "ECO bypass route: [llength $names] nets changed, old wires of $destroyed removed"
-  detailed_route -output_drc $drc_report -verbose 1
+  detailed_route -output_drc $drc_report -verbose 1 -bridge_antennas
 
   set open 0
   foreach name $names {

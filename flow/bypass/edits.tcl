@@ -2,9 +2,19 @@
 # release 2.2's routed database, and only connections changed
 
 set work $::env(BYPASS_WORK)
+set platform $::env(PLATFORM_DIR)
+foreach lib $::env(SLOW_LIBS) { read_liberty $lib }
 read_db [file join $::env(BYPASS_BASE) 6_final.odb]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# Clock slews of the base at the slow corner, for the choice of taps
+source $platform/setRC.tcl
+define_process_corner -ext_model_index 0 X
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+set ::clock_tree_built 1
+read_sdc $::env(BYPASS_SDC_DIR)/fenite_ric_dual_lane.func.sdc
+set_propagated_clock [all_clocks]
 
 # No net may drive more than the library's default fanout
 set max_loads 8
@@ -87,27 +97,61 @@ proc clock_nets {port} {
   return $nets
 }
 
-# An inner net of a clock tree, one that feeds only tree buffers and inverters, with room and nearest
-# to a point. The existing leaves and gates keep their loads, so their slew and insertion stay as built.
-proc clock_tap {port point} {
-  set best NULL
-  set best_distance 1e18
+# An inner net of a clock tree, one that feeds only tree buffers and inverters, so that the existing
+# leaves and gates keep their loads and their slew and insertion stay as built. A tap's new pin and
+# wire raise the slew on every pin of the net. We take the slew's part above an intrinsic 30 ps to
+# grow with the net's capacitance, which overstated the first layout's rise (97 to 151 ps estimated
+# 164), and keep 25 ps under the limit.
+set tap_slew_limit 0.125
+set wire_cap_per_um 0.0002
+set gate_clock_cap 0.005
+
+proc net_capacitance {net} {
+  with_output_to_variable text { report_net -digits 4 [get_nets [$net getName]] }
+  if {![regexp {Total capacitance: [0-9.]+-([0-9.]+)} $text -> cap] && ![regexp {Total capacitance: ([0-9.]+)} $text -> cap]} {
+    error "bypass edits: no capacitance for [$net getName]"
+  }
+  return $cap
+}
+
+proc net_slew {net} {
+  set worst 0
+  foreach iterm [$net getITerms] {
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq "" || $pin eq "NULL"} { error "bypass edits: no timing pin for [[$iterm getInst] getName]" }
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+proc inner_nets {port} {
+  set nets {}
   foreach net [clock_nets $port] {
     set inner 1
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal] && [repeater_kind [$iterm getInst]] eq ""} { set inner 0 }
     }
     if {!$inner || [loads $net] + 1 > $::max_loads || [llength [$net getBTerms]]} continue
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set d [distance [center [$iterm getInst]] $point]
-      if {$d < $best_distance} {
-        set best $net
-        set best_distance $d
-      }
-    }
+    dict set nets $net [list [net_slew $net] [net_capacitance $net]]
   }
-  if {$best eq "NULL"} { error "bypass edits: no inner net of the $port tree with room" }
+  return $nets
+}
+set taps [dict create pclk [inner_nets pclk] core_clk [inner_nets core_clk]]
+
+# The tap nearest to a point whose estimated slew stays under the limit: {net distance slew}, or {}
+proc clock_tap {port point} {
+  set best {}
+  dict for {net figures} [dict get $::taps $port] {
+    lassign $figures slew cap
+    set reach 1e18
+    foreach iterm [$net getITerms] {
+      set reach [expr {min($reach, [distance [center [$iterm getInst]] $point])}]
+    }
+    set added [expr {$::gate_clock_cap + $::wire_cap_per_um * $reach / $::dbu}]
+    set estimate [expr {$slew + max(0.0, $slew - 0.030) * $added / $cap}]
+    if {$estimate > $::tap_slew_limit} continue
+    if {![llength $best] || $reach < [lindex $best 1]} { set best [list $net $reach $estimate $slew] }
+  }
   return $best
 }
 
@@ -187,63 +231,23 @@ foreach half {0 1} {
   lappend selects $pin
 }
 
-# The change: a key, the cell type and the source of each input. A source is a base signal (base),
-# another new cell (new) or a constant one (tie1). Each register group has its gate's inputs and the
-# clock whose tree it taps.
-set registers {
-  ctrl pclk {GATE {new ctrl_load} SCE {base scan_or_test}} u_apb_regs.ctrl_bypass
-  payload pclk {GATE {base payload_load} SCE {base scan_or_test}} u_apb_regs.req_bypass
-  shadow core_clk {GATE {base cfg_valid} SCE {base scan_or_test}} u_sequencer.shadow_bypass
-  active core_clk {GATE {base apply} SCE {base scan_or_test}} u_sequencer.active_bypass
-}
-set cells {}
-for {set bit 0} {$bit < 4} {incr bit} {
-  lappend cells ctrl$bit sg13g2_sdfrbpq_1 [list D [list base pwdata[expr {4 + $bit}]] RESET_B {base prst_n}]
-  lappend cells payload$bit sg13g2_sdfrbpq_1 [list D [list new ctrl$bit] RESET_B tie1]
-  lappend cells shadow$bit sg13g2_sdfrbpq_1 [list D [list new payload$bit] RESET_B tie1]
-  lappend cells active$bit sg13g2_sdfrbpq_1 [list D [list new shadow$bit] RESET_B tie1]
-}
-lappend cells ctrl_load_n sg13g2_nor2_1 {A {base wr_ctrl} B {base in_reset}}
-lappend cells ctrl_load sg13g2_inv_2 {A {new ctrl_load_n}}
-lappend cells ctrl_read sg13g2_nor2_1 {A {base read_n} B {base sel_ctrl_n}}
-for {set bit 0} {$bit < 4} {incr bit} {
-  lappend cells read_n$bit sg13g2_a21oi_1 [list A1 {new ctrl_read} A2 [list new ctrl$bit] B1 [list base prdata_next[expr {4 + $bit}]]]
-  lappend cells read$bit sg13g2_inv_2 [list A [list new read_n$bit]]
-}
-lappend cells revision_n sg13g2_a21oi_1 {A1 {base read} A2 {base sel_config} B1 {base prdata_next12}}
-lappend cells revision sg13g2_inv_2 {A {new revision_n}}
-lappend cells enable_kept sg13g2_nor2_1 {A {base start_enable_n} B {new line}}
-lappend cells line sg13g2_mux2_1 {S {base fill_line1} A0 {new line_low} A1 {new line_high}}
-lappend cells line_low sg13g2_mux2_1 {S {base fill_line0} A0 {new start0} A1 {new start1}}
-lappend cells line_high sg13g2_mux2_1 {S {base fill_line0} A0 {new start2} A1 {new start3}}
-for {set bit 0} {$bit < 4} {incr bit} {
-  lappend cells start$bit sg13g2_mux2_1 [list S {new pending} A0 [list new active$bit] A1 [list new shadow$bit]]
-}
-
-# shadow_pending already drives seven loads, so a spare buffer takes the four new selects
-lappend cells pending sg13g2_buf_4 {A {base shadow_pending}}
-
-# Output net names of the new cells, after the RTL's signals
-set outputs {ctrl_load_n u_apb_regs.bypass_load_n ctrl_load u_apb_regs.bypass_load ctrl_read u_apb_regs.ctrl_read
-  revision_n u_apb_regs.revision_n revision u_apb_regs.revision enable_kept u_sequencer.start_enable_kept
-  line u_sequencer.line_bypass line_low u_sequencer.line_bypass_low line_high u_sequencer.line_bypass_high
-  pending u_sequencer.shadow_pending_bypass}
-for {set bit 0} {$bit < 4} {incr bit} {
-  dict set outputs read_n$bit "u_apb_regs.bypass_read_n\[$bit\]"
-  dict set outputs read$bit "u_apb_regs.bypass_read\[$bit\]"
-  dict set outputs start$bit "u_sequencer.start_bypass\[$bit\]"
-  foreach {group clock pins prefix} $registers {
-    dict set outputs $group$bit "$prefix\[$bit\]"
-  }
-}
+# The change as synthesis mapped it onto the spare types: each cell's key, type and the source of
+# each input, a base signal (base), another new cell (new) or a constant one (tie1). Each register
+# group has its gate's inputs and the clock whose tree it taps.
+source $::env(BYPASS_PATCH_CELLS)
 
 # Moved base pins: the read data registers take the new OR terms, and each half's select the kept enable
+set named_moves $moves
 set moves {}
-foreach bit {4 5 6 7} {
-  lappend moves [find_pin "u_apb_regs.apb_prdata\[$bit\]\$_DFF_P_" D] read[expr {$bit - 4}]
+dict for {name key} $named_moves {
+  if {[regexp {^prdata(\d+)$} $name -> bit]} {
+    lappend moves [find_pin "u_apb_regs.apb_prdata\[$bit\]\$_DFF_P_" D] $key
+  } elseif {[regexp {^select(\d)$} $name -> half]} {
+    lappend moves [lindex $selects $half] $key
+  } else {
+    error "bypass edits: no base pin for the move $name"
+  }
 }
-lappend moves [find_pin "u_apb_regs.apb_prdata\[12\]\$_DFF_P_" D] revision
-foreach pin $selects { lappend moves $pin enable_kept }
 
 # Where a cell's signals meet: the pins of base nets and the new cells bound so far
 proc signal_points {key} {
@@ -276,9 +280,13 @@ proc middle {points} {
   list [expr {$xs / [llength $points]}] [expr {$ys / [llength $points]}]
 }
 
-# Register groups first: each takes the four flops and the gate of one module, the module nearest to
-# the group's base signals and to the groups already placed that it reads or feeds
+# Register groups first: each takes the four flops, the gate and the buffer of one module, the
+# module nearest to the group's base signals, to the groups already placed that it reads or feeds and
+# to a tap with slew to spare. A slgcp_1 that drives four flops gave 114 to 146 ps at the slow corner
+# in the first layout, so the module's buf_4 drives them behind the gate.
 set bound {}
+set group_taps {}
+set tap_lines {}
 foreach {group clock pins prefix} $registers {
   set points {}
   for {set bit 0} {$bit < 4} {incr bit} { lappend points {*}[signal_points $group$bit] }
@@ -290,16 +298,28 @@ foreach {group clock pins prefix} $registers {
   set aim [middle $points]
   set best ""
   foreach module [dict keys $spares] {
-    if {[llength [free_spares $module sg13g2_sdfrbpq_1]] < 4 || ![llength [free_spares $module sg13g2_slgcp_1]]} continue
+    if {[llength [free_spares $module sg13g2_sdfrbpq_1]] < 4 || ![llength [free_spares $module sg13g2_slgcp_1]]
+        || ![llength [free_spares $module sg13g2_buf_4]]} continue
+    set tap [clock_tap $clock [module_center $module]]
+    if {![llength $tap]} continue
     set d [distance [module_center $module] $aim]
-    if {$best eq "" || $d < $best_distance} {
+    set score [expr {$d + [lindex $tap 1]}]
+    if {$best eq "" || $score < $best_score} {
       set best $module
+      set best_score $score
       set best_distance $d
+      set best_tap $tap
     }
   }
+  if {$best eq ""} { error "bypass edits: no module for group $group with a tap under $tap_slew_limit ns" }
   take [lindex [free_spares $best sg13g2_slgcp_1] 0] ${group}_gate
+  take [lindex [free_spares $best sg13g2_buf_4] 0] ${group}_clock_buffer
   for {set bit 0} {$bit < 4} {incr bit} { take [lindex [free_spares $best sg13g2_sdfrbpq_1] 0] $group$bit }
-  puts [format "ECO bypass: group %s in module m%d, %.0f um from its signals" $group $best [expr {double($best_distance) / $dbu}]]
+  dict set group_taps $group [lindex $best_tap 0]
+  lassign $best_tap tap reach estimate slew
+  lappend tap_lines [format "%s %s %.3f %.3f" $group [$tap getName] $slew $estimate]
+  puts [format "ECO bypass: group %s in module m%d, %.0f um from its signals, tap %s %.0f um away, slew %.3f ns, estimated %.3f ns" \
+    $group $best [expr {double($best_distance) / $dbu}] [$tap getName] [expr {double($reach) / $dbu}] $slew $estimate]
 }
 
 # Then each gate, to the nearest free spare of its type
@@ -347,21 +367,66 @@ proc tie_high {inst} {
 
 set tied {}
 
-# Inputs, then the moved pins. The base signals were found before any pin moved, so a new gate that
-# takes over a moved pin's signal reads its old net.
+# New pins on each base signal, the register groups' gates included
+set base_loads {}
+foreach {key master pins} $cells {
+  dict for {pin source} $pins {
+    if {[lindex $source 0] eq "base"} { dict lappend base_loads [lindex $source 1] [[dict get $bound $key] findITerm $pin] }
+  }
+}
+foreach {group clock pins prefix} $registers {
+  dict for {pin source} $pins {
+    if {[lindex $source 0] eq "base"} { dict lappend base_loads [lindex $source 1] [[dict get $bound ${group}_gate] findITerm $pin] }
+  }
+}
+
+# Synthesis sees none of the base's loads, so a base signal whose copies lack room for its new pins
+# drives them through a free spare buffer near them, which takes one pin of the nearest copy
+proc room {net} {
+  set room 0
+  foreach copy [copies $net] { incr room [expr {max(0, $::max_loads - [loads $copy])}] }
+  return $room
+}
+dict for {name iterms} $base_loads {
+  set net [dict get $base_nets $name]
+  set free [room $net]
+  if {$free >= [llength $iterms]} {
+    foreach iterm $iterms { attach $iterm [nearest_copy $net [center [$iterm getInst]]] }
+    continue
+  }
+  set aim [middle [lmap iterm $iterms { center [$iterm getInst] }]]
+  set best NULL
+  foreach module [dict keys $spares] {
+    foreach inst [free_spares $module sg13g2_buf_4] {
+      set d [distance [center $inst] $aim]
+      if {$best eq "NULL" || $d < $best_distance} {
+        set best $inst
+        set best_distance $d
+      }
+    }
+  }
+  if {$best eq "NULL"} { error "bypass edits: no free buf_4 for $name" }
+  take $best ${name}_buffer
+  attach [$best findITerm A] [nearest_copy $net [center $best]]
+  set buffered [odb::dbNet_create $block "[$net getName]_bypass"]
+  attach [$best findITerm X] $buffered
+  foreach iterm $iterms { attach $iterm $buffered }
+  puts [format "ECO bypass: %s has room for %d of its %d new pins, so %s drives them" $name $free [llength $iterms] [$best getName]]
+}
+
+# Inputs from new cells and tie cells, then the moved pins. The base signals were found before any
+# pin moved, so a new gate that takes over a moved pin's signal reads its old net.
 foreach {key master pins} $cells {
   set inst [dict get $bound $key]
   dict for {pin source} $pins {
     lassign $source kind name
     switch $kind {
-      new { set net [dict get $new_nets $name] }
+      new { attach [$inst findITerm $pin] [dict get $new_nets $name] }
       tie1 {
-        set net [tie_high $inst]
+        attach [$inst findITerm $pin] [tie_high $inst]
         dict set tied "[$inst getName]/$pin" 1
       }
-      base { set net [nearest_copy [dict get $base_nets $name] [center $inst]] }
     }
-    attach [$inst findITerm $pin] $net
   }
 }
 foreach {iterm key} $moves { attach $iterm [dict get $new_nets $key] }
@@ -371,50 +436,117 @@ foreach {group clock pins prefix} $registers {
   set gate [dict get $bound ${group}_gate]
   dict for {pin source} $pins {
     lassign $source kind name
-    set net [expr {$kind eq "new" ? [dict get $new_nets $name] : [nearest_copy [dict get $base_nets $name] [center $gate]]}]
-    attach [$gate findITerm $pin] $net
+    if {$kind eq "new"} { attach [$gate findITerm $pin] [dict get $new_nets $name] }
   }
-  set tap [clock_tap $clock [center $gate]]
+  set tap [dict get $group_taps $group]
   attach [$gate findITerm CLK] $tap
-  set gated [odb::dbNet_create $block ${prefix}_clk]
+  set gated [odb::dbNet_create $block ${prefix}_gclk]
+  set buffer [dict get $bound ${group}_clock_buffer]
   attach [$gate findITerm GCLK] $gated
-  for {set bit 0} {$bit < 4} {incr bit} { attach [[dict get $bound $group$bit] findITerm CLK] $gated }
-  puts [format "ECO bypass: %s gate %s clocked from %s (%d loads)" $group [$gate getName] [$tap getName] [loads $tap]]
+  attach [$buffer findITerm A] $gated
+  set buffered [odb::dbNet_create $block ${prefix}_clk]
+  attach [$buffer findITerm X] $buffered
+  for {set bit 0} {$bit < 4} {incr bit} { attach [[dict get $bound $group$bit] findITerm CLK] $buffered }
+  puts [format "ECO bypass: %s gate %s clocked from %s (%d loads), its registers behind %s" $group [$gate getName] [$tap getName] [loads $tap] [$buffer getName]]
 }
 
-# Scan. The eight new registers of each clock join one chain of that clock in one stretch, ahead of
-# the base register nearest to them, whose old scan input now feeds the first of them. Their scan
-# enable is a copy of that register's with room.
-foreach {clock groups} {pclk {ctrl payload} core_clk {shadow active}} {
-  set chain {}
-  foreach group $groups {
-    for {set bit 0} {$bit < 4} {incr bit} { lappend chain [dict get $bound $group$bit] }
+# Scan chains of the base, each traced back from its scan-out port through the buffers and delay
+# cells between its registers
+proc scan_source {net} {
+  while {1} {
+    set from [driver $net]
+    if {$from eq "NULL"} { return NULL }
+    set inst [$from getInst]
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} { return $inst }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { error "bypass edits: scan path ends at [$inst getName]" }
+    set net [$input getNet]
   }
-  set clock_nets [clock_nets $clock]
-  set aim [center [lindex $chain 0]]
-  set next NULL
-  foreach net $clock_nets {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] getName] ni {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2} || [dict exists $used [$inst getName]]} continue
-      set d [distance [center $inst] $aim]
-      if {$next eq "NULL" || $d < $next_distance} {
-        set next $inst
-        set next_distance $d
+}
+
+set chains {}
+for {set index 0} {$index < 8} {incr index} {
+  set port [$block findBTerm "scan_out\[$index\]"]
+  if {$port eq "NULL"} { error "bypass edits: no port scan_out\[$index\]" }
+  set flops {}
+  set inst [scan_source [$port getNet]]
+  while {$inst ne "NULL"} {
+    set flops [linsert $flops 0 $inst]
+    if {[llength $flops] > 5000} { error "bypass edits: chain $index does not end at a scan input" }
+    set inst [scan_source [[$inst findITerm SCD] getNet]]
+  }
+  dict set chains $index $flops
+}
+
+# Chain clocks, from the trees that reach their registers through buffers and inverters
+set tree_clock {}
+foreach clock {pclk core_clk} {
+  foreach net [clock_nets $clock] { dict set tree_clock [$net getName] $clock }
+}
+set chain_clock {}
+set chain_length {}
+dict for {index flops} $chains {
+  foreach inst $flops {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net ne "NULL" && [dict exists $tree_clock [$net getName]]} {
+      dict set chain_clock $index [dict get $tree_clock [$net getName]]
+      break
+    }
+  }
+  if {![dict exists $chain_clock $index]} { error "bypass edits: no clock found for chain $index" }
+  dict set chain_length $index [llength $flops]
+  puts "ECO bypass: chain $index on [dict get $chain_clock $index], [llength $flops] flops"
+}
+
+# Each new register joins a chain of its clock ahead of that chain's register nearest to it. The
+# pairs of new register and chain are taken nearest first, each chain only while it is shorter than
+# the longest that an even share of the new registers would give, so that the chains keep their
+# balance. The scan enable of a new register is a copy of the next register's with room.
+set clock_groups {}
+foreach {group clock pins prefix} $registers { dict lappend clock_groups $clock $group }
+foreach {clock groups} $clock_groups {
+  set total [expr {4 * [llength $groups]}]
+  set count 0
+  dict for {index length} $chain_length {
+    if {[dict get $chain_clock $index] ne $clock} continue
+    incr total $length
+    incr count
+  }
+  set longest [expr {($total + $count - 1) / $count}]
+
+  set pairs {}
+  foreach group $groups {
+    for {set bit 0} {$bit < 4} {incr bit} {
+      set inst [dict get $bound $group$bit]
+      dict for {index flops} $chains {
+        if {[dict get $chain_clock $index] ne $clock} continue
+        set next NULL
+        foreach flop $flops {
+          set d [distance [center $flop] [center $inst]]
+          if {$next eq "NULL" || $d < $next_distance} {
+            set next $flop
+            set next_distance $d
+          }
+        }
+        lappend pairs [list $next_distance $inst $index $next]
       }
     }
   }
-  if {$next eq "NULL"} { error "bypass edits: no scan register on an ungated $clock leaf" }
-  set scan_in [[$next findITerm SCD] getNet]
-  set scan_enable [[$next findITerm SCE] getNet]
-  foreach inst $chain {
-    attach [$inst findITerm SCD] $scan_in
-    set scan_in [[$inst findITerm Q] getNet]
-    attach [$inst findITerm SCE] [nearest_copy $scan_enable [center $inst]]
+
+  set joined {}
+  foreach pair [lsort -integer -index 0 $pairs] {
+    lassign $pair d inst index next
+    if {[dict exists $joined $inst] || [dict get $chain_length $index] >= $longest} continue
+    dict set joined $inst 1
+    attach [$inst findITerm SCD] [[$next findITerm SCD] getNet]
+    attach [$inst findITerm SCE] [nearest_copy [[$next findITerm SCE] getNet] [center $inst]]
+    attach [$next findITerm SCD] [[$inst findITerm Q] getNet]
+    dict incr chain_length $index
+    puts [format "ECO bypass: %s joins chain %d ahead of %s, %.0f um away" [$inst getName] $index [$next getName] [expr {double($d) / $dbu}]]
   }
-  attach [$next findITerm SCD] $scan_in
-  puts [format "ECO bypass: %s registers stitched ahead of %s" $clock [$next getName]]
+  if {[dict size $joined] != 4 * [llength $groups]} { error "bypass edits: [dict size $joined] of the new $clock registers joined a chain" }
 }
+dict for {index length} $chain_length { puts "ECO bypass: chain $index now $length flops" }
 
 # No input of a used spare may be left open or on its module's tie cells, unless tied on purpose
 foreach {name key} $used {
@@ -434,6 +566,9 @@ puts "ECO bypass: nets touched [dict size $touched]"
 
 set handle [open [file join $work bypass_nets.txt] w]
 foreach name [lsort [dict keys $touched]] { puts $handle $name }
+close $handle
+set handle [open [file join $work bypass_taps.txt] w]
+puts $handle [join $tap_lines \n]
 close $handle
 set handle [open [file join $work bypass_cells.txt] w]
 foreach {name key} $used { puts $handle "$key $name [[[$block findInst $name] getMaster] getName]" }

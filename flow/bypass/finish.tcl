@@ -2,8 +2,19 @@
 
 source [file join [file dirname [info script]] common.tcl]
 set work $::env(BYPASS_WORK)
-read_db [file join $work bypass_3_hold.odb]
+read_db [file join $work bypass_4_shift.odb]
 set block [ord::get_db_block]
+
+# Hold cells and their nets of both modes, in one list each
+foreach kind {cells nets} {
+  set handle [open [file join $work bypass_hold_$kind.txt] w]
+  foreach mode {func shift} {
+    foreach line [read_lines [file join $work bypass_hold_${kind}_$mode.txt]] {
+      if {$line ne ""} { puts $handle $line }
+    }
+  }
+  close $handle
+}
 
 # Every cell of release 2.2 where it was, and none added, so that the base layers are unchanged
 set base {}

@@ -1,5 +1,5 @@
-# Hold mended on the routed change with free spare delay cells and buffers, each put before a
-# failing pin and wired in metal, then routed and timed again
+# Hold mended on the routed change in one mode with free spare delay cells and buffers, each put
+# before a failing pin and wired in metal, then routed and timed again
 
 source [file join [file dirname [info script]] common.tcl]
 set work $::env(BYPASS_WORK)
@@ -10,21 +10,33 @@ define_corners slow fast
 foreach corner {slow fast} {
   foreach lib $::env([string toupper $corner]_LIBS) { read_liberty -corner $corner $lib }
 }
-read_db [file join $work bypass_2_route.odb]
+set mode $::env(BYPASS_MODE)
+read_db [file join $work $::env(BYPASS_FROM).odb]
 set block [ord::get_db_block]
 
-# Hold is mended in the functional mode, where the new paths are tight. make bypass-timing times the
-# shift mode as well.
-read_sdc $::env(BYPASS_SDC_DIR)/fenite_ric_dual_lane.func.sdc
+# The port budgets of the constraints hang on the tree's mean arrival, which they take only with the
+# tree marked as built and its parasitics in place. Without them the first layout's hold stage timed
+# the APB inputs against an ideal clock and put delay cells into their paths.
 source $platform/setRC.tcl
-set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] .. fastroute.tcl]
 define_process_corner -ext_model_index 0 X
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+set ::clock_tree_built 1
+read_sdc $::env(BYPASS_SDC_DIR)/fenite_ric_dual_lane.$mode.sdc
+set_propagated_clock [all_clocks]
 
-# Spares that the change took
+# Spares that the change and the earlier hold stage took
 set used {}
 foreach line [read_lines [file join $work bypass_cells.txt]] { dict set used [lindex $line 1] [lindex $line 0] }
 set new_cells [dict keys $used]
+set inserted 0
+foreach earlier $::env(BYPASS_EARLIER) {
+  foreach line [read_lines [file join $work bypass_hold_cells_$earlier.txt]] {
+    dict set used [lindex $line 1] [lindex $line 0]
+    lappend new_cells [lindex $line 1]
+    incr inserted
+  }
+}
 
 proc free_spare {point} {
   foreach master {sg13g2_dlygate4sd3_1 sg13g2_buf_4} {
@@ -67,7 +79,6 @@ proc failing_pins {cells margin} {
   return $failing
 }
 
-set inserted 0
 set all_touched {}
 for {set round 0} {$round < 3} {incr round} {
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
@@ -79,7 +90,7 @@ for {set round 0} {$round < 3} {incr round} {
   dict for {name slack} $failing {
     set iterm [sta::sta_to_db_pin [get_pins $name]]
     set spare [free_spare [center [$iterm getInst]]]
-    dict set used [$spare getName] hold$inserted
+    dict set used [$spare getName] $mode$inserted
     lappend new_cells [$spare getName]
     $spare setDoNotTouch 0
     set delayed [odb::dbNet_create $block "bypass_hold_net_$inserted"]
@@ -90,18 +101,18 @@ for {set round 0} {$round < 3} {incr round} {
     incr inserted
   }
   set all_touched [dict merge $all_touched $::touched]
-  route_nets [dict keys $::touched] [file join $work bypass_3_hold_drc.rpt]
+  route_nets [dict keys $::touched] [file join $work $::env(BYPASS_TO)_drc.rpt]
 }
 if {[dict size $failing]} { puts "ECO bypass hold: [dict size $failing] pins still under $margin ns" }
-check_antennas -report_file [file join $work bypass_3_hold_antennas.log]
+check_antennas -report_file [file join $work $::env(BYPASS_TO)_antennas.log]
 
-puts "ECO bypass hold: $inserted spares inserted, [dict size $all_touched] nets changed"
-set handle [open [file join $work bypass_hold_nets.txt] w]
+puts "ECO bypass hold: $mode mode, [llength [lsearch -all -glob [dict values $used] $mode*]] spares inserted, [dict size $all_touched] nets changed"
+set handle [open [file join $work bypass_hold_nets_$mode.txt] w]
 foreach name [lsort [dict keys $all_touched]] { puts $handle $name }
 close $handle
-set handle [open [file join $work bypass_hold_cells.txt] w]
+set handle [open [file join $work bypass_hold_cells_$mode.txt] w]
 dict for {name key} $used {
-  if {[string match hold* $key]} { puts $handle "$key $name [[[$block findInst $name] getMaster] getName]" }
+  if {[string match $mode* $key]} { puts $handle "$key $name [[[$block findInst $name] getMaster] getName]" }
 }
 close $handle
-write_db [file join $work bypass_3_hold.odb]
+write_db [file join $work $::env(BYPASS_TO).odb]
