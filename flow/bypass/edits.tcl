@@ -500,8 +500,10 @@ dict for {index flops} $chains {
 
 # Each new register joins a chain of its clock ahead of that chain's register nearest to it. The
 # pairs of new register and chain are taken nearest first, each chain only while it is shorter than
-# the longest that an even share of the new registers would give, so that the chains keep their
-# balance. The scan enable of a new register is a copy of the next register's with room.
+# the longest that an even share of the new registers would give, and a chain already one short of
+# that only while the registers left outnumber what the shorter chains still need. The chains so end
+# within one flop of each other, as the floorplan check holds them. The scan enable of a new register
+# is a copy of the next register's with room.
 set clock_groups {}
 foreach {group clock pins prefix} $registers { dict lappend clock_groups $clock $group }
 foreach {clock groups} $clock_groups {
@@ -534,9 +536,15 @@ foreach {clock groups} $clock_groups {
   }
 
   set joined {}
-  foreach pair [lsort -integer -index 0 $pairs] {
+  set sorted [lsort -integer -index 0 $pairs]
+  foreach pair [concat $sorted $sorted] {
     lassign $pair d inst index next
     if {[dict exists $joined $inst] || [dict get $chain_length $index] >= $longest} continue
+    set short 0
+    dict for {other length} $chain_length {
+      if {[dict get $chain_clock $other] eq $clock && $length < $longest - 1} { incr short [expr {$longest - 1 - $length}] }
+    }
+    if {[dict get $chain_length $index] >= $longest - 1 && $short >= 4 * [llength $groups] - [dict size $joined]} continue
     dict set joined $inst 1
     attach [$inst findITerm SCD] [[$next findITerm SCD] getNet]
     attach [$inst findITerm SCE] [nearest_copy [[$next findITerm SCE] getNet] [center $inst]]
@@ -566,6 +574,9 @@ puts "ECO bypass: nets touched [dict size $touched]"
 
 set handle [open [file join $work bypass_nets.txt] w]
 foreach name [lsort [dict keys $touched]] { puts $handle $name }
+close $handle
+set handle [open [file join $work bypass_tied.txt] w]
+foreach pin [lsort [dict keys $tied]] { puts $handle $pin }
 close $handle
 set handle [open [file join $work bypass_taps.txt] w]
 puts $handle [join $tap_lines \n]
