@@ -103,6 +103,7 @@ proc clock_nets {port} {
 # grow with the net's capacitance, which overstated the first layout's rise (97 to 151 ps estimated
 # 164), and keep 25 ps under the limit.
 set tap_slew_limit 0.125
+set tap_slew_rise 0.010
 set wire_cap_per_um 0.0002
 set gate_clock_cap 0.005
 
@@ -149,7 +150,7 @@ proc clock_tap {port point} {
     }
     set added [expr {$::gate_clock_cap + $::wire_cap_per_um * $reach / $::dbu}]
     set estimate [expr {$slew + max(0.0, $slew - 0.030) * $added / $cap}]
-    if {$estimate > $::tap_slew_limit} continue
+    if {$estimate > $::tap_slew_limit || $estimate - $slew > $::tap_slew_rise} continue
     if {![llength $best] || $reach < [lindex $best 1]} { set best [list $net $reach $estimate $slew] }
   }
   return $best
