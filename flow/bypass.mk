@@ -101,7 +101,7 @@ BYPASS_COMMON = flow/bypass/common.tcl flow/fastroute.tcl
 BYPASS_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(BYPASS_FLOW_CONFIG) \
   WORK_HOME=$(abspath $(BYPASS_LAYOUT)) NUM_CORES=$(THREADS) $(ORFS_TOOL_VARS) FLOW_VARIANT=$(BYPASS_VARIANT)
 
-.PHONY: bypass-layout bypass-timing bypass-image
+.PHONY: bypass-layout bypass-timing bypass-image bypass-check-config bypass-test-check-config
 
 bypass-layout: $(BYPASS_RESULTS)/6_final.gds $(BYPASS_RESULTS)/6_final.def
 
@@ -168,3 +168,18 @@ bypass-image: $(BYPASS_RESULTS)/6_final.def scripts/layout_image.tcl
 	$(BYPASS_IMAGE_ENV) IMAGE=$(BYPASS_LAYOUT)/bypass_spares.png IMAGE_WIDTH=1400 CELLS_ONLY=1 ZOOM_MARGIN=20 \
 	  openroad -gui -no_splash scripts/layout_image.tcl > $(BYPASS_LAYOUT)/image_spares.log 2>&1 || { tail -5 $(BYPASS_LAYOUT)/image_spares.log; exit 1; }
 	@echo "pictures in $(BYPASS_LAYOUT)/bypass.png and bypass_spares.png"
+
+# The sign-off configuration must name the cells that the edits put on the clock tree under its
+# [frozen] except, and the new payload registers in the payload's crossing entry
+bypass-check-config: $(BYPASS_LAYOUT)/bypass_1_edits.odb scripts/check_eco_config.py
+	python3 scripts/check_eco_config.py $(BYPASS_CONFIG) $(BYPASS_LAYOUT)/bypass_cells.txt req_bypass
+
+# A copy of the configuration with every spare module number moved by one is refused
+bypass-test-check-config: $(BYPASS_LAYOUT)/bypass_1_edits.odb scripts/check_eco_config.py
+	@mkdir -p $(BYPASS_LAYOUT)/checks
+	@perl -pe 's/spare_m(\d+)_/"spare_m".($$1 + 1)."_"/ge' $(BYPASS_CONFIG) > $(BYPASS_LAYOUT)/checks/config_moved.toml
+	@if python3 scripts/check_eco_config.py $(BYPASS_LAYOUT)/checks/config_moved.toml $(BYPASS_LAYOUT)/bypass_cells.txt req_bypass \
+	    > $(BYPASS_LAYOUT)/checks/config_moved.log 2>&1; then echo "FAIL: a configuration with moved module numbers passed"; exit 1; \
+	elif grep -q 'joins the clock tree but no \[frozen\] except entry names it' $(BYPASS_LAYOUT)/checks/config_moved.log; then \
+	  echo "ok: a configuration with moved module numbers is refused: $$(tail -1 $(BYPASS_LAYOUT)/checks/config_moved.log)"; \
+	else cat $(BYPASS_LAYOUT)/checks/config_moved.log; echo "FAIL: the moved configuration was refused for another reason"; exit 1; fi

@@ -18,7 +18,7 @@ gds = "$layout/results/ihp-sg13g2/fenite_ric_dual_lane/bypass/6_final.gds"
 [frozen]
 start = "build/spares/results/ihp-sg13g2/fenite_ric_dual_lane/base/6_final.def"
 keep = ["ports", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
-except = ["spare_m4_gate0", "spare_m4_buf0", "spare_m4_flop*", "spare_m9_gate0", "spare_m9_buf0", "spare_m9_flop*",
+except = ["spare_m5_gate0", "spare_m5_buf0", "spare_m5_flop*", "spare_m9_gate0", "spare_m9_buf0", "spare_m9_flop*",
   "spare_m10_gate0", "spare_m10_buf0", "spare_m10_flop*", "spare_m11_gate0", "spare_m11_buf0", "spare_m11_flop*"]
 reason = "the bypass registers, their gates and the buffers behind the gates are spare cells of release 2.2, wired into the clock tree by the ECO"
 
@@ -121,7 +121,7 @@ reason = "each SRAM's A_BIST_EN comes from a latch open while its clock is low, 
 # The bypass payload, held stable from request to acknowledge with the rest of the payload
 [[crossing]]
 scheme = "qualified"
-from = ["spare_m4_flop0", "spare_m4_flop1", "spare_m4_flop2", "spare_m4_flop3"]
+from = ["spare_m5_flop0", "spare_m5_flop1", "spare_m5_flop2", "spare_m5_flop3"]
 reason = "the bypass bits of the request payload (req_bypass), loaded with it and held from the request toggle to its acknowledge; the core takes them on the synchronized toggle"
 
 # Workload power within 0.1 mW of release 2.2's, since the new registers load only when the
