@@ -51,7 +51,7 @@ define write_def
 	$(PNR) $(WORK)/write_def.tcl > $(WORK)/write_def.log
 endef
 
-.PHONY: synth floorplan place cts route final ci equiv hold-cells signoff signoff-stream-1.x signoff-stream-2.x signoff-stream-2.2 signoff-2.2 signoff-2.2-steps signoff-1.0 signoff-1.1 signoff-1.0-steps signoff-1.1-steps compare-views test-compare-views clean FORCE eco-src eco-synth eco-bist-power \
+.PHONY: synth floorplan place cts route final ci equiv hold-cells signoff signoff-stream-1.x signoff-stream-2.x signoff-stream-2.2 signoff-2.2 signoff-2.2-steps signoff-2.3 signoff-2.3-steps signoff-1.0 signoff-1.1 signoff-1.0-steps signoff-1.1-steps compare-views test-compare-views clean FORCE eco-src eco-synth eco-bist-power \
   check-floorplan check-final test-check-floorplan test-placed-checks check-clock-insertion test-clock-insertion \
   check-port-cells test-port-cells clock-report check-bist-enable test-bist-enable place-image \
   test-check-final check-clock-slew test-clock-slew dual-bist-power signoff-2.0 signoff-2.0-steps signoff-2.1 signoff-2.1-steps check-release-sums test-release-sums \
@@ -375,6 +375,7 @@ RELEASE_1_1_THREADS = 10
 RELEASE_2_0_THREADS = 8
 RELEASE_2_1_THREADS = 8
 RELEASE_2_2_THREADS = 8
+RELEASE_2_3_THREADS = 8
 
 define signoff_step
 	$(1) || echo "$(2)" >> $(SIGNOFF_FAILURES)_$(3).txt
@@ -391,11 +392,13 @@ define signoff_verdict
 endef
 
 # Releases 1.0 and 1.1 (which starts from 1.0's layout) run in one stream, releases 2.0 and 2.1 in
-# another and release 2.2 in a third, side by side, each half at its pinned thread count. Each stream's output goes to its log;
+# another and releases 2.2 and 2.3 (which starts from 2.2's layout) in a third, side by side, each
+# half at its pinned thread count. Each stream's output goes to its log;
 # each half's wall time and peak memory (all its processes summed) to build/signoff_measure_*.txt.
 # A half that stops early counts as failed, and the next half still runs.
 MEASURE = python3 scripts/measure_run.py
 SIGNOFF_STREAMS = signoff-stream-1.x signoff-stream-2.x signoff-stream-2.2
+RELEASES = 1.0 1.1 2.0 2.1 2.2 2.3
 
 signoff:
 	@rm -f $(SIGNOFF_FAILURES)_*.txt $(SIGNOFF_OPEN)_*.txt build/signoff_measure_*.txt
@@ -403,11 +406,11 @@ signoff:
 	$(MAKE) --no-print-directory -j3 $(SIGNOFF_STREAMS)
 	@echo "halves ended $$(date -u '+%F %T') UTC"
 	@cat build/signoff_measure_*.txt
-	@cat $(SIGNOFF_FAILURES)_1.0.txt $(SIGNOFF_FAILURES)_1.1.txt $(SIGNOFF_FAILURES)_2.0.txt $(SIGNOFF_FAILURES)_2.1.txt $(SIGNOFF_FAILURES)_2.2.txt > $(SIGNOFF_FAILURES)_all.txt 2>/dev/null || true
-	@cat $(SIGNOFF_OPEN)_1.0.txt $(SIGNOFF_OPEN)_1.1.txt $(SIGNOFF_OPEN)_2.0.txt $(SIGNOFF_OPEN)_2.1.txt $(SIGNOFF_OPEN)_2.2.txt > $(SIGNOFF_OPEN)_all.txt 2>/dev/null || true
+	@cat $(RELEASES:%=$(SIGNOFF_FAILURES)_%.txt) > $(SIGNOFF_FAILURES)_all.txt 2>/dev/null || true
+	@cat $(RELEASES:%=$(SIGNOFF_OPEN)_%.txt) > $(SIGNOFF_OPEN)_all.txt 2>/dev/null || true
 	$(call signoff_verdict,all)
 	@if test -s $(SIGNOFF_OPEN)_all.txt; then echo "no failure, and the releases above with listed misses stay open"; \
-	  else echo "five releases signed off, and every own check passed"; fi
+	  else echo "$(words $(RELEASES)) releases signed off, and every own check passed"; fi
 
 # one stream: its halves in order, each under the measurement, the sub-make serial
 define signoff_stream
@@ -426,7 +429,7 @@ signoff-stream-2.x:
 	$(call signoff_stream,2.0 2.1,2.x)
 
 signoff-stream-2.2:
-	$(call signoff_stream,2.2,2.2)
+	$(call signoff_stream,2.2 2.3,2.2)
 
 signoff-1.0: signoff-1.0-steps
 	$(call signoff_verdict,1.0)
@@ -448,6 +451,11 @@ signoff-2.1: signoff-2.1-steps
 signoff-2.2: signoff-2.2-steps
 	$(call signoff_verdict,2.2)
 	@echo "release 2.2 signed off, and every own check passed"
+
+signoff-2.3: signoff-2.3-steps
+	$(call signoff_verdict,2.3)
+	@if test -s $(SIGNOFF_OPEN)_2.3.txt; then echo "release 2.3 has no failure but its listed misses, and stays open"; \
+	  else echo "release 2.3 signed off, and every own check passed"; fi
 
 signoff-1.0-steps: override THREADS = $(RELEASE_1_0_THREADS)
 signoff-1.0-steps:
@@ -545,6 +553,22 @@ signoff-2.2-steps:
 	$(call signoff_step,$(MAKE) --no-print-directory sp-bist-power THREADS=$(THREADS),self-test power of release 2.2,2.2)
 	$(call signoff_step,$(MAKE) --no-print-directory sp-power-budget sp-test-power-budget,power budget of release 2.2,2.2)
 
+RELEASE_2_3_RESULTS = $(BYPASS_RESULTS)
+
+signoff-2.3-steps: override THREADS = $(RELEASE_2_3_THREADS)
+signoff-2.3-steps:
+	rm -rf $(BYPASS) $(SIGNOFF_FAILURES)_2.3.txt $(SIGNOFF_OPEN)_2.3.txt
+	@test -f $(RELEASE_2_2_RESULTS)/6_final.odb || { echo "FAIL: no release 2.2 layout in $(RELEASE_2_2_RESULTS); run make signoff-2.2 first"; exit 1; }
+	$(MAKE) --no-print-directory bypass-synth bypass-layout bypass-image THREADS=$(THREADS)
+	$(call signoff_step,$(MAKE) --no-print-directory bypass-check-config bypass-test-check-config,sign-off configuration of release 2.3 unlike its edits,2.3)
+	signoff run $(BYPASS_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS_2.3) --out build/signoff/fenite_ric_dual_lane-eco > $(BYPASS)/signoff.log 2>&1; echo "signoff exit $$?" >> $(BYPASS)/signoff.log
+	tail -3 $(BYPASS)/signoff.log
+	@grep -q '^SIGNOFF PASS' $(BYPASS)/signoff.log || echo "sign-off of release 2.3, see $(BYPASS)/signoff.log" >> $(SIGNOFF_FAILURES)_2.3.txt
+	sha256sum $(RELEASE_2_3_RESULTS)/6_final.def $(RELEASE_2_3_RESULTS)/6_final.v
+	$(call signoff_step,$(MAKE) --no-print-directory check-release-sums SUMS_RELEASE=2.3,routed DEF or netlist of release 2.3 unlike its recorded run,2.3)
+	$(call signoff_step,$(MAKE) --no-print-directory -k bypass-checks BYPASS_CHECK_STEPS="$(filter-out compare-views,$(BYPASS_CHECK_STEPS))" THREADS=$(THREADS),own checks of release 2.3,2.3)
+	$(call signoff_open_step,$(MAKE) --no-print-directory bypass-compare-views,interface arcs of release 2.3 against release 2.2 (signoff/pending compare-views/release-2.3),2.3)
+
 # Routed DEF and netlist of one release (SUMS_RELEASE) against the sums of its recorded run
 RELEASE_SUMS = runs/release_sums.sha256
 SUMS_LAYOUT_1.0 = build/flow/results/ihp-sg13g2/fenite_ric/base
@@ -552,10 +576,11 @@ SUMS_LAYOUT_1.1 = build/flow/results/ihp-sg13g2/fenite_ric/eco
 SUMS_LAYOUT_2.0 = build/dual_lane/results/ihp-sg13g2/fenite_ric_dual_lane/base
 SUMS_LAYOUT_2.1 = build/low_power/results/ihp-sg13g2/fenite_ric_dual_lane/base
 SUMS_LAYOUT_2.2 = build/spares/results/ihp-sg13g2/fenite_ric_dual_lane/base
+SUMS_LAYOUT_2.3 = build/bypass/layout/results/ihp-sg13g2/fenite_ric_dual_lane/bypass
 compare_sums = grep -F '  $(SUMS_LAYOUT_$(1))/' $(2) | sha256sum --check --strict -
 
 check-release-sums:
-	@test -n "$(SUMS_LAYOUT_$(SUMS_RELEASE))" || { echo "FAIL: SUMS_RELEASE must be 1.0, 1.1, 2.0, 2.1 or 2.2, not '$(SUMS_RELEASE)'"; exit 1; }
+	@test -n "$(SUMS_LAYOUT_$(SUMS_RELEASE))" || { echo "FAIL: SUMS_RELEASE must be one of $(RELEASES), not '$(SUMS_RELEASE)'"; exit 1; }
 	@test $$(grep -c -F '  $(SUMS_LAYOUT_$(SUMS_RELEASE))/' $(RELEASE_SUMS)) -eq 2 || { echo "FAIL: $(RELEASE_SUMS) does not give two sums under $(SUMS_LAYOUT_$(SUMS_RELEASE))"; exit 1; }
 	$(call compare_sums,$(SUMS_RELEASE),$(RELEASE_SUMS))
 
@@ -638,8 +663,8 @@ $(ECO_NETLIST): $(ECO_STAMPS)/synth
 # The ECO's layout stages on release 1.0's routed database
 include flow/eco.mk
 
-# Release 2.3's patched copy and its bench, and its patch onto the spare types
-include flow/bypass.mk flow/bypass_patch.mk
+# Release 2.3's patched copy and its bench, its patch onto spare types and the own checks of its layout
+include flow/bypass.mk flow/bypass_patch.mk flow/bypass_checks.mk
 
 eco-synth: $(ECO_NETLIST)
 	python3 scripts/cell_counts.py $(ECO_NETLIST) > $(ECO_SYNTH_DIR)/cells_by_unit.txt

@@ -1,5 +1,6 @@
 # Spare modules of a layout: openroad -exit scripts/check_spares.tcl with DEF (the layout), REACH_LIMIT
-# (um), TIE_LIMIT (inputs on a tie cell) and optionally REPORT (every module and tie cell)
+# (um), TIE_LIMIT (inputs on a tie cell) and optionally REPORT (every module and tie cell) and
+# SPARES_USED (the spares that a change has put to use)
 
 set failures 0
 proc verdict {ok text} {
@@ -62,6 +63,30 @@ foreach inst [$block getInsts] {
   lappend spares $inst
   dict set module_of $inst $module
   dict lappend modules $module $inst
+}
+
+# Spares put to use by a metal-only change (SPARES_USED), one "key name type [pin ...]" a line, with
+# the input pins that the change ties to a constant on purpose. The rules for unused spares skip these.
+set used {}
+if {[info exists ::env(SPARES_USED)]} {
+  if {[catch {
+    set handle [open $::env(SPARES_USED)]
+    foreach line [split [read $handle] \n] {
+      if {[string trim $line] eq ""} continue
+      if {[llength $line] < 3} { error "'$line' is not 'key name type \[pin ...\]'" }
+      dict set used [lindex $line 1] [list key [lindex $line 0] type [lindex $line 2] tied [lrange $line 3 end]]
+    }
+    close $handle
+    if {![dict size $used]} { error "no spare listed" }
+  } message]} {
+    puts "FAIL: list of used spares $::env(SPARES_USED): $message"
+    puts "spare check: 1 FAIL"
+    exit 1
+  }
+  lappend wanted_sections "used spares"
+}
+proc unused {inst} {
+  expr {![dict exists $::used [$inst getName]]}
 }
 
 section "spares by type" {
@@ -149,7 +174,7 @@ section "inputs" {
   set tied 0
   set untied {}
   foreach inst $spares {
-    if {[is_tie $inst]} continue
+    if {[is_tie $inst] || ![unused $inst]} continue
     foreach iterm [signal_iterms $inst INPUT] {
       set net [$iterm getNet]
       set drivers {}
@@ -175,7 +200,7 @@ section "outputs" {
   set open 0
   set connected {}
   foreach inst $spares {
-    if {[is_tie $inst]} continue
+    if {[is_tie $inst] || ![unused $inst]} continue
     foreach iterm [signal_iterms $inst OUTPUT] {
       set net [$iterm getNet]
       if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && ![llength [$net getBTerms]])} {
@@ -188,6 +213,63 @@ section "outputs" {
   if {!$open && ![llength $connected]} { error "no spare outputs found" }
   puts "spare outputs: [expr {$open + [llength $connected]}], $open open"
   verdict [expr {![llength $connected]}] "[llength $connected] spare outputs connected [lrange $connected 0 4]"
+}
+
+# Spares that a change has put to use: each one listed is there with its type, every input is driven
+# and off the tie cells unless the list ties it on purpose, and every output drives a load
+if {[dict size $used]} {
+  section "used spares" {
+    set missing {}
+    set by_type {}
+    set inputs 0
+    set tied 0
+    set outputs 0
+    set bad_inputs {}
+    set bad_outputs {}
+    dict for {name entry} $used {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || ![dict exists $module_of $inst] || [[$inst getMaster] getName] ne [dict get $entry type]} {
+        lappend missing "$name ([dict get $entry key], [dict get $entry type])"
+        continue
+      }
+      dict incr by_type [dict get $entry type]
+      foreach iterm [signal_iterms $inst INPUT] {
+        incr inputs
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        set drivers {}
+        if {$net ne "NULL"} {
+          set drivers [lmap other [$net getITerms] { expr {[$other isOutputSignal] ? [$other getInst] : [continue]} }]
+          if {[llength [$net getBTerms]]} { lappend drivers port }
+        }
+        set driver [lindex $drivers 0]
+        set on_tie [expr {[llength $drivers] == 1 && $driver ne "port" && [is_tie $driver]}]
+        set wanted [expr {$pin in [dict get $entry tied]}]
+        if {$wanted && $on_tie && [dict exists $module_of $driver] && [dict get $module_of $driver] == [dict get $module_of $inst]} {
+          incr tied
+        } elseif {$wanted} {
+          lappend bad_inputs "$name/$pin ([expr {$net eq "NULL" ? "open" : [$net getName]}], listed as tied)"
+        } elseif {$net eq "NULL" || [llength $drivers] != 1 || $on_tie} {
+          lappend bad_inputs "$name/$pin ([expr {$net eq "NULL" ? "open" : [$net getName]}], [llength $drivers] drivers[expr {$on_tie ? ", a tie cell" : ""}])"
+        }
+      }
+      foreach iterm [signal_iterms $inst OUTPUT] {
+        incr outputs
+        set net [$iterm getNet]
+        set loads 0
+        if {$net ne "NULL"} {
+          set loads [llength [lmap other [$net getITerms] { expr {[$other isInputSignal] ? $other : [continue]} }]]
+          incr loads [llength [$net getBTerms]]
+        }
+        if {!$loads} { lappend bad_outputs "$name/[[$iterm getMTerm] getName] ([expr {$net eq "NULL" ? "open" : [$net getName]}])" }
+      }
+    }
+    puts "used spares: [dict size $used] listed, [lsort -stride 2 $by_type]"
+    puts "used spare pins: $inputs inputs, $tied of them tied on purpose, $outputs outputs"
+    verdict [expr {![llength $missing]}] "[llength $missing] listed spares missing or of another type [lrange $missing 0 4]"
+    verdict [expr {![llength $bad_inputs]}] "[llength $bad_inputs] used spare inputs open, tied or not driven once [lrange $bad_inputs 0 4]"
+    verdict [expr {![llength $bad_outputs]}] "[llength $bad_outputs] used spare outputs driving no load [lrange $bad_outputs 0 4]"
+  }
 }
 
 # Loads of each tie cell: spare inputs of its own module only, at most TIE_LIMIT of them
@@ -246,7 +328,7 @@ section "scan chains" {
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
         set pin [[$iterm getMTerm] getName]
-        if {[string match spare_* [$inst getName]]} { lappend in_chains "[$inst getName]/$pin on the chain of [$bterm getName]" }
+        if {[string match spare_* [$inst getName]] && [unused $inst]} { lappend in_chains "[$inst getName]/$pin on the chain of [$bterm getName]" }
         if {$pin eq "SCD"} {
           incr flops
           lappend nets [[$inst findITerm Q] getNet]
@@ -295,7 +377,7 @@ section "clock tree" {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "CLK"} { incr sinks }
-      if {[dict exists $module_of $inst]} { lappend on_tree "[$inst getName]/[[$iterm getMTerm] getName] on [$net getName]" }
+      if {[dict exists $module_of $inst] && [unused $inst]} { lappend on_tree "[$inst getName]/[[$iterm getMTerm] getName] on [$net getName]" }
     }
   }
   puts "clock tree: [dict size $clock_nets] nets, $sinks clock pins"

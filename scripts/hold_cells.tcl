@@ -4,7 +4,23 @@ foreach lef $::env(LEFS) { read_lef $lef }
 read_def $::env(DEF)
 set block [ord::get_db_block]
 
+# Spare delay cells that a metal-only change put before pins for hold, one "key name type" a line
+set listed {}
+if {[info exists ::env(HOLD_LIST)]} {
+  set handle [open $::env(HOLD_LIST)]
+  foreach line [split [read $handle] \n] {
+    if {[string trim $line] eq ""} continue
+    if {[llength $line] < 3 || [$block findInst [lindex $line 1]] eq "NULL"} {
+      puts "FAIL: '$line' of $::env(HOLD_LIST) names no cell of the layout"
+      exit 1
+    }
+    dict set listed [lindex $line 1] 1
+  }
+  close $handle
+}
+
 proc is_hold {inst} {
+  if {[dict exists $::listed [$inst getName]]} { return 1 }
   if {[string match bist_pattern_delay* [$inst getName]]} { return 1 }
   string match hold* [$inst getName]
 }
@@ -65,6 +81,7 @@ foreach inst [$block getInsts] {
 }
 
 puts "hold cells: $total"
+if {[dict size $listed]} { puts "  of them spares that a change took: [dict size $listed]" }
 dict for {class count} $counts {
   puts [format "  %-32s %6d" $class $count]
 }

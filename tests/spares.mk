@@ -8,7 +8,8 @@ SPARES_TIE_LIMIT = 8
 SPARES_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) REACH_LIMIT=$(SPARES_REACH_LIMIT) TIE_LIMIT=$(SPARES_TIE_LIMIT)
 SPARES_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
-SPARES_SUMMARY = '^(  sg13g2_|ok|FAIL|total|modules|[0-9]+ modules|spare (inputs|outputs)|tie cells|scan chains|clock tree|reach|spare check)'
+SPARES_CASES ?= tests/cases/spares_*.tcl
+SPARES_SUMMARY = '^(  sg13g2_|ok|FAIL|total|modules|[0-9]+ modules|spare (inputs|outputs)|used spare|tie cells|scan chains|clock tree|reach|spare check)'
 
 .PHONY: check-spares test-spares
 
@@ -22,7 +23,7 @@ test-spares: $(SPARES_LAYOUT) scripts/check_spares.tcl
 	@mkdir -p $(SPARES_CHECK_BUILD)
 	@{ for lef in $(SPARES_LEFS); do echo "read_lef $$lef"; done; \
 	  echo 'read_def $$::env(DEF)'; echo 'source $$::env(CASE)'; echo 'write_def $$::env(OUT)'; } > $(SPARES_CHECK_BUILD)/write_case.tcl
-	@for case in tests/cases/spares_*.tcl; do \
+	@for case in $(SPARES_CASES); do \
 	  name=$$(basename $$case .tcl); \
 	  reason=$$(sed -n 's/^# fails on: //p' $$case); \
 	  DEF=$< CASE=$$case OUT=$(SPARES_CHECK_BUILD)/$$name.def $(CHECK) $(SPARES_CHECK_BUILD)/write_case.tcl > $(SPARES_CHECK_BUILD)/$$name.write.log 2>&1 \
