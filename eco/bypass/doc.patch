@@ -1,6 +1,104 @@
+diff -ruN a/doc/integration.rst b/doc/integration.rst
+--- a/doc/integration.rst	2026-12-26 19:31:21.292375351 +0000
++++ b/doc/integration.rst	2026-12-26 21:06:28.098051036 +0000
+@@ -744,3 +744,94 @@
+ The chains keep release 2.1's count, domains and lengths (seven core chains of 1,182 or 1,183 flops
+ and the pclk chain of 458), so the test sequence of release 2.0 holds unchanged, with a different
+ order of registers along each chain.
++
++Release 2.3 (per-line bypass)
++-----------------------------
++
++Release 2.3 is release 2.2 with a per-line bypass, made in metal alone on release 2.2's routed
++database. Its pins, outline, SRAMs, base layers and ID are release 2.2's, and so is the placement of
++every cell. Only the connections of 47 spare cells and of the nets that they join changed. The views
++and the pin offsets come from its own layout (``make bypass-views``, in ``build/bypass/views``).
++The figures below are of run bypass_02.
++
++Software
++~~~~~~~~
++
++CTRL gains BYPASS in bits [7:4] and CONFIG gains REVISION in bits [15:12] (interface, Per-line
++bypass (release 2.3)). A driver tells the releases apart by ID first and then by REVISION:
++
++===========  ==================  ===========================================================
++ID           CONFIG.REVISION     Release
++===========  ==================  ===========================================================
++0x52494301   not read            1.0 or 1.1, one lane
++0x52494302   0                   2.0, 2.1 or 2.2, two lanes, no BYPASS
++0x52494302   1                   2.3, two lanes, CTRL[7:4] BYPASS
++===========  ==================  ===========================================================
++
++A driver that brings a line up in training sets its BYPASS bit with ENABLE in one CTRL write and
++clears it in another once the line is trained. Both take effect from the next line-symbol of that
++line that starts at tone-in, as ENABLE does. A driver written for release 2.2 writes 0 to CTRL[7:4]
++and runs unchanged on release 2.3.
++
++Scan
++~~~~
++
++The 16 new registers join the chains, so the chain lengths change and a test program written for
++release 2.2 must take the new ones:
++
++========  ===============  ===============
++Chain     Release 2.2      Release 2.3
++========  ===============  ===============
++0 to 6    1,182 or 1,183   1,183 or 1,184
++7 (pclk)  458              466
++========  ===============  ===============
++
++The order of the registers along each chain is release 2.2's, with each new register in front of
++the register that the ECO's edits name for it (``build/bypass/layout/bypass_1_edits.log``).
++
++Timing
++~~~~~~
++
++The ECO taps the clock tree at four inner nets, each chosen so that its slew rises by at most
++10 ps, so the registers of release 2.2 keep their clock within 26 ps at the slow corner (35 of them,
++the APB read registers below the CTRL group's tap, by more than 20 ps). At the slow corner
++``core_clk`` reaches its sinks in 1.836 to 2.616 ns, 2.292 ns on average, against release 2.2's
++1.838 to 2.616 and 2.293 ns, and ``pclk`` in 0.974 to 1.260 ns against 0.974 to 1.131 ns, the latest
++being the new payload registers behind their gate and buffer (``make bypass-clock-report``). The views of both
++modes at the three corners agree with flat timing within 50 ps (``make bypass-check-views``). The
++worst arc of each interface, release 2.2's (spares_01) against release 2.3's (bypass_02), in ns,
++from ``scripts/compare_views.py``, with the shift mode's rows only where they differ from the
++functional mode's:
++
++==============  =====  =======  =================  =================  =================
++Interface       Mode   Arc      Slow, 2.2 / 2.3    Typical            Fast
++==============  =====  =======  =================  =================  =================
++tone-in         func   early    2.741 / 2.761      1.767 / 1.781      1.220 / 1.229
++tone-in         func   hold     1.230 / 1.230      0.833 / 0.833      0.620 / 0.620
++tone-in         func   late     3.079 / 3.103      1.984 / 2.000      1.371 / 1.382
++tone-in         func   setup    -0.367 / -0.367    -0.263 / -0.264    -0.214 / -0.214
++tone-out        func   early    2.745 / 2.745      1.728 / 1.728      1.156 / 1.156
++tone-out        func   hold     1.343 / 1.341      0.863 / 0.862      0.604 / 0.603
++tone-out        func   late     3.688 / 3.688      2.304 / 2.304      1.540 / 1.540
++tone-out        func   setup    0.632 / 0.632      0.316 / 0.316      0.149 / 0.148
++APB in          func   hold     0.520 / 0.509      0.333 / 0.328      0.229 / 0.225
++APB in          func   setup    3.334 / 4.096      1.992 / 2.316      1.226 / 1.367
++APB out, irq    func   early    1.532 / 1.551      0.942 / 0.955      0.612 / 0.621
++APB out, irq    func   late     2.821 / 2.841      1.748 / 1.760      1.155 / 1.162
++resets          func   setup    -0.659 / -0.678    -0.406 / -0.417    -0.263 / -0.269
++scan            func   early    1.807 / 1.799      1.100 / 1.096      0.711 / 0.709
++scan            func   hold     1.670 / 1.659      1.074 / 1.073      0.752 / 0.752
++scan            func   late     3.947 / 3.945      2.456 / 2.455      1.618 / 1.617
++scan            func   setup    -0.245 / -0.264    -0.136 / -0.147    -0.089 / -0.096
++APB in          shift  setup    3.334 / 4.096      1.992 / 2.316      1.226 / 1.367
++resets          shift  setup    3.229 / 4.333      1.914 / 2.501      1.207 / 1.497
++==============  =====  =======  =================  =================  =================
++
++Every arc but two stays within 50 ps of release 2.2's. The APB inputs' setup arc is 0.762 ns longer
++at the slow corner in both modes, and in the shift mode the resets' setup arc is 1.104 ns longer,
++since the new read-back gates stand in the paths from the APB decode into read-data bits 4 to 7 and
++12, and their wires to spares 100 to 300 um away load the decode's own cells (specification,
++Per-line bypass (release 2.3)). Both stay inside the APB budget of 10 ns, with 5.4 ns of setup slack
++at the slow corner, but a chip that closed its APB timing on release 2.2's views must time these two
++arcs again. The miss is listed in ``signoff/pending``.
++
 diff -ruN a/doc/interface.rst b/doc/interface.rst
---- a/doc/interface.rst	2026-12-26 14:03:06.103394180 +0000
-+++ b/doc/interface.rst	2026-12-26 14:41:52.244504474 +0000
+--- a/doc/interface.rst	2026-12-26 19:31:21.292435904 +0000
++++ b/doc/interface.rst	2026-12-26 19:31:21.298184475 +0000
 @@ -2,8 +2,9 @@
  ====================
  
@@ -127,9 +225,9 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 +of ENABLE, taken from the shadow copy when a configuration is pending and from the active copy
 +otherwise.
 diff -ruN a/doc/specification.rst b/doc/specification.rst
---- a/doc/specification.rst	2026-12-26 17:22:31.922285106 +0000
-+++ b/doc/specification.rst	2026-12-26 17:22:31.922861274 +0000
-@@ -1460,3 +1460,125 @@
+--- a/doc/specification.rst	2026-12-26 19:31:21.292072103 +0000
++++ b/doc/specification.rst	2026-12-26 20:49:29.629011873 +0000
+@@ -1460,3 +1460,155 @@
  netlist runs in two jobs, the RTL against the synthesized netlist and that netlist against the
  placed one, since the synthesis stages that guide the proof do not reach past the setup repair at
  placement (``tools/``).
@@ -196,27 +294,25 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
 +===========================================================  =============================
 +
 +With the 16 registers (``sdfrbpq_1`` once the layout has swapped in scan flops) and the four
-+``slgcp_1``, the change is 41 cells. In the layout each register group and its gate take one spare
-+module, the two pclk groups near the register block and the two core groups near the sequencer, and
-+the 21 logic gates come from the spare modules nearest their readers.
++``slgcp_1``, the change is 41 cells.
 +
 +A new synthesis of the patched RTL gives 51,341 cells and 8,752 registers against release 2.1's
 +51,255 and 8,736. It also draws logic far from the change anew, since the order in which synthesis
 +meets the gates moves, and about 11,000 gates differ in structure from release 2.1's netlist, so the
-+ECO does not take that netlist. The change was instead mapped by hand onto release 2.2's netlist as
-+the 41 cells above, which read release 2.2 nets that already carry what they need: the CTRL write
-+strobe, the read strobe in both polarities, the decodes of 0x000 and 0x0F8, the payload, shadow and
-+active gates' enables, ``scan_en`` OR ``test_mode``, the APB reset in both polarities,
-+``shadow_pending``, the two bits of ``fill_line`` and start_enable inverted. The equivalence check
-+proved that netlist equal to the patched RTL, with scan_en held at 0, and a comparison with the
-+synthesis of the patched RTL at every input pin of its 8,950 registers, clock gates, latches and
-+macros, on 2,048 drawn words of the ports and register outputs, found no pin that differs.
-+
++ECO does not take that netlist. It takes the change alone instead, written as the module
++``ric_bypass_patch`` (``eco/bypass/patch.sv``) whose inputs are release 2.2 nets that already carry
++what it needs: the CTRL write strobe, the read strobe in both polarities, the decodes of 0x000 and
++0x0F8, the payload, shadow and active gates' enables, ``scan_en`` OR ``test_mode``, the APB reset in
++both polarities, ``shadow_pending``, the two bits of ``fill_line`` and start_enable inverted. Its
++outputs are the new values of the pins that move. ``make bypass-patch`` synthesizes that module with
++every cell barred but the types of a spare module, and writes the list of its 41 cells that the
++layout binds. The list is proved equal to the module's RTL, and the sign-off's equivalence check
++proves the layout's netlist, release 2.2's with the patch joined in, equal to the patched RTL.
 +Net count
 +~~~~~~~~~
 +
 +The ECO's goal on rerouted nets is the patch's own nets plus 100. The patch's own nets are those
-+whose connections the metal-only change makes or alters. They are counted from the mapped netlist
++whose connections the metal-only change makes or alters. They are counted from the patch's netlist
 +against release 2.2's and then carried onto the layout, where the clock tree, the scan chains and
 +the spares' tie cells add their own:
 +
@@ -243,6 +339,38 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
 +``a21oi_1`` and an ``inv_2`` each, four inputs on at most four tie nets (12), and two give the three
 +remaining ``mux2_1``, nine inputs on at most nine (9). So the ECO's goal is at most 227 rerouted
 +nets.
++
++Layout
++~~~~~~
++
++The ECO is a chain of scripted stages on release 2.2's routed database (``flow/bypass``,
++``make bypass-layout``). Each stage reads the database of the one before, and runs again only when
++the content of its inputs changes.
++
++1. Edits. Each register group takes the four flops, the gate and the ``buf_4`` of one spare module,
++   the module that is nearest to the group's signals and to a tap with slew to spare. The tap is an
++   inner net of the group's clock tree, one that drives only tree buffers and inverters, so no leaf
++   or gate gains a load. Its slew with the gate's pin and wire added is estimated from its slew and
++   capacitance, and must stay under 125 ps at the slow corner and rise by at most 10 ps, so that the
++   registers already below the tap keep their clock within a few tens of ps. The gate drives the
++   module's ``buf_4``, which drives the four flops, since a ``slgcp_1`` that drives four flops itself gave 114
++   to 146 ps in the first layout. Each logic cell then takes the nearest free spare of its type. A
++   base signal whose copies have no room for its new pins under the fanout of 8 drives them through
++   a free spare ``buf_4`` (``shadow_pending``, which drives seven loads already). Each new register
++   joins a chain of its clock ahead of that chain's nearest register. A chain takes new registers
++   only while it is shorter than an even share would make the longest, and while the others still
++   reach within one flop of it, so the seven core chains stay within one flop of each other as the
++   floorplan check holds them.
++2. Route. The old wires of the changed nets are destroyed, and global and detailed routing wire them
++   again while every other wire stays. The router cures an antenna fault on a new wire with a bridge
++   to a higher metal alone, since a diode can't be added.
++3. Hold, in the functional mode and then in the shift mode. Each pin of a path through a new cell
++   that has less than 0.1 ns of hold at the slow or the fast corner gets a free spare delay cell
++   before it, which is wired in metal and routed. The port budgets of the constraints follow the
++   tree's mean arrival, so the stage extracts the parasitics and marks the tree as built before it
++   reads them.
++4. Finish. Every cell of release 2.2 must stand where it stood and none may be added. The database
++   then goes through the flow's final report and GDS merge as the variant ``bypass``.
 +
 +Sources and builds
 +~~~~~~~~~~~~~~~~~~
