@@ -63,15 +63,15 @@ fenite_ric_dual_lane-eco,core_area_um2,3.1631e+06
 fenite_ric_dual_lane-eco,die_area_um2,3.21489e+06
 fenite_ric_dual_lane-eco,excepted_endpoints,5128
 fenite_ric_dual_lane-eco,exceptions,16
-fenite_ric_dual_lane-eco,hold_slack_ns,0.100539
+fenite_ric_dual_lane-eco,hold_slack_ns,0.069407
 fenite_ric_dual_lane-eco,line_symbol_overhead_cycles,2170
 fenite_ric_dual_lane-eco,max_delays_ns,38
 fenite_ric_dual_lane-eco,period_ns,8.333
-fenite_ric_dual_lane-eco,power_mw,23.0674
-fenite_ric_dual_lane-eco,setup_slack_ns,0.821549
+fenite_ric_dual_lane-eco,power_mw,23.0701
+fenite_ric_dual_lane-eco,setup_slack_ns,0.828179
 fenite_ric_dual_lane-eco,synth_cells,51341
 fenite_ric_dual_lane-eco,timed_endpoints,38461
-fenite_ric_dual_lane-eco,wire_length_um,3.38755e+06
+fenite_ric_dual_lane-eco,wire_length_um,3.39074e+06
 fenite_ric_dual_lane-low_power,bench_bist_cycles,15391
 fenite_ric_dual_lane-low_power,bench_bist_end_ns,882900
 fenite_ric_dual_lane-low_power,bench_bist_start_ns,754738
