@@ -350,7 +350,7 @@ release run, and found the rows S1 to S3.
      - New registers hung on the gated clock net of the group that they extend add four ``sdfrbpq_1`` clock pins (2.75 fF each) and up to 200 um of Metal2 (about 0.093 fF/um), about 30 fF. A ``slgcp_1`` that drives a 16 fF group directly then gives 302 ps of slew at the slow corner and 195 ps at the typical one, against 150 ps, and its group's clock comes about 130 ps later. On a leaf of about six sinks the registers take it past the fanout of 8, and a metal-only change can resize or add no clock cell.
      - high
      - Each spare module has its own ``slgcp_1``. A group of new registers sits in one module under that gate, enabled by the extended group's load term, with its clock input taken from an inner net of the tree with room. The used gates go under the ECO's ``[frozen]`` ``except`` with the new registers.
-     - Release 2.2: the modules in run spares_01 (``make sp-check-spares``: 70 gates, none on the tree). Release 2.3: the clock slew check at every tree pin at the slow and typical corners, the insertion check, sign-off's fanout and the ``[frozen]`` ``clock_tree`` item on the ECO's layout, not yet run
+     - Release 2.2: the modules in run spares_01 (``make sp-check-spares``: 70 gates, none on the tree). Release 2.3, run bypass_02: each group's gate on an inner tree net whose slew rises by at most 10 ps, driving a spare ``buf_4`` and its four registers (52 to 58 ps at the slow corner); the clock slew check at every tree pin (136 ps slow, 89 ps typical), the insertion check (2.616 ns latest), sign-off's fanout and the ``[frozen]`` ``clock_tree`` item passed on the ECO's layout. Run bypass_01 had hung the four registers on the gate itself and missed the slew at the slow corner by 1 ps
    * - S2
      - A module with one ``tiehi`` and one ``tielo`` ties about 47 inputs, so one tie cell drives 23 or more, and release 2.2 would hold at least 64 nets over the library's fanout of 8.
      - medium

@@ -796,4 +796,53 @@ sp-check-spares``) refused six bad layouts, each made from the routed layout by 
 ``tests/cases/spares_*.tcl``: a spare input left open, a tie cell with nine inputs, a spare flop in a
 chain, a spare clock pin on a leaf of the tree, a spare output connected, and no spares at all.
 
-Release 2.3's patched bench (``make bypass-function``) is recorded with release 2.3.
+Release 2.3
+-----------
+
+Release 2.3's bench is release 2.2's with the runs of the per-line bypass added by
+``eco/bypass/bench.patch``: each line bypassed alone and all 16 patterns over a run, BYPASS changed
+in mid-traffic, BYPASS with ENABLE clear, a kernel write refused with ENABLE set and every line
+bypassed, the read-back of CTRL and CONFIG, and an APB reset alone in mid-traffic with an access in
+the first cycle after it. Release 2.2's twelve runs are among them unchanged. In sign-off run
+bypass_02 the bench and the netlist runs passed (16 of 16 and 24 of 24 items), lines reached 99.80%
+and branches 99.62%, and the mutants gave 29 of 30, with mutant 10 the one survivor as in release
+2.2, and 20 of 20. No mutant was drawn in the bypass logic. The runs took 69 s in all against the
+40 s of the design description.
+
+The change that the layout binds is the synthesis of ``eco/bypass/patch.sv`` onto the spare types
+(``make bypass-patch``). The synthesized netlist and the cell list written from it, read back as a
+netlist, are each proved equal to the patch's RTL (EQUIVALENT, exit 0), and ``make bypass-test-patch``
+refuses a netlist with a cell of another type, one with an open input, one with a port that is no
+base signal, one with a line that the reader can't parse, and a list with one mux select swapped,
+each for its own reason. Sign-off's equivalence check then proves the ECO's routed netlist, release
+2.2's with the patch joined in, equal to the patched RTL. ``make bypass-check-config`` holds the
+sign-off configuration's ``[frozen]`` exceptions and the payload's crossing entry to the spares that
+the edits used, and refuses a copy with every module number moved by one.
+
+``make bypass-checks`` ran every own check of release 2.2 on the layout of bypass_02, with its bad
+inputs:
+
+=========================  =======  ===========================================================
+Check                      Result   Figure
+=========================  =======  ===========================================================
+Floorplan and chains       pass     8,751 flops in 8 chains, core chains 1,183 or 1,184, pclk 466
+Clock insertion            pass     core_clk 2.616 ns latest at slow, pclk 1.260 ns
+Clock slew at tree pins    pass     136 ps slow, 89 ps typical, 71 ps fast, in both modes
+Port cells, A_BIST_EN      pass     178 ports on one cell within 30 um and 0.013 pF; 7 SRAMs
+Spare check, used mode     pass     47 used spares, 146 inputs (12 tied on purpose), 47 outputs
+                                    driving loads; the unused ones as release 2.2 holds them
+Views against flat timing  pass     12.2 ps, both modes at three corners
+Interface arcs vs 2.2      miss     APB in setup +0.762 ns, shift-mode resets setup +1.104 ns,
+                                    at the slow corner; every other arc within 24 ps
+Scan shift                 pass     8 chains at the ECO's lengths, 1,440 bits each
+Reset check                pass     patched RTL, control outputs known for 400 cycles
+SRAM fault runs            pass     6 of 6 on the patched copy
+Self-test power            pass     65.14 mW typical, 53.55 mW slow (release 2.2: 65.12, 53.53)
+Power budget               pass     23.07 mW, 6.93 mW under 30.0 mW; clock tree 4.82 mW
+Hold cells                 pass     1,274, one of them the ECO's spare delay cell; 45 on scan
+                                    inputs
+=========================  =======  ===========================================================
+
+The landing checks run release 2.3's patched bench, coverage and mutants beside release 2.2's flow.
+In a fresh clone of commit eec5972 with an empty HOME and a sign-off run beside them, ``.ci/run``
+passed 17 of 17 in 11 min 3 s, release 2.3's bench, coverage and mutants taking 512 s of it.
