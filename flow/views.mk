@@ -97,8 +97,10 @@ $(VIEWS)/$(TOP)_$(1)_$(2).lib: $(VIEWS)/$(TOP)_$(2).spef $(VIEW_WORK)/timing.$(1
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,$(mode),$(corner)))))
 
-# The integration notes travel with the views
-$(VIEWS)/integration.rst: doc/integration.rst $(VIEW_WORK)/layout.sha256
+# The integration notes travel with the views. A patched release gives its own copy.
+VIEW_INTEGRATION ?= doc/integration.rst
+
+$(VIEWS)/integration.rst: $(VIEW_INTEGRATION) $(VIEW_WORK)/layout.sha256
 	cp $< $(VIEW_WORK)/integration.rst.tmp
 	mv $(VIEW_WORK)/integration.rst.tmp $@
 
