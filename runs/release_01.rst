@@ -6,7 +6,7 @@ by ``make signoff THREADS=12 SIGNOFF_ARGS=--release``: synthesis, the layout to 
 sign-off run with ``--release``, the project's own checks, the hand-off views and their check.
 
 The first clone (release_01a) stood in a folder with no specification lock beside it, so the lock
-check had nothing to compare (``N/A lock: there is no ../shared/lock``). Every other check passed
+check had nothing to compare and gave N/A. Every other check passed
 and the run ended with SIGNOFF PASS. The second clone (release_01b) stood beside the lock, and the
 lock check compared the limits too::
 

@@ -78,6 +78,7 @@ step spares make --no-print-directory sp-check-spares sp-test-spares SPARES_LAYO
 # the placed netlist against the RTL, beside the older releases' benches and fault runs
 background equivalence make --no-print-directory sp-equiv THREADS=6
 step release-1.1-source make --no-print-directory eco-src
+# release 2.3's patches must apply, and its patched bench, coverage and mutants pass
 step release-2.3-source make --no-print-directory bypass-src
 background release-2.3 make --no-print-directory bypass-function THREADS=4
 background release-1.0 signoff run signoff/fenite_ric.toml -j 2 --only lock,design,bench --out build/signoff/ci_function_1.0
