@@ -360,4 +360,4 @@ release run, and found the rows S1 to S3.
      - The plan gave the release run over six releases about three hours. The halves measured on the project's machine took 22 to 65 minutes each, flow and sign-off together (release_02, standalone_01), about 5.3 hours in a row, so three hours holds only for several streams.
      - low
      - ``make signoff`` runs the halves that don't read each other's results side by side in streams (releases 1.0 and 1.1, releases 2.0 and 2.1, release 2.2), and writes each half's wall time and peak memory.
-     - The release run's record, release_03
+     - The release runs' records: release_03 (four releases in two streams, 149.9 min) and release_04 (releases 1.0 to 2.3 in three streams, 159.9 min, halves of 33.7 to 88.5 min and at most 20.28 GB each)

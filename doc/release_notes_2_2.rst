@@ -98,7 +98,8 @@ sp-check-views`` passing on it.
 Known gaps
 ----------
 
-- No release run over every release has covered release 2.2 yet, only its own half (standalone_02).
+- The release run release_04, over releases 1.0 to 2.3 from a clean checkout of e5d469e, rebuilt
+  release 2.2 at its sums and gave SIGNOFF PASS with ``--release``, and every own check passed.
 - The clock tree is 0.3 ns later at its latest sink than in release 2.1, 84 ps inside the 2.7 ns
   limit, which leaves a later metal-only change little room at the tree.
 - The kit's density rules were not run, the macro holds no metal fill, and no test patterns have

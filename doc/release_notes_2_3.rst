@@ -20,7 +20,9 @@ What was run
 ``make bypass-layout THREADS=8`` built the layout from release 2.2's routed database, and ``signoff
 run signoff/fenite_ric_dual_lane-eco.toml --record`` gave SIGNOFF PASS on it, 30 checks, with the
 ECO's goals met (run bypass_02). ``make bypass-checks`` then ran every own check of release 2.2 on
-the ECO's layout with its bad inputs.
+the ECO's layout with its bad inputs. In the release run release_04, from a clean checkout of
+e5d469e, release 2.3's half rebuilt the same layout at its recorded sums, gave SIGNOFF PASS (31
+checks, the record compared) and the same own-check results.
 
 .. list-table::
    :header-rows: 1

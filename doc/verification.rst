@@ -845,4 +845,5 @@ Hold cells                 pass     1,274, one of them the ECO's spare delay cel
 
 The landing checks run release 2.3's patched bench, coverage and mutants beside release 2.2's flow.
 In a fresh clone of commit eec5972 with an empty HOME and a sign-off run beside them, ``.ci/run``
-passed 17 of 17 in 11 min 3 s, release 2.3's bench, coverage and mutants taking 512 s of it.
+passed 17 of 17 in 11 min 3 s, release 2.3's bench, coverage and mutants taking 512 s of it. At
+commit 6e34343, beside the release run release_04, the same checks passed in 10 min 19 s.

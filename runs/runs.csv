@@ -41,3 +41,4 @@ release_03,sign-off,,,,,,,,,,make signoff over releases 1.0 to 2.1 in two stream
 standalone_02,sign-off,51255,61111,59.4,0.828,0.000,0.101,131,0,3163096,make signoff-2.2 with --release alone in a clean clone of d9d5fd5: SIGNOFF PASS (30 checks) with the recorded DEF and netlist sums and every own check passing; 59.5 min 13.87 GB
 bypass_01,sign-off,,61111,59.4,0.822,0.000,0.101,,0,3163096,release 2.3 first metal-only ECO on release 2.2: 42 spares bound, 133 nets rerouted; SIGNOFF PASS with --record (30 checks) power 23.067; own checks miss clock slew 151 ps slow, APB input setup arc +1.265 ns, chain balance
 bypass_02,sign-off,51341,61111,59.4,0.828,0.000,0.069,,0,3163096,release 2.3 second metal-only ECO on release 2.2 (stages of 3d10033): 41 synthesized patch cells and 6 spares added by the layout (47 used); 176 nets rerouted; SIGNOFF PASS with --record (30 checks) power 23.07; 26 of 27 own checks pass; APB input setup arc +0.762 ns and shift-mode reset setup +1.104 ns over the 50 ps bound
+release_04,sign-off,,,,,,,,,,make signoff over releases 1.0 to 2.3 in three streams in a clean clone of e5d469e with --release on 1.0 2.0 2.1 2.2: 159.9 min; 1.0 2.0 2.1 2.2 SIGNOFF PASS; 2.3 SIGNOFF PASS and 26 of 27 own checks (arcs listed); 1.1 SIGNOFF OPEN on its listed misses; every routed DEF and netlist at its recorded sums
