@@ -744,3 +744,94 @@ scan            setup    -0.190 / -0.245    -0.200 / -0.136    -0.142 / -0.089
 The chains keep release 2.1's count, domains and lengths (seven core chains of 1,182 or 1,183 flops
 and the pclk chain of 458), so the test sequence of release 2.0 holds unchanged, with a different
 order of registers along each chain.
+
+Release 2.3 (per-line bypass)
+-----------------------------
+
+Release 2.3 is release 2.2 with a per-line bypass, made in metal alone on release 2.2's routed
+database. Its pins, outline, SRAMs, base layers and ID are release 2.2's, and so is the placement of
+every cell. Only the connections of 47 spare cells and of the nets that they join changed. The views
+and the pin offsets come from its own layout (``make bypass-views``, in ``build/bypass/views``).
+The figures below are of run bypass_02.
+
+Software
+~~~~~~~~
+
+CTRL gains BYPASS in bits [7:4] and CONFIG gains REVISION in bits [15:12] (interface, Per-line
+bypass (release 2.3)). A driver tells the releases apart by ID first and then by REVISION:
+
+===========  ==================  ===========================================================
+ID           CONFIG.REVISION     Release
+===========  ==================  ===========================================================
+0x52494301   not read            1.0 or 1.1, one lane
+0x52494302   0                   2.0, 2.1 or 2.2, two lanes, no BYPASS
+0x52494302   1                   2.3, two lanes, CTRL[7:4] BYPASS
+===========  ==================  ===========================================================
+
+A driver that brings a line up in training sets its BYPASS bit with ENABLE in one CTRL write and
+clears it in another once the line is trained. Both take effect from the next line-symbol of that
+line that starts at tone-in, as ENABLE does. A driver written for release 2.2 writes 0 to CTRL[7:4]
+and runs unchanged on release 2.3.
+
+Scan
+~~~~
+
+The 16 new registers join the chains, so the chain lengths change and a test program written for
+release 2.2 must take the new ones:
+
+========  ===============  ===============
+Chain     Release 2.2      Release 2.3
+========  ===============  ===============
+0 to 6    1,182 or 1,183   1,183 or 1,184
+7 (pclk)  458              466
+========  ===============  ===============
+
+The order of the registers along each chain is release 2.2's, with each new register in front of
+the register that the ECO's edits name for it (``build/bypass/layout/bypass_1_edits.log``).
+
+Timing
+~~~~~~
+
+The ECO taps the clock tree at four inner nets, each chosen so that its slew rises by at most
+10 ps, so the registers of release 2.2 keep their clock within 26 ps at the slow corner (35 of them,
+the APB read registers below the CTRL group's tap, by more than 20 ps). At the slow corner
+``core_clk`` reaches its sinks in 1.836 to 2.616 ns, 2.292 ns on average, against release 2.2's
+1.838 to 2.616 and 2.293 ns, and ``pclk`` in 0.974 to 1.260 ns against 0.974 to 1.131 ns, the latest
+being the new payload registers behind their gate and buffer (``make bypass-clock-report``). The views of both
+modes at the three corners agree with flat timing within 50 ps (``make bypass-check-views``). The
+worst arc of each interface, release 2.2's (spares_01) against release 2.3's (bypass_02), in ns,
+from ``scripts/compare_views.py``, with the shift mode's rows only where they differ from the
+functional mode's:
+
+==============  =====  =======  =================  =================  =================
+Interface       Mode   Arc      Slow, 2.2 / 2.3    Typical            Fast
+==============  =====  =======  =================  =================  =================
+tone-in         func   early    2.741 / 2.761      1.767 / 1.781      1.220 / 1.229
+tone-in         func   hold     1.230 / 1.230      0.833 / 0.833      0.620 / 0.620
+tone-in         func   late     3.079 / 3.103      1.984 / 2.000      1.371 / 1.382
+tone-in         func   setup    -0.367 / -0.367    -0.263 / -0.264    -0.214 / -0.214
+tone-out        func   early    2.745 / 2.745      1.728 / 1.728      1.156 / 1.156
+tone-out        func   hold     1.343 / 1.341      0.863 / 0.862      0.604 / 0.603
+tone-out        func   late     3.688 / 3.688      2.304 / 2.304      1.540 / 1.540
+tone-out        func   setup    0.632 / 0.632      0.316 / 0.316      0.149 / 0.148
+APB in          func   hold     0.520 / 0.509      0.333 / 0.328      0.229 / 0.225
+APB in          func   setup    3.334 / 4.096      1.992 / 2.316      1.226 / 1.367
+APB out, irq    func   early    1.532 / 1.551      0.942 / 0.955      0.612 / 0.621
+APB out, irq    func   late     2.821 / 2.841      1.748 / 1.760      1.155 / 1.162
+resets          func   setup    -0.659 / -0.678    -0.406 / -0.417    -0.263 / -0.269
+scan            func   early    1.807 / 1.799      1.100 / 1.096      0.711 / 0.709
+scan            func   hold     1.670 / 1.659      1.074 / 1.073      0.752 / 0.752
+scan            func   late     3.947 / 3.945      2.456 / 2.455      1.618 / 1.617
+scan            func   setup    -0.245 / -0.264    -0.136 / -0.147    -0.089 / -0.096
+APB in          shift  setup    3.334 / 4.096      1.992 / 2.316      1.226 / 1.367
+resets          shift  setup    3.229 / 4.333      1.914 / 2.501      1.207 / 1.497
+==============  =====  =======  =================  =================  =================
+
+Every arc but two stays within 50 ps of release 2.2's. The APB inputs' setup arc is 0.762 ns longer
+at the slow corner in both modes, and in the shift mode the resets' setup arc is 1.104 ns longer,
+since the new read-back gates stand in the paths from the APB decode into read-data bits 4 to 7 and
+12, and their wires to spares 100 to 300 um away load the decode's own cells (specification,
+Per-line bypass (release 2.3)). Both stay inside the APB budget of 10 ns, with 5.4 ns of setup slack
+at the slow corner, but a chip that closed its APB timing on release 2.2's views must time these two
+arcs again. The miss is listed in ``signoff/pending``.
+

@@ -2,8 +2,9 @@ Fenite-RIC interface
 ====================
 
 This document gives every port and register of ``fenite_ric`` and what is seen at them, and the
-last section what differs in its two-lane derivative, ``fenite_ric_dual_lane``. The processing
-itself (detection, merge, fit, subtraction, rounding) is in the specification.
+last two sections what differs in its two-lane derivative, ``fenite_ric_dual_lane``, and in that
+derivative's release 2.3, which adds a per-line bypass. The processing itself (detection, merge,
+fit, subtraction, rounding) is in the specification.
 
 Ports
 -----
@@ -421,7 +422,7 @@ Two-lane derivative (release 2.0)
 ``fenite_ric_dual_lane`` is the macro at ``LANES`` = 2, with seven SRAMs and the memory self-test
 in its RTL. Its top module has ``parameter int LANES = 2`` and the ports of ``fenite_ric`` above,
 with the same names, widths, edges and budgets. Everything in this document holds for it as for
-release 1.1, except what this section gives.
+release 1.1, except what this section gives. Releases 2.1 and 2.2 have exactly this interface.
 
 Registers
 ~~~~~~~~~
@@ -452,8 +453,9 @@ Releases 1.0 and 1.1 both read 0x52494301 at ID and answer 0x0F8 like any unmapp
 ``apb_pslverr``. A driver that serves every release reads in this order:
 
 1. Read ID (0x0FC).
-2. If ID is 0x52494302, read CONFIG (0x0F8) for the lane count and the SRAM count. BIST_STATUS then
-   has the widths above.
+2. If ID is 0x52494302, read CONFIG (0x0F8) for the lane count, the SRAM count and REVISION
+   ([15:12]). BIST_STATUS then has the widths above. REVISION 0 shows releases 2.0 to 2.2, which
+   have no BYPASS field, and REVISION 1 shows release 2.3, whose CTRL has BYPASS.
 3. If ID is 0x52494301, do not read CONFIG. The macro has one lane and six SRAMs. A read of
    BIST_STATUS (0x054) that completes without ``apb_pslverr`` shows release 1.1, and one that ends
    with ``apb_pslverr`` shows release 1.0, which has no self-test.
@@ -499,3 +501,91 @@ the failing bits of the tone SRAM that it names (``output [63:0] bist_bits``, ze
 tone SRAM), so ``ric_bist`` takes ``input [191:0] bits``: the selected tone word at 0, the state
 SRAM's at 64 and kernel n's 32 bits at 128 + 32 n. The lanes pass ``LANES`` fail pulses and
 ``LANES`` x 32 failing bits up.
+
+Per-line bypass (release 2.3)
+-----------------------------
+
+Release 2.3 is release 2.2 with a per-line bypass. Line cards bring their lines up one at a time,
+and a line in training must pass its tones uncancelled while its neighbours stay cancelled.
+Setting BYPASS[n] makes the line-symbols of line n run as if ENABLE were clear, and leaves the other
+lines as ENABLE has them. The ports, the ID and every other register and rule are release 2.0's.
+
+Registers
+~~~~~~~~~
+
+Two rows differ from release 2.0:
+
+==========  =============  ======  ==============  ===============================================
+Offset      Name           Access  Reset           Fields
+==========  =============  ======  ==============  ===============================================
+0x000       CTRL           RW      0x00000000      [0] ENABLE as above, [7:4] BYPASS: bit n
+                                                   bypasses line n
+0x0F8       CONFIG         RO      0x00001702      [3:0] LANES (2), [11:8] SRAM count (7),
+                                                   [15:12] REVISION (1)
+==========  =============  ======  ==============  ===============================================
+
+CTRL reads back ENABLE and BYPASS as last written. Its bits [3:1] and [31:8] read 0 and ignore
+writes. REVISION reads 0 in releases 2.0 to 2.2, where CTRL[7:4] are unused bits that read 0.
+
+Bypass
+~~~~~~
+
+A line-symbol takes its line number from ``tin_line`` on its ``tin_sos`` tone. A line-symbol of line
+n whose ``tin_sos`` tone is taken while the core's active BYPASS[n] is set is processed as if ENABLE
+were clear, whatever ENABLE is. Its tones leave tone-out unchanged, in order and with the latency of
+a disabled line-symbol. Load, merge, fit and the write-back are skipped, so the interferer state of
+line n is neither refreshed nor aged. LINE_STATUS of line n counts the line-symbol, its framing
+errors and its list overflow as usual, and keeps the active count of the last enabled line-symbol.
+IRQ_STATUS.SYMBOL is set as for any completed line-symbol. A line-symbol of any other line is
+processed as ENABLE says.
+
+BYPASS is part of the configuration. A write to CTRL takes effect in the register at once, so the
+next read returns it, and CTRL's whole value (ENABLE and BYPASS) goes to the core in the same
+configuration transfer as AGE_LIMIT and the thresholds. The core applies the transfer as described
+under "Configuration and kernel loading": from the next line-symbol that starts at tone-in, or at
+once if no line-symbol is in the tone buffer. ENABLE and BYPASS written together therefore take
+effect together, from the same line-symbol. A line-symbol keeps what it started with, so setting or
+clearing BYPASS[n] never changes a line-symbol of line n that is already in the tone buffer.
+
+The kernel write rule is unchanged. A KERNEL_DATA write is refused while the core's active ENABLE is
+set, even with every line bypassed, and while a line-symbol in the tone buffer was started with
+ENABLE set and its line not bypassed. A line-symbol that was started bypassed does not hold off a
+kernel write.
+
+Resets
+~~~~~~
+
+``presetn`` clears BYPASS with ENABLE. The reset configuration sent when ``presetn`` ends carries
+BYPASS 0, and the core keeps its active BYPASS until it applies that configuration. ``core_rst_n``
+alone leaves CTRL as it is, and the whole configuration, BYPASS included, is sent again and applied
+before ``tin_ready`` rises.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+======================================  ==================================================================
+Case                                    Outcome
+======================================  ==================================================================
+BYPASS[n] set while a line-symbol of    That line-symbol is cancelled as it started. The next line-symbol
+line n streams in with ENABLE set       of line n that starts after the configuration is applied passes
+                                        unchanged
+``tin_sos`` of line n and a             The new line-symbol is bypassed if the core received the
+configuration with BYPASS[n] set        configuration before that cycle. One received in the same cycle
+                                        applies at the next opportunity, as for ENABLE
+KERNEL_DATA write with ENABLE set and   Refused with ``apb_pslverr``, since the active ENABLE is set
+BYPASS 0xF
+``presetn`` with BYPASS set             CTRL reads 0. Line-symbols started before the reset
+                                        configuration is applied keep their bypass
+======================================  ==================================================================
+
+Unit interfaces
+~~~~~~~~~~~~~~~
+
+``ric_apb_regs`` gains ``input test_mode`` and ``output [3:0] req_bypass``, and ``ric_sequencer``
+gains ``input [3:0] cfg_bypass``. The top wires ``req_bypass`` to ``cfg_bypass`` beside
+``ric_cdc``, which is unchanged. ``req_bypass`` is loaded with ``req_payload`` and held until
+``req_done`` in the same way, and the sequencer takes ``cfg_bypass`` on ``cfg_valid`` with the
+payload, so the configuration is {BYPASS[3:0], ENABLE, AGE_LIMIT[7:0], THRESH3 to THRESH0} in all.
+When ``fill_start`` claims a half, the half stores ENABLE AND NOT BYPASS[``fill_line``] in place
+of ENABLE, taken from the shadow copy when a configuration is pending and from the active copy
+otherwise.

@@ -1460,3 +1460,155 @@ RTL and bench, so its function checks are the same runs. The equivalence proof o
 netlist runs in two jobs, the RTL against the synthesized netlist and that netlist against the
 placed one, since the synthesis stages that guide the proof do not reach past the setup repair at
 placement (``tools/``).
+
+Per-line bypass (release 2.3)
+-----------------------------
+
+Release 2.3 adds a per-line bypass to release 2.2, which is release 2.1's RTL with spare cells in
+its base layers. CTRL gains BYPASS in [7:4], and a line-symbol of line n that starts while
+BYPASS[n] is set is processed as if ENABLE were clear. CONFIG gains REVISION in [15:12], which reads
+1, so that a driver can tell release 2.3 from releases 2.0 to 2.2. The interface document gives the
+registers, the timing and the resets (Per-line bypass (release 2.3)). The change goes in as a
+metal-only ECO on release 2.2's routed database, so its logic is built of the spare cells' types
+alone and kept small.
+
+The change
+~~~~~~~~~~
+
+BYPASS travels with the configuration, beside ENABLE. The register block keeps it in CTRL and copies
+it into payload bits whenever it loads the request payload, and the sequencer keeps a shadow and an
+active copy that load with the configuration's own shadow and active registers. When a ``tin_sos``
+tone claims a half, the half stores ENABLE AND NOT BYPASS of that tone's line where release 2.2
+stores ENABLE, both taken from the shadow copies when a configuration is pending and from the active
+copies otherwise. Everything after that reads the stored enable as before: the engine's phases, the
+subtract enable, the active count in the status and the kernel write rule. The rule's term for a
+half claimed in the same cycle still reads ENABLE alone. That is safe, because a configuration
+applied at that ``tin_sos`` makes its ENABLE the active one in the same cycle.
+
+The bypass bits pass beside ``u_cdc``, which only wires the request payload through, so the
+crossing unit stays release 1.0's. They load on the same enable as the payload and are held with
+it, so the payload's crossing rule covers them. The ECO's sign-off configuration names
+``u_apb_regs.req_bypass`` in the payload's crossing entry, beside ``u_apb_regs.req_payload``.
+
+================================  ===============  ==========  =========  ====================================
+Registers                         Unit             Clock       Reset      Gate, opened by
+================================  ===============  ==========  =========  ====================================
+``ctrl_bypass[3:0]`` (CTRL)       ``u_apb_regs``   ``pclk``    presetn    ``u_bypass_gate``, a CTRL write or
+                                                                          the APB reset
+``req_bypass[3:0]`` (payload)     ``u_apb_regs``   ``pclk``    none       ``u_bypass_payload_gate``, a payload
+                                                                          load
+``shadow_bypass[3:0]``            ``u_sequencer``  core_clk    none       ``u_bypass_shadow_gate``,
+                                                                          ``cfg_valid``
+``active_bypass[3:0]``            ``u_sequencer``  core_clk    none       ``u_bypass_active_gate``, ``apply``
+================================  ===============  ==========  =========  ====================================
+
+Each group of four has its own ``ric_clock_gate``, which also opens while ``scan_en`` or
+``test_mode`` is high, and the assertion of release 2.1's gated groups that its next value equals
+its present value whenever the gate is closed. The active copy has no reset, like the active age:
+the first configuration applied after a core reset loads it before ``tin_ready`` rises. Every
+register of release 2.2 keeps its name, so that equivalence and the frozen checks pair them.
+
+The logic between the registers is 21 gates, all of spare types:
+
+===========================================================  =============================
+Function                                                     Cells
+===========================================================  =============================
+CTRL gate's enable (CTRL write or APB reset)                 ``nor2_1``, ``inv_2``
+Read of offset 0x000                                         ``nor2_1``
+CTRL[7:4] read-back, ORed into read-data bits 7 to 4         4 ``a21oi_1``, 4 ``inv_2``
+CONFIG.REVISION, ORed into read-data bit 12                  ``a21oi_1``, ``inv_2``
+Shadow or active copy, by ``shadow_pending``                 4 ``mux2_1``
+Bit of the claiming line, by ``fill_line``                   3 ``mux2_1``
+ENABLE AND NOT BYPASS, from start_enable inverted            ``nor2_1``
+===========================================================  =============================
+
+With the 16 registers (``sdfrbpq_1`` once the layout has swapped in scan flops) and the four
+``slgcp_1``, the change is 41 cells.
+
+A new synthesis of the patched RTL gives 51,341 cells and 8,752 registers against release 2.1's
+51,255 and 8,736. It also draws logic far from the change anew, since the order in which synthesis
+meets the gates moves, and about 11,000 gates differ in structure from release 2.1's netlist, so the
+ECO does not take that netlist. It takes the change alone instead, written as the module
+``ric_bypass_patch`` (``eco/bypass/patch.sv``) whose inputs are release 2.2 nets that already carry
+what it needs: the CTRL write strobe, the read strobe in both polarities, the decodes of 0x000 and
+0x0F8, the payload, shadow and active gates' enables, ``scan_en`` OR ``test_mode``, the APB reset in
+both polarities, ``shadow_pending``, the two bits of ``fill_line`` and start_enable inverted. Its
+outputs are the new values of the pins that move. ``make bypass-patch`` synthesizes that module with
+every cell barred but the types of a spare module, and writes the list of its 41 cells that the
+layout binds. The list is proved equal to the module's RTL, and the sign-off's equivalence check
+proves the layout's netlist, release 2.2's with the patch joined in, equal to the patched RTL.
+Net count
+~~~~~~~~~
+
+The ECO's goal on rerouted nets is the patch's own nets plus 100. The patch's own nets are those
+whose connections the metal-only change makes or alters. They are counted from the patch's netlist
+against release 2.2's and then carried onto the layout, where the clock tree, the scan chains and
+the spares' tie cells add their own:
+
+=========================================================================  =========
+Nets                                                                        Count
+=========================================================================  =========
+Outputs of the new cells (16 registers, 4 gated clocks, 21 gates)           41
+Release 2.2 nets that gain a reader (the 15 nets named above and            19
+``apb_pwdata[7:4]``)
+Release 2.2 nets whose reader moves to a new cell (read-data inputs of      6
+bits 4 to 7 and 12, and start_enable at the two halves' enable selects)
+Tree nets that the four spare gates take their clock from                   4
+Scan: one chain link cut and one scan-enable net for each register group    8
+Tie nets of the spare modules used                                          at most 49
+In all                                                                      at most 127
+=========================================================================  =========
+
+The first three rows, 66 nets, are the count of the netlists. The netlists also show two tie nets
+and the two clock ports, which the layout does not change: there the new registers without a reset
+take their reset pins from their own module's tie cells, and the gates' clocks come from tree nets.
+The tie nets follow from the binding. A spare module ties its 49 inputs through seven tie cells of
+at most eight inputs each, five low and two high, and the 41 cells take nine modules. The four that
+give a gate and its four registers alter all seven of their tie nets (28). Three give an
+``a21oi_1`` and an ``inv_2`` each, four inputs on at most four tie nets (12), and two give the three
+remaining ``mux2_1``, nine inputs on at most nine (9). So the ECO's goal is at most 227 rerouted
+nets.
+
+Layout
+~~~~~~
+
+The ECO is a chain of scripted stages on release 2.2's routed database (``flow/bypass``,
+``make bypass-layout``). Each stage reads the database of the one before, and runs again only when
+the content of its inputs changes.
+
+1. Edits. Each register group takes the four flops, the gate and the ``buf_4`` of one spare module,
+   the module that is nearest to the group's signals and to a tap with slew to spare. The tap is an
+   inner net of the group's clock tree, one that drives only tree buffers and inverters, so no leaf
+   or gate gains a load. Its slew with the gate's pin and wire added is estimated from its slew and
+   capacitance, and must stay under 125 ps at the slow corner and rise by at most 10 ps, so that the
+   registers already below the tap keep their clock within a few tens of ps. The gate drives the
+   module's ``buf_4``, which drives the four flops, since a ``slgcp_1`` that drives four flops itself gave 114
+   to 146 ps in the first layout. Each logic cell then takes the nearest free spare of its type. A
+   base signal whose copies have no room for its new pins under the fanout of 8 drives them through
+   a free spare ``buf_4`` (``shadow_pending``, which drives seven loads already). Each new register
+   joins a chain of its clock ahead of that chain's nearest register. A chain takes new registers
+   only while it is shorter than an even share would make the longest, and while the others still
+   reach within one flop of it, so the seven core chains stay within one flop of each other as the
+   floorplan check holds them.
+2. Route. The old wires of the changed nets are destroyed, and global and detailed routing wire them
+   again while every other wire stays. The router cures an antenna fault on a new wire with a bridge
+   to a higher metal alone, since a diode can't be added.
+3. Hold, in the functional mode and then in the shift mode. Each pin of a path through a new cell
+   that has less than 0.1 ns of hold at the slow or the fast corner gets a free spare delay cell
+   before it, which is wired in metal and routed. The port budgets of the constraints follow the
+   tree's mean arrival, so the stage extracts the parasitics and marks the tree as built before it
+   reads them.
+4. Finish. Every cell of release 2.2 must stand where it stood and none may be added. The database
+   then goes through the flow's final report and GDS merge as the variant ``bypass``.
+
+Sources and builds
+~~~~~~~~~~~~~~~~~~
+
+Release 2.2's sources stay as they are, and release 2.3's changes are patches in ``eco/bypass/``
+against a copy of them, as release 1.1's are against release 1.0. ``rtl.patch`` changes the copy's
+``dual_lane/rtl/ric_apb_regs.sv``, ``low_power/rtl/ric_sequencer.sv`` and
+``low_power/rtl/fenite_ric_dual_lane.sv``, ``doc.patch`` this section and the interface document's,
+and the bench and model have patches of their own. No module is added, so the file list
+``designs/fenite_ric_dual_lane-low_power.json`` stands. ``make bypass-src`` copies the sources into
+``build/bypass/src`` and applies the patches in a fixed order, stopping at one that does not apply,
+and ``make bypass-synth`` synthesizes the copy into ``build/bypass/synth``.

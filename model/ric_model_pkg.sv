@@ -158,6 +158,12 @@ package ric_model_pkg;
     return longint'(part);
   endfunction
 
+  // From release 2.3 a half stores ENABLE AND NOT BYPASS of its line when it takes the tin_sos
+  // tone, so a bypassed line's line-symbols are processed as if ENABLE were clear.
+  function automatic bit stored_enable(bit enable, logic [3:0] bypass, int line);
+    return enable && !bypass[line & 3];
+  endfunction
+
   class ric_model;
     logic [31:0] kernel[OFFSETS * TAPS];
     entry_t      table_entry[LINES][SLOTS];

@@ -208,10 +208,28 @@ module fenite_ric #(
   logic [33:0]  stat_payload;
   logic         stat_ready;
 
+  // memory self-test
+  logic         in_sync;
+  logic         in_taken;
+  logic         in_sos_flag;
+  logic         bist_ready_allow;
+  logic         bist_kernel_allow;
+  logic         bist_kernel_refuse;
+  logic [17:0]  bist_op;
+  logic [5:0]   bist_fail;
+  logic [351:0] bist_bits;
+  logic [LANES-1:0] lane_bist_fail;
+  logic [LANES*32-1:0] lane_bist_bits;
+  logic         kernel_busy;
+  logic [31:0]  bist_rdata;
+  logic         bist_claim;
+  logic         bist_error;
+  logic         bist_irq;
+
   ric_ingress u_ingress (
     .clk          (core_clk),
     .rst_n        (rst_n),
-    .ready_enable (ready_enable),
+    .ready_enable (ready_enable & bist_ready_allow),
     .tin_valid    (tin_valid),
     .tin_ready    (tin_ready),
     .tin_i        (tin_i),
@@ -239,7 +257,10 @@ module fenite_ric #(
     .det_line     (det_line),
     .det_first    (det_first),
     .det_last     (det_last),
-    .det_abort    (det_abort)
+    .det_abort    (det_abort),
+    .in_sync      (in_sync),
+    .in_taken     (in_taken),
+    .in_sos_flag  (in_sos_flag)
   );
 
   ric_detector u_detector (
@@ -281,8 +302,11 @@ module fenite_ric #(
     .rd_en    (rd_en),
     .rd_half  (rd_half),
     .rd_tone  (rd_tone),
-    .rd_valid (rd_valid),
-    .rd_word  (rd_word)
+    .rd_valid  (rd_valid),
+    .rd_word   (rd_word),
+    .bist_op   (bist_op),
+    .bist_fail (bist_fail[3:0]),
+    .bist_bits (bist_bits[255:0])
   );
 
   ric_table u_table (
@@ -312,7 +336,10 @@ module fenite_ric #(
     .tbl_peak        (tbl_peak),
     .tbl_offset      (tbl_offset),
     .tbl_amp_i       (tbl_amp_i),
-    .tbl_amp_q       (tbl_amp_q)
+    .tbl_amp_q       (tbl_amp_q),
+    .bist_op         (bist_op),
+    .bist_fail       (bist_fail[4]),
+    .bist_bits       (bist_bits[319:256])
   );
 
   ric_fit #(
@@ -384,7 +411,10 @@ module fenite_ric #(
       .acc_c_q    (acc_c_q[n*35 +: 35]),
       .acc_e      (acc_e[n*35 +: 35]),
       .prod_i     (lane_prod_i[n*33 +: 33]),
-      .prod_q     (lane_prod_q[n*33 +: 33])
+      .prod_q     (lane_prod_q[n*33 +: 33]),
+      .bist_op    (bist_op),
+      .bist_fail  (lane_bist_fail[n]),
+      .bist_bits  (lane_bist_bits[n*32 +: 32])
     );
   end
 
@@ -493,7 +523,9 @@ module fenite_ric #(
     .kw_data         (kw_data),
     .stat_valid      (stat_valid),
     .stat_payload    (stat_payload),
-    .stat_ready      (stat_ready)
+    .stat_ready      (stat_ready),
+    .bist_kernel_allow  (bist_kernel_allow),
+    .bist_kernel_refuse (bist_kernel_refuse)
   );
 
   ric_apb_regs u_apb_regs (
@@ -517,7 +549,12 @@ module fenite_ric #(
     .req_err     (req_err),
     .stat_update (stat_update),
     .stat_data   (stat_data),
-    .core_down   (core_down)
+    .core_down   (core_down),
+    .kernel_busy (kernel_busy),
+    .bist_rdata  (bist_rdata),
+    .bist_claim  (bist_claim),
+    .bist_error  (bist_error),
+    .bist_irq    (bist_irq)
   );
 
   ric_cdc u_cdc (
@@ -545,6 +582,49 @@ module fenite_ric #(
     .stat_payload (stat_payload),
     .stat_ready   (stat_ready),
     .apb_down     (apb_down)
+  );
+
+  // memory self-test, kernel SRAM of lane 0 as the sixth SRAM
+  if (LANES != 1) begin : g_bist_lanes
+    $error("the memory self-test reports six SRAMs, so it is built for LANES = 1");
+  end
+
+  assign bist_fail[5] = lane_bist_fail[0];
+  assign bist_bits[351:320] = lane_bist_bits[31:0];
+
+  ric_bist u_bist (
+    .core_clk      (core_clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .apb_down      (apb_down),
+    .walk_done     (walk_done),
+    .in_sync       (in_sync),
+    .in_valid      (in_taken),
+    .in_sos        (in_sos_flag),
+    .half_free     (half_free),
+    .tout_valid    (tout_valid),
+    .kw_en         (kw_en),
+    .kreq_valid    (kreq_valid),
+    .ready_allow   (bist_ready_allow),
+    .kernel_allow  (bist_kernel_allow),
+    .kernel_refuse (bist_kernel_refuse),
+    .op            (bist_op),
+    .fail          (bist_fail),
+    .bits          (bist_bits),
+    .pclk          (pclk),
+    .prst_n        (prst_n),
+    .core_down     (core_down),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_paddr     (apb_paddr),
+    .apb_pwdata    (apb_pwdata),
+    .apb_pready    (apb_pready),
+    .kernel_active (kernel_busy),
+    .rdata         (bist_rdata),
+    .claim         (bist_claim),
+    .error         (bist_error),
+    .irq           (bist_irq)
   );
 
 endmodule

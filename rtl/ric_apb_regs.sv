@@ -23,7 +23,12 @@ module ric_apb_regs (
   input  logic         req_err,
   input  logic         stat_update,
   input  logic [33:0]  stat_data,
-  input  logic         core_down
+  input  logic         core_down,
+  output logic         kernel_busy,
+  input  logic [31:0]  bist_rdata,
+  input  logic         bist_claim,
+  input  logic         bist_error,
+  input  logic         bist_irq
 );
 
   localparam logic [31:0] ID_VALUE = 32'h5249_4301;
@@ -169,7 +174,7 @@ module ric_apb_regs (
     end else begin
       irq_status <= irq_status_next;
       irq_enable <= irq_enable_next;
-      irq <= |(irq_status_next & irq_enable_next);
+      irq <= |(irq_status_next & irq_enable_next) | bist_irq;
     end
   end
 
@@ -320,6 +325,9 @@ module ric_apb_regs (
     end
   end
 
+  // The self-test block decodes its own words and the interrupt's bit 3, and answers them here.
+  assign kernel_busy = kernel_active;
+
   // APB answer
   // The answer registers have no reset, so that they can take the setup phase sampled at the
   // edge that ends reset. apb_pready is held low while the block is in reset.
@@ -327,8 +335,9 @@ module ric_apb_regs (
 
   always_ff @(posedge pclk) begin
     answer_ready <= (start & ~(kernel_start & ~core_down)) | kernel_reply | kernel_drop;
-    apb_pslverr <= (start & ~mapped) | kernel_refuse | kernel_drop | (kernel_reply & req_err);
-    apb_prdata <= (start & ~apb_pwrite) ? read_value : 32'd0;
+    apb_pslverr <= (((start & ~mapped) | kernel_refuse | kernel_drop | (kernel_reply & req_err)) & ~bist_claim)
+                 | bist_error;
+    apb_prdata <= ((start & ~apb_pwrite) ? read_value : 32'd0) | bist_rdata;
   end
 
   assign apb_pready = answer_ready & prst_n;

@@ -33,7 +33,10 @@ module ric_ingress (
   output logic [1:0]  det_line,
   output logic        det_first,
   output logic        det_last,
-  output logic        det_abort
+  output logic        det_abort,
+  output logic        in_sync,
+  output logic        in_taken,
+  output logic        in_sos_flag
 );
 
   logic        in_valid;
@@ -138,6 +141,11 @@ module ric_ingress (
       tin_ready <= ready_enable & (tin_ready ? safe_busy : safe_idle);
     end
   end
+
+  // seen by the self-test
+  assign in_sync     = synchronized;
+  assign in_taken    = in_valid;
+  assign in_sos_flag = in_sos;
 
   // sequencer events
   assign fill_start = take_sos;

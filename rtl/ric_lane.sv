@@ -25,7 +25,10 @@ module ric_lane (
   output logic [34:0] acc_c_q,
   output logic [34:0] acc_e,
   output logic [32:0] prod_i,
-  output logic [32:0] prod_q
+  output logic [32:0] prod_q,
+  input  logic [17:0] bist_op,
+  output logic        bist_fail,
+  output logic [31:0] bist_bits
 );
 
   // kernel copy
@@ -44,7 +47,10 @@ module ric_lane (
     .we      (kw_en),
     .addr    (kernel_addr),
     .wdata   (kw_data),
-    .rdata   (kernel_word)
+    .rdata     (kernel_word),
+    .bist_op   (bist_op),
+    .bist_fail (bist_fail),
+    .bist_bits (bist_bits)
   );
 
   // request flags, named by the cycle after the request in which they are valid

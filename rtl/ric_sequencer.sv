@@ -60,7 +60,9 @@ module ric_sequencer (
 
   output logic           stat_valid,
   output logic [33:0]    stat_payload,
-  input  logic           stat_ready
+  input  logic           stat_ready,
+  input  logic           bist_kernel_allow,
+  input  logic           bist_kernel_refuse
 );
 
   typedef enum logic [1:0] {
@@ -363,9 +365,9 @@ module ric_sequencer (
       kack_q <= 1'b0;
       kack_err_q <= 1'b0;
     end else begin
-      kw_en_q <= kreq_valid && !kernel_busy;
+      kw_en_q <= kreq_valid && !kernel_busy && bist_kernel_allow;
       kack_q <= kreq_valid;
-      kack_err_q <= kreq_valid && kernel_busy;
+      kack_err_q <= (kreq_valid && kernel_busy) || bist_kernel_refuse;
     end
   end
 

@@ -7,7 +7,10 @@ module ric_sram_512x32 (
   input  logic        we,
   input  logic [8:0]  addr,
   input  logic [31:0] wdata,
-  output logic [31:0] rdata
+  output logic [31:0] rdata,
+  input  logic [17:0] bist_op,
+  output logic        bist_fail,
+  output logic [31:0] bist_bits
 );
 
   logic        men_q;
@@ -20,6 +23,14 @@ module ric_sram_512x32 (
   logic        pin_ren;
   logic        read_q;
   logic [31:0] dout;
+  logic        bist_en;
+  logic        bist_men;
+  logic        bist_wen;
+  logic        bist_ren;
+  logic [8:0]  bist_addr;
+  logic [31:0] bist_din;
+  logic [31:0] bist_bm;
+  logic        bist_read;
 
   // pin registers
   always_ff @(posedge clk) begin
@@ -50,23 +61,45 @@ module ric_sram_512x32 (
     .A_DLY       (1'b1),
     .A_DOUT      (dout),
     .A_BM        ({32{1'b1}}),
-    .A_BIST_CLK  (1'b0),
-    .A_BIST_EN   (1'b0),
-    .A_BIST_MEN  (1'b0),
-    .A_BIST_WEN  (1'b0),
-    .A_BIST_REN  (1'b0),
-    .A_BIST_ADDR (9'd0),
-    .A_BIST_DIN  (32'd0),
-    .A_BIST_BM   (32'd0)
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (bist_en),
+    .A_BIST_MEN  (bist_men),
+    .A_BIST_WEN  (bist_wen),
+    .A_BIST_REN  (bist_ren),
+    .A_BIST_ADDR (bist_addr),
+    .A_BIST_DIN  (bist_din),
+    .A_BIST_BM   (bist_bm)
   );
 
-  // read capture
+  // self-test port, beside the SRAM
+  ric_bist_port #(
+    .WIDTH     (32),
+    .ADDR_BITS (9)
+  ) u_bist (
+    .clk      (clk),
+    .run      (run),
+    .scan_en  (scan_en),
+    .op       (bist_op),
+    .read     (bist_read),
+    .rdata    (rdata),
+    .pin_en   (bist_en),
+    .pin_men  (bist_men),
+    .pin_wen  (bist_wen),
+    .pin_ren  (bist_ren),
+    .pin_addr (bist_addr),
+    .pin_din  (bist_din),
+    .pin_bm   (bist_bm),
+    .fail     (bist_fail),
+    .bits     (bist_bits)
+  );
+
+  // read capture, for functional and self-test reads
   always_ff @(posedge clk) begin
     read_q <= pin_men & pin_ren;
   end
 
   always_ff @(posedge clk) begin
-    if (read_q) begin
+    if (read_q | bist_read) begin
       rdata <= dout;
     end
   end

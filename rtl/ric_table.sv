@@ -37,7 +37,10 @@ module ric_table (
   output logic [16*11-1:0] tbl_peak,
   output logic [16*4-1:0]  tbl_offset,
   output logic [16*16-1:0] tbl_amp_i,
-  output logic [16*16-1:0] tbl_amp_q
+  output logic [16*16-1:0] tbl_amp_q,
+  input  logic [17:0]      bist_op,
+  output logic             bist_fail,
+  output logic [63:0]      bist_bits
 );
 
   typedef enum logic [2:0] {
@@ -264,7 +267,10 @@ module ric_table (
     .we      (sram_we),
     .addr    (sram_addr),
     .wdata   (sram_wdata),
-    .rdata   (sram_rdata)
+    .rdata     (sram_rdata),
+    .bist_op   (bist_op),
+    .bist_fail (bist_fail),
+    .bist_bits (bist_bits)
   );
 
   // candidate unpack

@@ -11,7 +11,10 @@ module ric_tone_buffer (
   input  logic        rd_half,
   input  logic [10:0] rd_tone,
   output logic        rd_valid,
-  output logic [31:0] rd_word
+  output logic [31:0] rd_word,
+  input  logic [17:0]  bist_op,
+  output logic [3:0]   bist_fail,
+  output logic [255:0] bist_bits
 );
 
   logic [3:0]  write_select;
@@ -42,7 +45,10 @@ module ric_tone_buffer (
     .we      (write_select[0]),
     .addr    (addr[0]),
     .wdata   (wr_data),
-    .rdata   (rdata[0])
+    .rdata     (rdata[0]),
+    .bist_op   (bist_op),
+    .bist_fail (bist_fail[0]),
+    .bist_bits (bist_bits[0*64 +: 64])
   );
 
   ric_sram_512x64 u_tb1 (
@@ -53,7 +59,10 @@ module ric_tone_buffer (
     .we      (write_select[1]),
     .addr    (addr[1]),
     .wdata   (wr_data),
-    .rdata   (rdata[1])
+    .rdata     (rdata[1]),
+    .bist_op   (bist_op),
+    .bist_fail (bist_fail[1]),
+    .bist_bits (bist_bits[1*64 +: 64])
   );
 
   ric_sram_512x64 u_tb2 (
@@ -64,7 +73,10 @@ module ric_tone_buffer (
     .we      (write_select[2]),
     .addr    (addr[2]),
     .wdata   (wr_data),
-    .rdata   (rdata[2])
+    .rdata     (rdata[2]),
+    .bist_op   (bist_op),
+    .bist_fail (bist_fail[2]),
+    .bist_bits (bist_bits[2*64 +: 64])
   );
 
   ric_sram_512x64 u_tb3 (
@@ -75,7 +87,10 @@ module ric_tone_buffer (
     .we      (write_select[3]),
     .addr    (addr[3]),
     .wdata   (wr_data),
-    .rdata   (rdata[3])
+    .rdata     (rdata[3]),
+    .bist_op   (bist_op),
+    .bist_fail (bist_fail[3]),
+    .bist_bits (bist_bits[3*64 +: 64])
   );
 
   // read select follows the SRAM latency

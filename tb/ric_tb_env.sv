@@ -24,9 +24,15 @@ class ric_tb_env;
 
   // registers as software sees them
   config_t reg_config;
-  logic [2:0] irq_enable;
+  logic [3:0] irq_enable;
   int kernel_address;
   logic [31:0] kernel_shadow[512];
+
+  // memory self-test registers as they read once DONE is seen, and whether they hold them now
+  logic [31:0] bist_status_expected;
+  logic [31:0] bist_fail_address_expected;
+  logic [63:0] bist_fail_bits_expected;
+  bit bist_settled;
 
   // what the run did, for its summary
   int core_resets;
@@ -65,6 +71,18 @@ class ric_tb_env;
     status_compared = 0;
     ready_cycles_max = 0;
     ready_probes = 0;
+    bist_status_expected = 0;
+    bist_fail_address_expected = 0;
+    bist_fail_bits_expected = 0;
+    bist_settled = 1;
+    bist_tests = 0;
+    bist_length = 0;
+    bist_watch = 0;
+    bist_edges = 0;
+    bist_edge_time = 0.0;
+    gate_quiet = 0;
+    gate_quiet_checks = 0;
+    gate_busy_checks = 0;
     apb = new(bus);
     source = new(bus);
     sink = new();
@@ -116,7 +134,7 @@ class ric_tb_env;
   endtask
 
   // irq follows IRQ_STATUS and IRQ_ENABLE, checked where both are known
-  task check_irq_pin(logic [2:0] status);
+  task check_irq_pin(logic [3:0] status);
     if (vif.irq !== |(status & irq_enable))
       sb.error($sformatf("irq is %b with IRQ_STATUS %b and IRQ_ENABLE %b", vif.irq, status, irq_enable));
   endtask
@@ -130,6 +148,12 @@ class ric_tb_env;
     $display("summary: %0d core resets, %0d APB resets, kernel writes %0d taken and %0d refused, %0d status words compared, tin_ready up at most %0d cycles after a core reset",
              core_resets, apb_resets, kernel_accepted, kernel_refused, status_compared, ready_cycles_max);
     $display("summary: tin_ready held in %0d cycles while tin_valid and the tone moved", ready_probes);
+    if (bist_tests > 0)
+      $display("summary: %0d memory self-tests ran to DONE, %0d cycles each", bist_tests, bist_length);
+    gate_quiet_check("end of the run");
+    if (gate_probe_present)
+      $display("summary: gated clocks still over %0d spans without a test, and clocking in %0d tests", gate_quiet_checks,
+               gate_busy_checks);
     if (ready_probes == 0)
       sb.error("the tin_ready probe never ran");
     if (sb.errors == 0)
@@ -211,13 +235,14 @@ class ric_tb_env;
   function bit is_mapped(logic [11:0] address);
     logic [9:0] word;
     word = address[11:2];
-    return word <= 10'h009 || (word >= 10'h010 && word <= 10'h013) || word == 10'h03F;
+    return word <= 10'h009 || (word >= 10'h010 && word <= 10'h018) || word == 10'h03F;
   endfunction
 
   function bit is_read_only(logic [11:0] address);
     logic [9:0] word;
     word = address[11:2];
-    return word == REG_ID[11:2] || (word >= REG_LINE_STATUS0[11:2] && word <= REG_LINE_STATUS0[11:2] + 3);
+    return word == REG_ID[11:2] || (word >= REG_LINE_STATUS0[11:2] && word <= REG_LINE_STATUS0[11:2] + 3)
+           || (word >= REG_BIST_STATUS[11:2] && word <= REG_BIST_FAIL_BITS1[11:2]);
   endfunction
 
   function string access_name(bit write);
@@ -238,12 +263,29 @@ class ric_tb_env;
       REG_CTRL[11:2]: value = {31'b0, reg_config.enable};
       REG_AGE_LIMIT[11:2]: value = {24'b0, reg_config.age_limit};
       REG_IRQ_STATUS[11:2]: begin
-        value = {29'b0, sb.irq_expected};
+        value = {28'b0, sb.irq_expected};
         return sb.irq_known;
       end
-      REG_IRQ_ENABLE[11:2]: value = {29'b0, irq_enable};
+      REG_IRQ_ENABLE[11:2]: value = {28'b0, irq_enable};
       REG_KERNEL_ADDR[11:2]: value = 32'(kernel_address);
       REG_KERNEL_DATA[11:2]: value = 0;
+      REG_BIST_CTRL[11:2]: value = 0;
+      REG_BIST_STATUS[11:2]: begin
+        value = bist_status_expected;
+        return bist_settled;
+      end
+      REG_BIST_FAIL_ADDR[11:2]: begin
+        value = bist_fail_address_expected;
+        return bist_settled;
+      end
+      REG_BIST_FAIL_BITS0[11:2]: begin
+        value = bist_fail_bits_expected[31:0];
+        return bist_settled;
+      end
+      REG_BIST_FAIL_BITS1[11:2]: begin
+        value = bist_fail_bits_expected[63:32];
+        return bist_settled;
+      end
       REG_ID[11:2]: value = ID_VALUE;
       default: begin
         if (word >= REG_THRESH0[11:2] && word <= REG_THRESH0[11:2] + 3) begin
@@ -267,9 +309,9 @@ class ric_tb_env;
     else if (word == REG_AGE_LIMIT[11:2])
       reg_config.age_limit = data[7:0];
     else if (word == REG_IRQ_STATUS[11:2])
-      sb.irq_expected = sb.irq_expected & ~data[2:0];
+      sb.irq_expected = sb.irq_expected & ~data[3:0];
     else if (word == REG_IRQ_ENABLE[11:2])
-      irq_enable = data[2:0];
+      irq_enable = data[3:0];
     else if (word >= REG_THRESH0[11:2] && word <= REG_THRESH0[11:2] + 3)
       reg_config = config_with_thresh(reg_config, int'(word) - int'(REG_THRESH0[11:2]), data[29:0]);
     else if (word == REG_KERNEL_ADDR[11:2])
@@ -289,9 +331,10 @@ class ric_tb_env;
       return;
     if (waits != 0 && !(write && address[11:2] == REG_KERNEL_DATA[11:2]))
       sb.error($sformatf("APB %s of 0x%03h took %0d wait states", access_name(write), address, waits));
-    // KERNEL_DATA has its own rule, and the interface leaves apb_pslverr open on writes to RO registers
+    // KERNEL_DATA and BIST_CTRL have their own rules, and the interface leaves apb_pslverr open on
+    // writes to RO registers
     if (error !== (is_mapped(address) ? 1'b0 : 1'b1) && !(write && is_read_only(address))
-        && !(write && address[11:2] == REG_KERNEL_DATA[11:2]))
+        && !(write && address[11:2] == REG_KERNEL_DATA[11:2]) && !(write && address[11:2] == REG_BIST_CTRL[11:2]))
       sb.error($sformatf("APB %s of 0x%03h: apb_pslverr %b", access_name(write), address, error));
     if (write && !error && !reset_after_access())
       apply_write(address, data);
@@ -433,6 +476,363 @@ class ric_tb_env;
   endtask
 
   // ---------------------------------------------------------------------------------------------
+  // memory self-test
+
+  // The window of a test as the ports show it, kept by bist_monitor from the end of an accepted
+  // START: the cycle of that end, every run of cycles with tin_ready low, and the first cycle with
+  // irq high. The test itself is the last low run before DONE. Cycles are counted in edges of
+  // core_clk, and an edge counts the cycle that it ends.
+  bit bist_watch;
+  longint bist_edges;
+  real bist_edge_time;
+  longint bist_start_cycle;
+  real bist_start_time;
+  longint bist_first_fall;
+  longint bist_low_since;
+  longint bist_fall_cycle;
+  longint bist_rise_cycle;
+  longint bist_irq_cycle;
+  int bist_tout_in_low;
+  int bist_tout_in_window;
+  bit bist_cut;
+  bit bist_irq_at_start;
+  ready_low_t bist_low_runs[$];
+
+  // tone-in and tone-out since the START: the first cycle with a tin_sos tone offered, the first
+  // in which one was taken, and the last tone-out transfer
+  longint bist_sos_offered;
+  longint bist_sos_taken;
+  longint bist_tout_last;
+
+  // The same events kept in every cycle, so that a START whose end the bench sees a pclk cycle late
+  // still gets those that came after its end.
+  longint low_edge;
+  longint sos_offer_edge;
+  longint sos_taken_edge;
+  longint tout_edge;
+  bit sos_was_offered;
+  int reset_high_edges;
+
+  // the gated clocks' edges at the last fall and rise of tin_ready
+  longint bist_gate_at_fall[BIST_GATES];
+  longint bist_gate_at_rise[BIST_GATES];
+
+  // the test length in this run, which every full test must repeat exactly
+  int bist_length;
+  int bist_tests;
+
+  // times of the last window, for the power figure's window
+  real bist_fall_time;
+  real bist_rise_time;
+
+  task bist_monitor();
+    bit offered;
+    ready_low_t run;
+    low_edge = -1;
+    sos_offer_edge = -1;
+    sos_taken_edge = -1;
+    tout_edge = -1;
+    sos_was_offered = 0;
+    reset_high_edges = 0;
+    forever begin
+      @(posedge vif.core_clk);
+      bist_edges++;
+      bist_edge_time = $realtime;
+
+      // events at the ports
+      if (vif.core_rst_n === 1'b1) begin
+        if (vif.tin_ready !== 1'b1 && low_edge < 0)
+          low_edge = bist_edges;
+        else if (vif.tin_ready === 1'b1)
+          low_edge = -1;
+        offered = vif.tin_valid === 1'b1 && vif.tin_sos === 1'b1;
+        if (offered && !sos_was_offered)
+          sos_offer_edge = bist_edges;
+        sos_was_offered = offered;
+        if (offered && vif.tin_ready === 1'b1)
+          sos_taken_edge = bist_edges;
+        if (vif.tout_valid === 1'b1 && vif.tout_ready === 1'b1)
+          tout_edge = bist_edges;
+      end else begin
+        low_edge = -1;
+        sos_was_offered = 0;
+      end
+
+      // the gated clocks are quiet from eight cycles after a core reset, once the port units' run
+      // inputs have risen, unless a START has come already
+      if (vif.core_rst_n !== 1'b1) begin
+        reset_high_edges = 0;
+      end else if (reset_high_edges < 8) begin
+        reset_high_edges++;
+        if (reset_high_edges == 8 && !sb.bist_running)
+          gate_quiet_begin("eight cycles after the core reset", gate_edges_settled);
+      end
+
+      if (bist_watch && vif.core_rst_n === 1'b1) begin
+        if (bist_sos_offered < 0 && sos_offer_edge > bist_start_cycle)
+          bist_sos_offered = sos_offer_edge;
+        if (bist_sos_taken < 0 && sos_taken_edge > bist_start_cycle)
+          bist_sos_taken = sos_taken_edge;
+        if (tout_edge > bist_start_cycle)
+          bist_tout_last = tout_edge;
+        if (vif.tin_ready !== 1'b1) begin
+          if (bist_low_since < 0) begin
+            bist_low_since = bist_edges;
+            bist_tout_in_low = 0;
+            bist_gate_at_fall = gate_edges_settled;
+            if (bist_first_fall < 0)
+              bist_first_fall = bist_edges;
+          end
+          if (vif.tout_valid === 1'b1)
+            bist_tout_in_low++;
+        end else if (bist_low_since >= 0) begin
+          bist_fall_cycle = bist_low_since;
+          bist_rise_cycle = bist_edges;
+          bist_rise_time = $realtime;
+          bist_fall_time = $realtime - (bist_rise_cycle - bist_fall_cycle) * core_period;
+          bist_tout_in_window = bist_tout_in_low;
+          bist_gate_at_rise = gate_edges_settled;
+          run.fall = bist_fall_cycle;
+          run.rise = bist_rise_cycle;
+          bist_low_runs.push_back(run);
+          bist_low_since = -1;
+        end
+        if (vif.irq === 1'b1 && bist_irq_cycle < 0)
+          bist_irq_cycle = bist_edges;
+      end
+    end
+  endtask
+
+  // Edges of core_clk after a time up to now. One at that very time counts as before it, since a
+  // register that it clocks still takes the old value.
+  function longint edges_after(real at_time);
+    if (bist_edge_time <= at_time + 0.001)
+      return 0;
+    return longint'($floor((bist_edge_time - at_time - 0.001) / core_period)) + 1;
+  endfunction
+
+  // The watch starts at the end of the START write, which the bench may see a pclk cycle late.
+  function void bist_watch_begin(string where);
+    gate_quiet_check(where);
+    gate_quiet = 0;
+    bist_watch = 1;
+    bist_start_time = apb.completion_time;
+    bist_start_cycle = bist_edges - edges_after(apb.completion_time);
+    bist_first_fall = low_edge > bist_start_cycle ? low_edge : -1;
+    bist_low_since = bist_first_fall;
+    bist_fall_cycle = -1;
+    bist_rise_cycle = -1;
+    bist_irq_cycle = -1;
+    bist_tout_in_low = 0;
+    bist_tout_in_window = 0;
+    bist_cut = 0;
+    bist_irq_at_start = vif.irq === 1'b1;
+    bist_low_runs.delete();
+    bist_sos_offered = -1;
+    bist_sos_taken = -1;
+    bist_tout_last = -1;
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // gated clocks of the self-test, where the probe is compiled in
+
+  // From a mark to the next START or core reset, no gate may pass an edge.
+  bit gate_quiet;
+  longint gate_quiet_from[BIST_GATES];
+  string gate_quiet_since;
+  int gate_quiet_checks;
+  int gate_busy_checks;
+
+  function void gate_quiet_begin(string since, longint counts[BIST_GATES]);
+    gate_quiet = gate_probe_present;
+    gate_quiet_from = counts;
+    gate_quiet_since = since;
+  endfunction
+
+  function void gate_quiet_check(string where);
+    if (!gate_quiet)
+      return;
+    gate_quiet_checks++;
+    foreach (gate_edges[g])
+      if (gate_edges[g] != gate_quiet_from[g])
+        sb.error($sformatf("%s: the %s clock gate passed %0d edges from %s, with no test pending", where,
+                           gate_name(g), gate_edges[g] - gate_quiet_from[g], gate_quiet_since));
+  endfunction
+
+  // every gate clocks each operation of the test
+  function void gate_busy_check(string where);
+    if (!gate_probe_present)
+      return;
+    gate_busy_checks++;
+    foreach (gate_edges[g])
+      if (bist_gate_at_rise[g] - bist_gate_at_fall[g] < BIST_OPERATIONS)
+        sb.error($sformatf("%s: the %s clock gate passed %0d edges in the test, fewer than its %0d operations",
+                           where, gate_name(g), bist_gate_at_rise[g] - bist_gate_at_fall[g], BIST_OPERATIONS));
+  endfunction
+
+  // one write of 1 to BIST_CTRL.START, whose outcome the caller judges
+  task bist_write_start(string where, output bit refused);
+    logic [31:0] unused;
+    int outcome;
+    apb_access(1, REG_BIST_CTRL, 32'h1, unused, refused, outcome);
+    if (outcome != APB_DONE) begin
+      sb.error($sformatf("%s: the START write did not complete", where));
+      refused = 1;
+      return;
+    end
+    // a core reset after the write's end but before the bench saw it has already dropped the request
+    if (!refused && last_core_reset_time < apb.completion_time) begin
+      bist_watch_begin(where);
+      sb.bist_running = 1;
+      bist_settled = 0;
+    end
+  endtask
+
+  function string start_outcome(bit refused);
+    if (refused)
+      return "refused";
+    return "accepted";
+  endfunction
+
+  // one START against the outcome that the test expects
+  task bist_start(string where, bit expect_refused, output bit refused);
+    bist_write_start(where, refused);
+    if (refused != expect_refused)
+      sb.error($sformatf("%s: START %s, expected %s", where, start_outcome(refused), start_outcome(expect_refused)));
+  endtask
+
+  // the length of a test as measured in this run, or as the specification gives it
+  function int bist_expected_length();
+    return bist_length > 0 ? bist_length : BIST_OPERATIONS;
+  endfunction
+
+  // BIST_STATUS as a finished test leaves it
+  function logic [31:0] bist_status_word(int failed, int first);
+    if (failed == 0)
+      return BIST_DONE;
+    return BIST_DONE | BIST_FAIL | (32'(failed) << 8) | (32'(first) << 16);
+  endfunction
+
+  // Wait for DONE, by irq or by reading BIST_STATUS, back to back over the last 200 cycles. While
+  // polling, every read before DONE must show BUSY alone, since every other field reads 0 until DONE
+  // is set, and DONE comes with BUSY clear and the final results.
+  task bist_wait_done(string where, bit by_interrupt, logic [31:0] final_status, output bit done);
+    logic [31:0] value;
+    real start;
+    int reads;
+    start = $realtime;
+    done = 0;
+    reads = 0;
+    while (!done) begin
+      if ($realtime - start > (BIST_OPERATIONS + 2000) * core_period) begin
+        sb.error($sformatf("%s: no DONE %0d cycles after START", where, BIST_OPERATIONS + 2000));
+        return;
+      end
+      if (by_interrupt) begin
+        if (bist_irq_at_start) begin
+          sb.error($sformatf("%s: irq was already high at START, so DONE cannot be waited for by it", where));
+          return;
+        end
+        @(posedge vif.pclk);
+        done = bist_irq_cycle >= 0;
+      end else begin
+        apb_read(REG_BIST_STATUS, value);
+        reads++;
+        if (value[1]) begin
+          done = 1;
+          if (value !== final_status)
+            sb.error($sformatf("%s: BIST_STATUS read 0x%08h as DONE rose, expected 0x%08h", where, value,
+                               final_status));
+        end else if (value !== BIST_BUSY) begin
+          sb.error($sformatf("%s: BIST_STATUS read 0x%08h during the test, expected 0x%08h", where, value,
+                             BIST_BUSY));
+        end
+        if (!done && bist_edges < bist_start_cycle + bist_expected_length() - 200)
+          #(200.0);
+      end
+    end
+    if (!by_interrupt && reads < 20)
+      sb.error($sformatf("%s: DONE after only %0d reads of BIST_STATUS", where, reads));
+  endtask
+
+  // The test has ended: SRAMs hold zeros, so the model's kernel and table are cleared, the
+  // window at the ports is checked, and the result registers are read.
+  task bist_finish(string where, logic [31:0] status, logic [31:0] fail_address, logic [63:0] fail_bits,
+                   bit idle_start, bit window_is_test = 1);
+    int length;
+    sb.bist_running = 0;
+    bist_watch = 0;
+    foreach (sb.model.kernel[a])
+      sb.model.kernel[a] = 0;
+    foreach (kernel_shadow[a])
+      kernel_shadow[a] = 0;
+    sb.model.core_reset();
+    sb.irq_expected |= IRQ_BIST;
+    bist_status_expected = status;
+    bist_fail_address_expected = fail_address;
+    bist_fail_bits_expected = fail_bits;
+    bist_settled = 1;
+    bist_tests++;
+
+    if (bist_rise_cycle < 0) begin
+      sb.error($sformatf("%s: tin_ready never fell and rose again during the test", where));
+    end else if (!window_is_test) begin
+      if (bist_tout_in_window != 0)
+        sb.error($sformatf("%s: tout_valid high in %0d cycles of the test", where, bist_tout_in_window));
+    end else begin
+      length = int'(bist_rise_cycle - bist_fall_cycle);
+      $display("bist: %s, tin_ready low for %0d cycles, from %0d to %0d cycles after the START write ended",
+               where, length, bist_fall_cycle - bist_start_cycle, bist_rise_cycle - bist_start_cycle);
+      if (length != BIST_READY_LOW)
+        sb.error($sformatf("%s: tin_ready low for %0d cycles, the specification gives %0d",
+                           where, length, BIST_READY_LOW));
+      if (bist_length == 0)
+        bist_length = length;
+      else if (length != bist_length)
+        sb.error($sformatf("%s: the test took %0d cycles, an earlier one %0d", where, length, bist_length));
+      if (bist_tout_in_window != 0)
+        sb.error($sformatf("%s: tout_valid high in %0d cycles of the test", where, bist_tout_in_window));
+      // The request passes the toggle's three stages, the edge copy and the pending flag, so on an
+      // idle macro the look cycle is the fifth after the write's end, or up to a pclk cycle later.
+      if (idle_start && (bist_fall_cycle - bist_start_cycle < 6 || bist_fall_cycle - bist_start_cycle > 9))
+        sb.error($sformatf("%s: tin_ready fell %0d cycles after START on an idle macro, expected 6 to 9",
+                           where, bist_fall_cycle - bist_start_cycle));
+      if (bist_irq_cycle >= 0 && !bist_irq_at_start && (bist_irq_cycle - bist_rise_cycle < 1 || bist_irq_cycle - bist_rise_cycle > 12))
+        sb.error($sformatf("%s: irq rose %0d cycles after tin_ready, expected 1 to 12 for DONE to reach the interrupt",
+                           where, bist_irq_cycle - bist_rise_cycle));
+      if (idle_start && bist_irq_cycle >= 0 && !bist_irq_at_start
+          && (bist_irq_cycle - bist_start_cycle < BIST_IRQ_FIRST || bist_irq_cycle - bist_start_cycle > BIST_IRQ_LAST))
+        sb.error($sformatf("%s: irq rose %0d cycles after the START write ended, the specification gives %0d to %0d",
+                           where, bist_irq_cycle - bist_start_cycle, BIST_IRQ_FIRST, BIST_IRQ_LAST));
+      gate_busy_check(where);
+    end
+    if (bist_rise_cycle >= 0)
+      gate_quiet_begin($sformatf("the end of %s", where), bist_gate_at_rise);
+    check_bist_registers(where);
+  endtask
+
+  // result registers against the bench, where it knows them
+  task check_bist_registers(string where);
+    apb_check(REG_BIST_STATUS, where);
+    apb_check(REG_BIST_FAIL_ADDR, where);
+    apb_check(REG_BIST_FAIL_BITS0, where);
+    apb_check(REG_BIST_FAIL_BITS1, where);
+    apb_check(REG_BIST_CTRL, where);
+  endtask
+
+  // a whole fault-free test from an idle macro, waited for either way
+  task bist_run(string where, bit by_interrupt);
+    bit refused;
+    bit done;
+    bist_start(where, 0, refused);
+    if (refused)
+      return;
+    bist_wait_done(where, by_interrupt, BIST_DONE, done);
+    if (done)
+      bist_finish(where, BIST_DONE, 0, 0, 1);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
   // resets
 
   // Reset edges are posted with their times and driven by the top module, which acts on them from
@@ -487,9 +887,17 @@ class ric_tb_env;
   // bookkeeping at the moment the top module drives a reset edge
   function void on_reset_edge(bit core, bit value);
     if (core && !value) begin
+      gate_quiet_check("core reset");
+      gate_quiet = 0;
       checks_armed = 1;
       core_resets++;
       last_core_reset_time = $realtime;
+      if (sb.bist_running)
+        bist_cut = 1;
+      bist_status_expected = 0;
+      bist_fail_address_expected = 0;
+      bist_fail_bits_expected = 0;
+      bist_settled = 0;
       sb.core_reset();
     end else if (core) begin
       sb.core_config = reg_config;
@@ -500,6 +908,7 @@ class ric_tb_env;
       reg_config = CONFIG_RESET;
       irq_enable = 0;
       kernel_address = 0;
+      bist_settled = 0;
       sb.apb_reset();
     end else begin
       // the pclk side sends the reset configuration when presetn ends
@@ -587,6 +996,7 @@ class ric_tb_env;
       sb.status_known[line] = 1;
     sb.irq_known = 1;
     sb.irq_expected = 0;
+    bist_settled = 1;
     wait_tin_ready("start");
   endtask
 
@@ -627,15 +1037,15 @@ class ric_tb_env;
     for (int line = 0; line < LINES; line++)
       apb_check(REG_LINE_STATUS0 + 12'(4 * line), $sformatf("%s LINE_STATUS%0d", where, line));
     apb_read(REG_IRQ_STATUS, value);
-    if (sb.irq_known && value !== {29'b0, sb.irq_expected})
-      sb.error($sformatf("%s: IRQ_STATUS 0x%08h, expected 0x%08h", where, value, {29'b0, sb.irq_expected}));
-    check_irq_pin(value[2:0]);
+    if (sb.irq_known && value !== {28'b0, sb.irq_expected})
+      sb.error($sformatf("%s: IRQ_STATUS 0x%08h, expected 0x%08h", where, value, {28'b0, sb.irq_expected}));
+    check_irq_pin(value[3:0]);
   endtask
 
   // clear IRQ_STATUS while the macro is quiet, after which the bench knows it again
   task clear_irq();
     #(2000.0);
-    apb_write(REG_IRQ_STATUS, 32'h7);
+    apb_write(REG_IRQ_STATUS, 32'hF);
     sb.irq_expected = 0;
     sb.irq_known = 1;
   endtask

@@ -10,7 +10,7 @@ package ric_tb_pkg;
   localparam real PI = 3.14159265358979323846;
 
   // run limits
-  localparam real RUN_LIMIT_NS = 3_000_000.0;
+  localparam real RUN_LIMIT_NS = 5_000_000.0;
   localparam real RESET_MIN_NS = 80.0;
   localparam int READY_LIMIT_CYCLES = 200;
 
@@ -27,6 +27,11 @@ package ric_tb_pkg;
   localparam logic [11:0] REG_KERNEL_ADDR = 12'h020;
   localparam logic [11:0] REG_KERNEL_DATA = 12'h024;
   localparam logic [11:0] REG_LINE_STATUS0 = 12'h040;
+  localparam logic [11:0] REG_BIST_CTRL = 12'h050;
+  localparam logic [11:0] REG_BIST_STATUS = 12'h054;
+  localparam logic [11:0] REG_BIST_FAIL_ADDR = 12'h058;
+  localparam logic [11:0] REG_BIST_FAIL_BITS0 = 12'h05C;
+  localparam logic [11:0] REG_BIST_FAIL_BITS1 = 12'h060;
   localparam logic [11:0] REG_ID = 12'h0FC;
   localparam logic [31:0] ID_VALUE = 32'h52494301;
   localparam logic [29:0] THRESH_RESET = 30'h3FFFFFFF;
@@ -44,9 +49,74 @@ package ric_tb_pkg;
   localparam logic [1:0] CLASS_RESERVED = 2'd3;
 
   // interrupt bits
-  localparam logic [2:0] IRQ_SYMBOL = 3'b001;
-  localparam logic [2:0] IRQ_FRAME = 3'b010;
-  localparam logic [2:0] IRQ_OVERFLOW = 3'b100;
+  localparam logic [3:0] IRQ_SYMBOL = 4'b0001;
+  localparam logic [3:0] IRQ_FRAME = 4'b0010;
+  localparam logic [3:0] IRQ_OVERFLOW = 4'b0100;
+  localparam logic [3:0] IRQ_BIST = 4'b1000;
+
+  // memory self-test: BIST_STATUS fields, SRAM indices and the length of the March sequence
+  localparam logic [31:0] BIST_BUSY = 32'h1;
+  localparam logic [31:0] BIST_DONE = 32'h2;
+  localparam logic [31:0] BIST_FAIL = 32'h4;
+  localparam int BIST_SRAMS = 6;
+  localparam int BIST_OPERATIONS = 15360;
+  // tin_ready is low from the look cycle, in which the core starts the test, until busy clears
+  localparam int BIST_READY_LOW = 15380;
+  // core cycles from the end of the START write to irq, with the synchronizers both ways
+  localparam int BIST_IRQ_FIRST = 15389;
+  localparam int BIST_IRQ_LAST = 15392;
+  // idle time over which the results and the gated clocks must hold still
+  localparam int BIST_IDLE_CYCLES = 20000;
+  localparam int SRAM_KERNEL = 5;
+
+  function automatic string sram_name(int sram);
+    case (sram)
+      0: return "tb0";
+      1: return "tb1";
+      2: return "tb2";
+      3: return "tb3";
+      4: return "state";
+      default: return "kernel";
+    endcase
+  endfunction
+
+  function automatic int sram_width(int sram);
+    return sram == SRAM_KERNEL ? 32 : 64;
+  endfunction
+
+  // Bench-only SRAM faults. The tests post one here, and the fault module, where it is compiled
+  // in, applies it to the SRAM model and sets faults_present.
+  typedef enum int {FAULT_NONE, FAULT_STUCK, FAULT_ALIAS, FAULT_MASK} fault_kind_t;
+
+  typedef struct {
+    fault_kind_t kind;
+    int          sram;
+    int          address;
+    int          other_address;
+    int          bit_index;
+    bit          value;
+  } sram_fault_t;
+
+  sram_fault_t sram_fault = '{kind: FAULT_NONE, sram: -1, address: 0, other_address: 0, bit_index: 0, value: 0};
+  bit faults_present = 0;
+
+  // Rising edges of the self-test's gated clocks: the controller's and one for each SRAM's port
+  // unit. Only an RTL run can see them, so the probe that counts them is compiled in there alone
+  // and sets gate_probe_present. The settled copy is taken between core_clk edges.
+  localparam int BIST_GATES = 7;
+  longint gate_edges[BIST_GATES] = '{default: 0};
+  longint gate_edges_settled[BIST_GATES] = '{default: 0};
+  bit gate_probe_present = 0;
+
+  function automatic string gate_name(int gate);
+    return gate == 0 ? "controller" : sram_name(gate - 1);
+  endfunction
+
+  // one run of cycles with tin_ready low, by the bench's count of core_clk edges
+  typedef struct {
+    longint fall;
+    longint rise;
+  } ready_low_t;
 
   // one tone as offered on tone-in
   typedef struct packed {

@@ -29,6 +29,9 @@ class ric_tb_scoreboard;
   bit last_sos_enable;
   bit core_in_reset;
 
+  // set by the tests from an accepted START until DONE is seen, while the self-test holds the SRAMs
+  bit bist_running;
+
   // set by a test while a configuration crosses to the core, so that the next tin_sos may get
   // either configuration
   bit config_in_flight;
@@ -41,7 +44,7 @@ class ric_tb_scoreboard;
   ric_tb_pkg::line_counts_t counts[ric_tb_pkg::LINES];
   bit status_known[ric_tb_pkg::LINES];
   logic [31:0] status_history[ric_tb_pkg::LINES][$];
-  logic [2:0] irq_expected;
+  logic [3:0] irq_expected;
   bit irq_known;
 
   // output timing
@@ -66,6 +69,7 @@ class ric_tb_scoreboard;
     core_config = ric_tb_pkg::CONFIG_RESET;
     config_in_flight = 0;
     core_in_reset = 1;
+    bist_running = 0;
     irq_expected = 0;
     irq_known = 0;
     clear_core();
@@ -102,6 +106,7 @@ class ric_tb_scoreboard;
     model.core_reset();
     config_in_flight = 0;
     core_in_reset = 1;
+    bist_running = 0;
     foreach (status_known[line])
       status_known[line] = 0;
     irq_known = 0;
@@ -140,7 +145,7 @@ class ric_tb_scoreboard;
 
   // 1 when a KERNEL_DATA write must end with an error
   function bit kernel_write_refused();
-    return core_in_reset || active_enable() || enabled_in_buffer();
+    return core_in_reset || bist_running || active_enable() || enabled_in_buffer();
   endfunction
 
   // tone-in transfer

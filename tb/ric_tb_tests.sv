@@ -86,8 +86,12 @@ class ric_tb_tests extends ric_tb_env;
   endfunction
 
   task test_registers();
-    logic [11:0] unmapped[10] = '{12'h028, 12'h02C, 12'h030, 12'h03C, 12'h050, 12'h080, 12'h0F8, 12'h100,
+    logic [11:0] unmapped[10] = '{12'h028, 12'h02C, 12'h030, 12'h03C, 12'h064, 12'h080, 12'h0F8, 12'h100,
                                   12'h7FC, 12'hFFC};
+    logic [11:0] bist_read_only[4] = '{REG_BIST_STATUS, REG_BIST_FAIL_ADDR, REG_BIST_FAIL_BITS0, REG_BIST_FAIL_BITS1};
+    logic [31:0] unused;
+    bit error;
+    int outcome;
     logic [31:0] value;
     tone_entry_t tones[TONES];
     ric_tb_symbol_record record;
@@ -97,6 +101,7 @@ class ric_tb_tests extends ric_tb_env;
     for (int line = 0; line < LINES; line++)
       apb_check(REG_LINE_STATUS0 + 12'(4 * line), "reset value");
     apb_check(REG_IRQ_STATUS, "reset value");
+    check_bist_registers("reset value");
     check_irq_pin(0);
 
     // writable fields and unused bits
@@ -128,6 +133,17 @@ class ric_tb_tests extends ric_tb_env;
     apb_check(REG_LINE_STATUS0 + 12'h8, "LINE_STATUS2 after a write");
     apb_write(REG_IRQ_STATUS, 32'hFFFF_FFFF);
     apb_check(REG_IRQ_STATUS, "IRQ_STATUS after clearing nothing");
+
+    // BIST_CTRL written with START clear starts nothing, and the BIST results ignore writes
+    apb_access(1, REG_BIST_CTRL, 32'hFFFF_FFFE, unused, error, outcome);
+    if (error)
+      sb.error("registers: a BIST_CTRL write with START clear ended with apb_pslverr");
+    foreach (bist_read_only[n])
+      apb_write(bist_read_only[n], 32'hFFFF_FFFF);
+    #(2000.0);
+    check_bist_registers("BIST registers after writes");
+    if (vif.tin_ready !== 1'b1)
+      sb.error("registers: tin_ready low after a BIST_CTRL write with START clear");
 
     // unmapped addresses end with an error, read 0 and change nothing
     foreach (unmapped[n]) begin
@@ -1898,11 +1914,1126 @@ class ric_tb_tests extends ric_tb_env;
     check_status("crossing");
   endtask
 
+  // ---------------------------------------------------------------------------------------------
+  // memory self-test
+
+  // Carriers a quarter tone above their peaks, in notches of eight tones. Offset 12 of the
+  // intended kernel fits them, so that loading its 32 words alone gives a kernel that cancels them.
+  localparam int QUARTER_OFFSET = 12;
+
+  bit bist_refused;
+  bit bist_done;
+
+  function void plan_quarter(ric_tb_line_plan plan, int line, int carriers);
+    int peak;
+    plan.default_band();
+    for (int n = 0; n < carriers; n++) begin
+      peak = 300 + 500 * n + 11 * line;
+      plan.set_classes(peak - 4, peak + 3, CLASS_UNUSED);
+      plan.add_carrier(peak + ric_tb_kernel::offset_position(QUARTER_OFFSET), real'(3000 + 500 * n));
+    end
+  endfunction
+
+  task load_quarter_offset(int skipped[$]);
+    bit refused;
+    kernel_set_address(QUARTER_OFFSET * 32);
+    for (int tap = 0; tap < 32; tap++) begin
+      if (tap inside {skipped}) begin
+        kernel_set_address(QUARTER_OFFSET * 32 + tap + 1);
+        continue;
+      end
+      kernel_write(kernel.words[QUARTER_OFFSET * 32 + tap], refused);
+    end
+  endtask
+
+  // every tone of a line-symbol left as it came in
+  function void check_unchanged(ric_tb_symbol_record record, string where);
+    int changed;
+    changed = 0;
+    if (record == null) begin
+      sb.error($sformatf("%s: no line-symbol came out", where));
+      return;
+    end
+    for (int t = 0; t < TONES; t++)
+      if (record.out_i[t] !== record.tones_in[t].i || record.out_q[t] !== record.tones_in[t].q)
+        changed++;
+    if (changed != 0)
+      sb.error($sformatf("%s: %0d tones of line %0d changed", where, changed, record.line));
+  endfunction
+
+  task check_depth(ric_tb_line_plan plan, ric_tb_symbol_record record, int peaks[$], real limit, string where);
+    real depth;
+    if (record == null)
+      return;
+    foreach (peaks[n]) begin
+      depth = depth_db(plan, record, n, peaks[n]);
+      $display("bist: %s, carrier at tone %0d cancelled by %0.1f dB", where, peaks[n], depth);
+      if (depth < limit)
+        sb.error($sformatf("%s: carrier at tone %0d cancelled by only %0.1f dB", where, peaks[n], depth));
+    end
+  endtask
+
+  function void quarter_peaks(int line, int carriers, output int peaks[$]);
+    peaks.delete();
+    for (int n = 0; n < carriers; n++)
+      peaks.push_back(300 + 500 * n + 11 * line);
+  endfunction
+
+  // IRQ_STATUS read and compared, with the pin
+  task check_irq_status(logic [3:0] expected, string where);
+    logic [31:0] value;
+    apb_read(REG_IRQ_STATUS, value);
+    if (value !== {28'b0, expected})
+      sb.error($sformatf("%s: IRQ_STATUS 0x%08h, expected 0x%08h", where, value, {28'b0, expected}));
+    check_irq_pin(value[3:0]);
+  endtask
+
+  // A fault-free test waited for by polling with the interrupt masked, and then one by the
+  // interrupt, which gives the figure. Between them the state SRAM holds open interferers and the
+  // kernel holds offset 12, and after the second every SRAM must hold zeros again.
+  task test_bist();
+    ric_tb_symbol_record record;
+    int peaks[$];
+    int skipped[$];
+    int cycles;
+
+    program_config(make_config(0, 4, 30'd200000));
+    for (int line = 0; line < LINES; line++) begin
+      plans[line] = new(line);
+      plan_quarter(plans[line], line, 3);
+    end
+    clear_irq();
+    apb_write(REG_IRQ_ENABLE, 32'h7);
+
+    // by polling, with a line-symbol offered once the test has started
+    bist_start("first test", 0, bist_refused);
+    if (bist_refused)
+      return;
+    while (bist_first_fall < 0)
+      @(posedge vif.core_clk);
+    send_symbol(plans[2]);
+    bist_wait_done("first test", 0, BIST_DONE, bist_done);
+    if (bist_done)
+      bist_finish("first test", BIST_DONE, 0, 0, 1);
+    if (bist_irq_cycle >= 0)
+      sb.error("first test: irq rose with IRQ_ENABLE.BIST clear");
+    check_irq_status(IRQ_BIST, "after the first test");
+    apb_write(REG_IRQ_ENABLE, 32'hF);
+    check_irq_status(IRQ_BIST, "IRQ_ENABLE.BIST set after DONE");
+    apb_write(REG_IRQ_STATUS, 32'h8);
+    sb.irq_expected = 0;
+    #(2000.0);
+    check_irq_status(0, "IRQ_STATUS.BIST cleared while DONE stays set");
+    check_bist_registers("DONE held");
+    wait_drained("line-symbol offered during the test");
+    check_unchanged(sb.last_finished(2), "disabled line-symbol after the test");
+
+    // open interferers on lines 0 and 1, cancelled with offset 12 of the kernel
+    load_quarter_offset(skipped);
+    program_config(make_config(1, 4, 30'd200000));
+    for (int round = 0; round < 2; round++) begin
+      send_symbol(plans[0]);
+      send_symbol(plans[1]);
+    end
+    wait_drained("before the second test");
+    quarter_peaks(0, 3, peaks);
+    check_depth(plans[0], sb.last_finished(0), peaks, 20.0, "offset 12 alone");
+    record = sb.last_finished(1);
+    if (record == null || record.status.active != 3)
+      sb.error("bist: line 1 did not open 3 interferers in the model before the second test");
+    check_status("before the second test");
+
+    // by the interrupt
+    clear_irq();
+    apb_write(REG_IRQ_ENABLE, 32'h8);
+    bist_run("second test", 1);
+    if (bist_irq_cycle >= 0) begin
+      cycles = int'(bist_irq_cycle - bist_start_cycle);
+      $display("FIGURE bist_cycles %0d", cycles);
+      $display("FIGURE bist_start_ns %0d", int'(bist_fall_time));
+      $display("FIGURE bist_end_ns %0d", int'(bist_rise_time));
+      if (cycles < BIST_IRQ_FIRST || cycles > BIST_IRQ_LAST)
+        sb.error($sformatf("bist: %0d cycles from the START write to irq, the specification gives %0d to %0d",
+                           cycles, BIST_IRQ_FIRST, BIST_IRQ_LAST));
+    end
+    check_irq_status(IRQ_BIST, "after the second test");
+
+    // The state is invalid, so line 1 without its carriers keeps no interferer, and the kernel is
+    // zero, so the carriers of line 0 pass unchanged.
+    plans[1].clear_carriers();
+    send_symbol(plans[1]);
+    send_symbol(plans[0]);
+    wait_drained("after the second test");
+    record = sb.last_finished(1);
+    if (record == null || record.status.active != 0)
+      sb.error("bist: the model still has interferers on line 1 after the test");
+    check_unchanged(sb.last_finished(0), "line 0 with the kernel cleared by the test");
+    check_status("after the second test");
+
+    // the kernel loaded again, and cancelling again
+    config_write(REG_CTRL, 32'h0);
+    load_kernel(kernel.words);
+    config_write(REG_CTRL, 32'h1);
+    send_symbol(plans[0]);
+    send_symbol(plans[0]);
+    wait_drained("kernel loaded again");
+    check_depth(plans[0], sb.last_finished(0), peaks, 25.0, "kernel loaded again");
+    check_status("bist");
+  endtask
+
+  // Reads of BIST_STATUS and BIST_FAIL_ADDR from shortly before DONE to shortly after. Each must
+  // be 0 or the final value (BUSY aside), never a mix, and both must be seen.
+  task bist_reads_around_done(string where, longint fall, logic [31:0] final_status, logic [31:0] final_address,
+                              logic [31:0] final_bits);
+    logic [31:0] value;
+    int early_reads;
+    int late_reads;
+    bit done;
+    while (bist_edges < fall + bist_expected_length() - 120)
+      @(posedge vif.core_clk);
+    early_reads = 0;
+    late_reads = 0;
+    done = 0;
+    while (late_reads < 6 && early_reads < 400) begin
+      apb_read(REG_BIST_STATUS, value);
+      if (value === final_status)
+        done = 1;
+      else if (value !== BIST_BUSY || done)
+        sb.error($sformatf("%s: BIST_STATUS read 0x%08h around DONE, expected 0x%08h or 0x%08h", where, value,
+                           BIST_BUSY, final_status));
+      apb_read(REG_BIST_FAIL_ADDR, value);
+      if (value !== 0 && value !== final_address)
+        sb.error($sformatf("%s: BIST_FAIL_ADDR read 0x%08h around DONE, expected 0 or 0x%08h", where, value,
+                           final_address));
+      apb_read(REG_BIST_FAIL_BITS0, value);
+      if (value !== 0 && value !== final_bits)
+        sb.error($sformatf("%s: BIST_FAIL_BITS0 read 0x%08h around DONE, expected 0 or 0x%08h", where, value,
+                           final_bits));
+      if (done)
+        late_reads++;
+      else
+        early_reads++;
+    end
+    $display("bist: %s, %0d reads before DONE and %0d after", where, early_reads, late_reads);
+    if (early_reads == 0 || late_reads == 0)
+      sb.error($sformatf("%s: the reads did not span DONE (%0d before, %0d after)", where, early_reads, late_reads));
+  endtask
+
+  // tin_ready up within its bound after a reset and held for 300 cycles, so no test runs. A test
+  // that runs all the same is waited out and its interrupt cleared, so that the next step starts
+  // from an idle macro.
+  task check_no_test(string where);
+    int count;
+    count = 0;
+    while (vif.tin_ready !== 1'b1 && count < READY_LIMIT_CYCLES) begin
+      @(posedge vif.core_clk);
+      count++;
+    end
+    if (vif.tin_ready !== 1'b1) begin
+      sb.error($sformatf("%s: tin_ready still low %0d cycles after the reset, as if a test ran", where, count));
+    end else begin
+      for (count = 0; count < 300 && vif.tin_ready === 1'b1; count++)
+        @(posedge vif.core_clk);
+      if (vif.tin_ready === 1'b1)
+        return;
+      sb.error($sformatf("%s: tin_ready fell %0d cycles after it rose, as if a test ran", where, count));
+    end
+    bist_wait_idle(where);
+  endtask
+
+  // a test that should not have run is waited out and its interrupt cleared
+  task bist_wait_idle(string where);
+    logic [31:0] value;
+    int count;
+    int reads;
+    apb_read(REG_BIST_STATUS, value);
+    $display("bist: %s, BIST_STATUS 0x%08h with tin_ready low; waiting for the macro to be idle", where, value);
+    count = 0;
+    while (vif.tin_ready !== 1'b1 && count < BIST_OPERATIONS + 2000) begin
+      @(posedge vif.core_clk);
+      count++;
+    end
+    reads = 0;
+    do begin
+      apb_read(REG_BIST_STATUS, value);
+      reads++;
+    end while (value[0] && reads < 40);
+    $display("bist: %s, tin_ready high again after %0d cycles, BIST_STATUS 0x%08h", where, count, value);
+    apb_write(REG_IRQ_STATUS, 32'h8);
+    sb.irq_expected &= ~IRQ_BIST;
+    sb.bist_running = 0;
+    bist_settled = 0;
+  endtask
+
+  // BUSY reads 1 while the pclk side sees the core in reset, which the interface ends within about
+  // five pclk cycles of the release, and DONE 0. After that every BIST register reads 0.
+  task bist_status_after_core_reset(string where);
+    logic [31:0] value;
+    int reads;
+    reads = 0;
+    do begin
+      apb_read(REG_BIST_STATUS, value);
+      reads++;
+    end while (value === BIST_BUSY && reads < 4);
+    bist_status_expected = 0;
+    bist_fail_address_expected = 0;
+    bist_fail_bits_expected = 0;
+    if (value !== 0) begin
+      sb.error($sformatf("%s: BIST_STATUS 0x%08h in read %0d after the core reset, expected BUSY alone and then 0",
+                         where, value, reads));
+      return;
+    end
+    bist_settled = 1;
+    check_bist_registers(where);
+  endtask
+
+  // BIST_STATUS and the results read back to back from before a core reset after DONE to after it.
+  // BIST_STATUS goes from its final value to BUSY alone while the pclk side sees the core in reset,
+  // and then to 0. A result reads its final value until it reads 0, never a mix and never back.
+  // The reset is held for 400 ns, so that BUSY stands between two reads of BIST_STATUS.
+  task bist_reads_across_core_reset(string where, logic [31:0] final_status, logic [31:0] final_address,
+                                    logic [31:0] final_bits);
+    logic [31:0] value;
+    int stage;
+    bit address_cleared;
+    bit bits_cleared;
+    bit done;
+    real reads_end;
+    stage = 0;
+    address_cleared = 0;
+    bits_cleared = 0;
+    done = 0;
+    fork
+      begin
+        #(100.0);
+        core_reset_pulse(where, 400.0);
+        reads_end = $realtime + 24.0 * pclk_period;
+        done = 1;
+      end
+      while (!done || $realtime < reads_end) begin
+        apb_read(REG_BIST_STATUS, value);
+        if (value === final_status && stage == 0)
+          stage = 0;
+        else if (value === BIST_BUSY && stage <= 1)
+          stage = 1;
+        else if (value === 0 && stage >= 1)
+          stage = 2;
+        else
+          sb.error($sformatf("%s: BIST_STATUS read 0x%08h across the core reset, expected 0x%08h, then BUSY alone, then 0",
+                             where, value, final_status));
+        apb_read(REG_BIST_FAIL_ADDR, value);
+        if (value === 0)
+          address_cleared = 1;
+        else if (value !== final_address || address_cleared)
+          sb.error($sformatf("%s: BIST_FAIL_ADDR read 0x%08h across the core reset, expected 0x%08h until 0", where,
+                             value, final_address));
+        apb_read(REG_BIST_FAIL_BITS0, value);
+        if (value === 0)
+          bits_cleared = 1;
+        else if (value !== final_bits || bits_cleared)
+          sb.error($sformatf("%s: BIST_FAIL_BITS0 read 0x%08h across the core reset, expected 0x%08h until 0", where,
+                             value, final_bits));
+      end
+    join
+    if (stage != 2)
+      sb.error($sformatf("%s: BIST_STATUS never read BUSY and then 0 across the core reset", where));
+  endtask
+
+  // After a core reset an access in the first pclk cycle, and tin_ready rises with a tone offered
+  // and stays up, since no test may follow.
+  task bist_after_core_reset(string where);
+    offer_hunting_tones();
+    fork
+      bist_status_after_core_reset($sformatf("%s, first access after the core reset", where));
+      check_no_test(where);
+    join
+  endtask
+
+  // BUSY reads 1 in the first two pclk cycles after presetn, so the first access sees it alone
+  task bist_first_access_after_presetn(string where);
+    logic [31:0] value;
+    apb_read(REG_BIST_STATUS, value);
+    if (value !== BIST_BUSY)
+      sb.error($sformatf("%s: BIST_STATUS 0x%08h just after presetn, expected 0x%08h", where, value, BIST_BUSY));
+  endtask
+
+  // Requests meeting the test: KERNEL_DATA from the first pclk cycle after START to just before
+  // DONE, a second START, configuration writes, reads around DONE, a START while line-symbols are
+  // in flight, and START while the core is in reset.
+  task test_bist_requests();
+    localparam int PROBE_FIRST = QUARTER_OFFSET * 32 + 21;
+    localparam int PROBE_MIDDLE = QUARTER_OFFSET * 32 + 10;
+    localparam int PROBE_LATE = QUARTER_OFFSET * 32 + 23;
+    logic [31:0] value;
+    bit refused;
+    int skipped[$];
+    int base;
+    int stalls;
+    longint fall;
+
+    program_config(make_config(0, 4, 30'd200000));
+    for (int line = 0; line < LINES; line++) begin
+      plans[line] = new(line);
+      plan_quarter(plans[line], line, 2);
+    end
+    clear_irq();
+    apb_write(REG_IRQ_ENABLE, 32'h8);
+
+    // kernel writes refused from the first pclk cycle after the START write to shortly before DONE
+    kernel_set_address(PROBE_FIRST);
+    bist_start("requests", 0, refused);
+    if (refused)
+      return;
+    kernel_write(32'h7FFF_7FFF, refused);
+    if (!refused)
+      sb.error("requests: KERNEL_DATA taken in the first pclk cycle after START");
+    bist_start("second START", 1, refused);
+    apb_read(REG_BIST_STATUS, value);
+    if (value !== BIST_BUSY)
+      sb.error($sformatf("requests: BIST_STATUS 0x%08h during the test", value));
+    core_cycles(BIST_OPERATIONS / 2);
+    kernel_set_address(PROBE_MIDDLE);
+    kernel_write(32'h7FFF_7FFF, refused);
+    if (!refused)
+      sb.error("requests: KERNEL_DATA taken in mid-test");
+
+    // configuration written during the test is taken
+    config_write(REG_THRESH0 + 12'h4, 32'd180000);
+    config_write(REG_AGE_LIMIT, 32'd3);
+    apb_check(REG_THRESH0 + 12'h4, "THRESH1 written during the test");
+    apb_check(REG_AGE_LIMIT, "AGE_LIMIT written during the test");
+
+    bist_wait_done("requests", 1, BIST_DONE, bist_done);
+    if (bist_done)
+      bist_finish("requests", BIST_DONE, 0, 0, 1);
+
+    // START while two enabled line-symbols are in flight: tones keep flowing and the test waits
+    // until both have left tone-out. CTRL cleared during the test is applied, so the kernel write
+    // shortly before DONE is refused for the test alone.
+    config_write(REG_CTRL, 32'h1);
+    clear_irq();
+    base = source.taken;
+    send_symbol(plans[0]);
+    send_symbol(plans[1]);
+    wait_tones_taken(base + 1000, "in flight");
+    bist_start("in flight", 0, refused);
+    if (refused)
+      return;
+    stalls = 0;
+    while (source.taken < base + 2 * TONES) begin
+      @(posedge vif.core_clk);
+      if (vif.tin_valid && vif.tin_ready !== 1'b1)
+        stalls++;
+    end
+    if (stalls != 0)
+      sb.error($sformatf("in flight: tin_ready low in %0d cycles while the line-symbols streamed in", stalls));
+    for (int n = 0; n < 20000 && (sb.pending.size() != 0 || sb.synced); n++)
+      @(posedge vif.core_clk);
+    for (int n = 0; n < 100 && vif.tin_ready === 1'b1; n++)
+      @(posedge vif.core_clk);
+    if (vif.tin_ready === 1'b1)
+      sb.error("in flight: the test did not start once the line-symbols had left");
+    fall = bist_low_since;
+    config_write(REG_CTRL, 32'h0);
+    while (bist_edges < fall + bist_expected_length() - 300)
+      @(posedge vif.core_clk);
+    kernel_set_address(PROBE_LATE);
+    kernel_write(32'h7FFF_7FFF, refused);
+    if (!refused)
+      sb.error("in flight: KERNEL_DATA taken shortly before DONE");
+    if (bist_irq_cycle >= 0)
+      sb.error("in flight: DONE came before the late KERNEL_DATA write ended, so it proves nothing");
+    bist_reads_around_done("in flight", fall, BIST_DONE, 0, 0);
+    bist_wait_done("in flight", 1, BIST_DONE, bist_done);
+    if (sb.pending.size() != 0 || sb.synced)
+      sb.error("in flight: DONE with a line-symbol still in the macro");
+    if (bist_done)
+      bist_finish("in flight", BIST_DONE, 0, 0, 0);
+    if (sb.finished.size() < 2 || sb.finished[sb.finished.size() - 1].received != TONES)
+      sb.error("in flight: the line-symbols did not come out whole");
+
+    // ENABLE cleared during the test has been applied, so a kernel write is taken again
+    kernel_set_address(0);
+    kernel_write(0, refused);
+    check_status("in flight");
+
+    // nothing was written: with every word of offset 12 but the three probed ones loaded, the
+    // fitted offset is 12 and a probed word that had been written would show in the subtraction
+    skipped = '{PROBE_FIRST - QUARTER_OFFSET * 32, PROBE_MIDDLE - QUARTER_OFFSET * 32, PROBE_LATE - QUARTER_OFFSET * 32};
+    load_quarter_offset(skipped);
+    config_write(REG_CTRL, 32'h1);
+    for (int line = 0; line < LINES; line++)
+      send_symbol(plans[line]);
+    wait_drained("probed words");
+    for (int line = 0; line < LINES; line++)
+      for (int slot = 0; slot < 16; slot++)
+        if (sb.model.table_entry[line][slot].valid && sb.model.table_entry[line][slot].offset != QUARTER_OFFSET)
+          sb.error($sformatf("requests: the model fitted offset %0d on line %0d, so the probed words are not used",
+                             sb.model.table_entry[line][slot].offset, line));
+    check_status("probed words");
+    config_write(REG_CTRL, 32'h0);
+
+    // START while the core is in reset
+    assert_core_reset("START in reset");
+    #(200.0);
+    bist_start("START in reset", 1, refused);
+    bist_status_expected = BIST_BUSY;
+    bist_settled = 1;
+    check_bist_registers("START in reset");
+    release_core_reset();
+    bist_after_core_reset("START in reset");
+
+    clear_irq();
+    check_status("bist_requests");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // START against tin_sos: the look cycle
+
+  typedef enum int {WINDOW_IDLE, WINDOW_IN_FLIGHT, WINDOW_BEFORE_LOOK, WINDOW_IN_LOOK, WINDOW_AFTER_LOOK,
+                    WINDOW_UNCLEAR} window_outcome_t;
+
+  // A held start follows once the line-symbol's half is released, which takes about four cycles
+  // after its last tone has left tone-out. We allow twice that.
+  localparam int HELD_START_SLACK = 8;
+
+  function string window_name(window_outcome_t outcome);
+    case (outcome)
+      WINDOW_IDLE: return "no tone";
+      WINDOW_IN_FLIGHT: return "line-symbol in flight";
+      WINDOW_BEFORE_LOOK: return "tin_sos taken in the cycle before the look cycle";
+      WINDOW_IN_LOOK: return "tin_sos offered in the look cycle";
+      WINDOW_AFTER_LOOK: return "tin_sos offered after the look cycle";
+      default: return "unclear";
+    endcase
+  endfunction
+
+  // the outcome for a tin_sos offered this many cycles after the look cycle
+  function window_outcome_t window_expected(int offset);
+    if (offset <= -2)
+      return WINDOW_IN_FLIGHT;
+    if (offset == -1)
+      return WINDOW_BEFORE_LOOK;
+    if (offset == 0)
+      return WINDOW_IN_LOOK;
+    return WINDOW_AFTER_LOOK;
+  endfunction
+
+  // the line-symbol at tone-in has been taken whole and has left tone-out
+  task wait_line_symbol_out(string where);
+    int count;
+    count = 0;
+    while ((sb.synced || sb.pending.size() != 0) && count < 20000) begin
+      @(posedge vif.core_clk);
+      count++;
+    end
+    if (sb.synced || sb.pending.size() != 0)
+      sb.error($sformatf("%s: the line-symbol had not left tone-out 20,000 cycles later", where));
+  endtask
+
+  // A test held over a line-symbol starts once its last tone has left tone-out: the SRAMs are free
+  // from the cycle after, and the look cycle follows.
+  function void check_held_start(string where, ready_low_t test_run);
+    if (bist_tout_last >= 0)
+      $display("bist_start_window: %s: look cycle %0d cycles after the last tone-out transfer", where,
+               test_run.fall - 1 - bist_tout_last);
+    if (bist_tout_last < 0)
+      sb.error($sformatf("%s: no tone left tone-out before the test", where));
+    else if (test_run.fall < bist_tout_last + 2 || test_run.fall > bist_tout_last + 2 + HELD_START_SLACK)
+      sb.error($sformatf("%s: the held test's look cycle came %0d cycles after the last tone-out transfer, expected 1 to %0d",
+                         where, test_run.fall - 1 - bist_tout_last, 1 + HELD_START_SLACK));
+  endfunction
+
+  // One START of an idle macro against a tin_sos tone put on tone-in from cycle offer after the
+  // cycle in which the write ends (offer 1 or more), or with tin_valid low throughout (offer -1).
+  // Each test runs whole. The look cycle is given as cycles after the write's end, where tin_ready
+  // shows it.
+  task window_case(string where, int offer, output int look, output window_outcome_t outcome);
+    bit refused;
+    bit done;
+    bit ahead;
+    real posted;
+    ready_low_t test_run;
+    ready_low_t drop;
+    int extra;
+
+    look = -1;
+    outcome = WINDOW_UNCLEAR;
+    wait_drained(where);
+    clear_irq();
+    if (offer >= 0) begin
+      source.hold_sos = 1;
+      send_symbol(plans[2]);
+    end
+
+    // The write ends three pclk edges after it is posted, and the tone is let go in the middle of
+    // the cycle before the one in which it must be on the port.
+    @(posedge vif.pclk);
+    posted = $realtime;
+    fork
+      bist_start(where, 0, refused);
+      if (offer >= 0) begin
+        repeat (3)
+          @(posedge vif.pclk);
+        repeat (offer - 1)
+          @(posedge vif.core_clk);
+        #(core_period / 2.0);
+        source.hold_sos = 0;
+      end
+    join
+    if (refused)
+      return;
+    if (apb.completion_time < posted + 3.0 * pclk_period - 0.01 || apb.completion_time > posted + 3.0 * pclk_period + 0.01)
+      sb.error($sformatf("%s: the START write ended %0.2f ns after its request, not three pclk cycles", where,
+                         apb.completion_time - posted));
+
+    // a line-symbol that went ahead leaves first, and the test follows
+    while (bist_edges < bist_start_cycle + 20)
+      @(posedge vif.core_clk);
+    ahead = bist_sos_taken >= 0;
+    if (ahead)
+      wait_line_symbol_out(where);
+    bist_wait_done(where, 1, BIST_DONE, done);
+    if (!done)
+      return;
+    bist_finish(where, BIST_DONE, 0, 0, !ahead);
+    if (bist_low_runs.size() == 0)
+      return;
+    test_run = bist_low_runs[bist_low_runs.size() - 1];
+    extra = bist_low_runs.size() - 1;
+    if (extra > 0)
+      drop = bist_low_runs[0];
+
+    if (offer < 0) begin
+      outcome = WINDOW_IDLE;
+      if (extra != 0 || bist_sos_offered >= 0)
+        sb.error($sformatf("%s: tin_ready low in %0d runs, or a tin_sos offered, with no tone sent", where,
+                           bist_low_runs.size()));
+    end else if (bist_sos_offered != bist_start_cycle + offer + 1) begin
+      sb.error($sformatf("bench: %s: tin_sos first offered in cycle %0d after the write's end, planned %0d", where,
+                         bist_sos_offered - 1 - bist_start_cycle, offer));
+    end else if (bist_sos_taken >= 0 && bist_sos_taken < test_run.fall) begin
+      // The line-symbol went ahead. With its tin_sos taken in the cycle before the look cycle,
+      // tin_ready drops for the look cycle alone, and otherwise not at all.
+      if (extra == 0)
+        outcome = WINDOW_IN_FLIGHT;
+      else if (extra == 1 && drop.rise - drop.fall == 1 && drop.fall == bist_sos_taken + 1)
+        outcome = WINDOW_BEFORE_LOOK;
+      else
+        sb.error($sformatf("%s: tin_ready low in %0d runs before the test, the first from cycle %0d for %0d cycles, with tin_sos taken in cycle %0d",
+                           where, extra, drop.fall - 1 - bist_start_cycle, drop.rise - drop.fall,
+                           bist_sos_taken - 1 - bist_start_cycle));
+      check_held_start(where, test_run);
+    end else begin
+      // The tone waited on the port over the whole test and was taken as tin_ready rose.
+      if (extra != 0)
+        sb.error($sformatf("%s: tin_ready low in %0d runs before the test", where, extra));
+      else if (bist_sos_offered < test_run.fall)
+        sb.error($sformatf("%s: a tin_sos offered in cycle %0d was not taken, though tin_ready fell only in cycle %0d",
+                           where, bist_sos_offered - 1 - bist_start_cycle, test_run.fall - 1 - bist_start_cycle));
+      else if (bist_sos_taken != test_run.rise)
+        sb.error($sformatf("%s: the waiting tin_sos was taken in cycle %0d, and tin_ready rose in cycle %0d", where,
+                           bist_sos_taken - 1 - bist_start_cycle, test_run.rise - 1 - bist_start_cycle));
+      else if (bist_sos_offered == test_run.fall)
+        outcome = WINDOW_IN_LOOK;
+      else
+        outcome = WINDOW_AFTER_LOOK;
+    end
+
+    if (outcome == WINDOW_BEFORE_LOOK)
+      look = int'(drop.fall - 1 - bist_start_cycle);
+    else if (outcome == WINDOW_IDLE || outcome == WINDOW_IN_LOOK || outcome == WINDOW_AFTER_LOOK)
+      look = int'(test_run.fall - 1 - bist_start_cycle);
+    if (look >= 0)
+      $display("bist_start_window: %s: %s, look cycle %0d and test from cycle %0d after the START write ended",
+               where, window_name(outcome), look, test_run.fall - 1 - bist_start_cycle);
+    else
+      $display("bist_start_window: %s: %s, no look cycle, test from cycle %0d after the START write ended", where,
+               window_name(outcome), test_run.fall - 1 - bist_start_cycle);
+    clear_irq();
+  endtask
+
+  // The start rule at the ports. With tin_valid low the test starts in the look cycle. A tin_sos
+  // swept from two cycles before the cycle before the look cycle to one after it shows each case of
+  // the rule, and a START written while a line-symbol streams in is held over all of it.
+  task test_bist_start_window();
+    window_outcome_t outcome;
+    window_outcome_t expected;
+    int reference;
+    int look;
+    int base;
+    int seen[WINDOW_UNCLEAR + 1];
+    bit refused;
+    bit done;
+    string where;
+
+    for (int line = 0; line < LINES; line++) begin
+      plans[line] = new(line);
+      plan_light(plans[line], line, 2);
+    end
+    apb_write(REG_IRQ_ENABLE, 32'h8);
+    foreach (seen[n])
+      seen[n] = 0;
+
+    window_case("no tone", -1, reference, outcome);
+    if (reference < 0) begin
+      sb.error("bist_start_window: no look cycle with tin_valid low to sweep from");
+      return;
+    end
+
+    for (int offset = -2; offset <= 1; offset++) begin
+      expected = window_expected(offset);
+      where = $sformatf("tin_sos from %0d cycles after the look cycle", offset);
+      window_case(where, reference + offset, look, outcome);
+      seen[outcome]++;
+      if (outcome != expected)
+        sb.error($sformatf("%s: %s, the specification gives %s", where, window_name(outcome), window_name(expected)));
+      if (look >= 0 && look != reference)
+        sb.error($sformatf("%s: look cycle %0d after the write's end, %0d with no tone", where, look, reference));
+    end
+    for (int n = WINDOW_IN_FLIGHT; n <= WINDOW_AFTER_LOOK; n++)
+      if (seen[n] == 0)
+        sb.error($sformatf("bist_start_window: the sweep never gave %s", window_name(window_outcome_t'(n))));
+
+    // START while a line-symbol streams in with gaps: tones flow, and the test follows its last tone
+    where = "START during a line-symbol";
+    wait_drained(where);
+    clear_irq();
+    source.stall_percent = 25;
+    base = source.taken;
+    send_symbol(plans[1]);
+    wait_tones_taken(base + 700, where);
+    bist_start(where, 0, refused);
+    if (!refused) begin
+      wait_line_symbol_out(where);
+      bist_wait_done(where, 1, BIST_DONE, done);
+      if (done) begin
+        bist_finish(where, BIST_DONE, 0, 0, 0);
+        if (bist_low_runs.size() != 1)
+          sb.error($sformatf("%s: tin_ready low in %0d runs, expected the test's alone", where, bist_low_runs.size()));
+        if (bist_low_runs.size() != 0)
+          check_held_start(where, bist_low_runs[bist_low_runs.size() - 1]);
+      end
+    end
+    source.stall_percent = 0;
+    wait_drained(where);
+    clear_irq();
+    check_status("bist_start_window");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // gated clocks of the self-test
+
+  // The results read the same before and after an idle time with line-symbols passing, and the
+  // gated clocks stay still over it.
+  task bist_results_held(string where, int cycles);
+    logic [11:0] words[4] = '{REG_BIST_STATUS, REG_BIST_FAIL_ADDR, REG_BIST_FAIL_BITS0, REG_BIST_FAIL_BITS1};
+    logic [31:0] earlier[4];
+    logic [31:0] value;
+    longint from;
+    from = bist_edges;
+    foreach (words[n])
+      apb_read(words[n], earlier[n]);
+    for (int line = 0; line < LINES; line++)
+      send_symbol(plans[line]);
+    wait_drained(where);
+    while (bist_edges < from + cycles)
+      @(posedge vif.core_clk);
+    foreach (words[n]) begin
+      apb_read(words[n], value);
+      if (value !== earlier[n])
+        sb.error($sformatf("%s: 0x%03h read 0x%08h after %0d idle cycles, 0x%08h before", where, words[n], value,
+                           bist_edges - from, earlier[n]));
+    end
+    check_bist_registers(where);
+    gate_quiet_check($sformatf("%s, %0d idle cycles", where, bist_edges - from));
+  endtask
+
+  // A workload with no test, a test, idle time with line-symbols passing and a second test. The
+  // results hold over the idle time and the second test passes as the first. Where the probe is
+  // compiled in, the env also counts the gated clocks' edges: none from eight cycles after the
+  // reset to the first START, and none from the end of a test to the next START.
+  task test_bist_gating();
+    if (!gate_probe_present)
+      $display("bist_gating: the gated clocks are not visible in this build, so only the ports are checked");
+    program_config(make_config(0, 4, 30'd200000));
+    for (int line = 0; line < LINES; line++) begin
+      plans[line] = new(line);
+      plan_quarter(plans[line], line, 2);
+    end
+    load_kernel(kernel.words);
+    config_write(REG_CTRL, 32'h1);
+
+    // workload with no test
+    for (int line = 0; line < LINES; line++)
+      send_symbol(plans[line]);
+    wait_drained("gating workload");
+    gate_quiet_check("after a workload with no test");
+    check_status("gating workload");
+
+    clear_irq();
+    apb_write(REG_IRQ_ENABLE, 32'h8);
+    bist_run("first test", 1);
+    clear_irq();
+    bist_results_held("after the first test", BIST_IDLE_CYCLES);
+    clear_irq();
+    bist_run("second test", 1);
+    clear_irq();
+    core_cycles(2000);
+    gate_quiet_check("after the second test");
+    if (gate_probe_present && (gate_quiet_checks < 4 || gate_busy_checks < 2))
+      sb.error($sformatf("bist_gating: the gated clocks were checked over %0d quiet spans and %0d tests, expected 4 and 2 at least",
+                         gate_quiet_checks, gate_busy_checks));
+    check_status("bist_gating");
+  endtask
+
+  // A START, and a reset of the core or of the pclk side 9.3 ns after its write ends. The reset is
+  // placed from the post, three pclk edges ahead of that end, since the bench may see the end a
+  // pclk cycle late.
+  task bist_start_with_reset(string where, bit core, output bit refused);
+    real posted;
+    @(posedge vif.pclk);
+    posted = $realtime;
+    fork
+      bist_start(where, 0, refused);
+      reset_pulse_at(core, !core, posted + 3.0 * pclk_period + 9.3, RESET_MIN_NS, where);
+    join
+  endtask
+
+  // core_rst_n and presetn during the test, each alone
+  task test_bist_resets();
+    int cuts[3];
+    string cut_names[3] = '{"early", "in the middle", "near the end"};
+    logic [31:0] value;
+    bit refused;
+    int accepted;
+    int points;
+    int refusals;
+    longint release_cycle;
+    real anchor;
+    string where;
+
+    clear_irq();
+    apb_write(REG_IRQ_ENABLE, 32'h8);
+    bist_run("reference", 1);
+    if (bist_length == 0) begin
+      sb.error("bist_resets: no reference test to time the resets from");
+      return;
+    end
+    cuts = '{100, bist_length / 2, bist_length - 10};
+
+    // a core reset clears DONE and sets no interrupt
+    clear_irq();
+    bist_reads_across_core_reset("core reset with DONE set", BIST_DONE, 0, 0);
+    bist_after_core_reset("core reset with DONE set");
+    check_irq_status(0, "after a core reset with DONE set");
+
+    // core reset before the core takes the start: the request is dropped
+    bist_start_with_reset("core reset before the start", 1, refused);
+    if (!refused)
+      bist_after_core_reset("core reset before the start");
+
+    // presetn one core cycle after START. A request that the core had not yet taken is dropped
+    // with the toggle, but the ports cannot show whether the core took it just before the reset, so
+    // either no test runs and BIST_STATUS reads 0, or the test runs to its end.
+    bist_start_with_reset("presetn before the start", 0, refused);
+    if (!refused) begin
+      bist_first_access_after_presetn("presetn before the start");
+      core_cycles(300);
+      if (bist_first_fall < 0) begin
+        $display("bist: presetn one core cycle after START dropped the request");
+        bist_status_expected = 0;
+        bist_settled = 1;
+        check_bist_registers("after presetn before the start");
+        sb.bist_running = 0;
+      end else begin
+        $display("bist: presetn one core cycle after START came after the core had taken the request");
+        bist_wait_done("presetn before the start", 0, BIST_DONE, bist_done);
+        if (bist_done)
+          bist_finish("presetn before the start", BIST_DONE, 0, 0, 1);
+      end
+    end
+    clear_irq();
+    apb_write(REG_IRQ_ENABLE, 32'h8);
+
+    // core reset early, in the middle and near the end: no result, no interrupt, no test after
+    foreach (cuts[n]) begin
+      bist_start($sformatf("core reset %s", cut_names[n]), 0, refused);
+      if (refused)
+        continue;
+      while (bist_first_fall < 0)
+        @(posedge vif.core_clk);
+      while (bist_edges < bist_first_fall + cuts[n])
+        @(posedge vif.core_clk);
+      core_reset_pulse($sformatf("core reset %s of the test", cut_names[n]));
+      if (bist_irq_cycle >= 0)
+        sb.error($sformatf("core reset %s: DONE came before the reset", cut_names[n]));
+      if (!bist_cut)
+        sb.error($sformatf("core reset %s: the bench did not see the test cut", cut_names[n]));
+      bist_after_core_reset($sformatf("core reset %s", cut_names[n]));
+      check_irq_status(0, $sformatf("after the core reset %s", cut_names[n]));
+    end
+
+    // START swept across the assertion of a 200 ns core_rst_n, ending from 49.3 ns before it to
+    // 110.7 ns after in steps of a pclk cycle: a START accepted before the core took it is dropped,
+    // one taken is cut, one refused changes nothing, and no test follows
+    accepted = 0;
+    points = 0;
+    for (int k = -2; k <= 6; k++) begin
+      points++;
+      @(posedge vif.pclk);
+      anchor = $realtime;
+      where = $sformatf("START %0d pclk cycles from core_rst_n", k);
+      fork
+        begin
+          repeat (2 + k)
+            @(posedge vif.pclk);
+          bist_write_start(where, refused);
+        end
+        reset_pulse_at(1, 0, anchor + 5.0 * pclk_period + 9.3, 200.0, where);
+      join
+      $display("bist: START ending %0.1f ns after core_rst_n fell, %s", apb.completion_time - last_core_reset_time,
+               start_outcome(refused));
+      if (!refused)
+        accepted++;
+      bist_after_core_reset(where);
+      check_irq_status(0, where);
+    end
+    if (accepted == 0 || accepted == points)
+      sb.error($sformatf("START around a core reset: %0d of %0d accepted, the sweep missed one outcome", accepted,
+                         points));
+
+    // START at the first cycle in which it is accepted after a core reset: the test waits for the
+    // walk of the state SRAM and then runs whole
+    core_reset_pulse("START after a core reset");
+    release_cycle = bist_edges;
+    refusals = 0;
+    do begin
+      bist_write_start("START after a core reset", refused);
+      if (refused)
+        refusals++;
+    end while (refused && refusals < 40);
+    if (refused) begin
+      sb.error("START after a core reset: still refused 40 accesses after the release");
+      bist_wait_idle("START after a core reset");
+    end else begin
+      $display("bist: first START after a core reset accepted after %0d refusals, %0d cycles after the release",
+               refusals, bist_start_cycle - release_cycle);
+      bist_wait_done("START after a core reset", 1, BIST_DONE, bist_done);
+    end
+    if (!refused && bist_done) begin
+      if (bist_fall_cycle > release_cycle + 64) begin
+        bist_finish("START after a core reset", BIST_DONE, 0, 0, 0);
+      end else begin
+        bist_finish("START after a core reset", BIST_DONE, 0, 0, 0, 0);
+        if (bist_rise_cycle - release_cycle < 64 + bist_length
+            || bist_rise_cycle - release_cycle > 64 + bist_length + READY_LIMIT_CYCLES)
+          sb.error($sformatf("START after a core reset: tin_ready low for %0d cycles from the release, expected the walk and one whole test",
+                             bist_rise_cycle - release_cycle));
+      end
+    end
+    clear_irq();
+
+    // a whole test after the cut ones, which also clears the kernel that they left
+    bist_run("after the core resets", 0);
+    clear_irq();
+
+    // presetn in mid-test: the test runs on, BUSY returns, and DONE interrupts once enabled again
+    bist_start("presetn in the test", 0, refused);
+    if (refused)
+      return;
+    while (bist_first_fall < 0 || bist_edges < bist_first_fall + bist_length / 2)
+      @(posedge vif.core_clk);
+    apb_reset_pulse();
+    bist_start("START in the first pclk cycle after presetn in the test", 1, refused);
+    bist_first_access_after_presetn("presetn in the test");
+    for (int n = 0; n < 8; n++) begin
+      apb_read(REG_BIST_STATUS, value);
+      if (value !== BIST_BUSY)
+        sb.error($sformatf("presetn in the test: BIST_STATUS 0x%08h in read %0d after the reset, expected BUSY alone",
+                           value, n + 2));
+    end
+    apb_check(REG_IRQ_ENABLE, "IRQ_ENABLE after presetn in the test");
+    apb_write(REG_IRQ_ENABLE, 32'h8);
+    bist_wait_done("presetn in the test", 1, BIST_DONE, bist_done);
+    if (bist_done)
+      bist_finish("presetn in the test", BIST_DONE, 0, 0, 1);
+
+    // presetn with DONE set: a START in the first pclk cycle after it is refused, the results come
+    // back and IRQ_STATUS.BIST is set again
+    clear_irq();
+    apb_reset_pulse();
+    bist_start("START in the first pclk cycle after presetn", 1, refused);
+    apb_write(REG_IRQ_ENABLE, 32'h8);
+    #(400.0);
+    bist_settled = 1;
+    check_bist_registers("after presetn with DONE set");
+    sb.irq_expected = IRQ_BIST;
+    check_irq_status(IRQ_BIST, "after presetn with DONE set");
+    clear_irq();
+    check_status("bist_resets");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // SRAM faults of the bench's fault models, one SRAM at a time
+
+  function sram_fault_t fault_case(fault_kind_t kind, int sram);
+    sram_fault_t fault;
+    int stuck[6][3] = '{'{5, 0, 0}, '{300, 63, 1}, '{511, 33, 1}, '{0, 17, 0}, '{62, 40, 0}, '{257, 31, 1}};
+    int aliased[6][2] = '{'{10, 11}, '{100, 102}, '{0, 511}, '{256, 384}, '{7, 39}, '{31, 32}};
+    int ignored[6] = '{0, 63, 32, 13, 46, 31};
+    fault.kind = kind;
+    fault.sram = sram;
+    fault.address = 0;
+    fault.other_address = 0;
+    fault.bit_index = 0;
+    fault.value = 0;
+    case (kind)
+      FAULT_STUCK: begin
+        fault.address = stuck[sram][0];
+        fault.bit_index = stuck[sram][1];
+        fault.value = stuck[sram][2];
+      end
+      FAULT_ALIAS: begin
+        fault.address = aliased[sram][0];
+        fault.other_address = aliased[sram][1];
+      end
+      default: fault.bit_index = ignored[sram];
+    endcase
+    return fault;
+  endfunction
+
+  function string fault_name(sram_fault_t fault);
+    case (fault.kind)
+      FAULT_STUCK: return $sformatf("%s word %0d bit %0d stuck at %0d", sram_name(fault.sram), fault.address,
+                                    fault.bit_index, fault.value);
+      FAULT_ALIAS: return $sformatf("%s words %0d and %0d aliased", sram_name(fault.sram), fault.address,
+                                    fault.other_address);
+      default: return $sformatf("%s mask bit %0d ignored", sram_name(fault.sram), fault.bit_index);
+    endcase
+  endfunction
+
+  // The first read that sees the fault, from the order of the March elements. Element 0 writes
+  // B, whose bit i at address a is (i + a) mod 2, and element 1 reads it upwards. The reads of
+  // elements 1 and 2 are their operation 0.
+  // - A stuck cell that B sets to its stuck value passes element 1, and element 2 reads ~B there.
+  // - Two aliased words hold the higher one's B after element 0. Element 1 reads the lower one,
+  //   whose B differs in every bit when the parities differ. Otherwise it passes and writes ~B,
+  //   which element 1 then reads at the higher one. Every bit reads wrong.
+  // - Pass 1 writes every bit. At address 0 of element 6, w 1 mask E sets an odd ignored bit
+  //   before r E (operation 2), and w 0 mask O clears an even one before the second r E
+  //   (operation 4).
+  function void fault_first_read(sram_fault_t fault, output int element, output int operation,
+                                 output int address, output logic [63:0] bits);
+    logic [63:0] all;
+    all = sram_width(fault.sram) == 64 ? {64{1'b1}} : 64'hFFFF_FFFF;
+    operation = 0;
+    case (fault.kind)
+      FAULT_STUCK: begin
+        address = fault.address;
+        element = (fault.value != (fault.bit_index + fault.address) % 2) ? 1 : 2;
+        bits = 64'h1 << fault.bit_index;
+      end
+      FAULT_ALIAS: begin
+        element = 1;
+        address = ((fault.address + fault.other_address) % 2 == 1) ? fault.address : fault.other_address;
+        bits = all;
+      end
+      default: begin
+        element = 6;
+        operation = fault.bit_index % 2 == 1 ? 2 : 4;
+        address = 0;
+        bits = 64'h1 << fault.bit_index;
+      end
+    endcase
+  endfunction
+
+  // one more test with the same fault, which must report it as before
+  task bist_fault_again(string where, sram_fault_t fault, logic [31:0] status, logic [31:0] address_word,
+                        logic [63:0] bits);
+    bit refused;
+    bit done;
+    clear_irq();
+    sram_fault = fault;
+    bist_start(where, 0, refused);
+    if (!refused) begin
+      bist_wait_done(where, 1, status, done);
+      if (done)
+        bist_finish(where, status, address_word, bits, 1);
+    end
+    sram_fault.kind = FAULT_NONE;
+    clear_irq();
+  endtask
+
+  task test_bist_faults(fault_kind_t kind);
+    sram_fault_t fault;
+    logic [31:0] status;
+    logic [31:0] address_word;
+    logic [63:0] bits;
+    int element;
+    int operation;
+    int address;
+    string where;
+    bit refused;
+
+    if (!faults_present) begin
+      sb.error("bist faults: the SRAM fault models are not compiled in; this test needs tb/ric_tb_sram_faults.sv on the RTL");
+      return;
+    end
+    for (int line = 0; line < LINES; line++) begin
+      plans[line] = new(line);
+      plan_light(plans[line], line, 2);
+    end
+    clear_irq();
+    apb_write(REG_IRQ_ENABLE, 32'h8);
+    for (int sram = 0; sram < BIST_SRAMS; sram++) begin
+      fault = fault_case(kind, sram);
+      fault_first_read(fault, element, operation, address, bits);
+      where = fault_name(fault);
+      status = bist_status_word(1 << sram, sram);
+      address_word = (32'(operation) << 20) | (32'(element) << 16) | 32'(address);
+      sram_fault = fault;
+      bist_start(where, 0, refused);
+      if (refused) begin
+        sram_fault.kind = FAULT_NONE;
+        continue;
+      end
+      if (sram == 2) begin
+        while (bist_first_fall < 0)
+          @(posedge vif.core_clk);
+        bist_reads_around_done(where, bist_first_fall, status, address_word, bits[31:0]);
+      end
+      bist_wait_done(where, sram % 2 == 1 || sram == 2, status, bist_done);
+      if (bist_done)
+        bist_finish(where, status, address_word, bits, 1);
+      sram_fault.kind = FAULT_NONE;
+      $display("bist faults: %s, first read at element %0d operation %0d address %0d", where, element, operation,
+               address);
+      clear_irq();
+
+      // the results hold over idle time, and a second test and a third after a core reset find the
+      // same fault
+      bist_results_held(where, BIST_IDLE_CYCLES);
+      bist_fault_again($sformatf("%s, second test", where), fault, status, address_word, bits);
+      core_reset_pulse($sformatf("%s, core reset", where));
+      bist_after_core_reset($sformatf("%s, core reset", where));
+      bist_fault_again($sformatf("%s, test after a core reset", where), fault, status, address_word, bits);
+    end
+
+    // a core reset clears the failed result, and reads across it show the result or 0
+    bist_reads_across_core_reset("core reset after a failed test", status, address_word, bits[31:0]);
+    bist_after_core_reset("core reset after a failed test");
+
+    bist_run("no fault", 1);
+    clear_irq();
+  endtask
+
   task run();
     string names[$];
     int first;
     fork
       monitor();
+      bist_monitor();
     join_none
     $display("test %s seed %0d, core_clk %0.3f ns, pclk %0.1f ns, bench LANES %0d", test_name, seed,
              core_period, pclk_period, lanes);
@@ -1931,6 +3062,14 @@ class ric_tb_tests extends ric_tb_env;
         "reset_core": test_reset_core();
         "reset_apb": test_reset_apb();
         "reset_both": test_reset_both();
+        "bist": test_bist();
+        "bist_requests": test_bist_requests();
+        "bist_resets": test_bist_resets();
+        "bist_start_window": test_bist_start_window();
+        "bist_gating": test_bist_gating();
+        "bist_stuck": test_bist_faults(FAULT_STUCK);
+        "bist_alias": test_bist_faults(FAULT_ALIAS);
+        "bist_mask": test_bist_faults(FAULT_MASK);
         default: sb.error($sformatf("unknown test %s", names[n]));
       endcase
     if (sb.pending.size() != 0)

@@ -48,6 +48,12 @@ package ric_lane_model_pkg;
     return real'(measured) - real'(TONES) / real'(lanes);
   endfunction
 
+  // CONFIG: LANES in [3:0], the SRAM count 5 + LANES in [11:8], and REVISION in [15:12], which is
+  // 1 from release 2.3 (CTRL's BYPASS) and 0 in releases 2.0 to 2.2
+  function automatic logic [31:0] config_word(int lanes, int revision);
+    return {16'b0, 4'(revision), 4'(5 + lanes), 4'b0, 4'(lanes)};
+  endfunction
+
   // The model of one macro with N lanes. Each lane reads its own kernel copy: in the fit lane n
   // takes the offsets o with o mod N = n, and in the subtract pass the covering interferers of a
   // tone are served in slot order, so the nth of them, counted from 0, is on lane n mod N. A
@@ -225,6 +231,13 @@ package ric_lane_model_pkg;
         tout[t].i = 15'(round_saturate(v_i));
         tout[t].q = 15'(round_saturate(v_q));
       end
+    endfunction
+
+    // one line-symbol with the CTRL that its half stored, ENABLE and the four BYPASS bits
+    function void process_line_symbol(input int line, input bit enable, input logic [3:0] bypass,
+                                      input logic [29:0] thresh, input int age_limit, input tone_t tin[2048],
+                                      output tone_t tout[2048], output sym_status_t st);
+      process_symbol(line, stored_enable(enable, bypass, line), thresh, age_limit, tin, tout, st);
     endfunction
 
     function void process_symbol(input int line, input bit enable, input logic [29:0] thresh,

@@ -269,7 +269,7 @@ class ric_tb_env;
     if (!is_mapped(address))
       return 1;
     case (word)
-      REG_CTRL[11:2]: value = {31'b0, reg_config.enable};
+      REG_CTRL[11:2]: value = ctrl_read(reg_config);
       REG_AGE_LIMIT[11:2]: value = {24'b0, reg_config.age_limit};
       REG_IRQ_STATUS[11:2]: begin
         value = {28'b0, sb.irq_expected};
@@ -314,9 +314,11 @@ class ric_tb_env;
   task apply_write(logic [11:0] address, logic [31:0] data);
     logic [9:0] word;
     word = address[11:2];
-    if (word == REG_CTRL[11:2])
+    if (word == REG_CTRL[11:2]) begin
       reg_config.enable = data[0];
-    else if (word == REG_AGE_LIMIT[11:2])
+      if (REVISION >= 1)
+        reg_config.bypass = data[7:4];
+    end else if (word == REG_AGE_LIMIT[11:2])
       reg_config.age_limit = data[7:0];
     else if (word == REG_IRQ_STATUS[11:2])
       sb.irq_expected = sb.irq_expected & ~data[3:0];
@@ -424,13 +426,14 @@ class ric_tb_env;
     apb_write(REG_THRESH0 + 4, 32'(cfg.thresh1));
     apb_write(REG_THRESH0 + 8, 32'(cfg.thresh2));
     apb_write(REG_THRESH0 + 12, 32'(cfg.thresh3));
-    apb_write(REG_CTRL, 32'(cfg.enable));
+    apb_write(REG_CTRL, ctrl_word(cfg.enable, cfg.bypass));
     sb.core_config = reg_config;
     hold_sos_end();
   endtask
 
   function config_t make_config(bit enable, int age_limit, logic [29:0] thresh);
     config_t cfg;
+    cfg.bypass = 4'b0;
     cfg.enable = enable;
     cfg.age_limit = 8'(age_limit);
     cfg.thresh0 = thresh;

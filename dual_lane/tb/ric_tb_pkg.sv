@@ -6,6 +6,15 @@ package ric_tb_pkg;
   // read the design's LANES from outside, so the registers test checks CONFIG against this copy.
   localparam int LANES = `LANES;
 
+  // The release under test, as CONFIG's REVISION gives it: 1 for release 2.3, whose CTRL has
+  // BYPASS, and 0 for releases 2.0 to 2.2. The design description sets the define, and a bench
+  // built without it expects REVISION 0.
+`ifdef REVISION
+  localparam int REVISION = `REVISION;
+`else
+  localparam int REVISION = 0;
+`endif
+
   localparam int TONES = 2048;
   localparam int LINES = 4;
 
@@ -64,7 +73,7 @@ package ric_tb_pkg;
   localparam logic [31:0] BIST_DONE = 32'h2;
   localparam logic [31:0] BIST_FAIL = 32'h4;
   localparam int BIST_SRAMS = 5 + LANES;
-  localparam logic [31:0] CONFIG_VALUE = {20'b0, 4'(BIST_SRAMS), 4'b0, 4'(LANES)};
+  localparam logic [31:0] CONFIG_VALUE = ric_lane_model_pkg::config_word(LANES, REVISION);
   localparam int BIST_OPERATIONS = 15360;
   // tin_ready is low from the look cycle, in which the core starts the test, until busy clears
   localparam int BIST_READY_LOW = 15380;
@@ -149,6 +158,7 @@ package ric_tb_pkg;
 
   // configuration as held by the registers and applied by the core
   typedef struct packed {
+    logic [3:0]  bypass;
     logic        enable;
     logic [7:0]  age_limit;
     logic [29:0] thresh3;
@@ -157,7 +167,7 @@ package ric_tb_pkg;
     logic [29:0] thresh0;
   } config_t;
 
-  localparam config_t CONFIG_RESET = '{enable: 1'b0, age_limit: 8'(AGE_LIMIT_RESET),
+  localparam config_t CONFIG_RESET = '{bypass: 4'b0, enable: 1'b0, age_limit: 8'(AGE_LIMIT_RESET),
                                        thresh3: THRESH_RESET, thresh2: THRESH_RESET,
                                        thresh1: THRESH_RESET, thresh0: THRESH_RESET};
 
@@ -180,6 +190,15 @@ package ric_tb_pkg;
       default: result.thresh3 = value;
     endcase
     return result;
+  endfunction
+
+  // CTRL as written, and as it reads back in the release under test
+  function automatic logic [31:0] ctrl_word(logic enable, logic [3:0] bypass);
+    return {24'b0, bypass, 3'b0, enable};
+  endfunction
+
+  function automatic logic [31:0] ctrl_read(config_t cfg);
+    return ctrl_word(cfg.enable, REVISION >= 1 ? cfg.bypass : 4'b0);
   endfunction
 
   // LINE_STATUS fields

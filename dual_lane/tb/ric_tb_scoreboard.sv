@@ -130,7 +130,7 @@ class ric_tb_scoreboard;
   endfunction
 
   function bit enabled_in_buffer();
-    if (synced && fill_config.enable)
+    if (synced && ric_model_pkg::stored_enable(fill_config.enable, fill_config.bypass, fill_line))
       return 1;
     foreach (pending[n])
       if (pending[n].enable)
@@ -198,7 +198,7 @@ class ric_tb_scoreboard;
     serial++;
     record.line = fill_line;
     record.cfg = fill_config;
-    record.enable = fill_config.enable;
+    record.enable = ric_model_pkg::stored_enable(fill_config.enable, fill_config.bypass, fill_line);
     record.sos_in_cycle = fill_sos_cycle;
     record.sos_in_time = fill_sos_time;
     record.last_in_cycle = cycle;
@@ -248,14 +248,16 @@ class ric_tb_scoreboard;
       end
       if (record.ambiguous) begin
         record.alternative_model = model.clone();
-        record.alternative_model.process_symbol(record.line, record.alternative_cfg.enable,
-                                                ric_tb_pkg::config_thresh(record.alternative_cfg, record.line),
-                                                int'(record.alternative_cfg.age_limit), record.tones_in,
-                                                record.alternative_expected, record.alternative_status);
+        record.alternative_model.process_line_symbol(record.line, record.alternative_cfg.enable,
+                                                     record.alternative_cfg.bypass,
+                                                     ric_tb_pkg::config_thresh(record.alternative_cfg, record.line),
+                                                     int'(record.alternative_cfg.age_limit), record.tones_in,
+                                                     record.alternative_expected, record.alternative_status);
         cover_groups(record.alternative_model, record, 1);
       end
-      model.process_symbol(record.line, record.cfg.enable, ric_tb_pkg::config_thresh(record.cfg, record.line),
-                           int'(record.cfg.age_limit), record.tones_in, record.expected, record.status);
+      model.process_line_symbol(record.line, record.cfg.enable, record.cfg.bypass,
+                                ric_tb_pkg::config_thresh(record.cfg, record.line), int'(record.cfg.age_limit),
+                                record.tones_in, record.expected, record.status);
       cover_groups(model, record, 0);
       record.predicted = 1;
       if (record.ambiguous)
@@ -275,7 +277,8 @@ class ric_tb_scoreboard;
     end else if (record.alternative_mismatches == 0) begin
       record.resolved = 1;
       record.cfg = record.alternative_cfg;
-      record.enable = record.alternative_cfg.enable;
+      record.enable = ric_model_pkg::stored_enable(record.alternative_cfg.enable, record.alternative_cfg.bypass,
+                                                   record.line);
       record.expected = record.alternative_expected;
       record.status = record.alternative_status;
       record.groups = record.alternative_groups;

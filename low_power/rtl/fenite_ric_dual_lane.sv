@@ -190,6 +190,9 @@ module fenite_ric_dual_lane #(
   logic         req_send;
   logic         req_kernel;
   logic [128:0] req_payload;
+  // BYPASS passes beside the crossing unit, which only wires the payload through, so that the unit
+  // stays as it is. The sequencer takes it on cfg_valid, as it takes cfg_payload.
+  logic [3:0]   req_bypass;
   logic         req_busy;
   logic         req_done;
   logic         req_err;
@@ -521,6 +524,7 @@ module fenite_ric_dual_lane #(
     .phase_subtract     (phase_subtract),
     .cfg_valid          (cfg_valid),
     .cfg_payload        (cfg_payload),
+    .cfg_bypass         (req_bypass),
     .thresh             (thresh),
     .kreq_valid         (kreq_valid),
     .kreq_addr          (kreq_addr),
@@ -544,6 +548,7 @@ module fenite_ric_dual_lane #(
     .pclk        (pclk),
     .prst_n      (prst_n),
     .scan_en     (scan_en),
+    .test_mode   (test_mode),
     .apb_psel    (apb_psel),
     .apb_penable (apb_penable),
     .apb_pwrite  (apb_pwrite),
@@ -556,6 +561,7 @@ module fenite_ric_dual_lane #(
     .req_send    (req_send),
     .req_kernel  (req_kernel),
     .req_payload (req_payload),
+    .req_bypass  (req_bypass),
     .req_busy    (req_busy),
     .req_done    (req_done),
     .req_err     (req_err),

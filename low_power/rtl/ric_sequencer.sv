@@ -47,6 +47,7 @@ module ric_sequencer (
 
   input  logic           cfg_valid,
   input  logic [128:0]   cfg_payload,
+  input  logic [3:0]     cfg_bypass,
   output logic [4*30-1:0] thresh,
 
   input  logic           kreq_valid,
@@ -124,6 +125,13 @@ module ric_sequencer (
   logic          apply;
   logic          start_enable;
   logic [7:0]    start_age;
+  logic [3:0]    shadow_bypass;
+  logic [3:0]    active_bypass;
+  logic [3:0]    start_bypass;
+  logic          bypass_shadow_load;
+  logic          bypass_active_load;
+  logic          bypass_shadow_clk;
+  logic          bypass_active_clk;
   logic          cfg_applied;
   logic          ready_enable_q;
 
@@ -202,7 +210,7 @@ module ric_sequencer (
       half_line_next[h] = half_line[h];
       half_age_next[h] = half_age[h];
       if (fill_start && fill_half == 1'(h)) begin
-        half_enable_next[h] = start_enable;
+        half_enable_next[h] = start_enable & ~start_bypass[fill_line];
         half_line_next[h] = fill_line;
         half_age_next[h] = start_age;
       end
@@ -379,6 +387,35 @@ module ric_sequencer (
   always_ff @(posedge active_clk) begin
     active_age <= shadow[127:120];
     active_thresh <= shadow[119:0];
+  end
+
+  // per-line bypass, shadow and active beside the configuration's
+  // The active bits have no reset, like the active age: the first apply after a core reset loads
+  // them before tin_ready rises.
+  assign start_bypass = shadow_pending ? shadow_bypass : active_bypass;
+  assign bypass_shadow_load = cfg_valid;
+  assign bypass_active_load = apply;
+
+  ric_clock_gate u_bypass_shadow_gate (
+    .clk     (clk),
+    .enable  (bypass_shadow_load),
+    .scan_en (scan_or_test),
+    .gclk    (bypass_shadow_clk)
+  );
+
+  ric_clock_gate u_bypass_active_gate (
+    .clk     (clk),
+    .enable  (bypass_active_load),
+    .scan_en (scan_or_test),
+    .gclk    (bypass_active_clk)
+  );
+
+  always_ff @(posedge bypass_shadow_clk) begin
+    shadow_bypass <= cfg_bypass;
+  end
+
+  always_ff @(posedge bypass_active_clk) begin
+    active_bypass <= shadow_bypass;
   end
 
   // The detector takes its line's threshold a few cycles after det_first, when an apply at that
@@ -564,6 +601,12 @@ module ric_sequencer (
   end
 
   // a closed gate holds exactly what the free-running registers would have loaded
+  logic [3:0] shadow_bypass_next;
+  logic [3:0] active_bypass_next;
+
+  assign shadow_bypass_next = cfg_valid ? cfg_bypass : shadow_bypass;
+  assign active_bypass_next = apply ? shadow_bypass : active_bypass;
+
   always @(posedge clk) begin
     if (rst_n === 1'b1 && !scan_or_test) begin
       if (!half_load) begin
@@ -585,6 +628,12 @@ module ric_sequencer (
                                && pending_next[l] === pending[l]);
         end
         payload_held: assert (stat_payload_next === stat_payload_q);
+      end
+      if (!bypass_shadow_load) begin
+        bypass_shadow_held: assert (shadow_bypass_next === shadow_bypass);
+      end
+      if (!bypass_active_load) begin
+        bypass_active_held: assert (active_bypass_next === active_bypass);
       end
     end
   end
