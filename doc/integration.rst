@@ -489,7 +489,8 @@ The registers are 32-bit words at byte offsets. This order brings one macro up:
    APB access may start in the first ``pclk`` cycle after ``presetn`` is released. ID (0x0FC) reads
    0x52494301 on releases 1.0 and 1.1 (the derivative's value is in the next section).
 2. Start the first KERNEL_DATA write more than about five ``pclk`` cycles after ``core_rst_n`` is
-   released, since the ``pclk`` side sees the core reset through two synchronizers.
+   released, since the ``pclk`` side sees the core reset through two synchronizers and may refuse
+   an earlier write.
 3. With ENABLE clear, its reset value, write KERNEL_ADDR (0x020) with 0 and then KERNEL_DATA
    (0x024) 512 times in the order {offset, tap}. Word {o, idx} is the leakage of a unit carrier at
    (o - 8)/16 tone from the peak onto tone peak + idx - 16, with I in bits [31:16] and Q in [15:0],
@@ -522,9 +523,11 @@ Every access completes in its first access cycle except a KERNEL_DATA write. An 
    * - KERNEL_DATA write while the core's ENABLE is set, or while a line-symbol started with ENABLE
        set is in the tone buffer
      - Refused, nothing written
-   * - KERNEL_DATA write that starts while ``core_rst_n`` is low, or less than about five ``pclk``
-       cycles after its release
+   * - KERNEL_DATA write that starts while ``core_rst_n`` is low
      - Refused, nothing written
+   * - KERNEL_DATA write that starts less than about five ``pclk`` cycles after ``core_rst_n`` is
+       released
+     - May be refused, and then nothing is written
    * - ``core_rst_n`` asserted while a KERNEL_DATA write waits
      - Ends in a ``pclk`` cycle, and the word may or may not have been written
 
@@ -788,6 +791,9 @@ Chain     Release 2.2      Release 2.3
 
 The order of the registers along each chain is release 2.2's, with each new register in front of
 the register that the ECO's edits name for it (``build/bypass/layout/bypass_1_edits.log``).
+
+With ``test_mode`` high the bypass registers load in every cycle, so release 2.3 works as specified
+only with ``test_mode`` low.
 
 Timing
 ~~~~~~

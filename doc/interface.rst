@@ -138,8 +138,8 @@ Configuration and kernel loading
 --------------------------------
 
 A write to CTRL, AGE_LIMIT or a THRESH register takes effect in the register at once and is sent to
-the core in the background. The core uses it from the next line-symbol that starts at tone-in, or at
-once if no line-symbol is in the tone buffer. Reads return the register, never the core's copy.
+the core in the background. It reaches the core within 0.3 us. The core uses it from the next
+line-symbol that starts at tone-in, or at once if no line-symbol is in the tone buffer. Reads return the register, never the core's copy.
 
 A kernel is loaded by writing KERNEL_ADDR once and then KERNEL_DATA 512 times, in the order
 {offset, tap}. Word {o, idx} is the leakage of a unit carrier at (o - 8)/16 tone from the peak onto
@@ -149,8 +149,8 @@ nothing, when:
 
 - the core's active ENABLE is set, or a line-symbol in the tone buffer was started with ENABLE set,
 - ``core_rst_n`` is asserted when the write starts or while it waits, or was released less than
-  about five ``pclk`` cycles before the write starts (the pclk side sees the core reset through the
-  core's reset synchronizer and two ``pclk`` stages),
+  about five ``pclk`` cycles before the write starts, in which case it may be refused (the pclk side
+  sees the core reset through the core's reset synchronizer and two ``pclk`` stages),
 - from release 1.1, the core has received a memory self-test's start request and the test has not
   ended.
 

@@ -105,7 +105,9 @@ These are the known gaps of the verification document, in plain words.
 - Two mutants of the RTL survive the tests because they change no output.
 - The fit ranks two offsets whose P / e lie within 0.00065 octave in either order, a third of the
   smallest separation seen for the intended kernel. A carrier at the band edge (tone 2,047.25) is
-  cancelled by only 7.6 dB, because the fit sees it from one side. A carrier exactly halfway
+  cancelled by only 7.6 dB, because the fit sees it from one side. A carrier whose nearest tone is a
+  data tone is fitted from the nearest pilot-free tone and cancelled by about 3 dB at 0.75 tone and
+  not at all from 1.25 tones. A carrier exactly halfway
   between two tones is fitted from the lower tone, and no test covers that tie.
 - The model's self-test checks its older hand-worked cases with a simpler kernel than the intended
   one. Only its grid cases use the intended kernel.

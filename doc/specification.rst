@@ -31,7 +31,7 @@ For each line-symbol the engine goes through these phases:
    snapshot is sent to the register block.
 
 A line-symbol whose enable was clear when its first tone arrived skips load, merge and fit, and its
-subtract pass changes no tone.
+subtract pass changes no tone, and no interferer covers its tones, so each takes one issue cycle.
 
 Formats
 -------
@@ -143,7 +143,8 @@ The state SRAM holds 16 words for each line at address {line[1:0], slot[3:0]}. A
 the table writes all 64 words to zero before ``tin_ready`` can rise (the walk, 64 cycles).
 
 Load reads the 16 words of the line into the table registers. Merge then runs three steps. The
-window is W = 2 tones. *Candidates* means the valid entries of the half's list, which are all
+window is W = 2 tones, and an entry lies within W of a peak when their tones differ by at most W.
+*Candidates* means the valid entries of the half's list, which are all
 confirmed by then.
 
 1. Match. For each candidate in list-slot order: if no valid table entry lies within W of its
@@ -241,8 +242,8 @@ finds the true offset for all 768 carriers of each neighbourhood.
 
 The meaning of an offset is set by the kernel that software loads. The intended kernel puts offset o
 at a carrier (o - 8)/16 tone from the peak, so k(o, idx) is the leakage of a unit carrier at
-p + (o - 8)/16 onto tone p + idx - 16, in Q1.15. A carrier lies within half a tone of its detected
-peak, so this covers it.
+p + (o - 8)/16 onto tone p + idx - 16, in Q1.15. A carrier within half a tone of a pilot-free tone
+lies within half a tone of its detected peak, so this covers it.
 
 With Q1.15 taps, c carries a factor 2^15 and e a factor 2^30, so a = c * 2^15 / e is the amplitude
 in tone units. Without the 2^15 the amplitude would store as 0 and nothing would be cancelled.
@@ -393,7 +394,7 @@ A write to KERNEL_DATA sends {KERNEL_ADDR, data} to the core over the same reque
 any dirty configuration, and holds ``apb_pready`` low until the core answers. The core accepts it
 when the active ENABLE is 0 and no half in use has its ENABLE set. It then writes the word into
 every kernel copy and answers OK. Otherwise it answers with an error, and the transfer ends with
-``apb_pslverr``. KERNEL_ADDR increments after each KERNEL_DATA transfer, accepted or not, wrapping
+``apb_pslverr``. KERNEL_ADDR increments after each KERNEL_DATA write, accepted or not, wrapping
 from 511 to 0. So software can load the kernel during traffic while the canceller is disabled, and
 no kernel word changes while a line-symbol that uses the kernel is in the buffer.
 
@@ -410,7 +411,10 @@ A line gets a snapshot pending when one of its line-symbols completes or a frami
 for it. When the status channel is free the core sends the lowest pending line's counts and flags,
 and clears that line's flags and pending mark. The pclk side stores the counts in LINE_STATUS of
 that line and ORs the flags into IRQ_STATUS. ``irq`` is high while IRQ_STATUS AND IRQ_ENABLE is not
-zero.
+zero. A snapshot reaches LINE_STATUS and IRQ_STATUS about 0.2 us after its event, later while lower
+lines have snapshots pending.
+
+A line-symbol cut short by an early ``tin_sos`` counts only as a framing error.
 
 Clocks, resets and crossings
 ----------------------------
@@ -455,8 +459,8 @@ flops change only on its own clock edges.
 What a reset of one domain alone does:
 
 - ``presetn`` alone. The registers take their reset values. The core keeps running on its active
-  configuration. A status snapshot in flight is dropped, and the pending mark of its line stays, so
-  it is sent again. When ``presetn`` ends the pclk side sends the reset configuration (ENABLE 0),
+  configuration. A status snapshot in flight is dropped and sent again, flags included, once
+  ``presetn`` has ended. When ``presetn`` ends the pclk side sends the reset configuration (ENABLE 0),
   which the core applies by the rule above.
 - ``core_rst_n`` alone. The core clears its halves, FIFO, pipeline, counts and table registers, and
   walks the state SRAM to zero. Kernel SRAM contents are kept. A kernel write in progress ends with
