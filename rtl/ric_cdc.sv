@@ -6,6 +6,7 @@
 module ric_cdc (
   input  logic         core_clk,
   input  logic         core_rst_n,
+  input  logic         run,
   input  logic         pclk,
   input  logic         prst_n,
   // pclk side
@@ -136,7 +137,9 @@ module ric_cdc (
     .q     (req_sync)
   );
 
-  assign req_new = (req_sync ^ req_seen) & ~kernel_wait & ~apb_down;
+  // No request is taken while run is low, since kreq_valid is still held clear in the first cycles
+  // after the core reset ends.
+  assign req_new = (req_sync ^ req_seen) & ~kernel_wait & ~apb_down & run;
 
   // A configuration is answered as the sequencer takes it. A kernel write is answered by kack,
   // and acknowledging with a copy of req_seen lets a late kack after an APB reset change nothing.
@@ -145,21 +148,29 @@ module ric_cdc (
       req_seen <= 1'b0;
       req_ack <= 1'b0;
       cfg_valid <= 1'b0;
-      kreq_valid <= 1'b0;
     end else if (apb_down) begin
       req_seen <= 1'b0;
       req_ack <= 1'b0;
       cfg_valid <= 1'b0;
-      kreq_valid <= 1'b0;
     end else begin
       cfg_valid <= req_new & ~req_kernel;
-      kreq_valid <= req_new & req_kernel;
       if (req_new) begin
         req_seen <= req_sync;
       end
       if (cfg_valid | (kack & kernel_wait)) begin
         req_ack <= req_seen;
       end
+    end
+  end
+
+  // The kernel request opens the gate of the sequencer's kernel address and data registers and
+  // makes its write enable. It is cleared by run, not by the asynchronous reset, so a core reset
+  // cannot load the address without the enable or the enable without the address.
+  always_ff @(posedge core_clk) begin
+    if (!run || apb_down) begin
+      kreq_valid <= 1'b0;
+    end else begin
+      kreq_valid <= req_new & req_kernel;
     end
   end
 

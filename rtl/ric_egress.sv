@@ -6,6 +6,7 @@
 module ric_egress (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        run,
   input  logic        res_valid,
   input  logic [14:0] res_i,
   input  logic [14:0] res_q,
@@ -55,8 +56,10 @@ module ric_egress (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The count and the credits below make issue_ok, which enables the lanes' kernel reads. They are
+  // cleared by run, not by the asynchronous reset, and the pointers with the count.
+  always_ff @(posedge clk) begin
+    if (!run) begin
       write_ptr <= 4'd0;
       read_ptr  <= 4'd0;
       count     <= 4'd0;
@@ -110,8 +113,8 @@ module ric_egress (
 
   assign leave = tout_valid & tout_ready;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!run) begin
       used    <= 4'd0;
       stalled <= 1'b0;
     end else begin

@@ -9,6 +9,7 @@ module ric_fit #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                run,
   input  logic                scan_en,
   input  logic                start,
   input  logic                half,
@@ -511,8 +512,10 @@ module ric_fit #(
   end
 
   // lane requests
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The enables go to the kernel SRAM pin registers and are cleared by run, not by the asynchronous
+  // reset, which would change those registers' inputs between clock edges.
+  always_ff @(posedge clk) begin
+    if (!run) begin
       lane_en <= '0;
       lane_first <= 1'b0;
       lane_last <= 1'b0;

@@ -8,6 +8,7 @@ module ric_subtract #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  run,
   input  logic                  start,
   input  logic                  half,
   input  logic                  enable,
@@ -96,32 +97,50 @@ module ric_subtract #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      active     <= 1'b0;
-      started    <= 1'b0;
-      tone       <= 11'd0;
-      pending    <= 16'd0;
       issue_done <= 1'b0;
     end else begin
       issue_done <= issue & finish & final_tone;
-      if (start) begin
-        active  <= 1'b1;
-        started <= 1'b0;
-        tone    <= 11'd0;
-        pending <= next_cover;
-      end else if (issue & finish) begin
-        active  <= ~final_tone;
-        started <= 1'b0;
-        tone    <= next_tone;
-        pending <= next_cover;
-      end else if (issue) begin
-        started <= 1'b1;
-        pending <= left;
-      end
+    end
+  end
+
+  // The pass state makes the lanes' kernel read requests and is cleared by run, not by the
+  // asynchronous reset. A core reset then changes the kernel SRAM pin inputs only on clock edges.
+  always_ff @(posedge clk) begin
+    if (!run) begin
+      active  <= 1'b0;
+      started <= 1'b0;
+      tone    <= 11'd0;
+      pending <= 16'd0;
+    end else if (start) begin
+      active  <= 1'b1;
+      started <= 1'b0;
+      tone    <= 11'd0;
+      pending <= next_cover;
+    end else if (issue & finish) begin
+      active  <= ~final_tone;
+      started <= 1'b0;
+      tone    <= next_tone;
+      pending <= next_cover;
+    end else if (issue) begin
+      started <= 1'b1;
+      pending <= left;
     end
   end
 
   // tone read, once a tone
-  assign rd_en = issue & ~started;
+  // A core reset stops the tone reads at once, because no tone SRAM access may follow the first
+  // edge after the reset falls. The lane requests run on from the pass state until run clears it.
+  logic read_allow;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_allow <= 1'b0;
+    end else begin
+      read_allow <= 1'b1;
+    end
+  end
+
+  assign rd_en = issue & ~started & read_allow;
   assign issue_tone = rd_en;
   assign rd_half = half_q;
   assign rd_tone = tone;
@@ -171,7 +190,7 @@ module ric_subtract #(
       tag_valid <= {tag_valid[4:1], issue};
       tag_first <= {tag_first[4:1], rd_en};
       tag_last  <= {tag_last[4:1], issue & finish};
-      tag_sos   <= {tag_sos[4:1], rd_en & (tone == 11'd0)};
+      tag_sos   <= {tag_sos[4:1], issue & (tone == 11'd0)};
     end
   end
 

@@ -347,6 +347,7 @@ module fenite_ric_dual_lane #(
   ) u_fit (
     .clk         (core_clk),
     .rst_n       (rst_n),
+    .run         (run),
     .scan_en     (scan_en),
     .start       (fit_start),
     .half        (fit_half),
@@ -423,6 +424,7 @@ module fenite_ric_dual_lane #(
   ) u_subtract (
     .clk         (core_clk),
     .rst_n       (rst_n),
+    .run         (run),
     .start       (sub_start),
     .half        (sub_half),
     .enable      (sub_enable),
@@ -457,6 +459,7 @@ module fenite_ric_dual_lane #(
   ric_egress u_egress (
     .clk        (core_clk),
     .rst_n      (rst_n),
+    .run        (run),
     .res_valid  (res_valid),
     .res_i      (res_i),
     .res_q      (res_q),
@@ -478,6 +481,7 @@ module fenite_ric_dual_lane #(
   ric_sequencer u_sequencer (
     .clk                (core_clk),
     .rst_n              (rst_n),
+    .run                (run),
     .scan_en            (scan_en),
     .fill_start         (fill_start),
     .fill_half          (fill_half),
@@ -562,6 +566,7 @@ module fenite_ric_dual_lane #(
   ric_cdc u_cdc (
     .core_clk     (core_clk),
     .core_rst_n   (rst_n),
+    .run          (run),
     .pclk         (pclk),
     .prst_n       (prst_n),
     .req_send     (req_send),

@@ -353,6 +353,7 @@ module fenite_ric_dual_lane #(
   ) u_fit (
     .clk         (core_clk),
     .rst_n       (rst_n),
+    .run         (run),
     .scan_en     (scan_en),
     .start       (fit_start),
     .half        (fit_half),
@@ -431,6 +432,7 @@ module fenite_ric_dual_lane #(
   ) u_subtract (
     .clk         (core_clk),
     .rst_n       (rst_n),
+    .run         (run),
     .start       (sub_start),
     .half        (sub_half),
     .enable      (sub_enable),
@@ -467,6 +469,7 @@ module fenite_ric_dual_lane #(
   ric_egress u_egress (
     .clk        (core_clk),
     .rst_n      (rst_n),
+    .run        (run),
     .res_valid  (res_valid),
     .res_i      (res_i),
     .res_q      (res_q),
@@ -490,6 +493,7 @@ module fenite_ric_dual_lane #(
   ric_sequencer u_sequencer (
     .clk                (core_clk),
     .rst_n              (rst_n),
+    .run                (run),
     .scan_en            (scan_en),
     .fill_start         (fill_start),
     .fill_half          (fill_half),
@@ -578,6 +582,7 @@ module fenite_ric_dual_lane #(
   ric_cdc u_cdc (
     .core_clk     (core_clk),
     .core_rst_n   (rst_n),
+    .run          (run),
     .pclk         (pclk),
     .prst_n       (prst_n),
     .req_send     (req_send),

@@ -6,6 +6,7 @@
 module ric_egress (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        run,
   input  logic        res_valid,
   input  logic [14:0] res_i,
   input  logic [14:0] res_q,
@@ -104,10 +105,13 @@ module ric_egress (
   end
 
   // FIFO pointers and count
+  // The count and the credits below make issue_ok, which enables the lanes' kernel reads. They are
+  // cleared by run, not by the asynchronous reset, and the pointers with the count. The pointer
+  // gate opens while run is low.
   logic pointer_load;
   logic pointer_clk;
 
-  assign pointer_load = push | pop;
+  assign pointer_load = push | pop | ~run;
 
   ric_clock_gate u_gate_pointer (
     .clk     (clk),
@@ -116,8 +120,8 @@ module ric_egress (
     .gclk    (pointer_clk)
   );
 
-  always_ff @(posedge pointer_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge pointer_clk) begin
+    if (!run) begin
       write_ptr <= 4'd0;
       read_ptr  <= 4'd0;
       count     <= 4'd0;
@@ -185,8 +189,8 @@ module ric_egress (
 
   assign leave = tout_valid & tout_ready;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!run) begin
       used    <= 4'd0;
       stalled <= 1'b0;
     end else begin
@@ -228,16 +232,22 @@ module ric_egress (
     write_ptr_next = write_ptr;
     read_ptr_next = read_ptr;
     count_next = count;
-    if (push) begin
-      write_ptr_next = (write_ptr == 4'(DEPTH - 1)) ? 4'd0 : write_ptr + 4'd1;
-    end
-    if (pop) begin
-      read_ptr_next = (read_ptr == 4'(DEPTH - 1)) ? 4'd0 : read_ptr + 4'd1;
-    end
-    if (push & ~pop) begin
-      count_next = count + 4'd1;
-    end else if (pop & ~push) begin
-      count_next = count - 4'd1;
+    if (!run) begin
+      write_ptr_next = 4'd0;
+      read_ptr_next = 4'd0;
+      count_next = 4'd0;
+    end else begin
+      if (push) begin
+        write_ptr_next = (write_ptr == 4'(DEPTH - 1)) ? 4'd0 : write_ptr + 4'd1;
+      end
+      if (pop) begin
+        read_ptr_next = (read_ptr == 4'(DEPTH - 1)) ? 4'd0 : read_ptr + 4'd1;
+      end
+      if (push & ~pop) begin
+        count_next = count + 4'd1;
+      end else if (pop & ~push) begin
+        count_next = count - 4'd1;
+      end
     end
   end
 

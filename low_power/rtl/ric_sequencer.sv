@@ -7,6 +7,7 @@
 module ric_sequencer (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           run,
   input  logic           scan_en,
 
   input  logic           fill_start,
@@ -262,7 +263,6 @@ module ric_sequencer (
       fit_start_q <= 1'b0;
       sub_start_q <= 1'b0;
       writeback_start_q <= 1'b0;
-      phase_subtract_q <= 1'b0;
     end else begin
       load_start_q <= 1'b0;
       merge_start_q <= 1'b0;
@@ -279,7 +279,6 @@ module ric_sequencer (
             end else begin
               engine_state <= ENGINE_SUBTRACT;
               sub_start_q <= 1'b1;
-              phase_subtract_q <= 1'b1;
               issue_seen <= 1'b0;
               writeback_seen <= 1'b1;
             end
@@ -307,7 +306,6 @@ module ric_sequencer (
             engine_state <= ENGINE_SUBTRACT;
             sub_start_q <= 1'b1;
             writeback_start_q <= 1'b1;
-            phase_subtract_q <= 1'b1;
             issue_seen <= 1'b0;
             writeback_seen <= 1'b0;
           end
@@ -326,13 +324,27 @@ module ric_sequencer (
         ENGINE_DRAIN: begin
           if (release_half) begin
             engine_state <= ENGINE_IDLE;
-            phase_subtract_q <= 1'b0;
           end
         end
         default: begin
           engine_state <= ENGINE_IDLE;
         end
       endcase
+    end
+  end
+
+  // The subtract phase chooses between the fit's and the subtract pass's kernel read requests, and
+  // run clears it in place of the asynchronous reset. It follows the engine into and out of
+  // ENGINE_SUBTRACT.
+  always_ff @(posedge clk) begin
+    if (!run) begin
+      phase_subtract_q <= 1'b0;
+    end else if (engine_state == ENGINE_IDLE && take && !half_enable[take_half]) begin
+      phase_subtract_q <= 1'b1;
+    end else if (engine_state == ENGINE_FIT && fit_done) begin
+      phase_subtract_q <= 1'b1;
+    end else if (engine_state == ENGINE_DRAIN && release_half) begin
+      phase_subtract_q <= 1'b0;
     end
   end
 
@@ -445,13 +457,18 @@ module ric_sequencer (
   // kernel writes
   assign kernel_busy = active_enable || |(half_in_use & half_enable) || (fill_start && start_enable);
 
+  // The write enable goes to the kernel SRAM pin registers and is cleared by run, not by the
+  // asynchronous reset. A core reset can then neither cut a write between clock edges nor part it
+  // from its address, and a write taken in the cycles before run falls still lands whole.
+  always_ff @(posedge clk) begin
+    kw_en_q <= run && kreq_valid && !kernel_busy && bist_kernel_allow;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      kw_en_q <= 1'b0;
       kack_q <= 1'b0;
       kack_err_q <= 1'b0;
     end else begin
-      kw_en_q <= kreq_valid && !kernel_busy && bist_kernel_allow;
       kack_q <= kreq_valid;
       kack_err_q <= (kreq_valid && kernel_busy) || bist_kernel_refuse;
     end

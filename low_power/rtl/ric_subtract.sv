@@ -8,6 +8,7 @@ module ric_subtract #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  run,
   input  logic                  start,
   input  logic                  half,
   input  logic                  enable,
@@ -124,7 +125,10 @@ module ric_subtract #(
   logic pass_load;
   logic pass_clk;
 
-  assign pass_load = start | issue;
+  // The pass state makes the lanes' kernel read requests and is cleared by run, not by the
+  // asynchronous reset, with its gate open while run is low. A core reset then changes the kernel
+  // SRAM pin inputs only on clock edges.
+  assign pass_load = start | issue | ~run;
 
   ric_clock_gate u_gate_pass (
     .clk     (clk),
@@ -133,32 +137,42 @@ module ric_subtract #(
     .gclk    (pass_clk)
   );
 
-  always_ff @(posedge pass_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge pass_clk) begin
+    if (!run) begin
       active  <= 1'b0;
       started <= 1'b0;
       tone    <= 11'd0;
       pending <= 16'd0;
-    end else begin
-      if (start) begin
-        active  <= 1'b1;
-        started <= 1'b0;
-        tone    <= 11'd0;
-        pending <= next_cover;
-      end else if (issue & finish) begin
-        active  <= ~final_tone;
-        started <= 1'b0;
-        tone    <= next_tone;
-        pending <= next_cover;
-      end else if (issue) begin
-        started <= 1'b1;
-        pending <= left;
-      end
+    end else if (start) begin
+      active  <= 1'b1;
+      started <= 1'b0;
+      tone    <= 11'd0;
+      pending <= next_cover;
+    end else if (issue & finish) begin
+      active  <= ~final_tone;
+      started <= 1'b0;
+      tone    <= next_tone;
+      pending <= next_cover;
+    end else if (issue) begin
+      started <= 1'b1;
+      pending <= left;
     end
   end
 
   // tone read, once a tone
-  assign rd_en = issue & ~started;
+  // A core reset stops the tone reads at once, because no tone SRAM access may follow the first
+  // edge after the reset falls. The lane requests run on from the pass state until run clears it.
+  logic read_allow;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_allow <= 1'b0;
+    end else begin
+      read_allow <= 1'b1;
+    end
+  end
+
+  assign rd_en = issue & ~started & read_allow;
   assign issue_tone = rd_en;
   assign rd_half = half_q;
   assign rd_tone = tone;
@@ -208,7 +222,7 @@ module ric_subtract #(
       tag_valid <= {tag_valid[4:1], issue};
       tag_first <= {tag_first[4:1], rd_en};
       tag_last  <= {tag_last[4:1], issue & finish};
-      tag_sos   <= {tag_sos[4:1], rd_en & (tone == 11'd0)};
+      tag_sos   <= {tag_sos[4:1], issue & (tone == 11'd0)};
     end
   end
 
@@ -365,7 +379,9 @@ module ric_subtract #(
 
   always_comb begin
     pass_next = pass_value;
-    if (start) begin
+    if (!run) begin
+      pass_next = '0;
+    end else if (start) begin
       pass_next = {1'b1, 1'b0, 11'd0, next_cover};
     end else if (issue & finish) begin
       pass_next = {~final_tone, 1'b0, next_tone, next_cover};
