@@ -142,25 +142,30 @@ Interferer table and merge
 The state SRAM holds 16 words for each line at address {line[1:0], slot[3:0]}. After a core reset
 the table writes all 64 words to zero before ``tin_ready`` can rise (the walk, 64 cycles).
 
-Load reads the 16 words of the line into the table registers. Merge then runs three steps. The
-window is W = 2 tones, and an entry lies within W of a peak when their tones differ by at most W.
-*Candidates* means the valid entries of the half's list, which are all
-confirmed by then.
+Load reads the 16 words of the line into the table registers, and ranks the candidates by log power
+as the words arrive. Merge then runs three steps. The window is W = 2 tones, and an entry lies
+within W of a peak when their tones differ by at most W. *Candidates* means the valid entries of the
+half's list, which are all confirmed by then.
 
-1. Match. For each candidate in list-slot order: if no valid table entry lies within W of its
-   peak, the candidate goes on to step 3. Otherwise it is used up here. The lowest-slot entry within
-   W that is not yet matched is matched: its peak becomes the candidate's peak and its age becomes 0.
-   If every entry within W is already matched, the candidate is dropped. The window is measured
+1. Match. Take the candidates in order of log power, highest first, ties going to the lowest list
+   slot. If no valid table entry lies within W of a candidate's peak, the candidate goes on to step
+   3. Otherwise it is used up here. The nearest entry within W that is not yet matched is matched,
+   ties going to the lowest slot: its peak becomes the candidate's peak and its age becomes 0. If
+   every entry within W is already matched, the candidate is dropped. The window is measured
    against each entry's peak as it stands at that moment, so a peak moved by an earlier match in the
    same merge counts with its new value.
-2. Age. Every valid entry that was not matched has its age increased by one, saturating at 255. If
-   the new age is at least AGE_LIMIT (with 0 read as 1), the entry is cleared to all zeros.
+2. Age. Every valid entry that was not matched but lies within W of a matched entry is cleared to
+   all zeros, since it follows the same carrier. Every other valid entry that was not matched has
+   its age increased by one, saturating at 255. If the new age is at least AGE_LIMIT (with 0 read as
+   1), the entry is cleared to all zeros.
 3. Open. Repeat: take the remaining candidate with the highest log power, ties going to the lowest
    list slot. Stop when none remains. If any valid entry lies within W of its peak, drop it.
    Otherwise, if a free slot exists, open the lowest free slot with valid 1, its peak, offset 0,
    amplitude 0 and age 0. If no slot is free, stop.
 
-The number of valid entries after merge is the line's *active count*.
+The number of valid entries after merge is the line's *active count*. Matching by power keeps a
+strong carrier's entry when a weaker carrier appears within W of it, and the clearing in step 2
+keeps one carrier from being fitted and subtracted twice.
 
 Fit
 ---
@@ -473,7 +478,12 @@ What a reset of one domain alone does:
 
 Registers that drive SRAM pins have no asynchronous reset. Their enables are cleared by a copy of the
 core reset that has been passed through a two-stage synchronizer, so an SRAM pin changes only on a
-clock edge, and an asynchronous reset never breaks an SRAM's hold window. No port accepts a transfer
+clock edge, and an asynchronous reset never breaks an SRAM's hold window. The registers whose
+outputs reach a kernel SRAM pin register through logic alone (the kernel write enable, the kernel
+request's valid, the subtract and fit read requests and the egress credits) are cleared by that
+synchronized copy as well, so a kernel write that meets a core reset lands whole at its own address
+or not at all. The self-test's operation register is the one exception. It is nonzero only during
+a self-test, which a core reset leaves with the kernel undefined. No port accepts a transfer
 while the logic behind it is in reset: ``tin_ready`` is low, ``tout_valid`` is low, and the APB
 interface is held in reset with ``presetn``.
 
@@ -1298,7 +1308,7 @@ SRAM wrappers      14     828        address and write data on an access request
 ``u_tone_buffer``  1      32         read word on a valid read
 ``u_sequencer``    2      188        half settings at a fill start, counts, flags and the status payload
                                      on a line event or a snapshot
-``u_table``        1      53         merge state while the table is busy or a merge starts
+``u_table``        1      70         merge state while the table is busy or a merge starts
 ``u_fit``          4      207        gather, lane address, rank and result groups, each while its
                                      phase runs and for the cycles that its pipeline drains
 ``u_detector``     2      78         tone result while a result is valid or the active list changes,

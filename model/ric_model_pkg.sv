@@ -294,30 +294,63 @@ package ric_model_pkg;
       return 1'b0;
     endfunction
 
+    // the waiting candidate of highest log power, ties to the lower list slot, -1 for none
+    function int strongest(const ref candidate_t list[SLOTS], const ref bit waiting[SLOTS]);
+      int best;
+      best = -1;
+      for (int c = 0; c < SLOTS; c++)
+        if (waiting[c] && (best < 0 || list[c].logpow > list[best].logpow))
+          best = c;
+      return best;
+    endfunction
+
+    // the nearest unmatched entry within W of peak, ties to the lower slot, -1 for none
+    function int nearest_unmatched(int line, int peak, const ref bit matched[SLOTS]);
+      int chosen;
+      chosen = -1;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (!table_entry[line][slot].valid || matched[slot] ||
+            distance(table_entry[line][slot].peak, peak) > WINDOW)
+          continue;
+        if (chosen < 0 ||
+            distance(table_entry[line][slot].peak, peak) < distance(table_entry[line][chosen].peak, peak))
+          chosen = slot;
+      end
+      return chosen;
+    endfunction
+
+    function bit matched_within_window(int line, int peak, const ref bit matched[SLOTS]);
+      for (int slot = 0; slot < SLOTS; slot++)
+        if (matched[slot] && distance(table_entry[line][slot].peak, peak) <= WINDOW)
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
     function void merge(int line, int age_limit, const ref candidate_t list[SLOTS]);
       bit matched[SLOTS];
+      bit waiting[SLOTS];
       bit pending[SLOTS];
       int limit;
 
-      // Match in list-slot order. A window compares with the peaks as earlier matches of this
-      // merge have moved them, as a table that updates its registers one candidate at a time.
+      // Match strongest first. A window compares with the peaks as earlier matches of this merge
+      // have moved them, as a table that updates its registers one candidate at a time.
       foreach (matched[slot]) begin
         matched[slot] = 1'b0;
+        waiting[slot] = list[slot].valid;
         pending[slot] = 1'b0;
       end
-      for (int c = 0; c < SLOTS; c++) begin
+      forever begin
+        int c;
         int chosen;
-        if (!list[c].valid)
-          continue;
+        c = strongest(list, waiting);
+        if (c < 0)
+          break;
+        waiting[c] = 1'b0;
         if (!entry_within_window(line, list[c].peak)) begin
           pending[c] = 1'b1;
           continue;
         end
-        chosen = -1;
-        for (int slot = 0; slot < SLOTS && chosen < 0; slot++)
-          if (table_entry[line][slot].valid && !matched[slot] &&
-              distance(table_entry[line][slot].peak, list[c].peak) <= WINDOW)
-            chosen = slot;
+        chosen = nearest_unmatched(line, list[c].peak, matched);
         if (chosen >= 0) begin
           matched[chosen] = 1'b1;
           table_entry[line][chosen].peak = list[c].peak;
@@ -325,27 +358,29 @@ package ric_model_pkg;
         end
       end
 
-      // age and retire
+      // Age and retire. An unmatched entry within W of a matched one follows the same carrier and
+      // is cleared, so that no carrier is fitted and subtracted twice.
       limit = age_limit & 255;
       if (limit == 0)
         limit = 1;
       for (int slot = 0; slot < SLOTS; slot++) begin
-        if (table_entry[line][slot].valid && !matched[slot]) begin
-          if (table_entry[line][slot].age < 255)
-            table_entry[line][slot].age++;
-          if (table_entry[line][slot].age >= limit)
-            clear_entry(line, slot);
+        if (!table_entry[line][slot].valid || matched[slot])
+          continue;
+        if (matched_within_window(line, table_entry[line][slot].peak, matched)) begin
+          clear_entry(line, slot);
+          continue;
         end
+        if (table_entry[line][slot].age < 255)
+          table_entry[line][slot].age++;
+        if (table_entry[line][slot].age >= limit)
+          clear_entry(line, slot);
       end
 
       // open, strongest first
       forever begin
         int best;
         int free_slot;
-        best = -1;
-        for (int c = 0; c < SLOTS; c++)
-          if (pending[c] && (best < 0 || list[c].logpow > list[best].logpow))
-            best = c;
+        best = strongest(list, pending);
         if (best < 0)
           break;
         pending[best] = 1'b0;

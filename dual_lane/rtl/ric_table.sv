@@ -1,7 +1,10 @@
 // Interferer table: the state SRAM and the 16 table registers of the line in the engine.
-// After reset we walk the 64 state words to zero. Load reads a line's words into the registers,
-// merge matches, ages and opens entries one registered probe a cycle, so each step sees the entries
-// as the step before left them, and write-back returns the words during the subtract pass.
+// After reset we walk the 64 state words to zero. Load reads a line's words into the registers and
+// ranks the candidates by log power as the words arrive. Merge takes the candidates strongest first,
+// one registered probe a cycle, so each step sees the entries as the step before left them: a match
+// moves the nearest unmatched entry within W, the age step clears every unmatched entry within W of
+// a match, and candidates that met no entry open new ones. Write-back returns the words during the
+// subtract pass.
 // Every entry has clock gates for peak and valid, for age and for the fit result, so all entries
 // load from shared buses and no register needs a hold path.
 module ric_table (
@@ -89,7 +92,7 @@ module ric_table (
 
   // load pipeline
   logic        load_issue;
-  logic [2:0]  load_pipe;
+  logic [3:0]  load_pipe;
   logic [3:0]  capture_slot;
   logic        load_capture;
 
@@ -100,21 +103,28 @@ module ric_table (
   logic [3:0]  probe_index;
   logic [15:0] probe_select;
   logic        probe_select_any;
+  logic [3:0]  select_index;
   logic [10:0] select_peak;
   logic [7:0]  select_logpow;
 
   // merge bookkeeping
   logic [15:0] matched;
+  logic [15:0] shadowed;
   logic        rank_clk;
   logic        rank_shift;
+  logic        remaining_clk;
+  logic        remaining_shift;
   logic [15:0] remaining;
   logic [3:0]  rank [16];
 
   // probe compare
   logic signed [11:0] distance [16];
   logic [15:0] near;
+  logic [15:0] near_zero;
+  logic [15:0] near_one;
   logic        near_any;
   logic [15:0] match_free;
+  logic [15:0] match_nearest;
   logic [15:0] match_pick;
   logic [15:0] beats;
   logic [4:0]  beats_count;
@@ -237,7 +247,7 @@ module ric_table (
       load_pipe <= '0;
       capture_slot <= '0;
     end else begin
-      load_pipe <= {load_pipe[1:0], load_issue};
+      load_pipe <= {load_pipe[2:0], load_issue};
       if (state == IDLE) begin
         capture_slot <= '0;
       end else if (load_capture) begin
@@ -282,18 +292,30 @@ module ric_table (
   end
 
   // probe select
+  // Load probes list slot k with the capture of word k, not with its read. When the engine was idle
+  // as the line-symbol ended, the detector's last list update lands in the cycle of the first
+  // capture, so an earlier probe could rank a stale list.
   always_comb begin
     probe_select = '0;
     for (int k = 0; k < 16; k++) begin
-      if (state == MATCH) begin
-        probe_select[k] = (step == 6'(k)) && cand_valid[k];
+      if (state == LOAD) begin
+        probe_select[k] = load_capture && (capture_slot == 4'(k)) && cand_valid[k];
+      end else if (state == MATCH) begin
+        probe_select[k] = cand_valid[k] && (rank[k] == step[3:0]) && !step[4];
       end else if (state == OPEN) begin
-        probe_select[k] = remaining[k] && (rank[k] == step[3:0]) && !step[4];
+        probe_select[k] = cand_valid[k] && remaining[step[3:0]] && (rank[k] == step[3:0]) && !step[4];
       end
     end
   end
 
   assign probe_select_any = |probe_select;
+
+  always_comb begin
+    select_index = '0;
+    for (int k = 0; k < 16; k++) begin
+      select_index = select_index | ({4{probe_select[k]}} & 4'(k));
+    end
+  end
 
   always_comb begin
     select_peak = '0;
@@ -315,7 +337,7 @@ module ric_table (
   always_ff @(posedge clk) begin
     probe_peak <= select_peak;
     probe_logpow <= select_logpow;
-    probe_index <= step[3:0];
+    probe_index <= select_index;
   end
 
   // probe against the entries
@@ -323,6 +345,8 @@ module ric_table (
     for (int s = 0; s < 16; s++) begin
       distance[s] = $signed({1'b0, entry_peak[s]}) - $signed({1'b0, probe_peak});
       near[s] = entry_valid[s] && (distance[s] >= -12'sd2) && (distance[s] <= 12'sd2);
+      near_zero[s] = near[s] && (distance[s] == 12'sd0);
+      near_one[s] = near[s] && ((distance[s] == 12'sd1) || (distance[s] == -12'sd1));
     end
   end
 
@@ -330,12 +354,23 @@ module ric_table (
   assign match_free = near & ~matched;
   assign free_slot = ~entry_valid;
 
-  // lowest unmatched entry in the window, lowest free slot
+  // nearest unmatched entries in the window
+  always_comb begin
+    if (|(match_free & near_zero)) begin
+      match_nearest = match_free & near_zero;
+    end else if (|(match_free & near_one)) begin
+      match_nearest = match_free & near_one;
+    end else begin
+      match_nearest = match_free;
+    end
+  end
+
+  // lowest of those, lowest free slot
   always_comb begin
     match_pick = '0;
     open_pick = '0;
     for (int s = 15; s >= 0; s--) begin
-      if (match_free[s]) begin
+      if (match_nearest[s]) begin
         match_pick = 16'(1) << s;
       end
       if (free_slot[s]) begin
@@ -368,19 +403,26 @@ module ric_table (
     end
   end
 
+  // matched entries, and entries within W of a match
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       matched <= '0;
+      shadowed <= '0;
     end else if (state == IDLE && merge_start) begin
       matched <= '0;
+      shadowed <= '0;
     end else if (state == MATCH) begin
       matched <= matched | match_pick;
+      if (|match_pick) begin
+        shadowed <= shadowed | (near & ~match_pick);
+      end
     end
   end
 
-  // Each match cycle after the first shifts in the rank and the open flag of one list slot, so
-  // after sixteen shifts slot k sits at index k. A probe never beats itself, so its count fits.
-  assign rank_shift = (state == MATCH) && (step != 6'd0);
+  // The cycle after each load capture shifts in the rank of the slot probed with it, so after
+  // sixteen shifts slot k's rank sits at index k. A probe never beats itself, so its count fits.
+  // The last shift falls in the first idle cycle after load.
+  assign rank_shift = load_pipe[3];
 
   ric_clock_gate u_rank_gate (
     .clk     (clk),
@@ -392,19 +434,36 @@ module ric_table (
   always_ff @(posedge rank_clk) begin
     for (int k = 0; k < 15; k++) begin
       rank[k] <= rank[k+1];
-      remaining[k] <= remaining[k+1];
     end
     rank[15] <= beats_count[3:0];
+  end
+
+  // Each match cycle after the first shifts in the open flag of the candidate just compared, so
+  // after sixteen shifts the flag of rank r sits at index r.
+  assign remaining_shift = (state == MATCH) && (step != 6'd0);
+
+  ric_clock_gate u_remaining_gate (
+    .clk     (clk),
+    .enable  (remaining_shift),
+    .scan_en (scan_en),
+    .gclk    (remaining_clk)
+  );
+
+  always_ff @(posedge remaining_clk) begin
+    for (int k = 0; k < 15; k++) begin
+      remaining[k] <= remaining[k+1];
+    end
     remaining[15] <= probe_live && !near_any;
   end
 
   // age step
-  // An entry of age 255 retires under every limit, so the new age needs no saturation.
+  // An entry of age 255 retires under every limit, so the new age needs no saturation. An entry
+  // within W of a match follows the same carrier and retires at once.
   assign age_limit_less = (age_limit == 8'd0) ? 8'd0 : age_limit - 8'd1;
 
   always_comb begin
     for (int s = 0; s < 16; s++) begin
-      retire[s] = entry_age[s] >= age_limit_less;
+      retire[s] = (entry_age[s] >= age_limit_less) || shadowed[s];
       age_next[s] = ((state == AGE) && !retire[s]) ? entry_age[s] + 8'd1 : age_bus;
     end
   end
@@ -517,5 +576,16 @@ module ric_table (
       assert (state == IDLE);
     end
   end
+
+  // the list stays as ranked until the merge ends
+  list_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    rank_shift || (state inside {MATCH, AGE, OPEN, COUNT}) |-> $stable({cand_valid, cand_peak, cand_logpow}));
+
+  // every rank below the candidate count names exactly one candidate, with that many stronger
+  rank_unique: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    state == MATCH |-> $onehot0(probe_select) && probe_select_any == (step < 6'($countones(cand_valid))));
+
+  rank_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    state == MATCH && probe_live |-> beats_count == 5'(step - 6'd1));
 
 endmodule

@@ -907,17 +907,47 @@ module ric_model_test;
     check_entry("two open 500", 2, 0, 1, 500, 0, 0, 0, 0);
     check_entry("two open 503", 2, 1, 1, 503, 0, 0, 0, 0);
 
-    // 502 is within W of both and refreshes the lower slot
+    // 502 is within W of both: the nearer slot 1 takes it, and slot 0, within W of the match, is
+    // cleared
     isolated_at(502, -1, -1);
     run(2, 1'b1, 30'd500000, 4);
-    check_entry("lower slot 502", 2, 0, 1, 502, 0, 0, 0, 0);
-    check_entry("lower slot 503", 2, 1, 1, 503, 0, 0, 0, 1);
+    check("nearest active", st.active, 1);
+    check_word("nearest slot 0 word", model.state_word(2, 0), 64'h0);
+    check_entry("nearest slot 1", 2, 1, 1, 502, 0, 0, 0, 0);
+    check_empty("nearest", 2, 2);
+
+    // 499 takes the nearer entry at 500, and the one at 497 is cleared rather than following the
+    // same carrier
+    model.core_reset();
+    isolated_at(497, 500, -1);
+    run(2, 1'b1, 30'd500000, 4);
+    check("one carrier two entries open", st.active, 2);
+    isolated_at(499, -1, -1);
+    run(2, 1'b1, 30'd500000, 4);
+    check("one carrier two entries active", st.active, 1);
+    check_word("one carrier two entries slot 0 word", model.state_word(2, 0), 64'h0);
+    check_entry("one carrier two entries slot 1", 2, 1, 1, 499, 0, 0, 0, 0);
+    check_empty("one carrier two entries", 2, 2);
+
+    // a weak carrier two tones below a strong one comes first in the list, but the strong one is
+    // matched first and keeps its entry, and the weak one finds only a matched entry and is dropped
+    model.core_reset();
+    isolated_at(500, -1, -1);
+    run(2, 1'b1, 30'd500000, 4);
+    isolated_at(498, 500, -1);
+    set_tone(500, 3000, 0);
+    run(2, 1'b1, 30'd500000, 4);
+    check("strong keeps candidates", st.candidates, 2);
+    check("strong keeps active", st.active, 1);
+    check_entry("strong keeps slot 0", 2, 0, 1, 500, 0, 0, 0, 0);
+    check_empty("strong keeps", 2, 1);
 
     model.core_reset();
     isolated_at(500, 503, -1);
     run(2, 1'b1, 30'd500000, 4);
 
-    // 499 takes slot 0, 501 finds slot 0 used and takes slot 1, 503 finds only slot 1 and drops
+    // equal powers go in list order: 499 takes slot 0, 501 finds slot 0 used and takes slot 1,
+    // and 503 finds only slot 1 and drops
     isolated_at(499, 501, 503);
     run(2, 1'b1, 30'd500000, 4);
     check("three on two candidates", st.candidates, 3);
@@ -947,6 +977,133 @@ module ric_model_test;
     check_entry("open order slot 0", 2, 0, 1, 802, 0, 0, 0, 0);
     check_entry("open order slot 1", 2, 1, 1, 810, 0, 0, 0, 0);
     check_empty("open order", 2, 2);
+  endtask
+
+  // merge alone, on a table and a candidate list set by hand
+  task automatic set_entry(int line, int slot, int peak, int age);
+    model.table_entry[line][slot].valid = 1'b1;
+    model.table_entry[line][slot].peak = peak;
+    model.table_entry[line][slot].offset = 5;
+    model.table_entry[line][slot].amp_i = 1000 + slot;
+    model.table_entry[line][slot].amp_q = -1000 - slot;
+    model.table_entry[line][slot].age = age;
+  endtask
+
+  task automatic clear_list(ref candidate_t list[SLOTS]);
+    foreach (list[slot])
+      list[slot] = '{valid: 1'b0, confirmed: 1'b0, peak: 0, logpow: 0};
+  endtask
+
+  task automatic add_candidate(ref candidate_t list[SLOTS], input int peak, input int logpow);
+    for (int slot = 0; slot < SLOTS; slot++)
+      if (!list[slot].valid) begin
+        list[slot] = '{valid: 1'b1, confirmed: 1'b1, peak: peak, logpow: logpow};
+        return;
+      end
+  endtask
+
+  // a matched entry keeps its fit until the fit runs, with its new peak and age 0
+  task automatic check_matched(string what, int slot, int peak);
+    check_entry(what, 1, slot, 1, peak, 5, 1000 + slot, -1000 - slot, 0);
+  endtask
+
+  task automatic test_merge_rule();
+    candidate_t list[SLOTS];
+    $display("merge rule");
+
+    // a candidate on one of two entries a tone apart matches that one and clears the other
+    model.core_reset();
+    set_entry(1, 0, 99, 2);
+    set_entry(1, 1, 100, 2);
+    clear_list(list);
+    add_candidate(list, 100, 40);
+    model.merge(1, 4, list);
+    check_word("distance 0 slot 0 word", model.state_word(1, 0), 64'h0);
+    check_matched("distance 0 slot 1", 1, 100);
+    check_empty("distance 0", 1, 2);
+
+    // one tone beats two tones, and the entry two tones from the match is cleared
+    model.core_reset();
+    set_entry(1, 0, 97, 0);
+    set_entry(1, 1, 100, 0);
+    clear_list(list);
+    add_candidate(list, 99, 40);
+    model.merge(1, 4, list);
+    check_word("distance 1 slot 0 word", model.state_word(1, 0), 64'h0);
+    check_matched("distance 1 slot 1", 1, 99);
+
+    // entries at equal distance go to the lower slot, and the other one is cleared
+    model.core_reset();
+    set_entry(1, 0, 98, 1);
+    set_entry(1, 1, 102, 1);
+    clear_list(list);
+    add_candidate(list, 100, 40);
+    model.merge(1, 4, list);
+    check_matched("equal distance slot 0", 0, 100);
+    check_word("equal distance slot 1 word", model.state_word(1, 1), 64'h0);
+
+    // an entry three tones from the match is outside W and only ages
+    model.core_reset();
+    set_entry(1, 0, 100, 0);
+    set_entry(1, 1, 103, 1);
+    clear_list(list);
+    add_candidate(list, 100, 40);
+    model.merge(1, 4, list);
+    check_matched("outside W slot 0", 0, 100);
+    check_entry("outside W slot 1", 1, 1, 1, 103, 5, 1001, -1001, 2);
+
+    // The stronger candidate, in the higher list slot, is matched first. The weaker one then finds
+    // only the matched entry and is dropped, so no entry opens for it.
+    model.core_reset();
+    set_entry(1, 0, 500, 0);
+    clear_list(list);
+    add_candidate(list, 498, 30);
+    add_candidate(list, 500, 60);
+    model.merge(1, 4, list);
+    check_matched("power order slot 0", 0, 500);
+    check_empty("power order", 1, 1);
+
+    // the same list with the powers swapped: 498 moves the entry, and 500, within W of it, drops
+    model.core_reset();
+    set_entry(1, 0, 500, 0);
+    clear_list(list);
+    add_candidate(list, 498, 60);
+    add_candidate(list, 500, 30);
+    model.merge(1, 4, list);
+    check_matched("swapped power slot 0", 0, 498);
+    check_empty("swapped power", 1, 1);
+
+    // the stronger 502 moves slot 0 from 500, so 498, four tones away, meets no entry and opens one
+    model.core_reset();
+    set_entry(1, 0, 500, 0);
+    clear_list(list);
+    add_candidate(list, 498, 30);
+    add_candidate(list, 502, 60);
+    model.merge(1, 4, list);
+    check_matched("moved first slot 0", 0, 502);
+    check_entry("moved first slot 1", 1, 1, 1, 498, 0, 0, 0, 0);
+
+    // An entry within W of one match and later matched itself is kept. 101 takes slot 0 (both at
+    // one tone), then 103 finds slot 0 used and takes slot 1.
+    model.core_reset();
+    set_entry(1, 0, 100, 0);
+    set_entry(1, 1, 102, 0);
+    clear_list(list);
+    add_candidate(list, 103, 50);
+    add_candidate(list, 101, 60);
+    model.merge(1, 4, list);
+    check_matched("both matched slot 0", 0, 101);
+    check_matched("both matched slot 1", 1, 103);
+
+    // clearing within W comes before the age limit: an entry that would still age is cleared
+    model.core_reset();
+    set_entry(1, 0, 700, 0);
+    set_entry(1, 1, 702, 0);
+    clear_list(list);
+    add_candidate(list, 700, 40);
+    model.merge(1, 255, list);
+    check_matched("before ageing slot 0", 0, 700);
+    check_word("before ageing slot 1 word", model.state_word(1, 1), 64'h0);
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -1385,6 +1542,7 @@ module ric_model_test;
     test_overflow();
     test_ageing();
     test_matching();
+    test_merge_rule();
     test_grid();
 
     if (failures != 0)
