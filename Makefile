@@ -18,7 +18,7 @@ RESULTS = $(abspath $(WORK))/results/ihp-sg13g2/$(TOP)/base
 REPORTS = $(abspath $(WORK))/reports/ihp-sg13g2/$(TOP)/base
 STAMPS = $(WORK)/stamps
 
-include tests/checks.mk tests/tests.mk tests/spares.mk
+include tests/checks.mk tests/tests.mk tests/spares.mk tests/kernel_reset.mk
 include flow/views.mk
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 

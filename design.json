@@ -78,7 +78,7 @@
       "+test=enables+crossing",
       "+test=overlap+bist_start_window",
       "+test=backpressure+bist_gating",
-      "+test=rounding+grid+grid_misses",
+      "+test=rounding+grid+grid_misses+sos_groups+merge_drift+merge_neighbour",
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_both",

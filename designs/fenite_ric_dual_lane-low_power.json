@@ -79,7 +79,7 @@
       "+test=enables+crossing+bypass_changes+bypass_crossing",
       "+test=overlap+lanes+bist_start_window",
       "+test=backpressure+bist_gating",
-      "+test=rounding+grid+grid_misses+bypass_lines",
+      "+test=rounding+grid+grid_misses+bypass_lines+sos_groups+merge_drift+merge_neighbour",
       "+test=reset_core",
       "+test=reset_apb+bypass_resets",
       "+test=reset_both+bypass_disabled",

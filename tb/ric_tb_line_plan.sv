@@ -7,6 +7,7 @@ class ric_tb_line_plan;
   // complex carriers at fractional tone positions, and their complex amplitudes in the last symbol
   real carrier_position[$];
   real carrier_amplitude[$];
+  real carrier_phase[$];
   real carrier_i[$];
   real carrier_q[$];
 
@@ -40,14 +41,18 @@ class ric_tb_line_plan;
     set_classes(2040, 2047, ric_tb_pkg::CLASS_GUARD);
   endfunction
 
-  function void add_carrier(real position, real amplitude);
+  // A phase of 0 to 2 pi holds the carrier's phase in every symbol, and a negative one draws a
+  // new phase for each symbol.
+  function void add_carrier(real position, real amplitude, real phase = -1.0);
     carrier_position.push_back(position);
     carrier_amplitude.push_back(amplitude);
+    carrier_phase.push_back(phase);
   endfunction
 
   function void clear_carriers();
     carrier_position.delete();
     carrier_amplitude.delete();
+    carrier_phase.delete();
     carrier_i.delete();
     carrier_q.delete();
   endfunction
@@ -103,6 +108,8 @@ class ric_tb_line_plan;
     carrier_q.delete();
     foreach (carrier_position[n]) begin
       phase = 2.0 * ric_tb_pkg::PI * random.fraction();
+      if (carrier_phase[n] >= 0.0)
+        phase = carrier_phase[n];
       amplitude_i = carrier_amplitude[n] * $cos(phase);
       amplitude_q = carrier_amplitude[n] * $sin(phase);
       carrier_i.push_back(amplitude_i);

@@ -344,6 +344,7 @@ class ric_tb_scoreboard;
     end
     record.out_i[t] = i;
     record.out_q[t] = q;
+    record.out_sos[t] = sos;
     record.out_cycle[t] = cycle;
     compared_tones++;
     record.received++;

@@ -35,6 +35,7 @@ class ric_tb_symbol_record;
   longint out_cycle[ric_tb_pkg::TONES];
   logic signed [14:0] out_i[ric_tb_pkg::TONES];
   logic signed [14:0] out_q[ric_tb_pkg::TONES];
+  logic out_sos[ric_tb_pkg::TONES];
 
   function new(int serial_number);
     serial = serial_number;

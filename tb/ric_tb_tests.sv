@@ -3028,6 +3028,375 @@ class ric_tb_tests extends ric_tb_env;
     clear_irq();
   endtask
 
+  // ---------------------------------------------------------------------------------------------
+  // tout_sos on a tone issued twice, and merges of neighbouring carriers, judged at the ports
+
+  // Write the kernel words that differ from those the bench last wrote, with ENABLE clear
+  task use_kernel(logic [31:0] words[512]);
+    bit refused;
+    bit changed;
+    changed = 0;
+    foreach (words[a])
+      if (kernel_shadow[a] !== words[a])
+        changed = 1;
+    if (!changed)
+      return;
+    wait_drained("kernel change");
+    if (reg_config.enable)
+      config_write(REG_CTRL, 32'h0);
+    foreach (words[a])
+      if (kernel_shadow[a] !== words[a]) begin
+        if (kernel_address != a)
+          kernel_set_address(a);
+        kernel_write(words[a], refused);
+      end
+  endtask
+
+  // A core reset walks the interferer table to zero and keeps the kernel and the configuration.
+  task clear_table(string where);
+    core_reset_pulse(where);
+    after_core_reset(where);
+  endtask
+
+  // active count in LINE_STATUS once the line's last snapshot has crossed
+  task read_active(int line, output int active);
+    logic [31:0] value;
+    #(2000.0);
+    apb_read(REG_LINE_STATUS0 + 12'(4 * line), value);
+    active = int'(value[4:0]);
+  endtask
+
+  function config_t config_all_lines(bit enable, int age_limit, logic [29:0] thresh);
+    config_t cfg;
+    cfg = make_config(enable, age_limit, thresh);
+    for (int line = 1; line < LINES; line++)
+      cfg = config_with_thresh(cfg, line, thresh);
+    return cfg;
+  endfunction
+
+  // the line-symbol that the last send_tones of a line gave, or null if it never came out
+  function ric_tb_symbol_record finished_since(int line, int serial_before, string where);
+    ric_tb_symbol_record record;
+    record = sb.last_finished(line);
+    if (record == null || record.serial < serial_before) begin
+      sb.error($sformatf("%s: the line-symbol of line %0d never came out", where, line));
+      return null;
+    end
+    return record;
+  endfunction
+
+  // Detector candidates among tones first to last, by the detector's rule
+  function void candidate_tones(tone_entry_t tones[TONES], longint thresh, int first, int last, output int found[$]);
+    longint power;
+    found.delete();
+    for (int t = first; t <= last; t++) begin
+      if (tones[t].cls == CLASS_DATA)
+        continue;
+      power = tone_power(tones[t]);
+      if (power < thresh)
+        continue;
+      if (t > 0 && tones[t - 1].cls != CLASS_DATA && power <= tone_power(tones[t - 1]))
+        continue;
+      if (t < TONES - 1 && tones[t + 1].cls != CLASS_DATA && power < tone_power(tones[t + 1]))
+        continue;
+      found.push_back(t);
+    end
+  endfunction
+
+  function string tone_list(int tones[$]);
+    string text;
+    text = "";
+    foreach (tones[n])
+      if (n == 0)
+        text = $sformatf("%0d", tones[n]);
+      else
+        text = {text, $sformatf(" %0d", tones[n])};
+    return text;
+  endfunction
+
+  function bit same_tones(int found[$], int expected[$]);
+    if (found.size() != expected.size())
+      return 0;
+    foreach (found[n])
+      if (found[n] != expected[n])
+        return 0;
+    return 1;
+  endfunction
+
+  // LOGP of the specification's formats
+  function int log_power(longint power);
+    int leading;
+    if (power <= 0)
+      return 0;
+    leading = 0;
+    while ((power >> (leading + 1)) != 0)
+      leading++;
+    return 8 * leading + int'(((power * 8) >> leading) % 8);
+  endfunction
+
+  // Make a symbol of the plan whose candidates near the carriers are exactly the expected tones,
+  // and with ordered set their log powers falling or equal in tone order, so that merge opens them
+  // in tone order. Only the carriers' leakage sits on the pilot-free tones, so the candidates
+  // follow from the phases alone, and the last carrier's phase is stepped until they match.
+  task make_with_candidates(ric_tb_line_plan plan, longint thresh, int first, int last, int expected[$], bit ordered,
+                            string where, output tone_entry_t tones[TONES]);
+    int found[$];
+    int last_carrier;
+    bit falling;
+    last_carrier = plan.carrier_phase.size() - 1;
+    for (int attempt = 0; attempt < 24; attempt++) begin
+      plan.make_symbol(random, tones);
+      candidate_tones(tones, thresh, first, last, found);
+      falling = 1;
+      for (int n = 1; n < found.size(); n++)
+        if (log_power(tone_power(tones[found[n]])) > log_power(tone_power(tones[found[n - 1]])))
+          falling = 0;
+      if (same_tones(found, expected) && (falling || !ordered))
+        return;
+      plan.carrier_phase[last_carrier] += 0.83;
+      if (plan.carrier_phase[last_carrier] >= 2.0 * PI)
+        plan.carrier_phase[last_carrier] -= 2.0 * PI;
+    end
+    sb.error($sformatf("%s: no phase gave candidates %s, the last try gave %s", where, tone_list(expected),
+                       tone_list(found)));
+  endtask
+
+  // Interference removed over the data tones first to last, in dB: the carriers' leakage against
+  // what tone-out still differs from the clean data. The carrier kept, if any, is expected to stay,
+  // so its leakage counts in neither. What is left is counted as at least one unit squared, the
+  // output's own step, which sets the highest figure.
+  function real removed_db(ric_tb_line_plan plan, ric_tb_symbol_record record, int first, int last, int kept = -1);
+    real leak_power;
+    real left_power;
+    real leak_i;
+    real leak_q;
+    real left_i;
+    real left_q;
+    real re;
+    real im;
+    leak_power = 0.0;
+    left_power = 0.0;
+    for (int t = first; t <= last; t++) begin
+      if (!plan.is_data(t))
+        continue;
+      leak_i = 0.0;
+      leak_q = 0.0;
+      left_i = real'(record.out_i[t]) - real'(plan.clean_i[t]);
+      left_q = real'(record.out_q[t]) - real'(plan.clean_q[t]);
+      foreach (plan.carrier_position[n]) begin
+        plan.carrier_leak(n, t, re, im);
+        if (n == kept) begin
+          left_i -= re;
+          left_q -= im;
+        end else begin
+          leak_i += re;
+          leak_q += im;
+        end
+      end
+      leak_power += leak_i * leak_i + leak_q * leak_q;
+      left_power += left_i * left_i + left_q * left_q;
+    end
+    if (left_power < 1.0)
+      left_power = 1.0;
+    return 10.0 * $log10(leak_power / left_power);
+  endfunction
+
+  // LANES + 1 strong unused tones three apart from tone 2, each between two quiet guard tones, open
+  // one interferer each in the merge of the same line-symbol. Every span holds tone 0, so tone 0
+  // takes two issue cycles and must still leave with tout_sos. Tone 0 is a data tone in the first
+  // line-symbol and a guard tone in the second.
+  task test_sos_groups();
+    tone_entry_t tones[TONES];
+    ric_tb_symbol_record record;
+    int serial_before;
+    int peak;
+    int active;
+    int marked;
+    string kind;
+
+    use_kernel(kernel.words);
+    program_config(config_all_lines(1, 4, 30'd1000000));
+    clear_table("sos groups");
+
+    for (int variant = 0; variant < 2; variant++) begin
+      for (int t = 0; t < TONES; t++) begin
+        tones[t].sos = (t == 0);
+        tones[t].line = 2'd0;
+        tones[t].cls = CLASS_DATA;
+        tones[t].i = 15'(random.range(-4000, 4000));
+        tones[t].q = 15'(random.range(-4000, 4000));
+      end
+      if (variant == 1) begin
+        tones[0].cls = CLASS_GUARD;
+        tones[0].i = 15'(random.range(-40, 40));
+        tones[0].q = 15'(random.range(-40, 40));
+      end
+      for (int n = 0; n <= lanes; n++) begin
+        peak = 2 + 3 * n;
+        tones[peak].cls = CLASS_UNUSED;
+        tones[peak].i = 15'(random.range(6000, 16000));
+        tones[peak].q = 15'(random.range(-3000, 3000));
+        for (int side = -1; side <= 1; side += 2) begin
+          tones[peak + side].cls = CLASS_GUARD;
+          tones[peak + side].i = 15'(random.range(-40, 40));
+          tones[peak + side].q = 15'(random.range(-40, 40));
+        end
+      end
+      kind = (variant == 0) ? "data" : "guard";
+      serial_before = sb.serial;
+      send_tones(tones, 0, TONES);
+      wait_drained("sos groups");
+      read_active(0, active);
+      record = finished_since(0, serial_before, "sos groups");
+      if (record == null)
+        continue;
+      marked = 0;
+      for (int t = 1; t < TONES; t++)
+        if (record.out_sos[t] !== 1'b0)
+          marked++;
+      $display("sos groups: tone 0 a %s tone, %0d active in LINE_STATUS0, tout_sos %b on tone 0 and high on %0d other tones",
+               kind, active, record.out_sos[0], marked);
+      if (active != lanes + 1)
+        sb.error($sformatf("sos groups: %0d active interferers, the %0d strong tones should open %0d", active,
+                           lanes + 1, lanes + 1));
+      if (record.out_sos[0] !== 1'b1)
+        sb.error($sformatf("sos groups: tout_sos is %b on tone 0 (%s), which %0d interferers cover",
+                           record.out_sos[0], kind, lanes + 1));
+      if (marked != 0)
+        sb.error($sformatf("sos groups: tout_sos high on %0d tones after tone 0", marked));
+    end
+    check_status("sos groups");
+  endtask
+
+  // One carrier drifts two tones a line-symbol towards a second carrier, which then stops, and
+  // the first one takes its place. Every tone of line 0 is data but a guard notch p - 4 to p + 3
+  // around each carrier's nearest tone p. From the fourth line-symbol one carrier is left, held
+  // by one entry, and must be cancelled as deeply as a lone carrier.
+  localparam int DRIFT_SHIFT = 822;
+  localparam int DRIFT_SYMBOLS = 6;
+  localparam real DRIFT_AMPLITUDE = 8000.0;
+  localparam logic [29:0] MERGE_THRESH = 30'd1000000;
+
+  task test_merge_drift();
+    real first_carrier[DRIFT_SYMBOLS] = '{95.25, 97.25, 99.25, 100.25, 100.25, 100.25};
+    real second_carrier[DRIFT_SYMBOLS] = '{100.25, 100.25, -1.0, -1.0, -1.0, -1.0};
+    ric_tb_line_plan plan;
+    tone_entry_t tones[TONES];
+    ric_tb_symbol_record record;
+    int expected[$];
+    int serial_before;
+    int active[DRIFT_SYMBOLS];
+    real removed[DRIFT_SYMBOLS];
+    real position;
+    int peak;
+
+    use_kernel(kernel.words);
+    program_config(config_all_lines(1, 4, MERGE_THRESH));
+    clear_table("merge drift");
+
+    for (int symbol = 0; symbol < DRIFT_SYMBOLS; symbol++) begin
+      plan = new(0);
+      plan.noise_amplitude = 0;
+      expected.delete();
+      for (int n = 0; n < 2; n++) begin
+        position = (n == 0) ? first_carrier[symbol] : second_carrier[symbol];
+        if (position < 0.0)
+          continue;
+        position += DRIFT_SHIFT;
+        peak = int'($floor(position));
+        plan.set_classes(peak - 4, peak + 3, CLASS_GUARD);
+        plan.add_carrier(position, DRIFT_AMPLITUDE, 2.0 * PI * random.fraction());
+        expected.push_back(peak);
+      end
+      make_with_candidates(plan, MERGE_THRESH, DRIFT_SHIFT + 80, DRIFT_SHIFT + 120, expected, 1, "merge drift",
+                           tones);
+      serial_before = sb.serial;
+      send_tones(tones, 0, TONES);
+      wait_drained("merge drift");
+      read_active(0, active[symbol]);
+      record = finished_since(0, serial_before, "merge drift");
+      if (record == null)
+        return;
+      removed[symbol] = removed_db(plan, record, DRIFT_SHIFT + 84, DRIFT_SHIFT + 115);
+      $display("merge drift: line-symbol %0d, carriers at %s, %0d active in LINE_STATUS0, interference removed %0.1f dB",
+               symbol + 1, tone_list(expected), active[symbol], removed[symbol]);
+    end
+
+    for (int symbol = 0; symbol < DRIFT_SYMBOLS; symbol++) begin
+      if (symbol < 2 && active[symbol] != 2)
+        sb.error($sformatf("merge drift: %0d active in line-symbol %0d, the two carriers should open 2", active[symbol],
+                           symbol + 1));
+      if (symbol >= 3 && active[symbol] != 1)
+        sb.error($sformatf("merge drift: %0d active in line-symbol %0d for one carrier", active[symbol], symbol + 1));
+      if (removed[symbol] < 0.0)
+        sb.error($sformatf("merge drift: line-symbol %0d left more interference than came in (%0.1f dB)", symbol + 1,
+                           removed[symbol]));
+      if (symbol >= 3 && symbol < 5 && removed[symbol] < 40.0)
+        sb.error($sformatf("merge drift: the lone carrier of line-symbol %0d removed by %0.1f dB, under 40 dB",
+                           symbol + 1, removed[symbol]));
+    end
+    check_status("merge drift");
+  endtask
+
+  // A weak carrier 2.35 tones below a strong one, whose nearest tone is a candidate two tones below
+  // the strong carrier's. The strong carrier's entry must stay on it and keep cancelling it. Line 2
+  // has a guard band p - 6 to p + 4, with the strong carrier at p + 0.25 and, from the second
+  // line-symbol, the weak one at p - 2.1.
+  localparam int NEIGHBOUR_PEAK = 1300;
+  localparam int NEIGHBOUR_LINE = 2;
+  localparam int NEIGHBOUR_SYMBOLS = 6;
+  localparam real NEIGHBOUR_LIMIT_DB = 20.0;
+
+  task test_merge_neighbour();
+    ric_tb_line_plan plan;
+    tone_entry_t tones[TONES];
+    ric_tb_symbol_record record;
+    int expected[$];
+    int serial_before;
+    int active;
+    real strong_removed;
+    real both_removed;
+
+    use_kernel(kernel.words);
+    program_config(config_all_lines(1, 4, MERGE_THRESH));
+    clear_table("merge neighbour");
+
+    plan = new(NEIGHBOUR_LINE);
+    plan.noise_amplitude = 0;
+    plan.set_classes(NEIGHBOUR_PEAK - 6, NEIGHBOUR_PEAK + 4, CLASS_GUARD);
+    plan.add_carrier(NEIGHBOUR_PEAK + 0.25, 8000.0, 0.0);
+    for (int symbol = 0; symbol < NEIGHBOUR_SYMBOLS; symbol++) begin
+      expected.delete();
+      if (symbol == 1)
+        plan.add_carrier(NEIGHBOUR_PEAK - 2.1, 1500.0, 0.0);
+      if (symbol >= 1)
+        expected.push_back(NEIGHBOUR_PEAK - 2);
+      expected.push_back(NEIGHBOUR_PEAK);
+      foreach (plan.carrier_phase[n])
+        plan.carrier_phase[n] = 2.0 * PI * random.fraction();
+      make_with_candidates(plan, MERGE_THRESH, NEIGHBOUR_PEAK - 20, NEIGHBOUR_PEAK + 20, expected, 0,
+                           "merge neighbour", tones);
+      serial_before = sb.serial;
+      send_tones(tones, 0, TONES);
+      wait_drained("merge neighbour");
+      read_active(NEIGHBOUR_LINE, active);
+      record = finished_since(NEIGHBOUR_LINE, serial_before, "merge neighbour");
+      if (record == null)
+        return;
+      strong_removed = removed_db(plan, record, NEIGHBOUR_PEAK - 16, NEIGHBOUR_PEAK + 15, 1);
+      both_removed = removed_db(plan, record, NEIGHBOUR_PEAK - 16, NEIGHBOUR_PEAK + 15);
+      $display("merge neighbour: line-symbol %0d, candidates %s, %0d active in LINE_STATUS%0d, strong carrier removed %0.1f dB, both %0.1f dB",
+               symbol + 1, tone_list(expected), active, NEIGHBOUR_LINE, strong_removed, both_removed);
+      if (active != 1)
+        sb.error($sformatf("merge neighbour: %0d active in line-symbol %0d, expected the strong carrier's 1", active,
+                           symbol + 1));
+      if (strong_removed < NEIGHBOUR_LIMIT_DB)
+        sb.error($sformatf("merge neighbour: the strong carrier removed by %0.1f dB in line-symbol %0d, under %0.0f dB",
+                           strong_removed, symbol + 1, NEIGHBOUR_LIMIT_DB));
+    end
+    check_status("merge neighbour");
+  endtask
+
   task run();
     string names[$];
     int first;
@@ -3070,6 +3439,9 @@ class ric_tb_tests extends ric_tb_env;
         "bist_stuck": test_bist_faults(FAULT_STUCK);
         "bist_alias": test_bist_faults(FAULT_ALIAS);
         "bist_mask": test_bist_faults(FAULT_MASK);
+        "sos_groups": test_sos_groups();
+        "merge_drift": test_merge_drift();
+        "merge_neighbour": test_merge_neighbour();
         default: sb.error($sformatf("unknown test %s", names[n]));
       endcase
     if (sb.pending.size() != 0)
