@@ -88,8 +88,8 @@ the runs of the top-level testbench (``+test=NAME``) and the sign-off checks.
    * - R2.4
      - An asynchronous core reset changes SRAM enables and addresses inside the macro's hold window and can disturb stored kernel words.
      - medium
-     - Registers at SRAM pins have no asynchronous reset, and their enables are cleared by a synchronized copy of the core reset.
-     - SRAM wrapper structure, sign-off timing of the wrapper registers
+     - Registers at SRAM pins have no asynchronous reset, and their enables are cleared by a synchronized copy of the core reset. The registers that reach a kernel SRAM's pin registers through logic alone are cleared by that copy too, but the self-test's operation register, which is nonzero only during a test.
+     - ``make kernel-reset-check`` and ``make dual-kernel-reset-check`` on the synthesized netlists, with their bad inputs (``make test-kernel-reset-check``); sign-off timing of the wrapper registers
    * - R2.5
      - With the tone stream stopped, a disable never takes effect and every kernel write is refused.
      - medium

@@ -730,7 +730,7 @@ def main():
               f"{len({r for v in offences.values() for r, _, _ in v})} pin registers, "
               f"{len(own_clears)} pin registers have an asynchronous clear")
         return 1
-    print("kernel reset check: passed, no asynchronously cleared register reaches a kernel pin register")
+    print("kernel reset check: passed, no unlisted asynchronously cleared register reaches a kernel pin register")
     return 0
 
 

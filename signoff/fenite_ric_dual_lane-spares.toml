@@ -74,8 +74,8 @@ reason = "each domain sees the other's local reset through a two-stage synchroni
 # payloads held stable from request to acknowledge
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_regs.req_payload", "u_apb_regs.req_kernel"]
-reason = "request payload and type, held from the request toggle to its acknowledge; the core takes them on the synchronized toggle"
+from = ["u_apb_regs.req_payload", "u_apb_regs.req_kernel", "u_apb_regs.req_bypass"]
+reason = "request payload, its bypass bits and type, held from the request toggle to its acknowledge; the core takes them on the synchronized toggle"
 
 [[crossing]]
 scheme = "qualified"

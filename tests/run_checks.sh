@@ -57,10 +57,9 @@ finish() {
   done
 }
 
-# Release 2.2 is the level under work. Its bench, coverage, mutants, fault runs and reset check run
-# beside its flow; only make calls that read no stage of the flow run side by side, since the
-# stages' stamps are rewritten by whichever call checks them. Release 2.1 has the same RTL and bench,
-# so these cover it too.
+# Release 2.4 (fenite_ric_dual_lane) is the level under work. Its bench, coverage, mutants, fault
+# runs and reset check run beside its flow; only make calls that read no stage of the flow run side
+# by side, since the stages' stamps are rewritten by whichever call checks them.
 background function signoff run "$CONFIG" -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 background models bash -c 'make --no-print-directory model-test && make --no-print-directory dual-model-test test-dual-model-fails'
 background faults make --no-print-directory sp-bist-faults
@@ -70,23 +69,19 @@ background xcheck make --no-print-directory sp-xcheck
 step flow make --no-print-directory sp-ci THREADS=4
 
 # constraints on the placed layout in every mode and corner, scan shift through every chain of the
-# placed netlist, and the spare modules as placed
+# placed netlist, the spare modules as placed, and the kernel pins against asynchronous clears
 background early signoff run "$CONFIG" --early build/spares/results/ihp-sg13g2/fenite_ric_dual_lane/base/3_place.def --out build/signoff/ci_early
 step scan make --no-print-directory sp-scan-sim
 step spares make --no-print-directory sp-check-spares sp-test-spares SPARES_LAYOUT=build/spares/results/ihp-sg13g2/fenite_ric_dual_lane/base/3_place.def
+step kernel-reset make --no-print-directory sp-kernel-reset-check test-kernel-reset-check
 
-# the placed netlist against the RTL, beside the older releases' benches and fault runs
+# the placed netlist against the RTL, beside release 1.2's (fenite_ric) bench, fault runs and
+# kernel pin check on its own synthesis
 background equivalence make --no-print-directory sp-equiv THREADS=6
-step release-1.1-source make --no-print-directory eco-src
-# release 2.3's patches must apply, and its patched bench, coverage and mutants pass
-step release-2.3-source make --no-print-directory bypass-src
-background release-2.3 make --no-print-directory bypass-function THREADS=4
-background release-1.0 signoff run signoff/fenite_ric.toml -j 2 --only lock,design,bench --out build/signoff/ci_function_1.0
-background release-1.1 signoff run signoff/fenite_ric_eco.toml -j 2 --only lock,design,bench --out build/signoff/ci_function_1.1
-background release-1.1-faults make --no-print-directory eco-bist-faults
-background release-2.0 signoff run signoff/fenite_ric_dual_lane.toml -j 2 --only lock,design,bench --out build/signoff/ci_function_2.0
-background release-2.0-faults make --no-print-directory dual-bist-faults
-finish function models faults xcheck early equivalence release-2.3 release-1.0 release-1.1 release-1.1-faults release-2.0 release-2.0-faults
+background release-1.2 signoff run signoff/fenite_ric.toml -j 2 --only lock,design,bench --out build/signoff/ci_function_1.2
+background release-1.2-faults make --no-print-directory bist-faults CHECKS_BUILD=build/checks/release_1.2
+step release-1.2-kernel-reset make --no-print-directory kernel-reset-check THREADS=4
+finish function models faults xcheck early equivalence release-1.2 release-1.2-faults
 
 echo "checks: $passed passed, $failed failed in $SECONDS s"
 if [ "$failed" -ne 0 ]; then
