@@ -18,3 +18,8 @@ export SPARE_COLUMNS = 11
 export SPARE_ROWS = 8
 export SPARE_REACH = 195
 export SPARE_TIE_LOADS = 8
+
+# The nets of one spare module routed again after detailed routing (route_again.tcl): the sign-off's
+# extraction read its tie-high net open where four wires and a via met at one point
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/spares/route_again.tcl
+export ROUTE_AGAIN_NETS = spare_m38_*
