@@ -487,7 +487,7 @@ The registers are 32-bit words at byte offsets. This order brings one macro up:
 
 1. Hold ``core_rst_n`` and ``presetn`` low for at least 80 ns with both clocks running. The first
    APB access may start in the first ``pclk`` cycle after ``presetn`` is released. ID (0x0FC) reads
-   0x52494301 on releases 1.0 and 1.1 (the derivative's value is in the next section).
+   0x52494301 on releases 1.0 to 1.2 (the derivative's value is in the next section).
 2. Start the first KERNEL_DATA write more than about five ``pclk`` cycles after ``core_rst_n`` is
    released, since the ``pclk`` side sees the core reset through two synchronizers and may refuse
    an earlier write.
@@ -766,9 +766,9 @@ bypass (release 2.3)). A driver tells the releases apart by ID first and then by
 ===========  ==================  ===========================================================
 ID           CONFIG.REVISION     Release
 ===========  ==================  ===========================================================
-0x52494301   not read            1.0 or 1.1, one lane
+0x52494301   not read            1.0, 1.1 or 1.2, one lane
 0x52494302   0                   2.0, 2.1 or 2.2, two lanes, no BYPASS
-0x52494302   1                   2.3, two lanes, CTRL[7:4] BYPASS
+0x52494302   1                   2.3 or 2.4, two lanes, CTRL[7:4] BYPASS
 ===========  ==================  ===========================================================
 
 A driver that brings a line up in training sets its BYPASS bit with ENABLE in one CTRL write and
@@ -841,3 +841,76 @@ Per-line bypass (release 2.3)). Both stay inside the APB budget of 10 ns, with 5
 at the slow corner, but a chip that closed its APB timing on release 2.2's views must time these two
 arcs again. The miss is listed in ``signoff/pending``.
 
+
+Release 2.4 (mends)
+-------------------
+
+Release 2.4 is release 2.3's function with four faults mended in the RTL, laid out whole with
+release 2.2's flow and spare modules. Its pins (the same 180, at the same offsets as release 2.2's),
+outline, SRAMs, ID, CONFIG.REVISION (1) and register map are release 2.3's, so a driver for release
+2.3 runs unchanged and the chip places it as before. The cells, the chains and the views are new
+(``make sp-views``, in ``build/spares/views``). The figures below are of run mend_01.
+
+What changes for software is only what the mends give. ``tout_sos`` is high on tone 0 of every
+line-symbol. One carrier is held by at most one interferer, and a strong carrier keeps its
+interferer against a weaker one within two tones (specification, Interferer table and merge). A
+kernel write that meets a core reset lands whole at its own address or not at all, so retrying the
+word that ended with ``apb_pslverr`` is enough.
+
+Scan
+~~~~
+
+The chains hold the bypass registers, the merge's new registers and the subtract's read enable, and
+their order is new. A test program for release 2.3 must take the new lengths and order (the chains'
+list in ``build/spares/logs``, from the tree stage):
+
+========  ===============  ===============
+Chain     Release 2.3      Release 2.4
+========  ===============  ===============
+0 to 6    1,183 or 1,184   1,186 or 1,187
+7 (pclk)  466              466
+========  ===============  ===============
+
+Timing
+~~~~~~
+
+At the slow corner ``core_clk`` reaches its sinks in 1.676 to 2.512 ns, 2.170 ns on average, and
+``pclk`` in 0.889 to 1.113 ns (``make sp-clock-report``). The views of both modes at the three
+corners agree with flat timing within 20.5 ps (``make sp-check-views``). The worst arc of each
+interface, release 2.2's (its layout rebuilt from commit 34a4c4c at its recorded sums) against
+release 2.4's (mend_01), in ns, from ``scripts/compare_views.py``, with the shift mode's rows only
+where they differ from the functional mode's. Release 2.3's arcs are release 2.2's but the APB
+inputs' setup and the shift mode's resets' setup, which its section gives.
+
+==============  =====  =======  =================  =================  =================
+Interface       Mode   Arc      Slow, 2.2 / 2.4    Typical            Fast
+==============  =====  =======  =================  =================  =================
+tone-in         func   early    2.741 / 3.099      1.767 / 1.945      1.220 / 1.308
+tone-in         func   hold     1.230 / 1.285      0.833 / 0.849      0.620 / 0.626
+tone-in         func   late     3.079 / 3.501      1.984 / 2.199      1.371 / 1.474
+tone-in         func   setup    -0.367 / -0.428    -0.263 / -0.359    -0.214 / -0.311
+tone-out        func   early    2.745 / 2.486      1.728 / 1.552      1.156 / 1.028
+tone-out        func   hold     1.343 / 1.167      0.863 / 0.780      0.604 / 0.582
+tone-out        func   late     3.688 / 3.618      2.304 / 2.279      1.540 / 1.531
+tone-out        func   setup    0.632 / 1.020      0.316 / 0.547      0.149 / 0.297
+APB in          func   hold     0.520 / 0.519      0.333 / 0.326      0.229 / 0.222
+APB in          func   setup    3.334 / 3.640      1.992 / 2.216      1.226 / 1.391
+APB out, irq    func   early    1.532 / 1.485      0.942 / 0.915      0.612 / 0.598
+APB out, irq    func   late     2.821 / 2.693      1.748 / 1.644      1.155 / 1.059
+resets          func   setup    -0.659 / -0.624    -0.406 / -0.385    -0.263 / -0.252
+scan            func   early    1.807 / 1.720      1.100 / 1.050      0.711 / 0.680
+scan            func   hold     1.670 / 1.656      1.074 / 1.057      0.752 / 0.727
+scan            func   late     3.947 / 3.674      2.456 / 2.288      1.618 / 1.516
+scan            func   setup    -0.245 / -0.210    -0.136 / -0.116    -0.089 / -0.078
+tone-out        shift  early    2.745 / 2.485      1.728 / 1.552      1.156 / 1.028
+APB out, irq    shift  early    1.270 / 1.054      0.806 / 0.634      0.536 / 0.406
+APB out, irq    shift  late     2.206 / 2.338      1.348 / 1.421      0.871 / 0.907
+resets          shift  setup    3.229 / 3.130      1.914 / 1.874      1.207 / 1.189
+scan            shift  late     3.946 / 3.674      2.456 / 2.288      1.618 / 1.516
+==============  =====  =======  =================  =================  =================
+
+Every arc stays inside its budget, and the sign-off's port budgets passed. At the slow corner
+``tin_ready`` leaves up to 0.42 ns later than in release 2.2 and tone-out's outputs up to 0.26 ns
+earlier, from the new placement and tree (2.512 against 2.616 ns at the latest sink), and the APB
+inputs ask 0.31 ns more setup, 0.46 ns less than in release 2.3. A chip that closed its timing on
+the views of releases 2.2 or 2.3 must time release 2.4's again.

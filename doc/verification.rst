@@ -847,3 +847,57 @@ The landing checks run release 2.3's patched bench, coverage and mutants beside 
 In a fresh clone of commit eec5972 with an empty HOME and a sign-off run beside them, ``.ci/run``
 passed 17 of 17 in 11 min 3 s, release 2.3's bench, coverage and mutants taking 512 s of it. At
 commit 6e34343, beside the release run release_04, the same checks passed in 10 min 19 s.
+
+Releases 1.2 and 2.4
+--------------------
+
+Releases 1.2 and 2.4 carry the self-test and the per-line bypass in their sources, so both benches
+run the older releases' runs unchanged, and four faults were mended in the RTL of both tops. Each
+mend has a test that failed on the sources before it and passes after it:
+
+==============================  ==============================  ==============================================
+Test                            Fault                           Pass condition
+==============================  ==============================  ==============================================
+``sos_groups``                  ``tout_sos`` lost on a tone 0   Tone 0 covered by LANES + 1 interferers, as a
+                                that takes two issue cycles     data tone and as a guard tone, leaves with
+                                                                ``tout_sos`` high, and no other tone is marked
+``merge_drift``                 One carrier held by two         Six line-symbols with a carrier drifting onto
+                                entries and subtracted twice    a tracked one (95.25, 97.25, 99.25, then
+                                                                100.25 alone): one active interferer for the
+                                                                lone carrier, at least 40 dB removed on the
+                                                                span's data tones in line-symbols 4 and 5, and
+                                                                no line-symbol below 0 dB
+``merge_neighbour``             A weaker carrier 2.1 tones      The strong carrier's leakage is removed by at
+                                below a tracked one takes its   least 20 dB on its span's data tones in every
+                                entry                           line-symbol
+``kernel-reset-check``,         A core reset reaches the        No asynchronously cleared register reaches,
+``dual-kernel-reset-check``     kernel pin registers between    through logic alone, the D input or gate
+                                clock edges                     enable of a kernel SRAM pin register, but the
+                                                                listed self-test operation register
+==============================  ==============================  ==============================================
+
+The bench runs carry the three tests in the entry ``+test=rounding+grid+grid_misses+...`` of each
+top, and judge the interference removed and the active count that LINE_STATUS reports, not the model,
+since the model changed with the merge. Each starts with a core reset to clear the table. On the
+sources of 6f0111f, before the mends, all three failed on both tops: ``tout_sos`` 0 on tone 0; 2
+active for one carrier and 0.0 dB removed in line-symbols 4 and 5; the strong carrier removed by
+-1.5 to -2.4 dB. After the mends the two-lane bench gives 58.0 dB with one active interferer in
+line-symbols 4 to 6 of ``merge_drift`` and 31.6 to 32.0 dB in ``merge_neighbour``. The bound of
+``merge_neighbour`` is on the strong carrier alone: the weak carrier gets no entry of its own while
+the strong one is within W, so the interference of both together is removed by only about 19 dB.
+The model's self-test holds the new rule in its own cases (nearest entry, ties, a moved peak, the
+clearing of an entry that shadows a match), 7,248 checks, of which the old rule fails 19.
+
+The kernel pin check reads the synthesized netlist and follows every pin register of the kernel
+SRAMs back through combinational cells, clock-gate latches counted as transparent for their
+enable. On the netlist of 6f0111f it found 35 unlisted sources on the two-lane top (``kw_en_q``, the
+egress credits, the subtract pass state, the fit's lane enables) reaching all 88 pin registers. It
+refuses its own bad inputs (``make test-kernel-reset-check``): an asynchronously cleared write
+enable, a pin register with its own clear, a netlist that it cannot parse, and a listed source that
+matches nothing. A zero-delay simulation cannot show the fault itself, so no bench run stands for
+it.
+
+Release 2.4's sign-off run mend_01 passed the bench and the netlist runs (16 of 16 and 24 of 24
+items), with lines at 99.80% and branches at 99.62%, and the mutants at 29 of 30 and 20 of 20, with
+mutant 10 the one survivor as before. The runs took 106 s in all against the 40 s of the design
+description.

@@ -96,17 +96,17 @@ fenite_ric_dual_lane-spares,bench_bist_end_ns,882900
 fenite_ric_dual_lane-spares,bench_bist_start_ns,754738
 fenite_ric_dual_lane-spares,bench_lanes,2
 fenite_ric_dual_lane-spares,bench_line_symbol_cycles,3194
-fenite_ric_dual_lane-spares,cell_area_um2,1.06965e+06
+fenite_ric_dual_lane-spares,cell_area_um2,1.07703e+06
 fenite_ric_dual_lane-spares,core_area_um2,3.1631e+06
 fenite_ric_dual_lane-spares,die_area_um2,3.21489e+06
-fenite_ric_dual_lane-spares,excepted_endpoints,5088
+fenite_ric_dual_lane-spares,excepted_endpoints,4994
 fenite_ric_dual_lane-spares,exceptions,16
-fenite_ric_dual_lane-spares,hold_slack_ns,0.100539
+fenite_ric_dual_lane-spares,hold_slack_ns,0.075274
 fenite_ric_dual_lane-spares,line_symbol_overhead_cycles,2170
 fenite_ric_dual_lane-spares,max_delays_ns,38
 fenite_ric_dual_lane-spares,period_ns,8.333
-fenite_ric_dual_lane-spares,power_mw,23.0507
-fenite_ric_dual_lane-spares,setup_slack_ns,0.828391
-fenite_ric_dual_lane-spares,synth_cells,51255
-fenite_ric_dual_lane-spares,timed_endpoints,38381
-fenite_ric_dual_lane-spares,wire_length_um,3.3694e+06
+fenite_ric_dual_lane-spares,power_mw,23.1293
+fenite_ric_dual_lane-spares,setup_slack_ns,0.50564
+fenite_ric_dual_lane-spares,synth_cells,51709
+fenite_ric_dual_lane-spares,timed_endpoints,38466
+fenite_ric_dual_lane-spares,wire_length_um,3.39017e+06
