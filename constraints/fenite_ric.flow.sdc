@@ -8,8 +8,9 @@ create_clock -name pclk -period 20.0 [get_ports pclk]
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 # The layout repairs hold into the SRAM inputs against 0.1 ns more, since at the fast corner sign-off's
-# extracted wires left 0.1 ns less hold slack there than the router's estimate.
-set_clock_uncertainty -hold 0.15 [get_pins -hierarchical */A_CLK]
+# extracted wires left 0.1 ns less hold slack there than the router's estimate. The self-test's inputs
+# are checked at A_BIST_CLK and get the same margin.
+set_clock_uncertainty -hold 0.15 [get_pins -hierarchical {*/A_CLK */A_BIST_CLK}]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

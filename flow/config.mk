@@ -45,6 +45,11 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
 export MACRO_HALO_PINS = 12
 export MACRO_HALO_SIDES = 8
 
+# Gap between the two SRAMs of each tone row (um). In the second row it is a corridor without cells for
+# the nets from the channel to the logic below, the self-test's 256 failing-bit nets among them, and
+# gives Metal2 and Metal4 about 125 tracks each.
+export TONE_ROW_GAP = 60.48
+
 # Power grid
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
@@ -57,7 +62,7 @@ export MAX_ROUTING_LAYER = TopMetal1
 export PLACE_DENSITY = 0.70
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_done.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/read_registers.tcl
 
 # Port cells. The flow's own port buffers are left out, since port_cells.tcl inserts and places them
 # beside their pins after global placement, with the clock pins' tree roots, within the reach (um).
@@ -71,11 +76,24 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 # Clock tree. The cells' fanout limit of 8 binds the tree too. The trunk's spacing rule comes from
 # cts_repair.tcl, so the tree builder adds none of its own.
 export CTS_CLUSTER_SIZE = 8
-export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -apply_ndr none $(CTS_TOOL_ARGS)
-export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
+
+# No wire of the tree runs longer than this between two of its cells (um). Tree nets from 16x buffers
+# that run 1,000 um and more otherwise pass 150 ps of slew at the typical corner.
+export CTS_BUF_DISTANCE = 400
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) -apply_ndr none $(CTS_TOOL_ARGS)
+
+# The tone channel's clock sinks, and apart from them the tone SRAMs' clock pins, hang on branch roots
+# of this cell at the north end of the corridor through the second tone row
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_channel.tcl
+export CHANNEL_CLOCK_CELL = sg13g2_buf_16
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export LAYOUT_SDC := $(SDC_FILE)
+
+# Self-test on the built tree, ahead of timing repair: each A_BIST_CLK moves onto its SRAM's A_CLK
+# net, and each BIST pattern register drives its fan-out through this delay cell
+export CTS_BEFORE_REPAIR_TCL = $(FLOW_DIR)/cts_bist.tcl
+export BIST_PATTERN_DELAY_CELL = sg13g2_dlygate4sd3_1
 
 # SRAM clocks lead their registers by this much (ns), from a tree net driven within the reach (um)
 export SRAM_CLOCK_LEAD = 0.4

@@ -74,7 +74,14 @@ foreach inst [$block getInsts] {
 }
 set channel_density 0.5
 set tone_gap [expr {2 * $side_halo}]
-set pair_width [expr {2 * $tone_width + $tone_gap}]
+
+# A release may widen the gap between the two SRAMs of each tone row, so that the nets from the
+# channel to the logic below have a corridor through the second row
+set row_gap $tone_gap
+if {[info exists ::env(TONE_ROW_GAP)] && $::env(TONE_ROW_GAP) ne ""} {
+  set row_gap [expr {max($::env(TONE_ROW_GAP), $tone_gap)}]
+}
+set pair_width [expr {2 * $tone_width + $row_gap}]
 set channel_logic [expr {$tone_area / $channel_density / $pair_width}]
 set channel [expr {ceil((2 * $pin_halo + $channel_logic) / $row) * $row}]
 puts [format "Floorplan: %d cells of %s (%.0f um2) in the channel, channel %.2f um" [llength $tone_cells] $tone_unit $tone_area $channel]
@@ -83,7 +90,7 @@ puts [format "Floorplan: %d cells of %s (%.0f um2) in the channel, channel %.2f 
 set tone_x [snap [expr {$core_x0 + ($core_x1 - $core_x0 - $pair_width) / 2}] $site $core_x0]
 set top_y [expr {$core_y1 - $tone_height}]
 set second_y [snap [expr {$top_y - $channel - $tone_height}] $row $core_y0]
-set tone_right_x [snap [expr {$tone_x + $tone_width + $tone_gap}] $site $core_x0]
+set tone_right_x [snap [expr {$tone_x + $tone_width + $row_gap}] $site $core_x0]
 set places [list \
   $tone(0) $tone_x $top_y R0 \
   $tone(1) $tone_right_x $top_y R0 \
@@ -115,6 +122,14 @@ foreach {inst x y orient} $places {
   set blockage [odb::dbBlockage_create $block \
     [expr {round(($x - $side_halo) * $dbu)}] [expr {round(($y - $below) * $dbu)}] \
     [expr {round(($x + $width + $side_halo) * $dbu)}] [expr {round(($y + $height + $above) * $dbu)}]]
+}
+
+# The corridor through the second row is kept free of cells for its wires
+if {$row_gap > $tone_gap} {
+  odb::dbBlockage_create $block \
+    [expr {round(($tone_x + $tone_width) * $dbu)}] [expr {round($second_y * $dbu)}] \
+    [expr {round($tone_right_x * $dbu)}] [expr {round(($second_y + $tone_height) * $dbu)}]
+  puts [format "Floorplan: corridor of %.2f um between the SRAMs of the second tone row" [expr {$tone_right_x - $tone_x - $tone_width}]]
 }
 
 # The tone buffer's cells stay in the channel. The region is inclusive, so clock, hold and repair

@@ -79,3 +79,21 @@ reason = "kernel write result, held with the acknowledge toggle; the pclk side t
 scheme = "qualified"
 from = ["u_cdc.stat_hold"]
 reason = "status snapshot, held from the status toggle to its acknowledge; the pclk side takes it on the synchronized toggle"
+
+# memory self-test: start toggle, done and idle flags
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist.start_toggle", "u_bist.done", "u_bist.idle"]
+gated_by = ["u_cdc.core_down", "u_cdc.apb_down"]
+reason = "start request toggle to the core, done and idle flags to pclk; each side clears its synchronizers while the other domain is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist.any_fail", "u_bist.failed", "u_bist.first", "u_bist.fail_element", "u_bist.fail_step", "u_bist.fail_address", "*.u_bist.bits"]
+reason = "self-test results, cleared when a test starts and held from its end; the pclk side reads them only while the synchronized done flag is set and busy is clear"
+
+# A_BIST_EN changes only while the SRAM clock is low
+[[allow]]
+what = "latch"
+names = ["*.u_bist.u_latch.u_cell"]
+reason = "each SRAM's A_BIST_EN comes from a latch open while its clock is low, so the SRAM's clock selector switches only while both of its clocks are low"
