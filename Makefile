@@ -30,6 +30,9 @@ SYNTH_KEEP ?=
 FLOORPLAN_FILES = $(FLOW_CONFIG) flow/outline.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/tracks.tcl \
   flow/fastroute.tcl flow/pdn.tcl $(FLOW_SDC)
 PLACE_FILES = $(FLOW_CONFIG) flow/global_place_done.tcl flow/scan_stitch.tcl flow/port_cells.tcl flow/place_repair.tcl $(PLACE_EXTRA_FILES)
+# Stage scripts of this release's own flow that the other layouts' settings do not name
+PLACE_EXTRA_FILES ?= $(if $(filter flow/config.mk,$(FLOW_CONFIG)),flow/read_registers.tcl)
+CTS_EXTRA_FILES ?= $(if $(filter flow/config.mk,$(FLOW_CONFIG)),flow/cts_channel.tcl flow/cts_bist.tcl)
 CTS_FILES = $(FLOW_CONFIG) flow/cts_prepare.tcl flow/cts_repair.tcl tools/tools.mk $(FLOW_SDC) $(CTS_EXTRA_FILES)
 ROUTE_FILES = $(FLOW_CONFIG) tools/tools.mk
 
@@ -51,10 +54,10 @@ define write_def
 	$(PNR) $(WORK)/write_def.tcl > $(WORK)/write_def.log
 endef
 
-.PHONY: synth floorplan place cts route final ci equiv hold-cells signoff signoff-stream-1.x signoff-stream-2.x signoff-stream-2.2 signoff-2.2 signoff-2.2-steps signoff-2.3 signoff-2.3-steps signoff-1.0 signoff-1.1 signoff-1.0-steps signoff-1.1-steps compare-views test-compare-views clean FORCE eco-src eco-synth eco-bist-power \
+.PHONY: synth floorplan place cts route final ci equiv hold-cells signoff signoff-1.2 signoff-2.4 signoff-1.2-steps signoff-2.4-steps clean FORCE bist-power \
   check-floorplan check-final test-check-floorplan test-placed-checks check-clock-insertion test-clock-insertion \
-  check-port-cells test-port-cells clock-report check-bist-enable test-bist-enable place-image \
-  test-check-final check-clock-slew test-clock-slew dual-bist-power signoff-2.0 signoff-2.0-steps signoff-2.1 signoff-2.1-steps check-release-sums test-release-sums \
+  check-port-cells test-port-cells clock-report check-bist-enable test-bist-enable place-image final-image \
+  test-check-final check-clock-slew test-clock-slew dual-bist-power check-release-sums test-release-sums \
   power-budget test-power-budget
 
 synth: $(NETLIST) $(SYNTH_DIR)/cells_by_unit.txt
@@ -134,8 +137,8 @@ $(RESULTS)/6_final.odb $(RESULTS)/6_final.def &: $(STAMPS)/final
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
 	$(ORFS) do-gds
 
-# Floorplan and scan targets on a layout. The checks of a final layout read LAYOUT, release 1.0's
-# by default and the ECO's from the ECO targets.
+# Floorplan and scan targets on a layout. The checks of a final layout read LAYOUT, the build
+# folder's own layout by default.
 LAYOUT ?= $(RESULTS)
 LAYOUT_REPORTS ?= $(REPORTS)
 CHECK = openroad -exit -no_splash -threads $(THREADS)
@@ -307,11 +310,11 @@ check-bist-enable: $(LAYOUT)/6_final.def
 	  grep -E 'spare|^ok: every' $(LAYOUT_REPORTS)/bist_enable_$$corner.log | sort -t' ' -k8 -g | head -3; \
 	done
 
-# The same check must refuse a margin that no layout meets, and tied-off BIST pins: release 1.0's
-# layout, which release 1.1's half builds first, or for a release that stands alone
-# (BIST_ENABLE_TIED = case) its own layout with one SRAM's A_BIST_EN tied low
+# The same check must refuse a margin that no layout meets, and tied-off BIST pins: by default
+# (BIST_ENABLE_TIED = case) the layout itself with one SRAM's A_BIST_EN tied low, or for release 1.1's
+# ECO (BIST_ENABLE_TIED = release_1.0) the release 1.0 layout that the ECO starts from
 RELEASE_1_0_RESULTS = $(abspath build/flow)/results/ihp-sg13g2/fenite_ric/base
-BIST_ENABLE_TIED ?= release_1.0
+BIST_ENABLE_TIED ?= case
 BIST_ENABLE_TIED_RUN_release_1.0 = SDC=constraints/fenite_ric.func.sdc SRAMS=6 DEF=$(RELEASE_1_0_RESULTS)/6_final.def
 BIST_ENABLE_TIED_RUN_case = DEF=$(LAYOUT)/6_final.def CHECK_CASE=tests/cases/bist_enable_tied.tcl
 BIST_ENABLE_TIED_TEXT_release_1.0 = release 1.0's tied-off pins
@@ -345,37 +348,23 @@ equiv: $(RESULTS)/3_place.odb
 ci: place check-floorplan test-check-floorplan test-placed-checks
 	@if grep -q FAIL $(REPORTS)/placed_timing.txt; then echo "FAIL: placed design, see $(REPORTS)/placed_timing.*.txt"; exit 1; fi
 
-# Sign-off: clean builds of release 1.0, of its ECO (release 1.1), of the two-lane derivative
-# (release 2.0), of its low-power version (release 2.1) and of that with spare cells (release 2.2),
-# the sign-off command on each, then the project's own checks on each layout. SIGNOFF_ARGS passes
-# --record after a change that moves the figures, or --release, to every half; SIGNOFF_ARGS_1.0,
-# _1.1, _2.0, _2.1 and _2.2 to one. A release run: make signoff SIGNOFF_ARGS_1.0=--release
-# SIGNOFF_ARGS_2.0=--release SIGNOFF_ARGS_2.1=--release SIGNOFF_ARGS_2.2=--release, since release 1.1
-# has open items and --release allows none. Every step runs, and the failures are counted at the end
-# of each half. Release 1.1 has listed misses (the pending list's fenite_ric-eco and compare-views
-# rows): its sign-off may give SIGNOFF OPEN and its view arcs may miss their bounds, and these are
-# reported as open, not signed off; any other failure of its half fails. signoff-1.0, signoff-1.1,
-# signoff-2.0, signoff-2.1 and signoff-2.2 run one half each. Release 1.1's half starts from the 1.0
-# layout that is in the build folder; the others stand alone.
+# Sign-off: clean builds of the two releases that main holds, fenite_ric (release 1.2) and
+# fenite_ric_dual_lane (release 2.4), side by side, the sign-off command on each, then the project's
+# own checks on each layout. SIGNOFF_ARGS passes --record after a change that moves the figures, or
+# --release, to both halves; SIGNOFF_ARGS_1.2 and SIGNOFF_ARGS_2.4 to one. Every step runs, and the
+# failures are counted at the end of each half. signoff-1.2 and signoff-2.4 run one half each.
+# Releases 1.0 to 2.3 are built by the make signoff of commit 34a4c4c.
 SIGNOFF_ARGS ?=
-SIGNOFF_ARGS_1.0 ?= $(SIGNOFF_ARGS)
-SIGNOFF_ARGS_1.1 ?= $(SIGNOFF_ARGS)
-SIGNOFF_ARGS_2.0 ?= $(SIGNOFF_ARGS)
-SIGNOFF_ARGS_2.1 ?= $(SIGNOFF_ARGS)
-SIGNOFF_ARGS_2.2 ?= $(SIGNOFF_ARGS)
+SIGNOFF_ARGS_1.2 ?= $(SIGNOFF_ARGS)
+SIGNOFF_ARGS_2.4 ?= $(SIGNOFF_ARGS)
 SIGNOFF_FAILURES = build/signoff_failures
 SIGNOFF_OPEN = build/signoff_open
 LAYOUT_CHECKS = check-final check-clock-insertion test-clock-insertion clock-report check-port-cells test-port-cells
-ECO_VIEWS = $(ECO)/views
 
 # The router's results depend on the thread count, so each half builds at the count of the run that
-# recorded its layout (release 1.0 in run release_01, 1.1 in run eco_04), whatever THREADS says
-RELEASE_1_0_THREADS = 12
-RELEASE_1_1_THREADS = 10
-RELEASE_2_0_THREADS = 8
-RELEASE_2_1_THREADS = 8
-RELEASE_2_2_THREADS = 8
-RELEASE_2_3_THREADS = 8
+# recorded its layout, whatever THREADS says
+RELEASE_1_2_THREADS = 6
+RELEASE_2_4_THREADS = 8
 
 define signoff_step
 	$(1) || echo "$(2)" >> $(SIGNOFF_FAILURES)_$(3).txt
@@ -391,19 +380,16 @@ define signoff_verdict
 	@if test -s $(SIGNOFF_FAILURES)_$(1).txt; then echo "FAIL:"; sed 's/^/  /' $(SIGNOFF_FAILURES)_$(1).txt; exit 1; fi
 endef
 
-# Releases 1.0 and 1.1 (which starts from 1.0's layout) run in one stream, releases 2.0 and 2.1 in
-# another and releases 2.2 and 2.3 (which starts from 2.2's layout) in a third, side by side, each
-# half at its pinned thread count. Each stream's output goes to its log;
-# each half's wall time and peak memory (all its processes summed) to build/signoff_measure_*.txt.
-# A half that stops early counts as failed, and the next half still runs.
+# Each half's output goes to its stream's log, and its wall time and peak memory (all its processes
+# summed) to build/signoff_measure_*.txt. A half that stops early counts as failed.
 MEASURE = python3 scripts/measure_run.py
-SIGNOFF_STREAMS = signoff-stream-1.x signoff-stream-2.x signoff-stream-2.2
-RELEASES = 1.0 1.1 2.0 2.1 2.2 2.3
+RELEASES = 1.2 2.4
+SIGNOFF_STREAMS = $(RELEASES:%=signoff-stream-%)
 
 signoff:
 	@rm -f $(SIGNOFF_FAILURES)_*.txt $(SIGNOFF_OPEN)_*.txt build/signoff_measure_*.txt
-	@echo "streams start $$(date -u '+%F %T') UTC: logs in $(SIGNOFF_STREAMS:signoff-stream-%=build/signoff_stream_%.log)"
-	$(MAKE) --no-print-directory -j3 $(SIGNOFF_STREAMS)
+	@echo "streams start $$(date -u '+%F %T') UTC: logs in $(RELEASES:%=build/signoff_stream_%.log)"
+	$(MAKE) --no-print-directory -j2 $(SIGNOFF_STREAMS)
 	@echo "halves ended $$(date -u '+%F %T') UTC"
 	@cat build/signoff_measure_*.txt
 	@cat $(RELEASES:%=$(SIGNOFF_FAILURES)_%.txt) > $(SIGNOFF_FAILURES)_all.txt 2>/dev/null || true
@@ -412,171 +398,65 @@ signoff:
 	@if test -s $(SIGNOFF_OPEN)_all.txt; then echo "no failure, and the releases above with listed misses stay open"; \
 	  else echo "$(words $(RELEASES)) releases signed off, and every own check passed"; fi
 
-# one stream: its halves in order, each under the measurement, the sub-make serial
-define signoff_stream
+signoff-stream-%:
 	@mkdir -p build
-	@{ $(foreach r,$(1),echo "release $(r) half starts $$(date -u '+%F %T') UTC"; \
-	  $(MEASURE) build/signoff_measure_$(r).txt "release $(r)" -- $(MAKE) -j1 --no-print-directory signoff-$(r)-steps \
-	    || echo "release $(r) steps stopped" >> $(SIGNOFF_FAILURES)_$(r).txt;) \
-	  echo "stream ends $$(date -u '+%F %T') UTC"; } > build/signoff_stream_$(2).log 2>&1
-	@tail -4 build/signoff_stream_$(2).log
-endef
+	@{ echo "release $* half starts $$(date -u '+%F %T') UTC"; \
+	  $(MEASURE) build/signoff_measure_$*.txt "release $*" -- $(MAKE) -j1 --no-print-directory signoff-$*-steps \
+	    || echo "release $* steps stopped" >> $(SIGNOFF_FAILURES)_$*.txt; \
+	  echo "stream ends $$(date -u '+%F %T') UTC"; } > build/signoff_stream_$*.log 2>&1
+	@tail -4 build/signoff_stream_$*.log
 
-signoff-stream-1.x:
-	$(call signoff_stream,1.0 1.1,1.x)
+signoff-1.2 signoff-2.4: signoff-%: signoff-%-steps
+	$(call signoff_verdict,$*)
+	@if test -s $(SIGNOFF_OPEN)_$*.txt; then echo "release $* has no failure but its listed misses, and stays open"; \
+	  else echo "release $* signed off, and every own check passed"; fi
 
-signoff-stream-2.x:
-	$(call signoff_stream,2.0 2.1,2.x)
-
-signoff-stream-2.2:
-	$(call signoff_stream,2.2 2.3,2.2)
-
-signoff-1.0: signoff-1.0-steps
-	$(call signoff_verdict,1.0)
-	@echo "release 1.0 signed off, and every own check passed"
-
-signoff-1.1: signoff-1.1-steps
-	$(call signoff_verdict,1.1)
-	@if test -s $(SIGNOFF_OPEN)_1.1.txt; then echo "release 1.1 has no failure but its listed misses, and stays open"; \
-	  else echo "release 1.1 signed off, and every own check passed"; fi
-
-signoff-2.0: signoff-2.0-steps
-	$(call signoff_verdict,2.0)
-	@echo "release 2.0 signed off, and every own check passed"
-
-signoff-2.1: signoff-2.1-steps
-	$(call signoff_verdict,2.1)
-	@echo "release 2.1 signed off, and every own check passed"
-
-signoff-2.2: signoff-2.2-steps
-	$(call signoff_verdict,2.2)
-	@echo "release 2.2 signed off, and every own check passed"
-
-signoff-2.3: signoff-2.3-steps
-	$(call signoff_verdict,2.3)
-	@if test -s $(SIGNOFF_OPEN)_2.3.txt; then echo "release 2.3 has no failure but its listed misses, and stays open"; \
-	  else echo "release 2.3 signed off, and every own check passed"; fi
-
-signoff-1.0-steps: override THREADS = $(RELEASE_1_0_THREADS)
-signoff-1.0-steps:
-	rm -rf $(WORK) $(VIEWS) $(VIEW_WORK) $(ECO) build/checks $(SIGNOFF_FAILURES)_1.[01].txt $(SIGNOFF_OPEN)_1.[01].txt
+signoff-1.2-steps: override THREADS = $(RELEASE_1_2_THREADS)
+signoff-1.2-steps:
+	rm -rf $(WORK) $(VIEWS) $(VIEW_WORK) build/checks $(SIGNOFF_FAILURES)_1.2.txt $(SIGNOFF_OPEN)_1.2.txt
 	$(MAKE) --no-print-directory final THREADS=$(THREADS)
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS_1.0) --out build/signoff/$(TOP) > $(WORK)/signoff.log 2>&1; echo "signoff exit $$?" >> $(WORK)/signoff.log
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS_1.2) --out build/signoff/$(TOP) > $(WORK)/signoff.log 2>&1; echo "signoff exit $$?" >> $(WORK)/signoff.log
 	tail -3 $(WORK)/signoff.log
-	@grep -q '^SIGNOFF PASS' $(WORK)/signoff.log || echo "sign-off of release 1.0, see $(WORK)/signoff.log" >> $(SIGNOFF_FAILURES)_1.0.txt
+	@grep -q '^SIGNOFF PASS' $(WORK)/signoff.log || echo "sign-off of release 1.2, see $(WORK)/signoff.log" >> $(SIGNOFF_FAILURES)_1.2.txt
 	sha256sum $(RESULTS)/6_final.def $(RESULTS)/6_final.v
-	$(call signoff_step,$(MAKE) --no-print-directory check-release-sums test-release-sums SUMS_RELEASE=1.0,routed DEF or netlist of release 1.0 unlike run release_01,1.0)
-	$(call signoff_step,$(MAKE) --no-print-directory -k check-floorplan $(LAYOUT_CHECKS) views check-views test-check-views THREADS=$(THREADS),own checks of release 1.0,1.0)
-	$(call signoff_step,$(MAKE) --no-print-directory scan-sim test-scan-sim-fails SCAN_DB=$(RESULTS)/6_final.odb CHECKS_BUILD=build/checks/release_1.0 THREADS=$(THREADS),scan shift of release 1.0,1.0)
-	$(call signoff_step,$(MAKE) --no-print-directory xcheck test-xcheck-fails CHECKS_BUILD=build/checks/release_1.0 THREADS=$(THREADS),reset check of release 1.0,1.0)
+	$(call signoff_step,$(MAKE) --no-print-directory check-release-sums test-release-sums SUMS_RELEASE=1.2,routed DEF or netlist of release 1.2 unlike its recorded run,1.2)
+	$(call signoff_open_step,$(MAKE) --no-print-directory check-floorplan THREADS=$(THREADS),floorplan check of release 1.2 (signoff/pending check-floorplan/release-1.2),1.2)
+	$(call signoff_step,$(MAKE) --no-print-directory -k $(LAYOUT_CHECKS) check-bist-enable test-bist-enable check-clock-slew test-clock-slew hold-cells THREADS=$(THREADS),own checks of release 1.2,1.2)
+	$(call signoff_step,$(MAKE) --no-print-directory -k views check-views test-check-views THREADS=$(THREADS),views of release 1.2,1.2)
+	$(call signoff_step,$(MAKE) --no-print-directory scan-sim test-scan-sim-fails SCAN_DB=$(RESULTS)/6_final.odb CHECKS_BUILD=build/checks/release_1.2 THREADS=$(THREADS),scan shift of release 1.2,1.2)
+	$(call signoff_step,$(MAKE) --no-print-directory xcheck test-xcheck-fails CHECKS_BUILD=build/checks/release_1.2 THREADS=$(THREADS),reset check of release 1.2,1.2)
+	$(call signoff_step,$(MAKE) --no-print-directory bist-faults CHECKS_BUILD=build/checks/release_1.2,SRAM fault runs of release 1.2,1.2)
+	$(call signoff_step,$(MAKE) --no-print-directory bist-power THREADS=$(THREADS),self-test power of release 1.2,1.2)
+	$(call signoff_step,$(MAKE) --no-print-directory kernel-reset-check test-kernel-reset-check,kernel pin check of release 1.2,1.2)
 
-signoff-1.1-steps: override THREADS = $(RELEASE_1_1_THREADS)
-signoff-1.1-steps:
-	rm -rf $(ECO) $(SIGNOFF_FAILURES)_1.1.txt $(SIGNOFF_OPEN)_1.1.txt
-	@test -f $(RESULTS)/6_final.odb || { echo "FAIL: no release 1.0 layout in $(RESULTS); run make signoff-1.0 first"; exit 1; }
-	$(MAKE) --no-print-directory eco THREADS=$(THREADS)
-	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS_1.1) --out build/signoff/$(TOP)-eco > $(ECO)/signoff.log 2>&1; echo "signoff exit $$?" >> $(ECO)/signoff.log
-	tail -3 $(ECO)/signoff.log
-	@if grep -q '^SIGNOFF OPEN' $(ECO)/signoff.log; then echo "sign-off of release 1.1 gave SIGNOFF OPEN on pending items, see $(ECO)/signoff.log" >> $(SIGNOFF_OPEN)_1.1.txt; \
-	  elif ! grep -q '^SIGNOFF PASS' $(ECO)/signoff.log; then echo "sign-off of release 1.1, see $(ECO)/signoff.log" >> $(SIGNOFF_FAILURES)_1.1.txt; fi
-	sha256sum $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v
-	$(call signoff_step,$(MAKE) --no-print-directory check-release-sums SUMS_RELEASE=1.1,routed DEF or netlist of release 1.1 unlike run eco_04,1.1)
-	$(call signoff_step,$(MAKE) --no-print-directory -k $(LAYOUT_CHECKS) check-bist-enable test-bist-enable LAYOUT=$(ECO_RESULTS) LAYOUT_REPORTS=$(ECO_REPORTS) THREADS=$(THREADS),own checks of release 1.1,1.1)
-	$(call signoff_step,$(MAKE) --no-print-directory -k views check-views test-check-views VIEWS=$(ECO_VIEWS) VIEW_LAYOUT=$(ECO_RESULTS) THREADS=$(THREADS),views of release 1.1,1.1)
-	$(call signoff_open_step,$(MAKE) --no-print-directory compare-views THREADS=$(THREADS),view arcs of 1.0 and 1.1 beyond their bounds (pending rows compare-views/tone-in and apb-in-setup),1.1)
-	$(call signoff_step,$(MAKE) --no-print-directory test-compare-views THREADS=$(THREADS),bad input of the view arc comparison,1.1)
-	$(call signoff_step,$(MAKE) --no-print-directory scan-sim test-scan-sim-fails SCAN_DB=$(ECO_RESULTS)/6_final.odb SCAN_REPORT=$(ECO_SCAN_REPORT) CHECKS_BUILD=$(ECO)/checks THREADS=$(THREADS),scan shift of release 1.1,1.1)
-	$(call signoff_step,$(MAKE) --no-print-directory xcheck test-xcheck-fails DESIGN_JSON=$(ECO_SRC)/design.json CHECKS_BUILD=$(ECO)/checks THREADS=$(THREADS),reset check of release 1.1,1.1)
-	$(call signoff_step,$(MAKE) --no-print-directory eco-bist-faults THREADS=$(THREADS),SRAM fault runs of release 1.1,1.1)
-	$(call signoff_step,$(MAKE) --no-print-directory eco-bist-power THREADS=$(THREADS),self-test power of release 1.1,1.1)
+RELEASE_2_4_WORK = $(SPARES_WORK)
+RELEASE_2_4_RESULTS = $(abspath $(RELEASE_2_4_WORK))/results/ihp-sg13g2/fenite_ric_dual_lane/base
+RELEASE_2_4_CHECKS = sp-check-final sp-test-check-final sp-check-clock-insertion sp-test-clock-insertion sp-clock-report \
+  sp-check-port-cells sp-test-port-cells sp-check-bist-enable sp-test-bist-enable sp-check-clock-slew sp-test-clock-slew \
+  sp-check-spares sp-test-spares sp-hold-cells
 
-RELEASE_2_0_WORK = build/dual_lane
-RELEASE_2_0_RESULTS = $(abspath $(RELEASE_2_0_WORK))/results/ihp-sg13g2/fenite_ric_dual_lane/base
-RELEASE_2_0_CHECKS = dual-check-final dual-test-check-final dual-check-clock-insertion dual-test-clock-insertion dual-clock-report \
-  dual-check-port-cells dual-test-port-cells dual-check-bist-enable dual-test-bist-enable dual-check-clock-slew dual-test-clock-slew
-
-signoff-2.0-steps: override THREADS = $(RELEASE_2_0_THREADS)
-signoff-2.0-steps:
-	rm -rf $(RELEASE_2_0_WORK) $(SIGNOFF_FAILURES)_2.0.txt $(SIGNOFF_OPEN)_2.0.txt
-	$(MAKE) --no-print-directory dual-final THREADS=$(THREADS)
-	signoff run signoff/fenite_ric_dual_lane.toml -j $(THREADS) $(SIGNOFF_ARGS_2.0) --out build/signoff/fenite_ric_dual_lane > $(RELEASE_2_0_WORK)/signoff.log 2>&1; echo "signoff exit $$?" >> $(RELEASE_2_0_WORK)/signoff.log
-	tail -3 $(RELEASE_2_0_WORK)/signoff.log
-	@grep -q '^SIGNOFF PASS' $(RELEASE_2_0_WORK)/signoff.log || echo "sign-off of release 2.0, see $(RELEASE_2_0_WORK)/signoff.log" >> $(SIGNOFF_FAILURES)_2.0.txt
-	sha256sum $(RELEASE_2_0_RESULTS)/6_final.def $(RELEASE_2_0_RESULTS)/6_final.v
-	$(call signoff_step,$(MAKE) --no-print-directory check-release-sums SUMS_RELEASE=2.0,routed DEF or netlist of release 2.0 unlike run dual_04,2.0)
-	$(call signoff_step,$(MAKE) --no-print-directory -k $(RELEASE_2_0_CHECKS) THREADS=$(THREADS),own checks of release 2.0,2.0)
-	$(call signoff_step,$(MAKE) --no-print-directory -k dual-views dual-check-views dual-test-check-views VIEWS=$(RELEASE_2_0_WORK)/views THREADS=$(THREADS),views of release 2.0,2.0)
-	$(call signoff_step,$(MAKE) --no-print-directory dual-scan-sim dual-test-scan-sim-fails SCAN_DB=$(RELEASE_2_0_RESULTS)/6_final.odb THREADS=$(THREADS),scan shift of release 2.0,2.0)
-	$(call signoff_step,$(MAKE) --no-print-directory dual-xcheck dual-test-xcheck-fails THREADS=$(THREADS),reset check of release 2.0,2.0)
-	$(call signoff_step,$(MAKE) --no-print-directory dual-bist-faults,SRAM fault runs of release 2.0,2.0)
-	$(call signoff_step,$(MAKE) --no-print-directory dual-bist-power THREADS=$(THREADS),self-test power of release 2.0,2.0)
-
-RELEASE_2_1_WORK = $(LOW_POWER_WORK)
-RELEASE_2_1_RESULTS = $(abspath $(RELEASE_2_1_WORK))/results/ihp-sg13g2/fenite_ric_dual_lane/base
-RELEASE_2_1_CHECKS = $(patsubst dual-%,lp-%,$(RELEASE_2_0_CHECKS))
-
-signoff-2.1-steps: override THREADS = $(RELEASE_2_1_THREADS)
-signoff-2.1-steps:
-	rm -rf $(RELEASE_2_1_WORK) $(SIGNOFF_FAILURES)_2.1.txt $(SIGNOFF_OPEN)_2.1.txt
-	$(MAKE) --no-print-directory lp-final THREADS=$(THREADS)
-	signoff run $(LOW_POWER_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS_2.1) --out build/signoff/fenite_ric_dual_lane-low_power > $(RELEASE_2_1_WORK)/signoff.log 2>&1; echo "signoff exit $$?" >> $(RELEASE_2_1_WORK)/signoff.log
-	tail -3 $(RELEASE_2_1_WORK)/signoff.log
-	@grep -q '^SIGNOFF PASS' $(RELEASE_2_1_WORK)/signoff.log || echo "sign-off of release 2.1, see $(RELEASE_2_1_WORK)/signoff.log" >> $(SIGNOFF_FAILURES)_2.1.txt
-	sha256sum $(RELEASE_2_1_RESULTS)/6_final.def $(RELEASE_2_1_RESULTS)/6_final.v
-	$(call signoff_step,$(MAKE) --no-print-directory check-release-sums SUMS_RELEASE=2.1,routed DEF or netlist of release 2.1 unlike its recorded run,2.1)
-	$(call signoff_step,$(MAKE) --no-print-directory -k $(RELEASE_2_1_CHECKS) THREADS=$(THREADS),own checks of release 2.1,2.1)
-	$(call signoff_step,$(MAKE) --no-print-directory -k lp-views lp-check-views lp-test-check-views THREADS=$(THREADS),views of release 2.1,2.1)
-	$(call signoff_step,$(MAKE) --no-print-directory lp-scan-sim lp-test-scan-sim-fails SCAN_DB=$(RELEASE_2_1_RESULTS)/6_final.odb THREADS=$(THREADS),scan shift of release 2.1,2.1)
-	$(call signoff_step,$(MAKE) --no-print-directory lp-xcheck lp-test-xcheck-fails THREADS=$(THREADS),reset check of release 2.1,2.1)
-	$(call signoff_step,$(MAKE) --no-print-directory lp-bist-faults,SRAM fault runs of release 2.1,2.1)
-	$(call signoff_step,$(MAKE) --no-print-directory lp-bist-power THREADS=$(THREADS),self-test power of release 2.1,2.1)
-	$(call signoff_step,$(MAKE) --no-print-directory lp-power-budget lp-test-power-budget,power budget of release 2.1,2.1)
-
-RELEASE_2_2_WORK = $(SPARES_WORK)
-RELEASE_2_2_RESULTS = $(abspath $(RELEASE_2_2_WORK))/results/ihp-sg13g2/fenite_ric_dual_lane/base
-RELEASE_2_2_CHECKS = $(patsubst dual-%,sp-%,$(RELEASE_2_0_CHECKS)) sp-check-spares sp-test-spares
-
-signoff-2.2-steps: override THREADS = $(RELEASE_2_2_THREADS)
-signoff-2.2-steps:
-	rm -rf $(RELEASE_2_2_WORK) $(SIGNOFF_FAILURES)_2.2.txt $(SIGNOFF_OPEN)_2.2.txt
+signoff-2.4-steps: override THREADS = $(RELEASE_2_4_THREADS)
+signoff-2.4-steps:
+	rm -rf $(RELEASE_2_4_WORK) $(SIGNOFF_FAILURES)_2.4.txt $(SIGNOFF_OPEN)_2.4.txt
 	$(MAKE) --no-print-directory sp-final THREADS=$(THREADS)
-	signoff run $(SPARES_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS_2.2) --out build/signoff/fenite_ric_dual_lane-spares > $(RELEASE_2_2_WORK)/signoff.log 2>&1; echo "signoff exit $$?" >> $(RELEASE_2_2_WORK)/signoff.log
-	tail -3 $(RELEASE_2_2_WORK)/signoff.log
-	@grep -q '^SIGNOFF PASS' $(RELEASE_2_2_WORK)/signoff.log || echo "sign-off of release 2.2, see $(RELEASE_2_2_WORK)/signoff.log" >> $(SIGNOFF_FAILURES)_2.2.txt
-	sha256sum $(RELEASE_2_2_RESULTS)/6_final.def $(RELEASE_2_2_RESULTS)/6_final.v
-	$(call signoff_step,$(MAKE) --no-print-directory check-release-sums SUMS_RELEASE=2.2,routed DEF or netlist of release 2.2 unlike its recorded run,2.2)
-	$(call signoff_step,$(MAKE) --no-print-directory -k $(RELEASE_2_2_CHECKS) THREADS=$(THREADS),own checks of release 2.2,2.2)
-	$(call signoff_step,$(MAKE) --no-print-directory -k sp-views sp-check-views sp-test-check-views THREADS=$(THREADS),views of release 2.2,2.2)
-	$(call signoff_step,$(MAKE) --no-print-directory sp-scan-sim sp-test-scan-sim-fails SCAN_DB=$(RELEASE_2_2_RESULTS)/6_final.odb THREADS=$(THREADS),scan shift of release 2.2,2.2)
-	$(call signoff_step,$(MAKE) --no-print-directory sp-xcheck sp-test-xcheck-fails THREADS=$(THREADS),reset check of release 2.2,2.2)
-	$(call signoff_step,$(MAKE) --no-print-directory sp-bist-faults,SRAM fault runs of release 2.2,2.2)
-	$(call signoff_step,$(MAKE) --no-print-directory sp-bist-power THREADS=$(THREADS),self-test power of release 2.2,2.2)
-	$(call signoff_step,$(MAKE) --no-print-directory sp-power-budget sp-test-power-budget,power budget of release 2.2,2.2)
-
-RELEASE_2_3_RESULTS = $(BYPASS_RESULTS)
-
-signoff-2.3-steps: override THREADS = $(RELEASE_2_3_THREADS)
-signoff-2.3-steps:
-	rm -rf $(BYPASS) $(SIGNOFF_FAILURES)_2.3.txt $(SIGNOFF_OPEN)_2.3.txt
-	@test -f $(RELEASE_2_2_RESULTS)/6_final.odb || { echo "FAIL: no release 2.2 layout in $(RELEASE_2_2_RESULTS); run make signoff-2.2 first"; exit 1; }
-	$(MAKE) --no-print-directory bypass-synth bypass-layout bypass-image THREADS=$(THREADS)
-	$(call signoff_step,$(MAKE) --no-print-directory bypass-check-config bypass-test-check-config,sign-off configuration of release 2.3 unlike its edits,2.3)
-	signoff run $(BYPASS_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS_2.3) --out build/signoff/fenite_ric_dual_lane-eco > $(BYPASS)/signoff.log 2>&1; echo "signoff exit $$?" >> $(BYPASS)/signoff.log
-	tail -3 $(BYPASS)/signoff.log
-	@grep -q '^SIGNOFF PASS' $(BYPASS)/signoff.log || echo "sign-off of release 2.3, see $(BYPASS)/signoff.log" >> $(SIGNOFF_FAILURES)_2.3.txt
-	sha256sum $(RELEASE_2_3_RESULTS)/6_final.def $(RELEASE_2_3_RESULTS)/6_final.v
-	$(call signoff_step,$(MAKE) --no-print-directory check-release-sums SUMS_RELEASE=2.3,routed DEF or netlist of release 2.3 unlike its recorded run,2.3)
-	$(call signoff_step,$(MAKE) --no-print-directory -k bypass-checks BYPASS_CHECK_STEPS="$(filter-out compare-views,$(BYPASS_CHECK_STEPS))" THREADS=$(THREADS),own checks of release 2.3,2.3)
-	$(call signoff_open_step,$(MAKE) --no-print-directory bypass-compare-views,interface arcs of release 2.3 against release 2.2 (signoff/pending compare-views/release-2.3),2.3)
+	signoff run $(SPARES_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS_2.4) --out build/signoff/fenite_ric_dual_lane-spares > $(RELEASE_2_4_WORK)/signoff.log 2>&1; echo "signoff exit $$?" >> $(RELEASE_2_4_WORK)/signoff.log
+	tail -3 $(RELEASE_2_4_WORK)/signoff.log
+	@grep -q '^SIGNOFF PASS' $(RELEASE_2_4_WORK)/signoff.log || echo "sign-off of release 2.4, see $(RELEASE_2_4_WORK)/signoff.log" >> $(SIGNOFF_FAILURES)_2.4.txt
+	sha256sum $(RELEASE_2_4_RESULTS)/6_final.def $(RELEASE_2_4_RESULTS)/6_final.v
+	$(call signoff_step,$(MAKE) --no-print-directory check-release-sums SUMS_RELEASE=2.4,routed DEF or netlist of release 2.4 unlike its recorded run,2.4)
+	$(call signoff_step,$(MAKE) --no-print-directory -k $(RELEASE_2_4_CHECKS) THREADS=$(THREADS),own checks of release 2.4,2.4)
+	$(call signoff_step,$(MAKE) --no-print-directory -k sp-views sp-check-views sp-test-check-views THREADS=$(THREADS),views of release 2.4,2.4)
+	$(call signoff_step,$(MAKE) --no-print-directory sp-scan-sim sp-test-scan-sim-fails SCAN_DB=$(RELEASE_2_4_RESULTS)/6_final.odb THREADS=$(THREADS),scan shift of release 2.4,2.4)
+	$(call signoff_step,$(MAKE) --no-print-directory sp-xcheck sp-test-xcheck-fails THREADS=$(THREADS),reset check of release 2.4,2.4)
+	$(call signoff_step,$(MAKE) --no-print-directory sp-bist-faults,SRAM fault runs of release 2.4,2.4)
+	$(call signoff_step,$(MAKE) --no-print-directory sp-bist-power THREADS=$(THREADS),self-test power of release 2.4,2.4)
+	$(call signoff_step,$(MAKE) --no-print-directory sp-power-budget sp-test-power-budget,power budget of release 2.4,2.4)
+	$(call signoff_step,$(MAKE) --no-print-directory sp-kernel-reset-check test-kernel-reset-check,kernel pin check of release 2.4,2.4)
 
 # Routed DEF and netlist of one release (SUMS_RELEASE) against the sums of its recorded run
 RELEASE_SUMS = runs/release_sums.sha256
-SUMS_LAYOUT_1.0 = build/flow/results/ihp-sg13g2/fenite_ric/base
-SUMS_LAYOUT_1.1 = build/flow/results/ihp-sg13g2/fenite_ric/eco
-SUMS_LAYOUT_2.0 = build/dual_lane/results/ihp-sg13g2/fenite_ric_dual_lane/base
-SUMS_LAYOUT_2.1 = build/low_power/results/ihp-sg13g2/fenite_ric_dual_lane/base
-SUMS_LAYOUT_2.2 = build/spares/results/ihp-sg13g2/fenite_ric_dual_lane/base
-SUMS_LAYOUT_2.3 = build/bypass/layout/results/ihp-sg13g2/fenite_ric_dual_lane/bypass
+SUMS_LAYOUT_1.2 = build/flow/results/ihp-sg13g2/fenite_ric/base
+SUMS_LAYOUT_2.4 = build/spares/results/ihp-sg13g2/fenite_ric_dual_lane/base
 compare_sums = grep -F '  $(SUMS_LAYOUT_$(1))/' $(2) | sha256sum --check --strict -
 
 check-release-sums:
@@ -584,107 +464,44 @@ check-release-sums:
 	@test $$(grep -c -F '  $(SUMS_LAYOUT_$(SUMS_RELEASE))/' $(RELEASE_SUMS)) -eq 2 || { echo "FAIL: $(RELEASE_SUMS) does not give two sums under $(SUMS_LAYOUT_$(SUMS_RELEASE))"; exit 1; }
 	$(call compare_sums,$(SUMS_RELEASE),$(RELEASE_SUMS))
 
-# The comparison must refuse release 1.0's netlist under a sum with one digit changed
+# The comparison must refuse release 1.2's netlist under a sum with one digit changed
 test-release-sums:
 	@mkdir -p build/checks
 	@awk '/fenite_ric\/base\/6_final\.v$$/ { $$0 = (substr($$0, 1, 1) == "0" ? "1" : "0") substr($$0, 2) } { print }' \
 	  $(RELEASE_SUMS) > build/checks/release_sums_changed.sha256
-	@if $(call compare_sums,1.0,build/checks/release_sums_changed.sha256) > build/checks/release_sums_case.log 2>&1; then \
-	  echo "FAIL: a changed sum of release 1.0's netlist passed"; exit 1; \
+	@if $(call compare_sums,1.2,build/checks/release_sums_changed.sha256) > build/checks/release_sums_case.log 2>&1; then \
+	  echo "FAIL: a changed sum of release 1.2's netlist passed"; exit 1; \
 	elif grep -q 'fenite_ric/base/6_final.v: FAILED$$' build/checks/release_sums_case.log; then \
 	  echo "ok: a changed sum is refused: $$(grep -m1 ': FAILED$$' build/checks/release_sums_case.log)"; \
 	else \
 	  cat build/checks/release_sums_case.log; echo "FAIL: the changed sum was refused for another reason"; exit 1; \
 	fi
 
-# Interface arcs of release 1.1's views against release 1.0's. Tone-in, whose start decision reads
-# registers only, keeps 1.0's arcs within 50 ps, and the APB inputs' setup stays within 0.5 ns.
-VIEW_BOUNDS = --bound 'tone-in:*:0.050' --bound 'APB in:setup:0.5'
+# Power and static drop during the self-test, at the slow and the typical corner: sign-off's own
+# power and drop checks with the self-test's window of the registers+bist run as the workload, from a
+# configuration written beside the layout
+BIST_POWER_CORNERS = slow_1p08V_125C typ_1p20V_25C
 
-compare-views:
-	python3 scripts/compare_views.py $(VIEW_CHECK) $(ECO_VIEWS)_work/check 1.0 1.1 $(VIEW_BOUNDS) > $(ECO)/views_compare.txt; \
-	  status=$$?; tail -1 $(ECO)/views_compare.txt; exit $$status
+# The bench runs the self-test in the one run whose tests begin with registers+bist
+BIST_WORKLOAD = python3 -c 'import json, sys; \
+  runs = [p[1:] for p in json.load(open(sys.argv[1]))["bench"]["plusargs"] if p.startswith("+test=registers+bist")]; \
+  assert len(runs) == 1 and " " not in runs[0], "no single self-test run among %s" % runs; print(runs[0])'
 
-# The bounds refuse 1.1's tables with one tone-in arc moved by 0.1 ns
-test-compare-views:
-	rm -rf $(ECO)/views_moved && mkdir -p $(ECO)/views_moved
-	python3 -c 'import glob, os, sys; \
-	  paths = sorted(glob.glob("$(ECO_VIEWS)_work/check/view_*.tsv")); \
-	  assert paths, "no view tables"; \
-	  [open(os.path.join("$(ECO)/views_moved", os.path.basename(p)), "w").write(open(p).read()) for p in paths]; \
-	  p = os.path.join("$(ECO)/views_moved", "view_func_slow_1p08V_125C.tsv"); \
-	  lines = open(p).read().split("\n"); \
-	  i = next(n for n, l in enumerate(lines) if l.startswith("check\ttin_valid\t") and "setup" in l); \
-	  f = lines[i].split("\t"); f[5] = "%.4f" % (float(f[5]) + 0.1); lines[i] = "\t".join(f); \
-	  open(p, "w").write("\n".join(lines))'
-	@if python3 scripts/compare_views.py $(VIEW_CHECK) $(ECO)/views_moved 1.0 moved $(VIEW_BOUNDS) > $(ECO)/views_moved.txt; then \
-	  echo "FAIL: a tone-in arc moved by 0.1 ns passed the bounds"; exit 1; fi
-	@grep -q "tone-in setup moved" $(ECO)/views_moved.txt || { tail -5 $(ECO)/views_moved.txt; echo "FAIL: the moved arc was refused for another reason"; exit 1; }
-	@echo "ok: a tone-in arc moved by 0.1 ns is refused: $$(grep -m1 'tone-in setup moved' $(ECO)/views_moved.txt)"
+# On fenite_ric's layout, from its own configuration
+BIST_POWER_WORK = $(WORK)/bist_power
 
-# Release 1.1: the 1.0 sources in a copy with the patches of eco/ applied, and their synthesis
-ECO = build/eco
-ECO_SRC = $(ECO)/src
-ECO_STAMPS = $(ECO)/stamps
-ECO_PATCHES = eco/rtl.patch eco/bench.patch eco/design.patch
-ECO_DESIGN_JSON = $(ECO)/design.json
-ECO_SYNTH_DIR = $(ECO)/synth
-ECO_NETLIST = $(ECO_SYNTH_DIR)/$(TOP).v
-ECO_UNITS = ric_bist ric_bist_read ric_bist_port ric_latch
-SOURCE_FILES = $(DESIGN_JSON) $(shell find rtl tb model -type f | sort)
+.PHONY: bist-power
 
-$(ECO_STAMPS)/src: FORCE
-	@mkdir -p $(ECO_STAMPS)
-	$(call stamp,$(SOURCE_FILES) $(ECO_PATCHES) scripts/eco_design.py)
-
-$(ECO_DESIGN_JSON): $(ECO_STAMPS)/src
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r $(DESIGN_JSON) rtl tb model $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -p1 -s -N -d $(ECO_SRC) < $$patch || exit 1; done
-	python3 scripts/eco_design.py $(ECO_SRC)/$(notdir $(DESIGN_JSON)) $(ECO_SRC) > $@.tmp
-	mv $@.tmp $@
-
-eco-src: $(ECO_DESIGN_JSON)
-
-ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN_JSON)"))["files"]))' 2>/dev/null)
-
-$(ECO_STAMPS)/synth: $(ECO_DESIGN_JSON) FORCE
-	@echo "$(ECO_UNITS)" > $(ECO_STAMPS)/units
-	$(call stamp,$(ECO_DESIGN_JSON) $(ECO_RTL_FILES) $(FLOW_SDC) tools/synth.tcl tools/tools.mk $(ECO_STAMPS)/units)
-
-$(ECO_NETLIST): $(ECO_STAMPS)/synth
-	mkdir -p $(ECO_SYNTH_DIR)
-	python3 -c 'import json; print("\n".join(json.load(open("$(ECO_DESIGN_JSON)"))["files"]))' > $(ECO_SYNTH_DIR)/rtl.f
-	KEEP_MODULES="$(ECO_UNITS)" $(SYNTH) $(TOP) $(ECO_SYNTH_DIR)/rtl.f $(FLOW_SDC) $@.tmp $(ECO_SYNTH_DIR) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
-	  || (tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1)
-	mv $@.tmp $@
-
-# The ECO's layout stages on release 1.0's routed database
-include flow/eco.mk
-
-# Release 2.3's patched copy and its bench, its patch onto spare types and the own checks of its layout
-include flow/bypass.mk flow/bypass_patch.mk flow/bypass_checks.mk
-
-eco-synth: $(ECO_NETLIST)
-	python3 scripts/cell_counts.py $(ECO_NETLIST) > $(ECO_SYNTH_DIR)/cells_by_unit.txt
-	cat $(ECO_SYNTH_DIR)/cells_by_unit.txt
-
-# Power and static drop of the ECO layout during the self-test, at the slow and the typical corner:
-# sign-off's own power and drop checks with the self-test's window of the registers+bist run as the
-# workload, from a configuration written here beside the ECO's
-ECO_CONFIG = signoff/$(TOP)_eco.toml
-ECO_POWER_CORNERS = slow_1p08V_125C typ_1p20V_25C
-
-eco-bist-power:
-	@mkdir -p $(ECO)
-	@for corner in $(ECO_POWER_CORNERS); do \
-	  { cat $(ECO_CONFIG); printf '\n[power]\nworkload = "test=registers+bist"\nfrom_ns = "bist_start_ns"\nto_ns = "bist_end_ns"\ncorner = "%s"\n' $$corner; } \
-	    > $(ECO)/bist_power_$$corner.toml; \
-	  signoff run $(ECO)/bist_power_$$corner.toml -j $(THREADS) --only power,ir --out build/signoff/eco_bist_power_$$corner \
-	    > $(ECO)/bist_power_$$corner.log 2>&1; \
-	  grep -E '^(PASS|FAIL)|power_mw|ir_drop|SIGNOFF' $(ECO)/bist_power_$$corner.log; \
-	  grep -q '^SIGNOFF PARTIAL' $(ECO)/bist_power_$$corner.log || exit 1; \
+bist-power:
+	@mkdir -p $(BIST_POWER_WORK)
+	@workload=$$($(BIST_WORKLOAD) $(DESIGN_JSON)) || exit 1; echo "workload $$workload"; \
+	for corner in $(BIST_POWER_CORNERS); do \
+	  { cat $(SIGNOFF_CONFIG); printf '\n[power]\nworkload = "%s"\nfrom_ns = "bist_start_ns"\nto_ns = "bist_end_ns"\ncorner = "%s"\n' $$workload $$corner; } \
+	    > $(BIST_POWER_WORK)/bist_power_$$corner.toml; \
+	  signoff run $(BIST_POWER_WORK)/bist_power_$$corner.toml -j $(THREADS) --only power,ir --out $(BIST_POWER_WORK)/$$corner \
+	    > $(BIST_POWER_WORK)/bist_power_$$corner.log 2>&1; \
+	  grep -E '^(PASS|FAIL)|power_mw|ir_drop|SIGNOFF' $(BIST_POWER_WORK)/bist_power_$$corner.log; \
+	  grep -q '^SIGNOFF PARTIAL' $(BIST_POWER_WORK)/bist_power_$$corner.log || exit 1; \
 	done
 
 # The same on the two-lane derivative's layout, with the self-test over seven SRAMs in the same run of
@@ -694,8 +511,9 @@ BIST_POWER_CONFIG ?= signoff/fenite_ric_dual_lane.toml
 
 dual-bist-power:
 	@mkdir -p $(BIST_POWER_BUILD)
-	@for corner in $(ECO_POWER_CORNERS); do \
-	  { cat $(BIST_POWER_CONFIG); printf '\n[power]\nworkload = "test=registers+bist"\nfrom_ns = "bist_start_ns"\nto_ns = "bist_end_ns"\ncorner = "%s"\n' $$corner; } \
+	@workload=$$($(BIST_WORKLOAD) $(DUAL_DESIGN_JSON)) || exit 1; echo "workload $$workload"; \
+	for corner in $(BIST_POWER_CORNERS); do \
+	  { cat $(BIST_POWER_CONFIG); printf '\n[power]\nworkload = "%s"\nfrom_ns = "bist_start_ns"\nto_ns = "bist_end_ns"\ncorner = "%s"\n' $$workload $$corner; } \
 	    > $(BIST_POWER_BUILD)/bist_power_$$corner.toml; \
 	  signoff run $(BIST_POWER_BUILD)/bist_power_$$corner.toml -j $(THREADS) --only power,ir --out $(BIST_POWER_BUILD)/$$corner \
 	    > $(BIST_POWER_BUILD)/bist_power_$$corner.log 2>&1; \
@@ -731,6 +549,13 @@ place-image: $(RESULTS)/3_place.def scripts/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) DEF=$< IMAGE=$(WORK)/3_place.png \
 	  openroad -gui -no_splash scripts/layout_image.tcl > $(WORK)/layout_image.log 2>&1 || { tail -5 $(WORK)/layout_image.log; exit 1; }
 	@echo "picture in $(WORK)/3_place.png"
+
+# Picture of the routed layout, with the cells of HIGHLIGHT marked
+final-image: $(LAYOUT)/6_final.def scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) DEF=$< IMAGE=$(WORK)/6_final.png IMAGE_WIDTH=1400 \
+	  $(if $(HIGHLIGHT),HIGHLIGHT="$(HIGHLIGHT)") openroad -gui -no_splash scripts/layout_image.tcl > $(WORK)/final_image.log 2>&1 \
+	  || { tail -5 $(WORK)/final_image.log; exit 1; }
+	@echo "picture in $(WORK)/6_final.png"
 
 # The two-lane derivative: every rule above on its own design, layout settings and build folder. A
 # check folder given on the command line stands.

@@ -1618,11 +1618,61 @@ the content of its inputs changes.
 Sources and builds
 ~~~~~~~~~~~~~~~~~~
 
-Release 2.2's sources stay as they are, and release 2.3's changes are patches in ``eco/bypass/``
-against a copy of them, as release 1.1's are against release 1.0. ``rtl.patch`` changes the copy's
+At commit e5d469e, release 2.3's changes are patches in ``eco/bypass/`` against a copy of release
+2.2's sources, as release 1.1's are against release 1.0. ``rtl.patch`` changes the copy's
 ``dual_lane/rtl/ric_apb_regs.sv``, ``low_power/rtl/ric_sequencer.sv`` and
 ``low_power/rtl/fenite_ric_dual_lane.sv``, ``doc.patch`` this section and the interface document's,
 and the bench and model have patches of their own. No module is added, so the file list
 ``designs/fenite_ric_dual_lane-low_power.json`` stands. ``make bypass-src`` copies the sources into
 ``build/bypass/src`` and applies the patches in a fixed order, stopping at one that does not apply,
 and ``make bypass-synth`` synthesizes the copy into ``build/bypass/synth``.
+
+Releases 1.2 and 2.4
+--------------------
+
+Releases 1.2 and 2.4 are the two tops with the function of releases 1.1 and 2.3, each laid out whole
+from its RTL, and with four faults mended in both. ``tout_sos`` marks every issue of tone 0
+(Subtract), the merge matches by power to the nearest entry and clears an entry that shadows a
+match (Interferer table and merge), and the registers that reach a kernel SRAM's pin registers are
+cleared by the synchronized core reset (Clocks, resets and crossings). The merge keeps its cycle
+count, since the ranks by log power are taken while load captures the state words: list slot k is
+ranked in the cycle that captures word k, and the last rank shifts in on the first cycle after load,
+before any merge can start. The table asserts that the list holds from the rank pass to the count.
+No register, port, pin or ID changes, and CONFIG.REVISION of the two-lane top still reads 1.
+
+Sources and builds
+~~~~~~~~~~~~~~~~~~
+
+Main holds the sources of releases 1.2 and 2.4. Release 1.1's patches (``eco/*.patch``) are applied
+to ``rtl/``, ``tb/`` and ``design.json``, and release 2.3's (``eco/bypass/*.patch``) to
+``low_power/``, the two-lane bench and model, the file list and the documents, with its register
+block in ``low_power/rtl/ric_apb_regs.sv`` so that ``dual_lane/rtl/`` keeps release 2.0's files.
+Those carry the same mends. The sections above that describe how releases 1.0 to 2.3 were built from
+patches and copies describe the tree of commit 34a4c4c, whose ``make signoff`` builds them. The ECO
+patches, stages and sign-off variants (``eco/``, ``flow/eco``, ``flow/bypass``, ``flow/eco.mk``,
+``flow/bypass*.mk``, ``signoff/*eco.toml``) stay in the tree as they were, outside the build.
+
+=========  =================================================  ===========================  =================
+Release    File list                                          Layout                       Sign-off variant
+=========  =================================================  ===========================  =================
+1.2        ``design.json``                                    ``make final``, build/flow   ``fenite_ric``
+2.4        ``designs/fenite_ric_dual_lane-low_power.json``    ``make sp-final``,           ``fenite_ric_dual_lane-spares``
+                                                              build/spares
+=========  =================================================  ===========================  =================
+
+Release 1.2 keeps release 1.0's flow and outline, which the self-test fills more tightly (61.2%
+placed against release 1.0's 56%, listed in ``signoff/pending``). Its 256 failing-bit nets run from
+the tone buffers to the register block, across the second row of tone SRAMs, so that row's two SRAMs
+stand 60.48 um apart (``TONE_ROW_GAP``) and leave a corridor without cells for them. The clock sinks of
+the tone channel and the tone SRAMs' clock pins hang on two fixed branch roots at the corridor's
+north end (``cts_channel.tcl``), so every tree net that crosses the row runs through the corridor.
+After global placement each SRAM output's gates and read register are moved to the pin
+(``read_registers.tcl``), since the placer had left read registers up to 300 um from their pins. Each
+``A_BIST_CLK`` joins its SRAM's ``A_CLK`` net once the tree is built, and each self-test pattern
+register drives its fan-out through a delay cell for hold (``cts_bist.tcl``), as on the two-lane top.
+
+Release 2.4 keeps release 2.2's flow and spare modules. Its route stage routes the nets of one spare
+module again after detailed routing (``ROUTE_AGAIN_NETS``), since the sign-off's extraction read that
+module's tie net open where four wires and a via met at one point. The kernel pin check
+(``make kernel-reset-check``, ``make dual-kernel-reset-check``) runs on each top's synthesized
+netlist in the landing checks and in ``make signoff``.

@@ -1,4 +1,5 @@
-# Release 2.2: release 2.1 with spare modules in the base layers and its scan chains ordered by clock branch
+# The two-lane top with spare modules in its base layers and its scan chains ordered by clock branch
+# (releases 2.2 and 2.4)
 include = "signoff/fenite_ric_dual_lane.limits.toml"
 name = "fenite_ric_dual_lane-spares"
 design = "designs/fenite_ric_dual_lane-low_power.json"

@@ -10,26 +10,29 @@ model-test:
 	SIM_FILES=tests/model/files.f; SIM_TOP=ric_model_test; SIM_ARGS=+grid_misses; $(SIM_RTL) > build/checks/model/run.log 2>&1 || { tail -20 build/checks/model/run.log; exit 1; }
 	tail -3 build/checks/model/run.log
 
-# Release 1.1: the self-test's SRAM fault runs and its clock gating run on the patched RTL. The fault
-# models edit the kit's SRAM model inside the design and the gate probe counts the edges of the
-# self-test's gated clocks there, which the sign-off bench may not do, so they run here, on the RTL.
-ECO_FAULT_BUILD = build/eco/checks/faults
-ECO_FAULT_TESTS = bist_stuck bist_alias bist_mask bist_gating
 SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
-eco-bist-faults: eco-src
-	@mkdir -p $(ECO_FAULT_BUILD)
+# fenite_ric's SRAM fault runs and self-test clock gating run. The fault models edit the kit's SRAM
+# model inside the design and the gate probe counts the edges of the self-test's gated clocks there,
+# which the sign-off bench may not do, so they run here, on the RTL.
+BIST_FAULT_BUILD = $(CHECKS_BUILD)/faults
+BIST_FAULT_TESTS = bist_stuck bist_alias bist_mask bist_gating
+
+.PHONY: bist-faults
+
+bist-faults:
+	@mkdir -p $(BIST_FAULT_BUILD)
 	@{ echo $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v; \
 	  for macro in $(SRAM_MACROS); do echo $(SRAM_MODELS)/$$macro.v; done; \
 	  echo $(CELL_MODELS)/sg13g2_udp.v; echo $(CELL_MODELS)/sg13g2_stdcell.v; \
-	  python3 -c 'import json; d = json.load(open("$(ECO_DESIGN_JSON)")); print("\n".join(d["files"] + d["bench"]["files"]))'; \
-	  echo $(ECO_SRC)/tb/ric_tb_sram_faults.sv; echo $(ECO_SRC)/tb/ric_tb_gate_probe.sv; } > $(ECO_FAULT_BUILD)/files.f
-	@failed=0; for test in $(ECO_FAULT_TESTS); do \
-	  SIM_FILES=$(ECO_FAULT_BUILD)/files.f; SIM_TOP=fenite_ric_tb; SIM_ARGS="+test=$$test +period_ns=8.333"; \
-	  $(SIM_RTL) > $(ECO_FAULT_BUILD)/$$test.log 2>&1; \
-	  if grep -q '^BENCH PASS' $(ECO_FAULT_BUILD)/$$test.log; then echo "pass  $$test"; \
-	  else echo "FAIL  $$test: $$(grep -m1 -E 'BENCH FAIL|ERROR|FATAL' $(ECO_FAULT_BUILD)/$$test.log || tail -1 $(ECO_FAULT_BUILD)/$$test.log)"; failed=1; fi; \
+	  python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print("\n".join(d["files"] + d["bench"]["files"]))'; \
+	  echo tb/ric_tb_sram_faults.sv; echo tb/ric_tb_gate_probe.sv; } > $(BIST_FAULT_BUILD)/files.f
+	@failed=0; for test in $(BIST_FAULT_TESTS); do \
+	  SIM_FILES=$(BIST_FAULT_BUILD)/files.f; SIM_TOP=fenite_ric_tb; SIM_ARGS="+test=$$test +period_ns=8.333"; \
+	  $(SIM_RTL) > $(BIST_FAULT_BUILD)/$$test.log 2>&1; \
+	  if grep -q '^BENCH PASS' $(BIST_FAULT_BUILD)/$$test.log; then echo "pass  $$test"; \
+	  else echo "FAIL  $$test: $$(grep -m1 -E 'BENCH FAIL|ERROR|FATAL' $(BIST_FAULT_BUILD)/$$test.log || tail -1 $(BIST_FAULT_BUILD)/$$test.log)"; failed=1; fi; \
 	done; exit $$failed
 
 # Two-lane derivative: the model at N lanes against the specification's figures at one, two and
