@@ -72,7 +72,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=registers+bist",
+      "+test=registers+bist+active_counts+unmapped_aliases",
       "+test=kernel+bist_requests",
       "+test=framing+bist_resets",
       "+test=enables+crossing",

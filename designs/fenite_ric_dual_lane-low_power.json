@@ -73,9 +73,9 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=registers+bist+bypass_registers",
+      "+test=registers+bist+bypass_registers+active_counts",
       "+test=kernel+bist_requests+kernel_copies+bypass_kernel",
-      "+test=framing+bist_resets+bist_model_faults +sram_stuck_tb1=5:40:0:1380000:1530000 +sram_stuck_kernel1=130:6:0:1380000:1680000",
+      "+test=framing+bist_resets+bist_model_faults+unmapped_aliases +sram_stuck_tb1=5:40:0:1380000:1530000 +sram_stuck_kernel1=130:6:0:1380000:1680000",
       "+test=enables+crossing+bypass_changes+bypass_crossing",
       "+test=overlap+lanes+bist_start_window",
       "+test=backpressure+bist_gating",

@@ -17,7 +17,7 @@ CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 # model inside the design and the gate probe counts the edges of the self-test's gated clocks there,
 # which the sign-off bench may not do, so they run here, on the RTL.
 BIST_FAULT_BUILD = $(CHECKS_BUILD)/faults
-BIST_FAULT_TESTS = bist_stuck bist_alias bist_mask bist_gating
+BIST_FAULT_TESTS = bist_stuck bist_alias bist_mask bist_gating unmapped_aliases
 
 .PHONY: bist-faults
 

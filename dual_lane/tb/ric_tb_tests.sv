@@ -4406,6 +4406,157 @@ class ric_tb_tests extends ric_tb_env;
     check_status("merge neighbour");
   endtask
 
+  // ---------------------------------------------------------------------------------------------
+  // LINE_STATUS active counts over back-to-back line-symbols on the four lines, with a different
+  // number of carriers on each line and in each round. AGE_LIMIT 1 retires every unmatched entry in
+  // the same merge, so a line-symbol's active count is its number of carriers. Every count but the
+  // last is read while the next line-symbol, on another line, is already in the macro.
+
+  task test_active_counts();
+    int carriers[2][LINES] = '{'{3, 1, 4, 2}, '{1, 4, 2, 3}};
+    ric_tb_symbol_record record;
+    int first;
+    int expected;
+    real start;
+    string seen;
+
+    use_kernel(kernel.words);
+    program_config(make_config(1, 1, 30'd1000000));
+    first = sb.finished.size();
+    for (int round = 0; round < 2; round++)
+      for (int line = 0; line < LINES; line++) begin
+        plans[line] = new(line);
+        plan_light(plans[line], line, carriers[round][line]);
+        send_symbol(plans[line]);
+      end
+
+    seen = "";
+    for (int n = 0; n < 2 * LINES; n++) begin
+      start = $realtime;
+      while (sb.finished.size() <= first + n && $realtime - start < 400_000.0)
+        @(posedge vif.core_clk);
+      if (sb.finished.size() <= first + n) begin
+        sb.error($sformatf("active counts: line-symbol %0d never came out", n));
+        break;
+      end
+      record = sb.finished[first + n];
+      expected = carriers[n / LINES][n % LINES];
+      if (record.line != n % LINES)
+        sb.error($sformatf("active counts: line-symbol %0d came out on line %0d, sent on line %0d", n, record.line,
+                           n % LINES));
+      if (record.status.active != expected)
+        sb.error($sformatf("active counts: the model opens %0d interferers in line-symbol %0d on line %0d, the plan has %0d carriers",
+                           record.status.active, n, record.line, expected));
+
+      // after the snapshot, well before the next line-symbol can end
+      #(2000.0);
+      if (sb.finished.size() != first + n + 1)
+        sb.error($sformatf("active counts: line-symbol %0d ended before the status of line-symbol %0d was read",
+                           n + 1, n));
+      for (int line = 0; line < LINES; line++)
+        apb_check(REG_LINE_STATUS0 + 12'(4 * line), $sformatf("active counts after line-symbol %0d on line %0d, LINE_STATUS%0d",
+                                                              n, record.line, line));
+      seen = {seen, $sformatf(" %0d:%0d", record.line, record.status.active)};
+    end
+    $display("active counts: line:active after each line-symbol%s", seen);
+    wait_drained("active counts");
+    check_status("active counts");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Every offset that is one word-address bit away from a mapped register and is not mapped itself
+  // must read 0, end with apb_pslverr and change nothing. The reads come while the registers hold
+  // values, and each write carries the complement of its neighbour's value, or ones for IRQ_STATUS
+  // and the write-only registers. Where the SRAM fault models are compiled in, a self-test with two
+  // aliased words in tb0 first sets every bit of both BIST_FAIL_BITS words.
+
+  task test_unmapped_aliases();
+    logic [11:0] mapped[$];
+    logic [11:0] aliases[$];
+    logic [11:0] neighbour[$];
+    bit listed[int];
+    logic [11:0] address;
+    logic [31:0] value;
+    logic [31:0] data;
+    sram_fault_t fault;
+    logic [31:0] status;
+    logic [31:0] address_word;
+    logic [63:0] bits;
+    int element;
+    int operation;
+    int fail_address;
+    string where;
+    string zero_held;
+    bit refused;
+    bit done;
+
+    wait_drained("unmapped aliases");
+
+    // results of a failed self-test
+    if (faults_present) begin
+      fault = fault_case(FAULT_ALIAS, 0);
+      fault_first_read(fault, element, operation, fail_address, bits);
+      where = $sformatf("unmapped aliases, %s", fault_name(fault));
+      status = bist_status_word(1, 0);
+      address_word = (32'(operation) << 20) | (32'(element) << 16) | 32'(fail_address);
+      clear_irq();
+      apb_write(REG_IRQ_ENABLE, 32'h8);
+      sram_fault = fault;
+      bist_start(where, 0, refused);
+      if (!refused) begin
+        bist_wait_done(where, 1, status, done);
+        if (done)
+          bist_finish(where, status, address_word, bits, 1);
+      end
+      sram_fault.kind = FAULT_NONE;
+    end
+
+    // values in the writable registers
+    if (!reg_config.enable)
+      config_write(REG_CTRL, ctrl_word(1'b1, reg_config.bypass));
+    apb_write(REG_IRQ_ENABLE, 32'hD);
+    apb_write(REG_KERNEL_ADDR, 32'h1A5);
+
+    // mapped registers and their one-bit neighbours
+    for (int word = 0; word < 1024; word++)
+      if (is_mapped(12'(word << 2)))
+        mapped.push_back(12'(word << 2));
+    zero_held = "";
+    foreach (mapped[m])
+      if (expected_read(mapped[m], value) && value == 0)
+        zero_held = {zero_held, $sformatf(" 0x%03h", mapped[m])};
+    foreach (mapped[m])
+      for (int b = 2; b < 12; b++) begin
+        address = mapped[m] ^ (12'h1 << b);
+        if (is_mapped(address) || listed.exists(int'(address)))
+          continue;
+        listed[int'(address)] = 1;
+        aliases.push_back(address);
+        neighbour.push_back(mapped[m]);
+      end
+
+    foreach (aliases[n])
+      apb_check(aliases[n], $sformatf("unmapped aliases, read of 0x%03h next to 0x%03h", aliases[n], neighbour[n]));
+    foreach (aliases[n]) begin
+      void'(expected_read(neighbour[n], value));
+      data = ~value;
+      if (neighbour[n][11:2] == REG_IRQ_STATUS[11:2] || neighbour[n][11:2] == REG_KERNEL_DATA[11:2]
+          || neighbour[n][11:2] == REG_BIST_CTRL[11:2])
+        data = 32'hFFFF_FFFF;
+      apb_write(aliases[n], data);
+    end
+
+    // nothing changed
+    #(2000.0);
+    if (vif.tin_ready !== 1'b1)
+      sb.error("unmapped aliases: tin_ready low after the writes, as if one had started a self-test");
+    check_all_registers("unmapped aliases, after the writes");
+    check_bist_registers("unmapped aliases, after the writes");
+    check_status("unmapped aliases, after the writes");
+    $display("unmapped aliases: %0d offsets next to %0d mapped registers read and written; registers that read 0 meanwhile:%s",
+             aliases.size(), mapped.size(), zero_held);
+  endtask
+
   task run();
     string names[$];
     int first;
@@ -4462,6 +4613,8 @@ class ric_tb_tests extends ric_tb_env;
         "sos_groups": test_sos_groups();
         "merge_drift": test_merge_drift();
         "merge_neighbour": test_merge_neighbour();
+        "active_counts": test_active_counts();
+        "unmapped_aliases": test_unmapped_aliases();
         default: sb.error($sformatf("unknown test %s", names[n]));
       endcase
     if (sb.pending.size() != 0)
