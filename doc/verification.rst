@@ -901,3 +901,16 @@ Release 2.4's sign-off run mend_01 passed the bench and the netlist runs (16 of 
 items), with lines at 99.80% and branches at 99.62%, and the mutants at 29 of 30 and 20 of 20, with
 mutant 10 the one survivor as before. The runs took 106 s in all against the 40 s of the design
 description.
+
+Release 1.2's first sign-off run (release_1_2_01) left two mutants alive. Mutant 18 moves the
+failing-bit word's decode to an unmapped offset one address bit away, and mutant 109 loads the active
+count outside the merge's count step. Two runs were added to both benches: ``unmapped_aliases`` reads
+and writes every unmapped offset one word-address bit from a mapped register while the registers
+hold nonzero values, and requires 0, ``apb_pslverr`` and no change, and ``active_counts`` sends eight
+line-symbols back to back over the four lines with different carrier counts and checks every
+LINE_STATUS after each. The one-lane sign-off bench has no SRAM model in which a fault can be planted,
+so its failing-bit words read 0 there and mutant 18 still survives its draw. ``make bist-faults`` runs
+``unmapped_aliases`` with the fault models compiled in and catches it (offset 0x05C reads 0 where all
+ones are due). Mutant 109 still survives: the table's valid bits do not change between the count step
+and the release that copies the count into the status, so the mutant changes nothing at the ports.
+That rests on a reading of the RTL, not on a proof.
