@@ -43,3 +43,5 @@ bypass_01,sign-off,,61111,59.4,0.822,0.000,0.101,,0,3163096,release 2.3 first me
 bypass_02,sign-off,51341,61111,59.4,0.828,0.000,0.069,,0,3163096,release 2.3 second metal-only ECO on release 2.2 (stages of 3d10033): 41 synthesized patch cells and 6 spares added by the layout (47 used); 176 nets rerouted; SIGNOFF PASS with --record (30 checks) power 23.07; 26 of 27 own checks pass; APB input setup arc +0.762 ns and shift-mode reset setup +1.104 ns over the 50 ps bound
 release_04,sign-off,,,,,,,,,,make signoff over releases 1.0 to 2.3 in three streams in a clean clone of e5d469e with --release on 1.0 2.0 2.1 2.2: 159.9 min; 1.0 2.0 2.1 2.2 SIGNOFF PASS; 2.3 SIGNOFF PASS and 26 of 27 own checks (arcs listed); 1.1 SIGNOFF OPEN on its listed misses; every routed DEF and netlist at its recorded sums
 mend_01,sign-off,51709,229446,59.7,0.506,0.000,0.075,484,0,3163096,release 2.4: the two-lane top with the bypass folded in and four faults mended laid out whole by make sp-final THREADS=8 (RTL of fb8d2d7 flow of fd15a84); SIGNOFF PASS with --record (29 checks) power 23.13 mW; every own check passes; first route failed parasitics on one spare tie net until the route stage routed that module again
+release_1_2_01,sign-off,41924,,61.2,0.596,0.000,0.096,352,0,2595800,release 1.2: fenite_ric with its self-test and the four mends laid out whole by make final THREADS=6 (RTL of 5f5ddc6 flow of f327665) with a corridor in the second tone row; 29 sign-off checks pass and the record fails on release 1.0 figures; own checks pass but utilization 61.2% placed (listed)
+release_05,sign-off,,,,,,,,,,make signoff in a clean clone of d652207 with --release on 2.4 and --record on 1.2: 95.4 min in two streams; 2.4 SIGNOFF PASS --release (30 checks) and every own check; 1.2 SIGNOFF PASS --record then --release (30 checks) and its listed utilization miss; both routed DEF and netlist at the recorded sums

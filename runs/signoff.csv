@@ -1,20 +1,23 @@
 name,figure,value
+fenite_ric,bench_bist_cycles,15391
+fenite_ric,bench_bist_end_ns,901576
+fenite_ric,bench_bist_start_ns,773415
 fenite_ric,bench_lanes,1
 fenite_ric,bench_line_symbol_cycles,4217
-fenite_ric,cell_area_um2,823963
+fenite_ric,cell_area_um2,903549
 fenite_ric,core_area_um2,2.59584e+06
 fenite_ric,die_area_um2,2.64278e+06
-fenite_ric,excepted_endpoints,4612
+fenite_ric,excepted_endpoints,4808
 fenite_ric,exceptions,16
-fenite_ric,hold_slack_ns,0.070075
+fenite_ric,hold_slack_ns,0.095847
 fenite_ric,line_symbol_overhead_cycles,2169
 fenite_ric,max_delays_ns,38
 fenite_ric,period_ns,8.333
-fenite_ric,power_mw,30.8829
-fenite_ric,setup_slack_ns,0.621949
-fenite_ric,synth_cells,38306
-fenite_ric,timed_endpoints,30673
-fenite_ric,wire_length_um,2.46661e+06
+fenite_ric,power_mw,30.9794
+fenite_ric,setup_slack_ns,0.59573
+fenite_ric,synth_cells,41924
+fenite_ric,timed_endpoints,34394
+fenite_ric,wire_length_um,3.21219e+06
 fenite_ric-eco,bench_bist_cycles,15391
 fenite_ric-eco,bench_bist_end_ns,901576
 fenite_ric-eco,bench_bist_start_ns,773415
