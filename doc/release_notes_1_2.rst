@@ -7,9 +7,10 @@ registers, ports, pins and ID are release 1.1's. Release 1.1 put the self-test i
 release 1.0's routed database and stayed open on the ECO's own goals, which a whole layout does not
 have.
 
-Release 1.2 gives SIGNOFF PASS on every check but the record, which its release run writes, and
-passes every own check but one, the floorplan check's utilization, which is listed in
-``signoff/pending``. The figures are those of run release_1_2_01 and of the release run.
+Release 1.2 gave SIGNOFF PASS with ``--release`` in the release run release_05, on a layout rebuilt
+from a clean clone at its recorded sums, and passes every own check but one, the floorplan check's
+utilization, which is listed in ``signoff/pending``. The figures are those of run release_1_2_01,
+whose layout is the same.
 
 Mended faults
 -------------
