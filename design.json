@@ -79,7 +79,7 @@
       "+test=overlap+bist_start_window",
       "+test=backpressure+bist_gating",
       "+test=rounding+grid+grid_misses+sos_groups+merge_drift+merge_neighbour",
-      "+test=reset_core",
+      "+test=reset_core+zero_power",
       "+test=reset_apb",
       "+test=reset_both",
       "+test=reset_both +seed=2"

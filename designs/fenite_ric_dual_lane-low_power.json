@@ -80,7 +80,7 @@
       "+test=overlap+lanes+bist_start_window",
       "+test=backpressure+bist_gating",
       "+test=rounding+grid+grid_misses+bypass_lines+sos_groups+merge_drift+merge_neighbour",
-      "+test=reset_core",
+      "+test=reset_core+zero_power",
       "+test=reset_apb+bypass_resets",
       "+test=reset_both+bypass_disabled",
       "+test=reset_both +seed=2"

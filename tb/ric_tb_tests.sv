@@ -3548,6 +3548,130 @@ class ric_tb_tests extends ric_tb_env;
              aliases.size(), mapped.size(), zero_held);
   endtask
 
+  // ---------------------------------------------------------------------------------------------
+  // METRIC at Pc = 0. Offset 0 has (1, 0) on taps 17 and 18 (e = 2), offset 1 on taps 19 to 22
+  // (e = 4), offset 2 has (0, 1) on tap 23 (e = 1), and every other offset has 0 on taps 16 to 23
+  // (e = 0). The peak tone carries 3,000 and the other gathered tones stay below THRESH, so each
+  // interferer's fit sees only the small values set here. An offset whose c is 0 has METRIC at the
+  // minimum, so it must lose to any offset with Pc > 0, however small P / e is there; with the
+  // minimum taken from LOG(0) instead, offsets 0 and 2 would score -65,536 and 0 and win over
+  // offset 1's -131,072 with an amplitude of 0. Each offset has its own data taps, so the
+  // subtracted leakage shows which offset won with which amplitude.
+
+  localparam int ZERO_POWER_CASES = 6;
+  localparam int ZERO_POWER_PEAK = 3000;
+  localparam logic [29:0] ZERO_POWER_THRESH = 30'd1000000;
+
+  function void zero_power_kernel(output logic [31:0] words[512]);
+    words = kernel.words;
+    for (int offset = 0; offset < 16; offset++)
+      for (int tap = 16; tap < 24; tap++)
+        words[offset * 32 + tap] = 0;
+    for (int tap = 0; tap < 32; tap++) begin
+      if (tap >= 16 && tap < 24)
+        continue;
+      words[tap] = {16'sd8192, 16'sd0};
+      words[32 + tap] = {16'sd0, 16'sd16384};
+      words[64 + tap] = {-16'sd16384, 16'sd8192};
+    end
+    words[17] = {16'sd1, 16'sd0};
+    words[18] = {16'sd1, 16'sd0};
+    for (int tap = 19; tap < 23; tap++)
+      words[32 + tap] = {16'sd1, 16'sd0};
+    words[64 + 23] = {16'sd0, 16'sd1};
+  endfunction
+
+  // Gathered tones p + 1 to p + 7 of each case, and the offset that must win:
+  //   0: c = 0 at offsets 0 and 2 from zero tones, c = 1 at offset 1 (P / e = 1/4): offset 1
+  //   1: c = 0 at offset 0 from 1 - 1, c = 1 at offset 1: offset 1
+  //   2: c = 0 at offset 0 from (2, -3) + (-2, 3), c = (0, -1) at offset 1, so c_i = 0 alone: offset 1
+  //   3: c = 1 at offset 0 (P / e = 1/2) and at offset 1, c = 0 at offset 2: offset 0
+  //   4: c = (1, 0) at offset 2 (P / e = 1): offset 2, amplitude saturated
+  //   5: c = 0 at every offset: every METRIC is the minimum, offset 0 with amplitude 0
+  function void zero_power_tones(int kind, output int values[8][2], output int offset);
+    foreach (values[j])
+      values[j] = '{0, 0};
+    values[0] = '{ZERO_POWER_PEAK, 0};
+    case (kind)
+      0: begin values[3] = '{1, 0}; offset = 1; end
+      1: begin values[1] = '{1, 0}; values[2] = '{-1, 0}; values[3] = '{1, 0}; offset = 1; end
+      2: begin values[1] = '{2, -3}; values[2] = '{-2, 3}; values[4] = '{0, -1}; offset = 1; end
+      3: begin values[1] = '{1, 0}; values[3] = '{1, 0}; offset = 0; end
+      4: begin values[7] = '{0, 1}; offset = 2; end
+      default: offset = 0;
+    endcase
+  endfunction
+
+  task test_zero_power();
+    logic [31:0] words[512];
+    tone_entry_t tones[TONES];
+    ric_tb_symbol_record record;
+    int values[8][2];
+    int offsets[16];
+    int peak;
+    int serial_before;
+    int active;
+    int ties_positive;
+    int ties_negative;
+    int saturated_high;
+    int saturated_low;
+    int errors_before;
+    int wins[3];
+    int cases[3];
+
+    zero_power_kernel(words);
+    use_kernel(words);
+    program_config(config_all_lines(1, 1, ZERO_POWER_THRESH));
+    clear_table("zero power");
+
+    for (int t = 0; t < TONES; t++) begin
+      tones[t].sos = (t == 0);
+      tones[t].line = 2'd0;
+      tones[t].cls = CLASS_DATA;
+      tones[t].i = 15'(random.range(-3000, 3000));
+      tones[t].q = 15'(random.range(-3000, 3000));
+    end
+    for (int c = 0; c < 16; c++) begin
+      peak = 40 + 120 * c;
+      zero_power_tones(c % ZERO_POWER_CASES, values, offsets[c]);
+      for (int j = 0; j < 8; j++) begin
+        tones[peak + j].cls = (j % 3 == 0) ? CLASS_GUARD : CLASS_UNUSED;
+        tones[peak + j].i = 15'(values[j][0]);
+        tones[peak + j].q = 15'(values[j][1]);
+      end
+    end
+    serial_before = sb.serial;
+    send_tones(tones, 0, TONES);
+    wait_drained("zero power");
+    read_active(0, active);
+    record = finished_since(0, serial_before, "zero power");
+    if (record != null) begin
+      if (active != 16)
+        sb.error($sformatf("zero power: %0d active in LINE_STATUS0, expected 16", active));
+      ties_positive = 0;
+      ties_negative = 0;
+      saturated_high = 0;
+      saturated_low = 0;
+      wins = '{0, 0, 0};
+      cases = '{0, 0, 0};
+      for (int c = 0; c < 16; c++) begin
+        errors_before = sb.errors;
+        check_rounding_case(record, 40 + 120 * c, offsets[c], words, ties_positive, ties_negative, saturated_high,
+                            saturated_low);
+        cases[offsets[c]]++;
+        if (sb.errors == errors_before)
+          wins[offsets[c]]++;
+        else
+          sb.error($sformatf("zero power: case %0d at tone %0d did not come out as offset %0d's fit", c % ZERO_POWER_CASES,
+                             40 + 120 * c, offsets[c]));
+      end
+      $display("zero power: %0d of %0d, %0d of %0d and %0d of %0d interferers came out as the fits of offsets 0, 1 and 2",
+               wins[0], cases[0], wins[1], cases[1], wins[2], cases[2]);
+    end
+    use_kernel(kernel.words);
+    check_status("zero power");
+  endtask
+
   task run();
     string names[$];
     int first;
@@ -3595,6 +3719,7 @@ class ric_tb_tests extends ric_tb_env;
         "merge_neighbour": test_merge_neighbour();
         "active_counts": test_active_counts();
         "unmapped_aliases": test_unmapped_aliases();
+        "zero_power": test_zero_power();
         default: sb.error($sformatf("unknown test %s", names[n]));
       endcase
     if (sb.pending.size() != 0)
