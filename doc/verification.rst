@@ -914,3 +914,35 @@ so its failing-bit words read 0 there and mutant 18 still survives its draw. ``m
 ones are due). Mutant 109 still survives: the table's valid bits do not change between the count step
 and the release that copies the count into the status, so the mutant changes nothing at the ports.
 That rests on a reading of the RTL, not on a proof.
+
+METRIC at Pc = 0
+~~~~~~~~~~~~~~~~
+
+The specification sets METRIC to the minimum when Pc = 0, and the fit keeps a register that marks
+Pc = 0 for that. Without it an offset with c = 0 exactly and e > 0 scores LOG(0) - LOG(e), which is
+-LOG(e), and wins over every offset whose P / e lies below 1 / e. Of the bench's tests only
+``zero_power`` shows that case at the ports: with the register's load removed every other run passes
+(below). It joins the ``reset_core`` run of both benches, loads a kernel whose offsets 0, 1 and 2
+have small taps on the eight gathered tones (e = 2, 4 and 1) and one data-tap pattern each, and 0 on
+the gathered taps of every other offset, and sends one line-symbol with 16 interferers, each with a
+peak of 3,000 and gathered tones of at most 3 in each part, in six cases:
+
+- c = 0 at offsets 0 and 2 from zero tones, and Pc = 1 at offset 1 (METRIC -131,072): offset 1 wins,
+- the same with c = 0 at offset 0 from tones 1 and -1,
+- c = 0 at offset 0 from (2, -3) and (-2, 3), and c = (0, -1) at offset 1, so c_i alone is 0 there:
+  offset 1 wins,
+- Pc = 1 at offsets 0 and 1: offset 0 wins (P / e = 1/2 against 1/4),
+- Pc = 1 at offset 2: offset 2 wins with its amplitude saturated,
+- c = 0 at every offset: every METRIC is the minimum, offset 0 wins and nothing is subtracted.
+
+The bench works out each case's fit and subtraction itself, checks tone-out and the model's
+expectation against it on the 24 data tones of each span, and requires 16 active in LINE_STATUS0.
+In sign-off runs ``--only lock,design,bench,coverage,mutants`` at commit d20e494 it passed on both
+tops (16 of 16 bench items each, coverage 99.80% and 99.62% on release 2.4 and 99.02% and 98.06% on
+release 1.2 as before; mutants as before, 29 of 30 and 20 of 20 on release 2.4 with mutant 10 left,
+29 of 30 and 19 of 20 on release 1.2 with mutants 18 and 109 left). In a clone of d20e494 with
+the register's load removed from both copies of the fit, ``signoff run --only bench`` failed on both
+tops in this run alone (15 of 16 items): 0 of the 9 interferers due at offset 1 and 2 of the 5 due
+at offset 0 came out as their fits, with 304 scoreboard errors. In those runs the two-lane bench's
+runs took 61 s in all against the 40 s of the design description; sign-off gave the one-lane bench
+no such note.
